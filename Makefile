@@ -24,7 +24,7 @@ TEST_STEPS := flow-selftest chip-rules lint \
               build-icarus-fpga build-icarus-behav build-verilator-fpga build-verilator-behav \
               $(CASES:%=icarus-fpga-%) icarus-behav-smoke \
               $(CASES:%=verilator-behav-%) verilator-fpga-smoke \
-              synth pack constraints mutation-selftest mutation
+              synth pack constraints hold-selftest mutation-selftest mutation
 
 .PHONY: test print-steps model full pnr ioring clean $(TEST_STEPS:%=step-%)
 
@@ -92,6 +92,10 @@ step-pack: step-synth
 # board constraints against the pin plan, and the planted faults
 step-constraints:
 	$(STEP) constraints 120 flow/constraints_check.py
+
+# hold check of routed logs, against a probe that must fail on a fabric clock
+step-hold-selftest:
+	$(STEP) hold-selftest 300 flow/hold_check.sh selftest $(CI)/hold
 
 step-mutation-selftest:
 	$(STEP) mutation-selftest 300 tests/mutation/selftest.sh
