@@ -5,19 +5,22 @@
 BLOCK RESETPATHS;
 BLOCK ASYNCPATHS;
 
+# Every LVDS input is terminated on the die with 100 ohm across its pair, so
+# the board must not fit a termination resistor of its own.
+
 # ---- system clock and sync, bank 6 (2.5 V) ---------------------------------
 LOCATE COMP "sys_clk"          SITE "P3";
-IOBUF  PORT "sys_clk"          IO_TYPE=LVDS;
+IOBUF  PORT "sys_clk"          IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "sys_clk"       80 MHZ;
 LOCATE COMP "sync_in"          SITE "J4";
-IOBUF  PORT "sync_in"          IO_TYPE=LVDS;
+IOBUF  PORT "sync_in"          IO_TYPE=LVDS DIFFRESISTOR=100;
 
 # ---- ADC A, banks 7 and 6 (2.5 V) ------------------------------------------
 LOCATE COMP "adc_a_dclk"       SITE "F2";
-IOBUF  PORT "adc_a_dclk"       IO_TYPE=LVDS;
+IOBUF  PORT "adc_a_dclk"       IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "adc_a_dclk"    240 MHZ;
 LOCATE COMP "adc_a_fclk"       SITE "G3";
-IOBUF  PORT "adc_a_fclk"       IO_TYPE=LVDS;
+IOBUF  PORT "adc_a_fclk"       IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "adc_a_data[0]"    SITE "A4";
 LOCATE COMP "adc_a_data[1]"    SITE "B5";
 LOCATE COMP "adc_a_data[2]"    SITE "C4";
@@ -34,29 +37,29 @@ LOCATE COMP "adc_a_data[12]"   SITE "H4";
 LOCATE COMP "adc_a_data[13]"   SITE "H5";
 LOCATE COMP "adc_a_data[14]"   SITE "G2";
 LOCATE COMP "adc_a_data[15]"   SITE "H2";
-IOBUF  PORT "adc_a_data[0]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[1]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[2]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[3]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[4]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[5]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[6]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[7]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[8]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[9]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[10]"   IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[11]"   IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[12]"   IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[13]"   IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[14]"   IO_TYPE=LVDS;
-IOBUF  PORT "adc_a_data[15]"   IO_TYPE=LVDS;
+IOBUF  PORT "adc_a_data[0]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[1]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[2]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[3]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[4]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[5]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[6]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[7]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[8]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[9]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[10]"   IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[11]"   IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[12]"   IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[13]"   IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[14]"   IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_a_data[15]"   IO_TYPE=LVDS DIFFRESISTOR=100;
 
 # ---- ADC B, banks 2 and 3 (2.5 V) ------------------------------------------
 LOCATE COMP "adc_b_dclk"       SITE "J20";
-IOBUF  PORT "adc_b_dclk"       IO_TYPE=LVDS;
+IOBUF  PORT "adc_b_dclk"       IO_TYPE=LVDS DIFFRESISTOR=100;
 FREQUENCY PORT "adc_b_dclk"    240 MHZ;
 LOCATE COMP "adc_b_fclk"       SITE "J19";
-IOBUF  PORT "adc_b_fclk"       IO_TYPE=LVDS;
+IOBUF  PORT "adc_b_fclk"       IO_TYPE=LVDS DIFFRESISTOR=100;
 LOCATE COMP "adc_b_data[0]"    SITE "E16";
 LOCATE COMP "adc_b_data[1]"    SITE "E18";
 LOCATE COMP "adc_b_data[2]"    SITE "F17";
@@ -73,22 +76,22 @@ LOCATE COMP "adc_b_data[12]"   SITE "J18";
 LOCATE COMP "adc_b_data[13]"   SITE "L20";
 LOCATE COMP "adc_b_data[14]"   SITE "L19";
 LOCATE COMP "adc_b_data[15]"   SITE "L16";
-IOBUF  PORT "adc_b_data[0]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[1]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[2]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[3]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[4]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[5]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[6]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[7]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[8]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[9]"    IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[10]"   IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[11]"   IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[12]"   IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[13]"   IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[14]"   IO_TYPE=LVDS;
-IOBUF  PORT "adc_b_data[15]"   IO_TYPE=LVDS;
+IOBUF  PORT "adc_b_data[0]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[1]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[2]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[3]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[4]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[5]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[6]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[7]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[8]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[9]"    IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[10]"   IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[11]"   IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[12]"   IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[13]"   IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[14]"   IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "adc_b_data[15]"   IO_TYPE=LVDS DIFFRESISTOR=100;
 
 # ---- event link, bank 2 (2.5 V), true LVDS outputs --------------------------
 LOCATE COMP "link_data"        SITE "C18";

@@ -63,7 +63,8 @@ Edge clocks
 Each side of the die has two edge clocks per bank and one ECLKBRIDGECS.
 nextpnr sends a bridged clock on ECLK0 on the right side and on ECLK1 on the
 left side, and CLKDIVF index n takes only ECLKn.  The assignment below
-follows from that.
+follows from that.  nextpnr ignores placement constraints on these cells, so
+``flow/io_cells_check.py`` holds every packed design against this table.
 
 =========  ==========  =====================  ===============================
 Bank       ECLK0       ECLK1                  CLKDIVF
@@ -161,10 +162,10 @@ its register block
 Resets                      sup           every        sync2       asserted asynchronously, released on two
                                           domain                   flops of the target clock
 sync_in                     pin           sys          I/O reg     setup and hold at the pin [A]
-usb_data, usb_rxf_n,        pin           host         I/O         protocol timing of Section 8.1, half a
-usb_txe_n                                                          host period (8.33 ns) inside the FPGA [A]
-usb_data out and enable,    host          pin          I/O         as the inputs
-usb_rd_n, usb_wr_n,
+usb_data, usb_rxf_n,        pin           host         I/O reg     input register in the IOLOGIC, budget of
+usb_txe_n                                                          the pin plan (I/O timing) [A]
+usb_data out and enable,    host          pin          I/O reg     output register in the IOLOGIC, as the
+usb_rd_n, usb_wr_n,                                                inputs
 usb_oe_n
 adc_*_data, adc_*_fclk      pin           ECLK         IDDRX2F     DELAYF training, Section 3.3
 align_word                  cap_l, cap_r  CLKDIVF      pulse       two cap cycles long, settles within one
@@ -291,6 +292,11 @@ adc_*_data, adc_*_fclk      pin, ECLK     dedicated edge clock and I/O logic pat
                                           nextpnr does not time; the arc position is read
                                           on the board
 sync_in                     pin, sys      input register in the IOLOGIC, no fabric path
+usb_data, usb_rxf_n,        pin, host     input and output registers in the IOLOGIC since the
+usb_txe_n, usb_rd_n,                      routed runs above; their pin timing is the budget of
+usb_wr_n, usb_oe_n                        the pin plan (I/O timing), and the rows of
+                                          ``flow/cdc_bounds.tsv`` for these pins have not been
+                                          held against a routed run since
 PLL_SYS, PLL_CORE lock      PLL, sup      nextpnr reports no path from the EHXPLLL LOCK
                                           output
 adc_spi_miso                pin, sup      the ADC read-back register has no reader, so

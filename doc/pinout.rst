@@ -34,8 +34,11 @@ Bank  Edge    VCCIO   Use
 Every LVDS port is one pair: the LPF places the port on the true pin (PIO A
 or C) and the complement pin is taken with it.  LVDS inputs use A/B or C/D
 pairs; the two LVDS outputs use A/B pairs of bank 2, the only pairs with true
-LVDS drivers.  The LVDS inputs are terminated on the board; the on-chip
-differential termination is not enabled.
+LVDS drivers.  Every LVDS input (the 36 ADC pairs, sys_clk and sync_in) is
+terminated on the die with 100 ohm across the pair (``DIFFRESISTOR=100`` in
+its IOBUF line), which all four left and right banks provide, so the board
+must not fit a termination resistor of its own.  The two link outputs are
+terminated at the receiver.
 
 Ports
 =====
@@ -154,3 +157,108 @@ ring runs (``runs/ioring.md``).
   data-to-clock relation of the link is unchanged.
 * The unused CLK1 input of each ECLKBRIDGECS is left unconnected, because
   nextpnr cannot route a constant to it over dedicated edge clock wiring.
+
+The edge clock sites cannot be fixed by constraint.  nextpnr-ecp5 0.11.1
+places ECLKBRIDGECS, ECLKSYNCB and CLKDIVF while it promotes the edge clocks
+and overwrites any BEL attribute on them without a warning (I/O ring run 7).
+The assignment is therefore checked instead: ``flow/io_cells_check.py`` reads
+the packed netlist and the nextpnr log of every pack-only run in CI and of
+the I/O ring run, and fails unless each edge clock and each CLKDIVF is where
+the clock plan (Edge clocks) puts it.  The sites are listed below.
+
+============  ========================  =====================  ==================
+Cell          Site                      Edge clock             Fabric clock
+============  ========================  =====================  ==================
+u_bridge_a    X0/Y46/ECLKBRIDGECS1      -                      -
+u_eclk_a      X0/Y46/BRGECLKSYNC1       ECLK1 of banks 7, 6    -
+u_div_a       X0/Y46/CLKDIV1            -                      clk_cap_l
+u_bridge_b    X126/Y46/ECLKBRIDGECS0    -                      -
+u_eclk_b      X126/Y46/BRGECLKSYNC0     ECLK0 of banks 2, 3    -
+u_div_b       X126/Y46/CLKDIV0          -                      clk_cap_r
+u_eclk_link   X126/Y46/ECLKSYNC1_BK2    ECLK1 of bank 2        -
+u_div_link    X126/Y46/CLKDIV1          -                      clk_link
+============  ========================  =====================  ==================
+
+I/O timing
+==========
+
+USB FIFO
+--------
+
+Every synchronous pin of the USB FIFO is registered in its IOLOGIC:
+usb_data in, out and its drive enable, RXF#, TXE#, RD#, WR# and OE#
+(``usb_io``).  The input registers take RXF#, TXE# and data through the
+zero-hold input delay (DELAYG, ``SCLK_ZEROHOLD``, 59 taps).  Placement cannot
+change the pin timing, so the budget below rests on data sheet figures
+alone.  ``flow/io_cells_check.py`` confirms after packing that every one of
+these registers sits in the IOLOGIC of its pin.
+
+The figures used are listed below.  The bridge figures are those of the
+FT232H data sheet (FT245 Synchronous FIFO Interface Mode, signal timing
+table), which match the FT2232H.  The FPGA figures are those of the ECP5 and
+ECP5-5G Family Data Sheet (External Switching Characteristics, general I/O
+pin parameters with a primary clock and no PLL) for speed grade 8.  Neither
+table was at hand when this budget was drawn up, so every figure is marked
+[A] and must be confirmed against the current revision of each data sheet.
+
+==========================================  ===========  =============
+Figure                                      Symbol       Value
+==========================================  ===========  =============
+Bridge clock period (CLKOUT)                T            16.67 ns [A]
+Bridge clock-to-out, RXF#, TXE#, data       t_co         1.0 to 7.15 ns [A]
+Bridge setup, RD#, WR#, OE#, data           t_su,B       8.0 ns [A]
+Bridge hold, RD#, WR#, OE#, data            t_h,B        0 ns [A]
+FPGA clock-to-out, output register          t_CO         5.4 ns max [A]
+FPGA input register setup and hold          t_SU, t_H    0, 2.7 ns [A]
+FPGA input register with input delay        t_SU_DEL,    1.2, 0 ns [A]
+                                            t_H_DEL
+Board trace, any bus line or usb_clk        t_b          0.2 to 1.0 ns [A]
+==========================================  ===========  =============
+
+Times are counted from the rising CLKOUT edge at the bridge pin.  The FPGA
+data sheet figures are referred to the clock at the FPGA's clock pin, which
+lags CLKOUT by one trace.  The budget is derived below.
+
+==========================================  ==============================  ==========
+Quantity                                    Derivation                      Value
+==========================================  ==============================  ==========
+Input, latest arrival at the FPGA           7.15 + 1.0                      8.15 ns
+Input, earliest change at the FPGA          1.0 + 0.2                       1.2 ns
+Input setup slack                           16.67 + 0.2 - 8.15 - 1.2        7.52 ns
+Input hold slack                            1.2 - 1.0 - 0                   0.20 ns
+Input hold slack without the delay          1.2 - 1.0 - 2.7                 -2.50 ns
+Output, latest arrival at the bridge        1.0 + 5.4 + 1.0                 7.4 ns
+Output setup slack at the bridge            16.67 - 7.4 - 8.0               1.27 ns
+Output hold slack at the bridge             0.2 + t_CO,min + 0.2 - 0        > 0.4 ns
+==========================================  ==============================  ==========
+
+The data sheet gives no minimum t_CO, so the output hold slack is bounded by
+the two traces alone.  The drive enable changes only with a full idle cycle
+on each side of a bus turn (specification Section 8.1), so its turn-on and
+turn-off times have a period of margin.  The input hold slack of 0.20 ns is
+the smallest figure of the budget and requires the zero-hold delay.  Without
+the IOLOGIC output register, fabric routing would add to t_CO and take the
+output setup slack below zero.
+
+The ``usb_corner`` scenario runs the bridge model at this corner.  Flags and
+data are unknown from 0.2 ns (1.2 - 1.0) to 7.95 ns (8.15 - 0.2) after the
+model's clock edge, which the testbench applies at the FPGA clock pin
+without a trace.  The model also requires RD#, WR#, OE# and written data to
+be stable 8.0 ns before its edge.  The simulation models of the I/O cells
+carry their own assumed delays, not the silicon's, so the scenario checks the
+protocol across the window, not the silicon timing.
+
+ADC SPI
+-------
+
+The SPI clock is 1.5625 MHz, eight sup cycles high and eight low (320 ns
+each).  The select falls with the first MOSI bit 320 ns before the first
+rising SPI clock edge, MOSI changes with each falling edge and the select
+rises with the last falling edge, so every change lies 320 ns from the rising
+edge on which the ADC samples.  The controller takes
+MISO on the sup edge that raises the SPI clock, 320 ns after the falling edge
+on which the ADC drives it.  Every path of the bus is therefore one half SPI
+period long less the output and input delays of the fabric and the traces,
+about 300 ns in all, against ADC setup, hold and output delays of a few
+nanoseconds [A].  The SPI registers belong to ``adc_spi`` and are not moved
+into the IOLOGIC.

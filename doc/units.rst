@@ -199,6 +199,7 @@ busy_reject_event       1      in         core, one-cycle pulse, FLAGS bit 8
 records_aborted_event   1      in         core, one-cycle pulse, FLAGS bit 9
 rbus                    -      -          slave, answer signals sup_rbus_ack, sup_rbus_rdata,
                                           sup_rbus_status
+any_flag                1      out        core, OR of the FLAGS bits, drives status LED 2
 ======================  =====  =========  ==========================================================
 
 The recorder sets a descriptor flag when the matching epoch has changed

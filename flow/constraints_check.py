@@ -42,6 +42,12 @@ DIFFERENTIAL = {"LVDS", "LVDS25E", "BLVDS25", "MLVDS25", "LVPECL33", "SUBLVDS", 
 BANK_VCCIO = {0: 3.3, 1: 3.3, 2: 2.5, 3: 2.5, 6: 2.5, 7: 2.5}
 LVDS_OUTPUT_BANKS = {2, 3, 6, 7}
 
+# On-chip differential termination exists only in the left and right banks
+# (DIFFRESISTOR of the Trellis PICL and PICR tiles), and 100 ohm is its one
+# value.
+TERMINATION_BANKS = {2, 3, 6, 7}
+TERMINATION = "100"
+
 # board clock port, clock domain of the specification's clock table
 CLOCK_PORTS = {
     "sys_clk":    "sys",
@@ -479,6 +485,7 @@ def main():
     board_vccio = supplies if supplies else BANK_VCCIO
     users = {}
     bank_vccio = {}
+    terminated = []
     for port, (pin, line) in sorted(locate.items(), key=lambda item: item[1][1]):
         if pin not in sites:
             error(f"{port}: pin {pin} (line {line}) is not a pin of the CABGA381 package")
@@ -499,6 +506,21 @@ def main():
                 if site["pio"] != "A" or site["bank"] not in LVDS_OUTPUT_BANKS:
                     error(f"{port}: LVDS output on {pin} (line {line}), pair {site['pio']} of bank "
                           f"{site['bank']}; true LVDS outputs need an A/B pair of banks 2, 3, 6 or 7")
+        # differential termination
+        resistor = iobuf.get(port, ({}, 0))[0].get("DIFFRESISTOR")
+        if io_type in DIFFERENTIAL and ports.get(port) == "input":
+            if resistor != TERMINATION:
+                error(f"{port}: {io_type} input without DIFFRESISTOR={TERMINATION} "
+                      f"(line {iobuf[port][1]}, {'none' if resistor is None else resistor})")
+            elif site["bank"] not in TERMINATION_BANKS:
+                error(f"{port}: DIFFRESISTOR on {pin} (line {iobuf[port][1]}) in bank {site['bank']}, "
+                      f"which has no on-chip termination")
+        elif resistor is not None:
+            error(f"{port}: DIFFRESISTOR={resistor} (line {iobuf[port][1]}) on a port that is no "
+                  f"differential input")
+        if resistor is not None:
+            terminated.append(port)
+
         for used in occupied:
             if used in users:
                 error(f"{port}: pin {used} (line {line}) is already used by {users[used]}")
@@ -518,6 +540,8 @@ def main():
                 error(f"bank {bank}: {names[0]} is placed in a bank without a board VCCIO")
             elif volts != board:
                 error(f"bank {bank}: {names[0]} needs VCCIO {volts} V, the board gives {board} V")
+
+    print(f"term:  {len(terminated)} LVDS inputs with on-chip termination")
 
     # clocks against the specification
     spec = ROOT / "doc" / "specification.rst"

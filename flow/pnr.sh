@@ -18,6 +18,7 @@ done
 if [[ $mode == --pack-only ]]; then
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
         --json "$json" --lpf "$lpf" --pack-only \
+        --write "$outdir/packed.json" \
         --report "$outdir/report.json" -l "$outdir/pnr.log" -q \
         || { echo "pnr: packing failed, see $outdir/pnr.log" >&2; exit 1; }
     exit 0

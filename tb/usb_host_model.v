@@ -83,6 +83,54 @@ module usb_host_model #(
         if (!$value$plusargs("usb_script=%s", script_path)) script_path = SCRIPT;
     end
 
+    // Bridge timing corner: flags and data are unknown from tco_min to
+    // tco_max after the edge, and RD#, WR#, OE# and data must be stable from
+    // setup before to hold after it.  The defaults give the ideal bridge.
+    real tco_min, tco_max, setup_time, hold_time;
+    initial begin
+        if (!$value$plusargs("usb_tco_min=%f", tco_min))  tco_min    = OUTPUT_DELAY;
+        if (!$value$plusargs("usb_tco_max=%f", tco_max))  tco_max    = OUTPUT_DELAY;
+        if (!$value$plusargs("usb_setup=%f", setup_time)) setup_time = 0.0;
+        if (!$value$plusargs("usb_hold=%f", hold_time))   hold_time  = 0.0;
+        if (tco_min > tco_max || tco_max >= 2.0 * HALF_PERIOD || setup_time >= 2.0 * HALF_PERIOD) begin
+            $display("usb_host_model: FAIL timing corner out of range");
+            failures = failures + 1;
+        end
+    end
+
+    reg       rd_n_early, wr_n_early, oe_n_early;
+    reg [7:0] data_early;
+    always @(posedge usb_clk) begin
+        if (setup_time > 0.0) begin
+            #(2.0 * HALF_PERIOD - setup_time);
+            {rd_n_early, wr_n_early, oe_n_early, data_early} = {usb_rd_n, usb_wr_n, usb_oe_n, usb_data};
+        end
+    end
+
+    always @(posedge usb_clk) begin
+        if (setup_time > 0.0 && cycle > 1) begin
+            if ({rd_n_early, wr_n_early, oe_n_early} !== {usb_rd_n, usb_wr_n, usb_oe_n} ||
+                (!usb_wr_n && data_early !== usb_data)) begin
+                $display("usb_host_model: FAIL strobe or data changed within the setup time at %0t", $realtime);
+                failures = failures + 1;
+            end
+        end
+    end
+
+    reg       rd_n_edge, wr_n_edge, oe_n_edge;
+    reg [7:0] data_edge;
+    always @(posedge usb_clk) begin
+        if (hold_time > 0.0) begin
+            {rd_n_edge, wr_n_edge, oe_n_edge, data_edge} = {usb_rd_n, usb_wr_n, usb_oe_n, usb_data};
+            #(hold_time);
+            if ({rd_n_edge, wr_n_edge, oe_n_edge} !== {usb_rd_n, usb_wr_n, usb_oe_n} ||
+                (!wr_n_edge && data_edge !== usb_data)) begin
+                $display("usb_host_model: FAIL strobe or data changed within the hold time at %0t", $realtime);
+                failures = failures + 1;
+            end
+        end
+    end
+
     // ---- bridge pins -------------------------------------------------------
     reg [7:0] drive;
     initial begin
@@ -115,7 +163,15 @@ module usb_host_model #(
             from_fpga[from_tail] = usb_data;
             from_tail = (from_tail + 1) % QUEUE;
         end
-        #(OUTPUT_DELAY);
+        if (tco_max > tco_min) begin
+            #(tco_min);
+            usb_rxf_n = 1'bx;
+            usb_txe_n = 1'bx;
+            drive     = 8'hxx;
+            #(tco_max - tco_min);
+        end else begin
+            #(tco_max);
+        end
         usb_rxf_n = (to_head == to_tail) || ({$random(seed)} % 100 < holdoff);
         usb_txe_n = ({$random(seed)} % 100 < holdoff);
         drive     = to_fpga[to_head];

@@ -14,27 +14,37 @@ in any cycle.
 
 The bus turns around as follows.  OE# falls one cycle before RD# falls, and
 the FPGA stops driving one cycle before OE# falls.  OE# rises one cycle
-before the FPGA drives, so the bus is never driven from both ends.  The
-bridge reads bytes into a four-byte receive buffer and lowers RD# only while
-the buffer has room for the byte of the next edge.  Responses pass through a
-four-byte transmit buffer.  The bus stays turned to the FPGA for the whole
-response of a read command.
+before the FPGA drives, so the bus is never driven from both ends.  The bus
+stays turned to the FPGA for the whole response of a read command.
 
-The ``host_bridge`` ports are listed below.  The I/O buffer of ``usb_data``
-is placed in the I/O ring.
+Every synchronous pin of the FIFO is registered in its I/O cell.  A strobe
+set by the host bridge reaches the pin one cycle later, and RXF#, TXE# and
+data reach the host bridge one cycle after the edge at which the bridge
+showed them.  The host bridge pairs each RD# and WR# at the pin with the RXF#
+or TXE# of the same edge, so a byte is counted exactly when it moves.  It
+reads bytes into a four-byte receive buffer and lowers RD# only while the
+buffer has room for the byte of that strobe and for those of the two strobes
+still on their way.  Responses pass through a four-byte transmit buffer.
+WR# is lowered for one cycle at a time, and the next strobe waits until the
+TXE# of the last one has been seen, because an earlier strobe could deliver
+a byte after one that the bridge refused.  The FPGA therefore sends at most
+one byte every three host cycles (20 MB/s) and receives one byte per cycle.
+
+The ``host_bridge`` ports are listed below.  The I/O buffers and registers of
+the FIFO pins are placed in the I/O ring (``usb_io``).
 
 ==================  =====  =========  ===========================================
 Port                Width  Direction  Function
 ==================  =====  =========  ===========================================
 clk, rst_n          1      in         host clock (usb_clk) and host reset
-usb_data_in         8      in         data from the bus
-usb_data_out        8      out        data to the bus
-usb_data_oe         1      out        drive ``usb_data``
-usb_rxf_n           1      in         RXF#
-usb_txe_n           1      in         TXE#
-usb_rd_n            1      out        RD#
-usb_wr_n            1      out        WR#
-usb_oe_n            1      out        OE#
+usb_data_in         8      in         data from the bus, one I/O register late
+usb_data_out        8      out        data to the bus, at the pins one cycle later
+usb_data_oe         1      out        drive ``usb_data``, at the pins one cycle later
+usb_rxf_n           1      in         RXF#, one I/O register late
+usb_txe_n           1      in         TXE#, one I/O register late
+usb_rd_n            1      out        RD#, at the pin one cycle later
+usb_wr_n            1      out        WR#, at the pin one cycle later
+usb_oe_n            1      out        OE#, at the pin one cycle later
 hreq .. hstatus     -      -          host handshake (Unit Interfaces, Host
                                       handshake)
 core_rst_n          1      in         core reset, asynchronous

@@ -21,8 +21,12 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --textcfg "$out/ioring_top.config" \
     --report "$out/report.json" \
     --placed-svg "$out/placed.svg" \
+    --write "$out/routed.json" \
     -l "$out/pnr.log"
 
 ecppack --input "$out/ioring_top.config" --bit "$out/ioring_top.bit"
+
+../io_cells_check.py "$out/routed.json" "$out/pnr.log"
+"$here/placement_png.py" "$out/placed.svg" "$out/ioring.png"
 
 "$here/fmax_verdict.py" "$out/report.json" clk_sys clk_core clk_link clk_host clk_sup clk_cap_l clk_cap_r

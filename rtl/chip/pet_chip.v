@@ -311,11 +311,8 @@ module pet_chip #(
         .rbus_wdata            (rbus_wdata),
         .sup_rbus_ack          (sup_rbus_ack),
         .sup_rbus_rdata        (sup_rbus_rdata),
-        .sup_rbus_status       (sup_rbus_status)
+        .sup_rbus_status       (sup_rbus_status),
+        .any_flag              (any_flag)
     );
-
-    // The supervisor has no sticky-flag output yet, so the board LED for
-    // flags stays dark.
-    assign any_flag = 1'b0;
 
 endmodule

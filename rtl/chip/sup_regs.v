@@ -34,7 +34,9 @@ module sup_regs (
     output wire [16:0]  settings,
     output reg          reset_request,
     output reg  [4:0]   reset_bits,
-    input  wire         reset_ready
+    input  wire         reset_ready,
+
+    output wire         any_flag
 );
 
     localparam [31:0] ID_VALUE      = 32'h5045_5431;
@@ -158,6 +160,8 @@ module sup_regs (
         else
             flags <= (flags & ~flag_clear) | flag_set;
     end
+
+    assign any_flag = |flags;
 
     // ---- counters ----------------------------------------------------------
     reg  [31:0] loss_count, mismatch_count, ignored_count, missing_count;

@@ -69,7 +69,8 @@ module supervisor #(
     input  wire [31:0]  rbus_wdata,
     output wire         sup_rbus_ack,
     output wire [31:0]  sup_rbus_rdata,
-    output wire [2:0]   sup_rbus_status
+    output wire [2:0]   sup_rbus_status,
+    output wire         any_flag
 );
 
     // ========================================================================
@@ -366,7 +367,8 @@ module supervisor #(
         .time_update(time_core_valid), .time_data(time_core_data), .armed(armed_core),
         .arm_request(arm_request), .arm_time(arm_time_core), .arm_ready(arm_ready),
         .settings(settings_core),
-        .reset_request(reset_request), .reset_bits(reset_bits), .reset_ready(reset_ready));
+        .reset_request(reset_request), .reset_bits(reset_bits), .reset_ready(reset_ready),
+        .any_flag(any_flag));
 
     // seal_buffer is carried with seal_req for the recorder's own use
     wire seal_buffer_unused = seal_buffer;

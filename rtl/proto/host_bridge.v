@@ -5,7 +5,7 @@ module host_bridge (
     input  wire        clk,
     input  wire        rst_n,
 
-    // USB bridge FIFO pins, buffer in the I/O ring
+    // USB bridge FIFO pins, one I/O cell register away
     input  wire [7:0]  usb_data_in,
     output reg  [7:0]  usb_data_out,
     output reg         usb_data_oe,
@@ -61,11 +61,34 @@ module host_bridge (
         if (!rst_n) core_run <= 1'b0;
         else        core_run <= core_run_sync;
 
+    // ---- strobes as the bridge sees them -----------------------------------
+    // The strobe registers here reach the pins through the output registers
+    // of the I/O cells, and RXF#, TXE# and data come back through the input
+    // registers.  The pin copies below line up each strobe with the flag that
+    // the bridge showed at the same edge, so a byte counts exactly when the
+    // bridge moved it.
+    reg rd_pin, wr_pin;
+    reg rd_seen, wr_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_pin  <= 1'b1;
+            wr_pin  <= 1'b1;
+            rd_seen <= 1'b1;
+            wr_seen <= 1'b1;
+        end else begin
+            rd_pin  <= usb_rd_n;
+            wr_pin  <= usb_wr_n;
+            rd_seen <= rd_pin;
+            wr_seen <= wr_pin;
+        end
+    end
+
     // ---- receive FIFO ------------------------------------------------------
     reg  [7:0] rx_mem [0:3];
     reg  [1:0] rx_head, rx_tail;
     reg  [2:0] rx_count;
-    wire       rx_take = !usb_rd_n && !usb_rxf_n;
+    wire       rx_take = !rd_seen && !usb_rxf_n;
     wire       rx_pop;
     wire [7:0] rx_byte = rx_mem[rx_head];
     wire       rx_has  = (rx_count != 3'd0);
@@ -76,13 +99,18 @@ module host_bridge (
     end
 
     // ---- transmit FIFO -----------------------------------------------------
+    // The head byte leaves only when the bridge has taken it.  A strobe is
+    // sent only when no other strobe is on its way, because a later byte
+    // must never reach the bridge after one it refused.
     reg  [7:0] tx_mem [0:3];
     reg  [1:0] tx_head, tx_tail;
     reg  [2:0] tx_count;
     wire       tx_push;
     wire [7:0] tx_byte;
-    wire       tx_room = (tx_count != 3'd4);
-    wire       tx_taken = !usb_wr_n && !usb_txe_n;
+    wire       tx_room  = (tx_count != 3'd4);
+    wire       tx_taken = !wr_seen && !usb_txe_n;
+    wire       tx_idle  = usb_wr_n && wr_pin;
+    wire [1:0] tx_next  = tx_taken ? tx_head + 1'b1 : tx_head;
     wire       tx_load;
 
     always @(posedge clk) begin
@@ -93,7 +121,8 @@ module host_bridge (
     // ---- bus direction -----------------------------------------------------
     // OE# is raised one cycle before the FPGA drives, and the FPGA releases
     // one cycle before OE# falls, so the data bus is never driven from both
-    // ends.  RD# follows OE# by one cycle.
+    // ends.  RD# follows OE# by one cycle.  Every strobe and the drive enable
+    // pass the same I/O register, so these distances hold at the pins.
     localparam [2:0] BUS_RX_OE  = 3'd0;
     localparam [2:0] BUS_RX     = 3'd1;
     localparam [2:0] BUS_TX_GAP = 3'd2;
@@ -102,11 +131,16 @@ module host_bridge (
 
     reg  [2:0] bus;
     wire       tx_phase;
-    assign     tx_load = (bus == BUS_TX) && (tx_count != 3'd0) && (usb_wr_n || tx_taken);
-    wire       tx_busy  = (tx_count != 3'd0) || !usb_wr_n;
+    assign     tx_load = (bus == BUS_TX) && tx_idle && (tx_count != {2'b00, tx_taken});
+    wire       tx_busy = (tx_count != 3'd0) || !tx_idle;
 
     wire [2:0] rx_count_next = rx_count + {2'b00, rx_take} - {2'b00, rx_pop};
-    wire [2:0] tx_count_next = tx_count + {2'b00, tx_push} - {2'b00, tx_load};
+    wire [2:0] tx_count_next = tx_count + {2'b00, tx_push} - {2'b00, tx_taken};
+
+    // RD# goes low only if the buffer has room for this strobe's byte and
+    // for those of the two strobes already on their way to the pins.
+    wire [2:0] rx_promised = rx_count_next + {2'b00, !usb_rd_n} + {2'b00, !rd_pin};
+    wire       rx_room     = (rx_promised < 3'd4);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -129,16 +163,14 @@ module host_bridge (
             rx_count <= rx_count_next;
 
             // transmit side
-            if (tx_push) tx_tail <= tx_tail + 1'b1;
-            if (tx_load) begin
-                tx_head      <= tx_head + 1'b1;
-                usb_data_out <= tx_mem[tx_head];
-            end
+            if (tx_push)  tx_tail <= tx_tail + 1'b1;
+            if (tx_taken) tx_head <= tx_head + 1'b1;
+            if (tx_load)  usb_data_out <= tx_mem[tx_next];
             tx_count <= tx_count_next;
 
             case (bus)
                 BUS_RX_OE: begin
-                    usb_rd_n <= !(rx_count_next < 3'd4);
+                    usb_rd_n <= !rx_room;
                     bus      <= BUS_RX;
                 end
                 BUS_RX: begin
@@ -147,7 +179,7 @@ module host_bridge (
                         usb_rd_n <= 1'b1;
                         bus      <= BUS_TX_GAP;
                     end else begin
-                        usb_rd_n <= !(rx_count_next < 3'd4);
+                        usb_rd_n <= !rx_room;
                     end
                 end
                 BUS_TX_GAP: begin
@@ -155,10 +187,7 @@ module host_bridge (
                     bus         <= BUS_TX;
                 end
                 BUS_TX: begin
-                    if (tx_load)
-                        usb_wr_n <= 1'b0;
-                    else if (tx_taken)
-                        usb_wr_n <= 1'b1;
+                    usb_wr_n <= !tx_load;
                     if (!tx_busy && !tx_push && !tx_phase) begin
                         usb_data_oe <= 1'b0;
                         bus         <= BUS_RX_GAP;

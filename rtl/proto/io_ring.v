@@ -338,23 +338,24 @@ module io_ring #(
     // ========================================================================
     // USB FIFO
     // ========================================================================
-    genvar bit_index;
-    generate
-        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : g_usb_data
-            BB u_bb (
-                .I (usb_data_out[bit_index]),
-                .T (!usb_data_oe),
-                .O (usb_data_in[bit_index]),
-                .B (usb_data[bit_index])
-            );
-        end
-    endgenerate
+    usb_io u_usb_io (
+        .clk       (clk_host),
+        .usb_data  (usb_data),
+        .usb_rxf_n (usb_rxf_n),
+        .usb_txe_n (usb_txe_n),
+        .usb_rd_n  (usb_rd_n),
+        .usb_wr_n  (usb_wr_n),
+        .usb_oe_n  (usb_oe_n),
+        .data_in   (usb_data_in),
+        .data_out  (usb_data_out),
+        .data_oe   (usb_data_oe),
+        .rxf_n_in  (usb_rxf_n_in),
+        .txe_n_in  (usb_txe_n_in),
+        .rd_n_out  (usb_rd_n_out),
+        .wr_n_out  (usb_wr_n_out),
+        .oe_n_out  (usb_oe_n_out)
+    );
 
-    IB u_rxf_ib  (.I(usb_rxf_n),      .O(usb_rxf_n_in));
-    IB u_txe_ib  (.I(usb_txe_n),      .O(usb_txe_n_in));
-    OB u_rd_ob   (.I(usb_rd_n_out),   .O(usb_rd_n));
-    OB u_wr_ob   (.I(usb_wr_n_out),   .O(usb_wr_n));
-    OB u_oe_ob   (.I(usb_oe_n_out),   .O(usb_oe_n));
     OB u_siwu_ob (.I(usb_siwu_n_out), .O(usb_siwu_n));
 
     // ========================================================================

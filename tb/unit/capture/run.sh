@@ -32,6 +32,7 @@ iverilog -g2012 -Wall -Wno-timescale -Wno-implicit-dimensions -o "$out/tb_captur
     "$root"/rtl/proto/capture_*.v \
     "$root/rtl/proto/adc_capture.v" \
     "$root/rtl/proto/adc_spi.v" \
+    "$root/rtl/proto/usb_io.v" \
     "$root/rtl/proto/io_ring.v" \
     "$root/tb/adc_model.v" \
     "$here/tb_capture.v" > "$out/iverilog.log" 2>&1 || { cat "$out/iverilog.log"; exit 1; }

@@ -10,10 +10,12 @@ out=$root/build/host/unit
 mkdir -p "$out"
 cd "$root"
 
-# host bridge, without and with USB flow control
+# host bridge behind the pin registers, without and with USB flow control
+usb_cells="sim/ecp5/BB.v sim/ecp5/IB.v sim/ecp5/OB.v sim/ecp5/DELAYG.v sim/ecp5/IFS1P3BX.v sim/ecp5/IFS1P3DX.v
+           sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v"
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_host.vvp" -s tb_host \
-    tb/unit/host/tb_host.v tb/usb_host_model.v rtl/proto/host_bridge.v rtl/chip/reg_port.v \
-    rtl/common/cdc_sync2.v
+    tb/unit/host/tb_host.v tb/usb_host_model.v rtl/proto/usb_io.v rtl/proto/host_bridge.v rtl/chip/reg_port.v \
+    rtl/common/cdc_sync2.v $usb_cells
 for holdoff in 0 40; do
     vvp -n "$out/tb_host.vvp" +usb_holdoff=$holdoff +usb_seed=$((holdoff + 3)) > "$out/host_$holdoff.log"
     grep -E "FAIL|tb_host|usb_host_model: script" "$out/host_$holdoff.log" | head -40
@@ -23,8 +25,8 @@ done
 
 # the same test under Verilator, as the top-level testbench may use it
 verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_host \
-    -Mdir "$out/verilator" tb/unit/host/tb_host.v tb/usb_host_model.v rtl/proto/host_bridge.v \
-    rtl/chip/reg_port.v rtl/common/cdc_sync2.v > "$out/verilator_build.log" 2>&1 \
+    -Mdir "$out/verilator" tb/unit/host/tb_host.v tb/usb_host_model.v rtl/proto/usb_io.v rtl/proto/host_bridge.v \
+    rtl/chip/reg_port.v rtl/common/cdc_sync2.v $usb_cells > "$out/verilator_build.log" 2>&1 \
     || { tail -20 "$out/verilator_build.log"; echo "run.sh: Verilator build failed" >&2; exit 1; }
 "$out/verilator/Vtb_host" +usb_holdoff=25 +usb_seed=9 > "$out/host_verilator.log"
 grep -E "FAIL|tb_host|usb_host_model: script" "$out/host_verilator.log" | head -40

@@ -15,14 +15,22 @@ module tb_host;
     wire       usb_clk;
     wire [7:0] usb_data;
     wire       usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n;
-    wire [7:0] usb_data_out;
+    wire [7:0] usb_data_in, usb_data_out;
     wire       usb_data_oe;
+    wire       rxf_n_in, txe_n_in, rd_n_out, wr_n_out, oe_n_out;
 
     usb_host_model #(.SCRIPT("tests/cases/host/host_unit.txt")) model (
         .usb_clk(usb_clk), .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
         .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n));
 
-    assign usb_data = usb_data_oe ? usb_data_out : 8'bz;
+    // pins registered in their I/O cells, as on the board
+    usb_io pins (
+        .clk(usb_clk),
+        .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
+        .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
+        .data_in(usb_data_in), .data_out(usb_data_out), .data_oe(usb_data_oe),
+        .rxf_n_in(rxf_n_in), .txe_n_in(txe_n_in),
+        .rd_n_out(rd_n_out), .wr_n_out(wr_n_out), .oe_n_out(oe_n_out));
 
     // ---- DUT ---------------------------------------------------------------
     wire        hreq, hwrite, hack;
@@ -33,9 +41,9 @@ module tb_host;
 
     host_bridge bridge (
         .clk(usb_clk), .rst_n(host_rst_n),
-        .usb_data_in(usb_data), .usb_data_out(usb_data_out), .usb_data_oe(usb_data_oe),
-        .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n), .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n),
-        .usb_oe_n(usb_oe_n),
+        .usb_data_in(usb_data_in), .usb_data_out(usb_data_out), .usb_data_oe(usb_data_oe),
+        .usb_rxf_n(rxf_n_in), .usb_txe_n(txe_n_in), .usb_rd_n(rd_n_out), .usb_wr_n(wr_n_out),
+        .usb_oe_n(oe_n_out),
         .hreq(hreq), .haddr(haddr), .hwrite(hwrite), .hwdata(hwdata),
         .hack(hack), .hrdata(hrdata), .hstatus(hstatus), .core_rst_n(core_rst_n),
         .host_clk_alive(alive));

@@ -49,8 +49,12 @@ that each figure comes from.  Run records are in `runs/`.
 4. The arc of the alignment cut rests on the simulation models' delays and
    the routed crossing delays; it has not been measured on a board.
 5. The edge-clock placement of both ADC sides and the link relies on the
-   packing order of nextpnr-ecp5 0.11.1 (`runs/ioring.md`).
-6. On-chip LVDS termination is not enabled.
+   packing order of nextpnr-ecp5 0.11.1, which ignores placement
+   constraints on these cells; `flow/io_cells_check.py` fails every pack
+   whose assignment differs from the clock plan (`runs/ioring.md`).
+6. The USB FIFO budget and the on-chip LVDS termination rest on data sheet
+   figures marked [A] in `doc/pinout.rst`, not yet confirmed against the
+   current data sheet revisions, and neither has been measured on a board.
 7. Two core rules are not in the bit-exact model because they depend on
    timing: requests are rejected while the event builder's output queue is
    full, and an event whose window expires before its grant is dropped and
@@ -73,7 +77,7 @@ that each figure comes from.  Run records are in `runs/`.
     is lost rather than repeated.  A core reset forced through
     RESET_CONTROL must start at least 50 ns after the write's answer.
 13. The ADC read-back path (SPI MISO) has no reader, so synthesis removes it.
-    Status LED 2 is tied low and the USB SIWU# output high.
+    The USB SIWU# output is held high, as the interface specification says.
 14. The power-on reset comes from a counter that relies on the flop values
     loaded at configuration.
 15. The speed-bridge liveness runs are limited to two losses or resets; no

@@ -92,6 +92,64 @@ dedicated input pins.  ecppack wrote a bitstream for every routed run.  The
 placement of run 6 is shown in `ioring.png` (used bels red): the capture
 fabric sits between the two ADC edges.
 
+## Run 7: placement constraints on the edge clock cells
+
+To fix the edge clocks by constraint, the synthesized I/O ring (the RTL of
+run 8, then still with a reset on the USB I/O registers) was given BEL
+attributes that swap the right side (u_div_b on CLKDIV1, u_div_link on
+CLKDIV0, u_eclk_link on ECLKSYNC0_BK2) and packed again with `--pack-only`.  nextpnr-ecp5 0.11.1 printed no warning and put every cell
+back where its packing order leads:
+
+```
+CLKDIVF   u_io_ring.u_div_b      X126/Y46/CLKDIV0
+CLKDIVF   u_io_ring.u_div_link   X126/Y46/CLKDIV1
+ECLKSYNCB u_io_ring.u_eclk_link  X126/Y46/ECLKSYNC1_BK2
+```
+
+The packer sets the site of ECLKBRIDGECS, ECLKSYNCB and CLKDIVF while it
+promotes the edge clocks and overwrites a user BEL, so no constraint in the
+RTL or the LPF can hold them.  Fix: `flow/io_cells_check.py` reads the
+packed netlist and the log and fails unless every promotion and every
+CLKDIVF matches the clock plan; it runs in the CI pack step and in this
+flow.  Swapping the two bank 2 promotion lines of a log made it fail with
+`bank 2 ECLK0: eclk_link, clock plan eclk_b`.
+
+## Run 8: USB registers in the IOLOGIC, LVDS termination
+
+The USB FIFO pins are now registered in their I/O cells (`usb_io`, with
+the zero-hold input delay on RXF#, TXE# and data), and every LVDS input has
+`DIFFRESISTOR=100`.  Command: `flow/ioring/run.sh 1`, which now also writes
+the routed netlist, runs `flow/io_cells_check.py` and draws `ioring.png`.
+The check failed at first because the routed netlist carries placement as
+NEXTPNR_BEL rather than BEL; after that fix it passed on the same run:
+
+```
+usb:   13 of 13 pins with their registers in the IOLOGIC
+eclk:  5 edge clock promotions and 3 CLKDIVF checked against the clock plan
+```
+
+ecppack wrote the bitstream, and the text configuration holds
+`PIOx.DIFFRESISTOR 100` for all 38 LVDS inputs.  The figures of run 6 and
+run 8 are listed below.
+
+| Run | cap_l MHz | cap_r MHz | sys MHz | host MHz | LUT4  | FF    | IOLOGIC | SIOLOGIC |
+|-----|-----------|-----------|---------|----------|-------|-------|---------|----------|
+| 6   | 160.03    | 167.59    | 194.06  | 252.78   | 8,517 | 3,551 | 37      | -        |
+| 8   | 166.78    | 168.46    | 210.66  | 212.72   | 8,417 | 3,552 | 37      | 13       |
+
+Run 6 printed no SIOLOGIC line in its summary; the USB pins then had no
+registers in their I/O cells.  The edge clock promotion is unchanged:
+
+```
+Info: Promoted 'u_io_ring.eclk_a' to bank 7 ECLK1.
+Info: Promoted 'u_io_ring.eclk_a' to bank 6 ECLK1.
+Info: Promoted 'u_io_ring.eclk_b' to bank 2 ECLK0.
+Info: Promoted 'u_io_ring.eclk_b' to bank 3 ECLK0.
+Info: Promoted 'u_io_ring.eclk_link' to bank 2 ECLK1.
+```
+
+`ioring.png` is the placement of run 8.
+
 ## Not checked
 
 * No bitstream was loaded on a board.  The edge clock insertion delays and
@@ -101,5 +159,5 @@ fabric sits between the two ADC edges.
 * sys90 has no entry in the fmax report, because no path starts and ends on
   it; its crossings to sys are listed in the clock plan from the cross-domain
   path reports, which nextpnr prints but does not check.
-* Only seed 1 was run.  The on-chip LVDS input termination is not enabled and
-  was not tried.
+* Only seed 1 was run.  The on-chip termination was written into the
+  bitstream but not measured.
