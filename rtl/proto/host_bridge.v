@@ -142,6 +142,17 @@ module host_bridge (
     wire [2:0] rx_promised = rx_count_next + {2'b00, !usb_rd_n} + {2'b00, !rd_pin};
     wire       rx_room     = (rx_promised < 3'd4);
 
+    // Strobes and drive start inactive, as the configuration leaves them.
+    // A Verilator run starts every flop at zero and sees no reset edge at time
+    // zero, so without these values the pin registers take one cycle of
+    // active strobes before the first reset edge.
+    initial begin
+        usb_oe_n    = 1'b1;
+        usb_rd_n    = 1'b1;
+        usb_wr_n    = 1'b1;
+        usb_data_oe = 1'b0;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bus          <= BUS_RX_GAP;

@@ -28,10 +28,12 @@ verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMO
     -Mdir "$out/verilator" tb/unit/host/tb_host.v tb/usb_host_model.v rtl/proto/usb_io.v rtl/proto/host_bridge.v \
     rtl/chip/reg_port.v rtl/common/cdc_sync2.v $usb_cells > "$out/verilator_build.log" 2>&1 \
     || { tail -20 "$out/verilator_build.log"; echo "run.sh: Verilator build failed" >&2; exit 1; }
-"$out/verilator/Vtb_host" +usb_holdoff=25 +usb_seed=9 > "$out/host_verilator.log"
-grep -E "FAIL|tb_host|usb_host_model: script" "$out/host_verilator.log" | head -40
-grep -q "^tb_host: passed" "$out/host_verilator.log" \
-    || { echo "run.sh: host bridge test failed under Verilator" >&2; exit 1; }
+for holdoff in 0 25; do
+    "$out/verilator/Vtb_host" +usb_holdoff=$holdoff +usb_seed=9 > "$out/host_verilator_$holdoff.log"
+    grep -E "FAIL|tb_host|usb_host_model: script" "$out/host_verilator_$holdoff.log" | head -40
+    grep -q "^tb_host: passed" "$out/host_verilator_$holdoff.log" \
+        || { echo "run.sh: host bridge test failed under Verilator, hold-off $holdoff %" >&2; exit 1; }
+done
 
 # trace capture against its cycle model
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_trace.vvp" -s tb_trace \
