@@ -134,6 +134,8 @@ Address  Name                    Counts
                                  its grant (a long link stall)
 0x002E   UPDATE_IGNORED_COUNT    samples with seg_update ignored, less than 64 samples
                                  after the last applied one
+0x002F   MARKERS_LOST            segment markers lost because the sample queue was full
+                                 (a long link stall)
 0x0040   EDGE_COUNT[16]          triggers suppressed at a segment edge
 0x0050   PILEUP_COUNT[16]        crossings during a pending trigger
 0x0060   BUSY_COUNT[16]          requests rejected by admission
@@ -190,6 +192,8 @@ Counter write and increment in one cycle     the counter is cleared and the incr
 FLAGS write-one-to-clear and a new flag in   the flag stays set
 one cycle
 SYNC_ARM and a sync check on one pulse       the load wins and no check is made
-RESET_CONTROL bit for core                   the write completes with OK, then the core resets
+RESET_CONTROL bit for core                   the write completes with OK, then the core resets; the answer
+                                             stands even when the reset starts in the first core cycle
+                                             after it
 Any access while core is in reset            RESET, not done
 ===========================================  ===============================================================

@@ -56,8 +56,8 @@ main() {
     [[ -f $scenario ]] || { echo "top_sim: no scenario $scenario" >&2; exit 1; }
     [[ -x $petmodel ]] || { echo "top_sim: $petmodel is missing (make -C model)" >&2; exit 1; }
 
-    stimulus=""; host=""; config=""; events=""; tb_args=""; check_args=""
-    min_segments=1; min_records=1
+    stimulus=""; host=""; config=""; events=""; tb_args=""; check_args=""; counts=""
+    min_segments=1; min_records=1; min_lost=0
     while read -r key value; do
         [[ -z $key || $key == \#* ]] && continue
         case $key in
@@ -69,6 +69,8 @@ main() {
             check)        check_args=$value ;;
             min_segments) min_segments=$value ;;
             min_records)  min_records=$value ;;
+            counts)       counts=$value ;;
+            min_lost)     min_lost=$value ;;
             *) echo "top_sim: unknown key '$key' in $scenario" >&2; exit 1 ;;
         esac
     done < "$scenario"
@@ -125,6 +127,12 @@ main() {
     fi
     read -r stamps_checked stamps_wrong <<< "$stamps"
 
+    # counters the host script reported, for the checker's accounting
+    if [[ -n $counts ]]; then
+        sed -n 's/^usb_host_model: report \([A-Z_]*\) \([0-9]*\)$/\1 \2/p' "$rundir/sim.log" > "$rundir/counts.txt"
+        check_args="$check_args --counts $rundir/counts.txt"
+    fi
+
     # link stream against the model
     check_status=0
     $petmodel check --stim "$rundir/stim.hex" --config "$config" --link "$rundir/link.bits" $check_args \
@@ -152,6 +160,16 @@ main() {
     elif (( segments < min_segments || records < min_records )); then
         echo "top_sim: $segments segments and $records records, expected at least $min_segments and $min_records" >&2
         verdict=1
+    fi
+    if [[ -n $counts ]]; then
+        lost=$(sed -n 's/^MARKERS_LOST \([0-9]*\)$/\1/p' "$rundir/counts.txt")
+        if [[ -z $lost ]]; then
+            echo "top_sim: the host script reported no MARKERS_LOST" >&2; verdict=1
+        elif (( lost < min_lost )); then
+            echo "top_sim: MARKERS_LOST $lost, expected at least $min_lost" >&2; verdict=1
+        fi
+    elif (( min_lost > 0 )); then
+        echo "top_sim: min_lost needs the counts key" >&2; verdict=1
     fi
     echo "top_sim: $case on $simulator with the $lib set: $([[ $verdict == 0 ]] && echo pass || echo FAIL)"
     exit $verdict

@@ -385,5 +385,77 @@ remark bits.txt bits_marker_lost.txt lost
 must_fail marker_not_sent_again "mismatch|missing|discarded" \
     "$petmodel" check --stim stim.hex --config config.txt --link bits_marker_lost.txt --cut-frames
 
+# ----------------------------------------------------------------------------
+# Accounting against the counters read at the end
+# ----------------------------------------------------------------------------
+# counts FILE EXPECTED [NAME=VALUE...]: counters that match the expected list
+# since its last core reset, with the given ones changed
+counts() {
+    python3 - "$@" <<'PY'
+import sys
+out, expected, changes = sys.argv[1], sys.argv[2], sys.argv[3:]
+items = [line.split() for line in open(expected) if line.strip() and not line.startswith('#')]
+first = max(i for i, (tag, value) in enumerate(items) if tag == 'M' and int(value, 16) & 0x40)
+markers = sum(1 for tag, _ in items[first:] if tag == 'M')
+records = sum(1 for tag, _ in items[first:] if tag == 'R')
+values = {'MARKERS_SENT': markers, 'MARKERS_LOST': 0, 'SEGMENTS_REPLAYED': markers,
+          'UPDATE_IGNORED_COUNT': 0, 'RECORDS_SENT': records, 'RECORDS_ABORTED': 0,
+          'OVERRUN_COUNT': 0, 'REQUEST_COUNT': records, 'BUSY_COUNT': 0}
+for change in changes:
+    name, value = change.split('=')
+    if value:
+        values[name] = int(value)
+    else:
+        del values[name]
+with open(out, 'w') as handle:
+    for name, value in values.items():
+        handle.write(f"{name} {value}\n")
+PY
+}
+counts counts_good.txt expected.txt
+if "$petmodel" check --stim stim.hex --config config.txt --link bits.txt --counts counts_good.txt > counts_good.log 2>&1 &&
+    [ "$(grep -c '^check: accounting holds' counts_good.log)" -eq 5 ]; then
+    pass "accounting of the round trip holds"
+else
+    fail "accounting of the round trip"; cat counts_good.log
+fi
+replayed=$(sed -n 's/^SEGMENTS_REPLAYED //p' counts_good.txt)
+counts counts_lost.txt expected.txt SEGMENTS_REPLAYED=$((replayed + 1)) MARKERS_LOST=1
+if "$petmodel" check --stim stim.hex --config config.txt --link bits.txt --counts counts_lost.txt > counts_lost.log 2>&1; then
+    pass "a segment counted in MARKERS_LOST is accounted for"
+else
+    fail "a segment counted in MARKERS_LOST"; cat counts_lost.log
+fi
+counts counts_missing_segment.txt expected.txt SEGMENTS_REPLAYED=$((replayed + 1))
+must_fail segment_without_count "accounting FAILS: .* markers received \\+ MARKERS_LOST 0" \
+    "$petmodel" check --stim stim.hex --config config.txt --link bits.txt --counts counts_missing_segment.txt
+requests=$(sed -n 's/^REQUEST_COUNT //p' counts_good.txt)
+counts counts_missing_record.txt expected.txt REQUEST_COUNT=$((requests + 1))
+must_fail record_without_count "accounting FAILS: .* REQUEST_COUNT $((requests + 1))" \
+    "$petmodel" check --stim stim.hex --config config.txt --link bits.txt --counts counts_missing_record.txt
+counts counts_short.txt expected.txt BUSY_COUNT=
+must_fail counts_without_busy "has no BUSY_COUNT" \
+    "$petmodel" check --stim stim.hex --config config.txt --link bits.txt --counts counts_short.txt
+
+# a record removed after the last core reset, as if admission had rejected
+# it: a mismatch without counts, an ordered subset charged to BUSY_COUNT with
+# them, and a failure when no counter covers it
+items=$(wc -l < expected.txt)
+awk -v skip=$((items - 3)) 'NR != skip' expected.txt > expected_rejected.txt
+[ "$(sed -n "$((items - 3))p" expected.txt | cut -c1)" = R ] || fail "the removed item is not a record"
+"$petmodel" encode --expected expected_rejected.txt --out bits_rejected.txt > /dev/null || fail "encode"
+must_fail rejected_without_counts "missing, model" \
+    "$petmodel" check --stim stim.hex --config config.txt --link bits_rejected.txt
+counts counts_rejected.txt expected_rejected.txt BUSY_COUNT=1
+if "$petmodel" check --stim stim.hex --config config.txt --link bits_rejected.txt --counts counts_rejected.txt \
+        > counts_rejected.log 2>&1 && grep -q "1 spans compared as subsets, 1 model records not received" counts_rejected.log; then
+    pass "a rejected record is charged to BUSY_COUNT"
+else
+    fail "a rejected record charged to BUSY_COUNT"; cat counts_rejected.log
+fi
+counts counts_rejected_uncounted.txt expected_rejected.txt
+must_fail rejected_uncounted "accounting FAILS: 1 spans compared as subsets" \
+    "$petmodel" check --stim stim.hex --config config.txt --link bits_rejected.txt --counts counts_rejected_uncounted.txt
+
 echo "selftest: $failures failures"
 [ "$failures" -eq 0 ]

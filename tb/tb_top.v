@@ -101,6 +101,8 @@ module tb_top #(
     //   osc_ppm    PPM    oscillator offset from now on
     //   frame_error_a N   N bit errors on the frame lane of ADC A (_b for B)
     //   drift_a    NS     output delay drift of ADC A in ns per us (_b for B)
+    //   link_reset US     hold the link reset request for US microseconds
+    //   fifo_refuse US    the link FIFO refuses writes for US microseconds
     wire           usb_clk;
     reg [8*32-1:0]  event_name;
     real           event_delay, event_value;
@@ -140,7 +142,8 @@ module tb_top #(
                         $fatal(1, "tb: unparsed line in %0s near event %0d", events_file, event_count);
                     end else if (event_name != "sys_stop" && event_name != "sync_drop" && event_name != "sync_noise" &&
                                  event_name != "osc_ppm" && event_name != "frame_error_a" &&
-                                 event_name != "frame_error_b" && event_name != "drift_a" && event_name != "drift_b") begin
+                                 event_name != "frame_error_b" && event_name != "drift_a" && event_name != "drift_b" &&
+                                 event_name != "link_reset" && event_name != "fifo_refuse") begin
                         $fatal(1, "tb: unknown event %0s in %0s", event_name, events_file);
                     end else begin
                         event_triggers[event_count] = event_trigger;
@@ -184,6 +187,16 @@ module tb_top #(
                 u_adc_b.frame_error_count = $rtoi(event_value);
             end else if (event_name == "drift_a") begin
                 u_adc_a.drift_per_us = event_value;
+            end else if (event_name == "link_reset") begin
+                // the request passes the supervisor's flop and reset synchronizer
+                force dut.u_pet_chip.u_supervisor.link_rst_req_n = 1'b0;
+                #(event_value * 1000.0);
+                release dut.u_pet_chip.u_supervisor.link_rst_req_n;
+            end else if (event_name == "fifo_refuse") begin
+                // forced at its driver, so the core and the FIFO see the same level
+                force dut.u_pet_chip.u_link_tx.u_fifo.wr_ready = 1'b0;
+                #(event_value * 1000.0);
+                release dut.u_pet_chip.u_link_tx.u_fifo.wr_ready;
             end else begin
                 u_adc_b.drift_per_us = event_value;
             end

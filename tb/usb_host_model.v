@@ -22,6 +22,8 @@
 //   expect_status CODE [DONE]     trailer of the next command must carry CODE
 //                                 (and DONE words); CODE "any" skips the check
 //   event N                       sets event_code to N and counts event_count
+//   report NAME ADDR N            reads N words from ADDR upward and prints
+//                                 their sum as "report NAME VALUE"
 //   log TEXT                      prints TEXT
 //
 // Every command with a trailer expects status OK and all words done unless
@@ -364,6 +366,7 @@ module usb_host_model #(
 
     // ---- script runner -----------------------------------------------------
     integer    fd, i, bit_number, value, timeout, start, status_word;
+    reg [63:0] report_sum;
     reg [31:0] addr;
     reg [8*64-1:0] name;
     reg [8*1024-1:0] file_name;
@@ -478,6 +481,24 @@ module usb_host_model #(
                             if (parse_ok) begin
                                 event_code  = value;
                                 event_count = event_count + 1;
+                            end
+                        end else if (name == "report" && tokens == 4) begin
+                            addr  = token_hex(2);
+                            value = token_decimal(3);
+                            if (parse_ok && value >= 1 && value <= MAX_WORDS) begin
+                                send_header(8'h52, addr[15:0], value[15:0]);
+                                for (i = 0; i < value; i = i + 1) begin
+                                    receive_byte(b0); receive_byte(b1); receive_byte(b2); receive_byte(b3);
+                                    received[i] = {b0, b1, b2, b3};
+                                end
+                                receive_trailer(value);
+                                report_sum = 0;
+                                for (i = 0; i < value; i = i + 1) report_sum = report_sum + received[i];
+                                $write("usb_host_model: report ");
+                                for (i = 0; i < token_length[1]; i = i + 1) $write("%c", text[token_start[1] + i]);
+                                $write(" %0d\n", report_sum);
+                            end else begin
+                                parse_ok = 1'b0;
                             end
                         end else if (name == "log") begin
                             $write("usb_host_model: log:");

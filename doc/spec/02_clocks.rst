@@ -67,8 +67,9 @@ because nextpnr does not time paths between clock nets.  Each crossing is one
 of three kinds: a gray-pointer FIFO (``cdc_gray_fifo``), a four-phase level
 handshake with a bus held stable until acknowledged (``cdc_handshake_bus``),
 or a two-flop synchronizer on a level (``cdc_sync2``).  The bound for a
-handshake bus is that the held data settle within one destination period; for
-a gray pointer, that the pointer bits skew by less than one source period.
+handshake bus is that the held data settle within one destination period,
+and its status bit (Section 10) within one source period; for a gray pointer,
+that the pointer bits skew by less than one source period.
 The clock plan (``doc/clock_plan.rst``) lists every crossing with its kind,
 bound and worst routed delay.
 

@@ -131,6 +131,8 @@ its SYNC_ARM write and the pulse it names.
 STATUS bit 13 (SYNC_ARM pending) is set from the write until the pulse that
 uses the arm.  A sys reset cancels an arm that is waiting in sys or still
 crossing to it; the bit then clears without a load, and the host arms again.
+An arm written in the last sys cycles of the reset may reach sys after it
+(Section 10) and then stays pending, which the bit shows.
 A new SYNC_ARM while one is pending replaces its time.
 
 Time snapshot

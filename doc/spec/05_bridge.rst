@@ -240,7 +240,8 @@ one cycle after the access.  Read-only registers accept a write with status
 OK and ignore it.  A SEG_LENGTH value that is not a multiple of 16 from 64 to
 2,048 is refused with status REFUSED and leaves the register unchanged.
 CONTROL and SEG_LENGTH are sent to sys continuously through a handshake
-bus, so sys rebuilds them after its own reset within a few cycles.
+bus, so sys rebuilds them after its own reset within a few cycles, and a
+transfer answered RESET needs no action.
 
 =======  ===================  =======  ======================================================
 Address  Name                 Access   Content

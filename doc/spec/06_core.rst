@@ -229,9 +229,29 @@ the testbench fails if it does.  The deepest fill measured is 9 groups, with
 
 The event queue holds at most the events that BL counts plus the markers of
 their wait, far below 512 entries.  The deepest fill measured is 47 entries
-with BL at 48.  Note that a link FIFO that refuses writes for more than about
-34,000 samples fills the event queue with markers and then the sample queue,
-and later markers are lost.
+with BL at 48.
+
+A link FIFO that refuses writes for more than about 34,000 samples fills the
+event queue with markers (one per 64 samples at most, 511 entries) and then
+the sample queue.  A sample group that arrives while the sample queue holds
+32 groups is lost, and its marker is counted in MARKERS_LOST.  Such a group
+never holds an event.  The guard has rejected every request since the queue
+reached 24 groups, and the at most six groups with events that follow its
+late action leave the queue at 30 groups or fewer.  The samples of a lost
+group are still processed, so its triggers are counted in BUSY_COUNT.  The
+host accounts for every segment and record with the identities below, read
+after the link has drained.
+
+=========================================  =================================================
+Identity                                   Terms
+=========================================  =================================================
+markers received = MARKERS_SENT            good marker frames since the last core reset
+markers received + MARKERS_LOST =          every replayed segment gives one marker
+SEGMENTS_REPLAYED - UPDATE_IGNORED_COUNT
+records received = RECORDS_SENT            records in good record frames
+sum of REQUEST_COUNT = records received    every admitted event ends as a record, an aborted
++ RECORDS_ABORTED + OVERRUN_COUNT          record or an expired event
+=========================================  =================================================
 
 Expired events
 ~~~~~~~~~~~~~~
@@ -368,6 +388,7 @@ Access                                      Outcome
 Write to CONFIG_STATE or LIB_SLOTS_BUSY     ignored, status OK
 Read of OVERRUN_COUNT (0x002D)              events dropped at expiry (Section 6.7)
 Read of UPDATE_IGNORED_COUNT (0x002E)       seg_update samples ignored (Section 6.7)
+Read of MARKERS_LOST (0x002F)               markers lost at the full sample queue (Section 6.7)
 Read of CONFIG_COMMIT or the library        zero, status OK
 THRESHOLD write with invalid levels         refused (Section 6.1)
 Library write to a slot in use              refused, nothing written

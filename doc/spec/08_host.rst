@@ -99,20 +99,27 @@ RESET, and a pending access completes with status RESET.
 Each level is seen through ``cdc_sync2``.  The rules below make the exchange
 safe against a reset of either side.
 
-* The REQ view in core resets to 1 and the ACK view in host resets to 1, so
-  a side fresh from reset waits for the peer's level to be seen low.  A
-  request pending across a core reset is therefore never performed.
+* ACK and the REQ view in core are on the kept core reset, which is asserted
+  only with sup (Section 10).  A core reset therefore leaves an ACK that has
+  risen high until the host side has taken it and dropped REQ, so an access
+  answered before a core reset keeps its answer however soon the reset
+  follows.
+* After a core reset the core side takes a request only once it has seen
+  REQ low, and the ACK view in host resets to 1, so a side fresh from reset
+  waits for the peer's level to be seen low.  A request pending across a
+  core reset is therefore never performed.
 * The core reset view in host has one stage more than the ACK view, and an
-  ACK seen in the same cycle as the reset is taken.  The held answer
+  ACK seen in the same cycle as the reset is taken.  An ACK that rose before
+  the core reset is therefore seen no later than the reset.  The held answer
   registers in core and the held request registers in host have no reset, so
   a reset never changes a value the other side may be sampling.
 * An access answered RESET may have been performed before the reset (status
   RESET, done and then reset); no access is performed after its answer.
 
-A RESET_CONTROL write that resets core is answered OK only if the core reset
-is asserted at least 50 ns after ACK rises, the time the host side needs to
-see ACK.  A core reset must last at least three host cycles to be seen by the
-host side; the 64 sup cycles of a forced reset meet this.
+A RESET_CONTROL write that resets core is therefore answered OK, even when
+the core reset starts in the first core cycle after ACK rises.  A core reset
+must last at least three host cycles to be seen by the host side; the
+shortest core reset, 16 sup cycles after a PLL_CORE unlock, meets this.
 
 ``reg_port`` drives the register bus defined in the Unit Interfaces
 (Register bus).  It raises ``rbus_valid`` for one cycle in the core cycle
@@ -124,6 +131,7 @@ cycle gives status UNMAPPED with read data zero.  Its ports are listed below.
 Port                Width  Direction  Function
 ==================  =====  =========  ===========================================
 clk, rst_n          1      in         core clock and reset
+keep_rst_n          1      in         kept core reset, asserted only with sup
 hreq .. hstatus     -      -          host handshake (Unit Interfaces, Host
                                       handshake)
 rbus_valid          1      out        one-cycle access strobe

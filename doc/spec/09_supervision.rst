@@ -237,7 +237,9 @@ Level crossings use ``cdc_sync2``, handshakes ``cdc_handshake_bus`` and
 resets ``reset_sync``; continuous handshakes send their source value again
 after each acknowledge.  For a level, the bound is that the source holds each
 value for longer than one destination period, so no change is missed.  For a
-handshake, the held data must settle within one destination period.  For a
+handshake, the held data must settle within one destination period and the
+status bit within one source period.  The SYNC_ARM and late-load handshakes
+drop a transfer caught by a sys reset (Section 10).  For a
 reset synchronizer, assertion is asynchronous and release comes on the
 second destination edge.
 

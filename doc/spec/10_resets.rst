@@ -36,8 +36,7 @@ Reset of one domain alone
 The effect of a reset of each domain alone is given below.  A reset forced
 by the host (RESET_CONTROL) is held for 64 sup cycles.  A forced sys reset
 is entered by the mask handshake and released by the rules above.  A forced
-core reset starts 16 sup cycles after the write reaches sup, so that the
-write's answer leaves the core first.
+core or link reset starts two sup cycles after the write reaches sup.
 
 ======  ==========================================================================  ============================================
 Domain  Effect                                                                      Peers
@@ -49,8 +48,8 @@ sys     time counter invalid, recorder state rebuilt as Free, alignment FIFO    
         entered only by the mask handshake                                          from HOLDOVER
 core    chip core, dispatcher, engines, link FIFO, registers and replayer cleared;  recorder keeps its data; link FIFO crossing
         replayer discards buffers it finds Offered or Taken; configuration          flushed; a pending register access completes
-        returns to reset values except the time settings; backlog BL and            with RESET
-        sample count cleared
+        returns to reset values except the time settings; backlog BL and            with RESET, and one already answered keeps
+        sample count cleared                                                        its answer
 link    8b/10b disparity negative, serializer sends /K/ from the second cycle       crossing flushed; the frames not confirmed
                                                                                     are aborted and their records counted;
                                                                                     their markers are sent again
@@ -64,15 +63,56 @@ through the request and acknowledge levels of ``cdc_gray_fifo``: the reset
 side raises its request, the peer empties its pointers and acknowledges, and
 both resume when both levels are low.
 
-Every handshake bus rebuilds its state from the peer's level, and both of
-its synchronizers reset to 1 so that a reset value is never taken for the
-peer's low level.  A source fresh from reset waits for ACK low.  A
-destination fresh from reset that finds REQ high acknowledges without
-delivering, because the transfer may have been delivered before the reset;
-it delivers again only after REQ has been low.  No transfer is therefore repeated, and a transfer caught by a reset of
-its destination is lost, never half-done.  A continuous handshake sends its
-value again within a few cycles, so it loses nothing that matters.
+Every handshake bus (``cdc_handshake_bus``) answers each transfer that its
+source accepted with one ``src_done`` pulse and a status bit ``src_reset``.
+Status 0 means that the transfer was delivered exactly once.  Status 1 (RESET)
+means that the destination was in reset at some time while the transfer was
+pending, and that the transfer was delivered at most once.  A transfer whose
+destination is not reset while it is pending always ends with status 0, no
+transfer is delivered twice, and none is delivered after its ``src_done``.
+The request view and the acknowledge of the destination have no reset, so a
+transfer delivered before a destination reset is never delivered again.  The
+acknowledge rises in the cycle after ``dst_valid``, so a reset that clears
+``dst_valid`` before the user has taken it leaves the transfer undelivered.
+Such a transfer, and one not yet seen, is delivered after the reset.  A bus
+built with RESET_DROPS instead answers a transfer pending when the reset
+starts without delivering it.  A request that rises during the reset is
+dropped in the same way, unless it reaches the destination's synchronizer only
+in the last two cycles of the reset, in which case it is delivered after the
+reset.  A source fresh from reset holds its request low for 31 cycles and then
+waits for the acknowledge low, so the destination has answered any request the
+reset cut before the next one rises.
+
+These rules hold for a destination reset of any length, the two cycles of
+the reset synchronizer included, and for any ratio of the two clocks up to a
+source clock seven times faster than the destination clock.  The design
+uses at most 120 / 25 = 4.8.  Each level is held until the peer has seen
+it, so the only timing bounds are that the held data settle within one
+destination period and the status bit within one source period.  The status
+bit changes at a destination reset while the acknowledge may already be
+high.  The source then reads either value, and both are true.
+
+The users of the handshake buses act on status RESET as listed below.
+
+==============================  ============  ==============================================================
+Bus                             Destination   Action on RESET
+==============================  ============  ==============================================================
+settings, SYNC_LOG2P, time      sup, sys,     none; the value is sent continuously, so the next transfer
+copy, status, CONTROL and       core          carries it
+SEG_LENGTH
+SYNC_ARM time                   sys           none; the bus drops the arm (RESET_DROPS), so a sys reset
+                                              cancels it (Section 4.8) and STATUS bit 13 clears
+late load                       sys           none; the bus drops the load (RESET_DROPS), because it is an
+                                              offset to the counter that the reset cleared, and sup is in
+                                              HOLDOVER from the loss or forced reset that preceded it
+pulse report, calibration,      sup           none; a sup reset resets the requester as well
+RESET_CONTROL
+==============================  ============  ==============================================================
 
 An access in the first cycle after a reset ends is accepted or refused by the
 rules above and never half-done.  The testbench applies each domain's reset
-alone in mid-traffic and an access in the first cycle after it ends.
+alone in mid-traffic and an access in the first cycle after it ends.  The
+unit testbench of the handshake bus checks the answers of every transfer
+under destination resets of two cycles and longer in nine runs, which cover
+both reset modes and clocks of 25 to 120 MHz on either side, and source
+resets at two clock ratios in both directions.

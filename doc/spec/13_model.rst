@@ -165,6 +165,27 @@ Every other cut frame is discarded and counted as a link error.  With
 ``--cut-frames`` the receiver also aligns again on a comma off the symbol
 grid (Section 13.6).
 
+Accounting with the counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A link held in reset or a link FIFO that refuses writes for long makes the
+core reject requests by the output-queue rule, drop expired events and lose
+markers (Section 6.7), none of which the model follows.  With ``--counts`` the
+checker takes the counters read by the host at the end of the capture and
+accounts for every segment and record since the last marker with bit 6.  It
+requires the four identities of Section 6.7 and fails on any that does not
+hold, so a segment missing without a count in MARKERS_LOST fails the check.
+
+Each span is first compared as above.  A span that differs is compared again
+against the records the model makes with every request admitted.  Every
+record received, aborted ones included, must then equal one of them, in
+order, and each model record passed over is counted as not received.  The
+records not received over all such spans must not exceed BUSY_COUNT +
+OVERRUN_COUNT + RECORDS_ABORTED.  A record received can therefore never differ
+from the model's record of its trigger.  Note that the rejections are not
+placed exactly, so a span compared in this way shows the records of the core
+but not its admission decisions.
+
 Readings of the core rules
 --------------------------
 
@@ -254,14 +275,15 @@ Command          Options                                                        
                  ``--truth FILE``
 ``process``      ``--stim FILE --config FILE --out FILE``; ``--counters FILE``    marker and record list
 ``encode``       ``--expected FILE --out FILE``; ``--idle N``                     link bit stream
-``check``        ``--stim FILE --config FILE --link FILE``; ``--cut-frames``      summary line, exit status
+``check``        ``--stim FILE --config FILE --link FILE``; ``--cut-frames``,     summary line, exit status
+                 ``--counts FILE``
 ``resolution``   ``--noise S`` (3.0), ``--amplitude A`` (1,000), ``--trials N``   time error figures, bin means
                  (16), ``--seed N`` (1), ``--threshold T`` (100, re-arm T / 2),
                  ``--bins FILE``
 ===============  ===============================================================  ================================
 
 Whole numbers may be given in decimal or with a 0x prefix in hexadecimal.
-``--pileup``, ``--counters``, ``--idle``, ``--cut-frames``, and ``--seed``,
+``--pileup``, ``--counters``, ``--idle``, ``--cut-frames``, ``--counts``, and ``--seed``,
 ``--threshold`` and ``--bins`` of ``resolution`` are additions to the
 command set of the plan.
 
@@ -287,6 +309,10 @@ Bit stream      ``0`` and ``1`` characters, 64 per line (the last line may be sh
                 sent.  On input any line length is taken, and ``#`` and ``//`` lines are skipped.
 Counters        One line per channel: channel, EDGE_COUNT, PILEUP_COUNT, BUSY_COUNT, REQUEST_COUNT,
                 then ``backlog_high_water`` and BACKLOG_HIGH_WATER, all since the start of the run.
+Counts          Input of ``check --counts``.  One ``NAME VALUE`` line each, decimal, ``#`` starts a
+                comment, for MARKERS_SENT, MARKERS_LOST, SEGMENTS_REPLAYED, UPDATE_IGNORED_COUNT,
+                RECORDS_SENT, RECORDS_ABORTED, OVERRUN_COUNT, REQUEST_COUNT and BUSY_COUNT, the last
+                two summed over the channels.  A missing, repeated or unknown name is an input error.
 ==============  ===========================================================================================
 
 The configuration directives are listed below.
@@ -326,6 +352,9 @@ later without a change.
     update 2048 7 04
     update 2648 7 00
 
+With ``--counts`` each identity is printed on a line of its own starting
+``check: accounting holds`` or ``check: accounting FAILS``.
+
 ``check`` prints ``check: N segments, M records, K mismatches``, with N the
 markers and M the records received in good frames.  When records were cut,
 aborted or skipped (Section 13.4.1), the line continues with ``, C cut,
@@ -340,13 +369,18 @@ small stimulus.  It runs two round trips through ``process``, ``encode`` and
 ``check``.  The first has eight segments with dropped segments, a core reset
 and three configurations.  The second has two streams with four updates
 without restart and a core reset between them, and two segments.  Both are
-compared with a second reading of the core rules in Python, which must find
-at least one window that straddles an update without restart.  The
-self-test then requires ``check`` to pass on records cut by a core reset, on
-a frame cut by a core reset and, with ``--cut-frames``, on a frame cut
-elsewhere.  The cut frames are written by ``test/cut_stream``.  Finally it
-requires ``check`` to fail on each of 21 bad inputs, and ``process`` and the
-Python reading to fail on two each.
+compared with a second reading of the core rules in Python, which must find at
+least one window that straddles an update without restart.  The self-test then
+requires ``check`` to pass on records cut by a core reset, on a frame cut by a
+core reset and, with ``--cut-frames``, on a frame cut elsewhere.  The cut
+frames are written by ``test/cut_stream``.  It then requires ``check`` to fail
+on each of 21 bad inputs, and ``process`` and the Python reading to fail on
+two each.  Finally it runs the accounting of ``--counts`` on the first round
+trip: it must hold with the matching counts and with one more segment replayed
+and counted in MARKERS_LOST, and fail with a segment or a record missing
+without a count.  A record removed after the core reset must fail without
+counts, pass when BUSY_COUNT covers it and fail when no counter does, and a
+counts file without BUSY_COUNT must be refused.
 
 Time resolution
 ---------------

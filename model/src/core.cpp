@@ -175,7 +175,7 @@ void Core::step(const std::array<uint16_t, channels>& sample, const Control& con
     for (int c = 0; c < channels; ++c) {
         if (!request[c].active) continue;
         const Pending& finished = request[c];
-        if (backlog_ >= backlog_limit) {
+        if (backlog_ >= backlog_limit && !admit_all_) {
             ++counters_.busy[c];
             continue;
         }

@@ -40,6 +40,9 @@ public:
     void run_span(const Stimulus& stimulus, const SegmentSpec& span, const std::map<int, Config>& configs,
                   std::vector<Item>& out);
 
+    // every request admitted, for records the backlog rule may have removed
+    void set_admit_all(bool admit_all) { admit_all_ = admit_all; }
+
     int backlog() const { return backlog_; }
     uint64_t sample_count() const { return sample_count_; }
     const Counters& counters() const { return counters_; }
@@ -80,6 +83,7 @@ private:
     int backlog_ = 0;
     uint64_t sample_count_ = 0;
     bool first_marker_ = true;
+    bool admit_all_ = false;
     Config active_;
     uint64_t index_ = 0;
     uint64_t time_ = 0;

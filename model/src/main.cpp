@@ -12,6 +12,7 @@
 #include <fstream>
 #include <iostream>
 #include <set>
+#include <sstream>
 
 using namespace pet;
 
@@ -181,10 +182,68 @@ struct Tally {
     uint64_t cut = 0;
     uint64_t skipped = 0;
     int reported = 0;
+    bool quiet = false;
     void report(const std::string& text) {
-        if (reported++ < 20) std::printf("check: %s\n", text.c_str());
+        if (reported++ < 20 && !quiet) std::printf("check: %s\n", text.c_str());
     }
 };
+
+// Counters read by the host at the end of a capture, one NAME VALUE line each
+const std::vector<std::string> count_names = {
+    "MARKERS_SENT", "MARKERS_LOST", "SEGMENTS_REPLAYED", "UPDATE_IGNORED_COUNT", "RECORDS_SENT",
+    "RECORDS_ABORTED", "OVERRUN_COUNT", "REQUEST_COUNT", "BUSY_COUNT"};
+
+std::map<std::string, uint64_t> read_counts(const std::string& path) {
+    std::ifstream in(path);
+    if (!in) throw Error("check: cannot open counts file " + path);
+    std::map<std::string, uint64_t> counts;
+    std::string line;
+    int number = 0;
+    while (std::getline(in, line)) {
+        ++number;
+        const std::string where = path + ":" + std::to_string(number);
+        std::istringstream words(line.substr(0, line.find('#')));
+        std::string name, value, rest;
+        if (!(words >> name)) continue;
+        if (!(words >> value) || (words >> rest) || value.find_first_not_of("0123456789") != std::string::npos ||
+            value.size() > 19)
+            throw Error("check: " + where + ": expected NAME and a decimal value");
+        if (std::find(count_names.begin(), count_names.end(), name) == count_names.end())
+            throw Error("check: " + where + ": unknown counter " + name);
+        if (!counts.emplace(name, std::stoull(value)).second)
+            throw Error("check: " + where + ": counter " + name + " given twice");
+    }
+    for (const auto& name : count_names)
+        if (!counts.count(name)) throw Error("check: counts file " + path + " has no " + name);
+    return counts;
+}
+
+// Received items of one marker as an ordered subset of every record the model
+// makes with all requests admitted.  Returns the model records not received.
+uint64_t compare_subset(const std::string& name, const Group& group, const std::vector<uint64_t>& candidates,
+                        Tally& tally) {
+    size_t position = 0;
+    uint64_t matched = 0;
+    auto take = [&](uint64_t record, const std::string& what) {
+        size_t found = position;
+        while (found < candidates.size() && candidates[found] != record) ++found;
+        if (found == candidates.size()) {
+            tally.report(name + " " + what + " " + hex64(record) + " is no record of the model");
+            ++tally.mismatches;
+            return;
+        }
+        position = found + 1;
+        ++matched;
+    };
+    for (const auto& item : group.items) {
+        if (!item.cut) {
+            take(item.record, "record");
+        } else {
+            for (uint64_t record : item.aborted) take(record, "aborted record");
+        }
+    }
+    return candidates.size() - matched;
+}
 
 // Align the received items of one marker with the model's records.  Every
 // record received must equal the model record at its position.  A cut frame
@@ -259,6 +318,9 @@ int run_check(const Options& options) {
     Stimulus stimulus = read_stimulus(options.text("--stim"));
     ConfigFile config = read_config(options.text("--config"));
     const bool cut_frames_anywhere = options.has("--cut-frames");
+    const bool accounting = options.has("--counts");
+    std::map<std::string, uint64_t> counts;
+    if (accounting) counts = read_counts(options.text("--counts"));
     std::string bits = read_bits(options.text("--link"));
     if (bits.empty()) throw Error("check: empty link stream");
 
@@ -284,7 +346,7 @@ int run_check(const Options& options) {
 
     Tally tally;
     std::vector<Group> groups;
-    uint64_t records_received = 0, records_aborted = 0;
+    uint64_t records_received = 0, records_aborted = 0, records_since_reset = 0;
 
     // group the frames by marker
     for (size_t f = 0; f < link.frames.size(); ++f) {
@@ -335,9 +397,11 @@ int run_check(const Options& options) {
         }
         if (frame.type == frame_type_marker) {
             groups.push_back({frame.payloads[0], {}, {}});
+            if ((frame.payloads[0] & 0x40) != 0) records_since_reset = 0;
             continue;
         }
         records_received += frame.payloads.size();
+        records_since_reset += frame.payloads.size();
         if (groups.empty()) {
             for (uint64_t payload : frame.payloads) {
                 tally.report("extra record " + hex64(payload) + " before the first marker");
@@ -433,12 +497,11 @@ int run_check(const Options& options) {
     }
 
     // model run and comparison, span by span
-    Core core(config.library);
-    for (const auto& span : spans) {
+    using ModelGroups = std::vector<std::pair<uint64_t, std::vector<uint64_t>>>;
+    auto run_model = [&](Core& model_core, const Span& span) {
         std::vector<Item> expected;
-        core.run_span(stimulus, span.spec, config.configs, expected);
-
-        std::vector<std::pair<uint64_t, std::vector<uint64_t>>> model;
+        model_core.run_span(stimulus, span.spec, config.configs, expected);
+        ModelGroups model;
         for (const auto& item : expected) {
             if (item.kind == Kind::marker)
                 model.push_back({item.payload, {}});
@@ -447,7 +510,50 @@ int run_check(const Options& options) {
         }
         if (model.size() != span.count) throw Error("check: model gave " + std::to_string(model.size()) +
                                                     " markers for a span of " + std::to_string(span.count));
+        return model;
+    };
+    auto compare_span = [&](const Span& span, const ModelGroups& model, Tally& into) {
+        for (size_t j = 0; j < span.count; ++j) {
+            const size_t s = span.first + j;
+            const Group& group = groups[s];
+            const std::string name = "segment " + std::to_string(s) + " (time " + std::to_string(group.marker >> 16) + ")";
+            for (const auto& note : group.notes) {
+                into.report(note);
+                ++into.mismatches;
+            }
+            if (model[j].first != group.marker) {
+                into.report(name + ": marker " + hex64(group.marker) + ", model " + hex64(model[j].first));
+                ++into.mismatches;
+            }
+            const bool reset_next = s + 1 < groups.size() && (groups[s + 1].marker & 0x40) != 0;
+            compare_group(name, group, model[j].second, reset_next, into);
+        }
+    };
 
+    // With counts, a span that differs from the model is compared again as an
+    // ordered subset of every record the model makes with all requests
+    // admitted, and the records it lacks are charged to the counters.
+    Core core(config.library);
+    uint64_t subset_spans = 0, not_received = 0;
+    for (const auto& span : spans) {
+        const Core before = core;
+        const ModelGroups model = run_model(core, span);
+        if (!accounting) {
+            compare_span(span, model, tally);
+            continue;
+        }
+        Tally trial;
+        trial.quiet = true;
+        compare_span(span, model, trial);
+        if (trial.mismatches == 0) {
+            tally.cut += trial.cut;
+            tally.skipped += trial.skipped;
+            continue;
+        }
+        ++subset_spans;
+        Core wide = before;
+        wide.set_admit_all(true);
+        const ModelGroups candidates = run_model(wide, span);
         for (size_t j = 0; j < span.count; ++j) {
             const size_t s = span.first + j;
             const Group& group = groups[s];
@@ -456,15 +562,53 @@ int run_check(const Options& options) {
                 tally.report(note);
                 ++tally.mismatches;
             }
-            if (model[j].first != group.marker) {
-                tally.report(name + ": marker " + hex64(group.marker) + ", model " + hex64(model[j].first));
+            if (candidates[j].first != group.marker) {
+                tally.report(name + ": marker " + hex64(group.marker) + ", model " + hex64(candidates[j].first));
                 ++tally.mismatches;
             }
-            const bool reset_next = s + 1 < groups.size() && (groups[s + 1].marker & 0x40) != 0;
-            compare_group(name, group, model[j].second, reset_next, tally);
+            not_received += compare_subset(name, group, candidates[j].second, tally);
         }
     }
     if (tally.reported > 20) std::printf("check: %d further mismatches not listed\n", tally.reported - 20);
+
+    // Every segment is received or counted as lost, and every admitted
+    // record is received, aborted or dropped at expiry, all since the last
+    // core reset.
+    int accounting_errors = 0;
+    if (accounting) {
+        size_t first = 0;
+        for (size_t s = 0; s < groups.size(); ++s)
+            if ((groups[s].marker & 0x40) != 0) first = s;
+        const uint64_t markers = groups.size() - first;
+        auto count = [&](const char* name) { return counts.at(name); };
+        auto expect = [&](bool held, const std::string& text) {
+            std::printf("check: accounting %s: %s\n", held ? "holds" : "FAILS", text.c_str());
+            if (!held) ++accounting_errors;
+        };
+        const uint64_t generated = count("SEGMENTS_REPLAYED") - std::min(count("SEGMENTS_REPLAYED"),
+                                                                          count("UPDATE_IGNORED_COUNT"));
+        expect(markers == count("MARKERS_SENT"),
+               std::to_string(markers) + " markers received, MARKERS_SENT " + std::to_string(count("MARKERS_SENT")));
+        expect(markers + count("MARKERS_LOST") == generated,
+               std::to_string(markers) + " markers received + MARKERS_LOST " + std::to_string(count("MARKERS_LOST")) +
+                   " = " + std::to_string(markers + count("MARKERS_LOST")) + ", segments replayed " +
+                   std::to_string(count("SEGMENTS_REPLAYED")) + " - updates ignored " +
+                   std::to_string(count("UPDATE_IGNORED_COUNT")) + " = " + std::to_string(generated));
+        expect(records_since_reset == count("RECORDS_SENT"),
+               std::to_string(records_since_reset) + " records received, RECORDS_SENT " +
+                   std::to_string(count("RECORDS_SENT")));
+        const uint64_t ended = records_since_reset + count("RECORDS_ABORTED") + count("OVERRUN_COUNT");
+        expect(ended == count("REQUEST_COUNT"),
+               std::to_string(records_since_reset) + " received + RECORDS_ABORTED " +
+                   std::to_string(count("RECORDS_ABORTED")) + " + OVERRUN_COUNT " +
+                   std::to_string(count("OVERRUN_COUNT")) + " = " + std::to_string(ended) + ", REQUEST_COUNT " +
+                   std::to_string(count("REQUEST_COUNT")));
+        const uint64_t charged = count("BUSY_COUNT") + count("OVERRUN_COUNT") + count("RECORDS_ABORTED");
+        expect(not_received <= charged,
+               std::to_string(subset_spans) + " spans compared as subsets, " + std::to_string(not_received) +
+                   " model records not received <= BUSY_COUNT + OVERRUN_COUNT + RECORDS_ABORTED = " +
+                   std::to_string(charged));
+    }
 
     std::printf("check: %zu segments, %llu records, %llu mismatches", groups.size(),
                 static_cast<unsigned long long>(records_received), static_cast<unsigned long long>(tally.mismatches));
@@ -473,7 +617,7 @@ int run_check(const Options& options) {
                     static_cast<unsigned long long>(records_aborted), static_cast<unsigned long long>(tally.skipped));
     std::printf("\n");
     if (failures > 0) std::printf("check: %d link or frame errors\n", failures);
-    return tally.mismatches == 0 && failures == 0 ? 0 : 1;
+    return tally.mismatches == 0 && failures == 0 && accounting_errors == 0 ? 0 : 1;
 }
 
 // ----------------------------------------------------------------------------
@@ -583,7 +727,7 @@ void usage() {
                  "                         --burst --truth FILE]\n"
                  "       petmodel process --stim FILE --config FILE --out FILE [--counters FILE]\n"
                  "       petmodel encode --expected FILE --out FILE [--idle N]\n"
-                 "       petmodel check --stim FILE --config FILE --link FILE [--cut-frames]\n"
+                 "       petmodel check --stim FILE --config FILE --link FILE [--cut-frames] [--counts FILE]\n"
                  "       petmodel resolution [--noise S --amplitude A --trials N --seed N --threshold T\n"
                  "                           --bins FILE]\n");
 }
@@ -607,7 +751,7 @@ int main(int argc, char** argv) {
         if (command == "process") return run_process(Options(argc, argv, {"--stim", "--config", "--out", "--counters"}, {}));
         if (command == "encode") return run_encode(Options(argc, argv, {"--expected", "--out", "--idle"}, {}));
         if (command == "check")
-            return run_check(Options(argc, argv, {"--stim", "--config", "--link"}, {"--cut-frames"}));
+            return run_check(Options(argc, argv, {"--stim", "--config", "--link", "--counts"}, {"--cut-frames"}));
         if (command == "resolution")
             return run_resolution(Options(argc, argv, {"--noise", "--amplitude", "--trials", "--seed", "--threshold", "--bins"}, {}));
         usage();

@@ -346,6 +346,7 @@ module chip_core (
     wire        credit_return;
     wire        drop_valid;
     wire [2:0]  drop_slot;
+    wire        marker_lost;
     wire [3:0]  shadow_taken;
     reg  [3:0]  taken1, taken2;
 
@@ -371,6 +372,7 @@ module chip_core (
         .read_slot     (read_slot),
         .drop_valid    (drop_valid),
         .drop_slot     (drop_slot),
+        .marker_lost   (marker_lost),
         .backed_up     (backed_up)
     );
 
@@ -632,6 +634,7 @@ module chip_core (
         .request_increment (a_admit),
         .overrun_increment (drop_valid),
         .ignored_increment (update_ignored),
+        .lost_increment    (marker_lost),
         .backlog           (trace_backlog)
     );
 

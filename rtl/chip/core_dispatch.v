@@ -37,6 +37,9 @@ module core_dispatch #(
     output reg          drop_valid,
     output reg  [2:0]   drop_slot,
 
+    // marker of a sample group refused by the full sample queue
+    output reg          marker_lost,
+
     output reg          backed_up
 );
 
@@ -45,7 +48,7 @@ module core_dispatch #(
     // ========================================================================
     wire [218:0] group_in = {a_marker, a_marker_data, a_time, a_index, a_admit, a_info};
     wire         group_write = a_valid && (a_marker || a_admit != 16'd0);
-    wire         unused_group_ready;
+    wire         group_ready;
     wire         group_valid;
     wire [218:0] group_head;
     wire         group_pop;
@@ -60,7 +63,7 @@ module core_dispatch #(
         .rst_n    (rst_n),
         .wr_en    (group_write),
         .wr_data  (group_in),
-        .wr_ready (unused_group_ready),
+        .wr_ready (group_ready),
         .rd_valid (group_valid),
         .rd_data  (group_head),
         .rd_ready (group_pop),
@@ -79,10 +82,13 @@ module core_dispatch #(
     // still arrive, so the memory never overflows.  Legal input keeps at
     // most 21 groups in the queue, so the guard never acts on it.
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            backed_up <= 1'b0;
-        else
-            backed_up <= group_stored >= 6'd24;
+        if (!rst_n) begin
+            backed_up   <= 1'b0;
+            marker_lost <= 1'b0;
+        end else begin
+            backed_up   <= group_stored >= 6'd24;
+            marker_lost <= group_write && !group_ready && a_marker;
+        end
     end
 
     // ========================================================================

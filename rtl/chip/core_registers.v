@@ -39,6 +39,7 @@ module core_registers (
     input  wire [15:0]  request_increment,
     input  wire         overrun_increment,
     input  wire         ignored_increment,
+    input  wire         lost_increment,
     input  wire [5:0]   backlog
 );
 
@@ -55,11 +56,12 @@ module core_registers (
     wire is_high     = rbus_addr == 16'h002C;
     wire is_overrun  = rbus_addr == 16'h002D;
     wire is_ignored  = rbus_addr == 16'h002E;
+    wire is_lost     = rbus_addr == 16'h002F;
     wire is_counter  = rbus_addr[15:6] == 10'h001;
     wire is_level    = rbus_addr[15:4] == 12'h010;
     wire is_library  = rbus_addr[15:13] == 3'b100;
     wire mine        = read_only || is_commit || is_slot || is_layer || is_high
-                       || is_overrun || is_ignored || is_counter || is_level || is_library;
+                       || is_overrun || is_ignored || is_lost || is_counter || is_level || is_library;
 
     wire write       = rbus_valid && rbus_write && mine;
     wire unused_data = ^rbus_wdata[31:29];
@@ -197,21 +199,30 @@ module core_registers (
             high_water <= backlog;
     end
 
-    // OVERRUN_COUNT and UPDATE_IGNORED_COUNT
+    // OVERRUN_COUNT, UPDATE_IGNORED_COUNT and MARKERS_LOST
     reg [31:0] overrun_count;
     reg [31:0] ignored_count;
+    reg [31:0] lost_count;
     reg        clear_overrun;
     reg        clear_ignored;
+    reg        clear_lost;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             clear_overrun <= 1'b0;
             clear_ignored <= 1'b0;
+            clear_lost    <= 1'b0;
             overrun_count <= 32'd0;
             ignored_count <= 32'd0;
+            lost_count    <= 32'd0;
         end else begin
             clear_overrun <= accept && is_overrun;
             clear_ignored <= accept && is_ignored;
+            clear_lost    <= accept && is_lost;
+            if (clear_lost)
+                lost_count <= 32'd0;
+            else if (lost_increment && lost_count != 32'hFFFF_FFFF)
+                lost_count <= lost_count + 32'd1;
             if (clear_overrun)
                 overrun_count <= 32'd0;
             else if (overrun_increment && overrun_count != 32'hFFFF_FFFF)
@@ -257,6 +268,8 @@ module core_registers (
             read_data = overrun_count;
         else if (is_ignored)
             read_data = ignored_count;
+        else if (is_lost)
+            read_data = lost_count;
     end
 
     always @(posedge clk or negedge rst_n) begin

@@ -101,9 +101,12 @@ module pet_chip #(
     wire [2:0]  rbus_status = core_rbus_status | link_rbus_status | trace_rbus_status |
                               sup_rbus_status  | shell_rbus_status;
 
+    wire rst_core_keep_n;
+
     reg_port u_reg_port (
         .clk         (core_clk),
         .rst_n       (rst_core_n),
+        .keep_rst_n  (rst_core_keep_n),
         .hreq        (hreq),
         .haddr       (haddr),
         .hwrite      (hwrite),
@@ -273,6 +276,7 @@ module pet_chip #(
         .rst_link_n            (rst_link_n),
         .rst_host_n            (rst_host_n),
         .rst_monitor_n         (rst_monitor_n),
+        .rst_core_keep_n       (rst_core_keep_n),
         .sync_log2p            (sync_log2p),
         .arm_valid             (arm_valid),
         .arm_time              (arm_time),

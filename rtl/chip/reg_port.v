@@ -4,6 +4,7 @@
 module reg_port (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        keep_rst_n,
 
     // host handshake
     input  wire        hreq,
@@ -29,23 +30,35 @@ module reg_port (
     localparam [1:0] IDLE   = 2'd0;
     localparam [1:0] ACCESS = 2'd1;
     localparam [1:0] ANSWER = 2'd2;
-    localparam [1:0] HOLD   = 2'd3;
 
-    // The request view resets to 1, so after a reset a request is taken only
-    // once it has been seen low: a request pending across the reset was
-    // answered RESET by the host side and is never performed.
+    // ---- answer level, kept through a core reset ---------------------------
+    // ACK and the request view live on the kept reset, so an answer given
+    // just before a core reset stays up until the host side has taken it.
     wire hreq_sync;
     cdc_sync2 #(.WIDTH(1), .RESET_VALUE(1)) u_req_sync (
-        .clk(clk), .rst_n(rst_n), .d(hreq), .q(hreq_sync));
+        .clk(clk), .rst_n(keep_rst_n), .d(hreq), .q(hreq_sync));
 
     reg [1:0] state;
-    reg       armed;
+
+    always @(posedge clk or negedge keep_rst_n) begin
+        if (!keep_rst_n)
+            hack <= 1'b0;
+        else if (!hreq_sync)
+            hack <= 1'b0;
+        else if (state == ANSWER)
+            hack <= 1'b1;
+    end
+
+    // ---- access ------------------------------------------------------------
+    // After a core reset a request is taken only once it has been seen low:
+    // a request pending across the reset was answered RESET by the host side
+    // and is never performed.
+    reg armed;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state      <= IDLE;
             armed      <= 1'b0;
-            hack       <= 1'b0;
             rbus_valid <= 1'b0;
             rbus_write <= 1'b0;
             rbus_addr  <= 16'd0;
@@ -56,7 +69,7 @@ module reg_port (
                 armed <= 1'b1;
             case (state)
                 IDLE: begin
-                    if (armed && hreq_sync) begin
+                    if (armed && hreq_sync && !hack) begin
                         rbus_valid <= 1'b1;
                         rbus_write <= hwrite;
                         rbus_addr  <= haddr;
@@ -64,23 +77,14 @@ module reg_port (
                         state      <= ACCESS;
                     end
                 end
-                ACCESS: state <= ANSWER;
-                ANSWER: begin
-                    hack  <= 1'b1;
-                    state <= HOLD;
-                end
-                default: begin
-                    if (!hreq_sync) begin
-                        hack  <= 1'b0;
-                        state <= IDLE;
-                    end
-                end
+                ACCESS:  state <= ANSWER;
+                default: state <= IDLE;
             endcase
         end
     end
 
-    // The answer registers have no reset: a core reset drops ACK but leaves
-    // the held answer intact while the host side may still sample it.
+    // The answer registers have no reset, so a reset never changes an
+    // answer the host side may be sampling.
     always @(posedge clk) begin
         if (state == ANSWER) begin
             hrdata  <= rbus_ack ? rbus_rdata : 32'd0;

@@ -47,37 +47,23 @@ module sup_reset #(
     // ---- core and link -----------------------------------------------------
     reg  [3:0] core_lock_count;
     reg  [6:0] core_force_count, link_force_count;
-    reg  [4:0] core_delay_count;
-    reg        core_delay;
     wire       core_locked_long = (core_lock_count == 4'd15);
 
-    // A forced core reset starts 16 cycles after the request, so that the
-    // answer to the RESET_CONTROL write leaves the core before it resets.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             core_lock_count  <= 4'd0;
             core_force_count <= 7'd0;
             link_force_count <= 7'd0;
-            core_delay_count <= 5'd0;
-            core_delay       <= 1'b0;
         end else begin
             if (!pll_core_locked)
                 core_lock_count <= 4'd0;
             else if (!core_locked_long)
                 core_lock_count <= core_lock_count + 4'd1;
 
-            if (force_reset[4] && !core_delay && core_force_count == 7'd0) begin
-                core_delay       <= 1'b1;
-                core_delay_count <= 5'd0;
-            end else if (core_delay) begin
-                core_delay_count <= core_delay_count + 5'd1;
-                if (core_delay_count == 5'd15) begin
-                    core_delay       <= 1'b0;
-                    core_force_count <= FORCE_CYCLES;
-                end
-            end else if (core_force_count != 7'd0) begin
+            if (force_reset[4])
+                core_force_count <= FORCE_CYCLES;
+            else if (core_force_count != 7'd0)
                 core_force_count <= core_force_count - 7'd1;
-            end
 
             if (force_reset[3])
                 link_force_count <= FORCE_CYCLES;

@@ -27,6 +27,7 @@ module supervisor #(
     output wire         rst_link_n,
     output wire         rst_host_n,
     output wire         rst_monitor_n,
+    output wire         rst_core_keep_n,
 
     output wire [5:0]   sync_log2p,
     output wire         arm_valid,
@@ -115,6 +116,8 @@ module supervisor #(
     wire core_rst_req_n, link_rst_req_n, host_rst_req_n;
     wire keep_rst_n;
 
+    assign rst_core_keep_n = keep_rst_n;
+
     // The requests are decoded from state registers, so each passes a flop
     // before it reaches an asynchronous clear, to avoid a decoding glitch
     // resetting a domain.
@@ -144,6 +147,7 @@ module supervisor #(
     wire [16:0] settings_core;
     wire        settings_sup_valid, settings_sys_valid;
     wire        settings_sup_ready_unused, settings_sys_ready_unused;
+    wire [1:0]  settings_sup_done_unused, settings_sys_done_unused;
     wire [16:0] settings_sup_data;
     wire [5:0]  settings_sys_data;
     reg  [5:0]  sync_log2p_sup, cal_log2_sup, sync_log2p_sys;
@@ -152,12 +156,14 @@ module supervisor #(
     cdc_handshake_bus #(.WIDTH(17)) u_settings_to_sup (
         .src_clk(core_clk), .src_rst_n(keep_rst_n), .src_valid(1'b1), .src_data(settings_core),
         .src_ready(settings_sup_ready_unused),
+        .src_done(settings_sup_done_unused[0]), .src_reset(settings_sup_done_unused[1]),
         .dst_clk(sup_clk), .dst_rst_n(sup_rst_n), .dst_valid(settings_sup_valid),
         .dst_data(settings_sup_data));
 
     cdc_handshake_bus #(.WIDTH(6)) u_settings_to_sys (
         .src_clk(core_clk), .src_rst_n(keep_rst_n), .src_valid(1'b1), .src_data(settings_core[5:0]),
         .src_ready(settings_sys_ready_unused),
+        .src_done(settings_sys_done_unused[0]), .src_reset(settings_sys_done_unused[1]),
         .dst_clk(sys_clk), .dst_rst_n(rst_monitor_n), .dst_valid(settings_sys_valid),
         .dst_data(settings_sys_data));
 
@@ -185,36 +191,44 @@ module supervisor #(
     // ---- arm, core to sys --------------------------------------------------
     wire        arm_request, arm_ready;
     wire [47:0] arm_time_core;
+    wire [1:0]  arm_done_unused;
 
-    cdc_handshake_bus #(.WIDTH(48)) u_arm_to_sys (
+    // An arm caught by a sys reset is cancelled, as a sys reset cancels an
+    // arm waiting in sys.  STATUS bit 13 then clears and the host arms again.
+    cdc_handshake_bus #(.WIDTH(48), .RESET_DROPS(1)) u_arm_to_sys (
         .src_clk(core_clk), .src_rst_n(rst_core_n), .src_valid(arm_request), .src_data(arm_time_core),
-        .src_ready(arm_ready),
+        .src_ready(arm_ready), .src_done(arm_done_unused[0]), .src_reset(arm_done_unused[1]),
         .dst_clk(sys_clk), .dst_rst_n(rst_sys_n), .dst_valid(arm_valid), .dst_data(arm_time));
 
     // ---- pulse reports and calibration, sys to sup -------------------------
     wire        report_sup_valid, cal_sup_valid;
     wire [51:0] report_sup_data;
     wire [34:0] cal_sup_data;
+    wire [1:0]  report_done_unused, cal_done_unused;
 
     cdc_handshake_bus #(.WIDTH(52)) u_report_to_sup (
         .src_clk(sys_clk), .src_rst_n(rst_sys_n), .src_valid(report_valid), .src_data(report_data),
-        .src_ready(report_ready),
+        .src_ready(report_ready), .src_done(report_done_unused[0]), .src_reset(report_done_unused[1]),
         .dst_clk(sup_clk), .dst_rst_n(sup_rst_n), .dst_valid(report_sup_valid),
         .dst_data(report_sup_data));
 
     cdc_handshake_bus #(.WIDTH(35)) u_cal_to_sup (
         .src_clk(sys_clk), .src_rst_n(rst_sys_n), .src_valid(cal_valid), .src_data(cal_data),
-        .src_ready(cal_ready),
+        .src_ready(cal_ready), .src_done(cal_done_unused[0]), .src_reset(cal_done_unused[1]),
         .dst_clk(sup_clk), .dst_rst_n(sup_rst_n), .dst_valid(cal_sup_valid),
         .dst_data(cal_sup_data));
 
     // ---- late loads, sup to sys --------------------------------------------
     wire        load_sup_valid, load_sup_ready;
     wire [47:0] load_sup_offset;
+    wire [1:0]  load_done_unused;
 
-    cdc_handshake_bus #(.WIDTH(48)) u_load_to_sys (
+    // A load caught by a sys reset is dropped, because it is an offset to
+    // the counter that the reset cleared.  Sup is in HOLDOVER by then.
+    cdc_handshake_bus #(.WIDTH(48), .RESET_DROPS(1)) u_load_to_sys (
         .src_clk(sup_clk), .src_rst_n(sup_rst_n), .src_valid(load_sup_valid),
         .src_data(load_sup_offset), .src_ready(load_sup_ready),
+        .src_done(load_done_unused[0]), .src_reset(load_done_unused[1]),
         .dst_clk(sys_clk), .dst_rst_n(rst_sys_n), .dst_valid(load_valid), .dst_data(load_offset));
 
     // ---- calibration window, sup to sys ------------------------------------
@@ -225,10 +239,11 @@ module supervisor #(
     // ---- time snapshot, sys to core ----------------------------------------
     wire        time_core_valid, time_ready_unused;
     wire [47:0] time_core_data;
+    wire [1:0]  time_done_unused;
 
     cdc_handshake_bus #(.WIDTH(48)) u_time_to_core (
         .src_clk(sys_clk), .src_rst_n(rst_sys_n), .src_valid(1'b1), .src_data(time_now),
-        .src_ready(time_ready_unused),
+        .src_ready(time_ready_unused), .src_done(time_done_unused[0]), .src_reset(time_done_unused[1]),
         .dst_clk(core_clk), .dst_rst_n(rst_core_n), .dst_valid(time_core_valid),
         .dst_data(time_core_data));
 
@@ -236,20 +251,23 @@ module supervisor #(
     wire        status_core_valid, status_ready_unused;
     wire [99:0] status_core_data;
     wire [99:0] status_sup;
+    wire [1:0]  status_done_unused;
 
     cdc_handshake_bus #(.WIDTH(100)) u_status_to_core (
         .src_clk(sup_clk), .src_rst_n(sup_rst_n), .src_valid(1'b1), .src_data(status_sup),
         .src_ready(status_ready_unused),
+        .src_done(status_done_unused[0]), .src_reset(status_done_unused[1]),
         .dst_clk(core_clk), .dst_rst_n(rst_core_n), .dst_valid(status_core_valid),
         .dst_data(status_core_data));
 
     // ---- RESET_CONTROL, core to sup ----------------------------------------
     wire       reset_request, reset_ready, reset_sup_valid;
     wire [4:0] reset_bits, reset_sup_bits;
+    wire [1:0] reset_done_unused;
 
     cdc_handshake_bus #(.WIDTH(5)) u_reset_to_sup (
         .src_clk(core_clk), .src_rst_n(rst_core_n), .src_valid(reset_request), .src_data(reset_bits),
-        .src_ready(reset_ready),
+        .src_ready(reset_ready), .src_done(reset_done_unused[0]), .src_reset(reset_done_unused[1]),
         .dst_clk(sup_clk), .dst_rst_n(sup_rst_n), .dst_valid(reset_sup_valid),
         .dst_data(reset_sup_bits));
 

@@ -62,6 +62,7 @@ module speed_bridge (
     wire        control_valid_sys;
     wire [12:0] control_sys;
     wire        unused_control_ready;
+    wire [1:0]  unused_control_done;
 
     // HOLD leaves reset at one, so after a sys reset every buffer counts as
     // held until the replayer's real level has arrived.
@@ -74,11 +75,13 @@ module speed_bridge (
         .q({seal_ok_sys, seal_drop_sys, drop_epoch_sys, flag_epoch_sys}));
 
     // CONTROL and SEG_LENGTH are sent again and again, so sys rebuilds them
-    // after its own reset without help from core.
+    // after its own reset without help from core, and a transfer answered
+    // RESET needs no action.
     cdc_handshake_bus #(.WIDTH(13)) u_control (
         .src_clk(core_clk), .src_rst_n(core_rst_n),
         .src_valid(1'b1), .src_data({record_enable_core, seg_length_core}),
         .src_ready(unused_control_ready),
+        .src_done(unused_control_done[0]), .src_reset(unused_control_done[1]),
         .dst_clk(sys_clk), .dst_rst_n(sys_rst_n),
         .dst_valid(control_valid_sys), .dst_data(control_sys));
 

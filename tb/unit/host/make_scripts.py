@@ -101,6 +101,16 @@ def main():
         add("wait_cycles 60")
         add("read 0012 beef0012")
 
+    add("log core reset in the first core cycle after ACK rises")
+    for number in range(16):
+        add("event 23")
+        add("write 0005 c50009%02x" % number)
+        add("wait_cycles 60")
+        add("event 23")
+        add("read 0011 beef0011")
+        add("wait_cycles 60")
+        add("read 0012 beef0012")
+
     add("log accesses racing the end of a core reset")
     for round_number in range(6):
         add("event 20")

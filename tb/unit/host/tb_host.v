@@ -10,6 +10,7 @@ module tb_host;
 
     reg core_rst_n = 1'b0;
     reg host_rst_n = 1'b0;
+    reg keep_rst_n = 1'b0;
 
     // ---- USB bridge model --------------------------------------------------
     wire       usb_clk;
@@ -48,7 +49,7 @@ module tb_host;
     reg  [2:0]  rbus_status;
 
     reg_port port (
-        .clk(core_clk), .rst_n(core_rst_n),
+        .clk(core_clk), .rst_n(core_rst_n), .keep_rst_n(keep_rst_n),
         .hreq(hreq), .haddr(haddr), .hwrite(hwrite), .hwdata(hwdata),
         .hack(hack), .hrdata(hrdata), .hstatus(hstatus),
         .rbus_valid(rbus_valid), .rbus_write(rbus_write), .rbus_addr(rbus_addr),
@@ -112,6 +113,8 @@ module tb_host;
     initial last_valid = -100.0;
 
     // ---- resets driven by script events -----------------------------------
+    reg        reset_after_ack = 1'b0;
+    integer    resets_after_ack = 0;
     integer    seed = 7;
     integer    seen_events = 0;
     integer    core_delay = -1;
@@ -140,6 +143,7 @@ module tb_host;
                 21: begin @(posedge core_clk); #0.2 core_rst_n = 1'b1; end
                 22: begin #({$random(seed)} % 400000 / 1000.0); @(posedge core_clk); #0.2 core_rst_n = 1'b1; end
                 30: begin #({$random(seed)} % 16667 / 1000.0); host_rst_n = 1'b0; #200; @(posedge usb_clk); #0.2 host_rst_n = 1'b1; end
+                23: reset_after_ack = 1'b1;
                 40: begin #3000; status_bits[5] = 1'b1; end
                 default: begin
                     if (model.event_code >= 100 && model.event_code < 200) core_delay = model.event_code - 100;
@@ -170,6 +174,19 @@ module tb_host;
         end
     end
 
+    // ---- core reset in the first core cycle after ACK rises ----------------
+    always @(posedge hack) begin
+        if (reset_after_ack) begin
+            reset_after_ack = 1'b0;
+            #({$random(seed)} % 18500 / 1000.0 + 0.1);
+            core_rst_n = 1'b0;
+            resets_after_ack = resets_after_ack + 1;
+            #(200);
+            @(posedge core_clk);
+            #0.2 core_rst_n = 1'b1;
+        end
+    end
+
     // ---- checks ------------------------------------------------------------
     reg [31:0] library_words [0:1023];
     integer    i, j, hits;
@@ -177,7 +194,8 @@ module tb_host;
     realtime   match_time;
 
     initial begin
-        #300;
+        #50 keep_rst_n = 1'b1;
+        #250;
         host_rst_n = 1'b1;
         #100;
         @(posedge core_clk); #0.2 core_rst_n = 1'b1;
@@ -240,6 +258,7 @@ module tb_host;
                  model.write_count, log_count, count_status(3'd0));
         $display("tb_host: RESET answers, %0d not done and %0d done before the reset",
                  reset_not_done, reset_done);
+        $display("tb_host: %0d core resets in the first core cycle after ACK", resets_after_ack);
         if (failures == 0 && model.failures == 0)
             $display("tb_host: passed");
         else

@@ -38,9 +38,10 @@ for top in timebase supervisor; do
 done
 # The testbench waives only its modelling style: initialised variables,
 # monitors on reset nets, event counters and run-time delays.
-for top in tb_supervisor tb_handshake_reset; do
+for top in tb_supervisor tb_handshake_reset tb_handshake_status; do
     if ! verilator --lint-only --timing -Wall -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-ZERODLY -Wno-BLKSEQ \
             --top-module "$top" "$here/tb_supervisor.v" "$here/sup_dut.v" "$here/tb_handshake_reset.v" \
+            "$here/tb_handshake_status.v" \
             "${rtl_files[@]}" > "$out/lint_$top.log" 2>&1; then
         cat "$out/lint_$top.log" >&2
         echo "run: lint of $top failed" >&2
@@ -48,8 +49,8 @@ for top in tb_supervisor tb_handshake_reset; do
     fi
 done
 
-# handshake cell under resets, both clock ratios
-for ratio in "6.25 20.13" "20.13 6.25"; do
+# handshake cell under resets, two clock ratios in both directions
+for ratio in "6.25 20.13" "20.13 6.25" "4.1667 20.0" "20.0 4.1667"; do
     set -- $ratio
     iverilog -g2005 -P tb_handshake_reset.SRC_HALF=$1 -P tb_handshake_reset.DST_HALF=$2 \
         -o "$out/tb_handshake_reset.vvp" -s tb_handshake_reset "$here/tb_handshake_reset.v" \
@@ -58,6 +59,24 @@ for ratio in "6.25 20.13" "20.13 6.25"; do
     grep RESULT "$out/handshake.log" || true
     if ! grep -qE "^RESULT: handshake resets, .* [1-9][0-9]* deliveries, 0 errors$" "$out/handshake.log"; then
         echo "run: handshake reset test FAILED (see $out/handshake.log)" >&2
+        exit 1
+    fi
+done
+
+# answers under the shortest destination reset, for the clock pairs of the
+# design in both directions and both reset modes
+for pair in "20.0 4.1667 0" "4.1667 20.0 0" "9.375 6.25 0" "6.25 9.375 0" "8.3333 9.375 0" \
+            "9.375 20.0 0" "20.0 6.25 1" "9.375 6.25 1" "6.25 20.0 1"; do
+    set -- $pair
+    iverilog -g2005 -P tb_handshake_status.SRC_HALF=$1 -P tb_handshake_status.DST_HALF=$2 \
+        -P tb_handshake_status.RESET_DROPS=$3 -o "$out/tb_handshake_status.vvp" -s tb_handshake_status \
+        "$here/tb_handshake_status.v" "$rtl/rtl/common/cdc_sync2.v" "$rtl/rtl/common/cdc_handshake_bus.v" \
+        "$rtl/rtl/common/reset_sync.v"
+    timeout 600 vvp -n "$out/tb_handshake_status.vvp" > "$out/handshake_status.log" 2>&1 || true
+    grep -E "RESULT|FAIL" "$out/handshake_status.log" | head -5 || true
+    if ! grep -qE "^RESULT: handshake status, .*: [1-9][0-9]* transfers, [1-9][0-9]* RESET .*, 0 errors$" \
+            "$out/handshake_status.log"; then
+        echo "run: handshake status test FAILED (see $out/handshake_status.log)" >&2
         exit 1
     fi
 done

@@ -16,6 +16,7 @@ module tb_handshake_reset #(
     // ---- counting source ---------------------------------------------------
     reg  [15:0] next_value = 16'd0;
     wire        src_ready;
+    wire [1:0]  answer_unused;
     wire        dst_valid;
     wire [15:0] dst_data;
 
@@ -25,7 +26,7 @@ module tb_handshake_reset #(
 
     cdc_handshake_bus #(.WIDTH(16)) u_bus (
         .src_clk(src_clk), .src_rst_n(src_rst_n), .src_valid(1'b1), .src_data(next_value),
-        .src_ready(src_ready),
+        .src_ready(src_ready), .src_done(answer_unused[0]), .src_reset(answer_unused[1]),
         .dst_clk(dst_clk), .dst_rst_n(dst_rst_n), .dst_valid(dst_valid), .dst_data(dst_data));
 
     // ---- checks ------------------------------------------------------------

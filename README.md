@@ -56,8 +56,11 @@ that each figure comes from.  Run records are in `runs/`.
    full, and an event whose window expires before its grant is dropped and
    counted (OVERRUN_COUNT).  Both act only when the link is stopped or held
    in reset for a long time, and the records of that time then differ from
-   the model's.  A stop of more than about 34,000 samples can also lose
-   markers without a count.
+   the model's.  A stop of more than about 34,000 samples also loses
+   markers, which are counted in MARKERS_LOST.  `petmodel check --counts`
+   accounts for those records and markers with the counters, but compares
+   the records of the affected segments only as an ordered subset of the
+   model's.
 8. A reset of the host domain and an access in the first cycle after each
    reset ends are tested in the unit testbenches, not at the top level.
 9. The full-length scenario `full_rated` matches the model, but the link
@@ -69,9 +72,10 @@ that each figure comes from.  Run records are in `runs/`.
     counts without noise), because leading-edge samples below the threshold
     still update the baseline; the quality figure grows with amplitude for
     clean pulses.
-12. A transfer caught by a reset of the destination of `cdc_handshake_bus`
-    is lost rather than repeated.  A core reset forced through
-    RESET_CONTROL must start at least 50 ns after the write's answer.
+12. The answers of `cdc_handshake_bus` (status RESET) and the register
+    port's answer under a core reset right after ACK are shown in the unit
+    testbenches; no top-level scenario forces a core reset in the first core
+    cycle after an answer.
 13. The ADC read-back path (SPI MISO) has no reader, so synthesis removes it.
     Status LED 2 is tied low and the USB SIWU# output high.
 14. The power-on reset comes from a counter that relies on the flop values
@@ -88,6 +92,10 @@ that each figure comes from.  Run records are in `runs/`.
 19. Each planted fault whose line moves leaves the fault table; the table
     holds the faults drawn so far, and new draws are needed as the sources
     change.
+20. Markers are lost, and MARKERS_LOST counts them, only in the full-length
+    scenario `full_link_hold`, which holds the link for 1,875 us twice and
+    runs in `make full` only.  The CI scenario `link_hold` holds it for 100
+    and 300 us, which rejects and counts records but loses no marker.
 
 ## Layout
 
@@ -145,10 +153,15 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 |                | `+tpd_a`, `+tpd_b`, `+drift_a`, `+drift_b`, `+timeout_us`, ...) |
 | `min_segments` | fewest segments the checker must see                            |
 | `min_records`  | fewest records the checker must see                             |
+| `counts`       | `yes`: the counters the script reports go to `petmodel check`    |
+|                | `--counts`                                                      |
+| `min_lost`     | fewest markers the run must count in MARKERS_LOST               |
 
 A run passes when the host script has no failure, every link bit is
 defined, every capture stamp names the sample the ADC took, and
-`petmodel check` finds the link stream equal to the model.  Scenarios named
+`petmodel check` finds the link stream equal to the model.  A scenario with
+the `counts` key also needs every accounting identity of `petmodel check
+--counts` to hold and MARKERS_LOST at least `min_lost`.  Scenarios named
 `full_*` run in `make full` only.
 
 ## Implementation
