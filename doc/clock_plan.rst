@@ -147,6 +147,9 @@ Calibration count N         sys           sup          handshake   bus held unti
 PLL_SYS, PLL_CORE lock      PLL           sup          sync2       level
 Host clock alive            host          sup          sync2       toggle at 30 MHz, counted in windows
 Register access             host          core         handshake   Section 8.3
+ADC SPI command             core          sup          handshake   held data settles within one sup period
+ADC SPI result              sup           core         handshake   held data settles within one core period
+ADC SPI ready and idle      sup           core         sync2       levels, registered in sup
 Core reset to host          core          host         sync2       level
 Link symbol FIFO            core          link         gray        16 x 9, pointer bits skew less than one
                                                                    source period
@@ -169,7 +172,11 @@ usb_oe_n
 adc_*_data, adc_*_fclk      pin           ECLK         IDDRX2F     DELAYF training, Section 3.3
 align_word                  cap_l, cap_r  CLKDIVF      pulse       two cap cycles long, settles within one
                                                                    cap period
-ADC SPI, adc_reset_n        sup           pin          I/O         settles within one sup period
+ADC SPI outputs             sup           pin          I/O reg     output register in the IOLOGIC
+adc_reset_n                 sup           pin          I/O         settles within one sup period
+adc_spi_miso                pin           sup          I/O reg     input register in the IOLOGIC, sampled
+                                                                   as the pin SPI clock rises, 320 ns after
+                                                                   the edge that launched the bit
 Status LEDs                 sys, core     pin          indicator   not timed
 ==========================  ============  ===========  ==========  ==========================================
 
@@ -293,8 +300,8 @@ adc_*_data, adc_*_fclk      pin, ECLK     dedicated edge clock and I/O logic pat
 sync_in                     pin, sys      input register in the IOLOGIC, no fabric path
 PLL_SYS, PLL_CORE lock      PLL, sup      nextpnr reports no path from the EHXPLLL LOCK
                                           output
-adc_spi_miso                pin, sup      the ADC read-back register has no reader, so
-                                          synthesis removes it with its input path
+adc_spi_miso                pin, sup      input register in the IOLOGIC without a fabric
+                                          path, not yet placed and routed
 Alignment FIFO data         cap, sys      one path per pair, and the pair reports the
                                           write pointer
 Other signal groups of a    any           one path per pair, held only as far as they are

@@ -88,7 +88,9 @@ The findings on the first plan are listed below.
      - Pulsed capture reset, retraining with time-out and retry, DELAYF
        codes outside the reset, patterns selected by the shell's SPI
        controller (Section 3.3).
-     - Capture unit test, case ``errors``; top-level scenario ``losses``.
+     - Capture unit test, case ``errors``; top-level scenarios ``losses``
+       and ``adc_config``, which checks the pattern words of the
+       retraining at the SPI pins.
    * - 7
      - Medium
      - Host writes reach core asynchronously, so a threshold change lands on

@@ -85,6 +85,11 @@ Address  Name                  Access  Reset        Fields
 0x000C   CAPTURE_A             RO      0            2:0 write-phase bin, 3 frame lock, 7:4 training step,
                                                     15:8 trainings since configuration
 0x000D   CAPTURE_B             RO      0            as CAPTURE_A
+0x000E   ADC_SPI_COMMAND       RW      0            15:0 write data, 23:16 ADC register address, 24 read,
+                                                    25 ADC B; a write starts a transfer unless it is
+                                                    refused (Section 3.7 of the specification)
+0x000F   ADC_SPI_READ          RO      0            15:0 data of the last read, 16 busy, 17 done (the
+                                                    last accepted command has ended), 18 ADC set-up done
 =======  ====================  ======  ===========  ===========================================================
 
 Time and sync
@@ -191,5 +196,12 @@ FLAGS write-one-to-clear and a new flag in   the flag stays set
 one cycle
 SYNC_ARM and a sync check on one pulse       the load wins and no check is made
 RESET_CONTROL bit for core                   the write completes with OK, then the core resets
+ADC_SPI_COMMAND while busy, before the ADC   refused
+set-up is done, or writing ADC register
+0x00
+ADC_SPI_COMMAND transfer and a training      frames never overlap, a waiting pattern request goes first,
+pattern request                              and the three frames of a host read are never split
+Host write of ADC register 0x25 and a        the last frame wins, and each training step writes 0x25
+training                                     again
 Any access while core is in reset            RESET, not done
 ===========================================  ===============================================================

@@ -21,6 +21,8 @@ pet_proto_top               rtl/proto      board ports, I/O cells, PLLs, shell u
 adc_capture                 rtl/proto      one side: DELAYF, IDDRX2F, training, gearbox,
                                            alignment FIFO, phase detector
 adc_spi                     rtl/proto      ADC configuration and pattern selection
+adc_spi_registers           rtl/proto      ADC_SPI_COMMAND and ADC_SPI_READ, crossings to
+                                           adc_spi
 speed_bridge                rtl/proto      recorder (sys), replayer (core), ownership, shell
                                            registers
 host_bridge                 rtl/proto      USB FIFO protocol and command decoder (host)
@@ -66,6 +68,7 @@ link_tx             0x0028 to 0x002B
 trace_capture       0x0200 to 0x0204, 0x4000 to 0x7FFF
 supervisor          0x0000 to 0x0003, 0x0005, 0x0010 to 0x0023, 0x0027
 speed_bridge        0x0004, 0x0006, 0x000C, 0x000D, 0x0024 to 0x0026
+adc_spi_registers   0x000E, 0x000F
 ==================  ==============================================================
 
 Host handshake
@@ -258,4 +261,26 @@ pattern_request         2      out        to adc_spi: 0 normal, 1 deskew, 2 cust
 pattern_valid           1      out        to adc_spi, four-phase request level
 pattern_done            1      in         from adc_spi, four-phase answer level
 status                  16     out        CAPTURE_A/B fields, cap domain, held
+======================  =====  =========  ==========================================================
+
+adc_spi_registers
+=================
+
+``adc_spi_registers`` answers ADC_SPI_COMMAND and ADC_SPI_READ in core and
+holds both handshake buses to ``adc_spi`` in sup (Section 3.7 of the
+specification).  Its ports are listed below.
+
+======================  =====  =========  ==========================================================
+Signal                  Width  Direction  Meaning
+======================  =====  =========  ==========================================================
+core_clk, core_rst_n    1      in         core clock and reset
+sup_clk, sup_rst_n      1      in         sup clock and reset
+rbus                    -      -          slave, answers on spi_rbus_ack, _rdata, _status
+host_valid              1      out        sup, one-cycle strobe with a command
+host_command            26     out        sup, ADC_SPI_COMMAND bits 25:0, valid with host_valid
+host_done               1      in         sup, a result waits, held until host_taken
+host_taken              1      out        sup, the result bus takes the result in this cycle
+host_readback           16     in         sup, read data, held with host_done
+host_idle               1      in         sup, no host transfer pending, running or waiting
+spi_ready               1      in         sup, ADC set-up done
 ======================  =====  =========  ==========================================================

@@ -6,6 +6,8 @@ sim/ecp5/OB.v
 sim/ecp5/BB.v
 sim/ecp5/DCCA.v
 sim/ecp5/IFS1P3DX.v
+sim/ecp5/OFS1P3DX.v
+sim/ecp5/OFS1P3BX.v
 sim/ecp5/DELAYF.v
 sim/ecp5/DELAYG.v
 sim/ecp5/IDDRX2F.v

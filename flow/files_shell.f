@@ -10,6 +10,7 @@ rtl/proto/capture_gearbox.v
 rtl/proto/capture_fifo.v
 rtl/proto/capture_train.v
 rtl/proto/adc_spi.v
+rtl/proto/adc_spi_registers.v
 
 # speed bridge and host bridge
 rtl/proto/speed_bridge.v

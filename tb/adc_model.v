@@ -15,6 +15,7 @@ module adc_model #(
     parameter        STIMULUS_FILE  = "capture_stimulus.hex",
     parameter        L_ADC          = 10,
     parameter real   T_PD           = 3.5,
+    parameter real   T_DO           = 20.0,
     parameter        SEED           = 1
 ) (
     input  wire        sample_clk,
@@ -65,49 +66,72 @@ module adc_model #(
     end
 
     // ---- SPI registers -----------------------------------------------------
-    reg [15:0] pattern_register;
-    reg [15:0] custom_register;
-    reg [15:0] mode_register;
-    reg [23:0] shift;
-    integer    bit_count;
+    // Register 0x00 holds the software reset (bit 0, self-clearing) and the
+    // readout bit (bit 1).  In readout mode every frame returns the addressed
+    // register on MISO in its 16 data bits, and only writes to 0x00 count.
+    reg  [15:0] register_file [0:255];
+    wire [15:0] pattern_register = register_file[8'h25];
+    wire [15:0] custom_register  = register_file[8'h26];
+    wire        readout          = register_file[8'h00][1];
+    reg  [23:0] shift;
+    reg  [15:0] readout_word;
+    reg         miso_bit;
+    integer     bit_count;
+    integer     register_index;
+
+    task clear_registers;
+        for (register_index = 0; register_index < 256; register_index = register_index + 1)
+            register_file[register_index] = 16'h0000;
+    endtask
 
     initial begin
-        pattern_register = 16'h0000;
-        custom_register  = 16'h0000;
-        mode_register    = 16'h0000;
+        clear_registers;
+        shift        = 24'd0;
+        readout_word = 16'h0000;
+        miso_bit     = 1'b0;
+        bit_count    = 0;
     end
 
-    always @(negedge spi_cs_n) bit_count = 0;
+    always @(negedge spi_cs_n) begin
+        bit_count = 0;
+        miso_bit  = 1'b0;
+    end
 
     always @(posedge spi_sclk) begin
         if (!spi_cs_n) begin
             shift     = {shift[22:0], spi_mosi};
             bit_count = bit_count + 1;
+            if (bit_count == 8)
+                readout_word = readout ? register_file[shift[7:0]] : 16'h0000;
+        end
+    end
+
+    // MISO changes T_DO after a falling SCLK edge, data bit 15 after the
+    // eighth, so the controller can take each bit on the next rising edge.
+    always @(negedge spi_sclk) begin
+        if (!spi_cs_n && bit_count >= 8 && bit_count < 24) begin
+            #(T_DO);
+            miso_bit = readout_word[23 - bit_count];
         end
     end
 
     always @(posedge spi_cs_n) begin
         if (bit_count == 24) begin
-            case (shift[23:16])
-                8'h00: if (shift[0]) begin
-                           pattern_register = 16'h0000;
-                           custom_register  = 16'h0000;
-                       end
-                8'h25: pattern_register = shift[15:0];
-                8'h26: custom_register  = shift[15:0];
-                8'h46: mode_register    = shift[15:0];
-                default: ;
-            endcase
+            if (shift[23:16] == 8'h00) begin
+                if (shift[0])
+                    clear_registers;
+                else
+                    register_file[0] = shift[15:0] & 16'h0002;
+            end else if (!readout) begin
+                register_file[shift[23:16]] = shift[15:0];
+            end
         end
     end
 
-    always @(negedge reset_n) begin
-        pattern_register = 16'h0000;
-        custom_register  = 16'h0000;
-        mode_register    = 16'h0000;
-    end
+    always @(negedge reset_n)
+        clear_registers;
 
-    assign spi_miso = spi_cs_n ? 1'bz : 1'b0;
+    assign spi_miso = spi_cs_n ? 1'bz : miso_bit;
 
     // ---- sample pipeline and serializer ------------------------------------
     function [11:0] output_word;
@@ -133,6 +157,29 @@ module adc_model #(
     integer    channel, position, flip;
     reg        frame_bit;
 
+    // ---- pattern history ---------------------------------------------------
+    // For the last HISTORY samples: whether the ADC sent a test pattern in
+    // place of the sample, and the pattern word.
+    localparam HISTORY = 4096;
+    reg        history_pattern [0:HISTORY-1];
+    reg [11:0] history_word    [0:HISTORY-1];
+    integer    history_sample;
+
+    initial
+        for (history_sample = 0; history_sample < HISTORY; history_sample = history_sample + 1) begin
+            history_pattern[history_sample] = 1'b0;
+            history_word[history_sample]    = 12'h000;
+        end
+
+    task note_history;
+        input integer sample_edge;
+        if (sample_edge >= 0) begin
+            history_pattern[sample_edge % HISTORY] = (pattern_register == 16'h0040)
+                                                  || (pattern_register == 16'h0010);
+            history_word[sample_edge % HISTORY]    = word[0];
+        end
+    endtask
+
 `ifndef VERILATOR
     // Each edge sends the frame of the sample taken L_ADC - 1 edges earlier,
     // starting one period plus output_delay later, with transport delays so
@@ -143,6 +190,7 @@ module adc_model #(
         start      = 12.5 + output_delay + drift;
         for (channel = 0; channel < 8; channel = channel + 1)
             word[channel] = output_word(channel, edge_index - (L_ADC - 1));
+        note_history(edge_index - (L_ADC - 1));
         for (position = 0; position < 6; position = position + 1) begin
             for (channel = 0; channel < 8; channel = channel + 1) begin
                 data[2*channel]     <= #(start + position * UI + lane_skew[2*channel])
@@ -197,6 +245,7 @@ module adc_model #(
         start      = 12.5 + output_delay + drift;
         for (channel = 0; channel < 8; channel = channel + 1)
             word[channel] = output_word(channel, edge_index - (L_ADC - 1));
+        note_history(edge_index - (L_ADC - 1));
         for (position = 0; position < 6; position = position + 1) begin
             for (channel = 0; channel < 8; channel = channel + 1) begin
                 queue_change(2*channel, start + position * UI + lane_skew[2*channel],

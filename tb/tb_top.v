@@ -12,7 +12,7 @@ module tb_top #(
     // Settings
     // ========================================================================
     reg [8*256-1:0] events_file;
-    integer         sync_log2p, timeout_us, drain_us, seed;
+    integer         sync_log2p, timeout_us, drain_us, seed, pattern_min;
     reg [63:0]      sync_start;
     real            osc_ppm, tpd_a, tpd_b, drift_a, drift_b, lane_skew;
 
@@ -29,6 +29,7 @@ module tb_top #(
         if (!$value$plusargs("drift_a=%f", drift_a))       drift_a = 0.0;
         if (!$value$plusargs("drift_b=%f", drift_b))       drift_b = 0.0;
         if (!$value$plusargs("lane_skew=%f", lane_skew))   lane_skew = 0.2;
+        if (!$value$plusargs("pattern_min=%d", pattern_min)) pattern_min = 0;
     end
 
     // ========================================================================
@@ -295,10 +296,12 @@ module tb_top #(
     // Capture stamps
     // ========================================================================
     // Every sample the capture hands to the speed bridge must be the
-    // stimulus line named by its stamp.  Mismatches in the 256 sys cycles
-    // before a frame-lock loss are forgiven, because the capture may pass a
-    // bad word before it notices the loss.
+    // stimulus line named by its stamp, or the test pattern that an ADC sent
+    // in its place.  Mismatches in the 256 sys cycles before a frame-lock
+    // loss are forgiven, because the capture may pass a bad word before it
+    // notices the loss.
     reg  [191:0] stamp_expected;
+    integer      pattern_checks_a = 0, pattern_checks_b = 0;
     reg  [63:0]  stamp_cycle = 64'd0, stamp_first_pending = 64'd0;
     integer      stamp_checks = 0, stamp_errors = 0, stamp_pending = 0, stamp_forgiven = 0;
     integer      stamp_offset, stamp_search;
@@ -320,6 +323,14 @@ module tb_top #(
         if (dut.cap_valid && dut.time_valid && locks && dut.cap_time < DEPTH) begin
             stamp_checks   = stamp_checks + 1;
             stamp_expected = u_adc_a.stimulus[dut.cap_time];
+            if (u_adc_a.history_pattern[dut.cap_time % 4096]) begin
+                stamp_expected[95:0] = {8{u_adc_a.history_word[dut.cap_time % 4096]}};
+                pattern_checks_a     = pattern_checks_a + 1;
+            end
+            if (u_adc_b.history_pattern[dut.cap_time % 4096]) begin
+                stamp_expected[191:96] = {8{u_adc_b.history_word[dut.cap_time % 4096]}};
+                pattern_checks_b       = pattern_checks_b + 1;
+            end
             if (dut.cap_sample !== stamp_expected) begin
                 if (stamp_pending == 0)
                     stamp_first_pending = stamp_cycle;
@@ -342,6 +353,18 @@ module tb_top #(
             end
         end
     end
+
+    // ========================================================================
+    // ADC SPI
+    // ========================================================================
+    spi_monitor u_spi (
+        .spi_sclk    (adc_spi_sclk),
+        .spi_mosi    (adc_spi_mosi),
+        .spi_miso    (adc_spi_miso),
+        .spi_cs_n    (adc_spi_cs_n),
+        .adc_reset_n (adc_reset_n),
+        .event_code  (u_host.event_code)
+    );
 
     // ========================================================================
     // Host
@@ -385,6 +408,11 @@ module tb_top #(
         stamp_errors = stamp_errors + stamp_pending;
         $display("tb: capture stamps checked %0d, wrong %0d, forgiven at lock loss %0d",
                  stamp_checks, stamp_errors, stamp_forgiven);
+        $display("tb: capture pattern samples %0d (A) %0d (B), at least %0d required",
+                 pattern_checks_a, pattern_checks_b, pattern_min);
+        if (pattern_checks_a < pattern_min || pattern_checks_b < pattern_min)
+            $fatal(1, "tb: too few capture samples with a test pattern");
+        u_spi.finish;
         $display("tb: host script failures %0d", u_host.failures);
         $display("tb: run complete at %0.3f us", $realtime / 1000.0);
         $finish;

@@ -197,7 +197,7 @@ entry was written in the arc under frame lock.
 ADC configuration
 -----------------
 
-The shell's SPI controller (sup domain, 1.5625 MHz SPI clock) writes 24-bit
+The shell's SPI controller (sup domain, 1.5625 MHz SPI clock) sends 24-bit
 frames to either ADC (8-bit address, 16-bit data, MSB first, data latched on
 the rising SPI clock edge).  The registers below are assumed [A].
 
@@ -205,12 +205,33 @@ the rising SPI clock edge).  The registers below are assumed [A].
 Address  Value    Effect [A]
 =======  =======  ==========================================
 0x00     0x0001   software reset
+0x00     0x0002   readout mode on (0x0000 turns it off)
 0x46     0x8801   two-wire mode, 6x serialization, DDR
 0x25     0x0000   normal output
 0x25     0x0040   deskew pattern
 0x25     0x0010   custom pattern, word from register 0x26
 0x26     0xE380   custom pattern word, left-justified
 =======  =======  ==========================================
+
+In readout mode the ADC drives the addressed register on MISO during the 16
+data bits of every frame, each bit at most 20 ns after the falling SPI clock
+edge that follows the previous bit [A].  Writes to registers other than 0x00
+are then ignored [A].  An ADC drives MISO only while its CS# is low, and
+drives it low outside the data bits of a frame in readout mode [A].  Both
+ADCs share MISO.
+
+SCLK, MOSI and both CS# pass an output register in the I/O cell (OFS1P3DX,
+OFS1P3BX for CS#, which comes out of configuration high), and MISO an input
+register (IFS1P3DX), all on the sup clock.  The output registers delay every
+output by one sup cycle, so the pin timing between them is that of the
+controller, with MOSI and CS# changing on the falling SPI clock edge, 320 ns
+before the next rising edge.  The MISO input register samples at the sup
+edge that raises the pin SPI clock, which leaves 320 ns less the ADC's
+output delay for setup.  The controller takes the registered bit one sup
+cycle later.
+
+Set-up and pattern requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After the sup reset the controller holds both ADC reset pins low for 10 us,
 waits 100 us, writes the software reset to both ADCs, waits 100 us, and then
@@ -227,3 +248,47 @@ whose synchronized valid starts a frame after the reset has cleared
 gets a frame of its own.  Otherwise the retrained side would take the answer
 to the withdrawn request as its own and sweep step 2 on whatever pattern that
 frame wrote.
+
+Host transfers
+~~~~~~~~~~~~~~
+
+The host reaches the ADC registers through ADC_SPI_COMMAND and ADC_SPI_READ
+(Interface Specification, Register map).  A write of ADC_SPI_COMMAND that is
+not refused starts one transfer.  A host write is one frame.  A host read is
+three frames to the same ADC: 0x00 = 0x0002, the address with zero data
+(the register comes back on MISO), and 0x00 = 0x0000.  The frames of one
+host transfer follow each other without a pattern frame between them, so no
+pattern write reaches an ADC in readout mode.  When a pattern request and a
+host transfer both wait, the pattern request goes first.  A pattern request
+that arrives during a host transfer waits at most three frames (about 47 us).
+
+A command is refused (status REFUSED, ADC_SPI_COMMAND unchanged) in the
+cases below.
+
+=============================================  ===================================================
+Case                                           Reason
+=============================================  ===================================================
+busy (ADC_SPI_READ bit 16) is set              one host transfer at a time
+set-up not done (ADC_SPI_READ bit 18 clear)    the controller is in reset or still sets up the
+                                               ADCs
+write to ADC register 0x00                     software reset and readout mode belong to the
+                                               controller
+=============================================  ===================================================
+
+The command crosses from core to sup on a handshake bus, and the result
+(read data) comes back on a second one.  Busy is set from the accepted write
+until the result has arrived and the controller's host path, as seen through
+a two-flop synchronizer, is idle again, so the next command never meets the
+previous result.  A core reset during a transfer clears done and the read
+data.  The transfer still completes at the ADC, and its result is dropped.
+The synchronized idle level resets to busy, and a core reset lasts at least
+16 sup cycles, so core sends no command until a transfer still running in
+sup has ended.  A command that reaches sup while its host path is busy is
+dropped, but the rules above leave no way to send one.
+
+The host owns the result of its writes.  A write of register 0x25 selects a
+test pattern in place of the samples without clearing frame lock, because
+the frame lane keeps its pattern in every mode.  Capture then passes the
+pattern words as samples.  The next training writes register 0x25 again.  A
+host write of 0x46 or 0x26 changes the format that training and capture
+assume, and is undone only by a sup reset.

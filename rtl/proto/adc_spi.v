@@ -17,21 +17,31 @@ module adc_spi #(
     input  wire        valid_b,
     output reg         done_b,
 
-    // ADC pins
+    // host transfers: 25 ADC B, 24 read, 23:16 address, 15:0 data
+    input  wire        host_valid,
+    input  wire [25:0] host_command,
+    output reg         host_done,
+    input  wire        host_taken,
+    output reg  [15:0] host_readback,
+    output wire        host_idle,
+
+    // ADC pins, ahead of their I/O registers
     output reg         spi_sclk,
     output reg         spi_mosi,
     input  wire        spi_miso,
     output reg  [1:0]  spi_cs_n,
     output reg  [1:0]  adc_reset_n,
 
-    output reg         ready,
-    output reg  [15:0] readback
+    output reg         ready
 );
 
     localparam [7:0] REG_RESET   = 8'h00;
     localparam [7:0] REG_PATTERN = 8'h25;
     localparam [7:0] REG_CUSTOM  = 8'h26;
     localparam [7:0] REG_MODE    = 8'h46;
+
+    localparam [15:0] RESET_SOFTWARE = 16'h0001;
+    localparam [15:0] RESET_READOUT  = 16'h0002;
 
     function [15:0] pattern_word;
         input [1:0] request;
@@ -56,6 +66,24 @@ module adc_spi #(
     reg [4:0]  bits_left;
     reg [7:0]  divider;
     reg [15:0] received;
+    reg [1:0]  sample_delay;
+
+    // SCLK reaches the pin through its output register, and MISO comes back
+    // through its input register, which samples it as the pin SCLK rises.
+    // The bit is therefore taken two cycles after the internal rise.
+    wire sample_now = busy && (divider == HALF_PERIOD - 1);
+    wire shifting   = busy || start || (|sample_delay);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_delay <= 2'b00;
+            received     <= 16'd0;
+        end else begin
+            sample_delay <= {sample_delay[0], sample_now};
+            if (sample_delay[1])
+                received <= {received[14:0], spi_miso};
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -66,8 +94,6 @@ module adc_spi #(
             shift     <= 24'd0;
             bits_left <= 5'd0;
             divider   <= 8'd0;
-            received  <= 16'd0;
-            readback  <= 16'd0;
         end else if (!busy) begin
             if (start) begin
                 busy      <= 1'b1;
@@ -81,7 +107,6 @@ module adc_spi #(
             divider <= divider + 8'd1;
             if (divider == HALF_PERIOD - 1) begin
                 spi_sclk <= 1'b1;
-                received <= {received[14:0], spi_miso};
             end else if (divider == 2*HALF_PERIOD - 1) begin
                 divider   <= 8'd0;
                 spi_sclk  <= 1'b0;
@@ -89,7 +114,6 @@ module adc_spi #(
                 if (bits_left == 5'd1) begin
                     spi_cs_n <= 2'b11;
                     busy     <= 1'b0;
-                    readback <= received;
                 end else begin
                     spi_mosi <= shift[23];
                     shift    <= {shift[22:0], 1'b0};
@@ -104,7 +128,8 @@ module adc_spi #(
                      S_INIT    = 4'd2,
                      S_SEND    = 4'd3,
                      S_WAIT    = 4'd4,
-                     S_IDLE    = 4'd5;
+                     S_IDLE    = 4'd5,
+                     S_HOST    = 4'd6;
 
     reg [3:0]  state;
     reg [3:0]  init_step;
@@ -113,32 +138,60 @@ module adc_spi #(
     reg        withdrawn;
     wire       serving_valid = serving_b ? valid_b_sync : valid_a_sync;
 
+    reg        host_pending;
+    reg [25:0] host_word;
+    reg [1:0]  host_step;
+    wire       host_select = host_word[25];
+    wire       host_read   = host_word[24];
+
+    assign host_idle = ready && !host_pending && !host_done && (state != S_HOST);
+
     // Both ADCs get the same set-up: software reset, two-wire mode, custom
     // word, normal output.
     function [23:0] init_frame;
         input [1:0] index;
         case (index)
-            2'd0:    init_frame = {REG_RESET,   16'h0001};
+            2'd0:    init_frame = {REG_RESET,   RESET_SOFTWARE};
             2'd1:    init_frame = {REG_MODE,    16'h8801};
             2'd2:    init_frame = {REG_CUSTOM,  16'hE380};
             default: init_frame = {REG_PATTERN, 16'h0000};
         endcase
     endfunction
 
+    // A host read sets the readout bit, sends the address while the ADC
+    // answers on MISO, and clears the bit again.
+    function [23:0] host_frame;
+        input [1:0]  step;
+        input        read;
+        input [23:0] command;
+        if (!read)
+            host_frame = command;
+        else case (step)
+            2'd0:    host_frame = {REG_RESET, RESET_READOUT};
+            2'd1:    host_frame = {command[23:16], 16'h0000};
+            default: host_frame = {REG_RESET, 16'h0000};
+        endcase
+    endfunction
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state       <= S_RESET;
-            init_step   <= 4'd0;
-            timer       <= 16'd0;
-            start       <= 1'b0;
-            target      <= 2'b00;
-            frame       <= 24'd0;
-            serving_b   <= 1'b0;
-            withdrawn   <= 1'b0;
-            done_a      <= 1'b0;
-            done_b      <= 1'b0;
-            ready       <= 1'b0;
-            adc_reset_n <= 2'b00;
+            state         <= S_RESET;
+            init_step     <= 4'd0;
+            timer         <= 16'd0;
+            start         <= 1'b0;
+            target        <= 2'b00;
+            frame         <= 24'd0;
+            serving_b     <= 1'b0;
+            withdrawn     <= 1'b0;
+            done_a        <= 1'b0;
+            done_b        <= 1'b0;
+            ready         <= 1'b0;
+            adc_reset_n   <= 2'b00;
+            host_pending  <= 1'b0;
+            host_word     <= 26'd0;
+            host_step     <= 2'd0;
+            host_done     <= 1'b0;
+            host_readback <= 16'd0;
         end else begin
             start <= 1'b0;
             timer <= timer + 16'd1;
@@ -147,6 +200,16 @@ module adc_spi #(
                 done_a <= 1'b0;
             if (!valid_b_sync)
                 done_b <= 1'b0;
+
+            // A command that finds the host path busy is dropped.  Core
+            // sends one only after it has seen host_idle, and every core
+            // reset outlasts that synchronizer, so none should arrive.
+            if (host_valid && host_idle) begin
+                host_pending <= 1'b1;
+                host_word    <= host_command;
+            end
+            if (host_taken)
+                host_done <= 1'b0;
 
             case (state)
             S_RESET: begin
@@ -165,7 +228,7 @@ module adc_spi #(
 
             // After the software reset of step 0 the ADCs get time to settle.
             S_INIT: begin
-                if (!busy && !start) begin
+                if (!shifting) begin
                     if (init_step == 4'd8) begin
                         ready <= 1'b1;
                         state <= S_IDLE;
@@ -181,14 +244,15 @@ module adc_spi #(
             end
 
             S_WAIT: begin
-                if (!busy && !start && timer >= WAIT_CYCLES)
+                if (!shifting && timer >= WAIT_CYCLES)
                     state <= S_INIT;
             end
 
-            // The side not served last goes first.
+            // The side not served last goes first, and both sides go ahead
+            // of the host.
             S_IDLE: begin
                 withdrawn <= 1'b0;
-                if (!busy && !start) begin
+                if (!shifting) begin
                     if (valid_a_sync && !done_a && (serving_b || !(valid_b_sync && !done_b))) begin
                         target    <= 2'b01;
                         frame     <= {REG_PATTERN, pattern_word(request_a)};
@@ -201,6 +265,10 @@ module adc_spi #(
                         start     <= 1'b1;
                         serving_b <= 1'b1;
                         state     <= S_SEND;
+                    end else if (host_pending) begin
+                        host_pending <= 1'b0;
+                        host_step    <= 2'd0;
+                        state        <= S_HOST;
                     end
                 end
             end
@@ -212,7 +280,7 @@ module adc_spi #(
             S_SEND: begin
                 if (!serving_valid)
                     withdrawn <= 1'b1;
-                if (!busy && !start) begin
+                if (!shifting) begin
                     if (!withdrawn && serving_valid) begin
                         if (serving_b)
                             done_b <= 1'b1;
@@ -220,6 +288,24 @@ module adc_spi #(
                             done_a <= 1'b1;
                     end
                     state <= S_IDLE;
+                end
+            end
+
+            // The frames of one host transfer keep the bus to themselves, so
+            // no pattern write meets an ADC in readout mode.
+            S_HOST: begin
+                if (!shifting) begin
+                    if (host_step == 2'd3 || (!host_read && host_step == 2'd1)) begin
+                        host_done <= 1'b1;
+                        state     <= S_IDLE;
+                    end else begin
+                        target    <= host_select ? 2'b10 : 2'b01;
+                        frame     <= host_frame(host_step, host_read, host_word[23:0]);
+                        start     <= 1'b1;
+                        host_step <= host_step + 2'd1;
+                        if (host_step == 2'd2)
+                            host_readback <= received;
+                    end
                 end
             end
 

@@ -69,7 +69,14 @@ module io_ring #(
     output wire [15:0]  capture_status_a,
     output wire [15:0]  capture_status_b,
     output wire         adc_ready,
-    output wire [15:0]  adc_readback,
+
+    // ---- ADC SPI host port, sup --------------------------------------------
+    input  wire         spi_host_valid,
+    input  wire [25:0]  spi_host_command,
+    output wire         spi_host_done,
+    input  wire         spi_host_taken,
+    output wire [15:0]  spi_host_readback,
+    output wire         spi_host_idle,
 
     // ---- USB FIFO, host side -----------------------------------------------
     output wire [7:0]   usb_data_in,
@@ -300,30 +307,46 @@ module io_ring #(
         .RESET_CYCLES (SPI_RESET),
         .WAIT_CYCLES  (SPI_WAIT)
     ) u_adc_spi (
-        .clk         (clk_sup),
-        .rst_n       (rst_sup_n),
-        .request_a   (pattern_request_a),
-        .valid_a     (pattern_valid_a),
-        .done_a      (pattern_done_a),
-        .request_b   (pattern_request_b),
-        .valid_b     (pattern_valid_b),
-        .done_b      (pattern_done_b),
-        .spi_sclk    (spi_sclk),
-        .spi_mosi    (spi_mosi),
-        .spi_miso    (spi_miso),
-        .spi_cs_n    (spi_cs_n),
-        .adc_reset_n (adc_rst_n),
-        .ready       (adc_ready),
-        .readback    (adc_readback)
+        .clk           (clk_sup),
+        .rst_n         (rst_sup_n),
+        .request_a     (pattern_request_a),
+        .valid_a       (pattern_valid_a),
+        .done_a        (pattern_done_a),
+        .request_b     (pattern_request_b),
+        .valid_b       (pattern_valid_b),
+        .done_b        (pattern_done_b),
+        .host_valid    (spi_host_valid),
+        .host_command  (spi_host_command),
+        .host_done     (spi_host_done),
+        .host_taken    (spi_host_taken),
+        .host_readback (spi_host_readback),
+        .host_idle     (spi_host_idle),
+        .spi_sclk      (spi_sclk),
+        .spi_mosi      (spi_mosi),
+        .spi_miso      (spi_miso),
+        .spi_cs_n      (spi_cs_n),
+        .adc_reset_n   (adc_rst_n),
+        .ready         (adc_ready)
     );
 
-    OB u_spi_sclk_ob (.I(spi_sclk), .O(adc_spi_sclk));
-    OB u_spi_mosi_ob (.I(spi_mosi), .O(adc_spi_mosi));
-    IB u_spi_miso_ib (.I(adc_spi_miso), .O(spi_miso));
-    OB u_spi_cs0_ob  (.I(spi_cs_n[0]),  .O(adc_spi_cs_n[0]));
-    OB u_spi_cs1_ob  (.I(spi_cs_n[1]),  .O(adc_spi_cs_n[1]));
-    OB u_adc_rst0_ob (.I(adc_rst_n[0]), .O(adc_reset_n[0]));
-    OB u_adc_rst1_ob (.I(adc_rst_n[1]), .O(adc_reset_n[1]));
+    // SPI pins in their I/O registers.  The chip selects use the preset
+    // form, so they leave configuration high.
+    wire spi_sclk_q, spi_mosi_q, spi_miso_pad;
+    wire [1:0] spi_cs_n_q;
+
+    OFS1P3DX u_spi_sclk_reg (.D(spi_sclk),    .SP(1'b1), .SCLK(clk_sup), .CD(1'b0), .Q(spi_sclk_q));
+    OFS1P3DX u_spi_mosi_reg (.D(spi_mosi),    .SP(1'b1), .SCLK(clk_sup), .CD(1'b0), .Q(spi_mosi_q));
+    OFS1P3BX u_spi_cs0_reg  (.D(spi_cs_n[0]), .SP(1'b1), .SCLK(clk_sup), .PD(1'b0), .Q(spi_cs_n_q[0]));
+    OFS1P3BX u_spi_cs1_reg  (.D(spi_cs_n[1]), .SP(1'b1), .SCLK(clk_sup), .PD(1'b0), .Q(spi_cs_n_q[1]));
+    IFS1P3DX u_spi_miso_reg (.D(spi_miso_pad), .SP(1'b1), .SCLK(clk_sup), .CD(1'b0), .Q(spi_miso));
+
+    OB u_spi_sclk_ob (.I(spi_sclk_q),    .O(adc_spi_sclk));
+    OB u_spi_mosi_ob (.I(spi_mosi_q),    .O(adc_spi_mosi));
+    IB u_spi_miso_ib (.I(adc_spi_miso),  .O(spi_miso_pad));
+    OB u_spi_cs0_ob  (.I(spi_cs_n_q[0]), .O(adc_spi_cs_n[0]));
+    OB u_spi_cs1_ob  (.I(spi_cs_n_q[1]), .O(adc_spi_cs_n[1]));
+    OB u_adc_rst0_ob (.I(adc_rst_n[0]),  .O(adc_reset_n[0]));
+    OB u_adc_rst1_ob (.I(adc_rst_n[1]),  .O(adc_reset_n[1]));
 
     // ========================================================================
     // Sync input

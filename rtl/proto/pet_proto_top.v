@@ -72,7 +72,9 @@ module pet_proto_top #(
     wire         phase_alarm_a, phase_alarm_b;
     wire [15:0]  capture_status_a, capture_status_b;
     wire         adc_ready;
-    wire [15:0]  adc_readback;
+    wire         spi_host_valid, spi_host_done, spi_host_taken, spi_host_idle;
+    wire [25:0]  spi_host_command;
+    wire [15:0]  spi_host_readback;
     wire [7:0]   usb_data_in, usb_data_out;
     wire         usb_data_oe, usb_rxf_n_in, usb_txe_n_in;
     wire         usb_rd_n_out, usb_wr_n_out, usb_oe_n_out, usb_siwu_n_out;
@@ -138,7 +140,12 @@ module pet_proto_top #(
         .capture_status_a (capture_status_a),
         .capture_status_b (capture_status_b),
         .adc_ready        (adc_ready),
-        .adc_readback     (adc_readback),
+        .spi_host_valid   (spi_host_valid),
+        .spi_host_command (spi_host_command),
+        .spi_host_done    (spi_host_done),
+        .spi_host_taken   (spi_host_taken),
+        .spi_host_readback(spi_host_readback),
+        .spi_host_idle    (spi_host_idle),
         .usb_data_in      (usb_data_in),
         .usb_data_out     (usb_data_out),
         .usb_data_oe      (usb_data_oe),
@@ -226,6 +233,34 @@ module pet_proto_top #(
         .bridge_rbus_ack       (bridge_rbus_ack),
         .bridge_rbus_rdata     (bridge_rbus_rdata),
         .bridge_rbus_status    (bridge_rbus_status)
+    );
+
+    // ========================================================================
+    // ADC SPI registers
+    // ========================================================================
+    wire        spi_rbus_ack;
+    wire [31:0] spi_rbus_rdata;
+    wire [2:0]  spi_rbus_status;
+
+    adc_spi_registers u_adc_spi_registers (
+        .core_clk        (clk_core),
+        .core_rst_n      (rst_core_n),
+        .sup_clk         (clk_sup),
+        .sup_rst_n       (power_on_rst_n),
+        .rbus_valid      (rbus_valid),
+        .rbus_write      (rbus_write),
+        .rbus_addr       (rbus_addr),
+        .rbus_wdata      (rbus_wdata),
+        .spi_rbus_ack    (spi_rbus_ack),
+        .spi_rbus_rdata  (spi_rbus_rdata),
+        .spi_rbus_status (spi_rbus_status),
+        .host_valid      (spi_host_valid),
+        .host_command    (spi_host_command),
+        .host_done       (spi_host_done),
+        .host_taken      (spi_host_taken),
+        .host_readback   (spi_host_readback),
+        .host_idle       (spi_host_idle),
+        .spi_ready       (adc_ready)
     );
 
     // ========================================================================
@@ -324,9 +359,9 @@ module pet_proto_top #(
         .rbus_write            (rbus_write),
         .rbus_addr             (rbus_addr),
         .rbus_wdata            (rbus_wdata),
-        .shell_rbus_ack        (bridge_rbus_ack),
-        .shell_rbus_rdata      (bridge_rbus_rdata),
-        .shell_rbus_status     (bridge_rbus_status),
+        .shell_rbus_ack        (bridge_rbus_ack | spi_rbus_ack),
+        .shell_rbus_rdata      (bridge_rbus_rdata | spi_rbus_rdata),
+        .shell_rbus_status     (bridge_rbus_status | spi_rbus_status),
         .any_flag              (any_flag)
     );
 

@@ -72,7 +72,8 @@ that each figure comes from.  Run records are in `runs/`.
 12. A transfer caught by a reset of the destination of `cdc_handshake_bus`
     is lost rather than repeated.  A core reset forced through
     RESET_CONTROL must start at least 50 ns after the write's answer.
-13. The ADC read-back path (SPI MISO) has no reader, so synthesis removes it.
+13. The SPI pins in their I/O registers and the ADC read-back path to
+    ADC_SPI_READ have not been placed and routed.
     Status LED 2 is tied low and the USB SIWU# output high.
 14. The power-on reset comes from a counter that relies on the flop values
     loaded at configuration.
@@ -142,14 +143,19 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 | `events`       | board events, each raised by an `event N` line of the script   |
 | `check`        | further options of `petmodel check` (`--cut-frames`)            |
 | `tb`           | testbench settings (`+sync_log2p`, `+sync_start`, `+osc_ppm`,   |
-|                | `+tpd_a`, `+tpd_b`, `+drift_a`, `+drift_b`, `+timeout_us`, ...) |
+|                | `+tpd_a`, `+tpd_b`, `+drift_a`, `+drift_b`, `+timeout_us`,      |
+|                | `+pattern_min`, `+spi_expect`, ...)                             |
 | `min_segments` | fewest segments the checker must see                            |
 | `min_records`  | fewest records the checker must see                             |
 
 A run passes when the host script has no failure, every link bit is
-defined, every capture stamp names the sample the ADC took, and
-`petmodel check` finds the link stream equal to the model.  Scenarios named
-`full_*` run in `make full` only.
+defined, every capture stamp names the sample the ADC took (or the test
+pattern it sent in its place), and `petmodel check` finds the link stream
+equal to the model.  The SPI monitor (`tb/spi_monitor.v`) stops the run on
+a malformed word, both chip selects low or an undriven MISO bit.  With
+`+spi_expect` it also compares the words of each ADC with the scenario's
+list, and `+pattern_min` sets the fewest test-pattern samples that capture
+must pass on each side.  Scenarios named `full_*` run in `make full` only.
 
 ## Implementation
 
