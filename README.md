@@ -80,8 +80,9 @@ that each figure comes from.  Run records are in `runs/`.
     port's answer under a core reset right after ACK are shown in the unit
     testbenches; no top-level scenario forces a core reset in the first core
     cycle after an answer.
-13. The ADC read-back path (SPI MISO) has no reader, so synthesis removes it.
-    The USB SIWU# output is held high, as the interface specification says.
+13. The SPI pins in their I/O registers and the ADC read-back path to
+    ADC_SPI_READ have not been placed and routed.  The USB SIWU# output is
+    held high, as the interface specification says.
 14. The power-on reset comes from a counter that relies on the flop values
     loaded at configuration.
 15. The speed-bridge liveness runs are limited to two losses or resets; no
@@ -154,7 +155,8 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 | `events`       | board events, each raised by an `event N` line of the script   |
 | `check`        | further options of `petmodel check` (`--cut-frames`)            |
 | `tb`           | testbench settings (`+sync_log2p`, `+sync_start`, `+osc_ppm`,   |
-|                | `+tpd_a`, `+tpd_b`, `+drift_a`, `+drift_b`, `+timeout_us`, ...) |
+|                | `+tpd_a`, `+tpd_b`, `+drift_a`, `+drift_b`, `+timeout_us`,      |
+|                | `+pattern_min`, `+spi_expect`, ...)                             |
 | `min_segments` | fewest segments the checker must see                            |
 | `min_records`  | fewest records the checker must see                             |
 | `counts`       | `yes`: the counters the script reports go to `petmodel check`    |
@@ -162,11 +164,15 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 | `min_lost`     | fewest markers the run must count in MARKERS_LOST               |
 
 A run passes when the host script has no failure, every link bit is
-defined, every capture stamp names the sample the ADC took, and
-`petmodel check` finds the link stream equal to the model.  A scenario with
-the `counts` key also needs every accounting identity of `petmodel check
---counts` to hold and MARKERS_LOST at least `min_lost`.  Scenarios named
-`full_*` run in `make full` only.
+defined, every capture stamp names the sample the ADC took (or the test
+pattern it sent in its place), and `petmodel check` finds the link stream
+equal to the model.  A scenario with the `counts` key also needs every
+accounting identity of `petmodel check --counts` to hold and MARKERS_LOST at
+least `min_lost`.  The SPI monitor (`tb/spi_monitor.v`) stops the run on a
+malformed word, both chip selects low or an undriven MISO bit.  With
+`+spi_expect` it also compares the words of each ADC with the scenario's
+list, and `+pattern_min` sets the fewest test-pattern samples that capture
+must pass on each side.  Scenarios named `full_*` run in `make full` only.
 
 ## Implementation
 
