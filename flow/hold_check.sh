@@ -45,17 +45,18 @@ selftest)
     work=${1:?work folder}
     rm -rf "$work" && mkdir -p "$work"
     export TMPDIR=/tmp
+    # the probe's ports take board pin names, so the board LPF places them
     yosys -q -p "read_verilog tests/cases/hold/hold_probe.v; synth_ecp5 -top hold_probe -json $work/probe.json" \
         || { echo "hold: probe synthesis failed"; exit 1; }
 
     # global clock: no violation
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$work/probe.json" \
-        --lpf-allow-unconstrained --freq 100 --seed 1 -q -l "$work/global.log" > /dev/null 2>&1
+        --lpf constraints/pet_proto.lpf --freq 100 --seed 1 -q -l "$work/global.log" > /dev/null 2>&1
     check_log "$work/global.log" || { echo "hold: probe on a global clock was not clean"; exit 1; }
 
     # fabric clock: the check must see the planted skew
     nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$work/probe.json" \
-        --lpf-allow-unconstrained --freq 100 --seed 1 --no-promote-globals -q -l "$work/fabric.log" > /dev/null 2>&1
+        --lpf constraints/pet_proto.lpf --freq 100 --seed 1 --no-promote-globals -q -l "$work/fabric.log" > /dev/null 2>&1
     if check_log "$work/fabric.log" > "$work/fabric.check"; then
         echo "hold: probe on a fabric clock passed; the check does not see hold violations"
         exit 1

@@ -37,6 +37,7 @@ module sup_dut #(
     // ---- resets ------------------------------------------------------------
     wire rst_sys_n, rst_cap_l_n, rst_cap_r_n, rst_core_n, rst_link_n, rst_host_n, rst_monitor_n;
     wire core_keep_unused;
+    wire any_flag_unused;
 
     // ---- host clock toggle -------------------------------------------------
     reg [2:0] host_count = 3'd0;
@@ -249,7 +250,7 @@ module sup_dut #(
         .frame_lock_a(frame_lock_a), .frame_lock_b(frame_lock_b), .host_clk_alive(host_clk_alive),
         .rst_sys_n(rst_sys_n), .rst_cap_l_n(rst_cap_l_n), .rst_cap_r_n(rst_cap_r_n),
         .rst_core_n(rst_core_n), .rst_link_n(rst_link_n), .rst_host_n(rst_host_n),
-        .rst_monitor_n(rst_monitor_n), .rst_core_keep_n(core_keep_unused),
+        .rst_monitor_n(rst_monitor_n), .rst_core_keep_n(core_keep_unused), .any_flag(any_flag_unused),
         .sync_log2p(sync_log2p), .arm_valid(arm_valid), .arm_time(arm_time), .armed(armed),
         .load_valid(load_valid), .load_offset(load_offset),
         .report_valid(report_valid), .report_data(report_data), .report_ready(report_ready),

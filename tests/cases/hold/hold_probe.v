@@ -5,16 +5,16 @@
 // between neighbouring flops exceeds the short data hops, so nextpnr must
 // report hold violations.  On a global clock it must report none.
 module hold_probe (
-    input  wire clk,
-    input  wire d,
-    output wire q
+    input  wire osc_clk,
+    input  wire usb_rxf_n,
+    output wire usb_rd_n
 );
 
     (* keep *) reg [2047:0] chain;
 
-    always @(posedge clk)
-        chain <= {chain[2046:0], d};
+    always @(posedge osc_clk)
+        chain <= {chain[2046:0], usb_rxf_n};
 
-    assign q = chain[2047];
+    assign usb_rd_n = chain[2047];
 
 endmodule
