@@ -58,14 +58,33 @@ Baseline
 
 Each channel keeps a 16-bit accumulator A holding sixteen times the baseline.
 The baseline used at sample n is B_n = A >> 4 before sample n updates A, and
-the baseline-subtracted sample is d_n = x_n - B_n (13-bit signed).
+the baseline-subtracted sample is d_n = x_n - B_n (13-bit signed).  A takes
+its samples with a delay of D = 6 samples, the most that a window reaches
+ahead of its trigger sample (Section 6.3).  When a trigger starts, no sample
+of its window has entered A yet.
 
 * On a sample with seg_restart (n = 0): A = 16 x_0, so B_0 = x_0 and d_0 = 0,
   and the hold counter H is cleared.
-* A hold counter H (5 bits) is set to 24 when d_n >= T and otherwise counts
+* A hold counter H (5 bits) is set to 30 when d_n >= T and otherwise counts
   down to 0.  The sample is held if d_n >= T or H was above 0 before it.
-* For n >= 1, a sample that is not held, or any sample with n < 16, updates
-  A = A - (A >> 4) + x_n.  A never exceeds 65,520.
+* Samples 1 to 5 leave A unchanged.  For n >= 6, a sample that is not held,
+  or any sample with n < 16, updates A = A - (A >> 4) + x_(n-6).  A never
+  exceeds 65,520.
+
+A sample n >= 16 with d_n >= T holds samples n to n + 30, so x_(n-6) to
+x_(n+24) never enter A.  That range covers the whole window of a trigger at n
+and 24 samples of pulse tail after the last sample above T.  The delayed
+sample always belongs to the current segment, because samples before n = 6
+do not read it.  On samples 6 to 15, x_0 to x_9 enter A whether held or not,
+so a pulse at the start of a segment cannot freeze a baseline that has not
+settled.  Triggers before n = 16 are suppressed (Section 6.3), so the
+earliest window that gives a record starts at x_10, after these updates.
+
+A seg_update without seg_restart leaves A, H and the delayed samples
+unchanged.  The configuration it applies gives T for the hold decision from
+that sample on.  The delayed samples need no clearing at a core reset,
+because every segment starts with seg_restart and samples 1 to 5 do not
+read them.
 
 Trigger
 -------

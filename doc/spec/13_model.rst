@@ -170,10 +170,11 @@ Readings of the core rules
 
 The model applies the rules of Section 6 to every sample in the order of
 Section 6.5, with the readings that Section 6 states: H cleared on
-seg_restart, a trigger ending before the crossing test of its sample n + 15,
-the earliest of equal maxima, a sample count that starts at 0 after a core
-reset, and the layer bit and library slot taken at the trigger sample.  The
-points below are particular to the model.
+seg_restart, A fed with x_(n-6) from n = 6 on and never with a sample of an
+earlier segment, a trigger ending before the crossing test of its sample
+n + 15, the earliest of equal maxima, a sample count that starts at 0 after a
+core reset, and the layer bit and library slot taken at the trigger sample.
+The points below are particular to the model.
 
 =====================  =========================================================================
 Point                  Reading
@@ -182,10 +183,13 @@ Segments               Every model segment has seg_restart and seg_update on its
                        seg_last on its last.  Segments shorter than 64 samples are refused,
                        because samples with seg_update must lie at least 64 apart (Section 6.7).
 Streams                A stream has seg_restart and seg_update on its first sample, seg_first and
-                       seg_update alone at every later update, and no seg_last.  Baseline, hold,
-                       trigger state, circular buffer and BL carry across an update, so a window
-                       that straddles one is searched normally.  A trigger still pending at the
-                       end of a stream gives no record.
+                       seg_update alone at every later update, and no seg_last.  Baseline, its
+                       delayed samples, hold, trigger state, circular buffer and BL carry across
+                       an update, so a window that straddles one is searched normally.  A trigger
+                       still pending at the end of a stream gives no record.
+Delayed samples        Each channel keeps its last eight samples, indexed by n mod 8, and A reads
+                       x_(n-6) from them.  Before n = 6 they are not read, so their contents after
+                       a restart or a core reset do not matter.
 Power-up               The model starts in the core reset state: BL 0, sample count 0,
                        configuration 0 and the first-marker flag set.
 Configuration          The configuration named by an update (a ``segment`` or ``update``
@@ -363,25 +367,32 @@ record.  The figures below were made with
 
     petmodel resolution --noise S --amplitude A --trials 64
 
-which runs 65,536 pulses per point (64 trials at each start phase).
+which runs 65,536 pulses per point (64 trials at each start phase), for the
+run record *Time resolution of the bit-exact model*.
 
 =====  =========  =========  ==========  =========  ===============
 Noise  Amplitude  RMS error  Mean error  Bias       FWHM-equivalent
 =====  =========  =========  ==========  =========  ===============
-0      200        0.326 ns   -0.268 ns   0.653 ns   0.769 ns
-0      1,000      0.061 ns   -0.001 ns   0.079 ns   0.143 ns
-0      3,000      0.061 ns   0.001 ns    0.104 ns   0.144 ns
-3      200        1.034 ns   -0.235 ns   0.743 ns   2.436 ns
-3      500        0.292 ns   -0.020 ns   0.228 ns   0.688 ns
-3      1,000      0.129 ns   0.000 ns    0.142 ns   0.304 ns
-3      3,000      0.070 ns   0.003 ns    0.080 ns   0.164 ns
-6      1,000      0.290 ns   0.006 ns    0.248 ns   0.683 ns
+0      200        0.070 ns   0.006 ns    0.104 ns   0.164 ns
+0      500        0.062 ns   0.000 ns    0.067 ns   0.145 ns
+0      1,000      0.061 ns   0.002 ns    0.079 ns   0.142 ns
+0      2,000      0.062 ns   0.002 ns    0.104 ns   0.145 ns
+0      3,600      0.061 ns   0.000 ns    0.104 ns   0.144 ns
+0      4,000      3.936 ns   -2.797 ns   8.099 ns   9.268 ns
+3      200        0.984 ns   0.018 ns    0.515 ns   2.316 ns
+3      500        0.290 ns   0.004 ns    0.229 ns   0.682 ns
+3      1,000      0.129 ns   0.003 ns    0.142 ns   0.304 ns
+3      2,000      0.079 ns   0.003 ns    0.095 ns   0.187 ns
+3      3,600      0.067 ns   0.003 ns    0.072 ns   0.158 ns
+3      4,000      3.942 ns   -2.803 ns   8.099 ns   9.283 ns
+6      1,000      0.290 ns   0.009 ns    0.247 ns   0.682 ns
 =====  =========  =========  ==========  =========  ===============
 
 Noise and amplitude are in ADC counts.  The floor of 0.061 ns is the
-quantization of the fine phase (12.5 ns / 64 / sqrt(12) = 0.056 ns).  Small
-pulses come out early, because leading-edge samples below T enter the
-baseline before the hold starts and lower the window by a few counts.  With
-``--threshold 40`` the noise-free point at 200 counts improves to 0.079 ns RMS
-and -0.014 ns mean error.  ``--bins`` writes the mean error of every phase
-bin.
+quantization of the fine phase (12.5 ns / 64 / sqrt(12) = 0.056 ns).  Because
+no window sample enters the baseline (Section 6.2), the mean error stays
+within 0.02 ns of zero for every amplitude up to 3,600 counts.  The
+noise-free figures at 200 counts are the same with ``--threshold 40``.  Above
+3,695 counts the peak of a pulse on the baseline of 400 is clipped at 4,095,
+so the 4,000-count points measure the clipping and not the search.
+``--bins`` writes the mean error of every phase bin.

@@ -7,6 +7,9 @@
 
 namespace pet {
 
+constexpr uint64_t baseline_delay = 6;
+constexpr int hold_reload = 30;
+
 void Core::reset() {
     backlog_ = 0;
     sample_count_ = 0;
@@ -128,15 +131,18 @@ void Core::step(const std::array<uint16_t, channels>& sample, const Control& con
         }
 
         // baseline and hold
+        channel.recent[n % 8] = x;
         int value = x - (channel.accumulator >> 4);
         bool over = value >= config.threshold[c];
         bool held = over || channel.hold > 0;
         if (over)
-            channel.hold = 24;
+            channel.hold = hold_reload;
         else if (channel.hold > 0)
             --channel.hold;
-        if (n >= 1 && (!held || n < 16))
-            channel.accumulator = channel.accumulator - (channel.accumulator >> 4) + x;
+        if (n >= baseline_delay && (!held || n < 16)) {
+            int delayed = channel.recent[(n - baseline_delay) % 8];
+            channel.accumulator = channel.accumulator - (channel.accumulator >> 4) + delayed;
+        }
         channel.buffer[sample_count_ % 1024] = value;
 
         // A trigger ends before the crossing test of its sample n + 15, so a

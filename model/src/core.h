@@ -67,6 +67,7 @@ private:
     struct Channel {
         int accumulator = 0;
         int hold = 0;
+        std::array<int, 8> recent{};
         bool armed = true;
         Pending pending;
         std::array<int, 1024> buffer{};

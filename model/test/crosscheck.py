@@ -93,9 +93,9 @@ def run(stim_path, config_path):
                     acc, hold = 16 * x[0][c], 0
                 dn = x[n][c] - acc // 16
                 held = dn >= thr or hold > 0
-                hold = 24 if dn >= thr else max(hold - 1, 0)
-                if n >= 1 and (not held or n < 16):
-                    acc = acc - acc // 16 + x[n][c]
+                hold = 30 if dn >= thr else max(hold - 1, 0)
+                if n >= 6 and (not held or n < 16):
+                    acc = acc - acc // 16 + x[n - 6][c]
                 d[n][c] = dn
 
         # triggers: (start, pileup) per channel; a stream has no seg_last, so

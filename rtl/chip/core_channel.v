@@ -38,13 +38,27 @@ module core_channel (
     // ========================================================================
     // Stage p: threshold differences
     // ========================================================================
+    reg  [2:0]        settling;
     reg               p_valid;
     reg  [11:0]       p_sample;
     reg               p_restart;
     reg               p_last;
     reg               p_early;
+    reg               p_open;
+    reg               p_forced;
     reg  signed [13:0] p_over;
     reg  signed [13:0] p_under;
+
+    // The accumulator reads x_(n-6), so it is frozen for n = 1 to 5 and, from
+    // n = 6 on, updated when not held or, before n = 16, in any case.
+    wire settled = (settling == 3'd6);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            settling <= 3'd0;
+        else if (q_valid)
+            settling <= q_restart ? 3'd1 : (settled ? 3'd6 : settling + 3'd1);
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -52,6 +66,8 @@ module core_channel (
             p_restart <= 1'b0;
             p_last    <= 1'b0;
             p_early   <= 1'b0;
+            p_open    <= 1'b0;
+            p_forced  <= 1'b0;
             p_sample  <= 12'd0;
             p_over    <= 14'sd0;
             p_under   <= 14'sd0;
@@ -60,10 +76,22 @@ module core_channel (
             p_restart <= q_restart;
             p_last    <= q_last;
             p_early   <= q_early;
+            p_open    <= !q_restart && settled;
+            p_forced  <= !q_restart && settled && q_early;
             p_sample  <= q_sample;
             p_over    <= $signed({2'b00, q_sample}) - $signed({2'b00, threshold});
             p_under   <= $signed({2'b00, q_sample}) - $signed({2'b00, rearm});
         end
+    end
+
+    // samples x_(n-1) to x_(n-6) of the sample in stage p
+    reg  [71:0] history;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            history <= 72'd0;
+        else if (p_valid)
+            history <= {history[59:0], p_sample};
     end
 
     // ========================================================================
@@ -78,7 +106,8 @@ module core_channel (
     wire               above    = !p_restart && (p_over >= level);
     wire               below    = !p_restart && (p_under < level);
     wire               held     = above || (hold != 5'd0);
-    wire [15:0]        decayed  = accumulator - {4'd0, baseline} + {4'd0, p_sample};
+    wire [11:0]        delayed  = history[71:60];
+    wire [15:0]        decayed  = accumulator - {4'd0, baseline} + {4'd0, delayed};
 
     reg               b_valid;
     reg               b_restart;
@@ -98,10 +127,10 @@ module core_channel (
                 hold        <= 5'd0;
             end else begin
                 if (above)
-                    hold <= 5'd24;
+                    hold <= 5'd30;
                 else if (hold != 5'd0)
                     hold <= hold - 5'd1;
-                if (!held || p_early)
+                if (p_forced || (p_open && !held))
                     accumulator <= decayed;
             end
         end

@@ -11,7 +11,8 @@ PHASES = 64
 TAPS = 16
 SLOTS = 8
 BACKLOG_LIMIT = 48
-HOLD_RELOAD = 24
+HOLD_RELOAD = 30
+BASELINE_DELAY = 6
 MIN_TRIGGER_SAMPLE = 16
 PULSE_PEAK = 4.5
 
@@ -207,8 +208,9 @@ class Core:
                 differences[ch][n] = d
                 held = d >= threshold or hold[ch] > 0
                 hold[ch] = HOLD_RELOAD if d >= threshold else max(hold[ch] - 1, 0)
-                if n >= 1 and (not held or n < MIN_TRIGGER_SAMPLE):
-                    accumulator[ch] = accumulator[ch] - (accumulator[ch] >> 4) + x
+                if n >= BASELINE_DELAY and (not held or n < MIN_TRIGGER_SAMPLE):
+                    delayed = samples[n - BASELINE_DELAY][ch]
+                    accumulator[ch] = accumulator[ch] - (accumulator[ch] >> 4) + delayed
 
                 # pending trigger ends at n + 15
                 trigger = pending[ch]

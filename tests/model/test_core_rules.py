@@ -196,7 +196,8 @@ def test_edge_suppression(workdir):
 def test_restart_clears_hold(workdir):
     """Reading: seg_restart restarts the baseline rule, so the hold counter H is
     cleared at n = 0 and a crossing on the last sample of the previous segment does
-    not hold the baseline at n = 16 to 23 of the next."""
+    not hold the baseline at n = 16 to 29 of the next.  x_16 to x_23 enter A at
+    n = 22 to 29."""
     stimulus = mf.Stimulus(T0, 64 + 128)
     stimulus.put(0, 63, [500])
     stimulus.samples[64 + 16:, 0] = 540
@@ -204,7 +205,8 @@ def test_restart_clears_hold(workdir):
     script = [("segment", T0, 64, 0, 0), ("segment", T0 + 64, 128, 0, 0)]
     case, want, results = run(workdir, stimulus, script=script)
 
-    assert results[1].baselines[0][24] > 510
+    assert results[1].baselines[0][22] == 500
+    assert results[1].baselines[0][30] > 510
     mf.assert_same(case.model(), want)
 
 
@@ -212,23 +214,26 @@ def test_restart_clears_hold(workdir):
 # Baseline over long segments
 # ----------------------------------------------------------------------------
 
-def test_hold_lasts_24_samples(workdir):
-    """A spike at 100 holds samples 101 to 124 though the input steps up by 30 below T;
-    the baseline moves again from sample 125.  A probe spike at 140 shows the result."""
+def test_hold_lasts_30_samples(workdir):
+    """A spike at 100 holds samples 100 to 130 though the input steps up by 30 below T,
+    so x_94 to x_124 stay out of A; x_125 enters at sample 131 and moves the baseline
+    from sample 132.  A probe spike at 140 shows the result."""
     stimulus = mf.Stimulus(T0, 256)
     stimulus.put(0, 100, [300] + [30] * 155)
     stimulus.put(0, 140, [330])
     case, want, results = run(workdir, stimulus)
 
     base = results[0].baselines[0]
-    assert base[101:126] == [500] * 25
-    assert base[126] == (8000 - 500 + 530) >> 4
-    assert results[0].differences[0][124] == 30
+    assert base[101:132] == [500] * 31
+    assert base[132] == (8000 - 500 + 530) >> 4
+    assert results[0].differences[0][130] == 30
     mf.assert_same(case.model(), want)
 
 
 def test_held_samples_update_before_16(workdir):
-    """Samples with n < 16 update the baseline even when held, later ones do not."""
+    """Samples with n < 16 update the baseline even when held, later ones do not.
+    On channel 1 the spike x_5 enters A at sample 11 although samples 5 to 35 are
+    held; on channel 2 the spike at 20 keeps x_14 to x_44 out."""
     stimulus = mf.Stimulus(T0, 256)
     stimulus.put(1, 5, [400] + [40] * 250)
     stimulus.put(1, 60, [500])
@@ -237,9 +242,13 @@ def test_held_samples_update_before_16(workdir):
     case, want, results = run(workdir, stimulus)
 
     base = results[0].baselines
-    assert base[1][6] > 500 and base[1][16] > base[1][15] > base[1][6]
-    assert base[1][17:31] == [base[1][16]] * 14
-    assert base[2][21:46] == [500] * 25
+    assert base[1][:12] == [500] * 12
+    assert base[1][12] == (8000 - 500 + 900) >> 4
+    assert base[1][16] > base[1][15] > base[1][12]
+    assert base[1][17:37] == [base[1][16]] * 20
+    assert base[1][37] > base[1][36]
+    assert base[2][21:52] == [500] * 31
+    assert base[2][52] == (8000 - 500 + 540) >> 4
     mf.assert_same(case.model(), want)
 
 

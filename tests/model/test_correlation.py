@@ -35,7 +35,8 @@ def low_threshold():
 
 
 # Windows start 6 samples before the crossing, which is also the first maximum, and the
-# baseline stays at 500 because every window lies inside the 24-sample hold.
+# baseline stays at 500 because the delayed baseline and the 30-sample hold keep every
+# window out of A.
 WINDOWS = [
     [20],
     [40, 12, -7, 3, 0, 8],

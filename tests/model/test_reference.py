@@ -89,8 +89,9 @@ def test_baseline_by_hand():
     diff = results[0].differences[0]
     assert (base[0], diff[0]) == (500, 0)
     assert (base[1], diff[1]) == (500, 16)
-    assert base[2] == (8000 - 500 + 516) >> 4 == 501
-    assert base[3] == (8016 - 501 + 516) >> 4
+    assert base[1:8] == [500] * 7
+    assert base[8] == (8000 - 500 + 516) >> 4 == 501
+    assert base[9] == (8016 - 501 + 516) >> 4
 
 
 def test_record_packing():

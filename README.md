@@ -29,9 +29,9 @@ that each figure comes from.  Run records are in `runs/`.
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met | commit 6119766, `runs/ioring.md` |
 | Out-of-context Fmax | chip_core 102.0 MHz (target 71); link_tx 88.2 / 191.2 MHz (71 / 160); speed bridge 161.0 / 141.6 MHz (107 / 71); capture fabric 166.5 / 196.9 MHz (160 / 107); timebase 129.7 MHz (107); supervisor 87.8 MHz (34) | commits f27261e, 36d99b2, da587bc, 6119766, f47bbf0 |
 | Top-level testbench at the pins | smoke, same_pulse, config_change, disturbances and losses (clock stop, frame-lane errors, sync faults, capture, sys, core and link resets) match the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set; smoke also with the other set in each | commit 33a3185, `make test` on a clean clone: 34 passed, 0 failed in 16.6 minutes |
-| Time resolution (model only) | 0.129 ns RMS, largest phase-bin bias 0.142 ns, at 1,000 counts with 3 counts of noise | commit 6dbf3b2, `runs/model_time_resolution.md` |
+| Time resolution (model only) | 0.129 ns RMS, largest phase-bin bias 0.142 ns, at 1,000 counts with 3 counts of noise; 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise | model with the delayed baseline on commit a4752e8, `runs/model_time_resolution.md` |
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
-| Model tests | 100 specification-based tests and the model self-test pass | `make test` |
+| Model tests | 106 specification-based tests and the model self-test pass | `make test` on the delayed baseline: 34 passed, 0 failed in 62.6 minutes on a shared machine |
 | Planted faults | every active row of `tests/mutation/faults.tsv` caught | `make test` |
 | Full-length runs, coverage, netlist smoke test, four-state run | not run in this state | open |
 
@@ -65,10 +65,11 @@ that each figure comes from.  Run records are in `runs/`.
    reported (review findings 9 and 10).
 10. Line coverage, the netlist smoke test and the four-state run have not
     been run.
-11. The model's fine time is early for small pulses (-0.27 ns mean at 200
-    counts without noise), because leading-edge samples below the threshold
-    still update the baseline; the quality figure grows with amplitude for
-    clean pulses.
+11. With 3 counts of noise the model's fine time at 200 counts keeps an
+    S-shaped bias over the fine phase of up to 0.51 ns per phase bin (mean
+    0.018 ns), and the quality figure grows with amplitude for clean pulses.
+    A pulse above 3,695 counts on a baseline of 400 clips at 4,095 and its
+    fine time comes out 2.8 ns early on average.
 12. A transfer caught by a reset of the destination of `cdc_handshake_bus`
     is lost rather than repeated.  A core reset forced through
     RESET_CONTROL must start at least 50 ns after the write's answer.
