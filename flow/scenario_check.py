@@ -121,7 +121,7 @@ def main():
                         step = offset if command != "write_fixed" else 0
                         write(address + step, int(word, 16), where)
         elif command not in ("read", "read_burst", "read_fixed", "send", "receive", "discard", "wait_cycles",
-                             "wait_status", "event", "log"):
+                             "wait_status", "event", "log", "trace_dump"):
             errors.append(f"{where}: unknown command '{command}'")
         expect = "0"
 

@@ -90,5 +90,57 @@ expect fail scenario_slot       'configuration 2 slot_b'                 flow/sc
 expect fail scenario_commit     'configuration 7 is committed'           flow/scenario_check.py "$work/host_commit.cmd" $top/config
 expect fail scenario_length     'SEG_LENGTH written'                     flow/scenario_check.py "$work/host_length.cmd" $top/config
 
+# trace dumps against the link items and the model, wrong entries planted
+trace=$cases/trace_check
+plant() {
+    python3 - "$trace/trace.txt" "$work/trace_$1.txt" "$2" <<'PY'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+starts = [number for number, line in enumerate(lines) if line.startswith("dump ")]
+
+def entry(dump, kind, nth):
+    """line of the nth entry of a dump with type kind (1 ACT with requests, 2 RECORD)"""
+    found = []
+    for number in range(starts[dump], len(lines)):
+        words = lines[number].split()
+        if words[0] == "end":
+            break
+        if words[0] == "entry":
+            value = int(words[2], 16) << 64 | int(words[3], 16) << 32 | int(words[4], 16)
+            if value >> 70 == kind and (kind != 1 or (value >> 32) & 0xFFFF):
+                found.append(number)
+    return found[nth]
+
+def flip(number, bit):
+    words = lines[number].split()
+    value = (int(words[2], 16) << 64 | int(words[3], 16) << 32 | int(words[4], 16)) ^ (1 << bit)
+    lines[number] = "entry %s %08x %08x %08x" % (words[1], value >> 64, (value >> 32) & 0xFFFFFFFF,
+                                                value & 0xFFFFFFFF)
+
+def status(dump, change):
+    number = starts[dump] + 2
+    lines[number] = "status %08x" % change(int(lines[number].split()[1], 16))
+
+exec(sys.argv[3])
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PY
+}
+plant record     'flip(entry(2, 2, 3), 40)'
+plant act        'flip(entry(1, 1, 2), 35)'
+plant short      'status(0, lambda word: word - 0x10); del lines[starts[1] - 2]'
+plant condition  'status(2, lambda word: word + 0x10000)'
+plant wrapped    'status(0, lambda word: word | 0x8)'
+plant no_end     'del lines[len(lines) - 1]'
+check_trace() { flow/trace_check.py --dumps 5 "$1" $trace/received.txt $trace/triggers.txt; }
+
+expect pass trace_good          ''                                       check_trace $trace/trace.txt
+expect fail trace_record        'matching records and markers'           check_trace $work/trace_record.txt
+expect fail trace_act           'no model alignment passes it'           check_trace $work/trace_act.txt
+expect fail trace_short         'entries follow the condition entry'     check_trace $work/trace_short.txt
+expect fail trace_condition     'does not meet condition kind 3'         check_trace $work/trace_condition.txt
+expect fail trace_wrapped       'wrapped is 1'                           check_trace $work/trace_wrapped.txt
+expect fail trace_no_end        'has no end line'                        check_trace $work/trace_no_end.txt
+expect fail trace_no_file       'cannot read'                            check_trace $work/absent.txt
+
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

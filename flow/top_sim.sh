@@ -56,7 +56,7 @@ main() {
     [[ -f $scenario ]] || { echo "top_sim: no scenario $scenario" >&2; exit 1; }
     [[ -x $petmodel ]] || { echo "top_sim: $petmodel is missing (make -C model)" >&2; exit 1; }
 
-    stimulus=""; host=""; config=""; events=""; tb_args=""; check_args=""
+    stimulus=""; host=""; config=""; events=""; tb_args=""; check_args=""; trace_dumps=""
     min_segments=1; min_records=1
     while read -r key value; do
         [[ -z $key || $key == \#* ]] && continue
@@ -69,6 +69,7 @@ main() {
             check)        check_args=$value ;;
             min_segments) min_segments=$value ;;
             min_records)  min_records=$value ;;
+            trace)        trace_dumps=$value ;;
             *) echo "top_sim: unknown key '$key' in $scenario" >&2; exit 1 ;;
         esac
     done < "$scenario"
@@ -128,6 +129,7 @@ main() {
     # link stream against the model
     check_status=0
     $petmodel check --stim "$rundir/stim.hex" --config "$config" --link "$rundir/link.bits" $check_args \
+        --received "$rundir/received.txt" --triggers "$rundir/triggers.txt" \
         > "$rundir/check.log" 2>&1 || check_status=$?
     cat "$rundir/check.log"
     # the summary may end with the counts of cut, aborted and skipped records
@@ -152,6 +154,13 @@ main() {
     elif (( segments < min_segments || records < min_records )); then
         echo "top_sim: $segments segments and $records records, expected at least $min_segments and $min_records" >&2
         verdict=1
+    fi
+    # trace dumps of the host script against the link items and the model
+    if [[ -n $trace_dumps ]]; then
+        if ! flow/trace_check.py --dumps "$trace_dumps" "$rundir/trace.txt" "$rundir/received.txt" \
+                "$rundir/triggers.txt"; then
+            echo "top_sim: trace check failed" >&2; verdict=1
+        fi
     fi
     echo "top_sim: $case on $simulator with the $lib set: $([[ $verdict == 0 ]] && echo pass || echo FAIL)"
     exit $verdict

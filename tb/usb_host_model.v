@@ -23,6 +23,9 @@
 //                                 (and DONE words); CODE "any" skips the check
 //   event N                       sets event_code to N and counts event_count
 //   log TEXT                      prints TEXT
+//   trace_dump LABEL              appends LABEL, TRACE_CONDITION to
+//                                 TRACE_STATUS and every written trace
+//                                 entry to +trace_file (trace.txt)
 //
 // Every command with a trailer expects status OK and all words done unless
 // expect_status says otherwise.  Data words after the words done must be
@@ -362,6 +365,80 @@ module usb_host_model #(
         end
     endtask
 
+    // ---- trace read-back ---------------------------------------------------
+    localparam TRACE_BATCH = 256;
+
+    integer          trace_fd = 0;
+    reg [8*1024-1:0] trace_path;
+    reg [31:0]       trace_words [0:3];
+    reg [31:0]       trace_status;
+    integer          trace_count, trace_entry, trace_batch;
+    reg              trace_ok;
+
+    // one read command already sent: count words into trace_words, then the trailer
+    task trace_receive;
+        input integer number;
+        integer j;
+        begin
+            for (j = 0; j < number; j = j + 1) begin
+                receive_byte(b0); receive_byte(b1); receive_byte(b2); receive_byte(b3);
+                trace_words[j] = {b0, b1, b2, b3};
+            end
+            receive_byte(b0); receive_byte(b1); receive_byte(b2); receive_byte(b3);
+            if (!got_ok || b0 != 8'hA5 || b1 != 8'h00 || {b2, b3} != number) begin
+                if (trace_ok) begin
+                    fail_line("trace read not answered OK");
+                    $display("usb_host_model:   trailer %h %h %h %h", b0, b1, b2, b3);
+                end
+                trace_ok = 1'b0;
+            end
+        end
+    endtask
+
+    // Headers go out a batch at a time ahead of the answers, as a host
+    // driver queues them, so the dump is not slowed by the script loop.
+    task trace_dump;
+        input [8*64-1:0] label;
+        begin
+            trace_ok = 1'b1;
+            if (trace_fd == 0) begin
+                if (!$value$plusargs("trace_file=%s", trace_path)) trace_path = "trace.txt";
+                trace_fd = $fopen(trace_path, "w");
+                if (trace_fd == 0) begin
+                    fail_line("cannot open the trace file");
+                    trace_ok = 1'b0;
+                end
+            end
+            if (trace_ok) begin
+                send_header(8'h52, 16'h0201, 16'd4);
+                trace_receive(4);
+                trace_status = trace_words[3];
+                $fdisplay(trace_fd, "dump %0s", label);
+                $fdisplay(trace_fd, "settings %h %h %h", trace_words[0], trace_words[1], trace_words[2]);
+                $fdisplay(trace_fd, "status %h", trace_status);
+            end
+            if (trace_ok) begin
+                trace_count = trace_status[3] ? 4096 : trace_status[15:4];
+                for (trace_batch = 0; trace_batch < trace_count && trace_ok; trace_batch = trace_batch + TRACE_BATCH) begin
+                    for (trace_entry = trace_batch; trace_entry < trace_count && trace_entry < trace_batch + TRACE_BATCH;
+                         trace_entry = trace_entry + 1)
+                        send_header(8'h52, 16'h4000 + 4 * trace_entry, 16'd3);
+                    for (trace_entry = trace_batch; trace_entry < trace_count && trace_entry < trace_batch + TRACE_BATCH;
+                         trace_entry = trace_entry + 1) begin
+                        trace_receive(3);
+                        if (trace_ok)
+                            $fdisplay(trace_fd, "entry %0d %h %h %h", trace_entry, trace_words[2], trace_words[1],
+                                      trace_words[0]);
+                    end
+                end
+            end
+            if (trace_ok) begin
+                $fdisplay(trace_fd, "end");
+                $fflush(trace_fd);
+            end
+        end
+    endtask
+
     // ---- script runner -----------------------------------------------------
     integer    fd, i, bit_number, value, timeout, start, status_word;
     reg [31:0] addr;
@@ -479,6 +556,8 @@ module usb_host_model #(
                                 event_code  = value;
                                 event_count = event_count + 1;
                             end
+                        end else if (name == "trace_dump" && tokens == 2) begin
+                            trace_dump(token_word(1));
                         end else if (name == "log") begin
                             $write("usb_host_model: log:");
                             for (i = token_length[0] + token_start[0]; i < text_length; i = i + 1)

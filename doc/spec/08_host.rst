@@ -165,10 +165,10 @@ The cycle count is a 22-bit count of core cycles since the core reset.
 Records and markers are taken from the link FIFO write port in the cycles in
 which the FIFO accepts them (``lfifo_wr_en`` of ``trace_capture`` is the
 accepted write).  ACT is written in a cycle whose request mask or reject mask
-is not zero or whose engines-busy set changed.  When a record or marker
-falls in the same cycle as activity, the record or marker is written first
-and the activity in the next free cycle; activity entries merge their masks
-while they wait.  A waiting ACT keeps the cycle count of its first cycle,
+is not zero or whose engines-busy set differs from that of the previous
+cycle.  When a record or marker falls in the same cycle as activity, the
+record or marker is written first and the activity in the next free cycle;
+activity entries merge their masks while they wait.  A waiting ACT keeps the cycle count of its first cycle,
 merges the masks of every later cycle up to and including the cycle in
 which it is written, and takes engines busy and BL of that cycle.
 
@@ -191,7 +191,17 @@ Kind  Condition entry
 
 After the condition entry, TRACE_POST_DEPTH further entries are written and
 the trace stops with TRACE_STATUS done set.  Writing 1 to TRACE_CONTROL
-bit 1 stops the trace at once without setting done.  TRACE_STATUS gives the
-next write index, the condition index and whether the memory wrapped, so
-the host finds the oldest entry at the next write index when it wrapped and
-at index 0 otherwise.  The register fields are in the Interface Specification (Register map).
+bit 1 stops the trace at once without setting done.  A stop leaves the
+indices, triggered and wrapped as they are, so the entries written so far
+can be read.  An ACT still waiting when the trace stops is not written.
+TRACE_STATUS gives the next write index, the condition index and whether
+the memory wrapped, so the host finds the oldest entry at the next write
+index when it wrapped and at index 0 otherwise.  The register fields are in
+the Interface Specification (Register map).
+
+TRACE_CONDITION, TRACE_VALUE and TRACE_POST_DEPTH are used as they stand in
+every cycle, so they must be written before the trace is armed.  A core
+reset disarms the trace and returns TRACE_STATUS and the settings to their
+reset values.  The memory keeps its entries, but nothing then locates them.
+An entry that has not been written since power-up reads as undefined data,
+so the host reads only the entries that TRACE_STATUS shows as written.

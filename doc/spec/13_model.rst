@@ -254,16 +254,17 @@ Command          Options                                                        
                  ``--truth FILE``
 ``process``      ``--stim FILE --config FILE --out FILE``; ``--counters FILE``    marker and record list
 ``encode``       ``--expected FILE --out FILE``; ``--idle N``                     link bit stream
-``check``        ``--stim FILE --config FILE --link FILE``; ``--cut-frames``      summary line, exit status
+``check``        ``--stim FILE --config FILE --link FILE``; ``--cut-frames``,     summary line, exit status,
+                 ``--received FILE``, ``--triggers FILE``                         received list, trigger list
 ``resolution``   ``--noise S`` (3.0), ``--amplitude A`` (1,000), ``--trials N``   time error figures, bin means
                  (16), ``--seed N`` (1), ``--threshold T`` (100, re-arm T / 2),
                  ``--bins FILE``
 ===============  ===============================================================  ================================
 
 Whole numbers may be given in decimal or with a 0x prefix in hexadecimal.
-``--pileup``, ``--counters``, ``--idle``, ``--cut-frames``, and ``--seed``,
-``--threshold`` and ``--bins`` of ``resolution`` are additions to the
-command set of the plan.
+``--pileup``, ``--counters``, ``--idle``, ``--cut-frames``, ``--received``,
+``--triggers``, and ``--seed``, ``--threshold`` and ``--bins`` of
+``resolution`` are additions to the command set of the plan.
 
 The files are listed below.  Hexadecimal digits may be upper or lower case on
 input and are written in lower case.
@@ -287,6 +288,13 @@ Bit stream      ``0`` and ``1`` characters, 64 per line (the last line may be sh
                 sent.  On input any line length is taken, and ``#`` and ``//`` lines are skipped.
 Counters        One line per channel: channel, EDGE_COUNT, PILEUP_COUNT, BUSY_COUNT, REQUEST_COUNT,
                 then ``backlog_high_water`` and BACKLOG_HIGH_WATER, all since the start of the run.
+Received list   One line per item decoded from the link, in link order: ``M`` for a marker, ``R`` for a
+                record of a good frame or ``A`` for a record of a frame cut short, a space and 16 hex
+                digits.  Frames discarded as errors are left out.
+Trigger list    For every span the checker ran, ``S`` and the 16 hex digits of its opening marker, then
+                one line per sample with a request: ``T``, the sample time in 12 hex digits, the request
+                mask and the reject mask in 4 hex digits each (bit c for channel c), as admission
+                (Section 6.6) saw them.
 ==============  ===========================================================================================
 
 The configuration directives are listed below.

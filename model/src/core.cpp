@@ -172,10 +172,14 @@ void Core::step(const std::array<uint16_t, channels>& sample, const Control& con
 
     // admission and search
     if (sample_count_ % 16 == 15 && backlog_ > 0) --backlog_;
+    TriggerSample triggered;
+    triggered.time = time_;
     for (int c = 0; c < channels; ++c) {
         if (!request[c].active) continue;
         const Pending& finished = request[c];
+        triggered.request |= static_cast<uint16_t>(1u << c);
         if (backlog_ >= backlog_limit) {
+            triggered.reject |= static_cast<uint16_t>(1u << c);
             ++counters_.busy[c];
             continue;
         }
@@ -193,6 +197,7 @@ void Core::step(const std::array<uint16_t, channels>& sample, const Control& con
         uint64_t coarse_time = (time_ - (sample_count_ - peak) - 5) & time_mask;
         out.push_back({Kind::record, build_record(c, coarse_time, search, finished.pileup, finished.layer_b)});
     }
+    if (triggers_ && triggered.request != 0) triggers_->push_back(triggered);
     ++sample_count_;
     ++index_;
 }

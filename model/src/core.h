@@ -26,6 +26,13 @@ struct Search {
 Search correlate(const std::array<int, taps>& window, const Slot& slot);
 uint64_t build_record(int channel, uint64_t coarse_time, const Search& search, bool pileup, bool layer_b);
 
+// requests and rejections of one sample, as seen by trace capture
+struct TriggerSample {
+    uint64_t time = 0;
+    uint16_t request = 0;
+    uint16_t reject = 0;
+};
+
 class Core {
 public:
     explicit Core(const Library& library) : library_(library) { reset(); }
@@ -39,6 +46,9 @@ public:
     // a segment or a stream, configurations looked up by identifier
     void run_span(const Stimulus& stimulus, const SegmentSpec& span, const std::map<int, Config>& configs,
                   std::vector<Item>& out);
+
+    // every later sample with a request is appended to samples
+    void record_triggers(std::vector<TriggerSample>* samples) { triggers_ = samples; }
 
     int backlog() const { return backlog_; }
     uint64_t sample_count() const { return sample_count_; }
@@ -85,6 +95,7 @@ private:
     uint64_t time_ = 0;
     std::array<Channel, channels> channel_{};
     Counters counters_;
+    std::vector<TriggerSample>* triggers_ = nullptr;
 };
 
 }  // namespace pet

@@ -286,6 +286,9 @@ int run_check(const Options& options) {
     std::vector<Group> groups;
     uint64_t records_received = 0, records_aborted = 0;
 
+    // items in link order for --received: M marker, R record, A aborted record
+    std::vector<std::pair<char, uint64_t>> received;
+
     // group the frames by marker
     for (size_t f = 0; f < link.frames.size(); ++f) {
         const Frame& frame = link.frames[f];
@@ -302,6 +305,7 @@ int run_check(const Options& options) {
             if (frame.cut && record_frame && (reset_next || cut_frames_anywhere)) {
                 std::printf("check: %s cut short, %zu records aborted\n", at.c_str(), frame.payloads.size());
                 records_aborted += frame.payloads.size();
+                for (uint64_t payload : frame.payloads) received.push_back({'A', payload});
                 if (groups.empty()) {
                     for (uint64_t payload : frame.payloads) {
                         tally.report("aborted record " + hex64(payload) + " before the first marker");
@@ -335,9 +339,11 @@ int run_check(const Options& options) {
         }
         if (frame.type == frame_type_marker) {
             groups.push_back({frame.payloads[0], {}, {}});
+            received.push_back({'M', frame.payloads[0]});
             continue;
         }
         records_received += frame.payloads.size();
+        for (uint64_t payload : frame.payloads) received.push_back({'R', payload});
         if (groups.empty()) {
             for (uint64_t payload : frame.payloads) {
                 tally.report("extra record " + hex64(payload) + " before the first marker");
@@ -432,11 +438,35 @@ int run_check(const Options& options) {
         spans.push_back(span);
     }
 
+    if (options.has("--received")) {
+        std::ofstream out(options.text("--received"));
+        if (!out) throw Error("cannot write " + options.text("--received"));
+        for (const auto& [kind, payload] : received) out << kind << ' ' << hex64(payload) << '\n';
+        if (!out) throw Error("write failed on " + options.text("--received"));
+    }
+
     // model run and comparison, span by span
     Core core(config.library);
+    std::vector<TriggerSample> triggers;
+    std::ofstream trigger_out;
+    if (options.has("--triggers")) {
+        trigger_out.open(options.text("--triggers"));
+        if (!trigger_out) throw Error("cannot write " + options.text("--triggers"));
+        core.record_triggers(&triggers);
+    }
     for (const auto& span : spans) {
         std::vector<Item> expected;
+        triggers.clear();
         core.run_span(stimulus, span.spec, config.configs, expected);
+        if (trigger_out.is_open()) {
+            char line[48];
+            trigger_out << "S " << hex64(groups[span.first].marker) << '\n';
+            for (const auto& sample : triggers) {
+                std::snprintf(line, sizeof line, "T %012llx %04x %04x\n", static_cast<unsigned long long>(sample.time),
+                              sample.request, sample.reject);
+                trigger_out << line;
+            }
+        }
 
         std::vector<std::pair<uint64_t, std::vector<uint64_t>>> model;
         for (const auto& item : expected) {
@@ -463,6 +493,10 @@ int run_check(const Options& options) {
             const bool reset_next = s + 1 < groups.size() && (groups[s + 1].marker & 0x40) != 0;
             compare_group(name, group, model[j].second, reset_next, tally);
         }
+    }
+    if (trigger_out.is_open()) {
+        trigger_out.close();
+        if (!trigger_out) throw Error("write failed on " + options.text("--triggers"));
     }
     if (tally.reported > 20) std::printf("check: %d further mismatches not listed\n", tally.reported - 20);
 
@@ -583,7 +617,8 @@ void usage() {
                  "                         --burst --truth FILE]\n"
                  "       petmodel process --stim FILE --config FILE --out FILE [--counters FILE]\n"
                  "       petmodel encode --expected FILE --out FILE [--idle N]\n"
-                 "       petmodel check --stim FILE --config FILE --link FILE [--cut-frames]\n"
+                 "       petmodel check --stim FILE --config FILE --link FILE [--cut-frames --received FILE\n"
+                 "                      --triggers FILE]\n"
                  "       petmodel resolution [--noise S --amplitude A --trials N --seed N --threshold T\n"
                  "                           --bins FILE]\n");
 }
@@ -607,7 +642,8 @@ int main(int argc, char** argv) {
         if (command == "process") return run_process(Options(argc, argv, {"--stim", "--config", "--out", "--counters"}, {}));
         if (command == "encode") return run_encode(Options(argc, argv, {"--expected", "--out", "--idle"}, {}));
         if (command == "check")
-            return run_check(Options(argc, argv, {"--stim", "--config", "--link"}, {"--cut-frames"}));
+            return run_check(Options(argc, argv, {"--stim", "--config", "--link", "--received", "--triggers"},
+                                     {"--cut-frames"}));
         if (command == "resolution")
             return run_resolution(Options(argc, argv, {"--noise", "--amplitude", "--trials", "--seed", "--threshold", "--bins"}, {}));
         usage();

@@ -145,10 +145,14 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 |                | `+tpd_a`, `+tpd_b`, `+drift_a`, `+drift_b`, `+timeout_us`, ...) |
 | `min_segments` | fewest segments the checker must see                            |
 | `min_records`  | fewest records the checker must see                             |
+| `trace`        | number of `trace_dump` blocks the host script writes; each is   |
+|                | checked by `flow/trace_check.py`                                 |
 
 A run passes when the host script has no failure, every link bit is
 defined, every capture stamp names the sample the ADC took, and
-`petmodel check` finds the link stream equal to the model.  Scenarios named
+`petmodel check` finds the link stream equal to the model.  With the `trace`
+key, every trace dump must also agree with the link items and with the
+model's request masks.  Scenarios named
 `full_*` run in `make full` only.
 
 ## Implementation
