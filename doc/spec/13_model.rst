@@ -279,17 +279,17 @@ Command          Options                                                        
                  ``--truth FILE``
 ``process``      ``--stim FILE --config FILE --out FILE``; ``--counters FILE``    marker and record list
 ``encode``       ``--expected FILE --out FILE``; ``--idle N``                     link bit stream
-``check``        ``--stim FILE --config FILE --link FILE``; ``--cut-frames``,     summary line, exit status
-                 ``--counts FILE``
+``check``        ``--stim FILE --config FILE --link FILE``; ``--cut-frames``,     summary line, exit status,
+                 ``--counts FILE``, ``--received FILE``, ``--triggers FILE``      received list, trigger list
 ``resolution``   ``--noise S`` (3.0), ``--amplitude A`` (1,000), ``--trials N``   time error figures, bin means
                  (16), ``--seed N`` (1), ``--threshold T`` (100, re-arm T / 2),
                  ``--bins FILE``
 ===============  ===============================================================  ================================
 
 Whole numbers may be given in decimal or with a 0x prefix in hexadecimal.
-``--pileup``, ``--counters``, ``--idle``, ``--cut-frames``, ``--counts``, and ``--seed``,
-``--threshold`` and ``--bins`` of ``resolution`` are additions to the
-command set of the plan.
+``--pileup``, ``--counters``, ``--idle``, ``--cut-frames``, ``--counts``,
+``--received``, ``--triggers``, and ``--seed``, ``--threshold`` and
+``--bins`` of ``resolution`` are additions to the command set of the plan.
 
 The files are listed below.  Hexadecimal digits may be upper or lower case on
 input and are written in lower case.
@@ -317,6 +317,13 @@ Counts          Input of ``check --counts``.  One ``NAME VALUE`` line each, deci
                 comment, for MARKERS_SENT, MARKERS_LOST, SEGMENTS_REPLAYED, UPDATE_IGNORED_COUNT,
                 RECORDS_SENT, RECORDS_ABORTED, OVERRUN_COUNT, REQUEST_COUNT and BUSY_COUNT, the last
                 two summed over the channels.  A missing, repeated or unknown name is an input error.
+Received list   One line per item decoded from the link, in link order: ``M`` for a marker, ``R`` for a
+                record of a good frame or ``A`` for a record of a frame cut short, a space and 16 hex
+                digits.  Frames discarded as errors are left out.
+Trigger list    For every span the checker ran, ``S`` and the 16 hex digits of its opening marker, then
+                one line per sample with a request: ``T``, the sample time in 12 hex digits, the request
+                mask and the reject mask in 4 hex digits each (bit c for channel c), as admission
+                (Section 6.6) saw them.
 ==============  ===========================================================================================
 
 The configuration directives are listed below.

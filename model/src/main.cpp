@@ -348,6 +348,9 @@ int run_check(const Options& options) {
     std::vector<Group> groups;
     uint64_t records_received = 0, records_aborted = 0, records_since_reset = 0;
 
+    // items in link order for --received: M marker, R record, A aborted record
+    std::vector<std::pair<char, uint64_t>> received;
+
     // group the frames by marker
     for (size_t f = 0; f < link.frames.size(); ++f) {
         const Frame& frame = link.frames[f];
@@ -364,6 +367,7 @@ int run_check(const Options& options) {
             if (frame.cut && record_frame && (reset_next || cut_frames_anywhere)) {
                 std::printf("check: %s cut short, %zu records aborted\n", at.c_str(), frame.payloads.size());
                 records_aborted += frame.payloads.size();
+                for (uint64_t payload : frame.payloads) received.push_back({'A', payload});
                 if (groups.empty()) {
                     for (uint64_t payload : frame.payloads) {
                         tally.report("aborted record " + hex64(payload) + " before the first marker");
@@ -397,11 +401,13 @@ int run_check(const Options& options) {
         }
         if (frame.type == frame_type_marker) {
             groups.push_back({frame.payloads[0], {}, {}});
+            received.push_back({'M', frame.payloads[0]});
             if ((frame.payloads[0] & 0x40) != 0) records_since_reset = 0;
             continue;
         }
         records_received += frame.payloads.size();
         records_since_reset += frame.payloads.size();
+        for (uint64_t payload : frame.payloads) received.push_back({'R', payload});
         if (groups.empty()) {
             for (uint64_t payload : frame.payloads) {
                 tally.report("extra record " + hex64(payload) + " before the first marker");
@@ -496,6 +502,13 @@ int run_check(const Options& options) {
         spans.push_back(span);
     }
 
+    if (options.has("--received")) {
+        std::ofstream out(options.text("--received"));
+        if (!out) throw Error("cannot write " + options.text("--received"));
+        for (const auto& [kind, payload] : received) out << kind << ' ' << hex64(payload) << '\n';
+        if (!out) throw Error("write failed on " + options.text("--received"));
+    }
+
     // model run and comparison, span by span
     using ModelGroups = std::vector<std::pair<uint64_t, std::vector<uint64_t>>>;
     auto run_model = [&](Core& model_core, const Span& span) {
@@ -534,10 +547,27 @@ int run_check(const Options& options) {
     // ordered subset of every record the model makes with all requests
     // admitted, and the records it lacks are charged to the counters.
     Core core(config.library);
+    std::vector<TriggerSample> triggers;
+    std::ofstream trigger_out;
+    if (options.has("--triggers")) {
+        trigger_out.open(options.text("--triggers"));
+        if (!trigger_out) throw Error("cannot write " + options.text("--triggers"));
+        core.record_triggers(&triggers);
+    }
     uint64_t subset_spans = 0, not_received = 0;
     for (const auto& span : spans) {
         const Core before = core;
+        triggers.clear();
         const ModelGroups model = run_model(core, span);
+        if (trigger_out.is_open()) {
+            char line[48];
+            trigger_out << "S " << hex64(groups[span.first].marker) << '\n';
+            for (const auto& sample : triggers) {
+                std::snprintf(line, sizeof line, "T %012llx %04x %04x\n", static_cast<unsigned long long>(sample.time),
+                              sample.request, sample.reject);
+                trigger_out << line;
+            }
+        }
         if (!accounting) {
             compare_span(span, model, tally);
             continue;
@@ -553,6 +583,7 @@ int run_check(const Options& options) {
         ++subset_spans;
         Core wide = before;
         wide.set_admit_all(true);
+        wide.record_triggers(nullptr);
         const ModelGroups candidates = run_model(wide, span);
         for (size_t j = 0; j < span.count; ++j) {
             const size_t s = span.first + j;
@@ -568,6 +599,14 @@ int run_check(const Options& options) {
             }
             not_received += compare_subset(name, group, candidates[j].second, tally);
         }
+    }
+    if (trigger_out.is_open()) {
+        trigger_out.close();
+        if (!trigger_out) throw Error("write failed on " + options.text("--triggers"));
+    }
+    if (trigger_out.is_open()) {
+        trigger_out.close();
+        if (!trigger_out) throw Error("write failed on " + options.text("--triggers"));
     }
     if (tally.reported > 20) std::printf("check: %d further mismatches not listed\n", tally.reported - 20);
 
@@ -728,6 +767,7 @@ void usage() {
                  "       petmodel process --stim FILE --config FILE --out FILE [--counters FILE]\n"
                  "       petmodel encode --expected FILE --out FILE [--idle N]\n"
                  "       petmodel check --stim FILE --config FILE --link FILE [--cut-frames] [--counts FILE]\n"
+                 "                      [--received FILE] [--triggers FILE]\n"
                  "       petmodel resolution [--noise S --amplitude A --trials N --seed N --threshold T\n"
                  "                           --bins FILE]\n");
 }
@@ -751,7 +791,8 @@ int main(int argc, char** argv) {
         if (command == "process") return run_process(Options(argc, argv, {"--stim", "--config", "--out", "--counters"}, {}));
         if (command == "encode") return run_encode(Options(argc, argv, {"--expected", "--out", "--idle"}, {}));
         if (command == "check")
-            return run_check(Options(argc, argv, {"--stim", "--config", "--link", "--counts"}, {"--cut-frames"}));
+            return run_check(Options(argc, argv, {"--stim", "--config", "--link", "--counts", "--received", "--triggers"},
+                                     {"--cut-frames"}));
         if (command == "resolution")
             return run_resolution(Options(argc, argv, {"--noise", "--amplitude", "--trials", "--seed", "--threshold", "--bins"}, {}));
         usage();

@@ -163,13 +163,16 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 | `counts`       | `yes`: the counters the script reports go to `petmodel check`    |
 |                | `--counts`                                                      |
 | `min_lost`     | fewest markers the run must count in MARKERS_LOST               |
+| `trace`        | number of `trace_dump` blocks the host script writes; each is   |
+|                | checked by `flow/trace_check.py`                                 |
 
 A run passes when the host script has no failure, every link bit is
 defined, every capture stamp names the sample the ADC took (or the test
 pattern it sent in its place), and `petmodel check` finds the link stream
 equal to the model.  A scenario with the `counts` key also needs every
 accounting identity of `petmodel check --counts` to hold and MARKERS_LOST at
-least `min_lost`.  The SPI monitor (`tb/spi_monitor.v`) stops the run on a
+least `min_lost`.  With the `trace` key, every trace dump must also agree
+with the link items and with the model's request masks.  The SPI monitor (`tb/spi_monitor.v`) stops the run on a
 malformed word, both chip selects low or an undriven MISO bit.  With
 `+spi_expect` it also compares the words of each ADC with the scenario's
 list, and `+pattern_min` sets the fewest test-pattern samples that capture
