@@ -19,6 +19,12 @@ def reset_shadow():
     return {"thr": [100] * CHANNELS, "rearm": [50] * CHANNELS, "slot_a": 0, "slot_b": 1, "layer": 0}
 
 
+def tracked(address):
+    """Whether a write to the address changes what the checker is told."""
+    return (THRESHOLD_BASE <= address < THRESHOLD_BASE + CHANNELS or address >= LIBRARY_BASE
+            or address in (LIB_SLOT, LAYER_SELECT, CONFIG_COMMIT, SEG_LENGTH, RESET_CONTROL))
+
+
 def read_slot(path):
     values = []
     for line in Path(path).read_text().splitlines():
@@ -110,8 +116,12 @@ def main():
             expect = words[1]
             continue
         if command in ("write", "write_burst", "write_fixed", "library"):
-            if expect == "any":
+            if expect == "any" and (command == "library" or any(
+                    tracked(int(words[1], 16) + (offset if command != "write_fixed" else 0))
+                    for offset in range(len(words) - 2))):
                 errors.append(f"{where}: a write under 'expect_status any' leaves the configuration unknown")
+            elif expect == "any":
+                pass
             elif expect in ("0", "00"):
                 if command == "library":
                     loaded[int(words[1])] = read_slot(words[2])
@@ -120,8 +130,11 @@ def main():
                     for offset, word in enumerate(words[2:]):
                         step = offset if command != "write_fixed" else 0
                         write(address + step, int(word, 16), where)
+        elif command == "write_word" and tracked(int(words[1], 16)):
+            errors.append(f"{where}: write_word to a register of the configuration")
         elif command not in ("read", "read_burst", "read_fixed", "send", "receive", "discard", "wait_cycles",
-                             "wait_status", "event", "log"):
+                             "wait_status", "event", "log", "wait_mark", "write_word", "report",
+                             "read_if_done"):
             errors.append(f"{where}: unknown command '{command}'")
         expect = "0"
 

@@ -90,5 +90,25 @@ expect fail scenario_slot       'configuration 2 slot_b'                 flow/sc
 expect fail scenario_commit     'configuration 7 is committed'           flow/scenario_check.py "$work/host_commit.cmd" $top/config
 expect fail scenario_length     'SEG_LENGTH written'                     flow/scenario_check.py "$work/host_length.cmd" $top/config
 
+# writes under 'expect_status any', allowed only outside the configuration
+{ cat $top/host.cmd; printf 'expect_status any\nwrite 0202 00000001\n'; } > "$work/host_any_free.cmd"
+{ cat $top/host.cmd; printf 'expect_status any\nwrite 0101 00000001\n'; } > "$work/host_any_threshold.cmd"
+expect pass scenario_any_free   ''                                       flow/scenario_check.py "$work/host_any_free.cmd" $top/config
+expect fail scenario_any_thr    'leaves the configuration unknown'       flow/scenario_check.py "$work/host_any_threshold.cmd" $top/config
+
+# counters read over USB against the testbench and the checker
+counters=$cases/counters
+rules="SEGMENTS_DROPPED=tb SEGMENTS_REPLAYED=tb RECORDS_SENT=records MARKERS_SENT=segments RECORDS_ABORTED=skipped"
+sed 's/^usb_host_model: report RECORDS_ABORTED 5$/usb_host_model: report RECORDS_ABORTED 4/' $counters/sim.log > "$work/aborted_sim.log"
+sed '/report SEGMENTS_DROPPED/d' $counters/sim.log > "$work/unread_sim.log"
+sed '/expect SEGMENTS_DROPPED/d' $counters/sim.log > "$work/no_expect_sim.log"
+sed 's/^check:/summary:/' $counters/check.log > "$work/no_summary_check.log"
+expect pass counters_good       ''                                       tb/counter_check.py $counters/sim.log $counters/check.log $rules
+expect fail counters_aborted    'RECORDS_ABORTED read 4, expected 5'     tb/counter_check.py "$work/aborted_sim.log" $counters/check.log $rules
+expect fail counters_unread     'was not read'                           tb/counter_check.py "$work/unread_sim.log" $counters/check.log $rules
+expect fail counters_no_expect  'no expected value'                      tb/counter_check.py "$work/no_expect_sim.log" $counters/check.log $rules
+expect fail counters_no_summary 'no summary line'                        tb/counter_check.py $counters/sim.log "$work/no_summary_check.log" $rules
+expect fail counters_bad_rule   'unknown source'                         tb/counter_check.py $counters/sim.log $counters/check.log SEGMENTS_DROPPED=model
+
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

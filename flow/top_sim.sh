@@ -57,7 +57,7 @@ main() {
     [[ -x $petmodel ]] || { echo "top_sim: $petmodel is missing (make -C model)" >&2; exit 1; }
 
     stimulus=""; host=""; config=""; events=""; tb_args=""; check_args=""
-    min_segments=1; min_records=1
+    min_segments=1; min_records=1; counters=""
     while read -r key value; do
         [[ -z $key || $key == \#* ]] && continue
         case $key in
@@ -69,6 +69,7 @@ main() {
             check)        check_args=$value ;;
             min_segments) min_segments=$value ;;
             min_records)  min_records=$value ;;
+            counters)     counters=$value ;;
             *) echo "top_sim: unknown key '$key' in $scenario" >&2; exit 1 ;;
         esac
     done < "$scenario"
@@ -152,6 +153,9 @@ main() {
     elif (( segments < min_segments || records < min_records )); then
         echo "top_sim: $segments segments and $records records, expected at least $min_segments and $min_records" >&2
         verdict=1
+    fi
+    if [[ -n $counters ]] && ! tb/counter_check.py "$rundir/sim.log" "$rundir/check.log" $counters; then
+        echo "top_sim: counters read over USB differ from the expected values" >&2; verdict=1
     fi
     echo "top_sim: $case on $simulator with the $lib set: $([[ $verdict == 0 ]] && echo pass || echo FAIL)"
     exit $verdict

@@ -101,6 +101,11 @@ module tb_top #(
     //   osc_ppm    PPM    oscillator offset from now on
     //   frame_error_a N   N bit errors on the frame lane of ADC A (_b for B)
     //   drift_a    NS     output delay drift of ADC A in ns per us (_b for B)
+    //   reset_cap_l N     reset of one domain for N of its cycles (_cap_r, _sys,
+    //                     _core, _link, _host, _sup), in tb_resets
+    //   reset_link_record N  link reset for N cycles inside a record frame
+    //   core_after_ack 0  core reset from the first core edge after the ACK
+    //                     of the next RESET_CONTROL write with the core bit
     wire           usb_clk;
     reg [8*32-1:0]  event_name;
     real           event_delay, event_value;
@@ -140,7 +145,8 @@ module tb_top #(
                         $fatal(1, "tb: unparsed line in %0s near event %0d", events_file, event_count);
                     end else if (event_name != "sys_stop" && event_name != "sync_drop" && event_name != "sync_noise" &&
                                  event_name != "osc_ppm" && event_name != "frame_error_a" &&
-                                 event_name != "frame_error_b" && event_name != "drift_a" && event_name != "drift_b") begin
+                                 event_name != "frame_error_b" && event_name != "drift_a" && event_name != "drift_b" &&
+                                 !u_resets.handles(event_name)) begin
                         $fatal(1, "tb: unknown event %0s in %0s", event_name, events_file);
                     end else begin
                         event_triggers[event_count] = event_trigger;
@@ -182,6 +188,8 @@ module tb_top #(
                 u_adc_a.frame_error_count = $rtoi(event_value);
             end else if (event_name == "frame_error_b") begin
                 u_adc_b.frame_error_count = $rtoi(event_value);
+            end else if (u_resets.handles(event_name)) begin
+                u_resets.apply(event_name, event_value);
             end else if (event_name == "drift_a") begin
                 u_adc_a.drift_per_us = event_value;
             end else begin
@@ -366,6 +374,8 @@ module tb_top #(
         .link_data (link_data)
     );
 
+    tb_resets u_resets ();
+
     // ========================================================================
     // Run control
     // ========================================================================
@@ -385,6 +395,7 @@ module tb_top #(
         stamp_errors = stamp_errors + stamp_pending;
         $display("tb: capture stamps checked %0d, wrong %0d, forgiven at lock loss %0d",
                  stamp_checks, stamp_errors, stamp_forgiven);
+        u_resets.report;
         $display("tb: host script failures %0d", u_host.failures);
         $display("tb: run complete at %0.3f us", $realtime / 1000.0);
         $finish;

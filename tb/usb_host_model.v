@@ -22,6 +22,13 @@
 //   expect_status CODE [DONE]     trailer of the next command must carry CODE
 //                                 (and DONE words); CODE "any" skips the check
 //   event N                       sets event_code to N and counts event_count
+//   wait_mark N [COUNT]           waits until the testbench steps marks[N],
+//                                 or until it has reached COUNT
+//   write_word ADDR N             single write of the testbench's tb_words[N]
+//   report ADDR NAME              single read, value printed as NAME
+//   read_if_done ADDR DONE NOT [MASK]
+//                                 single read that must give DONE if the
+//                                 last single write ended OK, NOT if RESET
 //   log TEXT                      prints TEXT
 //
 // Every command with a trailer expects status OK and all words done unless
@@ -55,6 +62,15 @@ module usb_host_model #(
     integer event_code   = 0;
     integer event_count  = 0;
     reg     done         = 1'b0;
+
+    // marks and words set by the testbench
+    integer    marks    [0:15];
+    reg [31:0] tb_words [0:3];
+    integer    mark_index;
+    initial for (mark_index = 0; mark_index < 16; mark_index = mark_index + 1) begin
+        marks[mark_index] = 0;
+        if (mark_index < 4) tb_words[mark_index] = 32'd0;
+    end
 
     // single-word writes: address, data, trailer status and answer time
     integer    write_count = 0;
@@ -364,6 +380,8 @@ module usb_host_model #(
 
     // ---- script runner -----------------------------------------------------
     integer    fd, i, bit_number, value, timeout, start, status_word;
+    integer    mark_start;
+    reg [31:0] if_done, if_not, report_value;
     reg [31:0] addr;
     reg [8*64-1:0] name;
     reg [8*1024-1:0] file_name;
@@ -478,6 +496,50 @@ module usb_host_model #(
                             if (parse_ok) begin
                                 event_code  = value;
                                 event_count = event_count + 1;
+                            end
+                        end else if (name == "wait_mark" && (tokens == 2 || tokens == 3)) begin
+                            value = token_decimal(1);
+                            if (parse_ok && value < 16) begin
+                                mark_start = (tokens == 3) ? token_decimal(2) : marks[value] + 1;
+                                start      = cycle;
+                                while (marks[value] < mark_start && cycle - start < TIMEOUT_CYCLES)
+                                    @(posedge usb_clk);
+                                if (marks[value] < mark_start) fail_line("wait_mark timed out");
+                            end else begin
+                                parse_ok = 1'b0;
+                            end
+                        end else if ((name == "write_word" || name == "report") && tokens == 3) begin
+                            addr = token_hex(1);
+                            if (name == "write_word") begin
+                                value = token_decimal(2);
+                                if (value > 3) parse_ok = 1'b0;
+                                if (parse_ok) begin
+                                    words[0] = tb_words[value];
+                                    write_command(8'h57, addr[15:0], 1);
+                                end
+                            end else if (parse_ok) begin
+                                send_header(8'h52, addr[15:0], 16'd1);
+                                receive_byte(b0); receive_byte(b1); receive_byte(b2); receive_byte(b3);
+                                report_value = {b0, b1, b2, b3};
+                                receive_trailer(1);
+                                $write("usb_host_model: report ");
+                                for (i = 0; i < token_length[2]; i = i + 1) $write("%c", text[token_start[2] + i]);
+                                $write(" %0d\n", report_value);
+                            end
+                        end else if (name == "read_if_done" && (tokens == 4 || tokens == 5)) begin
+                            addr    = token_hex(1);
+                            if_done = token_hex(2);
+                            if_not  = token_hex(3);
+                            mask    = (tokens == 5) ? token_hex(4) : 32'hFFFFFFFF;
+                            if (parse_ok && write_count == 0) begin
+                                fail_line("read_if_done without an earlier single write");
+                            end else if (parse_ok) begin
+                                if (write_status[(write_count - 1) % 4096] == 3'd0)      expects[0] = if_done;
+                                else if (write_status[(write_count - 1) % 4096] == 3'd2) expects[0] = if_not;
+                                else fail_line("last single write ended neither OK nor RESET");
+                                $display("usb_host_model: line %0d: last write status %0d", line_number,
+                                         write_status[(write_count - 1) % 4096]);
+                                read_command(8'h52, addr[15:0], 1, mask);
                             end
                         end else if (name == "log") begin
                             $write("usb_host_model: log:");

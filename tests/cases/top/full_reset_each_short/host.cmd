@@ -1,0 +1,78 @@
+# ============================================================================
+# host.cmd : short domain resets at the pins in mid-traffic
+# ============================================================================
+log identity
+read 0000 50455431
+
+log sync period, calibration window and the time of the first pulse
+write 0013 0000000a
+write 0014 0000000a
+write 0010 00002000
+write 0011 00000000
+write 0012 00000001
+
+log library in slot 2 and configuration 1
+library 2 tests/cases/library_slot.hex
+write 0009 00000022
+write_burst 0100 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078
+write 0007 00000001
+
+log time valid and both frame locks
+wait_status 4 1 60000
+wait_status 2 1 60000
+wait_status 3 1 60000
+
+log recording on 64-sample segments
+write 0006 00000040
+write 0004 00000001
+wait_status 8 1 6000
+wait_cycles 1200
+
+log capture A reset for 2 cycles, an access in the first cycle after
+event 1
+wait_mark 0
+write 0202 0000a001
+read 0202 0000a001
+wait_status 2 1 60000
+wait_status 8 1 12000
+wait_cycles 1200
+
+log capture B reset for 2 cycles, an access in the first cycle after
+event 2
+wait_mark 1
+write 0202 0000b001
+read 0202 0000b001
+wait_status 3 1 60000
+wait_status 8 1 12000
+wait_cycles 1200
+
+log link reset for 2 cycles, an access in the first cycle after
+event 3
+wait_mark 4
+write 0202 0000c001
+read 0202 0000c001
+wait_cycles 1200
+
+log link reset for 2 cycles inside a record frame, an access in the first cycle after
+event 4
+wait_mark 4
+write 0202 0000c002
+read 0202 0000c002
+wait_cycles 1200
+
+log both frame-lock losses counted, the sticky flags cleared
+read 0027 00010001
+read 0003 00000006 00000006
+write 0003 000003ff
+
+log recording off, then the counters
+write 0004 00000000
+wait_cycles 900
+report 0025 SEGMENTS_DROPPED
+report 0026 SEGMENTS_REPLAYED
+read 0020 00000000
+read 002d 00000000
+read 002e 00000000
+report 0028 RECORDS_SENT
+report 0029 MARKERS_SENT
+report 002a RECORDS_ABORTED

@@ -1,0 +1,62 @@
+# ============================================================================
+# host.cmd : host resets at the pins in mid-traffic
+# ============================================================================
+log identity
+read 0000 50455431
+
+log sync period, calibration window and the time of the first pulse
+write 0013 0000000a
+write 0014 0000000a
+write 0010 00002000
+write 0011 00000000
+write 0012 00000001
+
+log library in slot 2 and configuration 1
+library 2 tests/cases/library_slot.hex
+write 0009 00000022
+write_burst 0100 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078
+write 0007 00000001
+
+log time valid and both frame locks
+wait_status 4 1 60000
+wait_status 2 1 60000
+wait_status 3 1 60000
+
+log recording on 64-sample segments
+write 0006 00000040
+write 0004 00000001
+wait_status 8 1 6000
+wait_cycles 1200
+
+log host reset for 2 cycles, a write queued during it
+event 1
+wait_mark 8
+write 0202 0000f001
+read 0202 0000f001
+wait_cycles 600
+
+log host reset for 300 cycles, a write queued during it
+event 2
+wait_mark 8
+write 0202 0000f002
+read 0202 0000f002
+wait_cycles 600
+
+log host reset for 2 cycles while idle, an access in the first cycle after
+event 3
+wait_mark 5
+write 0202 0000f003
+read 0202 0000f003
+wait_cycles 1200
+
+log recording off, then the counters
+write 0004 00000000
+wait_cycles 900
+report 0025 SEGMENTS_DROPPED
+report 0026 SEGMENTS_REPLAYED
+read 0020 00000000
+read 002d 00000000
+read 002e 00000000
+report 0028 RECORDS_SENT
+report 0029 MARKERS_SENT
+report 002a RECORDS_ABORTED

@@ -29,6 +29,7 @@ that each figure comes from.  Run records are in `runs/`.
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met | commit 6119766, `runs/ioring.md` |
 | Out-of-context Fmax | chip_core 102.0 MHz (target 71); link_tx 88.2 / 191.2 MHz (71 / 160); speed bridge 161.0 / 141.6 MHz (107 / 71); capture fabric 166.5 / 196.9 MHz (160 / 107); timebase 129.7 MHz (107); supervisor 87.8 MHz (34) | commits f27261e, 36d99b2, da587bc, 6119766, f47bbf0 |
 | Top-level testbench at the pins | smoke, same_pulse, config_change, disturbances and losses (clock stop, frame-lane errors, sync faults, capture, sys, core and link resets) match the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set; smoke also with the other set in each | commit 33a3185, `make test` on a clean clone: 34 passed, 0 failed in 16.6 minutes |
+| Domain resets at the pins | `reset_core` (core reset swept over the start of a register access, a long one, and one from the first core cycle after ACK, answered OK) and `reset_host` match the model with exact drop counters in Icarus (FPGA set) and Verilator (behavioral set); `full_reset_each_short` and `full_reset_sup` too; `full_reset_each_long` loses one record to a link reset in a record frame (known issue 20); `unit-handshake` waits for the transfer end report of `cdc_handshake_bus` | working tree on a4752e8, `flow/top_sim.sh run` per scenario |
 | Time resolution (model only) | 0.129 ns RMS, largest phase-bin bias 0.142 ns, at 1,000 counts with 3 counts of noise | commit 6dbf3b2, `runs/model_time_resolution.md` |
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
 | Model tests | 100 specification-based tests and the model self-test pass | `make test` |
@@ -58,8 +59,16 @@ that each figure comes from.  Run records are in `runs/`.
    in reset for a long time, and the records of that time then differ from
    the model's.  A stop of more than about 34,000 samples can also lose
    markers without a count.
-8. A reset of the host domain and an access in the first cycle after each
-   reset ends are tested in the unit testbenches, not at the top level.
+8. The `reset_*` scenarios reset each domain alone at the pins, with these
+   gaps.  A sys reset is applied only through RESET_CONTROL, because the
+   specification enters it only by the mask handshake, so a short sys reset
+   at its synchronizer is not tested.  The capture B reset is short only,
+   and the sup reset is two oscillator cycles only.  A host reset in the
+   middle of a command or of a pending register access is not tested at
+   the top level.  For the capture, sys and link resets the access after
+   the release is a register access, sent at the first host clock edge
+   after the domain's first cycle; the ports behind those resets carry
+   traffic from their first cycle on.
 9. The full-length scenario `full_rated` matches the model, but the link
    FIFO high-water mark and the reject count at the rated load are not yet
    reported (review findings 9 and 10).
@@ -88,6 +97,21 @@ that each figure comes from.  Run records are in `runs/`.
 19. Each planted fault whose line moves leaves the fault table; the table
     holds the faults drawn so far, and new draws are needed as the sources
     change.
+20. In `full_reset_each_long` a link reset was applied 206 ns after the
+    framer was seen in a record frame.  The last frame on the pins before
+    the reset was a marker frame whose /T/ ended 833 ns earlier, and no /S/
+    followed it.  RECORDS_ABORTED reads 1, but the record (the first of the
+    segment at time 48192) appears neither whole nor in a cut frame, so
+    `petmodel check` reports it missing, because Section 13.4.1 passes over
+    records only at a cut frame.  Icarus and Verilator agree.  Either the
+    frame reaches the pins later than Section 7.3 allows, or the checker
+    needs a rule for records aborted before their frame reached the pins.
+21. The top-level reset scenarios need about 360 us of simulated time
+    before the first reset and about 190 us for each capture retraining.
+    On the shared machine, at a load of 20 to 30, `reset_host` took 559 s
+    (Icarus) and 661 s (Verilator) and `reset_core` 700 s and 610 s, which
+    is above the six minutes asked of a CI step.  The `full_reset_*`
+    scenarios took 787 s to 1,044 s and run only in `make full`.
 
 ## Layout
 
@@ -145,10 +169,15 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 |                | `+tpd_a`, `+tpd_b`, `+drift_a`, `+drift_b`, `+timeout_us`, ...) |
 | `min_segments` | fewest segments the checker must see                            |
 | `min_records`  | fewest records the checker must see                             |
+| `counters`     | counters read by `report` lines of the script, each `NAME=SOURCE`|
+|                | with SOURCE a number, `tb` (the testbench's own count) or one   |
+|                | of `segments`, `records`, `cut`, `aborted`, `skipped` of the     |
+|                | checker's summary (`tb/counter_check.py`)                       |
 
 A run passes when the host script has no failure, every link bit is
 defined, every capture stamp names the sample the ADC took, and
-`petmodel check` finds the link stream equal to the model.  Scenarios named
+`petmodel check` finds the link stream equal to the model, and every
+counter named by `counters` has its expected value.  Scenarios named
 `full_*` run in `make full` only.
 
 ## Implementation
