@@ -57,7 +57,7 @@ main() {
     [[ -x $petmodel ]] || { echo "top_sim: $petmodel is missing (make -C model)" >&2; exit 1; }
 
     stimulus=""; host=""; config=""; events=""; tb_args=""; check_args=""; counts=""; trace_dumps=""
-    min_segments=1; min_records=1; min_lost=0
+    min_segments=1; min_records=1; min_lost=0; counters=""
     while read -r key value; do
         [[ -z $key || $key == \#* ]] && continue
         case $key in
@@ -72,6 +72,7 @@ main() {
             counts)       counts=$value ;;
             min_lost)     min_lost=$value ;;
             trace)        trace_dumps=$value ;;
+            counters)     counters=$value ;;
             *) echo "top_sim: unknown key '$key' in $scenario" >&2; exit 1 ;;
         esac
     done < "$scenario"
@@ -180,6 +181,9 @@ main() {
                 "$rundir/triggers.txt"; then
             echo "top_sim: trace check failed" >&2; verdict=1
         fi
+    fi
+    if [[ -n $counters ]] && ! tb/counter_check.py "$rundir/sim.log" "$rundir/check.log" $counters; then
+        echo "top_sim: counters read over USB differ from the expected values" >&2; verdict=1
     fi
     echo "top_sim: $case on $simulator with the $lib set: $([[ $verdict == 0 ]] && echo pass || echo FAIL)"
     exit $verdict

@@ -104,6 +104,11 @@ module tb_top #(
     //   drift_a    NS     output delay drift of ADC A in ns per us (_b for B)
     //   link_reset US     hold the link reset request for US microseconds
     //   fifo_refuse US    the link FIFO refuses writes for US microseconds
+    //   reset_cap_l N     reset of one domain for N of its cycles (_cap_r, _sys,
+    //                     _core, _link, _host, _sup), in tb_resets
+    //   reset_link_record N  link reset for N cycles inside a record frame
+    //   core_after_ack 0  core reset from the first core edge after the ACK
+    //                     of the next RESET_CONTROL write with the core bit
     wire           usb_clk;
     reg [8*32-1:0]  event_name;
     real           event_delay, event_value;
@@ -144,7 +149,8 @@ module tb_top #(
                     end else if (event_name != "sys_stop" && event_name != "sync_drop" && event_name != "sync_noise" &&
                                  event_name != "osc_ppm" && event_name != "frame_error_a" &&
                                  event_name != "frame_error_b" && event_name != "drift_a" && event_name != "drift_b" &&
-                                 event_name != "link_reset" && event_name != "fifo_refuse") begin
+                                 event_name != "link_reset" && event_name != "fifo_refuse" &&
+                                 !u_resets.handles(event_name)) begin
                         $fatal(1, "tb: unknown event %0s in %0s", event_name, events_file);
                     end else begin
                         event_triggers[event_count] = event_trigger;
@@ -186,6 +192,8 @@ module tb_top #(
                 u_adc_a.frame_error_count = $rtoi(event_value);
             end else if (event_name == "frame_error_b") begin
                 u_adc_b.frame_error_count = $rtoi(event_value);
+            end else if (u_resets.handles(event_name)) begin
+                u_resets.apply(event_name, event_value);
             end else if (event_name == "drift_a") begin
                 u_adc_a.drift_per_us = event_value;
             end else if (event_name == "link_reset") begin
@@ -402,6 +410,8 @@ module tb_top #(
         .link_data (link_data)
     );
 
+    tb_resets u_resets ();
+
     // ========================================================================
     // Run control
     // ========================================================================
@@ -426,6 +436,7 @@ module tb_top #(
         if (pattern_checks_a < pattern_min || pattern_checks_b < pattern_min)
             $fatal(1, "tb: too few capture samples with a test pattern");
         u_spi.finish;
+        u_resets.report;
         $display("tb: host script failures %0d", u_host.failures);
         $display("tb: run complete at %0.3f us", $realtime / 1000.0);
         $finish;
