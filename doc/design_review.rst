@@ -211,3 +211,77 @@ The PLL settings, the pair counts per side, the link pairs in bank 2, the
 processed share, the engine load of 80 %, the link load, the EBR and
 multiplier totals and the trace size were recomputed and close (Sections 2
 and 12 of the specification).
+
+Findings during implementation
+==============================
+
+Building and testing the design gave the cases below.  Each was shown to
+fail before its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 17
+     - Medium
+     - A handshake bus transfer caught by a reset of its destination is
+       lost without notice, so a SYNC_ARM or late load sent as sys resets
+       neither happens nor reports that it did not.
+     - ``cdc_handshake_bus`` ends every transfer with ``src_done`` and
+       ``src_reset``: delivered exactly once, or status RESET after at most
+       one delivery.  Each user's action on RESET is specified (Section 10).
+     - Handshake unit test: destination resets of 2, 3, 5 and 17 cycles
+       swept over every cycle of a transfer for 12 clock pairs; supervisor
+       unit test of each bus's answer under the shortest reset.
+   * - 18
+     - High
+     - A RESET_CONTROL write that resets core is answered OK only if the
+       core reset starts at least 50 ns after ACK rises; a reset in the
+       first core cycle after ACK loses the answer.
+     - ACK and its request synchronizer in ``reg_port`` sit on the kept
+       core reset, so a risen answer stays up through a core reset until the
+       host side takes it (Section 8.3).  The 50 ns rule is removed.
+     - Host unit test forces a core reset in the first core cycle after ACK
+       32 times per run; scenario ``reset_core`` does so at the pins.
+   * - 19
+     - Medium
+     - A link FIFO that refuses writes for more than about 34,000 samples
+       fills the event queue with markers, and later markers are lost
+       without a count.
+     - A marker refused by the full sample queue is counted in MARKERS_LOST;
+       ``petmodel check --counts`` accounts for every segment and record
+       against the counters (Section 13).
+     - Scenarios ``link_hold`` and ``full_link_hold`` with the accounting
+       check; model self-test cases that must fail on a wrong count.
+   * - 20
+     - Medium
+     - Leading-edge samples below the threshold enter the baseline, so a
+       200-count pulse comes out 0.27 ns early on average without noise.
+     - The accumulator takes the sample six behind and the hold lasts 30
+       samples, so no sample of a window enters its baseline (Section 6.2).
+     - Model tests of the rule's edge cases; core unit case ``baseline``;
+       ``runs/model_time_resolution.md`` before and after.
+   * - 21
+     - Medium
+     - Placement moves the USB FIFO pins' timing, and the edge clocks of
+       both ADC sides and the link land where nextpnr's packing order puts
+       them.
+     - Every synchronous USB and SPI pin is registered in its I/O cell;
+       the pack check fails when a register is not in its IOLOGIC or an
+       edge clock differs from the clock plan (Section 8.1, pin plan).
+     - ``flow/io_cells_check.py`` in the pack step; scenario ``usb_corner``
+       at the budget's worst corner.
+   * - 22
+     - Low
+     - In Verilator every flop starts at zero without a reset edge at time
+       zero, so the USB pin registers sent one cycle of WR#, RD# and OE# low
+       and the smoke scenario lost byte alignment.
+     - The host bridge's strobes and drive enable start at their reset
+       values.
+     - Host unit test in Verilator at hold-off 0, which failed before the
+       fix.
