@@ -113,17 +113,24 @@ The findings on the first plan are listed below.
      - A 2,048-record link FIFO needs 131,072 bits, four EBR hold 73,728.
      - 1,024 records of 72 bits in four EBR; the link drains faster than the
        engines produce (Section 12).
-     - Full-length scenario ``full_rated`` (``make full``) at the rated load
-       matches the model.  Its link FIFO high-water mark is not yet
-       reported.
+     - Full-length scenario ``full_rated`` (``make full``, Verilator, behavioral
+       set): 106 segments of 2,048 samples at 252,800 admitted events per
+       second and channel (10,977 records) match the model.  The link FIFO
+       held at most 4 of its 1,024 entries, and the link delivered 173.9 Mb/s
+       of records and markers against the required 171 Mb/s, in frames of
+       1.39 records on average.  Figures from the ``full_rated`` steps of
+       ``flow/full.sh`` at commit a4752e8 with uncommitted changes.
    * - 10
      - High
      - DP16KD ports are at most 18 bits wide, so eight EBR deliver eight
        coefficients per cycle, 128 cycles per event and a load of 1.6.
      - Library RAM read 36 bits wide: 16 coefficients of at most 18 bits per
        cycle from eight EBR (Section 6.9).
-     - Core unit test asserts exactly 64 cycles per event; ``full_rated``
-       matches the model.  Its reject count is not yet reported.
+     - Core unit test asserts exactly 64 cycles per event.  In
+       ``full_rated`` each engine is busy 80.7 to 80.8 % of the core cycles,
+       BL peaks at 16 of 48, and no request is rejected (BUSY_COUNT 0 on
+       every channel), with no overrun and no dropped segment.  Figures from
+       the same run as finding 9.
    * - 11
      - Medium
      - Nearest-multiple resync is right only while the flywheel error stays

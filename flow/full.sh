@@ -1,112 +1,133 @@
 #!/usr/bin/env bash
 # ============================================================================
-# full.sh : place and route on several seeds and full-length runs
+# full.sh : every full-size run of the design
 # ============================================================================
 # usage: flow/full.sh OUTDIR SEED...
+# FULL_JOBS sets how many runs go side by side (4 by default).
 set -uo pipefail
 
-cd "$(dirname "$0")/.."
-outdir=$1; shift
-seeds=("$@")
-(( ${#seeds[@]} )) || { echo "full: no seed given" >&2; exit 1; }
-rm -rf "$outdir" && mkdir -p "$outdir"
-export TMPDIR=/tmp
-status=0
+# The body is a function, so bash has read all of it before it starts and an
+# edit of this file cannot change a run in progress.
+main() {
+    cd "$(dirname "$0")/.."
+    outdir=$1; shift
+    seeds=("$@")
+    (( ${#seeds[@]} )) || { echo "full: no seed given" >&2; exit 1; }
+    rm -rf "$outdir" && mkdir -p "$outdir"
+    export TMPDIR=/tmp
+    logs=$outdir/steps
+    jobs_max=${FULL_JOBS:-4}
 
-echo "=== synthesis"
-flow/synth.sh "$outdir/synth" || { echo "full: synthesis failed" >&2; exit 1; }
-json=$outdir/synth/pet_proto_top.json
+    clocks=clk_sys,clk_core,clk_link,clk_host,clk_sup,clk_cap_l,clk_cap_r
+    simulations=("verilator behav" "icarus fpga")
+    full_cases=$(cd tests/cases/top && ls -d full_* 2>/dev/null | tr '\n' ' ')
+    [[ -n $full_cases ]] || echo "full: no full_* scenario in tests/cases/top" >&2
 
-# placement and routing, one core per seed, beside the long simulations
-echo "=== place and route, seeds ${seeds[*]}"
-pids=()
-for seed in "${seeds[@]}"; do
-    ( flow/pnr.sh "$json" "$outdir/seed$seed" "$seed" > "$outdir/seed$seed.out" 2>&1 ) &
-    pids+=($!)
-done
+    # Verilator runs with -O3 and compiles its C++ with -O2 instead of the
+    # default -Os, which makes the testbench about 1.5 times faster.
+    export TOP_SIM_OUT=$outdir/top
+    export TOP_SIM_VERILATOR="-O3 -CFLAGS -O2"
 
-echo "=== full-length simulations"
-full_cases=$(cd tests/cases/top && ls -d full_* 2>/dev/null | tr '\n' ' ')
-if [[ -z $full_cases ]]; then
-    echo "full: no full_* scenario in tests/cases/top" >&2
-    status=1
-fi
-sims=()
-for build in "icarus fpga" "verilator behav"; do
-    read -r simulator lib <<< "$build"
-    (
-        flow/top_sim.sh build "$simulator" "$lib" > "$outdir/build-$simulator-$lib.log" 2>&1 || exit 1
-        failed=0
+    # ============================================================================
+    # step list
+    # ============================================================================
+    steps=(full-model-build full-synth full-units-synth full-units)
+    for build in "${simulations[@]}"; do
+        read -r simulator lib <<< "$build"
+        steps+=("full-build-$simulator-$lib")
         for case in $full_cases; do
-            flow/top_sim.sh run "$simulator" "$lib" "$case" > "$outdir/sim-$simulator-$lib-$case.log" 2>&1 || failed=1
+            steps+=("full-$simulator-$lib-$case")
+            [[ $case == full_rated ]] && steps+=("full-rated-$simulator-$lib")
         done
-        exit $failed
+    done
+    for seed in "${seeds[@]}"; do
+        steps+=("full-pnr-seed$seed" "full-timing-seed$seed" "full-cdc-seed$seed" "full-paths-seed$seed"
+                "full-placement-seed$seed")
+    done
+    [[ -n $full_cases ]] || steps+=(full-scenarios-present)
+
+    slot() {
+        while (( $(jobs -rp | wc -l) >= jobs_max )); do wait -n; done
+    }
+
+    {
+        echo "commit $(git rev-parse --short HEAD)$([[ -n $(git status --porcelain) ]] && echo ' with uncommitted changes')"
+        yosys -V
+        verilator --version
+        iverilog -V 2>&1 | head -n 1
+    } > "$outdir/tools.txt" 2>&1
+
+    # ============================================================================
+    # model, then synthesis beside the full-length runs
+    # ============================================================================
+    echo "=== model"
+    flow/step.sh "$logs" full-model-build 600 make -C model
+
+    echo "=== full-length runs: ${full_cases:-none}"
+    for build in "${simulations[@]}"; do
+        read -r simulator lib <<< "$build"
+        slot
+        (
+            flow/step.sh "$logs" "full-build-$simulator-$lib" 1800 flow/top_sim.sh build "$simulator" "$lib" || exit 1
+            for case in $full_cases; do
+                flow/step.sh "$logs" "full-$simulator-$lib-$case" 14400 flow/top_sim.sh run "$simulator" "$lib" "$case"
+                if [[ $case == full_rated ]]; then
+                    flow/step.sh "$logs" "full-rated-$simulator-$lib" 300 \
+                        flow/rated_report.py "$TOP_SIM_OUT/run/$simulator-$lib-$case"
+                fi
+            done
+        ) &
+    done
+
+    echo "=== synthesis"
+    slot
+    flow/step.sh "$logs" full-synth 3600 flow/synth.sh "$outdir/synth"
+    json=$outdir/synth/pet_proto_top.json
+
+    # The units are counted in a second synthesis that keeps the hierarchy,
+    # because cells of the flattened netlist are named after any net they touch.
+    slot
+    (
+        mkdir -p "$outdir/units"
+        files=$(flow/filelist.sh chip shell fpga_lib | tr '\n' ' ')
+        flow/step.sh "$logs" full-units-synth 3600 yosys -q -l "$outdir/units/synth.log" -p "
+            read_verilog -sv $files
+            synth_ecp5 -noflatten -top pet_proto_top -json $outdir/units/pet_proto_top.json
+        " || exit 1
+        flow/step.sh "$logs" full-units 600 \
+            flow/unit_util.py --json-out "$outdir/units.json" "$outdir/units/pet_proto_top.json"
     ) &
-    sims+=("$!:$simulator-$lib")
-done
-for entry in "${sims[@]}"; do
-    if wait "${entry%%:*}"; then
-        echo "sim ${entry#*:}: pass"
-    else
-        echo "sim ${entry#*:}: FAIL, see $outdir/build-${entry#*:}.log and $outdir/sim-${entry#*:}-*.log"
-        status=1
-    fi
-done
 
-for index in "${!seeds[@]}"; do
-    seed=${seeds[$index]}
-    if wait "${pids[$index]}"; then
-        echo "seed $seed: routed"
-    else
-        echo "seed $seed: FAILED, see $outdir/seed$seed/pnr.log"
-        tail -n 20 "$outdir/seed$seed.out"
-        status=1
+    # ============================================================================
+    # place and route, one core per seed
+    # ============================================================================
+    echo "=== place and route, seeds ${seeds[*]}"
+    if [[ -f $json ]]; then
+        for seed in "${seeds[@]}"; do
+            slot
+            flow/step.sh "$logs" "full-pnr-seed$seed" 14400 flow/pnr.sh "$json" "$outdir/seed$seed" "$seed" &
+        done
     fi
-done
+    wait
 
-echo "=== results"
-clocks=clk_sys,clk_core,clk_link,clk_host,clk_sup,clk_cap_l,clk_cap_r
-for seed in "${seeds[@]}"; do
-    report=$outdir/seed$seed/report.json
-    echo "--- seed $seed"
-    if [[ -f $outdir/seed$seed/placed.svg ]]; then
-        python3 flow/ioring/placement_png.py "$outdir/seed$seed/placed.svg" "$outdir/seed$seed/placed.png" 800 \
-            || status=1
-    fi
-    if [[ -f $report ]]; then
-        flow/report.py --require "$clocks" --json-out "$outdir/seed$seed/summary.json" "$report" \
-            | tee "$outdir/seed$seed/report.txt" || status=1
-    else
-        echo "no report"
-        status=1
-    fi
-done
-python3 - "$outdir" "${seeds[@]}" <<'PY' | tee "$outdir/summary.txt" || status=1
-import json, sys
-from pathlib import Path
-outdir, seeds = Path(sys.argv[1]), sys.argv[2:]
-tables = {}
-for seed in seeds:
-    path = outdir / f"seed{seed}" / "summary.json"
-    if path.exists():
-        tables[seed] = json.loads(path.read_text())
-if not tables:
-    sys.exit("full: no seed produced a report")
-clocks = sorted({clock for table in tables.values() for clock in table["fmax"]})
-print(f"{'Fmax, MHz':40s}" + "".join(f"{'seed ' + s:>10s}" for s in seeds) + f"{'target':>10s}")
-for clock in clocks:
-    cells, target = "", ""
-    for seed in seeds:
-        entry = tables.get(seed, {}).get("fmax", {}).get(clock)
-        cells += f"{entry['achieved']:10.2f}" if entry else f"{'-':>10s}"
-        if entry:
-            target = f"{entry['constraint']:10.2f}"
-    print(f"{clock:40s}{cells}{target}")
-for seed in seeds:
-    bit = outdir / f"seed{seed}" / "pet_proto_top.bit"
-    print(f"seed {seed}: bitstream {'written' if bit.exists() else 'MISSING'}, "
-          f"placement picture {outdir / f'seed{seed}' / 'placed.png'}")
-PY
+    # ============================================================================
+    # reports of each seed
+    # ============================================================================
+    echo "=== reports"
+    for seed in "${seeds[@]}"; do
+        dir=$outdir/seed$seed
+        [[ -f $dir/report.json ]] || continue
+        flow/step.sh "$logs" "full-timing-seed$seed" 300 \
+            flow/report.py --require "$clocks" --json-out "$dir/timing.json" "$dir/report.json"
+        flow/step.sh "$logs" "full-cdc-seed$seed" 300 flow/cdc_report.py "$dir/pnr.log"
+        flow/step.sh "$logs" "full-paths-seed$seed" 300 \
+            flow/worst_paths.py --clocks core,cap_l,cap_r --json-out "$dir/paths.json" "$dir/report.json"
+        flow/step.sh "$logs" "full-placement-seed$seed" 600 \
+            flow/placement_units.py --json-out "$dir/placement.json" "$dir/routed.json" "$dir/units.png"
+    done
 
-echo "full: $([[ $status == 0 ]] && echo pass || echo FAIL)"
-exit $status
+    python3 flow/full_summary.py "$outdir" "${seeds[@]}" | tee "$outdir/summary.txt"
+    flow/summary.sh "$logs" "${steps[@]}" | tee -a "$outdir/summary.txt"
+}
+
+main "$@"

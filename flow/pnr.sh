@@ -28,6 +28,7 @@ nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --placer static --seed "$seed" \
     --placed-svg "$outdir/placed.svg" \
     --textcfg "$outdir/pet_proto_top.config" \
+    --write "$outdir/routed.json" \
     --report "$outdir/report.json" -l "$outdir/pnr.log" -q \
     || { echo "pnr: seed $seed failed, see $outdir/pnr.log" >&2; exit 1; }
 

@@ -120,7 +120,7 @@ def main():
                     for offset, word in enumerate(words[2:]):
                         step = offset if command != "write_fixed" else 0
                         write(address + step, int(word, 16), where)
-        elif command not in ("read", "read_burst", "read_fixed", "send", "receive", "discard", "wait_cycles",
+        elif command not in ("read", "read_burst", "read_fixed", "show", "send", "receive", "discard", "wait_cycles",
                              "wait_status", "event", "log"):
             errors.append(f"{where}: unknown command '{command}'")
         expect = "0"

@@ -90,5 +90,35 @@ expect fail scenario_slot       'configuration 2 slot_b'                 flow/sc
 expect fail scenario_commit     'configuration 7 is committed'           flow/scenario_check.py "$work/host_commit.cmd" $top/config
 expect fail scenario_length     'SEG_LENGTH written'                     flow/scenario_check.py "$work/host_length.cmd" $top/config
 
+# full-size report scripts on small netlists, reports and logs
+fixtures=$work/full_report
+python3 $cases/full_report/fixtures.py "$fixtures"
+sed 's/^Speed bridge  /Speed buffers /' doc/spec/01_overview.rst > "$work/overview_renamed.rst"
+expect pass units_good          ''                                       flow/unit_util.py "$fixtures/hierarchy.json"
+expect fail units_renamed       "unit 'Speed bridge' is not in"          flow/unit_util.py --estimates "$work/overview_renamed.rst" "$fixtures/hierarchy.json"
+expect fail units_flat          'synthesize with -noflatten'             flow/unit_util.py "$fixtures/netlist.json"
+expect fail units_no_top        'no module'                              flow/unit_util.py --top other "$fixtures/hierarchy.json"
+expect pass placement_good      ''                                       flow/placement_units.py "$fixtures/routed.json" "$work/units.png"
+expect fail placement_unrouted  'no cell carries a NEXTPNR_BEL'          flow/placement_units.py "$fixtures/netlist.json" "$work/units.png"
+expect pass paths_good          ''                                       flow/worst_paths.py "$fixtures/paths.json"
+expect fail paths_no_clock      'no path for clock link'                 flow/worst_paths.py --clocks core,link "$fixtures/paths.json"
+
+rated=$fixtures/rated
+rated_variant() {
+    mkdir -p "$work/$1" && cp "$rated/check.log" "$work/$1/" && sed "$2" "$rated/sim.log" > "$work/$1/sim.log"
+}
+rated_variant rated_rejects     's/^\(usb_host_model: show 0040\( [0-9a-f]*\)\{40\}\) 00000000/\1 00000003/'
+rated_variant rated_no_counters '/show 0040/d'
+rated_variant rated_no_monitor  '/link window/d'
+rated_variant rated_short_link  's/items 10800/items 10000/'
+rated_variant rated_frames      's/markers 105 record/markers 104 record/'
+expect pass rated_good          ''                                       flow/rated_report.py --json-out "$work/rated.json" "$rated"
+expect fail rated_rejects       'rated_report: FAIL'                     flow/rated_report.py "$work/rated_rejects"
+expect fail rated_no_counters   'not read over USB: 0x0040'              flow/rated_report.py "$work/rated_no_counters"
+expect fail rated_no_monitor    "no load_monitor 'link'"                 flow/rated_report.py "$work/rated_no_monitor"
+expect fail rated_short_link    'rated_report: FAIL'                     flow/rated_report.py "$work/rated_short_link"
+expect fail rated_frames        'rated_report: FAIL'                     flow/rated_report.py "$work/rated_frames"
+expect fail rated_no_run        'cannot read'                            flow/rated_report.py "$work/absent"
+
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

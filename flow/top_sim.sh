@@ -4,7 +4,8 @@
 # ============================================================================
 # usage: flow/top_sim.sh build icarus|verilator fpga|behav
 #        flow/top_sim.sh run   icarus|verilator fpga|behav CASE
-# TOP_SIM_OUT sets the folder of builds and runs, build/top by default.
+# TOP_SIM_OUT sets the folder of builds and runs, build/top by default, and
+# TOP_SIM_VERILATOR adds Verilator options to a build.
 set -euo pipefail
 
 # The body is a function, so bash has read all of it before it starts and an
@@ -33,6 +34,7 @@ main() {
                 ;;
             verilator)
                 verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style \
+                    ${TOP_SIM_VERILATOR:-} \
                     --timescale 1ns/1ps --top-module tb_top -Mdir "$builddir/obj" \
                     -o tb_top $files > "$builddir/verilate.log" 2>&1 \
                     || { tail -n 40 "$builddir/verilate.log" >&2; exit 1; }

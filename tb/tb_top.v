@@ -367,6 +367,18 @@ module tb_top #(
     );
 
     // ========================================================================
+    // Load monitor
+    // ========================================================================
+    load_monitor u_load (
+        .core_clk    (dut.u_pet_chip.u_chip_core.clk),
+        .seg_valid   (dut.u_pet_chip.u_chip_core.seg_valid),
+        .seg_first   (dut.u_pet_chip.u_chip_core.seg_first),
+        .engine_busy (dut.u_pet_chip.u_chip_core.engine_busy),
+        .link_clk    (link_clk),
+        .link_data   (link_data)
+    );
+
+    // ========================================================================
     // Run control
     // ========================================================================
     initial begin
@@ -381,6 +393,7 @@ module tb_top #(
         $display("tb: %0.3f us host script done", $realtime / 1000.0);
         #(drain_us * 1000.0);
         u_link.finish;
+        u_load.finish;
         $display("tb: link bits %0d, undefined %0d", u_link.bits, u_link.undefined_bits);
         stamp_errors = stamp_errors + stamp_pending;
         $display("tb: capture stamps checked %0d, wrong %0d, forgiven at lock loss %0d",

@@ -11,6 +11,8 @@
 //   write_fixed ADDR DATA...      fixed-address write, 0x77
 //   read_burst ADDR EXPECT...     incrementing read, 0x52
 //   read_fixed ADDR EXPECT...     fixed-address read, 0x72
+//   show ADDR N                   incrementing read of N words, printed and not
+//                                 compared
 //   library SLOT FILE             1,024 words of FILE ($readmemh) written to
 //                                 0x8000 + 1,024 SLOT in one 0x57 command
 //   send BYTE...                  raw bytes to the FPGA
@@ -417,6 +419,16 @@ module usb_host_model #(
                             if (parse_ok)
                                 read_command(name == "read_burst" ? 8'h52 : 8'h72, addr[15:0], tokens - 2,
                                              32'hFFFFFFFF);
+                        end else if (name == "show" && tokens == 3) begin
+                            addr  = token_hex(1);
+                            value = token_decimal(2);
+                            if (value < 1 || value > MAX_WORDS) parse_ok = 1'b0;
+                            if (parse_ok) begin
+                                read_command(8'h52, addr[15:0], value, 32'd0);
+                                $write("usb_host_model: show %h", addr[15:0]);
+                                for (i = 0; i < value; i = i + 1) $write(" %h", received[i]);
+                                $write("\n");
+                            end
                         end else if (name == "library" && tokens == 3) begin
                             value = token_decimal(1);
                             file_name = 0;

@@ -15,23 +15,25 @@ library 2 tests/cases/library_slot.hex
 write 0009 00000022
 write_burst 0100 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078
 write 0007 00000001
+read 0008 00010100 0001ff00
 
 log time valid and both frame locks
 wait_status 4 1 60000
 wait_status 2 1 60000
 wait_status 3 1 60000
 
-log recording on 2,048-sample segments
-read 0006 00000800
+log recording on 2,048-sample segments for 4,050 us
+write 0006 00000800
 write 0004 00000001
 wait_status 8 1 12000
-wait_cycles 48000
+wait_cycles 243000
 write 0004 00000000
-wait_cycles 3000
+
+log last replays and link drain
+wait_cycles 9000
+read 0008 00000101 0001ffff
 
 log counters and high-water marks
-read 0021 00000000
-read 0024 00000000 00000000
-read 0026 00000000 00000000
-read 002b 00000000 00000000
-read 002c 00000000 00000000
+show 0006 1
+show 0020 15
+show 0040 64
