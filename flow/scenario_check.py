@@ -132,7 +132,7 @@ def main():
                         write(address + step, int(word, 16), where)
         elif command == "write_word" and tracked(int(words[1], 16)):
             errors.append(f"{where}: write_word to a register of the configuration")
-        elif command not in ("read", "read_burst", "read_fixed", "send", "receive", "discard", "wait_cycles",
+        elif command not in ("read", "read_burst", "read_fixed", "show", "send", "receive", "discard", "wait_cycles",
                              "wait_status", "event", "log", "report", "trace_dump",
                              "wait_mark", "write_word", "read_if_done"):
             errors.append(f"{where}: unknown command '{command}'")
