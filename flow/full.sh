@@ -3,7 +3,7 @@
 # full.sh : every full-size run of the design
 # ============================================================================
 # usage: flow/full.sh OUTDIR SEED...
-# FULL_JOBS sets how many runs go side by side (4 by default).
+# FULL_JOBS sets how many runs go side by side (one per core by default).
 set -uo pipefail
 
 # The body is a function, so bash has read all of it before it starts and an
@@ -16,7 +16,7 @@ main() {
     rm -rf "$outdir" && mkdir -p "$outdir"
     export TMPDIR=/tmp
     logs=$outdir/steps
-    jobs_max=${FULL_JOBS:-4}
+    jobs_max=${FULL_JOBS:-$(nproc)}
 
     clocks=clk_sys,clk_core,clk_link,clk_host,clk_sup,clk_cap_l,clk_cap_r
     simulations=("verilator behav" "icarus fpga")
@@ -41,7 +41,8 @@ main() {
         done
     done
     for seed in "${seeds[@]}"; do
-        steps+=("full-pnr-seed$seed" "full-timing-seed$seed" "full-cdc-seed$seed" "full-paths-seed$seed"
+        steps+=("full-pnr-seed$seed" "full-timing-seed$seed" "full-cdc-seed$seed" "full-hold-seed$seed"
+                "full-paths-seed$seed"
                 "full-placement-seed$seed")
     done
     [[ -n $full_cases ]] || steps+=(full-scenarios-present)
@@ -66,17 +67,22 @@ main() {
     echo "=== full-length runs: ${full_cases:-none}"
     for build in "${simulations[@]}"; do
         read -r simulator lib <<< "$build"
-        slot
-        (
-            flow/step.sh "$logs" "full-build-$simulator-$lib" 1800 flow/top_sim.sh build "$simulator" "$lib" || exit 1
-            for case in $full_cases; do
+        flow/step.sh "$logs" "full-build-$simulator-$lib" 1800 flow/top_sim.sh build "$simulator" "$lib" &
+    done
+    wait
+    for build in "${simulations[@]}"; do
+        read -r simulator lib <<< "$build"
+        [[ -x $TOP_SIM_OUT/sim/$simulator-$lib/obj/tb_top || -f $TOP_SIM_OUT/sim/$simulator-$lib/tb_top.vvp ]] || continue
+        for case in $full_cases; do
+            slot
+            (
                 flow/step.sh "$logs" "full-$simulator-$lib-$case" 14400 flow/top_sim.sh run "$simulator" "$lib" "$case"
                 if [[ $case == full_rated ]]; then
                     flow/step.sh "$logs" "full-rated-$simulator-$lib" 300 \
                         flow/rated_report.py "$TOP_SIM_OUT/run/$simulator-$lib-$case"
                 fi
-            done
-        ) &
+            ) &
+        done
     done
 
     echo "=== synthesis"
@@ -103,8 +109,9 @@ main() {
     # ============================================================================
     echo "=== place and route, seeds ${seeds[*]}"
     if [[ -f $json ]]; then
+        # every seed starts at once, beside the simulations, so the seeds
+        # finish together
         for seed in "${seeds[@]}"; do
-            slot
             flow/step.sh "$logs" "full-pnr-seed$seed" 14400 flow/pnr.sh "$json" "$outdir/seed$seed" "$seed" &
         done
     fi
@@ -120,6 +127,7 @@ main() {
         flow/step.sh "$logs" "full-timing-seed$seed" 300 \
             flow/report.py --require "$clocks" --json-out "$dir/timing.json" "$dir/report.json"
         flow/step.sh "$logs" "full-cdc-seed$seed" 300 flow/cdc_report.py "$dir/pnr.log"
+        flow/step.sh "$logs" "full-hold-seed$seed" 300 flow/hold_check.sh log "$dir/pnr.log"
         flow/step.sh "$logs" "full-paths-seed$seed" 300 \
             flow/worst_paths.py --clocks core,cap_l,cap_r --json-out "$dir/paths.json" "$dir/report.json"
         flow/step.sh "$logs" "full-placement-seed$seed" 600 \
