@@ -90,5 +90,7 @@ expect fail scenario_slot       'configuration 2 slot_b'                 flow/sc
 expect fail scenario_commit     'configuration 7 is committed'           flow/scenario_check.py "$work/host_commit.cmd" $top/config
 expect fail scenario_length     'SEG_LENGTH written'                     flow/scenario_check.py "$work/host_length.cmd" $top/config
 
+expect fail ooc_read_loop       'output reaches its own ports'           flow/ooc.sh read_loop "$work/ooc_read_loop" "clk=100" $cases/ooc/read_loop.v
+
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

@@ -18,6 +18,13 @@ frame.  LINK_FIFO_HIGH_WATER holds the largest number of waiting entries
 (0 to 1,024) since it was last written; a write sets it to zero.  An entry
 of any other type is taken and discarded without a count.
 
+The memory is read ahead into a head register, from which the framer takes
+its entries.  The read is decided from the FIFO's own pointers and flags and
+never from the framer's take, so no path runs from the memory's output back
+to its read port within a cycle.  A record or marker written into an empty
+FIFO while the framer is idle starts its frame (/S/ written into the
+crossing) in the third core cycle after the write cycle.
+
 Frames
 ------
 

@@ -179,9 +179,10 @@ module core_dispatch #(
     // Expiry of waiting events
     // ========================================================================
     // The admitted count of every sample is kept for EXPIRY samples.  When a
-    // sample is EXPIRY samples old, its events are added to expired_total.
-    // Events leave the event queue in admission order, so the head event is
-    // expired while served_total is below expired_total.
+    // sample is EXPIRY samples old, its events are added to expired_ahead,
+    // and every event that leaves the queue takes one off.  Events leave the
+    // event queue in admission order, so the head event is expired while
+    // expired_ahead is above zero.
     reg  [4:0]  admit_count;
     integer     bit_index;
 
@@ -191,12 +192,18 @@ module core_dispatch #(
             admit_count = admit_count + {4'd0, a_admit[bit_index]};
     end
 
-    wire [4:0]  history_count;
+    wire [4:0]  history_read;
+    reg  [4:0]  history_count;
     reg         history_full;
     reg         history_valid;
-    reg  [15:0] expired_total;
-    reg  [15:0] served_total;
-    wire [9:0]  history_addr = a_index - EXPIRY[9:0];
+    reg  [15:0] expired_ahead;
+    reg         head_expired;
+
+    // The count of the next sample is read ahead, one sample early, and held
+    // in history_count, so the sum below starts from a flop and not from the
+    // block RAM output.  a_index steps by one per sample.
+    wire [9:0]  history_addr = a_index + 10'd1 - EXPIRY[9:0];
+    wire        history_next = history_full || a_index == EXPIRY[9:0] - 10'd1;
 
     cell_sram_2p #(
         .WIDTH      (5),
@@ -208,28 +215,25 @@ module core_dispatch #(
         .wr_addr (a_index),
         .wr_data (admit_count),
         .rd_clk  (clk),
-        .rd_en   (a_valid && history_full),
+        .rd_en   (a_valid && history_next),
         .rd_addr (history_addr),
-        .rd_data (history_count)
+        .rd_data (history_read)
     );
+
+    always @(posedge clk)
+        history_count <= history_read;
 
     // entries below EXPIRY are unwritten until the first sample EXPIRY
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             history_full  <= 1'b0;
             history_valid <= 1'b0;
-            expired_total <= 16'd0;
         end else begin
             if (a_valid && a_index == EXPIRY[9:0] - 10'd1)
                 history_full <= 1'b1;
             history_valid <= a_valid && history_full;
-            if (history_valid)
-                expired_total <= expired_total + {11'd0, history_count};
         end
     end
-
-    wire [15:0] expired_ahead = expired_total - served_total;
-    wire        head_expired  = !expired_ahead[15] && expired_ahead != 16'd0;
 
     // ========================================================================
     // Grants
@@ -248,10 +252,28 @@ module core_dispatch #(
 
     assign queue_pop = send_marker || grant || drop;
 
+    // The expiry test is registered from both possible next counts, so a
+    // grant waits on no sum and only selects between them.
+    wire [15:0] ahead_kept  = expired_ahead + (history_valid ? {11'd0, history_count} : 16'd0);
+    wire [15:0] ahead_taken = ahead_kept - 16'd1;
+    wire        leave       = grant || drop;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            expired_ahead <= 16'd0;
+            head_expired  <= 1'b0;
+        end else if (leave) begin
+            expired_ahead <= ahead_taken;
+            head_expired  <= !ahead_taken[15] && ahead_taken != 16'd0;
+        end else begin
+            expired_ahead <= ahead_kept;
+            head_expired  <= !ahead_kept[15] && ahead_kept != 16'd0;
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             credits       <= CREDITS;
-            served_total  <= 16'd0;
             drop_valid    <= 1'b0;
             drop_slot     <= 3'd0;
             rotation      <= 2'd0;
@@ -267,8 +289,6 @@ module core_dispatch #(
             sequence_step <= 4'd0;
         end else begin
             credits <= credits - {6'd0, send_marker || grant} + {6'd0, credit_return};
-            if (grant || drop)
-                served_total <= served_total + 16'd1;
             drop_valid <= drop;
             drop_slot  <= queue_head[23:21];
 

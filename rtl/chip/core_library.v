@@ -16,6 +16,32 @@ module core_library (
 );
 
     // ========================================================================
+    // Request register
+    // ========================================================================
+    // The write is registered before the mirror read, so the register bus
+    // decode does not reach the read enables of the eight mirror blocks in
+    // its own cycle.
+    reg         request_valid;
+    reg  [8:0]  request_addr;
+    reg  [3:0]  request_index;
+    reg  [17:0] request_data;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            request_valid <= 1'b0;
+        else
+            request_valid <= lib_write;
+    end
+
+    always @(posedge clk) begin
+        if (lib_write) begin
+            request_addr  <= lib_addr;
+            request_index <= lib_index;
+            request_data  <= lib_data;
+        end
+    end
+
+    // ========================================================================
     // Mirror of one engine's library
     // ========================================================================
     // The memory cells have no byte enable, so a coefficient is merged with
@@ -52,8 +78,8 @@ module core_library (
                 .wr_addr (merge_addr),
                 .wr_data (new_word),
                 .rd_clk  (clk),
-                .rd_en   (lib_write),
-                .rd_addr (lib_addr),
+                .rd_en   (request_valid),
+                .rd_addr (request_addr),
                 .rd_data (mirror_data[j*36 +: 36])
             );
         end
@@ -64,17 +90,17 @@ module core_library (
             merge_valid <= 1'b0;
             wr_en       <= 8'd0;
         end else begin
-            merge_valid <= lib_write;
+            merge_valid <= request_valid;
             wr_en       <= merge_valid ? (8'd1 << merge_memory) : 8'd0;
         end
     end
 
     always @(posedge clk) begin
-        if (lib_write) begin
-            merge_memory <= lib_index[3:1];
-            merge_upper  <= lib_index[0];
-            merge_addr   <= lib_addr;
-            merge_data   <= lib_data;
+        if (request_valid) begin
+            merge_memory <= request_index[3:1];
+            merge_upper  <= request_index[0];
+            merge_addr   <= request_addr;
+            merge_data   <= request_data;
         end
         wr_addr <= merge_addr;
         wr_data <= new_word;

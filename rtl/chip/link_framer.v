@@ -6,8 +6,10 @@ module link_framer (
     input  wire        rst_n,
 
     // link FIFO head
-    input  wire [71:0] head_data,
+    input  wire [63:0] head_data,
     input  wire        head_valid,
+    input  wire        head_record,
+    input  wire        head_marker,
     output wire        head_pop,
     input  wire [10:0] level,
 
@@ -25,8 +27,6 @@ module link_framer (
     output wire        sending
 );
 
-    localparam [7:0] TYPE_RECORD  = 8'h01;
-    localparam [7:0] TYPE_MARKER  = 8'h02;
     localparam [7:0] FRAME_RECORD = 8'h52;
     localparam [7:0] FRAME_MARKER = 8'h4D;
     localparam [8:0] SYM_START    = {1'b1, 8'hFB};
@@ -61,11 +61,7 @@ module link_framer (
     reg  [1:0]  held_count;
     reg  [1:0]  held_started;
 
-    // ---- head decode -------------------------------------------------------
-    wire [7:0] head_type   = head_data[71:64];
-    wire       head_record = head_valid && head_type == TYPE_RECORD;
-    wire       head_marker = head_valid && head_type == TYPE_MARKER;
-    wire       head_other  = head_valid && !head_record && !head_marker;
+    wire head_other = head_valid && !head_record && !head_marker;
 
     // ---- held markers ------------------------------------------------------
     wire        resend      = (held_started != held_count);

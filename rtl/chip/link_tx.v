@@ -37,15 +37,18 @@ module link_tx (
     localparam [15:0] ADDR_FIFO_HIGH_WATER  = 16'h002B;
 
     // ---- link FIFO ---------------------------------------------------------
-    wire [71:0] head_data;
+    wire [63:0] head_data;
     wire        head_valid;
+    wire        head_record;
+    wire        head_marker;
     wire        head_pop;
     wire [10:0] level;
 
     link_fifo u_fifo (
         .clk(core_clk), .rst_n(core_rst_n),
         .wr_en(lfifo_wr_en), .wr_data(lfifo_wr_data), .wr_ready(lfifo_wr_ready),
-        .head_data(head_data), .head_valid(head_valid), .head_pop(head_pop),
+        .head_data(head_data), .head_valid(head_valid),
+        .head_record(head_record), .head_marker(head_marker), .head_pop(head_pop),
         .level(level));
 
     // ---- framer ------------------------------------------------------------
@@ -60,7 +63,8 @@ module link_tx (
 
     link_framer u_framer (
         .clk(core_clk), .rst_n(core_rst_n),
-        .head_data(head_data), .head_valid(head_valid), .head_pop(head_pop), .level(level),
+        .head_data(head_data), .head_valid(head_valid), .head_record(head_record),
+        .head_marker(head_marker), .head_pop(head_pop), .level(level),
         .sym_wr_en(sym_wr_en), .sym_wr_data(sym_wr_data), .sym_wr_ready(sym_wr_ready),
         .sym_flushing(sym_wr_flushing), .sym_level(sym_level),
         .sent_records(sent_records), .sent_marker(sent_marker),

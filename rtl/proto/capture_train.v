@@ -119,6 +119,7 @@ module capture_train #(
     reg [3:0]  after_pattern;
     reg [3:0]  step;
     reg [20:0] timer;
+    reg        timer_high;
     reg [20:0] watchdog;
     reg [6:0]  sweep_code;
     reg [1:0]  move_phase;
@@ -133,7 +134,18 @@ module capture_train #(
     wire even_start = frame_start[0] || frame_start[2];
     wire odd_start  = frame_start[1] || frame_start[3];
 
-    assign group_load = (state == S_ALIGN) && frame_start[0] && timer >= SETTLE;
+    // Short limits are compared on the low byte and a flag that mirrors
+    // timer[20:8], to keep the 21-bit carry chains out of the state logic.
+    function reached;
+        input [20:0] count;
+        input        high;
+        input [20:0] limit;
+        reached = (limit > 21'd255) ? (count >= limit) : (high || count[7:0] >= limit[7:0]);
+    endfunction
+
+    wire settled = reached(timer, timer_high, SETTLE);
+
+    assign group_load = (state == S_ALIGN) && frame_start[0] && settled;
 
     // ---- delay codes and stable runs ---------------------------------------
     // The code mirrors follow the DELAYF cells and, like them, are outside
@@ -175,7 +187,7 @@ module capture_train #(
             if (sweep_record) begin
                 if (run_ok[lane]) begin
                     run_length[8*lane +: 8] <= run_length[8*lane +: 8] + 8'd1;
-                    if (run_length[8*lane +: 8] + 8'd1 > best_length[8*lane +: 8]) begin
+                    if (run_length[8*lane +: 8] >= best_length[8*lane +: 8]) begin
                         best_length[8*lane +: 8] <= run_length[8*lane +: 8] + 8'd1;
                         best_end[7*lane +: 7]    <= sweep_code;
                     end
@@ -250,12 +262,21 @@ module capture_train #(
     end
 
     // ---- long timers -------------------------------------------------------
-    reg timed_out;
-    reg retry_due;
-    always @(posedge clk) begin
-        timed_out <= (watchdog >= TIMEOUT_CYCLES);
-        retry_due <= (timer >= RETRY_CYCLES);
+    // timed_out is set exactly while the watchdog is above TIMEOUT_CYCLES, so
+    // it needs no check of its own against a watchdog restart.
+    reg  timed_out;
+    reg  retry_due;
+    wire watchdog_clear = (state == S_LOCKED || state == S_FAIL || state == S_START);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            timed_out <= 1'b0;
+        else
+            timed_out <= !watchdog_clear && (watchdog >= TIMEOUT_CYCLES);
     end
+
+    always @(posedge clk)
+        retry_due <= (timer >= RETRY_CYCLES);
 
     // ---- sequence ----------------------------------------------------------
     task request_pattern;
@@ -268,9 +289,16 @@ module capture_train #(
         end
     endtask
 
+    task restart_timer;
+        begin
+            timer      <= 21'd0;
+            timer_high <= 1'b0;
+        end
+    endtask
+
     task fail_training;
         begin
-            timer <= 21'd0;
+            restart_timer;
             state <= S_FAIL;
         end
     endtask
@@ -281,6 +309,7 @@ module capture_train #(
             after_pattern   <= S_START;
             step            <= 4'd0;
             timer           <= 21'd0;
+            timer_high      <= 1'b0;
             watchdog        <= 21'd0;
             sweep_code      <= 7'd0;
             move_phase      <= 2'd0;
@@ -308,6 +337,8 @@ module capture_train #(
             frame_lock      <= 1'b0;
         end else begin
             timer      <= timer + 21'd1;
+            if (timer[7:0] == 8'hFF)
+                timer_high <= (timer[20:8] != 13'h1FFF);
             align_word <= 1'b0;
             delay_move <= 17'd0;
             started        <= (state == S_START);
@@ -317,7 +348,7 @@ module capture_train #(
             centre_compute <= 1'b0;
             centre_step    <= 1'b0;
 
-            if (state == S_LOCKED || state == S_FAIL)
+            if (watchdog_clear)
                 watchdog <= 21'd0;
             else
                 watchdog <= watchdog + 21'd1;
@@ -346,7 +377,7 @@ module capture_train #(
             end
 
             S_RELEASE: begin
-                timer <= 21'd0;
+                restart_timer;
                 if (!done_sync)
                     state <= after_pattern;
             end
@@ -356,9 +387,9 @@ module capture_train #(
                 step        <= 4'd2;
                 delay_loadn <= 1'b0;
                 sweep_code  <= 7'd0;
-                if (timer >= 4) begin
+                if (reached(timer, timer_high, 4)) begin
                     delay_loadn <= 1'b1;
-                    timer       <= 21'd0;
+                    restart_timer;
                     state       <= S_SETTLE;
                 end
             end
@@ -367,8 +398,8 @@ module capture_train #(
                 dwell_native <= 16'hFFFF;
                 frame_steady <= 1'b1;
                 frame_seen   <= 1'b0;
-                if (timer >= SETTLE) begin
-                    timer <= 21'd0;
+                if (settled) begin
+                    restart_timer;
                     state <= S_DWELL;
                 end
             end
@@ -379,10 +410,10 @@ module capture_train #(
                 dwell_native <= dwell_native & data_native;
                 frame_steady <= frame_steady && frame_periodic && !odd_start;
                 frame_seen   <= frame_seen || even_start;
-                if (timer >= DWELL - 1) begin
+                if (reached(timer, timer_high, DWELL - 1)) begin
                     run_ok     <= {frame_steady && frame_periodic && !odd_start && (frame_seen || even_start),
                                    dwell_native & data_native};
-                    timer      <= 21'd0;
+                    restart_timer;
                     move_phase <= 2'd0;
                     state      <= S_STEP;
                 end
@@ -393,7 +424,7 @@ module capture_train #(
                 delay_down <= 1'b0;
                 if (sweep_code == 7'd127) begin
                     if (move_phase == 2'd3) begin
-                        timer          <= 21'd0;
+                        restart_timer;
                         move_phase     <= 2'd0;
                         centre_compute <= 1'b1;
                         centre_ready   <= 1'b0;
@@ -404,7 +435,7 @@ module capture_train #(
                         delay_move <= {17{1'b1}};
                     if (move_phase == 2'd3) begin
                         sweep_code <= sweep_code + 7'd1;
-                        timer      <= 21'd0;
+                        restart_timer;
                         state      <= S_SETTLE;
                     end
                 end
@@ -438,13 +469,13 @@ module capture_train #(
             S_ALIGN: begin
                 step      <= 4'd3;
                 group_run <= 1'b0;
-                if (timer >= SETTLE && odd_start) begin
+                if (settled && odd_start) begin
                     fail_training;
                 end else if (group_load) begin
                     group_run <= 1'b1;
-                    timer     <= 21'd0;
+                    restart_timer;
                     state     <= S_PARITY;
-                end else if (timer >= SETTLE + 64) begin
+                end else if (reached(timer, timer_high, SETTLE + 64)) begin
                     fail_training;
                 end
             end
@@ -452,13 +483,13 @@ module capture_train #(
             // step 4: pairing parity from the write phase
             S_PARITY: begin
                 step <= 4'd4;
-                if (timer >= 128 && class_known) begin
+                if (reached(timer, timer_high, 128) && class_known) begin
                     if (class_stable == CLASS_ARC) begin
                         request_pattern(PATTERN_CUSTOM, S_CUSTOM);
                     end else if (class_stable == CLASS_PARITY && slips != 2'd2) begin
                         slips     <= slips + 2'd1;
                         group_run <= 1'b0;
-                        timer     <= 21'd0;
+                        restart_timer;
                         state     <= S_SLIP;
                     end else begin
                         fail_training;
@@ -468,9 +499,9 @@ module capture_train #(
 
             // One ALIGNWD pulse moves the other frame of the pair to bit 0.
             S_SLIP: begin
-                align_word <= (timer < 2);
-                if (timer >= 8) begin
-                    timer <= 21'd0;
+                align_word <= !reached(timer, timer_high, 2);
+                if (reached(timer, timer_high, 8)) begin
+                    restart_timer;
                     state <= S_ALIGN;
                 end
             end
@@ -478,7 +509,7 @@ module capture_train #(
             // step 5: lane bit offsets from the custom pattern
             S_CUSTOM: begin
                 step <= 4'd5;
-                if (timer < SETTLE) begin
+                if (!settled) begin
                     checks <= 3'd0;
                 end else if (custom_event) begin
                     if (!offsets_held_valid) begin
@@ -495,7 +526,7 @@ module capture_train #(
             // step 6: normal output, frame lock after five good frame pairs
             S_ENTER: begin
                 step <= 4'd6;
-                if (timer < SETTLE) begin
+                if (!settled) begin
                     checks <= 3'd0;
                 end else if (entry_valid) begin
                     checks <= frame_ok ? checks + 3'd1 : 3'd0;
@@ -520,7 +551,7 @@ module capture_train #(
                 frame_lock <= 1'b0;
                 group_run  <= 1'b0;
                 delay_down <= 1'b0;
-                if (retry_due && timer > 21'd1)
+                if (retry_due && reached(timer, timer_high, 2))
                     state <= S_START;
             end
 
@@ -528,7 +559,7 @@ module capture_train #(
             endcase
 
             // The watchdog restarts any training that has not locked in time.
-            if (state != S_LOCKED && state != S_FAIL && timed_out && watchdog > 21'd1) begin
+            if (state != S_LOCKED && state != S_FAIL && timed_out) begin
                 frame_lock    <= 1'b0;
                 pattern_valid <= 1'b0;
                 fail_training;

@@ -19,7 +19,7 @@ petmodel=$root/build/link/model/petmodel
 
 # simulation
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_link.vvp" -s tb_link \
-    tb/unit/link/tb_link.v rtl/chip/link_*.v rtl/common/cdc_sync2.v rtl/common/cdc_gray_fifo.v \
+    tb/unit/link/tb_link.v tb/unit/link/tb_link_latency.v rtl/chip/link_*.v rtl/common/cdc_sync2.v rtl/common/cdc_gray_fifo.v \
     lib/behav/cell_sram_2p.v
 vvp -n "$out/tb_link.vvp" +seed="$seed" +bits="$out/bits.txt" +entries="$out/entries.txt" \
     | tee "$out/sim.log"

@@ -38,6 +38,8 @@ module tb_link;
         .rbus_wdata(rbus_wdata), .rbus_ack(rbus_ack), .rbus_rdata(rbus_rdata),
         .rbus_status(rbus_status));
 
+    tb_link_latency u_latency (.clk(core_clk));
+
     // ---- files -------------------------------------------------------------
     integer seed;
     integer bits_file, log_file;
@@ -415,6 +417,8 @@ module tb_link;
         end
 
         gap(100);
+        u_latency.report;
+        failures = failures + u_latency.failures;
         $fdisplay(log_file, "A %0d", aborted_pulses);
         if (line_fill != 0) $fwrite(bits_file, "\n");
         $fclose(bits_file);

@@ -1,0 +1,182 @@
+# Out-of-context timing of the units
+
+Each unit was synthesized and placed and routed alone with `flow/ooc.sh`
+(Yosys 0.69 `synth_ecp5`, nextpnr-ecp5 0.11.1 `--85k --package CABGA381
+--speed 8 --out-of-context --placer static --seed 1`) at the targets of the
+specification (Section 2.3), about a third above each clock.  The script
+also fails a unit whose block RAM output reaches the same block's ports
+through logic alone.  The units were run side by side, at most four at a
+time:
+
+```
+flow/ooc.sh all build/ooc/final 2 chip_core link_tx capture_core
+flow/ooc.sh supervisor build/ooc/final/supervisor
+flow/ooc.sh speed_bridge build/ooc/final/speed_bridge
+flow/ooc.sh timebase build/ooc/final/timebase
+flow/ooc.sh host_bridge build/ooc/final/host_bridge
+```
+
+The state is commit a4752e8 with the changes described below, not yet
+committed.  The lane cells of the capture (DELAYF, IDDRX2F) are left out, as
+in the record "Capture fabric out of context".
+
+## Results
+
+The achieved Fmax of every unit is listed below.
+
+| Unit         | Clock      | Target MHz | Fmax MHz | State             |
+|--------------|------------|-----------:|---------:|-------------------|
+| chip_core    | core       | 71         | 114.27   | a4752e8 + changes |
+| link_tx      | core       | 71         | 120.73   | a4752e8 + changes |
+| link_tx      | link       | 160        | 192.31   | a4752e8 + changes |
+| capture_core | cap        | 160        | 169.69   | a4752e8 + changes |
+| capture_core | sys        | 107        | 193.05   | a4752e8 + changes |
+| speed_bridge | sys        | 107        | 164.91   | a4752e8           |
+| speed_bridge | core       | 71         | 139.90   | a4752e8           |
+| timebase     | sys        | 107        | 129.68   | a4752e8           |
+| host_bridge  | host       | 80         | 220.85   | a4752e8           |
+| supervisor   | sup        | 34         | 86.54    | a4752e8           |
+| supervisor   | core       | 71         | 175.10   | a4752e8           |
+| supervisor   | sys        | 107        | 294.99   | a4752e8           |
+
+Every unit meets its target.  The supervisor's paths on cap_l, cap_r, link
+and host are the stages of its reset synchronizers, flop to flop without
+logic (above 1,200 MHz).  capture_core has
+no path that starts and ends on sys90.  speed_bridge, timebase, host_bridge
+and supervisor have no change in this record.
+
+## Changes
+
+In the whole-design runs of 14c5b33 and 92f7eb9 the core clock was limited
+by the loop through the link FIFO memory.  In the runs of a4752e8 it was
+limited by the library write decode (seed 1, 68.58 MHz) and by the register
+bus read (seed 2, 75.17 MHz), and the capture clocks by the training timers
+(121.65 to 134.32 MHz).  The changes below take the long paths of the core
+and capture clocks that lie in the link, the chip core and the capture
+training.  Each keeps the unit's behavior at its ports cycle for cycle,
+except that a frame from an empty link FIFO starts one cycle later and a
+library write reaches the engines one cycle later.
+
+1. Link FIFO head register.  The framer took its entry straight from the
+   output of the link FIFO memory (4.26 ns clock-to-output without the
+   output register) and decided in the same cycle whether the memory was
+   read again.  The memory is now read ahead into a head register, and the
+   read depends only on the FIFO's own flops.  The entry type is decoded as
+   the head is loaded.  A frame from an empty FIFO now starts in the third
+   core cycle after the write instead of the second (specification,
+   Section 7.1), which the link testbench checks on every such frame.
+2. Capture training timers.  Every compare of the 21-bit training timer and
+   of the watchdog was a carry chain at the start of the state logic.  Short
+   limits are now compared on the low byte and a flag that mirrors timer
+   bits 20 to 8, the watchdog verdict is registered so that it holds
+   exactly while the watchdog is above its limit, and the run-length compare
+   of the sweep no longer adds before comparing.
+3. Dispatcher expiry.  The grant waited on a 16-bit subtraction of the
+   served from the expired events.  The difference is now kept as a count,
+   its test is registered from both possible next values, and the expiring
+   count of each sample is read one sample ahead into a flop, so no path runs
+   from the history block to the test.
+4. Library write request.  The register bus decode drove the read enables of
+   the eight library mirror blocks in its own cycle.  The write is now
+   registered first, so a library write reaches the engines one cycle later.
+
+The out-of-context figures before and after are listed below.
+
+| Unit         | Clock | a4752e8 | After   | Worst path before                                  |
+|--------------|-------|--------:|--------:|----------------------------------------------------|
+| link_tx      | core  | 84.14   | 120.73  | FIFO memory output to the framer and crossing flops |
+| capture_core | cap   | 172.38  | 169.69  | run-length sum and compare of the sweep            |
+| chip_core    | core  | 110.55  | 114.27  | expiry subtraction to the event queue read         |
+
+After the changes the worst path of chip_core runs from an engine's
+coefficient register through its multiplier to the product register (8.75
+ns, 5.3 ns of it routing), and that of link_tx from the crossing's read
+pointer view through the frame confirmation to the head register (8.28 ns).
+
+capture_core was already above its target alone.  Its figure after the change
+is lower than before, because the placement of this small unit moves from run
+to run (a run with change 2 only gave 158.18 MHz), and the gain shows in the
+whole design below.  A first version of change 3 that added the history
+block's output into the registered test gave 97.89 MHz, with the 4.26 ns
+block output at the head of the new worst path; the read ahead removed it.
+
+The whole design was synthesized and placed and routed with `flow/synth.sh`
+and `flow/pnr.sh JSON OUTDIR 1` (board LPF, seed 1), once with changes 1
+and 2 and once in the final state.  Both routed, met every clock and gave a
+bitstream.  They are compared below with the runs of a4752e8 (MHz).
+
+| Clock | Target | a4752e8 seed 1 | a4752e8 seed 2 | Changes 1 and 2, seed 1 | All changes, seed 1 |
+|-------|-------:|---------------:|---------------:|------------------------:|--------------------:|
+| core  | 53.33  | 68.58          | 75.17          | 84.04                   | 67.85               |
+| cap_l | 120.00 | 121.65         | 127.40         | 135.23                  | 137.67              |
+| cap_r | 120.00 | 127.26         | 134.32         | 132.49                  | 149.79              |
+| sys   | 80.00  | 105.76         | 100.35         | 104.01                  | 95.28               |
+| link  | 120.00 | 199.92         | 200.08         | 189.18                  | 191.24              |
+| host  | 60.00  | 207.34         | 198.29         | 164.61                  | 211.28              |
+| sup   | 25.00  | 82.37          | 83.26          | 87.56                   | 84.91               |
+
+Against seed 1 of a4752e8 the capture clocks gained 16 (cap_l) and 23 MHz
+(cap_r).  Their worst paths are now the training state logic itself, at
+most an 8-bit compare and about ten LUT levels (7.26 ns on cap_l), where the
+21-bit carry chains headed every path before.  sys has no change and moved
+between 95.28 and 105.76 MHz with the placement.  The core clock is not limited by
+any of the changed paths any more.  Its worst path in every run of the
+changed design runs from the register bus address in `reg_port` through the
+address decode of the speed bridge's and the supervisor's registers into a
+slave's read data flop, with 2.3 to 3.7 ns routing hops across the die:
+
+```
+clk-to-q   0.40   0.40  u_pet_chip.u_reg_port.rbus_addr_TRELLIS_FF_Q_1.Q
+routing    3.69   4.09  u_speed_bridge.u_registers.access_..._LUT4_Z_1_D_LUT
+routing    2.29   6.56  u_speed_bridge.u_registers.access_LUT4_Z_C_..._LUT4_C_Z_L
+...
+setup      0.00  14.74  u_pet_chip.u_reg_port.rbus_rdata_..._TRELLIS_FF_Q_2.M
+```
+
+This path lies in `reg_port`, `bridge_registers` and `sup_regs`, outside
+the units changed here, and its length depends on where the placer puts the
+slaves, so the core figure moves between 67.85 and 84.04 MHz from run to run.
+It still meets the core clock with 27 % margin.  The library write path that
+limited seed 1 of a4752e8 (14.58 ns, ending on a library mirror read enable)
+is gone.
+
+## Checks
+
+`make test` (JOBS=6) was run on the final state and stopped from outside
+after 28 of its 34 steps, all of which passed: the unit testbenches, the
+Icarus scenarios with the FPGA set (smoke, disturbances, losses, same_pulse,
+config_change), the Icarus smoke with the behavioral set, the Verilator
+scenarios smoke, disturbances and same_pulse with the behavioral set, lint,
+the chip rules, the flow and model self-tests, the model tests, the library
+and the constraints.  Verilator losses and config_change (behavioral set),
+the Verilator smoke with the FPGA set, synth, pack and the planted faults did
+not finish.  Synthesis of the final state passed in the whole-design run
+above.  The link unit testbench also passed on seed 2, and the top-level
+`smoke` scenario (Icarus, FPGA set) matched the model with changes 1 and 2
+alone (76 segments, 106 records, 0 mismatches).  The training outputs of both capture
+sides were compared cycle by cycle between a4752e8 and the changed
+`capture_train` in the capture cases smoke, withdrawn, errors, relock, drift
+and the first sweep point, and were equal.  The dispatcher's grant, drop,
+marker, expiry and window read signals were compared in the same way in the
+core cases overrun (39 events dropped) and stall, and were equal.
+
+The read-loop check of `flow/ooc.sh` was run on link_tx of a4752e8 and
+failed as it should:
+
+```
+ooc: u_fifo.u_mem.mem.0.3 output reaches its own ports CEB through logic alone
+ooc: 4 block RAM cells, 1 with a read loop
+```
+
+`flow/selftest.sh` keeps a case of the same kind (`tests/cases/ooc`).  The
+link testbench's frame-start check was run against the link FIFO of a4752e8
+and failed on all 499 frames it measured (two cycles instead of three).
+
+## Not checked
+
+nextpnr reports one critical path per clock, so only the worst path of each
+run was read and the rest of a top ten was not seen.  Only seed 1 of the
+changed design was placed and routed, and hold timing is not reported by this
+nextpnr for ECP5.  The six `make test` steps named above, the full-length
+scenarios and the capture sweep in full were not run on the final state.
+The register bus path that now limits the core clock is open.
