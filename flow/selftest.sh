@@ -192,5 +192,8 @@ expect fail rated_short_link    'rated_report: FAIL'                     flow/ra
 expect fail rated_frames        'rated_report: FAIL'                     flow/rated_report.py "$work/rated_frames"
 expect fail rated_no_run        'cannot read'                            flow/rated_report.py "$work/absent"
 
+# a block RAM output that reaches its own ports
+expect fail ooc_read_loop       'output reaches its own ports'           flow/ooc.sh read_loop "$work/ooc_read_loop" "clk=100" $cases/ooc/read_loop.v
+
 echo "$passed passed, $failed failed"
 (( failed == 0 ))
