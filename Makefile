@@ -24,9 +24,10 @@ TEST_STEPS := flow-selftest chip-rules lint \
               build-icarus-fpga build-icarus-behav build-verilator-fpga build-verilator-behav \
               $(CASES:%=icarus-fpga-%) icarus-behav-smoke \
               $(CASES:%=verilator-behav-%) verilator-fpga-smoke \
-              synth pack constraints hold-selftest mutation-selftest mutation
+              synth pack constraints hold-selftest mutation-selftest mutation \
+              coverage-selftest fourstate fourstate-selftest
 
-.PHONY: test print-steps model full pnr ioring clean $(TEST_STEPS:%=step-%)
+.PHONY: test print-steps model full pnr ioring coverage netlist clean $(TEST_STEPS:%=step-%)
 
 # ============================================================================
 # test
@@ -103,6 +104,16 @@ step-mutation-selftest:
 step-mutation: step-model-build
 	$(STEP) mutation 1800 tests/mutation/run.sh
 
+# coverage check on planted reports, and the four-state run with its planted X
+step-coverage-selftest:
+	$(STEP) coverage-selftest 120 flow/coverage.sh selftest $(CI)/coverage
+
+step-fourstate: step-model-build
+	$(STEP) fourstate 600 flow/fourstate.sh run $(CI)/fourstate
+
+step-fourstate-selftest: step-model-build
+	$(STEP) fourstate-selftest 600 flow/fourstate.sh selftest $(CI)/fourstate-selftest
+
 # ============================================================================
 # implementation and long runs, outside CI
 # ============================================================================
@@ -115,7 +126,17 @@ pnr:
 	flow/report.py --require $(CLOCKS) $(TOP)/pnr/report.json
 
 full:
-	flow/full.sh $(FULL) $(SEEDS)
+	status=0; \
+	flow/full.sh $(FULL) $(SEEDS) || status=1; \
+	flow/coverage.sh run $(FULL)_coverage || status=1; \
+	flow/netlist_sim.sh netlist_smoke $(FULL)_netlist || status=1; \
+	exit $$status
+
+coverage:
+	flow/coverage.sh run build/coverage
+
+netlist:
+	flow/netlist_sim.sh netlist_smoke build/netlist
 
 model:
 	$(MAKE) -C protocol
@@ -124,4 +145,4 @@ ioring:
 	flow/ioring/run.sh
 
 clean:
-	rm -rf $(CI) $(TOP) $(FULL)
+	rm -rf $(CI) $(TOP) $(FULL) $(FULL)_coverage $(FULL)_netlist build/coverage build/netlist

@@ -1,5 +1,5 @@
 # ============================================================================
-# files_ecp5_sim.f : simulation models of the ECP5 I/O cells and PLLs
+# files_ecp5_sim.f : simulation models of ECP5 primitives
 # ============================================================================
 sim/ecp5/IB.v
 sim/ecp5/OB.v
@@ -17,3 +17,7 @@ sim/ecp5/ECLKSYNCB.v
 sim/ecp5/ECLKBRIDGECS.v
 sim/ecp5/CLKDIVF.v
 sim/ecp5/EHXPLLL.v
+
+# block RAM and multiplier, for the netlist run
+sim/ecp5/DP16KD.v
+sim/ecp5/MULT18X18D.v

@@ -3,6 +3,7 @@
 # synth.sh : synthesis of the whole design with synth_ecp5
 # ============================================================================
 # usage: flow/synth.sh OUTDIR
+# SYNTH_PARAMS sets top-level parameters as chparam options (-set NAME VALUE).
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -12,8 +13,12 @@ export TMPDIR=/tmp
 
 files=$(flow/filelist.sh chip shell fpga_lib | tr '\n' ' ')
 
+params=""
+[[ -n ${SYNTH_PARAMS:-} ]] && params="chparam ${SYNTH_PARAMS} pet_proto_top"
+
 yosys -q -l "$outdir/synth.log" -p "
     read_verilog -sv $files
+    $params
     synth_ecp5 -top pet_proto_top -json $outdir/pet_proto_top.json
     tee -q -o $outdir/stat.txt stat
 " || { echo "synth: yosys failed, see $outdir/synth.log" >&2; exit 1; }

@@ -5,6 +5,8 @@
 # usage: flow/top_sim.sh build icarus|verilator fpga|behav
 #        flow/top_sim.sh run   icarus|verilator fpga|behav CASE
 # TOP_SIM_OUT sets the folder of builds and runs, build/top by default.
+# TOP_SIM_VERILATOR adds options to the Verilator build (--coverage-line).
+# TOP_SIM_NETLIST=1 accepts a run without capture stamps (the netlist run).
 set -euo pipefail
 
 # The body is a function, so bash has read all of it before it starts and an
@@ -33,7 +35,7 @@ main() {
                 ;;
             verilator)
                 verilator --binary --timing -O2 -j 4 -Wno-fatal -Wno-lint -Wno-style \
-                    --timescale 1ns/1ps --top-module tb_top -Mdir "$builddir/obj" \
+                    ${TOP_SIM_VERILATOR:-} --timescale 1ns/1ps --top-module tb_top -Mdir "$builddir/obj" \
                     -o tb_top $files > "$builddir/verilate.log" 2>&1 \
                     || { tail -n 40 "$builddir/verilate.log" >&2; exit 1; }
                 ;;
@@ -119,6 +121,9 @@ main() {
     host_failures=$(sed -n 's/^tb: host script failures \([0-9]\+\)$/\1/p' "$rundir/sim.log")
     undefined=$(sed -n 's/^tb: link bits [0-9]*, undefined \([0-9]\+\)$/\1/p' "$rundir/sim.log")
     stamps=$(sed -n 's/^tb: capture stamps checked \([0-9]\+\), wrong \([0-9]\+\),.*/\1 \2/p' "$rundir/sim.log")
+    if [[ -n ${TOP_SIM_NETLIST:-} ]] && grep -q '^tb: capture stamps not checked in the netlist run$' "$rundir/sim.log"; then
+        stamps="netlist 0"
+    fi
     if [[ -z $host_failures || -z $undefined || -z $stamps ]]; then
         echo "top_sim: a count of host failures, link bits or capture stamps is missing from the log" >&2
         exit 1
@@ -141,7 +146,9 @@ main() {
     if [[ $undefined != 0 ]]; then
         echo "top_sim: $undefined undefined link bits" >&2; verdict=1
     fi
-    if (( stamps_checked == 0 || stamps_wrong != 0 )); then
+    if [[ $stamps_checked == netlist ]]; then
+        echo "top_sim: capture stamps not checked in the netlist run"
+    elif (( stamps_checked == 0 || stamps_wrong != 0 )); then
         echo "top_sim: $stamps_wrong wrong capture stamps in $stamps_checked" >&2; verdict=1
     fi
     if (( check_status != 0 )); then

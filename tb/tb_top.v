@@ -203,11 +203,16 @@ module tb_top #(
     wire        link_data, link_clk;
     wire [3:0]  status_led;
 
+    // The netlist is synthesized with these parameter values.
+`ifdef NETLIST
+    pet_proto_top dut (
+`else
     pet_proto_top #(
         .L_CAP           (L_CAP),
         .POWER_UP_CYCLES (64),
         .SPI_WAIT        (250)
     ) dut (
+`endif
         .adc_a_data   (adc_a_data),
         .adc_a_dclk   (adc_a_dclk),
         .adc_a_fclk   (adc_a_fclk),
@@ -297,7 +302,9 @@ module tb_top #(
     // Every sample the capture hands to the speed bridge must be the
     // stimulus line named by its stamp.  Mismatches in the 256 sys cycles
     // before a frame-lock loss are forgiven, because the capture may pass a
-    // bad word before it notices the loss.
+    // bad word before it notices the loss.  The netlist keeps too few of
+    // these names, so the netlist run leaves the check out and says so.
+`ifndef NETLIST
     reg  [191:0] stamp_expected;
     reg  [63:0]  stamp_cycle = 64'd0, stamp_first_pending = 64'd0;
     integer      stamp_checks = 0, stamp_errors = 0, stamp_pending = 0, stamp_forgiven = 0;
@@ -343,6 +350,8 @@ module tb_top #(
         end
     end
 
+`endif
+
     // ========================================================================
     // Host
     // ========================================================================
@@ -382,9 +391,13 @@ module tb_top #(
         #(drain_us * 1000.0);
         u_link.finish;
         $display("tb: link bits %0d, undefined %0d", u_link.bits, u_link.undefined_bits);
+`ifdef NETLIST
+        $display("tb: capture stamps not checked in the netlist run");
+`else
         stamp_errors = stamp_errors + stamp_pending;
         $display("tb: capture stamps checked %0d, wrong %0d, forgiven at lock loss %0d",
                  stamp_checks, stamp_errors, stamp_forgiven);
+`endif
         $display("tb: host script failures %0d", u_host.failures);
         $display("tb: run complete at %0.3f us", $realtime / 1000.0);
         $finish;

@@ -33,7 +33,10 @@ that each figure comes from.  Run records are in `runs/`.
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
 | Model tests | 100 specification-based tests and the model self-test pass | `make test` |
 | Planted faults | every active row of `tests/mutation/faults.tsv` caught | `make test` |
-| Full-length runs, coverage, netlist smoke test, four-state run | not run in this state | open |
+| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 94.6 % (2,750 of 2,906 lines) over the seven scenarios other than `full_*` in Verilator and the host unit testbench; limit 90 % | `runs/coverage_97d8fb4.md`, `make coverage` |
+| Four-state run | no unknown value on 113 control probes after each reset, first 60 us of smoke in Icarus | `runs/coverage_97d8fb4.md`, `make test` |
+| Netlist smoke test | built and simulated in Icarus for the first 40 us of `netlist_smoke`: pins defined, identity reads and first writes pass; the whole run has no verdict yet | `runs/coverage_97d8fb4.md`, `make netlist` |
+| Full-length runs | not run in this state | open |
 
 ## Known issues
 
@@ -67,8 +70,11 @@ that each figure comes from.  Run records are in `runs/`.
 9. The full-length scenario `full_rated` matches the model, but the link
    FIFO high-water mark and the reject count at the rated load are not yet
    reported (review findings 9 and 10).
-10. Line coverage, the netlist smoke test and the four-state run have not
-    been run.
+10. Line coverage counts the top-level scenarios and the host unit
+    testbench only, because the other unit testbenches run in Icarus.  The
+    trace capture, most counter clears and register reads, failed capture
+    training and the sync RESYNC path are not reached at the top level
+    (`runs/coverage_97d8fb4.md`).
 11. The model's fine time is early for small pulses (-0.27 ns mean at 200
     counts without noise), because leading-edge samples below the threshold
     still update the baseline; the quality figure grows with amplitude for
@@ -92,6 +98,17 @@ that each figure comes from.  Run records are in `runs/`.
 19. Each planted fault whose line moves leaves the fault table; the table
     holds the faults drawn so far, and new draws are needed as the sources
     change.
+20. Verilator starts a reset net at 0 without an edge, so the host bridge
+    is reset only at its first clock edge, and the USB pin registers of
+    commit 97d8fb4 pulse the write strobe once before that.  The host model
+    then reads every answer one byte late, and the Verilator runs of the
+    top-level testbench fail from the first access.  The coverage build
+    adds `--x-initial-edge`, which gives the edge as Icarus does; the CI
+    builds do not have it yet.
+21. The netlist smoke test has been seen over the first 40 us of
+    `netlist_smoke` only; the whole run takes about 1.5 hours and has no
+    verdict yet.  The netlist run has no pad delays, because synthesis maps
+    the I/O buffers to TRELLIS_IO, whose model has none.
 
 ## Layout
 
@@ -104,7 +121,8 @@ The folders are listed below.
 | `rtl/common`  | clock-crossing and reset cells used by chip and shell          |
 | `lib/fpga`    | wrapper cells for the FPGA                                     |
 | `lib/behav`   | behavioral wrapper cells with memory-compiler timing           |
-| `sim/ecp5`    | simulation models of the ECP5 I/O cells and PLLs               |
+| `sim/ecp5`    | simulation models of the ECP5 I/O cells, PLLs, block RAM and   |
+|               | multiplier                                                     |
 | `tb`          | top-level testbench, board models and unit testbenches         |
 | `model`       | bit-exact C++ model `petmodel`                                 |
 | `protocol`    | Murphi models of the speed-bridge protocol                     |
@@ -126,7 +144,8 @@ The test command is
 It runs, in parallel, the checks of the flow scripts and of the chip rules,
 a Verilator lint of the whole design, the model build and its tests, every
 unit testbench, the top-level testbench on short segments in Icarus and in
-Verilator with both wrapper-cell sets, synthesis of the whole design and a
+Verilator with both wrapper-cell sets, the four-state run and its planted
+X, the self-test of the coverage check, synthesis of the whole design and a
 pack-only nextpnr run with the board constraints.  Each step logs to
 `build/ci/NAME.log`, and the last line reads `N passed, N failed`.  A step
 that cannot run counts as failed.
@@ -155,16 +174,57 @@ defined, every capture stamp names the sample the ADC took, and
 `petmodel check` finds the link stream equal to the model.  Scenarios named
 `full_*` run in `make full` only.
 
+## Coverage, netlist and four-state runs
+
+The three checks below complete the top-level testbench.
+
+| Check           | Run by                       | Passes when                                                        |
+|-----------------|------------------------------|--------------------------------------------------------------------|
+| Line coverage   | `make coverage`, `make full` | every non-`full_*` scenario and the host unit testbench pass in a  |
+|                 |                              | Verilator build with `--coverage-line`, and at least 90 % of the   |
+|                 |                              | instrumented lines of `rtl/chip`, `rtl/proto` and `rtl/common` run |
+| Four-state run  | `make test` (`fourstate`)    | no control output is X or Z after its domain's reset ends, in the  |
+|                 |                              | first 60 us of smoke in Icarus                                     |
+| Netlist smoke   | `make netlist`, `make full`  | `netlist_smoke` passes on the `synth_ecp5` netlist in Icarus       |
+
+`flow/coverage.sh case NAME` runs one more scenario on the coverage build in
+`build/coverage` and reports again, and `flow/coverage.sh report` merges the
+runs already there.  It prints the
+figure of each file and the uncovered lines of the five worst files; the
+annotated sources are in `build/coverage/annotated`.  A line counts when it
+lies in a procedural block, because Verilator places line points only
+there.
+
+The control outputs of the four-state run are every output pin, the USB
+data bus while the bridge leaves it to the FPGA, the request, acknowledge,
+valid and ready levels of every crossing and reset cell, found in the
+elaborated hierarchy by `flow/fourstate_probes.py`, and the unit interface
+strobes listed there.  The write level of a gray FIFO is checked outside a
+flush only, because its pointers are cleared by the flush and not by the
+reset.
+
+The netlist run uses Yosys's logic cell models from its installation and
+the models of `sim/ecp5`, DP16KD and MULT18X18D included, which
+`tb/tb_cell_models.v` checks against references first.  The simulated copy
+of the netlist ties the open T input of each output buffer to 0, because
+Yosys's TRELLIS_IO model otherwise drives X in Icarus.  The netlist keeps
+too few names for the capture stamp check, so `tb_top` leaves it out under
+`NETLIST` and says so in its log.  On the shared machine the Icarus build of
+the netlist takes about 36 minutes and `netlist_smoke` about 1.5 hours.
+
 ## Implementation
 
 The targets below run outside CI.
 
-| Target        | Work                                                                 |
-|---------------|----------------------------------------------------------------------|
-| `make pnr`    | synthesis and one place-and-route run with the board constraints     |
-| `make full`   | place and route on four seeds side by side, Fmax per clock,           |
-|               | utilization against the estimates, bitstreams and full-length runs   |
-| `make model`  | model checking of the speed-bridge protocol                          |
-| `make ioring` | I/O ring runs in `flow/ioring`                                       |
+| Target          | Work                                                                 |
+|-----------------|----------------------------------------------------------------------|
+| `make pnr`      | synthesis and one place-and-route run with the board constraints     |
+| `make full`     | place and route on four seeds side by side, Fmax per clock,          |
+|                 | utilization against the estimates, bitstreams, full-length runs,     |
+|                 | line coverage and the netlist smoke test                             |
+| `make coverage` | line coverage of the RTL, about 40 minutes                           |
+| `make netlist`  | synthesis, netlist build and `netlist_smoke` on the netlist          |
+| `make model`    | model checking of the speed-bridge protocol                          |
+| `make ioring`   | I/O ring runs in `flow/ioring`                                       |
 
 Build products go to `build/`.
