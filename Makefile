@@ -16,7 +16,7 @@ UNITS += $(filter-out $(UNITS),$(notdir $(wildcard tb/unit/*)))
 
 # top-level scenarios, each tests/cases/top/NAME/scenario
 CASES := smoke disturbances losses same_pulse config_change
-CASES += $(filter-out $(CASES) full_%,$(notdir $(patsubst %/scenario,%,$(wildcard tests/cases/top/*/scenario))))
+CASES += $(filter-out $(CASES) full_% netlist_%,$(notdir $(patsubst %/scenario,%,$(wildcard tests/cases/top/*/scenario))))
 
 TEST_STEPS := flow-selftest chip-rules lint \
               model-build model-selftest model-tests library \
@@ -24,9 +24,10 @@ TEST_STEPS := flow-selftest chip-rules lint \
               build-icarus-fpga build-icarus-behav build-verilator-fpga build-verilator-behav \
               $(CASES:%=icarus-fpga-%) icarus-behav-smoke \
               $(CASES:%=verilator-behav-%) verilator-fpga-smoke \
-              synth pack constraints hold-selftest mutation-selftest mutation
+              synth pack constraints hold-selftest mutation-selftest mutation \
+              coverage-selftest fourstate fourstate-selftest
 
-.PHONY: test print-steps model full pnr ioring clean $(TEST_STEPS:%=step-%)
+.PHONY: test print-steps model full pnr ioring coverage netlist clean $(TEST_STEPS:%=step-%)
 
 # ============================================================================
 # test
@@ -103,6 +104,16 @@ step-mutation-selftest:
 step-mutation: step-model-build
 	$(STEP) mutation 1800 tests/mutation/run.sh
 
+# coverage check on planted reports, and the four-state run with its planted X
+step-coverage-selftest:
+	$(STEP) coverage-selftest 120 flow/coverage.sh selftest $(CI)/coverage
+
+step-fourstate: step-model-build
+	$(STEP) fourstate 600 flow/fourstate.sh run $(CI)/fourstate
+
+step-fourstate-selftest: step-model-build
+	$(STEP) fourstate-selftest 600 flow/fourstate.sh selftest $(CI)/fourstate-selftest
+
 # ============================================================================
 # implementation and long runs, outside CI
 # ============================================================================
@@ -114,8 +125,22 @@ pnr:
 	flow/pnr.sh $(TOP)/synth/pet_proto_top.json $(TOP)/pnr 1
 	flow/report.py --require $(CLOCKS) $(TOP)/pnr/report.json
 
+# coverage and the netlist run go beside the seeds and the full-length runs
 full:
-	flow/full.sh $(FULL) $(SEEDS)
+	mkdir -p $(dir $(FULL))
+	flow/coverage.sh run $(FULL)_coverage > $(FULL)_coverage.log 2>&1 & coverage=$$!; \
+	flow/netlist_sim.sh netlist_smoke $(FULL)_netlist > $(FULL)_netlist.log 2>&1 & netlist=$$!; \
+	status=0; \
+	flow/full.sh $(FULL) $(SEEDS) || status=1; \
+	wait $$coverage && echo "full: coverage pass" || { echo "full: coverage FAIL, see $(FULL)_coverage.log"; status=1; }; \
+	wait $$netlist && echo "full: netlist smoke pass" || { echo "full: netlist smoke FAIL, see $(FULL)_netlist.log"; status=1; }; \
+	exit $$status
+
+coverage:
+	flow/coverage.sh run build/coverage
+
+netlist:
+	flow/netlist_sim.sh netlist_smoke build/netlist
 
 model:
 	$(MAKE) -C protocol
@@ -124,4 +149,4 @@ ioring:
 	flow/ioring/run.sh
 
 clean:
-	rm -rf $(CI) $(TOP) $(FULL)
+	rm -rf $(CI) $(TOP) $(FULL) $(FULL)_coverage $(FULL)_netlist build/coverage build/netlist

@@ -225,11 +225,16 @@ module tb_top #(
     wire        link_data, link_clk;
     wire [3:0]  status_led;
 
+    // The netlist is synthesized with these parameter values.
+`ifdef NETLIST
+    pet_proto_top dut (
+`else
     pet_proto_top #(
         .L_CAP           (L_CAP),
         .POWER_UP_CYCLES (64),
         .SPI_WAIT        (250)
     ) dut (
+`endif
         .adc_a_data   (adc_a_data),
         .adc_a_dclk   (adc_a_dclk),
         .adc_a_fclk   (adc_a_fclk),
@@ -321,6 +326,9 @@ module tb_top #(
     // in its place.  Mismatches in the 256 sys cycles before a frame-lock
     // loss are forgiven, because the capture may pass a bad word before it
     // notices the loss.
+    // The netlist keeps too few of these names, so the netlist run leaves the
+    // check out and says so.
+`ifndef NETLIST
     reg  [191:0] stamp_expected;
     integer      pattern_checks_a = 0, pattern_checks_b = 0;
     reg  [63:0]  stamp_cycle = 64'd0, stamp_first_pending = 64'd0;
@@ -374,6 +382,8 @@ module tb_top #(
             end
         end
     end
+
+`endif
 
     // ========================================================================
     // ADC SPI
@@ -441,6 +451,9 @@ module tb_top #(
         u_link.finish;
         u_load.finish;
         $display("tb: link bits %0d, undefined %0d", u_link.bits, u_link.undefined_bits);
+`ifdef NETLIST
+        $display("tb: capture stamps not checked in the netlist run");
+`else
         stamp_errors = stamp_errors + stamp_pending;
         $display("tb: capture stamps checked %0d, wrong %0d, forgiven at lock loss %0d",
                  stamp_checks, stamp_errors, stamp_forgiven);
@@ -448,6 +461,7 @@ module tb_top #(
                  pattern_checks_a, pattern_checks_b, pattern_min);
         if (pattern_checks_a < pattern_min || pattern_checks_b < pattern_min)
             $fatal(1, "tb: too few capture samples with a test pattern");
+`endif
         u_spi.finish;
         u_resets.report;
         $display("tb: host script failures %0d", u_host.failures);
