@@ -229,16 +229,39 @@ def file_sites(relative):
     return sites, lines
 
 
+def prune(candidates, taken):
+    """Drop the changes already in the table, then the lines and files left empty."""
+    for relative in list(candidates):
+        sites = candidates[relative][0]
+        for number in list(sites):
+            for operator in list(sites[number]):
+                sites[number][operator] = [new for new in sites[number][operator]
+                                           if (relative, number, new) not in taken]
+                if not sites[number][operator]:
+                    del sites[number][operator]
+            if not sites[number]:
+                del sites[number]
+        if not sites:
+            del candidates[relative]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, required=True)
-    parser.add_argument("--count", type=int, default=1)
+    parser.add_argument("--count", type=int, default=None,
+                        help="rows to draw from the pool (default 1, or 0 with --redraw)")
     parser.add_argument("--pool", choices=("rtl", "constraints", "lpf", "flow", "all"), default="all")
     parser.add_argument("--check", action="append", default=[],
                         help="only files caught by this check (repeatable)")
+    parser.add_argument("--file", action="append", default=[],
+                        help="only files matching this pattern (repeatable)")
+    parser.add_argument("--redraw", action="store_true",
+                        help="mark active rows whose line moved as dropped-line-gone and draw one "
+                             "row in the same file (else for the same check) for each")
     parser.add_argument("--table", type=Path, default=fault_table.TABLE)
     parser.add_argument("--dry-run", action="store_true")
     arguments = parser.parse_args()
+    count = arguments.count if arguments.count is not None else (0 if arguments.redraw else 1)
 
     try:
         existing = fault_table.read_table(arguments.table)
@@ -248,39 +271,56 @@ def main():
     numbers = [int(row["id"][1:]) for row in existing if re.fullmatch(r"F\d+", row["id"])]
     next_number = max(numbers, default=0) + 1
 
+    # stale rows
+    stale = []
+    if arguments.redraw:
+        for row in existing:
+            if row["status"] in fault_table.ACTIVE:
+                reason = fault_table.line_stale(row)
+                if reason:
+                    stale.append((row, reason))
+
+    # candidate files
     random_source = random.Random(arguments.seed)
     candidates = {}
-    for relative in design_files(arguments.pool):
+    pool_files = set(design_files(arguments.pool))
+    for relative in sorted(pool_files | {row["file"] for row, reason in stale}):
         check = fault_table.check_of(relative)
-        if arguments.check and check not in arguments.check:
-            continue
         if not fault_table.check_present(check):
+            print(f"draw: {relative} left out, its check {check} is not in the tree", file=sys.stderr)
             continue
         sites, lines = file_sites(relative)
         if sites:
             candidates[relative] = (sites, lines, check)
-    if not candidates:
-        sys.exit(f"draw: no design file of pool {arguments.pool} has a line where an operator applies")
 
-    drawn = []
-    for draw in range(arguments.count):
-        for relative in list(candidates):
-            sites = candidates[relative][0]
-            for number in list(sites):
-                for operator in list(sites[number]):
-                    sites[number][operator] = [new for new in sites[number][operator]
-                                               if (relative, number, new) not in taken]
-                    if not sites[number][operator]:
-                        del sites[number][operator]
-                if not sites[number]:
-                    del sites[number]
-            if not sites:
-                del candidates[relative]
-        if not candidates:
-            print(f"draw: every change of pool {arguments.pool} is drawn already", file=sys.stderr)
-            break
+    def in_pool(relative):
+        return (relative in pool_files
+                and (not arguments.check or candidates[relative][2] in arguments.check)
+                and (not arguments.file or fault_table.in_area(relative, arguments.file)))
 
-        relative = random_source.choice(sorted(candidates))
+    # one replacement per stale row, then the pool draws
+    requests = [(f"redraw of {row['id']}", row) for row, reason in stale]
+    requests += [(f"pool {arguments.pool}, draw {draw + 1} of {count}"
+                  + "".join(f", check {name}" for name in arguments.check)
+                  + "".join(f", file {name}" for name in arguments.file), None) for draw in range(count)]
+    if count and not any(in_pool(relative) for relative in candidates):
+        sys.exit(f"draw: no design file of pool {arguments.pool} with the given checks and files "
+                 f"has a line where an operator applies")
+
+    drawn, replaced = [], {}
+    for note, old in requests:
+        prune(candidates, taken)
+        if old is None:
+            choices = [relative for relative in candidates if in_pool(relative)]
+        elif old["file"] in candidates:
+            choices = [old["file"]]
+        else:
+            choices = [relative for relative in candidates if candidates[relative][2] == old["check"]]
+        if not choices:
+            print(f"draw: nothing left to draw for {note}", file=sys.stderr)
+            continue
+
+        relative = random_source.choice(sorted(choices))
         sites, lines, check = candidates[relative]
         number = random_source.choice(sorted(sites))
         operator = random_source.choice(sorted(sites[number]))
@@ -288,21 +328,30 @@ def main():
         row = {
             "id": f"F{next_number:03d}", "seed": arguments.seed, "file": relative, "line": number,
             "original": lines[number - 1], "operator": operator, "mutated": mutated, "check": check,
-            "status": "drawn",
-            "note": f"pool {arguments.pool}, draw {draw + 1} of {arguments.count}"
-                    + "".join(f", check {name}" for name in arguments.check),
+            "status": "drawn", "note": note,
         }
         taken.add((relative, number, mutated))
         next_number += 1
         drawn.append(row)
-        print(f"{row['id']}  {relative}:{number}  {operator}  -> {check}")
+        if old is not None:
+            replaced[old["id"]] = row["id"]
+        print(f"{row['id']}  {relative}:{number}  {operator}  -> {check}  ({note})")
         print(f"      - {row['original'].strip()}")
         print(f"      + {mutated.strip()}")
 
-    if drawn and not arguments.dry_run:
-        fault_table.append_rows(drawn, arguments.table)
-        print(f"draw: {len(drawn)} rows appended to {arguments.table}")
-    return 0 if len(drawn) == arguments.count else 1
+    changes = {row["id"]: ("dropped-line-gone", reason + (f"; redrawn as {replaced[row['id']]}"
+                                                          if row["id"] in replaced else ""))
+               for row, reason in stale}
+    for name, (status, note) in changes.items():
+        print(f"{name}  dropped-line-gone  {note}")
+    if not arguments.dry_run:
+        if changes:
+            fault_table.update_rows(changes, arguments.table)
+        if drawn:
+            fault_table.append_rows(drawn, arguments.table)
+        print(f"draw: {len(changes)} rows marked dropped-line-gone, {len(drawn)} rows appended to "
+              f"{arguments.table}")
+    return 0 if len(drawn) == len(requests) else 1
 
 
 if __name__ == "__main__":

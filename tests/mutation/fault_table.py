@@ -25,15 +25,24 @@ SYNTHESIS_PACK = "flow/synth.sh + flow/pack.sh"
 
 # unit testbench of each RTL file, after the hierarchy of the unit interfaces
 UNIT_OWNERS = [
-    ("tb/unit/core/run.sh",       ("rtl/chip/chip_core.v", "rtl/chip/core_*.v")),
-    ("tb/unit/link/run.sh",       ("rtl/chip/link_*.v", "rtl/common/cdc_gray_fifo.v")),
-    ("tb/unit/host/run.sh",       ("rtl/proto/host_bridge.v", "rtl/chip/reg_port.v",
-                                   "rtl/chip/trace_capture.v")),
-    ("tb/unit/supervisor/run.sh", ("rtl/chip/timebase.v", "rtl/chip/supervisor.v", "rtl/chip/sup_*.v",
-                                   "rtl/common/cdc_handshake_bus.v", "rtl/common/reset_sync.v")),
-    ("tb/unit/capture/run.sh",    ("rtl/proto/adc_capture.v", "rtl/proto/capture_*.v",
-                                   "rtl/proto/adc_spi.v", "rtl/proto/io_ring.v")),
-    ("tb/unit/bridge/run.sh",     ("rtl/proto/speed_bridge*.v", "rtl/proto/bridge_*.v")),
+    ("tb/unit/core/run.sh",         ("rtl/chip/chip_core.v", "rtl/chip/core_*.v")),
+    ("tb/unit/link/run.sh",         ("rtl/chip/link_*.v", "rtl/common/cdc_gray_fifo.v")),
+    ("tb/unit/host/run.sh",         ("rtl/proto/host_bridge.v", "rtl/chip/reg_port.v",
+                                     "rtl/chip/trace_capture.v")),
+    ("tb/unit/supervisor/run.sh",   ("rtl/chip/timebase.v", "rtl/chip/supervisor.v", "rtl/chip/sup_*.v",
+                                     "rtl/common/cdc_handshake_bus.v", "rtl/common/reset_sync.v")),
+    ("tb/unit/capture/run.sh",      ("rtl/proto/adc_capture.v", "rtl/proto/capture_*.v", "rtl/proto/io_ring.v")),
+    ("tb/unit/spi/run.sh",          ("rtl/proto/adc_spi.v", "rtl/proto/adc_spi_registers.v")),
+    ("tb/unit/speed_bridge/run.sh", ("rtl/proto/speed_bridge*.v", "rtl/proto/bridge_*.v")),
+]
+
+# Every whole-table run must catch this many rows, with at least one in each
+# area below.
+MINIMUM_CAUGHT = 12
+REQUIRED_AREAS = [
+    ("the constraints or flow settings", ("constraints/*", "flow/*", "Makefile")),
+    ("trace capture",                    ("rtl/chip/trace_capture.v",)),
+    ("the SPI path",                     ("rtl/proto/adc_spi*.v",)),
 ]
 
 # files of a unit not listed above are found by name in its run.sh
@@ -154,6 +163,21 @@ def check_of(relative, root=ROOT):
             owners.append(str(script.relative_to(root)))
     # a file of several units or of none is caught at the top level
     return owners[0] if len(owners) == 1 else TOP_SIMULATION
+
+
+def in_area(relative, patterns):
+    return any(fnmatch.fnmatchcase(relative, pattern) for pattern in patterns)
+
+
+def line_stale(row, root=ROOT):
+    """Reason why the row's line no longer reads as drawn, or None."""
+    target = root / row["file"]
+    if not target.is_file():
+        return f"{row['file']} is gone"
+    lines = target.read_text().split("\n")
+    if row["line"] > len(lines) or lines[row["line"] - 1] != row["original"]:
+        return f"line {row['line']} of {row['file']} no longer reads as drawn"
+    return None
 
 
 def check_present(check, root=ROOT):
