@@ -153,14 +153,12 @@ def run_row(row, files):
     def done(result, note):
         return row["id"], result, note, time.monotonic() - start, str(log)
 
+    stale = fault_table.line_stale(row, directory)
+    if stale:
+        return done("line-gone", stale)
     target = directory / row["file"]
-    if not target.exists():
-        return done("line-gone", f"{row['file']} is gone")
-    text = target.read_text()
-    lines = text.split("\n")
+    lines = target.read_text().split("\n")
     number = row["line"]
-    if number > len(lines) or lines[number - 1] != row["original"]:
-        return done("line-gone", f"line {number} of {row['file']} no longer reads as drawn")
     if row["mutated"] == row["original"]:
         return done("error", "the planted line equals the original")
     lines[number - 1] = row["mutated"]
@@ -192,6 +190,11 @@ def run_row(row, files):
 # ============================================================================
 # main
 # ============================================================================
+def recorded_seconds(row):
+    match = re.search(r"\(run (\d+) s\)$", row["note"])
+    return int(match.group(1)) if match else float("inf")
+
+
 def mark_equivalent(table, name, reason):
     try:
         rows = {row["id"]: row for row in fault_table.read_table(table)}
@@ -213,7 +216,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("ids", nargs="*", help="rows to run (default: every active row)")
     parser.add_argument("--table", type=Path, default=fault_table.TABLE)
-    parser.add_argument("--jobs", "-j", type=int, default=8)
+    parser.add_argument("--jobs", "-j", type=int, default=4)
     parser.add_argument("--record", action="store_true",
                         help="write status and note of the rows back to the table")
     parser.add_argument("--mark-equivalent", metavar="ID",
@@ -270,9 +273,22 @@ def main():
     checks = sorted({row["check"] for row in active})
     print(f"run: {len(active)} rows, {len(checks)} checks, {arguments.jobs} jobs, copies of {len(files)} files")
 
+    # Start the longest runs first, after the times of the last recorded run,
+    # so that a slow row does not start last and set the length of the step.
+    # A row without a recorded time counts as the longest.
+    recorded = {row["id"]: recorded_seconds(row) for row in active}
+    longest = {check: max(recorded[row["id"]] for row in active if row["check"] == check) for check in checks}
+    order = sorted([(longest[check], 0, check) for check in checks]
+                   + [(recorded[row["id"]], 1, row["id"]) for row in active],
+                   key=lambda entry: -entry[0])
+
     with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
-        baseline_jobs = {pool.submit(run_baseline, check, files): check for check in checks}
-        row_jobs = {pool.submit(run_row, row, files): row for row in active}
+        baseline_jobs, row_jobs = {}, {}
+        for seconds, kind, name in order:
+            if kind == 0:
+                baseline_jobs[pool.submit(run_baseline, name, files)] = name
+            else:
+                row_jobs[pool.submit(run_row, known[name], files)] = name
         baselines = {}
         for job in concurrent.futures.as_completed(baseline_jobs):
             check, verdict, reason, seconds, log = job.result()
@@ -293,10 +309,10 @@ def main():
         if result == "killed":
             passed += 1
             killed_rows.append(row)
-            changes[row["id"]] = ("killed", note)
+            changes[row["id"]] = ("killed", f"{note} (run {seconds:.0f} s)")
         elif result == "survived":
             failed += 1
-            changes[row["id"]] = ("survived", note)
+            changes[row["id"]] = ("survived", f"{note} (run {seconds:.0f} s)")
         elif result == "line-gone":
             dropped += 1
             changes[row["id"]] = ("dropped-line-gone", note)
@@ -310,11 +326,14 @@ def main():
               f"[{row['check']}]  {note}")
 
     if whole_table:
-        board = [row for row in killed_rows if not row["file"].endswith(".v")]
-        if len(killed_rows) < 3 or not board:
-            print(f"run: the table must plant at least three caught faults, one of them in the constraints "
-                  f"or flow settings; caught {len(killed_rows)}, {len(board)} of them there; draw more rows")
+        if len(killed_rows) < fault_table.MINIMUM_CAUGHT:
+            print(f"run: the table must plant at least {fault_table.MINIMUM_CAUGHT} caught faults; "
+                  f"caught {len(killed_rows)}; draw more rows")
             failed += 1
+        for area, patterns in fault_table.REQUIRED_AREAS:
+            if not any(fault_table.in_area(row["file"], patterns) for row in killed_rows):
+                print(f"run: no caught fault in {area}; draw a row there")
+                failed += 1
     if dropped:
         print(f"run: {dropped} rows leave the table (line gone or no build); run with --record and draw more")
 

@@ -12,4 +12,4 @@ for tool in git python3 yosys iverilog vvp verilator; do
     command -v "$tool" > /dev/null || { echo "mutation: $tool is not on PATH"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-python3 tests/mutation/run.py --jobs "${MUTATION_JOBS:-8}" "$@"
+python3 tests/mutation/run.py --jobs "${MUTATION_JOBS:-4}" "$@"

@@ -95,18 +95,29 @@ row comment  S002 '^# ----'                  '----/==='
 row stale    S003 'FREQUENCY PORT "osc_clk"' '25 MHZ/30 MHZ'
 sed -i -E 's/^(S003\t0\tconstraints\/pet_proto.lpf\t)[0-9]+/\11/' "$work/stale.tsv"
 cp "$work/comment.tsv" "$work/recorded.tsv"
+cp "$work/stale.tsv" "$work/redraw.tsv"
 ( printf '%s\n' "$(head -n 4 "$work/caught.tsv")"; printf 'S009\t0\tonly three\n' ) > "$work/broken.tsv"
 
 runner="python3 tests/mutation/run.py --jobs 2 --table"
 expect pass run_caught     ''                                 $runner "$work/caught.tsv" S001
 expect fail run_survived   'S002  SURVIVED'                   $runner "$work/comment.tsv" S002
 expect pass run_line_gone  ''                                 $runner "$work/stale.tsv" S003
-expect fail run_coverage   'at least three caught faults'     $runner "$work/caught.tsv"
+expect fail run_coverage   'at least 12 caught faults'        $runner "$work/caught.tsv"
+expect fail run_areas      'no caught fault in trace capture' $runner "$work/caught.tsv"
 expect fail run_broken     '3 fields, expected 10'            $runner "$work/broken.tsv"
 expect fail run_unknown_id 'no rows S404'                     $runner "$work/caught.tsv" S404
 expect fail run_recorded   'status of 1 rows written'         $runner "$work/recorded.tsv" S002 --record
 expect pass recorded_row   ''                                 grep -qP '^S002\t.*\tsurvived\t' "$work/recorded.tsv"
 expect pass line_gone_said ''                                 grep -q 'S003  line-gone' "$work/run_line_gone.log"
+
+# ============================================================================
+# redraw of a moved line
+# ============================================================================
+expect pass redraw         ''                                 python3 tests/mutation/draw.py --table "$work/redraw.tsv" --seed 7 --redraw
+expect pass stale_dropped  ''                                 grep -qP '^S003\t.*\tdropped-line-gone\t.*redrawn as F001$' "$work/redraw.tsv"
+expect pass redrawn_row    ''                                 grep -qP '^F001\t7\tconstraints/pet_proto.lpf\t.*\tdrawn\tredraw of S003$' "$work/redraw.tsv"
+expect pass redraw_done    ''                                 python3 tests/mutation/draw.py --table "$work/redraw.tsv" --seed 7 --redraw
+expect fail draw_no_file   'no design file of pool'           python3 tests/mutation/draw.py --table "$work/redraw.tsv" --seed 7 --check none
 
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

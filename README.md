@@ -94,9 +94,10 @@ that each figure comes from.  Run records are in `runs/`.
 18. The reset configuration's library slots (0 and 1) read as zero after a
     core reset until written; no core unit case reproduces the undefined read
     that the `disturbances` scenario found, only that scenario covers it.
-19. Each planted fault whose line moves leaves the fault table; the table
-    holds the faults drawn so far, and new draws are needed as the sources
-    change.
+19. Each planted fault whose line moves leaves the fault table, and
+    `tests/mutation/draw.py --redraw` draws one in its place.  The table
+    must be redrawn, committed and run again whenever a change of the
+    sources moves a drawn line.
 20. Markers are lost, and MARKERS_LOST counts them, only in the full-length
     scenario `full_link_hold`, which holds the link for 1,875 us twice and
     runs in `make full` only.  The CI scenario `link_hold` holds it for 100
