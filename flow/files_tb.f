@@ -6,5 +6,6 @@ tb/usb_host_model.v
 tb/link_receiver.v
 tb/spi_monitor.v
 tb/tb_resets.v
+tb/tb_resets_none.v
 tb/load_monitor.v
 tb/tb_top.v

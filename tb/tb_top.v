@@ -196,6 +196,7 @@ module tb_top #(
                 u_resets.apply(event_name, event_value);
             end else if (event_name == "drift_a") begin
                 u_adc_a.drift_per_us = event_value;
+`ifndef NETLIST
             end else if (event_name == "link_reset") begin
                 // the request passes the supervisor's flop and reset synchronizer
                 force dut.u_pet_chip.u_supervisor.link_rst_req_n = 1'b0;
@@ -206,6 +207,7 @@ module tb_top #(
                 force dut.u_pet_chip.u_link_tx.u_fifo.wr_ready = 1'b0;
                 #(event_value * 1000.0);
                 release dut.u_pet_chip.u_link_tx.u_fifo.wr_ready;
+`endif
             end else begin
                 u_adc_b.drift_per_us = event_value;
             end
@@ -420,11 +422,18 @@ module tb_top #(
         .link_data (link_data)
     );
 
+    // The netlist has none of the names that the resets and the load
+    // monitor force or watch, so its run has neither.
+`ifdef NETLIST
+    tb_resets_none u_resets ();
+`else
     tb_resets u_resets ();
+`endif
 
     // ========================================================================
     // Load monitor
     // ========================================================================
+`ifndef NETLIST
     load_monitor u_load (
         .core_clk    (dut.u_pet_chip.u_chip_core.clk),
         .seg_valid   (dut.u_pet_chip.u_chip_core.seg_valid),
@@ -433,6 +442,7 @@ module tb_top #(
         .link_clk    (link_clk),
         .link_data   (link_data)
     );
+`endif
 
     // ========================================================================
     // Run control
@@ -449,7 +459,9 @@ module tb_top #(
         $display("tb: %0.3f us host script done", $realtime / 1000.0);
         #(drain_us * 1000.0);
         u_link.finish;
+`ifndef NETLIST
         u_load.finish;
+`endif
         $display("tb: link bits %0d, undefined %0d", u_link.bits, u_link.undefined_bits);
 `ifdef NETLIST
         $display("tb: capture stamps not checked in the netlist run");

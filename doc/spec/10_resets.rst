@@ -106,7 +106,9 @@ late load                       sys           none; the bus drops the load (RESE
                                               offset to the counter that the reset cleared, and sup is in
                                               HOLDOVER from the loss or forced reset that preceded it
 pulse report, calibration,      sup           none; a sup reset resets the requester as well
-RESET_CONTROL
+RESET_CONTROL, ADC SPI command
+ADC SPI result                  core          none; the result is dropped, and ADC_SPI_READ stays busy
+                                              until the controller is idle again (Section 3.7)
 ==============================  ============  ==============================================================
 
 An access in the first cycle after a reset ends is accepted or refused by the

@@ -41,15 +41,22 @@ module adc_spi_registers (
     wire [15:0] result_data;
     wire        idle_core, ready_core;
 
+    // Neither end report is used.  A sup reset resets the requester of a
+    // command too, and a result caught by a core reset is dropped while busy
+    // waits for the controller's idle level.
+    wire [1:0] command_done_unused, result_done_unused;
+
     cdc_handshake_bus #(.WIDTH(26)) u_command (
         .src_clk(core_clk), .src_rst_n(core_rst_n),
         .src_valid(command_send), .src_data(command), .src_ready(command_ready),
+        .src_done(command_done_unused[0]), .src_reset(command_done_unused[1]),
         .dst_clk(sup_clk), .dst_rst_n(sup_rst_n),
         .dst_valid(host_valid), .dst_data(host_command));
 
     cdc_handshake_bus #(.WIDTH(16)) u_result (
         .src_clk(sup_clk), .src_rst_n(sup_rst_n),
         .src_valid(host_done), .src_data(host_readback), .src_ready(result_ready),
+        .src_done(result_done_unused[0]), .src_reset(result_done_unused[1]),
         .dst_clk(core_clk), .dst_rst_n(core_rst_n),
         .dst_valid(result_valid), .dst_data(result_data));
 
