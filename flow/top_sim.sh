@@ -56,7 +56,7 @@ main() {
     [[ -f $scenario ]] || { echo "top_sim: no scenario $scenario" >&2; exit 1; }
     [[ -x $petmodel ]] || { echo "top_sim: $petmodel is missing (make -C model)" >&2; exit 1; }
 
-    stimulus=""; host=""; config=""; events=""; tb_args=""; check_args=""; counts=""; trace_dumps=""
+    stimulus=""; host=""; config=""; events=""; tb_args=""; check_args=""; counts=""; aborted=""; trace_dumps=""
     min_segments=1; min_records=1; min_lost=0; counters=""
     while read -r key value; do
         [[ -z $key || $key == \#* ]] && continue
@@ -70,6 +70,7 @@ main() {
             min_segments) min_segments=$value ;;
             min_records)  min_records=$value ;;
             counts)       counts=$value ;;
+            aborted)      aborted=$value ;;
             min_lost)     min_lost=$value ;;
             trace)        trace_dumps=$value ;;
             counters)     counters=$value ;;
@@ -133,6 +134,17 @@ main() {
     if [[ -n $counts ]]; then
         sed -n 's/^usb_host_model: report \([A-Z_]*\) \([0-9]*\)$/\1 \2/p' "$rundir/sim.log" > "$rundir/counts.txt"
         check_args="$check_args --counts $rundir/counts.txt"
+    fi
+
+    # RECORDS_ABORTED as the host read it, the bound on records lost at link breaks
+    if [[ -n $aborted ]]; then
+        [[ $aborted == host ]] || { echo "top_sim: aborted must be 'host' in $scenario" >&2; exit 1; }
+        aborted_count=$(sed -n 's/^usb_host_model: report RECORDS_ABORTED \([0-9]*\)$/\1/p' "$rundir/sim.log" | tail -n 1)
+        if [[ -z $aborted_count ]]; then
+            echo "top_sim: the host script reported no RECORDS_ABORTED" >&2
+            exit 1
+        fi
+        check_args="$check_args --aborted $aborted_count"
     fi
 
     # link stream against the model

@@ -11,7 +11,7 @@ OBJECTS := $(SOURCES:src/%.cpp=$(BUILD_DIR)/%.o)
 
 .PHONY: all test clean
 
-all: $(BUILD_DIR)/petmodel $(BUILD_DIR)/link_tables $(BUILD_DIR)/cut_stream
+all: $(BUILD_DIR)/petmodel $(BUILD_DIR)/link_tables $(BUILD_DIR)/cut_stream $(BUILD_DIR)/reset_break
 
 $(BUILD_DIR)/petmodel: $(OBJECTS)
 	$(CXX) $(CXXFLAGS) -o $@ $(OBJECTS)
@@ -21,6 +21,9 @@ $(BUILD_DIR)/link_tables: test/link_tables.cpp $(BUILD_DIR)/link.o $(HEADERS)
 
 $(BUILD_DIR)/cut_stream: test/cut_stream.cpp $(BUILD_DIR)/link.o $(BUILD_DIR)/files.o $(BUILD_DIR)/numeric.o $(HEADERS)
 	$(CXX) $(CXXFLAGS) -o $@ test/cut_stream.cpp $(BUILD_DIR)/link.o $(BUILD_DIR)/files.o $(BUILD_DIR)/numeric.o
+
+$(BUILD_DIR)/reset_break: test/reset_break.cpp $(BUILD_DIR)/link.o $(HEADERS)
+	$(CXX) $(CXXFLAGS) -o $@ test/reset_break.cpp $(BUILD_DIR)/link.o
 
 $(BUILD_DIR)/%.o: src/%.cpp $(HEADERS) | $(BUILD_DIR)
 	$(CXX) $(CXXFLAGS) -c -o $@ $<
@@ -32,4 +35,4 @@ test: all
 	BUILD_DIR=$(abspath $(BUILD_DIR)) ./selftest.sh
 
 clean:
-	rm -f $(OBJECTS) $(BUILD_DIR)/petmodel $(BUILD_DIR)/link_tables $(BUILD_DIR)/cut_stream
+	rm -f $(OBJECTS) $(BUILD_DIR)/petmodel $(BUILD_DIR)/link_tables $(BUILD_DIR)/cut_stream $(BUILD_DIR)/reset_break

@@ -50,6 +50,15 @@ flip() {
 if "$build/link_tables" > link_tables.log; then pass "8b/10b tables and CRC"; else fail "8b/10b tables and CRC"; fi
 cat link_tables.log
 
+# every link reset must show in the stream: two words of 0101 after the
+# release, while one word leaves a K28.5 cut after six bits whole
+if "$build/reset_break" 2 > reset_break.log; then
+    pass "link reset cuts all seen: $(tail -1 reset_break.log)"
+else
+    fail "link reset cuts"; cat reset_break.log
+fi
+must_fail reset_break_one_word "1 words of 0101, [0-9]+ cuts, [1-9][0-9]* without a break" "$build/reset_break" 1
+
 "$petmodel" library --out library.hex > /dev/null || fail "library generation"
 if cmp -s library.hex "$here/../tests/cases/library_slot.hex"; then
     pass "library matches tests/cases/library_slot.hex"
@@ -384,6 +393,74 @@ fi
 remark bits.txt bits_marker_lost.txt lost
 must_fail marker_not_sent_again "mismatch|missing|discarded" \
     "$petmodel" check --stim stim.hex --config config.txt --link bits_marker_lost.txt --cut-frames
+
+# A link reset can abort a record frame before its /S/ reaches the wire.
+# The stream then shows only the break (0101 and a comma off the grid), and
+# the records are passed over there within RECORDS_ABORTED (--aborted).
+# Mode "tail" loses a middle record frame at a break in the idle gap before
+# it, "lead" the first record frame after a marker that follows a break, and
+# "silent" the same frame as "tail" with no break.
+unsent() {
+    python3 - "$1" "$2" "$3" <<'PY'
+import sys
+bits = ''.join(open(sys.argv[1]).read().split())
+mode = sys.argv[3]
+start_codes = ('1101101000', '0010010111')
+comma_codes = ('0011111010', '1100000101')
+first = min(bits.find(code) for code in comma_codes if bits.find(code) >= 0)
+starts = [p for p in range(first, len(bits) - 20, 10) if bits[p:p + 10] in start_codes]
+marker = lambda p: bits[p + 10:p + 20] == '1011000101'
+middle = len(starts) // 2
+if mode == 'lead':
+    m = next(i for i in range(middle, len(starts) - 2) if marker(starts[i]) and not marker(starts[i + 1]))
+    lost = m + 1
+else:
+    lost = next(i for i in range(middle, len(starts) - 1) if not marker(starts[i]) and not marker(starts[i + 1]))
+begin, end = starts[lost], starts[lost + 1]
+symbols = 0
+while bits[begin + 10 * symbols:begin + 10 * symbols + 10] != '1011101000' and \
+        bits[begin + 10 * symbols:begin + 10 * symbols + 10] != '0100010111':
+    symbols += 1
+records = (symbols - 6) // 8
+# resume on the comma of the disparity that the symbol before the lost /S/ leaves
+before = bits[begin - 10:begin]
+resume = next(p for p in range(end - 50, end, 10) if bits[p:p + 10] in comma_codes and bits[p:p + 10] != before)
+if mode == 'lead':
+    cut = starts[m] - 20
+    spliced = bits[:cut] + '0101' + bits[cut:begin] + bits[resume:]
+elif mode == 'tail':
+    spliced = bits[:begin - 20] + '0101' + bits[begin - 20:begin] + bits[resume:]
+else:
+    spliced = bits[:begin] + bits[resume:]
+open(sys.argv[2], 'w').write('\n'.join(spliced[i:i + 64] for i in range(0, len(spliced), 64)) + '\n')
+print(records)
+PY
+}
+lost=$(unsent bits.txt bits_unsent.txt tail)
+if "$petmodel" check --stim stim.hex --config config.txt --link bits_unsent.txt --cut-frames --aborted "$lost" \
+        > unsent.log 2>&1 &&
+    grep -q "^check: aborted records within RECORDS_ABORTED: $lost records passed over, $lost of them at link breaks" unsent.log; then
+    pass "$lost records aborted off the wire at a link break: $(tail -1 unsent.log)"
+else
+    fail "records aborted off the wire at a link break"; cat unsent.log
+fi
+lead=$(unsent bits.txt bits_unsent_lead.txt lead)
+if "$petmodel" check --stim stim.hex --config config.txt --link bits_unsent_lead.txt --cut-frames --aborted "$lead" \
+        > unsent_lead.log 2>&1 &&
+    grep -q "^check: aborted records within RECORDS_ABORTED: $lead records passed over, $lead of them" unsent_lead.log; then
+    pass "$lead records aborted off the wire after a marker sent again: $(tail -1 unsent_lead.log)"
+else
+    fail "records aborted off the wire after a marker sent again"; cat unsent_lead.log
+fi
+must_fail unsent_without_aborted "record [0-9]+: (link .*, model|missing)" \
+    "$petmodel" check --stim stim.hex --config config.txt --link bits_unsent.txt --cut-frames
+must_fail unsent_over_aborted "aborted records exceed RECORDS_ABORTED: $lost records passed over" \
+    "$petmodel" check --stim stim.hex --config config.txt --link bits_unsent.txt --cut-frames --aborted $((lost - 1))
+unsent bits.txt bits_unsent_silent.txt silent > /dev/null
+must_fail unsent_without_break "record [0-9]+: (link .*, model|missing)" \
+    "$petmodel" check --stim stim.hex --config config.txt --link bits_unsent_silent.txt --cut-frames --aborted "$lost"
+must_fail aborted_needs_cut_frames "aborted needs --cut-frames" \
+    "$petmodel" check --stim stim.hex --config config.txt --link bits_unsent.txt --aborted "$lost"
 
 # ----------------------------------------------------------------------------
 # Accounting against the counters read at the end

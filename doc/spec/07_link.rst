@@ -98,6 +98,12 @@ reported by one ``records_aborted_event`` pulse.  They are not sent again,
 so no record is duplicated.  Entries still in the link FIFO are kept through
 a link reset and cleared by a core reset.
 
+Note that the framer works ahead of the wire.  A frame waits in the crossing
+until the frame before it has left ``link_bits``, so a link reset can abort a
+frame whose /S/ never reached the wire, and at most two such frames (16
+records) at one reset.  Their records are counted in RECORDS_ABORTED like
+those of a frame cut on the wire.
+
 A marker is kept by the framer from the start of its frame until the frame
 is confirmed.  When a link reset aborts a marker frame, the waiting one, the
 one in progress or both, the framer sends each such marker again in a new
@@ -110,10 +116,14 @@ carries flag bit 6 (Section 6.12).
 
 During a link reset ``link_bits`` carries the alternating pattern 0101,
 which completes no /T/ that the reset cut, so a cut frame is never taken as
-whole by the receiver.  K28.5 at negative disparity follows from the second
-link cycle after the reset ends, and the first frame after either reset is
-sent whole.  A link reset moves the symbol alignment, so the receiver aligns
-again on the next comma.
+whole by the receiver.  The pattern is held for the first link cycle after
+the reset ends, K28.5 at negative disparity follows from the third, and the
+first frame after either reset is sent whole.  The shell holds its output
+cells in reset with link, so the pins carry only the two words of the pattern
+after the release.  These eight bits either move the symbol alignment or
+leave a symbol other than /K/ on the old alignment, so every link reset shows
+in the received stream as a break.  The receiver aligns again on the next
+comma.
 
 Registers
 ---------

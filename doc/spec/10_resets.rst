@@ -50,7 +50,7 @@ core    chip core, dispatcher, engines, link FIFO, registers and replayer cleare
         replayer discards buffers it finds Offered or Taken; configuration          flushed; a pending register access completes
         returns to reset values except the time settings; backlog BL and            with RESET, and one already answered keeps
         sample count cleared                                                        its answer
-link    8b/10b disparity negative, serializer sends /K/ from the second cycle       crossing flushed; the frames not confirmed
+link    8b/10b disparity negative, serializer sends /K/ from the third cycle        crossing flushed; the frames not confirmed
                                                                                     are aborted and their records counted;
                                                                                     their markers are sent again
 host    host bridge command decoder idle; partial command discarded                 a pending register access is completed by

@@ -147,12 +147,15 @@ A reset also ends the frame in progress without /T/ (Section 7.5).  A frame
 that starts with /S/ and ends at a /K/ or /S/ without a code or disparity
 error is a cut frame.  Its whole records (eight bytes each after the type
 byte 0x52) are aborted.  They are not counted as received, but they must
-equal the model's records at the position of the frame.  At a cut frame the
-checker passes over k model records, where k is at least the number of
-aborted records and at most eight, and takes the k for which the records
-after the frame match.  The k records are counted as skipped, the aborted
-ones included.  A record received in a good frame must always equal the
-model's record at its position, so neither rule can hide a wrong record.
+equal the model's records at the position of the frame.  With
+``--cut-frames`` only the bytes that end eight bits before the ending comma
+are taken, because the two words of the link reset pattern precede that
+comma (Section 7.5).  At a cut frame the checker passes over k model
+records, where k is at least the number of aborted records and at most
+eight, and takes the k for which the records after the frame match.  The k
+records are counted as skipped, the aborted ones included.  A record
+received in a good frame must always equal the model's record at its
+position, so neither rule can hide a wrong record.
 
 A cut record frame is accepted when the next good frame is a marker with
 bit 6, and anywhere else only with ``--cut-frames``.  The option is meant for
@@ -164,6 +167,22 @@ link reset makes the link send an unconfirmed marker again (Section 7).
 Every other cut frame is discarded and counted as a link error.  With
 ``--cut-frames`` the receiver also aligns again on a comma off the symbol
 grid (Section 13.6).
+
+A link reset can also abort a frame whose /S/ never reached the wire
+(Section 7.5), and such a frame leaves only the break of the reset in the
+stream.  A break is a comma off the symbol grid, a symbol other than /K/
+outside a frame, or a cut frame.  With ``--cut-frames`` and ``--aborted N``,
+where N is RECORDS_ABORTED as read at the end of the capture, the checker
+passes over up to 16 model records at each break, or up to 8 after a cut
+frame.  They are passed over at the end of the group before the break and,
+when a marker frame follows, at the start of that marker's group, because a
+marker frame aborted with the records behind it is sent again first.  The
+records passed over at cut frames and breaks together must not exceed N, and
+the check fails otherwise.  A record received must still equal the model's
+record at its position, so this rule cannot hide a wrong record either, and
+a record is accepted as missing only at a link reset and only within the
+count of aborted records.  ``--aborted`` cannot be combined with
+``--counts``.
 
 Accounting with the counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -243,6 +243,24 @@ LinkDecode decode_link(const std::string& bits, bool allow_realign) {
     bool in_frame = false;
     Frame frame;
     std::vector<uint8_t> bytes;
+    std::vector<size_t> byte_positions;
+
+    // A link reset leaves two words of 0101 before its comma, so with link
+    // resets allowed only bytes ending eight bits before the comma were sent
+    // whole.
+    const size_t margin = allow_realign ? 18 : 10;
+    auto keep_whole = [&](size_t comma) {
+        size_t whole = 0;
+        while (whole < bytes.size() && byte_positions[whole] + margin <= comma) ++whole;
+        frame.cut = true;
+        frame.has_type = whole > 0;
+        frame.type = frame.has_type ? bytes[0] : 0;
+        for (size_t i = 1; i + 8 <= whole && frame.payloads.size() < 8; i += 8) {
+            uint64_t payload = 0;
+            for (size_t b = 0; b < 8; ++b) payload = payload << 8 | bytes[i + b];
+            frame.payloads.push_back(payload);
+        }
+    };
     auto close = [&](const std::string& problem) {
         frame.problem = problem;
         frame.good = false;
@@ -273,16 +291,10 @@ LinkDecode decode_link(const std::string& bits, bool allow_realign) {
                         result.frames[f].bit_offset > last_aligned_comma)
                         result.frames.erase(result.frames.begin() + f);
                 if (in_frame) {
-                    frame.cut = true;
-                    frame.has_type = !bytes.empty();
-                    frame.type = frame.has_type ? bytes[0] : 0;
-                    for (size_t i = 1; i + 8 <= bytes.size() && frame.payloads.size() < 8; i += 8) {
-                        uint64_t payload = 0;
-                        for (size_t b = 0; b < 8; ++b) payload = payload << 8 | bytes[i + b];
-                        frame.payloads.push_back(payload);
-                    }
+                    keep_whole(commas[next_comma]);
                     close("frame cut short by a realignment" + at);
                 }
+                result.breaks.push_back(commas[next_comma]);
                 position = commas[next_comma];
                 disparity = comma_disparity[next_comma];
             }
@@ -313,6 +325,7 @@ LinkDecode decode_link(const std::string& bits, bool allow_realign) {
                 frame.good = false;
             } else if (allow_realign) {
                 ++result.outage_symbols;
+                result.breaks.push_back(position);
             } else {
                 result.errors.push_back(fault + at);
                 error_positions.push_back(position);
@@ -323,6 +336,7 @@ LinkDecode decode_link(const std::string& bits, bool allow_realign) {
         if (in_frame) {
             if (!symbol.control) {
                 bytes.push_back(symbol.value);
+                byte_positions.push_back(position);
                 continue;
             }
             if (same(symbol, symbol_end)) {
@@ -364,14 +378,7 @@ LinkDecode decode_link(const std::string& bits, bool allow_realign) {
             // bytes (type, eight records, CRC) cannot be a frame.
             if (frame.problem.empty() && (same(symbol, symbol_idle) || same(symbol, symbol_start)) &&
                 bytes.size() <= 69) {
-                frame.cut = true;
-                frame.has_type = !bytes.empty();
-                frame.type = frame.has_type ? bytes[0] : 0;
-                for (size_t i = 1; i + 8 <= bytes.size() && frame.payloads.size() < 8; i += 8) {
-                    uint64_t payload = 0;
-                    for (size_t b = 0; b < 8; ++b) payload = payload << 8 | bytes[i + b];
-                    frame.payloads.push_back(payload);
-                }
+                keep_whole(position);
             }
             close("frame cut short by a control symbol" + at);
         }
@@ -383,11 +390,13 @@ LinkDecode decode_link(const std::string& bits, bool allow_realign) {
             frame = Frame();
             frame.bit_offset = position;
             bytes.clear();
+            byte_positions.clear();
         } else if (!same(symbol, symbol_idle) && fault.empty()) {
             // With link resets allowed, the reset pattern between frames is
             // counted as outage, never taken as data.
             if (allow_realign) {
                 ++result.outage_symbols;
+                result.breaks.push_back(position);
             } else {
                 result.errors.push_back(std::string(symbol.control ? "control symbol" : "data byte") +
                                         " outside a frame" + at);

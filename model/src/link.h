@@ -54,6 +54,7 @@ struct LinkDecode {
     uint64_t symbols = 0;
     uint64_t realignments = 0;
     uint64_t outage_symbols = 0;  // symbols outside frames while link resets are allowed
+    std::vector<uint64_t> breaks;  // bit positions of realignments and outage symbols
 };
 
 std::string read_bits(const std::string& path);

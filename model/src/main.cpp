@@ -162,10 +162,13 @@ std::string hex64(uint64_t value) {
     return text;
 }
 
-// One item received after a marker: a record of a good frame, or the whole
-// records of a frame cut short, which stand for up to eight model records.
+// One item received after a marker: a record of a good frame, the whole
+// records of a frame cut short, which stand for up to eight model records,
+// or a link break, which stands for up to limit records aborted off the wire.
 struct Received {
     bool cut = false;
+    bool gap = false;
+    size_t limit = 0;
     uint64_t record = 0;
     std::vector<uint64_t> aborted;
     uint64_t bit_offset = 0;
@@ -181,6 +184,7 @@ struct Tally {
     uint64_t mismatches = 0;
     uint64_t cut = 0;
     uint64_t skipped = 0;
+    uint64_t skipped_at_breaks = 0;
     int reported = 0;
     bool quiet = false;
     void report(const std::string& text) {
@@ -236,6 +240,7 @@ uint64_t compare_subset(const std::string& name, const Group& group, const std::
         ++matched;
     };
     for (const auto& item : group.items) {
+        if (item.gap) continue;
         if (!item.cut) {
             take(item.record, "record");
         } else {
@@ -248,23 +253,29 @@ uint64_t compare_subset(const std::string& name, const Group& group, const std::
 // Align the received items of one marker with the model's records.  Every
 // record received must equal the model record at its position.  A cut frame
 // passes over k model records, its aborted records first, with k at most 8.
-// With a core reset next, the model's records may end early (cut).
+// A link break passes over up to its limit.  With a core reset next, the
+// model's records may end early (cut).
 void compare_group(const std::string& name, const Group& group, const std::vector<uint64_t>& model, bool reset_next,
                    Tally& tally) {
+    using Skips = std::pair<uint64_t, uint64_t>;  // records skipped, of them at link breaks
     const size_t size = model.size();
-    std::map<size_t, uint64_t> reachable{{0, 0}};  // model position -> records skipped on the way
+    std::map<size_t, Skips> reachable{{0, {0, 0}}};  // model position -> skips on the way
     size_t extras = 0;
 
     for (const auto& item : group.items) {
-        std::map<size_t, uint64_t> next;
-        auto reach = [&](size_t position, uint64_t skipped) {
+        std::map<size_t, Skips> next;
+        auto reach = [&](size_t position, Skips skipped) {
             auto entry = next.emplace(position, skipped);
             if (!entry.second) entry.first->second = std::min(entry.first->second, skipped);
         };
         const size_t p = reachable.begin()->first;
-        const uint64_t skipped = reachable.begin()->second;
+        const Skips skipped = reachable.begin()->second;
 
-        if (!item.cut) {
+        if (item.gap) {
+            for (const auto& [position, count] : reachable)
+                for (size_t k = 0; k <= item.limit && position + k <= size; ++k)
+                    reach(position + k, {count.first + k, count.second + k});
+        } else if (!item.cut) {
             for (const auto& [position, count] : reachable)
                 if (position < size && model[position] == item.record) reach(position + 1, count);
             if (next.empty()) {
@@ -284,7 +295,8 @@ void compare_group(const std::string& name, const Group& group, const std::vecto
                 if (position + seen > size ||
                     !std::equal(item.aborted.begin(), item.aborted.end(), model.begin() + position))
                     continue;
-                for (size_t k = seen; k <= 8 && position + k <= size; ++k) reach(position + k, count + k);
+                for (size_t k = seen; k <= 8 && position + k <= size; ++k)
+                    reach(position + k, {count.first + k, count.second});
             }
             if (next.empty()) {
                 for (size_t i = 0; i < seen; ++i) {
@@ -294,7 +306,7 @@ void compare_group(const std::string& name, const Group& group, const std::vecto
                     ++tally.mismatches;
                 }
                 size_t to = std::min(p + seen, size);
-                reach(to, skipped + (to - p));
+                reach(to, {skipped.first + (to - p), skipped.second});
             }
         }
         reachable = std::move(next);
@@ -311,7 +323,8 @@ void compare_group(const std::string& name, const Group& group, const std::vecto
             ++tally.mismatches;
         }
     }
-    tally.skipped += end->second;
+    tally.skipped += end->second.first;
+    tally.skipped_at_breaks += end->second.second;
 }
 
 int run_check(const Options& options) {
@@ -319,6 +332,10 @@ int run_check(const Options& options) {
     ConfigFile config = read_config(options.text("--config"));
     const bool cut_frames_anywhere = options.has("--cut-frames");
     const bool accounting = options.has("--counts");
+    const bool gaps_allowed = options.has("--aborted");
+    if (gaps_allowed && (!cut_frames_anywhere || accounting))
+        throw Error("check: --aborted needs --cut-frames and excludes --counts");
+    const uint64_t aborted_count = options.number("--aborted", 0);
     std::map<std::string, uint64_t> counts;
     if (accounting) counts = read_counts(options.text("--counts"));
     std::string bits = read_bits(options.text("--link"));
@@ -351,9 +368,38 @@ int run_check(const Options& options) {
     // items in link order for --received: M marker, R record, A aborted record
     std::vector<std::pair<char, uint64_t>> received;
 
+    // A link reset between two frames may abort frames that never reached the
+    // wire.  With --aborted, each such break may pass over model records at
+    // the end of the group before it and, when a marker follows, at the start
+    // of that marker's group: up to two frames, or one after a cut frame.
+    size_t next_break = 0;
+    auto take_break = [&](uint64_t before, size_t f) -> size_t {
+        bool broke = false;
+        uint64_t at = 0;
+        for (; next_break < link.breaks.size() && link.breaks[next_break] < before; ++next_break) {
+            if (!broke) at = link.breaks[next_break];
+            broke = true;
+        }
+        const bool after_cut = f > 0 && link.frames[f - 1].cut;
+        if (after_cut && !broke) at = link.frames[f - 1].bit_offset;
+        if (!(broke || after_cut) || !gaps_allowed) return 0;
+        const size_t limit = after_cut ? 8 : 16;
+        std::printf("check: link break at bit %llu, up to %zu records may be missing\n",
+                    static_cast<unsigned long long>(at), limit);
+        if (!groups.empty()) {
+            Received item;
+            item.gap = true;
+            item.limit = limit;
+            item.bit_offset = at;
+            groups.back().items.push_back(item);
+        }
+        return limit;
+    };
+
     // group the frames by marker
     for (size_t f = 0; f < link.frames.size(); ++f) {
         const Frame& frame = link.frames[f];
+        const size_t lead_limit = take_break(frame.bit_offset, f);
         if (!frame.good) {
             // A frame cut short is a reset's doing when a marker of a core reset
             // follows; elsewhere it is taken as one only with --cut-frames.
@@ -401,6 +447,13 @@ int run_check(const Options& options) {
         }
         if (frame.type == frame_type_marker) {
             groups.push_back({frame.payloads[0], {}, {}});
+            if (lead_limit > 0) {
+                Received item;
+                item.gap = true;
+                item.limit = lead_limit;
+                item.bit_offset = frame.bit_offset;
+                groups.back().items.push_back(item);
+            }
             received.push_back({'M', frame.payloads[0]});
             if ((frame.payloads[0] & 0x40) != 0) records_since_reset = 0;
             continue;
@@ -421,6 +474,7 @@ int run_check(const Options& options) {
             groups.back().items.push_back(item);
         }
     }
+    take_break(link.bits, link.frames.size());
 
     // lengths of the segments and streams in the configuration file
     std::map<uint64_t, int> logged_length;
@@ -649,6 +703,19 @@ int run_check(const Options& options) {
                    std::to_string(charged));
     }
 
+    // Every record passed over at a cut frame or a link break must have been
+    // counted as aborted.
+    int break_errors = 0;
+    if (gaps_allowed) {
+        const bool held = tally.skipped <= aborted_count;
+        std::printf("check: %s: %llu records passed over, %llu of them at link breaks, RECORDS_ABORTED %llu\n",
+                    held ? "aborted records within RECORDS_ABORTED" : "aborted records exceed RECORDS_ABORTED",
+                    static_cast<unsigned long long>(tally.skipped),
+                    static_cast<unsigned long long>(tally.skipped_at_breaks),
+                    static_cast<unsigned long long>(aborted_count));
+        if (!held) ++break_errors;
+    }
+
     std::printf("check: %zu segments, %llu records, %llu mismatches", groups.size(),
                 static_cast<unsigned long long>(records_received), static_cast<unsigned long long>(tally.mismatches));
     if (tally.cut > 0 || records_aborted > 0 || tally.skipped > 0)
@@ -656,7 +723,7 @@ int run_check(const Options& options) {
                     static_cast<unsigned long long>(records_aborted), static_cast<unsigned long long>(tally.skipped));
     std::printf("\n");
     if (failures > 0) std::printf("check: %d link or frame errors\n", failures);
-    return tally.mismatches == 0 && failures == 0 && accounting_errors == 0 ? 0 : 1;
+    return tally.mismatches == 0 && failures == 0 && accounting_errors == 0 && break_errors == 0 ? 0 : 1;
 }
 
 // ----------------------------------------------------------------------------
@@ -766,7 +833,8 @@ void usage() {
                  "                         --burst --truth FILE]\n"
                  "       petmodel process --stim FILE --config FILE --out FILE [--counters FILE]\n"
                  "       petmodel encode --expected FILE --out FILE [--idle N]\n"
-                 "       petmodel check --stim FILE --config FILE --link FILE [--cut-frames] [--counts FILE]\n"
+                 "       petmodel check --stim FILE --config FILE --link FILE [--cut-frames [--aborted N]]\n"
+                 "                      [--counts FILE]\n"
                  "                      [--received FILE] [--triggers FILE]\n"
                  "       petmodel resolution [--noise S --amplitude A --trials N --seed N --threshold T\n"
                  "                           --bins FILE]\n");
@@ -791,7 +859,8 @@ int main(int argc, char** argv) {
         if (command == "process") return run_process(Options(argc, argv, {"--stim", "--config", "--out", "--counters"}, {}));
         if (command == "encode") return run_encode(Options(argc, argv, {"--expected", "--out", "--idle"}, {}));
         if (command == "check")
-            return run_check(Options(argc, argv, {"--stim", "--config", "--link", "--counts", "--received", "--triggers"},
+            return run_check(Options(argc, argv,
+                                     {"--stim", "--config", "--link", "--counts", "--aborted", "--received", "--triggers"},
                                      {"--cut-frames"}));
         if (command == "resolution")
             return run_resolution(Options(argc, argv, {"--noise", "--amplitude", "--trials", "--seed", "--threshold", "--bins"}, {}));

@@ -70,10 +70,14 @@ module link_serializer (
 
     assign sym_rd_en = (take && !take_end) || tail_pop || idle_drop;
 
+    reg settle;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            // The line alternates during reset, a pattern that completes no
-            // cut /T/, and K28.5 negative is loaded at the first edge after.
+            // The line alternates during reset and one cycle after, a
+            // pattern that completes no cut /T/.  The shell's output cells
+            // leave reset with link, and one word alone can complete a K28.5
+            // cut after six bits and hide the reset; two words always show.
             state      <= IDLE;
             wait_count <= 3'd0;
             tail_stage <= 3'd0;
@@ -85,6 +89,9 @@ module link_serializer (
             disparity  <= 1'b1;
             byte_next  <= SYM_IDLE;
             byte_ready <= 1'b1;
+            settle     <= 1'b1;
+        end else if (settle) begin
+            settle <= 1'b0;
         end else begin
             link_bits <= merged[3:0];
             shift     <= {2'b00, merged[13:4]};

@@ -63,6 +63,24 @@ module tb_link;
         end
     end
 
+    // ---- line after a link reset ------------------------------------------
+    // The shell's output cells leave reset with link, so the pattern must
+    // last one more cycle for every reset to show on the pins.
+    integer link_cycles = 0;
+    always @(posedge link_clk)
+        link_cycles = link_rst_n ? link_cycles + 1 : 0;
+
+    always @(negedge link_clk) begin
+        if (link_rst_n && link_cycles == 1 && link_bits !== 4'b1010) begin
+            $display("FAIL: link_bits %b in the first cycle after a link reset, expected 1010", link_bits);
+            failures = failures + 1;
+        end
+        if (link_rst_n && link_cycles == 2 && link_bits !== 4'b1100) begin
+            $display("FAIL: link_bits %b in the second cycle after a link reset, expected K28.5 bits 1100", link_bits);
+            failures = failures + 1;
+        end
+    end
+
     // ---- entry source ------------------------------------------------------
     reg [23:0] serial = 24'd1;
     reg        allow_other = 1'b0;

@@ -29,7 +29,7 @@ that each figure comes from.  Run records are in `runs/`.
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met | commit 6119766, `runs/ioring.md` |
 | Out-of-context Fmax | chip_core 102.0 MHz (target 71); link_tx 88.2 / 191.2 MHz (71 / 160); speed bridge 161.0 / 141.6 MHz (107 / 71); capture fabric 166.5 / 196.9 MHz (160 / 107); timebase 129.7 MHz (107); supervisor 87.8 MHz (34) | commits f27261e, 36d99b2, da587bc, 6119766, f47bbf0 |
 | Top-level testbench at the pins | smoke, same_pulse, config_change, disturbances and losses (clock stop, frame-lane errors, sync faults, capture, sys, core and link resets) match the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set; smoke also with the other set in each | commit 33a3185, `make test` on a clean clone: 34 passed, 0 failed in 16.6 minutes |
-| Domain resets at the pins | `reset_core` (core reset swept over the start of a register access, a long one, and one from the first core cycle after ACK, answered OK) and `reset_host` match the model with exact drop counters in Icarus (FPGA set) and Verilator (behavioral set); `full_reset_each_short` and `full_reset_sup` too; `full_reset_each_long` loses one record to a link reset in a record frame (known issue 20) | scenario runs before the merge, `flow/top_sim.sh run` per scenario |
+| Domain resets at the pins | `reset_core` (core reset swept over the start of a register access, a long one, and one from the first core cycle after ACK, answered OK) and `reset_host` match the model with exact drop counters in Icarus (FPGA set) and Verilator (behavioral set); `full_reset_each_short` and `full_reset_sup` too; `full_reset_each_long` matches in Icarus (FPGA set) and Verilator (behavioral set) with the records aborted at link resets passed over within RECORDS_ABORTED (known issue 21) | scenario runs before the merge, `flow/top_sim.sh run` per scenario; `runs/link_reset_break.md` |
 | Time resolution (model only) | 0.129 ns RMS, largest phase-bin bias 0.142 ns, at 1,000 counts with 3 counts of noise; 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise | model with the delayed baseline on commit a4752e8, `runs/model_time_resolution.md` |
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
 | Model tests | 106 specification-based tests and the model self-test pass | `make test` on the delayed baseline: 34 passed, 0 failed in 62.6 minutes on a shared machine |
@@ -111,15 +111,13 @@ that each figure comes from.  Run records are in `runs/`.
     scenario `full_link_hold`, which holds the link for 1,875 us twice and
     runs in `make full` only.  The CI scenario `link_hold` holds it for 100
     and 300 us, which rejects and counts records but loses no marker.
-21. In `full_reset_each_long` a link reset was applied 206 ns after the
-    framer was seen in a record frame.  The last frame on the pins before
-    the reset was a marker frame whose /T/ ended 833 ns earlier, and no /S/
-    followed it.  RECORDS_ABORTED reads 1, but the record (the first of the
-    segment at time 48192) appears neither whole nor in a cut frame, so
-    `petmodel check` reports it missing, because Section 13.4.1 passes over
-    records only at a cut frame.  Icarus and Verilator agree.  Either the
-    frame reaches the pins later than Section 7.3 allows, or the checker
-    needs a rule for records aborted before their frame reached the pins.
+21. A link reset can abort a frame whose /S/ has not reached the pins,
+    because the framer works ahead of the wire (Section 7.5).  The checker
+    passes over such records only at a break in the stream and only within
+    RECORDS_ABORTED (`--aborted`, Section 13.4.1).  Only
+    `full_reset_each_long` gives the checker that count.  The other
+    scenarios with link resets (`losses`, `full_reset_each_short`,
+    `full_reset_sup`) would report such a record as missing.
 22. The top-level reset scenarios need about 360 us of simulated time
     before the first reset and about 190 us for each capture retraining.
     On the shared machine, at a load of 20 to 30, `reset_host` took 559 s
@@ -186,6 +184,9 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 | `min_records`  | fewest records the checker must see                             |
 | `counts`       | `yes`: the counters the script reports go to `petmodel check`    |
 |                | `--counts`                                                      |
+| `aborted`      | `host`: RECORDS_ABORTED as the script reports it goes to        |
+|                | `petmodel check --aborted`, the bound on records lost at link   |
+|                | breaks                                                          |
 | `min_lost`     | fewest markers the run must count in MARKERS_LOST               |
 | `trace`        | number of `trace_dump` blocks the host script writes; each is   |
 |                | checked by `flow/trace_check.py`                                 |
