@@ -4,4 +4,5 @@
 tb/adc_model.v
 tb/usb_host_model.v
 tb/link_receiver.v
+tb/sync_monitor.v
 tb/tb_top.v

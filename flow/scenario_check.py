@@ -12,6 +12,7 @@ from pathlib import Path
 CHANNELS = 16
 THRESHOLD_BASE = 0x0100
 LIB_SLOT, LAYER_SELECT, CONFIG_COMMIT, SEG_LENGTH, RESET_CONTROL = 0x0009, 0x000A, 0x0007, 0x0006, 0x0005
+CONTROL = 0x0004
 LIBRARY_BASE = 0x8000
 
 
@@ -75,9 +76,10 @@ def main():
     expect = "0"
     errors = []
     commits, loaded, lengths = [], {}, []
+    recording, length = False, 2048
 
     def write(address, data, where):
-        nonlocal shadow
+        nonlocal shadow, recording, length
         if THRESHOLD_BASE <= address < THRESHOLD_BASE + CHANNELS:
             shadow["thr"][address - THRESHOLD_BASE] = data & 0x1FFF
             shadow["rearm"][address - THRESHOLD_BASE] = (data >> 16) & 0x1FFF
@@ -86,9 +88,17 @@ def main():
         elif address == LAYER_SELECT:
             shadow["layer"] = data & 0xFFFF
         elif address == SEG_LENGTH:
-            lengths.append(data)
+            # only the lengths that recording can take count
+            length = data
+            if recording:
+                lengths.append(data)
+        elif address == CONTROL:
+            recording = bool(data & 1)
+            if recording:
+                lengths.append(length)
         elif address == RESET_CONTROL and data & 0x10:
             shadow = reset_shadow()
+            recording, length = False, 2048
         elif address == CONFIG_COMMIT:
             identifier = data & 0xFF
             commits.append(identifier)

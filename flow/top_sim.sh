@@ -56,13 +56,14 @@ main() {
     [[ -f $scenario ]] || { echo "top_sim: no scenario $scenario" >&2; exit 1; }
     [[ -x $petmodel ]] || { echo "top_sim: $petmodel is missing (make -C model)" >&2; exit 1; }
 
-    stimulus=""; host=""; config=""; events=""; tb_args=""; check_args=""; counts=""
-    min_segments=1; min_records=1; min_lost=0
+    stimulus=""; host=""; generator=""; config=""; events=""; tb_args=""; check_args=""; counts=""
+    min_segments=1; min_records=1; min_lost=0; min_sync_loads=0
     while read -r key value; do
         [[ -z $key || $key == \#* ]] && continue
         case $key in
             stimulus)     stimulus=$value ;;
             host)         host=$casedir/$value ;;
+            generator)    generator=$value ;;
             config)       config=$casedir/$value ;;
             events)       events=$casedir/$value ;;
             tb)           tb_args=$value ;;
@@ -71,9 +72,19 @@ main() {
             min_records)  min_records=$value ;;
             counts)       counts=$value ;;
             min_lost)     min_lost=$value ;;
+            min_sync_loads) min_sync_loads=$value ;;
             *) echo "top_sim: unknown key '$key' in $scenario" >&2; exit 1 ;;
         esac
     done < "$scenario"
+
+    rm -rf "$rundir" && mkdir -p "$rundir"
+    root=$(pwd)
+
+    # a generated host script is written into the run folder
+    if [[ -n $generator ]]; then
+        host=$root/$rundir/host.cmd
+        "$generator" "$casedir" > "$host" || { echo "top_sim: $generator failed" >&2; exit 1; }
+    fi
 
     for file in "$host" "$config" ${events:+"$events"}; do
         [[ -n $file && -f $file ]] || { echo "top_sim: $scenario names a missing file '$file'" >&2; exit 1; }
@@ -81,9 +92,6 @@ main() {
     [[ -n $stimulus ]] || { echo "top_sim: $scenario has no stimulus line" >&2; exit 1; }
 
     flow/scenario_check.py "$host" "$config"
-
-    rm -rf "$rundir" && mkdir -p "$rundir"
-    root=$(pwd)
 
     # stimulus, read by the ADC models as stim.hex in the run folder
     $petmodel stimulus $stimulus --out "$rundir/stim.hex" --truth "$rundir/truth.txt"
@@ -121,10 +129,12 @@ main() {
     host_failures=$(sed -n 's/^tb: host script failures \([0-9]\+\)$/\1/p' "$rundir/sim.log")
     undefined=$(sed -n 's/^tb: link bits [0-9]*, undefined \([0-9]\+\)$/\1/p' "$rundir/sim.log")
     stamps=$(sed -n 's/^tb: capture stamps checked \([0-9]\+\), wrong \([0-9]\+\),.*/\1 \2/p' "$rundir/sim.log")
-    if [[ -z $host_failures || -z $undefined || -z $stamps ]]; then
-        echo "top_sim: a count of host failures, link bits or capture stamps is missing from the log" >&2
+    sync=$(sed -n 's/^tb: sync monitor pulses [0-9]*, checked [0-9]*, loads at E + [0-9]* \([0-9]\+\), late loads [0-9]*, errors \([0-9]\+\)$/\1 \2/p' "$rundir/sim.log")
+    if [[ -z $host_failures || -z $undefined || -z $stamps || -z $sync ]]; then
+        echo "top_sim: a count of host failures, link bits, capture stamps or sync loads is missing from the log" >&2
         exit 1
     fi
+    read -r sync_loads sync_errors <<< "$sync"
     read -r stamps_checked stamps_wrong <<< "$stamps"
 
     # counters the host script reported, for the checker's accounting
@@ -151,6 +161,10 @@ main() {
     fi
     if (( stamps_checked == 0 || stamps_wrong != 0 )); then
         echo "top_sim: $stamps_wrong wrong capture stamps in $stamps_checked" >&2; verdict=1
+    fi
+    if (( sync_errors != 0 || sync_loads < min_sync_loads )); then
+        echo "top_sim: $sync_errors sync latency errors, $sync_loads loads at the latency, expected at least $min_sync_loads" >&2
+        verdict=1
     fi
     if (( check_status != 0 )); then
         echo "top_sim: petmodel check failed (exit $check_status)" >&2; verdict=1

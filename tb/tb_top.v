@@ -12,7 +12,7 @@ module tb_top #(
     // Settings
     // ========================================================================
     reg [8*256-1:0] events_file;
-    integer         sync_log2p, timeout_us, drain_us, seed;
+    integer         sync_log2p, sync_phase, timeout_us, drain_us, seed;
     reg [63:0]      sync_start;
     real            osc_ppm, tpd_a, tpd_b, drift_a, drift_b, lane_skew;
 
@@ -20,6 +20,7 @@ module tb_top #(
         if (!$value$plusargs("events=%s", events_file)) events_file = "";
         if (!$value$plusargs("sync_log2p=%d", sync_log2p)) sync_log2p = 10;
         if (!$value$plusargs("sync_start=%d", sync_start)) sync_start = 0;
+        if (!$value$plusargs("sync_phase=%d", sync_phase)) sync_phase = 0;
         if (!$value$plusargs("osc_ppm=%f", osc_ppm))       osc_ppm = 0.0;
         if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 2000;
         if (!$value$plusargs("drain_us=%d", drain_us))     drain_us = 20;
@@ -73,8 +74,26 @@ module tb_top #(
     always @(posedge dist_clk)
         sample_time <= sample_time + 64'd1;
 
-    // the pulse changes on the falling edge, centred on the sampling edge
+    // The pulse is made on sync_clk, a copy of dist_clk late by sync_phase
+    // eighths of a period (-3 to 3, taken modulo 8).  sample_time is stable
+    // for half a period on either side of a falling edge, so every phase
+    // names the same sample.
+    reg     sync_clk = 1'b0;
+    integer sync_eighths;
+
+    always @(posedge dist_clk) begin
+        sync_eighths = (sync_phase % 8 + 8) % 8;
+        if (sync_eighths > 0) #(sync_eighths * SYS_PERIOD / 8.0);
+        sync_clk = 1'b1;
+    end
+
     always @(negedge dist_clk) begin
+        if (sync_eighths > 0) #(sync_eighths * SYS_PERIOD / 8.0);
+        sync_clk = 1'b0;
+    end
+
+    // the pulse changes on the falling edge, centred on the sampling edge
+    always @(negedge sync_clk) begin
         if (sync_noise) begin
             sync_pin   <= 1'b1;
             sync_noise <= 1'b0;
@@ -103,6 +122,8 @@ module tb_top #(
     //   drift_a    NS     output delay drift of ADC A in ns per us (_b for B)
     //   link_reset US     hold the link reset request for US microseconds
     //   fifo_refuse US    the link FIFO refuses writes for US microseconds
+    //   core_reset US     hold the core reset request for US microseconds
+    //   sync_phase N      sync pulse N eighths of a period late
     wire           usb_clk;
     reg [8*32-1:0]  event_name;
     real           event_delay, event_value;
@@ -143,7 +164,8 @@ module tb_top #(
                     end else if (event_name != "sys_stop" && event_name != "sync_drop" && event_name != "sync_noise" &&
                                  event_name != "osc_ppm" && event_name != "frame_error_a" &&
                                  event_name != "frame_error_b" && event_name != "drift_a" && event_name != "drift_b" &&
-                                 event_name != "link_reset" && event_name != "fifo_refuse") begin
+                                 event_name != "link_reset" && event_name != "fifo_refuse" &&
+                                 event_name != "core_reset" && event_name != "sync_phase") begin
                         $fatal(1, "tb: unknown event %0s in %0s", event_name, events_file);
                     end else begin
                         event_triggers[event_count] = event_trigger;
@@ -192,6 +214,16 @@ module tb_top #(
                 force dut.u_pet_chip.u_supervisor.link_rst_req_n = 1'b0;
                 #(event_value * 1000.0);
                 release dut.u_pet_chip.u_supervisor.link_rst_req_n;
+            end else if (event_name == "core_reset") begin
+                force dut.u_pet_chip.u_supervisor.core_rst_req_n = 1'b0;
+                #(event_value * 1000.0);
+                release dut.u_pet_chip.u_supervisor.core_rst_req_n;
+            end else if (event_name == "sync_phase") begin
+                // changed at least two samples from a pulse, so no pulse is cut
+                @(posedge dist_clk);
+                while (((sample_time + 64'd2) & period_mask) <= 64'd4)
+                    @(posedge dist_clk);
+                sync_phase = $rtoi(event_value);
             end else if (event_name == "fifo_refuse") begin
                 // forced at its driver, so the core and the FIFO see the same level
                 force dut.u_pet_chip.u_link_tx.u_fifo.wr_ready = 1'b0;
@@ -380,6 +412,21 @@ module tb_top #(
     );
 
     // ========================================================================
+    // Sync latency
+    // ========================================================================
+    sync_monitor u_sync_monitor (
+        .clk        (dut.u_pet_chip.u_timebase.clk),
+        .rst_n      (dut.u_pet_chip.u_timebase.rst_n),
+        .sync_pin   (sync_pin),
+        .sync_phase (sync_phase),
+        .sync_log2p (dut.u_pet_chip.u_timebase.sync_log2p),
+        .time_now   (dut.u_pet_chip.u_timebase.time_now),
+        .time_valid (dut.u_pet_chip.u_timebase.time_valid),
+        .load_valid (dut.u_pet_chip.u_timebase.load_valid),
+        .arm_time   (dut.u_pet_chip.u_timebase.arm_time)
+    );
+
+    // ========================================================================
     // Run control
     // ========================================================================
     initial begin
@@ -398,6 +445,7 @@ module tb_top #(
         stamp_errors = stamp_errors + stamp_pending;
         $display("tb: capture stamps checked %0d, wrong %0d, forgiven at lock loss %0d",
                  stamp_checks, stamp_errors, stamp_forgiven);
+        u_sync_monitor.finish;
         $display("tb: host script failures %0d", u_host.failures);
         $display("tb: run complete at %0.3f us", $realtime / 1000.0);
         $finish;

@@ -100,6 +100,17 @@ that each figure comes from.  Run records are in `runs/`.
     scenario `full_link_hold`, which holds the link for 1,875 us twice and
     runs in `make full` only.  The CI scenario `link_hold` holds it for 100
     and 300 us, which rejects and counts records but loses no marker.
+21. The `regmap` scenario leaves out the following: a W1C write to a flag
+    that is set, counter saturation, a counter write in the cycle of an
+    increment, a SEG_LENGTH write while recording, an access in the first
+    cycle after a reset, and the middle entries of the per-channel arrays
+    during the held core reset.  At power-up it reads only word 3 of the
+    trace memory entries, because words 0 to 2 of an entry never written
+    are unknown and four-state simulation drives them onto the USB bus as X.
+22. The sync phase of the `sync_latency` scenario moves in steps of 1/8 of
+    a sys period within 3/8 of the sampling edge.  The testbench models no
+    setup or hold time of the sync input register, so the window edges
+    themselves are not exercised.
 
 ## Layout
 
@@ -149,6 +160,8 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 |----------------|-----------------------------------------------------------------|
 | `stimulus`     | arguments of `petmodel stimulus`                                |
 | `host`         | command script of the USB host model                            |
+| `generator`    | script that writes the command script from the scenario folder, |
+|                | in place of `host` (`flow/regmap_script.py`)                    |
 | `config`       | configuration file of `petmodel check`, one `config` line per  |
 |                | identifier the script commits                                   |
 | `events`       | board events, each raised by an `event N` line of the script   |
@@ -160,10 +173,13 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 | `counts`       | `yes`: the counters the script reports go to `petmodel check`    |
 |                | `--counts`                                                      |
 | `min_lost`     | fewest markers the run must count in MARKERS_LOST               |
+| `min_sync_loads` | fewest SYNC_ARM loads the sync monitor must see at the latency |
 
 A run passes when the host script has no failure, every link bit is
-defined, every capture stamp names the sample the ADC took, and
-`petmodel check` finds the link stream equal to the model.  A scenario with
+defined, every capture stamp names the sample the ADC took, the sync
+monitor (`tb/sync_monitor.v`) finds every counter load at the specified
+latency after its pulse at the pin and every checked pulse on a multiple of
+P, and `petmodel check` finds the link stream equal to the model.  A scenario with
 the `counts` key also needs every accounting identity of `petmodel check
 --counts` to hold and MARKERS_LOST at least `min_lost`.  Scenarios named
 `full_*` run in `make full` only.
