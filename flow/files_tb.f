@@ -8,4 +8,5 @@ tb/spi_monitor.v
 tb/tb_resets.v
 tb/tb_resets_none.v
 tb/load_monitor.v
+tb/sync_monitor.v
 tb/tb_top.v
