@@ -62,15 +62,15 @@ fourstate() {
 # ============================================================================
 # self-test
 # ============================================================================
-# The copy of the RTL loses the reset of reg_port's answer level, so that
-# flop starts at X.  The run must name it and fail.
+# The copy of the RTL loses every clear of reg_port's answer level, so that
+# flop stays X until the first answer.  The run must name it and fail.
 selftest() {
     local planted=$out/planted
     mkdir -p "$planted/rtl"
     cp -r rtl/chip rtl/proto rtl/common "$planted/rtl/"
     cp -r lib "$planted/"
     target=$planted/rtl/chip/reg_port.v
-    sed -i '0,/^\( *\)hack *<= 1.b0;$/s//\1\/\/ planted: no reset of hack/' "$target"
+    sed -i 's/^\( *\)hack *<= 1.b0;$/\1hack <= hack;  \/\/ planted: no reset of hack/' "$target"
     grep -q 'planted: no reset of hack' "$target" || { echo "fourstate: the plant did not apply"; return 1; }
 
     if fourstate "$planted/work" "$planted" > "$planted/result.log" 2>&1; then

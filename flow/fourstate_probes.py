@@ -24,8 +24,8 @@ CELLS = {
     "cdc_sync2": [("clk", "rst_n", ["q"])],
     "reset_sync": [("clk", "async_rst_n", ["rst_n"])],
     "cdc_handshake_bus": [
-        ("src_clk", "src_rst_n", ["src_ready", "req"]),
-        ("dst_clk", "dst_rst_n", ["dst_valid", "ack", "armed"]),
+        ("src_clk", "src_rst_n", ["src_ready", "req", "src_done", "src_reset"]),
+        ("dst_clk", "dst_rst_n", ["dst_valid", "ack", "reset_seen"]),
     ],
     "cdc_gray_fifo": [
         ("wr_clk", "wr_rst_n", ["wr_ready", "wr_flushing", "wr_flush_req", "wr_flush_ack"]),

@@ -352,7 +352,7 @@ def generate(case, interface):
     if levels:
         threshold_patterns(script, levels)
     for register in registers:
-        if register.access not in ("RW", "RW SH") or "levels" in register.rules:
+        if register.access not in ("RW", "RW SH") or "levels" in register.rules or "effect" in register.rules:
             continue
         if "range" in register.rules:
             accepted, refused = range_values(register)
