@@ -115,13 +115,12 @@ The findings on the first plan are listed below.
      - A 2,048-record link FIFO needs 131,072 bits, four EBR hold 73,728.
      - 1,024 records of 72 bits in four EBR; the link drains faster than the
        engines produce (Section 12).
-     - Full-length scenario ``full_rated`` (``make full``, Verilator, behavioral
-       set): 106 segments of 2,048 samples at 252,800 admitted events per
-       second and channel (10,977 records) match the model.  The link FIFO
-       held at most 4 of its 1,024 entries, and the link delivered 173.9 Mb/s
-       of records and markers against the required 171 Mb/s, in frames of
-       1.39 records on average.  Figures from the ``full_rated`` steps of
-       ``flow/full.sh`` at commit a4752e8 with uncommitted changes.
+     - Full-length scenario ``full_rated`` (``make full`` of commit 4cc242f,
+       Icarus with the FPGA set and Verilator with the behavioral set):
+       106 segments of 2,048 samples at 252,939 admitted events per second
+       and channel (10,982 records) match the model.  The link FIFO held at
+       most 4 of its 1,024 entries, and the link delivered 174.0 Mb/s of
+       records and markers against the required 171 Mb/s.
    * - 10
      - High
      - DP16KD ports are at most 18 bits wide, so eight EBR deliver eight
@@ -129,10 +128,10 @@ The findings on the first plan are listed below.
      - Library RAM read 36 bits wide: 16 coefficients of at most 18 bits per
        cycle from eight EBR (Section 6.9).
      - Core unit test asserts exactly 64 cycles per event.  In
-       ``full_rated`` each engine is busy 80.7 to 80.8 % of the core cycles,
-       BL peaks at 16 of 48, and no request is rejected (BUSY_COUNT 0 on
-       every channel), with no overrun and no dropped segment.  Figures from
-       the same run as finding 9.
+       ``full_rated`` each engine is busy 80.8 % of the core cycles, BL peaks
+       at 20 of 48, and no request is rejected (BUSY_COUNT 0 on every
+       channel), with no overrun and no dropped segment, in the same run as
+       finding 9.
    * - 11
      - Medium
      - Nearest-multiple resync is right only while the flywheel error stays

@@ -189,3 +189,29 @@ The netlist smoke test has no verdict: only the first 40 us of
 the unit testbenches that run in Icarus.
 The four-state run covers the first 60 us only, so resets forced later
 (RESET_CONTROL, clock loss) are not checked for unknown values.
+
+## Rerun at commit f57051c
+
+`flow/coverage.sh run` was repeated on a clean clone of commit f57051c,
+after the trace, ADC configuration, reset and link-hold scenarios had been
+added.  All 13 scenarios it ran passed (config_change, disturbances,
+losses, same_pulse, smoke, usb_corner, adc_config, trace_conditions,
+trace_reject_reset, reset_core, reset_host, link_hold, netlist_smoke), and
+with the host unit testbench the figure rose to 96.8 %.  The regmap and
+sync_latency scenarios came later and were not part of this run.
+
+```
+coverage: 2959 of 3056 lines, 96.8 %, limit 90 %: pass
+```
+
+The files below 90 % are listed below.
+
+| File                        | Lines | Covered | Percent |
+|-----------------------------|------:|--------:|--------:|
+| rtl/proto/bridge_registers.v | 47   | 40      | 85.1    |
+| rtl/chip/link_tx.v          | 43    | 37      | 86.0    |
+| rtl/chip/core_registers.v   | 117   | 102     | 87.2    |
+| rtl/chip/link_encoder.v     | 64    | 57      | 89.1    |
+
+Trace capture went from 52.7 % in the first run to 99.1 % (111 of 112
+lines) with the trace scenarios.
