@@ -19,86 +19,91 @@ that each figure comes from.  Run records are in `runs/`.
 
 | Item | Result | Source |
 |------|--------|--------|
-| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF, no allow-fail or allow-unconstrained option; every clock met on seeds 1 and 3 | commit 92f7eb9, `runs/pnr_92f7eb9.md`; earlier seeds 1 and 2 of 14c5b33 in `runs/pnr_14c5b33.md` |
-| Core clock, 53.33 MHz | 61.84 MHz (seed 1), 70.02 MHz (seed 3) | commit 92f7eb9 |
-| Capture clocks, 120 MHz | cap_l 128.2 / 136.9 MHz, cap_r 136.7 / 128.1 MHz | commit 92f7eb9 |
-| sys 80, link 120, host 60, sup 25 MHz | 103.0, 204.3, 186.7, 86.8 MHz (seed 1) | commit 92f7eb9 |
-| Utilization | 35,246 TRELLIS_COMB, 25,932 FF, 127 DP16KD, 66 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18) | commit 92f7eb9 |
-| Routed clock crossings | every reported clock pair within its bound (`flow/cdc_report.py`) | commit 92f7eb9 seeds 1 and 3; 14c5b33 seeds 1 and 2 in `doc/clock_plan.rst` |
-| Hold timing | not reported by nextpnr-ecp5 0.11.1 for ECP5; unchecked | open |
-| I/O ring alone | routes with every primitive on the chosen pins, all clocks met | commit 6119766, `runs/ioring.md` |
-| Out-of-context Fmax | chip_core 102.0 MHz (target 71); link_tx 88.2 / 191.2 MHz (71 / 160); speed bridge 161.0 / 141.6 MHz (107 / 71); capture fabric 166.5 / 196.9 MHz (160 / 107); timebase 129.7 MHz (107); supervisor 87.8 MHz (34) | commits f27261e, 36d99b2, da587bc, 6119766, f47bbf0 |
-| Top-level testbench at the pins | smoke, same_pulse, config_change, disturbances and losses (clock stop, frame-lane errors, sync faults, capture, sys, core and link resets) match the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set; smoke also with the other set in each | commit 33a3185, `make test` on a clean clone: 34 passed, 0 failed in 16.6 minutes |
-| Domain resets at the pins | `reset_core` (core reset swept over the start of a register access, a long one, and one from the first core cycle after ACK, answered OK) and `reset_host` match the model with exact drop counters in Icarus (FPGA set) and Verilator (behavioral set); `full_reset_each_short` and `full_reset_sup` too; `full_reset_each_long` matches in Icarus (FPGA set) and Verilator (behavioral set) with the records aborted at link resets passed over within RECORDS_ABORTED (known issue 21) | scenario runs before the merge, `flow/top_sim.sh run` per scenario; `runs/link_reset_break.md` |
-| Time resolution (model only) | 0.129 ns RMS, largest phase-bin bias 0.142 ns, at 1,000 counts with 3 counts of noise; 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise | model with the delayed baseline on commit a4752e8, `runs/model_time_resolution.md` |
+| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met and no hold violation on all four | commit b993655, `runs/pnr_b993655.md`; the same on the four seeds of 4cc242f in `make full`, `runs/full_4cc242f.md` |
+| Core clock, 53.33 MHz | 92.87, 75.67, 78.08 and 72.16 MHz on seeds 1 to 4 | commit b993655 |
+| Capture clocks, 120 MHz | cap_l 136.46, 132.77, 143.58 and 127.44 MHz, cap_r 142.82, 152.16, 145.82 and 146.41 MHz on seeds 1 to 4 | commit b993655 |
+| sys 80, link 120, host 60, sup 25 MHz | lowest of the four seeds: sys 97.23, link 170.71, host 181.52, sup 84.72 MHz | commit b993655 |
+| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | commits b993655 and 4cc242f |
+| Utilization | 35,709 TRELLIS_COMB, 27,757 FF, 127 DP16KD, 66 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in `runs/pnr_b993655.md` | commit b993655 |
+| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | commits b993655 and 4cc242f |
+| I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (run 8) |
+| Out-of-context Fmax, a third above each clock | chip_core 114.3 MHz (71); link_tx 120.7 / 192.3 MHz (71 / 160); capture 169.7 / 193.1 MHz (160 / 107); speed bridge 164.9 / 139.9 MHz (107 / 71); timebase 129.7 MHz (107); host bridge 220.9 MHz (80); supervisor 86.5 MHz (34) | `runs/ooc_timing.md` |
+| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_core, link_hold, regmap, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | commit 2a2f019, `.ci/run` (`make test`) on a clean clone with an empty HOME: 58 passed, 0 failed in 26.3 minutes on a machine shared with other runs |
+| Full-length runs | `full_rated`, `full_link_hold`, `full_trace_wrap`, `full_reset_each_long` and `full_reset_sup` pass in Icarus (FPGA set) and Verilator (behavioral set); `full_reset_each_short` passes in Verilator and fails in Icarus at a link reset that cuts a record frame, also at the final state (listed miss, known issue 21) | commit 4cc242f, `make full`, `runs/full_4cc242f.md` |
+| Rated load | 106 segments of 2,048 samples, 252,939 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 20 of 48, engines 80.8 % busy, link payload 174.0 Mb/s against 171 | commit 4cc242f, `full_rated` in Verilator |
+| Time resolution (model only) | 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise (0.326 and -0.268 ns before the delayed baseline); 0.129 ns RMS at 1,000 counts with 3 counts of noise | `runs/model_time_resolution.md` |
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
-| Model tests | 106 specification-based tests and the model self-test pass | `make test` on the delayed baseline: 34 passed, 0 failed in 62.6 minutes on a shared machine |
-| Planted faults | every active row of `tests/mutation/faults.tsv` caught | `make test` |
-| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 94.6 % (2,750 of 2,906 lines) over the seven scenarios other than `full_*` in Verilator and the host unit testbench; limit 90 % | `runs/coverage_97d8fb4.md`, `make coverage` |
-| Four-state run | no unknown value on 113 control probes after each reset, first 60 us of smoke in Icarus | `runs/coverage_97d8fb4.md`, `make test` |
-| Netlist smoke test | built and simulated in Icarus for the first 40 us of `netlist_smoke`: pins defined, identity reads and first writes pass; the whole run has no verdict yet | `runs/coverage_97d8fb4.md`, `make netlist` |
-| Full-length runs | not run in this state | open |
+| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 96.8 % (2,959 of 3,056 lines) over 13 CI scenarios in Verilator (all but `regmap` and `sync_latency`, added later) and the host unit testbench; limit 90 % | commit f57051c, `make coverage`; 94.6 % at 97d8fb4 in `runs/coverage_97d8fb4.md` |
+| Four-state run | no unknown value on 148 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | `make test` (steps `fourstate`, `fourstate-selftest`) |
+| Netlist smoke test | the synthesized netlist (56,066 cells) builds in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference; the `netlist_smoke` run had not finished when this state was committed, so there is no verdict (known issue 23) | commit bffa1d1, `make netlist` |
+| Planted faults | 13 active rows of `tests/mutation/faults.tsv`, with rows in the flow, the LPF, trace capture and the SPI path; every one caught | `make test` (step `mutation`), `tests/mutation/faults.rst` |
+| Model tests | 106 specification-based tests and the model self-test pass | `make test` |
 
 ## Known issues
 
-1. Hold timing is not reported by nextpnr-ecp5 0.11.1 for ECP5, so no hold
-   figure exists; the routed design has not been read for it.
-2. Seeds 1 and 3 of commit 92f7eb9 (and 1 and 2 of 14c5b33) were placed
-   and routed; a release needs the committed seed and three others, all
-   reported.  The link, capture and SPI changes after 92f7eb9 have not been
-   placed and routed.
-3. ADC capture takes 4,040 LUT4 per side against the estimate of 1,200, and
-   supervision 4,170 against 2,500.  The estimates are the requirement's and
-   were not used to cut the design.
+1. Hold is checked only by nextpnr-ecp5's own analysis after routing
+   (`flow/hold_check.sh`), with its clock-tree delays; it has not been
+   compared with the vendor's timing tools, which are out of scope.
+2. The core clock is limited by the register bus read from `reg_port`'s
+   address through the slave decode (about 11 to 15 ns of routing), and the
+   capture clocks by the training state logic (about ten LUT levels); the
+   lowest capture figure of the eight routed seeds is cap_l at 124.4 MHz
+   (seed 4 of 4cc242f), 3.7 % above its clock.
+3. ADC capture takes 6,444 LUT4 for both sides against the estimate of
+   2,400, and the sync, clock monitor and registers row 12,255 against
+   2,500, of which 7,809 are the core's counters and register block, which
+   the unit table attributes to that row.  The estimates are the
+   requirement's and were not used to cut the design.  The per-unit counts
+   come from a second synthesis with the hierarchy kept, and the unit
+   colours of the placement picture are assigned partly through nets.
 4. The arc of the alignment cut rests on the simulation models' delays and
    the routed crossing delays; it has not been measured on a board.
-5. The edge-clock placement of both ADC sides and the link relies on the
-   packing order of nextpnr-ecp5 0.11.1, which ignores placement
-   constraints on these cells; `flow/io_cells_check.py` fails every pack
-   whose assignment differs from the clock plan (`runs/ioring.md`).
-6. The USB FIFO budget and the on-chip LVDS termination rest on data sheet
-   figures marked [A] in `doc/pinout.rst`, not yet confirmed against the
-   current data sheet revisions, and neither has been measured on a board.
+5. nextpnr-ecp5 0.11.1 ignores placement attributes on ECLKSYNCB,
+   ECLKBRIDGECS and CLKDIVF, so the edge clocks of both ADC sides and the
+   link are where its packing order puts them; `flow/io_cells_check.py`
+   fails every pack whose assignment differs from the clock plan.
+6. The USB FIFO and SPI budgets and the on-chip LVDS termination rest on
+   data sheet figures marked [A] in `doc/pinout.rst`, which could not be
+   confirmed against the data sheets here; nothing has been measured on a
+   board.  The FPGA sends at most one USB byte every three host cycles
+   (20 MB/s), because with the strobes registered in their I/O cells an
+   earlier strobe could deliver a byte after one that the bridge refused.
 7. Two core rules are not in the bit-exact model because they depend on
    timing: requests are rejected while the event builder's output queue is
    full, and an event whose window expires before its grant is dropped and
-   counted (OVERRUN_COUNT).  Both act only when the link is stopped or held
-   in reset for a long time, and the records of that time then differ from
-   the model's.  A stop of more than about 34,000 samples also loses
-   markers, which are counted in MARKERS_LOST.  `petmodel check --counts`
+   counted (OVERRUN_COUNT).  A stop of more than about 34,000 samples also
+   loses markers, counted in MARKERS_LOST.  `petmodel check --counts`
    accounts for those records and markers with the counters, but compares
    the records of the affected segments only as an ordered subset of the
-   model's.
+   model's, so admission decisions there are unchecked.  That no record is
+   dropped with a lost marker rests on an argument, checked only through
+   the REQUEST_COUNT identity.
 8. The `reset_*` scenarios reset each domain alone at the pins, with these
-  gaps.  A sys reset is applied only through RESET_CONTROL, because the
-  specification enters it only by the mask handshake, so a short sys reset
-  at its synchronizer is not tested.  The capture B reset is short only,
-  and the sup reset is two oscillator cycles only.  A host reset in the
-  middle of a command or of a pending register access is not tested at
-  the top level.  For the capture, sys and link resets the access after
-  the release is a register access, sent at the first host clock edge
-  after the domain's first cycle; the ports behind those resets carry
-  traffic from their first cycle on.
-9. The full-length scenario `full_rated` matches the model, but the link
-   FIFO high-water mark and the reject count at the rated load are not yet
-   reported (review findings 9 and 10).
+   gaps.  A sys reset is applied only through RESET_CONTROL, because the
+   specification enters it only by the mask handshake.  The capture B reset
+   is short only, and the sup reset is two oscillator cycles only.  A host
+   reset in the middle of a command or of a pending register access is not
+   tested at the top level.  For the capture, sys and link resets the access
+   after the release is a register access sent at the first host clock edge
+   after the domain's first cycle.
+9. `full_rated` drives 275,000 pulses per second per channel, because a
+   pulse that lands on a disarmed channel gives no event; 252,939 events
+   per second per channel were admitted.  The link carried symbols inside
+   frames 74 % of the time, against the 54 % of Section 12 for full frames,
+   because frames held about 1.4 records.
 10. Line coverage counts the top-level scenarios and the host unit
-   testbench only, because the other unit testbenches run in Icarus.  The
-   trace capture, most counter clears and register reads, failed capture
-   training and the sync RESYNC path are not reached at the top level
-   (`runs/coverage_97d8fb4.md`).
+    testbench, because the other unit testbenches run in Icarus, which
+    records no coverage.
 11. With 3 counts of noise the model's fine time at 200 counts keeps an
     S-shaped bias over the fine phase of up to 0.51 ns per phase bin (mean
-    0.018 ns), and the quality figure grows with amplitude for clean pulses.
-    A pulse above 3,695 counts on a baseline of 400 clips at 4,095 and its
-    fine time comes out 2.8 ns early on average.
-12. The answers of `cdc_handshake_bus` (status RESET) and the register
-    port's answer under a core reset right after ACK are shown in the unit
-    testbenches; no top-level scenario forces a core reset in the first core
-    cycle after an answer.
-13. The SPI pins in their I/O registers and the ADC read-back path to
-    ADC_SPI_READ have not been placed and routed.  The USB SIWU# output is
-    held high, as the interface specification says.
+    0.018 ns).  A pulse above 3,695 counts on a baseline of 400 clips at
+    4,095 and its fine time comes out 2.8 ns early on average.
+12. A handshake bus built with RESET_DROPS still delivers a request that
+    reaches its destination only in the last two cycles of the destination's
+    reset.  The source may sample `src_reset` metastably when a destination
+    reset races the acknowledge; both values are then true.
+13. The USB SIWU# output is held high, as the interface specification says,
+    and status LED 2 (any sticky flag) has no test.
 14. The power-on reset comes from a counter that relies on the flop values
     loaded at configuration.
 15. The speed-bridge liveness runs are limited to two losses or resets; no
@@ -110,42 +115,55 @@ that each figure comes from.  Run records are in `runs/`.
 18. The reset configuration's library slots (0 and 1) read as zero after a
     core reset until written; no core unit case reproduces the undefined read
     that the `disturbances` scenario found, only that scenario covers it.
-19. Each planted fault whose line moves leaves the fault table, and
-    `tests/mutation/draw.py --redraw` draws one in its place.  The table
-    must be redrawn, committed and run again whenever a change of the
-    sources moves a drawn line.
-20. Markers are lost, and MARKERS_LOST counts them, only in the full-length
-    scenario `full_link_hold`, which holds the link for 1,875 us twice and
-    runs in `make full` only.  The CI scenario `link_hold` holds it for 100
-    and 300 us, which rejects and counts records but loses no marker.
+19. Each planted fault whose line moves must be redrawn
+    (`tests/mutation/draw.py --redraw`), committed and run again.  No row
+    lies in the capture unit (its testbench is too long for the step), in
+    files that only the top level reaches, or in the crossing bounds table,
+    which is read only on routed designs.  A fault inverting the reset test
+    of `core_dispatch.v`, planted by hand, survived: no core case in CI
+    reaches the guard at 24 queued groups or the lost-marker flag.
+20. Markers are lost, and MARKERS_LOST counts them, only in `full_link_hold`,
+    which holds the link for 1,875 us (150,000 ADC sample periods) twice; the
+    core processed about 60,000 samples in each hold, because the bridge
+    drops segments while the link is held.  The CI scenario `link_hold` holds
+    it for 100 and 300 us, which rejects and counts records but loses no
+    marker.
 21. A link reset can abort a frame whose /S/ has not reached the pins,
     because the framer works ahead of the wire (Section 7.5).  The checker
     passes over such records only at a break in the stream and only within
-    RECORDS_ABORTED (`--aborted`, Section 13.4.1).  Only
-    `full_reset_each_long` gives the checker that count.  The other
-    scenarios with link resets (`losses`, `full_reset_each_short`,
-    `full_reset_sup`) would report such a record as missing.
-22. The top-level reset scenarios need about 360 us of simulated time
-    before the first reset and about 190 us for each capture retraining.
-    On the shared machine, at a load of 20 to 30, `reset_host` took 559 s
-    (Icarus) and 661 s (Verilator) and `reset_core` 700 s and 610 s, which
-    is above the six minutes asked of a CI step.  The `full_reset_*`
-    scenarios took 787 s to 1,044 s and run only in `make full`.
-23. The netlist smoke test has been seen over the first 40 us of
-   `netlist_smoke` only; the whole run takes about 1.5 hours and has no
-   verdict yet.  The netlist run has no pad delays, because synthesis maps
-   the I/O buffers to TRELLIS_IO, whose model has none.
-24. The `regmap` scenario leaves out the following: a W1C write to a flag
-    that is set, counter saturation, a counter write in the cycle of an
-    increment, a SEG_LENGTH write while recording, an access in the first
-    cycle after a reset, and the middle entries of the per-channel arrays
-    during the held core reset.  At power-up it reads only word 3 of the
-    trace memory entries, because words 0 to 2 of an entry never written
-    are unknown and four-state simulation drives them onto the USB bus as X.
+    RECORDS_ABORTED (`--aborted`, Section 13.4.1), and only
+    `full_reset_each_long` gives it that count; `losses`,
+    `full_reset_each_short` and `full_reset_sup` would report such a record
+    as missing.  In `make full` of 4cc242f, `full_reset_each_short` failed in
+    Icarus on a frame cut at a link reset before the serializer change of
+    89e091d; at the final state the Icarus run still fails, because the checker discards the frame cut at the link reset as a link error (cut short by a control symbol) and reports its record missing although RECORDS_ABORTED counts it; it stays in as a listed miss, and the Verilator run passed at 4cc242f.
+22. Most top-level scenarios need 400 to 900 us of simulated time, and on
+    the shared machine each CI scenario took 6 to 17 minutes, above the six
+    minutes asked of a CI step; `make test` on a clean clone of 2a2f019 took 26.3 minutes.
+23. The netlist smoke test has no verdict.  Its Icarus build takes about
+    26 minutes and the simulation about 1.5 hours; the run on bffa1d1 had
+    reached about 110 us of the 500 us of `netlist_smoke` when this state was
+    committed.  The netlist run has no pad delays, because synthesis maps
+    the I/O buffers to TRELLIS_IO, whose model has none, and it checks no
+    capture stamps, because the netlist keeps too few of their names.
+24. The `regmap` scenario leaves out a W1C write to a flag that is set,
+    counter saturation, a counter write in the cycle of an increment, a
+    SEG_LENGTH write while recording, an access in the first cycle after a
+    reset, and the middle entries of the per-channel arrays during the held
+    core reset.  At power-up it reads only word 3 of the trace memory
+    entries, because words 0 to 2 of an entry never written are unknown.
+    ADC_SPI_COMMAND is left to `adc_config`, because its writes start SPI
+    transfers.
 25. The sync phase of the `sync_latency` scenario moves in steps of 1/8 of
-    a sys period within 3/8 of the sampling edge.  The testbench models no
-    setup or hold time of the sync input register, so the window edges
-    themselves are not exercised.
+    a sys period within 3/8 of the sampling edge, and the testbench models
+    no setup or hold time of the sync input register, so the window edges
+    are not exercised.
+26. Trace capture wraps its memory only in `full_trace_wrap`; there the
+    condition entry is the oldest entry, so the first-entry rule is not
+    exercised with earlier entries kept.  ACT entries without requests, the
+    engines-busy field and the BL field are not checked, and kind 2 is
+    tested with a burst on top of the rated load, because rejects do not
+    occur at the rated load alone.
 
 ## Layout
 
@@ -284,8 +302,9 @@ The targets below run outside CI.
 |-----------------|----------------------------------------------------------------------|
 | `make pnr`      | synthesis and one place-and-route run with the board constraints     |
 | `make full`     | place and route on four seeds side by side, Fmax per clock,          |
-|                 | utilization against the estimates, bitstreams, full-length runs,     |
-|                 | line coverage and the netlist smoke test                             |
+|                 | hold and crossing checks, worst paths, utilization per unit against  |
+|                 | the estimates, a placement picture by unit, bitstreams, full-length  |
+|                 | runs, line coverage and the netlist smoke test                       |
 | `make coverage` | line coverage of the RTL, about 40 minutes                           |
 | `make netlist`  | synthesis, netlist build and `netlist_smoke` on the netlist          |
 | `make model`    | model checking of the speed-bridge protocol                          |
