@@ -16,9 +16,15 @@ flow/ooc.sh timebase build/ooc/final/timebase
 flow/ooc.sh host_bridge build/ooc/final/host_bridge
 ```
 
-The state is commit a4752e8 with the changes described below, not yet
-committed.  The lane cells of the capture (DELAYF, IDDRX2F) are left out, as
-in the record "Capture fabric out of context".
+The changed units were run on the tree of commit 618b995, which holds the
+changes described below on top of a4752e8; the unchanged units on
+a4752e8.  The lane cells of the capture (DELAYF, IDDRX2F) are left out, as
+in the record "Capture fabric out of context".  Later commits changed the
+supervisor and the speed bridge (the handshake bus end report), the host
+bridge (USB pins in I/O cells) and the core channel (the delayed baseline,
+with which chip_core alone reached 93.6 MHz on seed 1 on top of a4752e8);
+these were not timed alone again on the final tree, whose whole-design
+figures are in `runs/pnr_b993655.md`.
 
 ## Results
 
@@ -26,11 +32,11 @@ The achieved Fmax of every unit is listed below.
 
 | Unit         | Clock      | Target MHz | Fmax MHz | State             |
 |--------------|------------|-----------:|---------:|-------------------|
-| chip_core    | core       | 71         | 114.27   | a4752e8 + changes |
-| link_tx      | core       | 71         | 120.73   | a4752e8 + changes |
-| link_tx      | link       | 160        | 192.31   | a4752e8 + changes |
-| capture_core | cap        | 160        | 169.69   | a4752e8 + changes |
-| capture_core | sys        | 107        | 193.05   | a4752e8 + changes |
+| chip_core    | core       | 71         | 114.27   | 618b995           |
+| link_tx      | core       | 71         | 120.73   | 618b995           |
+| link_tx      | link       | 160        | 192.31   | 618b995           |
+| capture_core | cap        | 160        | 169.69   | 618b995           |
+| capture_core | sys        | 107        | 193.05   | 618b995           |
 | speed_bridge | sys        | 107        | 164.91   | a4752e8           |
 | speed_bridge | core       | 71         | 139.90   | a4752e8           |
 | timebase     | sys        | 107        | 129.68   | a4752e8           |
