@@ -27,7 +27,7 @@ that each figure comes from.  Run records are in `runs/`.
 | Utilization | 35,709 TRELLIS_COMB, 27,757 FF, 127 DP16KD, 66 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in `runs/pnr_b993655.md` | commit b993655 |
 | Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | commits b993655 and 4cc242f |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (run 8) |
-| Out-of-context Fmax, a third above each clock | chip_core 114.3 MHz (71); link_tx 120.7 / 192.3 MHz (71 / 160); capture 169.7 / 193.1 MHz (160 / 107); speed bridge 164.9 / 139.9 MHz (107 / 71); timebase 129.7 MHz (107); host bridge 220.9 MHz (80); supervisor 86.5 MHz (34) | `runs/ooc_timing.md` |
+| Out-of-context Fmax, a third above each clock | chip_core 114.3 MHz (71); link_tx 120.7 / 192.3 MHz (71 / 160); capture 169.7 / 193.1 MHz (160 / 107); speed bridge 164.9 / 139.9 MHz (107 / 71); timebase 129.7 MHz (107); host bridge 220.9 MHz (80); supervisor 86.5 MHz (34); chip_core 93.6 MHz with the delayed baseline | commits 618b995 and a4752e8, `runs/ooc_timing.md`; the final tree was not timed alone |
 | Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_core, link_hold, regmap, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | commit 2a2f019, `.ci/run` (`make test`) on a clean clone with an empty HOME: 58 passed, 0 failed in 26.3 minutes on a machine shared with other runs |
 | Full-length runs | `full_rated`, `full_link_hold`, `full_trace_wrap`, `full_reset_each_long` and `full_reset_sup` pass in Icarus (FPGA set) and Verilator (behavioral set); `full_reset_each_short` passes in Verilator and fails in Icarus at a link reset that cuts a record frame, also at the final state (listed miss, known issue 21) | commit 4cc242f, `make full`, `runs/full_4cc242f.md` |
 | Rated load | 106 segments of 2,048 samples, 252,939 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 20 of 48, engines 80.8 % busy, link payload 174.0 Mb/s against 171 | commit 4cc242f, `full_rated` in Verilator |
