@@ -242,6 +242,7 @@ LinkDecode decode_link(const std::string& bits, bool allow_realign) {
 
     bool in_frame = false;
     Frame frame;
+    size_t first_fault = 0;
     std::vector<uint8_t> bytes;
     std::vector<size_t> byte_positions;
 
@@ -321,6 +322,7 @@ LinkDecode decode_link(const std::string& bits, bool allow_realign) {
 
         if (!fault.empty()) {
             if (in_frame) {
+                if (frame.problem.empty()) first_fault = position;
                 frame.problem = fault + at;
                 frame.good = false;
             } else if (allow_realign) {
@@ -375,10 +377,15 @@ LinkDecode decode_link(const std::string& bits, bool allow_realign) {
                 continue;
             }
             // Keep the whole items of a frame cut short by a reset.  More than 69
-            // bytes (type, eight records, CRC) cannot be a frame.
-            if (frame.problem.empty() && (same(symbol, symbol_idle) || same(symbol, symbol_start)) &&
-                bytes.size() <= 69) {
+            // bytes (type, eight records, CRC) cannot be a frame.  A reset that
+            // keeps the symbol grid leaves the cut symbol and the pattern as code
+            // or disparity errors, so with link resets allowed a fault within
+            // the margin before the comma is taken as the reset's.
+            const bool fault_in_cut = allow_realign && first_fault + margin > position;
+            if ((frame.problem.empty() || fault_in_cut) &&
+                (same(symbol, symbol_idle) || same(symbol, symbol_start)) && bytes.size() <= 69) {
                 keep_whole(position);
+                if (!frame.problem.empty()) result.breaks.push_back(position);
             }
             close("frame cut short by a control symbol" + at);
         }

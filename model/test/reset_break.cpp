@@ -53,7 +53,7 @@ int main(int argc, char** argv) {
         return 2;
     }
     const int words = std::atoi(argv[1]);
-    long cases = 0, unseen = 0, whole = 0, garbage = 0;
+    long cases = 0, unseen = 0, whole = 0, garbage = 0, discarded = 0;
 
     // cut between frames: idle, or the /S/ of the next frame leaving
     for (Symbol leaving : {symbol_idle, symbol_start}) {
@@ -101,6 +101,14 @@ int main(int argc, char** argv) {
                         std::printf("reset_break: no break, frame byte %02x, symbol %zu, %zu bits\n", value, symbol,
                                     cut);
                     }
+                    // a frame that ends in the cut must be taken as cut, not as a link error
+                    for (const auto& frame : link.frames)
+                        if (!frame.good && !frame.cut) {
+                            ++discarded;
+                            if (discarded <= 5)
+                                std::printf("reset_break: cut frame discarded (%s), byte %02x, symbol %zu, "
+                                            "%zu bits\n", frame.problem.c_str(), value, symbol, cut);
+                        }
                     // a cut frame may hold only the record sent whole before the cut
                     uint64_t sent = 0;
                     for (int b = 1; b <= 8; ++b) sent = sent << 8 | covered[b];
@@ -121,7 +129,7 @@ int main(int argc, char** argv) {
     }
 
     std::printf("reset_break: %d words of 0101, %ld cuts, %ld without a break, %ld cut frames taken whole, "
-                "%ld with a record not sent\n",
-                words, cases, unseen, whole, garbage);
-    return unseen == 0 && whole == 0 && garbage == 0 ? 0 : 1;
+                "%ld with a record not sent, %ld discarded as link errors\n",
+                words, cases, unseen, whole, garbage, discarded);
+    return unseen == 0 && whole == 0 && garbage == 0 && discarded == 0 ? 0 : 1;
 }
