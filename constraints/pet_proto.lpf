@@ -165,3 +165,16 @@ IOBUF  PORT "usb_siwu_n"       IO_TYPE=LVCMOS33;
 FREQUENCY NET "clk_cap_l"      120 MHZ;
 FREQUENCY NET "clk_cap_r"      120 MHZ;
 FREQUENCY NET "clk_link"       120 MHZ;
+
+# ---- edge clock cells, banks 7, 6, 2 and 3 ----------------------------------
+# nextpnr-ecp5 keeps these sites as LOC attributes but places the cells by
+# its own packing order, so flow/io_cells_check.py fails every packed design
+# whose cell is not on its site here.
+LOCATE COMP "u_io_ring.u_bridge_a"   SITE "X0/Y46/ECLKBRIDGECS1";
+LOCATE COMP "u_io_ring.u_eclk_a"     SITE "X0/Y46/BRGECLKSYNC1";
+LOCATE COMP "u_io_ring.u_div_a"      SITE "X0/Y46/CLKDIV1";
+LOCATE COMP "u_io_ring.u_bridge_b"   SITE "X126/Y46/ECLKBRIDGECS0";
+LOCATE COMP "u_io_ring.u_eclk_b"     SITE "X126/Y46/BRGECLKSYNC0";
+LOCATE COMP "u_io_ring.u_div_b"      SITE "X126/Y46/CLKDIV0";
+LOCATE COMP "u_io_ring.u_eclk_link"  SITE "X126/Y46/ECLKSYNC1_BK2";
+LOCATE COMP "u_io_ring.u_div_link"   SITE "X126/Y46/CLKDIV1";

@@ -63,8 +63,15 @@ Edge clocks
 Each side of the die has two edge clocks per bank and one ECLKBRIDGECS.
 nextpnr sends a bridged clock on ECLK0 on the right side and on ECLK1 on the
 left side, and CLKDIVF index n takes only ECLKn.  The assignment below
-follows from that.  nextpnr ignores placement constraints on these cells, so
-``flow/io_cells_check.py`` holds every packed design against this table.
+follows from that.  The board LPF locates each ECLKBRIDGECS, ECLKSYNCB and
+CLKDIVF on its site.  nextpnr-ecp5 0.11.1 keeps these sites as attributes but
+places the cells by its packing order, so ``flow/io_cells_check.py`` fails
+every packed design in which a cell is off its LPF site or a promotion
+differs from this table.  Only the link clock depends on that order, because
+the other two are held to their edge clock by the bridge.  Taken first, the
+link clock would occupy ECLK0 of bank 2, which ADC B must have, and the pack
+would fail, so a netlist change can break the pack but cannot move the edge
+clocks.
 
 =========  ==========  =====================  ===============================
 Bank       ECLK0       ECLK1                  CLKDIVF

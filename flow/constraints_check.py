@@ -48,6 +48,10 @@ LVDS_OUTPUT_BANKS = {2, 3, 6, 7}
 TERMINATION_BANKS = {2, 3, 6, 7}
 TERMINATION = "100"
 
+# edge clock cells located by site, which flow/io_cells_check.py holds
+EDGE_SITE = r"ECLKBRIDGECS\d|BRGECLKSYNC\d|ECLKSYNC\d_BK\d|CLKDIV\d"
+CELL_SITES = {}
+
 # board clock port, clock domain of the specification's clock table
 CLOCK_PORTS = {
     "sys_clk":    "sys",
@@ -197,6 +201,14 @@ def parse_lpf(path):
         where = f"{path.name} line {first}"
 
         match = re.fullmatch(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"', body)
+        if match and re.fullmatch(r"X\d+/Y\d+/\w+", match.group(2)):
+            cell, site = match.groups()
+            if not re.fullmatch(EDGE_SITE, site.split("/")[-1]):
+                error(f"{where}: {cell} located on {site}, which is no edge clock site")
+            if cell in CELL_SITES:
+                error(f"{where}: second LOCATE for {cell}")
+            CELL_SITES[cell] = (site, first)
+            continue
         if match:
             port, site = match.groups()
             if port in locate:
@@ -434,6 +446,7 @@ def main():
     print(f"ports: {len(ports)} port bits from {source}")
 
     locate, iobuf, frequency_port, frequency_net = parse_lpf(arguments.lpf)
+    print(f"cells: {len(CELL_SITES)} edge clock cells located on sites (held by flow/io_cells_check.py)")
     print(f"lpf:   {len(locate)} LOCATE, {len(iobuf)} IOBUF, "
           f"{len(frequency_port)} FREQUENCY PORT, {len(frequency_net)} FREQUENCY NET")
 

@@ -33,6 +33,8 @@ USB_CELLS.update({port: {"OUTREG.OUTREGMODE": "FF", "OUTREG.REGSET": "SET"}
 # source named in the clock plan: edge clock net of io_ring
 SOURCES = {"ADC A": "eclk_a", "ADC B": "eclk_b", "PLL_CORE": "eclk_link"}
 
+EDGE_CELLS = ("ECLKBRIDGECS", "ECLKSYNCB", "CLKDIVF")
+
 errors = []
 
 
@@ -201,6 +203,22 @@ def main():
                   f"clock plan {wanted or 'unused'}")
     print(f"eclk:  {len(promoted)} edge clock promotions and {len(placed)} CLKDIVF checked "
           f"against the clock plan")
+
+    # ---- edge clock cells on their LPF sites -------------------------------
+    located = 0
+    for name, cell in sorted(cells.items()):
+        if cell["type"] not in EDGE_CELLS:
+            continue
+        site = cell.get("attributes", {}).get("LOC")
+        if site is None:
+            error(f"{name}: {cell['type']} without a LOCATE in the LPF")
+        elif bel_of(cell) != site:
+            error(f"{name}: {cell['type']} at {bel_of(cell)}, LPF site {site}")
+        else:
+            located += 1
+    if located == 0:
+        error("no edge clock cell in the packed netlist")
+    print(f"sites: {located} edge clock cells on their LPF sites")
 
     if errors:
         print(f"io_cells_check: {len(errors)} errors")

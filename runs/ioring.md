@@ -150,6 +150,43 @@ Info: Promoted 'u_io_ring.eclk_link' to bank 2 ECLK1.
 
 `ioring.png` is the placement of run 8.
 
+## Run 9: LPF LOCATE on the edge clock cells
+
+A second way to fix the sites was tried on the synthesized I/O ring of run 8:
+`LOCATE COMP` statements in a copy of the board LPF with the right side
+swapped as in run 7, then `nextpnr-ecp5 --pack-only`.  The packer accepted
+them without a warning, kept each site as a LOC attribute and placed the
+cells by its packing order again:
+
+```
+CLKDIVF   u_io_ring.u_div_link   X126/Y46/CLKDIV1       LOC CLKDIV0
+CLKDIVF   u_io_ring.u_div_b      X126/Y46/CLKDIV0       LOC CLKDIV1
+ECLKSYNCB u_io_ring.u_eclk_link  X126/Y46/ECLKSYNC1_BK2 LOC ECLKSYNC0_BK2
+```
+
+The packer sets the edge clock of a bridged clock from the bridge's side
+(ECLK0 on the right, ECLK1 on the left), so ADC A and ADC B cannot move.  The
+link clock takes the first free edge clock of bank 2 in packing order.  Run 1
+shows the other order: the link took ECLK0 and the pack stopped.  The
+dividers and the link ECLKSYNCB follow their edge clock.  A netlist change
+can therefore break the pack but not move an edge clock.
+
+Fix: the board LPF now locates all eight cells on the sites of the clock
+plan, and `flow/io_cells_check.py` fails a packed design in which a cell is
+off its LPF site or has no LOCATE.  On this run it passed
+(`sites: 8 edge clock cells on their LPF sites`); with the two right-side
+CLKDIVF sites swapped in the LPF it failed:
+
+```
+FAIL  u_io_ring.u_div_b: CLKDIVF at X126/Y46/CLKDIV0, LPF site X126/Y46/CLKDIV1
+FAIL  u_io_ring.u_div_link: CLKDIVF at X126/Y46/CLKDIV1, LPF site X126/Y46/CLKDIV0
+io_cells_check: 2 errors
+```
+
+`flow/constraints_check.py` accepts a LOCATE on a site only for an edge clock
+site; a planted `CLKDIVX` site failed it.  The placement itself is still the
+packer's: no constraint that nextpnr-ecp5 0.11.1 reads can move these cells.
+
 ## Not checked
 
 * No bitstream was loaded on a board.  The edge clock insertion delays and
