@@ -58,10 +58,17 @@ that each figure comes from.  Run records are in `runs/`.
    colours of the placement picture are assigned partly through nets.
 4. The arc of the alignment cut rests on the simulation models' delays and
    the routed crossing delays; it has not been measured on a board.
-5. nextpnr-ecp5 0.11.1 ignores placement attributes on ECLKSYNCB,
-   ECLKBRIDGECS and CLKDIVF, so the edge clocks of both ADC sides and the
-   link are where its packing order puts them; `flow/io_cells_check.py`
-   fails every pack whose assignment differs from the clock plan.
+5. The edge clock cells (ECLKBRIDGECS, ECLKSYNCB, CLKDIVF) are not placed
+   by a constraint that nextpnr acts on.  Three
+   ways were tried on the I/O ring with nextpnr-ecp5 0.11.1: BEL attributes
+   in the netlist (run 7 of `runs/ioring.md`), LOCATE statements in the LPF
+   (run 9), and the order in which the packer meets the cells (run 1).  The
+   packer overwrites the first two and places the cells by the bridge side
+   and its packing order.  The board LPF now locates all eight cells, and
+   `flow/io_cells_check.py` fails every pack (CI step `pack`, commit 5cc9704)
+   in which a cell is off its LPF site.  Only the link clock depends on the
+   packing order, and the other order stops the pack, so a netlist change
+   cannot move an edge clock unseen.
 6. The USB FIFO and SPI budgets and the on-chip LVDS termination rest on
    data sheet figures marked [A] in `doc/pinout.rst`, which could not be
    confirmed against the data sheets here; nothing has been measured on a
@@ -134,9 +141,10 @@ that each figure comes from.  Run records are in `runs/`.
     RECORDS_ABORTED (`--aborted`, Section 13.4.1), and only
     `full_reset_each_long` gives it that count; `losses`,
     `full_reset_each_short` and `full_reset_sup` would report such a record
-    as missing.  In `make full` of 4cc242f, `full_reset_each_short` failed in
-    Icarus on a frame cut at a link reset before the serializer change of
-    89e091d; at the final state the Icarus run still fails, because the checker discards the frame cut at the link reset as a link error (cut short by a control symbol) and reports its record missing although RECORDS_ABORTED counts it; it stays in as a listed miss, and the Verilator run passed at 4cc242f.
+    as missing.  A reset that cuts a frame on the wire is taken as a cut
+    frame also where the symbol grid survives it (commit 3b61d09); before,
+    such a frame was discarded as a link error, which failed the Icarus run
+    of `full_reset_each_short` in `make full` of 4cc242f and 55763d3.
 22. Most top-level scenarios need 400 to 900 us of simulated time, and on
     the shared machine each CI scenario took 6 to 17 minutes, above the six
     minutes asked of a CI step; `make test` on a clean clone of 2a2f019 took 26.3 minutes.

@@ -76,3 +76,50 @@ by these two runs.  The simulations took 501 s (Icarus) and 695 s
 pass in Icarus with the FPGA set after the serializer change, and the link
 unit test passes on seeds 1 and 2.  Not checked: the b5ca02e state in
 Verilator, and the other scenarios after the serializer change.
+
+## A reset that keeps the symbol grid
+
+`make full` of 55763d3 failed `full_reset_each_short` in Icarus (FPGA set)
+again, and the Verilator run passed:
+
+```
+check: frame at bit 363757 discarded: frame cut short by a control symbol at bit 363817
+check: segment 39 (time 60432) record 0: link 700ec323c2244760, model 100ec32b05630a78
+counter_check: RECORDS_ABORTED read 1, expected 0 (skipped) FAIL
+```
+
+The link reset cut a record frame four bytes after its /S/.  Two bits of
+the cut symbol and the eight bits of 0101 filled one symbol slot exactly,
+so the next K28.5 arrived on the old symbol grid and no realignment was
+seen:
+
+```
+363757 0010010111   /S/
+363767 0100110101   frame bytes
+  ...
+363807 1101010101   two bits of the cut symbol, then the reset pattern
+363817 0011111010   K28.5 from negative disparity after the release
+```
+
+The slot at 363807 decoded as a fault, and the decoder kept the whole items
+of a cut frame only when the frame had no fault, so the frame was discarded
+as a link error and its aborted record counted as missing.  The
+`reset_break` self-test did not see it, because it counted a discarded frame
+as a break seen.
+
+Fix (commit 3b61d09): with link resets allowed, a fault that lies within the
+18-bit margin before the comma is taken as the reset's, the frame is kept as
+cut with the bytes that end before the margin, and a break is recorded.
+`reset_break` now also counts frames discarded as link errors and fails on
+any:
+
+| Decoder         | Cuts   | No break seen | Discarded as link errors |
+|-----------------|--------|---------------|--------------------------|
+| before 3b61d09  | 35,860 | 0             | 3,841                    |
+| 3b61d09         | 35,860 | 0             | 0                        |
+
+At 3b61d09 the Icarus run of `full_reset_each_short` passed in 2,028 s of
+simulation: 55 segments, 102 records, 0 mismatches, one record skipped at
+the cut frame against RECORDS_ABORTED 1.  The other scenarios that use
+`--cut-frames` were not run again on the new decoder in full length; the CI
+scenarios run in `make test`.

@@ -23,8 +23,8 @@ in the record "Capture fabric out of context".  Later commits changed the
 supervisor and the speed bridge (the handshake bus end report), the host
 bridge (USB pins in I/O cells) and the core channel (the delayed baseline,
 with which chip_core alone reached 93.6 MHz on seed 1 on top of a4752e8);
-these were not timed alone again on the final tree, whose whole-design
-figures are in `runs/pnr_b993655.md`.
+all seven units were timed alone again on the tree of commit 55763d3, whose
+RTL is that of b993655 (section "Final tree" below).
 
 ## Results
 
@@ -50,6 +50,45 @@ and host are the stages of its reset synchronizers, flop to flop without
 logic (above 1,200 MHz).  capture_core has
 no path that starts and ends on sys90.  speed_bridge, timebase, host_bridge
 and supervisor have no change in this record.
+
+## Final tree
+
+The seven units were run again on a clean clone of commit 55763d3 with
+`flow/ooc.sh all build/ooc/final 3`, three at a time on a machine shared
+with other runs.  The RTL of that commit is the RTL of b993655, whose
+whole-design runs are in `runs/pnr_b993655.md`.
+
+| Unit         | Clock | Target MHz | Fmax MHz | TRELLIS_COMB   | FF     | DP16KD | MULT18 |
+|--------------|-------|-----------:|---------:|---------------:|-------:|-------:|-------:|
+| chip_core    | core  | 71         | 106.95   | 21,420         | 19,647 | 59     | 66     |
+| link_tx      | core  | 71         | 114.57   | 1,387          | 770    | 4      | 0      |
+| link_tx      | link  | 160        | 204.71   |                |        |        |        |
+| capture_core | cap   | 160        | 169.69   | 3,584          | 1,666  | 0      | 0      |
+| capture_core | sys   | 107        | 193.05   |                |        |        |        |
+| speed_bridge | sys   | 107        | 164.45   | 931            | 809    | 48     | 0      |
+| speed_bridge | core  | 71         | 135.45   |                |        |        |        |
+| timebase     | sys   | 107        | 129.68   | 883            | 257    | 0      | 0      |
+| host_bridge  | host  | 80         | 227.74   | 347            | 224    | 0      | 0      |
+| supervisor   | sup   | 34         | 88.17    | 3,389          | 2,032  | 0      | 0      |
+| supervisor   | core  | 71         | 171.29   |                |        |        |        |
+| supervisor   | sys   | 107        | 224.82   |                |        |        |        |
+
+Every unit meets its target, and no block RAM output reaches its own ports
+through logic alone.  chip_core went from 114.27 MHz (618b995) to 106.95 MHz
+with the delayed baseline and the later handshake changes.  Its worst path
+now runs from the dispatcher's group queue output through the head-marker
+compare, two carry chains and a wide multiplexer to the token register
+(9.35 ns, 35 logic levels, 3.64 ns of cell delay):
+
+```
+posedge clk: 9.35 ns, 35 logic levels, 3.64 ns cell delay
+  from dispatch.group_queue.rd_data_TRELLIS_FF_Q_128.Q
+  to   dispatch.token_data_TRELLIS_FF_Q_5.DI
+```
+
+capture_core gave the same figures as at 618b995, because its RTL has not
+changed since.  Units of two clocks have their cell counts in their first
+row.
 
 ## Changes
 
