@@ -42,6 +42,7 @@ main() {
     done
     for seed in "${seeds[@]}"; do
         steps+=("full-pnr-seed$seed" "full-timing-seed$seed" "full-cdc-seed$seed" "full-hold-seed$seed"
+                "full-iocells-seed$seed"
                 "full-paths-seed$seed"
                 "full-placement-seed$seed")
     done
@@ -128,6 +129,7 @@ main() {
             flow/report.py --require "$clocks" --json-out "$dir/timing.json" "$dir/report.json"
         flow/step.sh "$logs" "full-cdc-seed$seed" 300 flow/cdc_report.py "$dir/pnr.log"
         flow/step.sh "$logs" "full-hold-seed$seed" 300 flow/hold_check.sh log "$dir/pnr.log"
+        flow/step.sh "$logs" "full-iocells-seed$seed" 300 flow/io_cells_check.py "$dir/routed.json" "$dir/pnr.log"
         flow/step.sh "$logs" "full-paths-seed$seed" 300 \
             flow/worst_paths.py --clocks core,cap_l,cap_r --json-out "$dir/paths.json" "$dir/report.json"
         flow/step.sh "$logs" "full-placement-seed$seed" 600 \
