@@ -193,7 +193,10 @@ CONFIG_COMMIT with a commit pending          refused
 Library write to a slot in use               refused
 Trace memory read while armed                refused
 SEG_LENGTH write while recording             accepted; taken when the next segment opens
-Counter write and increment in one cycle     the counter is cleared and the increment is lost
+Counter write and increment in one cycle     the counter is cleared and the increment is lost.  The cycle
+                                             is the core cycle of the write on the register bus
+                                             (``rbus_valid``).  The counters of the core block also lose
+                                             an increment in the answer cycle.
 FLAGS write-one-to-clear and a new flag in   the flag stays set
 one cycle
 SYNC_ARM and a sync check on one pulse       the load wins and no check is made

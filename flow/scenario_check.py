@@ -83,9 +83,14 @@ def main():
     errors = []
     commits, loaded, lengths = [], {}, []
     recording, length = False, 2048
+    # tracked addresses whose last write was held and may not have been done
+    unknown = set()
 
     def write(address, data, where):
         nonlocal shadow, recording, length
+        if address in (CONFIG_COMMIT, CONTROL) and unknown:
+            errors.append(f"{where}: held writes to {sorted(unknown)} were never written again")
+        unknown.discard(address)
         if THRESHOLD_BASE <= address < THRESHOLD_BASE + CHANNELS:
             shadow["thr"][address - THRESHOLD_BASE] = data & 0x1FFF
             shadow["rearm"][address - THRESHOLD_BASE] = (data >> 16) & 0x1FFF
@@ -142,9 +147,11 @@ def main():
                         write(address + step, int(word, 16), where)
         elif command == "write_word" and tracked(int(words[1], 16)):
             errors.append(f"{where}: write_word to a register of the configuration")
+        elif command == "write_held" and tracked(int(words[1], 16)):
+            unknown.add(int(words[1], 16))
         elif command not in ("read", "read_burst", "read_fixed", "show", "send", "receive", "discard", "wait_cycles",
                              "wait_status", "event", "log", "report", "trace_dump",
-                             "wait_mark", "write_word", "read_if_done"):
+                             "wait_mark", "write_word", "read_if_done", "write_held", "read_word"):
             errors.append(f"{where}: unknown command '{command}'")
         expect = "0"
 
@@ -155,6 +162,8 @@ def main():
         errors.append(f"SEG_LENGTH written as {sorted(set(lengths))}, seglen {seglen} in {config_path}")
     if not lengths and seglen != 2048:
         errors.append(f"SEG_LENGTH keeps 2048, seglen {seglen} in {config_path}")
+    if unknown:
+        errors.append(f"held writes to {sorted(unknown)} were never written again")
     if not commits:
         errors.append(f"{script} commits no configuration")
 

@@ -148,6 +148,17 @@ expect fail trace_no_file       'cannot read'                            check_t
 expect pass scenario_any_free   ''                                       flow/scenario_check.py "$work/host_any_free.cmd" $top/config
 expect fail scenario_any_thr    'leaves the configuration unknown'       flow/scenario_check.py "$work/host_any_threshold.cmd" $top/config
 
+# register-map scripts, a wrong counter rule, a held write left unknown and
+# events raised out of order
+sed 's/cleared and the increment is lost/cleared and the increment counts/' doc/interface.rst > "$work/interface_counter.rst"
+{ cat $top/host.cmd; printf 'expect_status any\nwrite_held 0100 003c0078 11 1\n'; } > "$work/host_held.cmd"
+cp -r $cases/top/regmap_timed "$work/regmap_swapped"
+printf '1 0 preload_counters 0\n2 0 frame_error_a 8\n3 0 counter_write 4\n' > "$work/regmap_swapped/events"
+expect pass regmap_scripts      ''                                       python3 -m pytest -q -p no:cacheprovider tests/flow
+expect fail regmap_counter_rule "is not 'the increment is lost'"         flow/regmap_script.py $cases/top/regmap_timed "$work/interface_counter.rst"
+expect fail scenario_held       'never written again'                    flow/scenario_check.py "$work/host_held.cmd" $top/config
+expect fail regmap_event_order  'in this order'                          flow/regmap_script.py "$work/regmap_swapped"
+
 # counters read over USB against the testbench and the checker
 counters=$cases/counters
 rules="SEGMENTS_DROPPED=tb SEGMENTS_REPLAYED=tb RECORDS_SENT=records MARKERS_SENT=segments RECORDS_ABORTED=skipped"

@@ -130,6 +130,8 @@ module tb_top #(
     //                     of the next RESET_CONTROL write with the core bit
     //   core_reset US     hold the core reset request for US microseconds
     //   sync_phase N      sync pulse N eighths of a period late
+    //   preload_counters 0, counter_write N, first_access N
+    //                     register map events of N attempts, in tb_regmap
     wire           usb_clk;
     reg [8*32-1:0]  event_name;
     real           event_delay, event_value;
@@ -172,7 +174,7 @@ module tb_top #(
                                  event_name != "frame_error_b" && event_name != "drift_a" && event_name != "drift_b" &&
                                  event_name != "link_reset" && event_name != "fifo_refuse" &&
                                  event_name != "core_reset" && event_name != "sync_phase" &&
-                                 !u_resets.handles(event_name)) begin
+                                 !u_resets.handles(event_name) && !u_regmap.handles(event_name)) begin
                         $fatal(1, "tb: unknown event %0s in %0s", event_name, events_file);
                     end else begin
                         event_triggers[event_count] = event_trigger;
@@ -216,6 +218,8 @@ module tb_top #(
                 u_adc_b.frame_error_count = $rtoi(event_value);
             end else if (u_resets.handles(event_name)) begin
                 u_resets.apply(event_name, event_value);
+            end else if (u_regmap.handles(event_name)) begin
+                u_regmap.apply(event_name, event_value);
             end else if (event_name == "drift_a") begin
                 u_adc_a.drift_per_us = event_value;
 `ifndef NETLIST
@@ -462,6 +466,8 @@ module tb_top #(
     tb_resets u_resets ();
 `endif
 
+    tb_regmap u_regmap ();
+
     // ========================================================================
     // Load monitor
     // ========================================================================
@@ -525,6 +531,7 @@ module tb_top #(
 `endif
         u_spi.finish;
         u_resets.report;
+        u_regmap.report;
 `ifndef NETLIST
         u_sync_monitor.finish;
 `endif

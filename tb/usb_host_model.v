@@ -32,6 +32,11 @@
 //   read_if_done ADDR DONE NOT [MASK]
 //                                 single read that must give DONE if the
 //                                 last single write ended OK, NOT if RESET
+//   write_held ADDR DATA N COUNT  single write whose last byte waits until
+//                                 marks[N] reaches COUNT; holding is set
+//                                 while it waits
+//   read_word ADDR N [MASK]       single read compared with tb_words[N] as it
+//                                 stands when the answer has arrived
 //   log TEXT                      prints TEXT
 //   trace_dump LABEL              appends LABEL, TRACE_CONDITION to
 //                                 TRACE_STATUS and every written trace
@@ -73,6 +78,7 @@ module usb_host_model #(
     integer    marks    [0:15];
     reg [31:0] tb_words [0:3];
     integer    mark_index;
+    reg        holding = 1'b0;
     initial for (mark_index = 0; mark_index < 16; mark_index = mark_index + 1) begin
         marks[mark_index] = 0;
         if (mark_index < 4) tb_words[mark_index] = 32'd0;
@@ -682,6 +688,47 @@ module usb_host_model #(
                             if (parse_ok) begin
                                 words[0] = tb_words[value];
                                 write_command(8'h57, addr[15:0], 1);
+                            end
+                        end else if (name == "write_held" && tokens == 5) begin
+                            addr       = token_hex(1);
+                            words[0]   = token_hex(2);
+                            value      = token_decimal(3);
+                            mark_start = token_decimal(4);
+                            if (parse_ok && value < 16) begin
+                                send_header(8'h57, addr[15:0], 16'd1);
+                                send_byte(words[0][31:24]);
+                                send_byte(words[0][23:16]);
+                                send_byte(words[0][15:8]);
+                                holding = 1'b1;
+                                start   = cycle;
+                                while (marks[value] < mark_start && cycle - start < TIMEOUT_CYCLES)
+                                    @(posedge usb_clk);
+                                holding = 1'b0;
+                                if (marks[value] < mark_start) fail_line("write_held timed out");
+                                send_byte(words[0][7:0]);
+                                receive_trailer(1);
+                                write_addr[write_count % 4096]   = addr[15:0];
+                                write_data[write_count % 4096]   = words[0];
+                                write_status[write_count % 4096] = last_status;
+                                write_time[write_count % 4096]   = $realtime;
+                                write_count = write_count + 1;
+                            end else begin
+                                parse_ok = 1'b0;
+                            end
+                        end else if (name == "read_word" && (tokens == 3 || tokens == 4)) begin
+                            addr  = token_hex(1);
+                            value = token_decimal(2);
+                            mask  = (tokens == 4) ? token_hex(3) : 32'hFFFFFFFF;
+                            if (value > 3) parse_ok = 1'b0;
+                            if (parse_ok) begin
+                                // the word is taken once the answer is in, so the
+                                // testbench can set it when the register is read
+                                send_header(8'h52, addr[15:0], 16'd1);
+                                start = cycle;
+                                while ((from_tail - from_head + QUEUE) % QUEUE < 8 && cycle - start < TIMEOUT_CYCLES)
+                                    @(posedge usb_clk);
+                                expects[0] = tb_words[value];
+                                receive_read(1, mask);
                             end
                         end else if (name == "read_if_done" && (tokens == 4 || tokens == 5)) begin
                             addr    = token_hex(1);
