@@ -263,7 +263,9 @@ fail before its fix.
        ``petmodel check --counts`` accounts for every segment and record
        against the counters (Section 13).
      - Scenarios ``link_hold`` and ``full_link_hold`` with the accounting
-       check; model self-test cases that must fail on a wrong count.
+       check; core unit case ``marker_loss``, which loses markers behind the
+       guard at 24 groups; model self-test cases that must fail on a wrong
+       count.
    * - 20
      - Medium
      - Leading-edge samples below the threshold enter the baseline, so a

@@ -241,10 +241,11 @@ k      A(k)    A(k) - (k - 1)
 
 Admission keeps a guard at the full depth.  It rejects every request while
 24 or more groups are in the queue memory.  The guard acts 5 cycles late,
-and one marker may follow, so the memory never holds more than 30 groups.
-The guard lies above the bound of 21, so it never acts on legal input, and
-the testbench fails if it does.  The deepest fill measured is 9 groups, with
-8 channels triggered at once and the other 8 on the following samples.
+and one marker may follow, so the memory never holds more than 30 groups
+with events.  The guard lies above the bound of 21, so it never acts on
+legal input while the link takes frames, and the testbench fails if it
+does.  The deepest fill measured is 9 groups, with 8 channels triggered at
+once and the other 8 on the following samples.
 
 The event queue holds at most the events that BL counts plus the markers of
 their wait, far below 512 entries.  The deepest fill measured is 47 entries

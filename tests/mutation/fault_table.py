@@ -23,17 +23,19 @@ CONSTRAINTS_CHECK = "flow/constraints_check.py"
 TOP_SIMULATION = "flow/top_sim.sh icarus fpga smoke"
 SYNTHESIS_PACK = "flow/synth.sh + flow/pack.sh"
 
-# unit testbench of each RTL file, after the hierarchy of the unit interfaces
+# Unit testbench of each RTL file, after the hierarchy of the unit interfaces.
+# The capture unit runs its short set, because the whole set is too long for
+# the step.
 UNIT_OWNERS = [
-    ("tb/unit/core/run.sh",         ("rtl/chip/chip_core.v", "rtl/chip/core_*.v")),
-    ("tb/unit/link/run.sh",         ("rtl/chip/link_*.v", "rtl/common/cdc_gray_fifo.v")),
-    ("tb/unit/host/run.sh",         ("rtl/proto/host_bridge.v", "rtl/chip/reg_port.v",
-                                     "rtl/chip/trace_capture.v")),
-    ("tb/unit/supervisor/run.sh",   ("rtl/chip/timebase.v", "rtl/chip/supervisor.v", "rtl/chip/sup_*.v",
-                                     "rtl/common/cdc_handshake_bus.v", "rtl/common/reset_sync.v")),
-    ("tb/unit/capture/run.sh",      ("rtl/proto/adc_capture.v", "rtl/proto/capture_*.v", "rtl/proto/io_ring.v")),
-    ("tb/unit/spi/run.sh",          ("rtl/proto/adc_spi.v", "rtl/proto/adc_spi_registers.v")),
-    ("tb/unit/speed_bridge/run.sh", ("rtl/proto/speed_bridge*.v", "rtl/proto/bridge_*.v")),
+    ("tb/unit/core/run.sh",          ("rtl/chip/chip_core.v", "rtl/chip/core_*.v")),
+    ("tb/unit/link/run.sh",          ("rtl/chip/link_*.v", "rtl/common/cdc_gray_fifo.v")),
+    ("tb/unit/host/run.sh",          ("rtl/proto/host_bridge.v", "rtl/chip/reg_port.v",
+                                      "rtl/chip/trace_capture.v")),
+    ("tb/unit/supervisor/run.sh",    ("rtl/chip/timebase.v", "rtl/chip/supervisor.v", "rtl/chip/sup_*.v",
+                                      "rtl/common/cdc_handshake_bus.v", "rtl/common/reset_sync.v")),
+    ("tb/unit/capture/run.sh short", ("rtl/proto/adc_capture.v", "rtl/proto/capture_*.v", "rtl/proto/io_ring.v")),
+    ("tb/unit/spi/run.sh",           ("rtl/proto/adc_spi.v", "rtl/proto/adc_spi_registers.v")),
+    ("tb/unit/speed_bridge/run.sh",  ("rtl/proto/speed_bridge*.v", "rtl/proto/bridge_*.v")),
 ]
 
 # Every whole-table run must catch this many rows, with at least one in each
@@ -160,7 +162,8 @@ def check_of(relative, root=ROOT):
     for script in unit_scripts(root):
         patterns = set(UNIT_FILE.findall(script.read_text()))
         if any(fnmatch.fnmatchcase(relative, pattern) for pattern in patterns):
-            owners.append(str(script.relative_to(root)))
+            name = str(script.relative_to(root))
+            owners.append(next((check for check, _ in UNIT_OWNERS if check.split()[0] == name), name))
     # a file of several units or of none is caught at the top level
     return owners[0] if len(owners) == 1 else TOP_SIMULATION
 
@@ -185,4 +188,4 @@ def check_present(check, root=ROOT):
         return (root / "flow" / "top_sim.sh").exists() and (root / "tests/cases/top/smoke/scenario").exists()
     if check == SYNTHESIS_PACK:
         return (root / "flow" / "synth.sh").exists() and (root / "flow" / "pack.sh").exists()
-    return (root / check).exists()
+    return (root / check.split()[0]).exists()

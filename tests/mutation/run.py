@@ -66,8 +66,8 @@ def check_command(check):
     if check == fault_table.SYNTHESIS_PACK:
         return ["bash", "-c", "flow/synth.sh build/top/synth "
                               "&& flow/pack.sh build/top/synth/pet_proto_top.json build/top/pack"]
-    if re.fullmatch(r"tb/unit/\w+/run\.sh", check):
-        return ["bash", check]
+    if re.fullmatch(r"tb/unit/\w+/run\.sh( \w+)*", check):
+        return ["bash"] + check.split()
     return None
 
 
@@ -82,9 +82,12 @@ def gate_command(relative):
     return None
 
 
-def execute(command, directory, log, limit):
+def execute(command, directory, log, limit, stop_at_failure=False):
     """Exit status, or None on a time-out; the whole process group is ended."""
     environment = dict(os.environ, TMPDIR="/tmp")
+    # a planted fault needs one failure, so its unit stops at the first
+    if stop_at_failure:
+        environment["UNIT_STOP_AT_FAILURE"] = "1"
     with open(log, "w") as handle:
         process = subprocess.Popen(command, cwd=directory, stdin=subprocess.DEVNULL, stdout=handle,
                                    stderr=subprocess.STDOUT, env=environment, start_new_session=True)
@@ -179,7 +182,7 @@ def run_row(row, files):
     if not fault_table.check_present(check, directory):
         return done("error", f"{check} is missing")
     limit = LIMITS.get(check, UNIT_LIMIT)
-    verdict, reason = classify(execute(command, directory, log, limit), check, limit)
+    verdict, reason = classify(execute(command, directory, log, limit, stop_at_failure=True), check, limit)
     if verdict == "error":
         return done("error", reason)
     if verdict == "failed":
@@ -190,9 +193,17 @@ def run_row(row, files):
 # ============================================================================
 # main
 # ============================================================================
+RECORDED = re.compile(r"\(run (\d+) s(?:, unchanged (\d+) s)?\)$")
+
+
 def recorded_seconds(row):
-    match = re.search(r"\(run (\d+) s\)$", row["note"])
+    match = RECORDED.search(row["note"])
     return int(match.group(1)) if match else float("inf")
+
+
+def recorded_unchanged(row):
+    match = RECORDED.search(row["note"])
+    return int(match.group(2)) if match and match.group(2) else float("inf")
 
 
 def mark_equivalent(table, name, reason):
@@ -275,9 +286,10 @@ def main():
 
     # Start the longest runs first, after the times of the last recorded run,
     # so that a slow row does not start last and set the length of the step.
-    # A row without a recorded time counts as the longest.
+    # A row stops at its first failure, so the unchanged copy is timed apart.
+    # A run without a recorded time counts as the longest.
     recorded = {row["id"]: recorded_seconds(row) for row in active}
-    longest = {check: max(recorded[row["id"]] for row in active if row["check"] == check) for check in checks}
+    longest = {check: max(recorded_unchanged(row) for row in active if row["check"] == check) for check in checks}
     order = sorted([(longest[check], 0, check) for check in checks]
                    + [(recorded[row["id"]], 1, row["id"]) for row in active],
                    key=lambda entry: -entry[0])
@@ -292,7 +304,7 @@ def main():
         baselines = {}
         for job in concurrent.futures.as_completed(baseline_jobs):
             check, verdict, reason, seconds, log = job.result()
-            baselines[check] = (verdict, reason)
+            baselines[check] = (verdict, reason, seconds)
             shown = verdict if verdict != "failed" else "FAILED"
             print(f"baseline  {shown:8s} {seconds:5.0f} s  {check}  {reason}".rstrip())
         results = {}
@@ -303,16 +315,17 @@ def main():
     passed, killed_rows, changes, dropped = 0, [], {}, 0
     for row in active:
         result, note, seconds, log = results[row["id"]]
-        verdict, reason = baselines[row["check"]]
+        verdict, reason, unchanged = baselines[row["check"]]
+        timing = f"(run {seconds:.0f} s, unchanged {unchanged:.0f} s)"
         if result in ("killed", "survived") and verdict != "passed":
             result, note = "error", f"{row['check']} fails without the fault ({verdict}: {reason})"
         if result == "killed":
             passed += 1
             killed_rows.append(row)
-            changes[row["id"]] = ("killed", f"{note} (run {seconds:.0f} s)")
+            changes[row["id"]] = ("killed", f"{note} {timing}")
         elif result == "survived":
             failed += 1
-            changes[row["id"]] = ("survived", f"{note} (run {seconds:.0f} s)")
+            changes[row["id"]] = ("survived", f"{note} {timing}")
         elif result == "line-gone":
             dropped += 1
             changes[row["id"]] = ("dropped-line-gone", note)

@@ -2,8 +2,9 @@
 # ============================================================================
 # run.sh : capture unit tests under Icarus
 # ============================================================================
-# usage: tb/unit/capture/run.sh [full] [TEST...]
-# The sweep runs as parallel jobs of a few phase points each.
+# usage: tb/unit/capture/run.sh [full|short] [TEST...]
+# The sweep runs as parallel jobs of a few phase points each.  The short
+# mode runs one test at a time and stops at the first failure.
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -11,11 +12,21 @@ root=$(cd "$here/../../.." && pwd)
 
 mode=ci
 points=8
+first_points="0 1 2 3 4 5 6 7"
 step=1
+default_tests="smoke sweep drift relock errors withdrawn"
 if [ "${1:-}" = "full" ]; then
     mode=full
     points=50
+    first_points=$(seq 0 4 49)
     step=4
+    shift
+elif [ "${1:-}" = "short" ]; then
+    # Side A must lock one sample late at 12.5 ns and must not lock at
+    # 9.375 ns; the errors test locks at the nominal phase first.
+    mode=short
+    first_points="4 3"
+    default_tests="sweep errors"
     shift
 fi
 
@@ -23,7 +34,7 @@ fi
 out=$root/build/capture/$mode
 rm -rf "$out"
 mkdir -p "$out"
-tests=${*:-smoke sweep drift relock errors withdrawn}
+tests=${*:-$default_tests}
 
 cp "$root/tests/cases/capture_stimulus.hex" "$out/"
 iverilog -g2012 -Wall -Wno-timescale -Wno-implicit-dimensions -o "$out/tb_capture.vvp" -s tb_capture \
@@ -41,15 +52,23 @@ cd "$out"
 jobs_started=()
 for test in $tests; do
     if [ "$test" = "sweep" ]; then
-        for ((first = 0; first < points; first += step)); do
+        for first in $first_points; do
             log=$out/sweep_$first.log
             vvp -n tb_capture.vvp +test=sweep +points="$points" +first="$first" +count="$step" > "$log" 2>&1 &
             jobs_started+=("sweep:$log")
+            if [ $mode = short ]; then
+                wait
+                grep -q "^PASS sweep" "$log" || break 2
+            fi
         done
     else
         log=$out/$test.log
         vvp -n tb_capture.vvp +test="$test" > "$log" 2>&1 &
         jobs_started+=("$test:$log")
+        if [ $mode = short ]; then
+            wait
+            grep -q "^PASS $test" "$log" || break
+        fi
     fi
 done
 wait
@@ -61,8 +80,8 @@ for entry in "${jobs_started[@]}"; do
     if grep -q "^PASS $test" "$log"; then
         echo "pass  $test  ($(basename "$log"))"
     else
-        echo "FAIL  $test  ($log)"
         grep -E "^(MISS|FAIL)" "$log" | head -20 || echo "no verdict in $log"
+        echo "FAIL  $test  ($log)"
         status=1
     fi
 done

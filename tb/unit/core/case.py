@@ -89,6 +89,7 @@ def prepare(case, directory):
     stimulus = None
     counters = False
     resets = 0
+    stream_length = 0
     lines = Path(case).read_text().splitlines()
     number = 0
     while number < len(lines):
@@ -117,11 +118,20 @@ def prepare(case, directory):
             generated["pulses"] += [((first + i) % 16, time + i * step, amplitude)
                                     for i in range(length)]
         elif key == "stream":
+            stream_length = int(args[1])
             flow.append(" ".join(words))
             commands.append(f"T {int(args[0]):x} {int(args[1]):x}")
         elif key == "update":
             flow.append(" ".join(words))
             commands.append(f"U {int(args[0]):x} {int(args[2], 16):x}")
+        elif key == "update_every":
+            # one update every STEP samples of the open stream, from STEP on
+            step, ident, flags = int(args[0]), args[1], args[2]
+            if not stream_length:
+                fail(f"{where}: update_every outside a stream")
+            for offset in range(step, stream_length, step):
+                flow.append(f"update {offset} {ident} {flags}")
+                commands.append(f"U {offset:x} {int(flags, 16):x}")
         elif key == "extra_update":
             # sent to the core only: the core must ignore it
             commands.append(f"U {int(args[0]):x} {int(args[1], 16):x}")
@@ -144,6 +154,10 @@ def prepare(case, directory):
                 commands.append("Y 0 0")
         elif key == "compare":
             mode = args[0]
+            if mode == "lossy":
+                commands.append("H")
+        elif key == "accounts":
+            commands.append("A")
         elif key == "library":
             kind = args[1] if len(args) > 1 else "reference"
             files = {"reference": "library", "half": "half", "flat": "flat"}
@@ -237,6 +251,68 @@ def split_expected(items):
     return parts
 
 
+def update_samples(directory):
+    """Samples sent with seg_update: every segment, every stream start and
+    every stream update after its first sample."""
+    count = 0
+    for line in (directory / "config.txt").read_text().splitlines():
+        words = line.split()
+        if words and words[0] in ("segment", "stream"):
+            count += 1
+        elif words and words[0] == "update" and int(words[1]) != 0:
+            count += 1
+    return count
+
+
+def compare_lossy(directory, expected, got):
+    """Markers and records may be lost in a long hold, never added or
+    reordered; what is lost must be accounted for by the counters."""
+    problems = []
+    position = 0
+    for item in got:
+        while position < len(expected) and expected[position] != item:
+            position += 1
+        if position == len(expected):
+            problems.append(f"RTL item not in the model's order: {decode(item)}")
+            break
+        position += 1
+
+    accounts = [line.split() for line in (directory / "counters_rtl.txt").read_text().splitlines()
+                if line.startswith("accounts ")]
+    if len(accounts) != 1:
+        print("MISMATCH no accounts line from the testbench")
+        return 1
+    words = accounts[0]
+    values = {words[i]: int(words[i + 1]) for i in range(1, len(words) - 1, 2)}
+    needed = ("records", "markers", "requests", "overruns", "ignored", "lost")
+    if any(name not in values for name in needed):
+        print(f"MISMATCH accounts line without {' '.join(n for n in needed if n not in values)}")
+        return 1
+
+    markers_got = sum(1 for item in got if item.startswith("M"))
+    records_got = len(got) - markers_got
+    markers_model = sum(1 for item in expected if item.startswith("M"))
+    sent = update_samples(directory)
+    print(f"compare: RTL {records_got} records and {markers_got} markers, model {len(expected) - markers_model} "
+          f"and {markers_model}; {sent} updates sent, MARKERS_LOST {values['lost']}, "
+          f"OVERRUN_COUNT {values['overruns']}, REQUEST_COUNT sum {values['requests']}")
+    if values["records"] != records_got or values["markers"] != markers_got:
+        problems.append("testbench counts differ from its output file")
+    if markers_got + values["lost"] != sent - values["ignored"]:
+        problems.append(f"markers received {markers_got} + MARKERS_LOST {values['lost']} differ from "
+                        f"{sent} updates - UPDATE_IGNORED_COUNT {values['ignored']}")
+    if markers_model - markers_got != values["lost"]:
+        problems.append(f"{markers_model - markers_got} model markers missing, MARKERS_LOST {values['lost']}")
+    if values["lost"] == 0:
+        problems.append("no marker lost: the hold never filled the sample queue")
+    if values["requests"] != records_got + values["overruns"]:
+        problems.append(f"REQUEST_COUNT sum {values['requests']} differs from records {records_got} "
+                        f"+ OVERRUN_COUNT {values['overruns']}")
+    for problem in problems[:12]:
+        print(f"MISMATCH {problem}")
+    return 1 if problems else 0
+
+
 def compare(directory):
     expected = [l.strip() for l in (directory / "expected.txt").read_text().splitlines()
                 if l.strip() and not l.startswith("#")]
@@ -249,6 +325,8 @@ def compare(directory):
             actual[-1].append(line)
     wanted = split_expected(expected)
     problems = []
+    if (directory / "compare_mode").read_text().strip() == "lossy":
+        return compare_lossy(directory, expected, [line for part in actual for line in part])
     if (directory / "compare_mode").read_text().strip() == "subsequence":
         # records may be missing, never added or reordered; markers all kept
         got = [line for part in actual for line in part]

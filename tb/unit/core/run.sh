@@ -5,7 +5,8 @@
 # usage: tb/unit/core/run.sh [CASE...]   (default: every tests/cases/core/*.case)
 #        CORE_RTL=DIR selects another copy of the chip_core sources,
 #        CORE_BUILD=DIR the build area (build/core) and CORE_OUT=NAME the
-#        output folder inside it
+#        output folder inside it; UNIT_STOP_AT_FAILURE=1 stops at the first
+#        failed case
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -42,6 +43,10 @@ cases=("$@")
 
 failed=()
 for case in "${cases[@]}"; do
+    if (( ${#failed[@]} )) && [[ -n ${UNIT_STOP_AT_FAILURE:-} ]]; then
+        echo "run: stopped after the first failed case"
+        break
+    fi
     name=$(basename "$case" .case)
     dir=$out/$name
     rm -rf "$dir"
@@ -68,7 +73,7 @@ for case in "${cases[@]}"; do
         +library="$dir/library.hex" +half="$dir/half.hex" +flat="$dir/flat.hex" +output="$dir/actual.txt" +counters="$dir/counters_rtl.txt" \
         $(cat "$dir/plusargs") >"$dir/sim.log" 2>&1
     status=$?
-    grep -E '^(ERROR|TB RESULT|windows|records|engine|segment|queues|restarts|register|       )' "$dir/sim.log"
+    grep -E '^(ERROR|TB RESULT|windows|records|engine|segment|queues|restarts|register|hold|       )' "$dir/sim.log"
     if (( status != 0 )) || ! grep -q '^TB RESULT: PASS' "$dir/sim.log"; then
         echo "run: $name: testbench failed (status $status, see $dir/sim.log)"
         failed+=("$name"); continue

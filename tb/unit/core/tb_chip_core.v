@@ -6,7 +6,7 @@ module tb_chip_core;
 
     localparam MAX_SAMPLES  = 65536;
     localparam MAX_SEGMENTS = 64;
-    localparam MAX_UPDATES  = 256;
+    localparam MAX_UPDATES  = 1024;
     localparam QUIET_CYCLES = 3000;
 
     // ========================================================================
@@ -366,6 +366,7 @@ module tb_chip_core;
     // other internal rules and queue depths
     integer sample_queue_peak = 0, event_queue_peak = 0, pending_restarts = 0;
     integer pending_index, writes_taken = 0, occupancy;
+    reg     long_hold = 1'b0;
     wire [15:0] channel_pending;
     genvar probe;
 
@@ -384,10 +385,13 @@ module tb_chip_core;
                 sample_queue_peak = occupancy;
             if ({22'd0, dut.dispatch.queue_stored} > event_queue_peak)
                 event_queue_peak = {22'd0, dut.dispatch.queue_stored};
-            if (dut.dispatch.backed_up !== 1'b0)
+            if (dut.dispatch.backed_up !== 1'b0 && !long_hold)
                 fail("sample queue guard fired");
-            // the output queue drains within 32 cycles once writes are taken
-            writes_taken = lfifo_wr_ready ? writes_taken + 1 : 0;
+            // The output queue drains within 32 cycles once writes are taken.
+            // After a long hold the markers waiting in the event queue keep it
+            // full while they pass, so that time is left out.
+            writes_taken = lfifo_wr_ready && !(long_hold && dut.dispatch.queue_stored != 10'd0)
+                         ? writes_taken + 1 : 0;
             if (dut.congested === 1'b1 && writes_taken > 64)
                 fail("output queue rule fired while the link FIFO takes writes");
             if (dut.channel[0].unit.b_valid && dut.channel[0].unit.b_restart) begin
@@ -395,10 +399,52 @@ module tb_chip_core;
                     if (channel_pending[pending_index])
                         pending_restarts = pending_restarts + 1;
             end
-            if ((dut.dispatch.group_queue.wr_en && !dut.dispatch.group_queue.wr_ready) === 1'b1)
+            if ((dut.dispatch.group_queue.wr_en && !dut.dispatch.group_queue.wr_ready) === 1'b1 && !long_hold)
                 fail("sample queue overflow");
             if ((dut.builder.held & dut.res2_valid) != 4'd0)
                 fail("engine result overwritten before the builder took it");
+        end
+    end
+
+    // ========================================================================
+    // Sample queue guard and lost markers during a long hold
+    // ========================================================================
+    integer groups_lost = 0, guard_cycles = 0, full_run = 0, short_run = 0;
+    integer memory_peak = 0, event_group_peak = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && long_hold) begin
+            full_run  = (dut.dispatch.group_stored >= 6'd24) ? full_run + 1 : 0;
+            short_run = (dut.dispatch.group_stored <  6'd24) ? short_run + 1 : 0;
+            if (dut.dispatch.backed_up === 1'b1)
+                guard_cycles = guard_cycles + 1;
+            if ({26'd0, dut.dispatch.group_stored} > memory_peak)
+                memory_peak = {26'd0, dut.dispatch.group_stored};
+
+            // The guard is probed at the dispatcher, because in a hold the
+            // output queue rule rejects the same requests.  It must follow
+            // 24 groups within its 5 cycles.
+            if (full_run > 5 && dut.dispatch.backed_up !== 1'b1)
+                fail("guard low with 24 or more groups in the sample queue");
+            if (short_run > 5 && dut.dispatch.backed_up !== 1'b0)
+                fail("guard high with fewer than 24 groups in the sample queue");
+
+            // every request rejected from 5 cycles after 24 groups
+            if (full_run > 5 && dut.a_valid && dut.a_admit != 16'd0)
+                fail("request admitted with 24 or more groups in the sample queue");
+
+            // groups with events stay within 30, lost groups hold none
+            if (dut.a_valid && dut.a_admit != 16'd0) begin
+                if ({26'd0, dut.dispatch.group_stored} + 1 > event_group_peak)
+                    event_group_peak = {26'd0, dut.dispatch.group_stored} + 1;
+                if (dut.dispatch.group_stored > 6'd29)
+                    fail("group with events written above 30 groups");
+            end
+            if ((dut.dispatch.group_queue.wr_en && !dut.dispatch.group_queue.wr_ready) === 1'b1) begin
+                groups_lost = groups_lost + 1;
+                if (dut.a_admit != 16'd0)
+                    fail("group with events lost at the full sample queue");
+            end
         end
     end
 
@@ -473,6 +519,7 @@ module tb_chip_core;
     reg [31:0] arg0, arg1, arg2, arg3;
     integer    scanned, index, channel;
     reg [31:0] edge_count, pileup_count, busy_count, request_count;
+    reg [31:0] request_sum, overrun_count, ignored_count, lost_count;
 
     task start_reset;
         begin
@@ -659,6 +706,21 @@ module tb_chip_core;
                     bus_access(1'b0, 16'h002C, 32'd0);
                     $fdisplay(counter_file, "backlog_high_water %0d", bus_rdata);
                 end
+                "H": begin
+                    long_hold = 1'b1;
+                end
+                "A": begin
+                    request_sum = 0;
+                    for (channel = 0; channel < 16; channel = channel + 1) begin
+                        bus_access(1'b0, 16'h0070 + channel[15:0], 32'd0);
+                        request_sum = request_sum + bus_rdata;
+                    end
+                    bus_access(1'b0, 16'h002D, 32'd0); overrun_count = bus_rdata;
+                    bus_access(1'b0, 16'h002E, 32'd0); ignored_count = bus_rdata;
+                    bus_access(1'b0, 16'h002F, 32'd0); lost_count    = bus_rdata;
+                    $fdisplay(counter_file, "accounts records %0d markers %0d requests %0d overruns %0d ignored %0d lost %0d",
+                              records, markers, request_sum, overrun_count, ignored_count, lost_count);
+                end
                 default: begin
                     fail("unknown command");
                 end
@@ -679,6 +741,14 @@ module tb_chip_core;
                  engine_events, grants, min_spacing, exact_spacing);
         if (expect_in != expect_out)
             fail("admitted events never read");
+        if (long_hold) begin
+            $display("hold: guard up %0d cycles, sample queue peak %0d groups, %0d with events, %0d groups lost",
+                     guard_cycles, memory_peak, event_group_peak, groups_lost);
+            if (guard_cycles == 0)
+                fail("the sample queue guard was never raised");
+            if (groups_lost == 0)
+                fail("no group lost at the full sample queue");
+        end
         $fclose(output_file);
         $fclose(counter_file);
         if (errors == 0)

@@ -2,7 +2,8 @@
 # ============================================================================
 # run.sh : lint and simulate the timebase and supervisor unit
 # ============================================================================
-# usage: tb/unit/supervisor/run.sh   (RTL_ROOT may point at another tree)
+# usage: tb/unit/supervisor/run.sh   (RTL_ROOT may point at another tree,
+#        UNIT_STOP_AT_FAILURE=1 ends the simulation at its first error)
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -85,7 +86,9 @@ done
 iverilog -g2005 -o "$out/tb_supervisor.vvp" -s tb_supervisor \
     "$here/tb_supervisor.v" "$here/sup_dut.v" "${rtl_files[@]}"
 status=0
-timeout 1800 vvp -n "$out/tb_supervisor.vvp" > "$out/sim.log" 2>&1 || status=$?
+stop=()
+[[ -n ${UNIT_STOP_AT_FAILURE:-} ]] && stop=(+stop_at_error)
+timeout 1800 vvp -n "$out/tb_supervisor.vvp" "${stop[@]}" > "$out/sim.log" 2>&1 || status=$?
 grep -E "PASS|FAIL|ERROR|RESULT" "$out/sim.log" || true
 if (( status != 0 )); then
     echo "run: simulation ended with status $status" >&2

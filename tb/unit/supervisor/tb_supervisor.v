@@ -130,6 +130,10 @@ module tb_supervisor;
         if (!condition) begin
             failures = failures + 1;
             $display("%t: ERROR %0s", $realtime, message);
+            if ($test$plusargs("stop_at_error")) begin
+                $display("RESULT: stopped at the first error");
+                $finish;
+            end
         end
     endtask
 
