@@ -164,7 +164,7 @@ Supervisor sup part and     sup           core         owner       kind left to 
 its register block
 Resets                      sup           every        sync2       asserted asynchronously, released on two
                                           domain                   flops of the target clock
-sync_in                     pin           sys          I/O reg     setup and hold at the pin [A]
+sync_in                     pin           sys          I/O reg     window of the pin plan (Sync input) [A]
 usb_data, usb_rxf_n,        pin           host         I/O reg     input register in the IOLOGIC, budget of
 usb_txe_n                                                          the pin plan (I/O timing) [A]
 usb_data out and enable,    host          pin          I/O reg     output register in the IOLOGIC, as the

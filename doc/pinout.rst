@@ -262,3 +262,46 @@ period long less the output and input delays of the fabric and the traces,
 about 300 ns in all, against ADC setup, hold and output delays of a few
 nanoseconds [A].  The SPI registers belong to ``adc_spi`` and are not moved
 into the IOLOGIC.
+
+Sync input
+----------
+
+The sync pulse is taken by the input register of its own pin
+(``u_sync_reg``), clocked by sys without an input delay.  The pulse is one
+sys period long and both of its edges come at the same time after a rising
+edge of sys_clk, because the clock distribution launches it on that clock.
+Times below are counted from the rising edge of sys_clk at the FPGA's pins.
+PLL_SYS feeds CLKOP back through the clock tree, so the register's clock
+edge is aligned with that pin edge (specification Section 2.2).
+
+The register figures are those of the USB budget above (input register
+without input delay).  They are the data sheet's figures for a primary
+clock, while this register is clocked through PLL_SYS, for which the data
+sheet gives figures of its own.  Those were not at hand, so the window is
+marked [A] and must be derived again from the PLL figures of the current
+data sheet revision.  Board skew between sys_clk and sync_in is left to
+the board and is not part of this budget.
+
+==========================================  ==============================  ==============
+Quantity                                    Derivation                      Value
+==========================================  ==============================  ==============
+sys period                                  T                               12.5 ns
+Register setup and hold                     t_SU, t_H                       0, 2.7 ns [A]
+Earliest pulse edge after a rising edge     t_H                             2.7 ns
+Latest pulse edge after a rising edge       T - t_SU, the edge excluded     below 12.5 ns
+Window width                                T - t_SU - t_H                  9.8 ns
+Centre of the window                        (t_H + T - t_SU) / 2            7.6 ns
+==========================================  ==============================  ==============
+
+A pulse whose edges lie in the window is captured at the next rising edge,
+which is the edge E of specification Section 4.2, so its latency to the
+time counter is exactly three sys cycles.  An edge at the rising edge itself
+or less than t_H after it is outside the window, and the register may then
+take the pulse one cycle early, one cycle late or not at all.
+
+In the top-level testbench the simulation model of ``u_sync_reg`` holds
+every change of its input to this window and takes an unknown value on a
+violation, and the sync monitor requires such a violation for every pulse
+placed outside the window and none for any other pulse.  The model compares
+times in whole picoseconds, so the window it checks runs from 2,700 ps to
+12,499 ps after the edge.

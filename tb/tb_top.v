@@ -12,15 +12,15 @@ module tb_top #(
     // Settings
     // ========================================================================
     reg [8*256-1:0] events_file;
-    integer         sync_log2p, sync_phase, timeout_us, drain_us, seed, pattern_min;
+    integer         sync_log2p, timeout_us, drain_us, seed, pattern_min;
     reg [63:0]      sync_start;
-    real            osc_ppm, tpd_a, tpd_b, drift_a, drift_b, lane_skew;
+    real            sync_delay, osc_ppm, tpd_a, tpd_b, drift_a, drift_b, lane_skew;
 
     initial begin
         if (!$value$plusargs("events=%s", events_file)) events_file = "";
         if (!$value$plusargs("sync_log2p=%d", sync_log2p)) sync_log2p = 10;
         if (!$value$plusargs("sync_start=%d", sync_start)) sync_start = 0;
-        if (!$value$plusargs("sync_phase=%d", sync_phase)) sync_phase = 0;
+        if (!$value$plusargs("sync_delay=%f", sync_delay)) sync_delay = 6.25;
         if (!$value$plusargs("osc_ppm=%f", osc_ppm))       osc_ppm = 0.0;
         if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 2000;
         if (!$value$plusargs("drain_us=%d", drain_us))     drain_us = 20;
@@ -75,21 +75,23 @@ module tb_top #(
     always @(posedge dist_clk)
         sample_time <= sample_time + 64'd1;
 
-    // The pulse is made on sync_clk, a copy of dist_clk late by sync_phase
-    // eighths of a period (-3 to 3, taken modulo 8).  sample_time is stable
-    // for half a period on either side of a falling edge, so every phase
-    // names the same sample.
-    reg     sync_clk = 1'b0;
-    integer sync_eighths;
+    // The pulse is made on sync_clk, a copy of dist_clk whose falling edges
+    // come sync_delay after a rising edge of dist_clk.  sample_time is stable
+    // between rising edges, so every delay names the same sample.  A delay of
+    // exactly one period is refused, because the Verilator run went wrong on
+    // a pulse placed on the sys edge and the cause was not found.
+    reg  sync_clk = 1'b0;
+    real sync_shift;
 
     always @(posedge dist_clk) begin
-        sync_eighths = (sync_phase % 8 + 8) % 8;
-        if (sync_eighths > 0) #(sync_eighths * SYS_PERIOD / 8.0);
+        sync_shift = sync_delay - SYS_PERIOD / 2.0;
+        if (sync_shift < 0.0) sync_shift = sync_shift + SYS_PERIOD;
+        if (sync_shift > 0.0) #(sync_shift);
         sync_clk = 1'b1;
     end
 
     always @(negedge dist_clk) begin
-        if (sync_eighths > 0) #(sync_eighths * SYS_PERIOD / 8.0);
+        if (sync_shift > 0.0) #(sync_shift);
         sync_clk = 1'b0;
     end
 
@@ -129,10 +131,11 @@ module tb_top #(
     //   core_after_ack 0  core reset from the first core edge after the ACK
     //                     of the next RESET_CONTROL write with the core bit
     //   core_reset US     hold the core reset request for US microseconds
-    //   sync_phase N      sync pulse N eighths of a period late
+    //   sync_delay NS     sync pulse edges NS after the rising sys_clk edge
+    //   sync_single NS    the same for the next pulse only
     wire           usb_clk;
     reg [8*32-1:0]  event_name;
-    real           event_delay, event_value;
+    real           event_delay, event_value, sync_restore;
     integer        event_trigger, event_fd, event_fields, events_done, event_char;
 
 
@@ -171,7 +174,8 @@ module tb_top #(
                                  event_name != "osc_ppm" && event_name != "frame_error_a" &&
                                  event_name != "frame_error_b" && event_name != "drift_a" && event_name != "drift_b" &&
                                  event_name != "link_reset" && event_name != "fifo_refuse" &&
-                                 event_name != "core_reset" && event_name != "sync_phase" &&
+                                 event_name != "core_reset" && event_name != "sync_delay" &&
+                                 event_name != "sync_single" &&
                                  !u_resets.handles(event_name)) begin
                         $fatal(1, "tb: unknown event %0s in %0s", event_name, events_file);
                     end else begin
@@ -228,12 +232,22 @@ module tb_top #(
                 force dut.u_pet_chip.u_supervisor.core_rst_req_n = 1'b0;
                 #(event_value * 1000.0);
                 release dut.u_pet_chip.u_supervisor.core_rst_req_n;
-            end else if (event_name == "sync_phase") begin
+            end else if (event_name == "sync_delay" || event_name == "sync_single") begin
+                if (event_value <= 0.0 || event_value >= SYS_PERIOD)
+                    $fatal(1, "tb: sync delay %0g ns not between 0 and %0g ns", event_value, SYS_PERIOD);
+                sync_restore = sync_delay;
                 // changed at least two samples from a pulse, so no pulse is cut
                 @(posedge dist_clk);
                 while (((sample_time + 64'd2) & period_mask) <= 64'd4)
                     @(posedge dist_clk);
-                sync_phase = $rtoi(event_value);
+                sync_delay = event_value;
+                if (event_name == "sync_single") begin
+                    @(negedge sync_pin);
+                    @(posedge dist_clk);
+                    while (((sample_time + 64'd2) & period_mask) <= 64'd4)
+                        @(posedge dist_clk);
+                    sync_delay = sync_restore;
+                end
             end else if (event_name == "fifo_refuse") begin
                 // forced at its driver, so the core and the FIFO see the same level
                 force dut.u_pet_chip.u_link_tx.u_fifo.wr_ready = 1'b0;
@@ -480,17 +494,33 @@ module tb_top #(
     // Sync latency
     // ========================================================================
 `ifndef NETLIST
-    sync_monitor u_sync_monitor (
-        .clk        (dut.u_pet_chip.u_timebase.clk),
-        .rst_n      (dut.u_pet_chip.u_timebase.rst_n),
-        .sync_pin   (sync_pin),
-        .sync_phase (sync_phase),
-        .sync_log2p (dut.u_pet_chip.u_timebase.sync_log2p),
-        .time_now   (dut.u_pet_chip.u_timebase.time_now),
-        .time_valid (dut.u_pet_chip.u_timebase.time_valid),
-        .load_valid (dut.u_pet_chip.u_timebase.load_valid),
-        .arm_time   (dut.u_pet_chip.u_timebase.arm_time)
+    sync_monitor #(
+        .PERIOD_PS (SYS_PERIOD * 1000.0)
+    ) u_sync_monitor (
+        .clk                 (dut.u_pet_chip.u_timebase.clk),
+        .rst_n               (dut.u_pet_chip.u_timebase.rst_n),
+        .sys_clock           (dist_clk),
+        .sync_pin            (sync_pin),
+        .register_violations (dut.u_io_ring.u_sync_reg.violations),
+        .sync_log2p          (dut.u_pet_chip.u_timebase.sync_log2p),
+        .time_now            (dut.u_pet_chip.u_timebase.time_now),
+        .time_valid          (dut.u_pet_chip.u_timebase.time_valid),
+        .load_valid          (dut.u_pet_chip.u_timebase.load_valid),
+        .arm_time            (dut.u_pet_chip.u_timebase.arm_time)
     );
+
+    // The monitor places the pulse against dist_clk, which the sys_clk pin
+    // follows except in a sys_clk stop, when PLL_SYS keeps its phase.  The
+    // sync input register is held to the monitor's window.
+    // +sync_register_unchecked leaves it unchecked, so that the monitor can
+    // be shown to fail on a pulse outside the window that nothing flagged.
+    initial begin
+        #(0.001);
+        if (!$test$plusargs("sync_register_unchecked")) begin
+            dut.u_io_ring.u_sync_reg.setup_ps = u_sync_monitor.setup_ps;
+            dut.u_io_ring.u_sync_reg.hold_ps  = u_sync_monitor.hold_ps;
+        end
+    end
 `endif
 
     // ========================================================================

@@ -25,8 +25,9 @@ Sync input
 
 The clock distribution sends a sync pulse every P samples, P = 2^SYNC_LOG2P
 (register, default 24, range 8 to 32).  Each pulse marks a sample whose time
-is a multiple of P.  The pulse is high for one sys period and meets the setup
-and hold times of the sync input register [A].
+is a multiple of P.  The pulse is high for one sys period, and both of its
+edges must lie in the sync input window, which the pin plan (Section 5.3)
+derives from the setup and hold times of the sync input register [A].
 
 The pulse passes a fixed chain of three sys flops: the I/O register in the
 shell (``sync_reg``), a second stage and the edge detector.  The edge
