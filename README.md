@@ -27,7 +27,7 @@ that each figure comes from.  Run records are in `runs/`.
 | Utilization | 35,709 TRELLIS_COMB, 27,757 FF, 127 DP16KD, 66 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in `runs/pnr_b993655.md` | commit b993655 |
 | Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | commits b993655 and 4cc242f |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (run 8) |
-| Out-of-context Fmax, a third above each clock | chip_core 114.3 MHz (71); link_tx 120.7 / 192.3 MHz (71 / 160); capture 169.7 / 193.1 MHz (160 / 107); speed bridge 164.9 / 139.9 MHz (107 / 71); timebase 129.7 MHz (107); host bridge 220.9 MHz (80); supervisor 86.5 MHz (34); chip_core 93.6 MHz with the delayed baseline | commits 618b995 and a4752e8, `runs/ooc_timing.md`; the final tree was not timed alone |
+| Out-of-context Fmax, a third above each clock | chip_core 106.95 MHz (71); link_tx 114.57 / 204.71 MHz (71 / 160); capture 169.69 / 193.05 MHz (160 / 107); speed bridge 164.45 / 135.45 MHz (107 / 71); timebase 129.68 MHz (107); host bridge 227.74 MHz (80); supervisor 88.17 MHz (34) | commit 55763d3 (the RTL of b993655), `runs/ooc_timing.md` |
 | Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_core, link_hold, regmap, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | commit 2a2f019, `.ci/run` (`make test`) on a clean clone with an empty HOME: 58 passed, 0 failed in 26.3 minutes on a machine shared with other runs |
 | Full-length runs | `full_rated`, `full_link_hold`, `full_trace_wrap`, `full_reset_each_long` and `full_reset_sup` pass in Icarus (FPGA set) and Verilator (behavioral set); `full_reset_each_short` passes in Verilator and fails in Icarus at a link reset that cuts a record frame, also at the final state (listed miss, known issue 21) | commit 4cc242f, `make full`, `runs/full_4cc242f.md` |
 | Rated load | 106 segments of 2,048 samples, 252,939 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 20 of 48, engines 80.8 % busy, link payload 174.0 Mb/s against 171 | commit 4cc242f, `full_rated` in Verilator |
@@ -36,7 +36,7 @@ that each figure comes from.  Run records are in `runs/`.
 | Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 96.8 % (2,959 of 3,056 lines) over 13 CI scenarios in Verilator (all but `regmap` and `sync_latency`, added later) and the host unit testbench; limit 90 % | commit f57051c, `make coverage`; 94.6 % at 97d8fb4 in `runs/coverage_97d8fb4.md` |
 | Four-state run | no unknown value on 148 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | `make test` (steps `fourstate`, `fourstate-selftest`) |
 | Netlist smoke test | the synthesized netlist (56,066 cells) builds in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference; the `netlist_smoke` run had not finished when this state was committed, so there is no verdict (known issue 23) | commit bffa1d1, `make netlist` |
-| Planted faults | 13 active rows of `tests/mutation/faults.tsv`, with rows in the flow, the LPF, trace capture and the SPI path; every one caught | `make test` (step `mutation`), `tests/mutation/faults.rst` |
+| Planted faults | 16 active rows of `tests/mutation/faults.tsv`, with rows in the flow, the LPF, trace capture, the SPI path and the capture unit; every one caught; the step took 456 s with three runs side by side on the shared machine | commit 8c55121, `make test` (step `mutation`), `tests/mutation/faults.rst` |
 | Model tests | 106 specification-based tests and the model self-test pass | `make test` |
 
 ## Known issues
@@ -123,12 +123,18 @@ that each figure comes from.  Run records are in `runs/`.
     core reset until written; no core unit case reproduces the undefined read
     that the `disturbances` scenario found, only that scenario covers it.
 19. Each planted fault whose line moves must be redrawn
-    (`tests/mutation/draw.py --redraw`), committed and run again.  No row
-    lies in the capture unit (its testbench is too long for the step), in
-    files that only the top level reaches, or in the crossing bounds table,
-    which is read only on routed designs.  A fault inverting the reset test
-    of `core_dispatch.v`, planted by hand, survived: no core case in CI
-    reaches the guard at 24 queued groups or the lost-marker flag.
+    (`tests/mutation/draw.py --redraw`), committed and run again.  Capture
+    rows run a short set of three capture simulations
+    (`tb/unit/capture/run.sh short`), so a capture fault that only the
+    drift, relock or other sweep tests would show is not caught in the
+    step.  No row lies in files that only the top level reaches
+    (`pet_chip.v`, `pet_proto_top.v`, `cdc_sync2.v`, `usb_io.v`), because a
+    top-level row and its unchanged copy would add about 480 s to the step,
+    or in the crossing bounds table, which is read only on routed designs.
+    The guard at 24 queued groups is reached only in the core case
+    `marker_loss`, and a change of its level is caught only by the
+    testbench's probe on the guard, because the output queue rule rejects
+    the same requests at the ports.
 20. Markers are lost, and MARKERS_LOST counts them, only in `full_link_hold`,
     which holds the link for 1,875 us (150,000 ADC sample periods) twice; the
     core processed about 60,000 samples in each hold, because the bridge
@@ -154,18 +160,31 @@ that each figure comes from.  Run records are in `runs/`.
     committed.  The netlist run has no pad delays, because synthesis maps
     the I/O buffers to TRELLIS_IO, whose model has none, and it checks no
     capture stamps, because the netlist keeps too few of their names.
-24. The `regmap` scenario leaves out a W1C write to a flag that is set,
-    counter saturation, a counter write in the cycle of an increment, a
-    SEG_LENGTH write while recording, an access in the first cycle after a
-    reset, and the middle entries of the per-channel arrays during the held
-    core reset.  At power-up it reads only word 3 of the trace memory
-    entries, because words 0 to 2 of an entry never written are unknown.
+24. `regmap` reads the per-channel arrays only at both ends during its
+    held core reset; `regmap_reset` reads and writes every entry.
+    `regmap_timed` shows counter saturation on four counters preloaded by
+    `force` in the RTL runs only.  SEGMENTS_RECORDED and RECORDS_SENT start
+    one below the limit, but REQUEST_COUNT[7] and FRAME_LOSS_COUNT A start
+    at it, so they show holding at the limit, not counting up to it.  A
+    SEG_LENGTH write while recording is not tested, because `petmodel check`
+    takes segment lengths only from the configuration written before the
+    run.  `regmap_timed` ends while capture A is still retraining after its
+    frame errors, and the relock is left to `disturbances` and `losses`.
+    At power-up `regmap` reads only word 3 of the trace memory entries,
+    because words 0 to 2 of an entry never written are unknown.
     ADC_SPI_COMMAND is left to `adc_config`, because its writes start SPI
     transfers.
-25. The sync phase of the `sync_latency` scenario moves in steps of 1/8 of
-    a sys period within 3/8 of the sampling edge, and the testbench models
-    no setup or hold time of the sync input register, so the window edges
-    are not exercised.
+25. The sync input window (`doc/pinout.rst`, Section 5.3) rests on the
+    data sheet's input register figures for a primary clock, 0 ns setup and
+    2.7 ns hold [A], because figures for a register clocked through PLL_SYS
+    were not at hand.  The model of the sync input register takes X on a
+    violation, which Verilator turns into 0, so a pulse outside the window
+    is always lost in simulation, while a device may take it a cycle early
+    or late.  A pulse edge exactly on the sys edge is refused by the
+    testbench, because a Verilator run with an earlier version of the model
+    stopped processing events there and the cause was not found.  The check
+    is set only on the sync input register in the RTL runs; the netlist run
+    has neither the check nor the sync monitor.
 26. Trace capture wraps its memory only in `full_trace_wrap`; there the
     condition entry is the oldest entry, so the first-entry rule is not
     exercised with earlier entries kept.  ACT entries without requests, the
@@ -224,14 +243,16 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 | `stimulus`     | arguments of `petmodel stimulus`                                |
 | `host`         | command script of the USB host model                            |
 | `generator`    | script that writes the command script from the scenario folder, |
-|                | in place of `host` (`flow/regmap_script.py`)                    |
+|                | in place of `host` (`flow/regmap_script.py`); its `sections`    |
+|                | file lists the parts of the script in order                     |
 | `config`       | configuration file of `petmodel check`, one `config` line per  |
 |                | identifier the script commits                                   |
 | `events`       | board events, each raised by an `event N` line of the script   |
 | `check`        | further options of `petmodel check` (`--cut-frames`)            |
-| `tb`           | testbench settings (`+sync_log2p`, `+sync_start`, `+osc_ppm`,   |
-|                | `+tpd_a`, `+tpd_b`, `+drift_a`, `+drift_b`, `+timeout_us`,      |
-|                | `+pattern_min`, `+spi_expect`, ...)                             |
+| `tb`           | testbench settings (`+sync_log2p`, `+sync_start`,               |
+|                | `+sync_delay`, `+sync_outside`, `+osc_ppm`, `+tpd_a`, `+tpd_b`, |
+|                | `+drift_a`, `+drift_b`, `+timeout_us`, `+pattern_min`,          |
+|                | `+spi_expect`, ...)                                             |
 | `min_segments` | fewest segments the checker must see                            |
 | `min_records`  | fewest records the checker must see                             |
 | `counts`       | `yes`: the counters the script reports go to `petmodel check`    |
@@ -252,8 +273,10 @@ A run passes when the host script has no failure, every link bit is
 defined, every capture stamp names the sample the ADC took (or the test
 pattern it sent in its place), the sync monitor (`tb/sync_monitor.v`)
 finds every counter load at the specified latency after its pulse at the
-pin and every checked pulse on a multiple of P, and `petmodel check` finds the link stream
-equal to the model.  A scenario with the `counts` key also needs every
+pin and every checked pulse on a multiple of P, the sync input register
+reports a setup or hold violation for every pulse outside its window and
+for no other (exactly `+sync_outside` such pulses), and `petmodel check`
+finds the link stream equal to the model.  A scenario with the `counts` key also needs every
 accounting identity of `petmodel check --counts` to hold and MARKERS_LOST at
 least `min_lost`, and every counter named by `counters` must have its
 expected value.  With the `trace` key, every trace dump must also agree
