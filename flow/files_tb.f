@@ -9,4 +9,5 @@ tb/tb_resets.v
 tb/tb_resets_none.v
 tb/load_monitor.v
 tb/sync_monitor.v
+tb/trace_probe.v
 tb/tb_top.v

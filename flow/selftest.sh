@@ -98,8 +98,9 @@ import sys
 lines = open(sys.argv[1]).read().splitlines()
 starts = [number for number, line in enumerate(lines) if line.startswith("dump ")]
 
-def entry(dump, kind, nth):
-    """line of the nth entry of a dump with type kind (1 ACT with requests, 2 RECORD)"""
+def entry(dump, kind, nth, requests=True):
+    """line of the nth entry of a dump with type kind (1 ACT with requests, or
+    without them when requests is False, 2 RECORD)"""
     found = []
     for number in range(starts[dump], len(lines)):
         words = lines[number].split()
@@ -107,7 +108,7 @@ def entry(dump, kind, nth):
             break
         if words[0] == "entry":
             value = int(words[2], 16) << 64 | int(words[3], 16) << 32 | int(words[4], 16)
-            if value >> 70 == kind and (kind != 1 or (value >> 32) & 0xFFFF):
+            if value >> 70 == kind and (kind != 1 or bool((value >> 32) & 0xFFFF) == requests):
                 found.append(number)
     return found[nth]
 
@@ -131,7 +132,7 @@ plant short      'status(0, lambda word: word - 0x10); del lines[starts[1] - 2]'
 plant condition  'status(2, lambda word: word + 0x10000)'
 plant wrapped    'status(0, lambda word: word | 0x8)'
 plant no_end     'del lines[len(lines) - 1]'
-check_trace() { flow/trace_check.py --dumps 5 "$1" $trace/received.txt $trace/triggers.txt; }
+check_trace() { flow/trace_check.py --dumps 5 "${@:2}" "$1" $trace/received.txt $trace/triggers.txt; }
 
 expect pass trace_good          ''                                       check_trace $trace/trace.txt
 expect fail trace_record        'matching records and markers'           check_trace $work/trace_record.txt
@@ -141,6 +142,56 @@ expect fail trace_condition     'does not meet condition kind 3'         check_t
 expect fail trace_wrapped       'wrapped is 1'                           check_trace $work/trace_wrapped.txt
 expect fail trace_no_end        'has no end line'                        check_trace $work/trace_no_end.txt
 expect fail trace_no_file       'cannot read'                            check_trace $work/absent.txt
+
+# trace dumps against the logged trace capture inputs, wrong fields and inputs planted
+plant busy       'flip(entry(1, 1, 1), 13)'
+plant backlog    'flip(entry(1, 1, 1), 7)'
+plant quiet      'flip(entry(0, 1, 2, False), 49)'
+plant cycle      'flip(entry(2, 2, 1), 65)'
+plant middle     'lines[starts[0]] = "dump middle"'
+plant corner     'lines[starts[4]] = "dump middle"'
+plant_inputs() {
+    python3 - "$trace/activity.txt" "$work/activity_$1.txt" "$2" <<'PY'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+arms = [number for number, line in enumerate(lines) if line.split()[:4:3] == ["C", "A"]]
+
+def after(arm, test):
+    """line of the first logged cycle after the nth arming that passes test"""
+    return next(number for number in range(arms[arm] + 1, len(lines)) if test(lines[number].split()))
+
+def field(number, position, text):
+    words = lines[number].split()
+    words[position] = text
+    lines[number] = " ".join(words)
+
+exec(sys.argv[3])
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PY
+}
+plant_inputs first   'number = after(2, lambda words: words[8] == "01"); field(number, 9, "%016x" % (int(lines[number].split()[9], 16) | 0xFFFF << 14))'
+plant_inputs disarm  'field(after(0, lambda words: words[2] == "0"), 2, "1")'
+plant_inputs armings 'field(arms[3], 3, "-")'
+plant_inputs no_end  'del lines[len(lines) - 1]'
+plant_inputs garbled 'field(after(1, lambda words: True), 7, "zz")'
+inputs_trace() { check_trace "$1" --activity "${2:-$trace/activity.txt}"; }
+
+expect pass inputs_rules_unit   ''                                       python3 -m pytest -q -p no:cacheprovider tests/flow
+
+expect pass inputs_good         ''                                       inputs_trace $trace/trace.txt
+expect fail inputs_busy         'engines busy'                           inputs_trace $work/trace_busy.txt
+expect fail inputs_backlog      'BL '                                    inputs_trace $work/trace_backlog.txt
+expect fail inputs_quiet        'where the engines-busy set does not'    inputs_trace $work/trace_quiet.txt
+expect fail inputs_uncovered    'no ACT entry holds that cycle'          inputs_trace $work/trace_quiet.txt
+expect fail inputs_rules        'the rules of trace capture give'        inputs_trace $work/trace_cycle.txt
+expect fail inputs_middle_log   'proven first only against the probe'    check_trace $work/trace_middle.txt
+expect fail inputs_middle_none  'none meets a neighbouring condition'    inputs_trace $work/trace_corner.txt
+expect fail inputs_first        'is the first that meets condition kind 3' inputs_trace $trace/trace.txt $work/activity_first.txt
+expect fail inputs_disarm       'the design disarms the trace in cycle'  inputs_trace $trace/trace.txt $work/activity_disarm.txt
+expect fail inputs_armings      'armings ended by done or stop'          inputs_trace $trace/trace.txt $work/activity_armings.txt
+expect fail inputs_no_end       'has no END line'                        inputs_trace $trace/trace.txt $work/activity_no_end.txt
+expect fail inputs_garbled      'unparsed line'                          inputs_trace $trace/trace.txt $work/activity_garbled.txt
+expect fail inputs_no_file      'cannot read'                            inputs_trace $trace/trace.txt $work/absent.txt
 
 # writes under 'expect_status any', allowed only outside the configuration
 { cat $top/host.cmd; printf 'expect_status any\nwrite 0202 00000001\n'; } > "$work/host_any_free.cmd"

@@ -209,9 +209,15 @@ main() {
         echo "top_sim: min_lost needs the counts key" >&2; verdict=1
     fi
 
-    # trace dumps of the host script against the link items and the model
+    # trace dumps of the host script against the link items, the model and the
+    # trace capture inputs, which the netlist run cannot log
     if [[ -n $trace_dumps ]]; then
-        if ! flow/trace_check.py --dumps "$trace_dumps" "$rundir/trace.txt" "$rundir/received.txt" \
+        activity=(--activity "$rundir/activity.txt")
+        if [[ -n ${TOP_SIM_NETLIST:-} ]]; then
+            activity=()
+            echo "top_sim: trace entries not compared with the trace capture inputs in the netlist run"
+        fi
+        if ! flow/trace_check.py --dumps "$trace_dumps" "${activity[@]}" "$rundir/trace.txt" "$rundir/received.txt" \
                 "$rundir/triggers.txt"; then
             echo "top_sim: trace check failed" >&2; verdict=1
         fi

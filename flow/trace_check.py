@@ -3,15 +3,17 @@
 # trace_check.py : trace dumps against the link stream and the model
 # ============================================================================
 """Check the trace dumps of a top-level run against the link items that
-petmodel check decoded from the link receiver's bit stream and the request
-masks of the model."""
+petmodel check decoded from the link receiver's bit stream, the request
+masks of the model and, with --activity, the trace capture inputs that the
+testbench logged in every core cycle."""
 import argparse
+import bisect
 import sys
 
 ENTRIES = 4096
 ACT, RECORD, MARKER = 1, 2, 3
 TYPE_NAMES = {ACT: "ACT", RECORD: "RECORD", MARKER: "MARKER"}
-LABELS = ("done", "wrapped", "stopped")
+LABELS = ("done", "wrapped", "middle", "stopped")
 
 
 class Failures:
@@ -294,9 +296,254 @@ def match_model(label, trace, samples):
 
 
 # ============================================================================
-# One dump
+# Entries against the trace capture inputs
 # ============================================================================
-def check_dump(number, dump, received, samples):
+CYCLES = 1 << 22
+
+
+def read_activity(path):
+    """Epochs of the probe log, one per core reset, each a list of logged
+    cycles in order.  A cycle not logged repeats the one before it without
+    requests, rejects, link FIFO write or TRACE_CONTROL write."""
+    epochs, complete = [], False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            try:
+                if complete:
+                    raise ValueError
+                if words == ["R"]:
+                    epochs.append([])
+                elif words[0] == "C" and len(words) == 10 and epochs and words[3] in ("-", "A", "S", "N"):
+                    cycle = int(words[1])
+                    if epochs[-1] and cycle <= epochs[-1][-1]["cycle"]:
+                        raise ValueError
+                    epochs[-1].append({"cycle": cycle, "armed": int(words[2]), "control": words[3],
+                                       "request": int(words[4], 16), "reject": int(words[5], 16),
+                                       "busy": int(words[6], 16), "backlog": int(words[7]),
+                                       "type": int(words[8], 16), "payload": int(words[9], 16)})
+                elif words[0] == "END" and len(words) == 2:
+                    complete = True
+                else:
+                    raise ValueError
+            except ValueError:
+                raise SystemExit(f"trace_check: {path}:{number}: unparsed line '{line.rstrip()}'")
+    if not complete:
+        fail(f"{path}: the probe log has no END line, the run stopped before the probe closed it")
+    for epoch in epochs:
+        if epoch and epoch[-1]["cycle"] >= CYCLES:
+            fail(f"{path}: an epoch of {epoch[-1]['cycle']} cycles wraps the 22-bit cycle count, which this "
+                 f"check does not follow")
+    return [Inputs(epoch) for epoch in epochs]
+
+
+class Inputs:
+    """Trace capture inputs of one epoch, cycle by cycle."""
+
+    def __init__(self, lines):
+        self.lines = lines
+        self.cycles = [line["cycle"] for line in lines]
+
+    def at(self, cycle):
+        position = bisect.bisect_right(self.cycles, cycle) - 1
+        if position < 0:
+            return None
+        line = self.lines[position]
+        if line["cycle"] == cycle:
+            return line
+        return dict(line, cycle=cycle, control="-", request=0, reject=0, type=0, payload=0)
+
+    def event(self, cycle):
+        line = self.at(cycle)
+        return line is not None and line["type"] in (1, 2)
+
+    def busy_change(self, cycle):
+        now, before = self.at(cycle), self.at(cycle - 1)
+        return now is not None and now["busy"] != (before["busy"] if before else 0)
+
+    def activity(self, cycle):
+        line = self.at(cycle)
+        return line is not None and (line["request"] != 0 or line["reject"] != 0 or self.busy_change(cycle))
+
+    def steps(self, first, last):
+        """Cycles from first to last that can write an entry: the logged ones
+        and the cycle after each, in which a waiting ACT may be written."""
+        low, high = bisect.bisect_left(self.cycles, first - 1), bisect.bisect_right(self.cycles, last)
+        cycles = {first}
+        for cycle in self.cycles[low:high]:
+            cycles.update(step for step in (cycle, cycle + 1) if first <= step <= last)
+        return sorted(cycles)
+
+    def end(self):
+        return self.cycles[-1] + 1 if self.cycles else 0
+
+
+def replay(inputs, first, last):
+    """Entries that the rules of trace capture write from cycle first to last
+    with the trace armed throughout, as (cycle written, value)."""
+    entries, waiting = [], None
+    for cycle in inputs.steps(first, last):
+        line = inputs.at(cycle)
+        active = inputs.activity(cycle)
+        if waiting:
+            merged = (waiting[0], waiting[1] | line["request"], waiting[2] | line["reject"])
+        else:
+            merged = (cycle, line["request"], line["reject"])
+        if line["type"] in (1, 2):
+            tag = MARKER if line["type"] == 2 else RECORD
+            entries.append((cycle, tag << 70 | (cycle & 0x3F) << 64 | line["payload"]))
+            waiting = merged if active or waiting else None
+        elif active or waiting:
+            entries.append((cycle, ACT << 70 | (merged[0] % CYCLES) << 48 | merged[1] << 32 | merged[2] << 16 |
+                            line["busy"] << 12 | line["backlog"] << 6))
+            waiting = None
+    return entries
+
+
+def arm_periods(epochs):
+    """Every arming of the trace: its epoch, the arm cycle, the last cycle
+    that may write an entry (stop, new arming or end of the epoch), how it
+    ended and the first cycle in which the design shows it disarmed."""
+    periods = []
+    for epoch, inputs in enumerate(epochs):
+        for position, line in enumerate(inputs.lines):
+            if line["control"] != "A":
+                continue
+            period = {"epoch": epoch, "arm": line["cycle"], "last": inputs.end(), "end": "reset"}
+            later = inputs.lines[position + 1:]
+            for other in later:
+                if other["control"] in ("A", "S"):
+                    period["last"] = other["cycle"]
+                    period["end"] = "stop" if other["control"] == "S" else "arm"
+                    break
+            period["fall"] = next((other["cycle"] for other in later
+                                   if not other["armed"] and other["cycle"] <= period["last"] + 1), None)
+            periods.append(period)
+    return periods
+
+
+def predict(inputs, period, kind, value, post_depth):
+    """Entries written in one arming under the settings read back, the
+    condition entry and whether the post depth was reached."""
+    sequence = replay(inputs, period["arm"] + 1, period["last"])
+    condition = next((position for position, (_, entry) in enumerate(sequence)
+                      if meets(decode(entry), kind, value)), None)
+    done = condition is not None and condition + post_depth < len(sequence)
+    if done:
+        sequence = sequence[:condition + post_depth + 1]
+    return sequence, condition, done
+
+
+def check_fields(label, trace, inputs):
+    """Every ACT entry against the inputs at its time stamp: the masks of its
+    cycles, engines busy and BL of the cycle it was written in (the first
+    cycle without a record or marker), and an ACT without requests only at a
+    change of the engines-busy set.  Then every cycle with activity between
+    the first and the last ACT read must lie in one ACT entry."""
+    spans, quiet = [], 0
+    for position, entry in enumerate(trace):
+        if entry["type"] != ACT:
+            continue
+        first = entry["cycle"]
+        written = first
+        while inputs.event(written):
+            written += 1
+        line = inputs.at(written)
+        if line is None:
+            fail(f"{label}: {name(position, entry)} has cycle {first}, before the first cycle of the probe log")
+            continue
+        request = reject = 0
+        for cycle in range(first, written + 1):
+            request |= inputs.at(cycle)["request"]
+            reject |= inputs.at(cycle)["reject"]
+        text = f"{label}: {name(position, entry)} of cycle {first}, written in cycle {written}"
+        if entry["busy"] != line["busy"]:
+            fail(f"{text}: engines busy {entry['busy']:x}, the trace capture inputs give {line['busy']:x}")
+        if entry["backlog"] != line["backlog"]:
+            fail(f"{text}: BL {entry['backlog']}, the trace capture inputs give {line['backlog']}")
+        if entry["request"] != request or entry["reject"] != reject:
+            fail(f"{text}: masks {entry['request']:04x} {entry['reject']:04x}, the trace capture inputs give "
+                 f"{request:04x} {reject:04x}")
+        if not entry["request"] and not entry["reject"]:
+            quiet += 1
+            if not inputs.busy_change(first):
+                fail(f"{label}: {name(position, entry)} has no request in cycle {first}, where the engines-busy "
+                     f"set does not change")
+        spans.append((first, written))
+    missed = 0
+    if spans:
+        starts = [span[0] for span in spans]
+        low = bisect.bisect_left(inputs.cycles, spans[0][0])
+        high = bisect.bisect_right(inputs.cycles, spans[-1][1])
+        for cycle in inputs.cycles[low:high]:
+            if not inputs.activity(cycle):
+                continue
+            holder = bisect.bisect_right(starts, cycle) - 1
+            if holder < 0 or cycle > spans[holder][1]:
+                missed += 1
+                if missed == 1:
+                    kind = "requests" if inputs.at(cycle)["request"] else "a change of the engines-busy set"
+                    fail(f"{label}: the trace capture inputs show {kind} in cycle {cycle} while armed, and no ACT "
+                         f"entry holds that cycle")
+    if missed > 1:
+        fail(f"{label}: {missed - 1} further cycles with activity are in no ACT entry")
+    return len(spans), quiet
+
+
+def check_inputs(label, dump, trace, memory, period, inputs, status_fields):
+    """The dump against the entries that the rules of trace capture give for
+    the inputs logged since arming."""
+    kind, value, post_depth = dump["kind"], dump["value"], dump["post_depth"]
+    triggered, done, wrapped, next_index, condition_index = status_fields
+    acts, quiet = check_fields(label, trace, inputs)
+
+    sequence, condition, want_done = predict(inputs, period, kind, value, post_depth)
+    want_fall = sequence[-1][0] + 1 if want_done and sequence else \
+        period["last"] + 1 if period["end"] == "stop" else None
+    if period["fall"] != want_fall:
+        fail(f"{label}: the design disarms the trace in cycle {period['fall']}, the rules give {want_fall}")
+    want_triggered = condition is not None
+    if want_triggered != bool(triggered) or (want_triggered and condition % ENTRIES != condition_index):
+        where = f"entry {condition} since arming, written in cycle {sequence[condition][0]}," if want_triggered \
+            else "no entry since arming"
+        fail(f"{label}: {where} is the first that meets condition kind {kind}, the status gives triggered "
+             f"{triggered} and condition index {condition_index}")
+    want = (want_done, len(sequence) >= ENTRIES, len(sequence) % ENTRIES)
+    if want != (bool(done), bool(wrapped), next_index):
+        fail(f"{label}: status done {done}, wrapped {wrapped}, next index {next_index}; the rules give "
+             f"{int(want[0])}, {int(want[1])}, {want[2]}")
+
+    differ = 0
+    kept = sequence[-ENTRIES:]
+    oldest = len(sequence) - len(kept)
+    for number, (cycle, expected) in enumerate(kept):
+        index = (oldest + number) % ENTRIES
+        if index < len(memory) and memory[index]["value"] != expected:
+            differ += 1
+            if differ == 1:
+                fail(f"{label}: entry index {index} reads {memory[index]['value']:018x}, the rules of trace capture "
+                     f"give {expected:018x} for cycle {cycle}")
+    if differ > 1:
+        fail(f"{label}: {differ - 1} further entries differ from the rules")
+
+    # earlier entries that meet this condition or a neighbouring one
+    before = replay(inputs, 0, period["arm"])
+    armed_earlier = sum(1 for _, entry in before if meets(decode(entry), kind, value))
+    kept_before = [decode(entry) for _, entry in kept[:max(condition - oldest, 0)]] if want_triggered else []
+    neighbours = [sum(1 for entry in kept_before if meets(entry, other, 0 if other == 3 else 0xFFFF))
+                  for other in (1, 2, 3, 4)]
+    condition_text = f"entry {condition} since arming is the condition entry" if want_triggered else \
+        "no entry meets the condition"
+    print(f"trace_check: {label}: the rules give {len(sequence)} entries since arming in cycle {period['arm']}, "
+          f"{acts} ACT entries ({quiet} without requests) compared with the inputs; {condition_text}, "
+          f"{len(kept_before)} kept entries before it ({neighbours[0]} ACT with requests, {neighbours[1]} with "
+          f"rejects, {neighbours[2]} records, {neighbours[3]} markers with flags); {armed_earlier} entries before "
+          f"arming would meet the condition")
+
+
+def check_dump(number, dump, received, samples, period=None, inputs=None):
     label = f"dump {number} ({dump['label']})"
     if dump["label"] not in LABELS:
         fail(f"{label}: unknown label, expected one of {', '.join(LABELS)}")
@@ -316,11 +563,11 @@ def check_dump(number, dump, received, samples):
         fail(f"{label}: status {status:08x} has bits above 27 set")
     if armed:
         fail(f"{label}: the trace is still armed")
-    if dump["label"] in ("done", "wrapped") and not (done and triggered):
+    if dump["label"] in ("done", "wrapped", "middle") and not (done and triggered):
         fail(f"{label}: done and triggered should be set, status {status:08x}")
     if dump["label"] == "stopped" and done:
         fail(f"{label}: a stopped trace has done set")
-    if (dump["label"] == "wrapped") != bool(wrapped) and dump["label"] != "stopped":
+    if (dump["label"] in ("wrapped", "middle")) != bool(wrapped) and dump["label"] != "stopped":
         fail(f"{label}: wrapped is {wrapped}")
     if not triggered and condition_index != 0:
         fail(f"{label}: condition index {condition_index} without triggered")
@@ -375,11 +622,24 @@ def check_dump(number, dump, received, samples):
         if not done and following >= post_depth:
             fail(f"{label}: {following} entries follow the condition entry of a stopped trace, TRACE_POST_DEPTH "
                  f"is {post_depth}")
-        if wrapped and position > 0:
+        if wrapped and position > 0 and inputs is None:
             print(f"trace_check: {label}: {position} entries before the condition entry remain; older ones "
                   f"were overwritten and are not checked for the condition")
+        if dump["label"] == "middle" and inputs is None:
+            fail(f"{label}: a condition entry after the memory wrapped is proven first only against the probe log "
+                 f"of the trace capture inputs, and there is none")
+        if dump["label"] == "middle":
+            neighbours = [before for before in range(position)
+                          if any(meets(trace[before], other, 0 if other == 3 else 0xFFFF) for other in (1, 2, 3, 4))]
+            if not neighbours:
+                fail(f"{label}: {position} entries come before the condition entry and none meets a neighbouring "
+                     f"condition, the case needs at least one")
     elif kind < 5 and dump["label"] != "stopped":
         fail(f"{label}: kind {kind} never triggered")
+
+    if inputs is not None:
+        check_inputs(label, dump, trace, memory, period, inputs,
+                     (triggered, done, wrapped, next_index, condition_index))
 
     events = match_link(label, trace, received)
     act_count, places = match_model(label, trace, samples)
@@ -394,21 +654,37 @@ def main():
     parser.add_argument("trace", help="dump file of the host model")
     parser.add_argument("received", help="link items from petmodel check --received")
     parser.add_argument("triggers", help="model requests from petmodel check --triggers")
+    parser.add_argument("--activity", help="trace capture inputs logged by the testbench's trace_probe")
     arguments = parser.parse_args()
 
     try:
         dumps = read_dumps(arguments.trace)
         received = read_received(arguments.received)
         samples = read_triggers(arguments.triggers)
+        epochs = read_activity(arguments.activity) if arguments.activity else None
     except OSError as error:
         print(f"trace_check: FAIL cannot read {error.filename}: {error.strerror}")
         return 1
+
+    # armings that ended by done or stop, one per dump in order
+    ended = [None] * len(dumps)
+    if epochs is not None:
+        periods = arm_periods(epochs)
+        ended = [period for period in periods if period["fall"] is not None]
+        print(f"trace_check: {len(periods)} armings in {len(epochs)} core reset epochs of the probe log, "
+              f"{len(ended)} ended by done or stop")
+        if len(ended) != len(dumps):
+            fail(f"{len(ended)} armings ended by done or stop, {len(dumps)} dumps; the entries are not compared "
+                 f"with the trace capture inputs")
+            ended = [None] * len(dumps)
 
     if len(dumps) != arguments.dumps:
         fail(f"{len(dumps)} complete dumps in {arguments.trace}, the scenario expects {arguments.dumps}")
     entries = events = act_count = 0
     for number, dump in enumerate(dumps):
-        result = check_dump(number, dump, received, samples)
+        period = ended[number]
+        inputs = epochs[period["epoch"]] if period else None
+        result = check_dump(number, dump, received, samples, period, inputs)
         if result:
             entries, events, act_count = entries + result[0], events + result[1], act_count + result[2]
     if dumps and (events == 0 or act_count == 0):

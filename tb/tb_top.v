@@ -477,6 +477,27 @@ module tb_top #(
 `endif
 
     // ========================================================================
+    // Trace capture inputs
+    // ========================================================================
+`ifndef NETLIST
+    trace_probe u_trace_probe (
+        .clk          (dut.u_pet_chip.u_trace_capture.clk),
+        .rst_n        (dut.u_pet_chip.u_trace_capture.rst_n),
+        .request_mask (dut.u_pet_chip.u_trace_capture.trace_request_mask),
+        .reject_mask  (dut.u_pet_chip.u_trace_capture.trace_reject_mask),
+        .engine_busy  (dut.u_pet_chip.u_trace_capture.trace_engine_busy),
+        .backlog      (dut.u_pet_chip.u_trace_capture.trace_backlog),
+        .event_write  (dut.u_pet_chip.u_trace_capture.lfifo_wr_en),
+        .event_data   (dut.u_pet_chip.u_trace_capture.lfifo_wr_data),
+        .armed        (dut.u_pet_chip.u_trace_capture.trace_armed),
+        .rbus_valid   (dut.u_pet_chip.u_trace_capture.rbus_valid),
+        .rbus_write   (dut.u_pet_chip.u_trace_capture.rbus_write),
+        .rbus_addr    (dut.u_pet_chip.u_trace_capture.rbus_addr),
+        .rbus_wdata   (dut.u_pet_chip.u_trace_capture.rbus_wdata)
+    );
+`endif
+
+    // ========================================================================
     // Sync latency
     // ========================================================================
 `ifndef NETLIST
@@ -510,6 +531,7 @@ module tb_top #(
         u_link.finish;
 `ifndef NETLIST
         u_load.finish;
+        u_trace_probe.finish;
 `endif
         $display("tb: link bits %0d, undefined %0d", u_link.bits, u_link.undefined_bits);
 `ifdef NETLIST

@@ -27,6 +27,9 @@ write 0006 00000040
 write 0004 00000001
 wait_status 8 1 6000
 
+# The stimulus adds a burst to the rated load, because at the rated load
+# alone BL stays far below its limit and no request is rejected (BL peaked
+# at 20 of 48 in full_rated at 4cc242f).
 log any reject, armed before the burst at sample 36,000, 32 entries after it
 write_burst 0201 00000002 00000000 00000020
 wait_cycles 5000
