@@ -10,4 +10,5 @@ tb/tb_resets_none.v
 tb/tb_regmap.v
 tb/load_monitor.v
 tb/sync_monitor.v
+tb/trace_probe.v
 tb/tb_top.v
