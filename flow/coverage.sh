@@ -156,4 +156,4 @@ selftest() {
     return $status
 }
 
-main "$@"
+main "$@"; exit $?

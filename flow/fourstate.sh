@@ -86,4 +86,4 @@ selftest() {
     echo "fourstate: self-test passed, the planted X was found"
 }
 
-main "$@"
+main "$@"; exit $?

@@ -7,7 +7,8 @@
 set -uo pipefail
 
 # The body is a function, so bash has read all of it before it starts and an
-# edit of this file cannot change a run in progress.
+# edit of this file cannot change a run in progress.  The call and its exit
+# share one line for the same reason.
 main() {
     cd "$(dirname "$0")/.."
     outdir=$1; shift
@@ -140,4 +141,4 @@ main() {
     flow/summary.sh "$logs" "${steps[@]}" | tee -a "$outdir/summary.txt"
 }
 
-main "$@"
+main "$@"; exit $?

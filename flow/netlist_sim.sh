@@ -122,4 +122,4 @@ PY
     exit $status
 }
 
-main "$@"
+main "$@"; exit $?

@@ -10,7 +10,8 @@
 set -euo pipefail
 
 # The body is a function, so bash has read all of it before it starts and an
-# edit of this file cannot change a run in progress.
+# edit of this file cannot change a run in progress.  The call and its exit
+# share one line for the same reason.
 main() {
     cd "$(dirname "$0")/.."
     action=$1; simulator=$2; lib=$3
@@ -229,4 +230,4 @@ main() {
     exit $verdict
 }
 
-main "$@"
+main "$@"; exit $?
