@@ -185,12 +185,23 @@ that each figure comes from.  Run records are in `runs/`.
     stopped processing events there and the cause was not found.  The check
     is set only on the sync input register in the RTL runs; the netlist run
     has neither the check nor the sync monitor.
-26. Trace capture wraps its memory only in `full_trace_wrap`; there the
-    condition entry is the oldest entry, so the first-entry rule is not
-    exercised with earlier entries kept.  ACT entries without requests, the
-    engines-busy field and the BL field are not checked, and kind 2 is
-    tested with a burst on top of the rated load, because rejects do not
-    occur at the rated load alone.
+26. Every trace dump is compared entry for entry with the trace capture
+    rules applied to the inputs of `trace_capture` (request and reject
+    masks, engines busy, BL, link FIFO writes, TRACE_CONTROL writes), which
+    `tb/trace_probe.v` logs in every core cycle of the RTL runs.  This
+    checks the trace path against the design's own state.  It cannot show
+    that the engines-busy and BL inputs are right, so a wrong BL or a busy
+    flag set one cycle late in `chip_core` would pass, and BL meets the
+    model only through the admission decisions.  The netlist run logs no
+    inputs.  A condition entry with earlier entries kept in a wrapped memory
+    is tested only in `full_trace_middle`, in `make full`.  Kind 2 is tested
+    only with a burst on top of the rated load (`trace_reject_reset`),
+    because at the rated load alone no request is rejected.  The checker
+    writes the entry of the cycle in which TRACE_CONTROL stops the trace, as
+    the RTL does, which the specification does not settle.
+27. `flow/scenario_check.py` does not check register values against their
+    ranges, so a threshold above 4,095 in a host script shows only as a
+    refused write in the simulation.
 
 ## Layout
 
@@ -280,7 +291,9 @@ finds the link stream equal to the model.  A scenario with the `counts` key also
 accounting identity of `petmodel check --counts` to hold and MARKERS_LOST at
 least `min_lost`, and every counter named by `counters` must have its
 expected value.  With the `trace` key, every trace dump must also agree
-with the link items and with the model's request masks.  The SPI monitor (`tb/spi_monitor.v`) stops the run on a
+with the link items, with the model's request masks and, in the RTL runs,
+entry for entry with the trace capture inputs that `tb/trace_probe.v`
+logs.  The SPI monitor (`tb/spi_monitor.v`) stops the run on a
 malformed word, both chip selects low or an undriven MISO bit.  With
 `+spi_expect` it also compares the words of each ADC with the scenario's
 list, and `+pattern_min` sets the fewest test-pattern samples that capture
