@@ -209,3 +209,40 @@ Host write of ADC register 0x25 and a        the last frame wins, and each train
 training                                     again
 Any access while core is in reset            RESET, not done
 ===========================================  ===============================================================
+
+Host reset
+==========
+
+A host reset clears the host bridge and leaves the core running.  A byte
+moves to the FPGA at a rising edge of usb_clk with RD# and RXF# low, and to
+the host at an edge with WR# and TXE# low.  The reset cuts the command in
+progress.  Every byte moved to the FPGA before the reset ends belongs to the
+cut command and is discarded, and its response ends with the last byte moved
+to the host before the reset ends.  The first byte moved after the reset is
+decoded as a command code.  RD# and WR# are registered in their I/O cells
+without a reset, so a strobe can still be low at the first edge of the reset
+and move one byte, which is treated like the bytes before it.  No byte moves
+at a later edge of the reset or in the first three host cycles after it.
+
+What the host sees depends on where the reset falls, as listed below.
+
+=========================================  ====================================================================
+Reset falls                                Seen by the host
+=========================================  ====================================================================
+between commands                           nothing; the next command is answered as usual
+in the five command bytes                  no word is done; each byte of the command still in the bridge is
+                                           decoded as a command, so a byte that is no command code gives one
+                                           trailer with BAD_COMMAND and no word done
+in the data of a write                     the words whose access ended before the reset are done and the
+                                           others are not; the data bytes still in the bridge are decoded as
+                                           commands, as above
+in a read response or a trailer            the response stops where the reset cut it, with no trailer
+while an access waits for its answer       an access whose REQ the core has seen is done once and its answer
+                                           is discarded; an access whose REQ falls with the reset before the
+                                           core has seen it is not done
+=========================================  ====================================================================
+
+After the reset the host side waits for ACK low before it raises REQ again,
+so the answer to a cut access is never taken for a later one.  A write cut by
+a host reset is done for a leading part of its words only, so the host reads
+the written registers back.

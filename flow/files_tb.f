@@ -7,6 +7,7 @@ tb/link_receiver.v
 tb/spi_monitor.v
 tb/tb_resets.v
 tb/tb_resets_none.v
+tb/tb_reset_ports.v
 tb/load_monitor.v
 tb/sync_monitor.v
 tb/tb_top.v

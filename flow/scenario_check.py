@@ -142,9 +142,11 @@ def main():
                         write(address + step, int(word, 16), where)
         elif command == "write_word" and tracked(int(words[1], 16)):
             errors.append(f"{where}: write_word to a register of the configuration")
+        elif command == "cut_write" and tracked(int(words[1], 16)):
+            errors.append(f"{where}: a write cut by a host reset leaves the configuration unknown")
         elif command not in ("read", "read_burst", "read_fixed", "show", "send", "receive", "discard", "wait_cycles",
                              "wait_status", "event", "log", "report", "trace_dump",
-                             "wait_mark", "write_word", "read_if_done"):
+                             "wait_mark", "write_word", "read_if_done", "cut_write", "cut_read"):
             errors.append(f"{where}: unknown command '{command}'")
         expect = "0"
 

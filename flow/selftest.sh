@@ -148,6 +148,12 @@ expect fail trace_no_file       'cannot read'                            check_t
 expect pass scenario_any_free   ''                                       flow/scenario_check.py "$work/host_any_free.cmd" $top/config
 expect fail scenario_any_thr    'leaves the configuration unknown'       flow/scenario_check.py "$work/host_any_threshold.cmd" $top/config
 
+# writes cut by a host reset, allowed only outside the configuration
+{ cat $top/host.cmd; printf 'cut_write 0202 00000001\ncut_read 0000 2\n'; } > "$work/host_cut_free.cmd"
+{ cat $top/host.cmd; printf 'cut_write 0101 00000001\n'; } > "$work/host_cut_threshold.cmd"
+expect pass scenario_cut_free   ''                                       flow/scenario_check.py "$work/host_cut_free.cmd" $top/config
+expect fail scenario_cut_thr    'cut by a host reset'                    flow/scenario_check.py "$work/host_cut_threshold.cmd" $top/config
+
 # counters read over USB against the testbench and the checker
 counters=$cases/counters
 rules="SEGMENTS_DROPPED=tb SEGMENTS_REPLAYED=tb RECORDS_SENT=records MARKERS_SENT=segments RECORDS_ABORTED=skipped"

@@ -65,13 +65,16 @@ module tb_resets;
     function handles(input [8*32-1:0] name);
         handles = name == "reset_cap_l" || name == "reset_cap_r" || name == "reset_sys" ||
                   name == "reset_link" || name == "reset_host" || name == "reset_sup" ||
-                  name == "reset_core" || name == "core_after_ack" || name == "reset_link_record";
+                  name == "reset_core" || name == "core_after_ack" || name == "reset_link_record" ||
+                  name == "host_in_header" || name == "host_in_data" || name == "host_in_response" ||
+                  name == "host_in_access" || name == "host_at_request" || name == "sys_arm_release";
     endfunction
 
     // Host marks, polled by the host model on its own clock: marks 0 to 6
     // step in the first cycle of cap_l, cap_r, sys, core, link, host and
     // sup after each release of that domain's reset, mark 7 at every sync
-    // pulse and mark 8 when a reset forced here is asserted.
+    // pulse, mark 8 when a reset forced here is asserted and mark 9 when a
+    // sys reset waits for the host's arm.
     task step_mark(input integer number);
         tb_top.u_host.marks[number] = tb_top.u_host.marks[number] + 1;
     endtask
@@ -121,9 +124,51 @@ module tb_resets;
         if (tb_top.dut.rst_link_n && !run_link) step_mark(4);
     end
 
+    // The host model's queue positions are stored at the end of a host
+    // reset for its cut rule.  No byte moves in the first three cycles after
+    // the release, so the order against the model's own edge does not matter.
+    integer strobes_in_reset = 0;
+
     always @(posedge tb_top.dut.clk_host) begin
         run_host <= tb_top.dut.rst_host_n;
-        if (tb_top.dut.rst_host_n && !run_host) step_mark(5);
+        if (tb_top.dut.rst_host_n && !run_host) begin
+            tb_top.u_host.release_to_head   = tb_top.u_host.to_head;
+            tb_top.u_host.release_from_tail = tb_top.u_host.from_tail;
+            if (strobes_in_reset > 0)
+                $display("tb: %0.3f us %0d USB bytes moved in the host reset",
+                         $realtime / 1000.0, strobes_in_reset);
+            strobes_in_reset = 0;
+            step_mark(5);
+        end
+    end
+
+    // Strobes at the pins around a host reset.  The I/O registers of RD# and
+    // WR# have no reset, so a strobe may still be low at the first edge of
+    // the reset; at any later edge of the reset, or in the first three host
+    // cycles after it, a byte that moves is an error.
+    reg     host_reset_seen = 1'b0, byte_moved;
+    integer host_edges = 4;
+
+    always @(posedge tb_top.usb_clk) begin
+        byte_moved = (!tb_top.usb_rd_n && !tb_top.usb_rxf_n) || (!tb_top.usb_wr_n && !tb_top.usb_txe_n);
+        if (tb_top.dut.rst_host_n === 1'b0) begin
+            host_edges = 0;
+            if (byte_moved) begin
+                strobes_in_reset = strobes_in_reset + 1;
+                if (host_reset_seen) begin
+                    $display("tb: %0.3f us USB byte moved in a host reset after its first edge", $realtime / 1000.0);
+                    tb_top.u_host.failures = tb_top.u_host.failures + 1;
+                end
+            end
+        end else if (host_edges < 4) begin
+            host_edges = host_edges + 1;
+            if (byte_moved && host_edges < 4) begin
+                $display("tb: %0.3f us USB byte moved %0d host cycles after a host reset", $realtime / 1000.0,
+                         host_edges);
+                tb_top.u_host.failures = tb_top.u_host.failures + 1;
+            end
+        end
+        host_reset_seen <= tb_top.dut.rst_host_n === 1'b0;
     end
 
     always @(posedge tb_top.dut.clk_sup) begin
@@ -202,12 +247,121 @@ module tb_resets;
         end
     endtask
 
+    // ========================================================================
+    // SYNC_ARM at the end of a sys reset
+    // ========================================================================
+    // The next sys reset, entered by RESET_CONTROL, is held at its
+    // synchronizer past the supervisor's release until the arm request
+    // rises in core; mark 9 tells the host to arm.  The chain is then set so
+    // that the reset ends at the next sys edge (edge 0), the first edge at
+    // which the bus synchronizer can see the request.  A RESET_DROPS bus must
+    // see its request low once after the reset, so the arm is taken at edge
+    // 2 and no earlier; the timebase shows it from then on.
+    localparam ARM_EDGE = 2;
+
+    reg     arm_seen;
+    integer arm_edge;
+
+    task sys_arm_release;
+        begin
+            while (tb_top.dut.rst_sys_n !== 1'b0)
+                @(posedge tb_top.dut.clk_sup);
+            arm_seen = 1'b0;
+            while (!arm_seen) begin
+                @(posedge tb_top.dut.clk_sup);
+                #(0.1);
+                arm_seen = tb_top.dut.u_pet_chip.u_supervisor.reset_request_n[5] === 1'b1;
+            end
+            force tb_top.dut.u_pet_chip.u_supervisor.u_sys_reset.chain = 2'b00;
+            if (tb_top.dut.rst_sys_n !== 1'b0 || run_sys) begin
+                $display("tb: %0.3f us FAIL sys reset ended before it was held", $realtime / 1000.0);
+                tb_top.u_host.failures = tb_top.u_host.failures + 1;
+            end
+            $display("tb: %0.3f us sys reset held past the supervisor's release", $realtime / 1000.0);
+            step_mark(9);
+            arm_seen = 1'b0;
+            while (!arm_seen) begin
+                @(posedge tb_top.dut.clk_core);
+                #(0.1);
+                arm_seen = tb_top.dut.u_pet_chip.u_supervisor.u_arm_to_sys.req === 1'b1;
+            end
+            force tb_top.dut.u_pet_chip.u_supervisor.u_sys_reset.chain = 2'b01;
+            release tb_top.dut.u_pet_chip.u_supervisor.u_sys_reset.chain;
+            resets = resets + 1;
+            @(posedge tb_top.dut.clk_sys);
+            #(0.1);
+            if (tb_top.dut.rst_sys_n !== 1'b1) begin
+                $display("tb: %0.3f us FAIL sys reset did not end at the edge after the arm", $realtime / 1000.0);
+                tb_top.u_host.failures = tb_top.u_host.failures + 1;
+            end
+            $display("tb: %0.3f us sys reset released with the arm request at the synchronizer", $realtime / 1000.0);
+            arm_edge = 0;
+            while (tb_top.dut.u_pet_chip.u_supervisor.u_arm_to_sys.dst_valid !== 1'b1 && arm_edge < 16) begin
+                @(posedge tb_top.dut.clk_sys);
+                #(0.1);
+                arm_edge = arm_edge + 1;
+            end
+            $display("tb: %0.3f us sys port took SYNC_ARM at edge %0d after the release", $realtime / 1000.0, arm_edge);
+            if (arm_edge != ARM_EDGE || tb_top.dut.rst_sys_n !== 1'b1) begin
+                $display("tb: FAIL SYNC_ARM taken at edge %0d, expected %0d", arm_edge, ARM_EDGE);
+                tb_top.u_host.failures = tb_top.u_host.failures + 1;
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Host reset inside a command
+    // ========================================================================
+    // The reset waits for a point of the next command: three of its five
+    // command bytes taken, the data of a write's third word, the third word of a read
+    // response, the core cycle in which reg_port starts a write to
+    // TRACE_VALUE (0x0202), or the host cycle in which REQ rises for one.
+    reg cut_seen, request_before;
+
+    task host_cut(input [8*32-1:0] name, input integer cycles);
+        begin
+            cut_seen       = 1'b0;
+            request_before = 1'b1;
+            while (!cut_seen) begin
+                if (name == "host_in_access") begin
+                    @(posedge tb_top.dut.clk_core);
+                    #(0.1);
+                    cut_seen = tb_top.dut.u_pet_chip.u_reg_port.rbus_valid &&
+                               tb_top.dut.u_pet_chip.u_reg_port.rbus_write &&
+                               tb_top.dut.u_pet_chip.u_reg_port.rbus_addr == 16'h0202;
+                end else begin
+                    @(posedge tb_top.dut.clk_host);
+                    #(0.1);
+                    if (name == "host_in_header")
+                        cut_seen = tb_top.dut.u_host_bridge.state == 4'd1 && tb_top.dut.u_host_bridge.index == 2'd2;
+                    else if (name == "host_in_data")
+                        cut_seen = tb_top.dut.u_host_bridge.state == 4'd2 &&
+                                   tb_top.dut.u_host_bridge.done_words == 16'd2;
+                    else if (name == "host_in_response")
+                        cut_seen = tb_top.dut.u_host_bridge.state == 4'd5 &&
+                                   tb_top.dut.u_host_bridge.done_words == 16'd3;
+                    else
+                        cut_seen = tb_top.dut.u_host_bridge.hreq && !request_before &&
+                                   tb_top.dut.u_host_bridge.hwrite && tb_top.dut.u_host_bridge.haddr == 16'h0202;
+                    request_before = tb_top.dut.u_host_bridge.hreq;
+                end
+            end
+            $display("tb: %0.3f us %0s reached", $realtime / 1000.0, name);
+            pulse("reset_host", cycles);
+        end
+    endtask
+
     task apply(input [8*32-1:0] name, input real value);
         begin
             if (name == "core_after_ack")
                 core_after_ack;
             else if (name == "reset_link_record")
                 link_in_record($rtoi(value));
+            else if (name == "host_in_header" || name == "host_in_data" || name == "host_in_response" ||
+                     name == "host_in_access" || name == "host_at_request")
+                host_cut(name, $rtoi(value));
+            else if (name == "sys_arm_release")
+                sys_arm_release;
             else
                 pulse(name, $rtoi(value));
         end

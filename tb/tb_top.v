@@ -460,6 +460,7 @@ module tb_top #(
     tb_resets_none u_resets ();
 `else
     tb_resets u_resets ();
+    tb_reset_ports u_reset_ports ();
 `endif
 
     // ========================================================================

@@ -32,6 +32,10 @@
 //   read_if_done ADDR DONE NOT [MASK]
 //                                 single read that must give DONE if the
 //                                 last single write ended OK, NOT if RESET
+//   cut_write ADDR DATA...        fixed-address write, 0x77, that a host
+//                                 reset cuts; checked by the cut rule below
+//   cut_read ADDR N               incrementing read of N words, 0x52, that a
+//                                 host reset cuts
 //   log TEXT                      prints TEXT
 //   trace_dump LABEL              appends LABEL, TRACE_CONDITION to
 //                                 TRACE_STATUS and every written trace
@@ -40,6 +44,13 @@
 // Every command with a trailer expects status OK and all words done unless
 // expect_status says otherwise.  Data words after the words done must be
 // zero.  Failures are printed and counted in failures.
+//
+// Cut rule (Interface Specification, Host reset): the bytes of a cut
+// command that moved before the host reset ended are lost, and so is the
+// rest of its response.  Each byte still queued at the end of the reset is
+// decoded as a new command, so a byte that is no command code gives one
+// BAD_COMMAND trailer.  The testbench stores the queue positions at the end
+// of the reset in release_to_head and release_from_tail.
 `timescale 1ns/1ps
 module usb_host_model #(
     parameter SCRIPT          = "usb_script.txt",
@@ -77,6 +88,9 @@ module usb_host_model #(
         marks[mark_index] = 0;
         if (mark_index < 4) tb_words[mark_index] = 32'd0;
     end
+
+    // queue positions at the end of the last host reset, set by the testbench
+    integer release_to_head = 0, release_from_tail = 0;
 
     // single-word writes: address, data, trailer status and answer time
     integer    write_count = 0;
@@ -440,6 +454,52 @@ module usb_host_model #(
         end
     endtask
 
+    // ---- commands cut by a host reset --------------------------------------
+    integer cut_marks, cut_first, cut_end, cut_taken, cut_left, cut_dropped, cut_index;
+    reg [7:0] cut_byte;
+
+    task cut_command;
+        input [7:0]  code;
+        input [15:0] addr;
+        input integer number;
+        integer i;
+        begin
+            cut_marks = marks[5];
+            cut_first = to_tail;
+            send_header(code, addr, number[15:0]);
+            if (code == 8'h77)
+                for (i = 0; i < number; i = i + 1) send_word(words[i]);
+            cut_end = to_tail;
+            wait_start = cycle;
+            while (marks[5] == cut_marks && cycle - wait_start < TIMEOUT_CYCLES)
+                @(posedge usb_clk);
+            if (marks[5] == cut_marks) begin
+                fail_line("no host reset ended during the command");
+            end else begin
+                cut_taken   = (release_to_head - cut_first + QUEUE) % QUEUE;
+                cut_left    = (cut_end - release_to_head + QUEUE) % QUEUE;
+                cut_dropped = (release_from_tail - from_head + QUEUE) % QUEUE;
+                $display("usb_host_model: line %0d: cut after %0d of %0d bytes, %0d response bytes dropped",
+                         line_number, cut_taken, cut_taken + cut_left, cut_dropped);
+                if (cut_taken == 0 || cut_taken + cut_left != (cut_end - cut_first + QUEUE) % QUEUE ||
+                    cut_dropped >= (code == 8'h77 ? 4 : 4 * number + 4))
+                    fail_line("the host reset did not fall inside the command");
+                from_head = release_from_tail;
+                for (cut_index = 0; cut_index < cut_left; cut_index = cut_index + 1) begin
+                    cut_byte = to_fpga[(release_to_head + cut_index) % QUEUE];
+                    if (cut_byte == 8'h57 || cut_byte == 8'h77 || cut_byte == 8'h52 || cut_byte == 8'h72)
+                        fail_line("a byte left of the cut command is a command code");
+                    expect_code = 4;
+                    expect_done = 0;
+                    receive_trailer(0);
+                end
+                repeat (100) @(posedge usb_clk);
+                if (from_head != from_tail)
+                    fail_line("bytes arrived after the cut that the cut rule does not give");
+            end
+        end
+    endtask
+
     // ---- trace read-back ---------------------------------------------------
     localparam TRACE_BATCH = 256;
 
@@ -698,6 +758,15 @@ module usb_host_model #(
                                          write_status[(write_count - 1) % 4096]);
                                 read_command(8'h52, addr[15:0], 1, mask);
                             end
+                        end else if (name == "cut_write" && tokens >= 3) begin
+                            addr = token_hex(1);
+                            for (i = 2; i < tokens; i = i + 1) words[i-2] = token_hex(i);
+                            if (parse_ok) cut_command(8'h77, addr[15:0], tokens - 2);
+                        end else if (name == "cut_read" && tokens == 3) begin
+                            addr  = token_hex(1);
+                            value = token_decimal(2);
+                            if (value < 1 || value > MAX_WORDS) parse_ok = 1'b0;
+                            if (parse_ok) cut_command(8'h52, addr[15:0], value);
                         end else if (name == "log") begin
                             $write("usb_host_model: log:");
                             for (i = token_length[0] + token_start[0]; i < text_length; i = i + 1)

@@ -91,7 +91,8 @@ Status  Name         Meaning
 
 A host reset returns the command decoder to idle and discards a partial
 command.  Bytes of that command still queued in the bridge are then taken as
-new commands, so the host software resynchronizes on the trailers.
+new commands, so the host software resynchronizes on the trailers.  What the
+host sees is given in the Interface Specification (Host reset).
 
 Register port
 -------------

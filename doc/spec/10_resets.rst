@@ -53,8 +53,10 @@ core    chip core, dispatcher, engines, link FIFO, registers and replayer cleare
 link    8b/10b disparity negative, serializer sends /K/ from the third cycle        crossing flushed; the frames not confirmed
                                                                                     are aborted and their records counted;
                                                                                     their markers are sent again
-host    host bridge command decoder idle; partial command discarded                 a pending register access is completed by
-                                                                                    the core and its answer discarded
+host    host bridge command decoder idle; partial command discarded                 a pending register access whose REQ core
+                                                                                    has seen is completed by the core and its
+                                                                                    answer discarded; one whose REQ falls with
+                                                                                    the reset before core sees it is not done
 sup     everything is reset                                                         power-up sequence
 ======  ==========================================================================  ============================================
 
@@ -113,8 +115,20 @@ ADC SPI result                  core          none; the result is dropped, and A
 
 An access in the first cycle after a reset ends is accepted or refused by the
 rules above and never half-done.  The testbench applies each domain's reset
-alone in mid-traffic and an access in the first cycle after it ends.  The
-unit testbench of the handshake bus checks the answers of every transfer
-under destination resets of two cycles and longer in nine runs, which cover
-both reset modes and clocks of 25 to 120 MHz on either side, and source
-resets at two clock ratios in both directions.
+alone in mid-traffic and an access in the first cycle after it ends.  In every
+cycle it checks that the port behind the reset takes no transfer while the
+reset is on.  The CONTROL bus into the recorder takes a transfer waiting at
+the end of a sys reset at the first sys edge after it, because its request
+view runs through the reset.  A SYNC_ARM whose request reaches the sys
+synchronizer in the last cycle of a sys reset is taken at the second sys edge
+after it, because a bus built with RESET_DROPS must first see the request low.
+The core side of the link crossing accepts at most three symbols after a link
+reset starts, until it sees the flush request through three flops, and the
+flush discards them.  The link side reads again only once both flush levels
+have fallen through the synchronizers, so its first read cannot fall in the
+first link cycle.  Capture writes its alignment FIFO again only after the
+frame search of its retraining.  A host reset cuts a command as the Interface
+Specification (Host reset) gives.  The unit testbench of the handshake bus
+checks the answers of every transfer under destination resets of two cycles
+and longer in nine runs, which cover both reset modes and clocks of 25 to 120
+MHz on either side, and source resets at two clock ratios in both directions.

@@ -1,0 +1,56 @@
+# ============================================================================
+# host.cmd : SYNC_ARM at the end of a sys reset in mid-traffic
+# ============================================================================
+log identity
+read 0000 50455431
+
+log sync period, calibration window and the time of the first pulse
+write 0013 0000000a
+write 0014 0000000a
+write 0010 00002000
+write 0011 00000000
+write 0012 00000001
+
+log library in slot 2 and configuration 1
+library 2 tests/cases/library_slot.hex
+write 0009 00000022
+write_burst 0100 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078
+write 0007 00000001
+
+log time valid and both frame locks
+wait_status 4 1 60000
+wait_status 2 1 60000
+wait_status 3 1 60000
+
+log recording on 64-sample segments
+write 0006 00000040
+write 0004 00000001
+wait_status 8 1 6000
+wait_cycles 1200
+
+log sys reset through RESET_CONTROL after a sync pulse, held until the host arms
+wait_mark 7
+event 1
+write 0005 00000004
+write_word 0010 0
+write 0011 00000000
+wait_mark 9
+write 0012 00000001
+wait_status 13 0 60000
+wait_status 4 1 60000
+
+log no sync mismatch, the sticky flags cleared
+read 0021 00000000
+write 0003 000003ff
+
+log recording off, then the counters
+write 0004 00000000
+wait_cycles 900
+report SEGMENTS_DROPPED 0025 1
+report SEGMENTS_REPLAYED 0026 1
+read 0020 00000000
+read 002d 00000000
+read 002e 00000000
+report RECORDS_SENT 0028 1
+report MARKERS_SENT 0029 1
+report RECORDS_ABORTED 002a 1
