@@ -210,6 +210,12 @@ expect fail regmap_counter_rule "is not 'the increment is lost'"         flow/re
 expect fail scenario_held       'never written again'                    flow/scenario_check.py "$work/host_held.cmd" $top/config
 expect fail regmap_event_order  'in this order'                          flow/regmap_script.py "$work/regmap_swapped"
 
+# writes cut by a host reset, allowed only outside the configuration
+{ cat $top/host.cmd; printf 'cut_write 0202 00000001\ncut_read 0000 2\n'; } > "$work/host_cut_free.cmd"
+{ cat $top/host.cmd; printf 'cut_write 0101 00000001\n'; } > "$work/host_cut_threshold.cmd"
+expect pass scenario_cut_free   ''                                       flow/scenario_check.py "$work/host_cut_free.cmd" $top/config
+expect fail scenario_cut_thr    'cut by a host reset'                    flow/scenario_check.py "$work/host_cut_threshold.cmd" $top/config
+
 # counters read over USB against the testbench and the checker
 counters=$cases/counters
 rules="SEGMENTS_DROPPED=tb SEGMENTS_REPLAYED=tb RECORDS_SENT=records MARKERS_SENT=segments RECORDS_ABORTED=skipped"
