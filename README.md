@@ -85,14 +85,32 @@ that each figure comes from.  Run records are in `runs/`.
    model's, so admission decisions there are unchecked.  That no record is
    dropped with a lost marker rests on an argument, checked only through
    the REQUEST_COUNT identity.
-8. The `reset_*` scenarios reset each domain alone at the pins, with these
-   gaps.  A sys reset is applied only through RESET_CONTROL, because the
-   specification enters it only by the mask handshake.  The capture B reset
-   is short only, and the sup reset is two oscillator cycles only.  A host
-   reset in the middle of a command or of a pending register access is not
-   tested at the top level.  For the capture, sys and link resets the access
-   after the release is a register access sent at the first host clock edge
-   after the domain's first cycle.
+8. The `reset_*` scenarios reset each domain alone at the pins in
+   mid-traffic, short and long: capture A, capture B and link for 2 cycles,
+   64 sup cycles and 2,400 cycles (`full_reset_long_cap_r` for the long
+   capture B reset), core for 2 to 2,000 cycles, host for 2 and 300 cycles
+   and at five points inside a command (`reset_host_command`), and sup for 2
+   and 500 oscillator cycles (`full_reset_long_sup`).  A sys reset is
+   applied only through RESET_CONTROL, because the specification enters it
+   only by the mask handshake.  `tb/tb_reset_ports.v` checks in every cycle
+   that the port behind a sys, link or capture reset takes no transfer while
+   it is on, and that the sys CONTROL bus takes the transfer waiting at the
+   release at the first sys edge.  `reset_sys_arm` holds a sys reset past
+   the supervisor's release until the host's SYNC_ARM request rises, so that
+   reset is longer than the supervisor makes it, and requires the arm at
+   the second sys edge, the earliest for a RESET_DROPS bus.  The first link
+   read after a release (edge 23 to 33) and the first alignment FIFO write
+   after a capture retraining are reported, not compared with an earliest
+   cycle, and the register access after a capture or link release goes to a
+   core register, because no register lies behind those resets.  A host
+   reset can move one USB byte at its first edge, because the strobe
+   registers of the pins have no reset; the byte is discarded with the cut
+   command (interface specification, Host reset).  The core side of the
+   link crossing accepts up to three symbols after a link reset starts,
+   which the flush discards.  After a sys reset the CONTROL transfer taken
+   at the first edge carries the value from before the reset; this is
+   reasoned, not tested.  The port monitor stops watching without a report
+   when no transfer comes within 4,096 cycles of a release.
 9. `full_rated` drives 275,000 pulses per second per channel, because a
    pulse that lands on a disarmed channel gives no event; 252,939 events
    per second per channel were admitted.  The link carried symbols inside
