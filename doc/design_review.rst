@@ -279,11 +279,14 @@ fail before its fix.
      - Placement moves the USB FIFO pins' timing, and the edge clocks of
        both ADC sides and the link land where nextpnr's packing order puts
        them.
-     - Every synchronous USB and SPI pin is registered in its I/O cell;
-       the pack check fails when a register is not in its IOLOGIC or an
-       edge clock differs from the clock plan (Section 8.1, pin plan).
-     - ``flow/io_cells_check.py`` in the pack step; scenario ``usb_corner``
-       at the budget's worst corner.
+     - Every synchronous USB and SPI pin is registered in its I/O cell.
+       The LPF locates every edge clock cell on its site, and the pack
+       check fails when a register is not in its IOLOGIC, a cell is off its
+       LPF site or an edge clock differs from the clock plan (Section 8.1,
+       pin plan).  nextpnr-ecp5 does not act on the sites.
+     - ``flow/io_cells_check.py`` in the pack step and on every routed seed
+       of ``make full``; scenario ``usb_corner`` at the budget's worst
+       corner.
    * - 22
      - Low
      - In Verilator every flop starts at zero without a reset edge at time
@@ -293,3 +296,24 @@ fail before its fix.
        values.
      - Host unit test in Verilator at hold-off 0, which failed before the
        fix.
+   * - 23
+     - Medium
+     - A link reset whose cut symbol and pattern fill one symbol slot keeps
+       the symbol grid.  The link checker then saw a fault inside the frame,
+       discarded it as a link error and reported its aborted record missing
+       (3,841 of 35,860 cuts).
+     - With link resets allowed, a fault within the margin before the comma
+       is taken as the reset's and the frame is kept as cut (Section 13.4).
+     - Model self-test ``reset_break``, which fails on any cut frame
+       discarded as a link error; ``full_reset_each_short`` in Icarus.
+   * - 24
+     - Medium
+     - The reset table said a register access pending at a host reset is
+       completed by the core, but a host reset drops REQ at once, so an
+       access whose REQ the core has not seen is never done.
+     - The rule now says what the RTL does: an access whose REQ the core
+       has seen completes and its answer is discarded, one whose REQ falls
+       with the reset is not done (Section 10, interface specification,
+       Host reset).
+     - Scenario ``reset_host_command`` resets the host in the cycle REQ
+       rises and reads the register back.

@@ -150,7 +150,11 @@ byte 0x52) are aborted.  They are not counted as received, but they must
 equal the model's records at the position of the frame.  With
 ``--cut-frames`` only the bytes that end eight bits before the ending comma
 are taken, because the two words of the link reset pattern precede that
-comma (Section 7.5).  At a cut frame the checker passes over k model
+comma (Section 7.5).  A reset can also keep the symbol grid, when the cut
+symbol and the pattern fill one symbol slot.  With ``--cut-frames`` a code
+or disparity error that starts within 18 bits of the ending comma is
+therefore taken as the reset's, and the frame is still a cut frame.  At a
+cut frame the checker passes over k model
 records, where k is at least the number of aborted records and at most
 eight, and takes the k for which the records after the frame match.  The k
 records are counted as skipped, the aborted ones included.  A record
