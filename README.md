@@ -19,23 +19,23 @@ that each figure comes from.  Run records are in `runs/`.
 
 | Item | Result | Source |
 |------|--------|--------|
-| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met and no hold violation on all four | commit b993655, `runs/pnr_b993655.md`; the same on the four seeds of 4cc242f in `make full`, `runs/full_4cc242f.md` |
+| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met and no hold violation on all four, a bitstream from each; seed 1 again with the edge clock sites in the LPF, same figures, every edge clock cell on its site | commits b993655 (`runs/pnr_b993655.md`) and 55763d3 (`make full`, `runs/full_55763d3.md`), same figures; seed 1 at 17ee54e |
 | Core clock, 53.33 MHz | 92.87, 75.67, 78.08 and 72.16 MHz on seeds 1 to 4 | commit b993655 |
 | Capture clocks, 120 MHz | cap_l 136.46, 132.77, 143.58 and 127.44 MHz, cap_r 142.82, 152.16, 145.82 and 146.41 MHz on seeds 1 to 4 | commit b993655 |
 | sys 80, link 120, host 60, sup 25 MHz | lowest of the four seeds: sys 97.23, link 170.71, host 181.52, sup 84.72 MHz | commit b993655 |
-| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | commits b993655 and 4cc242f |
+| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | commits b993655, 55763d3 and 17ee54e |
 | Utilization | 35,709 TRELLIS_COMB, 27,757 FF, 127 DP16KD, 66 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in `runs/pnr_b993655.md` | commit b993655 |
-| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | commits b993655 and 4cc242f |
-| I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (run 8) |
+| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | commits b993655 and 55763d3 |
+| I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them; the edge clock cells on their LPF sites after packing | `runs/ioring.md` (runs 8 and 9) |
 | Out-of-context Fmax, a third above each clock | chip_core 106.95 MHz (71); link_tx 114.57 / 204.71 MHz (71 / 160); capture 169.69 / 193.05 MHz (160 / 107); speed bridge 164.45 / 135.45 MHz (107 / 71); timebase 129.68 MHz (107); host bridge 227.74 MHz (80); supervisor 88.17 MHz (34) | commit 55763d3 (the RTL of b993655), `runs/ooc_timing.md` |
-| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_core, link_hold, regmap, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | commit 2a2f019, `.ci/run` (`make test`) on a clean clone with an empty HOME: 58 passed, 0 failed in 26.3 minutes on a machine shared with other runs |
+| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_host_command, reset_core, reset_sys_arm, link_hold, regmap, regmap_reset, regmap_timed, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | commit 8c0fdb3, `.ci/run` (`make test`) on a clean clone with an empty HOME: 67 passed, 0 failed in 26.1 minutes on a machine shared with other runs |
 | Full-length runs | `full_rated`, `full_link_hold`, `full_trace_wrap`, `full_reset_each_long` and `full_reset_sup` pass in Icarus (FPGA set) and Verilator (behavioral set); `full_reset_each_short` passes in Verilator and fails in Icarus at a link reset that cuts a record frame, also at the final state (listed miss, known issue 21) | commit 4cc242f, `make full`, `runs/full_4cc242f.md` |
 | Rated load | 106 segments of 2,048 samples, 252,939 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 20 of 48, engines 80.8 % busy, link payload 174.0 Mb/s against 171 | commit 4cc242f, `full_rated` in Verilator |
 | Time resolution (model only) | 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise (0.326 and -0.268 ns before the delayed baseline); 0.129 ns RMS at 1,000 counts with 3 counts of noise | `runs/model_time_resolution.md` |
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
-| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 96.8 % (2,959 of 3,056 lines) over 13 CI scenarios in Verilator (all but `regmap` and `sync_latency`, added later) and the host unit testbench; limit 90 % | commit f57051c, `make coverage`; 94.6 % at 97d8fb4 in `runs/coverage_97d8fb4.md` |
+| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 98.1 % (3,000 of 3,059 lines) over every non-`full_*` scenario of that commit in Verilator and the host unit testbench; limit 90 % | commit 55763d3, `make full`, `runs/full_55763d3.md`; 94.6 % at 97d8fb4 in `runs/coverage_97d8fb4.md` |
 | Four-state run | no unknown value on 148 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | `make test` (steps `fourstate`, `fourstate-selftest`) |
-| Netlist smoke test | the synthesized netlist (56,066 cells) builds in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference; the `netlist_smoke` run had not finished when this state was committed, so there is no verdict (known issue 23) | commit bffa1d1, `make netlist` |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (56,066 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,631 link bits, none undefined (known issue 23) | commit 55763d3 (the RTL of b993655), `make full`, `runs/full_55763d3.md` |
 | Planted faults | 16 active rows of `tests/mutation/faults.tsv`, with rows in the flow, the LPF, trace capture, the SPI path and the capture unit; every one caught; the step took 456 s with three runs side by side on the shared machine | commit 8c55121, `make test` (step `mutation`), `tests/mutation/faults.rst` |
 | Model tests | 106 specification-based tests and the model self-test pass | `make test` |
 
@@ -169,15 +169,15 @@ that each figure comes from.  Run records are in `runs/`.
     frame also where the symbol grid survives it (commit 3b61d09); before,
     such a frame was discarded as a link error, which failed the Icarus run
     of `full_reset_each_short` in `make full` of 4cc242f and 55763d3.
-22. Most top-level scenarios need 400 to 900 us of simulated time, and on
-    the shared machine each CI scenario took 6 to 17 minutes, above the six
-    minutes asked of a CI step; `make test` on a clean clone of 2a2f019 took 26.3 minutes.
-23. The netlist smoke test has no verdict.  Its Icarus build takes about
-    26 minutes and the simulation about 1.5 hours; the run on bffa1d1 had
-    reached about 110 us of the 500 us of `netlist_smoke` when this state was
-    committed.  The netlist run has no pad delays, because synthesis maps
-    the I/O buffers to TRELLIS_IO, whose model has none, and it checks no
-    capture stamps, because the netlist keeps too few of their names.
+22. Most top-level scenarios need 400 to 900 us of simulated time.  On the
+    shared machine the CI scenarios took 4 to 11 minutes each, above the six
+    minutes asked of a CI step, and `make test` on a clean clone of 8c0fdb3
+    took 26.1 minutes against the twenty aimed at.
+23. The netlist run has no pad delays, because synthesis maps the I/O
+    buffers to TRELLIS_IO, whose model has none.  It checks no capture
+    stamps, domain resets or sync latency, because the netlist keeps too
+    few names for those probes.  Its Icarus build took 4,456 s and the
+    simulation 5,177 s in `make full` of 55763d3, so it runs outside CI.
 24. `regmap` reads the per-channel arrays only at both ends during its
     held core reset; `regmap_reset` reads and writes every entry.
     `regmap_timed` shows counter saturation on four counters preloaded by
@@ -354,7 +354,8 @@ of the netlist ties the open T input of each output buffer to 0, because
 Yosys's TRELLIS_IO model otherwise drives X in Icarus.  The netlist keeps
 too few names for the capture stamp check, so `tb_top` leaves it out under
 `NETLIST` and says so in its log.  On the shared machine the Icarus build of
-the netlist takes about 36 minutes and `netlist_smoke` about 1.5 hours.
+the netlist took 74 minutes and `netlist_smoke` 86 minutes in `make full`
+of 55763d3.
 
 ## Implementation
 
