@@ -24,10 +24,7 @@ main() {
     full_cases=$(cd tests/cases/top && ls -d full_* 2>/dev/null | tr '\n' ' ')
     [[ -n $full_cases ]] || echo "full: no full_* scenario in tests/cases/top" >&2
 
-    # Verilator runs with -O3 and compiles its C++ with -O2 instead of the
-    # default -Os, which makes the testbench about 1.5 times faster.
     export TOP_SIM_OUT=$outdir/top
-    export TOP_SIM_VERILATOR="-O3 -CFLAGS -O2"
 
     # ============================================================================
     # step list
