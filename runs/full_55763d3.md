@@ -94,3 +94,25 @@ then coverage and the netlist smoke test passed.
 full: coverage pass
 full: netlist smoke pass
 ```
+
+## Scenarios on the final testbench
+
+After the decoder fix and the new reset, register map, sync and trace
+checks, the reset scenarios and `full_trace_middle` were run alone on a
+clean clone of commit db5cddb with `flow/top_sim.sh`, four at a time.
+Every run passed.
+
+| Scenario              | Icarus FPGA set                  | Verilator behavioral set         |
+|-----------------------|----------------------------------|----------------------------------|
+| full_reset_each_short | 55 segments, 102 records, 571 s  | 55 segments, 99 records, 538 s   |
+| full_reset_each_long  | 91 segments, 140 records, 465 s  | 92 segments, 140 records, 465 s  |
+| full_reset_sup        | 19 segments, 31 records, 321 s   | 19 segments, 31 records, 327 s   |
+| full_reset_long_cap_r | 34 segments, 48 records, 403 s   | 34 segments, 47 records, 425 s   |
+| full_reset_long_sup   | 20 segments, 30 records, 525 s   | 20 segments, 31 records, 481 s   |
+| full_trace_middle     | 28 segments, 2,508 records, 3,207 s | 28 segments, 2,510 records, 3,022 s |
+
+In `full_trace_middle` (Icarus) the condition entry was entry 6,102 since
+arming, with 3,839 kept entries before it, and 2,807 ACT entries were
+compared with the logged trace capture inputs.  `full_rated`,
+`full_link_hold` and `full_trace_wrap` were not run again on this
+testbench.
