@@ -152,7 +152,7 @@ def main():
         elif command == "cut_write" and tracked(int(words[1], 16)):
             errors.append(f"{where}: a write cut by a host reset leaves the configuration unknown")
         elif command not in ("read", "read_burst", "read_fixed", "show", "send", "receive", "discard", "wait_cycles",
-                             "wait_status", "event", "log", "report", "trace_dump",
+                             "wait_status", "wait_led", "event", "log", "report", "trace_dump",
                              "wait_mark", "write_word", "read_if_done", "write_held", "read_word",
                              "cut_write", "cut_read"):
             errors.append(f"{where}: unknown command '{command}'")

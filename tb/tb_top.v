@@ -461,7 +461,8 @@ module tb_top #(
         .usb_txe_n (usb_txe_n),
         .usb_rd_n  (usb_rd_n),
         .usb_wr_n  (usb_wr_n),
-        .usb_oe_n  (usb_oe_n)
+        .usb_oe_n  (usb_oe_n),
+        .status_led(status_led)
     );
 
     // ========================================================================

@@ -21,6 +21,8 @@
 //   wait_cycles N                 N cycles of usb_clk
 //   wait_status BIT VALUE TIMEOUT read STATUS (0x0002) until bit BIT is
 //                                 VALUE, at most TIMEOUT usb_clk cycles
+//   wait_led N VALUE TIMEOUT      waits until status_led[N] is VALUE, at most
+//                                 TIMEOUT usb_clk cycles
 //   expect_status CODE [DONE]     trailer of the next command must carry CODE
 //                                 (and DONE words); CODE "any" skips the check
 //   event N                       sets event_code to N and counts event_count
@@ -69,7 +71,8 @@ module usb_host_model #(
     output reg        usb_txe_n,
     input  wire       usb_rd_n,
     input  wire       usb_wr_n,
-    input  wire       usb_oe_n
+    input  wire       usb_oe_n,
+    input  wire [3:0] status_led
 );
 
     localparam real HALF_PERIOD  = 8.3333;
@@ -699,6 +702,16 @@ module usb_host_model #(
                                     if (last_status == 3'd0 && status_word[bit_number] == value[0]) polled = 1'b1;
                                 end
                                 if (!polled) fail_line("wait_status timed out");
+                            end
+                        end else if (name == "wait_led" && tokens == 4) begin
+                            bit_number = token_decimal(1);
+                            value      = token_decimal(2);
+                            timeout    = token_decimal(3);
+                            if (parse_ok) begin
+                                start = cycle;
+                                while (status_led[bit_number] !== value[0] && cycle - start <= timeout)
+                                    @(posedge usb_clk);
+                                if (status_led[bit_number] !== value[0]) fail_line("wait_led timed out");
                             end
                         end else if (name == "expect_status" && (tokens == 2 || tokens == 3)) begin
                             if (token_word(1) == "any") expect_code = -1;

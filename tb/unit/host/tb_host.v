@@ -22,7 +22,7 @@ module tb_host;
 
     usb_host_model #(.SCRIPT("tests/cases/host/host_unit.txt")) model (
         .usb_clk(usb_clk), .usb_data(usb_data), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
-        .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n));
+        .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n), .status_led(4'd0));
 
     // pins registered in their I/O cells, as on the board
     usb_io pins (

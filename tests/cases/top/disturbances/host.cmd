@@ -40,7 +40,10 @@ wait_cycles 600
 read 0021 00000001
 wait_status 4 1 12000
 read 0002 00000000 00000080
-write 0003 00000008
+read 0003 00000008 00000008
+wait_led 2 1 100
+write 0003 000003ff
+wait_led 2 0 200
 wait_cycles 1200
 
 log oscillator offset changed while recording

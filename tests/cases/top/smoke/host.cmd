@@ -23,15 +23,19 @@ log time valid and both frame locks
 wait_status 4 1 60000
 wait_status 2 1 60000
 wait_status 3 1 60000
+wait_led 0 1 100
 
 log recording on 64-sample segments
 write 0006 00000040
 write 0004 00000001
 wait_status 8 1 6000
+wait_led 1 1 100
+wait_led 3 1 6000
 wait_cycles 3000
 read 0008 00000101 0001ffff
 wait_cycles 6000
 write 0004 00000000
+wait_led 1 0 600
 wait_cycles 600
 
 log counters

@@ -128,7 +128,9 @@ that each figure comes from.  Run records are in `runs/`.
     reset.  The source may sample `src_reset` metastably when a destination
     reset races the acknowledge; both values are then true.
 13. The USB SIWU# output is held high, as the interface specification says,
-    and status LED 2 (any sticky flag) has no test.
+    and has no test beyond the four-state run.  The status LEDs are checked
+    at the pins only in `smoke` (time valid, recording, link sending) and
+    `disturbances` (any sticky flag, set and cleared).
 14. The power-on reset comes from a counter that relies on the flop values
     loaded at configuration.
 15. The speed-bridge liveness runs are limited to two losses or resets; no
