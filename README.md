@@ -28,9 +28,9 @@ that each figure comes from.  Run records are in `runs/`.
 | Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | commits b993655 and 55763d3 |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them; the edge clock cells on their LPF sites after packing | `runs/ioring.md` (runs 8 and 9) |
 | Out-of-context Fmax, a third above each clock | chip_core 106.95 MHz (71); link_tx 114.57 / 204.71 MHz (71 / 160); capture 169.69 / 193.05 MHz (160 / 107); speed bridge 164.45 / 135.45 MHz (107 / 71); timebase 129.68 MHz (107); host bridge 227.74 MHz (80); supervisor 88.17 MHz (34) | commit 55763d3 (the RTL of b993655), `runs/ooc_timing.md` |
-| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_host_command, reset_core, reset_sys_arm, link_hold, regmap, regmap_reset, regmap_timed, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | commit 6a160cb, `.ci/run` (`make test`) on a clean clone with an empty HOME: 67 passed, 0 failed in 22.3 minutes on a machine shared with other runs; the same at 8c0fdb3 in 26.1 minutes with the Verilator builds at -O2 |
-| Full-length runs | `full_rated`, `full_link_hold`, `full_trace_wrap`, `full_reset_each_long` and `full_reset_sup` pass in Icarus (FPGA set) and Verilator (behavioral set) in `make full`; `full_reset_each_short` passed there in Verilator and failed in Icarus at a frame cut by a link reset that kept the symbol grid, which the checker discarded (decoder fixed at 3b61d09, known issue 21).  On the testbench of db5cddb, `full_reset_each_short`, `full_reset_each_long`, `full_reset_sup`, `full_reset_long_cap_r`, `full_reset_long_sup` and `full_trace_middle` pass in both simulators | commit 55763d3, `make full`, `runs/full_55763d3.md`; commit db5cddb, each scenario run alone with `flow/top_sim.sh` |
-| Rated load | 106 segments of 2,048 samples, 252,939 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 20 of 48, engines 80.8 % busy, link payload 174.0 Mb/s against 171 | commit 55763d3, `full_rated` in Verilator and Icarus, the same as at 4cc242f |
+| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_host_command, reset_core, reset_sys_arm, link_hold, regmap, regmap_reset, regmap_timed, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | commit 71fe67e, `.ci/run` (`make test`) on a clean clone with an empty HOME: 67 passed, 0 failed in 27.9 minutes beside six full-length runs; 22.3 minutes at 6a160cb on a lighter load |
+| Full-length runs | every `full_*` scenario (`full_rated`, `full_link_hold`, `full_trace_wrap`, `full_trace_middle`, `full_reset_each_short`, `full_reset_each_long`, `full_reset_sup`, `full_reset_long_cap_r`, `full_reset_long_sup`) passes in Icarus (FPGA set) and Verilator (behavioral set) on the testbench of ab4b0af or db5cddb, each run alone with `flow/top_sim.sh`.  In `make full` of 55763d3 all but `full_reset_each_short` in Icarus passed; that run failed at a frame cut by a link reset that kept the symbol grid, which the checker then discarded (fixed at 3b61d09, known issue 21) | commits 55763d3 (`make full`), db5cddb and ab4b0af, `runs/full_55763d3.md` |
+| Rated load | 106 segments of 2,048 samples, 252,939 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 20 of 48, engines 80.8 % busy, link payload 174.0 Mb/s against 171 | `full_rated` in Verilator and Icarus, the same at 55763d3 (`make full`) and ab4b0af |
 | Time resolution (model only) | 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise (0.326 and -0.268 ns before the delayed baseline); 0.129 ns RMS at 1,000 counts with 3 counts of noise | `runs/model_time_resolution.md` |
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
 | Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 98.1 % (3,000 of 3,059 lines) over every non-`full_*` scenario of that commit in Verilator and the host unit testbench; limit 90 % | commit 55763d3, `make full`, `runs/full_55763d3.md`; 94.6 % at 97d8fb4 in `runs/coverage_97d8fb4.md` |
@@ -173,9 +173,10 @@ that each figure comes from.  Run records are in `runs/`.
     of `full_reset_each_short` in `make full` of 4cc242f and 55763d3.
 22. Most top-level scenarios need 400 to 900 us of simulated time.  On the
     shared machine the longest CI scenarios (`losses`, `link_hold`) took 12
-    to 14 minutes each, above the six minutes asked of a CI step, and
-    `make test` on a clean clone of 6a160cb took 22.3 minutes against the
-    twenty aimed at.
+    to 18 minutes each, above the six minutes asked of a CI step, and
+    `make test` on a clean clone took 22.3 minutes at 6a160cb and 27.9
+    minutes at 71fe67e beside six full-length runs, against the twenty
+    aimed at.
 23. The netlist run has no pad delays, because synthesis maps the I/O
     buffers to TRELLIS_IO, whose model has none.  It checks no capture
     stamps, domain resets or sync latency, because the netlist keeps too

@@ -113,6 +113,18 @@ Every run passed.
 
 In `full_trace_middle` (Icarus) the condition entry was entry 6,102 since
 arming, with 3,839 kept entries before it, and 2,807 ACT entries were
-compared with the logged trace capture inputs.  `full_rated`,
-`full_link_hold` and `full_trace_wrap` were not run again on this
-testbench.
+compared with the logged trace capture inputs.
+
+`full_rated`, `full_link_hold` and `full_trace_wrap` were run the same way
+on commit ab4b0af, six at a time.  Every run passed, with the figures of
+`make full`:
+
+| Scenario        | Icarus FPGA set                      | Verilator behavioral set             |
+|-----------------|--------------------------------------|--------------------------------------|
+| full_rated      | 106 segments, 10,982 records, 2,869 s | 106 segments, 10,982 records, 2,187 s |
+| full_link_hold  | 1,191 segments, 679 records, 2,922 s | 1,191 segments, 679 records, 2,394 s |
+| full_trace_wrap | 16 segments, 1,504 records, 3,097 s  | 16 segments, 1,506 records, 2,874 s  |
+
+`flow/rated_report.py` gave 252,939 events per second per channel, 0
+rejects, 0 overruns, 0 drops, link FIFO high-water 4, backlog high-water 20,
+80.8 % engine occupancy and 174.0 Mb/s in both simulators.
