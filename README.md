@@ -59,16 +59,16 @@ that each figure comes from.  Run records are in `runs/`.
 4. The arc of the alignment cut rests on the simulation models' delays and
    the routed crossing delays; it has not been measured on a board.
 5. The edge clock cells (ECLKBRIDGECS, ECLKSYNCB, CLKDIVF) are not placed
-   by a constraint that nextpnr acts on.  Three
-   ways were tried on the I/O ring with nextpnr-ecp5 0.11.1: BEL attributes
-   in the netlist (run 7 of `runs/ioring.md`), LOCATE statements in the LPF
-   (run 9), and the order in which the packer meets the cells (run 1).  The
-   packer overwrites the first two and places the cells by the bridge side
-   and its packing order.  The board LPF now locates all eight cells, and
-   `flow/io_cells_check.py` fails every pack (CI step `pack`, commit 5cc9704)
-   in which a cell is off its LPF site.  Only the link clock depends on the
-   packing order, and the other order stops the pack, so a netlist change
-   cannot move an edge clock unseen.
+   by a constraint that nextpnr acts on.  Three ways were tried on the I/O
+   ring with nextpnr-ecp5 0.11.1: BEL attributes in the netlist (run 7 of
+   `runs/ioring.md`), LOCATE statements in the LPF (run 9), and the order in
+   which the packer meets the cells (run 1).  The packer overwrites the
+   first two and places the cells by the bridge side and its packing order.
+   The board LPF now locates all eight cells, and `flow/io_cells_check.py`
+   fails every pack (CI step `pack`, commit 5cc9704) in which a cell is off
+   its LPF site.  Only the link clock depends on the packing order, and the
+   other order stops the pack, so a netlist change cannot move an edge clock
+   unseen.
 6. The USB FIFO and SPI budgets and the on-chip LVDS termination rest on
    data sheet figures marked [A] in `doc/pinout.rst`, which could not be
    confirmed against the data sheets here; nothing has been measured on a
