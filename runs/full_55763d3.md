@@ -4,7 +4,7 @@
 b993655: synthesis, place and route on seeds 1 to 4 side by side, the
 per-seed reports, the unit table, every `full_*` scenario in Icarus (FPGA
 set) and Verilator (behavioral set), line coverage and the netlist smoke
-test.  Helpers' runs shared the machine at a load of 10 to 38 on 15 cores.
+test.  Other runs shared the machine at a load of 10 to 38 on 15 cores.
 
 ## Timing
 
