@@ -4,7 +4,9 @@
 # ============================================================================
 """Replay the register writes of a host script and compare every committed
 configuration, the library slots and the segment length with the
-configuration file given to petmodel check."""
+configuration file given to petmodel check.  With --lengths the testbench
+logs the length of every segment, and the lengths the script records with
+must be exactly the lengths listed, each as LENGTH=N (the seg_lengths key)."""
 import re
 import sys
 from pathlib import Path
@@ -73,10 +75,29 @@ def read_config(path):
     return configs, libraries, seglen
 
 
+def listed_lengths(rules):
+    """Segment lengths of the seg_lengths key, LENGTH=N each."""
+    lengths = set()
+    for rule in rules:
+        match = re.fullmatch(r"(\d+)=(\d+)", rule)
+        if not match:
+            sys.exit(f"scenario_check: '{rule}' is not LENGTH=N")
+        length = int(match[1])
+        if length % 16 or not 64 <= length <= 2048:
+            sys.exit(f"scenario_check: SEG_LENGTH {length} is not a multiple of 16 from 64 to 2048")
+        lengths.add(length)
+    return lengths
+
+
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: scenario_check.py HOST_SCRIPT CONFIG")
-    script, config_path = Path(sys.argv[1]), Path(sys.argv[2])
+    arguments = sys.argv[1:]
+    logged = None
+    if len(arguments) > 3 and arguments[2] == "--lengths":
+        logged = listed_lengths(arguments[3:])
+        arguments = arguments[:2]
+    if len(arguments) != 2:
+        sys.exit("usage: scenario_check.py HOST_SCRIPT CONFIG [--lengths LENGTH=N...]")
+    script, config_path = Path(arguments[0]), Path(arguments[1])
     configs, libraries, seglen = read_config(config_path)
     shadow = reset_shadow()
     expect = "0"
@@ -161,9 +182,13 @@ def main():
     for slot, values in loaded.items():
         if libraries.get(slot) != values:
             errors.append(f"library slot {slot} written by the script differs from {config_path}")
-    if lengths and any(length != seglen for length in lengths):
+    if logged is not None:
+        if set(lengths) != logged:
+            errors.append(f"SEG_LENGTH written as {sorted(set(lengths))} while recording, "
+                          f"logged lengths listed {sorted(logged)}")
+    elif lengths and any(length != seglen for length in lengths):
         errors.append(f"SEG_LENGTH written as {sorted(set(lengths))}, seglen {seglen} in {config_path}")
-    if not lengths and seglen != 2048:
+    elif not lengths and seglen != 2048:
         errors.append(f"SEG_LENGTH keeps 2048, seglen {seglen} in {config_path}")
     if unknown:
         errors.append(f"held writes to {sorted(unknown)} were never written again")

@@ -78,17 +78,48 @@ sed '100s/.*/00001/' tests/cases/library_slot.hex > "$work/library_bad.hex"
 expect pass library_good        ''                                       flow/library_check.sh
 expect fail library_changed     'differs from petmodel library'          flow/library_check.sh "$work/library_bad.hex"
 
-# host script against its checker configuration
+# host script against its checker configuration; the script changes
+# SEG_LENGTH while recording, so the lengths come from the testbench's log
 top=$cases/top/config_change
+seg_lengths=$(sed -n 's/^seg_lengths *//p' $top/scenario)
+scenario() { flow/scenario_check.py "$1" $top/config --lengths $seg_lengths; }
 sed 's/006400c8/00640078/g' $top/host.cmd > "$work/host_threshold.cmd"
 sed 's/^write 0009 00000023$/write 0009 00000033/' $top/host.cmd > "$work/host_slot.cmd"
 sed 's/^write 0007 00000003$/write 0007 00000007/' $top/host.cmd > "$work/host_commit.cmd"
-sed 's/^write 0006 00000040$/write 0006 00000080/' $top/host.cmd > "$work/host_length.cmd"
-expect pass scenario_good       ''                                       flow/scenario_check.py $top/host.cmd $top/config
-expect fail scenario_threshold  'configuration 2 thr'                    flow/scenario_check.py "$work/host_threshold.cmd" $top/config
-expect fail scenario_slot       'configuration 2 slot_b'                 flow/scenario_check.py "$work/host_slot.cmd" $top/config
-expect fail scenario_commit     'configuration 7 is committed'           flow/scenario_check.py "$work/host_commit.cmd" $top/config
-expect fail scenario_length     'SEG_LENGTH written'                     flow/scenario_check.py "$work/host_length.cmd" $top/config
+sed 's/^write 0006 00000040$/write 0006 00000100/' $top/host.cmd > "$work/host_length.cmd"
+expect pass scenario_good       ''                                       scenario $top/host.cmd
+expect fail scenario_threshold  'configuration 2 thr'                    scenario "$work/host_threshold.cmd"
+expect fail scenario_slot       'configuration 2 slot_b'                 scenario "$work/host_slot.cmd"
+expect fail scenario_commit     'configuration 7 is committed'           scenario "$work/host_commit.cmd"
+expect fail scenario_length     'SEG_LENGTH written as \[128, 256\]'     scenario "$work/host_length.cmd"
+expect fail scenario_unlogged   'SEG_LENGTH written as \[64, 128\], seglen' flow/scenario_check.py $top/host.cmd $top/config
+expect fail scenario_listed     'logged lengths listed \[64\]'            flow/scenario_check.py $top/host.cmd $top/config --lengths 64=1
+
+# segment lengths from the testbench's log, a wrong length planted
+petmodel=build/model/petmodel
+lengths=$work/lengths
+mkdir -p "$lengths"
+library=$(pwd)/$cases/library_slot.hex
+printf 'library 0 %s\nlibrary 1 %s\nseglen 64\n' "$library" "$library" > "$lengths/check.txt"
+{ cat "$lengths/check.txt"; printf 'segment %s 0 00\n' '0 64' '64 128' '192 64' '256 128' '384 64'; } > "$lengths/process.txt"
+printf '%s\n' '0 64' '64 128' '192 64' '256 128' '384 64' > "$lengths/segments.txt"
+sed 's/^256 128$/256 64/' "$lengths/segments.txt" > "$lengths/planted.txt"
+sed '/^192 64$/d' "$lengths/segments.txt" > "$lengths/missing.txt"
+$petmodel stimulus --count 600 --seed 23 --rate 400000 --out "$lengths/stim.hex" > /dev/null \
+    && $petmodel process --stim "$lengths/stim.hex" --config "$lengths/process.txt" --out "$lengths/expected.txt" > /dev/null \
+    && $petmodel encode --expected "$lengths/expected.txt" --out "$lengths/link.bits" > /dev/null
+check_lengths() {
+    $petmodel check --stim "$lengths/stim.hex" --config "$lengths/check.txt" --link "$lengths/link.bits" "$@"
+}
+expect pass lengths_good        ''                                       check_lengths --lengths "$lengths/segments.txt"
+expect fail lengths_planted     'record [0-9]*: extra'                   check_lengths --lengths "$lengths/planted.txt"
+expect fail lengths_missing     'no length in'                           check_lengths --lengths "$lengths/missing.txt"
+expect fail lengths_seglen      'record [0-9]*: extra'                   check_lengths
+expect pass length_rules_good   ''                                       flow/length_check.py "$work/lengths_good.log" 64=3 128=2
+expect fail length_rules_short  'checked too rarely'                     flow/length_check.py "$work/lengths_good.log" 64=3 128=3
+expect fail length_rules_absent 'checked too rarely'                     flow/length_check.py "$work/lengths_good.log" 64=3 256=1
+expect fail length_rules_none   'asks for no segment'                    flow/length_check.py "$work/lengths_good.log" 64=0
+expect fail length_rules_no_log 'cannot read'                            flow/length_check.py "$work/absent.log" 64=1
 
 # trace dumps against the link items and the model, wrong entries planted
 trace=$cases/trace_check
@@ -196,8 +227,8 @@ expect fail inputs_no_file      'cannot read'                            inputs_
 # writes under 'expect_status any', allowed only outside the configuration
 { cat $top/host.cmd; printf 'expect_status any\nwrite 0202 00000001\n'; } > "$work/host_any_free.cmd"
 { cat $top/host.cmd; printf 'expect_status any\nwrite 0101 00000001\n'; } > "$work/host_any_threshold.cmd"
-expect pass scenario_any_free   ''                                       flow/scenario_check.py "$work/host_any_free.cmd" $top/config
-expect fail scenario_any_thr    'leaves the configuration unknown'       flow/scenario_check.py "$work/host_any_threshold.cmd" $top/config
+expect pass scenario_any_free   ''                                       scenario "$work/host_any_free.cmd"
+expect fail scenario_any_thr    'leaves the configuration unknown'       scenario "$work/host_any_threshold.cmd"
 
 # register-map scripts, a wrong counter rule, a held write left unknown and
 # events raised out of order
@@ -207,14 +238,14 @@ cp -r $cases/top/regmap_timed "$work/regmap_swapped"
 printf '1 0 preload_counters 0\n2 0 frame_error_a 8\n3 0 counter_write 4\n' > "$work/regmap_swapped/events"
 expect pass regmap_scripts      ''                                       python3 -m pytest -q -p no:cacheprovider tests/flow
 expect fail regmap_counter_rule "is not 'the increment is lost'"         flow/regmap_script.py $cases/top/regmap_timed "$work/interface_counter.rst"
-expect fail scenario_held       'never written again'                    flow/scenario_check.py "$work/host_held.cmd" $top/config
+expect fail scenario_held       'never written again'                    scenario "$work/host_held.cmd"
 expect fail regmap_event_order  'in this order'                          flow/regmap_script.py "$work/regmap_swapped"
 
 # writes cut by a host reset, allowed only outside the configuration
 { cat $top/host.cmd; printf 'cut_write 0202 00000001\ncut_read 0000 2\n'; } > "$work/host_cut_free.cmd"
 { cat $top/host.cmd; printf 'cut_write 0101 00000001\n'; } > "$work/host_cut_threshold.cmd"
-expect pass scenario_cut_free   ''                                       flow/scenario_check.py "$work/host_cut_free.cmd" $top/config
-expect fail scenario_cut_thr    'cut by a host reset'                    flow/scenario_check.py "$work/host_cut_threshold.cmd" $top/config
+expect pass scenario_cut_free   ''                                       scenario "$work/host_cut_free.cmd"
+expect fail scenario_cut_thr    'cut by a host reset'                    scenario "$work/host_cut_threshold.cmd"
 
 # counters read over USB against the testbench and the checker
 counters=$cases/counters

@@ -62,7 +62,7 @@ main() {
     [[ -x $petmodel ]] || { echo "top_sim: $petmodel is missing (make -C model)" >&2; exit 1; }
 
     stimulus=""; host=""; generator=""; config=""; events=""; tb_args=""; check_args=""; counts=""; aborted=""
-    trace_dumps=""; min_segments=1; min_records=1; min_lost=0; counters=""; min_sync_loads=0
+    trace_dumps=""; min_segments=1; min_records=1; min_lost=0; counters=""; min_sync_loads=0; seg_lengths=""
     while read -r key value; do
         [[ -z $key || $key == \#* ]] && continue
         case $key in
@@ -81,6 +81,7 @@ main() {
             trace)        trace_dumps=$value ;;
             counters)     counters=$value ;;
             min_sync_loads) min_sync_loads=$value ;;
+            seg_lengths)  seg_lengths=$value ;;
             *) echo "top_sim: unknown key '$key' in $scenario" >&2; exit 1 ;;
         esac
     done < "$scenario"
@@ -99,7 +100,7 @@ main() {
     done
     [[ -n $stimulus ]] || { echo "top_sim: $scenario has no stimulus line" >&2; exit 1; }
 
-    flow/scenario_check.py "$host" "$config"
+    flow/scenario_check.py "$host" "$config" ${seg_lengths:+--lengths $seg_lengths}
 
     # stimulus, read by the ADC models as stim.hex in the run folder
     $petmodel stimulus $stimulus --out "$rundir/stim.hex" --truth "$rundir/truth.txt"
@@ -113,6 +114,7 @@ main() {
     ln -s "$root/tests" "$rundir/tests"
     plusargs=(+usb_script="$host" +link_bits=link.bits $tb_args)
     [[ -n $events ]] && plusargs+=(+events="$events")
+    [[ -n $seg_lengths ]] && plusargs+=(+segment_log=segments.txt)
     case $simulator in
         icarus)    runner=(vvp -n "$root/$builddir/tb_top.vvp") ;;
         verilator) runner=("$root/$builddir/obj/tb_top") ;;
@@ -164,6 +166,15 @@ main() {
             exit 1
         fi
         check_args="$check_args --aborted $aborted_count"
+    fi
+
+    # lengths of the replayed segments, each confirmed by the testbench against SEG_LENGTH
+    if [[ -n $seg_lengths ]]; then
+        if [[ ! -f $rundir/segments.txt ]]; then
+            echo "top_sim: the testbench wrote no segment log" >&2
+            exit 1
+        fi
+        check_args="$check_args --lengths $rundir/segments.txt"
     fi
 
     # link stream against the model
@@ -224,6 +235,9 @@ main() {
                 "$rundir/triggers.txt"; then
             echo "top_sim: trace check failed" >&2; verdict=1
         fi
+    fi
+    if [[ -n $seg_lengths ]] && ! flow/length_check.py "$rundir/check.log" $seg_lengths; then
+        echo "top_sim: too few segments of a logged length matched the model" >&2; verdict=1
     fi
     if [[ -n $counters ]] && ! tb/counter_check.py "$rundir/sim.log" "$rundir/check.log" $counters; then
         echo "top_sim: counters read over USB differ from the expected values" >&2; verdict=1

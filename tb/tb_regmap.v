@@ -235,11 +235,27 @@ module tb_regmap;
     // Segment lengths
     // ========================================================================
     // Each segment replayed is matched by its first sample time with its
-    // open in sys, and its length must be the SEG_LENGTH that core held at
-    // the open.  Within SETTLE before the open either value is accepted,
-    // because the setting crosses to sys by a handshake.
+    // open in sys, and its length must be the SEG_LENGTH written on the
+    // register bus before the open.  Within SETTLE before the open either
+    // value is accepted, because the setting crosses to sys by a handshake.
+    // With +segment_log every confirmed segment is logged as TIME LENGTH for
+    // petmodel check, and a segment that cannot be confirmed fails the run.
     localparam real SETTLE = 400.0;
     localparam      OPENS  = 256;
+
+    reg  [8*256-1:0] log_name;
+    integer          log_file = 0;
+    reg              length_checks = 1'b0;
+
+    initial begin
+        #(0.001);
+        if ($value$plusargs("segment_log=%s", log_name)) begin
+            log_file = $fopen(log_name, "w");
+            if (log_file == 0)
+                $fatal(1, "tb: cannot write the segment log %0s", log_name);
+        end
+        length_checks = checks_expected > 0 || log_file != 0;
+    end
 
     reg  [47:0] open_time   [0:OPENS-1];
     real        open_moment [0:OPENS-1];
@@ -248,6 +264,7 @@ module tb_regmap;
     wire        open_now     = tb_top.dut.u_speed_bridge.u_recorder.open_now;
     wire [47:0] open_stamp   = tb_top.dut.u_speed_bridge.u_recorder.cap_time;
     wire [11:0] length_core  = tb_top.dut.u_speed_bridge.u_registers.seg_length;
+    wire [31:0] rbus_wdata   = tb_top.dut.u_pet_chip.u_reg_port.rbus_wdata;
 
     always @(posedge clk_sys) begin
         if (tb_top.dut.rst_sys_n && open_now) begin
@@ -257,7 +274,25 @@ module tb_regmap;
         end
     end
 
-    // history of the core value
+    // value written, by the rule of the interface specification
+    reg  [11:0] length_written = 12'd2048;
+    reg         register_differs = 1'b0;
+
+    always @(negedge clk_core) begin
+        if (!rst_core_n)
+            length_written = 12'd2048;
+        else begin
+            if (length_checks && length_core !== length_written && !register_differs) begin
+                fail("SEG_LENGTH register differs from the value written");
+                register_differs = 1'b1;
+            end
+            if (rbus_valid && rbus_write && rbus_addr == 16'h0006 && rbus_wdata[3:0] == 4'd0 &&
+                rbus_wdata >= 32'd64 && rbus_wdata <= 32'd2048)
+                length_written = rbus_wdata[11:0];
+        end
+    end
+
+    // history of the written value
     localparam CHANGES = 64;
     reg  [11:0] length_value  [0:CHANGES-1];
     real        length_moment [0:CHANGES-1];
@@ -272,7 +307,7 @@ module tb_regmap;
 
     // A core reset leaves the value in sys unknown until the release has
     // been sent, so it is kept as 0 (no length) while core is in reset.
-    wire [11:0] length_seen = rst_core_n ? length_core : 12'd0;
+    wire [11:0] length_seen = rst_core_n ? length_written : 12'd0;
 
     always @(posedge clk_core) begin
         if (length_seen !== length_now) begin
@@ -293,10 +328,11 @@ module tb_regmap;
         end
     endfunction
 
-    integer     segment_samples = 0, segments_checked = 0;
+    integer     segment_samples = 0, segments_checked = 0, segments_logged = 0, segments_unconfirmed = 0;
     integer     search;
     real        segment_open;
-    reg         segment_known = 1'b0;
+    reg         segment_known = 1'b0, confirmed;
+    reg  [47:0] segment_time;
     reg  [11:0] length_early, length_late;
 
     always @(posedge clk_core) begin
@@ -304,6 +340,7 @@ module tb_regmap;
             if (tb_top.dut.seg_first) begin
                 segment_samples = 0;
                 segment_known   = 1'b0;
+                segment_time    = tb_top.dut.seg_time;
                 for (search = opens - 1; search >= 0 && search >= opens - OPENS && !segment_known;
                      search = search - 1)
                     if (open_time[search % OPENS] == tb_top.dut.seg_time) begin
@@ -312,15 +349,26 @@ module tb_regmap;
                     end
             end
             segment_samples = segment_samples + 1;
-            if (tb_top.dut.seg_last && segment_known && checks_expected > 0) begin
-                length_early = length_at(segment_open - SETTLE);
-                length_late  = length_at(segment_open);
-                segments_checked = segments_checked + 1;
-                if (length_early != 12'd0 && length_late != 12'd0 &&
-                    segment_samples != length_early && segment_samples != length_late) begin
+            if (tb_top.dut.seg_last && length_checks) begin
+                confirmed = 1'b0;
+                if (segment_known) begin
+                    length_early = length_at(segment_open - SETTLE);
+                    length_late  = length_at(segment_open);
+                    segments_checked = segments_checked + 1;
+                    confirmed = length_early != 12'd0 && length_late != 12'd0;
+                end
+                if (!confirmed)
+                    segments_unconfirmed = segments_unconfirmed + 1;
+                if (confirmed && segment_samples != length_early && segment_samples != length_late) begin
                     fail("segment length is not the SEG_LENGTH of its open");
                     $display("tb:   %0d samples, SEG_LENGTH %0d to %0d at the open at %0.3f us",
                              segment_samples, length_early, length_late, segment_open / 1000.0);
+                end else if (log_file != 0 && !confirmed) begin
+                    fail("segment length not confirmed, open not seen or core in reset");
+                    $display("tb:   %0d samples from time %0d", segment_samples, segment_time);
+                end else if (log_file != 0) begin
+                    $fdisplay(log_file, "%0d %0d", segment_time, segment_samples);
+                    segments_logged = segments_logged + 1;
                 end
                 segment_known = 1'b0;
             end
@@ -510,9 +558,14 @@ module tb_regmap;
                 else
                     checks_done = checks_done + 1;
             end
-            $display("tb: segments checked against SEG_LENGTH %0d", segments_checked);
-            if (checks_expected > 0 && segments_checked == 0)
+            $display("tb: segments checked against SEG_LENGTH %0d, not confirmed %0d", segments_checked,
+                     segments_unconfirmed);
+            if (length_checks && segments_checked == 0)
                 fail("no replayed segment was checked against SEG_LENGTH");
+            if (log_file != 0) begin
+                $fclose(log_file);
+                $display("tb: segments logged with their length %0d", segments_logged);
+            end
             $display("tb: counter writes in the cycle of an increment %0d, accesses in the first cycle %0d, one before %0d, one after %0d",
                      write_hits, first_hits, first_before, first_after);
             if (checks_done != checks_expected)

@@ -112,6 +112,15 @@ the length of the ``seglen`` directive otherwise.  A marker without restart
 that continues no stream is compared as the start of a segment, so it
 differs from the model's marker in bit 7.
 
+When SEG_LENGTH changes during a capture, the testbench logs the length of
+every segment it replayed and ``check --lengths`` takes the lengths from
+that log.  Every segment span must then have its marker time in the log, and
+every logged segment must have its marker in the stream.  A segment missing
+from the log counts as a mismatch and is never given the ``seglen`` length.
+A log entry that differs from a ``segment`` directive at the same time is an
+input error.  For every length the checker prints
+``check: N segments of L samples from the length file``.
+
 A marker that opens a span must lie at or after the end of the previous
 span.  A marker with bit 6 need only lie after the previous marker, because
 the span before a core reset may have been cut anywhere.
@@ -303,7 +312,8 @@ Command          Options                                                        
 ``process``      ``--stim FILE --config FILE --out FILE``; ``--counters FILE``    marker and record list
 ``encode``       ``--expected FILE --out FILE``; ``--idle N``                     link bit stream
 ``check``        ``--stim FILE --config FILE --link FILE``; ``--cut-frames``,     summary line, exit status,
-                 ``--counts FILE``, ``--received FILE``, ``--triggers FILE``      received list, trigger list
+                 ``--counts FILE``, ``--lengths FILE``, ``--received FILE``,      received list, trigger list
+                 ``--triggers FILE``
 ``resolution``   ``--noise S`` (3.0), ``--amplitude A`` (1,000), ``--trials N``   time error figures, bin means
                  (16), ``--seed N`` (1), ``--threshold T`` (100, re-arm T / 2),
                  ``--bins FILE``
@@ -311,8 +321,9 @@ Command          Options                                                        
 
 Whole numbers may be given in decimal or with a 0x prefix in hexadecimal.
 ``--pileup``, ``--counters``, ``--idle``, ``--cut-frames``, ``--counts``,
-``--received``, ``--triggers``, and ``--seed``, ``--threshold`` and
-``--bins`` of ``resolution`` are additions to the command set of the plan.
+``--lengths``, ``--received``, ``--triggers``, and ``--seed``,
+``--threshold`` and ``--bins`` of ``resolution`` are additions to the
+command set of the plan.
 
 The files are listed below.  Hexadecimal digits may be upper or lower case on
 input and are written in lower case.
@@ -340,6 +351,9 @@ Counts          Input of ``check --counts``.  One ``NAME VALUE`` line each, deci
                 comment, for MARKERS_SENT, MARKERS_LOST, SEGMENTS_REPLAYED, UPDATE_IGNORED_COUNT,
                 RECORDS_SENT, RECORDS_ABORTED, OVERRUN_COUNT, REQUEST_COUNT and BUSY_COUNT, the last
                 two summed over the channels.  A missing, repeated or unknown name is an input error.
+Length log      Input of ``check --lengths``.  One ``TIME LENGTH`` line per segment replayed: the time of
+                its first sample and its length in samples, whole numbers, ``#`` starts a comment.  A
+                repeated time is an input error.
 Received list   One line per item decoded from the link, in link order: ``M`` for a marker, ``R`` for a
                 record of a good frame or ``A`` for a record of a frame cut short, a space and 16 hex
                 digits.  Frames discarded as errors are left out.

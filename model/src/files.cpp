@@ -204,6 +204,35 @@ ConfigFile read_config(const std::string& path) {
 }
 
 // ----------------------------------------------------------------------------
+// Segment length log
+// ----------------------------------------------------------------------------
+std::map<uint64_t, int> read_lengths(const std::string& path) {
+    std::ifstream in(path);
+    if (!in) throw Error("cannot read segment length file " + path);
+    std::map<uint64_t, int> lengths;
+    std::string line;
+    int number = 0;
+    while (std::getline(in, line)) {
+        ++number;
+        auto hash = line.find('#');
+        if (hash != std::string::npos) line.erase(hash);
+        std::istringstream fields(line);
+        std::vector<std::string> words;
+        for (std::string word; fields >> word;) words.push_back(word);
+        if (words.empty()) continue;
+        const std::string context = where(path, number);
+        if (words.size() != 2) throw Error(context + "expected: TIME LENGTH");
+        uint64_t time = parse_number(words[0], context);
+        if (time > time_mask) throw Error(context + "segment time above 48 bits");
+        uint64_t length = parse_number(words[1], context);
+        if (length < 1 || length > 1u << 20) throw Error(context + "segment length out of range");
+        if (!lengths.emplace(time, static_cast<int>(length)).second)
+            throw Error(context + "second segment at time " + words[0]);
+    }
+    return lengths;
+}
+
+// ----------------------------------------------------------------------------
 // Stimulus file
 // ----------------------------------------------------------------------------
 Stimulus read_stimulus(const std::string& path) {

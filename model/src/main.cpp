@@ -490,6 +490,21 @@ int run_check(const Options& options) {
         if (logged_length.count(entry.first))
             throw Error("check: a segment and a stream directive at time " + std::to_string(entry.first));
 
+    // With --lengths every segment takes its length from that file, and a
+    // segment missing there is a mismatch, never a seglen segment.
+    const bool length_log = options.has("--lengths");
+    std::map<uint64_t, int> replayed_length;
+    if (length_log) replayed_length = read_lengths(options.text("--lengths"));
+    for (const auto& [time, length] : replayed_length) {
+        auto logged = logged_length.find(time);
+        if (logged != logged_length.end() && logged->second != length)
+            throw Error("check: segment at time " + std::to_string(time) + " has " + std::to_string(length) +
+                        " samples in " + options.text("--lengths") + " and " + std::to_string(logged->second) +
+                        " in the configuration file");
+    }
+    std::set<uint64_t> replayed_used;
+    std::map<int, uint64_t> replayed_by_length;
+
     // spans: a marker with bit 7 or 6 opens one, a marker without both
     // continues a stream
     struct Span {
@@ -539,6 +554,16 @@ int run_check(const Options& options) {
             span.spec.stream = true;
             span.spec.length = streamed->second;
             span.spec.updates.push_back({0, config_id, flags});
+        } else if (length_log) {
+            auto replayed = replayed_length.find(time);
+            if (replayed != replayed_length.end()) {
+                span.spec.length = replayed->second;
+                replayed_used.insert(time);
+                ++replayed_by_length[replayed->second];
+            } else {
+                span.spec.length = logged != logged_length.end() ? logged->second : config.seglen;
+                group.notes.push_back(name + ": no length in " + options.text("--lengths"));
+            }
         } else {
             span.spec.length = logged != logged_length.end() ? logged->second : config.seglen;
         }
@@ -555,6 +580,14 @@ int run_check(const Options& options) {
         previous_marker = time;
         spans.push_back(span);
     }
+
+    // every segment of the length file was replayed, so its marker must have come
+    for (const auto& [time, length] : replayed_length)
+        if (!replayed_used.count(time)) {
+            tally.report("segment at time " + std::to_string(time) + " of " + std::to_string(length) + " samples in " +
+                         options.text("--lengths") + " has no marker");
+            ++tally.mismatches;
+        }
 
     if (options.has("--received")) {
         std::ofstream out(options.text("--received"));
@@ -716,6 +749,9 @@ int run_check(const Options& options) {
         if (!held) ++break_errors;
     }
 
+    for (const auto& [length, count] : replayed_by_length)
+        std::printf("check: %llu segments of %d samples from the length file\n",
+                    static_cast<unsigned long long>(count), length);
     std::printf("check: %zu segments, %llu records, %llu mismatches", groups.size(),
                 static_cast<unsigned long long>(records_received), static_cast<unsigned long long>(tally.mismatches));
     if (tally.cut > 0 || records_aborted > 0 || tally.skipped > 0)
@@ -834,7 +870,7 @@ void usage() {
                  "       petmodel process --stim FILE --config FILE --out FILE [--counters FILE]\n"
                  "       petmodel encode --expected FILE --out FILE [--idle N]\n"
                  "       petmodel check --stim FILE --config FILE --link FILE [--cut-frames [--aborted N]]\n"
-                 "                      [--counts FILE]\n"
+                 "                      [--counts FILE] [--lengths FILE]\n"
                  "                      [--received FILE] [--triggers FILE]\n"
                  "       petmodel resolution [--noise S --amplitude A --trials N --seed N --threshold T\n"
                  "                           --bins FILE]\n");
@@ -860,7 +896,8 @@ int main(int argc, char** argv) {
         if (command == "encode") return run_encode(Options(argc, argv, {"--expected", "--out", "--idle"}, {}));
         if (command == "check")
             return run_check(Options(argc, argv,
-                                     {"--stim", "--config", "--link", "--counts", "--aborted", "--received", "--triggers"},
+                                     {"--stim", "--config", "--link", "--counts", "--aborted", "--lengths", "--received",
+                                      "--triggers"},
                                      {"--cut-frames"}));
         if (command == "resolution")
             return run_resolution(Options(argc, argv, {"--noise", "--amplitude", "--trials", "--seed", "--threshold", "--bins"}, {}));

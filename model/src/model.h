@@ -95,6 +95,9 @@ struct ConfigFile {
 
 ConfigFile read_config(const std::string& path);
 
+// length of each replayed segment by the time of its first sample
+std::map<uint64_t, int> read_lengths(const std::string& path);
+
 struct Stimulus {
     uint64_t start = 0;
     std::vector<std::array<uint16_t, channels>> samples;

@@ -67,3 +67,16 @@ wait_cycles 600
 log slot 3 is free again
 read 000b 00000004 000000ff
 read 0021 00000000
+
+log SEG_LENGTH written while recording, 64 to 128 and back to 64 samples
+write 0004 00000001
+wait_status 8 1 6000
+wait_cycles 600
+write 0006 00000080
+read 0006 00000080
+wait_cycles 900
+write 0006 00000040
+read 0006 00000040
+wait_cycles 600
+write 0004 00000000
+wait_cycles 600
