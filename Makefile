@@ -42,7 +42,7 @@ print-steps:
 
 # checks of the flow itself and of the chip rules
 step-flow-selftest: step-model-build
-	$(STEP) flow-selftest 300 flow/selftest.sh
+	$(STEP) flow-selftest 600 flow/selftest.sh
 
 step-chip-rules:
 	$(STEP) chip-rules 300 flow/chip_rules.sh

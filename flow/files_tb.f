@@ -5,6 +5,7 @@ tb/adc_model.v
 tb/usb_host_model.v
 tb/link_receiver.v
 tb/spi_monitor.v
+tb/siwu_monitor.v
 tb/tb_resets.v
 tb/tb_resets_none.v
 tb/tb_regmap.v

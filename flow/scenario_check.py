@@ -4,7 +4,8 @@
 # ============================================================================
 """Replay the register writes of a host script and compare every committed
 configuration, the library slots and the segment length with the
-configuration file given to petmodel check."""
+configuration file given to petmodel check.  Check every written value
+against the allowed values of its register."""
 import re
 import sys
 from pathlib import Path
@@ -14,6 +15,44 @@ THRESHOLD_BASE = 0x0100
 LIB_SLOT, LAYER_SELECT, CONFIG_COMMIT, SEG_LENGTH, RESET_CONTROL = 0x0009, 0x000A, 0x0007, 0x0006, 0x0005
 CONTROL = 0x0004
 LIBRARY_BASE = 0x8000
+
+
+# ============================================================================
+# Allowed values
+# ============================================================================
+# Interface Specification, Register map, and for the THRESHOLD levels the
+# Specification, Section 6.1.  Bits outside the fields are not checked,
+# because they may be written and read as zero.  A value outside its range
+# must carry an expect_status of REFUSED, RESET or UNMAPPED for exactly that
+# word (the words done of a burst), because otherwise the design would
+# refuse a write that the script takes as done.
+def threshold_ok(value):
+    trigger, rearm = value & 0x1FFF, (value >> 16) & 0x1FFF
+    return 1 <= trigger <= 4095 and rearm <= trigger
+
+
+RANGES = [
+    # first  last    register            allowed values
+    (0x0006, 0x0006, "SEG_LENGTH",       "multiple of 16 from 64 to 2,048",
+     lambda value: value % 16 == 0 and 64 <= value <= 2048),
+    (0x000E, 0x000E, "ADC_SPI_COMMAND",  "no write to ADC register 0x00",
+     lambda value: bool(value >> 24 & 1) or (value >> 16) & 0xFF != 0),
+    (0x0013, 0x0013, "SYNC_LOG2P",       "8 to 32",                   lambda value: 8 <= value <= 32),
+    (0x0014, 0x0014, "CAL_LOG2",         "8 to 32",                   lambda value: 8 <= value <= 32),
+    (0x0015, 0x0015, "BOUND_LOG2",       "4 to 31",                   lambda value: 4 <= value <= 31),
+    (0x0100, 0x010F, "THRESHOLD",        "T 1 to 4,095, R 0 to T",    threshold_ok),
+    (0x0203, 0x0203, "TRACE_POST_DEPTH", "1 to 4,095",                lambda value: 1 <= value <= 4095),
+    (0x0204, 0x0204, "TRACE_STATUS",     "writes refused",            lambda value: False),
+    (0x4000, 0x7FFF, "TRACE_MEMORY",     "writes refused",            lambda value: False),
+]
+
+
+def out_of_range(address, value):
+    """Register name and rule that the value breaks, or None."""
+    for first, last, name, text, allowed in RANGES:
+        if first <= address <= last and not allowed(value):
+            return name, text
+    return None
 
 
 def reset_shadow():
@@ -79,7 +118,8 @@ def main():
     script, config_path = Path(sys.argv[1]), Path(sys.argv[2])
     configs, libraries, seglen = read_config(config_path)
     shadow = reset_shadow()
-    expect = "0"
+    expect, expect_done = "0", None
+    checked, marked = 0, 0
     errors = []
     commits, loaded, lengths = [], {}, []
     recording, length = False, 2048
@@ -129,7 +169,24 @@ def main():
         command = words[0]
         if command == "expect_status":
             expect = words[1]
+            expect_done = int(words[2]) if len(words) > 2 else None
             continue
+
+        # ranges of the written values
+        if command in ("write", "write_burst", "write_fixed", "write_held", "cut_write"):
+            values = words[2:3] if command == "write_held" else words[2:]
+            failing = expect != "any" and int(expect, 16) != 0
+            for offset, word in enumerate(values):
+                address = int(words[1], 16) + (offset if command == "write_burst" else 0)
+                checked += 1
+                broken = out_of_range(address & 0xFFFF, int(word, 16))
+                if broken is None or (failing and expect_done is not None and offset > expect_done):
+                    continue
+                if failing and (offset == expect_done or (expect_done is None and len(values) == 1)):
+                    marked += 1
+                else:
+                    errors.append(f"{where}: {broken[0]} value {word} is outside its range ({broken[1]}) "
+                                  f"and the script expects status {expect} for it")
         if command in ("write", "write_burst", "write_fixed", "library"):
             if expect == "any" and (command == "library" or any(
                     tracked(int(words[1], 16) + (offset if command != "write_fixed" else 0))
@@ -156,7 +213,7 @@ def main():
                              "wait_mark", "write_word", "read_if_done", "write_held", "read_word",
                              "cut_write", "cut_read"):
             errors.append(f"{where}: unknown command '{command}'")
-        expect = "0"
+        expect, expect_done = "0", None
 
     for slot, values in loaded.items():
         if libraries.get(slot) != values:
@@ -172,7 +229,8 @@ def main():
 
     for error in errors:
         print(f"scenario_check: {error}", file=sys.stderr)
-    print(f"scenario_check: {len(commits)} commits, {len(loaded)} library slots, {len(errors)} differences")
+    print(f"scenario_check: {len(commits)} commits, {len(loaded)} library slots, {checked} written values, "
+          f"{marked} out of range and marked, {len(errors)} differences")
     sys.exit(1 if errors else 0)
 
 

@@ -199,6 +199,21 @@ expect fail inputs_no_file      'cannot read'                            inputs_
 expect pass scenario_any_free   ''                                       flow/scenario_check.py "$work/host_any_free.cmd" $top/config
 expect fail scenario_any_thr    'leaves the configuration unknown'       flow/scenario_check.py "$work/host_any_threshold.cmd" $top/config
 
+# written values against their ranges, out-of-range values allowed only on
+# the word that the script expects to fail
+{ cat $top/host.cmd; printf 'write 0101 00321000\n'; } > "$work/host_range_threshold.cmd"
+{ cat $top/host.cmd; printf 'expect_status 01 0\nwrite 0101 00321000\n'; } > "$work/host_range_refused.cmd"
+{ cat $top/host.cmd; printf 'write 0006 00000048\n'; } > "$work/host_range_length.cmd"
+{ cat $top/host.cmd; printf 'expect_status 01 1\nwrite_burst 0013 0000000a 00000007\n'; } > "$work/host_range_burst.cmd"
+{ cat $top/host.cmd; printf 'expect_status 01 1\nwrite_burst 0013 00000007 0000000a\n'; } > "$work/host_range_done.cmd"
+{ cat $top/host.cmd; printf 'expect_status any\nwrite 000e 00000005\n'; } > "$work/host_range_any.cmd"
+expect fail scenario_range_thr  'THRESHOLD value 00321000 is outside'    flow/scenario_check.py "$work/host_range_threshold.cmd" $top/config
+expect pass scenario_range_ref  ''                                       flow/scenario_check.py "$work/host_range_refused.cmd" $top/config
+expect fail scenario_range_len  'SEG_LENGTH value 00000048 is outside'   flow/scenario_check.py "$work/host_range_length.cmd" $top/config
+expect pass scenario_range_bur  ''                                       flow/scenario_check.py "$work/host_range_burst.cmd" $top/config
+expect fail scenario_range_done 'SYNC_LOG2P value 00000007 is outside'   flow/scenario_check.py "$work/host_range_done.cmd" $top/config
+expect fail scenario_range_any  'ADC_SPI_COMMAND value 00000005'         flow/scenario_check.py "$work/host_range_any.cmd" $top/config
+
 # register-map scripts, a wrong counter rule, a held write left unknown and
 # events raised out of order
 sed 's/cleared and the increment is lost/cleared and the increment counts/' doc/interface.rst > "$work/interface_counter.rst"
@@ -259,6 +274,30 @@ expect fail rated_no_monitor    "no load_monitor 'link'"                 flow/ra
 expect fail rated_short_link    'rated_report: FAIL'                     flow/rated_report.py "$work/rated_short_link"
 expect fail rated_frames        'rated_report: FAIL'                     flow/rated_report.py "$work/rated_frames"
 expect fail rated_no_run        'cannot read'                            flow/rated_report.py "$work/absent"
+
+# top-level testbench from power-up: SIWU# at the pin and the sys port after
+# its release, each with a planted fault, judged as flow/top_sim.sh does
+short=$work/short
+mkdir -p "$short"
+TOP_SIM_OUT=$short flow/top_sim.sh build icarus fpga > "$short/build.log" 2>&1
+build/model/petmodel stimulus --count 4000 --seed 1 --rate 0 --out "$short/stim.hex" --truth "$short/truth.txt" \
+    > /dev/null
+printf 'read 0000 50455431\nwait_cycles 2400\n' > "$short/host.cmd"
+printf 'read 0000 50455431\nwait_cycles 3600\n' > "$short/host_long.cmd"
+short_run() {
+    local script=$1; shift
+    [[ -f $short/sim/icarus-fpga/tb_top.vvp ]] || { echo "no testbench build, see $short/build.log"; return 1; }
+    (cd "$short" && vvp -n sim/icarus-fpga/tb_top.vvp +usb_script="$script" +link_bits=link.bits +drain_us=1 "$@") \
+        > "$short/sim.log" 2>&1
+    grep -E '^tb: (.*SIWU|.*sys port|port monitor|host script failures)' "$short/sim.log"
+    grep -q '^tb: run complete' "$short/sim.log" &&
+        grep -q '^tb: host script failures 0$' "$short/sim.log" &&
+        grep -q '^tb: USB SIWU# high at [1-9][0-9]* host edges, low or unknown at 0$' "$short/sim.log" &&
+        (( $(grep -c '^tb: port monitor .* releases [0-9]' "$short/sim.log") == 4 ))
+}
+expect pass short_good          ''                                       short_run host.cmd
+expect fail short_siwu_low      'SIWU# is 0 at a host edge'              short_run host.cmd +siwu_low_us=20
+expect fail short_sys_hold      'sys port took no transfer in 4096'      short_run host_long.cmd +plant_sys_hold=5000
 
 # a block RAM output that reaches its own ports
 expect fail ooc_read_loop       'output reaches its own ports'           flow/ooc.sh read_loop "$work/ooc_read_loop" "clk=100" $cases/ooc/read_loop.v

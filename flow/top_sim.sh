@@ -146,6 +146,13 @@ main() {
         echo "top_sim: a count of host failures, link bits, capture stamps or sync loads is missing from the log" >&2
         exit 1
     fi
+    siwu=$(sed -n 's/^tb: USB SIWU# high at \([0-9]\+\) host edges, low or unknown at \([0-9]\+\)$/\1 \2/p' "$rundir/sim.log")
+    ports=$(grep -c '^tb: port monitor \(sys\|link\|capture A\|capture B\) releases [0-9]' "$rundir/sim.log" || true)
+    if [[ -z $siwu ]] || [[ -z ${TOP_SIM_NETLIST:-} && $ports != 4 ]]; then
+        echo "top_sim: the SIWU# count or a port monitor summary is missing from the log" >&2
+        exit 1
+    fi
+    read -r siwu_high siwu_low <<< "$siwu"
     read -r sync_loads sync_errors <<< "$sync"
     read -r stamps_checked stamps_wrong <<< "$stamps"
 
@@ -182,6 +189,9 @@ main() {
     fi
     if [[ $undefined != 0 ]]; then
         echo "top_sim: $undefined undefined link bits" >&2; verdict=1
+    fi
+    if (( siwu_high == 0 || siwu_low != 0 )); then
+        echo "top_sim: USB SIWU# low or unknown at $siwu_low host edges, high at $siwu_high" >&2; verdict=1
     fi
     if [[ $stamps_checked == netlist ]]; then
         echo "top_sim: capture stamps not checked in the netlist run"

@@ -7,35 +7,84 @@ module tb_reset_ports;
     // Cycle n after a release is the cycle that starts at the n-th edge
     // after the edge at which the domain's reset output rose.  Every check
     // samples the values before its edge.
-    task fail(input [8*96-1:0] message);
+    task fail(input [8*112-1:0] message);
         begin
             $display("tb: %0.3f us %0s", $realtime / 1000.0, message);
             tb_top.u_host.failures = tb_top.u_host.failures + 1;
         end
     endtask
 
+    // sys and link ports are watched for WINDOW cycles after each release,
+    // capture until its next reset or the end of the run
+    localparam WINDOW = 4096;
+
+    // planted faults
+    // +plant_sys_hold=N holds CONTROL off the recorder and +plant_link_hold=N
+    // hides the crossing's valid from the serializer for N cycles after each
+    // release, so that the checks below can be seen to fail.
+    integer sys_hold = 0, link_hold = 0, sys_hold_left = 0, link_hold_left = 0;
+
+    initial begin
+        if (!$value$plusargs("plant_sys_hold=%d", sys_hold))   sys_hold = 0;
+        if (!$value$plusargs("plant_link_hold=%d", link_hold)) link_hold = 0;
+    end
+
+    always @(posedge tb_top.dut.clk_sys)
+        if (sys_hold_left > 0) begin
+            sys_hold_left = sys_hold_left - 1;
+            if (sys_hold_left == 0)
+                release tb_top.dut.u_speed_bridge.u_control.dst_valid;
+        end
+
+    always @(posedge tb_top.dut.clk_link)
+        if (link_hold_left > 0) begin
+            link_hold_left = link_hold_left - 1;
+            if (link_hold_left == 0)
+                release tb_top.dut.u_pet_chip.u_link_tx.sym_rd_valid;
+        end
+
     // ========================================================================
     // sys: CONTROL and SEG_LENGTH into the recorder
     // ========================================================================
     // The request view of the bus runs through the sys reset, so a transfer
     // waiting at the release must be taken at the first edge after it.
+    // CONTROL is sent continuously while core runs, so a release without a
+    // transfer in the window fails unless core was in reset in it.
     localparam SYS_FIRST = 1;
 
-    reg     sys_in_reset = 1'b0, sys_waiting = 1'b0, sys_taken = 1'b0;
-    integer sys_cycle = 0;
+    reg     sys_in_reset = 1'b0, sys_watching = 1'b0, sys_waiting = 1'b0, sys_core_reset = 1'b0;
+    integer sys_cycle = 0, sys_releases = 0, sys_transfers = 0, sys_missed = 0, sys_again = 0;
 
     always @(posedge tb_top.dut.clk_sys) begin
         if (tb_top.dut.rst_sys_n !== 1'b1) begin
             if (tb_top.dut.u_speed_bridge.u_control.dst_valid === 1'b1)
                 fail("sys port presented CONTROL in a sys reset");
+            if (sys_watching) begin
+                sys_again = sys_again + 1;
+                $display("tb: %0.3f us sys port reset again %0d cycles after a release, before a transfer",
+                         $realtime / 1000.0, sys_cycle);
+            end
             sys_in_reset = 1'b1;
-            sys_cycle    = 0;
-            sys_taken    = 1'b0;
+            sys_watching = 1'b0;
         end else if (sys_in_reset) begin
-            if (sys_cycle == 0) begin
-                sys_waiting = tb_top.dut.u_speed_bridge.u_control.take === 1'b1;
-            end else if (!sys_taken && tb_top.dut.u_speed_bridge.u_control.dst_valid === 1'b1) begin
-                sys_taken = 1'b1;
+            sys_in_reset   = 1'b0;
+            sys_watching   = 1'b1;
+            sys_releases   = sys_releases + 1;
+            sys_cycle      = 1;
+            sys_core_reset = tb_top.dut.rst_core_n !== 1'b1;
+            sys_waiting    = tb_top.dut.u_speed_bridge.u_control.take === 1'b1;
+            if (sys_hold > 0) begin
+                $display("tb: %0.3f us CONTROL planted off the recorder for %0d sys cycles", $realtime / 1000.0,
+                         sys_hold);
+                force tb_top.dut.u_speed_bridge.u_control.dst_valid = 1'b0;
+                sys_hold_left = sys_hold;
+            end
+        end else if (sys_watching) begin
+            if (tb_top.dut.rst_core_n !== 1'b1)
+                sys_core_reset = 1'b1;
+            if (tb_top.dut.u_speed_bridge.u_control.dst_valid === 1'b1) begin
+                sys_watching  = 1'b0;
+                sys_transfers = sys_transfers + 1;
                 $display("tb: %0.3f us sys port took CONTROL %h at edge %0d after the release, %0s",
                          $realtime / 1000.0, tb_top.dut.u_speed_bridge.u_control.dst_data, sys_cycle,
                          sys_waiting ? "waiting at the release" : "none waiting at the release");
@@ -44,9 +93,16 @@ module tb_reset_ports;
                 if (tb_top.dut.u_speed_bridge.u_control.dst_data !==
                     {tb_top.dut.u_speed_bridge.record_enable_core, tb_top.dut.u_speed_bridge.seg_length_core})
                     fail("sys port took a CONTROL value that differs from the register");
+            end else if (sys_cycle == WINDOW) begin
+                sys_watching = 1'b0;
+                sys_missed   = sys_missed + 1;
+                if (sys_core_reset)
+                    $display("tb: %0.3f us sys port took no transfer in %0d cycles after a release, %0s",
+                             $realtime / 1000.0, WINDOW, "core was in reset");
+                else
+                    fail("sys port took no transfer in 4096 cycles after a release with core running");
             end
             sys_cycle = sys_cycle + 1;
-            if (sys_taken || sys_cycle > 4096) sys_in_reset = 1'b0;
         end
     end
 
@@ -57,48 +113,146 @@ module tb_reset_ports;
     // flush request through three flops, so at most three are taken after
     // the reset starts and are then flushed.  After the release the link
     // side reads only when both flush levels have fallen through the same
-    // synchronizers, so a read in the first link cycle is impossible and the
-    // first read is reported with the end of the flush.
-    localparam LINK_LATE_WRITES = 3;
+    // synchronizers, and the first symbol written after the flush is the /S/
+    // of a frame, which the serializer reads only after its start delay.
+    // With a frame waiting in core as the flush ends, the first read falls
+    // on edge 23 to 33 for any reset length and clock phase (Specification,
+    // Section 10.2).  When core writes later, the read falls 7 to 9 edges
+    // after the first link edge that follows the write.  A release after
+    // which core writes nothing is reported and not failed.
+    localparam LINK_LATE_WRITES  = 3;
+    localparam LINK_EARLIEST     = 23;
+    localparam LINK_LATEST       = 33;
+    localparam LINK_AFTER_WRITE  = 7;
+    localparam LINK_WRITE_SPREAD = 2;
 
-    reg     link_in_reset = 1'b0, link_taken = 1'b0;
-    integer link_cycle = 0, link_flush_end = 0, link_writes = 0;
+    reg     link_in_reset = 1'b0, link_watching = 1'b0;
+    integer link_cycle = 0, link_flush_end = 0, link_writes = 0, link_write_edge = 0;
+    integer link_releases = 0, link_transfers = 0, link_missed = 0, link_idle = 0, link_again = 0;
+    integer link_bound_checks = 0, link_write_checks = 0, link_unchecked = 0;
+
+    // core side of the last link reset: 1 waiting for the flush, 2 in the
+    // flush, 3 out of it, 4 written.  Each side counts the link edges in
+    // reset, so core's view is current when both counts agree.
+    reg      link_core_reset = 1'b0, link_frame_waiting = 1'b0;
+    integer  link_core_step = 0, link_reset_edges = 0, link_reset_edges_core = 0;
+    realtime link_write_time = 0.0;
 
     always @(posedge tb_top.dut.clk_link) begin
         if (tb_top.dut.rst_link_n !== 1'b1) begin
             if (tb_top.dut.u_pet_chip.u_link_tx.sym_rd_en === 1'b1 &&
                 tb_top.dut.u_pet_chip.u_link_tx.sym_rd_valid === 1'b1)
                 fail("link port read a symbol in a link reset");
-            link_in_reset  = 1'b1;
-            link_cycle     = 0;
-            link_flush_end = 0;
-            link_taken     = 1'b0;
+            if (link_watching) begin
+                link_again = link_again + 1;
+                $display("tb: %0.3f us link port reset again %0d cycles after a release, before a read",
+                         $realtime / 1000.0, link_cycle);
+            end
+            link_reset_edges = link_reset_edges + 1;
+            link_in_reset    = 1'b1;
+            link_watching    = 1'b0;
         end else if (link_in_reset) begin
+            link_in_reset   = 1'b0;
+            link_watching   = 1'b1;
+            link_releases   = link_releases + 1;
+            link_cycle      = 0;
+            link_flush_end  = 0;
+            link_write_edge = 0;
+            if (link_hold > 0) begin
+                $display("tb: %0.3f us link crossing valid planted low for %0d link cycles", $realtime / 1000.0,
+                         link_hold);
+                force tb_top.dut.u_pet_chip.u_link_tx.sym_rd_valid = 1'b0;
+                link_hold_left = link_hold;
+            end
+        end
+        if (link_watching) begin
             link_cycle = link_cycle + 1;
             if (link_flush_end == 0 && tb_top.dut.u_pet_chip.u_link_tx.sym_rd_flushing === 1'b0)
                 link_flush_end = link_cycle;
-            if (!link_taken && tb_top.dut.u_pet_chip.u_link_tx.sym_rd_en === 1'b1 &&
+            if (link_write_edge == 0 && link_reset_edges_core == link_reset_edges && link_core_step == 4 &&
+                $realtime > link_write_time)
+                link_write_edge = link_cycle;
+            if (tb_top.dut.u_pet_chip.u_link_tx.sym_rd_en === 1'b1 &&
                 tb_top.dut.u_pet_chip.u_link_tx.sym_rd_valid === 1'b1) begin
-                link_taken = 1'b1;
+                link_watching  = 1'b0;
+                link_transfers = link_transfers + 1;
                 $display("tb: %0.3f us link port reads its first symbol at edge %0d after the release, flush ended at edge %0d, %0d symbols written after the reset started",
                          $realtime / 1000.0, link_cycle, link_flush_end, link_writes);
+                link_first_read;
+            end else if (link_cycle == WINDOW) begin
+                link_watching = 1'b0;
+                link_missed   = link_missed + 1;
+                if (link_reset_edges_core == link_reset_edges && link_core_step == 4)
+                    fail("link port read nothing in 4096 cycles after a release, core wrote after the flush");
+                else begin
+                    link_idle = link_idle + 1;
+                    $display("tb: %0.3f us link port read nothing in %0d cycles after a release, %0s",
+                             $realtime / 1000.0, WINDOW, "core wrote nothing after the flush");
+                end
             end
-            if (link_taken || link_cycle > 4096) link_in_reset = 1'b0;
         end
     end
 
-    // writes the core side accepted while the link reset was on
-    reg link_reset_core = 1'b0;
+    // the first read against the bounds
+    task link_first_read;
+        begin
+            if (link_cycle < LINK_EARLIEST)
+                fail("link port read its first symbol before edge 23 after the release");
+            if (link_core_reset || link_reset_edges_core != link_reset_edges || link_core_step != 4 ||
+                link_write_edge == 0) begin
+                link_unchecked = link_unchecked + 1;
+                $display("tb: %0.3f us   not compared with core's first write: %0s", $realtime / 1000.0,
+                         link_core_reset ? "core was reset in the link release" : "no write after the flush seen");
+                if (!link_core_reset)
+                    fail("link port read a symbol that core did not write after the flush");
+            end else begin
+                link_write_checks = link_write_checks + 1;
+                $display("tb: %0.3f us   core wrote first at link edge %0d, %0s",
+                         $realtime / 1000.0, link_write_edge,
+                         link_frame_waiting ? "a frame waiting as the flush ended" : "after the flush ended");
+                if (link_cycle < link_write_edge + LINK_AFTER_WRITE ||
+                    link_cycle > link_write_edge + LINK_AFTER_WRITE + LINK_WRITE_SPREAD)
+                    fail("link port read its first symbol outside edges 7 to 9 after core's first write");
+                if (link_frame_waiting) begin
+                    link_bound_checks = link_bound_checks + 1;
+                    if (link_cycle > LINK_LATEST)
+                        fail("link port read its first symbol after edge 33 with a frame waiting");
+                end
+            end
+        end
+    endtask
 
+    // Writes the core side accepted while the link reset was on, and the
+    // core side's first write after the flush.  The reset is taken from the
+    // link side, because a reset of two link cycles can fall between two
+    // core edges.
     always @(posedge tb_top.dut.clk_core) begin
-        if (tb_top.dut.rst_link_n === 1'b0 && !link_reset_core)
-            link_writes = 0;
-        link_reset_core = tb_top.dut.rst_link_n === 1'b0;
+        if (link_reset_edges_core != link_reset_edges) begin
+            link_reset_edges_core = link_reset_edges;
+            if (link_core_step == 0 || link_core_step >= 3) begin
+                link_writes     = 0;
+                link_core_step  = 1;
+                link_core_reset = 1'b0;
+            end
+        end
         if (tb_top.dut.rst_link_n === 1'b0 && tb_top.dut.u_pet_chip.u_link_tx.sym_wr_en === 1'b1 &&
             tb_top.dut.u_pet_chip.u_link_tx.sym_wr_ready === 1'b1) begin
             link_writes = link_writes + 1;
             if (link_writes > LINK_LATE_WRITES)
                 fail("link crossing accepted a symbol after the core side saw the flush");
+        end
+        if (link_core_step != 0 && link_core_step != 4 && tb_top.dut.rst_core_n !== 1'b1)
+            link_core_reset = 1'b1;
+        if (link_core_step == 1 && tb_top.dut.u_pet_chip.u_link_tx.sym_wr_flushing === 1'b1)
+            link_core_step = 2;
+        else if (link_core_step == 2 && tb_top.dut.u_pet_chip.u_link_tx.sym_wr_ready === 1'b1) begin
+            link_core_step     = 3;
+            link_frame_waiting = tb_top.dut.u_pet_chip.u_link_tx.sym_wr_en === 1'b1;
+        end
+        if (link_core_step == 3 && tb_top.dut.u_pet_chip.u_link_tx.sym_wr_en === 1'b1 &&
+            tb_top.dut.u_pet_chip.u_link_tx.sym_wr_ready === 1'b1) begin
+            link_core_step  = 4;
+            link_write_time = $realtime;
         end
     end
 
@@ -106,22 +260,37 @@ module tb_reset_ports;
     // Capture: alignment FIFO writes
     // ========================================================================
     // The gearbox writes nothing in a capture reset.  The first write after
-    // it waits for the frame search of the retraining, so it is reported.
-    reg     cap_l_in_reset = 1'b0, cap_r_in_reset = 1'b0;
-    integer cap_l_cycle = 0, cap_r_cycle = 0;
+    // it waits for the frame search of the retraining, which may take up to
+    // the training time-out, so the side is watched until its next reset or
+    // the end of the run and the first write is reported.
+    reg     cap_l_in_reset = 1'b0, cap_l_watching = 1'b0, cap_r_in_reset = 1'b0, cap_r_watching = 1'b0;
+    integer cap_l_cycle = 0, cap_l_releases = 0, cap_l_transfers = 0, cap_l_again = 0;
+    integer cap_r_cycle = 0, cap_r_releases = 0, cap_r_transfers = 0, cap_r_again = 0;
 
     always @(posedge tb_top.dut.clk_cap_l) begin
         if (tb_top.dut.rst_cap_l_n !== 1'b1) begin
             if (tb_top.dut.u_io_ring.u_capture_a.u_core.u_fifo.entry_valid === 1'b1)
                 fail("capture A wrote the alignment FIFO in its reset");
+            if (cap_l_watching) begin
+                cap_l_again = cap_l_again + 1;
+                $display("tb: %0.3f us capture A reset again %0d cycles after a release, before a write",
+                         $realtime / 1000.0, cap_l_cycle);
+            end
             cap_l_in_reset = 1'b1;
-            cap_l_cycle    = 0;
+            cap_l_watching = 1'b0;
         end else if (cap_l_in_reset) begin
+            cap_l_in_reset = 1'b0;
+            cap_l_watching = 1'b1;
+            cap_l_releases = cap_l_releases + 1;
+            cap_l_cycle    = 0;
+        end
+        if (cap_l_watching) begin
             cap_l_cycle = cap_l_cycle + 1;
             if (tb_top.dut.u_io_ring.u_capture_a.u_core.u_fifo.entry_valid === 1'b1) begin
+                cap_l_watching  = 1'b0;
+                cap_l_transfers = cap_l_transfers + 1;
                 $display("tb: %0.3f us capture A writes its first entry at edge %0d after the release",
                          $realtime / 1000.0, cap_l_cycle);
-                cap_l_in_reset = 1'b0;
             end
         end
     end
@@ -130,16 +299,62 @@ module tb_reset_ports;
         if (tb_top.dut.rst_cap_r_n !== 1'b1) begin
             if (tb_top.dut.u_io_ring.u_capture_b.u_core.u_fifo.entry_valid === 1'b1)
                 fail("capture B wrote the alignment FIFO in its reset");
+            if (cap_r_watching) begin
+                cap_r_again = cap_r_again + 1;
+                $display("tb: %0.3f us capture B reset again %0d cycles after a release, before a write",
+                         $realtime / 1000.0, cap_r_cycle);
+            end
             cap_r_in_reset = 1'b1;
-            cap_r_cycle    = 0;
+            cap_r_watching = 1'b0;
         end else if (cap_r_in_reset) begin
+            cap_r_in_reset = 1'b0;
+            cap_r_watching = 1'b1;
+            cap_r_releases = cap_r_releases + 1;
+            cap_r_cycle    = 0;
+        end
+        if (cap_r_watching) begin
             cap_r_cycle = cap_r_cycle + 1;
             if (tb_top.dut.u_io_ring.u_capture_b.u_core.u_fifo.entry_valid === 1'b1) begin
+                cap_r_watching  = 1'b0;
+                cap_r_transfers = cap_r_transfers + 1;
                 $display("tb: %0.3f us capture B writes its first entry at edge %0d after the release",
                          $realtime / 1000.0, cap_r_cycle);
-                cap_r_in_reset = 1'b0;
             end
         end
     end
+
+    // ========================================================================
+    // Summary
+    // ========================================================================
+    // A release still watched at the end of the run is reported.  A link
+    // release fails there once core has written and the read is overdue.
+    task summary(input [8*16-1:0] port, input integer releases, input integer transfers,
+                 input integer missed, input integer again, input watching, input integer cycle);
+        begin
+            if (watching)
+                $display("tb: %0s port still watched at the end of the run, %0d cycles after its last release",
+                         port, cycle);
+            $display("tb: port monitor %0s releases %0d, first transfers %0d, none in the window %0d, %0s %0d, %0s %0d",
+                     port, releases, transfers, missed, "reset again first", again, "run ended first",
+                     watching ? 1 : 0);
+            if (releases != transfers + missed + again + (watching ? 1 : 0))
+                fail("port monitor lost count of its releases");
+        end
+    endtask
+
+    task finish;
+        begin
+            if (link_watching && link_reset_edges_core == link_reset_edges && link_core_step == 4 &&
+                link_write_edge != 0 && link_cycle > link_write_edge + LINK_AFTER_WRITE + LINK_WRITE_SPREAD)
+                fail("link port read nothing after core's first write by the end of the run");
+            summary("sys", sys_releases, sys_transfers, sys_missed, sys_again, sys_watching, sys_cycle);
+            summary("link", link_releases, link_transfers, link_missed, link_again, link_watching, link_cycle);
+            summary("capture A", cap_l_releases, cap_l_transfers, 0, cap_l_again, cap_l_watching, cap_l_cycle);
+            summary("capture B", cap_r_releases, cap_r_transfers, 0, cap_r_again, cap_r_watching, cap_r_cycle);
+            $display("tb: link first reads against core's first write %0d, %0s %0d, not compared %0d, %0s %0d",
+                     link_write_checks, "against edge 33 with a frame waiting", link_bound_checks, link_unchecked,
+                     "releases without a write", link_idle);
+        end
+    endtask
 
 endmodule

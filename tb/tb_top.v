@@ -465,6 +465,11 @@ module tb_top #(
         .status_led(status_led)
     );
 
+    siwu_monitor u_siwu (
+        .usb_clk    (usb_clk),
+        .usb_siwu_n (usb_siwu_n)
+    );
+
     // ========================================================================
     // Link
     // ========================================================================
@@ -584,7 +589,11 @@ module tb_top #(
             $fatal(1, "tb: too few capture samples with a test pattern");
 `endif
         u_spi.finish;
+        u_siwu.finish;
         u_resets.report;
+`ifndef NETLIST
+        u_reset_ports.finish;
+`endif
         u_regmap.report;
 `ifndef NETLIST
         u_sync_monitor.finish;

@@ -50,7 +50,10 @@
 //
 // Every command with a trailer expects status OK and all words done unless
 // expect_status says otherwise.  Data words after the words done must be
-// zero.  Failures are printed and counted in failures.
+// zero.  Failures are printed and counted in failures.  A written value
+// outside its register's range needs an expect_status that fails exactly
+// that word (REFUSED, RESET or UNMAPPED, and in a burst DONE naming the
+// words before it), or flow/scenario_check.py rejects the script.
 //
 // Cut rule (Interface Specification, Host reset): the bytes of a cut
 // command that moved before the host reset ended are lost, and so is the

@@ -125,10 +125,72 @@ after it, because a bus built with RESET_DROPS must first see the request low.
 The core side of the link crossing accepts at most three symbols after a link
 reset starts, until it sees the flush request through three flops, and the
 flush discards them.  The link side reads again only once both flush levels
-have fallen through the synchronizers, so its first read cannot fall in the
-first link cycle.  Capture writes its alignment FIFO again only after the
-frame search of its retraining.  A host reset cuts a command as the Interface
-Specification (Host reset) gives.  The unit testbench of the handshake bus
+have fallen through the synchronizers, and Section 10.2 bounds its first
+read.  Capture writes its alignment FIFO again only after the frame search of
+its retraining.  A host reset cuts a command as the Interface Specification
+(Host reset) gives.  The unit testbench of the handshake bus
 checks the answers of every transfer under destination resets of two cycles
 and longer in nine runs, which cover both reset modes and clocks of 25 to 120
 MHz on either side, and source resets at two clock ratios in both directions.
+
+Ports after a release
+---------------------
+
+The testbench counts every release of the sys, link and capture resets and
+watches the port behind it for its first transfer, as listed below.  Each
+release that ends without one is reported, and the run log gives per port
+the releases, the first transfers and the releases that ended otherwise.
+
+=========  ===================  ==========================  ==================================================
+Port       First transfer       Watched for                 Without a transfer
+=========  ===================  ==========================  ==================================================
+sys        CONTROL taken by     4,096 sys cycles            fails, unless core was in reset in that time,
+           the recorder                                     because CONTROL is sent continuously while core
+                                                            runs
+link       symbol read from     4,096 link cycles           fails once core has written a symbol after the
+           the crossing                                     flush; otherwise reported (no record or marker
+                                                            was waiting)
+cap_l,     alignment FIFO       until the next reset of     reported, because training may take up to its
+cap_r      write                the side or the end of the  time-out of 10 ms and a run can end during a
+                                run                         retraining
+=========  ===================  ==========================  ==================================================
+
+A new reset before the first transfer is reported and ends the watch.
+
+The first read of the link side after a release falls between link edges 23
+and 33 after the edge at which its reset output rose, when a frame waits in
+core as the flush ends.  The bound holds for any reset length and any phase
+of the core (53.33 MHz) and link (120 MHz) clocks, whose periods are 18.75 ns
+and 8.33 ns, so that four core cycles last nine link cycles.  It follows from
+``cdc_gray_fifo`` and ``link_serializer`` as below, for a reset long enough
+that core has raised its flush acknowledge before the release.
+
+1. The acknowledge passes the link side's two synchronizer flops and its
+   flag register at edges 1 to 3.  Edge 4 clears the read pointers and edge 5
+   drops the link side's flush request.
+2. Core sees the request low after three core edges, the first of them up to
+   one core period after edge 5.  It drops its acknowledge at the fourth edge,
+   so the crossing is ready at the fifth, where the framer writes the /S/ of
+   the waiting frame.  The write falls 14 to 16.25 link periods after edge 0.
+3. The write pointer passes two link flops, the first of which takes it at
+   edge 15, 16 or 17, so the serializer first sees the /S/ valid at edge 17,
+   18 or 19.
+4. The serializer holds the /S/ for four edges and reads it at the first byte
+   fetch from the fifth edge on, which is edge 22, 23 or 24.  The gearbox
+   restarts with the reset, so fetches fall on the edges that are 0 or 3
+   modulo 5 from edge 3 on, and the read falls on edge 23 or 25.
+
+A shorter reset delays the acknowledge, because core raises it one edge after
+it has seen the request through three flops, 6.75 to 9 link periods after
+the reset started.  The shortest reset the synchronizer gives lasts more than
+one link period, and its acknowledge reaches the first link flop at edge 8 at
+the latest instead of edge 1.  Steps 1 to 4 then give edge 33 at the latest.
+
+When core has nothing to send as the flush ends (the link FIFO is empty and
+no marker waits to be sent again), the first write comes later and the read
+moves with it.  The read then falls 7 to 9 link edges after the first link
+edge that follows the write, from the two flops, the start delay and the next
+fetch.  The testbench requires edge 23 or later for every first read, 7 to 9
+edges after the first write for every first read that follows a flush seen
+in core, and edge 33 or earlier when a frame waited as the flush ended.  A
+core reset during the release leaves the read uncompared and reported.
