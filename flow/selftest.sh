@@ -238,12 +238,12 @@ expect fail scenario_any_thr    'leaves the configuration unknown'       scenari
 { cat $top/host.cmd; printf 'expect_status 01 1\nwrite_burst 0013 0000000a 00000007\n'; } > "$work/host_range_burst.cmd"
 { cat $top/host.cmd; printf 'expect_status 01 1\nwrite_burst 0013 00000007 0000000a\n'; } > "$work/host_range_done.cmd"
 { cat $top/host.cmd; printf 'expect_status any\nwrite 000e 00000005\n'; } > "$work/host_range_any.cmd"
-expect fail scenario_range_thr  'THRESHOLD value 00321000 is outside'    flow/scenario_check.py "$work/host_range_threshold.cmd" $top/config
-expect pass scenario_range_ref  ''                                       flow/scenario_check.py "$work/host_range_refused.cmd" $top/config
-expect fail scenario_range_len  'SEG_LENGTH value 00000048 is outside'   flow/scenario_check.py "$work/host_range_length.cmd" $top/config
-expect pass scenario_range_bur  ''                                       flow/scenario_check.py "$work/host_range_burst.cmd" $top/config
-expect fail scenario_range_done 'SYNC_LOG2P value 00000007 is outside'   flow/scenario_check.py "$work/host_range_done.cmd" $top/config
-expect fail scenario_range_any  'ADC_SPI_COMMAND value 00000005'         flow/scenario_check.py "$work/host_range_any.cmd" $top/config
+expect fail scenario_range_thr  'THRESHOLD value 00321000 is outside'    scenario "$work/host_range_threshold.cmd"
+expect pass scenario_range_ref  ''                                       scenario "$work/host_range_refused.cmd"
+expect fail scenario_range_len  'SEG_LENGTH value 00000048 is outside'   scenario "$work/host_range_length.cmd"
+expect pass scenario_range_bur  ''                                       scenario "$work/host_range_burst.cmd"
+expect fail scenario_range_done 'SYNC_LOG2P value 00000007 is outside'   scenario "$work/host_range_done.cmd"
+expect fail scenario_range_any  'ADC_SPI_COMMAND value 00000005'         scenario "$work/host_range_any.cmd"
 
 # register-map scripts, a wrong counter rule, a held write left unknown and
 # events raised out of order
