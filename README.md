@@ -37,7 +37,7 @@ that each figure comes from.  Run records are in `runs/`.
 | Four-state run | no unknown value on 148 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | `make test` (steps `fourstate`, `fourstate-selftest`) |
 | Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (56,066 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,631 link bits, none undefined (known issue 23) | commit 55763d3 (the RTL of b993655), `make full`, `runs/full_55763d3.md` |
 | Planted faults | 16 active rows of `tests/mutation/faults.tsv`, with rows in the flow, the LPF, trace capture, the SPI path and the capture unit; every one caught; the step took 456 s with three runs side by side on the shared machine | commit 8c55121, `make test` (step `mutation`), `tests/mutation/faults.rst` |
-| Model tests | 106 specification-based tests and the model self-test pass | `make test` |
+| Model tests | 121 specification-based tests and the model self-test pass | `make test` |
 
 ## Known issues
 
@@ -86,31 +86,42 @@ that each figure comes from.  Run records are in `runs/`.
    dropped with a lost marker rests on an argument, checked only through
    the REQUEST_COUNT identity.
 8. The `reset_*` scenarios reset each domain alone at the pins in
-   mid-traffic, short and long: capture A, capture B and link for 2 cycles,
-   64 sup cycles and 2,400 cycles (`full_reset_long_cap_r` for the long
-   capture B reset), core for 2 to 2,000 cycles, host for 2 and 300 cycles
-   and at five points inside a command (`reset_host_command`), and sup for 2
-   and 500 oscillator cycles (`full_reset_long_sup`).  A sys reset is
-   applied only through RESET_CONTROL, because the specification enters it
-   only by the mask handshake.  `tb/tb_reset_ports.v` checks in every cycle
-   that the port behind a sys, link or capture reset takes no transfer while
-   it is on, and that the sys CONTROL bus takes the transfer waiting at the
-   release at the first sys edge.  `reset_sys_arm` holds a sys reset past
-   the supervisor's release until the host's SYNC_ARM request rises, so that
-   reset is longer than the supervisor makes it, and requires the arm at
-   the second sys edge, the earliest for a RESET_DROPS bus.  The first link
-   read after a release (edge 23 to 33) and the first alignment FIFO write
-   after a capture retraining are reported, not compared with an earliest
-   cycle, and the register access after a capture or link release goes to a
-   core register, because no register lies behind those resets.  A host
-   reset can move one USB byte at its first edge, because the strobe
-   registers of the pins have no reset; the byte is discarded with the cut
-   command (interface specification, Host reset).  The core side of the
-   link crossing accepts up to three symbols after a link reset starts,
-   which the flush discards.  After a sys reset the CONTROL transfer taken
-   at the first edge carries the value from before the reset; this is
-   reasoned, not tested.  The port monitor stops watching without a report
-   when no transfer comes within 4,096 cycles of a release.
+   mid-traffic, short and long: capture A, capture B and link for 2
+   cycles, 64 sup cycles and 2,400 cycles (`full_reset_long_cap_r` for the
+   long capture B reset), core for 2 to 2,000 cycles, host for 2 and 300
+   cycles and at five points inside a command (`reset_host_command`), and
+   sup for 2 and 500 oscillator cycles (`full_reset_long_sup`).  A sys
+   reset is applied only through RESET_CONTROL, because the specification
+   enters it only by the mask handshake.  `tb/tb_reset_ports.v` checks in
+   every cycle that the port behind a sys, link or capture reset takes no
+   transfer while it is on, that the sys CONTROL bus takes the transfer
+   waiting at the release at the first sys edge, and that the value it
+   takes equals the core register.  `reset_sys_arm` holds a sys reset past
+   the supervisor's release until the host's SYNC_ARM request rises, so
+   that reset is longer than the supervisor makes it, and requires the arm
+   at the second sys edge, the earliest for a RESET_DROPS bus.  The
+   monitor counts every release and first transfer and reports each
+   release that ends otherwise (Specification, Section 10.2).  A sys
+   release without a CONTROL transfer in 4,096 sys cycles fails unless
+   core was in reset, and a link release fails when core wrote after the
+   flush and nothing was read.  The first link read must fall on edge 23
+   or later, 7 to 9 link edges after core's first write, and by edge 33
+   when a frame waited as the flush ended.  This bound is derived from the
+   RTL; the CI scenarios reach only its lower end (edge 23 after the long
+   link resets of `losses` and `link_hold`), and the later edges of short
+   resets appear only in `full_reset_each_short`.  The checks of the lower
+   bound, of the overdue read at the end of a run and of a read that core
+   did not write were not seen to fail; the planted late link read fails
+   by hand only, not in CI.  A capture release is watched until its next
+   reset or the end of the run and only reported, and the first alignment
+   FIFO write after a retraining is not compared with an earliest cycle.
+   The register access after a capture or link release goes to a core
+   register, because no register lies behind those resets.  A host reset
+   can move one USB byte at its first edge, because the strobe registers
+   of the pins have no reset; the byte is discarded with the cut command
+   (interface specification, Host reset).  The core side of the link
+   crossing accepts up to three symbols after a link reset starts, which
+   the flush discards.
 9. `full_rated` drives 275,000 pulses per second per channel, because a
    pulse that lands on a disarmed channel gives no event; 252,939 events
    per second per channel were admitted.  The link carried symbols inside
@@ -127,9 +138,10 @@ that each figure comes from.  Run records are in `runs/`.
     reaches its destination only in the last two cycles of the destination's
     reset.  The source may sample `src_reset` metastably when a destination
     reset races the acknowledge; both values are then true.
-13. The USB SIWU# output is held high, as the interface specification says,
-    and has no test beyond the four-state run.  The status LEDs are checked
-    at the pins only in `smoke` (time valid, recording, link sending) and
+13. The USB SIWU# output is checked high at the pin at every host clock
+    edge of every scenario (`tb/siwu_monitor.v`), and a planted low cycle
+    fails in the CI step `flow-selftest`.  The status LEDs are checked at
+    the pins only in `smoke` (time valid, recording, link sending) and
     `disturbances` (any sticky flag, set and cleared).
 14. The power-on reset comes from a counter that relies on the flop values
     loaded at configuration.
@@ -185,17 +197,21 @@ that each figure comes from.  Run records are in `runs/`.
 24. `regmap` reads the per-channel arrays only at both ends during its
     held core reset; `regmap_reset` reads and writes every entry.
     `regmap_timed` shows counter saturation on four counters preloaded by
-    `force` in the RTL runs only.  SEGMENTS_RECORDED and RECORDS_SENT start
-    one below the limit, but REQUEST_COUNT[7] and FRAME_LOSS_COUNT A start
-    at it, so they show holding at the limit, not counting up to it.  A
-    SEG_LENGTH write while recording is not tested, because `petmodel check`
-    takes segment lengths only from the configuration written before the
-    run.  `regmap_timed` ends while capture A is still retraining after its
+    `force` in the RTL runs only.  SEGMENTS_RECORDED and RECORDS_SENT
+    start one below the limit, but REQUEST_COUNT[7] and FRAME_LOSS_COUNT A
+    start at it, so they show holding at the limit, not counting up to it.
+    `regmap_timed` ends while capture A is still retraining after its
     frame errors, and the relock is left to `disturbances` and `losses`.
     At power-up `regmap` reads only word 3 of the trace memory entries,
     because words 0 to 2 of an entry never written are unknown.
     ADC_SPI_COMMAND is left to `adc_config`, because its writes start SPI
-    transfers.
+    transfers.  A SEG_LENGTH write while recording is tested only in
+    `config_change` (64 to 128 and back to 64 samples, no reset near the
+    writes).  A segment that opens within 400 ns after such a write may
+    take either length, because the specification gives no bound on the
+    crossing to sys.  In `regmap_reset` and `regmap_timed` a segment whose
+    open was not found, or that opened in a core reset, is counted as not
+    confirmed but does not fail the run.
 25. The sync input window (`doc/pinout.rst`, Section 5.3) rests on the
     data sheet's input register figures for a primary clock, 0 ns setup and
     2.7 ns hold [A], because figures for a register clocked through PLL_SYS
@@ -221,10 +237,13 @@ that each figure comes from.  Run records are in `runs/`.
     because at the rated load alone no request is rejected.  The checker
     writes the entry of the cycle in which TRACE_CONTROL stops the trace, as
     the RTL does, which the specification does not settle.
-27. `flow/scenario_check.py` does not check register values against their
-    ranges, so a threshold above 4,095 in a host script shows only as a
-    refused write in the simulation.
-
+27. `flow/scenario_check.py` checks every written value against the
+    allowed values of its register (interface specification, Register map,
+    and Section 6.1 for the THRESHOLD levels), and an out-of-range value
+    passes only on a word whose `expect_status` is REFUSED, RESET or
+    UNMAPPED.  Bits outside the fields are not checked, nor are refusals
+    that depend on state (commit pending, library slot in use, SPI busy)
+    or the coefficients of a `library` command.
 ## Layout
 
 The folders are listed below.
@@ -301,6 +320,12 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 |                | of `segments`, `records`, `cut`, `aborted`, `skipped` of the     |
 |                | checker's summary (`tb/counter_check.py`)                       |
 | `min_sync_loads` | fewest SYNC_ARM loads the sync monitor must see at the latency |
+| `seg_lengths`  | segment lengths the run must check, each `LENGTH=N`: the        |
+|                | testbench logs every replayed segment whose length equals the   |
+|                | SEG_LENGTH written before its open (`+segment_log`),            |
+|                | `petmodel check` takes the lengths from that log (`--lengths`), |
+|                | and at least N segments of LENGTH samples must match the model  |
+|                | (`flow/length_check.py`)                                        |
 
 A run passes when the host script has no failure, every link bit is
 defined, every capture stamp names the sample the ADC took (or the test
@@ -312,7 +337,8 @@ for no other (exactly `+sync_outside` such pulses), and `petmodel check`
 finds the link stream equal to the model.  A scenario with the `counts` key also needs every
 accounting identity of `petmodel check --counts` to hold and MARKERS_LOST at
 least `min_lost`, and every counter named by `counters` must have its
-expected value.  With the `trace` key, every trace dump must also agree
+expected value.  With `seg_lengths`, a replayed segment that the testbench
+cannot confirm against SEG_LENGTH fails the run.  With the `trace` key, every trace dump must also agree
 with the link items, with the model's request masks and, in the RTL runs,
 entry for entry with the trace capture inputs that `tb/trace_probe.v`
 logs.  The SPI monitor (`tb/spi_monitor.v`) stops the run on a
