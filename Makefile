@@ -14,8 +14,8 @@ STEP := flow/step.sh $(CI)
 UNITS := capture core host link supervisor speed_bridge
 UNITS += $(filter-out $(UNITS),$(notdir $(wildcard tb/unit/*)))
 
-# top-level scenarios, each tests/cases/top/NAME/scenario
-CASES := smoke disturbances losses same_pulse config_change
+# top-level scenarios, each tests/cases/top/NAME/scenario, the longest first
+CASES := losses link_hold sync_latency regmap adc_config trace_reject_reset smoke disturbances same_pulse config_change
 CASES += $(filter-out $(CASES) full_% netlist_%,$(notdir $(patsubst %/scenario,%,$(wildcard tests/cases/top/*/scenario))))
 
 TEST_STEPS := flow-selftest chip-rules lint \

@@ -7,7 +7,7 @@ read 0000 50455431
 log sync period, calibration window and the time of the first pulse
 write 0013 0000000a
 write 0014 0000000c
-write 0010 0000a000
+write 0010 00002000
 write 0011 00000000
 write 0012 00000001
 

@@ -7,7 +7,7 @@ read 0000 50455431
 log sync period, calibration window and the time of the first pulse
 write 0013 0000000a
 write 0014 0000000a
-write 0010 0000a000
+write 0010 00002000
 write 0011 00000000
 write 0012 00000001
 
@@ -38,9 +38,9 @@ event 2
 wait_cycles 18000
 wait_cycles 3000
 
-log recording stopped, then 300 us for the queues to drain
+log recording stopped, then 100 us for the queues to drain
 write 0004 00000000
-wait_cycles 18000
+wait_cycles 6000
 
 log counters at the end
 report MARKERS_SENT 0029 1
