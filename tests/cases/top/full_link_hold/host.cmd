@@ -28,14 +28,14 @@ write 0004 00000001
 wait_status 8 1 6000
 wait_cycles 3000
 
-log link reset held for 1875 us
+log link reset held for 3200 us (256,000 sample periods)
 event 1
-wait_cycles 112500
+wait_cycles 192000
 wait_cycles 3000
 
-log link FIFO refusing writes for 1875 us
+log link FIFO refusing writes for 3200 us
 event 2
-wait_cycles 112500
+wait_cycles 192000
 wait_cycles 3000
 
 log recording stopped, then 800 us for the queues to drain
