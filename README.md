@@ -29,7 +29,7 @@ that each figure comes from.  Run records are in `runs/`.
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them; the edge clock cells on their LPF sites after packing | `runs/ioring.md` (runs 8 and 9) |
 | Out-of-context Fmax, a third above each clock | chip_core 106.95 MHz (71); link_tx 114.57 / 204.71 MHz (71 / 160); capture 169.69 / 193.05 MHz (160 / 107); speed bridge 164.45 / 135.45 MHz (107 / 71); timebase 129.68 MHz (107); host bridge 227.74 MHz (80); supervisor 88.17 MHz (34) | commit 55763d3 (the RTL of b993655), `runs/ooc_timing.md` |
 | Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_host_command, reset_core, reset_sys_arm, link_hold, regmap, regmap_reset, regmap_timed, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | commit 1705765, `.ci/run` (`make test`) on a clean clone with an empty HOME: 67 passed, 0 failed in 22.4 minutes beside a netlist run and two full-length runs, 269 CPU-minutes; 40.8 minutes at 3046618 beside `make full` |
-| Full-length runs | every `full_*` scenario (`full_rated`, `full_link_hold`, `full_trace_wrap`, `full_trace_middle`, `full_reset_each_short`, `full_reset_each_long`, `full_reset_sup`, `full_reset_long_cap_r`, `full_reset_long_sup`) passes in Icarus (FPGA set) and Verilator (behavioral set) in one `make full`; `full_link_hold` with holds of 3,200 us (commit 1705765) has not yet run to its end | commit 6c81bdc (`make full`, `runs/full_6c81bdc.md`) |
+| Full-length runs | every `full_*` scenario (`full_rated`, `full_link_hold`, `full_trace_wrap`, `full_trace_middle`, `full_reset_each_short`, `full_reset_each_long`, `full_reset_sup`, `full_reset_long_cap_r`, `full_reset_long_sup`) passes in Icarus (FPGA set) and Verilator (behavioral set) in one `make full`; `full_link_hold` with holds of 3,200 us passes again in both simulators, run alone | commit 6c81bdc (`make full`, `runs/full_6c81bdc.md`); `full_link_hold` at 1705765 (`runs/link_hold_1705765.md`) |
 | Rated load | 106 segments of 2,048 samples, 252,939 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 20 of 48, engines 80.8 % busy, link payload 174.0 Mb/s against 171 | `full_rated` in Verilator and Icarus, the same at 55763d3 and 6c81bdc (`make full`) and ab4b0af |
 | Time resolution (model only) | 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise (0.326 and -0.268 ns before the delayed baseline); 0.129 ns RMS at 1,000 counts with 3 counts of noise | `runs/model_time_resolution.md` |
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
@@ -168,12 +168,15 @@ that each figure comes from.  Run records are in `runs/`.
     `marker_loss`, and a change of its level is caught only by the
     testbench's probe on the guard, because the output queue rule rejects
     the same requests at the ports.
-20. Markers are lost, and MARKERS_LOST counts them, only in `full_link_hold`,
-    which holds the link for 1,875 us (150,000 ADC sample periods) twice; the
-    core processed about 60,000 samples in each hold, because the bridge
-    drops segments while the link is held.  The CI scenario `link_hold` holds
-    it for 100 and 300 us, which rejects and counts records but loses no
-    marker.
+20. Markers are lost, and MARKERS_LOST counts them, only in
+    `full_link_hold`, which holds the link in reset for 3,200 us (256,000
+    ADC sample periods) and then refuses link FIFO writes for 3,200 us.
+    Its segments of 64 samples open every 160 samples, so the core
+    replayed 102,400 samples in each hold and lost 604 and 1,481 markers
+    (`runs/link_hold_1705765.md`).  That split comes from the received
+    marker times, not from a counter.  The CI scenario `link_hold` holds
+    the link for 100 and 300 us, which rejects and counts records but
+    loses no marker.
 21. A link reset can abort a frame whose /S/ has not reached the pins,
     because the framer works ahead of the wire (Section 7.5).  The checker
     passes over such records only at a break in the stream and only within
