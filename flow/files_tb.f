@@ -10,6 +10,7 @@ tb/tb_resets.v
 tb/tb_resets_none.v
 tb/tb_regmap.v
 tb/tb_reset_ports.v
+tb/tb_reset_plants.v
 tb/load_monitor.v
 tb/sync_monitor.v
 tb/trace_probe.v

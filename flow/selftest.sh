@@ -330,6 +330,33 @@ expect pass short_good          ''                                       short_r
 expect fail short_siwu_low      'SIWU# is 0 at a host edge'              short_run host.cmd +siwu_low_us=20
 expect fail short_sys_hold      'sys port took no transfer in 4096'      short_run host_long.cmd +plant_sys_hold=5000
 
+# port monitor checks, each failed by its own planted fault; a plant run
+# counts as failed only when every failure of the run is that check's
+printf 'read 0000 50455431\nevent 1\nwait_mark 8\nwait_cycles 2400\n' > "$short/host_link.cmd"
+printf '1 0 reset_link 2\n' > "$short/link.events"
+short_plant() {
+    local message=$1 failures fired; shift
+    short_run "$@" > /dev/null
+    grep -E -- "planted|$message" "$short/sim.log"
+    failures=$(sed -n 's/^tb: host script failures \([0-9]*\)$/\1/p' "$short/sim.log")
+    fired=$(grep -c -- "$message" "$short/sim.log")
+    echo "failures ${failures:-none}, of them the planted check $fired"
+    [[ $failures != "$fired" ]]
+}
+port_plant() { local name=$1 message=$2; shift 2; expect fail "$name" "$message" short_plant "$message" "$@"; }
+
+expect pass short_link_good     ''                                       short_run host_link.cmd +events=link.events
+port_plant short_sys_in_reset    'sys port presented CONTROL in a sys reset'                          host.cmd +plant_sys_in_reset=3
+port_plant short_sys_late        'sys port took the transfer waiting at the release late'             host.cmd +plant_sys_hold=2
+port_plant short_sys_value       'sys port took a CONTROL value that differs from the register'       host.cmd +plant_sys_value
+port_plant short_link_in_reset   'link port read a symbol in a link reset'                            host.cmd +plant_link_in_reset=3
+port_plant short_link_writes     'link crossing accepted a symbol after the core side saw the flush'  host.cmd +plant_link_writes=6
+port_plant short_link_unwritten  'link port read a symbol that core did not write after the flush'    host_link.cmd \
+    +events=link.events +plant_link_read=30
+port_plant short_cap_a_in_reset  'capture A wrote the alignment FIFO in its reset'                    host.cmd +plant_cap_l_in_reset=3
+port_plant short_cap_b_in_reset  'capture B wrote the alignment FIFO in its reset'                    host.cmd +plant_cap_r_in_reset=3
+port_plant short_release_count   'port monitor lost count of its releases'                            host.cmd +plant_release_count
+
 # a block RAM output that reaches its own ports
 expect fail ooc_read_loop       'output reaches its own ports'           flow/ooc.sh read_loop "$work/ooc_read_loop" "clk=100" $cases/ooc/read_loop.v
 

@@ -4,9 +4,11 @@
 # ============================================================================
 # usage: flow/top_sim.sh build icarus|verilator fpga|behav
 #        flow/top_sim.sh run   icarus|verilator fpga|behav CASE
+# CASE names a folder of tests/cases/top, or is a path to a scenario folder.
 # TOP_SIM_OUT sets the folder of builds and runs, build/top by default.
 # TOP_SIM_VERILATOR adds options to the Verilator build (--coverage-line).
 # TOP_SIM_NETLIST=1 accepts a run without capture stamps (the netlist run).
+# TOP_SIM_PLUSARGS adds plusargs to a run, ahead of the scenario's own.
 set -euo pipefail
 
 # The body is a function, so bash has read all of it before it starts and an
@@ -56,8 +58,9 @@ main() {
     # ============================================================================
     case=${4:?top_sim: no scenario given}
     casedir=tests/cases/top/$case
+    [[ $case == */* ]] && casedir=${case%/}
     scenario=$casedir/scenario
-    rundir=$out/run/$simulator-$lib-$case
+    rundir=$out/run/$simulator-$lib-${casedir##*/}
     [[ -f $scenario ]] || { echo "top_sim: no scenario $scenario" >&2; exit 1; }
     [[ -x $petmodel ]] || { echo "top_sim: $petmodel is missing (make -C model)" >&2; exit 1; }
 
@@ -112,7 +115,7 @@ main() {
 
     # simulation, run in its folder; scenario files are reached through tests/
     ln -s "$root/tests" "$rundir/tests"
-    plusargs=(+usb_script="$host" +link_bits=link.bits $tb_args)
+    plusargs=(${TOP_SIM_PLUSARGS:-} +usb_script="$host" +link_bits=link.bits $tb_args)
     [[ -n $events ]] && plusargs+=(+events="$events")
     [[ -n $seg_lengths ]] && plusargs+=(+segment_log=segments.txt)
     case $simulator in

@@ -21,7 +21,8 @@ module tb_reset_ports;
     // planted faults
     // +plant_sys_hold=N holds CONTROL off the recorder and +plant_link_hold=N
     // hides the crossing's valid from the serializer for N cycles after each
-    // release, so that the checks below can be seen to fail.
+    // release, so that the checks below can be seen to fail.  The plants of
+    // the other checks are in tb_reset_plants.
     integer sys_hold = 0, link_hold = 0, sys_hold_left = 0, link_hold_left = 0;
 
     initial begin

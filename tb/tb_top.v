@@ -485,6 +485,7 @@ module tb_top #(
 `else
     tb_resets u_resets ();
     tb_reset_ports u_reset_ports ();
+    tb_reset_plants u_reset_plants ();
 `endif
 
     tb_regmap u_regmap ();

@@ -1,0 +1,130 @@
+# Planted faults for the reset port monitor
+
+The port monitor (`tb/tb_reset_ports.v`) holds fifteen failing checks on the
+ports behind the sys, link and capture resets (Specification, Section 10.2,
+Ports after a release).  Before this change two plants existed, and only the
+sys window check failed in CI (`short_sys_hold`).  The lower bound of the
+first link read, the early side of the 7-to-9-edge window, the overdue read
+at the end of a run, a read of a symbol that core did not write, the write
+count of a link reset, the checks inside a reset, the two sys checks of the
+first transfer and the count of releases had never been seen to fail.  No row of the mutation table
+(`tests/mutation/faults.tsv`) is judged by the port monitor.
+
+## Plants
+
+The new plants are in `tb/tb_reset_plants.v`.  Each forces a signal that the
+monitor watches for one cycle, or for a few, at a chosen edge of a reset or
+after a release, and prints a line with "planted" when it acts.  None acts
+without its plusarg, and the RTL is unchanged.
+
+| Plusarg                     | Forced signal                                   | Moment                                    |
+|-----------------------------|-------------------------------------------------|-------------------------------------------|
+| `+plant_sys_in_reset=N`     | `u_control.dst_valid` high                      | sys edge N + 1 of every sys reset         |
+| `+plant_sys_value`          | `u_control.dst_data` bit 0 flipped              | first CONTROL after every sys release     |
+| `+plant_link_in_reset=N`    | `sym_rd_en`, `sym_rd_valid` high                | link edge N + 1 of every link reset       |
+| `+plant_link_read=N`        | `sym_rd_en`, `sym_rd_valid` high                | link edge N after every release           |
+| `+plant_link_after_write=N` | `sym_rd_en`, `sym_rd_valid` high                | N link edges after core's first write     |
+| `+plant_link_writes=N`      | `sym_wr_en`, `sym_wr_ready` high, `sym_wr_flushing` low | first N core cycles of every link reset |
+| `+plant_link_write_hold=N`  | `sym_wr_ready` low                              | N core cycles after core's flush ends     |
+| `+plant_cap_l_in_reset=N`   | capture A `u_fifo.entry_valid` high             | edge N + 1 of every capture A reset       |
+| `+plant_cap_r_in_reset=N`   | capture B `u_fifo.entry_valid` high             | edge N + 1 of every capture B reset       |
+| `+plant_release_count`      | the monitor's own count of sys releases, plus 1 | first sys release                         |
+
+The existing `+plant_sys_hold=N` and `+plant_link_hold=N` serve the other
+checks with other values of N.
+
+## Runs
+
+Runs from power-up take 16 to 20 s each in Icarus and are in the CI step
+`flow-selftest`.  The run of a `short_*` case counts as failed only when
+every failure of the run is the planted check's, so each of them also shows
+that the plant fires no other check.  `short_link_good` and
+`short_link_unwritten` add a two-cycle link reset at about 5.9 us through an
+events file, because core is still in reset at the power-up release of link.
+
+That condition was itself seen to fail.  With the `short_*` functions of
+`flow/selftest.sh` replayed on two bad inputs, a run with a second plant
+(`+plant_sys_in_reset=3 +plant_cap_l_in_reset=3`) and a run without a plant
+were both judged WRONG:
+
+```
+WRONG short_two_plants (pass, expected fail)
+      failures 2, of them the planted check 1
+WRONG short_no_plant (fail without 'sys port presented CONTROL in a sys reset', expected fail)
+```
+
+With the nine new plant runs and `short_link_good`, `make step-flow-selftest`
+passed 111 cases in 327 s on the shared machine, and in 430 s (424 s of CPU
+with `step-lint`) in a second run beside a Verilator build.  The step now
+holds thirteen runs from power-up.  The nine new plants were also run by
+hand in Verilator with the behavioral set, and each failed its own check and
+no other.  There the capture plants fire their check twice and the write
+count plant three times.
+
+The link checks after a write need frames waiting in core, which takes a
+run of about 390 us (190 to 250 s in Icarus on the shared machine).  Those
+were run by hand with the scenarios in `tests/cases/plants`, whose plant-free
+runs pass `flow/top_sim.sh`:
+
+```
+TOP_SIM_PLUSARGS=PLANT flow/top_sim.sh run icarus fpga tests/cases/plants/link_reset
+```
+
+`link_reset` resets link for 300 cycles at 353.2 us, and core first writes
+at link edge 15 and is read at edge 23.  `link_reset_short` resets it for 2
+cycles, and core writes at edge 21 and is read at edge 28.  All runs were
+made on 78fc96d with this change, in Icarus with the FPGA set.
+
+| Check (message)                                                      | Plant                                   | Run                                   | Failure line seen |
+|----------------------------------------------------------------------|-----------------------------------------|---------------------------------------|-------------------|
+| sys port presented CONTROL in a sys reset                            | `+plant_sys_in_reset=3`                 | CI, `short_sys_in_reset`              | `tb: 0.269 us sys port presented CONTROL in a sys reset` |
+| sys port took the transfer waiting at the release late               | `+plant_sys_hold=2`                     | CI, `short_sys_late`                  | `tb: 6.157 us sys port took the transfer waiting at the release late` |
+| sys port took a CONTROL value that differs from the register         | `+plant_sys_value`                      | CI, `short_sys_value`                 | `tb: 6.144 us sys port took a CONTROL value that differs from the register` |
+| sys port took no transfer in 4096 cycles after a release with core running | `+plant_sys_hold=5000`            | CI, `short_sys_hold`                  | `tb: 57.332 us sys port took no transfer in 4096 cycles after a release with core running` |
+| link port read a symbol in a link reset                              | `+plant_link_in_reset=3`                | CI, `short_link_in_reset`             | `tb: 0.734 us link port read a symbol in a link reset` |
+| link port read nothing in 4096 cycles after a release, core wrote after the flush | `+plant_link_hold=5000`    | by hand, `link_reset`                 | `tb: 389.859 us link port read nothing in 4096 cycles after a release, core wrote after the flush` |
+| link port read its first symbol before edge 23 after the release     | `+plant_link_after_write=7`             | by hand, `link_reset`                 | `tb: 355.909 us link port read its first symbol before edge 23 after the release` |
+| link port read a symbol that core did not write after the flush      | `+plant_link_read=30`, link reset of 2 cycles | CI, `short_link_unwritten`      | `tb: 6.134 us link port read a symbol that core did not write after the flush` |
+| link port read its first symbol outside edges 7 to 9 after core's first write, early | `+plant_link_after_write=4` | by hand, `link_reset_short`          | `tb: 353.450 us link port read its first symbol outside edges 7 to 9 after core's first write` |
+| the same, late                                                       | `+plant_link_hold=20`                   | by hand, `link_reset`                 | `tb: 355.959 us link port read its first symbol outside edges 7 to 9 after core's first write` |
+| link port read its first symbol after edge 33 with a frame waiting   | `+plant_link_write_hold=6`              | by hand, `link_reset`                 | `tb: 356.042 us link port read its first symbol after edge 33 with a frame waiting` |
+| link crossing accepted a symbol after the core side saw the flush    | `+plant_link_writes=6`                  | CI, `short_link_writes`               | `tb: 0.816 us link crossing accepted a symbol after the core side saw the flush` |
+| capture A wrote the alignment FIFO in its reset                      | `+plant_cap_l_in_reset=3`               | CI, `short_cap_a_in_reset`            | `tb: 0.049 us capture A wrote the alignment FIFO in its reset` |
+| capture B wrote the alignment FIFO in its reset                      | `+plant_cap_r_in_reset=3`               | CI, `short_cap_b_in_reset`            | `tb: 0.049 us capture B wrote the alignment FIFO in its reset` |
+| link port read nothing after core's first write by the end of the run | `+plant_link_hold=4000 +drain_us=2`    | by hand, `link_reset`                 | `tb: 376.160 us link port read nothing after core's first write by the end of the run` |
+| port monitor lost count of its releases                              | `+plant_release_count`                  | CI, `short_release_count`             | `tb: 47.673 us port monitor lost count of its releases` |
+
+Every by-hand run ended with one testbench failure, the planted check's.
+The forced reads of the lower-bound and early-side runs remove the /S/ of a
+frame from the crossing, so `petmodel check` also fails there, with two
+mismatches in the early-side run and four in the lower-bound run.  The
+lower-bound run was made before the scenario stopped recording at its end,
+which accounts for two of its four.  In the overdue run the drain is cut to 2 us, so the run ends 2,452
+link cycles after the release with the hold of 4,000 cycles still on.  The
+write hold moves core's first write from link edge 15 to 29, and the read
+follows at edge 38, inside the window after the write.  A read hold of 30
+cycles (`+plant_link_hold=30`) also reads at edge 38, but 23 edges after the
+write, so it fails the late side of the window as well as edge 33:
+
+```
+tb: 356.042 us link port read its first symbol outside edges 7 to 9 after core's first write
+tb: 356.042 us link port read its first symbol after edge 33 with a frame waiting
+```
+
+## What is not covered
+
+No fault of the design reaches the count of releases, because every branch
+that counts a release also starts a watch that ends in exactly one of the
+other counts.  Its plant changes the monitor's own count.
+
+The first plant of the write count forced `sym_wr_en` and `sym_wr_ready`
+high for four core cycles once the core side saw the flush, and no check
+failed.  The monitor takes a ready crossing during the flush as the flush's
+end and starts its count again at the next link edge of the reset, so a
+crossing that stays ready through the flush is not caught by this check.
+The plant that fails it hides the flush from the core side instead.
+
+The lower-bound, early-side and edge-33 plants depend on the edge of core's
+first write in their scenarios (15 and 21).  With another write edge the same
+plusarg can also fail the other side of the window.  The by-hand plants were
+run only in Icarus.
