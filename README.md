@@ -110,19 +110,30 @@ that each figure comes from.  Run records are in `runs/`.
    when a frame waited as the flush ended.  This bound is derived from the
    RTL; the CI scenarios reach only its lower end (edge 23 after the long
    link resets of `losses` and `link_hold`), and the later edges of short
-   resets appear only in `full_reset_each_short`.  The checks of the lower
-   bound, of the overdue read at the end of a run and of a read that core
-   did not write were not seen to fail; the planted late link read fails
-   by hand only, not in CI.  A capture release is watched until its next
-   reset or the end of the run and only reported, and the first alignment
-   FIFO write after a retraining is not compared with an earliest cycle.
-   The register access after a capture or link release goes to a core
-   register, because no register lies behind those resets.  A host reset
-   can move one USB byte at its first edge, because the strobe registers
-   of the pins have no reset; the byte is discarded with the cut command
-   (interface specification, Host reset).  The core side of the link
-   crossing accepts up to three symbols after a link reset starts, which
-   the flush discards.
+   resets appear only in `full_reset_each_short`.  Every check of the
+   monitor is seen to fail on a planted fault
+   (`runs/port_monitor_plants.md`).  Nine fail in the CI step
+   `flow-selftest` in runs from power-up, one of them after a two-cycle
+   link reset, and each such run must show no other failure.  The checks
+   of the first link read after core's write need frames waiting in core,
+   so they fail by hand only, in the scenarios of `tests/cases/plants`
+   (about four minutes each in Icarus).  These are the lower bound, both
+   sides of the 7-to-9-edge window, edge 33, the 4,096-cycle window and
+   the overdue read at the end of a run.  The count of releases is failed
+   by changing the monitor's own count, because no design fault reaches
+   it.  The count of symbols that the crossing accepts in a link reset
+   starts again whenever the crossing is ready during the flush, so a
+   crossing that stays ready through the flush is not caught by that
+   check.  A capture release is watched until its next reset or the end of
+   the run and only reported, and the first alignment FIFO write after a
+   retraining is not compared with an earliest cycle. The register access
+   after a capture or link release goes to a core register, because no
+   register lies behind those resets.  A host reset can move one USB byte
+   at its first edge, because the strobe registers of the pins have no
+   reset; the byte is discarded with the cut command (interface
+   specification, Host reset).  The core side of the link crossing accepts
+   up to three symbols after a link reset starts, which the flush
+   discards.
 9. `full_rated` drives 275,000 pulses per second per channel, because a
    pulse that lands on a disarmed channel gives no event; 252,939 events
    per second per channel were admitted.  The link carried symbols inside
