@@ -112,7 +112,7 @@ that each figure comes from.  Run records are in `runs/`.
    link resets of `losses` and `link_hold`), and the later edges of short
    resets appear only in `full_reset_each_short`.  Every check of the
    monitor is seen to fail on a planted fault
-   (`runs/port_monitor_plants.md`).  Nine fail in the CI step
+   (`runs/port_monitor_plants.md`).  Ten fail in the CI step
    `flow-selftest` in runs from power-up, one of them after a two-cycle
    link reset, and each such run must show no other failure.  The checks
    of the first link read after core's write need frames waiting in core,
