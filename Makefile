@@ -18,13 +18,15 @@ UNITS += $(filter-out $(UNITS),$(notdir $(wildcard tb/unit/*)))
 CASES := losses link_hold sync_latency regmap adc_config trace_reject_reset smoke disturbances same_pulse config_change
 CASES += $(filter-out $(CASES) full_% netlist_%,$(notdir $(patsubst %/scenario,%,$(wildcard tests/cases/top/*/scenario))))
 
-TEST_STEPS := flow-selftest chip-rules lint \
+# Steps that wait for the model start in this order once it is built, so the
+# longest of them come first.
+TEST_STEPS := flow-selftest mutation chip-rules lint \
               model-build model-selftest model-tests library \
               $(UNITS:%=unit-%) \
               build-icarus-fpga build-icarus-behav build-verilator-fpga build-verilator-behav \
               $(CASES:%=icarus-fpga-%) icarus-behav-smoke \
               $(CASES:%=verilator-behav-%) verilator-fpga-smoke \
-              synth pack constraints hold-selftest mutation-selftest mutation \
+              synth pack constraints hold-selftest mutation-selftest \
               coverage-selftest fourstate fourstate-selftest
 
 .PHONY: test print-steps model full pnr ioring coverage netlist clean $(TEST_STEPS:%=step-%)
