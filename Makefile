@@ -20,7 +20,7 @@ CASES += $(filter-out $(CASES) full_% netlist_%,$(notdir $(patsubst %/scenario,%
 
 # Steps that wait for the model start in this order once it is built, so the
 # longest of them come first.
-TEST_STEPS := flow-selftest mutation chip-rules lint \
+TEST_STEPS := flow-selftest tb-selftest mutation chip-rules lint \
               model-build model-selftest model-tests library \
               $(UNITS:%=unit-%) \
               build-icarus-fpga build-icarus-behav build-verilator-fpga build-verilator-behav \
@@ -45,6 +45,9 @@ print-steps:
 # checks of the flow itself and of the chip rules
 step-flow-selftest: step-model-build
 	$(STEP) flow-selftest 600 flow/selftest.sh
+
+step-tb-selftest: step-model-build
+	$(STEP) tb-selftest 900 flow/tb_selftest.sh
 
 step-chip-rules:
 	$(STEP) chip-rules 300 flow/chip_rules.sh

@@ -10,22 +10,7 @@ work=build/top/selftest
 rm -rf "$work" && mkdir -p "$work"
 passed=0; failed=0
 
-# expect pass|fail NAME MESSAGE COMMAND...: a failure must print MESSAGE
-expect() {
-    local want=$1 name=$2 message=$3; shift 3
-    if "$@" > "$work/$name.log" 2>&1; then got=pass; else got=fail; fi
-    if [[ $got == fail && $want == fail ]] && ! grep -q -- "$message" "$work/$name.log"; then
-        got="fail without '$message'"
-    fi
-    if [[ $got == "$want" ]]; then
-        echo "ok    $name ($got as expected)"
-        passed=$((passed + 1))
-    else
-        echo "WRONG $name ($got, expected $want)"
-        sed 's/^/      /' "$work/$name.log" | tail -n 8
-        failed=$((failed + 1))
-    fi
-}
+source flow/expect.sh
 
 # chip rules
 expect pass rules_good          ''                                       flow/chip_rules.sh $cases/chip_rules/good
@@ -305,57 +290,6 @@ expect fail rated_no_monitor    "no load_monitor 'link'"                 flow/ra
 expect fail rated_short_link    'rated_report: FAIL'                     flow/rated_report.py "$work/rated_short_link"
 expect fail rated_frames        'rated_report: FAIL'                     flow/rated_report.py "$work/rated_frames"
 expect fail rated_no_run        'cannot read'                            flow/rated_report.py "$work/absent"
-
-# top-level testbench from power-up: SIWU# at the pin and the sys port after
-# its release, each with a planted fault, judged as flow/top_sim.sh does
-short=$work/short
-mkdir -p "$short"
-TOP_SIM_OUT=$short flow/top_sim.sh build icarus fpga > "$short/build.log" 2>&1
-build/model/petmodel stimulus --count 4000 --seed 1 --rate 0 --out "$short/stim.hex" --truth "$short/truth.txt" \
-    > /dev/null
-printf 'read 0000 50455431\nwait_cycles 2400\n' > "$short/host.cmd"
-printf 'read 0000 50455431\nwait_cycles 3600\n' > "$short/host_long.cmd"
-short_run() {
-    local script=$1; shift
-    [[ -f $short/sim/icarus-fpga/tb_top.vvp ]] || { echo "no testbench build, see $short/build.log"; return 1; }
-    (cd "$short" && vvp -n sim/icarus-fpga/tb_top.vvp +usb_script="$script" +link_bits=link.bits +drain_us=1 "$@") \
-        > "$short/sim.log" 2>&1
-    grep -E '^tb: (.*SIWU|.*sys port|port monitor|host script failures)' "$short/sim.log"
-    grep -q '^tb: run complete' "$short/sim.log" &&
-        grep -q '^tb: host script failures 0$' "$short/sim.log" &&
-        grep -q '^tb: USB SIWU# high at [1-9][0-9]* host edges, low or unknown at 0$' "$short/sim.log" &&
-        (( $(grep -c '^tb: port monitor .* releases [0-9]' "$short/sim.log") == 4 ))
-}
-expect pass short_good          ''                                       short_run host.cmd
-expect fail short_siwu_low      'SIWU# is 0 at a host edge'              short_run host.cmd +siwu_low_us=20
-expect fail short_sys_hold      'sys port took no transfer in 4096'      short_run host_long.cmd +plant_sys_hold=5000
-
-# port monitor checks, each failed by its own planted fault; a plant run
-# counts as failed only when every failure of the run is that check's
-printf 'read 0000 50455431\nevent 1\nwait_mark 8\nwait_cycles 2400\n' > "$short/host_link.cmd"
-printf '1 0 reset_link 2\n' > "$short/link.events"
-short_plant() {
-    local message=$1 failures fired; shift
-    short_run "$@" > /dev/null
-    grep -E -- "planted|$message" "$short/sim.log"
-    failures=$(sed -n 's/^tb: host script failures \([0-9]*\)$/\1/p' "$short/sim.log")
-    fired=$(grep -c -- "$message" "$short/sim.log")
-    echo "failures ${failures:-none}, of them the planted check $fired"
-    [[ $failures != "$fired" ]]
-}
-port_plant() { local name=$1 message=$2; shift 2; expect fail "$name" "$message" short_plant "$message" "$@"; }
-
-expect pass short_link_good     ''                                       short_run host_link.cmd +events=link.events
-port_plant short_sys_in_reset    'sys port presented CONTROL in a sys reset'                          host.cmd +plant_sys_in_reset=3
-port_plant short_sys_late        'sys port took the transfer waiting at the release late'             host.cmd +plant_sys_hold=2
-port_plant short_sys_value       'sys port took a CONTROL value that differs from the register'       host.cmd +plant_sys_value
-port_plant short_link_in_reset   'link port read a symbol in a link reset'                            host.cmd +plant_link_in_reset=3
-port_plant short_link_writes     'link crossing accepted a symbol after the core side saw the flush'  host.cmd +plant_link_writes=6
-port_plant short_link_unwritten  'link port read a symbol that core did not write after the flush'    host_link.cmd \
-    +events=link.events +plant_link_read=30
-port_plant short_cap_a_in_reset  'capture A wrote the alignment FIFO in its reset'                    host.cmd +plant_cap_l_in_reset=3
-port_plant short_cap_b_in_reset  'capture B wrote the alignment FIFO in its reset'                    host.cmd +plant_cap_r_in_reset=3
-port_plant short_release_count   'port monitor lost count of its releases'                            host.cmd +plant_release_count
 
 # a block RAM output that reaches its own ports
 expect fail ooc_read_loop       'output reaches its own ports'           flow/ooc.sh read_loop "$work/ooc_read_loop" "clk=100" $cases/ooc/read_loop.v

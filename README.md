@@ -113,7 +113,7 @@ that each figure comes from.  Run records are in `runs/`.
    resets appear only in `full_reset_each_short`.  Every check of the
    monitor is seen to fail on a planted fault
    (`runs/port_monitor_plants.md`).  Ten fail in the CI step
-   `flow-selftest` in runs from power-up, one of them after a two-cycle
+   `tb-selftest` in runs from power-up, one of them after a two-cycle
    link reset, and each such run must show no other failure.  The checks
    of the first link read after core's write need frames waiting in core,
    so they fail by hand only, in the scenarios of `tests/cases/plants`
@@ -152,7 +152,7 @@ that each figure comes from.  Run records are in `runs/`.
     reset races the acknowledge; both values are then true.
 13. The USB SIWU# output is checked high at the pin at every host clock
     edge of every scenario (`tb/siwu_monitor.v`), and a planted low cycle
-    fails in the CI step `flow-selftest`.  The status LEDs are checked at
+    fails in the CI step `tb-selftest`.  The status LEDs are checked at
     the pins only in `smoke` (time valid, recording, link sending) and
     `disturbances` (any sticky flag, set and cleared).
 14. The power-on reset comes from a counter that relies on the flop values
@@ -298,13 +298,14 @@ The test command is
     make test
 
 It runs, in parallel, the checks of the flow scripts and of the chip rules,
-a Verilator lint of the whole design, the model build and its tests, every
-unit testbench, the top-level testbench on short segments in Icarus and in
-Verilator with both wrapper-cell sets, the four-state run and its planted
-X, the self-test of the coverage check, synthesis of the whole design and a
-pack-only nextpnr run with the board constraints.  Each step logs to
-`build/ci/NAME.log`, and the last line reads `N passed, N failed`.  A step
-that cannot run counts as failed.
+the testbench checks against planted faults, a Verilator lint of the whole
+design, the model build and its tests, every unit testbench, the top-level
+testbench on short segments in Icarus and in Verilator with both
+wrapper-cell sets, the four-state run and its planted X, the self-test of
+the coverage check, synthesis of the whole design and a pack-only nextpnr
+run with the board constraints.  Each step logs to `build/ci/NAME.log`, and
+the last line reads `N passed, N failed`.  A step that cannot run counts as
+failed.
 
 ## Top-level scenarios
 

@@ -36,14 +36,14 @@ checks with other values of N.
 ## Runs
 
 Runs from power-up take 16 to 20 s each in Icarus and are in the CI step
-`flow-selftest`.  The run of a `short_*` case counts as failed only when
+`tb-selftest` (`flow/tb_selftest.sh`).  The run of a `short_*` case counts as failed only when
 every failure of the run is the planted check's, so each of them also shows
 that the plant fires no other check.  `short_link_good` and
 `short_link_unwritten` add a two-cycle link reset at about 5.9 us through an
 events file, because core is still in reset at the power-up release of link.
 
 That condition was itself seen to fail.  With the `short_*` functions of
-`flow/selftest.sh` replayed on two bad inputs, a run with a second plant
+`flow/tb_selftest.sh` replayed on two bad inputs, a run with a second plant
 (`+plant_sys_in_reset=3 +plant_cap_l_in_reset=3`) and a run without a plant
 were both judged WRONG:
 
@@ -54,9 +54,11 @@ WRONG short_no_plant (fail without 'sys port presented CONTROL in a sys reset', 
 ```
 
 With the nine new plant runs and `short_link_good`, `make step-flow-selftest`
-passed 111 cases in 327 s on the shared machine, and in 430 s (424 s of CPU
-with `step-lint`) in a second run beside a Verilator build.  The step now
-holds thirteen runs from power-up.  The nine new plants were also run by
+passed 111 cases in 327 s on the shared machine, and in 430 s in a second
+run beside a Verilator build.  In `make test` of commit 84571ed, beside the
+other CI steps, the step ran past its limit of 600 s and failed, so the
+thirteen runs from power-up moved into a step of their own, `tb-selftest`.
+The nine new plants were also run by
 hand in Verilator with the behavioral set, and each failed its own check and
 no other.  There the capture plants fire their check twice and the write
 count plant three times.
