@@ -35,7 +35,7 @@ that each figure comes from.  Run records are in `runs/`.
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
 | Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 98.1 % (3,001 of 3,059 lines) over every non-`full_*` scenario of that commit in Verilator and the host unit testbench; limit 90 % | commit 6c81bdc, `make full`, `runs/full_6c81bdc.md`; 3,000 lines at 55763d3 |
 | Four-state run | no unknown value on 148 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | `make test` (steps `fourstate`, `fourstate-selftest`) |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (55,975 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,631 link bits, none undefined (known issue 23) | commit 6c81bdc (the RTL of b993655), `make full`, `runs/full_6c81bdc.md` |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (55,975 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,631 link bits, none undefined (known issue 23) | commit 6c81bdc (the RTL of b993655), `make full`, `runs/full_6c81bdc.md`; `make netlist` again at 1705765 with its testbench |
 | Planted faults | 16 active rows of `tests/mutation/faults.tsv`, with rows in the flow, the LPF, trace capture, the SPI path and the capture unit; every one caught; the step took 456 s with three runs side by side on the shared machine | commit 8c55121, `make test` (step `mutation`), `tests/mutation/faults.rst` |
 | Model tests | 121 specification-based tests and the model self-test pass | `make test` |
 

@@ -111,5 +111,13 @@ netlist: netlist_smoke on the netlist: pass
 ```
 
 The netlist run has no capture stamp, reset port or sync latency check
-(known issue 23), and its testbench is that of 6c81bdc, without the SIWU#
-and port monitor checks added after it.
+(known issue 23), and its testbench is that of 6c81bdc.  `make netlist` was
+run again at commit 1705765, whose testbench adds the SIWU# check, and
+passed with the same netlist and figures (build 1,112 s, simulation
+4,925 s):
+
+```
+tb: USB SIWU# high at 27304 host edges, low or unknown at 0
+check: 35 segments, 42 records, 0 mismatches
+netlist: netlist_smoke on the netlist: pass
+```
