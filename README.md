@@ -28,7 +28,7 @@ that each figure comes from.  Run records are in `runs/`.
 | Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | commit 6c81bdc, and b993655 and 55763d3 before it |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them; the edge clock cells on their LPF sites after packing | `runs/ioring.md` (runs 8 and 9) |
 | Out-of-context Fmax, a third above each clock | chip_core 106.95 MHz (71); link_tx 114.57 / 204.71 MHz (71 / 160); capture 169.69 / 193.05 MHz (160 / 107); speed bridge 164.45 / 135.45 MHz (107 / 71); timebase 129.68 MHz (107); host bridge 227.74 MHz (80); supervisor 88.17 MHz (34) | commit 55763d3 (the RTL of b993655), `runs/ooc_timing.md` |
-| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_host_command, reset_core, reset_sys_arm, link_hold, regmap, regmap_reset, regmap_timed, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | commit 1705765, `.ci/run` (`make test`) on a clean clone with an empty HOME: 67 passed, 0 failed in 22.4 minutes beside a netlist run and two full-length runs, 269 CPU-minutes; 40.8 minutes at 3046618 beside `make full` |
+| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_host_command, reset_core, reset_sys_arm, link_hold, regmap, regmap_reset, regmap_timed, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | commit c6af043, `.ci/run` (`make test`) on a clean clone with an empty HOME, alone on the machine: 68 passed, 0 failed in 27.1 minutes; 22.4 minutes at 1705765 beside other runs |
 | Full-length runs | every `full_*` scenario (`full_rated`, `full_link_hold`, `full_trace_wrap`, `full_trace_middle`, `full_reset_each_short`, `full_reset_each_long`, `full_reset_sup`, `full_reset_long_cap_r`, `full_reset_long_sup`) passes in Icarus (FPGA set) and Verilator (behavioral set) in one `make full`; `full_link_hold` with holds of 3,200 us passes again in both simulators, run alone | commit 6c81bdc (`make full`, `runs/full_6c81bdc.md`); `full_link_hold` at 1705765 (`runs/link_hold_1705765.md`) |
 | Rated load | 106 segments of 2,048 samples, 252,939 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 20 of 48, engines 80.8 % busy, link payload 174.0 Mb/s against 171 | `full_rated` in Verilator and Icarus, the same at 55763d3 and 6c81bdc (`make full`) and ab4b0af |
 | Time resolution (model only) | 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise (0.326 and -0.268 ns before the delayed baseline); 0.129 ns RMS at 1,000 counts with 3 counts of noise | `runs/model_time_resolution.md` |
@@ -200,17 +200,20 @@ that each figure comes from.  Run records are in `runs/`.
     of `full_reset_each_short` in `make full` of 4cc242f and 55763d3.
 22. Most top-level scenarios need 400 to 800 us of simulated time.  The
     longest CI scenarios, `losses` (1,290 us) and `link_hold` (1,040 us),
-    spend most of theirs in five capture retrainings and in the link holds.
-    The first sync pulse of `losses`, `link_hold`, `usb_corner`,
-    `same_pulse` and `disturbances` now comes at 102.4 us and that of
-    `smoke` just after both frame locks, `link_hold` drains for 100 us,
-    and the longest scenarios start first (`runs/ci_startup.md`), which
-    cut their simulated time by 12 to 26 %.  `make test` on a clean clone
-    of 1705765 took 22.4 minutes and 269 CPU-minutes beside a netlist run
-    and two full-length runs, against 305 CPU-minutes at 71fe67e.  That is
-    above the twenty minutes aimed at, because 269 CPU-minutes on 15 cores
-    already take 18 minutes.  The longest step, `icarus-fpga-losses`, took
-    871 s, above the six minutes asked of a CI step.
+    spend most of theirs in five capture retrainings and in the link
+    holds.  Three changes shortened `make test`: Verilator builds at -O3
+    (6a160cb), the first sync pulse of six scenarios moved from 512 us to
+    102.4 us or just after both frame locks with the longest scenarios
+    started first (`runs/ci_startup.md`, 12 to 26 % less simulated time),
+    and the mutation step and the testbench plant runs started right after
+    the model build (c6af043).  On a clean clone `make test` took 22.4
+    minutes and 269 CPU-minutes at 1705765 beside other runs, and 27.1
+    minutes and 352 CPU-minutes at c6af043 alone on the machine, when the
+    same unit testbench (`unit-core`) also ran 25 % slower than in the
+    first run.  The twenty minutes aimed at are not met, because the steps
+    need 270 to 350 CPU-minutes, 18 to 23 minutes on 15 cores before any
+    step waits for another.  The longest step, `icarus-fpga-losses`, took
+    871 to 1,025 s, above the six minutes asked of a CI step.
 23. The netlist run has no pad delays, because synthesis maps the I/O
     buffers to TRELLIS_IO, whose model has none.  It checks no capture
     stamps, domain resets or sync latency, because the netlist keeps too

@@ -113,3 +113,22 @@ took 0.79 of their former time, in line with the cut in simulated time.
 shown.  The scenarios were not run in the coverage build, so the effect on
 the line coverage figure is not known.  The full-length scenarios were not
 changed or run.
+
+## CI runs after the change
+
+`.ci/run` ran on clean clones with an empty HOME.  The run of 84571ed failed
+because `flow-selftest`, which then held the thirteen testbench plant runs
+from power-up, passed its 600 s limit beside the other steps.  Those runs
+moved into the step `tb-selftest` (c6af043), which took 303 s alone and
+passed in the next CI run.
+
+| Commit  | Machine                                | Steps        | Wall, min | CPU, min | Longest step                |
+|---------|----------------------------------------|--------------|----------:|---------:|-----------------------------|
+| 3046618 | beside `make full`                     | 67 pass      |      40.8 |      375 | icarus-fpga-losses          |
+| 1705765 | beside a netlist and two long runs     | 67 pass      |      22.4 |      269 | icarus-fpga-losses, 871 s   |
+| 84571ed | beside a netlist run                   | 66 pass, 1 fail | 25.1   |      313 | flow-selftest, time-out     |
+| c6af043 | alone                                  | 68 pass      |      27.1 |      352 | icarus-fpga-losses, 1,025 s |
+
+The same unit testbench, `unit-core`, took 466 s at 1705765 and 582 s at
+c6af043, so the machine itself ran about 25 % slower in the last run, and
+the wall times of these runs are not comparable with each other.
