@@ -223,10 +223,20 @@ module adc_model #(
 
     integer          change_fs    [0:LANES*SLOTS*6-1];
     reg              change_value [0:LANES*SLOTS*6-1];
-    integer          frames = 0;                   // frames written per lane
-    integer          slot   = 0;
+    reg              change_kept  [0:LANES*SLOTS*6-1];
+    reg  [LANES-1:0] queued_value = {LANES{1'b0}};
+    integer          slot_frames  [0:SLOTS-1];
+    reg  [SLOTS-1:0] slot_written = {SLOTS{1'b0}};
+    integer          slot         = 0;
+    integer          slot_index;
     wire [LANES-1:0] lane_out;
 
+    initial
+        for (slot_index = 0; slot_index < SLOTS; slot_index = slot_index + 1)
+            slot_frames[slot_index] = 0;
+
+    // A bit equal to the one queued before it on its lane is marked, and
+    // its process does not wake for it, because each wake is a time step.
     task queue_change;
         input integer lane_number;
         input real    delay;
@@ -236,6 +246,8 @@ module adc_model #(
             index = (lane_number * SLOTS + slot) * 6 + position;
             change_fs[index]    = delay * 1.0e6;
             change_value[index] = value;
+            change_kept[index]  = (value != queued_value[lane_number]);
+            queued_value[lane_number] = value;
         end
     endtask
 
@@ -264,13 +276,13 @@ module adc_model #(
             queue_change(16, start + position * UI + lane_skew[16], frame_bit);
             queue_change(17, start + (position + 0.5) * UI + dclk_skew, position % 2 == 0);
         end
-        slot   = (slot + 1) % SLOTS;
-        frames = frames + 1;
+        slot_frames[slot]  = slot_frames[slot] + 1;
+        slot_written[slot] = !slot_written[slot];
+        slot               = (slot + 1) % SLOTS;
     end
 
-    // A slot process starts in the time step of its edge.  It waits on a
-    // change of frames, not with wait (), which Verilator evaluates again in
-    // every time step.
+    // A slot process starts in the time step of its edge and wakes only for
+    // its own slot.
     genvar g, k;
     generate
         for (g = 0; g < LANES; g = g + 1) begin : g_lane
@@ -278,20 +290,22 @@ module adc_model #(
             assign lane_out[g] = out;
 
             for (k = 0; k < SLOTS; k = k + 1) begin : g_slot
-                integer next = k;
+                integer handled = 0;
                 integer bit_number, index, done_fs;
 
                 always begin
-                    while (frames <= next) @(frames);
+                    @(slot_written[k]);
+                    handled = handled + 1;
                     done_fs = 0;
                     for (bit_number = 0; bit_number < 6; bit_number = bit_number + 1) begin
                         index = (g * SLOTS + k) * 6 + bit_number;
-                        #((change_fs[index] - done_fs) * 1.0e-6) out <= change_value[index];
-                        done_fs = change_fs[index];
+                        if (change_kept[index]) begin
+                            #((change_fs[index] - done_fs) * 1.0e-6) out <= change_value[index];
+                            done_fs = change_fs[index];
+                        end
                     end
-                    if (frames > next + SLOTS)
+                    if (slot_frames[k] != handled)
                         $fatal(1, "adc_model: more than %0d frames in flight", SLOTS);
-                    next = next + SLOTS;
                 end
             end
         end

@@ -120,10 +120,17 @@ module EHXPLLL #(
         end
     end
 
-    // A missing reference edge drops LOCK at once.
+    // A missing reference edge drops LOCK 1.5 reference periods after the
+    // last edge.  The check sleeps until that time instead of polling,
+    // because every extra time step costs the whole testbench a pass.
+    real lock_wait;
+
     always begin
-        #(1.0);
-        if (LOCK && ref_period > 0.0 && ($realtime - last_edge) > 1.5 * ref_period) begin
+        if (!LOCK) @(posedge LOCK);
+        lock_wait = last_edge + 1.5 * ref_period - $realtime;
+        if (lock_wait < 0.001) lock_wait = 0.001;
+        #(lock_wait);
+        if (LOCK && ref_period > 0.0 && ($realtime - last_edge) >= 1.5 * ref_period) begin
             LOCK       = 1'b0;
             good_edges = 0;
         end
@@ -151,28 +158,28 @@ module EHXPLLL #(
     real op_rise, os_rise, os2_rise, os3_rise;
 
     always begin
-        if (!running) @(posedge running);
+        if (!running || CLKOP_ENABLE != "ENABLED") @(posedge running);
         next_edge(CLKOP_DIV, CLKOP_CPHASE, CLKOP_FPHASE, op_rise);
         #(op_rise - $realtime) CLKOP = (CLKOP_ENABLE == "ENABLED");
         #(CLKOP_DIV * vco_period / 2.0) CLKOP = 1'b0;
     end
 
     always begin
-        if (!running) @(posedge running);
+        if (!running || CLKOS_ENABLE != "ENABLED") @(posedge running);
         next_edge(CLKOS_DIV, CLKOS_CPHASE, CLKOS_FPHASE, os_rise);
         #(os_rise - $realtime) CLKOS = (CLKOS_ENABLE == "ENABLED");
         #(CLKOS_DIV * vco_period / 2.0) CLKOS = 1'b0;
     end
 
     always begin
-        if (!running) @(posedge running);
+        if (!running || CLKOS2_ENABLE != "ENABLED") @(posedge running);
         next_edge(CLKOS2_DIV, CLKOS2_CPHASE, CLKOS2_FPHASE, os2_rise);
         #(os2_rise - $realtime) CLKOS2 = (CLKOS2_ENABLE == "ENABLED");
         #(CLKOS2_DIV * vco_period / 2.0) CLKOS2 = 1'b0;
     end
 
     always begin
-        if (!running) @(posedge running);
+        if (!running || CLKOS3_ENABLE != "ENABLED") @(posedge running);
         next_edge(CLKOS3_DIV, CLKOS3_CPHASE, CLKOS3_FPHASE, os3_rise);
         #(os3_rise - $realtime) CLKOS3 = (CLKOS3_ENABLE == "ENABLED");
         #(CLKOS3_DIV * vco_period / 2.0) CLKOS3 = 1'b0;
