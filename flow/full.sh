@@ -37,6 +37,7 @@ main() {
             steps+=("full-$simulator-$lib-$case")
             [[ $case == full_rated ]] && steps+=("full-rated-$simulator-$lib")
         done
+        steps+=("full-plants-$simulator-$lib")
     done
     for seed in "${seeds[@]}"; do
         steps+=("full-pnr-seed$seed" "full-timing-seed$seed" "full-cdc-seed$seed" "full-hold-seed$seed"
@@ -82,6 +83,14 @@ main() {
                 fi
             ) &
         done
+    done
+
+    # port monitor plants that need frames waiting in core, eight runs each
+    for build in "${simulations[@]}"; do
+        read -r simulator lib <<< "$build"
+        slot
+        flow/step.sh "$logs" "full-plants-$simulator-$lib" 14400 \
+            flow/plants.sh "$simulator" "$lib" "$outdir/plants/$simulator-$lib" &
     done
 
     echo "=== synthesis"

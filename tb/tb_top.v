@@ -320,7 +320,7 @@ module tb_top #(
     // Both ADCs sample on the distribution clock.  Each side has its own
     // output delay and drift, and every lane a skew of -1, -1/2, 0, 1/2 or 1
     // times lane_skew.  Lanes that share a skew share their time steps, so a
-    // Verilator run takes about 40 % less time than with 2,001 levels.
+    // run in Verilator takes about 40 % less time than with 2,001 levels.
     adc_model #(
         .FIRST_CHANNEL (0),
         .DEPTH         (DEPTH),
