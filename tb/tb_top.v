@@ -355,21 +355,40 @@ module tb_top #(
         .fclk       (adc_b_fclk)
     );
 
-    integer lane, skew_seed;
+    // The skews come from a linear congruential generator of the testbench,
+    // because $random(seed) gives other numbers in Verilator than in Icarus,
+    // and the two simulators must run the same waveforms.
+    integer    lane;
+    reg [31:0] skew_state;
+
+    function real skew_draw;
+        input real range;
+        begin
+            skew_state = skew_state * 32'd1664525 + 32'd1013904223;
+            skew_draw  = range * ($signed({1'b0, skew_state[31:16]} % 17'sd5) - 2) / 2.0;
+        end
+    endfunction
 
     initial begin
         #(0.001);
-        skew_seed = seed;
+        skew_state = seed;
         u_adc_a.output_delay = tpd_a;
         u_adc_b.output_delay = tpd_b;
         u_adc_a.drift_per_us = drift_a;
         u_adc_b.drift_per_us = drift_b;
         for (lane = 0; lane < 17; lane = lane + 1) begin
-            u_adc_a.lane_skew[lane] = lane_skew * (($random(skew_seed) % 3) / 2.0);
-            u_adc_b.lane_skew[lane] = lane_skew * (($random(skew_seed) % 3) / 2.0);
+            u_adc_a.lane_skew[lane] = skew_draw(lane_skew);
+            u_adc_b.lane_skew[lane] = skew_draw(lane_skew);
         end
         $display("tb: ADC output delay %0.3f ns (A) and %0.3f ns (B), drift %0g and %0g ns/us",
                  tpd_a, tpd_b, drift_a, drift_b);
+        $write("tb: lane skews in ns, A");
+        for (lane = 0; lane < 17; lane = lane + 1)
+            $write(" %0.2f", u_adc_a.lane_skew[lane]);
+        $write(", B");
+        for (lane = 0; lane < 17; lane = lane + 1)
+            $write(" %0.2f", u_adc_b.lane_skew[lane]);
+        $write("\n");
     end
 
     // ========================================================================
