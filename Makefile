@@ -47,7 +47,7 @@ step-flow-selftest: step-model-build
 	$(STEP) flow-selftest 600 flow/selftest.sh
 
 step-tb-selftest: step-model-build
-	$(STEP) tb-selftest 900 flow/tb_selftest.sh
+	$(STEP) tb-selftest 1500 flow/tb_selftest.sh
 
 step-chip-rules:
 	$(STEP) chip-rules 300 flow/chip_rules.sh

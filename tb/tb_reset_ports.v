@@ -226,8 +226,17 @@ module tb_reset_ports;
     // Writes the core side accepted while the link reset was on, and the
     // core side's first write after the flush.  The reset is taken from the
     // link side, because a reset of two link cycles can fall between two
-    // core edges.
+    // core edges.  A reset that starts just before a core edge is seen here
+    // before any link edge in it, so its count starts at that core edge.
+    reg link_low_core = 1'b0;
+
     always @(posedge tb_top.dut.clk_core) begin
+        if (tb_top.dut.rst_link_n === 1'b0 && !link_low_core && (link_core_step == 0 || link_core_step >= 3)) begin
+            link_writes     = 0;
+            link_core_step  = 1;
+            link_core_reset = 1'b0;
+        end
+        link_low_core = tb_top.dut.rst_link_n === 1'b0;
         if (link_reset_edges_core != link_reset_edges) begin
             link_reset_edges_core = link_reset_edges;
             if (link_core_step == 0 || link_core_step >= 3) begin

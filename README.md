@@ -116,10 +116,14 @@ that each figure comes from.  Run records are in `runs/`.
    `tb-selftest` in runs from power-up, one of them after a two-cycle
    link reset, and each such run must show no other failure.  The checks
    of the first link read after core's write need frames waiting in core,
-   so they fail by hand only, in the scenarios of `tests/cases/plants`
-   (about four minutes each in Icarus).  These are the lower bound, both
-   sides of the 7-to-9-edge window, edge 33, the 4,096-cycle window and
-   the overdue read at the end of a run.  The count of releases is failed
+   so they fail in `make full` only (`flow/plants.sh`, steps
+   `full-plants-icarus-fpga` and `full-plants-verilator-behav`), in the
+   scenarios of `tests/cases/plants`, which take about four minutes each in
+   Icarus.  These are the lower bound, both sides of the 7-to-9-edge
+   window, edge 33, the 4,096-cycle window and the overdue read at the end
+   of a run.  The lower-bound plant reads at edge 22, so it needs core's
+   first write at edge 15 or earlier, and it takes whichever of a 300- and
+   a 301-cycle link reset gives that write in its simulator.  The count of releases is failed
    by changing the monitor's own count, because no design fault reaches
    it.  The count of symbols that the crossing accepts in a link reset
    starts again whenever the crossing is ready during the flush, so a
@@ -162,7 +166,15 @@ that each figure comes from.  Run records are in `runs/`.
     and applied on one clock edge.
 16. In holdover, a noise pulse that falls within the error bound of a
     multiple of P would be loaded.
-17. Verilator and Icarus draw different lane skews from the same seed.
+17. The lane skews come from the testbench's own generator and are the
+    same in both simulators, each -1, -1/2, 0, 1/2 or 1 times `+lane_skew`
+    (0.2 ns by default), so that lanes share time steps
+    (`runs/ci_timesteps.md`).  The USB host model's hold-off, the ADC
+    frame errors and the random bit of an IDDRX2F setup or hold violation
+    use `$random(seed)`, which gives other numbers in Verilator than in
+    Icarus, and a run of one scenario still differs between the two
+    simulators by a few nanoseconds (a link reset of the plant scenarios
+    starts 13 ns apart).
 18. The reset configuration's library slots (0 and 1) read as zero after a
     core reset until written; no core unit case reproduces the undefined read
     that the `disturbances` scenario found, only that scenario covers it.
@@ -201,19 +213,19 @@ that each figure comes from.  Run records are in `runs/`.
 22. Most top-level scenarios need 400 to 800 us of simulated time.  The
     longest CI scenarios, `losses` (1,290 us) and `link_hold` (1,040 us),
     spend most of theirs in five capture retrainings and in the link
-    holds.  Three changes shortened `make test`: Verilator builds at -O3
+    holds.  Four changes shortened `make test`: Verilator builds at -O3
     (6a160cb), the first sync pulse of six scenarios moved from 512 us to
     102.4 us or just after both frame locks with the longest scenarios
     started first (`runs/ci_startup.md`, 12 to 26 % less simulated time),
-    and the mutation step and the testbench plant runs started right after
-    the model build (c6af043).  On a clean clone `make test` took 22.4
-    minutes and 269 CPU-minutes at 1705765 beside other runs, and 27.1
-    minutes and 352 CPU-minutes at c6af043 alone on the machine, when the
-    same unit testbench (`unit-core`) also ran 25 % slower than in the
-    first run.  The twenty minutes aimed at are not met, because the steps
-    need 270 to 350 CPU-minutes, 18 to 23 minutes on 15 cores before any
-    step waits for another.  The longest step, `icarus-fpga-losses`, took
-    871 to 1,025 s, above the six minutes asked of a CI step.
+    the mutation step and the testbench plant runs started right after the
+    model build (c6af043), and fewer time steps in the testbench
+    (`runs/ci_timesteps.md`, 301f7b1), which halved the Verilator runs.  On
+    a clean clone alone on the machine, `make test` took 27.1 minutes and
+    352 CPU-minutes at c6af043 and 18.5 minutes and 259 CPU-minutes at
+    12882ed.  Icarus now gives the longest steps, because its run time is
+    spent in the interpreter and not in time steps, and the longest,
+    `icarus-fpga-losses`, took 900 s, above the six minutes asked of a CI
+    step.
 23. The netlist run has no pad delays, because synthesis maps the I/O
     buffers to TRELLIS_IO, whose model has none.  It checks no capture
     stamps, domain resets or sync latency, because the netlist keeps too
@@ -423,7 +435,8 @@ The targets below run outside CI.
 | `make full`     | place and route on four seeds side by side, Fmax per clock,          |
 |                 | hold and crossing checks, worst paths, utilization per unit against  |
 |                 | the estimates, a placement picture by unit, bitstreams, full-length  |
-|                 | runs, line coverage and the netlist smoke test                       |
+|                 | runs, the port monitor plants of `tests/cases/plants` in both        |
+|                 | simulators, line coverage and the netlist smoke test                 |
 | `make coverage` | line coverage of the RTL, about 40 minutes                           |
 | `make netlist`  | synthesis, netlist build and `netlist_smoke` on the netlist          |
 | `make model`    | model checking of the speed-bridge protocol                          |

@@ -113,6 +113,43 @@ tb: 356.042 us link port read its first symbol outside edges 7 to 9 after core's
 tb: 356.042 us link port read its first symbol after edge 33 with a frame waiting
 ```
 
+## The by-hand plants in make full
+
+The six plants that were run by hand are now run by `flow/plants.sh`, a step
+of `make full` for each simulator (`full-plants-icarus-fpga`,
+`full-plants-verilator-behav`).  It runs the plant-free scenarios and the
+six plants side by side and requires each plant to fail on its own check
+and no other, as `tb-selftest` does for the runs from power-up.
+
+The first run of the script, on the testbench of 12882ed with the lane
+skews of `runs/ci_timesteps.md`, failed the lower-bound plant in Verilator:
+
+```
+WRONG before_23 (fail without 'link port read its first symbol before edge 23 after the release', expected fail)
+      tb: 355.921 us crossing read planted at link edge 23, 7 after core's first write
+      failures 0, of them the planted check 0
+```
+
+The new skews had moved core's first write in `link_reset` from link edge 15
+to 16 in Verilator, and with a write at edge 16 the window of 7 to 9 edges
+starts at edge 23, so no read can break the lower bound alone.  Reset
+lengths of 296 to 307 cycles put the write at edge 15 to 17 in both
+simulators, one length at a time and never at edge 15 in both:
+
+| Reset cycles | 296 | 297 | 298 | 299 | 300 | 301 | 302 | 303 | 304 | 305 | 306 | 307 |
+|--------------|----:|----:|----:|----:|----:|----:|----:|----:|----:|----:|----:|----:|
+| Icarus       |  15 |  16 |  15 |  16 |  15 |  16 |  15 |  17 |  16 |  15 |  16 |  15 |
+| Verilator    |  16 |  15 |  16 |  15 |  16 |  15 |  17 |  16 |  15 |  16 |  15 |  16 |
+
+The link reset of the two simulators starts 13 ns apart, because their runs
+differ by a few nanoseconds before it (README, known issue 17).  The
+scenario `link_reset_301` holds the reset for 301 cycles, and the script
+reads the write edge of both plant-free runs and plants the read at edge 22
+in the first scenario whose write falls at edge 13 to 15.  If neither does,
+the plant is reported as wrong.  With the testbench of 8930765 the script
+passed 9 of 9 cases in both simulators (Verilator in 238 s, write at edge 15
+with 301 cycles; Icarus, write at edge 15 with 300 cycles).
+
 ## What is not covered
 
 No fault of the design reaches the count of releases, because every branch
@@ -126,7 +163,7 @@ end and starts its count again at the next link edge of the reset, so a
 crossing that stays ready through the flush is not caught by this check.
 The plant that fails it hides the flush from the core side instead.
 
-The lower-bound, early-side and edge-33 plants depend on the edge of core's
-first write in their scenarios (15 and 21).  With another write edge the same
-plusarg can also fail the other side of the window.  The by-hand plants were
-run only in Icarus.
+The early-side and edge-33 plants depend on the edge of core's first write
+in their scenarios (15 or 16, and 20 or 21).  With another write edge the
+same plusarg can also fail the other side of the window, which
+`flow/plants.sh` reports as a wrong case.
