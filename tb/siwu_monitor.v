@@ -10,8 +10,10 @@ module siwu_monitor (
     integer edges = 0, low = 0;
     reg     running = 1'b1;
 
+    // An edge at time 0, which a build with --x-initial-edge gives, comes
+    // before the pin has passed its output buffer delay, so it is not checked.
     always @(posedge usb_clk) begin
-        if (running) begin
+        if (running && $realtime > 0.0) begin
             edges = edges + 1;
             if (usb_siwu_n !== 1'b1) begin
                 low = low + 1;

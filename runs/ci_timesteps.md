@@ -33,6 +33,7 @@ its lock every nanosecond, and its two unused outputs ran as clocks.
 | A bit equal to the one queued before it on its lane wakes no process | `tb/adc_model.v` (Verilator form) |
 | The PLL lock watchdog sleeps until 1.5 reference periods after the last edge instead of waking every nanosecond; a disabled output stays low without a process | `sim/ecp5/EHXPLLL.v` |
 | Each lane skew is -1, -1/2, 0, 1/2 or 1 times `lane_skew` (0.2 ns by default), so lanes with the same skew share their time steps | `tb/tb_top.v` |
+| The skews come from a linear congruential generator of the testbench and are logged, because `$random(seed)` gives other numbers in Verilator, and none negative, so Verilator drew only 0, 1/2 and 1 at 301f7b1 (8930765) | `tb/tb_top.v` |
 
 The lock now drops exactly 1.5 reference periods after the last edge,
 where before it dropped at the first whole nanosecond after that, so up to
@@ -73,9 +74,19 @@ run of 12882ed passed every step.
 | c6af043 | 68 pass |      27.1 |      352 | icarus-fpga-losses 1,025 s, verilator-behav-losses 879 s |
 | 12882ed | 68 pass |      18.5 |      259 | icarus-fpga-losses 900 s, icarus-fpga-link_hold 732 s, verilator-behav-losses 369 s |
 
+The generator of 8930765 gives both simulators the same skews:
+
+```
+tb: lane skews in ns, A -0.10 -0.10 0.00 0.20 -0.20 0.10 -0.10 -0.20 0.20 -0.20 -0.10 0.10 0.00 -0.20 0.00 0.20 0.10, B -0.20 -0.20 -0.10 -0.20 0.10 -0.20 0.20 -0.20 0.00 0.20 -0.20 0.10 -0.20 0.10 -0.10 0.00 0.00
+```
+
+With them `smoke` checked 78 segments and 114 records in both simulators,
+in 336 s in Icarus and 176 s in Verilator beside other runs.
+
 ## Not checked
 
 The full-length scenarios, the coverage build and the netlist run use the
-same testbench and were run again only in `make full` of a later commit.
+same testbench and were run again only in `make full` of 8930765
+(`runs/full_8930765.md`).
 Icarus still gives the longest steps, and `icarus-fpga-losses` is above six
 minutes.
