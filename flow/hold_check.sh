@@ -19,7 +19,9 @@ check_log() {
     local routed
     routed=$(grep -n 'Info: Routing complete\.' "$log" | tail -n 1 | cut -d: -f1)
     [[ -n $routed ]] || { echo "hold: $log has no completed routing"; return 1; }
-    tail -n +"$routed" "$log" | grep -q "Info: Max frequency for clock" \
+    # grep reads to the end here, because with pipefail an early exit of
+    # grep -q breaks the pipe to tail and reads as a missing report
+    tail -n +"$routed" "$log" | grep "Info: Max frequency for clock" > /dev/null \
         || { echo "hold: $log has no timing report after routing"; return 1; }
     grep -q 'Info: Program finished normally\.' "$log" \
         || { echo "hold: $log did not finish normally"; return 1; }
