@@ -19,23 +19,23 @@ that each figure comes from.  Run records are in `runs/`.
 
 | Item | Result | Source |
 |------|--------|--------|
-| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF, whose edge clock cells are located on their sites, on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met and no hold violation on all four, every edge clock cell on its LPF site, a bitstream from each; every step of `make full` passed | commit 6c81bdc (`make full` from a clean clone, `runs/full_6c81bdc.md`); the RTL is that of b993655 (`runs/pnr_b993655.md`) |
-| Core clock, 53.33 MHz | 92.87, 75.67, 78.08 and 74.40 MHz on seeds 1 to 4 | commit 6c81bdc |
-| Capture clocks, 120 MHz | cap_l 136.46, 132.77, 143.58 and 140.75 MHz, cap_r 142.82, 152.16, 145.82 and 147.21 MHz on seeds 1 to 4 | commit 6c81bdc |
-| sys 80, link 120, host 60, sup 25 MHz | lowest of the four seeds: sys 97.23, link 170.71, host 181.52, sup 84.45 MHz | commit 6c81bdc |
-| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | commit 6c81bdc, and b993655, 55763d3 and 17ee54e before it |
-| Utilization | 35,709 TRELLIS_COMB, 27,757 FF, 127 DP16KD, 66 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in `runs/pnr_b993655.md` | commits b993655 and 6c81bdc, the same |
-| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | commit 6c81bdc, and b993655 and 55763d3 before it |
+| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF, whose edge clock cells are located on their sites, on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met and no hold violation on all four, every edge clock cell on its LPF site, a bitstream from each | commit 8930765 (`make full` from a clean clone, `runs/full_8930765.md`; seed 2's hold report read again by the script of b266248), and 6c81bdc before it; the RTL is that of b993655 (`runs/pnr_b993655.md`) |
+| Core clock, 53.33 MHz | 92.87, 75.67, 78.08 and 72.16 MHz on seeds 1 to 4 (seed 4 gave 74.40 MHz at 6c81bdc with the same RTL) | commit 8930765 |
+| Capture clocks, 120 MHz | cap_l 136.46, 132.77, 143.58 and 127.44 MHz, cap_r 142.82, 152.16, 145.82 and 146.41 MHz on seeds 1 to 4 | commit 8930765 |
+| sys 80, link 120, host 60, sup 25 MHz | lowest of the four seeds: sys 97.23, link 170.71, host 181.52, sup 84.72 MHz | commit 8930765 |
+| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | commit 8930765 (seed 2 read by the script of b266248), and 6c81bdc, b993655, 55763d3 and 17ee54e before it |
+| Utilization | 35,709 TRELLIS_COMB, 27,757 FF, 127 DP16KD, 66 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in `runs/pnr_b993655.md` | commits b993655, 6c81bdc and 8930765, the same |
+| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | commit 8930765, and 6c81bdc, b993655 and 55763d3 before it |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them; the edge clock cells on their LPF sites after packing | `runs/ioring.md` (runs 8 and 9) |
 | Out-of-context Fmax, a third above each clock | chip_core 106.95 MHz (71); link_tx 114.57 / 204.71 MHz (71 / 160); capture 169.69 / 193.05 MHz (160 / 107); speed bridge 164.45 / 135.45 MHz (107 / 71); timebase 129.68 MHz (107); host bridge 227.74 MHz (80); supervisor 88.17 MHz (34) | commit 55763d3 (the RTL of b993655), `runs/ooc_timing.md` |
-| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_host_command, reset_core, reset_sys_arm, link_hold, regmap, regmap_reset, regmap_timed, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | commit c6af043, `.ci/run` (`make test`) on a clean clone with an empty HOME, alone on the machine: 68 passed, 0 failed in 27.1 minutes; 22.4 minutes at 1705765 beside other runs |
-| Full-length runs | every `full_*` scenario (`full_rated`, `full_link_hold`, `full_trace_wrap`, `full_trace_middle`, `full_reset_each_short`, `full_reset_each_long`, `full_reset_sup`, `full_reset_long_cap_r`, `full_reset_long_sup`) passes in Icarus (FPGA set) and Verilator (behavioral set) in one `make full`; `full_link_hold` with holds of 3,200 us passes again in both simulators, run alone | commit 6c81bdc (`make full`, `runs/full_6c81bdc.md`); `full_link_hold` at 1705765 (`runs/link_hold_1705765.md`) |
-| Rated load | 106 segments of 2,048 samples, 252,939 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 20 of 48, engines 80.8 % busy, link payload 174.0 Mb/s against 171 | `full_rated` in Verilator and Icarus, the same at 55763d3 and 6c81bdc (`make full`) and ab4b0af |
+| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_host_command, reset_core, reset_sys_arm, link_hold, regmap, regmap_reset, regmap_timed, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | `.ci/run` (`make test`) on clean clones with an empty HOME: 68 passed, 0 failed in 18.5 minutes and 259 CPU-minutes at 12882ed alone on the machine (`runs/ci_timesteps.md`); 68 passed at b266248 in 28.2 minutes beside the coverage and netlist runs |
+| Full-length runs | every `full_*` scenario (`full_rated`, `full_link_hold`, `full_trace_wrap`, `full_trace_middle`, `full_reset_each_short`, `full_reset_each_long`, `full_reset_sup`, `full_reset_long_cap_r`, `full_reset_long_sup`) passes in Verilator (behavioral set) and all but `full_reset_each_long` in Icarus (FPGA set) in one `make full`; that scenario failed on a fault of the port monitor, which was fixed, and then passed in Icarus alone; `full_link_hold` holds the link for 3,200 us twice | commit 8930765 (`make full`, `runs/full_8930765.md`), the Icarus `full_reset_each_long` at 26e79e2; 6c81bdc before it (`runs/full_6c81bdc.md`) |
+| Rated load | 106 segments of 2,048 samples, 252,939 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 20 of 48, engines 80.8 % busy, link payload 174.0 Mb/s against 171 | `full_rated` in Verilator and Icarus, the same at 8930765, 6c81bdc, 55763d3 and ab4b0af |
 | Time resolution (model only) | 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise (0.326 and -0.268 ns before the delayed baseline); 0.129 ns RMS at 1,000 counts with 3 counts of noise | `runs/model_time_resolution.md` |
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
-| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 98.1 % (3,001 of 3,059 lines) over every non-`full_*` scenario of that commit in Verilator and the host unit testbench; limit 90 % | commit 6c81bdc, `make full`, `runs/full_6c81bdc.md`; 3,000 lines at 55763d3 |
+| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 98.2 % (3,003 of 3,059 lines) over every non-`full_*` scenario of that commit in Verilator and the host unit testbench; limit 90 % | `make coverage` from a clean clone of 79ecbaf (`runs/full_8930765.md`); 98.1 % at 6c81bdc |
 | Four-state run | no unknown value on 148 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | `make test` (steps `fourstate`, `fourstate-selftest`) |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (55,975 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,631 link bits, none undefined (known issue 23) | commit 6c81bdc (the RTL of b993655), `make full`, `runs/full_6c81bdc.md`; `make netlist` again at 1705765 with its testbench |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (55,975 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,631 link bits, none undefined (known issue 23) | commit 8930765 (the RTL of b993655), `make full`, `runs/full_8930765.md` |
 | Planted faults | 16 active rows of `tests/mutation/faults.tsv`, with rows in the flow, the LPF, trace capture, the SPI path and the capture unit; every one caught; the step took 456 s with three runs side by side on the shared machine | commit 8c55121, `make test` (step `mutation`), `tests/mutation/faults.rst` |
 | Model tests | 121 specification-based tests and the model self-test pass | `make test` |
 
@@ -48,8 +48,9 @@ that each figure comes from.  Run records are in `runs/`.
    address through the slave decode (about 11 to 15 ns of routing), and the
    capture clocks by the training state logic (about ten LUT levels).  The
    lowest capture figure of the routed seeds is cap_l at 124.4 MHz (seed 4
-   of 4cc242f), 3.7 % above its clock; at 6c81bdc it is cap_l at 132.77
-   MHz (seed 2).
+   of 4cc242f), 3.7 % above its clock; at 8930765 it is cap_l at 127.44
+   MHz (seed 4), where 6c81bdc gave 140.75 MHz on the same seed with the
+   same RTL and constraints.  The cause of that difference was not found.
 3. ADC capture takes 6,444 LUT4 for both sides against the estimate of
    2,400, and the sync, clock monitor and registers row 12,255 against
    2,500, of which 7,809 are the core's counters and register block, which
@@ -229,8 +230,8 @@ that each figure comes from.  Run records are in `runs/`.
 23. The netlist run has no pad delays, because synthesis maps the I/O
     buffers to TRELLIS_IO, whose model has none.  It checks no capture
     stamps, domain resets or sync latency, because the netlist keeps too
-    few names for those probes.  Its Icarus build took 2,462 s and the
-    simulation 6,151 s in `make full` of 6c81bdc, so it runs outside CI.
+    few names for those probes.  Its Icarus build took 2,520 s and the
+    simulation 6,477 s in `make full` of 8930765, so it runs outside CI.
 24. `regmap` reads the per-channel arrays only at both ends during its
     held core reset; `regmap_reset` reads and writes every entry.
     `regmap_timed` shows counter saturation on four counters preloaded by
@@ -422,8 +423,8 @@ of the netlist ties the open T input of each output buffer to 0, because
 Yosys's TRELLIS_IO model otherwise drives X in Icarus.  The netlist keeps
 too few names for the capture stamp check, so `tb_top` leaves it out under
 `NETLIST` and says so in its log.  On the shared machine the Icarus build of
-the netlist took 41 minutes and `netlist_smoke` 103 minutes in `make full`
-of 6c81bdc.
+the netlist took 42 minutes and `netlist_smoke` 108 minutes in `make full`
+of 8930765.
 
 ## Implementation
 

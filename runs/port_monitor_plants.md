@@ -146,9 +146,10 @@ differ by a few nanoseconds before it (README, known issue 17).  The
 scenario `link_reset_301` holds the reset for 301 cycles, and the script
 reads the write edge of both plant-free runs and plants the read at edge 22
 in the first scenario whose write falls at edge 13 to 15.  If neither does,
-the plant is reported as wrong.  With the testbench of 8930765 the script
-passed 9 of 9 cases in both simulators (Verilator in 238 s, write at edge 15
-with 301 cycles; Icarus, write at edge 15 with 300 cycles).
+the plant is reported as wrong.  In `make full` of 8930765 the script
+passed 9 of 9 cases in both simulators, with the write at edge 15 after 301
+cycles in Verilator (814 s) and after 300 cycles in Icarus (1,486 s)
+(`runs/full_8930765.md`).
 
 ## What is not covered
 
