@@ -28,7 +28,7 @@ that each figure comes from.  Run records are in `runs/`.
 | Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | commit 8930765, and 6c81bdc, b993655 and 55763d3 before it |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them; the edge clock cells on their LPF sites after packing | `runs/ioring.md` (runs 8 and 9) |
 | Out-of-context Fmax, a third above each clock | chip_core 106.95 MHz (71); link_tx 114.57 / 204.71 MHz (71 / 160); capture 169.69 / 193.05 MHz (160 / 107); speed bridge 164.45 / 135.45 MHz (107 / 71); timebase 129.68 MHz (107); host bridge 227.74 MHz (80); supervisor 88.17 MHz (34) | commit 55763d3 (the RTL of b993655), `runs/ooc_timing.md` |
-| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_host_command, reset_core, reset_sys_arm, link_hold, regmap, regmap_reset, regmap_timed, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | `.ci/run` (`make test`) on clean clones with an empty HOME: 68 passed, 0 failed in 18.5 minutes and 259 CPU-minutes at 12882ed alone on the machine (`runs/ci_timesteps.md`); 68 passed at b266248 in 28.2 minutes beside the coverage and netlist runs |
+| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` (smoke, same_pulse, config_change, disturbances, losses, usb_corner, adc_config, trace_conditions, trace_reject_reset, reset_host, reset_host_command, reset_core, reset_sys_arm, link_hold, regmap, regmap_reset, regmap_timed, sync_latency) matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | `.ci/run` (`make test`) on clean clones with an empty HOME: 68 passed, 0 failed in 20.2 minutes and 272 CPU-minutes at deae827 and in 18.5 minutes and 259 CPU-minutes at 12882ed, each alone on the machine (`runs/ci_timesteps.md`) |
 | Full-length runs | every `full_*` scenario (`full_rated`, `full_link_hold`, `full_trace_wrap`, `full_trace_middle`, `full_reset_each_short`, `full_reset_each_long`, `full_reset_sup`, `full_reset_long_cap_r`, `full_reset_long_sup`) passes in Verilator (behavioral set) and all but `full_reset_each_long` in Icarus (FPGA set) in one `make full`; that scenario failed on a fault of the port monitor, which was fixed, and then passed in Icarus alone; `full_link_hold` holds the link for 3,200 us twice | commit 8930765 (`make full`, `runs/full_8930765.md`), the Icarus `full_reset_each_long` at 26e79e2; 6c81bdc before it (`runs/full_6c81bdc.md`) |
 | Rated load | 106 segments of 2,048 samples, 252,939 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 20 of 48, engines 80.8 % busy, link payload 174.0 Mb/s against 171 | `full_rated` in Verilator and Icarus, the same at 8930765, 6c81bdc, 55763d3 and ab4b0af |
 | Time resolution (model only) | 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise (0.326 and -0.268 ns before the delayed baseline); 0.129 ns RMS at 1,000 counts with 3 counts of noise | `runs/model_time_resolution.md` |
@@ -222,11 +222,14 @@ that each figure comes from.  Run records are in `runs/`.
     model build (c6af043), and fewer time steps in the testbench
     (`runs/ci_timesteps.md`, 301f7b1), which halved the Verilator runs.  On
     a clean clone alone on the machine, `make test` took 27.1 minutes and
-    352 CPU-minutes at c6af043 and 18.5 minutes and 259 CPU-minutes at
-    12882ed.  Icarus now gives the longest steps, because its run time is
+    352 CPU-minutes at c6af043, 18.5 minutes and 259 CPU-minutes at
+    12882ed, and 20.2 minutes and 272 CPU-minutes at deae827, whose lane
+    skews take five levels in Verilator too.  Icarus now gives the longest
+    steps, because its run time is
     spent in the interpreter and not in time steps, and the longest,
-    `icarus-fpga-losses`, took 900 s, above the six minutes asked of a CI
-    step.
+    `icarus-fpga-losses`, took 877 to 900 s, above the six minutes asked
+    of a CI step.  The twenty minutes aimed at were met at 12882ed and
+    missed by 0.2 minutes at deae827.
 23. The netlist run has no pad delays, because synthesis maps the I/O
     buffers to TRELLIS_IO, whose model has none.  It checks no capture
     stamps, domain resets or sync latency, because the netlist keeps too

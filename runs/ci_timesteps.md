@@ -73,6 +73,7 @@ run of 12882ed passed every step.
 |---------|---------|----------:|---------:|---------------|
 | c6af043 | 68 pass |      27.1 |      352 | icarus-fpga-losses 1,025 s, verilator-behav-losses 879 s |
 | 12882ed | 68 pass |      18.5 |      259 | icarus-fpga-losses 900 s, icarus-fpga-link_hold 732 s, verilator-behav-losses 369 s |
+| deae827 | 68 pass |      20.2 |      272 | icarus-fpga-losses 877 s, icarus-fpga-link_hold 700 s, icarus-fpga-regmap 655 s |
 
 The generator of 8930765 gives both simulators the same skews:
 
