@@ -158,7 +158,7 @@ main() {
             flow/placement_units.py --json-out "$dir/placement.json" "$dir/routed.json" "$dir/units.png"
         if [[ -n $PNR_REGIONS ]]; then
             flow/step.sh "$logs" "full-regions-seed$seed" 300 \
-                flow/regions_check.py "$dir/routed.json" "$PNR_REGIONS" "$dir/regions.txt"
+                flow/regions_check.py --moves "$dir/stdout.txt" "$dir/routed.json" "$PNR_REGIONS" "$dir/regions.txt"
         fi
     done
 

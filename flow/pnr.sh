@@ -30,7 +30,7 @@ regions=()
 if [[ -n $PNR_REGIONS ]]; then
     [[ -f $PNR_REGIONS ]] || { echo "pnr: region table $PNR_REGIONS is missing" >&2; exit 1; }
     export PNR_REGIONS_LIST=$outdir/regions.txt
-    regions=(--pre-place flow/regions.py)
+    regions=(--pre-place flow/regions.py --pre-route flow/regions_fix.py)
 fi
 sha256sum "$json" "$lpf" ${PNR_REGIONS:+"$PNR_REGIONS"} > "$outdir/inputs.sha256"
 

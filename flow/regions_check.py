@@ -31,6 +31,8 @@ def main():
     parser.add_argument("routed", type=Path, help="JSON written by nextpnr --write")
     parser.add_argument("table", type=Path, help="region table given to flow/pnr.sh in PNR_REGIONS")
     parser.add_argument("listing", type=Path, help="regions.txt that flow/regions.py wrote beside the run")
+    parser.add_argument("--moves", type=Path,
+                        help="stdout.txt of the run: report the cells that flow/regions_fix.py moved before routing")
     args = parser.parse_args()
 
     try:
@@ -48,6 +50,17 @@ def main():
         return 1
 
     status = 0
+    if args.moves:
+        try:
+            lines = [line for line in args.moves.read_text().splitlines() if line.startswith("regions_fix: ")]
+        except OSError as error:
+            print(f"regions_check: {error}", file=sys.stderr)
+            return 1
+        for line in lines:
+            print(line)
+        if not any("constrained cells were outside their region" in line for line in lines):
+            print(f"regions_check: {args.moves} has no summary line of flow/regions_fix.py")
+            status = 1
     for region, (x0, y0, x1, y1) in corners.items():
         names = members.get(region, [])
         outside = []

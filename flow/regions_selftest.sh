@@ -16,8 +16,20 @@ source flow/expect.sh
 # probe placed with its two regions
 yosys -q -p "read_verilog $cases/region_probe.v; synth_ecp5 -top region_probe -json $work/probe.json" \
     || { echo "regions: probe synthesis failed"; exit 1; }
-PNR_REGIONS=$cases/probe_regions.tsv flow/pnr.sh "$work/probe.json" "$work/placed" 1 > "$work/placed.log" 2>&1 \
-    || { echo "regions: probe place and route failed, see $work/placed.log"; exit 1; }
+# three runs side by side: as placed, with a cell planted outside its region
+# and moved back before routing, and planted with the repair turned off
+pnr_probe() {  # pnr_probe NAME [VARIABLE=VALUE...]
+    local name=$1; shift
+    env PNR_REGIONS=$cases/probe_regions.tsv "$@" flow/pnr.sh "$work/probe.json" "$work/$name" 1 \
+        > "$work/$name.log" 2>&1 && echo ok > "$work/$name.rc"
+}
+pnr_probe placed &
+pnr_probe planted PNR_REGIONS_PLANT=left &
+pnr_probe unrepaired PNR_REGIONS_PLANT=left PNR_REGIONS_FIX=0 &
+wait
+for name in placed planted unrepaired; do
+    [[ -f $work/$name.rc ]] || { echo "regions: probe place and route '$name' failed, see $work/$name.log"; exit 1; }
+done
 expect pass placed_inside 'regions_check' \
     flow/regions_check.py "$work/placed/routed.json" "$cases/probe_regions.tsv" "$work/placed/regions.txt"
 
@@ -31,6 +43,19 @@ expect fail cell_outside 'cells outside' \
 grep -v '^right' "$work/placed/regions.txt" > "$work/no_right.txt"
 expect fail region_empty 'constrains no cell' \
     flow/regions_check.py "$work/placed/routed.json" "$cases/probe_regions.tsv" "$work/no_right.txt"
+
+# a cell planted outside its region before routing is moved back in
+expect pass planted_moved 'regions_check' \
+    bash -c "flow/regions_check.py --moves '$work/planted/stdout.txt' '$work/planted/routed.json' \
+        '$cases/probe_regions.tsv' '$work/planted/regions.txt' | tee /dev/stderr | grep -q 'regions_fix: moved u_left'"
+
+# a run whose output has no summary of the repair fails the check
+expect fail moves_missing 'no summary line' \
+    flow/regions_check.py --moves "$work/placed.log" "$work/placed/routed.json" "$cases/probe_regions.tsv" "$work/placed/regions.txt"
+
+# the same cell left outside (no repair) fails the check
+expect fail planted_left 'cells outside' \
+    flow/regions_check.py "$work/unrepaired/routed.json" "$cases/probe_regions.tsv" "$work/unrepaired/regions.txt"
 
 # a prefix that selects no cell stops place and route
 sed 's/u_right\./u_missing./' "$cases/probe_regions.tsv" > "$work/missing.tsv"
