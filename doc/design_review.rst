@@ -505,3 +505,14 @@ except where the row says it is open.
        command is taken as its data.
      - Open.
      - None; listed in the known issues.
+   * - 41
+     - Medium
+     - nextpnr-ecp5's static placer left one constrained capture A flop
+       one column outside its region on seed 1 of 26b6589, so the region
+       check failed on a design that met every clock.
+     - ``flow/regions_fix.py`` runs before routing and moves a flop with
+       its data on the slice's M input to the nearest legal site inside its
+       region; any other escape stops the run.
+     - CI step ``regions-selftest`` (cases ``planted_moved`` and
+       ``planted_left``); seed 1 of 26b6589 placed and routed again
+       (``runs/pnr_regions_fix.md``).

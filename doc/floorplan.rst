@@ -146,6 +146,17 @@ MHz, every clock still meeting its constraint (``runs/floorplan_regions.md``).
 ``flow/regions_check.py`` fails a routed design in which a constrained cell
 lies outside its region.
 
+nextpnr-ecp5's static placer does not always keep a constrained cell in its
+region: on seed 1 of 26b6589 it left one capture A flop, the first stage of
+the training's fault-flag synchronizer, at X18/Y25, one column outside
+(``runs/pnr_26b6589.md``).  Before routing, ``flow/regions_fix.py``
+(``--pre-route`` of ``flow/pnr.sh``) moves each such flop to the nearest
+free site of its region whose slice stays legal, and prints the move, which
+the region check repeats.  It moves only a flop whose data enters on the
+slice's M input; any other escaped cell is tied to its slice partner and
+stops the run.  The repair was not tried on the ``reg_port`` region below,
+whose escapes were never examined cell by cell.
+
 A region that held ``reg_port`` in the middle of its slaves raised the
 lowest core figure from 72.16 to 78.20 MHz, but nextpnr left 2 to 12 of its
 192 cells outside it on every seed, so it is not used

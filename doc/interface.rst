@@ -82,8 +82,12 @@ Address  Name                  Access  Reset        Fields
 0x0009   LIB_SLOT              RW SH   0x00000010   2:0 LIB_SLOT_A, 6:4 LIB_SLOT_B
 0x000A   LAYER_SELECT          RW SH   0            15:0 one bit per channel
 0x000B   LIB_SLOTS_BUSY        RO      0x00000003   7:0 slots in use
-0x000C   CAPTURE_A             RO      0            2:0 write-phase bin, 3 frame lock, 7:4 training step,
-                                                    15:8 trainings since configuration
+0x000C   CAPTURE_A             RO      0            2:0 write-phase bin, 3 frame lock, 7:4 training step
+                                                    (0 before the first training, 1 deskew pattern,
+                                                    2 delay sweep, 3 frame start, 4 pairing parity,
+                                                    5 lane bit offsets, 6 normal output until frame
+                                                    lock, 7 locked, 15 waiting to retry after a
+                                                    failed step), 15:8 trainings since configuration
 0x000D   CAPTURE_B             RO      0            as CAPTURE_A
 0x000E   ADC_SPI_COMMAND       RW      0            15:0 write data, 23:16 ADC register address, 24 read,
                                                     25 ADC B; a write starts a transfer unless it is

@@ -422,9 +422,7 @@ rates, the JTAG cable and the FT232H clocking as assumptions, because the
 data sheets were not at hand, and no command of the guide was run on a
 board.  FLAGS and every counter are cleared by a core reset, so a PLL_CORE
 unlock leaves no sticky flag or count; it shows as CONFIG_STATE 0,
-RECORD_ENABLE clear and marker flag bit 6.  CAPTURE_A and CAPTURE_B bits
-7:4 are given values only by the RTL (1 to 6 while training, 7 when locked,
-15 while a failed training waits for its retry).
+RECORD_ENABLE clear and marker flag bit 6.
 
 Capture eyes
 ============
@@ -447,8 +445,10 @@ On seed 1 of 26b6589, nextpnr placed one of the 5,206 constrained cells of
 capture A, a synchronizer flop of the training's fault flag, at X18/Y25,
 one column outside its region and alone in its slice, so the region check
 failed on that seed while every clock was met (``runs/pnr_26b6589.md``).
-Seeds 2 to 4 passed, as did all four seeds of 28dbc1c and of the netlist of
-8930765.  The cause was not traced.  A ``reg_port`` region was dropped for
-the same kind of escape (2 to 12 of 192 cells).  ``make full`` fails step
-``full-regions-seedN`` on such a seed, so the capture regions need a fix,
-or must be dropped, before the release run.
+Why the static placer left it there was not traced.  ``flow/regions_fix.py``
+now moves such a flop into its region before routing, and seed 1 then
+passed the region check with every clock met (``runs/pnr_regions_fix.md``).
+The repair moves only flops whose data enters on the slice's M input; any
+other escaped cell stops the run, so a seed can still fail on an escape of
+another kind.  A ``reg_port`` region was dropped for escapes of 2 to 12 of
+192 cells, which were not examined against the repair.

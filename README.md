@@ -59,7 +59,7 @@ earlier commits they name.
 | Item | Result | Source |
 |------|--------|--------|
 | Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF, whose edge clock cells are located on their sites, on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met and no hold violation on all four, every edge clock cell on its LPF site, a bitstream from each | commit 8930765 (`make full` from a clean clone, `runs/full_8930765.md`; seed 2's hold report read again by the script of b266248), and 6c81bdc before it; the RTL is that of b993655 (`runs/pnr_b993655.md`) |
-| Current RTL with capture regions | two layers, USB rate and capture eyes synthesized at 26b6589 and placed and routed on seeds 1 to 4 by hand: every clock met (core 75.03 / 80.17 / 85.56 / 85.84, cap_l 154.39 / 161.79 / 160.26 / 148.39, cap_r 143.12 / 132.07 / 133.53 / 138.52 MHz; lowest sys 95.27, link 170.24, host 160.10, sup 85.07 MHz), no hold violation, crossings within bounds, edge clock cells on their sites, a bitstream from each; the region check fails seed 1 (one capture A flop one column outside, known issue 32) | commit 26b6589, `runs/pnr_26b6589.md` |
+| Current RTL with capture regions | two layers, USB rate and capture eyes synthesized at 26b6589 and placed and routed on seeds 1 to 4 by hand: every clock met (core 75.03 / 80.17 / 85.56 / 85.84, cap_l 154.39 / 161.79 / 160.26 / 148.39, cap_r 143.12 / 132.07 / 133.53 / 138.52 MHz; lowest sys 95.27, link 170.24, host 160.10, sup 85.07 MHz), no hold violation, crossings within bounds, edge clock cells on their sites, a bitstream from each; the region check failed seed 1 (one capture A flop one column outside, known issue 32); with the region repair of 500e7e4, seed 1 passes it and meets every clock (core 75.18, cap_r 139.92 MHz) | commit 26b6589, `runs/pnr_26b6589.md`; repair at 500e7e4, `runs/pnr_regions_fix.md` |
 | Two-layer RTL with capture regions | synthesized at 28dbc1c and placed and routed on seeds 1 to 4 by hand: every clock met (core 70.03 / 73.88 / 77.78 / 77.75, cap_l 145.39 / 141.12 / 154.06 / 151.38, cap_r 153.14 / 154.20 / 147.99 / 161.00 MHz; lowest sys 99.85, link 171.76, host 180.51, sup 83.91 MHz), no hold violation, crossings within bounds, edge clock cells and regions on their sites; 68 MULT18X18D | commit 28dbc1c, `runs/pnr_28dbc1c.md` |
 | Core clock, 53.33 MHz | 92.87, 75.67, 78.08 and 72.16 MHz on seeds 1 to 4 (seed 4 gave 74.40 MHz at 6c81bdc with the same RTL) | commit 8930765 |
 | Capture clocks, 120 MHz | cap_l 136.46, 132.77, 143.58 and 127.44 MHz, cap_r 142.82, 152.16, 145.82 and 146.41 MHz on seeds 1 to 4 | commit 8930765 |
@@ -161,9 +161,9 @@ the same number of `doc/known_issues.rst`.
     leaves no sticky flag or count.
 31. For a frame-lane offset outside -1.54 to 2.63 ns the capture write phase
     moves by 2 UI; the eye sweep runs in `make full` only.
-32. nextpnr left one capture A flop one column outside its region on seed 1
-    of 26b6589, so the region check fails there; the regions need a fix or
-    must be dropped before the release run.
+32. The static placer can leave a constrained cell outside its region;
+    `flow/regions_fix.py` moves an escaped M-input flop back in before
+    routing (seed 1 of 26b6589), and any other escape stops the run.
 
 ## Layout
 
