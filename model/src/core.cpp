@@ -206,12 +206,36 @@ void Core::step(const std::array<uint16_t, channels>& sample, const Control& con
         counters_.backlog_high_water = std::max(counters_.backlog_high_water, backlog_);
 
         const auto& buffer = channel_[c].buffer;
+        auto level = [&](uint64_t i) {
+            if (peak_rule_.smoothing <= 1) return buffer[i % 1024];
+            int sum = 0;
+            for (int j = -(peak_rule_.smoothing / 2); j <= peak_rule_.smoothing / 2; ++j)
+                sum += buffer[(i + static_cast<uint64_t>(j)) % 1024];
+            return sum;
+        };
         uint64_t peak = finished.count;
         for (uint64_t i = finished.count + 1; i <= finished.count + 5; ++i)
-            if (buffer[i % 1024] > buffer[peak % 1024]) peak = i;
-        std::array<int, taps> window{};
-        for (int k = 0; k < taps; ++k) window[k] = buffer[(peak - 6 + static_cast<uint64_t>(k)) % 1024];
-        Search search = correlate(window, library_.slot[finished.slot]);
+            if (level(i) > level(peak)) peak = i;
+        auto search_at = [&](uint64_t at) {
+            std::array<int, taps> window{};
+            for (int k = 0; k < taps; ++k) window[k] = buffer[(at - 6 + static_cast<uint64_t>(k)) % 1024];
+            return correlate(window, library_.slot[finished.slot]);
+        };
+        Search search = search_at(peak);
+
+        // refit one sample earlier or later and keep the smaller residual
+        if (peak_rule_.refit_end && (search.phase == 0 || search.phase == phases - 1)) {
+            const uint64_t other = search.phase == 0 ? peak - 1 : peak + 1;
+            const Search second = search_at(other);
+            auto residual = [](const Search& fit) {
+                const int64_t projection = fit.correlation >> 9;
+                return static_cast<int64_t>(fit.energy) - ((projection * projection) >> 18);
+            };
+            if (residual(second) < residual(search)) {
+                peak = other;
+                search = second;
+            }
+        }
         uint64_t coarse_time = (time_ - (sample_count_ - peak) - 5) & time_mask;
         out.push_back({Kind::record, build_record(c, coarse_time, search, finished.pileup, finished.layer_b,
                                                                finished.offset)});

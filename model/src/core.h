@@ -28,6 +28,13 @@ int quality_of(const Search& search);
 uint64_t build_record(int channel, uint64_t coarse_time, const Search& search, bool pileup, bool layer_b,
                       int offset = 0);
 
+// Event-builder variants studied for the layer B end phases.  Neither is in
+// the RTL, and both stay off in every record the tools compare.
+struct PeakRule {
+    int smoothing = 1;          // m from a centred moving sum of this many samples
+    bool refit_end = false;     // refit at m -/+ 1 on phase 0 or 63
+};
+
 // requests and rejections of one sample, as seen by trace capture
 struct TriggerSample {
     uint64_t time = 0;
@@ -54,6 +61,9 @@ public:
 
     // every request admitted, for records the backlog rule may have removed
     void set_admit_all(bool admit_all) { admit_all_ = admit_all; }
+
+    // experimental peak rules, off unless a study sets them
+    void set_peak_rule(const PeakRule& rule) { peak_rule_ = rule; }
 
     // every later sample with a request is appended to samples
     void record_triggers(std::vector<TriggerSample>* samples) { triggers_ = samples; }
@@ -105,6 +115,7 @@ private:
     uint64_t sample_count_ = 0;
     bool first_marker_ = true;
     bool admit_all_ = false;
+    PeakRule peak_rule_;
     Config active_;
     uint64_t index_ = 0;
     uint64_t time_ = 0;
