@@ -350,7 +350,10 @@ cases below.  Each held for the design before its fix.
        that layer B puts no more records on phases 0 and 63 than the
        reference is not met (576 against 464 of 16,384 without noise) and
        stays in as an expected failure.  Core case ``layers`` with offsets
-       -20, 48, -128 and 127; ``layers_two`` at the pins.
+       -20, 48, -128 and 127; ``layers_two`` at the pins.  Offsets 40 to
+       56, a refit at m - 1 or m + 1 and a three-sample peak sum were
+       measured in the model (``runs/model_layer_b_edges.md``), and none
+       meets the check at every point; the RTL is unchanged.
    * - 26
      - Medium
      - The peak span n to n + 5 and the 18-bit coefficients bound the usable

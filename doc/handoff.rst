@@ -95,8 +95,10 @@ Record                       Run
                              scenarios
 ``pnr_28dbc1c.md``           four seeds of the two-layer RTL with the capture regions
 ``floorplan_regions.md``     capture and ``reg_port`` regions, before and after
+``pnr_regions_fix.md``       region repair before routing, seed 1 of 26b6589
 ``synth_repeat.md``          two syntheses of one commit and a rebuild of 6c81bdc
 ``model_two_layers.md``      resolution, bias and quality of each layer and library
+``model_layer_b_edges.md``   layer B records on the end phases, two peak rules studied
 ``two_layers_top.md``        two-layer scenarios at the pins
 ``usb_rate.md``              USB transfer rates at the pins
 ``capture_eye.md``           capture training over every clock-to-data offset

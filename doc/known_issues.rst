@@ -395,10 +395,19 @@ With its own library and offset 48, the layer B shape (peaking time 5.25
 samples) puts 576 of 16,384 pulses on library phases 0 and 63 without
 noise, against 464 for the reference shape, and 1,086 against 846 with 3
 counts of noise, where its bias is 0.182 ns against 0.132 ns
-(``runs/model_two_layers.md``).  Offsets 46 to 49 were tried; the slower
-shape's wider phase spread sets the count, not the offset.  The model test
-that asks for no more records on those phases than the reference stays in
-``tests/model/test_layers.py`` as an expected failure.  Quality can differ
+(``runs/model_two_layers.md``).  Three attempts were measured in the
+model (``runs/model_layer_b_edges.md``).  No offset from 40 to 56 meets the
+check.  A refit at m - 1 or m + 1 when the fit lands on an end phase cuts
+layer B's end records at 1,000 counts with noise from 1,086 to 566 and its
+RMS error from 0.171 to 0.090 ns, and a peak taken from a three-sample sum
+with its own offset halves them, but neither, alone or together, meets the
+check at every point.  With noise, 70 to 88 % of layer B's end records have
+an m one sample off its noise-free value.  Without noise, 512 of 16,384
+starts lie nearest phases 0 and 63 for either shape, and the comparison is
+decided by fit errors of 1/16 to 3/16 phase at the end-phase boundaries
+(the reference puts 464 records there).  Neither rule is in the RTL.  The
+model test that asks for no more records on those phases than the
+reference stays in ``tests/model/test_layers.py`` as an expected failure.  Quality can differ
 from the least-squares residual by up to 92 (layer A) and 125 (layer B) at
 3,695 counts, because the norms of the library phases are not exactly 2^18.
 

@@ -153,8 +153,9 @@ the same number of `doc/known_issues.rst`.
 27. Written values are checked against their register's range, not against
     state-dependent refusals; library loads while recording go by the log.
 28. Layer B puts more pulses on phases 0 and 63 than the reference (an
-    expected failure in the model tests); quality drifts from the residual
-    by up to 125 at 3,695 counts.
+    expected failure); offsets, a refit at m -/+ 1 and a three-sample peak
+    sum were tried in the model and none meets it at every point; quality
+    drifts from the residual by up to 125 at 3,695 counts.
 29. The host program's board transport has not been run on a board, and the
     program does not resynchronize after a cut command.
 30. The user guide's board figures are assumptions; a PLL_CORE unlock
