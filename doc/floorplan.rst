@@ -8,10 +8,9 @@ The prototype fills the LFE5U-85F with the two capture units at its left
 and right edges, beside the ADC banks, and the chip core, the speed bridge
 and the register blocks between them.  Two region constraints hold the
 capture units beside their banks.  Every other cell is placed freely by
-nextpnr-ecp5.  The figures and the picture below come from seed 1 of the
-capture-region runs on the netlist of 8930765 (``runs/floorplan_regions.md``),
-which is the netlist of every commit from 17ee54e to 04f5857
-(``runs/synth_repeat.md``).
+nextpnr-ecp5.  The figures and the picture below come from seed 1, the
+committed seed, of the release run of 500e7e4 (``runs/full_500e7e4.md``),
+whose netlist is that of every commit from 26b6589 on.
 
 Device grid
 ===========
@@ -43,9 +42,9 @@ The picture shows the placed cells of seed 1 with one colour per unit of
 the specification (Section 1.1, Units).  Each tile is drawn as four quarters,
 one per slice, coloured by the unit that owns most of its cells.
 
-.. figure:: ../runs/floorplan_regions_seed1.png
+.. figure:: ../runs/full_500e7e4_seed1.png
 
-   Seed 1 with the capture regions.  1 ADC capture and deskew, 2 speed
+   Seed 1 of the release run with the capture regions.  1 ADC capture and deskew, 2 speed
    bridge, 3 baseline, trigger and circular buffer, 4 correlation search
    engine, 5 amplitude, quality and event builder, 6 event link
    transmitter, 7 sync, clock monitor and registers, 8 host bridge and
@@ -62,14 +61,14 @@ a neighbouring unit.
 ===================================  ======  ==============  ==============
 Unit                                 Cells   Column          Row
 ===================================  ======  ==============  ==============
-ADC capture, deskew (both sides)     11,130  X64 (X4-X121)   Y27 (Y12-Y44)
-Speed bridge                          1,938  X45 (X31-X60)   Y27 (Y17-Y41)
-Baseline, trigger, circular buffer    8,471  X26 (X16-X39)   Y48 (Y30-Y66)
-Correlation search engine            12,962  X87 (X52-X107)  Y61 (Y49-Y73)
-Amplitude, quality, event builder     9,442  X38 (X17-X74)   Y73 (Y37-Y85)
-Event link transmitter                1,817  X77 (X55-X91)   Y18 (Y14-Y21)
-Sync, clock monitor, registers       16,774  X60 (X40-X81)   Y44 (Y24-Y75)
-Host bridge, trace capture            1,195  X41 (X32-X55)   Y19 (Y8-Y23)
+ADC capture, deskew (both sides)     11,849  X59 (X4-X121)   Y29 (Y13-Y47)
+Speed bridge                          1,818  X43 (X29-X60)   Y27 (Y18-Y32)
+Baseline, trigger, circular buffer    8,475  X28 (X16-X43)   Y51 (Y35-Y64)
+Correlation search engine            12,992  X82 (X51-X105)  Y62 (Y51-Y77)
+Amplitude, quality, event builder    10,142  X40 (X22-X83)   Y72 (Y35-Y83)
+Event link transmitter                1,837  X52 (X41-X80)   Y13 (Y8-Y20)
+Sync, clock monitor, registers       16,837  X65 (X41-X83)   Y41 (Y17-Y69)
+Host bridge, trace capture            1,237  X38 (X26-X51)   Y20 (Y6-Y25)
 ===================================  ======  ==============  ==============
 
 The blocks that the capture data passes are listed below by instance.
@@ -77,11 +76,11 @@ The blocks that the capture data passes are listed below by instance.
 ===================  ======  ================  ==============
 Block                Cells   Column            Row
 ===================  ======  ================  ==============
-Capture A            4,689   X8 (X3-X15)       Y27 (Y12-Y44)
-Capture B            4,741   X115 (X110-X122)  Y29 (Y13-Y44)
-Speed bridge         1,255   X39 (X30-X62)     Y27 (Y19-Y43)
-Chip core            31,236  X44 (X19-X100)    Y60 (Y35-Y78)
-Register port        197     X44 (X37-X52)     Y21 (Y17-Y28)
+Capture A            5,061   X8 (X3-X15)       Y30 (Y14-Y47)
+Capture B            5,136   X116 (X110-X123)  Y30 (Y15-Y47)
+Speed bridge         1,459   X43 (X28-X61)     Y28 (Y18-Y32)
+Chip core            31,538  X46 (X21-X98)     Y61 (Y37-Y79)
+Register port        205     X45 (X36-X52)     Y21 (Y16-Y26)
 ===================  ======  ================  ==============
 
 Distance from capture to core
@@ -95,28 +94,28 @@ below in tiles (column plus row difference).
 =========  ===================  ================
 Side       To the speed bridge  To the chip core
 =========  ===================  ================
-Capture A  31                   69
-Capture B  78                   102
+Capture A  37                   69
+Capture B  75                   101
 =========  ===================  ================
 
-Capture B lies 76 columns from the bridge, more than half the width of
+Capture B lies 73 columns from the bridge, more than half the width of
 the die, so its sys-side outputs cross most of it.  Every routed crossing of both
 sides stays within its bound on all four seeds (``flow/cdc_report.py``).
 
 EBR and multiplier rows
 =======================
 
-Seed 1 uses 127 of the 208 EBR and 66 of the 156 MULT18X18D.  The rows in
+Seed 1 uses 127 of the 208 EBR and 68 of the 156 MULT18X18D.  The rows in
 use and their owners are listed below.
 
 ==========  ===  ====  ==========  ====================================================
 Block       Row  Used  Columns     Units
 ==========  ===  ====  ==========  ====================================================
-DP16KD      Y22  43    X4-X100     speed bridge, event link, host bridge and trace
-DP16KD      Y46  31    X4-X73      speed bridge, baseline and circular buffer
-DP16KD      Y70  38    X15-X120    circular buffer, search engine, event builder
-DP16KD      Y82  15    X44-X109    search engine, event builder
-MULT18X18D  Y34  14    X53-X114    search engine, event builder
+DP16KD      Y22  44    X4-X102     speed bridge, event link, host bridge and trace
+DP16KD      Y46  32    X6-X78      speed bridge, baseline and circular buffer
+DP16KD      Y70  26    X17-X105    circular buffer, search engine, event builder
+DP16KD      Y82  25    X42-X109    search engine, event builder
+MULT18X18D  Y34  16    X45-X115    search engine, event builder
 MULT18X18D  Y58  52    X4-X119     search engine
 ==========  ===  ====  ==========  ====================================================
 
@@ -136,13 +135,16 @@ flip-flops.  Other cells may also be placed inside a region.
 =========  ==============  =========  ======  =====
 Region     Columns         Rows       Cells   LUTs
 =========  ==============  =========  ======  =====
-capture_a  X2 to X17       Y8 to Y53  4,845   3,130
-capture_b  X109 to X124    Y8 to Y53  4,838   3,123
+capture_a  X2 to X17       Y8 to Y53  5,206   3,390
+capture_b  X109 to X124    Y8 to Y53  5,209   3,393
 =========  ==============  =========  ======  =====
 
 With the regions, the lowest capture figure of seeds 1 to 4 rose from
 127.44 to 136.31 MHz and the lowest core figure fell from 72.16 to 70.72
 MHz, every clock still meeting its constraint (``runs/floorplan_regions.md``).
+On the release run the lowest capture figure of the four seeds is 132.07
+MHz (cap_r, seed 2) and the lowest core figure 75.18 MHz (seed 1)
+(``runs/full_500e7e4.md``).
 ``flow/regions_check.py`` fails a routed design in which a constrained cell
 lies outside its region.
 

@@ -50,4 +50,4 @@ routing: with the repair the check passes and reports the move
 (`planted_left`), and a run log without the repair's summary line fails
 (`moves_missing`).  8 of 8 cases passed.
 
-The picture (`pnr_regions_fix_seed1.png`) shows seed 1 by unit.
+The picture (`full_500e7e4_seed1.png`) shows seed 1 by unit; the release run routed the same design (`runs/full_500e7e4.md`).
