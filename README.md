@@ -36,6 +36,7 @@ The documents below make up the hand-off; `doc/handoff.rst` is their index.
 
 | Document                     | Contents                                                   |
 |------------------------------|------------------------------------------------------------|
+| `doc/release_1.0.rst`        | release commit, its contents and release figures           |
 | `doc/specification.rst`      | function, formats and rules of every unit, bit-exact model |
 | `doc/interface.rst`          | ports, register map and the outcome where accesses meet    |
 | `doc/units.rst`              | unit ports and register bus slaves                         |
@@ -49,47 +50,42 @@ The documents below make up the hand-off; `doc/handoff.rst` is their index.
 
 ## Status
 
-The table below says what is met and what is open, with the commit and run
-that each figure comes from.  Run records are in `runs/`.  The release run,
-one `make full` from a clean clone of the release commit, has not yet been
-made on the RTL with two layers, the USB rate and the capture eyes; the
-place-and-route, full-length, coverage and netlist rows come from the
-earlier commits they name.
+Release 1.0 is commit 500e7e4 (`doc/release_1.0.rst`).  The table below
+says what is met and what is open, with the commit and run that each
+figure comes from.  The release rows come from one `make full` from a clean
+clone of 500e7e4 (`runs/full_500e7e4.md`); run records are in `runs/`.
 
 | Item | Result | Source |
 |------|--------|--------|
-| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF, whose edge clock cells are located on their sites, on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met and no hold violation on all four, every edge clock cell on its LPF site, a bitstream from each | commit 8930765 (`make full` from a clean clone, `runs/full_8930765.md`; seed 2's hold report read again by the script of b266248), and 6c81bdc before it; the RTL is that of b993655 (`runs/pnr_b993655.md`) |
-| Current RTL with capture regions | two layers, USB rate and capture eyes synthesized at 26b6589 and placed and routed on seeds 1 to 4 by hand: every clock met (core 75.03 / 80.17 / 85.56 / 85.84, cap_l 154.39 / 161.79 / 160.26 / 148.39, cap_r 143.12 / 132.07 / 133.53 / 138.52 MHz; lowest sys 95.27, link 170.24, host 160.10, sup 85.07 MHz), no hold violation, crossings within bounds, edge clock cells on their sites, a bitstream from each; the region check failed seed 1 (one capture A flop one column outside, known issue 32); with the region repair of 500e7e4, seed 1 passes it and meets every clock (core 75.18, cap_r 139.92 MHz) | commit 26b6589, `runs/pnr_26b6589.md`; repair at 500e7e4, `runs/pnr_regions_fix.md` |
-| Two-layer RTL with capture regions | synthesized at 28dbc1c and placed and routed on seeds 1 to 4 by hand: every clock met (core 70.03 / 73.88 / 77.78 / 77.75, cap_l 145.39 / 141.12 / 154.06 / 151.38, cap_r 153.14 / 154.20 / 147.99 / 161.00 MHz; lowest sys 99.85, link 171.76, host 180.51, sup 83.91 MHz), no hold violation, crossings within bounds, edge clock cells and regions on their sites; 68 MULT18X18D | commit 28dbc1c, `runs/pnr_28dbc1c.md` |
-| Core clock, 53.33 MHz | 92.87, 75.67, 78.08 and 72.16 MHz on seeds 1 to 4 (seed 4 gave 74.40 MHz at 6c81bdc with the same RTL) | commit 8930765 |
-| Capture clocks, 120 MHz | cap_l 136.46, 132.77, 143.58 and 127.44 MHz, cap_r 142.82, 152.16, 145.82 and 146.41 MHz on seeds 1 to 4 | commit 8930765 |
-| sys 80, link 120, host 60, sup 25 MHz | lowest of the four seeds: sys 97.23, link 170.71, host 181.52, sup 84.72 MHz | commit 8930765 |
-| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | commit 8930765 (seed 2 read by the script of b266248), and 6c81bdc, b993655, 55763d3 and 17ee54e before it |
-| Utilization | 35,709 TRELLIS_COMB, 27,757 FF, 127 DP16KD, 66 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in `runs/pnr_b993655.md` | commits b993655, 6c81bdc and 8930765, the same |
-| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | commit 8930765, and 6c81bdc, b993655 and 55763d3 before it |
-| I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them; the edge clock cells on their LPF sites after packing | `runs/ioring.md` (runs 8 and 9) |
+| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF and the capture regions on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met, no hold violation, every edge clock cell on its LPF site, every constrained cell in its region (one capture A flop moved in by the region repair on seed 1), a bitstream from each | release run of 500e7e4 |
+| Core clock, 53.33 MHz | 75.18, 80.17, 85.56 and 85.84 MHz on seeds 1 to 4 | release run of 500e7e4 |
+| Capture clocks, 120 MHz | cap_l 154.39, 161.79, 160.26 and 148.39 MHz, cap_r 139.92, 132.07, 133.53 and 138.52 MHz | release run of 500e7e4 |
+| sys 80, link 120, host 60, sup 25 MHz | lowest of the four seeds: sys 95.27, link 170.24, host 159.90, sup 85.08 MHz | release run of 500e7e4 |
+| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | release run of 500e7e4 |
+| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | release run of 500e7e4 |
+| Utilization | 36,396 TRELLIS_COMB, 28,523 FF, 127 DP16KD, 68 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in the run record | release run of 500e7e4 |
+| Repeatability | the netlist equals that of 26b6589 and every routed JSON that of an earlier run of the same netlist and seed, byte for byte; the seed-4 figures of 6c81bdc cannot be rebuilt | release run of 500e7e4, `runs/synth_repeat.md` |
+| Full-length runs | all 11 `full_*` scenarios pass in Icarus (FPGA set) and Verilator (behavioral set); `full_link_hold` holds the link for 3,200 us twice and counts every lost marker | release run of 500e7e4 |
+| Rated load | 106 segments of 2,048 samples, 252,570 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 16 of 48, engines 80.7 % busy, link payload 173.7 Mb/s against 171; with half the channels on each layer 259,388 events/s/channel and 178.5 Mb/s | `full_rated`, `full_rated_layers` in both simulators, release run of 500e7e4 |
+| USB FIFO rate | one byte per host cycle to the FPGA, one per two cycles from it (30 MB/s); whole trace read 0.234 / 0.073 bytes per cycle from / to the FPGA and register bursts 0.27, set by the register handshake, with 10 % random refusals of 1 to 4 edges | `full_usb_rate` in the release run of 500e7e4; `runs/usb_rate.md` |
+| Capture training over the eye | locks at all 168 clock-to-data offsets over 4.175 ns in 25 ps steps on both sides, both eyes used | release run of 500e7e4 (step `full-capture-eye`); `runs/capture_eye.md` |
+| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 98.1 % (3,069 of 3,129 lines) over all 24 non-`full_*` scenarios in Verilator and the host unit testbench, every one passing; limit 90 % | release run of 500e7e4 |
+| Four-state run | no unknown value on 148 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | release run of 500e7e4, and `make test` |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (57,198 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,183 link bits, none undefined (known issue 23) | release run of 500e7e4 |
+| Port monitor plants | 9 of 9 planted port faults caught in each simulator | release run of 500e7e4 |
 | Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; host bridge 226.24 MHz (80) at be8c553; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71), timebase 129.68 MHz (107) and supervisor 88.17 MHz (34) at 55763d3, their RTL unchanged since | `runs/ooc_timing.md` |
-| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set, the two-layer, host program and USB rate scenarios included | `.ci/run` (`make test`) on a clean clone with an empty HOME: 80 passed, 0 failed in 20.1 minutes and 277 CPU-minutes at 4c548ca and in 20.4 minutes at 9afc3c5, each alone on the machine, and in 22.5 minutes at afde27e with place-and-route runs beside it (`runs/ci_release_work.md`) |
-| Full-length runs | every `full_*` scenario (`full_rated`, `full_link_hold`, `full_trace_wrap`, `full_trace_middle`, `full_reset_each_short`, `full_reset_each_long`, `full_reset_sup`, `full_reset_long_cap_r`, `full_reset_long_sup`) passes in Verilator (behavioral set) and all but `full_reset_each_long` in Icarus (FPGA set) in one `make full`; that scenario failed on a fault of the port monitor, which was fixed, and then passed in Icarus alone; `full_link_hold` holds the link for 3,200 us twice | commit 8930765 (`make full`, `runs/full_8930765.md`), the Icarus `full_reset_each_long` at 26e79e2; 6c81bdc before it (`runs/full_6c81bdc.md`) |
-| Rated load | 106 segments of 2,048 samples, 252,939 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 20 of 48, engines 80.8 % busy, link payload 174.0 Mb/s against 171 | `full_rated` in Verilator and Icarus, the same at 8930765, 6c81bdc, 55763d3 and ab4b0af |
-| Time resolution (model only) | 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise (0.326 and -0.268 ns before the delayed baseline); 0.129 ns RMS at 1,000 counts with 3 counts of noise | `runs/model_time_resolution.md` |
-| Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
-| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 98.1 % (3,069 of 3,129 lines) over all 24 non-`full_*` scenarios of that commit in Verilator and the host unit testbench, every one passing; limit 90 % | `make coverage` at f9609de (the RTL of 26b6589); 98.2 % at 79ecbaf (`runs/full_8930765.md`) |
-| Four-state run | no unknown value on 148 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | `make test` (steps `fourstate`, `fourstate-selftest`) |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (55,975 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,631 link bits, none undefined (known issue 23) | commit 8930765 (the RTL of b993655), `make full`, `runs/full_8930765.md` |
-| Planted faults | 16 active rows of `tests/mutation/faults.tsv`, with rows in the flow, the LPF, trace capture, the SPI path and the capture unit; every one caught; the step took 456 s with three runs side by side on the shared machine | commit 8c55121, `make test` (step `mutation`), `tests/mutation/faults.rst` |
-| Model tests | 143 specification-based tests pass and 2 are expected failures (layer B phases 0 and 63, known issue 28); the model self-test passes, with two-layer and slot-reload round trips and the span and quality sweeps | commit 50ac22f, `make test` |
-| Two crystal layers, model | supported peaking times 3.5 to 5.5 samples, refused outside by the generator; layer B of the tests t_p 5.25 samples with offset 48; at 1,000 counts and 3 counts of noise 0.173 ns RMS (layer A 0.129 ns); a wrong LAYER_SELECT costs about 7 ns and reads quality 4,095; quality within 9.35 of the residual on both layers; layer B puts 576 of 16,384 pulses on phases 0 and 63 against 464 for the reference (known issue 28) | commit 50ac22f, `runs/model_two_layers.md` |
-| Two crystal layers, RTL and pins | LAYER_OFFSET, offset carried with the event, quality from c >> 9, slots 0 and 1 blank from power-up only; core unit cases `layers`, `quality`, `reset_slots`, `blank_slots` and a builder testbench pass; `layers_reset` (slots 0 and 1 over a PLL_CORE unlock, failed on 04f5857 with 64 and 66 records of amplitude 0), `layers_reload` and `layers_two` match the model in both simulators; `full_rated_layers` in both simulators: 106 segments, 11,282 records, 259,849 events/s/channel, 178.8 Mb/s | commit afc7e40, `runs/two_layers_top.md` |
+| I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (runs 8 and 9) |
+| Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions at the release seed in `doc/floorplan.rst` | `runs/floorplan_regions.md`, release run of 500e7e4 |
+| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | `.ci/run` (`make test`) on a clean clone with an empty HOME: CI_ROW |
+| Two crystal layers | LAYER_OFFSET, quality from c >> 9, slots 0 and 1 blank from power-up only; `layers_reset`, `layers_reload` and `layers_two` match the model in both simulators; supported peaking times 3.5 to 5.5 samples; at 1,000 counts and 3 counts of noise 0.173 ns RMS for layer B (layer A 0.129 ns); a wrong LAYER_SELECT costs about 7 ns; layer B puts 576 of 16,384 pulses on phases 0 and 63 against 464 for the reference (not met, known issue 28) | `runs/two_layers_top.md`, `runs/model_two_layers.md`, `runs/model_layer_b_edges.md` |
 | Host program | `petctl` (`host/`) passes `host_program` in both simulators (library, commit, counters, trace dump checked against the model and the link receiver); 61 unit tests with planted bad answers; the board transport has not been run | commit cd80661, `runs/host_program.md` |
-| USB FIFO rate | one byte per host cycle to the FPGA, one per two cycles from it (30 MB/s, was 20); whole trace read 0.234 / 0.073 bytes per cycle from / to the FPGA and register bursts 0.27, set by the register handshake, with 10 % random refusals of 1 to 4 edges | `usb_rate`, `full_usb_rate` on the worktree of fbe9f08, `runs/usb_rate.md` |
-| Capture training over the eye | locks at all 168 clock-to-data offsets over 4.175 ns in 25 ps steps on both sides, both eyes used, whole eyes sampled within 21 ps of centre; the previous training failed on the 32 of 168 sides that the budget predicts | capture unit test `eye` on the worktree of 5a834ce, `runs/capture_eye.md` |
-| Handshake bus at a destination reset | every arrival edge from 6 before to 4 after a reset of 2, 3, 5 or 17 edges, 8 runs; three planted bus faults caught | `unit-handshake`, commit 21ca451, `runs/reset_drops.md` |
-| Segment lengths, register-map scenarios | every replayed segment decided: 2, 4 (one opened in a held core reset) and 6 checked, 0 undecided, in both simulators | commit 21ca451, `runs/reset_drops.md` |
+| Handshake bus at a destination reset | every arrival edge from 6 before to 4 after a reset of 2, 3, 5 or 17 edges, 8 runs; three planted bus faults caught; every replayed segment length decided in the register-map scenarios | commit 21ca451, `runs/reset_drops.md` |
+| Time resolution (model only) | 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise; 0.129 ns RMS at 1,000 counts with 3 counts of noise | `runs/model_time_resolution.md` |
+| Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
+| Planted faults | 16 active rows of `tests/mutation/faults.tsv`, every one caught | commit 8c55121, `make test` (step `mutation`), `tests/mutation/faults.rst` |
+| Model tests | 143 specification-based tests pass and 2 are expected failures (layer B phases 0 and 63, known issue 28) | `make test` |
 | Board interface budgets | ADC lanes, event link output, clock inputs, USB, SPI and sync in `doc/pinout.rst` Section 5, assumed figures marked [A] | commits e853d0f, fbe9f08 and 5a834ce |
-| Synthesis repeatability | two clean clones and a rebuild of 6c81bdc give one netlist, and place and route repeats byte for byte; the seed-4 figures of 6c81bdc cannot be rebuilt | `runs/synth_repeat.md` |
-| Floorplan | capture regions applied by default; on the netlist of 8930765, seeds 1 to 4: cap_l 150.08 / 140.83 / 136.31 / 143.55, cap_r 149.75 / 140.27 / 146.91 / 149.68, core 81.35 / 77.68 / 72.73 / 70.72 MHz, every clock met, no hold violation, regions checked | `runs/floorplan_regions.md`, `doc/floorplan.rst` |
-| Hand-off documents | index, silicon hand-off, board user guide, floorplan, pin and bank plan, clock plan | `doc/handoff.rst` |
+| Hand-off documents | index, release note, silicon hand-off, board user guide, floorplan, pin and bank plan, clock plan | `doc/handoff.rst` |
 
 ## Known issues
 
@@ -143,7 +139,7 @@ the same number of `doc/known_issues.rst`.
     above the twenty aimed at; its longest steps are Icarus scenarios of
     10 to 12 minutes.
 23. The netlist run has no pad delays and checks neither capture stamps nor
-    resets, and it runs outside CI (about 2.5 hours).
+    resets, and it runs outside CI (about two hours).
 24. Register-map scenarios decide every segment length, but a segment cut
     by a core reset after its marker is not logged and fails the run.
 25. The sync input window rests on data sheet input register figures [A];
@@ -327,9 +323,8 @@ the models of `sim/ecp5`, DP16KD and MULT18X18D included, which
 of the netlist ties the open T input of each output buffer to 0, because
 Yosys's TRELLIS_IO model otherwise drives X in Icarus.  The netlist keeps
 too few names for the capture stamp check, so `tb_top` leaves it out under
-`NETLIST` and says so in its log.  On the shared machine the Icarus build of
-the netlist took 42 minutes and `netlist_smoke` 108 minutes in `make full`
-of 8930765.
+`NETLIST` and says so in its log.  In the release run the Icarus build of
+the netlist took 28 minutes and `netlist_smoke` 89 minutes.
 
 ## Implementation
 
