@@ -153,8 +153,8 @@ Rated load
 ==========
 
 ``full_rated`` drives 275,000 pulses per second per channel, because a pulse
-that lands on a disarmed channel gives no event; 252,939 events per second
-per channel were admitted.  The link carried symbols inside frames 74 % of
+that lands on a disarmed channel gives no event; 252,570 events per second
+per channel were admitted in the release run (``runs/full_500e7e4.md``).  The link carried symbols inside frames 74 % of
 the time, against the 54 % of Section 12 for full frames, because frames
 held about 1.4 records.
 
@@ -304,7 +304,13 @@ At 4c548ca, with twelve more steps (the two-layer, host program and USB
 rate scenarios among them), ``make test`` took 20.1 minutes and 277
 CPU-minutes alone on the machine, 0.1 minute above the twenty aimed at, and
 its longest step, ``icarus-fpga-losses``, took 706 s
-(``runs/ci_release_work.md``).
+(``runs/ci_release_work.md``).  It took 20.4 minutes at 9afc3c5 and, with
+the same RTL and test set, 23.4 minutes and 316 CPU-minutes at 59d494b,
+again alone on the machine.  The Icarus steps took between 4 % less and
+16 % more time than at 9afc3c5 (``icarus-fpga-losses`` 742 and 804 s), the
+Verilator steps 5 to 96 % more, and the step times add up to 321 against
+277 minutes.  Only the region self-test changed between the two, so the
+machine ran slower, but why the Verilator steps slowed most was not traced.
 
 Netlist run
 ===========
