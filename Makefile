@@ -114,8 +114,10 @@ step-regions-selftest:
 step-mutation-selftest:
 	$(STEP) mutation-selftest 300 tests/mutation/selftest.sh
 
-step-mutation: step-model-build
-	$(STEP) mutation 1800 tests/mutation/run.sh
+# The unit and constraints checks of the fault table take their unchanged
+# run from their own steps, which run the same command on the same tree.
+step-mutation: step-model-build $(UNITS:%=step-unit-%) step-constraints
+	$(STEP) mutation 1800 tests/mutation/run.sh --baselines-from $(CI)
 
 # coverage check on planted reports, and the four-state run with its planted X
 step-coverage-selftest:

@@ -31,7 +31,7 @@ LIMITS = {
     fault_table.TOP_SIMULATION:    1800,
     fault_table.SYNTHESIS_PACK:    3600,
 }
-UNIT_LIMIT = 600
+UNIT_LIMIT = 1500
 GATE_LIMIT = 120
 
 
@@ -146,6 +146,27 @@ def run_baseline(check, files):
     return check, verdict, reason, time.monotonic() - start, str(log)
 
 
+def ci_step(check):
+    """Name of the make test step that runs exactly this check, or None."""
+    if check == fault_table.CONSTRAINTS_CHECK:
+        return "constraints"
+    match = re.fullmatch(r"tb/unit/(\w+)/run\.sh", check)
+    return f"unit-{match.group(1)}" if match else None
+
+
+def taken_baseline(check, folder):
+    """Baseline of a check from the result of its make test step on the same tree."""
+    step = ci_step(check)
+    result = folder / f"{step}.result"
+    try:
+        text = result.read_text().strip()
+    except OSError:
+        return check, "error", f"no result of step {step} in {folder}", 0.0, str(result)
+    if text.startswith("pass"):
+        return check, "passed", f"step {step}", 0.0, str(result)
+    return check, "failed", f"step {step}: {text}", 0.0, str(result)
+
+
 def run_row(row, files):
     """(id, result, note, seconds, log); result is killed, survived, line-gone, no-build or error."""
     directory = WORK / row["id"]
@@ -233,6 +254,9 @@ def main():
     parser.add_argument("--mark-equivalent", metavar="ID",
                         help="set a survived row to equivalent with --reason, then stop")
     parser.add_argument("--reason", default="")
+    parser.add_argument("--baselines-from", type=Path, metavar="FOLDER",
+                        help="take the unchanged run of a unit or constraints check from the result "
+                             "of its make test step in FOLDER")
     arguments = parser.parse_args()
 
     if arguments.mark_equivalent:
@@ -294,14 +318,23 @@ def main():
                    + [(recorded[row["id"]], 1, row["id"]) for row in active],
                    key=lambda entry: -entry[0])
 
+    taken = [check for check in checks if arguments.baselines_from and ci_step(check)]
+
     with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
         baseline_jobs, row_jobs = {}, {}
         for seconds, kind, name in order:
+            if kind == 0 and name in taken:
+                continue
             if kind == 0:
                 baseline_jobs[pool.submit(run_baseline, name, files)] = name
             else:
                 row_jobs[pool.submit(run_row, known[name], files)] = name
         baselines = {}
+        for check in taken:
+            check, verdict, reason, seconds, log = taken_baseline(check, arguments.baselines_from)
+            baselines[check] = (verdict, reason, seconds)
+            shown = verdict if verdict != "failed" else "FAILED"
+            print(f"baseline  {shown:8s}  taken   {check}  {reason}".rstrip())
         for job in concurrent.futures.as_completed(baseline_jobs):
             check, verdict, reason, seconds, log = job.result()
             baselines[check] = (verdict, reason, seconds)

@@ -106,6 +106,14 @@ expect fail run_coverage   'at least 12 caught faults'        $runner "$work/cau
 expect fail run_areas      'no caught fault in trace capture' $runner "$work/caught.tsv"
 expect fail run_broken     '3 fields, expected 10'            $runner "$work/broken.tsv"
 expect fail run_unknown_id 'no rows S404'                     $runner "$work/caught.tsv" S404
+mkdir -p "$work/steps_pass" "$work/steps_fail" "$work/steps_none"
+echo "pass in 0s" > "$work/steps_pass/constraints.result"
+echo "fail (exit 1) in 0s" > "$work/steps_fail/constraints.result"
+expect pass run_step_pass  ''                                 $runner "$work/caught.tsv" S001 --baselines-from "$work/steps_pass"
+expect fail run_step_fail  'fails without the fault .*step constraints: fail' \
+                                                              $runner "$work/caught.tsv" S001 --baselines-from "$work/steps_fail"
+expect fail run_step_none  'no result of step constraints'    $runner "$work/caught.tsv" S001 --baselines-from "$work/steps_none"
+expect pass step_taken     ''                                 grep -q 'baseline  passed    taken' "$work/run_step_pass.log"
 expect fail run_recorded   'status of 1 rows written'         $runner "$work/recorded.tsv" S002 --record
 expect pass recorded_row   ''                                 grep -qP '^S002\t.*\tsurvived\t' "$work/recorded.tsv"
 expect pass line_gone_said ''                                 grep -q 'S003  line-gone' "$work/run_line_gone.log"
