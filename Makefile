@@ -24,8 +24,8 @@ TEST_STEPS := flow-selftest tb-selftest mutation chip-rules lint \
               model-build model-selftest model-tests library host-tests \
               $(UNITS:%=unit-%) \
               build-icarus-fpga build-icarus-behav build-verilator-fpga build-verilator-behav \
-              $(CASES:%=icarus-fpga-%) icarus-behav-smoke \
-              $(CASES:%=verilator-behav-%) verilator-fpga-smoke \
+              $(CASES:%=icarus-behav-%) icarus-fpga-smoke \
+              $(CASES:%=verilator-fpga-%) verilator-behav-smoke \
               synth pack constraints hold-selftest regions-selftest mutation-selftest \
               coverage-selftest fourstate fourstate-selftest
 

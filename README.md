@@ -76,7 +76,7 @@ clone of 500e7e4 (`runs/full_500e7e4.md`); run records are in `runs/`.
 | Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; host bridge 226.24 MHz (80) at be8c553; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71), timebase 129.68 MHz (107) and supervisor 88.17 MHz (34) at 55763d3, their RTL unchanged since | `runs/ooc_timing.md` |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (runs 8 and 9) |
 | Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions at the release seed in `doc/floorplan.rst` | `runs/floorplan_regions.md`, release run of 500e7e4 |
-| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the FPGA set and in Verilator with the behavioral set | `.ci/run` (`make test`) on a clean clone with an empty HOME: 80 passed, 0 failed in 23.4 minutes and 316 CPU-minutes alone on the machine at 59d494b, and in 26.8 minutes at d4b91a5 beside the netlist simulation; 20.4 minutes at 9afc3c5 with the same RTL and test set |
+| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone with an empty HOME: 80 passed, 0 failed in 23.4 minutes and 316 CPU-minutes alone on the machine at 59d494b, and in 26.8 minutes at d4b91a5 beside the netlist simulation; 20.4 minutes at 9afc3c5 with the same RTL and test set |
 | Two crystal layers | LAYER_OFFSET, quality from c >> 9, slots 0 and 1 blank from power-up only; `layers_reset`, `layers_reload` and `layers_two` match the model in both simulators; supported peaking times 3.5 to 5.5 samples; at 1,000 counts and 3 counts of noise 0.173 ns RMS for layer B (layer A 0.129 ns); a wrong LAYER_SELECT costs about 7 ns; layer B puts 576 of 16,384 pulses on phases 0 and 63 against 464 for the reference (not met, known issue 28) | `runs/two_layers_top.md`, `runs/model_two_layers.md`, `runs/model_layer_b_edges.md` |
 | Host program | `petctl` (`host/`) passes `host_program` in both simulators (library, commit, counters, trace dump checked against the model and the link receiver); 61 unit tests with planted bad answers; the board transport has not been run | commit cd80661, `runs/host_program.md` |
 | Handshake bus at a destination reset | every arrival edge from 6 before to 4 after a reset of 2, 3, 5 or 17 edges, 8 runs; three planted bus faults caught; every replayed segment length decided in the register-map scenarios | commit 21ca451, `runs/reset_drops.md` |
@@ -198,8 +198,9 @@ The test command is
 It runs, in parallel, the checks of the flow scripts and of the chip rules,
 the testbench checks against planted faults, a Verilator lint of the whole
 design, the model build and its tests, every unit testbench, the top-level
-testbench on short segments in Icarus and in Verilator with both
-wrapper-cell sets, the four-state run and its planted X, the self-test of
+testbench on short segments in Icarus with the behavioral wrapper cells and
+in Verilator with the FPGA cells (`smoke` in the other two pairs), the
+four-state run and its planted X, the self-test of
 the coverage check, synthesis of the whole design and a pack-only nextpnr
 run with the board constraints.  Each step logs to `build/ci/NAME.log`, and
 the last line reads `N passed, N failed`.  A step that cannot run counts as
