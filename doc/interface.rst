@@ -62,7 +62,7 @@ The control and status registers are listed below.
 Address  Name                  Access  Reset        Fields
 =======  ====================  ======  ===========  ===========================================================
 0x0000   ID                    RO      0x50455431   "PET1"
-0x0001   VERSION               RO      0x00010000   major 31:16, minor 15:0
+0x0001   VERSION               RO      0x00010001   major 31:16, minor 15:0
 0x0002   STATUS                RO      0            0 PLL_SYS locked, 1 system clock in range, 2 frame lock A,
                                                     3 frame lock B, 4 time valid, 6:5 time state (0 INVALID,
                                                     1 VALID, 2 HOLDOVER, 3 RESYNC), 7 TIME_UNCERTAIN,
@@ -145,6 +145,8 @@ Address  Name                    Counts
                                  after the last applied one
 0x002F   MARKERS_LOST            segment markers lost because the sample queue was full
                                  (a long link stall)
+0x0030   CORE_RESET_COUNT        core resets of any cause (PLL_CORE unlock, RESET_CONTROL
+                                 bit 4); kept through a core reset, cleared by a sup reset
 0x0040   EDGE_COUNT[16]          triggers suppressed at a segment edge
 0x0050   PILEUP_COUNT[16]        crossings during a pending trigger
 0x0060   BUSY_COUNT[16]          requests rejected by admission
@@ -255,3 +257,30 @@ After the reset the host side waits for ACK low before it raises REQ again,
 so the answer to a cut access is never taken for a later one.  A write cut by
 a host reset is done for a leading part of its words only, so the host reads
 the written registers back.
+
+Command time-out
+================
+
+A command whose bytes stop coming is ended by the command time-out of the
+host bridge (Section 8.2 of the specification).  The trailer starts between
+COMMAND_TIMEOUT and COMMAND_TIMEOUT + 8 host cycles after the last byte of
+the command moved to the FPGA, 2^24 cycles in the bitstream.  What the host
+sees depends on where the command stopped, as listed below.
+
+=========================================  ====================================================================
+Command stops                              Seen by the host
+=========================================  ====================================================================
+in the four bytes after the command code   trailer with TIMED_OUT and no word done
+in the data of a write                     trailer with TIMED_OUT and the words done before the partial word;
+                                           the bytes of the partial word are discarded
+in the data of a write after a failed      trailer with TIMED_OUT and the words done before the failure
+word
+in a read response (the host stops         no time-out; the rest of the response and its trailer are sent
+reading)                                   as the host reads them
+=========================================  ====================================================================
+
+A byte that comes before the time-out continues the command, however late.
+A program that starts, or that has an answer it cannot decode, reads and
+discards bytes until none come for 10 ms, waits longer than COMMAND_TIMEOUT
+without sending, and reads and discards again.  The next command is then
+decoded from its first byte.

@@ -221,6 +221,10 @@ SYNC_LOG2P, CAL_LOG2,           a value outside the range is refused (REFUSED) a
 BOUND_LOG2                      register is unchanged
 SYNC_NEXT_TIME, SYNC_LOG2P,     kept through a core reset; reset only with sup
 CAL_LOG2, BOUND_LOG2
+CORE_RESET_COUNT                counts a core reset once, at the first core edge at which a
+                                synchronized view of the core reset is low after being high;
+                                on the kept core reset, so kept through a core reset; a write
+                                of any value clears it, and it saturates at 2^32 - 1
 RESET_CONTROL                   bits written while a request crosses to sup are merged into it
 Read-only registers             a write is answered OK and ignored
 Addresses 0x001A to 0x001F      not answered (UNMAPPED)
