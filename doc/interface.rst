@@ -262,10 +262,12 @@ Command time-out
 ================
 
 A command whose bytes stop coming is ended by the command time-out of the
-host bridge (Section 8.2 of the specification).  The trailer starts between
-COMMAND_TIMEOUT and COMMAND_TIMEOUT + 8 host cycles after the last byte of
-the command moved to the FPGA, 2^24 cycles in the bitstream.  What the host
-sees depends on where the command stopped, as listed below.
+host bridge (Section 8.2 of the specification).  The time-out counts host
+cycles with OE# low since the last byte moved to the FPGA.  With OE# low
+throughout, WR# first falls for the trailer between COMMAND_TIMEOUT and
+COMMAND_TIMEOUT + 8 host cycles after the last byte of the command moved,
+2^24 cycles in the bitstream.  What the host sees depends on where the
+command stopped, as listed below.
 
 =========================================  ====================================================================
 Command stops                              Seen by the host
@@ -279,8 +281,9 @@ in a read response (the host stops         no time-out; the rest of the response
 reading)                                   as the host reads them
 =========================================  ====================================================================
 
-A byte that comes before the time-out continues the command, however late.
-A program that starts, or that has an answer it cannot decode, reads and
-discards bytes until none come for 10 ms, waits longer than COMMAND_TIMEOUT
-without sending, and reads and discards again.  The next command is then
+A byte that comes before the time-out continues the command, however late,
+and a byte that comes after it is decoded as a command code.  A program that
+starts, or that has an answer it cannot decode, reads and discards bytes
+until none come for 10 ms, waits longer than COMMAND_TIMEOUT without sending,
+and reads and discards again.  The next command is then
 decoded from its first byte.

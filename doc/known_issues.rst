@@ -425,9 +425,11 @@ FT2232H, in synchronous 245 FIFO mode, and has not been run on a board.
 Its decoded text is checked by its unit tests only; the top-level checks
 compare raw counter values, trace words and written values
 (``runs/host_program.md``).  The host bridge is reset only at power-up and
-while usb_clk is missing before it first runs, and the program stops on a
-bad answer instead of resynchronizing on trailers, so a program stopped
-inside a command leaves the bridge expecting the rest of it.
+while usb_clk is missing before it first runs.  A command cut part way is
+ended by the command time-out with TIMED_OUT, and the program resynchronizes
+when it starts and after an answer it cannot decode.  Its resynchronization
+takes about 0.32 s on the board and has been run in simulation only, where
+its quiet time is 10 us instead of 10 ms.
 
 Board user guide
 ================
@@ -435,9 +437,9 @@ Board user guide
 The board user guide marks the ECP5 supply levels, power-on reset, ramp
 rates, the JTAG cable and the FT232H clocking as assumptions, because the
 data sheets were not at hand, and no command of the guide was run on a
-board.  FLAGS and every counter are cleared by a core reset, so a PLL_CORE
-unlock leaves no sticky flag or count; it shows as CONFIG_STATE 0,
-RECORD_ENABLE clear and marker flag bit 6.
+board.  FLAGS and every counter except CORE_RESET_COUNT are cleared by a
+core reset, so a PLL_CORE unlock leaves no sticky flag; it shows as a step of
+CORE_RESET_COUNT, CONFIG_STATE 0, RECORD_ENABLE clear and marker flag bit 6.
 
 Capture eyes
 ============

@@ -165,9 +165,11 @@ with status 1 at the first failure, with the reason on the standard error.
 
 Each line of the examples below is one command of the program.  It is run
 from the repository root as ``PYTHONPATH=host python3 -m petctl LINE``, so
-the file names are those of the repository.  A session is best kept in a
-file with one command per line and ``#`` comments, and run on one connection
-with ``PYTHONPATH=host python3 -m petctl batch FILE``.
+the file names are those of the repository.  Every start of the program
+resynchronizes the host port first (Section 5.4), which takes about 0.32 s.
+A session is therefore best kept in a file with one command per line and
+``#`` comments, and run on one connection with
+``PYTHONPATH=host python3 -m petctl batch FILE``.
 
 Identity and status
 -------------------
@@ -284,7 +286,8 @@ Counters
 
 ``counters`` reads and decodes every counter, with the per-channel counters
 summed and listed.  ``counters --clear`` clears them all after reading.
-Counters saturate and are cleared by a core reset as well.
+Counters saturate and are cleared by a core reset as well, except
+CORE_RESET_COUNT, which counts the core resets (Section 5.3).
 
 The counters account for every segment and record, together with what the
 receiving module counted since the first marker with flag bit 6.  The
@@ -445,7 +448,8 @@ trainings count and never sets frame lock.  A failed step is retried after
 side points to the lane budget of the Pin and Bank Plan (Section 5.4) and
 not to a transient.  The specification does not cover a loss of the
 oscillator.  The module then stops answering, ``petctl`` fails with
-``ShortRead`` after 1 s, and the bitstream is loaded again.
+``ShortRead`` after 1 s and a resynchronization, and the bitstream is loaded
+again.
 
 Link hold
 ---------
@@ -484,12 +488,31 @@ core    as a PLL_CORE unlock, with the write answered OK before the reset   ever
 
 After a core reset the configuration is the reset configuration, RECORD_ENABLE
 is clear and SEG_LENGTH is 2,048, so the host commits and starts recording
-again.  Every library slot and the time settings are kept.  No flag or
-counter survives a core reset, so a core reset from a PLL_CORE unlock shows
-only in CONFIG_STATE, CONTROL and the flag bit 6 of the next marker.
+again.  Every library slot and the time settings are kept.  Every flag and
+counter except CORE_RESET_COUNT is cleared by a core reset.  CORE_RESET_COUNT
+counts the core resets of any cause since power-up or since it was last
+written, so a core reset from a PLL_CORE unlock shows in CORE_RESET_COUNT,
+CONFIG_STATE, CONTROL and the flag bit 6 of the next marker.
 
-The host port is reset only at power-up.  A ``petctl`` that is stopped while
-it sends a command leaves the host port waiting for the rest, which it then
-takes from the bytes of the next command.  The next ``petctl`` fails with
-``ShortRead`` or ``ProtocolError`` or writes wrong values, so the bitstream
-is loaded again.
+Program restart
+---------------
+
+The host port is reset only at power-up.  A command whose bytes stop coming,
+because ``petctl`` was stopped or crashed while it sent it, is ended by the
+command time-out of the host bridge 2^24 host cycles (279.6 ms) after its
+last byte, with a trailer of status TIMED_OUT.  A read whose response was
+not read completely stays in the bridge until it is read.  ``petctl``
+therefore resynchronizes the port every time it starts: it reads and
+discards bytes until none come for 10 ms, waits 0.3 s without sending, and
+reads and discards again.  The next command is then decoded from its first
+byte, and the program prints the number of bytes of an earlier session that
+it discarded.  After a crash or an interrupt the program is simply started
+again, and the bitstream need not be loaded again.  A write ended by the
+time-out is done for the words before its partial word only, so the
+registers it was writing are written again.
+
+The program also resynchronizes after an answer that it cannot decode
+(``ProtocolError`` or ``ShortRead``).  It then exits with status 1 and does
+not send the command again, because a write may have been done in part.
+The wait is set with ``--command-timeout SECONDS`` and must be longer than
+the command time-out of the bitstream.

@@ -44,7 +44,8 @@ main() {
     # The netlist has no parameters, so it is synthesized with the values
     # that the testbench gives the RTL.
     params=$(sed -n 's/^ *\.\(POWER_UP_CYCLES\|SPI_WAIT\) *(\([0-9]\+\)),\?$/-set \1 \2/p' tb/tb_top.v | tr '\n' ' ')
-    [[ $(wc -w <<< "$params") == 6 ]] || { echo "netlist: parameter values not found in tb/tb_top.v" >&2; exit 1; }
+    params+=$(sed -n 's/^ *parameter *\(COMMAND_TIMEOUT\) *= *\([0-9]\+\),\?$/-set \1 \2/p' tb/tb_top.v)
+    [[ $(wc -w <<< "$params") == 9 ]] || { echo "netlist: parameter values not found in tb/tb_top.v" >&2; exit 1; }
     netlist=$out/pet_proto_top_netlist.v
     if [[ -z ${NETLIST_REUSE:-} || ! -f $netlist ]]; then
         echo "netlist: synthesis with $params"

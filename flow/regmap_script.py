@@ -495,8 +495,9 @@ def map_sections(script, case, registers, windows, value):
     script.add("wait_cycles 300")
     script.add("wait_status 0 1 20000")
     after_core_reset(registers, value)
-    script.title("configuration and time settings after the core reset; the rest after the held reset")
-    for register in kept + [by_name["CONFIG_STATE"], by_name["LIB_SLOT"], by_name["LIB_SLOTS_BUSY"]]:
+    script.title("configuration, time settings and reset count after the core reset; the rest after the held reset")
+    counted = [register for register in registers if "resets" in register.rules]
+    for register in kept + counted + [by_name["CONFIG_STATE"], by_name["LIB_SLOT"], by_name["LIB_SLOTS_BUSY"]]:
         script.read(register.address, value_of(register))
 
     # ---- core reset held by the testbench --------------------------------
@@ -608,7 +609,7 @@ def first_access(script, case, registers, value):
         script.add(f"write_held {register.address:04x} {data:08x} {FIRST_ACCESS_MARK} {attempt}")
         script.add("wait_cycles 20")
         script.add(f"read_if_done {register.address:04x} {data:08x} {register.reset:08x}")
-    after_core_reset(registers, value)
+    after_core_reset(registers, value, attempts)
     script.title("registers of the held writes back to their reset values")
     for register in targets:
         script.write(register.address, register.reset)
@@ -712,9 +713,11 @@ def ends_of_arrays(registers):
     return chosen
 
 
-def after_core_reset(registers, value):
+def after_core_reset(registers, value, resets=1):
     for register in registers:
-        if "kept" not in register.rules:
+        if "resets" in register.rules:
+            value[register.address] = min(value[register.address] + resets, FULL)
+        elif "kept" not in register.rules:
             value[register.address] = register.reset
 
 

@@ -3,9 +3,10 @@
 // ============================================================================
 `timescale 1ns/1fs
 module tb_top #(
-    parameter [47:0] L_CAP         = 48'd18,
-    parameter        STIMULUS_FILE = "stim.hex",
-    parameter        DEPTH         = 1 << 20
+    parameter [47:0] L_CAP           = 48'd18,
+    parameter        STIMULUS_FILE   = "stim.hex",
+    parameter        DEPTH           = 1 << 20,
+    parameter        COMMAND_TIMEOUT = 8192
 );
 
     // ========================================================================
@@ -286,7 +287,8 @@ module tb_top #(
     pet_proto_top #(
         .L_CAP           (L_CAP),
         .POWER_UP_CYCLES (64),
-        .SPI_WAIT        (250)
+        .SPI_WAIT        (250),
+        .COMMAND_TIMEOUT (COMMAND_TIMEOUT)
     ) dut (
 `endif
         .adc_a_data   (adc_a_data),

@@ -57,6 +57,11 @@
 //                                                 FPGA, or "timeout HEX"
 //                                                 with those that came
 //                                   wait N        N cycles of usb_clk
+//                                   drain N       N cycles of usb_clk, then
+//                                                 answered "data HEX" with
+//                                                 every byte from the FPGA
+//                                                 not yet received, which is
+//                                                 discarded
 //                                   report NAME VALUE
 //                                                 printed as by report
 //                                   log TEXT      printed as by log
@@ -720,6 +725,20 @@ module usb_host_model #(
                     end else if (pipe_command == "wait" && tokens == 2) begin
                         pipe_count = token_decimal(1);
                         if (parse_ok) repeat (pipe_count) @(posedge usb_clk);
+                    end else if (pipe_command == "drain" && tokens == 2) begin
+                        pipe_count = token_decimal(1);
+                        if (parse_ok) begin
+                            repeat (pipe_count) @(posedge usb_clk);
+                            $display("usb_host_model: drain of %0d cycles, %0d bytes discarded", pipe_count,
+                                     (from_tail - from_head + QUEUE) % QUEUE);
+                            $fwrite(pipe_out, "data ");
+                            while (from_head != from_tail) begin
+                                $fwrite(pipe_out, "%h", from_fpga[from_head]);
+                                from_head = (from_head + 1) % QUEUE;
+                            end
+                            $fwrite(pipe_out, "\n");
+                            $fflush(pipe_out);
+                        end
                     end else if (pipe_command == "report" && tokens == 3) begin
                         for (pipe_index = 0; pipe_index < token_length[2]; pipe_index = pipe_index + 1)
                             if (text[token_start[2] + pipe_index] < "0" || text[token_start[2] + pipe_index] > "9")

@@ -97,24 +97,29 @@ Status  Name         Meaning
 
 A command that stops part way is ended by a time-out, so that a host program
 that was stopped inside a command does not leave the decoder waiting for the
-rest.  While the decoder waits for one of the four bytes after the command
-code, or for a data byte of a write, it counts the host cycles in which no
-byte reaches it.  The count restarts at every byte taken.  When it reaches
-COMMAND_TIMEOUT, a parameter of ``host_bridge`` and ``pet_proto_top``
-(2^24 cycles, 279.6 ms at 60 MHz, in the bitstream), the decoder discards the
-bytes of the partial word and sends the trailer with status TIMED_OUT and the
-number of words done.  The trailer starts between COMMAND_TIMEOUT and
-COMMAND_TIMEOUT + 8 host cycles after the last byte of the command was taken
-from the bridge.  TIMED_OUT replaces an earlier failure status of a write whose
-remaining data were being discarded.  The response of a read is not timed:
-the bridge holds TXE# high until the host reads, and the rest of a cut
-response waits until it is read.  A host reset clears the count.
+rest.  The host bridge counts the host cycles since the last byte moved to
+the FPGA in which OE# is low.  The count restarts at every byte that moves
+and holds while the bus is turned to the host, so a response that the host
+has not read yet never times out a command queued behind it.  When the count
+reaches COMMAND_TIMEOUT, a parameter of ``host_bridge`` and
+``pet_proto_top`` (2^24 cycles, 279.6 ms at 60 MHz, in the bitstream), and
+the decoder is waiting for one of the four bytes after the command code or
+for a data byte of a write, it discards the bytes of the partial word and
+sends the trailer with status TIMED_OUT and the number of words done.  With
+OE# low throughout, WR# first falls for the trailer between COMMAND_TIMEOUT
+and COMMAND_TIMEOUT + 8 host cycles after the last byte of the command
+moved.  TIMED_OUT replaces an earlier failure status of a write whose
+remaining data were being discarded.  The response of a read is not timed,
+because the bridge holds TXE# high until the host reads, and the rest of a
+cut response waits until it is read.  A host reset restarts the count.  A
+byte that moves after the time-out is decoded as a command code.
 
 A host program that starts, or that has an answer it cannot decode, brings
 the decoder to idle in three steps.  It reads and discards bytes until none
-come for 10 ms, waits longer than COMMAND_TIMEOUT without sending, and reads
-and discards again, which takes the TIMED_OUT trailer of a cut command.  The
-next byte it sends is decoded as a command code.
+come for 10 ms (10 us in simulation, whose bridge model has no USB latency),
+waits longer than COMMAND_TIMEOUT without sending, and reads and discards
+again, which takes the TIMED_OUT trailer of a cut command.  The next byte it
+sends is decoded as a command code.
 
 A host reset returns the command decoder to idle and discards a partial
 command.  Bytes of that command still queued in the bridge are then taken as

@@ -6,7 +6,7 @@ import shlex
 import sys
 
 from . import registers as reg, trace
-from .device import CheckError, Device, accounting, counters_text
+from .device import COMMAND_TIMEOUT, CheckError, Device, accounting, counters_text
 from .protocol import AccessError, ProtocolError
 from .trace import TraceError
 from .transport import FtdiTransport, SimTransport, TransportError
@@ -21,6 +21,13 @@ def number(text):
 
 def microseconds(text):
     return float(text) * 1e-6
+
+
+def seconds(text):
+    value = float(text)
+    if not value > 0:
+        raise argparse.ArgumentTypeError(f"{text} is not a positive time")
+    return value
 
 
 # ============================================================================
@@ -299,6 +306,8 @@ def parser():
     where.add_argument("--sim", nargs=2, metavar=("TO_MODEL", "FROM_MODEL"),
                        help="named pipes of the testbench's USB bridge model")
     top.add_argument("--transcript", help="write every write command as a line of a testbench host script")
+    top.add_argument("--command-timeout", type=seconds, default=COMMAND_TIMEOUT, metavar="SECONDS",
+                     help=f"wait of the resynchronization, above the bridge's command time-out ({COMMAND_TIMEOUT} s)")
     add_commands(top.add_subparsers(dest="command", required=True))
     return top
 
@@ -342,9 +351,12 @@ def main(argv=None):
     except Exception as error:
         print(f"petctl: cannot open the USB port: {error}", file=sys.stderr)
         return 1
-    device = Device(transport, transcript)
+    device = Device(transport, transcript, args.command_timeout)
     verdict = 0
     try:
+        discarded = device.resync()
+        if discarded:
+            out.write(f"resync: {len(discarded)} bytes of an earlier session discarded\n")
         if args.run is None:
             run_batch(device, args.file, out)
         else:

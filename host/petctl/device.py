@@ -5,8 +5,12 @@ import re
 
 from . import protocol, registers as reg, trace
 from .protocol import AccessError
+from .transport import ShortRead
 
 TRACE_CHUNK = 256
+
+# wait of the resynchronization, above 2^24 host cycles (279.6 ms)
+COMMAND_TIMEOUT = 0.3
 
 
 class CheckError(Exception):
@@ -14,9 +18,10 @@ class CheckError(Exception):
 
 
 class Device:
-    def __init__(self, transport, transcript=None):
+    def __init__(self, transport, transcript=None, command_timeout=COMMAND_TIMEOUT):
         self.transport = transport
         self.transcript = transcript
+        self.command_timeout = command_timeout
 
     def note(self, line):
         if self.transcript:
@@ -26,12 +31,28 @@ class Device:
     # ========================================================================
     # Commands
     # ========================================================================
+    def resync(self):
+        """Brings the command decoder to idle and returns the bytes discarded.
+        The second drain takes the TIMED_OUT trailer of a command cut part way."""
+        discarded = self.transport.drain()
+        self.transport.pause(self.command_timeout)
+        discarded += self.transport.drain()
+        self.transport.log(f"petctl resync, {len(discarded)} bytes discarded")
+        return discarded
+
+    # An answer that cannot be decoded leaves the framing unknown, so the
+    # port is resynchronized before the error is raised.  The command is not
+    # sent again, because a write may have been done in part.
     def _exchange(self, data, code, count):
         self.transport.write(data)
-        answer = self.transport.read(protocol.response_length(code, count))
-        if code in (protocol.READ_INCREMENT, protocol.READ_FIXED):
-            return protocol.decode_read(answer, count)
-        return protocol.decode_write(answer, count)
+        try:
+            answer = self.transport.read(protocol.response_length(code, count))
+            if code in (protocol.READ_INCREMENT, protocol.READ_FIXED):
+                return protocol.decode_read(answer, count)
+            return protocol.decode_write(answer, count)
+        except (protocol.ProtocolError, ShortRead):
+            self.resync()
+            raise
 
     def read_answer(self, address, count=1, fixed=False):
         code = protocol.READ_FIXED if fixed else protocol.READ_INCREMENT

@@ -16,8 +16,9 @@ STATUS_NAMES = {
     0x02: "RESET",
     0x03: "UNMAPPED",
     0x04: "BAD_COMMAND",
+    0x05: "TIMED_OUT",
 }
-OK, REFUSED, RESET, UNMAPPED, BAD_COMMAND = range(5)
+OK, REFUSED, RESET, UNMAPPED, BAD_COMMAND, TIMED_OUT = range(6)
 
 
 class ProtocolError(Exception):

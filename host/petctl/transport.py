@@ -26,6 +26,10 @@ class SimTransport:
     simulation stands still while the program computes, so waits are sent
     as usb_clk cycles."""
 
+    # The bridge model answers without USB latency, so 10 us of quiet stand
+    # for the 10 ms of the board and keep the resynchronization short.
+    quiet = 10e-6
+
     def __init__(self, to_model, from_model):
         # same order as the model opens them, or both sides block
         self.outgoing = open(to_model, "w", buffering=1)
@@ -43,18 +47,38 @@ class SimTransport:
         for start in range(0, len(data), LINE_BYTES):
             self._send("send " + data[start:start + LINE_BYTES].hex())
 
-    def read(self, count):
-        self._send(f"receive {count}")
+    def _answer(self):
         line = self.incoming.readline()
         if not line:
             raise TransportError("the simulation closed its pipe")
         words = line.split()
         if not words or words[0] not in ("data", "timeout") or len(words) > 2:
             raise TransportError(f"unparsed line from the simulation: {line.strip()[:80]}")
-        data = bytes.fromhex(words[1]) if len(words) == 2 else b""
-        if words[0] == "timeout" or len(data) != count:
+        try:
+            data = bytes.fromhex(words[1]) if len(words) == 2 else b""
+        except ValueError:
+            raise TransportError(f"unparsed line from the simulation: {line.strip()[:80]}") from None
+        return words[0], data
+
+    def read(self, count):
+        self._send(f"receive {count}")
+        kind, data = self._answer()
+        if kind == "timeout" or len(data) != count:
             raise ShortRead(count, data)
         return data
+
+    def drain(self):
+        """Reads and discards bytes until none came for the quiet time."""
+        cycles = max(1, math.ceil(self.quiet * USB_CLOCK_HZ))
+        discarded = bytearray()
+        while True:
+            self._send(f"drain {cycles}")
+            kind, data = self._answer()
+            if kind != "data":
+                raise TransportError(f"drain answered '{kind}'")
+            if not data:
+                return bytes(discarded)
+            discarded += data
 
     def pause(self, seconds):
         cycles = max(1, math.ceil(seconds * USB_CLOCK_HZ))
@@ -86,6 +110,8 @@ class FtdiTransport:
     selects the 245 FIFO interface, switched to synchronous FIFO mode here.
     pyftdi is imported only when this transport is opened."""
 
+    quiet = 10e-3
+
     def __init__(self, url, timeout=1.0):
         from pyftdi.ftdi import Ftdi
 
@@ -110,6 +136,16 @@ class FtdiTransport:
         if len(data) < count:
             raise ShortRead(count, bytes(data))
         return bytes(data)
+
+    def drain(self):
+        discarded = bytearray()
+        last = time.monotonic()
+        while time.monotonic() - last < self.quiet:
+            data = self.ftdi.read_data_bytes(4096, attempt=1)
+            if data:
+                discarded += data
+                last = time.monotonic()
+        return bytes(discarded)
 
     def pause(self, seconds):
         time.sleep(seconds)

@@ -14,7 +14,7 @@ class FakePort:
     def __init__(self):
         self.registers = {address: 0 for address, _ in reg.REGISTERS.values()}
         self.registers[0x0000] = reg.ID_VALUE
-        self.registers[0x0001] = 0x00010000
+        self.registers[0x0001] = 0x00010001
         self.registers[0x0006] = 2048
         self.registers[0x0009] = 0x10
         self.registers[0x000B] = 0x03
@@ -31,6 +31,7 @@ class FakePort:
         self.answers = bytearray()
         self.corrupt = None
         self.pauses = []
+        self.drains = []
         self.reports = []
         self.closed = False
 
@@ -46,6 +47,12 @@ class FakePort:
             raise ShortRead(count, data)
         data = bytes(self.answers[:count])
         del self.answers[:count]
+        return data
+
+    def drain(self):
+        data = bytes(self.answers)
+        self.answers.clear()
+        self.drains.append(data)
         return data
 
     def pause(self, seconds):

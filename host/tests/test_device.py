@@ -30,7 +30,7 @@ def device(port):
 
 # ---- plain access ----------------------------------------------------------
 def test_identity_and_status(device):
-    assert device.identity() == (reg.ID_VALUE, 0x00010000)
+    assert device.identity() == (reg.ID_VALUE, 0x00010001)
     lines = dict(device.status())
     assert lines["ID"].endswith("PET1") and "in use: 0 1" in lines["LIB_SLOTS_BUSY"]
 
@@ -43,7 +43,7 @@ def test_wrong_identity_fails(device, port):
 
 def test_unmapped_read_raises(device):
     with pytest.raises(AccessError, match="UNMAPPED"):
-        device.read(0x0030)
+        device.read(0x0031)
 
 
 def test_transcript_marks_failed_writes(device):
@@ -210,6 +210,9 @@ def model_side(to_model, from_model, lines, answers):
             if line.startswith("receive"):
                 outgoing.write(answers.pop(0) + "\n")
                 outgoing.flush()
+            if line.startswith("drain"):
+                outgoing.write("data\n")
+                outgoing.flush()
             if line.strip() == "end":
                 break
 
@@ -232,7 +235,8 @@ def test_sim_transport_lines(tmp_path):
     transport.close()
     model.join(5)
     assert lines == ["send 5200000001", "receive 8", "wait 60", "report RECORDS_SENT 12",
-                     "send 570004000100000001", "receive 4", "end"]
+                     "send 570004000100000001", "receive 4", "drain 600", "wait 18000000", "drain 600",
+                     "log petctl resync, 0 bytes discarded", "end"]
 
 
 def test_sim_transport_closed_pipe(tmp_path):

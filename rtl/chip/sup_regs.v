@@ -40,7 +40,7 @@ module sup_regs (
 );
 
     localparam [31:0] ID_VALUE      = 32'h5045_5431;
-    localparam [31:0] VERSION_VALUE = 32'h0001_0000;
+    localparam [31:0] VERSION_VALUE = 32'h0001_0001;
 
     localparam [2:0] OK      = 3'd0,
                      REFUSED = 3'd1;
@@ -211,6 +211,37 @@ module sup_regs (
         end
     end
 
+    // ---- core resets, kept through a core reset -----------------------------
+    // The synchronizer samples a flop cleared by the core reset instead of the
+    // reset net, so the net stays a pure asynchronous reset.  It runs on the
+    // kept reset, so the count survives the reset it counts, and a reset is
+    // counted once at the fall of its synchronized view, however long it lasts.
+    reg         core_out_of_reset;
+    wire        core_run;
+    reg         core_run_last;
+    reg  [31:0] core_reset_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) core_out_of_reset <= 1'b0;
+        else        core_out_of_reset <= 1'b1;
+    end
+
+    cdc_sync2 #(.WIDTH(1), .RESET_VALUE(0)) u_core_reset_sync (
+        .clk(clk), .rst_n(keep_rst_n), .d(core_out_of_reset), .q(core_run));
+
+    always @(posedge clk or negedge keep_rst_n) begin
+        if (!keep_rst_n) begin
+            core_run_last    <= 1'b0;
+            core_reset_count <= 32'd0;
+        end else begin
+            core_run_last <= core_run;
+            if (write && rbus_addr == 16'h0030)
+                core_reset_count <= 32'd0;
+            else if (core_run_last && !core_run && core_reset_count != 32'hFFFF_FFFF)
+                core_reset_count <= core_reset_count + 1'b1;
+        end
+    end
+
     // ---- status word -------------------------------------------------------
     wire [31:0] status_word = {18'd0, arm_pending, trace_done, trace_armed, commit_pending,
                                status_last[7], recording, status_last[6],
@@ -245,6 +276,7 @@ module sup_regs (
             16'h0022: read_value = ignored_count;
             16'h0023: read_value = missing_count;
             16'h0027: read_value = {frame_count_b, frame_count_a};
+            16'h0030: read_value = core_reset_count;
             default:  mapped = 1'b0;
         endcase
     end

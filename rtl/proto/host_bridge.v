@@ -1,7 +1,9 @@
 // ============================================================================
 // host_bridge.v : USB FIFO protocol and command decoder
 // ============================================================================
-module host_bridge (
+module host_bridge #(
+    parameter COMMAND_TIMEOUT = 16777216
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -32,6 +34,7 @@ module host_bridge (
     localparam [2:0] STATUS_OK          = 3'd0;
     localparam [2:0] STATUS_RESET       = 3'd2;
     localparam [2:0] STATUS_BAD_COMMAND = 3'd4;
+    localparam [2:0] STATUS_TIMED_OUT   = 3'd5;
 
     localparam [7:0] TRAILER_MARK = 8'hA5;
 
@@ -289,6 +292,31 @@ module host_bridge (
         endcase
     end
 
+    // ---- command time-out --------------------------------------------------
+    // Cycles since the last byte taken, counted while OE# is low and acted on
+    // only while a byte of the header or of write data is awaited.  The count
+    // holds while the bus is turned to the host, so a response the host has
+    // not read yet cannot time out a command queued behind it.  The load is
+    // two below COMMAND_TIMEOUT because the take is seen one cycle after the
+    // byte moved and the decoder acts one cycle after the count ends, so the
+    // trailer state starts COMMAND_TIMEOUT cycles after that byte.
+    localparam         IDLE_WIDTH = $clog2(COMMAND_TIMEOUT);
+    localparam integer IDLE_COUNT = COMMAND_TIMEOUT - 2;
+    localparam [IDLE_WIDTH-1:0] IDLE_LOAD = IDLE_COUNT[IDLE_WIDTH-1:0];
+
+    reg  [IDLE_WIDTH-1:0] idle_left;
+    wire                  idle_over = (idle_left == {IDLE_WIDTH{1'b0}});
+    wire                  timed_out = idle_over && !rx_has && !rx_take;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            idle_left <= IDLE_LOAD;
+        else if (rx_take)
+            idle_left <= IDLE_LOAD;
+        else if (!idle_over && !oe_pin)
+            idle_left <= idle_left - 1'b1;
+    end
+
     assign tx_push  = (state == RPUSH || state == TRAILER) && tx_room;
     assign tx_byte  = push_byte;
     assign rx_pop   = (state == CMD || state == HEADER || state == WDATA) && rx_has;
@@ -324,7 +352,11 @@ module host_bridge (
                     end
                 end
                 HEADER: begin
-                    if (rx_has) begin
+                    if (timed_out) begin
+                        status <= STATUS_TIMED_OUT;
+                        index  <= 2'd0;
+                        state  <= TRAILER;
+                    end else if (rx_has) begin
                         index <= index + 1'b1;
                         case (index)
                             2'd0: address[15:8]   <= rx_byte;
@@ -341,7 +373,11 @@ module host_bridge (
                     end
                 end
                 WDATA: begin
-                    if (rx_has) begin
+                    if (timed_out) begin
+                        status <= STATUS_TIMED_OUT;
+                        index  <= 2'd0;
+                        state  <= TRAILER;
+                    end else if (rx_has) begin
                         index <= index + 1'b1;
                         word  <= {word[23:0], rx_byte};
                         if (index == 2'd3)

@@ -10,7 +10,8 @@ module pet_proto_top #(
     parameter        CAPTURE_TIMEOUT = 1200000,
     parameter        SPI_HALF_PERIOD = 8,
     parameter        SPI_RESET       = 250,
-    parameter        SPI_WAIT        = 2500
+    parameter        SPI_WAIT        = 2500,
+    parameter        COMMAND_TIMEOUT = 16777216
 ) (
     // ADCs
     input  wire [15:0] adc_a_data,
@@ -274,7 +275,9 @@ module pet_proto_top #(
 
     assign usb_siwu_n_out = 1'b1;
 
-    host_bridge u_host_bridge (
+    host_bridge #(
+        .COMMAND_TIMEOUT (COMMAND_TIMEOUT)
+    ) u_host_bridge (
         .clk            (clk_host),
         .rst_n          (rst_host_n),
         .usb_data_in    (usb_data_in),

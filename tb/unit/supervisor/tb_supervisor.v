@@ -334,7 +334,7 @@ module tb_supervisor;
         read_reg(0, ID, value);
         check(value == 32'h5045_5431, "ID");
         read_reg(0, VERSION, value);
-        check(value == 32'h0001_0000, "VERSION");
+        check(value == 32'h0001_0001, "VERSION");
         read_reg(0, LOG2P, value);
         check(value == 32'd24, "SYNC_LOG2P reset value");
         access(0, 1'b1, LOG2P, 32'd7);

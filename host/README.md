@@ -43,13 +43,42 @@ passes only then.  The lines are listed below.
 | `receive N`           | waits for N bytes from the FPGA and answers `data HEX`, or after the      |
 |                       | model's time-out `timeout HEX` with the bytes that came                   |
 | `wait N`              | lets N usb_clk cycles pass, no answer                                     |
+| `drain N`             | lets N usb_clk cycles pass and answers `data HEX` with every byte from    |
+|                       | the FPGA not yet received, which the model then discards                  |
 | `report NAME VALUE`   | prints `usb_host_model: report NAME VALUE`, read by the scenario checks   |
 | `log TEXT`            | prints the text in the simulation log                                     |
 | `end`                 | returns the port to the command script                                    |
 
 A pipe that closes without `end` fails the script.
 
-## 3. Commands
+## 3. Resynchronization
+
+The host bridge ends a command whose bytes stop coming with a TIMED_OUT
+trailer after its command time-out, 2^24 host cycles (279.6 ms) in the
+bitstream (Specification, Host Port and Registers, Commands).  The program
+brings the command decoder to idle in three steps, `Device.resync()`: it
+reads and discards bytes until none come for the quiet time, waits
+`--command-timeout` seconds without sending, and reads and discards again.
+It does so when it opens the port, before the first command, and after an
+answer that fails a check of Section 5 with `ProtocolError` or `ShortRead`,
+before that error is raised.  The command is never sent again, because a
+write may have been done in part.  The times of each transport are listed
+below.
+
+| Transport  | Quiet time | `--command-timeout` default | Value of the scenarios                  |
+|------------|-----------:|----------------------------:|-----------------------------------------|
+| board      | 10 ms      | 0.3 s                       | -                                       |
+| simulation | 10 us      | 0.3 s                       | 0.00015 s, above 8,192 host cycles      |
+
+The simulation transport drains with `drain 600` lines until one is answered
+without bytes, because the bridge model has no USB latency.  The testbench
+builds the design with COMMAND_TIMEOUT = 8,192 host cycles (136.5 us), so a
+scenario that runs the program passes `--command-timeout 0.00015`; the
+default would let 18,000,000 host cycles pass in the simulation.  At the
+start the program prints the number of bytes it discarded when there were
+any, and the simulation log shows `petctl resync, N bytes discarded`.
+
+## 4. Commands
 
 The subcommands are listed below.  Register arguments take a name from the
 register map (`STATUS`, `REQUEST_COUNT[3]`, `THRESHOLD[15]`) or a word
@@ -62,7 +91,7 @@ address, and numbers take a `0x` prefix.  Times are in microseconds.
 | `write REG VALUE... [--fixed]`               | writes words                                                |
 | `status`                                     | reads and decodes the control and status registers, CAL_COUNT, TIME_BOUND and TRACE_STATUS |
 | `flags [--clear]`                            | decodes FLAGS and clears the flags it read                  |
-| `counters [--report] [--clear]`              | reads and decodes every counter                             |
+| `counters [--report] [--clear]`              | reads and decodes every counter, CORE_RESET_COUNT included  |
 | `library load SLOT FILE`                     | writes the 1,024 coefficients of a model library file; SLOT `free` takes the lowest slot not in LIB_SLOTS_BUSY |
 | `commit ID [--slot-a S] [--slot-b S] [--layer M] [--offset-a O] [--offset-b O] [--threshold T] [--rearm R] [--thresholds T x 16] [--rearms R x 16]` | writes LIB_SLOT, LAYER_SELECT, LAYER_OFFSET and every THRESHOLD, then CONFIG_COMMIT |
 | `record on [--seg-length N]`, `record off`   | sets SEG_LENGTH and RECORD_ENABLE                           |
@@ -91,22 +120,23 @@ the form of the script's `trace_dump` command.  `counters --report` reports
 the counters of the accounting identities of `petmodel check`, with the
 per-channel counters summed.
 
-## 4. Answer checks
+## 5. Answer checks
 
 Every answer is checked before it is used, and an answer that fails a check
-stops the program with exit status 1.  The checks are listed below.
+stops the program with exit status 1 after a resynchronization (Section 3)
+for the first five checks.  The checks are listed below.
 
 | Check                                                                          | Error             |
 |--------------------------------------------------------------------------------|-------------------|
 | the answer has exactly 4 bytes per word read and a 4-byte trailer              | `ShortRead` or `ProtocolError` |
 | the trailer starts with 0xA5                                                   | `ProtocolError`   |
-| the status is one of 0x00 to 0x04                                              | `ProtocolError`   |
-| OK has every word done, any other status fewer, BAD_COMMAND none               | `ProtocolError`   |
+| the status is one of 0x00 to 0x05                                              | `ProtocolError`   |
+| OK has every word done, any other status (TIMED_OUT included) fewer, BAD_COMMAND none | `ProtocolError` |
 | every word after the words done reads zero                                     | `ProtocolError`   |
 | the status is OK                                                               | `AccessError`     |
 | word 2 of a trace entry has no bit above 7, word 3 is zero, and the type is not 00 | `TraceError`  |
 
-## 5. Tests
+## 6. Tests
 
 The unit tests run with
 
