@@ -65,6 +65,9 @@
 //                                   report NAME VALUE
 //                                                 printed as by report
 //                                   log TEXT      printed as by log
+//   stall_tx N [AFTER]            holds TXE# high for N cycles once AFTER
+//                                 more bytes (0 by default) have moved to
+//                                 the host; the script goes on at once
 //   rate start                    opens a rate window
 //   rate NAME TO FROM             prints the bytes per host cycle moved in
 //                                 each direction since the window opened,
@@ -231,6 +234,10 @@ module usb_host_model #(
         refuse_tx = run_tx >= 0;
     end
 
+    // response stall of the stall_tx command
+    integer stall_after = -1, stall_left = 0;
+    reg     stall_tx = 1'b0;
+
     // ---- bridge pins -------------------------------------------------------
     reg [7:0] drive;
     initial begin
@@ -265,6 +272,7 @@ module usb_host_model #(
             end
             from_fpga[from_tail] = usb_data;
             from_tail = (from_tail + 1) % QUEUE;
+            if (stall_after > 0) stall_after = stall_after - 1;
             rate_from = rate_from + 1;
             if (rate_from_first < 0) rate_from_first = cycle;
             rate_from_last = cycle;
@@ -279,7 +287,12 @@ module usb_host_model #(
             #(tco_max);
         end
         usb_rxf_n = (to_head == to_tail) || refuse_rx || tb_refuse_rx;
-        usb_txe_n = refuse_tx || tb_refuse_tx;
+        stall_tx = stall_after == 0 && stall_left > 0;
+        if (stall_tx) begin
+            stall_left = stall_left - 1;
+            if (stall_left == 0) stall_after = -1;
+        end
+        usb_txe_n = refuse_tx || tb_refuse_tx || stall_tx;
         drive     = to_fpga[to_head];
     end
 
@@ -970,6 +983,14 @@ module usb_host_model #(
                             trace_dump(token_word(1));
                         end else if (name == "pipe" && tokens == 3) begin
                             pipe_session;
+                        end else if (name == "stall_tx" && (tokens == 2 || tokens == 3)) begin
+                            value = token_decimal(1);
+                            start = (tokens == 3) ? token_decimal(2) : 0;
+                            if (value < 1 || stall_after >= 0) parse_ok = 1'b0;
+                            if (parse_ok) begin
+                                stall_left  = value;
+                                stall_after = start;
+                            end
                         end else if (name == "rate" && tokens == 2 && token_word(1) == "start") begin
                             rate_to         = 0;
                             rate_from       = 0;
@@ -1081,6 +1102,10 @@ module usb_host_model #(
             end
             $fclose(fd);
             repeat (50) @(posedge usb_clk);
+            if (stall_after >= 0) begin
+                $display("usb_host_model: FAIL a response stall never started or never ended");
+                failures = failures + 1;
+            end
             if (from_head != from_tail) begin
                 $display("usb_host_model: FAIL %0d bytes from the FPGA were never expected",
                          (from_tail - from_head + QUEUE) % QUEUE);

@@ -5,13 +5,19 @@ from petctl import protocol, registers as reg
 from petctl.transport import ShortRead
 
 TRAILER = protocol.TRAILER_START
+TIMED_OUT = 0x05
 
 
 class FakePort:
     """Answers commands as the host bridge does, from a dictionary of
-    registers.  corrupt(answer) may change an answer before it is read."""
+    registers.  corrupt(answer) may change an answer before it is read.
 
-    def __init__(self):
+    With command_timeout set (seconds), the port also keeps a clock and ends
+    a cut command as the bridge's command time-out does.  pause() moves the
+    clock, and so does a read that comes up short, by read_wait.  Every
+    write, read and time-out is kept in events with the clock."""
+
+    def __init__(self, command_timeout=None, read_wait=0.010):
         self.registers = {address: 0 for address, _ in reg.REGISTERS.values()}
         self.registers[0x0000] = reg.ID_VALUE
         self.registers[0x0001] = 0x00010001
@@ -34,9 +40,17 @@ class FakePort:
         self.drains = []
         self.reports = []
         self.closed = False
+        self.command_timeout = command_timeout
+        self.read_wait = read_wait
+        self.clock = 0.0
+        self.last_byte = 0.0
+        self.events = []
+        self.timed_out = 0
 
     # ---- transport ---------------------------------------------------------
     def write(self, data):
+        self.events.append((self.clock, "write", bytes(data)))
+        self.last_byte = self.clock
         self.pending += data
         self._decode()
 
@@ -44,9 +58,12 @@ class FakePort:
         if len(self.answers) < count:
             data = bytes(self.answers)
             self.answers.clear()
+            self.events.append((self.clock, "read", data))
+            self._advance(self.read_wait)
             raise ShortRead(count, data)
         data = bytes(self.answers[:count])
         del self.answers[:count]
+        self.events.append((self.clock, "read", data))
         return data
 
     def drain(self):
@@ -57,6 +74,8 @@ class FakePort:
 
     def pause(self, seconds):
         self.pauses.append(seconds)
+        self.events.append((self.clock, "pause", seconds))
+        self._advance(seconds)
 
     def report(self, name, value):
         self.reports.append((name, value))
@@ -66,6 +85,34 @@ class FakePort:
 
     def close(self):
         self.closed = True
+
+    # ---- bridge state of a cut command -------------------------------------
+    def cut(self, data):
+        """Bytes of a command whose sender stopped, as if taken by the bridge now."""
+        self.last_byte = self.clock
+        self.pending += data
+        self._decode()
+
+    def _advance(self, seconds):
+        self.clock += seconds
+        if self.command_timeout is None or not self.pending:
+            return
+        if self.clock - self.last_byte < self.command_timeout:
+            return
+        # Specification, Host Port and Registers (Commands): the complete
+        # words are done, the partial word is discarded and TIMED_OUT
+        # replaces an earlier failure.
+        done = 0
+        code, header = self.pending[0], bytes(self.pending[:5])
+        if code in (protocol.WRITE_INCREMENT, protocol.WRITE_FIXED) and len(header) == 5:
+            address = header[1] << 8 | header[2]
+            words = [int.from_bytes(self.pending[5 + 4 * i:9 + 4 * i], "big")
+                     for i in range((len(self.pending) - 5) // 4)]
+            done = int.from_bytes(self._write(address, words, code == protocol.WRITE_FIXED)[2:], "big")
+        self.pending.clear()
+        self.timed_out += 1
+        self.events.append((self.clock, "timed_out", done))
+        self.answers += bytes((TRAILER, TIMED_OUT)) + done.to_bytes(2, "big")
 
     # ---- command decoder ---------------------------------------------------
     def _decode(self):

@@ -23,6 +23,10 @@ FLOORS = {
     "write_burst":     (250, 0),
 }
 
+# COMMAND_TIMEOUT of the bridge in the time-out script, and the bitstream's
+UNIT_TIMEOUT      = 256
+BITSTREAM_TIMEOUT = 1 << 24
+
 
 def main():
     out = sys.argv[1] if len(sys.argv) > 1 else "tests/cases/host"
@@ -158,7 +162,156 @@ def main():
             handle.write(line + "\n")
 
     write_phases(out, rng)
+    write_timeouts(out, "host_timeout.txt", UNIT_TIMEOUT, full=True)
+    write_timeouts(out, "host_timeout_bitstream.txt", BITSTREAM_TIMEOUT, full=False)
     return 0
+
+
+def hex_bytes(word, count=4):
+    return " ".join("%02x" % ((word >> (24 - 8 * n)) & 0xFF) for n in range(count))
+
+
+def write_timeouts(out, name, timeout, full):
+    """Commands cut in the header and in the data of a write, and reads held by the host."""
+    rng = random.Random(20261222 + timeout)
+    used = set()
+
+    # distinct values without an A5 byte, so no trailer mark shows in data
+    def value():
+        while True:
+            word = rng.randrange(1 << 32)
+            if word not in used and all((word >> shift) & 0xFF != 0xA5 for shift in (0, 8, 16, 24)):
+                used.add(word)
+                return word
+
+    lines = []
+    add = lines.append
+    timed_out = 0
+    kept = {}
+
+    add("log registers 3 to 15 set")
+    for addr in range(3, 16):
+        kept[addr] = value()
+    add("write_burst 0003 " + " ".join("%08x" % kept[a] for a in range(3, 16)))
+
+    if not full:
+        add("log write cut in its second data word, %d cycles" % timeout)
+        first, second = value(), value()
+        add("send 57 00 09 00 03 %s %s" % (hex_bytes(first), hex_bytes(second, 2)))
+        add("wait_cycles %d" % timeout)
+        add("receive a5 05 00 01")
+        timed_out += 1
+        add("read_burst 0009 %08x %08x" % (first, kept[10]))
+        add("read 0010 beef0010")
+        return finish_timeouts(out, name, timeout, lines, timed_out)
+
+    add("log commands cut after 1 to 3 header bytes, and a write after all 4")
+    header = ["00", "03", "00", "02"]
+    for code in ("57", "52", "77", "72"):
+        for count in (1, 2, 3, 4):
+            if count == 4 and code in ("52", "72"):
+                continue
+            add("send %s %s" % (code, " ".join(header[:count])))
+            add("receive a5 05 00 00")
+            timed_out += 1
+            if count % 2:
+                add("read 0010 beef0010")
+            else:
+                word = value()
+                add("write 0000 %08x" % word)
+                add("read 0000 %08x" % word)
+    add("read 0003 %08x" % kept[3])
+
+    add("log write cut after 2 bytes of its third word")
+    words = [value(), value(), value()]
+    add("send 57 00 04 00 04 %s %s %s" % (hex_bytes(words[0]), hex_bytes(words[1]), hex_bytes(words[2], 2)))
+    add("receive a5 05 00 02")
+    timed_out += 1
+    add("read_burst 0004 %08x %08x %08x %08x" % (words[0], words[1], kept[6], kept[7]))
+    kept[4], kept[5] = words[0], words[1]
+
+    add("log fixed-address write cut after 1 and after 3 bytes of its second word")
+    for partial in (1, 3):
+        words = [value(), value()]
+        add("send 77 00 08 00 03 %s %s" % (hex_bytes(words[0]), hex_bytes(words[1], partial)))
+        add("receive a5 05 00 01")
+        timed_out += 1
+        add("read 0008 %08x" % words[0])
+        kept[8] = words[0]
+
+    add("log write cut at a word boundary")
+    words = [value(), value()]
+    add("send 57 00 09 00 03 %s %s" % (hex_bytes(words[0]), hex_bytes(words[1])))
+    add("receive a5 05 00 02")
+    timed_out += 1
+    add("read_burst 0009 %08x %08x %08x" % (words[0], words[1], kept[11]))
+    kept[9], kept[10] = words[0], words[1]
+
+    add("log write cut after a refused word, TIMED_OUT replaces REFUSED")
+    words = [value(), value(), value(), value()]
+    add("send 57 00 0e 00 04 %s %s %s %s" % (hex_bytes(words[0]), hex_bytes(words[1]), hex_bytes(words[2]),
+                                           hex_bytes(words[3], 2)))
+    add("receive a5 05 00 02")
+    timed_out += 1
+    add("read_burst 000e %08x %08x" % (words[0], words[1]))
+    words = [value(), value()]
+    add("send 57 00 0f 00 03 %s %s" % (hex_bytes(words[0]), hex_bytes(words[1])))
+    add("receive a5 05 00 01")
+    timed_out += 1
+    add("read 000f %08x" % words[0])
+
+    add("log write cut after an unmapped word, TIMED_OUT replaces UNMAPPED")
+    words = [value(), value()]
+    add("send 57 01 00 00 02 %s %s" % (hex_bytes(words[0]), hex_bytes(words[1], 1)))
+    add("receive a5 05 00 00")
+    timed_out += 1
+    add("read 0010 beef0010")
+
+    # The waits give a gap of timeout - 12 edges between the moves of the
+    # two parts at the pins with the bridge's receive timing, as tb_host
+    # reports it.  tb_host asks for at least timeout - 16, so the receive
+    # timing may move by a few edges.
+    gap = timeout - 12
+    add("log gap of %d edges in a write's data and in a read's header" % gap)
+    word = value()
+    add("send 57 00 0d 00 01 %s" % hex_bytes(word, 2))
+    add("wait_cycles %d" % (gap + 10))
+    add("send %s" % " ".join(hex_bytes(word).split()[2:]))
+    add("receive a5 00 00 01")
+    add("read 000d %08x" % word)
+    add("send 52 00")
+    add("wait_cycles %d" % (gap + 5))
+    add("send 10 00 01")
+    add("receive be ef 00 10 a5 00 00 01")
+
+    add("log read responses held by the host for several time-outs")
+    add("stall_tx %d 6" % (4 * timeout))
+    add("read_burst 0010 " + " ".join("beef%04x" % a for a in range(0x10, 0x18)))
+    add("stall_tx %d" % (3 * timeout))
+    add("read_burst 0003 %08x %08x" % (kept[3], kept[4]))
+
+    add("log host reset while a cut write and a cut header are counted")
+    add("send 57 00 0a 00 01 %s" % hex_bytes(value(), 2))
+    add("wait_cycles %d" % (timeout // 2))
+    add("event 30")
+    add("wait_cycles %d" % (2 * timeout))
+    add("read 000a %08x" % kept[10])
+    add("send 52 00")
+    add("wait_cycles %d" % (timeout // 2))
+    add("event 30")
+    add("wait_cycles %d" % (2 * timeout))
+    add("read 0010 beef0010")
+
+    return finish_timeouts(out, name, timeout, lines, timed_out, near_gaps=2)
+
+
+def finish_timeouts(out, name, timeout, lines, timed_out, near_gaps=0):
+    lines.append("log end")
+    with open(os.path.join(out, name), "w") as handle:
+        handle.write(BANNER.format(name=name, what="host bridge command time-out, %d cycles" % timeout))
+        handle.write("# timed_out %d near_gaps %d\n" % (timed_out, near_gaps))
+        for line in lines:
+            handle.write(line + "\n")
 
 
 def write_phases(out, rng):

@@ -55,4 +55,32 @@ grep -q "tb_trace: testbench checks passed" "$out/trace.log" \
 python3 tb/unit/host/trace_check.py "$out/trace_log.txt" \
     || { echo "run.sh: trace check failed" >&2; exit 1; }
 
+# Command time-out, with COMMAND_TIMEOUT at the script's value, then at the
+# bridge's own value (2^24 cycles, 280 ms of host clock) in Verilator.  It
+# runs last because the second part takes about five minutes.
+timeout_counts() {
+    sed -n 's/^# timed_out \([0-9]*\) near_gaps \([0-9]*\)$/+timed_out=\1 +near_gaps=\2/p' "$1"
+}
+short_counts=$(timeout_counts tests/cases/host/host_timeout.txt)
+bitstream_counts=$(timeout_counts tests/cases/host/host_timeout_bitstream.txt)
+command_timeout=$(sed -n '1s/.*time-out, \([0-9]*\) cycles,.*/\1/p' tests/cases/host/host_timeout.txt)
+[[ -n $short_counts && -n $bitstream_counts && -n $command_timeout ]] \
+    || { echo "run.sh: no time-out figures in the time-out scripts" >&2; exit 1; }
+
+iverilog -g2005 -Wall -Wno-timescale -DTB_COMMAND_TIMEOUT=$command_timeout -o "$out/tb_host_timeout.vvp" \
+    -s tb_host tb/unit/host/tb_host.v tb/usb_host_model.v rtl/proto/usb_io.v rtl/proto/host_bridge.v \
+    rtl/chip/reg_port.v rtl/common/cdc_sync2.v $usb_cells \
+    || { echo "run.sh: time-out testbench build failed" >&2; exit 1; }
+vvp -n "$out/tb_host_timeout.vvp" +usb_script=tests/cases/host/host_timeout.txt $short_counts \
+    > "$out/host_timeout.log"
+grep -E "FAIL|tb_host|usb_host_model: script" "$out/host_timeout.log" | head -40
+grep -q "^tb_host: passed" "$out/host_timeout.log" \
+    || { echo "run.sh: command time-out test failed" >&2; exit 1; }
+
+"$out/verilator/Vtb_host" +usb_script=tests/cases/host/host_timeout_bitstream.txt $bitstream_counts \
+    > "$out/host_timeout_bitstream.log"
+grep -E "FAIL|tb_host|usb_host_model: script" "$out/host_timeout_bitstream.log" | head -40
+grep -q "^tb_host: passed" "$out/host_timeout_bitstream.log" \
+    || { echo "run.sh: command time-out test at 2^24 cycles failed" >&2; exit 1; }
+
 echo "run.sh: host unit tests passed"

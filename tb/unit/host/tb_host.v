@@ -4,6 +4,12 @@
 `timescale 1ns/1ps
 module tb_host;
 
+`ifdef TB_COMMAND_TIMEOUT
+    localparam WINDOW = `TB_COMMAND_TIMEOUT;
+`else
+    localparam WINDOW = 1 << 24;
+`endif
+
     // ---- clocks and resets -------------------------------------------------
     reg core_clk = 1'b0;
     always #9.375 core_clk = ~core_clk;
@@ -40,7 +46,12 @@ module tb_host;
     wire [2:0]  hstatus;
     wire        alive;
 
-    host_bridge bridge (
+    // TB_COMMAND_TIMEOUT, when defined, overrides the bridge's time-out.
+    host_bridge
+`ifdef TB_COMMAND_TIMEOUT
+        #(.COMMAND_TIMEOUT(`TB_COMMAND_TIMEOUT))
+`endif
+        bridge (
         .clk(usb_clk), .rst_n(host_rst_n),
         .usb_data_in(usb_data_in), .usb_data_out(usb_data_out), .usb_data_oe(usb_data_oe),
         .usb_rxf_n(rxf_n_in), .usb_txe_n(txe_n_in), .usb_rd_n(rd_n_out), .usb_wr_n(wr_n_out),
@@ -294,6 +305,45 @@ module tb_host;
         end
     endtask
 
+    // ---- command time-out at the pins --------------------------------------
+    // Every trailer with TIMED_OUT must start between WINDOW and WINDOW + 8
+    // edges after the last byte that moved to the FPGA.  The time-out scripts
+    // send nothing while a trailer is due and hold no data word with A5 05,
+    // so the byte pair finds every such trailer.
+    integer  pin_edge = 0, rx_last_edge = -1;
+    integer  tx_gap = 0, tx_prev_gap = 0;
+    reg [7:0] tx_prev_byte = 8'h00;
+    integer  timed_out_trailers = 0, window_misses = 0;
+    integer  gap_low = -1, gap_high = -1;
+    integer  near_gap = -1, near_gaps = 0;
+    integer  expected_timeouts, expected_near_gaps;
+
+    always @(posedge usb_clk) begin
+        pin_edge = pin_edge + 1;
+        if (!usb_rd_n && !usb_rxf_n) begin
+            if (rx_last_edge >= 0 && pin_edge - rx_last_edge < WINDOW) begin
+                if (pin_edge - rx_last_edge > near_gap) near_gap = pin_edge - rx_last_edge;
+                if (pin_edge - rx_last_edge >= WINDOW - 16) near_gaps = near_gaps + 1;
+            end
+            rx_last_edge = pin_edge;
+        end
+        if (!usb_wr_n && !usb_txe_n) begin
+            tx_gap = pin_edge - rx_last_edge;
+            if (tx_prev_byte == 8'hA5 && usb_data == 8'h05) begin
+                timed_out_trailers = timed_out_trailers + 1;
+                if (gap_low < 0 || tx_prev_gap < gap_low) gap_low = tx_prev_gap;
+                if (tx_prev_gap > gap_high) gap_high = tx_prev_gap;
+                if (tx_prev_gap < WINDOW || tx_prev_gap > WINDOW + 8) begin
+                    window_misses = window_misses + 1;
+                    $display("FAIL: TIMED_OUT trailer %0d edges after the last command byte, window %0d to %0d",
+                             tx_prev_gap, WINDOW, WINDOW + 8);
+                end
+            end
+            tx_prev_byte = usb_data;
+            tx_prev_gap  = tx_gap;
+        end
+    end
+
     // ---- checks ------------------------------------------------------------
     reg [31:0] library_words [0:1023];
     integer    i, j, hits;
@@ -353,9 +403,12 @@ module tb_host;
             end
         end
 
-        // library burst landed in slot 0, or the refusal sweep was run
+        // library burst landed in slot 0, the refusal sweep was run, or the
+        // time-out cases were
         if ($test$plusargs("sweep")) begin
             sweep_report;
+        end else if ($value$plusargs("timed_out=%d", expected_timeouts)) begin
+            timeout_report;
         end else begin
             $readmemh("tests/cases/host/library_slot.hex", library_words);
             for (i = 0; i < 1024; i = i + 1)
@@ -378,6 +431,34 @@ module tb_host;
         $finish;
     end
 
+    // Register writes of the time-out scripts carry distinct values, so a
+    // value logged twice is a word done twice.
+    task timeout_report;
+        begin
+            $display("tb_host: %0d TIMED_OUT trailers, %0d to %0d edges after the last command byte, window %0d to %0d",
+                     timed_out_trailers, gap_low, gap_high, WINDOW, WINDOW + 8);
+            $display("tb_host: %0d gaps of %0d to %0d edges between command bytes, longest gap below the window %0d",
+                     near_gaps, WINDOW - 16, WINDOW - 1, near_gap);
+            if (timed_out_trailers != expected_timeouts || window_misses != 0) begin
+                $display("FAIL: %0d TIMED_OUT trailers, %0d expected, %0d outside the window",
+                         timed_out_trailers, expected_timeouts, window_misses);
+                failures = failures + 1;
+            end
+            if (!$value$plusargs("near_gaps=%d", expected_near_gaps)) expected_near_gaps = 0;
+            if (near_gaps < expected_near_gaps) begin
+                $display("FAIL: %0d gaps of %0d to %0d edges between command bytes, %0d expected", near_gaps,
+                         WINDOW - 16, WINDOW - 1, expected_near_gaps);
+                failures = failures + 1;
+            end
+            for (i = 0; i < log_count; i = i + 1)
+                for (j = i + 1; j < log_count; j = j + 1)
+                    if (log_data[i] == log_data[j]) begin
+                        $display("FAIL: write of %h to %h done twice", log_data[i], log_addr[i]);
+                        failures = failures + 1;
+                    end
+        end
+    endtask
+
     function integer count_status;
         input [2:0] wanted;
         integer n, total;
@@ -390,6 +471,7 @@ module tb_host;
     endfunction
 
     initial begin
+        if ($test$plusargs("timed_out")) #(3.0 * WINDOW * 16.667);
         #50_000_000;
         $display("tb_host: FAILED, time-out");
         $finish;

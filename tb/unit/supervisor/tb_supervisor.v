@@ -204,7 +204,8 @@ module tb_supervisor;
                       SYNC_ARM = 16'h0012, LOG2P = 16'h0013, CAL = 16'h0014, BOUND = 16'h0015,
                       TIME_LO = 16'h0016, TIME_HI = 16'h0017, CAL_COUNT = 16'h0018,
                       TIME_BOUND = 16'h0019, LOSS_COUNT = 16'h0020, MISMATCH_COUNT = 16'h0021,
-                      IGNORED_COUNT = 16'h0022, MISSING_COUNT = 16'h0023, FRAME_COUNT = 16'h0027;
+                      IGNORED_COUNT = 16'h0022, MISSING_COUNT = 16'h0023, FRAME_COUNT = 16'h0027,
+                      CORE_RESET_COUNT = 16'h0030;
 
     localparam [1:0] INVALID = 2'd0, VALID = 2'd1, HOLDOVER = 2'd2, RESYNC = 2'd3;
 
@@ -308,6 +309,29 @@ module tb_supervisor;
         end
     endtask
 
+    // ---- core resets seen at each unit -------------------------------------
+    // A core reset counts when rst_core_n falls after it has been high with
+    // sup out of reset.  A sup reset starts the count again.
+    integer core_resets_a = 0, core_resets_b = 0;
+    reg     core_ran_a = 1'b0, core_ran_b = 1'b0;
+
+    always @(posedge u_a.rst_core_n) core_ran_a = 1'b1;
+    always @(posedge u_b.rst_core_n) core_ran_b = 1'b1;
+    always @(negedge u_a.rst_core_n) if (core_ran_a && power_a) core_resets_a = core_resets_a + 1;
+    always @(negedge u_b.rst_core_n) if (core_ran_b && power_b) core_resets_b = core_resets_b + 1;
+    always @(negedge power_a) begin core_resets_a = 0; core_ran_a = 1'b0; end
+    always @(negedge power_b) begin core_resets_b = 0; core_ran_b = 1'b0; end
+
+    task check_core_resets(input [8*64-1:0] message);
+        begin
+            read_reg(0, CORE_RESET_COUNT, value);
+            read_reg(1, CORE_RESET_COUNT, value2);
+            $display("%t: CORE_RESET_COUNT A %0d (%0d seen), B %0d (%0d seen)", $realtime, value, core_resets_a,
+                     value2, core_resets_b);
+            check(value == core_resets_a && value2 == core_resets_b, message);
+        end
+    endtask
+
     // ========================================================================
     // Sequence
     // ========================================================================
@@ -335,6 +359,8 @@ module tb_supervisor;
         check(value == 32'h5045_5431, "ID");
         read_reg(0, VERSION, value);
         check(value == 32'h0001_0001, "VERSION");
+        read_reg(0, CORE_RESET_COUNT, value);
+        check(value == 32'd0, "CORE_RESET_COUNT after power-up");
         read_reg(0, LOG2P, value);
         check(value == 32'd24, "SYNC_LOG2P reset value");
         access(0, 1'b1, LOG2P, 32'd7);
@@ -744,6 +770,63 @@ module tb_supervisor;
         wait_pulses(4);
         read_reg(1, STATUS, value);
         check(value[6:5] == VALID, "module B not VALID");
+        end_case;
+
+        // ---- core reset count ----------------------------------------------
+        begin_case("CORE_RESET_COUNT through core and sup resets");
+        exact_a = 1'b0;
+        exact_b = 1'b0;
+        same_ab = 1'b0;
+        check(core_resets_a >= 1, "no core reset of module A before the case");
+        check_core_resets("CORE_RESET_COUNT differs from the core resets seen");
+
+        for (i = 0; i < 2; i = i + 1) begin
+            count_before = core_resets_a;
+            write_reg(0, RESET_CONTROL, 32'h10);
+            wait (u_a.rst_core_n === 1'b0);
+            wait (u_a.rst_core_n === 1'b1);
+            wait_sys(20);
+            check(core_resets_a == count_before + 1, "RESET_CONTROL core reset not seen");
+            check_core_resets("CORE_RESET_COUNT after a RESET_CONTROL core reset");
+        end
+
+        // PLL_CORE is shared, so both modules take these resets
+        for (i = 0; i < 2; i = i + 1) begin
+            count_before  = core_resets_a;
+            count2_before = core_resets_b;
+            @(negedge core_clk);
+            pll_core = 1'b0;
+            #(i == 0 ? 3000 : 200);
+            pll_core = 1'b1;
+            #5000;
+            wait (u_a.rst_core_n === 1'b1 && u_b.rst_core_n === 1'b1);
+            wait_sys(20);
+            check(core_resets_a == count_before + 1 && core_resets_b == count2_before + 1,
+                  "PLL_CORE unlock gave no single core reset");
+            check_core_resets("CORE_RESET_COUNT after a PLL_CORE unlock");
+        end
+
+        write_reg(0, CORE_RESET_COUNT, 32'h5A5A_A5A5);
+        read_reg(0, CORE_RESET_COUNT, value);
+        check(value == 32'd0, "CORE_RESET_COUNT not cleared by a write");
+        count_before = core_resets_a;
+        write_reg(0, RESET_CONTROL, 32'h10);
+        wait (u_a.rst_core_n === 1'b0);
+        wait (u_a.rst_core_n === 1'b1);
+        wait_sys(20);
+        read_reg(0, CORE_RESET_COUNT, value);
+        check(value == core_resets_a - count_before && value == 32'd1, "CORE_RESET_COUNT after its clear");
+
+        @(negedge core_clk);
+        power_a = 1'b0;
+        #1000 power_a = 1'b1;
+        wait (u_a.rst_core_n === 1'b1);
+        wait (u_a.u_supervisor.mask_req === 1'b0);
+        #100;
+        check_core_resets("CORE_RESET_COUNT after a sup reset");
+        check(value == 32'd0, "CORE_RESET_COUNT not cleared by a sup reset");
+        read_reg(0, VERSION, value);
+        check(value == 32'h0001_0001, "VERSION");
         end_case;
 
         // ---- summary -------------------------------------------------------
