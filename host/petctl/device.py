@@ -9,8 +9,10 @@ from .transport import ShortRead
 
 TRACE_CHUNK = 256
 
-# wait of the resynchronization, above 2^24 host cycles (279.6 ms)
-COMMAND_TIMEOUT = 0.3
+# command time-out of the bitstream, 2^24 host cycles; the resynchronization
+# waits a quarter longer to cover the bridge clock's tolerance
+COMMAND_TIMEOUT = (1 << 24) / 60e6
+RESYNC_MARGIN   = 1.25
 
 
 class CheckError(Exception):
@@ -35,7 +37,7 @@ class Device:
         """Brings the command decoder to idle and returns the bytes discarded.
         The second drain takes the TIMED_OUT trailer of a command cut part way."""
         discarded = self.transport.drain()
-        self.transport.pause(self.command_timeout)
+        self.transport.pause(self.command_timeout * RESYNC_MARGIN)
         discarded += self.transport.drain()
         self.transport.log(f"petctl resync, {len(discarded)} bytes discarded")
         return discarded

@@ -67,10 +67,18 @@ class FakePort:
         return data
 
     def drain(self):
-        data = bytes(self.answers)
-        self.answers.clear()
-        self.drains.append(data)
-        return data
+        """Every answer byte, read until none came for read_wait."""
+        discarded = bytearray()
+        while True:
+            data = bytes(self.answers)
+            self.answers.clear()
+            self.events.append((self.clock, "read", data))
+            self._advance(self.read_wait)
+            if not data:
+                break
+            discarded += data
+        self.drains.append(bytes(discarded))
+        return bytes(discarded)
 
     def pause(self, seconds):
         self.pauses.append(seconds)

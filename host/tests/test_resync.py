@@ -143,7 +143,7 @@ def test_short_answer_resynchronizes_and_raises():
 # ---- command line --------------------------------------------------------------
 def test_command_timeout_option():
     assert cli.parser().parse_args(["--command-timeout", "0.5", "identity"]).command_timeout == 0.5
-    assert cli.parser().parse_args(["identity"]).command_timeout > BITSTREAM_TIMEOUT
+    assert cli.parser().parse_args(["identity"]).command_timeout == pytest.approx(BITSTREAM_TIMEOUT)
 
 
 def test_program_resynchronizes_at_open(monkeypatch, capsys, tmp_path):
