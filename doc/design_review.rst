@@ -506,8 +506,13 @@ except where the row says it is open.
      - A host program stopped inside a command leaves the bridge expecting
        the rest, and the host bridge is reset only at power-up, so the next
        command is taken as its data.
-     - Open.
-     - None; listed in the known issues.
+     - The host bridge ends a command whose bytes stop for COMMAND_TIMEOUT
+       host cycles with OE# low with a TIMED_OUT trailer (2^24 in the
+       bitstream), and ``petctl`` drains, waits beyond the time-out and
+       drains again when it starts and after an answer it cannot decode.
+     - Host unit time-out script (21 cuts at COMMAND_TIMEOUT = 256, one at
+       2^24); ``host_resync``; ``host_program`` with the resynchronization
+       at open; ``host/tests/test_resync.py``.
    * - 41
      - Medium
      - nextpnr-ecp5's static placer left one constrained capture A flop
@@ -519,3 +524,20 @@ except where the row says it is open.
      - CI step ``regions-selftest`` (cases ``planted_moved`` and
        ``planted_left``); seed 1 of 26b6589 placed and routed again
        (``runs/pnr_regions_fix.md``).
+   * - 42
+     - Low
+     - FLAGS and every counter are cleared by a core reset, so a PLL_CORE
+       unlock that resets core leaves no trace once the core runs again.
+     - CORE_RESET_COUNT at 0x0030 counts every core reset on the kept core
+       reset, so it survives the resets it counts.
+     - Supervisor unit case ``CORE_RESET_COUNT through core and sup
+       resets``; ``host_resync`` and the register-map scenarios read it.
+   * - 43
+     - Medium
+     - The mutation step ran the core unit testbench on an unchanged copy
+       under a 600 s limit, and a loaded CI machine ended it after 601 s,
+       so the step failed without a surviving fault.
+     - Unit checks have the 1,500 s limit of their own steps and take their
+       unchanged run from the result of that step.
+     - ``mutation-selftest`` cases ``run_step_pass``, ``run_step_fail``
+       and ``run_step_none``; ``make test`` at 09d704d.

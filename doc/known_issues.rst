@@ -428,7 +428,7 @@ compare raw counter values, trace words and written values
 while usb_clk is missing before it first runs.  A command cut part way is
 ended by the command time-out with TIMED_OUT, and the program resynchronizes
 when it starts and after an answer it cannot decode.  Its resynchronization
-takes about 0.32 s on the board and has been run in simulation only, where
+takes about 0.31 s on the board and has been run in simulation only, where
 its quiet time is 10 us instead of 10 ms.
 
 Board user guide
@@ -469,3 +469,18 @@ The repair moves only flops whose data enters on the slice's M input; any
 other escaped cell stops the run, so a seed can still fail on an escape of
 another kind.  A ``reg_port`` region was dropped for escapes of 2 to 12 of
 192 cells, which were not examined against the repair.
+
+Command time-out
+================
+
+The command time-out ends a command 2^24 host cycles (279.6 ms) after its
+last byte, counting only cycles with OE# low.  A byte that moves after the
+time-out is decoded as a command code, so a host that pauses that long
+inside a command loses it and gets BAD_COMMAND trailers for the rest.  The
+host unit testbench checks the trailer window with the bridge model never
+refusing a byte, so a refusal just as the trailer starts is not covered.
+It runs the time-out script with COMMAND_TIMEOUT = 256 in Icarus and one
+cut at the bitstream value in Verilator (about five minutes), and the
+top-level testbench builds the design with 8,192.  The saturation of
+CORE_RESET_COUNT at 2^32 - 1 and a clearing write in the cycle of an
+increment are not tested.

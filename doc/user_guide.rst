@@ -166,7 +166,7 @@ with status 1 at the first failure, with the reason on the standard error.
 Each line of the examples below is one command of the program.  It is run
 from the repository root as ``PYTHONPATH=host python3 -m petctl LINE``, so
 the file names are those of the repository.  Every start of the program
-resynchronizes the host port first (Section 5.4), which takes about 0.37 s.
+resynchronizes the host port first (Section 5.4), which takes about 0.31 s.
 A session is therefore best kept in a file with one command per line and
 ``#`` comments, and run on one connection with
 ``PYTHONPATH=host python3 -m petctl batch FILE``.
@@ -503,7 +503,7 @@ command time-out of the host bridge 2^24 host cycles (279.6 ms) after its
 last byte, with a trailer of status TIMED_OUT.  A read whose response was
 not read completely stays in the bridge until it is read.  ``petctl``
 therefore resynchronizes the port every time it starts: it reads and
-discards bytes until none come for 10 ms, waits 0.35 s without sending, and
+discards bytes until none come for 10 ms, waits 0.29 s without sending, and
 reads and discards again.  The next command is then decoded from its first
 byte, and the program prints the number of bytes of an earlier session that
 it discarded.  After a crash or an interrupt the program is simply started
@@ -514,5 +514,5 @@ registers it was writing are written again.
 The program also resynchronizes after an answer that it cannot decode
 (``ProtocolError`` or ``ShortRead``).  It then exits with status 1 and does
 not send the command again, because a write may have been done in part.
-The wait is 1.25 times ``--command-timeout SECONDS``, whose default is the
+The wait is 1.05 times ``--command-timeout SECONDS``, whose default is the
 command time-out of the bitstream.

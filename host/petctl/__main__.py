@@ -307,7 +307,7 @@ def parser():
                        help="named pipes of the testbench's USB bridge model")
     top.add_argument("--transcript", help="write every write command as a line of a testbench host script")
     top.add_argument("--command-timeout", type=seconds, default=COMMAND_TIMEOUT, metavar="SECONDS",
-                     help=f"command time-out of the bridge; the resynchronization waits 1.25 times it ({COMMAND_TIMEOUT:.4f} s)")
+                     help=f"command time-out of the bridge; the resynchronization waits 1.05 times it ({COMMAND_TIMEOUT:.4f} s)")
     add_commands(top.add_subparsers(dest="command", required=True))
     return top
 

@@ -10,9 +10,9 @@ from .transport import ShortRead
 TRACE_CHUNK = 256
 
 # command time-out of the bitstream, 2^24 host cycles; the resynchronization
-# waits a quarter longer to cover the bridge clock's tolerance
+# waits 5 % longer to cover the bridge clock's tolerance
 COMMAND_TIMEOUT = (1 << 24) / 60e6
-RESYNC_MARGIN   = 1.25
+RESYNC_MARGIN   = 1.05
 
 
 class CheckError(Exception):

@@ -235,7 +235,7 @@ def test_sim_transport_lines(tmp_path):
     transport.close()
     model.join(5)
     assert lines == ["send 5200000001", "receive 8", "wait 60", "report RECORDS_SENT 12",
-                     "send 570004000100000001", "receive 4", "drain 600", "wait 20971520", "drain 600",
+                     "send 570004000100000001", "receive 4", "drain 600", "wait 17616077", "drain 600",
                      "log petctl resync, 0 bytes discarded", "end"]
 
 

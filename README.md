@@ -152,15 +152,18 @@ the same number of `doc/known_issues.rst`.
     expected failure); offsets, a refit at m -/+ 1 and a three-sample peak
     sum were tried in the model and none meets it at every point; quality
     drifts from the residual by up to 125 at 3,695 counts.
-29. The host program's board transport has not been run on a board, and the
-    program does not resynchronize after a cut command.
+29. The host program's board transport has not been run on a board; its
+    resynchronization after a cut command ran in simulation only.
 30. The user guide's board figures are assumptions; a PLL_CORE unlock
-    leaves no sticky flag or count.
+    leaves no sticky flag, only a step of CORE_RESET_COUNT.
 31. For a frame-lane offset outside -1.54 to 2.63 ns the capture write phase
     moves by 2 UI; the eye sweep runs in `make full` only.
 32. The static placer can leave a constrained cell outside its region;
     `flow/regions_fix.py` moves an escaped M-input flop back in before
     routing (seed 1 of 26b6589), and any other escape stops the run.
+33. A byte that comes after the command time-out starts a new command; the
+    trailer window is checked without refusals, and CORE_RESET_COUNT's
+    saturation is not tested.
 
 ## Layout
 

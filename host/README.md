@@ -57,7 +57,7 @@ The host bridge ends a command whose bytes stop coming with a TIMED_OUT
 trailer after its command time-out, 2^24 host cycles (279.6 ms) in the
 bitstream (Specification, Host Port and Registers, Commands).  The program
 brings the command decoder to idle in three steps, `Device.resync()`: it
-reads and discards bytes until none come for the quiet time, waits 1.25
+reads and discards bytes until none come for the quiet time, waits 1.05
 times `--command-timeout` without sending, and reads and discards again.
 It does so when it opens the port, before the first command, and after an
 answer that fails a check of Section 5 with `ProtocolError` or `ShortRead`,
@@ -68,13 +68,13 @@ below.
 | Transport  | Quiet time | `--command-timeout` default | Value of the scenarios                  |
 |------------|-----------:|----------------------------:|-----------------------------------------|
 | board      | 10 ms      | 0.2796 s (2^24 cycles)      | -                                       |
-| simulation | 10 us      | 0.2796 s (2^24 cycles)      | 0.00015 s, above 8,192 host cycles      |
+| simulation | 10 us      | 0.2796 s (2^24 cycles)      | 0.000137 s, above 8,192 host cycles     |
 
 The simulation transport drains with `drain 600` lines until one is answered
 without bytes, because the bridge model has no USB latency.  The testbench
 builds the design with COMMAND_TIMEOUT = 8,192 host cycles (136.5 us), so a
-scenario that runs the program passes `--command-timeout 0.00015`; the
-default would let 21,000,000 host cycles pass in the simulation.  At the
+scenario that runs the program passes `--command-timeout 0.000137`; the
+default would let 17,600,000 host cycles pass in the simulation.  At the
 start the program prints the number of bytes it discarded when there were
 any, and the simulation log shows `petctl resync, N bytes discarded`.
 
