@@ -290,6 +290,14 @@ def write_timeouts(out, name, timeout, full):
     add("stall_tx %d" % (3 * timeout))
     add("read_burst 0003 %08x %08x" % (kept[3], kept[4]))
 
+    # The second command's last header byte waits in the bridge while the
+    # first response is held, so the count must hold while OE# is high.
+    add("log a read queued behind a read response held for several time-outs")
+    add("stall_tx %d 6" % (4 * timeout))
+    add("send 52 00 10 00 08 52 00 03 00 01")
+    add("receive " + " ".join("be ef 00 %02x" % a for a in range(0x10, 0x18)) + " a5 00 00 08 "
+        + hex_bytes(kept[3]) + " a5 00 00 01")
+
     add("log host reset while a cut write and a cut header are counted")
     add("send 57 00 0a 00 01 %s" % hex_bytes(value(), 2))
     add("wait_cycles %d" % (timeout // 2))
