@@ -73,7 +73,7 @@ clone of 500e7e4 (`runs/full_500e7e4.md`); run records are in `runs/`.
 | Four-state run | no unknown value on 148 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | release run of 500e7e4, and `make test` |
 | Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (57,198 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,183 link bits, none undefined (known issue 23) | release run of 500e7e4 |
 | Port monitor plants | 9 of 9 planted port faults caught in each simulator | release run of 500e7e4 |
-| Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; host bridge 226.24 MHz (80) at be8c553; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71), timebase 129.68 MHz (107) and supervisor 88.17 MHz (34) at 55763d3, their RTL unchanged since | `runs/ooc_timing.md` |
+| Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71) and timebase 129.68 MHz (107) at 55763d3, their RTL unchanged since; host bridge 207.56 MHz (80) and supervisor 77.72 MHz (34) at afda471 | `runs/ooc_timing.md`, `runs/host_timeout.md` |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (runs 8 and 9) |
 | Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions at the release seed in `doc/floorplan.rst` | `runs/floorplan_regions.md`, release run of 500e7e4 |
 | Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone with an empty HOME: 80 passed, 0 failed in 23.4 minutes and 316 CPU-minutes alone on the machine at 59d494b, and in 26.8 minutes at d4b91a5 beside the netlist simulation; 20.4 minutes at 9afc3c5 with the same RTL and test set |

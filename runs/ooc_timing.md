@@ -270,3 +270,18 @@ also given; host_bridge was run at be8c553.
 | host_bridge  | host  | 80         | be8c553 | 226.24   | 370          | 223   | 0      | 0      |
 
 Both units meet their targets.
+
+## Command time-out and CORE_RESET_COUNT
+
+host_bridge and the supervisor changed at 0983784 and were run again at
+afda471 with `flow/ooc.sh all build/ooc_s8 2 host_bridge supervisor`, seed
+1, on a machine shared with other runs (`runs/host_timeout.md`).
+
+| Unit        | Clock | Target MHz | Fmax MHz | TRELLIS_COMB | FF    |
+|-------------|-------|-----------:|---------:|-------------:|------:|
+| host_bridge | host  | 80         | 207.56   | 412          | 247   |
+| supervisor  | sup   | 34         | 77.72    | 3,503        | 2,068 |
+| supervisor  | core  | 71         | 174.52   |              |       |
+| supervisor  | sys   | 107        | 216.54   |              |       |
+
+Both meet their targets.
