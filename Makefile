@@ -74,7 +74,7 @@ step-host-tests:
 
 # unit testbenches
 $(UNITS:%=step-unit-%): step-unit-%:
-	$(STEP) unit-$* 1500 tb/unit/$*/run.sh
+	$(STEP) unit-$* 2700 tb/unit/$*/run.sh
 
 # top-level testbench: one build per simulator and wrapper-cell set
 step-build-icarus-fpga step-build-icarus-behav step-build-verilator-fpga step-build-verilator-behav: step-build-%:

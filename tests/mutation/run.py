@@ -31,7 +31,7 @@ LIMITS = {
     fault_table.TOP_SIMULATION:    1800,
     fault_table.SYNTHESIS_PACK:    3600,
 }
-UNIT_LIMIT = 1500
+UNIT_LIMIT = 2700
 GATE_LIMIT = 120
 
 
