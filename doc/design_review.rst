@@ -537,7 +537,7 @@ except where the row says it is open.
      - The mutation step ran the core unit testbench on an unchanged copy
        under a 600 s limit, and a loaded CI machine ended it after 601 s,
        so the step failed without a surviving fault.
-     - Unit checks have the 1,500 s limit of their own steps and take their
+     - Unit checks have the limit of their own steps (2,700 s) and take their
        unchanged run from the result of that step.
      - ``mutation-selftest`` cases ``run_step_pass``, ``run_step_fail``
        and ``run_step_none``; ``make test`` at 09d704d.
