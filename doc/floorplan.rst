@@ -10,7 +10,11 @@ and the register blocks between them.  Two region constraints hold the
 capture units beside their banks.  Every other cell is placed freely by
 nextpnr-ecp5.  The figures and the picture below come from seed 1, the
 committed seed, of the release run of 500e7e4 (``runs/full_500e7e4.md``),
-whose netlist is that of every commit from 26b6589 on.
+whose netlist is that of every commit from 26b6589 to 0b70f8a.  The
+netlist of release 1.1 (afda471), with the command time-out and
+CORE_RESET_COUNT, has 381 TRELLIS_COMB and 59 FF more.  It was placed on
+four seeds (``runs/full_afda471.md``), but this document was not redone for
+it.
 
 Device grid
 ===========

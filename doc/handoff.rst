@@ -4,8 +4,8 @@ PET Readout Chip Prototype: Hand-off Documents
 
 .. sectnum::
 
-The prototype is handed off as the repository at one commit, release 1.0
-at 500e7e4 (``doc/release_1.0.rst``), with the documents below.  The specification and the interface specification define
+The prototype is handed off as the repository at one commit, release 1.1
+at afda471 (``doc/release_1.1.rst``), with the documents below.  The specification and the interface specification define
 the design, the unit interfaces fix its internal ports, the pin and bank
 plan and the clock and reset plan place it on the LFE5U-85F-8BG381, the
 board user guide tells how to power, program and run the module, and the
@@ -20,8 +20,9 @@ The documents of the hand-off are listed below.
 =============================  ===========================  ==================================================
 Document                       File                         Content
 =============================  ===========================  ==================================================
-Release note                   ``doc/release_1.0.rst``      release commit, contents, release figures and
-                                                            open items
+Release note                   ``doc/release_1.1.rst``      release commit, changes since 1.0, release
+                                                            figures and open items; 1.0 in
+                                                            ``doc/release_1.0.rst``
 Specification                  ``doc/specification.rst``    behavior of every unit, clocks, rates and the
                                                             bit-exact model, with its Sections 1 to 13 in
                                                             ``doc/spec``
@@ -87,8 +88,12 @@ The records of the whole-design runs are listed below.
 ===========================  ==============================================================
 Record                       Run
 ===========================  ==============================================================
-``full_500e7e4.md``          release run: four seeds, timing, hold, crossings, regions,
-                             full-length scenarios, coverage and the netlist run
+``full_afda471.md``          release run of 1.1: four seeds, timing, hold, crossings,
+                             regions, full-length scenarios, coverage and the netlist run
+``full_500e7e4.md``          release run of 1.0
+``host_timeout.md``          command time-out, CORE_RESET_COUNT and the program's
+                             resynchronization
+``ci_pairing.md``            simulator and wrapper-cell pairs of the CI scenarios
 ``full_8930765.md``          ``make full`` of an earlier commit
 ``pnr_b993655.md``           utilization per unit against the estimates
 ``ooc_timing.md``            out-of-context Fmax of each unit

@@ -312,6 +312,16 @@ Verilator steps 5 to 96 % more, and the step times add up to 321 against
 277 minutes.  Only the region self-test changed between the two, so the
 machine ran slower, but why the Verilator steps slowed most was not traced.
 
+The CI run of 0b70f8a on record failed after 1,562 s, because the mutation
+step's core check on an unchanged copy ran past its 600 s limit while the
+``unit-core`` step took 670 s.  The mutation step now takes its unchanged
+unit runs from their own steps, and the unit limits are 2,700 s.  With the
+command time-out tests (the host unit's cut at 2^24 cycles and
+``host_resync`` in two pairs), ``make test`` has 82 steps.  It took 34.7
+minutes at 09d704d beside two other simulations, 66.9 minutes and 405
+CPU-minutes at afda471 beside a ``make full``, and 31.3 minutes and 364
+CPU-minutes at e3b9b57 beside the last hour of that ``make full``.
+
 Netlist run
 ===========
 

@@ -50,35 +50,38 @@ The documents below make up the hand-off; `doc/handoff.rst` is their index.
 
 ## Status
 
-Release 1.0 is commit 500e7e4 (`doc/release_1.0.rst`).  The table below
-says what is met and what is open, with the commit and run that each
-figure comes from.  The release rows come from one `make full` from a clean
-clone of 500e7e4 (`runs/full_500e7e4.md`); run records are in `runs/`.
+Release 1.1 is commit afda471 (`doc/release_1.1.rst`), which adds the host
+command time-out, the program's resynchronization and CORE_RESET_COUNT to
+release 1.0 at 500e7e4 (`doc/release_1.0.rst`).  The table below says what
+is met and what is open, with the commit and run that each figure comes
+from.  The release rows come from one `make full` from a clean clone of
+afda471 (`runs/full_afda471.md`); run records are in `runs/`.
 
 | Item | Result | Source |
 |------|--------|--------|
-| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF and the capture regions on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met, no hold violation, every edge clock cell on its LPF site, every constrained cell in its region (one capture A flop moved in by the region repair on seed 1), a bitstream from each | release run of 500e7e4 |
-| Core clock, 53.33 MHz | 75.18, 80.17, 85.56 and 85.84 MHz on seeds 1 to 4 | release run of 500e7e4 |
-| Capture clocks, 120 MHz | cap_l 154.39, 161.79, 160.26 and 148.39 MHz, cap_r 139.92, 132.07, 133.53 and 138.52 MHz | release run of 500e7e4 |
-| sys 80, link 120, host 60, sup 25 MHz | lowest of the four seeds: sys 95.27, link 170.24, host 159.90, sup 85.08 MHz | release run of 500e7e4 |
-| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | release run of 500e7e4 |
-| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | release run of 500e7e4 |
-| Utilization | 36,396 TRELLIS_COMB, 28,523 FF, 127 DP16KD, 68 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in the run record | release run of 500e7e4 |
-| Repeatability | the netlist equals that of 26b6589 and every routed JSON that of an earlier run of the same netlist and seed, byte for byte; the seed-4 figures of 6c81bdc cannot be rebuilt | release run of 500e7e4, `runs/synth_repeat.md` |
-| Full-length runs | all 11 `full_*` scenarios pass in Icarus (FPGA set) and Verilator (behavioral set); `full_link_hold` holds the link for 3,200 us twice and counts every lost marker | release run of 500e7e4 |
-| Rated load | 106 segments of 2,048 samples, 252,570 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 16 of 48, engines 80.7 % busy, link payload 173.7 Mb/s against 171; with half the channels on each layer 259,388 events/s/channel and 178.5 Mb/s | `full_rated`, `full_rated_layers` in both simulators, release run of 500e7e4 |
-| USB FIFO rate | one byte per host cycle to the FPGA, one per two cycles from it (30 MB/s); whole trace read 0.234 / 0.073 bytes per cycle from / to the FPGA and register bursts 0.27, set by the register handshake, with 10 % random refusals of 1 to 4 edges | `full_usb_rate` in the release run of 500e7e4; `runs/usb_rate.md` |
-| Capture training over the eye | locks at all 168 clock-to-data offsets over 4.175 ns in 25 ps steps on both sides, both eyes used | release run of 500e7e4 (step `full-capture-eye`); `runs/capture_eye.md` |
-| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 98.1 % (3,069 of 3,129 lines) over all 24 non-`full_*` scenarios in Verilator and the host unit testbench, every one passing; limit 90 % | release run of 500e7e4 |
-| Four-state run | no unknown value on 148 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | release run of 500e7e4, and `make test` |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (57,198 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,183 link bits, none undefined (known issue 23) | release run of 500e7e4 |
-| Port monitor plants | 9 of 9 planted port faults caught in each simulator | release run of 500e7e4 |
+| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF and the capture regions on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met, no hold violation, every edge clock cell on its LPF site, every constrained cell in its region (none moved by the region repair), a bitstream from each | release run of afda471 |
+| Core clock, 53.33 MHz | 78.34, 77.85, 76.87 and 88.57 MHz on seeds 1 to 4 | release run of afda471 |
+| Capture clocks, 120 MHz | cap_l 138.83, 148.37, 144.59 and 151.91 MHz, cap_r 139.66, 142.55, 150.63 and 138.50 MHz | release run of afda471 |
+| sys 80, link 120, host 60, sup 25 MHz | lowest of the four seeds: sys 98.42, link 180.67, host 149.10, sup 87.59 MHz | release run of afda471 |
+| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | release run of afda471 |
+| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | release run of afda471 |
+| Utilization | 36,777 TRELLIS_COMB, 28,582 FF, 127 DP16KD, 68 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in the run record | release run of afda471 |
+| Repeatability | the netlist of afda471 (digest aa6165a4...) equals that of the CI synthesis of e3b9b57, with the same RTL, from another clean clone; in release 1.0 every routed JSON equalled that of an earlier run of the same netlist and seed, byte for byte; the seed-4 figures of 6c81bdc cannot be rebuilt | release run of afda471, `.ci/run` of e3b9b57, `runs/synth_repeat.md` |
+| Full-length runs | all 11 `full_*` scenarios pass in Icarus (FPGA set) and Verilator (behavioral set); `full_link_hold` holds the link for 3,200 us twice and counts every lost marker | release run of afda471 |
+| Rated load | 106 segments of 2,048 samples, 252,570 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 16 of 48, engines 80.7 % busy, link payload 173.7 Mb/s against 171; with half the channels on each layer 259,388 events/s/channel and 178.5 Mb/s | `full_rated`, `full_rated_layers` in both simulators, release run of afda471 |
+| USB FIFO rate | one byte per host cycle to the FPGA, one per two cycles from it (30 MB/s); whole trace read 0.234 / 0.073 bytes per cycle from / to the FPGA and register bursts 0.27, set by the register handshake, with 10 % random refusals of 1 to 4 edges | `full_usb_rate` in the release run of afda471; `runs/usb_rate.md` |
+| Capture training over the eye | locks at all 168 clock-to-data offsets over 4.175 ns in 25 ps steps on both sides, both eyes used | release run of afda471 (step `full-capture-eye`); `runs/capture_eye.md` |
+| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 98.1 % (3,098 of 3,158 lines) over all 25 non-`full_*` scenarios in Verilator and the host unit testbench, every one passing; limit 90 % | release run of afda471 |
+| Four-state run | no unknown value on 149 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | release run of afda471, and `make test` |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (56,905 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,183 link bits, none undefined (known issue 23) | release run of afda471 |
+| Port monitor plants | 9 of 9 planted port faults caught in each simulator | release run of afda471 |
 | Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71) and timebase 129.68 MHz (107) at 55763d3, their RTL unchanged since; host bridge 207.56 MHz (80) and supervisor 77.72 MHz (34) at afda471 | `runs/ooc_timing.md`, `runs/host_timeout.md` |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (runs 8 and 9) |
-| Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions at the release seed in `doc/floorplan.rst` | `runs/floorplan_regions.md`, release run of 500e7e4 |
+| Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions at seed 1 of release 1.0 in `doc/floorplan.rst`, not redone for 1.1 | `runs/floorplan_regions.md`, release run of 500e7e4 |
 | Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone with an empty HOME: 80 passed, 0 failed in 23.4 minutes and 316 CPU-minutes alone on the machine at 59d494b, and in 26.8 minutes at d4b91a5 beside the netlist simulation; 20.4 minutes at 9afc3c5 with the same RTL and test set |
 | Two crystal layers | LAYER_OFFSET, quality from c >> 9, slots 0 and 1 blank from power-up only; `layers_reset`, `layers_reload` and `layers_two` match the model in both simulators; supported peaking times 3.5 to 5.5 samples; at 1,000 counts and 3 counts of noise 0.173 ns RMS for layer B (layer A 0.129 ns); a wrong LAYER_SELECT costs about 7 ns; layer B puts 576 of 16,384 pulses on phases 0 and 63 against 464 for the reference (not met, known issue 28) | `runs/two_layers_top.md`, `runs/model_two_layers.md`, `runs/model_layer_b_edges.md` |
-| Host program | `petctl` (`host/`) passes `host_program` in both simulators (library, commit, counters, trace dump checked against the model and the link receiver); 61 unit tests with planted bad answers; the board transport has not been run | commit cd80661, `runs/host_program.md` |
+| Host program | `petctl` (`host/`) passes `host_program` in both simulators (library, commit, counters, trace dump checked against the model and the link receiver) after its resynchronization at open; 73 unit tests with planted bad answers and cut commands; the board transport has not been run | commits cd80661 and afda471, `runs/host_program.md`, `runs/host_timeout.md` |
+| Command time-out and CORE_RESET_COUNT | TIMED_OUT trailers 260 edges after the last byte (window 256 to 264) for 21 cuts at COMMAND_TIMEOUT = 256, and 16,777,220 for one cut at 2^24; a read queued behind a held response is not timed out; `host_resync` matches the model in both CI pairs; CORE_RESET_COUNT through core and sup resets; host bridge 207.56 MHz (80) out of context | `runs/host_timeout.md`, `make test` |
 | Handshake bus at a destination reset | every arrival edge from 6 before to 4 after a reset of 2, 3, 5 or 17 edges, 8 runs; three planted bus faults caught; every replayed segment length decided in the register-map scenarios | commit 21ca451, `runs/reset_drops.md` |
 | Time resolution (model only) | 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise; 0.129 ns RMS at 1,000 counts with 3 counts of noise | `runs/model_time_resolution.md` |
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
