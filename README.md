@@ -18,7 +18,7 @@ The targets below build and check the design; build products go to
 
 | Command                    | Result                                                          |
 |----------------------------|-----------------------------------------------------------------|
-| `make test`                | the CI test set (section Test), 20 to 24 minutes on 15 cores    |
+| `make test`                | the CI test set (section Test), 19 to 24 minutes on 15 cores    |
 | `make pnr`                 | synthesis, place and route on seed 1 and the bitstream          |
 |                            | `build/top/pnr/pet_proto_top.bit`                               |
 | `make full`                | the release run: four seeds, full-length scenarios, coverage,   |
@@ -36,7 +36,8 @@ The documents below make up the hand-off; `doc/handoff.rst` is their index.
 
 | Document                     | Contents                                                   |
 |------------------------------|------------------------------------------------------------|
-| `doc/release_1.0.rst`        | release commit, its contents and release figures           |
+| `doc/release_1.1.rst`        | release commit, changes since 1.0 and release figures      |
+| `doc/release_1.0.rst`        | release 1.0, its contents and release figures              |
 | `doc/specification.rst`      | function, formats and rules of every unit, bit-exact model |
 | `doc/interface.rst`          | ports, register map and the outcome where accesses meet    |
 | `doc/units.rst`              | unit ports and register bus slaves                         |
@@ -78,7 +79,7 @@ afda471 (`runs/full_afda471.md`); run records are in `runs/`.
 | Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71) and timebase 129.68 MHz (107) at 55763d3, their RTL unchanged since; host bridge 207.56 MHz (80) and supervisor 77.72 MHz (34) at afda471 | `runs/ooc_timing.md`, `runs/host_timeout.md` |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (runs 8 and 9) |
 | Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions at seed 1 of release 1.0 in `doc/floorplan.rst`, not redone for 1.1 | `runs/floorplan_regions.md`, release run of 500e7e4 |
-| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone with an empty HOME: 80 passed, 0 failed in 23.4 minutes and 316 CPU-minutes alone on the machine at 59d494b, and in 26.8 minutes at d4b91a5 beside the netlist simulation; 20.4 minutes at 9afc3c5 with the same RTL and test set |
+| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone with an empty HOME: 82 passed, 0 failed in 19.4 minutes and 271 CPU-minutes alone on the machine at 9dba6a1; 31.3 to 66.9 minutes at afda471 and e3b9b57 beside `make full` |
 | Two crystal layers | LAYER_OFFSET, quality from c >> 9, slots 0 and 1 blank from power-up only; `layers_reset`, `layers_reload` and `layers_two` match the model in both simulators; supported peaking times 3.5 to 5.5 samples; at 1,000 counts and 3 counts of noise 0.173 ns RMS for layer B (layer A 0.129 ns); a wrong LAYER_SELECT costs about 7 ns; layer B puts 576 of 16,384 pulses on phases 0 and 63 against 464 for the reference (not met, known issue 28) | `runs/two_layers_top.md`, `runs/model_two_layers.md`, `runs/model_layer_b_edges.md` |
 | Host program | `petctl` (`host/`) passes `host_program` in both simulators (library, commit, counters, trace dump checked against the model and the link receiver) after its resynchronization at open; 73 unit tests with planted bad answers and cut commands; the board transport has not been run | commits cd80661 and afda471, `runs/host_program.md`, `runs/host_timeout.md` |
 | Command time-out and CORE_RESET_COUNT | TIMED_OUT trailers 260 edges after the last byte (window 256 to 264) for 21 cuts at COMMAND_TIMEOUT = 256, and 16,777,220 for one cut at 2^24; a read queued behind a held response is not timed out; `host_resync` matches the model in both CI pairs; CORE_RESET_COUNT through core and sup resets; host bridge 207.56 MHz (80) out of context | `runs/host_timeout.md`, `make test` |
@@ -138,9 +139,9 @@ the same number of `doc/known_issues.rst`.
 20. Markers are lost, and counted, only in `full_link_hold`.
 21. A link reset can abort a frame before its /S/ reaches the pins; the
     checker passes over such records only within RECORDS_ABORTED.
-22. `make test` took 23.4 minutes alone on the machine at 59d494b, above
-    the twenty aimed at; 20.4 at 9afc3c5 with the same RTL and nearly the
-    same tests, its Verilator steps slower by up to 96 % (not traced).
+22. `make test` took 19.4 minutes alone on the machine at 9dba6a1, but
+    23.4 at 59d494b with fewer steps, and its run time follows the
+    machine's speed, so a slow machine takes it above the twenty aimed at.
 23. The netlist run has no pad delays and checks neither capture stamps nor
     resets, and it runs outside CI (about two hours).
 24. Register-map scenarios decide every segment length, but a segment cut
