@@ -497,4 +497,7 @@ It runs the time-out script with COMMAND_TIMEOUT = 256 in Icarus and one
 cut at the bitstream value in Verilator (about five minutes), and the
 top-level testbench builds the design with 8,192.  The saturation of
 CORE_RESET_COUNT at 2^32 - 1 and a clearing write in the cycle of an
-increment are not tested.
+increment are not tested.  ``host_program`` arms its first sync pulse
+after the program's resynchronization at open, and a wait of 187.5 us put
+the arm after the pulse, so the scenario has between 6 and 44 us of margin
+(``runs/host_timeout.md``).
