@@ -323,8 +323,9 @@ CPU-minutes at afda471 beside a ``make full``, and 31.3 minutes and 364
 CPU-minutes at e3b9b57 beside the last hour of that ``make full``.
 Alone on the machine it took 19.4 minutes and 271 CPU-minutes at 9dba6a1,
 with ``unit-core`` at 416 s and the longest step, ``icarus-behav-losses``,
-at 576 s.  The machine's speed varies from run to run, so the twenty minutes
-are met on a fast run only.
+at 576 s, and 23.4 minutes and 319 CPU-minutes at b29c8c7, whose changes
+from 9dba6a1 are in the README and this list only.  The machine's speed
+varies from run to run, so the twenty minutes are met on a fast run only.
 
 Netlist run
 ===========
