@@ -186,12 +186,24 @@ USB FIFO
 --------
 
 Every synchronous pin of the USB FIFO is registered in its IOLOGIC:
-usb_data in, out and its drive enable, RXF#, TXE#, RD#, WR# and OE#
-(``usb_io``).  The input registers take RXF#, TXE# and data through the
-zero-hold input delay (DELAYG, ``SCLK_ZEROHOLD``, 59 taps).  Placement cannot
-change the pin timing, so the budget below rests on data sheet figures
-alone.  ``flow/io_cells_check.py`` confirms after packing that every one of
-these registers sits in the IOLOGIC of its pin.
+usb_data in, out and its drive enable, RXF#, RD#, WR# and OE# (``usb_io``).
+The input registers take RXF# and data through the zero-hold input delay
+(DELAYG, ``SCLK_ZEROHOLD``, 59 taps).  Placement cannot change the timing of
+these pins, so their budget below rests on data sheet figures alone.
+``flow/io_cells_check.py`` confirms after packing that every one of these
+registers sits in the IOLOGIC of its pin.
+
+TXE# is the exception.  It leaves its IOLOGIC without a register, through a
+fixed input delay (DELAYG, ``USER_DEFINED``, 120 taps), and passes exactly
+one LUT into the D inputs of the WR# output register and the eight data
+output registers, so the flag of an edge chooses the byte loaded at that
+edge (Transfer rate, below).  The fabric takes its registered copy of TXE#
+in a flip-flop on the same delayed net.  nextpnr-ecp5 0.11.1 packs an input
+register into the IOLOGIC only as the single load of its pad or input delay,
+and a pad that feeds its input delay may feed nothing else, so the copy
+cannot stay in the IOLOGIC (run record TXE# Path, Arrangement).  This path depends on
+placement and routing and is checked on every routed seed (TXE# path,
+below).
 
 The figures used are listed below.  The bridge figures are those of the
 FT232H data sheet (FT245 Synchronous FIFO Interface Mode, signal timing
@@ -236,9 +248,9 @@ The data sheet gives no minimum t_CO, so the output hold slack is bounded by
 the two traces alone.  The drive enable changes only with a full idle cycle
 on each side of a bus turn (specification Section 8.1), so its turn-on and
 turn-off times have a period of margin.  The input hold slack of 0.20 ns is
-the smallest figure of the budget and requires the zero-hold delay.  Without
-the IOLOGIC output register, fabric routing would add to t_CO and take the
-output setup slack below zero.
+the smallest figure of this budget and requires the zero-hold delay.
+Without the IOLOGIC output register, fabric routing would add to t_CO and
+take the output setup slack below zero.
 
 The ``usb_corner`` scenario runs the bridge model at this corner.  Flags and
 data are unknown from 0.2 ns (1.2 - 1.0) to 7.95 ns (8.15 - 0.2) after the
@@ -246,68 +258,142 @@ model's clock edge, which the testbench applies at the FPGA clock pin
 without a trace.  The model also requires RD#, WR#, OE# and written data to
 be stable 8.0 ns before its edge.  The simulation models of the I/O cells
 carry their own assumed delays, not the silicon's, so the scenario checks the
-protocol across the window, not the silicon timing.
+protocol across the window, not the silicon timing.  The model of the TXE#
+delay gives 3.4 ns, so TXE# settles at the output registers 4.8 ns before
+the next edge even at the end of the window.
+
+TXE# path
+~~~~~~~~~
+
+TXE# of edge m is launched by the bridge after edge m-1.  It must reach the
+nine output registers and the flip-flop copy before the setup time of edge
+m, and its next change, launched after edge m, must come after the hold
+time of edge m.  The path is the bridge's clock-to-out,
+the board trace, the input delay, and the routed delay R from the delay cell
+to the register, which is the route to the LUT, the LUT and the route to the
+register (the route alone for the copy).  The clock reaches each register
+after the board trace and the insertion delay C of usb_clk from its pin
+(B11, PCLKT0_0, no PLL).  The figures beyond those above are listed below.
+
+==========================================  ===========  ====================
+Figure                                      Symbol       Value
+==========================================  ===========  ====================
+Input delay tap (DELAYG)                    t_tap        25 ps [A]
+Input delay, 120 taps                       t_del        3.00 ns
+Clock tree beyond the nextpnr model         t_tree       1.68 to 2.40 ns [A]
+Min/max ratio of delays given as one value  -            0.70 [A]
+LUT4, any input to F                        t_LUT        0.153 to 0.180 ns
+IOLOGIC output register setup and hold      t_SU,O,      0.10, 0 ns [A]
+                                            t_H,O
+Flip-flop setup and hold                    t_SU,F,      0, 0.232 ns [A]
+                                            t_H,F
+==========================================  ===========  ====================
+
+nextpnr-ecp5 gives a minimum and a maximum delay for every routing pip, so
+R and the routed part of C come from the routed design as a range.  It routes
+usb_clk from its DCC to the branch wires of the primary clock without any
+delay, so the routed C (0.35 to 0.38 ns) leaves the clock tree out.  The
+input register hold time without delay, t_H = 2.7 ns, is the clock insertion
+at an IOLOGIC less the data path from the pad into it.  nextpnr routes
+0.30 ns of that difference (0.35 ns of clock, 0.05 ns from pad to IOLOGIC),
+so t_tree is 2.40 ns at most, and 0.70 of it, 1.68 ns, at least.  The input
+buffers of usb_clk and TXE# are not in the nextpnr model either.  For hold,
+t_tree takes up their difference, and the setup slack leaves several
+nanoseconds for the TXE# buffer.  The cell
+figures are those of nextpnr-ecp5 for speed grade 8, which its Python
+interface does not give, so the check holds them as constants.  The data
+sheet gives no setup and hold for a register fed from the fabric, so the
+nextpnr figures stand in for it.  nextpnr leaves DEL_VALUE out of its
+timing, and the check adds 25 ps per tap.
+
+The slacks of each path are derived as listed below.
+
+============  ============================================================
+Quantity      Derivation
+============  ============================================================
+Setup slack   T + t_b,min + C_min - t_SU - t_co,max - t_b,max - t_del - R_max
+Hold slack    t_co,min + t_b,min + t_del + R_min - t_b,max - C_max - t_H
+============  ============================================================
+
+The input delay is sized for hold with no routed delay at all.  With
+R_min = 0, C_max = 2.40 + 0.38 ns and the flip-flop's hold time, hold needs
+t_del of at least 1.0 + 2.78 + 0.232 - 1.0 - 0.2 = 2.82 ns, that is 113 taps.
+120 taps (3.00 ns) leave 0.18 ns more, so no placement can break hold, and
+the setup slack is then 7.65 ns less R_max.  DEL_VALUE has a range of 0 to
+127 taps.
+
+``flow/txe_check.py`` runs in the nextpnr run that routes each seed
+(``--post-route``).  It finds the TXE# net at the fabric output of the TXE#
+IOLOGIC, requires that every load is one of the nine LUTs or the flip-flop
+copy, that each LUT has TXE# on an input and drives the D input of one of the
+nine output registers, and that each of the nine is reached.  It then sums
+the pips of each route, computes both slacks and writes ``txe_check.txt`` to
+the seed's folder.  A negative slack, a missing path or delay or an
+unparsed DEL_VALUE fails the run.  The figures of its test design (USB pins
+with a byte source and sink, ``tests/cases/txe_check``) are listed below.
+
+=====================  ====  =================  ================  ====================
+Run                    Seed  Worst setup slack  Worst hold slack  Worst hold, LUT path
+=====================  ====  =================  ================  ====================
+txe_check self-test    1     4.81 ns            1.08 ns (copy)    1.89 ns
+txe_check test design  2     5.23 ns            1.04 ns (copy)    1.85 ns
+txe_check test design  3     5.26 ns            1.13 ns (copy)    1.99 ns
+=====================  ====  =================  ================  ====================
+
+``flow/txe_check_selftest.sh`` routes the test design three times: as it
+is, which must pass, with the nine LUTs placed in the far corner of the
+device, which must fail setup (-8.3 to -7.6 ns), and with DEL_VALUE 0, which
+must fail hold (-2.1 to -0.5 ns).
 
 Transfer rate
 ~~~~~~~~~~~~~
 
-Edges of CLKOUT are numbered k.  The input registers take RXF#, TXE# and
-data at edge k, and the host bridge sees them in the cycle after it, called
-cycle k.  What the host bridge sets in cycle k is loaded into the output
-registers at edge k+1 and sampled by the bridge at edge k+2.  The strobe for
-edge k+2 is therefore set while the flag of edge k+1 is still unknown, so
-one strobe at a time can be on its way with an unknown outcome.  The host
-bridge pairs each strobe with the flag of its own edge and counts a byte
-only where both were low.
+Edges of usb_clk at the output registers are numbered m.  The bridge takes a
+byte at edge m when WR# and TXE# are both low at that edge.  WR# and the data
+it samples at edge m were loaded into the output registers at edge m-1, and
+TXE# of edge m is the level the bridge drives after edge m-1.  That level
+reaches the nine output registers before edge m (TXE# path, above), so what
+they load at edge m follows from the flag of the same edge, as listed below.
 
-In the receive direction the bridge chooses the byte, and it presents the
-next byte only after one has moved.  A refused RD# therefore loses or
-reorders nothing, and RD# may stay low at every edge.  RD# is set for edge
-k+2 only when the four-byte receive buffer has room for that byte and for the
-byte of edge k+1.  Bytes reach the FPGA at one per cycle (60 MB/s) for as
-long as the command decoder takes them.
+================  =========  ==========  ==============================================
+WR# at the pin    TXE# at m  Byte moved  Loaded at edge m
+================  =========  ==========  ==============================================
+low, byte n       low        n           next byte not moved, WR# low, or WR# high if
+                                         none
+low, byte n       high       none        byte n again, WR# low
+high              any        none        next byte not moved, WR# low, or WR# high if
+                                         none
+================  =========  ==========  ==============================================
 
-In the transmit direction the FPGA chooses the byte, and two strobes on
-adjacent edges are unsafe.  With byte n at edge k+1 and byte n+1 at edge k+2,
-TXE# high at k+1 and low at k+2 delivers n+1 before n.  With byte n at both
-edges, TXE# low at both delivers n twice.  WR# is therefore set for edge k+2
-only when edge k+1 has no strobe.  The byte is then the oldest one that has
-not moved, which is known in cycle k because the last strobe was at edge k
-or earlier.  The outcomes of a strobe with byte n at edge k are listed below.
-
-=========  ===========  ==========  ==============================
-TXE# at k  TXE# at k+1  Byte moved  Next strobe
-=========  ===========  ==========  ==============================
-low        any          n at k      edge k+2 with byte n+1
-high       any          none        edge k+2 with byte n again
-=========  ===========  ==========  ==============================
-
-Edge k+1 carries no strobe, so its flag moves nothing.  A byte that is
-refused is offered at every second edge until it moves, and no later byte is
-offered before that, so every byte moves exactly once and in order.  The
-stream below shows a refusal of two edges and one that comes and goes over
-the next two strobes.
+A refused byte therefore stays at the pin until it moves, and a byte is
+replaced only at the edge at which it moved, so every byte moves exactly
+once and in order for any pattern of TXE#, and WR# may stay low at every
+edge.  The stream below shows single-edge refusals and one of two edges.
 
 =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
 Edge   0    1    2    3    4    5    6    7    8
 =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
-WR#    0    1    0    1    0    1    0    1    0
-Data   a    a    b    b    b    b    b    b    c
-TXE#   0    1    1    0    1    0    0    1    0
-Moved  a    -    -    -    -    -    b    -    c
+WR#    0    0    0    0    0    0    0    0    0
+Data   a    b    b    c    c    c    d    e    e
+TXE#   0    1    0    1    1    0    0    1    0
+Moved  a    -    b    -    -    c    d    -    e
 =====  ===  ===  ===  ===  ===  ===  ===  ===  ===
 
-The FPGA thus sends at most one byte every two cycles (30 MB/s).  One byte
-per cycle would need the flag of edge k+1 in cycle k, that is TXE# taken
-from its pin through the fabric into the WR# and data output registers
-within 8.7 ns of its latest arrival (16.67 + 0.2 - 8.15 ns).  That path has
-no figure in the data sheet tables above and is not timed by nextpnr, so
-TXE# stays registered.  Strobes on every edge would also be safe if TXE#
-stayed high for at least two edges once it rose.  A refused byte would then
-be offered again after the strobe behind it, and a strobe would follow
-another only after a low TXE#.  No minimum high time of TXE# is among the
-bridge figures above [A], so a refusal of a single edge must be taken as
-possible.
+Both values a register may load, the one for TXE# low and the one for TXE#
+high, are set up in the fabric from registers during the cycle before the
+edge, and only the final choice between them depends on TXE#.  The fabric
+learns the outcome of edge m one cycle later, from its registered copy of
+TXE#, and updates the transmit buffer then (``usb_port``).  The FPGA thus
+sends one byte at every edge at which TXE# is low (60 MB/s) for as long as
+the transmit buffer holds bytes.
+
+In the receive direction the bridge chooses the byte, and it presents the
+next byte only after one has moved.  A refused RD# therefore loses or
+reorders nothing, and RD# may stay low at every edge.  The input registers
+take RXF# and data at edge m, and the port sees them in the cycle after it.
+RD# is set for edge m+2 only when the four-byte receive buffer has room for
+that byte and for the byte of edge m+1.  Bytes reach the FPGA at one per
+cycle (60 MB/s) for as long as the command decoder takes them.
 
 The pins limit only the bytes that wait for no register access: command
 headers, trailers, and the zero words of a read after its failing word.  A

@@ -34,9 +34,10 @@ if [[ -n $PNR_REGIONS ]]; then
 fi
 sha256sum "$json" "$lpf" ${PNR_REGIONS:+"$PNR_REGIONS"} > "$outdir/inputs.sha256"
 
-nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+TXE_CHECK_OUT=$outdir nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$json" --lpf "$lpf" \
     --placer static --seed "$seed" "${regions[@]}" \
+    --post-route flow/txe_check.py \
     --placed-svg "$outdir/placed.svg" \
     --textcfg "$outdir/pet_proto_top.config" \
     --write "$outdir/routed.json" \

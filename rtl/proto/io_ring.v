@@ -84,6 +84,7 @@ module io_ring #(
     input  wire         usb_data_oe,
     output wire         usb_rxf_n_in,
     output wire         usb_txe_n_in,
+    output wire         usb_txe_n_now,
     input  wire         usb_rd_n_out,
     input  wire         usb_wr_n_out,
     input  wire         usb_oe_n_out,
@@ -374,6 +375,7 @@ module io_ring #(
         .data_oe   (usb_data_oe),
         .rxf_n_in  (usb_rxf_n_in),
         .txe_n_in  (usb_txe_n_in),
+        .txe_n_now (usb_txe_n_now),
         .rd_n_out  (usb_rd_n_out),
         .wr_n_out  (usb_wr_n_out),
         .oe_n_out  (usb_oe_n_out)

@@ -1,7 +1,9 @@
 // ============================================================================
 // usb_io.v : USB FIFO pins registered in their I/O cells
 // ============================================================================
-module usb_io (
+module usb_io #(
+    parameter TXE_DELAY = 120
+) (
     input  wire       clk,
 
     // ---- board pins --------------------------------------------------------
@@ -18,16 +20,17 @@ module usb_io (
     input  wire       data_oe,
     output wire       rxf_n_in,
     output wire       txe_n_in,
+    output wire       txe_n_now,
     input  wire       rd_n_out,
     input  wire       wr_n_out,
     input  wire       oe_n_out
 );
 
-    // Every register below must be packed into the IOLOGIC of its pin, so
-    // all of them share one clock and a constant enable.  They have no
-    // reset: the host bridge's own reset reaches them at the next edge, so
-    // a pin never changes between edges, and the configuration leaves the
-    // strobes and the drive enable inactive.
+    // Every register below except the TXE# copy must be packed into the
+    // IOLOGIC of its pin, so all of them share one clock and a constant
+    // enable.  They have no reset: the host bridge's own reset reaches them
+    // at the next edge, so a pin never changes between edges, and the
+    // configuration leaves the strobes and the drive enable inactive.
 
     // ---- data bus ----------------------------------------------------------
     // The zero-hold input delay moves the input register's hold window
@@ -54,10 +57,23 @@ module usb_io (
     IB u_txe_ib (.I(usb_txe_n), .O(txe_pad));
 
     DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_rxf_delay (.A(rxf_pad), .Z(rxf_delayed));
-    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_txe_delay (.A(txe_pad), .Z(txe_delayed));
 
     IFS1P3BX u_rxf_reg (.D(rxf_delayed), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(rxf_n_in));
-    IFS1P3BX u_txe_reg (.D(txe_delayed), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(txe_n_in));
+
+    // TXE# feeds the WR# and data output registers through one LUT, so it
+    // leaves its IOLOGIC unregistered through the fixed delay, which holds
+    // it past the latest clock edge at those registers.  nextpnr-ecp5 packs
+    // an input register only as the single load of its pad or delay, so the
+    // registered copy is a fabric flip-flop on the same delayed net.
+    DELAYG #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(TXE_DELAY)) u_txe_delay (.A(txe_pad), .Z(txe_delayed));
+
+    reg txe_registered;
+
+    always @(posedge clk)
+        txe_registered <= txe_delayed;
+
+    assign txe_n_now = txe_delayed;
+    assign txe_n_in  = txe_registered;
 
     // ---- strobes -----------------------------------------------------------
     wire rd_q, wr_q, oe_q;

@@ -3,9 +3,11 @@
 // ============================================================================
 // The delay is BASE plus the tap count times STEP, the assumed typical step
 // of DELAYF.  USER_DEFINED takes DEL_VALUE taps; the named modes take the
-// tap counts that nextpnr-ecp5 writes for them.  Not modelled: process and
-// temperature spread, unknown values on A, which pass as 1 after a rising
-// and 0 after a falling edge.
+// tap counts that nextpnr-ecp5 writes for them.  The 120 taps of TXE# give
+// 3.4 ns, which keeps TXE# settled 4.8 ns before the next edge at the
+// bridge's latest clock-to-out.  Not modelled: process and temperature
+// spread, unknown values on A, which pass as 1 after a rising and 0 after a
+// falling edge.
 `timescale 1ns / 1ps
 module DELAYG #(
     parameter DEL_MODE  = "USER_DEFINED",
