@@ -60,7 +60,8 @@ simulate() {
     mkdir -p "$unit"
     verilator --binary --timing -O1 --coverage-line -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
         --top-module tb_host -Mdir "$unit/obj" tb/unit/host/tb_host.v tb/usb_host_model.v rtl/proto/usb_io.v \
-        rtl/proto/host_bridge.v rtl/chip/reg_port.v rtl/common/cdc_sync2.v sim/ecp5/BB.v sim/ecp5/IB.v \
+        rtl/proto/host_bridge.v rtl/proto/usb_port.v rtl/chip/reg_port.v rtl/common/cdc_gray_fifo.v \
+        rtl/common/cdc_sync2.v sim/ecp5/BB.v sim/ecp5/IB.v \
         sim/ecp5/OB.v sim/ecp5/DELAYG.v sim/ecp5/IFS1P3BX.v sim/ecp5/IFS1P3DX.v sim/ecp5/OFS1P3BX.v \
         sim/ecp5/OFS1P3DX.v > "$unit/build.log" 2>&1 \
         || { tail -n 20 "$unit/build.log"; echo "coverage: host unit build failed"; return 1; }

@@ -18,6 +18,7 @@ rtl/proto/speed_bridge.v
 rtl/proto/bridge_recorder.v
 rtl/proto/bridge_replayer.v
 rtl/proto/bridge_registers.v
+rtl/proto/usb_port.v
 rtl/proto/host_bridge.v
 
 # FPGA top

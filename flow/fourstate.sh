@@ -62,16 +62,17 @@ fourstate() {
 # ============================================================================
 # self-test
 # ============================================================================
-# The copy of the RTL loses every clear of reg_port's answer level, so that
-# flop stays X until the first answer.  The run must name it and fail.
+# The copy of the RTL loses every clear of reg_port's failure flag, so the
+# tag drop is X from the first request on and rbus_valid with it.  The run
+# must name rbus_valid and fail.
 selftest() {
     local planted=$out/planted
     mkdir -p "$planted/rtl"
     cp -r rtl/chip rtl/proto rtl/common "$planted/rtl/"
     cp -r lib "$planted/"
     target=$planted/rtl/chip/reg_port.v
-    sed -i 's/^\( *\)hack *<= 1.b0;$/\1hack <= hack;  \/\/ planted: no reset of hack/' "$target"
-    grep -q 'planted: no reset of hack' "$target" || { echo "fourstate: the plant did not apply"; return 1; }
+    sed -i 's/^\( *\)failed *<= 1.b0;$/\1failed <= failed;  \/\/ planted: no clear of failed/' "$target"
+    grep -q 'planted: no clear of failed' "$target" || { echo "fourstate: the plant did not apply"; return 1; }
 
     if fourstate "$planted/work" "$planted" > "$planted/result.log" 2>&1; then
         cat "$planted/result.log"
@@ -79,7 +80,7 @@ selftest() {
         return 1
     fi
     cat "$planted/result.log"
-    if ! grep -q '^fourstate: .* us hack is x$' "$planted/result.log"; then
+    if ! grep -q '^fourstate: .* us rbus_valid is x$' "$planted/result.log"; then
         echo "fourstate: self-test FAILED, the run failed without naming the planted flop"
         return 1
     fi

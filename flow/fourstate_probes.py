@@ -38,8 +38,8 @@ CELLS = {
 INTERFACES = [
     ("clk_sys", "rst_sys_n", ["cap_valid", "time_valid", "seal_req", "frame_lock_a_sys", "frame_lock_b_sys"]),
     ("clk_core", "rst_core_n", ["seg_valid", "seg_ready", "seg_first", "seg_last", "seg_restart", "seg_update",
-                                "rbus_valid", "rbus_write", "bridge_rbus_ack", "mask_ack", "recording", "hack"]),
-    ("clk_host", "rst_host_n", ["hreq"]),
+                                "rbus_valid", "rbus_write", "bridge_rbus_ack", "mask_ack", "recording"]),
+    ("clk_host", "rst_host_n", ["req_valid", "req_ready", "ans_valid", "ans_take"]),
     ("clk_sup", "u_pet_chip.u_supervisor.sup_rst_n", ["seal_ok", "seal_drop", "mask_req"]),
 ]
 

@@ -13,7 +13,7 @@ export TMPDIR=/tmp
 # ============================================================================
 # units and their targets
 # ============================================================================
-units="chip_core link_tx capture_core speed_bridge timebase host_bridge supervisor"
+units="chip_core link_tx capture_core speed_bridge timebase host_bridge reg_port supervisor"
 
 if [[ $1 == all ]]; then
     outdir=$2; jobs=${3:-4}
@@ -50,7 +50,10 @@ case $top in
         files="rtl/chip/timebase.v" ;;
     host_bridge)
         clocks="clk=80"
-        files="rtl/proto/host_bridge.v rtl/common/cdc_sync2.v" ;;
+        files="rtl/proto/host_bridge.v rtl/proto/usb_port.v rtl/common/cdc_sync2.v" ;;
+    reg_port)
+        clocks="clk=71 host_clk=80"
+        files="rtl/chip/reg_port.v rtl/common/cdc_gray_fifo.v rtl/common/cdc_sync2.v" ;;
     supervisor)
         clocks="sup_clk=34 sys_clk=107 core_clk=71 link_clk=160 host_clk=80 cap_l_clk=160 cap_r_clk=160"
         files="rtl/chip/supervisor.v rtl/chip/sup_*.v rtl/common/cdc_sync2.v

@@ -198,18 +198,18 @@ module tb_resets;
     // Core reset right after a write's answer
     // ========================================================================
     // The next write to RESET_CONTROL with the core bit is followed by a
-    // core reset from the first core edge after reg_port raises ACK.  It is
-    // held for the 64 sup cycles of a reset forced by the register.
+    // core reset from the first core edge after reg_port pushes its answer.
+    // It is held for the 64 sup cycles of a reset forced by the register.
     reg ack_seen;
 
     task core_after_ack;
         begin
-            // ACK is sampled between edges, so both simulators agree on the
-            // edge at which it rose.
+            // The push is sampled between edges, so both simulators agree on
+            // the edge at which the answer entered the queue.
             ack_seen = 1'b0;
             while (!ack_seen) begin
                 @(negedge tb_top.dut.clk_core);
-                ack_seen = tb_top.dut.u_pet_chip.u_reg_port.hack &&
+                ack_seen = tb_top.dut.u_pet_chip.u_reg_port.answer_push &&
                            tb_top.dut.u_pet_chip.u_reg_port.rbus_write &&
                            tb_top.dut.u_pet_chip.u_reg_port.rbus_addr == 16'h0005 &&
                            tb_top.dut.u_pet_chip.u_reg_port.rbus_wdata[4];
@@ -218,7 +218,7 @@ module tb_resets;
             #(0.1);
             assert_domain("reset_core");
             resets = resets + 1;
-            $display("tb: %0.3f us core reset one core cycle after ACK", $realtime / 1000.0);
+            $display("tb: %0.3f us core reset one core cycle after the answer", $realtime / 1000.0);
             step_mark(8);
             repeat (64) @(posedge tb_top.dut.clk_sup);
             #(0.1);
@@ -315,13 +315,13 @@ module tb_resets;
     // The reset waits for a point of the next command: three of its five
     // command bytes taken, the data of a write's third word, the third word of a read
     // response, the core cycle in which reg_port starts a write to
-    // TRACE_VALUE (0x0202), or the host cycle in which REQ rises for one.
-    reg cut_seen, request_before;
+    // TRACE_VALUE (0x0202), or the host cycle in which such a write is
+    // pushed into the request queue.
+    reg cut_seen;
 
     task host_cut(input [8*32-1:0] name, input integer cycles);
         begin
-            cut_seen       = 1'b0;
-            request_before = 1'b1;
+            cut_seen = 1'b0;
             while (!cut_seen) begin
                 if (name == "host_in_access") begin
                     @(posedge tb_top.dut.clk_core);
@@ -333,17 +333,16 @@ module tb_resets;
                     @(posedge tb_top.dut.clk_host);
                     #(0.1);
                     if (name == "host_in_header")
-                        cut_seen = tb_top.dut.u_host_bridge.state == 4'd1 && tb_top.dut.u_host_bridge.index == 2'd2;
+                        cut_seen = tb_top.dut.u_host_bridge.state == 3'd1 && tb_top.dut.u_host_bridge.index == 2'd2;
                     else if (name == "host_in_data")
-                        cut_seen = tb_top.dut.u_host_bridge.state == 4'd2 &&
-                                   tb_top.dut.u_host_bridge.done_words == 16'd2;
+                        cut_seen = tb_top.dut.u_host_bridge.state == 3'd2 &&
+                                   tb_top.dut.u_host_bridge.words_started == 16'd2;
                     else if (name == "host_in_response")
-                        cut_seen = tb_top.dut.u_host_bridge.state == 4'd5 &&
-                                   tb_top.dut.u_host_bridge.done_words == 16'd3;
+                        cut_seen = tb_top.dut.u_host_bridge.state == 3'd3 &&
+                                   tb_top.dut.u_host_bridge.words_out == 16'd3;
                     else
-                        cut_seen = tb_top.dut.u_host_bridge.hreq && !request_before &&
-                                   tb_top.dut.u_host_bridge.hwrite && tb_top.dut.u_host_bridge.haddr == 16'h0202;
-                    request_before = tb_top.dut.u_host_bridge.hreq;
+                        cut_seen = tb_top.dut.req_valid && tb_top.dut.req_ready &&
+                                   tb_top.dut.req_write && tb_top.dut.req_addr == 16'h0202;
                 end
             end
             $display("tb: %0.3f us %0s reached", $realtime / 1000.0, name);

@@ -1,19 +1,28 @@
 // ============================================================================
-// reg_port.v : core side of the host handshake, register bus master
+// reg_port.v : register request and answer queues, register bus master
 // ============================================================================
 module reg_port (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        keep_rst_n,
+    input  wire        host_clk,
+    input  wire        host_rst_n,
 
-    // host handshake
-    input  wire        hreq,
-    input  wire [15:0] haddr,
-    input  wire        hwrite,
-    input  wire [31:0] hwdata,
-    output reg         hack,
-    output reg  [31:0] hrdata,
-    output reg  [2:0]  hstatus,
+    // request queue, host
+    input  wire        req_valid,
+    output wire        req_ready,
+    input  wire        req_epoch,
+    input  wire        req_tag,
+    input  wire        req_write,
+    input  wire [15:0] req_addr,
+    input  wire [31:0] req_wdata,
+
+    // answer queue, host
+    output wire        ans_valid,
+    input  wire        ans_take,
+    output wire        ans_epoch,
+    output wire [2:0]  ans_status,
+    output wire [31:0] ans_rdata,
 
     // register bus, slave answers ORed
     output reg         rbus_valid,
@@ -25,70 +34,153 @@ module reg_port (
     input  wire [2:0]  rbus_status
 );
 
+    localparam [2:0] STATUS_OK       = 3'd0;
     localparam [2:0] STATUS_UNMAPPED = 3'd3;
 
-    localparam [1:0] IDLE   = 2'd0;
-    localparam [1:0] ACCESS = 2'd1;
-    localparam [1:0] ANSWER = 2'd2;
+    // ========================================================================
+    // Queues
+    // ========================================================================
+    // The request queue is flushed by either reset, so a request still queued
+    // when core enters reset is never performed.  The answer queue's write
+    // side is on the kept reset, so answers given before a core reset stay.
+    wire [50:0] request;
+    wire        request_room;
+    wire        request_valid;
+    wire        request_take;
+    wire        request_flushing;
+    wire        answer_flushing;
 
-    // ---- answer level, kept through a core reset ---------------------------
-    // ACK and the request view live on the kept reset, so an answer given
-    // just before a core reset stays up until the host side has taken it.
-    wire hreq_sync;
-    cdc_sync2 #(.WIDTH(1), .RESET_VALUE(1)) u_req_sync (
-        .clk(clk), .rst_n(keep_rst_n), .d(hreq), .q(hreq_sync));
+    cdc_gray_fifo #(.WIDTH(51), .ADDR_WIDTH(4)) u_request_queue (
+        .wr_clk      (host_clk),
+        .wr_rst_n    (host_rst_n),
+        .wr_en       (req_valid),
+        .wr_data     ({req_epoch, req_tag, req_write, req_addr, req_wdata}),
+        .wr_ready    (request_room),
+        .wr_flushing (),
+        .wr_level    (),
+        .rd_clk      (clk),
+        .rd_rst_n    (rst_n),
+        .rd_en       (request_take),
+        .rd_data     (request),
+        .rd_valid    (request_valid),
+        .rd_flushing (request_flushing)
+    );
 
-    reg [1:0] state;
+    reg         answer_push;
+    reg  [2:0]  answer_status;
+    reg  [31:0] answer_rdata;
+    reg         answer_epoch;
+    wire        answer_ready;
+    wire [4:0]  answer_level;
+    wire [35:0] answer;
 
-    always @(posedge clk or negedge keep_rst_n) begin
-        if (!keep_rst_n)
-            hack <= 1'b0;
-        else if (!hreq_sync)
-            hack <= 1'b0;
-        else if (state == ANSWER)
-            hack <= 1'b1;
-    end
+    cdc_gray_fifo #(.WIDTH(36), .ADDR_WIDTH(4)) u_answer_queue (
+        .wr_clk      (clk),
+        .wr_rst_n    (keep_rst_n),
+        .wr_en       (answer_push),
+        .wr_data     ({answer_epoch, answer_status, answer_rdata}),
+        .wr_ready    (answer_ready),
+        .wr_flushing (),
+        .wr_level    (answer_level),
+        .rd_clk      (host_clk),
+        .rd_rst_n    (host_rst_n),
+        .rd_en       (ans_take),
+        .rd_data     (answer),
+        .rd_valid    (ans_valid),
+        .rd_flushing (answer_flushing)
+    );
 
-    // ---- access ------------------------------------------------------------
-    // After a core reset a request is taken only once it has been seen low:
-    // a request pending across the reset was answered RESET by the host side
-    // and is never performed.
-    reg armed;
+    // A request is taken only once the answer queue's host side has left its
+    // flush too.  A word pushed earlier could be answered while ans_valid is
+    // still held low, and a core reset in that window would then answer RESET
+    // for a word whose answer is already queued.
+    assign req_ready = request_room && !answer_flushing;
+
+    assign ans_epoch  = answer[35];
+    assign ans_status = answer[34:32];
+    assign ans_rdata  = answer[31:0];
+
+    // ========================================================================
+    // Access pipeline
+    // ========================================================================
+    // One access every three cycles: take and raise rbus_valid, rbus_valid
+    // high, slave answer taken.  The answer is pushed in the cycle after, in
+    // which the next request can be taken.  A request is taken only if its
+    // answer will find room, counting the answer pushed in the same cycle.
+    wire        request_epoch = request[50];
+    wire        request_tag   = request[49];
+    wire        request_write = request[48];
+    wire [15:0] request_addr  = request[47:32];
+    wire [31:0] request_wdata = request[31:0];
+
+    reg         access, answering;
+    reg         dropped;
+    reg  [1:0]  last_id;
+    reg         failed;
+    reg  [2:0]  fail_status;
+
+    wire answer_room = answer_ready && !(answer_push && answer_level == 5'd15);
+    assign request_take = request_valid && !access && !answering && answer_room;
+
+    wire same_command = ({request_epoch, request_tag} == last_id);
+    wire drop         = same_command && failed;
+
+    wire [2:0] bus_status = rbus_ack ? rbus_status : STATUS_UNMAPPED;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state      <= IDLE;
-            armed      <= 1'b0;
-            rbus_valid <= 1'b0;
-            rbus_write <= 1'b0;
-            rbus_addr  <= 16'd0;
-            rbus_wdata <= 32'd0;
+            access      <= 1'b0;
+            answering   <= 1'b0;
+            answer_push <= 1'b0;
+            dropped     <= 1'b0;
+            rbus_valid  <= 1'b0;
+            rbus_write  <= 1'b0;
+            rbus_addr   <= 16'd0;
+            rbus_wdata  <= 32'd0;
+            last_id     <= 2'd0;
+            failed      <= 1'b0;
+            fail_status <= STATUS_OK;
         end else begin
-            rbus_valid <= 1'b0;
-            if (!hreq_sync)
-                armed <= 1'b1;
-            case (state)
-                IDLE: begin
-                    if (armed && hreq_sync && !hack) begin
-                        rbus_valid <= 1'b1;
-                        rbus_write <= hwrite;
-                        rbus_addr  <= haddr;
-                        rbus_wdata <= hwdata;
-                        state      <= ACCESS;
-                    end
-                end
-                ACCESS:  state <= ANSWER;
-                default: state <= IDLE;
-            endcase
+            access      <= request_take;
+            answering   <= access;
+            answer_push <= answering;
+            rbus_valid  <= request_take && !drop;
+
+            if (request_take) begin
+                rbus_write <= request_write;
+                rbus_addr  <= request_addr;
+                rbus_wdata <= request_wdata;
+                dropped    <= drop;
+                last_id    <= {request_epoch, request_tag};
+                if (!same_command)
+                    failed <= 1'b0;
+            end
+
+            if (answering && !dropped && bus_status != STATUS_OK) begin
+                failed      <= 1'b1;
+                fail_status <= bus_status;
+            end
+
+            // A flush of the request queue ends every command before it, so the
+            // failure state goes with it, also that of an access still under
+            // way.  Two host resets would otherwise let a later command reach
+            // the epoch and tag of a failed one.
+            if (request_flushing) begin
+                last_id <= 2'd0;
+                failed  <= 1'b0;
+            end
         end
     end
 
-    // The answer registers have no reset, so a reset never changes an
-    // answer the host side may be sampling.
+    // Answer registers have no reset; answer_push qualifies them.  No answer
+    // is held: one refused at the push (answer queue flushing for a host
+    // reset) is lost, which that reset allows.
     always @(posedge clk) begin
-        if (state == ANSWER) begin
-            hrdata  <= rbus_ack ? rbus_rdata : 32'd0;
-            hstatus <= rbus_ack ? rbus_status : STATUS_UNMAPPED;
+        if (request_take)
+            answer_epoch <= request_epoch;
+        if (answering) begin
+            answer_status <= dropped ? fail_status : bus_status;
+            answer_rdata  <= (!dropped && !rbus_write && bus_status == STATUS_OK) ? rbus_rdata : 32'd0;
         end
     end
 

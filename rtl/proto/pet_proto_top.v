@@ -77,7 +77,7 @@ module pet_proto_top #(
     wire [25:0]  spi_host_command;
     wire [15:0]  spi_host_readback;
     wire [7:0]   usb_data_in, usb_data_out;
-    wire         usb_data_oe, usb_rxf_n_in, usb_txe_n_in;
+    wire         usb_data_oe, usb_rxf_n_in, usb_txe_n_in, usb_txe_n_now;
     wire         usb_rd_n_out, usb_wr_n_out, usb_oe_n_out, usb_siwu_n_out;
     wire [3:0]   link_bits;
     wire [3:0]   led;
@@ -152,6 +152,7 @@ module pet_proto_top #(
         .usb_data_oe      (usb_data_oe),
         .usb_rxf_n_in     (usb_rxf_n_in),
         .usb_txe_n_in     (usb_txe_n_in),
+        .usb_txe_n_now    (usb_txe_n_now),
         .usb_rd_n_out     (usb_rd_n_out),
         .usb_wr_n_out     (usb_wr_n_out),
         .usb_oe_n_out     (usb_oe_n_out),
@@ -267,10 +268,12 @@ module pet_proto_top #(
     // ========================================================================
     // Host bridge
     // ========================================================================
-    wire        hreq, hwrite, hack;
-    wire [15:0] haddr;
-    wire [31:0] hwdata, hrdata;
-    wire [2:0]  hstatus;
+    wire        req_valid, req_ready, req_epoch, req_tag, req_write;
+    wire [15:0] req_addr;
+    wire [31:0] req_wdata;
+    wire        ans_valid, ans_take, ans_epoch;
+    wire [2:0]  ans_status;
+    wire [31:0] ans_rdata;
     wire        host_clk_alive;
 
     assign usb_siwu_n_out = 1'b1;
@@ -285,16 +288,22 @@ module pet_proto_top #(
         .usb_data_oe    (usb_data_oe),
         .usb_rxf_n      (usb_rxf_n_in),
         .usb_txe_n      (usb_txe_n_in),
+        .usb_txe_n_now  (usb_txe_n_now),
         .usb_rd_n       (usb_rd_n_out),
         .usb_wr_n       (usb_wr_n_out),
         .usb_oe_n       (usb_oe_n_out),
-        .hreq           (hreq),
-        .haddr          (haddr),
-        .hwrite         (hwrite),
-        .hwdata         (hwdata),
-        .hack           (hack),
-        .hrdata         (hrdata),
-        .hstatus        (hstatus),
+        .req_valid      (req_valid),
+        .req_ready      (req_ready),
+        .req_epoch      (req_epoch),
+        .req_tag        (req_tag),
+        .req_write      (req_write),
+        .req_addr       (req_addr),
+        .req_wdata      (req_wdata),
+        .ans_valid      (ans_valid),
+        .ans_take       (ans_take),
+        .ans_epoch      (ans_epoch),
+        .ans_status     (ans_status),
+        .ans_rdata      (ans_rdata),
         .core_rst_n     (rst_core_n),
         .host_clk_alive (host_clk_alive)
     );
@@ -351,13 +360,18 @@ module pet_proto_top #(
         .seg_ready             (seg_ready),
         .link_bits             (link_bits),
         .link_sending          (link_sending),
-        .hreq                  (hreq),
-        .haddr                 (haddr),
-        .hwrite                (hwrite),
-        .hwdata                (hwdata),
-        .hack                  (hack),
-        .hrdata                (hrdata),
-        .hstatus               (hstatus),
+        .req_valid             (req_valid),
+        .req_ready             (req_ready),
+        .req_epoch             (req_epoch),
+        .req_tag               (req_tag),
+        .req_write             (req_write),
+        .req_addr              (req_addr),
+        .req_wdata             (req_wdata),
+        .ans_valid             (ans_valid),
+        .ans_take              (ans_take),
+        .ans_epoch             (ans_epoch),
+        .ans_status            (ans_status),
+        .ans_rdata             (ans_rdata),
         .rbus_valid            (rbus_valid),
         .rbus_write            (rbus_write),
         .rbus_addr             (rbus_addr),
