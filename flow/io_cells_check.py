@@ -18,6 +18,7 @@ sys.path.insert(0, str(ROOT / "flow"))
 from constraints_check import expand_includes, sections, simple_tables  # noqa: E402
 
 DELAY_TAPS = 59
+TXE_DELAY_TAPS = 120
 
 # port: IOLOGIC settings that must be present
 USB_CELLS = {f"usb_data[{bit}]": {"FF.INREGMODE": "FF", "FF.REGSET": "RESET",
@@ -25,8 +26,10 @@ USB_CELLS = {f"usb_data[{bit}]": {"FF.INREGMODE": "FF", "FF.REGSET": "RESET",
                                   "TSREG.OUTREGMODE": "FF", "TSREG.REGSET": "SET",
                                   "DELAY.DEL_VALUE": DELAY_TAPS}
              for bit in range(8)}
-USB_CELLS.update({port: {"FF.INREGMODE": "FF", "FF.REGSET": "SET", "DELAY.DEL_VALUE": DELAY_TAPS}
-                  for port in ("usb_rxf_n", "usb_txe_n")})
+USB_CELLS["usb_rxf_n"] = {"FF.INREGMODE": "FF", "FF.REGSET": "SET", "DELAY.DEL_VALUE": DELAY_TAPS}
+
+# TXE# leaves its IOLOGIC through the fixed delay with no input register
+USB_CELLS["usb_txe_n"] = {"FF.INREGMODE": None, "DELAY.DEL_VALUE": TXE_DELAY_TAPS}
 USB_CELLS.update({port: {"OUTREG.OUTREGMODE": "FF", "OUTREG.REGSET": "SET"}
                   for port in ("usb_rd_n", "usb_wr_n", "usb_oe_n")})
 
@@ -154,7 +157,7 @@ def main():
             continue
         parameters = {key: value_of(value) for key, value in cell["parameters"].items()}
         wrong = [f"{key} {parameters.get(key, 'unset')}" for key, value in wanted.items()
-                 if parameters.get(key) != value]
+                 if parameters.get(key) != value and not (value is None and parameters.get(key) in (None, "NONE"))]
         if wrong:
             error(f"{port}: IOLOGIC at {bel} has {', '.join(wrong)}")
         else:
