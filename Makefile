@@ -26,7 +26,7 @@ TEST_STEPS := flow-selftest tb-selftest mutation chip-rules lint \
               build-icarus-fpga build-icarus-behav build-verilator-fpga build-verilator-behav \
               $(CASES:%=icarus-behav-%) icarus-fpga-smoke \
               $(CASES:%=verilator-fpga-%) verilator-behav-smoke \
-              synth pack constraints hold-selftest regions-selftest mutation-selftest \
+              synth pack constraints hold-selftest txe-selftest regions-selftest mutation-selftest \
               coverage-selftest fourstate fourstate-selftest
 
 .PHONY: test print-steps model full pnr ioring coverage netlist clean $(TEST_STEPS:%=step-%)
@@ -106,6 +106,10 @@ step-constraints:
 # hold check of routed logs, against a probe that must fail on a fabric clock
 step-hold-selftest:
 	$(STEP) hold-selftest 300 flow/hold_check.sh selftest $(CI)/hold
+
+# TXE# path check after routing, on a small design with and without plants
+step-txe-selftest:
+	$(STEP) txe-selftest 600 flow/txe_check_selftest.sh $(CI)/txe
 
 # region script and check of place and route, on a small probe
 step-regions-selftest:

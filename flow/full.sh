@@ -44,7 +44,7 @@ main() {
     steps+=(full-capture-eye full-fourstate full-fourstate-selftest)
     for seed in "${seeds[@]}"; do
         steps+=("full-pnr-seed$seed" "full-timing-seed$seed" "full-cdc-seed$seed" "full-hold-seed$seed"
-                "full-iocells-seed$seed"
+                "full-iocells-seed$seed" "full-txe-seed$seed"
                 "full-paths-seed$seed"
                 "full-placement-seed$seed")
         [[ -n $PNR_REGIONS ]] && steps+=("full-regions-seed$seed")
@@ -152,6 +152,8 @@ main() {
         flow/step.sh "$logs" "full-cdc-seed$seed" 300 flow/cdc_report.py "$dir/pnr.log"
         flow/step.sh "$logs" "full-hold-seed$seed" 300 flow/hold_check.sh log "$dir/pnr.log"
         flow/step.sh "$logs" "full-iocells-seed$seed" 300 flow/io_cells_check.py "$dir/routed.json" "$dir/pnr.log"
+        flow/step.sh "$logs" "full-txe-seed$seed" 60 \
+            bash -c "cat '$dir/txe_check.txt' && grep -q '^txe_check: PASS, 0 failures' '$dir/txe_check.txt'"
         flow/step.sh "$logs" "full-paths-seed$seed" 300 \
             flow/worst_paths.py --clocks core,cap_l,cap_r --json-out "$dir/paths.json" "$dir/report.json"
         flow/step.sh "$logs" "full-placement-seed$seed" 600 \
