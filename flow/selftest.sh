@@ -196,7 +196,7 @@ exec(sys.argv[3])
 open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 PY
 }
-plant_inputs first   'number = after(2, lambda words: words[8] == "01"); field(number, 9, "%016x" % (int(lines[number].split()[9], 16) | 0xFFFF << 14))'
+plant_inputs first   'number = after(2, lambda words: words[8] == "01"); field(number, 9, "%016x" % (int(lines[number].split()[9], 16) & ~(0xFFFF << 14)))'
 plant_inputs disarm  'field(after(0, lambda words: words[2] == "0"), 2, "1")'
 plant_inputs armings 'field(arms[3], 3, "-")'
 plant_inputs no_end  'del lines[len(lines) - 1]'
@@ -208,6 +208,7 @@ expect pass inputs_rules_unit   ''                                       python3
 expect pass inputs_good         ''                                       inputs_trace $trace/trace.txt
 expect fail inputs_busy         'engines busy'                           inputs_trace $work/trace_busy.txt
 expect fail inputs_backlog      'BL '                                    inputs_trace $work/trace_backlog.txt
+expect fail trace_backlog_model 'BL [0-9]*, the model gives'             check_trace $work/trace_backlog.txt
 expect fail inputs_quiet        'where the engines-busy set does not'    inputs_trace $work/trace_quiet.txt
 expect fail inputs_uncovered    'no ACT entry holds that cycle'          inputs_trace $work/trace_quiet.txt
 expect fail inputs_rules        'the rules of trace capture give'        inputs_trace $work/trace_cycle.txt

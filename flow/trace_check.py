@@ -3,9 +3,9 @@
 # trace_check.py : trace dumps against the link stream and the model
 # ============================================================================
 """Check the trace dumps of a top-level run against the link items that
-petmodel check decoded from the link receiver's bit stream, the request
-masks of the model and, with --activity, the trace capture inputs that the
-testbench logged in every core cycle."""
+petmodel check decoded from the link receiver's bit stream, the request and
+reject masks and BL of the model's admission and, with --activity, the trace
+capture inputs that the testbench logged in every core cycle."""
 import argparse
 import bisect
 import sys
@@ -89,9 +89,10 @@ def read_triggers(path):
                 continue
             if len(words) == 2 and words[0] == "S":
                 span += 1
-            elif len(words) == 4 and words[0] == "T" and span >= 0:
+            elif len(words) == 6 and words[0] == "T" and span >= 0:
                 samples.append({"time": int(words[1], 16), "request": int(words[2], 16),
-                                "reject": int(words[3], 16), "span": span})
+                                "reject": int(words[3], 16), "backlog": int(words[4]), "count": int(words[5]),
+                                "span": span})
             else:
                 raise SystemExit(f"trace_check: {path}:{number}: unparsed line '{line.rstrip()}'")
     return samples
@@ -261,6 +262,39 @@ def record_order(trace, samples, owner):
     return True
 
 
+def backlog_window(samples, index, steps):
+    """BL of the model after sample index and after each of the next steps
+    samples in processing order.  A sample without a request has no line, so
+    its BL follows from the decrement on a sample count of 15 mod 16."""
+    backlog, count, following = samples[index]["backlog"], samples[index]["count"], index + 1
+    values = [backlog]
+    for _ in range(steps):
+        count += 1
+        if following < len(samples) and samples[following]["count"] == count:
+            backlog = samples[following]["backlog"]
+            following += 1
+        elif count % 16 == 15 and backlog > 0:
+            backlog -= 1
+        values.append(backlog)
+    return values
+
+
+def backlog_misses(acts, samples, owner):
+    """ACT entries whose BL is not that of the model after their last
+    request.  BL reaches trace capture two cycles ahead of the masks, and an
+    ACT that waited takes BL of the cycle it is written in, so up to limit + 1
+    later samples may have passed admission by then."""
+    last = {}
+    for index, position in owner.items():
+        last[position] = max(last.get(position, index), index)
+    misses = []
+    for position, entry, limit in acts:
+        allowed = backlog_window(samples, last[position], limit + 1)
+        if entry["backlog"] not in allowed:
+            misses.append((position, entry, limit, samples[last[position]], allowed))
+    return misses
+
+
 def match_model(label, trace, samples):
     acts = [item for item in merge_limits(trace) if item[1]["request"] or item[1]["reject"]]
     for position, entry, _ in acts:
@@ -291,6 +325,14 @@ def match_model(label, trace, samples):
     if not ordered:
         fail(f"{label}: the ACT entries match the model at {len(starts)} places, but at none of them does every "
              f"record follow the ACT of its request")
+        return 0, 0
+    misses = [backlog_misses(acts, samples, owner) for owner in ordered]
+    if all(misses):
+        position, entry, limit, sample, allowed = min(misses, key=len)[0]
+        fail(f"{label}: {name(position, entry)} has BL {entry['backlog']}, the model gives "
+             f"{' or '.join(str(value) for value in sorted(set(allowed)))} after the sample at time {sample['time']} "
+             f"(count {sample['count']}) and the {limit + 1} samples after it; {min(len(miss) for miss in misses)} of "
+             f"{len(acts)} ACT entries differ at the best of {len(ordered)} alignments")
         return 0, 0
     return len(acts), len(ordered)
 
@@ -644,7 +686,7 @@ def check_dump(number, dump, received, samples, period=None, inputs=None):
     events = match_link(label, trace, received)
     act_count, places = match_model(label, trace, samples)
     print(f"trace_check: {label}: {events} records and markers equal to the link, {act_count} ACT entries with "
-          f"requests equal to the model at {places} alignment{'s' if places != 1 else ''}")
+          f"requests equal to the model in masks and BL at {places} alignment{'s' if places != 1 else ''}")
     return len(trace), events, act_count
 
 

@@ -7,8 +7,6 @@ from . import protocol, registers as reg, trace
 from .protocol import AccessError
 from .transport import ShortRead
 
-TRACE_CHUNK = 256
-
 # command time-out of the bitstream, 2^24 host cycles; the resynchronization
 # waits 5 % longer to cover the bridge clock's tolerance
 COMMAND_TIMEOUT = (1 << 24) / 60e6
@@ -227,17 +225,18 @@ class Device:
         return self.poll(reg.REGISTERS["TRACE_STATUS"][0], lambda word: bool(word >> 2 & 1), timeout, interval)
 
     def trace_read(self):
-        """Settings, status and every written entry by index."""
+        """Settings, status and every written entry by index.  The entries
+        come in one incrementing read from index 0, which is the whole memory
+        (16,384 words) once it has wrapped."""
         *settings, status = self.read(reg.REGISTERS["TRACE_CONDITION"][0], 4)
         if status & 1:
             raise CheckError("the trace is armed, so its memory cannot be read; wait for done or stop it")
-        indices = sorted(trace.written_indices(status))
+        indices = trace.written_indices(status)
         entries = {}
-        for start in range(0, len(indices), TRACE_CHUNK):
-            first, last = indices[start], indices[min(start + TRACE_CHUNK, len(indices)) - 1]
-            words = self.read(reg.TRACE_MEMORY + 4 * first, 4 * (last - first + 1))
-            for index in range(first, last + 1):
-                entries[index] = trace.entry_value(words[4 * (index - first):4 * (index - first) + 4])
+        if indices:
+            words = self.read(reg.TRACE_MEMORY, 4 * (max(indices) + 1))
+            for index in indices:
+                entries[index] = trace.entry_value(words[4 * index:4 * index + 4])
         return settings, status, entries
 
     # ========================================================================

@@ -4,8 +4,9 @@
 import math
 import time
 
-USB_CLOCK_HZ = 60e6
-LINE_BYTES   = 1000
+USB_CLOCK_HZ  = 60e6
+LINE_BYTES    = 1000
+RECEIVE_BYTES = 16384
 
 
 class TransportError(Exception):
@@ -60,12 +61,19 @@ class SimTransport:
             raise TransportError(f"unparsed line from the simulation: {line.strip()[:80]}") from None
         return words[0], data
 
+    # The bridge model answers at most 32,768 bytes per receive line and
+    # times a line out after 400,000 usb_clk cycles in the testbench, so a
+    # whole trace (65,540 bytes) is taken in lines of 16,384 bytes.
     def read(self, count):
-        self._send(f"receive {count}")
-        kind, data = self._answer()
-        if kind == "timeout" or len(data) != count:
-            raise ShortRead(count, data)
-        return data
+        data = bytearray()
+        while len(data) < count:
+            wanted = min(count - len(data), RECEIVE_BYTES)
+            self._send(f"receive {wanted}")
+            kind, part = self._answer()
+            data += part
+            if kind == "timeout" or len(part) != wanted:
+                raise ShortRead(count, bytes(data))
+        return bytes(data)
 
     def drain(self):
         """Reads and discards bytes until none came for the quiet time."""

@@ -155,8 +155,32 @@ def test_trace_dump(device, port, tmp_path):
     port.registers[0x0204] = 1 << 1 | 1 << 2 | 3 << 4
     settings, status, read_back = device.trace_read()
     assert read_back == entries and settings[0] == 4
+    assert trace_commands(port) == [protocol.encode_read(reg.TRACE_MEMORY, 12)]
     text = trace.dump_text(settings, status, read_back)
     assert "MARKER" in text and "RECORD" in text and "ACT" in text
+
+
+def trace_commands(port):
+    return [data for _, kind, data in port.events
+            if kind == "write" and data[0] == protocol.READ_INCREMENT and data[1] >> 6 == 1]
+
+
+def test_trace_dump_whole_memory_in_one_read(device, port):
+    entries = {index: 1 << 70 | index << 48 | 1 << 32 | 7 << 6 for index in range(reg.TRACE_ENTRIES)}
+    for index, value in entries.items():
+        for word in range(3):
+            port.trace[0x4000 + 4 * index + word] = value >> 32 * word & 0xFFFFFFFF
+    port.registers[0x0204] = 1 << 1 | 1 << 2 | 1 << 3 | 10 << 4
+    settings, status, read_back = device.trace_read()
+    assert read_back == entries
+    assert trace_commands(port) == [bytes((0x52, 0x40, 0x00, 0x40, 0x00))]
+    lines = trace.dump_text(settings, status, read_back).splitlines()
+    assert lines[3].startswith("  10 ") and lines[-1].startswith("   9 ") and len(lines) == 3 + reg.TRACE_ENTRIES
+
+
+def test_trace_dump_of_nothing_written_reads_no_entry(device, port):
+    port.registers[0x0204] = 1 << 2
+    assert device.trace_read()[2] == {} and trace_commands(port) == []
 
 
 def test_trace_dump_refused_while_armed(device, port):
@@ -237,6 +261,35 @@ def test_sim_transport_lines(tmp_path):
     assert lines == ["send 5200000001", "receive 8", "wait 60", "report RECORDS_SENT 12",
                      "send 570004000100000001", "receive 4", "drain 600", "wait 17616077", "drain 600",
                      "log petctl resync, 0 bytes discarded", "end"]
+
+
+def test_sim_transport_long_read_in_several_lines(tmp_path):
+    to_model, from_model = str(tmp_path / "to"), str(tmp_path / "from")
+    os.mkfifo(to_model)
+    os.mkfifo(from_model)
+    lines = []
+
+    def answer_all(stop_after):
+        with open(to_model) as incoming, open(from_model, "w") as outgoing:
+            for line in incoming:
+                lines.append(line.strip())
+                if line.startswith("receive"):
+                    count = int(line.split()[1])
+                    kind = "data" if len(lines) <= stop_after else "timeout"
+                    outgoing.write(f"{kind} " + "5a" * (count if kind == "data" else 3) + "\n")
+                    outgoing.flush()
+                if line.strip() == "end":
+                    break
+
+    model = threading.Thread(target=answer_all, args=(6,))
+    model.start()
+    transport = SimTransport(to_model, from_model)
+    assert transport.read(4 * 16384 + 4) == b"\x5a" * (4 * 16384 + 4)
+    with pytest.raises(ShortRead, match="16387 of 40000 bytes"):
+        transport.read(40000)
+    transport.close()
+    model.join(5)
+    assert lines == ["receive 16384"] * 4 + ["receive 4"] + ["receive 16384"] * 2 + ["end"]
 
 
 def test_sim_transport_closed_pipe(tmp_path):

@@ -240,6 +240,8 @@ void Core::step(const std::array<uint16_t, channels>& sample, const Control& con
         out.push_back({Kind::record, build_record(c, coarse_time, search, finished.pileup, finished.layer_b,
                                                                finished.offset)});
     }
+    triggered.backlog = backlog_;
+    triggered.count = sample_count_;
     if (triggers_ && triggered.request != 0) triggers_->push_back(triggered);
     ++sample_count_;
     ++index_;

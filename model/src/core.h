@@ -35,11 +35,14 @@ struct PeakRule {
     bool refit_end = false;     // refit at m -/+ 1 on phase 0 or 63
 };
 
-// requests and rejections of one sample, as seen by trace capture
+// requests and rejections of one sample, as seen by trace capture, with BL
+// after its admission and the sample count since the core reset
 struct TriggerSample {
     uint64_t time = 0;
     uint16_t request = 0;
     uint16_t reject = 0;
+    int backlog = 0;
+    uint64_t count = 0;
 };
 
 class Core {

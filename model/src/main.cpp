@@ -685,11 +685,12 @@ int run_check(const Options& options) {
         triggers.clear();
         const ModelGroups model = run_model(core, span);
         if (trigger_out.is_open()) {
-            char line[48];
+            char line[80];
             trigger_out << "S " << hex64(groups[span.first].marker) << '\n';
             for (const auto& sample : triggers) {
-                std::snprintf(line, sizeof line, "T %012llx %04x %04x\n", static_cast<unsigned long long>(sample.time),
-                              sample.request, sample.reject);
+                std::snprintf(line, sizeof line, "T %012llx %04x %04x %d %llu\n",
+                              static_cast<unsigned long long>(sample.time), sample.request, sample.reject,
+                              sample.backlog, static_cast<unsigned long long>(sample.count));
                 trigger_out << line;
             }
         }

@@ -312,6 +312,9 @@ module tb_supervisor;
     // ---- core resets seen at each unit -------------------------------------
     // A core reset counts when rst_core_n falls after it has been high with
     // sup out of reset.  A sup reset starts the count again.
+    localparam [31:0] SATURATION_START = 32'hFFFF_FFFD;
+    reg        [32:0] expected_count;
+
     integer core_resets_a = 0, core_resets_b = 0;
     reg     core_ran_a = 1'b0, core_ran_b = 1'b0;
 
@@ -827,6 +830,53 @@ module tb_supervisor;
         check(value == 32'd0, "CORE_RESET_COUNT not cleared by a sup reset");
         read_reg(0, VERSION, value);
         check(value == 32'h0001_0001, "VERSION");
+        end_case;
+
+        // ---- core reset count saturation -----------------------------------
+        // Reaching 2^32 - 1 by resets would take years of simulation, so the
+        // counter flop is deposited three below its top while the core runs,
+        // between core edges, and the RTL takes it from there.
+        begin_case("CORE_RESET_COUNT saturation");
+        wait_sys(200);
+        check(u_a.rst_core_n === 1'b1, "core of module A not running before the deposit");
+        @(negedge core_clk);
+        u_a.u_supervisor.u_regs.core_reset_count = SATURATION_START;
+        read_reg(0, CORE_RESET_COUNT, value);
+        check(value == SATURATION_START, "CORE_RESET_COUNT deposit not read back");
+        expected_count = {1'b0, SATURATION_START};
+
+        for (i = 0; i < 6; i = i + 1) begin
+            if (i == 3) begin
+                @(negedge core_clk);
+                pll_core = 1'b0;
+                #3000;
+                pll_core = 1'b1;
+                #5000;
+                wait (u_a.rst_core_n === 1'b1 && u_b.rst_core_n === 1'b1);
+            end else begin
+                write_reg(0, RESET_CONTROL, 32'h10);
+                wait (u_a.rst_core_n === 1'b0);
+                wait (u_a.rst_core_n === 1'b1);
+            end
+            wait_sys(20);
+            if (expected_count < 33'h0_FFFF_FFFF)
+                expected_count = expected_count + 33'd1;
+            read_reg(0, CORE_RESET_COUNT, value);
+            $display("%t: CORE_RESET_COUNT %h after core reset %0d of the case, expected %h", $realtime,
+                     value, i + 1, expected_count[31:0]);
+            check(value == expected_count[31:0], "CORE_RESET_COUNT wrapped or left its top value");
+        end
+        check(value == 32'hFFFF_FFFF, "CORE_RESET_COUNT did not reach 2^32 - 1");
+
+        write_reg(0, CORE_RESET_COUNT, 32'd0);
+        read_reg(0, CORE_RESET_COUNT, value);
+        check(value == 32'd0, "CORE_RESET_COUNT at its top not cleared by a write");
+        write_reg(0, RESET_CONTROL, 32'h10);
+        wait (u_a.rst_core_n === 1'b0);
+        wait (u_a.rst_core_n === 1'b1);
+        wait_sys(20);
+        read_reg(0, CORE_RESET_COUNT, value);
+        check(value == 32'd1, "CORE_RESET_COUNT does not count again after its clear");
         end_case;
 
         // ---- summary -------------------------------------------------------

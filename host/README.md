@@ -49,7 +49,10 @@ passes only then.  The lines are listed below.
 | `log TEXT`            | prints the text in the simulation log                                     |
 | `end`                 | returns the port to the command script                                    |
 
-A pipe that closes without `end` fails the script.
+A pipe that closes without `end` fails the script.  The model answers at
+most 32,768 bytes per `receive` line and times a line out after 400,000
+usb_clk cycles, so the program asks for a long answer in lines of 16,384
+bytes.  The command itself is sent once, whatever its length.
 
 ## 3. Resynchronization
 
@@ -110,7 +113,9 @@ refuse writes.  `library load` reads LIB_SLOTS_BUSY first and writes
 nothing to a slot in use.  `spi` waits for ADC set-up done and no transfer
 in progress before it writes ADC_SPI_COMMAND, then polls ADC_SPI_READ until
 the transfer is done.  `trace dump` refuses to read while the trace is
-armed, because the memory refuses reads then.
+armed, because the memory refuses reads then.  It reads the entries in one
+incrementing read command from index 0, of 4 x TRACE_STATUS next-index words,
+or of all 16,384 words when the memory has wrapped.
 
 Three outputs serve the testbench.  `--transcript FILE` writes every write
 command as a line of a command script, preceded by `expect_status` when it

@@ -78,3 +78,66 @@ decoded text of the trace dump and of the counters is checked only by the
 unit tests.  The top-level checks compare the raw entry words, the counter
 values and the written values.  The plants of the top-level checks are not
 kept as self-tests, because each needs a simulation of several minutes.
+
+## Sync margin
+
+The scenario arms SYNC_NEXT_TIME for the first sync pulse after the
+program's resynchronization at open, which waits 143.9 us.  A later arm
+loads the time at the next pulse, one sync period (12.8 us) off, and every
+capture stamp fails.  The margin was measured in a copy of the testbench
+under `build/` that printed the sys edge at which the timebase took the arm
+and the times of the pulses.  The copy is not kept.  The first pulse was
+moved from sample 16,384 to 24,576 (`+sync_start`, and `sync 10 0x6000` in
+the batch file), about ten sync periods after the arm, as listed below.
+
+| Version                   | Arm taken in sys | First pulse | Margin   | Sync periods |
+|---------------------------|-----------------:|------------:|---------:|-------------:|
+| first pulse at 16,384     | 172.594 us       | 204.800 us  | 32.2 us  | 2.5          |
+| first pulse at 24,576     | 172.594 us       | 307.200 us  | 134.6 us | 10.5         |
+
+The arm came at 172.594 us in Verilator with the FPGA set (before and after)
+and in Icarus with the behavioral set (after).  The earlier bracket of 6 to
+44 us came from runs that passed with a wait of 150 us and failed with
+187.5 us.  The Verilator runs complete at 677.006 us with either pulse, so
+the later pulse adds no simulated time, and the Icarus run at 677.299 us.
+An arm after the pulse is still caught only by the capture stamps (29,874 of
+29,874 wrong in the failing run of the command time-out record); no run was
+made with the margin used up.
+
+## Whole trace in one read
+
+`petctl trace dump` now reads the entries that TRACE_STATUS shows as written
+in one incrementing read command from index 0, which is all 16,384 words
+once the memory has wrapped, instead of one command per 256 entries.  The
+simulation transport asks the bridge model for a long answer in `receive`
+lines of 16,384 bytes, because the model answers at most 32,768 bytes per
+line.  Two unit tests were added: a wrapped 4,096-entry trace must be read
+by a single command with count 16,384 and decoded oldest first, and a read
+of 65,540 bytes must go out as four lines of 16,384 and one of 4, with a
+time-out in the second line giving `ShortRead`.  The first failed on the
+earlier chunked read (`assert [b'R@\x00\x04...x04\x00', ...] ==
+[b'R@\x00@\x00']`) and the second on a transport that sends one line for
+any length.  `python3 -m pytest -q host/tests` passed 76 tests.
+
+`host_program` reads 34 to 39 entries, one command both before and after
+the change.  No top-level run has read a wrapped trace through the program:
+at the 0.234 bytes per host cycle of the earlier whole-trace read
+(`runs/usb_rate.md`), its 65,540 bytes take about 280,000 host cycles
+(4.7 ms of simulated time) on the present port.
+
+## Runs of this change
+
+| Run                                 | Icarus behavioral set | Verilator FPGA set       |
+|-------------------------------------|----------------------:|-------------------------:|
+| result                              | pass                  | pass                     |
+| simulation wall time, s             | 388                   | 152                      |
+| segments, records equal to the model | 65, 104              | 67, 105                  |
+| trace entries, ACT entries with requests | 34, 6            | 39, 8                    |
+| capture stamps checked, wrong       | 27,033, 0             | 27,009, 0                |
+
+Both runs were made on the tree over commit fa177b8, beside other runs on
+the shared machine.  A Verilator run with the first pulse at 16,384 passed
+with the same figures in 208 s.  After a rebase onto b97f784, which has the
+new transmit pin logic but not yet the register queues of the full-rate
+port, both runs passed again with the same figures in 305 s (Icarus) and
+151 s (Verilator).
