@@ -73,6 +73,20 @@
 //                                 each direction since the window opened,
 //                                 each over its first to last moving edge,
 //                                 and fails below TO or FROM (thousandths)
+//   rate_accepted NAME TO FROM    as rate, but each direction's bytes are
+//                                 divided by the edges of its span at which
+//                                 the bridge's flag (RXF# or TXE#) was low
+//   holdoff PERCENT [RUN]         sets the hold-off of +usb_holdoff and
+//                                 +usb_holdoff_run from here on
+//   write_series ADDR N SEED      incrementing write of N words of the
+//                                 series SEED (below), 0x57
+//   read_series ADDR N SEED       incrementing read of N words, 0x52,
+//                                 compared with the series SEED
+//
+// Word i of series SEED is a fixed mix of SEED * 65,536 + i, so words of
+// distinct seeds and positions never repeat.  Every word of a write command
+// is kept in the write word log (word_log_*, by command in write_log_*) for
+// the testbench to compare with the register bus.
 //
 // Every command with a trailer expects status OK and all words done unless
 // expect_status says otherwise.  Data words after the words done must be
@@ -108,13 +122,18 @@ module usb_host_model #(
     localparam real OUTPUT_DELAY = 3.0;
     localparam      QUEUE        = 65536;
     localparam      LINE_BYTES   = 4096;
-    localparam      MAX_WORDS    = 1024;
+    localparam      MAX_WORDS    = 4096;
 
     // ---- results read by the testbench -------------------------------------
     integer failures     = 0;
     integer commands     = 0;
     integer event_code   = 0;
     integer event_count  = 0;
+
+    // codes of the last events, so a testbench can take several that come
+    // in one time step
+    localparam EVENT_LOG = 64;
+    integer event_log [0:EVENT_LOG-1];
     reg     done         = 1'b0;
 
     // marks and words set by the testbench
@@ -143,6 +162,23 @@ module usb_host_model #(
     reg [2:0]  write_status [0:4095];
     realtime   write_time   [0:4095];
 
+    // every word of a write command, and each command's trailer
+    localparam WORD_LOG  = 65536;
+    localparam WRITE_LOG = 4096;
+    integer    word_log_count = 0;
+    reg [15:0] word_log_addr     [0:WORD_LOG-1];
+    reg [31:0] word_log_data     [0:WORD_LOG-1];
+    integer    word_log_command  [0:WORD_LOG-1];
+    integer    word_log_position [0:WORD_LOG-1];
+    integer    write_log_count = 0;
+    integer    write_log_first  [0:WRITE_LOG-1];
+    integer    write_log_words  [0:WRITE_LOG-1];
+    reg [2:0]  write_log_status [0:WRITE_LOG-1];
+    integer    write_log_done   [0:WRITE_LOG-1];
+    realtime   write_log_start  [0:WRITE_LOG-1];
+    realtime   write_log_end    [0:WRITE_LOG-1];
+    integer    write_log_line   [0:WRITE_LOG-1];
+
     // ---- clock -------------------------------------------------------------
     initial usb_clk = 1'b0;
     always #(HALF_PERIOD) usb_clk = ~usb_clk;
@@ -157,6 +193,11 @@ module usb_host_model #(
     // bytes moved and their first and last edges since the rate window opened
     integer rate_to = 0, rate_from = 0;
     integer rate_to_first = -1, rate_to_last = -1, rate_from_first = -1, rate_from_last = -1;
+
+    // edges with RXF# and TXE# low since time zero, at the first and last
+    // moving edge of the window
+    integer open_to = 0, open_from = 0;
+    integer open_to_first = 0, open_to_last = 0, open_from_first = 0, open_from_last = 0;
 
     integer holdoff;
     integer holdoff_run;
@@ -251,6 +292,8 @@ module usb_host_model #(
     // OUTPUT_DELAY after it.
     always @(posedge usb_clk) begin
         cycle = cycle + 1;
+        if (!usb_rxf_n) open_to = open_to + 1;
+        if (!usb_txe_n) open_from = open_from + 1;
         if (!usb_rd_n && !usb_rxf_n) begin
             if (usb_oe_n) begin
                 $display("usb_host_model: FAIL RD# low with OE# high at %0t", $realtime);
@@ -258,8 +301,12 @@ module usb_host_model #(
             end
             to_head = (to_head + 1) % QUEUE;
             rate_to = rate_to + 1;
-            if (rate_to_first < 0) rate_to_first = cycle;
+            if (rate_to_first < 0) begin
+                rate_to_first = cycle;
+                open_to_first = open_to;
+            end
             rate_to_last = cycle;
+            open_to_last = open_to;
         end
         if (!usb_wr_n && !usb_txe_n) begin
             if (!usb_oe_n) begin
@@ -274,8 +321,12 @@ module usb_host_model #(
             from_tail = (from_tail + 1) % QUEUE;
             if (stall_after > 0) stall_after = stall_after - 1;
             rate_from = rate_from + 1;
-            if (rate_from_first < 0) rate_from_first = cycle;
+            if (rate_from_first < 0) begin
+                rate_from_first = cycle;
+                open_from_first = open_from;
+            end
             rate_from_last = cycle;
+            open_from_last = open_from;
         end
         if (tco_max > tco_min) begin
             #(tco_min);
@@ -516,17 +567,52 @@ module usb_host_model #(
         end
     endtask
 
+    integer write_entry;
+
     task write_command;
         input [7:0]  code;
         input [15:0] addr;
         input integer number;
         integer i;
         begin
+            write_entry = write_log_count % WRITE_LOG;
+            write_log_first[write_entry] = word_log_count;
+            write_log_words[write_entry] = number;
+            write_log_start[write_entry] = $realtime;
+            write_log_line[write_entry]  = line_number;
+            for (i = 0; i < number; i = i + 1) begin
+                word_log_addr[(word_log_count + i) % WORD_LOG]     = (code == 8'h77) ? addr : addr + i[15:0];
+                word_log_data[(word_log_count + i) % WORD_LOG]     = words[i];
+                word_log_command[(word_log_count + i) % WORD_LOG]  = write_log_count;
+                word_log_position[(word_log_count + i) % WORD_LOG] = i;
+            end
+            word_log_count = word_log_count + number;
+
             send_header(code, addr, number[15:0]);
             for (i = 0; i < number; i = i + 1) send_word(words[i]);
             receive_trailer(number);
+
+            write_log_status[write_entry] = got_ok ? last_status : 3'd7;
+            write_log_done[write_entry]   = got_ok ? last_done : -1;
+            write_log_end[write_entry]    = $realtime;
+            write_log_count = write_log_count + 1;
         end
     endtask
+
+    // word i of series SEED
+    function [31:0] series_word;
+        input integer series_seed;
+        input integer index;
+        reg [31:0] mix;
+        begin
+            mix = (series_seed << 16) + index;
+            mix = mix * 32'h9E3779B1;
+            mix = mix ^ (mix >> 15);
+            mix = mix * 32'h85EBCA77;
+            mix = mix ^ (mix >> 13);
+            series_word = mix;
+        end
+    endfunction
 
     task read_command;
         input [7:0]  code;
@@ -794,22 +880,35 @@ module usb_host_model #(
 
     // ---- rate windows ------------------------------------------------------
     integer floor_to, floor_from, milli_to, milli_from;
+    integer span_to, span_from, accepted_to, accepted_from;
 
+    // The accepted edges of a span count its first edge, whose flag was low
+    // because a byte moved there.
     task rate_check;
         input integer minimum_to;
         input integer minimum_from;
+        input         accepted;
         integer n;
         begin
-            milli_to   = (rate_to > 0) ? rate_to * 1000 / (rate_to_last - rate_to_first + 1) : 0;
-            milli_from = (rate_from > 0) ? rate_from * 1000 / (rate_from_last - rate_from_first + 1) : 0;
+            span_to       = (rate_to > 0) ? rate_to_last - rate_to_first + 1 : 0;
+            span_from     = (rate_from > 0) ? rate_from_last - rate_from_first + 1 : 0;
+            accepted_to   = (rate_to > 0) ? open_to_last - open_to_first + 1 : 0;
+            accepted_from = (rate_from > 0) ? open_from_last - open_from_first + 1 : 0;
+            if (accepted) begin
+                milli_to   = (rate_to > 0) ? rate_to * 1000 / accepted_to : 0;
+                milli_from = (rate_from > 0) ? rate_from * 1000 / accepted_from : 0;
+            end else begin
+                milli_to   = (rate_to > 0) ? rate_to * 1000 / span_to : 0;
+                milli_from = (rate_from > 0) ? rate_from * 1000 / span_from : 0;
+            end
             $write("usb_host_model: rate ");
             for (n = 0; n < token_length[1]; n = n + 1) $write("%c", text[token_start[1] + n]);
-            $write(" to FPGA %0d bytes in %0d cycles, %0d.%03d per cycle (floor %0d.%03d)",
-                   rate_to, (rate_to > 0) ? rate_to_last - rate_to_first + 1 : 0, milli_to / 1000,
-                   milli_to % 1000, minimum_to / 1000, minimum_to % 1000);
-            $write(", from FPGA %0d bytes in %0d cycles, %0d.%03d per cycle (floor %0d.%03d)\n",
-                   rate_from, (rate_from > 0) ? rate_from_last - rate_from_first + 1 : 0, milli_from / 1000,
-                   milli_from % 1000, minimum_from / 1000, minimum_from % 1000);
+            $write(" to FPGA %0d bytes in %0d cycles (%0d accepted), %0d.%03d per %0s (floor %0d.%03d)",
+                   rate_to, span_to, accepted_to, milli_to / 1000, milli_to % 1000,
+                   accepted ? "accepted edge" : "cycle", minimum_to / 1000, minimum_to % 1000);
+            $write(", from FPGA %0d bytes in %0d cycles (%0d accepted), %0d.%03d per %0s (floor %0d.%03d)\n",
+                   rate_from, span_from, accepted_from, milli_from / 1000, milli_from % 1000,
+                   accepted ? "accepted edge" : "cycle", minimum_from / 1000, minimum_from % 1000);
             if (milli_to < minimum_to || milli_from < minimum_from)
                 fail_line("byte rate below its floor");
         end
@@ -873,6 +972,26 @@ module usb_host_model #(
                             if (parse_ok)
                                 read_command(name == "read_burst" ? 8'h52 : 8'h72, addr[15:0], tokens - 2,
                                              32'hFFFFFFFF);
+                        end else if ((name == "write_series" || name == "read_series") && tokens == 4) begin
+                            addr  = token_hex(1);
+                            value = token_decimal(2);
+                            start = token_decimal(3);
+                            if (value < 1 || value > MAX_WORDS) parse_ok = 1'b0;
+                            if (parse_ok && name == "write_series") begin
+                                for (i = 0; i < value; i = i + 1) words[i] = series_word(start, i);
+                                write_command(8'h57, addr[15:0], value);
+                            end else if (parse_ok) begin
+                                for (i = 0; i < value; i = i + 1) expects[i] = series_word(start, i);
+                                read_command(8'h52, addr[15:0], value, 32'hFFFFFFFF);
+                            end
+                        end else if (name == "holdoff" && (tokens == 2 || tokens == 3)) begin
+                            value = token_decimal(1);
+                            start = (tokens == 3) ? token_decimal(2) : 1;
+                            if (value > 100 || start < 1) parse_ok = 1'b0;
+                            if (parse_ok) begin
+                                holdoff     = value;
+                                holdoff_run = start;
+                            end
                         end else if (name == "show" && tokens == 3) begin
                             addr  = token_hex(1);
                             value = token_decimal(2);
@@ -958,6 +1077,7 @@ module usb_host_model #(
                         end else if (name == "event" && tokens == 2) begin
                             value = token_decimal(1);
                             if (parse_ok) begin
+                                event_log[event_count % EVENT_LOG] = value;
                                 event_code  = value;
                                 event_count = event_count + 1;
                             end
@@ -996,10 +1116,10 @@ module usb_host_model #(
                             rate_from       = 0;
                             rate_to_first   = -1;
                             rate_from_first = -1;
-                        end else if (name == "rate" && tokens == 4) begin
+                        end else if ((name == "rate" || name == "rate_accepted") && tokens == 4) begin
                             floor_to   = token_decimal(2);
                             floor_from = token_decimal(3);
-                            if (parse_ok) rate_check(floor_to, floor_from);
+                            if (parse_ok) rate_check(floor_to, floor_from, name == "rate_accepted");
                         end else if (name == "wait_mark" && (tokens == 2 || tokens == 3)) begin
                             value = token_decimal(1);
                             if (parse_ok && value < 16) begin

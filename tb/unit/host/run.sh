@@ -3,84 +3,125 @@
 # run.sh : host bridge, register port and trace capture unit tests
 # ============================================================================
 # usage: tb/unit/host/run.sh
+# HOST_UNIT_RTL replaces the host port sources and HOST_UNIT_OUT the output
+# folder, so the checks can be run against a modified copy of the RTL.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/host/unit
+out=${HOST_UNIT_OUT:-$root/build/host/unit}
 mkdir -p "$out"
 cd "$root"
+started=$SECONDS
+jobs_max=3
 
-# host bridge behind the pin registers, without and with USB flow control
 usb_cells="sim/ecp5/BB.v sim/ecp5/IB.v sim/ecp5/OB.v sim/ecp5/DELAYG.v sim/ecp5/IFS1P3BX.v sim/ecp5/IFS1P3DX.v
            sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v"
-iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_host.vvp" -s tb_host \
-    tb/unit/host/tb_host.v tb/usb_host_model.v rtl/proto/usb_io.v rtl/proto/host_bridge.v rtl/chip/reg_port.v \
-    rtl/common/cdc_sync2.v $usb_cells
-for holdoff in 0 40; do
-    vvp -n "$out/tb_host.vvp" +usb_holdoff=$holdoff +usb_seed=$((holdoff + 3)) > "$out/host_$holdoff.log"
-    grep -E "FAIL|tb_host|usb_host_model: script" "$out/host_$holdoff.log" | head -40
-    grep -q "^tb_host: passed" "$out/host_$holdoff.log" \
-        || { echo "run.sh: host bridge test failed, hold-off $holdoff %" >&2; exit 1; }
+rtl=${HOST_UNIT_RTL:-"rtl/proto/usb_io.v rtl/proto/usb_port.v rtl/proto/host_bridge.v rtl/chip/reg_port.v
+                      rtl/common/cdc_gray_fifo.v rtl/common/cdc_sync2.v"}
+sources="tb/unit/host/tb_host.v tb/usb_host_model.v $rtl $usb_cells"
+
+# time-out counts and COMMAND_TIMEOUT from the script headers
+timeout_counts() {
+    sed -n 's/^# timed_out \([0-9]*\) near_gaps \([0-9]*\)$/+timed_out=\1 +near_gaps=\2/p' "$1"
+}
+short_counts=$(timeout_counts tests/cases/host/host_timeout.txt)
+refused_counts=$(timeout_counts tests/cases/host/host_timeout_refused.txt)
+bitstream_counts=$(timeout_counts tests/cases/host/host_timeout_bitstream.txt)
+command_timeout=$(sed -n '1s/.*time-out, \([0-9]*\) cycles,.*/\1/p' tests/cases/host/host_timeout.txt)
+[[ -n $short_counts && -n $refused_counts && -n $bitstream_counts && -n $command_timeout ]] \
+    || { echo "run.sh: no time-out figures in the time-out scripts" >&2; exit 1; }
+
+pool() {
+    while (( $(jobs -rp | wc -l) >= jobs_max )); do wait -n || true; done
+}
+
+# ---- builds ----------------------------------------------------------------
+# The bridge's own time-out (2^24 cycles) and the scripts' (256 cycles), in
+# both simulators.
+build_icarus() {
+    iverilog -g2005 -Wall -Wno-timescale $2 -o "$out/$1.vvp" -s tb_host $sources > "$out/$1_build.log" 2>&1
+}
+
+build_verilator() {
+    verilator --binary --timing -O1 -j 1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_host \
+        $2 -Mdir "$out/$1" $sources > "$out/$1_build.log" 2>&1
+}
+
+build_icarus icarus ""                                           || build_failed=icarus
+build_icarus icarus_short "-DTB_COMMAND_TIMEOUT=$command_timeout" || build_failed=icarus_short
+[[ -z ${build_failed:-} ]] || { cat "$out/${build_failed}_build.log"; echo "run.sh: $build_failed build failed" >&2; exit 1; }
+
+build_verilator verilator ""                                           & first=$!
+build_verilator verilator_short "-DTB_COMMAND_TIMEOUT=$command_timeout" & second=$!
+wait $first  || { tail -20 "$out/verilator_build.log"; echo "run.sh: Verilator build failed" >&2; exit 1; }
+wait $second || { tail -20 "$out/verilator_short_build.log"; echo "run.sh: Verilator build failed" >&2; exit 1; }
+
+# ---- cases -----------------------------------------------------------------
+# name, build, script and plusargs; the bridge model checks every byte of
+# every response against its script, tb_host the register bus against the
+# commands.
+cases=(
+    "unit_0             icarus          host_unit.txt             +usb_holdoff=0 +usb_seed=3"
+    "unit_40            icarus          host_unit.txt             +usb_holdoff=40 +usb_seed=43"
+    "phases             icarus          host_phases.txt           +sweep"
+    "rates              icarus          host_rates.txt"
+    "refusals           icarus          host_refusals.txt         +usb_seed=11"
+    "resets             icarus          host_resets.txt"
+    "review             icarus          host_review.txt"
+    "faults             icarus          host_faults.txt"
+    "timeout            icarus_short    host_timeout.txt          $short_counts"
+    "timeout_refused    icarus_short    host_timeout_refused.txt  $refused_counts +usb_seed=5"
+    "v_unit_0           verilator       host_unit.txt             +usb_holdoff=0 +usb_seed=9"
+    "v_unit_25          verilator       host_unit.txt             +usb_holdoff=25 +usb_seed=9"
+    "v_phases           verilator       host_phases.txt           +sweep"
+    "v_rates            verilator       host_rates.txt"
+    "v_refusals         verilator       host_refusals.txt         +usb_seed=12"
+    "v_resets           verilator       host_resets.txt"
+    "v_review           verilator       host_review.txt"
+    "v_faults           verilator       host_faults.txt"
+    "v_timeout          verilator_short host_timeout.txt          $short_counts"
+    "v_timeout_refused  verilator_short host_timeout_refused.txt  $refused_counts +usb_seed=6"
+    "v_timeout_24       verilator       host_timeout_bitstream.txt $bitstream_counts"
+)
+
+run_case() {
+    local name=$1 build=$2 script=$3
+    shift 3
+    if [[ $build == icarus* ]]; then
+        vvp -n "$out/$build.vvp" +usb_script=tests/cases/host/$script "$@" > "$out/$name.log" 2>&1 || true
+    else
+        "$out/$build/Vtb_host" +usb_script=tests/cases/host/$script "$@" > "$out/$name.log" 2>&1 || true
+    fi
+}
+
+# The 2^24-cycle time-out takes about five minutes, so it starts first.
+for (( index = ${#cases[@]} - 1; index >= 0; index-- )); do
+    pool
+    run_case ${cases[$index]} &
+done
+wait
+
+failed=0
+for entry in "${cases[@]}"; do
+    read -r name build script _ <<< "$entry"
+    echo "=== $name ($build, $script)"
+    grep -E "FAIL|^tb_host|usb_host_model: (rate|script)" "$out/$name.log" | head -40 || true
+    grep -q "^tb_host: passed" "$out/$name.log" || { echo "run.sh: case $name failed"; failed=$((failed + 1)); }
 done
 
-# pin rates without refusals, then refusals at every phase of the streams
-vvp -n "$out/tb_host.vvp" +usb_script=tests/cases/host/host_phases.txt +sweep > "$out/host_phases.log"
-grep -E "FAIL|tb_host|usb_host_model: (rate|script)" "$out/host_phases.log" | head -40
-grep -q "^tb_host: passed" "$out/host_phases.log" \
-    || { echo "run.sh: host bridge rate and refusal sweep failed" >&2; exit 1; }
-
-# the same test under Verilator, as the top-level testbench may use it
-verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --top-module tb_host \
-    -Mdir "$out/verilator" tb/unit/host/tb_host.v tb/usb_host_model.v rtl/proto/usb_io.v rtl/proto/host_bridge.v \
-    rtl/chip/reg_port.v rtl/common/cdc_sync2.v $usb_cells > "$out/verilator_build.log" 2>&1 \
-    || { tail -20 "$out/verilator_build.log"; echo "run.sh: Verilator build failed" >&2; exit 1; }
-for holdoff in 0 25; do
-    "$out/verilator/Vtb_host" +usb_holdoff=$holdoff +usb_seed=9 > "$out/host_verilator_$holdoff.log"
-    grep -E "FAIL|tb_host|usb_host_model: script" "$out/host_verilator_$holdoff.log" | head -40
-    grep -q "^tb_host: passed" "$out/host_verilator_$holdoff.log" \
-        || { echo "run.sh: host bridge test failed under Verilator, hold-off $holdoff %" >&2; exit 1; }
-done
-"$out/verilator/Vtb_host" +usb_script=tests/cases/host/host_phases.txt +sweep > "$out/host_verilator_phases.log"
-grep -E "FAIL|tb_host|usb_host_model: (rate|script)" "$out/host_verilator_phases.log" | head -40
-grep -q "^tb_host: passed" "$out/host_verilator_phases.log" \
-    || { echo "run.sh: host bridge rate and refusal sweep failed under Verilator" >&2; exit 1; }
-
-# trace capture against its cycle model
+# ---- trace capture against its cycle model ---------------------------------
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_trace.vvp" -s tb_trace \
     tb/unit/host/tb_trace.v rtl/chip/trace_capture.v lib/behav/cell_sram_2p.v
 vvp -n "$out/tb_trace.vvp" +log="$out/trace_log.txt" > "$out/trace.log"
 grep -E "FAIL|tb_trace" "$out/trace.log" | head -20
 grep -q "tb_trace: testbench checks passed" "$out/trace.log" \
-    || { echo "run.sh: trace testbench failed" >&2; exit 1; }
+    || { echo "run.sh: trace testbench failed"; failed=$((failed + 1)); }
 python3 tb/unit/host/trace_check.py "$out/trace_log.txt" \
-    || { echo "run.sh: trace check failed" >&2; exit 1; }
+    || { echo "run.sh: trace check failed"; failed=$((failed + 1)); }
 
-# Command time-out, with COMMAND_TIMEOUT at the script's value, then at the
-# bridge's own value (2^24 cycles, 280 ms of host clock) in Verilator.  It
-# runs last because the second part takes about five minutes.
-timeout_counts() {
-    sed -n 's/^# timed_out \([0-9]*\) near_gaps \([0-9]*\)$/+timed_out=\1 +near_gaps=\2/p' "$1"
-}
-short_counts=$(timeout_counts tests/cases/host/host_timeout.txt)
-bitstream_counts=$(timeout_counts tests/cases/host/host_timeout_bitstream.txt)
-command_timeout=$(sed -n '1s/.*time-out, \([0-9]*\) cycles,.*/\1/p' tests/cases/host/host_timeout.txt)
-[[ -n $short_counts && -n $bitstream_counts && -n $command_timeout ]] \
-    || { echo "run.sh: no time-out figures in the time-out scripts" >&2; exit 1; }
-
-iverilog -g2005 -Wall -Wno-timescale -DTB_COMMAND_TIMEOUT=$command_timeout -o "$out/tb_host_timeout.vvp" \
-    -s tb_host tb/unit/host/tb_host.v tb/usb_host_model.v rtl/proto/usb_io.v rtl/proto/host_bridge.v \
-    rtl/chip/reg_port.v rtl/common/cdc_sync2.v $usb_cells \
-    || { echo "run.sh: time-out testbench build failed" >&2; exit 1; }
-vvp -n "$out/tb_host_timeout.vvp" +usb_script=tests/cases/host/host_timeout.txt $short_counts \
-    > "$out/host_timeout.log"
-grep -E "FAIL|tb_host|usb_host_model: script" "$out/host_timeout.log" | head -40
-grep -q "^tb_host: passed" "$out/host_timeout.log" \
-    || { echo "run.sh: command time-out test failed" >&2; exit 1; }
-
-"$out/verilator/Vtb_host" +usb_script=tests/cases/host/host_timeout_bitstream.txt $bitstream_counts \
-    > "$out/host_timeout_bitstream.log"
-grep -E "FAIL|tb_host|usb_host_model: script" "$out/host_timeout_bitstream.log" | head -40
-grep -q "^tb_host: passed" "$out/host_timeout_bitstream.log" \
-    || { echo "run.sh: command time-out test at 2^24 cycles failed" >&2; exit 1; }
-
+echo "run.sh: $((SECONDS - started)) s"
+if (( failed > 0 )); then
+    echo "run.sh: $failed host unit cases failed" >&2
+    exit 1
+fi
 echo "run.sh: host unit tests passed"
