@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # ============================================================================
-# plants.sh : port monitor plants that need frames waiting in core
+# plants.sh : port monitor plants of make full
 # ============================================================================
 # usage: flow/plants.sh icarus|verilator fpga|behav OUTDIR
 # The testbench must be built in TOP_SIM_OUT (flow/top_sim.sh build).
 # PLANT_JOBS sets how many runs go side by side, 8 by default.
+# PLANT_SET=queue runs only the register queue plants, which start from
+# power-up and take a few seconds each.
 set -uo pipefail
 
 # The body is a function, so bash has read all of it before it starts and an
@@ -47,6 +49,68 @@ main() {
         mkdir -p "$work/$name/sim"
         ln -sfn "$(realpath "$TOP_SIM_OUT/sim/$simulator-$lib")" "$work/$name/sim/$simulator-$lib"
     done
+    [[ ${PLANT_SET:-all} == queue ]] && names=()
+
+    # ============================================================================
+    # register queue plants from power-up
+    # ============================================================================
+    # Short runs judged as flow/tb_selftest.sh judges its runs from power-up.
+    # The core reset script resets core for 20 cycles between two reads.
+    queue=$work/queue
+    mkdir -p "$queue"
+    case $simulator in
+        icarus)    runner=(vvp -n "$(realpath "$TOP_SIM_OUT/sim/$simulator-$lib/tb_top.vvp")") ;;
+        verilator) runner=("$(realpath "$TOP_SIM_OUT/sim/$simulator-$lib/obj/tb_top")") ;;
+        *) echo "plants: unknown simulator '$simulator'" >&2; exit 1 ;;
+    esac
+    build/model/petmodel stimulus --count 4000 --seed 1 --rate 0 --out "$queue/stim.hex" --truth "$queue/truth.txt" \
+        > /dev/null
+    printf 'read 0000 50455431\nread 0001 00010001\nread_burst 0000 50455431 00010001\nwait_cycles 2400\n' \
+        > "$queue/reads.cmd"
+    printf 'read 0000 50455431\nevent 1\nwait_mark 3\nwait_cycles 50\nread 0001 00010001\nwait_cycles 2400\n' \
+        > "$queue/core_reset.cmd"
+    printf '1 0 reset_core 20\n' > "$queue/core_reset.events"
+
+    queue_run() {
+        local name=$1 script=$2; shift 2
+        mkdir -p "$queue/$name"
+        ln -sfn ../stim.hex "$queue/$name/stim.hex"
+        (cd "$queue/$name" && "${runner[@]}" +usb_script="../$script" +link_bits=link.bits +drain_us=1 "$@") \
+            > "$queue/$name/sim.log" 2>&1
+        grep -E '^tb: (.*planted|register queues|host script failures)' "$queue/$name/sim.log"
+        grep -q '^tb: run complete' "$queue/$name/sim.log" &&
+            grep -q '^tb: host script failures 0$' "$queue/$name/sim.log"
+    }
+
+    queue_plant() {
+        local name=$1 message=$2 failures fired; shift 2
+        queue_run "$name" "$@" > /dev/null
+        grep -E -- "planted|$message" "$queue/$name/sim.log"
+        grep -q '^tb: run complete' "$queue/$name/sim.log" || { echo "the testbench did not complete"; return 0; }
+        failures=$(sed -n 's/^tb: host script failures \([0-9]*\)$/\1/p' "$queue/$name/sim.log")
+        fired=$(grep -c -- "$message" "$queue/$name/sim.log")
+        echo "failures ${failures:-none}, of them the planted check $fired"
+        [[ $failures != "$fired" ]]
+    }
+
+    queue_cases=(
+        "q_req_host_reset|request queue took a word in a host reset|reads.cmd +plant_req_in_host_reset=3"
+        "q_ans_host_reset|answer queue gave a word in a host reset|reads.cmd +plant_ans_in_host_reset=3"
+        "q_req_core_reset|request queue gave a word in a core reset|reads.cmd +plant_req_in_core_reset=3"
+        "q_ans_core_reset|answer queue took a word in a core reset|reads.cmd +plant_ans_in_core_reset=3"
+        "q_bus_core_reset|reg_port strobed the register bus in a core reset|reads.cmd +plant_bus_in_core_reset=3"
+        "q_push_epoch|host side pushed a request whose epoch does not follow the host resets|reads.cmd +plant_push_epoch=2"
+        "q_answer_word|host side took an answer that reg_port did not give|reads.cmd +plant_answer_word=2"
+        "q_answer_lost|answer queue lost or reordered an answer|reads.cmd +plant_answer_unseen=1"
+        "q_answer_core|an answer given before a core reset was not delivered|core_reset.cmd +events=../core_reset.events +plant_answer_unseen=1"
+        "q_answer_hidden|reg_port took a request before answering the one it holds|reads.cmd +plant_answer_hidden=1"
+        "q_answer_extra|reg_port gave an answer without a request|reads.cmd +plant_answer_extra=1"
+        "q_answer_epoch|reg_port answered with an epoch other than its request's|reads.cmd +plant_answer_epoch=1"
+        "q_request_word|reg_port took a request that the host side did not push next|reads.cmd +plant_request_word=1"
+        "q_request_dead|reg_port took a request queued before its core reset started|reads.cmd +plant_request_dead=1"
+    )
+    names+=(q_good q_good_core)
+    for entry in "${queue_cases[@]}"; do names+=("${entry%%|*}"); done
 
     # ============================================================================
     # cases, side by side
@@ -62,6 +126,37 @@ main() {
         expect "$@" > "$work/$name.verdict"
     }
 
+    slot; run_case q_good pass q_good '' queue_run q_good reads.cmd &
+    slot; run_case q_good_core pass q_good_core '' queue_run q_good_core core_reset.cmd +events=../core_reset.events &
+    for entry in "${queue_cases[@]}"; do
+        IFS='|' read -r name message arguments <<< "$entry"
+        slot; run_case "$name" fail "$name" "$message" queue_plant "$name" "$message" $arguments &
+    done
+    [[ ${PLANT_SET:-all} == queue ]] || link_plants
+    wait
+
+    # ============================================================================
+    # verdicts
+    # ============================================================================
+    passed=0; failed=0
+    for name in "${names[@]}"; do
+        if [[ ! -s $work/$name.verdict ]]; then
+            echo "WRONG $name (no verdict)"
+            failed=$((failed + 1))
+            continue
+        fi
+        cat "$work/$name.verdict"
+        if grep -q '^ok ' "$work/$name.verdict"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+    done
+
+    echo "$passed passed, $failed failed"
+    (( failed == 0 ))
+}
+
+# ============================================================================
+# link plants in runs of about 390 us
+# ============================================================================
+link_plants() {
     slot; run_case good_long  pass good_long  '' good_run good_long  link_reset &
     slot; run_case good_301   pass good_301   '' good_run good_301   link_reset_301 &
     slot; run_case good_short pass good_short '' good_run good_short link_reset_short &
@@ -111,23 +206,6 @@ main() {
     else
         echo "WRONG before_23 (no reset length puts core's first write at edge 13 to 15)" > "$work/before_23.verdict"
     fi
-
-    # ============================================================================
-    # verdicts
-    # ============================================================================
-    passed=0; failed=0
-    for name in "${names[@]}"; do
-        if [[ ! -s $work/$name.verdict ]]; then
-            echo "WRONG $name (no verdict)"
-            failed=$((failed + 1))
-            continue
-        fi
-        cat "$work/$name.verdict"
-        if grep -q '^ok ' "$work/$name.verdict"; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
-    done
-
-    echo "$passed passed, $failed failed"
-    (( failed == 0 ))
 }
 
 main "$@"; exit $?

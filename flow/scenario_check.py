@@ -249,7 +249,8 @@ def main():
         elif command not in ("read", "read_burst", "read_fixed", "show", "send", "receive", "discard", "wait_cycles",
                              "wait_status", "wait_led", "event", "log", "report", "trace_dump",
                              "wait_mark", "write_word", "read_if_done", "write_held", "read_word",
-                             "cut_write", "cut_read", "rate", "stall_tx"):
+                             "cut_write", "cut_read", "rate", "rate_accepted",
+                             "holdoff", "stall_tx"):
             errors.append(f"{where}: unknown command '{command}'")
         expect, expect_done = "0", None
 

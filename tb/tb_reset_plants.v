@@ -237,4 +237,225 @@ module tb_reset_plants;
         end
     end
 
+    // ========================================================================
+    // Register queues
+    // ========================================================================
+    // The plants below force a queue port or the register bus strobe at edge
+    // N + 1 of every reset of the side's domain:
+    //   +plant_req_in_host_reset=N   request queue write (req_valid, req_ready)
+    //   +plant_ans_in_host_reset=N   answer queue take (ans_valid, ans_take)
+    //   +plant_req_in_core_reset=N   request queue read (rd_en, rd_valid)
+    //   +plant_ans_in_core_reset=N   answer queue write (wr_en, wr_ready)
+    //   +plant_bus_in_core_reset=N   rbus_valid
+    integer req_in_host_reset = 0, ans_in_host_reset = 0, req_in_core_reset = 0, ans_in_core_reset = 0;
+    integer bus_in_core_reset = 0;
+
+    initial begin
+        if (!$value$plusargs("plant_req_in_host_reset=%d", req_in_host_reset)) req_in_host_reset = 0;
+        if (!$value$plusargs("plant_ans_in_host_reset=%d", ans_in_host_reset)) ans_in_host_reset = 0;
+        if (!$value$plusargs("plant_req_in_core_reset=%d", req_in_core_reset)) req_in_core_reset = 0;
+        if (!$value$plusargs("plant_ans_in_core_reset=%d", ans_in_core_reset)) ans_in_core_reset = 0;
+        if (!$value$plusargs("plant_bus_in_core_reset=%d", bus_in_core_reset)) bus_in_core_reset = 0;
+    end
+
+    reg     host_forced = 1'b0, core_forced = 1'b0, bus_forced = 1'b0;
+    integer host_reset_edges = 0, core_reset_edges = 0;
+
+    always @(posedge tb_top.dut.clk_host)
+        if (tb_top.dut.rst_host_n !== 1'b1) host_reset_edges = host_reset_edges + 1;
+        else                                host_reset_edges = 0;
+
+    always @(posedge tb_top.dut.clk_core)
+        if (tb_top.dut.rst_core_n !== 1'b1) core_reset_edges = core_reset_edges + 1;
+        else                                core_reset_edges = 0;
+
+    // Every flop behind the queue ports is assigned at each edge of a
+    // reset, so the wire rule holds for them.  rbus_valid is a flop.
+    always @(negedge tb_top.dut.clk_host) begin
+        if (host_forced) begin
+            release tb_top.dut.u_pet_chip.u_reg_port.req_valid;
+            release tb_top.dut.u_pet_chip.u_reg_port.req_ready;
+            release tb_top.dut.u_pet_chip.u_reg_port.ans_valid;
+            release tb_top.dut.u_pet_chip.u_reg_port.ans_take;
+            host_forced = 1'b0;
+        end
+        if (req_in_host_reset > 0 && host_reset_edges == req_in_host_reset) begin
+            $display("tb: %0.3f us request queue write planted at host edge %0d of a host reset",
+                     $realtime / 1000.0, req_in_host_reset + 1);
+            force tb_top.dut.u_pet_chip.u_reg_port.req_valid = 1'b1;
+            force tb_top.dut.u_pet_chip.u_reg_port.req_ready = 1'b1;
+            host_forced = 1'b1;
+        end
+        if (ans_in_host_reset > 0 && host_reset_edges == ans_in_host_reset) begin
+            $display("tb: %0.3f us answer queue take planted at host edge %0d of a host reset",
+                     $realtime / 1000.0, ans_in_host_reset + 1);
+            force tb_top.dut.u_pet_chip.u_reg_port.ans_valid = 1'b1;
+            force tb_top.dut.u_pet_chip.u_reg_port.ans_take  = 1'b1;
+            host_forced = 1'b1;
+        end
+    end
+
+    always @(negedge tb_top.dut.clk_core) begin
+        if (core_forced) begin
+            release tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_en;
+            release tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_valid;
+            release tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_en;
+            release tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_ready;
+            core_forced = 1'b0;
+        end
+        if (req_in_core_reset > 0 && core_reset_edges == req_in_core_reset) begin
+            $display("tb: %0.3f us request queue read planted at core edge %0d of a core reset",
+                     $realtime / 1000.0, req_in_core_reset + 1);
+            force tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_en    = 1'b1;
+            force tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_valid = 1'b1;
+            core_forced = 1'b1;
+        end
+        if (ans_in_core_reset > 0 && core_reset_edges == ans_in_core_reset) begin
+            $display("tb: %0.3f us answer queue write planted at core edge %0d of a core reset",
+                     $realtime / 1000.0, ans_in_core_reset + 1);
+            force tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_en    = 1'b1;
+            force tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_ready = 1'b1;
+            core_forced = 1'b1;
+        end
+        if (bus_in_core_reset > 0 && core_reset_edges == bus_in_core_reset) begin
+            $display("tb: %0.3f us register bus strobe planted at core edge %0d of a core reset",
+                     $realtime / 1000.0, bus_in_core_reset + 1);
+            force tb_top.dut.u_pet_chip.u_reg_port.rbus_valid = 1'b1;
+            bus_forced = 1'b1;
+        end
+    end
+
+    always @(posedge tb_top.dut.clk_core)
+        if (bus_forced) begin
+            release tb_top.dut.u_pet_chip.u_reg_port.rbus_valid;
+            bus_forced = 1'b0;
+        end
+
+    // The plants below change the monitor's own copy of one signal at the
+    // N-th transfer of its kind, because the same fault in the design
+    // would also stall or derail the host script:
+    //   +plant_push_epoch=N       epoch of the N-th request pushed, inverted
+    //   +plant_answer_word=N      bit 0 of the N-th answer taken, inverted
+    //   +plant_answer_unseen=N    the N-th answer taken is not seen
+    //   +plant_answer_hidden=N    the N-th answer given is not seen
+    //   +plant_answer_extra=N     an answer seen in the core cycle after the N-th
+    //   +plant_answer_epoch=N     epoch of the N-th answer given, inverted
+    //   +plant_request_word=N     bit 0 of the N-th request taken, inverted
+    //   +plant_request_dead=N     a core reset seen for one core cycle after the
+    //                             N-th request pushed, before it is taken
+    integer push_epoch = 0, answer_word = 0, answer_unseen = 0, answer_hidden = 0, answer_extra = 0;
+    integer answer_epoch = 0, request_word = 0, request_dead = 0;
+
+    initial begin
+        if (!$value$plusargs("plant_push_epoch=%d", push_epoch))       push_epoch = 0;
+        if (!$value$plusargs("plant_answer_word=%d", answer_word))     answer_word = 0;
+        if (!$value$plusargs("plant_answer_unseen=%d", answer_unseen)) answer_unseen = 0;
+        if (!$value$plusargs("plant_answer_hidden=%d", answer_hidden)) answer_hidden = 0;
+        if (!$value$plusargs("plant_answer_extra=%d", answer_extra))   answer_extra = 0;
+        if (!$value$plusargs("plant_answer_epoch=%d", answer_epoch))   answer_epoch = 0;
+        if (!$value$plusargs("plant_request_word=%d", request_word))   request_word = 0;
+        if (!$value$plusargs("plant_request_dead=%d", request_dead))   request_dead = 0;
+    end
+
+    // transfers counted at the edge that makes them, on the design's signals
+    wire    design_push  = tb_top.dut.u_pet_chip.u_reg_port.req_valid === 1'b1 &&
+                           tb_top.dut.u_pet_chip.u_reg_port.req_ready === 1'b1 && tb_top.dut.rst_host_n === 1'b1;
+    wire    design_take  = tb_top.dut.u_pet_chip.u_reg_port.ans_valid === 1'b1 &&
+                           tb_top.dut.u_pet_chip.u_reg_port.ans_take === 1'b1 && tb_top.dut.rst_host_n === 1'b1;
+    wire    design_offer = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_en === 1'b1 &&
+                           tb_top.dut.rst_core_n === 1'b1;
+    wire    design_pop   = tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_en === 1'b1 &&
+                           tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_valid === 1'b1 &&
+                           tb_top.dut.rst_core_n === 1'b1;
+    integer pushes = 0, takes = 0, offers = 0, pops = 0;
+    reg     planted_push_epoch, planted_answer_epoch;
+    reg  [35:0] planted_answer;
+    reg  [50:0] planted_request;
+    reg     view_host_forced = 1'b0, view_core_forced = 1'b0, dead_armed = 1'b0, extra_armed = 1'b0;
+
+    always @(posedge tb_top.dut.clk_host) begin
+        if (design_push) pushes = pushes + 1;
+        if (design_take) takes  = takes + 1;
+    end
+
+    always @(posedge tb_top.dut.clk_core) begin
+        if (design_offer) offers = offers + 1;
+        if (design_pop)   pops   = pops + 1;
+    end
+
+    always @(negedge tb_top.dut.clk_host) begin
+        if (view_host_forced) begin
+            release tb_top.u_reset_ports.push_epoch;
+            release tb_top.u_reset_ports.ans_word;
+            release tb_top.u_reset_ports.ans_take;
+            view_host_forced = 1'b0;
+        end
+        if (design_push && pushes + 1 == push_epoch) begin
+            $display("tb: %0.3f us epoch of request %0d planted inverted in the monitor", $realtime / 1000.0,
+                     push_epoch);
+            planted_push_epoch = !tb_top.dut.u_pet_chip.u_reg_port.req_epoch;
+            force tb_top.u_reset_ports.push_epoch = planted_push_epoch;
+            view_host_forced = 1'b1;
+        end
+        if (design_take && takes + 1 == answer_word) begin
+            $display("tb: %0.3f us answer %0d planted with bit 0 inverted in the monitor", $realtime / 1000.0,
+                     answer_word);
+            planted_answer = {tb_top.dut.u_pet_chip.u_reg_port.ans_epoch, tb_top.dut.u_pet_chip.u_reg_port.ans_status,
+                              tb_top.dut.u_pet_chip.u_reg_port.ans_rdata} ^ 36'd1;
+            force tb_top.u_reset_ports.ans_word = planted_answer;
+            view_host_forced = 1'b1;
+        end
+        if (design_take && takes + 1 == answer_unseen) begin
+            $display("tb: %0.3f us answer %0d planted unseen by the monitor", $realtime / 1000.0, answer_unseen);
+            force tb_top.u_reset_ports.ans_take = 1'b0;
+            view_host_forced = 1'b1;
+        end
+        if (design_push && pushes + 1 == request_dead)
+            dead_armed = 1'b1;
+    end
+
+    always @(negedge tb_top.dut.clk_core) begin
+        if (view_core_forced) begin
+            release tb_top.u_reset_ports.answer_offered;
+            release tb_top.u_reset_ports.answer_epoch;
+            release tb_top.u_reset_ports.req_popped;
+            release tb_top.u_reset_ports.core_reset_on;
+            view_core_forced = 1'b0;
+        end
+        if (extra_armed) begin
+            $display("tb: %0.3f us answer planted in the monitor after answer %0d", $realtime / 1000.0, answer_extra);
+            force tb_top.u_reset_ports.answer_offered = 1'b1;
+            view_core_forced = 1'b1;
+            extra_armed      = 1'b0;
+        end
+        if (design_offer && offers + 1 == answer_extra)
+            extra_armed = 1'b1;
+        if (design_offer && offers + 1 == answer_hidden) begin
+            $display("tb: %0.3f us answer %0d planted unseen by the monitor", $realtime / 1000.0, answer_hidden);
+            force tb_top.u_reset_ports.answer_offered = 1'b0;
+            view_core_forced = 1'b1;
+        end
+        if (design_offer && offers + 1 == answer_epoch) begin
+            $display("tb: %0.3f us epoch of answer %0d planted inverted in the monitor", $realtime / 1000.0,
+                     answer_epoch);
+            planted_answer_epoch = !tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_data[35];
+            force tb_top.u_reset_ports.answer_epoch = planted_answer_epoch;
+            view_core_forced = 1'b1;
+        end
+        if (design_pop && pops + 1 == request_word) begin
+            $display("tb: %0.3f us request %0d planted with bit 0 inverted in the monitor", $realtime / 1000.0,
+                     request_word);
+            planted_request = tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_data ^ 51'd1;
+            force tb_top.u_reset_ports.req_popped = planted_request;
+            view_core_forced = 1'b1;
+        end
+        if (dead_armed && pushes >= request_dead) begin
+            $display("tb: %0.3f us core reset planted in the monitor after request %0d", $realtime / 1000.0,
+                     request_dead);
+            force tb_top.u_reset_ports.core_reset_on = 1'b1;
+            view_core_forced = 1'b1;
+            dead_armed       = 1'b0;
+        end
+    end
+
 endmodule

@@ -334,6 +334,202 @@ module tb_reset_ports;
     end
 
     // ========================================================================
+    // Register queues
+    // ========================================================================
+    // Every request is followed from its push on the host side to its pop in
+    // reg_port, and every answer from its push in reg_port to its take on
+    // the host side.  A word may go missing only in a flush: a request
+    // pushed before the request queue's write side last flushed, an answer
+    // pushed before the answer queue's read side last flushed.  A request
+    // still queued when a core reset starts must never be taken, and an
+    // answer given before a core reset must still arrive unless a host reset
+    // flushed it.  Each check reads its own copy of a signal, so that a plant
+    // in tb_reset_plants can fail one check without disturbing the others.
+    localparam QUEUE_LOG = 4096;
+
+    wire        req_push       = tb_top.dut.u_pet_chip.u_reg_port.req_valid === 1'b1 &&
+                                 tb_top.dut.u_pet_chip.u_reg_port.req_ready === 1'b1;
+    wire [50:0] req_word       = {tb_top.dut.u_pet_chip.u_reg_port.req_epoch, tb_top.dut.u_pet_chip.u_reg_port.req_tag,
+                                  tb_top.dut.u_pet_chip.u_reg_port.req_write, tb_top.dut.u_pet_chip.u_reg_port.req_addr,
+                                  tb_top.dut.u_pet_chip.u_reg_port.req_wdata};
+    wire        push_epoch     = tb_top.dut.u_pet_chip.u_reg_port.req_epoch;
+    wire        req_flushing   = tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.wr_flushing === 1'b1;
+    wire        req_pop        = tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_en === 1'b1 &&
+                                 tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_valid === 1'b1;
+    wire [50:0] req_popped     = tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_data;
+    wire        answer_offered = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_en === 1'b1;
+    wire        answer_epoch   = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_data[35];
+    wire        ans_push       = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_en === 1'b1 &&
+                                 tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_ready === 1'b1;
+    wire [35:0] ans_pushed     = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_data;
+    wire        ans_flushing   = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.rd_flushing === 1'b1;
+    wire        ans_take       = tb_top.dut.u_pet_chip.u_reg_port.ans_valid === 1'b1 &&
+                                 tb_top.dut.u_pet_chip.u_reg_port.ans_take === 1'b1;
+    wire [35:0] ans_word       = {tb_top.dut.u_pet_chip.u_reg_port.ans_epoch, tb_top.dut.u_pet_chip.u_reg_port.ans_status,
+                                  tb_top.dut.u_pet_chip.u_reg_port.ans_rdata};
+    wire        bus_strobe     = tb_top.dut.u_pet_chip.u_reg_port.rbus_valid === 1'b1;
+    wire        core_reset_on  = tb_top.dut.rst_core_n !== 1'b1;
+
+    reg  [50:0] req_log      [0:QUEUE_LOG-1];
+    realtime    req_log_time [0:QUEUE_LOG-1];
+    reg  [35:0] ans_log      [0:QUEUE_LOG-1];
+    realtime    ans_log_time [0:QUEUE_LOG-1];
+
+    integer  req_pushed = 0, req_taken = 0, req_next = 0, req_dead_end = 0, req_flushed = 0;
+    integer  ans_given = 0, ans_taken = 0, ans_next = 0, ans_flushed = 0, ans_dropped = 0;
+    integer  queue_core_resets = 0, queue_host_resets = 0, host_resets_since_push = 0;
+    realtime req_flush_time = -1.0, ans_flush_time = -1.0, core_reset_time = -1.0;
+    reg      core_low = 1'b0, host_low = 1'b0, answer_due = 1'b0, due_epoch = 1'b0, last_epoch = 1'b0;
+    integer  search, found;
+
+    // host side: request pushes, answer takes, flushes and the epoch
+    always @(posedge tb_top.dut.clk_host) begin
+        if (tb_top.dut.rst_host_n !== 1'b1) begin
+            if (req_push)
+                fail("request queue took a word in a host reset");
+            if (ans_take)
+                fail("answer queue gave a word in a host reset");
+            if (!host_low)
+                queue_host_resets = queue_host_resets + 1;
+            host_low = 1'b1;
+        end else begin
+            if (host_low)
+                host_resets_since_push = host_resets_since_push + 1;
+            host_low = 1'b0;
+        end
+        if (req_flushing)
+            req_flush_time = $realtime;
+        if (ans_flushing)
+            ans_flush_time = $realtime;
+
+        // the epoch flips once at the end of every host reset
+        if (req_push && tb_top.dut.rst_host_n === 1'b1) begin
+            if (req_pushed > 0 && push_epoch !== (last_epoch ^ host_resets_since_push[0]))
+                fail("host side pushed a request whose epoch does not follow the host resets");
+            last_epoch             = push_epoch;
+            host_resets_since_push = 0;
+            req_log[req_pushed % QUEUE_LOG]      = req_word;
+            req_log_time[req_pushed % QUEUE_LOG] = $realtime;
+            req_pushed = req_pushed + 1;
+        end
+
+        if (ans_take && tb_top.dut.rst_host_n === 1'b1)
+            answer_arrived;
+    end
+
+    // An answer taken on the host side is the oldest one given that no
+    // flush removed, and answers skipped on the way must have been flushed.
+    // One that matches none is taken to be the oldest.
+    task answer_arrived;
+        begin
+            ans_taken = ans_taken + 1;
+            found     = -1;
+            for (search = ans_next; search < ans_given && found < 0; search = search + 1)
+                if (ans_log[search % QUEUE_LOG] === ans_word)
+                    found = search;
+            if (found < 0) begin
+                fail("host side took an answer that reg_port did not give");
+                if (ans_next < ans_given)
+                    ans_next = ans_next + 1;
+            end else begin
+                answers_skipped(found);
+                ans_next = found + 1;
+            end
+        end
+    endtask
+
+    task answers_skipped(input integer limit);
+        begin
+            for (search = ans_next; search < limit; search = search + 1) begin
+                if (ans_log_time[search % QUEUE_LOG] < ans_flush_time)
+                    ans_flushed = ans_flushed + 1;
+                else if (ans_log_time[search % QUEUE_LOG] < core_reset_time)
+                    fail("an answer given before a core reset was not delivered");
+                else
+                    fail("answer queue lost or reordered an answer");
+            end
+        end
+    endtask
+
+    // core side: request pops, answers, bus strobes and the core reset
+    always @(posedge tb_top.dut.clk_core) begin
+        if (tb_top.dut.rst_core_n !== 1'b1) begin
+            if (req_pop)
+                fail("request queue gave a word in a core reset");
+            if (ans_push)
+                fail("answer queue took a word in a core reset");
+            if (bus_strobe)
+                fail("reg_port strobed the register bus in a core reset");
+            answer_due = 1'b0;
+        end
+        if (core_reset_on && !core_low) begin
+            queue_core_resets = queue_core_resets + 1;
+            core_reset_time   = $realtime;
+            req_dead_end      = req_pushed;
+        end
+        core_low = core_reset_on;
+
+        if (ans_push && tb_top.dut.rst_core_n === 1'b1) begin
+            ans_log[ans_given % QUEUE_LOG]      = ans_pushed;
+            ans_log_time[ans_given % QUEUE_LOG] = $realtime;
+            ans_given = ans_given + 1;
+        end
+
+        // an answer in the same cycle as the next pop belongs to the earlier request
+        if (answer_offered && tb_top.dut.rst_core_n === 1'b1) begin
+            if (!answer_due)
+                fail("reg_port gave an answer without a request");
+            else if (answer_epoch !== due_epoch)
+                fail("reg_port answered with an epoch other than its request's");
+            if (!ans_push)
+                ans_dropped = ans_dropped + 1;
+            answer_due = 1'b0;
+        end
+
+        if (req_pop && tb_top.dut.rst_core_n === 1'b1) begin
+            if (answer_due)
+                fail("reg_port took a request before answering the one it holds");
+            answer_due = 1'b1;
+            due_epoch  = req_popped[50];
+            request_taken;
+        end
+    end
+
+    // A request popped by reg_port is the oldest one pushed that no flush
+    // removed, and one queued before the last core reset started is dead.
+    // One that matches none is taken to be the oldest.
+    task request_taken;
+        begin
+            req_taken = req_taken + 1;
+            found     = -1;
+            for (search = (req_next > req_dead_end ? req_next : req_dead_end); search < req_pushed && found < 0;
+                 search = search + 1)
+                if (req_log[search % QUEUE_LOG] === req_popped)
+                    found = search;
+            if (found < 0) begin
+                for (search = req_next; search < req_dead_end && found < 0; search = search + 1)
+                    if (req_log[search % QUEUE_LOG] === req_popped)
+                        found = search;
+                if (found >= 0) begin
+                    fail("reg_port took a request queued before its core reset started");
+                end else begin
+                    fail("reg_port took a request that the host side did not push next");
+                    if (req_next < req_pushed)
+                        found = req_next;
+                end
+            end
+            if (found >= 0) begin
+                for (search = req_next; search < found; search = search + 1)
+                    if (search < req_dead_end || req_log_time[search % QUEUE_LOG] < req_flush_time)
+                        req_flushed = req_flushed + 1;
+                    else
+                        fail("reg_port took a request that the host side did not push next");
+                req_next = found + 1;
+            end
+        end
+    endtask
+
+    // ========================================================================
     // Summary
     // ========================================================================
     // A release still watched at the end of the run is reported.  A link
@@ -361,6 +557,13 @@ module tb_reset_ports;
             summary("link", link_releases, link_transfers, link_missed, link_again, link_watching, link_cycle);
             summary("capture A", cap_l_releases, cap_l_transfers, 0, cap_l_again, cap_l_watching, cap_l_cycle);
             summary("capture B", cap_r_releases, cap_r_transfers, 0, cap_r_again, cap_r_watching, cap_r_cycle);
+            answers_skipped(ans_given);
+            ans_next = ans_given;
+            $display("tb: register queues, requests pushed %0d, taken %0d, flushed %0d, %0s %0d, %0s %0d, %0s %0d",
+                     req_pushed, req_taken, req_flushed, "answers given", ans_given, "taken", ans_taken,
+                     "flushed", ans_flushed);
+            $display("tb: register queues, answers dropped at a full or flushing queue %0d, %0s %0d, %0s %0d",
+                     ans_dropped, "core resets", queue_core_resets, "host resets", queue_host_resets);
             $display("tb: link first reads against core's first write %0d, %0s %0d, not compared %0d, %0s %0d",
                      link_write_checks, "against edge 33 with a frame waiting", link_bound_checks, link_unchecked,
                      "releases without a write", link_idle);

@@ -29,7 +29,7 @@ SYNTHESIS_PACK = "flow/synth.sh + flow/pack.sh"
 UNIT_OWNERS = [
     ("tb/unit/core/run.sh",          ("rtl/chip/chip_core.v", "rtl/chip/core_*.v")),
     ("tb/unit/link/run.sh",          ("rtl/chip/link_*.v", "rtl/common/cdc_gray_fifo.v")),
-    ("tb/unit/host/run.sh",          ("rtl/proto/host_bridge.v", "rtl/chip/reg_port.v",
+    ("tb/unit/host/run.sh",          ("rtl/proto/host_bridge.v", "rtl/proto/usb_port.v", "rtl/chip/reg_port.v",
                                       "rtl/chip/trace_capture.v")),
     ("tb/unit/supervisor/run.sh",    ("rtl/chip/timebase.v", "rtl/chip/supervisor.v", "rtl/chip/sup_*.v",
                                       "rtl/common/cdc_handshake_bus.v", "rtl/common/reset_sync.v")),

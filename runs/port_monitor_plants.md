@@ -168,3 +168,132 @@ The early-side and edge-33 plants depend on the edge of core's first write
 in their scenarios (15 or 16, and 20 or 21).  With another write edge the
 same plusarg can also fail the other side of the window, which
 `flow/plants.sh` reports as a wrong case.
+
+## Register queues
+
+The monitor now also follows the request and answer queues of `reg_port`
+(Specification, Section 8.3).  Every request is followed from its push on
+the host side (`req_valid` and `req_ready`) to its pop by the core side of
+`reg_port`, and every answer from its push into the answer queue to its take
+on the host side (`ans_valid` and `ans_take`).  A request may go missing only
+when the write side of the request queue flushed after its push, and an
+answer only when the read side of the answer queue flushed after its push.
+Every request queued when a core reset starts is marked dead.  The checks
+are listed below.
+
+| Check (message)                                                       | Rule                                                          |
+|-----------------------------------------------------------------------|---------------------------------------------------------------|
+| request queue took a word in a host reset                             | no push while the host side is in reset                       |
+| answer queue gave a word in a host reset                              | no take while the host side is in reset                       |
+| request queue gave a word in a core reset                             | no pop while core is in reset                                 |
+| answer queue took a word in a core reset                              | no answer pushed while core is in reset                       |
+| reg_port strobed the register bus in a core reset                     | no `rbus_valid` while core is in reset                        |
+| reg_port took a request that the host side did not push next          | pops in push order, skipping flushed requests only            |
+| reg_port took a request queued before its core reset started          | a dead request is never taken                                 |
+| reg_port took a request before answering the one it holds             | one answer per request                                        |
+| reg_port gave an answer without a request                             | one answer per request                                        |
+| reg_port answered with an epoch other than its request's              | the answer carries the epoch of its request                   |
+| host side pushed a request whose epoch does not follow the host resets | the epoch flips once at the end of every host reset           |
+| host side took an answer that reg_port did not give                   | takes in push order                                           |
+| answer queue lost or reordered an answer                              | every answer taken unless flushed, also at the end of the run |
+| an answer given before a core reset was not delivered                 | the same, for an answer pushed before a core reset            |
+
+The answer check counts an answer that `reg_port` offers while the queue
+refuses it as dropped, which the rules allow only in a host reset flush.
+The run summary gives the counts:
+
+```
+tb: register queues, requests pushed 1608, taken 1608, flushed 0, answers given 1608, taken 1608, flushed 0
+tb: register queues, answers dropped at a full or flushing queue 0, core resets 1, host resets 1
+```
+
+### Plants
+
+The plants are in `tb/tb_reset_plants.v` and act only with their plusarg.
+Five force a port of a queue or the bus strobe at edge N + 1 of every reset
+of the side's domain, as the plants of the other ports do.  The other eight
+change the monitor's own copy of one signal at the N-th transfer of its
+kind.  The same fault in the design (an answer lost, doubled or given
+another epoch, a request changed) would also stall or derail the host
+script, so the run would fail on other checks as well, and a plant run must
+fail on its own check alone.  Each check reads its own copy, so one of these
+plants reaches exactly one check.
+
+| Plusarg                        | Forced signal                                         | Moment                                   |
+|--------------------------------|-------------------------------------------------------|------------------------------------------|
+| `+plant_req_in_host_reset=N`   | `req_valid`, `req_ready` high                         | host edge N + 1 of every host reset      |
+| `+plant_ans_in_host_reset=N`   | `ans_valid`, `ans_take` high                          | host edge N + 1 of every host reset      |
+| `+plant_req_in_core_reset=N`   | request queue `rd_en`, `rd_valid` high                | core edge N + 1 of every core reset      |
+| `+plant_ans_in_core_reset=N`   | answer queue `wr_en`, `wr_ready` high                 | core edge N + 1 of every core reset      |
+| `+plant_bus_in_core_reset=N`   | `rbus_valid` high                                     | core edge N + 1 of every core reset      |
+| `+plant_push_epoch=N`          | monitor's epoch of the request, inverted              | N-th request pushed                      |
+| `+plant_answer_word=N`         | monitor's answer word, bit 0 inverted                 | N-th answer taken                        |
+| `+plant_answer_unseen=N`       | monitor's take, low                                   | N-th answer taken                        |
+| `+plant_answer_hidden=N`       | monitor's answer offer, low                           | N-th answer given                        |
+| `+plant_answer_extra=N`        | monitor's answer offer, high                          | core cycle after the N-th answer given   |
+| `+plant_answer_epoch=N`        | monitor's epoch of the answer, inverted               | N-th answer given                        |
+| `+plant_request_word=N`        | monitor's popped request, bit 0 inverted              | N-th request taken                       |
+| `+plant_request_dead=N`        | monitor's view of the core reset, high for one cycle  | after the N-th push, before its pop      |
+
+### Runs
+
+The plants run from power-up in `flow/plants.sh` beside the link plants,
+and alone with `PLANT_SET=queue`.  Each run reads ID and VERSION, then both
+again in one command, and waits 2,400 host cycles (about 46 us with the
+drain).  The core reset script reads ID, resets core for 20 core cycles
+through an events file, and reads VERSION after the release.  A plant run
+counts as failed only when every failure of the run is the planted check's,
+and the plant-free runs of both scripts must pass.
+
+`PLANT_SET=queue flow/plants.sh` passed 16 of 16 cases on 4917292, which
+holds the register queue RTL, in Icarus with the behavioral set (226 s) and
+in Verilator with the FPGA set (82 s), with two runs side by side.  The
+lines below are from an earlier Icarus run, before the RTL was committed, on
+a tree of f8f6903 with the register queue RTL as it then stood, which also
+passed 16 of 16.  There the `rbus_valid` plant was still released at a
+negedge and so fired its check twice; it is now released at the next
+posedge, as the plants of other flops are, and fires once in both
+simulators.  In Verilator the take plant of the host reset fires its check
+twice.
+
+| Check (message)                                                        | Plant                           | Failure line seen |
+|------------------------------------------------------------------------|---------------------------------|-------------------|
+| request queue took a word in a host reset                              | `+plant_req_in_host_reset=3`    | `tb: 0.059 us request queue took a word in a host reset` |
+| answer queue gave a word in a host reset                               | `+plant_ans_in_host_reset=3`    | `tb: 0.059 us answer queue gave a word in a host reset` |
+| request queue gave a word in a core reset                              | `+plant_req_in_core_reset=3`    | `tb: 0.779 us request queue gave a word in a core reset` |
+| answer queue took a word in a core reset                               | `+plant_ans_in_core_reset=3`    | `tb: 0.779 us answer queue took a word in a core reset` |
+| reg_port strobed the register bus in a core reset                      | `+plant_bus_in_core_reset=3`    | `tb: 0.779 us reg_port strobed the register bus in a core reset` |
+| host side pushed a request whose epoch does not follow the host resets | `+plant_push_epoch=2`           | `tb: 5.825 us host side pushed a request whose epoch does not follow the host resets` |
+| host side took an answer that reg_port did not give                    | `+plant_answer_word=2`          | `tb: 5.975 us host side took an answer that reg_port did not give` |
+| answer queue lost or reordered an answer                               | `+plant_answer_unseen=1`        | `tb: 5.975 us answer queue lost or reordered an answer` |
+| an answer given before a core reset was not delivered                  | `+plant_answer_unseen=1`, core reset script | `tb: 7.192 us an answer given before a core reset was not delivered` |
+| reg_port took a request before answering the one it holds              | `+plant_answer_hidden=1`        | `tb: 5.879 us reg_port took a request before answering the one it holds` |
+| reg_port gave an answer without a request                              | `+plant_answer_extra=1`         | `tb: 5.429 us reg_port gave an answer without a request` |
+| reg_port answered with an epoch other than its request's               | `+plant_answer_epoch=1`         | `tb: 5.410 us reg_port answered with an epoch other than its request's` |
+| reg_port took a request that the host side did not push next           | `+plant_request_word=1`         | `tb: 5.354 us reg_port took a request that the host side did not push next` |
+| reg_port took a request queued before its core reset started           | `+plant_request_dead=1`         | `tb: 5.354 us reg_port took a request queued before its core reset started` |
+
+Every plant run ended with failures of its own check only.  The epoch
+plant fires its check twice, because the next push is compared with the
+planted epoch.  Without plants, the monitor reported no failure in `smoke`,
+`usb_rate`, `usb_rate_no_refusals`, `full_usb_rate`, `reset_core`,
+`reset_host`, `reset_host_command`, `usb_corner` and `regmap_reset` in
+Verilator with the FPGA set, and every one of these runs but `regmap_reset`
+passed.  In `reset_host_command` it counted four answers flushed by host
+resets and two dropped at a flushing queue.  `regmap_reset` failed five
+register map checks of `tb/tb_regmap.v` (`access after the core release
+performed against the host bridge's view`), which still read the host
+bridge of the handshake; the register queue monitor reported nothing there.
+
+### What is not covered
+
+Eight plants change the monitor's view and not the design, so they show
+that the check fires on a bad input, not that a design fault of that kind
+reaches it.  The monitor does not check the command tag rule, the rate of
+one access every three core cycles, or a request that is never taken
+without a flush (the host script stalls on it).  A request pushed after a
+core reset started, before the write side saw the flush, is not marked
+dead, because the rule covers only the requests queued when the reset
+starts.  The answer queue is checked against the core reset and not only
+against its own kept reset, because `reg_port`, which writes it, is on the
+core reset.

@@ -127,3 +127,101 @@ variant is not kept.
   data sheet here, so the faster variant could not be justified.  Register
   bursts stay at about 0.27 bytes per cycle, set by the register handshake
   of the core, which this change does not touch.
+
+## Full rate of the register port
+
+The host port now moves a byte at every edge the bridge accepts in both
+directions.  TXE# of an edge decides the byte loaded at that edge, and
+register accesses cross in the request and answer queues of `reg_port`, so
+a register burst no longer waits for a handshake per word (Specification,
+Section 8).  The floors of the rate scenarios are raised to the targets of
+the host port, listed below in bytes per host cycle.  With refusals the
+figure is the bytes moved divided by the edges of the span at which the
+bridge's flag was low (RXF# to the FPGA, TXE# from it), which the host model
+prints for `rate_accepted`.
+
+| Stream                                                       | Refusals | Floor |
+|--------------------------------------------------------------|----------|------:|
+| 256 zero words after an unmapped word, with the trailer      | none     | 0.98  |
+| 256 reads of ID in one command                               | none     | 0.90  |
+| Library write of 1,024 words in one command                  | none     | 0.90  |
+| The three register streams and the zero words                | 10 %, 1 to 4 edges | 0.90 |
+| Whole trace read, 16,384 words in one command (`full_usb_rate`) | 10 %, 1 to 4 edges | 0.90 |
+| Trace read of 1,024 words in one command (`usb_rate`)        | 10 %, 1 to 4 edges | 0.90 |
+
+Random refusals are set for a whole run, so the streams without refusals
+are in a scenario of their own, `usb_rate_no_refusals`, which records eight
+segments and reads no trace.  `usb_rate` and `full_usb_rate` keep their
+refusals (`+usb_holdoff=10 +usb_holdoff_run=4 +usb_seed=17`) and read their
+trace in one command before they read it back entry by entry for the trace
+check.  No command of the host model reads 16,384 words, so the whole trace
+read is sent as raw bytes and its response is left to
+arrive during a wait of 120,000 host cycles.  The response of 65,540 bytes
+is four more than the model's receive queue, so after the wait the queue
+shows only the trailer, which must read A5 00 40 00.  A slower response
+leaves bytes that the next command takes as its own, so the run fails.  The
+words of that read are not compared.  The read back by entries is.
+
+### Runs
+
+The runs below were made on 4917292, which holds the register queue RTL,
+with this change and a host model that has `rate_accepted`.  The Icarus run
+of `full_usb_rate` was made earlier, before the RTL was committed, on a tree
+of f8f6903 with the register queue RTL as it then stood; the other runs
+gave the same figures on both trees.  Rates are bytes per host
+cycle, with refusals per accepted edge, from the FPGA unless marked.
+
+| Run | Library write, to | ID reads | Zero words | Trace in one command | Wall time |
+|-----|------:|------:|------:|------:|------:|
+| `usb_rate_no_refusals`, Icarus behavioral | 1.000 | 0.999 | 0.999 | | 296 s |
+| `usb_rate_no_refusals`, Verilator FPGA | 1.000 | 0.999 | 0.999 | | 124 s |
+| `usb_rate`, Icarus behavioral, 1,024 words | 1.000 | 0.999 | 1.000 | 1.000 | 405 s |
+| `usb_rate`, Verilator FPGA, 1,024 words | 1.000 | 0.999 | 0.999 | 0.999 | 187 s |
+| `full_usb_rate`, Icarus behavioral, 16,384 words (earlier tree) | 1.000 | 0.999 | 1.000 | 0.999 | 2,879 s |
+| `full_usb_rate`, Verilator FPGA, 16,384 words | 1.000 | 0.999 | 0.999 | 0.999 | 1,639 s |
+| Floor | 0.900 | 0.900 | 0.980 without refusals, 0.900 with | 0.900 | |
+
+The line of the whole trace read in the Verilator run reads:
+
+```
+usb_host_model: rate trace_read to FPGA 5 bytes in 5 cycles (5 accepted), 1.000 per accepted edge (floor 0.000), from FPGA 65540 bytes in 84390 cycles (65541 accepted), 0.999 per accepted edge (floor 0.900)
+```
+
+The whole trace read took 84,390 host cycles in Verilator and 83,817 in
+Icarus, against 120,000 of wait, so 1.4 ms of the 6,292 us that
+`full_usb_rate` simulates.  The two simulators draw other refusals from the
+same seed, so their spans differ.  Every run passed, with its trace check
+where it has one, and `smoke` passed on 4917292 in Icarus behavioral (296 s)
+and in Verilator FPGA (164 s).
+
+### Floors seen to fail
+
+The release 1.1 logic of the host bridge (f8f6903, before the register
+queues) fails every new floor.  In `usb_rate_no_refusals` (Verilator FPGA,
+138 s, and Icarus behavioral, 284 s) the library write moved 0.274, the ID
+reads 0.274 and the zero words 0.500.  `usb_rate` in Icarus behavioral with
+`rate_accepted` (418 s) failed four floors:
+
+```
+usb_host_model: rate library_write to FPGA 4101 bytes in 14966 cycles (11704 accepted), 0.350 per accepted edge (floor 0.900), ...
+usb_host_model: rate id_read ... from FPGA 1028 bytes in 3774 cycles (2965 accepted), 0.346 per accepted edge (floor 0.900)
+usb_host_model: rate unmapped_read ... from FPGA 1028 bytes in 2529 cycles (2051 accepted), 0.501 per accepted edge (floor 0.900)
+usb_host_model: rate trace_read ... from FPGA 4100 bytes in 15103 cycles (11970 accepted), 0.342 per accepted edge (floor 0.900)
+tb: host script failures 4
+```
+
+The wait and the trailer of the whole trace read were tried on the release
+1.1 logic with a read of 16,384 words at an unmapped address in Verilator
+(496 s).  The 65,540 bytes came in 131,079 cycles, the queue then showed
+`a5 03 00 00`, and the next command was answered as its own.
+
+### Not done
+
+- `usb_rate` and `full_usb_rate` need `rate_accepted` in the host model and
+  in the command list of `flow/scenario_check.py`, which does not know it
+  yet and fails the scenario.
+- `full_usb_rate` was not run in Icarus on 4917292; its Icarus run is on the earlier tree.
+- A stream of trailers alone (BAD_COMMAND for unknown codes) is not
+  measured at the top level.  Each such trailer needs the bus turned
+  towards the FPGA for its code byte, and the turn rules are unchanged.
+- The words of the whole trace read are not compared.
