@@ -156,7 +156,12 @@ Calibration window bit      sup           sys          sync2       toggles every
 Calibration count N         sys           sup          handshake   bus held until acknowledged
 PLL_SYS, PLL_CORE lock      PLL           sup          sync2       level
 Host clock alive            host          sup          sync2       toggle at 30 MHz, counted in windows
-Register access             host          core         handshake   Section 8.3
+Register request queue      host          core         gray        16 x 51 in distributed RAM, pointer bits
+                                                                   skew less than one source period; words
+                                                                   read two core cycles after the pointer
+Register answer queue       core          host         gray        16 x 36 in distributed RAM, as above
+Register queue flush        host, core    core, host   sync2       level, four-phase, both queues
+request and acknowledge
 ADC SPI command             core          sup          handshake   held data settles within one sup period
 ADC SPI result              sup           core         handshake   held data settles within one core period
 ADC SPI ready and idle      sup           core         sync2       levels, registered in sup

@@ -541,3 +541,133 @@ except where the row says it is open.
        unchanged run from the result of that step.
      - ``mutation-selftest`` cases ``run_step_pass``, ``run_step_fail``
        and ``run_step_none``; ``make test`` at 09d704d.
+
+Review of the host port at full rate
+====================================
+
+The change to one byte per host cycle at the pins and to queued register
+accesses (Sections 8.1 and 8.3 of the specification) was reviewed in the same
+way before its RTL was written.  Cases were worked through the unregistered
+TXE# path against the pin database and through the register queues against
+the reset rules.  The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - H1
+     - High
+     - nextpnr 0.11.1 reports one ``<async> -> host`` path per clock, as a
+       maximum, without the clock's insertion delay and with no hold check.
+       A check built on its text report either finds eight of the nine
+       TXE# paths missing or passes with hold unchecked.
+     - ``flow/txe_check.py`` takes the TXE# net's routed delay to each load
+       and the host clock's delay to each output register from the routed
+       design, and checks setup and hold against the bridge's flag delays.
+     - ``flow/txe_check.py`` on every seed of ``make full``; its self-test
+       (CI step ``txe-selftest``) fails a route with the LUTs planted far
+       away.
+   * - H2
+     - High
+     - The host clock reaches the I/O registers later than TXE# can change
+       (flag minimum delay [A]), so hold fails.  A PLL fed from B11
+       (PCLKT0_0, not a PLL input) keeps the insertion delay, and a host
+       domain on an unlocked PLL breaks the rule that a reset is released
+       only after its clock's PLL locks.
+     - A fixed input delay on TXE#, sized from the routed insertion delay.
+       usb_clk stays on B11 without a PLL.
+     - The hold side of ``flow/txe_check.py`` on every seed; the self-test
+       fails the route without the input delay on all ten paths
+       (``runs/txe_path.md``).
+   * - H3
+     - High
+     - A trace read stalls with 16 performed reads in the answer queue, then
+       PLL_CORE unlocks.  The gray FIFO cell flushes both sides on either
+       reset, so the answers are lost and the host can only answer RESET for
+       words already read.
+     - The answer queue's core side is on the kept core reset, and
+       ``reg_port`` writes nothing while core is in reset.
+     - Host unit case H3: a core reset with 16 answers queued and TXE# held
+       high, trailer RESET with every answer given before the reset.  Model
+       run ``queues-core1`` and mutant ANSWER_KEEP.
+   * - H4
+     - High
+     - A 1,024-word library write meets a core reset at word 300.  The
+       queued words are flushed and answered RESET by the host side, then
+       words 316 onward are pushed with the same command tag after the reset
+       and written, though the trailer says RESET with 300 done.
+     - The host side stops pushing a command's words when its view of the
+       core reset rises and answers the rest RESET.  The core's tag drop
+       covers only failures that the core answered.
+     - Host unit case H4: 12 core resets inside 1,024-word writes, no word
+       written after the first RESET word (write log).  Model mutant
+       PUSH_STOP.
+   * - H5
+     - High
+     - A host reset starts while ``reg_port`` holds the answer to a read of
+       TIME_LO.  The answer queue refuses during the flush, ``reg_port``
+       writes the answer after it, and the fresh host side returns it as the
+       answer to its next command (a read of ID).
+     - An epoch bit in every request and answer, flipped by the host side at
+       each host reset; answers of another epoch are discarded.  In
+       addition, ``reg_port`` holds no answer that the queue refuses.
+     - Host unit case H5: 40 host resets placed 0 to 9 host edges after the
+       bus strobe, the next read returns its own register.  Model runs
+       ``queues-host2`` and ``queues-both``.  No test or model run fails when
+       the epoch compare alone is removed, because the queue flush and the
+       dropped answer already cover the case.
+
+Model checking and the first runs of the full-rate port gave the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 44
+     - High
+     - Command A fails, command B's words are all flushed by a host reset
+       before the core takes one, and a second host reset brings the epoch
+       back, so command C has A's epoch and tag and the core drops its
+       words.
+     - ``reg_port`` clears its failure state while the request queue
+       flushes.
+     - Model mutant FLUSH_CLEAR (``runs/register_queues_model.md``).
+   * - 45
+     - High
+     - After a host reset the request queue's flush ends before the answer
+       queue's host side leaves its own.  A word is pushed and answered
+       while ``ans_valid`` is still held low, and a core reset then makes
+       the host side answer it RESET although its answer is queued.
+     - The request queue takes a word only once the answer queue's host
+       side has left its flush.
+     - Model mutant READY_WAIT.
+   * - 46
+     - Medium
+     - The answer queue's host side is reset a second time during its
+       flush, takes the acknowledge of the first flush for the second, and
+       leaves its flush early.  With a core reset in that window the host
+       side answers RESET for a queued answer (H3 broken, no word wrong).
+     - None.  A host reset is released only after two 1 us windows with
+       usb_clk running, while the flush takes a few cycles of each clock.
+     - Model run ``queues-host2-core1`` fails and stays in ``make model``
+       as a listed miss (known issues, Register queues).
+   * - 47
+     - Medium
+     - The first plan kept the host side's core-reset view set for the
+       rest of a command, so a word that came in the first host cycle after
+       the core reset was answered RESET although no word had been lost,
+       and ``regmap_reset`` failed its first-access check.
+     - The view stays set only while words pushed before the reset have no
+       answer; a word answered RESET ends the command as any failure.
+     - ``regmap_reset`` (accesses at -1, 0 and +1 host cycles from the
+       release seen by the host side).

@@ -62,7 +62,7 @@ The control and status registers are listed below.
 Address  Name                  Access  Reset        Fields
 =======  ====================  ======  ===========  ===========================================================
 0x0000   ID                    RO      0x50455431   "PET1"
-0x0001   VERSION               RO      0x00010001   major 31:16, minor 15:0
+0x0001   VERSION               RO      0x00010002   major 31:16, minor 15:0
 0x0002   STATUS                RO      0            0 PLL_SYS locked, 1 system clock in range, 2 frame lock A,
                                                     3 frame lock B, 4 time valid, 6:5 time state (0 INVALID,
                                                     1 VALID, 2 HOLDOVER, 3 RESYNC), 7 TIME_UNCERTAIN,
@@ -219,6 +219,11 @@ pattern request                              and the three frames of a host read
 Host write of ADC register 0x25 and a        the last frame wins, and each training step writes 0x25
 training                                     again
 Any access while core is in reset            RESET, not done
+Core reset during a command                  the words answered before the reset keep their status and data;
+                                             every later word is answered RESET, and of these only the first
+                                             can have been done; no later word is done
+Words of one command after a failing word    not done, even when already queued; the rest of a read is sent
+                                             as zero words
 ===========================================  ===============================================================
 
 Host reset
@@ -248,13 +253,13 @@ in the data of a write                     the words whose access ended before t
                                            others are not; the data bytes still in the bridge are decoded as
                                            commands, as above
 in a read response or a trailer            the response stops where the reset cut it, with no trailer
-while an access waits for its answer       an access whose REQ the core has seen is done once and its answer
-                                           is discarded; an access whose REQ falls with the reset before the
-                                           core has seen it is not done
+while words of a command are queued or     a request that the core takes before it sees the flush, about three
+under way                                  core cycles after the reset starts, is done once and its answer is
+                                           discarded; the requests still queued then are flushed and not done
 =========================================  ====================================================================
 
-After the reset the host side waits for ACK low before it raises REQ again,
-so the answer to a cut access is never taken for a later one.  A write cut by
+After the reset the host side discards every answer of the epoch before the
+reset, so the answer to a cut access is never taken for a later one.  A write cut by
 a host reset is done for a leading part of its words only, so the host reads
 the written registers back.
 

@@ -395,33 +395,39 @@ RD# is set for edge m+2 only when the four-byte receive buffer has room for
 that byte and for the byte of edge m+1.  Bytes reach the FPGA at one per
 cycle (60 MB/s) for as long as the command decoder takes them.
 
-The pins limit only the bytes that wait for no register access: command
-headers, trailers, and the zero words of a read after its failing word.  A
-register burst waits for the register handshake (specification Section 8.3)
-for each word, which takes about 15 host cycles, so it moves about 0.27
-bytes per cycle in either direction.  The rates measured at the pins are
-listed below in bytes per host cycle, each over the span from the first to
-the last byte that moved in its direction.  The ``usb_rate`` and
-``full_usb_rate`` scenarios refuse at random in each direction, starting a
-refusal of 1 to 4 edges at 10 % of the edges
-(``+usb_holdoff=10 +usb_holdoff_run=4``), so about a fifth of the edges are
-refused.  The host unit testbench runs without refusals.  The figures come
-from the runs in ``runs/usb_rate.md``, and a run fails below its floor.
+Register commands no longer wait for a handshake per word: the host bridge
+pushes the words of a command into the register queues as fast as they
+come (specification Section 8.3), so a burst moves at the pin rate in both
+directions.  The rates measured at the pins are listed below in bytes per
+host cycle, each over the span from the first to the last byte that moved
+in its direction.  With refusals, the figure is the bytes moved divided by
+the edges of that span at which the bridge's flag (RXF# to the FPGA, TXE#
+from it) was low.  The ``usb_rate`` and ``full_usb_rate`` scenarios refuse
+at random in each direction, starting a refusal of 1 to 4 edges at 10 % of
+the edges (``+usb_holdoff=10 +usb_holdoff_run=4``).
+``usb_rate_no_refusals`` and the host unit testbench's rate script run
+without refusals.  The figures come from the runs in ``runs/usb_rate.md``
+(Full rate of the register port), and a run fails below its floor.
 
-======================================  ==============  =======  =====  =========  =====
-Stream                                  Run             To FPGA  Floor  From FPGA  Floor
-======================================  ==============  =======  =====  =========  =====
-Library write, 1,024 words              usb_rate        0.274    0.250  -          -
-256 reads of ID                         usb_rate        -        -      0.272      0.250
-256 zero words after an unmapped word   usb_rate        -        -      0.377      0.340
-Trace read, 256 entries of 3 words      usb_rate        0.073    0.060  0.234      0.200
-Trace read, 4,096 entries of 3 words    full_usb_rate   0.073    0.060  0.234      0.200
-200 zero words after an unmapped word   host unit test  -        -      0.500      0.490
-Command headers                         host unit test  1.000    0.900  -          -
-======================================  ==============  =======  =====  =========  =====
+==========================================  =====================  ============  =====
+Stream                                      Run                    Rate          Floor
+==========================================  =====================  ============  =====
+256 zero words after an unmapped word,      usb_rate_no_refusals   0.999         0.98
+with the trailer, from the FPGA
+256 reads of ID, one command                usb_rate_no_refusals   0.999         0.90
+Library write, 1,024 words, one command     usb_rate_no_refusals   1.000         0.90
+4,096-word read, one command                host unit test         0.999         0.90
+The three register streams, refused         usb_rate               0.999, 1.000  0.90
+Whole trace read, 16,384 words in one       full_usb_rate          0.999         0.90
+command, refused
+==========================================  =====================  ============  =====
 
-A trace entry takes about 68 host cycles, three register handshakes and the
-turns of the bus for its command and response.
+A command whose code is unknown gives a trailer at once, and the bus turns
+towards the FPGA for the next code byte after each trailer, so a stream of
+such trailers moves 0.605 bytes per cycle (64 codes in the host unit
+test, floor 0.35).  No target covers it.  The
+whole trace read takes about 84,000 host cycles (1.4 ms) under the refusals
+of ``full_usb_rate``.
 
 ADC SPI
 -------

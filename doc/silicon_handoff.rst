@@ -32,7 +32,7 @@ Time base (sync register, time)   sys            specification Section 4
 Seal, drop and mask               sys, sup       specification Sections 5.2 and 9.6
 Segment port                      core           specification Section 5.4
 Link symbol port                  link           specification Section 7.4
-Host handshake                    host, core     specification Section 8.3
+Register queues                   host, core     specification Section 8.3
 Register bus to the shell         core           unit interfaces, Register bus
 Status (recording, segment drop,  core           unit interfaces, link_tx and timebase and
 link sending, any flag)                          supervisor
@@ -67,6 +67,18 @@ ordinary RTL flops.  The silicon flow must keep each pair adjacent with no
 logic between them and apply its own metastability rule, which was not done
 here.  The clock crossings are listed in the clock and reset plan (Clock
 crossings).
+
+``reg_port`` holds the two register queues, each a ``cdc_gray_fifo`` of 16
+words (requests 51 bits, answers 36 bits).  Their storage is a register
+array that the FPGA maps to distributed RAM and a standard-cell flow builds
+from 1,392 flops.  A word is written in the source clock and read without a
+register in the destination clock two synchronizer stages after its pointer
+step, so the silicon flow must hold the array's write-to-read path below one
+source period, as the gray pointers.  The queue sides take these resets:
+the request queue host reset and core reset, the answer queue kept core
+reset and host reset (specification Section 8.3).  The host side of the
+queues (epoch, command tag and core-reset view) is in the prototype's
+``host_bridge``, so a silicon host interface must follow the same rules.
 
 The engines and the event builder form their products with the Verilog
 multiply operator.  The FPGA maps them to 66 MULT18X18D (64 in the

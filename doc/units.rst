@@ -25,13 +25,15 @@ adc_spi_registers           rtl/proto      ADC_SPI_COMMAND and ADC_SPI_READ, cro
                                            adc_spi
 speed_bridge                rtl/proto      recorder (sys), replayer (core), ownership, shell
                                            registers
-host_bridge                 rtl/proto      USB FIFO protocol and command decoder (host)
+host_bridge                 rtl/proto      command decoder and host side of the register
+                                           queues (host)
+usb_port                    rtl/proto      USB FIFO strobes, bus turn and byte buffers (host)
 pet_chip                    rtl/chip       chip top
 chip_core                   rtl/chip       baseline, trigger, circular buffers, admission,
                                            dispatch, engines, event builder, configuration
 link_tx                     rtl/chip       link FIFO, framer, CRC, crossing, 8b/10b, gearbox
 trace_capture               rtl/chip       trace memory and condition
-reg_port                    rtl/chip       core side of the host handshake, register bus master
+reg_port                    rtl/chip       register queues and register bus master
 timebase                    rtl/chip       time counter and sync chain (sys)
 supervisor                  rtl/chip       monitors, time state, flywheel, resets, seal (sup),
                                            and its core-side registers
@@ -71,22 +73,28 @@ speed_bridge        0x0004, 0x0006, 0x000C, 0x000D, 0x0024 to 0x0026
 adc_spi_registers   0x000E, 0x000F
 ==================  ==============================================================
 
-Host handshake
-==============
+Register queues
+===============
 
-``host_bridge`` (host) and ``reg_port`` (core) exchange the levels below
-(Section 8.3 of the specification).
+``host_bridge`` (host) and ``reg_port`` exchange requests and answers
+through the two queues inside ``reg_port`` (Section 8.3 of the
+specification).  Every signal below is in the host clock domain.
 
 ===============  =====  =========  ==================================================
 Signal           Width  Direction  Meaning
 ===============  =====  =========  ==================================================
-hreq             1      to core    request level
-haddr            16     to core    held while hreq
-hwrite           1      to core    held while hreq
-hwdata           32     to core    held while hreq
-hack             1      to host    answer level
-hrdata           32     to host    held while hack
-hstatus          3      to host    held while hack
+req_valid        1      to core    push a request, taken when req_ready
+req_ready        1      to host    the request queue takes a word in this cycle
+req_epoch        1      to core    epoch of the request
+req_tag          1      to core    command tag
+req_write        1      to core    write when 1
+req_addr         16     to core    word address
+req_wdata        32     to core    write data
+ans_valid        1      to host    an answer is at the head of the answer queue
+ans_take         1      to core    remove the head answer, only with ans_valid
+ans_epoch        1      to host    epoch copied from the request
+ans_status       3      to host    0 OK, 1 REFUSED, 2 RESET, 3 UNMAPPED
+ans_rdata        32     to host    read data, zero unless a read answered OK
 core_rst_n       1      to host    core reset, synchronized inside host_bridge
 ===============  =====  =========  ==================================================
 

@@ -171,6 +171,12 @@ A session is therefore best kept in a file with one command per line and
 ``#`` comments, and run on one connection with
 ``PYTHONPATH=host python3 -m petctl batch FILE``.
 
+The host port moves one byte per host cycle (60 MB/s) in each direction
+whenever the bridge does not hold it off, and a register command of many
+words runs at that rate, so the 16,384 words of a whole trace are read in
+one command in about 1.1 ms of port time (Pin and Bank Plan, USB FIFO).  The
+USB latency of the host adds to every command and has not been measured.
+
 Identity and status
 -------------------
 
@@ -493,6 +499,18 @@ counter except CORE_RESET_COUNT is cleared by a core reset.  CORE_RESET_COUNT
 counts the core resets of any cause since power-up or since it was last
 written, so a core reset from a PLL_CORE unlock shows in CORE_RESET_COUNT,
 CONFIG_STATE, CONTROL and the flag bit 6 of the next marker.
+
+Commands cut by a core reset
+----------------------------
+
+A core reset during a register command ends it with status RESET.  The
+words answered before the reset keep their answers, so a read returns their
+data and the trailer counts them, and no word after the first RESET word is
+done.  The first word answered RESET may have been written just before the
+reset, which then cleared the register again, except for the library RAM,
+whose content a core reset keeps.  After a library write that ends with
+RESET, the program therefore writes the slot again from the word that the
+trailer names.  The next command after the reset runs on the fresh core.
 
 Program restart
 ---------------

@@ -25,14 +25,17 @@ host bridge pairs each RD# and WR# at the pin with the RXF# or TXE# of the
 same edge, so a byte is counted exactly when it moves.  It reads bytes into
 a four-byte receive buffer and lowers RD# only while the buffer has room for
 the byte of that strobe and for that of the strobe already at the pin.
-Responses pass through a four-byte transmit buffer.  WR# is lowered only for
-an edge whose previous edge has no strobe, and a refused byte is offered
-again at the next strobe, because the TXE# of the previous edge is not yet
-known when a strobe is set.  The FPGA therefore receives one byte per cycle
-(60 MB/s) and sends at most one byte every two cycles (30 MB/s).  The
-argument, edge by edge, is in the Pin and Bank Plan (USB FIFO).  Each word of
-a register command waits for the register handshake (Section 8.3), about 15
-host cycles, so register bursts move about 0.27 bytes per cycle.
+
+In the transmit direction TXE# also goes from its input buffer, through a
+fixed input delay and one LUT, into the D inputs of the WR# and data output
+registers, without an input register.  The flag of an edge therefore decides
+what is loaded at that same edge: the next byte when the byte at the pins
+moved or none was offered, the same byte again when it was refused.  WR# can
+stay low at every edge, and every byte moves exactly once and in order for
+any TXE# pattern.  The host bridge learns the outcome one cycle later from the
+registered TXE#.  The FPGA thus moves one byte per cycle (60 MB/s) in each
+direction.  The argument, edge by edge, and the timing budget of the TXE#
+path are in the Pin and Bank Plan (USB FIFO).
 
 The ``host_bridge`` ports are listed below.  The I/O buffers and registers of
 the FIFO pins are placed in the I/O ring (``usb_io``).
@@ -42,15 +45,18 @@ Port                Width  Direction  Function
 ==================  =====  =========  ===========================================
 clk, rst_n          1      in         host clock (usb_clk) and host reset
 usb_data_in         8      in         data from the bus, one I/O register late
-usb_data_out        8      out        data to the bus, at the pins one cycle later
+usb_data_out        8      out        data to the bus, at the pins one cycle later;
+                                      depends on ``usb_txe_n_now``
 usb_data_oe         1      out        drive ``usb_data``, at the pins one cycle later
 usb_rxf_n           1      in         RXF#, one I/O register late
 usb_txe_n           1      in         TXE#, one I/O register late
+usb_txe_n_now       1      in         TXE# from its input buffer and delay, no register
 usb_rd_n            1      out        RD#, at the pin one cycle later
-usb_wr_n            1      out        WR#, at the pin one cycle later
+usb_wr_n            1      out        WR#, at the pin one cycle later; depends on
+                                      ``usb_txe_n_now``
 usb_oe_n            1      out        OE#, at the pin one cycle later
-hreq .. hstatus     -      -          host handshake (Unit Interfaces, Host
-                                      handshake)
+req_* , ans_*       -      -          host side of the register queues (Unit
+                                      Interfaces, Register queues)
 core_rst_n          1      in         core reset, asynchronous
 host_clk_alive      1      out        toggles every eight host cycles, also in
                                       reset
@@ -129,54 +135,97 @@ host sees is given in the Interface Specification (Host reset).
 Register port
 -------------
 
-Every register access crosses from host to core by a four-phase level
-handshake.  The host side raises REQ with the address, write flag and write
-data held stable.  The core side performs the access once, then raises ACK
-with the read data and status held stable.  The host side drops REQ after
-seeing ACK, and the core side drops ACK after seeing REQ low.  The core side
-takes no access while core is in reset, and after its reset it waits for REQ
-low before taking one.  The host side sees the core reset level through a
-synchronizer; when it is set, an access is answered at once with status
-RESET, and a pending access completes with status RESET.
+Register accesses cross from host to core through two queues in
+``reg_port``: a request queue from host to core and an answer queue from
+core to host.  Both are instances of ``cdc_gray_fifo``, 16 words deep, in
+distributed RAM.  A request holds the epoch, the command tag, the write
+flag, the word address and the write data (51 bits).  An answer holds the
+epoch, the status and the read data (36 bits).  The resets of the queue
+sides are listed below.
 
-Each level is seen through ``cdc_sync2``.  The rules below make the exchange
-safe against a reset of either side.
+=============  ===========  ====================  =================================================
+Queue          Side         Clock and reset       Effect of the reset
+=============  ===========  ====================  =================================================
+request        write        host, host reset      flushes the queue
+request        read         core, core reset      flushes the queue; a queued request is never
+                                                  performed
+answer         write        core, kept core       asserted only with sup, so a core reset keeps
+                            reset                 every answer already given
+answer         read         host, host reset      flushes the queue
+=============  ===========  ====================  =================================================
 
-* ACK and the REQ view in core are on the kept core reset, which is asserted
-  only with sup (Section 10).  A core reset therefore leaves an ACK that has
-  risen high until the host side has taken it and dropped REQ, so an access
-  answered before a core reset keeps its answer however soon the reset
-  follows.
-* After a core reset the core side takes a request only once it has seen
-  REQ low, and the ACK view in host resets to 1, so a side fresh from reset
-  waits for the peer's level to be seen low.  A request pending across a
-  core reset is therefore never performed.
-* The core reset view in host has one stage more than the ACK view, and an
-  ACK seen in the same cycle as the reset is taken.  An ACK that rose before
-  the core reset is therefore seen no later than the reset.  The held answer
-  registers in core and the held request registers in host have no reset, so
-  a reset never changes a value the other side may be sampling.
+While either side's reset flush runs, the write side takes no word and the
+read side shows none, so no queue takes a word while the logic behind it is
+in reset.
+
+The core side takes a request when it is out of reset, has no access under
+way and the answer queue takes a word.  It raises ``rbus_valid`` for one
+cycle in the next core cycle, takes the ORed slave answer in the cycle after
+and writes the answer in the third.  It performs at most one access every
+three core cycles, 17.8 million per second, above the 15 million words per
+second that the pins carry.  No answer in the answer cycle gives status
+UNMAPPED with read data zero.  The core side never holds an answer: one that
+the answer queue refuses is dropped, which can happen only while the queue
+flushes for a host reset.
+
+The host side pushes the words of a command as fast as the request queue
+takes them.  A read pushes one request per host cycle, and a write pushes a
+request in the cycle in which the fourth data byte of its word is taken.
+Answers are taken in order and turned into response bytes or counted as
+done, and the host side counts the requests whose answers it has not yet
+taken.  The trailer follows once every request of the command has its
+answer.  The rules below keep the register port's outcome word by word.
+
+* Every request gets one answer, in order, because both queues keep their
+  order and the core side performs one access at a time.
+* No word of a command is performed after its first non-OK word.  The host
+  side flips a one-bit command tag at the first request of every command
+  and stops pushing at the first non-OK answer.  The core side keeps the
+  epoch and tag of its last request and whether a request with them failed.
+  A request with the epoch and tag of a failed one is not performed, and is
+  answered with the failing status and read data zero.  The host side takes
+  and discards the answers of the words it had pushed behind the failing
+  one.
+* A core reset flushes the request queue, so a request still queued is never
+  performed, and keeps the answer queue.  The host side sees the core reset
+  through ``cdc_sync2`` and one more register, one stage more than its view
+  of the answer queue's write pointer, so every answer given before the
+  reset is in its view no later than the reset.  While it sees the reset
+  with words outstanding, it pushes no further word, takes the answers still
+  queued and answers RESET every outstanding word whose answer is not
+  queued.  A word answered RESET ends the command like any other failure.
+  A word that becomes due while the reset is seen is answered RESET without
+  a push, once the words before it have their answers.  When no word was
+  lost, the words due after the reset go to the fresh core.
 * An access answered RESET may have been performed before the reset (status
-  RESET, done and then reset); no access is performed after its answer.
+  RESET, done and then reset).  No access is performed after its answer.
+* A host reset flushes both queues.  The host side flips a one-bit epoch at
+  the end of every host reset and discards every answer of another epoch,
+  so an answer to a request made before a host reset is never taken for a
+  later request.  The epoch and tag registers are set at configuration and
+  not cleared by a host reset.  The core side clears its failure state while
+  the request queue flushes, because two host resets can bring a later
+  command back to the epoch and tag of a failed one whose successor never
+  reached the core.  The request queue takes a word only once the answer
+  queue's host side has left its flush, so no answer can be queued while the
+  host side still shows none.
 
-A RESET_CONTROL write that resets core is therefore answered OK, even when
-the core reset starts in the first core cycle after ACK rises.  A core reset
-must last at least three host cycles to be seen by the host side; the
-shortest core reset, 16 sup cycles after a PLL_CORE unlock, meets this.
+A core reset must last at least three host cycles to be seen by the host
+side; the shortest core reset, 16 sup cycles after a PLL_CORE unlock, meets
+this.  A RESET_CONTROL write that resets core is answered OK, because the
+answer is in the answer queue long before the supervisor asserts the reset.
 
-``reg_port`` drives the register bus defined in the Unit Interfaces
-(Register bus).  It raises ``rbus_valid`` for one cycle in the core cycle
-after it sees REQ, takes the answer of the ORed slave outputs in the cycle
-after ``rbus_valid`` and raises ACK in the next cycle.  No answer in that
-cycle gives status UNMAPPED with read data zero.  Its ports are listed below.
+The ``reg_port`` ports are listed below.
 
 ==================  =====  =========  ===========================================
 Port                Width  Direction  Function
 ==================  =====  =========  ===========================================
-clk, rst_n          1      in         core clock and reset
+clk, rst_n          1      in         core clock and core reset
 keep_rst_n          1      in         kept core reset, asserted only with sup
-hreq .. hstatus     -      -          host handshake (Unit Interfaces, Host
-                                      handshake)
+host_clk            1      in         host clock
+host_rst_n          1      in         host reset
+req_* , ans_*       -      -          register queues, host side (Unit
+                                      Interfaces, Register queues)
 rbus_valid          1      out        one-cycle access strobe
 rbus_write          1      out        write when 1
 rbus_addr           16     out        word address
@@ -256,3 +305,14 @@ reset disarms the trace and returns TRACE_STATUS and the settings to their
 reset values.  The memory keeps its entries, but nothing then locates them.
 An entry that has not been written since power-up reads as undefined data,
 so the host reads only the entries that TRACE_STATUS shows as written.
+
+The request mask, reject mask and BL of an ACT entry follow from admission
+(Section 6.6).  BL reaches trace capture two core cycles ahead of the masks,
+so an entry written in the cycle of its masks shows BL after the admission
+of its last request and of the samples that entered admission in the next
+two cycles, and an ACT that waited shows BL of the cycle in which it is
+written.  Engines busy, the cycle counts and the ACT entries written only
+for a change of the engines-busy set depend on the cycle timing of the core
+(replay cadence, engine grants, link FIFO acceptance), which the bit-exact
+model does not follow, so they are checked only against the inputs of
+trace capture in the RTL.

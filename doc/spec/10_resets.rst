@@ -47,16 +47,15 @@ sys     time counter invalid, recorder state rebuilt as Free, alignment FIFO    
         read and phase detector restart; a pending SYNC_ARM is cancelled;           what it holds; time follows Section 9.4
         entered only by the mask handshake                                          from HOLDOVER
 core    chip core, dispatcher, engines, link FIFO, registers and replayer cleared;  recorder keeps its data; link FIFO crossing
-        replayer discards buffers it finds Offered or Taken; configuration          flushed; a pending register access completes
-        returns to reset values except the time settings; backlog BL and            with RESET, and one already answered keeps
-        sample count cleared                                                        its answer
+        replayer discards buffers it finds Offered or Taken; configuration          and request queue flushed; queued words are
+        returns to reset values except the time settings; backlog BL and            answered RESET by the host side, and the
+        sample count cleared                                                        answers already given are kept
 link    8b/10b disparity negative, serializer sends /K/ from the third cycle        crossing flushed; the frames not confirmed
                                                                                     are aborted and their records counted;
                                                                                     their markers are sent again
-host    host bridge command decoder idle; partial command discarded                 a pending register access whose REQ core
-                                                                                    has seen is completed by the core and its
-                                                                                    answer discarded; one whose REQ falls with
-                                                                                    the reset before core sees it is not done
+host    host bridge command decoder idle; partial command discarded; epoch          both register queues flushed; a request
+        flipped                                                                     the core has taken is done once and its
+                                                                                    answer discarded; a queued one is not done
 sup     everything is reset                                                         power-up sequence
 ======  ==========================================================================  ============================================
 

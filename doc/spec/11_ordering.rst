@@ -17,7 +17,8 @@ Library RAM                       writes go only to slots not in use (Section 6.
                                   slots in use, so the order is free
 Processing registers and apply    a write after CONFIG_COMMIT and before the apply is refused; the apply
                                   takes effect at the sample with seg_update
-Register bus                      one access at a time; the host bridge issues the next after the answer
+Register bus                      one access at a time, in the order of the request queue, at most one
+                                  every three core cycles; answers return in the same order
 Trace memory write and read       the host reads only while the trace is stopped; a read while armed
                                   is refused
 Speed bridge buffers              ownership levels, Section 5.2

@@ -451,7 +451,8 @@ Received list   One line per item decoded from the link, in link order: ``M`` fo
 Trigger list    For every span the checker ran, ``S`` and the 16 hex digits of its opening marker, then
                 one line per sample with a request: ``T``, the sample time in 12 hex digits, the request
                 mask and the reject mask in 4 hex digits each (bit c for channel c), as admission
-                (Section 6.6) saw them.
+                (Section 6.6) saw them, then BL after the admission of that sample and the sample count
+                since the core reset, both in decimal.
 ==============  ===========================================================================================
 
 The configuration directives are listed below.
