@@ -74,15 +74,20 @@ sheet figures marked [A] in ``doc/pinout.rst``, which could not be confirmed
 against the data sheets here; nothing has been measured on a board.  The
 same holds for the ADC lane, event link and clock input budgets of that
 document, whose DELAYF step, IDDRX2F window, PLL input jitter and duty
-figures are assumed.  The FPGA takes one USB byte per host cycle (60 MB/s)
-and sends one every two host cycles (30 MB/s), because TXE# of the edge
-before a strobe is not known when the strobe is set; one byte per cycle
-would need an unregistered TXE# path or a minimum TXE# high time that the
-data sheet does not give (pin plan, USB FIFO, Transfer rate).  Register
-bursts and trace reads move about 0.27 bytes per cycle, set by the register
-handshake of about 15 host cycles per word.  A whole 4,096-entry trace read
-runs only in ``full_usb_rate``, in ``make full``; the CI scenario
-``usb_rate`` reads 256 entries (``runs/usb_rate.md``).
+figures are assumed.  The FPGA moves one USB byte per host cycle in both
+directions.  The TXE# path into the nine output registers is checked on
+every routed seed (``flow/txe_check.py``) against a budget whose clock-tree
+insertion, 2.40 ns at most and 0.70 of that at least, is derived from the
+data sheet's input register hold time, because nextpnr-ecp5 routes the
+primary clock without delay.  The input buffers of usb_clk and TXE# are not
+in its model, and the input delay tap is taken as 25 ps at both ends.  The
+registered copy of TXE# for the host bridge's own bookkeeping is a fabric
+flip-flop, a tenth load of the TXE# net, because nextpnr-ecp5 packs an
+IOLOGIC input register only as the single load of its delay.  A stream of
+trailers for unknown command codes moves 0.605 bytes per cycle, because each
+needs a turn of the bus, and no target covers it.  The 16,384 words of the
+whole trace read in ``full_usb_rate`` are not compared; its entries are read
+again one by one and checked (``runs/usb_rate.md``).
 
 Core rules outside the model
 ============================
@@ -148,6 +153,13 @@ can move one USB byte at its first edge, because the strobe registers of the
 pins have no reset; the byte is discarded with the cut command (interface
 specification, Host reset).  The core side of the link crossing accepts up
 to three symbols after a link reset starts, which the flush discards.
+
+The monitor checks both register queues with 14 further checks.  Of their
+13 plants, 5 force design signals and 8 change only the monitor's own copy
+of a signal, because the same fault in the design derails the host script
+before the monitor sees it.  The command tag rule, the spacing of three core
+cycles between accesses and a request that is never taken without a flush
+are not monitored.
 
 Rated load
 ==========
@@ -248,7 +260,11 @@ tests would show is not caught in the step.  No row lies in files that only
 the top level reaches (``pet_chip.v``, ``pet_proto_top.v``, ``cdc_sync2.v``,
 ``usb_io.v``), because a top-level row and its unchanged copy would add
 about 480 s to the step, or in the crossing bounds table, which is read only
-on routed designs. The guard at 24 queued groups is reached only in the core
+on routed designs.  F029 and F030 (receive room of ``usb_port``) survived
+``smoke`` as drawn, and ``smoke`` then gained two commands back to back, the
+second waiting in the receive buffer, which catches both.  No row can be
+drawn in ``flow/txe_check.py``, because ``draw.py`` has no operator for
+Python files; its self-test plants a long route and a removed delay.  The guard at 24 queued groups is reached only in the core
 case ``marker_loss``, and a change of its level is caught only by the
 testbench's probe on the guard, because the output queue rule rejects the
 same requests at the ports.
@@ -382,17 +398,21 @@ Trace checks
 Every trace dump is compared entry for entry with the trace capture rules
 applied to the inputs of ``trace_capture`` (request and reject masks,
 engines busy, BL, link FIFO writes, TRACE_CONTROL writes), which
-``tb/trace_probe.v`` logs in every core cycle of the RTL runs.  This checks
-the trace path against the design's own state.  It cannot show that the
-engines-busy and BL inputs are right, so a wrong BL or a busy flag set one
-cycle late in ``chip_core`` would pass, and BL meets the model only through
-the admission decisions.  The netlist run logs no inputs.  A condition entry
-with earlier entries kept in a wrapped memory is tested only in
-``full_trace_middle``, in ``make full``.  Kind 2 is tested only with a burst
-on top of the rated load (``trace_reject_reset``), because at the rated load
-alone no request is rejected.  The checker writes the entry of the cycle in
-which TRACE_CONTROL stops the trace, as the RTL does, which the
-specification does not settle.
+``tb/trace_probe.v`` logs in every core cycle of the RTL runs.  The request
+and reject masks of every ACT entry are also compared with the model's
+admission, and BL with the model's BL within a window of L + 1 samples after
+the entry's last request, where L is the number of cycles the entry waited,
+because BL reaches trace capture two cycles ahead of the masks and the model
+has no cycle timing (``runs/trace_backlog.md``).  The window can pass an
+error equal to the model's BL one or two samples later, most likely at light
+load.  Engines busy, the cycle counts and the ACT entries written only for a
+change of the engines-busy set are checked only against the design's own
+inputs.  The netlist run logs no inputs.  A condition entry with earlier
+entries kept in a wrapped memory is tested only in ``full_trace_middle``, in
+``make full``.  Kind 2 is tested only with a burst on top of the rated load
+(``trace_reject_reset``), because at the rated load alone no request is
+rejected.  The checker writes the entry of the cycle in which TRACE_CONTROL
+stops the trace, as the RTL does, which the specification does not settle.
 
 Written-value checks
 ====================
@@ -444,7 +464,9 @@ while usb_clk is missing before it first runs.  A command cut part way is
 ended by the command time-out with TIMED_OUT, and the program resynchronizes
 when it starts and after an answer it cannot decode.  Its resynchronization
 takes about 0.31 s on the board and has been run in simulation only, where
-its quiet time is 10 us instead of 10 ms.
+its quiet time is 10 us instead of 10 ms.  ``trace dump`` reads every written
+entry in one command, but ``host_program`` reads only 34 to 39 entries, so a
+wrapped trace has not been read through the program at the top level.
 
 Board user guide
 ================
@@ -492,13 +514,49 @@ The command time-out ends a command 2^24 host cycles (279.6 ms) after its
 last byte, counting only cycles with OE# low.  A byte that moves after the
 time-out is decoded as a command code, so a host that pauses that long
 inside a command loses it and gets BAD_COMMAND trailers for the rest.  The
-host unit testbench checks the trailer window with the bridge model never
-refusing a byte, so a refusal just as the trailer starts is not covered.
-It runs the time-out script with COMMAND_TIMEOUT = 256 in Icarus and one
-cut at the bitstream value in Verilator (about five minutes), and the
-top-level testbench builds the design with 8,192.  The saturation of
-CORE_RESET_COUNT at 2^32 - 1 and a clearing write in the cycle of an
-increment are not tested.  ``host_program`` arms its first sync pulse
-after the program's resynchronization at open, and a wait of 187.5 us put
-the arm after the pulse, so the scenario has between 6 and 44 us of margin
-(``runs/host_timeout.md``).
+host unit testbench checks the trailer window at COMMAND_TIMEOUT = 256 with
+and without random refusals in both directions; a refusal of TXE# delays
+only the first byte moved, not the first WR# low, so that byte can move
+after the window.  It runs one cut at the bitstream value in Verilator
+(about five minutes), and the top-level testbench builds the design with
+8,192.  CORE_RESET_COUNT is tested at its top by writing it near the limit
+(``runs/core_reset_saturation.md``), but a clearing write in the cycle of
+an increment and the increments from zero up to the written value are not.
+``host_program`` arms its first sync pulse 134.6 us (10.5 sync periods)
+before it, after the program's resynchronization (``runs/host_program.md``).
+
+Register queues
+===============
+
+The model of the queued register crossing (``runs/register_queues_model.md``)
+fails its run with two host resets and a core reset
+(``queues-host2-core1``).  A second reset of the answer queue's host side
+during its flush takes the acknowledge of the first flush for the second,
+and with a core reset in that window the host side answers RESET for an
+answer that is queued.  No word is written wrong.  A host reset is released
+only after two 1 us windows with usb_clk running, so two host resets within
+one flush of a few cycles are not expected, but the model does not carry
+that timing and the cell's flush handshake is unchanged.  The model's runs
+bound the resets and the words per command, take each synchronizer as one
+step, never assert the kept core reset and do not check liveness.  Its
+mutants without the epoch compare (EPOCH_COMPARE) and with the epoch and
+tag cleared by a host reset (ID_KEEP) do not fail, and no unit test fails
+with the epoch compare removed, because the queue flush and the dropped
+answer already keep an answer of an earlier epoch out, so the epoch has no
+test that needs it.
+
+The core reset is asserted asynchronously.  ``reg_port``'s answer push is
+cleared by it, while the answer queue's write pointer is on the kept core
+reset, so a core reset that starts within the setup and hold window of the
+push edge can update the pointer in part, which only a host or sup reset
+clears.  Release 1.1's ACK had the same exposure.  Pushing from the kept
+reset would need a fourth stage in the host side's view of the core reset,
+and a core reset asserted in step with the core clock would remove the
+window; neither is done.  A word answered RESET may have been written
+before the reset (9 of 12 cut writes in the host unit case H4), and a
+request that the core takes in the three core cycles before it sees a host
+reset's flush is performed and its answer discarded.  Four checks of the
+host unit testbench were not seen to fail on a planted fault: accesses
+fewer than three core cycles apart, a register bus strobe while core is in
+reset, the order of cut writes and the H5 read.
+

@@ -109,12 +109,14 @@ the same number of `doc/known_issues.rst`.
 5. nextpnr places the edge clock cells by its packer, whatever the LPF says;
    `flow/io_cells_check.py` fails every pack with a cell off its site.
 6. The board interface budgets rest on data sheet figures marked [A] in
-   `doc/pinout.rst`; none was measured on a board.  The FPGA sends one
-   USB byte every two host cycles (30 MB/s) and takes one per cycle.
+   `doc/pinout.rst`; none was measured on a board.  The TXE# path budget
+   takes the clock-tree insertion from the input register hold time,
+   because nextpnr routes the primary clock without delay.
 7. The output-queue reject rule and event expiry are not in the model;
    `check --counts` accounts for their records with the counters.
 8. Domain resets are checked at every port in every cycle; a few bounds of
-   the port monitor are reached only in `make full` or only at one end.
+   the port monitor are reached only in `make full` or only at one end,
+   and 8 of the 13 register-queue plants change the monitor's own copy.
 9. `full_rated` drives 275,000 pulses per second per channel to admit
    252,570 events, because pulses on disarmed channels give none.
 10. Line coverage counts the top-level scenarios and the host unit
@@ -135,7 +137,8 @@ the same number of `doc/known_issues.rst`.
 18. Slots 0 and 1 are blank from power-up only; `layers_reset` makes its
     PLL_CORE unlock with an oscillator step and needs `--cut-frames`.
 19. Planted faults whose lines move must be redrawn; capture rows run a
-    short capture set, and no row lies in top-level-only files.
+    short capture set, no row lies in top-level-only files, and none can
+    be drawn in the TXE# check.
 20. Markers are lost, and counted, only in `full_link_hold`.
 21. A link reset can abort a frame before its /S/ reaches the pins; the
     checker passes over such records only within RECORDS_ABORTED.
@@ -148,8 +151,8 @@ the same number of `doc/known_issues.rst`.
     by a core reset after its marker is not logged and fails the run.
 25. The sync input window rests on data sheet input register figures [A];
     a pulse outside it is always lost in simulation.
-26. Trace dumps are checked against the design's own trace inputs, so a
-    wrong BL or engines-busy input would pass.
+26. BL of ACT entries is checked against the model within L + 1 samples;
+    engines busy and cycle counts only against the design's own inputs.
 27. Written values are checked against their register's range, not against
     state-dependent refusals; library loads while recording go by the log.
 28. Layer B puts more pulses on phases 0 and 63 than the reference (an
@@ -157,7 +160,8 @@ the same number of `doc/known_issues.rst`.
     sum were tried in the model and none meets it at every point; quality
     drifts from the residual by up to 125 at 3,695 counts.
 29. The host program's board transport has not been run on a board; its
-    resynchronization after a cut command ran in simulation only.
+    resynchronization ran in simulation only, and no wrapped trace was read
+    through it at the top level.
 30. The user guide's board figures are assumptions; a PLL_CORE unlock
     leaves no sticky flag, only a step of CORE_RESET_COUNT.
 31. For a frame-lane offset outside -1.54 to 2.63 ns the capture write phase
@@ -165,9 +169,14 @@ the same number of `doc/known_issues.rst`.
 32. The static placer can leave a constrained cell outside its region;
     `flow/regions_fix.py` moves an escaped M-input flop back in before
     routing (seed 1 of 26b6589), and any other escape stops the run.
-33. A byte that comes after the command time-out starts a new command; the
-    trailer window is checked without refusals, and CORE_RESET_COUNT's
-    saturation is not tested.
+33. A byte that comes after the command time-out starts a new command; a
+    TXE# refusal can move the trailer's first byte past the window, and a
+    clearing write of CORE_RESET_COUNT in the cycle of an increment is not
+    tested.
+34. The register-queue model fails with two host resets and a core reset
+    inside one flush; the epoch has no test that needs it; an asynchronous
+    core reset at an answer push edge can corrupt the answer queue's
+    pointer, as it could release 1.1's ACK.
 
 ## Layout
 
