@@ -285,3 +285,18 @@ afda471 with `flow/ooc.sh all build/ooc_s8 2 host_bridge supervisor`, seed
 | supervisor  | sys   | 107        | 216.54   |              |       |
 
 Both meet their targets.
+
+## Register queues and the full-rate host bridge
+
+`reg_port` became a unit of its own in `flow/ooc.sh` when it took the two
+register queues.  At 4917292 (the RTL of the full-rate host port):
+
+| Unit | Clock | Fmax, MHz | Target, MHz | Cells |
+|------|-------|----------:|------------:|-------|
+| reg_port | clk (core) | 191.28 | 71 | 282 COMB, 208 FF, 22 RAM write ports |
+| reg_port | host_clk | 189.90 | 80 | |
+| host_bridge with usb_port | clk (host) | 154.08 | 80 | 654 COMB, 239 FF, 4 RAM write ports |
+
+Both keep more than a third in hand.  The register bus read through the
+slave decode, which limits the core clock in the whole design, is not part
+of the `reg_port` unit.
