@@ -34,10 +34,15 @@ if [[ -n $PNR_REGIONS ]]; then
 fi
 sha256sum "$json" "$lpf" ${PNR_REGIONS:+"$PNR_REGIONS"} > "$outdir/inputs.sha256"
 
+# TXE# path check after routing; PNR_TXE_CHECK=0 leaves it out for a probe
+# design without the USB pins
+checks=(--post-route flow/txe_check.py)
+[[ ${PNR_TXE_CHECK:-1} == 0 ]] && checks=()
+
 TXE_CHECK_OUT=$outdir nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
     --json "$json" --lpf "$lpf" \
     --placer static --seed "$seed" "${regions[@]}" \
-    --post-route flow/txe_check.py \
+    "${checks[@]}" \
     --placed-svg "$outdir/placed.svg" \
     --textcfg "$outdir/pet_proto_top.config" \
     --write "$outdir/routed.json" \

@@ -20,7 +20,7 @@ yosys -q -p "read_verilog $cases/region_probe.v; synth_ecp5 -top region_probe -j
 # and moved back before routing, and planted with the repair turned off
 pnr_probe() {  # pnr_probe NAME [VARIABLE=VALUE...]
     local name=$1; shift
-    env PNR_REGIONS=$cases/probe_regions.tsv "$@" flow/pnr.sh "$work/probe.json" "$work/$name" 1 \
+    env PNR_REGIONS=$cases/probe_regions.tsv PNR_TXE_CHECK=0 "$@" flow/pnr.sh "$work/probe.json" "$work/$name" 1 \
         > "$work/$name.log" 2>&1 && echo ok > "$work/$name.rc"
 }
 pnr_probe placed &
@@ -60,11 +60,11 @@ expect fail planted_left 'cells outside' \
 # a prefix that selects no cell stops place and route
 sed 's/u_right\./u_missing./' "$cases/probe_regions.tsv" > "$work/missing.tsv"
 expect fail prefix_unmatched 'selects no fabric cell' \
-    env PNR_REGIONS="$work/missing.tsv" flow/pnr.sh "$work/probe.json" "$work/missing" 1
+    env PNR_REGIONS="$work/missing.tsv" PNR_TXE_CHECK=0 flow/pnr.sh "$work/probe.json" "$work/missing" 1
 
 # a table that names no file stops place and route
 expect fail table_missing 'is missing' \
-    env PNR_REGIONS="$work/none.tsv" flow/pnr.sh "$work/probe.json" "$work/none" 1
+    env PNR_REGIONS="$work/none.tsv" PNR_TXE_CHECK=0 flow/pnr.sh "$work/probe.json" "$work/none" 1
 
 echo "regions selftest: $passed passed, $failed failed"
 (( failed == 0 ))
