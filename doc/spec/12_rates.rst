@@ -31,6 +31,12 @@ Circular buffer                    1,024 x 18 bits per channel                  
 Bridge buffers                     4,096 x 12 bits per channel                    48 EBR
 Library                            8 x 512 x 36 per engine                        32 EBR
 Trace                              4,096 x 72 bits                                16 EBR
+Host port byte rate                60 MHz x 1 byte, each direction                60 MB/s
+Register words at the pins         60 MB/s / 4 bytes                              15 M words/s
+Register accesses in core          53.33 MHz / 3 cycles                           17.8 M/s
+Register queue round trip          2 + 3 core cycles and 4 host cycles            about 10 host cycles
+Register queue depth               above the round trip of a read, one request    16 words each way
+                                   per host cycle
 =================================  =============================================  =======================
 
 A record frame carries at most eight records, so under a backlog the link
