@@ -144,9 +144,11 @@ pnr:
 	flow/pnr.sh $(TOP)/synth/pet_proto_top.json $(TOP)/pnr 1
 	flow/report.py --require $(CLOCKS) $(TOP)/pnr/report.json
 
-# coverage and the netlist run go beside the seeds and the full-length runs
+# coverage and the netlist run go beside the seeds and the full-length runs;
+# the model is built first, because all three build it otherwise at once
 full:
 	mkdir -p $(dir $(FULL))
+	$(MAKE) -C model
 	flow/coverage.sh run $(FULL)_coverage > $(FULL)_coverage.log 2>&1 & coverage=$$!; \
 	flow/netlist_sim.sh netlist_smoke $(FULL)_netlist > $(FULL)_netlist.log 2>&1 & netlist=$$!; \
 	status=0; \
