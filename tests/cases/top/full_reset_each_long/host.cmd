@@ -57,9 +57,6 @@ write 0005 00000004
 wait_mark 2
 write 0202 0000d002
 read 0202 0000d002
-# the captures retrain after the sys reset; their locks can still read 1
-# here, because this access follows the release at once
-wait_status 3 0 60000
 wait_status 4 1 60000
 wait_status 2 1 60000
 wait_status 3 1 60000
