@@ -87,8 +87,11 @@ module sup_time #(
             nearest      <= 48'd0;
             error_abs    <= 48'd0;
         end else begin
+            // A report still in the pipe when a sys reset is decided is
+            // dropped too.  Taken in HOLDOVER it would set the time VALID and
+            // send a late load that the coming reset undoes.
             stage1 <= report_valid && sys_running;
-            stage2 <= stage1;
+            stage2 <= stage1 && sys_running;
             if (report_valid) begin
                 {rep_interval, rep_mismatch, rep_checked, rep_armed, pulse_time} <= report_data;
                 shadow_pulse <= shadow_int + {47'd0, shadow_frac[31]} - REPORT_DELAY;
