@@ -671,3 +671,13 @@ Model checking and the first runs of the full-rate port gave the cases below.
        answer; a word answered RESET ends the command as any failure.
      - ``regmap_reset`` (accesses at -1, 0 and +1 host cycles from the
        release seen by the host side).
+   * - 48
+     - High
+     - A forced sys reset is decided in the cycle after a pulse report
+       entered supervision's pipe.  The report is taken in HOLDOVER, sets the
+       time VALID and sends a late load that the sys reset then undoes, so
+       sys stays without time and recording never resumes.
+     - The second stage of the report pipe is gated by the running sys, as
+       the first is.
+     - ``full_reset_each_long`` in Verilator with the behavioral set, which
+       failed in the release run of e70a973 and passes with the fix.

@@ -560,3 +560,27 @@ host unit testbench were not seen to fail on a planted fault: accesses
 fewer than three core cycles apart, a register bus strobe while core is in
 reset, the order of cut writes and the H5 read.
 
+
+Time after a forced sys reset
+=============================
+
+The release run of e70a973 failed ``full_reset_each_long`` in Verilator with
+the behavioral set, which had passed at release 1.1.  After its sys reset
+through RESET_CONTROL, STATUS read the time VALID but the recorder's time
+valid stayed low, so recording never resumed.  A pulse report was in the
+second stage of supervision's pipe in the cycle in which the forced reset
+was decided.  Taken in HOLDOVER, it set the time VALID and raised a late
+load that the reset then undid, and no later report could reload the time
+because supervision no longer waited for one.  The faster register
+accesses moved the forced reset to that cycle.  The second stage is now
+gated by the running sys as the first is (``sup_time``), and the scenario
+passes in Verilator with the behavioral set (``runs/full_e70a973.md``).  No
+CI scenario places a forced sys reset in that cycle, so only that
+``make full`` scenario covers the fix, and no release run has been made
+with it.
+
+The port monitor plant of the first link read before edge 23 (``before_23``)
+needs core's first write at link edge 13 to 15.  With the faster register
+accesses, the 300- and 301-cycle link resets of ``tests/cases/plants`` put
+it at edges 17 and 16 in Verilator, so that plant cannot be placed there and
+the step ``full-plants-verilator-behav`` fails with 24 of 25 cases.

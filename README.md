@@ -177,6 +177,10 @@ the same number of `doc/known_issues.rst`.
     inside one flush; the epoch has no test that needs it; an asynchronous
     core reset at an answer push edge can corrupt the answer queue's
     pointer, as it could release 1.1's ACK.
+35. A pulse report in flight when a forced sys reset was decided left the
+    time VALID in supervision and invalid in sys (fixed after the release
+    run of e70a973, covered only by `full_reset_each_long`); one port
+    monitor plant cannot be placed in Verilator.
 
 ## Layout
 
