@@ -53,10 +53,17 @@ The documents below make up the hand-off; `doc/handoff.rst` is their index.
 
 Release 1.1 is commit afda471 (`doc/release_1.1.rst`), which adds the host
 command time-out, the program's resynchronization and CORE_RESET_COUNT to
-release 1.0 at 500e7e4 (`doc/release_1.0.rst`).  The table below says what
-is met and what is open, with the commit and run that each figure comes
-from.  The release rows come from one `make full` from a clean clone of
-afda471 (`runs/full_afda471.md`); run records are in `runs/`.
+release 1.0 at 500e7e4 (`doc/release_1.0.rst`).  Since then the host port
+runs at full rate: one USB byte per host cycle in both directions and
+register commands through the request and answer queues of `reg_port`.
+Release 1.2 with that port has not been made: its release run of e70a973
+was stopped after a supervision fault showed in `full_reset_each_long`
+(known issue 35, `runs/full_e70a973.md`), and no release run has been made
+with the fix.  The table below says what is met and what is open, with the
+commit and run that each figure comes from.  The rows marked release run of
+afda471 come from one `make full` from a clean clone of that commit
+(`runs/full_afda471.md`) and describe release 1.1, whose host port is the
+half-rate one; run records are in `runs/`.
 
 | Item | Result | Source |
 |------|--------|--------|
@@ -70,23 +77,26 @@ afda471 (`runs/full_afda471.md`); run records are in `runs/`.
 | Repeatability | the netlist of afda471 (digest aa6165a4...) equals that of the CI synthesis of e3b9b57, with the same RTL, from another clean clone; in release 1.0 every routed JSON equalled that of an earlier run of the same netlist and seed, byte for byte; the seed-4 figures of 6c81bdc cannot be rebuilt | release run of afda471, `.ci/run` of e3b9b57, `runs/synth_repeat.md` |
 | Full-length runs | all 11 `full_*` scenarios pass in Icarus (FPGA set) and Verilator (behavioral set); `full_link_hold` holds the link for 3,200 us twice and counts every lost marker | release run of afda471 |
 | Rated load | 106 segments of 2,048 samples, 252,570 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 16 of 48, engines 80.7 % busy, link payload 173.7 Mb/s against 171; with half the channels on each layer 259,388 events/s/channel and 178.5 Mb/s | `full_rated`, `full_rated_layers` in both simulators, release run of afda471 |
-| USB FIFO rate | one byte per host cycle to the FPGA, one per two cycles from it (30 MB/s); whole trace read 0.234 / 0.073 bytes per cycle from / to the FPGA and register bursts 0.27, set by the register handshake, with 10 % random refusals of 1 to 4 edges | `full_usb_rate` in the release run of afda471; `runs/usb_rate.md` |
+| USB FIFO rate | one byte per host cycle in both directions; 256 reads of one register 0.999, a 1,024-word library write 1.000 and zero words after a failing word 0.999 bytes per host cycle without refusals (floors 0.9 and 0.98), and 0.999 to 1.000 per accepted edge with 10 % random refusals of 1 to 4 edges; the whole trace, 16,384 words in one command, 0.999 per accepted edge in 84,390 host cycles (floor 0.9) | `usb_rate`, `usb_rate_no_refusals` at 4917292, `full_usb_rate` in the stopped run of e70a973, host unit test; `runs/usb_rate.md` |
+| TXE# path | TXE# through its 120-tap input delay and one LUT into the nine USB output registers; `flow/txe_check.py` on every routed seed passed on seeds 1 to 4 of 4917292, lowest setup slack 4.41 ns and hold slack 1.03 ns; its self-test fails a far LUT placement and a removed delay | `runs/pnr_4917292.md`, `runs/txe_path.md`, CI step `txe-selftest` |
+| Full-rate port on the device | the design with the register queues closes on seeds 1 to 4 at 4917292: lowest core 72.91, cap_l 145.39, cap_r 148.10, sys 98.93, link 176.68, host 111.21, sup 78.79 MHz, no hold violation, crossings within bounds; 37,062 TRELLIS_COMB, 28,690 FF | `runs/pnr_4917292.md` |
+| Register queue model | runs with two host resets, one core reset and both pass; the run with two host resets and a core reset fails (known issue 34); 7 of 9 rule mutants fail as required | `runs/register_queues_model.md` (`make model`) |
 | Capture training over the eye | locks at all 168 clock-to-data offsets over 4.175 ns in 25 ps steps on both sides, both eyes used | release run of afda471 (step `full-capture-eye`); `runs/capture_eye.md` |
 | Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 98.1 % (3,098 of 3,158 lines) over all 25 non-`full_*` scenarios in Verilator and the host unit testbench, every one passing; limit 90 % | release run of afda471 |
 | Four-state run | no unknown value on 149 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | release run of afda471, and `make test` |
 | Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (56,905 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,183 link bits, none undefined (known issue 23) | release run of afda471 |
 | Port monitor plants | 9 of 9 planted port faults caught in each simulator | release run of afda471 |
-| Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71) and timebase 129.68 MHz (107) at 55763d3, their RTL unchanged since; host bridge 207.56 MHz (80) and supervisor 77.72 MHz (34) at afda471 | `runs/ooc_timing.md`, `runs/host_timeout.md` |
+| Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71) and timebase 129.68 MHz (107) at 55763d3, their RTL unchanged since; supervisor 77.72 MHz (34) at afda471; host bridge with usb_port 154.08 MHz (80) and reg_port 191.28 / 189.90 MHz (71 / 80) at 4917292 | `runs/ooc_timing.md`, `runs/host_timeout.md` |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (runs 8 and 9) |
 | Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions at seed 1 of release 1.0 in `doc/floorplan.rst`, not redone for 1.1 | `runs/floorplan_regions.md`, release run of 500e7e4 |
 | Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone with an empty HOME: 82 passed, 0 failed in 19.4 minutes and 271 CPU-minutes alone on the machine at 9dba6a1; 31.3 to 66.9 minutes at afda471 and e3b9b57 beside `make full` |
 | Two crystal layers | LAYER_OFFSET, quality from c >> 9, slots 0 and 1 blank from power-up only; `layers_reset`, `layers_reload` and `layers_two` match the model in both simulators; supported peaking times 3.5 to 5.5 samples; at 1,000 counts and 3 counts of noise 0.173 ns RMS for layer B (layer A 0.129 ns); a wrong LAYER_SELECT costs about 7 ns; layer B puts 576 of 16,384 pulses on phases 0 and 63 against 464 for the reference (not met, known issue 28) | `runs/two_layers_top.md`, `runs/model_two_layers.md`, `runs/model_layer_b_edges.md` |
-| Host program | `petctl` (`host/`) passes `host_program` in both simulators (library, commit, counters, trace dump checked against the model and the link receiver) after its resynchronization at open; 73 unit tests with planted bad answers and cut commands; the board transport has not been run | commits cd80661 and afda471, `runs/host_program.md`, `runs/host_timeout.md` |
-| Command time-out and CORE_RESET_COUNT | TIMED_OUT trailers 260 edges after the last byte (window 256 to 264) for 21 cuts at COMMAND_TIMEOUT = 256, and 16,777,220 for one cut at 2^24; a read queued behind a held response is not timed out; `host_resync` matches the model in both CI pairs; CORE_RESET_COUNT through core and sup resets; host bridge 207.56 MHz (80) out of context | `runs/host_timeout.md`, `make test` |
+| Host program | `petctl` (`host/`) passes `host_program` in both simulators (library, commit, counters, trace dump checked against the model and the link receiver) after its resynchronization at open, with 10.5 sync periods of margin before its first pulse; `trace dump` reads every written entry in one command; 76 unit tests with planted bad answers and cut commands; the board transport has not been run | commits cd80661, afda471 and 8662a8d, `runs/host_program.md`, `runs/host_timeout.md` |
+| Command time-out and CORE_RESET_COUNT | first WR# low of a TIMED_OUT trailer 260 to 261 edges after the last byte (window 256 to 264) at COMMAND_TIMEOUT = 256, with and without random refusals in both directions, and during a queued write; one cut at 2^24; `host_resync` matches the model in both CI pairs; CORE_RESET_COUNT through core and sup resets and held at 0xFFFFFFFF over five more resets | `runs/host_timeout.md`, `runs/core_reset_saturation.md`, `make test` |
 | Handshake bus at a destination reset | every arrival edge from 6 before to 4 after a reset of 2, 3, 5 or 17 edges, 8 runs; three planted bus faults caught; every replayed segment length decided in the register-map scenarios | commit 21ca451, `runs/reset_drops.md` |
 | Time resolution (model only) | 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise; 0.129 ns RMS at 1,000 counts with 3 counts of noise | `runs/model_time_resolution.md` |
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
-| Planted faults | 16 active rows of `tests/mutation/faults.tsv`, every one caught | commit 8c55121, `make test` (step `mutation`), `tests/mutation/faults.rst` |
+| Planted faults | 19 active rows of `tests/mutation/faults.tsv`, every one caught; of the rows drawn in the new host port, F029 and F030 survived `smoke` until it sent two commands back to back | commits 8c55121 and 73c73f2, `make test` (step `mutation`), `tests/mutation/faults.rst` |
 | Model tests | 143 specification-based tests pass and 2 are expected failures (layer B phases 0 and 63, known issue 28) | `make test` |
 | Board interface budgets | ADC lanes, event link output, clock inputs, USB, SPI and sync in `doc/pinout.rst` Section 5, assumed figures marked [A] | commits e853d0f, fbe9f08 and 5a834ce |
 | Hand-off documents | index, release note, silicon hand-off, board user guide, floorplan, pin and bank plan, clock plan | `doc/handoff.rst` |
@@ -197,7 +207,7 @@ The folders are listed below.
 |               | multiplier                                                     |
 | `tb`          | top-level testbench, board models and unit testbenches         |
 | `model`       | bit-exact C++ model `petmodel`                                 |
-| `protocol`    | Murphi models of the speed-bridge protocol                     |
+| `protocol`    | Murphi models of the speed-bridge and register queue protocols |
 | `constraints` | board pin and clock constraints                                |
 | `flow`        | file lists, synthesis, place-and-route and check scripts      |
 | `tests`       | model tests and test inputs (`tests/cases`)                    |
@@ -362,7 +372,7 @@ The targets below run outside CI.
 |                 | sweep, the four-state run, line coverage and the netlist smoke test  |
 | `make coverage` | line coverage of the RTL, about 40 minutes                           |
 | `make netlist`  | synthesis, netlist build and `netlist_smoke` on the netlist          |
-| `make model`    | model checking of the speed-bridge protocol                          |
+| `make model`    | model checking of the speed-bridge and register queue protocols      |
 | `make ioring`   | I/O ring runs in `flow/ioring`                                       |
 
 Build products go to `build/`.
