@@ -8,13 +8,14 @@ The prototype fills the LFE5U-85F with the two capture units at its left
 and right edges, beside the ADC banks, and the chip core, the speed bridge
 and the register blocks between them.  Two region constraints hold the
 capture units beside their banks.  Every other cell is placed freely by
-nextpnr-ecp5.  The figures and the picture below come from seed 1, the
-committed seed, of the release run of 500e7e4 (``runs/full_500e7e4.md``),
-whose netlist is that of every commit from 26b6589 to 0b70f8a.  The
-netlist of release 1.1 (afda471), with the command time-out and
-CORE_RESET_COUNT, has 381 TRELLIS_COMB and 59 FF more.  It was placed on
-four seeds (``runs/full_afda471.md``), but this document was not redone for
-it.
+nextpnr-ecp5.  The figures and the picture below come from seed 1 of the
+place and route of 4917292 (``runs/pnr_4917292.md``), whose RTL differs
+from the present design only in the VERSION register and in one gate of
+the supervision's pulse reports (``sup_time``).  No release run of the
+full-rate port has been routed, so they are not a release figure.  The netlist holds
+the full-rate host port: the register port (``reg_port``) carries a request
+and an answer queue between the host and core clocks, and the USB pin logic
+has its own ``usb_port`` inside the host bridge.
 
 Device grid
 ===========
@@ -38,6 +39,9 @@ ADC A enters at X0 between Y11 and Y50 (banks 7 and 6) and ADC B at X126
 between Y11 and Y50 (banks 2 and 3), as the Pin and Bank Plan (Section 2,
 Ports) lists.  The USB FIFO uses bank 0 at the top left (X6 to X20, its clock
 at X65), and the ADC SPI and LED pins use bank 1 at the top (X76 to X103).
+TXE# enters its IOLOGIC at X15/Y0.  The LUTs between it and the nine USB
+output registers are placed freely, and ``flow/txe_check.py`` times that
+path after routing.
 
 Unit placement
 ==============
@@ -46,9 +50,9 @@ The picture shows the placed cells of seed 1 with one colour per unit of
 the specification (Section 1.1, Units).  Each tile is drawn as four quarters,
 one per slice, coloured by the unit that owns most of its cells.
 
-.. figure:: ../runs/full_500e7e4_seed1.png
+.. figure:: ../runs/pnr_4917292_seed1.png
 
-   Seed 1 of the release run with the capture regions.  1 ADC capture and deskew, 2 speed
+   Seed 1 of 4917292 with the capture regions.  1 ADC capture and deskew, 2 speed
    bridge, 3 baseline, trigger and circular buffer, 4 correlation search
    engine, 5 amplitude, quality and event builder, 6 event link
    transmitter, 7 sync, clock monitor and registers, 8 host bridge and
@@ -65,27 +69,35 @@ a neighbouring unit.
 ===================================  ======  ==============  ==============
 Unit                                 Cells   Column          Row
 ===================================  ======  ==============  ==============
-ADC capture, deskew (both sides)     11,849  X59 (X4-X121)   Y29 (Y13-Y47)
-Speed bridge                          1,818  X43 (X29-X60)   Y27 (Y18-Y32)
-Baseline, trigger, circular buffer    8,475  X28 (X16-X43)   Y51 (Y35-Y64)
-Correlation search engine            12,992  X82 (X51-X105)  Y62 (Y51-Y77)
-Amplitude, quality, event builder    10,142  X40 (X22-X83)   Y72 (Y35-Y83)
-Event link transmitter                1,837  X52 (X41-X80)   Y13 (Y8-Y20)
-Sync, clock monitor, registers       16,837  X65 (X41-X83)   Y41 (Y17-Y69)
-Host bridge, trace capture            1,237  X38 (X26-X51)   Y20 (Y6-Y25)
+ADC capture, deskew (both sides)     11,695  X61 (X4-X121)   Y29 (Y13-Y47)
+Speed bridge                          1,759  X47 (X37-X59)   Y29 (Y17-Y35)
+Baseline, trigger, circular buffer    8,368  X26 (X14-X40)   Y49 (Y31-Y64)
+Correlation search engine            12,992  X74 (X43-X103)  Y63 (Y52-Y77)
+Amplitude, quality, event builder    10,211  X39 (X17-X66)   Y71 (Y37-Y80)
+Event link transmitter                1,884  X71 (X52-X94)   Y16 (Y12-Y20)
+Sync, clock monitor, registers       17,061  X64 (X35-X88)   Y42 (Y20-Y78)
+Host bridge, trace capture            2,055  X40 (X29-X51)   Y16 (Y5-Y23)
 ===================================  ======  ==============  ==============
 
-The blocks that the capture data passes are listed below by instance.
+The blocks that the capture data passes and the register port are listed
+below by instance.
 
 ===================  ======  ================  ==============
 Block                Cells   Column            Row
 ===================  ======  ================  ==============
-Capture A            5,061   X8 (X3-X15)       Y30 (Y14-Y47)
-Capture B            5,136   X116 (X110-X123)  Y30 (Y15-Y47)
-Speed bridge         1,459   X43 (X28-X61)     Y28 (Y18-Y32)
-Chip core            31,538  X46 (X21-X98)     Y61 (Y37-Y79)
-Register port        205     X45 (X36-X52)     Y21 (Y16-Y26)
+Capture A            5,121   X9 (X3-X15)       Y29 (Y13-Y45)
+Capture B            5,058   X116 (X110-X123)  Y31 (Y15-Y47)
+Speed bridge         1,347   X45 (X34-X60)     Y31 (Y16-Y36)
+Chip core            31,338  X43 (X18-X91)     Y61 (Y37-Y78)
+Register port        2,881   X64 (X38-X75)     Y44 (Y13-Y56)
 ===================  ======  ================  ==============
+
+Every block is selected by its instance prefix.  Synthesis names many
+cells of the register slaves after the register port's bus nets
+(``bus_status``, for example), so the prefix also selects them.  The
+register port therefore spreads from the host bridge to the registers in
+the middle of the die, and ``flow/units.py`` assigns most of its cells to
+the registers.  The row does not give the position of the two queues.
 
 Distance from capture to core
 =============================
@@ -98,11 +110,11 @@ below in tiles (column plus row difference).
 =========  ===================  ================
 Side       To the speed bridge  To the chip core
 =========  ===================  ================
-Capture A  37                   69
-Capture B  75                   101
+Capture A  38                   66
+Capture B  71                   103
 =========  ===================  ================
 
-Capture B lies 73 columns from the bridge, more than half the width of
+Capture B lies 71 columns from the bridge, more than half the width of
 the die, so its sys-side outputs cross most of it.  Every routed crossing of both
 sides stays within its bound on all four seeds (``flow/cdc_report.py``).
 
@@ -115,11 +127,11 @@ use and their owners are listed below.
 ==========  ===  ====  ==========  ====================================================
 Block       Row  Used  Columns     Units
 ==========  ===  ====  ==========  ====================================================
-DP16KD      Y22  44    X4-X102     speed bridge, event link, host bridge and trace
-DP16KD      Y46  32    X6-X78      speed bridge, baseline and circular buffer
-DP16KD      Y70  26    X17-X105    circular buffer, search engine, event builder
-DP16KD      Y82  25    X42-X109    search engine, event builder
-MULT18X18D  Y34  16    X45-X115    search engine, event builder
+DP16KD      Y22  42    X4-X98      speed bridge, event link, host bridge and trace
+DP16KD      Y46  35    X6-X84      speed bridge, circular buffer
+DP16KD      Y70  22    X24-X102    circular buffer, search engine, event builder
+DP16KD      Y82  28    X35-X102    search engine, event builder
+MULT18X18D  Y34  16    X36-X115    search engine, event builder
 MULT18X18D  Y58  52    X4-X119     search engine
 ==========  ===  ====  ==========  ====================================================
 
@@ -139,16 +151,16 @@ flip-flops.  Other cells may also be placed inside a region.
 =========  ==============  =========  ======  =====
 Region     Columns         Rows       Cells   LUTs
 =========  ==============  =========  ======  =====
-capture_a  X2 to X17       Y8 to Y53  5,206   3,390
-capture_b  X109 to X124    Y8 to Y53  5,209   3,393
+capture_a  X2 to X17       Y8 to Y53  5,198   3,382
+capture_b  X109 to X124    Y8 to Y53  5,203   3,387
 =========  ==============  =========  ======  =====
 
 With the regions, the lowest capture figure of seeds 1 to 4 rose from
 127.44 to 136.31 MHz and the lowest core figure fell from 72.16 to 70.72
 MHz, every clock still meeting its constraint (``runs/floorplan_regions.md``).
-On the release run the lowest capture figure of the four seeds is 132.07
-MHz (cap_r, seed 2) and the lowest core figure 75.18 MHz (seed 1)
-(``runs/full_500e7e4.md``).
+On the four seeds of 4917292 the lowest capture figure is 145.39 MHz
+(cap_l, seed 2) and the lowest core figure 72.91 MHz (seed 2), every clock
+meeting its constraint (``runs/pnr_4917292.md``).
 ``flow/regions_check.py`` fails a routed design in which a constrained cell
 lies outside its region.
 
