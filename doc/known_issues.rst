@@ -343,6 +343,12 @@ at 576 s, and 23.4 minutes and 319 CPU-minutes at b29c8c7, whose changes
 from 9dba6a1 are in the README and this list only.  The machine's speed
 varies from run to run, so the twenty minutes are met on a fast run only.
 
+The full-rate host port adds the scenario ``usb_rate_no_refusals`` in two
+pairs and the TXE# self-test, so ``make test`` has 85 steps.  At 76f2517 it
+passed 85 of 85 in 27.2 minutes and 306 CPU-minutes, alone on the machine
+but for the end of one floorplan report, and at 30eeff1 in 52.3 minutes
+beside a ``make full``.  The twenty minutes aimed at are not met.
+
 Netlist run
 ===========
 
