@@ -26,7 +26,7 @@ main() {
     plant_run() {
         local name=$1 scenario=$2 message=$3 failures fired; shift 3
         TOP_SIM_PLUSARGS="$*" TOP_SIM_OUT=$work/$name \
-            flow/top_sim.sh run "$simulator" "$lib" "tests/cases/plants/$scenario" > /dev/null 2>&1
+            flow/top_sim.sh run "$simulator" "$lib" "$(case_dir "$scenario")" > /dev/null 2>&1
         local log=$work/$name/run/$simulator-$lib-$scenario/sim.log
         [[ -f $log ]] || { echo "no simulation log"; return 0; }
         grep -E -- "planted|$message" "$log"
@@ -39,12 +39,38 @@ main() {
 
     good_run() {
         local name=$1 scenario=$2
-        TOP_SIM_OUT=$work/$name flow/top_sim.sh run "$simulator" "$lib" "tests/cases/plants/$scenario"
+        TOP_SIM_OUT=$work/$name flow/top_sim.sh run "$simulator" "$lib" "$(case_dir "$scenario")"
+    }
+
+    # A scenario is a folder of tests/cases/plants, or a link reset of another
+    # length that link_variant wrote into the work folder.
+    case_dir() {
+        if [[ -d $work/cases/$1 ]]; then echo "$work/cases/$1"; else echo "tests/cases/plants/$1"; fi
+    }
+
+    # link_reset_301 with the link reset held for $1 cycles, written into the
+    # work folder with its host script and configuration
+    link_variant() {
+        local cycles=$1 dir=$work/cases/link_reset_$1 root
+        root=$(pwd)
+        mkdir -p "$dir"
+        cp tests/cases/plants/link_reset/host.cmd "$dir/host.cmd"
+        sed "s|\.\./\.\./library_slot\.hex|$root/tests/cases/library_slot.hex|" \
+            tests/cases/plants/link_reset/config > "$dir/config"
+        sed -e 's|^host .*|host         host.cmd|' -e 's|^config .*|config       config|' \
+            tests/cases/plants/link_reset_301/scenario > "$dir/scenario"
+        printf '# written by flow/plants.sh: link reset of %s cycles\n1       0         reset_link  %s\n' \
+            "$cycles" "$cycles" > "$dir/events"
+        grep -q "reset_link  $cycles\$" "$dir/events" && grep -q "^host         host.cmd\$" "$dir/scenario" \
+            && grep -q "^config       config\$" "$dir/scenario" && grep -q "^library .*$root/" "$dir/config"
     }
 
     # every run shares the one build
     [[ -e $TOP_SIM_OUT/sim/$simulator-$lib ]] || { echo "plants: no $simulator $lib build in $TOP_SIM_OUT" >&2; exit 1; }
     names=(good_long good_301 good_short hold_5000 early_side late_side after_33 overdue before_23)
+    # further link reset lengths, run (and judged) only if neither link_reset
+    # nor link_reset_301 places core's first write at edge 13 to 15
+    variants=(296 297 298 299 302 303 304 305 306 307)
     for name in "${names[@]}"; do
         mkdir -p "$work/$name/sim"
         ln -sfn "$(realpath "$TOP_SIM_OUT/sim/$simulator-$lib")" "$work/$name/sim/$simulator-$lib"
@@ -183,28 +209,52 @@ link_plants() {
     # A read before edge 23 stays inside the window of 7 to 9 edges after core's
     # first write only if that write came at edge 15 or earlier.  The write edge
     # depends on the phase of the release against the core clock, which differs
-    # between the simulators, so the plant takes whichever of the two reset
-    # lengths gives such a write, and reads at edge 22.
+    # between the simulators and moves with any change of the register
+    # accesses before the reset, so the plant takes whichever reset length
+    # gives such a write, and reads at edge 22.  The lengths of link_reset and
+    # link_reset_301 are tried first; if neither fits, the plant-free run is
+    # made for each length of 296 to 307 cycles, side by side.
     write_edge() {
         sed -n "s/^tb: .* core wrote first at link edge \([0-9]*\),.*/\1/p" \
             "$work/$1/run/$simulator-$lib-$2/sim.log" 2>/dev/null | head -n 1
     }
     choice=""
-    for pair in "good_long link_reset" "good_301 link_reset_301"; do
-        read -r name scenario <<< "$pair"
-        edge=$(write_edge "$name" "$scenario")
-        echo "plants: core wrote first at link edge ${edge:-none} in $scenario"
-        if [[ -z $choice && -n $edge ]] && (( edge <= 15 && edge >= 13 )); then
-            choice=$scenario
-            after_write=$((22 - edge))
-        fi
-    done
+    pick() {
+        local pair name scenario edge
+        for pair in "$@"; do
+            read -r name scenario <<< "$pair"
+            edge=$(write_edge "$name" "$scenario")
+            echo "plants: core wrote first at link edge ${edge:-none} in $scenario"
+            if [[ -z $choice && -n $edge ]] && (( edge <= 15 && edge >= 13 )); then
+                choice=$scenario
+                after_write=$((22 - edge))
+            fi
+        done
+    }
+    pick "good_long link_reset" "good_301 link_reset_301"
+    if [[ -z $choice ]]; then
+        pairs=()
+        for cycles in "${variants[@]}"; do
+            names+=("good_$cycles")
+            mkdir -p "$work/good_$cycles/sim"
+            ln -sfn "$(realpath "$TOP_SIM_OUT/sim/$simulator-$lib")" "$work/good_$cycles/sim/$simulator-$lib"
+            if link_variant "$cycles"; then
+                slot; run_case "good_$cycles" pass "good_$cycles" '' good_run "good_$cycles" "link_reset_$cycles" &
+            else
+                echo "WRONG good_$cycles (the link reset of $cycles cycles could not be written)" > "$work/good_$cycles.verdict"
+            fi
+            pairs+=("good_$cycles link_reset_$cycles")
+        done
+        wait
+        pick "${pairs[@]}"
+    fi
     if [[ -n $choice ]]; then
         run_case before_23 fail before_23 'link port read its first symbol before edge 23 after the release' \
             plant_run before_23 "$choice" 'link port read its first symbol before edge 23 after the release' \
             "+plant_link_after_write=$after_write"
     else
-        echo "WRONG before_23 (no reset length puts core's first write at edge 13 to 15)" > "$work/before_23.verdict"
+        echo "WRONG before_23 (no reset length of 296 to 307 cycles puts core's first write at edge 13 to 15)" \
+            > "$work/before_23.verdict"
     fi
 }
 
