@@ -43,9 +43,11 @@ main() {
     }
 
     # A scenario is a folder of tests/cases/plants, or a link reset of another
-    # length that link_variant wrote into the work folder.
+    # length that link_variant wrote into the work folder.  The simulation runs
+    # in its own folder, where only tests/ is linked, so the latter is given
+    # by its absolute path.
     case_dir() {
-        if [[ -d $work/cases/$1 ]]; then echo "$work/cases/$1"; else echo "tests/cases/plants/$1"; fi
+        if [[ -d $work/cases/$1 ]]; then realpath "$work/cases/$1"; else echo "tests/cases/plants/$1"; fi
     }
 
     # link_reset_301 with the link reset held for $1 cycles, written into the
