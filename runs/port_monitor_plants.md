@@ -151,6 +151,25 @@ passed 9 of 9 cases in both simulators, with the write at edge 15 after 301
 cycles in Verilator (814 s) and after 300 cycles in Icarus (1,486 s)
 (`runs/full_8930765.md`).
 
+With the full-rate host port the register accesses before the reset are
+faster, and in the stopped release run of e70a973 the 300- and 301-cycle
+resets put the write at edges 17 and 16 in Verilator, so the plant could not
+be placed (`runs/full_e70a973.md`).  A run of `link_reset_301` with every
+length from 296 to 307 cycles, in Verilator with the behavioral set at
+f1bc199, gave these write edges:
+
+| Reset cycles | 296 | 297 | 298 | 299 | 300 | 301 | 302 | 303 | 304 | 305 | 306 | 307 |
+|--------------|----:|----:|----:|----:|----:|----:|----:|----:|----:|----:|----:|----:|
+| Verilator    |  16 |  15 |  16 |  15 |  17 |  16 |  15 |  16 |  15 |  16 |  15 |  16 |
+
+Since 44eb023 the script tries the two committed lengths first and, if
+neither places the write at edge 13 to 15, writes the scenario for each other
+length from 296 to 307 cycles into its work folder, runs them side by side as
+plant-free cases and plants the read in the first that fits.  On the
+testbench of 44eb023 in Verilator it passed 35 of 35 cases: the ten extra
+plant-free runs passed, the read was planted after 297 cycles (write at edge
+15) and `before_23` failed on its own check.
+
 ## What is not covered
 
 No fault of the design reaches the count of releases, because every branch
