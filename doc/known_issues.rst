@@ -535,21 +535,25 @@ Register queues
 ===============
 
 The model of the queued register crossing (``runs/register_queues_model.md``)
-fails its run with two host resets and a core reset
-(``queues-host2-core1``).  A second reset of the answer queue's host side
-during its flush takes the acknowledge of the first flush for the second,
-and with a core reset in that window the host side answers RESET for an
-answer that is queued.  No word is written wrong.  A host reset is released
-only after two 1 us windows with usb_clk running, so two host resets within
-one flush of a few cycles are not expected, but the model does not carry
-that timing and the cell's flush handshake is unchanged.  The model's runs
+passes its four runs.  A second reset of the answer queue's host side during
+its flush can take the acknowledge of the first flush for the second, so the
+host side leaves the flush and enters it again.  ``reg_port`` therefore takes
+a request only after the answer queue's host side has been out of its flush
+for 14 host cycles, and its request queue's write enable waits in the same
+way.  The cell's flush handshake is unchanged, and the link crossing, which
+uses the same cell, was not checked for two link resets within a flush.  The
+flush testbench of the host unit tests reaches the double flush in RTL, but
+not the RESET answer for a queued answer that the model found, which the real
+cycle counts rule out.  Through ``host_bridge`` the first request after a host
+reset comes at host edge 11 at the earliest, after the window at edges 6 and
+7, and in the chip the host reset is asserted only with sup.  The model's runs
 bound the resets and the words per command, take each synchronizer as one
-step, never assert the kept core reset and do not check liveness.  Its
-mutants without the epoch compare (EPOCH_COMPARE) and with the epoch and
-tag cleared by a host reset (ID_KEEP) do not fail, and no unit test fails
-with the epoch compare removed, because the queue flush and the dropped
-answer already keep an answer of an earlier epoch out, so the epoch has no
-test that needs it.
+step, never assert the kept core reset, have no run with two core resets and
+do not check liveness.  Its mutants without the epoch compare (EPOCH_COMPARE)
+and with the epoch and tag cleared by a host reset (ID_KEEP) do not fail, and
+no unit test fails with the epoch compare removed, because the queue flush and
+the dropped answer already keep an answer of an earlier epoch out, so the
+epoch has no test that needs it.
 
 The core reset is asserted asynchronously.  ``reg_port``'s answer push is
 cleared by it, while the answer queue's write pointer is on the kept core

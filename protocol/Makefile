@@ -41,7 +41,7 @@ QCHECK := ./check.sh register_queues.m $(QOUT)
 
 # design rules of the queues; turning one off must give an error
 QRULES := TAG_DROP RESET_STAGE ANSWER_KEEP PUSH_STOP EPOCH_COMPARE \
-          ANSWER_DROP ID_KEEP FLUSH_CLEAR READY_WAIT
+          ANSWER_DROP ID_KEEP FLUSH_CLEAR READY_WAIT READY_SETTLE
 
 # the full space does not finish in 300 s, so each run bounds the resets
 # and the words per command
@@ -66,6 +66,7 @@ QMUTANT_ANSWER_DROP   := WRITES=false MAX_WORDS=1 HOST_RESETS=2 CORE_RESETS=0
 QMUTANT_ID_KEEP       := WRITES=false MAX_WORDS=2 HOST_RESETS=2 CORE_RESETS=0
 QMUTANT_FLUSH_CLEAR   := WRITES=false MAX_WORDS=2 HOST_RESETS=2 CORE_RESETS=0
 QMUTANT_READY_WAIT    := WRITES=false MAX_WORDS=1 HOST_RESETS=1 CORE_RESETS=1
+QMUTANT_READY_SETTLE  := WRITES=false MAX_WORDS=1 HOST_RESETS=2 CORE_RESETS=1
 
 $(QRULES:%=queues-mutant-%): queues-mutant-%:
 	CHECK_THREADS=1 $(QCHECK) mutant-$* fail $(QMUTANT_$*) $*=false

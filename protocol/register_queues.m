@@ -29,6 +29,7 @@ const
   ID_KEEP       : true;  -- epoch and tag survive a host reset
   FLUSH_CLEAR   : true;  -- a request queue flush clears the failure of reg_port
   READY_WAIT    : true;  -- req_ready waits for the answer queue's read side to leave its flush
+  READY_SETTLE  : true;  -- req_ready waits a round trip after the answer queue's read side left its flush
 
   REQQ : 0;
   ANSQ : 1;
@@ -218,6 +219,16 @@ end;
 function answer_flush_unseen() : boolean;
 begin
   return q[ANSQ].rreq & !w_reset(ANSQ) & !w_flushing(ANSQ);
+end;
+
+-- req_ready rises ANSWER_SETTLE host cycles after the answer queue's read
+-- side left its flush, longer than a round trip of its request and
+-- acknowledge.  By then the write side has seen the request low and dropped
+-- its acknowledge, so no acknowledge of an earlier flush can take the read
+-- side back into a flush.
+function answer_settled() : boolean;
+begin
+  return !q[ANSQ].rreq_w & !q[ANSQ].wack;
 end;
 
 function request_flush_unseen() : boolean;
@@ -612,6 +623,7 @@ rule "host pushes a word"
   !hrst & hs = H_CMD & status = S_OK & pushed < words
   & !(PUSH_STOP & cut) & w_ready(REQQ)
   & !(READY_WAIT & r_flushing(ANSQ))
+  & !(READY_SETTLE & !answer_settled())
 ==>
 var
   m : msg_t;

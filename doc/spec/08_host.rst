@@ -207,8 +207,11 @@ answer.  The rules below keep the register port's outcome word by word.
   the request queue flushes, because two host resets can bring a later
   command back to the epoch and tag of a failed one whose successor never
   reached the core.  The request queue takes a word only once the answer
-  queue's host side has left its flush, so no answer can be queued while the
-  host side still shows none.
+  queue's host side has been out of its flush for 14 host cycles, longer
+  than a round trip of the flush request and acknowledge, so no answer can
+  be queued while the host side still shows none.  The wait covers a second
+  host reset within a flush, after which the host side can leave the flush on
+  the acknowledge of the first one and enter it again.
 
 A core reset must last at least three host cycles to be seen by the host
 side; the shortest core reset, 16 sup cycles after a PLL_CORE unlock, meets

@@ -49,11 +49,12 @@ module reg_port (
     wire        request_take;
     wire        request_flushing;
     wire        answer_flushing;
+    wire        answer_clear;
 
     cdc_gray_fifo #(.WIDTH(51), .ADDR_WIDTH(4)) u_request_queue (
         .wr_clk      (host_clk),
         .wr_rst_n    (host_rst_n),
-        .wr_en       (req_valid),
+        .wr_en       (req_valid && answer_clear),
         .wr_data     ({req_epoch, req_tag, req_write, req_addr, req_wdata}),
         .wr_ready    (request_room),
         .wr_flushing (),
@@ -93,8 +94,33 @@ module reg_port (
     // A request is taken only once the answer queue's host side has left its
     // flush too.  A word pushed earlier could be answered while ans_valid is
     // still held low, and a core reset in that window would then answer RESET
-    // for a word whose answer is already queued.
-    assign req_ready = request_room && !answer_flushing;
+    // for a word whose answer is already queued.  The queue's write enable is
+    // gated the same way, because host_bridge holds req_valid while it waits.
+    //
+    // A second host reset within a flush can make the host side leave the
+    // flush on the acknowledge of the first one and enter it again when the
+    // core side acknowledges the second.  req_ready therefore waits until the
+    // host side has been out of its flush for a round trip of the flush
+    // request and acknowledge, FLAG_STAGES + 2 core cycles out and
+    // FLAG_STAGES + 1 host cycles back.  A core cycle is counted as two host
+    // cycles, so the wait holds for a core clock down to half the host clock.
+    localparam       FLAG_STAGES   = 3;
+    localparam [3:0] ANSWER_SETTLE = 2 * (FLAG_STAGES + 2) + FLAG_STAGES + 1;
+
+    reg  [3:0] answer_quiet;
+    wire       answer_settled = (answer_quiet == ANSWER_SETTLE);
+
+    always @(posedge host_clk or negedge host_rst_n) begin
+        if (!host_rst_n)
+            answer_quiet <= 4'd0;
+        else if (answer_flushing)
+            answer_quiet <= 4'd0;
+        else if (!answer_settled)
+            answer_quiet <= answer_quiet + 4'd1;
+    end
+
+    assign answer_clear = !answer_flushing && answer_settled;
+    assign req_ready    = request_room && answer_clear;
 
     assign ans_epoch  = answer[35];
     assign ans_status = answer[34:32];

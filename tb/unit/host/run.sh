@@ -119,6 +119,14 @@ grep -q "tb_trace: testbench checks passed" "$out/trace.log" \
 python3 tb/unit/host/trace_check.py "$out/trace_log.txt" \
     || { echo "run.sh: trace check failed"; failed=$((failed + 1)); }
 
+# ---- two close host resets at the register port ---------------------------
+iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_flush.vvp" -s tb_flush tb/unit/host/tb_flush.v $rtl \
+    > "$out/flush_build.log" 2>&1 || { cat "$out/flush_build.log"; echo "run.sh: flush testbench build failed" >&2; exit 1; }
+vvp -n "$out/tb_flush.vvp" > "$out/flush.log" 2>&1 || true
+grep -E "FAIL|^tb_flush" "$out/flush.log" | head -20
+grep -q "^tb_flush: passed" "$out/flush.log" \
+    || { echo "run.sh: flush testbench failed"; failed=$((failed + 1)); }
+
 echo "run.sh: $((SECONDS - started)) s"
 if (( failed > 0 )); then
     echo "run.sh: $failed host unit cases failed" >&2

@@ -515,6 +515,8 @@ module tb_host;
     integer  host_edges = 1000, core_releases = 0, host_releases = 0;
     reg      host_reset_edge = 1'b0, byte_moved;
     integer  first_low = 1000, first_high = -1, first_count = 0;
+    integer  offer_low = 1000, push_low = 1000;
+    reg      offer_waiting = 1'b0, push_waiting = 1'b0;
 
     always @(posedge core_clk) begin
         run_core <= core_rst_n;
@@ -548,12 +550,22 @@ module tb_host;
             end
             host_reset_edge = 1'b1;
             host_edges = 0;
+            offer_waiting = 1'b1;
+            push_waiting  = 1'b1;
         end else begin
             host_reset_edge = 1'b0;
             if (host_edges < 1000) host_edges = host_edges + 1;
             if (byte_moved && host_edges < 4) begin
                 $display("FAIL: USB byte moved %0d host cycles after a host reset at %0t", host_edges, $realtime);
                 failures = failures + 1;
+            end
+            if (offer_waiting && req_valid === 1'b1) begin
+                offer_waiting = 1'b0;
+                if (host_edges < offer_low) offer_low = host_edges;
+            end
+            if (push_waiting && req_valid === 1'b1 && req_ready === 1'b1) begin
+                push_waiting = 1'b0;
+                if (host_edges < push_low) push_low = host_edges;
             end
             if (first_pending && !usb_rd_n && !usb_rxf_n) begin
                 first_pending = 1'b0;
@@ -986,6 +998,9 @@ module tb_host;
         if (first_count > 0)
             $display("tb_host: first command byte after a host reset at edge %0d to %0d after the release, %0d resets",
                      first_low, first_high, first_count);
+        if (push_low < 1000)
+            $display("tb_host: first request after a host reset offered at edge %0d and pushed at edge %0d after the release at the earliest",
+                     offer_low, push_low);
         if (h5_resets > 0)
             $display("tb_host: %0d host resets placed after a bus strobe", h5_resets);
         $display("tb_host: %0d response bytes moved, %0d strobes refused", tx_moved_edges, tx_refused_edges);
