@@ -657,10 +657,14 @@ Model checking and the first runs of the full-rate port gave the cases below.
        flush, takes the acknowledge of the first flush for the second, and
        leaves its flush early.  With a core reset in that window the host
        side answers RESET for a queued answer (H3 broken, no word wrong).
-     - None.  A host reset is released only after two 1 us windows with
-       usb_clk running, while the flush takes a few cycles of each clock.
-     - Model run ``queues-host2-core1`` fails and stays in ``make model``
-       as a listed miss (known issues, Register queues).
+     - ``reg_port`` takes a request only after the answer queue's host
+       side has been out of its flush for 14 host cycles, longer than a
+       round trip of the flush request and acknowledge.
+     - Model run ``queues-host2-core1`` passes, and its mutant without the
+       wait (READY_SETTLE) gives the old error.  The flush testbench of the
+       host unit tests reaches the second flush in RTL and fails without
+       the wait; the RESET answer itself is not reached with the real cycle
+       counts.
    * - 47
      - Medium
      - The first plan kept the host side's core-reset view set for the
@@ -681,3 +685,16 @@ Model checking and the first runs of the full-rate port gave the cases below.
        the first is.
      - ``full_reset_each_long`` in Verilator with the behavioral set, which
        failed in the release run of e70a973 and passes with the fix.
+   * - 49
+     - Medium
+     - The request queue's write enable was ``req_valid`` alone, while
+       ``req_ready`` also waits for the answer queue.  The host bridge holds
+       ``req_valid`` while it waits, so with the request queue ready and the
+       answer queue still flushing the queue took a word that the bridge had
+       not counted and took it again once ``req_ready`` rose.
+     - The write enable is gated by the same condition as ``req_ready``.
+     - Flush testbench of the host unit tests: with the 14-cycle wait of
+       row 46 and without the gate, every one of its 5,760 runs strobed the
+       register bus twice per pushed word.  Without that wait the two
+       conditions differ only for a synchronizer skew of one cycle, which no
+       simulation produces.
