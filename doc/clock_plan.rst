@@ -203,13 +203,10 @@ to that unit.
 Routed crossings
 ================
 
-The routed delays below come from the place and route of the whole design at
-commit 04f5857, whose RTL is that of b993655 and whose LPF is that of
-8930765 (``flow/synth.sh``, then ``flow/pnr.sh`` with nextpnr-ecp5 0.11.1,
-static placer, seeds 1 and 2).  Every clock of both seeds met its target
-with the Fmax that ``make full`` of 8930765 gave for the same seeds (run
-record of 8930765).  After routing, nextpnr prints the worst path of every
-pair of clock edges but does not check it.  ``flow/cdc_report.py`` reads the
+The routed delays below come from seeds 1 and 2 of the release run of
+6fe5103 (``runs/full_6fe5103.md``), in which every clock met its target.
+After routing, nextpnr prints the worst path of every pair of clock edges
+but does not check it.  ``flow/cdc_report.py`` reads the
 routed log and holds every pair against its bound in
 ``flow/cdc_bounds.tsv``, which carries the rows of the crossing table.  The
 check fails on a delay at or above the bound, on a pair that the table does
@@ -245,58 +242,58 @@ falling edge is named.  The worst path is named for seed 1.  Synthesis
 merges the names of many flops, so a path is named by the signals of its
 ends as far as the log shows them.
 
-============================  =============================  ==========  ===========  ===========  ====================================
+============================  =============================  ==========  ===========  ===========  =========================================
 Clock pair                    Kinds                          Bound (ns)  Seed 1 (ns)  Seed 2 (ns)  Worst path, seed 1
-============================  =============================  ==========  ===========  ===========  ====================================
-cap_l to <async>              pulse                          8.333       2.55         3.26         align_word to CLKDIVF ALIGNWD
-cap_l to core                 handshake                      18.75       1.13         1.20         training status to its synchronizer
-cap_l to sup                  handshake, sync2               40          2.75         3.19         into the adc_spi frame logic
-cap_l to sys                  fixed cut, sync2               6.25        0.96         1.59         write_toggle to sample_0
-cap_l to sys falling          sampled                        3.125       0.92         0.94         write_toggle to sample_180
-cap_l to sys90                sampled                        3.125       0.76         0.92         write_toggle to sample_90
-cap_l to sys90 falling        sampled                        3.125       0.94         0.99         write_toggle to sample_270
-cap_r to <async>              pulse                          8.333       2.60         2.19         align_word to CLKDIVF ALIGNWD
-cap_r to core                 handshake                      18.75       0.97         1.24         training status to its synchronizer
-cap_r to sup                  handshake, sync2               40          4.01         2.96         into the adc_spi frame logic
-cap_r to sys                  fixed cut, sync2               6.25        1.35         0.98         write_gray to pointer_cut
-cap_r to sys falling          sampled                        3.125       0.94         0.91         write_toggle to sample_180
-cap_r to sys90                sampled                        3.125       0.91         1.11         write_toggle to sample_90
-cap_r to sys90 falling        sampled                        3.125       0.97         1.38         write_toggle to sample_270
-core to <async>               indicator                      -           6.77         5.68         any_flag to status LED 2
-core to host                  handshake, sync2               16.667      1.44         1.38         hstatus to the host bridge
-core to link                  gray, sync2                    8.333       1.12         0.97         wr_flush_ack to its synchronizer
-core to sup                   sync2, handshake               40          1.20         1.37         ADC SPI command bus to sup
-core to sys                   sync2, handshake               12.5        1.18         1.31         SYNC_ARM time bus to the time base
-host to core                  handshake                      18.75       3.49         2.57         haddr to rbus_addr
-host to sup                   sync2                          40          0.94         0.91         host_clk_alive to its synchronizer
-link to core                  gray, sync2                    8.333       1.13         1.15         rd_gray to its synchronizer
-sup to <async>                I/O                            40          1.66         1.88         adc_reset_n pin
-sup to cap_l                  sync2, reset                   8.333       2.09         2.14         reset request to reset_sync
-sup to cap_r                  sync2, reset                   8.333       1.77         2.00         reset request to reset_sync
-sup to core                   sync2, handshake, reset        18.75       3.16         2.15         reset request to reset_sync
-sup to host                   reset                          16.667      1.84         1.92         reset request to reset_sync
-sup to link                   reset                          8.333       2.07         1.69         reset request to reset_sync
-sup to sys                    sync2, handshake, gray, reset  12.5        2.09         2.06         reset request to reset_sync
-sys to <async>                indicator                      -           2.61         2.49         time_valid to status LED 0
-sys to cap_l                  sync2                          8.333       0.94         0.95         phase_fault to its synchronizer
-sys to cap_r                  sync2                          8.333       0.92         1.15         phase_bin to its synchronizer
-sys to core                   sync2, ownership, handshake    18.75       1.63         1.71         descriptor length to the replayer
-sys to sup                    sync2, handshake               40          1.12         1.38         calibration count bus to sup
-sys90 falling to sys falling  same PLL                       9.375       0.92         0.92         sample_270 to retime_270n
-sys90 to sys                  same PLL                       9.375       0.92         0.94         sample_90 to retime_90a
-============================  =============================  ==========  ===========  ===========  ====================================
+============================  =============================  ==========  ===========  ===========  =========================================
+cap_l to <async>              pulse                          8.333       2.28         1.87         align_word to CLKDIVF ALIGNWD
+cap_l to core                 handshake                      18.75       1.01         1.06         frame_lock to its synchronizer
+cap_l to sup                  handshake, sync2               40          3.12         3.44         into the adc_spi frame logic
+cap_l to sys                  fixed cut, sync2, sampled      3.125       1.21         1.22         write_gray to pointer_cut
+cap_l to sys falling          sampled                        3.125       0.96         1.15         write_toggle to sample_180
+cap_l to sys90                sampled                        3.125       1.00         0.91         write_toggle to sample_90
+cap_l to sys90 falling        sampled                        3.125       1.11         1.38         write_toggle to sample_270
+cap_r to <async>              pulse                          8.333       2.26         1.75         align_word to CLKDIVF ALIGNWD
+cap_r to core                 handshake                      18.75       1.02         1.20         bin_stable to its synchronizer
+cap_r to sup                  handshake, sync2               40          4.17         4.30         into the adc_spi frame logic
+cap_r to sys                  fixed cut, sync2, sampled      3.125       0.96         1.20         write_toggle to sample_0
+cap_r to sys falling          sampled                        3.125       0.79         1.13         write_toggle to sample_180
+cap_r to sys90                sampled                        3.125       0.91         0.91         write_toggle to sample_90
+cap_r to sys90 falling        sampled                        3.125       0.94         0.91         write_toggle to sample_270
+core to <async>               indicator                      -           6.47         5.76         any_flag to status LED 2
+core to host                  gray, sync2                    16.667      1.14         0.97         request queue rd_gray to its synchronizer
+core to link                  gray, sync2                    8.333       0.92         0.98         link crossing wr_gray to its synchronizer
+core to sup                   sync2, handshake               40          1.42         1.55         ADC SPI command bus to sup
+core to sys                   sync2, handshake               12.5        1.42         1.38         CONTROL bus to sys
+host to core                  gray, sync2                    16.667      1.12         1.13         answer queue rd_gray to its synchronizer
+host to sup                   sync2                          40          0.79         0.92         host_clk_alive to its synchronizer
+link to core                  gray, sync2                    8.333       1.15         0.94         link crossing rd_gray to its synchronizer
+sup to <async>                I/O                            40          2.29         1.74         adc_reset_n pin
+sup to cap_l                  sync2, reset                   8.333       2.78         3.46         reset request to reset_sync
+sup to cap_r                  sync2, reset                   8.333       4.23         3.61         reset request to reset_sync
+sup to core                   sync2, handshake, reset        18.75       2.74         2.16         reset request to reset_sync
+sup to host                   reset                          16.667      1.71         2.14         reset request to reset_sync
+sup to link                   reset                          8.333       2.33         1.90         reset request to reset_sync
+sup to sys                    sync2, handshake, gray, reset  12.5        3.16         2.55         reset request to reset_sync
+sys to <async>                indicator                      -           2.21         2.56         time_valid to status LED 0
+sys to cap_l                  sync2                          8.333       0.94         1.02         phase_bin to its synchronizer
+sys to cap_r                  sync2                          8.333       1.13         0.95         phase_class to its synchronizer
+sys to core                   sync2, ownership, handshake    18.75       1.70         1.93         descriptor time to the replayer
+sys to sup                    sync2, handshake               40          1.40         1.39         calibration count bus to sup
+sys90 falling to sys falling  same PLL                       9.375       0.97         1.17         sample_270 to retime_270n
+sys90 to sys                  same PLL                       9.375       0.96         1.16         sample_90 to retime_90a
+============================  =============================  ==========  ===========  ===========  =========================================
 
 Every crossing is inside its bound in both seeds.  The smallest margin is
-that of the cap_r write toggle to sample_270 in seed 2 (1.38 ns against
-3.125 ns).  The pairs of the USB pins no longer appear, because those pins
-are registered in their IOLOGIC and have no fabric path.
+that of the cap_l write toggle to sample_270 in seed 2 (1.38 ns against
+3.125 ns).  The register queues of ``reg_port`` take the host and core pairs
+as gray pointers with their synchronizers, where the host handshake of
+release 1.1 was.  The USB pins have no fabric path to another clock,
+because they are registered in their IOLOGIC or, for TXE#, timed by
+``flow/txe_check.py``.
 
-The bound of cap_l and cap_r to sys is the fixed cut's 6.25 ns, although the
-worst path of cap_l in seed 1 is the write toggle into sample_0, a sampled
-crossing whose bound is one bin.  ``flow/cdc_bounds.tsv`` has sampled rows
-for the falling sys edge and both sys90 edges but none for the rising sys
-edge, so the check would pass that path up to 6.25 ns.  Both seeds keep it
-below one bin (0.96 and 1.59 ns for the pair).
+The pairs of cap_l and cap_r to the rising sys edge carry the fixed cut,
+the synchronizers and the sampled write toggle into sample_0, so they are
+held to the sampled bound of one bin, the tightest of the three.
 
 Each reset request is decoded from supervision state and then registered
 in sup (``reset_request_n`` in ``supervisor``) before it reaches the

@@ -8,14 +8,11 @@ The prototype fills the LFE5U-85F with the two capture units at its left
 and right edges, beside the ADC banks, and the chip core, the speed bridge
 and the register blocks between them.  Two region constraints hold the
 capture units beside their banks.  Every other cell is placed freely by
-nextpnr-ecp5.  The figures and the picture below come from seed 1 of the
-place and route of 4917292 (``runs/pnr_4917292.md``), whose RTL differs
-from the present design only in the VERSION register and in one gate of
-the supervision's pulse reports (``sup_time``).  No release run of the
-full-rate port has been routed, so they are not a release figure.  The netlist holds
-the full-rate host port: the register port (``reg_port``) carries a request
-and an answer queue between the host and core clocks, and the USB pin logic
-has its own ``usb_port`` inside the host bridge.
+nextpnr-ecp5.  The figures and the picture below come from seed 1, the
+committed seed, of the release run of 6fe5103 (``runs/full_6fe5103.md``),
+release 1.2.  The register port (``reg_port``) carries a request and an
+answer queue between the host and core clocks, and the USB pin logic has
+its own ``usb_port`` inside the host bridge.
 
 Device grid
 ===========
@@ -50,9 +47,9 @@ The picture shows the placed cells of seed 1 with one colour per unit of
 the specification (Section 1.1, Units).  Each tile is drawn as four quarters,
 one per slice, coloured by the unit that owns most of its cells.
 
-.. figure:: ../runs/pnr_4917292_seed1.png
+.. figure:: ../runs/full_6fe5103_seed1.png
 
-   Seed 1 of 4917292 with the capture regions.  1 ADC capture and deskew, 2 speed
+   Seed 1 of the release run of 6fe5103 with the capture regions.  1 ADC capture and deskew, 2 speed
    bridge, 3 baseline, trigger and circular buffer, 4 correlation search
    engine, 5 amplitude, quality and event builder, 6 event link
    transmitter, 7 sync, clock monitor and registers, 8 host bridge and
@@ -69,14 +66,14 @@ a neighbouring unit.
 ===================================  ======  ==============  ==============
 Unit                                 Cells   Column          Row
 ===================================  ======  ==============  ==============
-ADC capture, deskew (both sides)     11,695  X61 (X4-X121)   Y29 (Y13-Y47)
-Speed bridge                          1,759  X47 (X37-X59)   Y29 (Y17-Y35)
-Baseline, trigger, circular buffer    8,368  X26 (X14-X40)   Y49 (Y31-Y64)
-Correlation search engine            12,992  X74 (X43-X103)  Y63 (Y52-Y77)
-Amplitude, quality, event builder    10,211  X39 (X17-X66)   Y71 (Y37-Y80)
-Event link transmitter                1,884  X71 (X52-X94)   Y16 (Y12-Y20)
-Sync, clock monitor, registers       17,061  X64 (X35-X88)   Y42 (Y20-Y78)
-Host bridge, trace capture            2,055  X40 (X29-X51)   Y16 (Y5-Y23)
+ADC capture, deskew (both sides)     11,857  X52 (X4-X121)   Y28 (Y13-Y45)
+Speed bridge                          1,752  X46 (X37-X57)   Y26 (Y15-Y32)
+Baseline, trigger, circular buffer    8,348  X27 (X13-X39)   Y51 (Y33-Y67)
+Correlation search engine            12,986  X83 (X56-X105)  Y60 (Y49-Y77)
+Amplitude, quality, event builder    10,306  X42 (X20-X73)   Y73 (Y38-Y83)
+Event link transmitter                1,863  X78 (X61-X94)   Y14 (Y11-Y20)
+Sync, clock monitor, registers       17,096  X65 (X41-X88)   Y42 (Y21-Y84)
+Host bridge, trace capture            1,964  X40 (X30-X62)   Y19 (Y7-Y26)
 ===================================  ======  ==============  ==============
 
 The blocks that the capture data passes and the register port are listed
@@ -85,16 +82,17 @@ below by instance.
 ===================  ======  ================  ==============
 Block                Cells   Column            Row
 ===================  ======  ================  ==============
-Capture A            5,121   X9 (X3-X15)       Y29 (Y13-Y45)
-Capture B            5,058   X116 (X110-X123)  Y31 (Y15-Y47)
-Speed bridge         1,347   X45 (X34-X60)     Y31 (Y16-Y36)
-Chip core            31,338  X43 (X18-X91)     Y61 (Y37-Y78)
-Register port        2,881   X64 (X38-X75)     Y44 (Y13-Y56)
+Capture A            5,159   X9 (X3-X16)       Y26 (Y12-Y43)
+Capture B            5,046   X116 (X110-X123)  Y32 (Y16-Y48)
+Speed bridge         1,711   X45 (X36-X58)     Y26 (Y15-Y32)
+Chip core            31,289  X46 (X20-X96)     Y61 (Y38-Y79)
+Register port        9,521   X57 (X41-X72)     Y52 (Y36-Y88)
 ===================  ======  ================  ==============
 
 Every block is selected by its instance prefix.  Synthesis names many
 cells of the register slaves after the register port's bus nets
-(``bus_status``, for example), so the prefix also selects them.  The
+(``bus_status``, for example), so the prefix also selects them, and their
+number changes from one netlist to the next (813 cells at 44eb023).  The
 register port therefore spreads from the host bridge to the registers in
 the middle of the die, and ``flow/units.py`` assigns most of its cells to
 the registers.  The row does not give the position of the two queues.
@@ -110,8 +108,8 @@ below in tiles (column plus row difference).
 =========  ===================  ================
 Side       To the speed bridge  To the chip core
 =========  ===================  ================
-Capture A  38                   66
-Capture B  71                   103
+Capture A  36                   72
+Capture B  77                   99
 =========  ===================  ================
 
 Capture B lies 71 columns from the bridge, more than half the width of
@@ -127,12 +125,12 @@ use and their owners are listed below.
 ==========  ===  ====  ==========  ====================================================
 Block       Row  Used  Columns     Units
 ==========  ===  ====  ==========  ====================================================
-DP16KD      Y22  42    X4-X98      speed bridge, event link, host bridge and trace
-DP16KD      Y46  35    X6-X84      speed bridge, circular buffer
-DP16KD      Y70  22    X24-X102    circular buffer, search engine, event builder
-DP16KD      Y82  28    X35-X102    search engine, event builder
-MULT18X18D  Y34  16    X36-X115    search engine, event builder
-MULT18X18D  Y58  52    X4-X119     search engine
+DP16KD      Y22  46    X4-X107     speed bridge, event link, host bridge and trace
+DP16KD      Y46  26    X8-X98      speed bridge, circular buffer, search engine
+DP16KD      Y70  29    X15-X100    circular buffer, search engine, event builder
+DP16KD      Y82  26    X40-X116    search engine, event builder
+MULT18X18D  Y34  16    X54-X114    search engine
+MULT18X18D  Y58  52    X4-X119     search engine, event builder
 ==========  ===  ====  ==========  ====================================================
 
 Row Y10 of sysDSP blocks is unused on this seed.  The EBR and multiplier
@@ -151,16 +149,16 @@ flip-flops.  Other cells may also be placed inside a region.
 =========  ==============  =========  ======  =====
 Region     Columns         Rows       Cells   LUTs
 =========  ==============  =========  ======  =====
-capture_a  X2 to X17       Y8 to Y53  5,198   3,382
-capture_b  X109 to X124    Y8 to Y53  5,203   3,387
+capture_a  X2 to X17       Y8 to Y53  5,214   3,398
+capture_b  X109 to X124    Y8 to Y53  5,209   3,393
 =========  ==============  =========  ======  =====
 
 With the regions, the lowest capture figure of seeds 1 to 4 rose from
 127.44 to 136.31 MHz and the lowest core figure fell from 72.16 to 70.72
 MHz, every clock still meeting its constraint (``runs/floorplan_regions.md``).
-On the four seeds of 4917292 the lowest capture figure is 145.39 MHz
-(cap_l, seed 2) and the lowest core figure 72.91 MHz (seed 2), every clock
-meeting its constraint (``runs/pnr_4917292.md``).
+On the four seeds of the release run of 6fe5103 the lowest capture figure
+is 138.35 MHz (cap_l, seed 4) and the lowest core figure 85.67 MHz (seed
+4), every clock meeting its constraint (``runs/full_6fe5103.md``).
 ``flow/regions_check.py`` fails a routed design in which a constrained cell
 lies outside its region.
 

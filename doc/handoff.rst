@@ -4,8 +4,8 @@ PET Readout Chip Prototype: Hand-off Documents
 
 .. sectnum::
 
-The prototype is handed off as the repository at one commit, release 1.1
-at afda471 (``doc/release_1.1.rst``), with the documents below.  The specification and the interface specification define
+The prototype is handed off as the repository at one commit, release 1.2
+at 6fe5103 (``doc/release_1.2.rst``), with the documents below.  The specification and the interface specification define
 the design, the unit interfaces fix its internal ports, the pin and bank
 plan and the clock and reset plan place it on the LFE5U-85F-8BG381, the
 board user guide tells how to power, program and run the module, and the
@@ -20,8 +20,9 @@ The documents of the hand-off are listed below.
 =============================  ===========================  ==================================================
 Document                       File                         Content
 =============================  ===========================  ==================================================
-Release note                   ``doc/release_1.1.rst``      release commit, changes since 1.0, release
-                                                            figures and open items; 1.0 in
+Release note                   ``doc/release_1.2.rst``      release commit, changes since 1.1, release
+                                                            figures and open items; 1.1 and 1.0 in
+                                                            ``doc/release_1.1.rst`` and
                                                             ``doc/release_1.0.rst``
 Specification                  ``doc/specification.rst``    behavior of every unit, clocks, rates and the
                                                             bit-exact model, with its Sections 1 to 13 in
@@ -85,31 +86,36 @@ commands, the results with lines from the reports, and what failed or was
 not checked.  A figure in the documents names the run record it comes from.
 The records of the whole-design runs are listed below.
 
-===========================  ==============================================================
-Record                       Run
-===========================  ==============================================================
-``full_afda471.md``          release run of 1.1: four seeds, timing, hold, crossings,
-                             regions, full-length scenarios, coverage and the netlist run
-``full_500e7e4.md``          release run of 1.0
-``host_timeout.md``          command time-out, CORE_RESET_COUNT and the program's
-                             resynchronization
-``ci_pairing.md``            simulator and wrapper-cell pairs of the CI scenarios
-``full_8930765.md``          ``make full`` of an earlier commit
-``pnr_b993655.md``           utilization per unit against the estimates
-``ooc_timing.md``            out-of-context Fmax of each unit
-``ioring.md``                I/O ring alone, edge clock placement
-``ci_timesteps.md``          ``make test`` on a clean clone, run times
-``ci_release_work.md``       ``make test`` with the two-layer, host program and USB rate
-                             scenarios
-``pnr_28dbc1c.md``           four seeds of the two-layer RTL with the capture regions
-``floorplan_regions.md``     capture and ``reg_port`` regions, before and after
-``pnr_regions_fix.md``       region repair before routing, seed 1 of 26b6589
-``synth_repeat.md``          two syntheses of one commit and a rebuild of 6c81bdc
-``model_two_layers.md``      resolution, bias and quality of each layer and library
-``model_layer_b_edges.md``   layer B records on the end phases, two peak rules studied
-``two_layers_top.md``        two-layer scenarios at the pins
-``usb_rate.md``              USB transfer rates at the pins
-``capture_eye.md``           capture training over every clock-to-data offset
-``reset_drops.md``           handshake bus arrival sweep and segment-length decisions
-``host_program.md``          host program through the testbench's USB model
-===========================  ==============================================================
+=============================  ==============================================================
+Record                         Run
+=============================  ==============================================================
+``full_6fe5103.md``            release run of 1.2: four seeds, timing, hold, crossings,
+                               regions, TXE# path, full-length scenarios, plants, coverage
+                               and the netlist run
+``full_44eb023.md``            ``make full`` before the last ``reg_port`` change of 1.2
+``full_e70a973.md``            stopped ``make full`` and the supervision fault it found
+``register_queues_model.md``   Murphi model of the register queues, runs and mutants
+``full_afda471.md``            release run of 1.1
+``full_500e7e4.md``            release run of 1.0
+``host_timeout.md``            command time-out, CORE_RESET_COUNT and the program's
+                               resynchronization
+``ci_pairing.md``              simulator and wrapper-cell pairs of the CI scenarios
+``full_8930765.md``            ``make full`` of an earlier commit
+``pnr_b993655.md``             utilization per unit against the estimates
+``ooc_timing.md``              out-of-context Fmax of each unit
+``ioring.md``                  I/O ring alone, edge clock placement
+``ci_timesteps.md``            ``make test`` on a clean clone, run times
+``ci_release_work.md``         ``make test`` with the two-layer, host program and USB rate
+                               scenarios
+``pnr_28dbc1c.md``             four seeds of the two-layer RTL with the capture regions
+``floorplan_regions.md``       capture and ``reg_port`` regions, before and after
+``pnr_regions_fix.md``         region repair before routing, seed 1 of 26b6589
+``synth_repeat.md``            two syntheses of one commit and a rebuild of 6c81bdc
+``model_two_layers.md``        resolution, bias and quality of each layer and library
+``model_layer_b_edges.md``     layer B records on the end phases, two peak rules studied
+``two_layers_top.md``          two-layer scenarios at the pins
+``usb_rate.md``                USB transfer rates at the pins
+``capture_eye.md``             capture training over every clock-to-data offset
+``reset_drops.md``             handshake bus arrival sweep and segment-length decisions
+``host_program.md``            host program through the testbench's USB model
+=============================  ==============================================================

@@ -32,8 +32,10 @@ lowest capture figure over seeds 1 to 4 rose to 136.31 MHz and the lowest
 core figure fell to 70.72 MHz (``runs/floorplan_regions.md``).  A region
 for ``reg_port`` raised the lowest core figure to 78.20 MHz, but nextpnr
 left 2 to 12 of its 192 cells outside it, so it is not used.  nextpnr's
-static placer honours regions only in legalisation and refinement, and the
-regions were placed on one netlist only; the release run places them again.
+static placer honours regions only in legalisation and refinement.  In the
+release run of 6fe5103 the lowest figures of seeds 1 to 4 are core 85.67
+MHz, on seed 4 along the ``reg_port`` read path with 83 % routing, and
+cap_l 138.35 MHz (``runs/full_6fe5103.md``).
 
 Unit sizes against the estimates
 ================================
@@ -139,8 +141,13 @@ and ``full-plants-verilator-behav``), in the scenarios of
 are the lower bound, both sides of the 7-to-9-edge window, edge 33, the
 4,096-cycle window and the overdue read at the end of a run.  The
 lower-bound plant reads at edge 22, so it needs core's first write at edge
-15 or earlier, and it takes whichever of a 300- and a 301-cycle link reset
-gives that write in its simulator.  The count of releases is failed by
+15 or earlier.  It tries the 300- and 301-cycle link resets of
+``tests/cases/plants`` first and otherwise every length from 296 to 307
+cycles, because the write edge moves with the phase of the release and
+with any change of the register accesses before it.  In the run of 44eb023
+it took 297 cycles in Verilator, and in the release run of 6fe5103 the
+301-cycle reset placed the write at edge 15 in both simulators, so the
+other lengths were not run there.  The count of releases is failed by
 changing the monitor's own count, because no design fault reaches it.  The
 count of symbols that the crossing accepts in a link reset starts again
 whenever the crossing is ready during the flush, so a crossing that stays
@@ -165,8 +172,9 @@ Rated load
 ==========
 
 ``full_rated`` drives 275,000 pulses per second per channel, because a pulse
-that lands on a disarmed channel gives no event; 252,570 events per second
-per channel were admitted in the release run (``runs/full_500e7e4.md``).  The link carried symbols inside frames 74 % of
+that lands on a disarmed channel gives no event; 252,732 (Icarus) and
+252,755 (Verilator) events per second per channel were admitted in the
+release run of 6fe5103 (``runs/full_6fe5103.md``).  The link carried symbols inside frames 74 % of
 the time, against the 54 % of Section 12 for full frames, because frames
 held about 1.4 records.
 
@@ -347,7 +355,10 @@ The full-rate host port adds the scenario ``usb_rate_no_refusals`` in two
 pairs and the TXE# self-test, so ``make test`` has 85 steps.  At 76f2517 it
 passed 85 of 85 in 27.2 minutes and 306 CPU-minutes, alone on the machine
 but for the end of one floorplan report, and at 30eeff1 in 52.3 minutes
-beside a ``make full``.  The twenty minutes aimed at are not met.
+beside a ``make full``.  At 6fe5103 it passed 85 of 85 in 60.7 minutes and
+360 CPU-minutes beside two ``make full`` runs.  The 306 CPU-minutes of 76f2517
+spread over 15 cores take at least 20.4 minutes, so the twenty minutes
+aimed at are not met without removing work.
 
 Netlist run
 ===========
@@ -584,13 +595,7 @@ load that the reset then undid, and no later report could reload the time
 because supervision no longer waited for one.  The faster register
 accesses moved the forced reset to that cycle.  The second stage is now
 gated by the running sys as the first is (``sup_time``), and the scenario
-passes in Verilator with the behavioral set (``runs/full_e70a973.md``).  No
-CI scenario places a forced sys reset in that cycle, so only that
-``make full`` scenario covers the fix, and no release run has been made
-with it.
-
-The port monitor plant of the first link read before edge 23 (``before_23``)
-needs core's first write at link edge 13 to 15.  With the faster register
-accesses, the 300- and 301-cycle link resets of ``tests/cases/plants`` put
-it at edges 17 and 16 in Verilator, so that plant cannot be placed there and
-the step ``full-plants-verilator-behav`` fails with 24 of 25 cases.
+passes in both simulators in the runs of 44eb023 and 6fe5103
+(``runs/full_44eb023.md``, ``runs/full_6fe5103.md``).  No CI scenario
+places a forced sys reset in that cycle, so only that ``make full``
+scenario covers the fix.

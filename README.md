@@ -36,7 +36,8 @@ The documents below make up the hand-off; `doc/handoff.rst` is their index.
 
 | Document                     | Contents                                                   |
 |------------------------------|------------------------------------------------------------|
-| `doc/release_1.1.rst`        | release commit, changes since 1.0 and release figures      |
+| `doc/release_1.2.rst`        | release commit, changes since 1.1 and release figures      |
+| `doc/release_1.1.rst`        | release 1.1, its changes since 1.0 and release figures     |
 | `doc/release_1.0.rst`        | release 1.0, its contents and release figures              |
 | `doc/specification.rst`      | function, formats and rules of every unit, bit-exact model |
 | `doc/interface.rst`          | ports, register map and the outcome where accesses meet    |
@@ -51,45 +52,39 @@ The documents below make up the hand-off; `doc/handoff.rst` is their index.
 
 ## Status
 
-Release 1.1 is commit afda471 (`doc/release_1.1.rst`), which adds the host
-command time-out, the program's resynchronization and CORE_RESET_COUNT to
-release 1.0 at 500e7e4 (`doc/release_1.0.rst`).  Since then the host port
-runs at full rate: one USB byte per host cycle in both directions and
-register commands through the request and answer queues of `reg_port`.
-Release 1.2 with that port has not been made: its release run of e70a973
-was stopped after a supervision fault showed in `full_reset_each_long`
-(known issue 35, `runs/full_e70a973.md`), and no release run has been made
-with the fix.  The table below says what is met and what is open, with the
-commit and run that each figure comes from.  The rows marked release run of
-afda471 come from one `make full` from a clean clone of that commit
-(`runs/full_afda471.md`) and describe release 1.1, whose host port is the
-half-rate one; run records are in `runs/`.
+Release 1.2 is commit 6fe5103 (`doc/release_1.2.rst`).  It adds the
+full-rate host port to release 1.1 at afda471 (`doc/release_1.1.rst`): one
+USB byte per host cycle in both directions, and register commands through
+the request and answer queues of `reg_port`.  The table below says what is
+met and what is open, with the commit and run that each figure comes from.
+The rows marked release run of 6fe5103 come from one `make full` from a
+clean clone of that commit (`runs/full_6fe5103.md`).  Run records are in
+`runs/`.
 
 | Item | Result | Source |
 |------|--------|--------|
-| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF and the capture regions on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met, no hold violation, every edge clock cell on its LPF site, every constrained cell in its region (none moved by the region repair), a bitstream from each | release run of afda471 |
-| Core clock, 53.33 MHz | 78.34, 77.85, 76.87 and 88.57 MHz on seeds 1 to 4 | release run of afda471 |
-| Capture clocks, 120 MHz | cap_l 138.83, 148.37, 144.59 and 151.91 MHz, cap_r 139.66, 142.55, 150.63 and 138.50 MHz | release run of afda471 |
-| sys 80, link 120, host 60, sup 25 MHz | lowest of the four seeds: sys 98.42, link 180.67, host 149.10, sup 87.59 MHz | release run of afda471 |
-| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | release run of afda471 |
-| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | release run of afda471 |
-| Utilization | 36,777 TRELLIS_COMB, 28,582 FF, 127 DP16KD, 68 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in the run record | release run of afda471 |
-| Repeatability | the netlist of afda471 (digest aa6165a4...) equals that of the CI synthesis of e3b9b57, with the same RTL, from another clean clone; in release 1.0 every routed JSON equalled that of an earlier run of the same netlist and seed, byte for byte; the seed-4 figures of 6c81bdc cannot be rebuilt | release run of afda471, `.ci/run` of e3b9b57, `runs/synth_repeat.md` |
-| Full-length runs | all 11 `full_*` scenarios pass in Icarus (FPGA set) and Verilator (behavioral set); `full_link_hold` holds the link for 3,200 us twice and counts every lost marker | release run of afda471 |
-| Rated load | 106 segments of 2,048 samples, 252,570 admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 16 of 48, engines 80.7 % busy, link payload 173.7 Mb/s against 171; with half the channels on each layer 259,388 events/s/channel and 178.5 Mb/s | `full_rated`, `full_rated_layers` in both simulators, release run of afda471 |
-| USB FIFO rate | one byte per host cycle in both directions; 256 reads of one register 0.999, a 1,024-word library write 1.000 and zero words after a failing word 0.999 bytes per host cycle without refusals (floors 0.9 and 0.98), and 0.999 to 1.000 per accepted edge with 10 % random refusals of 1 to 4 edges; the whole trace, 16,384 words in one command, 0.999 per accepted edge in 84,390 host cycles (floor 0.9) | `usb_rate`, `usb_rate_no_refusals` at 4917292, `full_usb_rate` in the stopped run of e70a973, host unit test; `runs/usb_rate.md` |
-| TXE# path | TXE# through its 120-tap input delay and one LUT into the nine USB output registers; `flow/txe_check.py` on every routed seed passed on seeds 1 to 4 of 4917292, lowest setup slack 4.41 ns and hold slack 1.03 ns; its self-test fails a far LUT placement and a removed delay | `runs/pnr_4917292.md`, `runs/txe_path.md`, CI step `txe-selftest` |
-| Full-rate port on the device | the design with the register queues closes on seeds 1 to 4 at 4917292: lowest core 72.91, cap_l 145.39, cap_r 148.10, sys 98.93, link 176.68, host 111.21, sup 78.79 MHz, no hold violation, crossings within bounds; 37,062 TRELLIS_COMB, 28,690 FF | `runs/pnr_4917292.md` |
-| Register queue model | runs with two host resets, one core reset and both pass; the run with two host resets and a core reset fails (known issue 34); 7 of 9 rule mutants fail as required | `runs/register_queues_model.md` (`make model`) |
-| Capture training over the eye | locks at all 168 clock-to-data offsets over 4.175 ns in 25 ps steps on both sides, both eyes used | release run of afda471 (step `full-capture-eye`); `runs/capture_eye.md` |
-| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 98.1 % (3,098 of 3,158 lines) over all 25 non-`full_*` scenarios in Verilator and the host unit testbench, every one passing; limit 90 % | release run of afda471 |
-| Four-state run | no unknown value on 149 control probes after each reset in the first 60 us of smoke in Icarus; the planted X is found | release run of afda471, and `make test` |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (56,905 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 42 records equal to the model, 216,183 link bits, none undefined (known issue 23) | release run of afda471 |
-| Port monitor plants | 9 of 9 planted port faults caught in each simulator | release run of afda471 |
-| Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71) and timebase 129.68 MHz (107) at 55763d3, their RTL unchanged since; supervisor 77.72 MHz (34) at afda471; host bridge with usb_port 154.08 MHz (80) and reg_port 191.28 / 189.90 MHz (71 / 80) at 4917292 | `runs/ooc_timing.md`, `runs/host_timeout.md` |
+| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF and the capture regions on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met, no hold violation, every edge clock cell on its LPF site, every constrained cell in its region (none moved by the region repair), a bitstream from each | release run of 6fe5103 |
+| Core clock, 53.33 MHz | 90.33, 93.27, 94.40 and 85.67 MHz on seeds 1 to 4 | release run of 6fe5103 |
+| Capture clocks, 120 MHz | cap_l 144.43, 155.81, 140.02 and 138.35 MHz, cap_r 160.49, 162.21, 150.42 and 164.02 MHz | release run of 6fe5103 |
+| sys 80, link 120, host 60, sup 25 MHz | lowest of the four seeds: sys 102.21, link 161.68, host 104.29, sup 84.59 MHz | release run of 6fe5103 |
+| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | release run of 6fe5103 |
+| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | release run of 6fe5103 |
+| Utilization | 37,193 TRELLIS_COMB, 28,694 FF, 317 TRELLIS_RAMW, 127 DP16KD, 68 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in the run record | release run of 6fe5103 |
+| Repeatability | the netlist of 6fe5103 (digest d7b76f82...) equals that of the CI synthesis of the same commit from another clean clone, as at afda471; in release 1.0 every routed JSON equalled that of an earlier run of the same netlist and seed, byte for byte; the seed-4 figures of 6c81bdc cannot be rebuilt | release run and `.ci/run` of 6fe5103, `runs/synth_repeat.md` |
+| Full-length runs | all 11 `full_*` scenarios pass in Icarus (FPGA set) and Verilator (behavioral set); `full_link_hold` holds the link for 3,200 us twice and counts every one of its 2,109 lost markers | release run of 6fe5103 |
+| Rated load | 106 segments of 2,048 samples, 252,732 (Icarus) and 252,755 (Verilator) admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 16 of 48, engines 80.7 % busy, link payload 173.9 Mb/s against 171; with half the channels on each layer 258,927 events/s/channel and 178.1 Mb/s | `full_rated`, `full_rated_layers` in both simulators, release run of 6fe5103 |
+| USB FIFO rate | one byte per host cycle in both directions; 256 reads of one register 0.999, a 1,024-word library write 1.000 and zero words after a failing word 0.999 bytes per host cycle without refusals (floors 0.9 and 0.98), and 0.999 to 1.000 per accepted edge with 10 % random refusals of 1 to 4 edges; the whole trace, 16,384 words in one command, 0.999 per accepted edge in 83,817 (Icarus) and 84,390 (Verilator) host cycles (floor 0.9) | `usb_rate`, `usb_rate_no_refusals` at 4917292, `full_usb_rate` in the release run of 6fe5103, host unit test; `runs/usb_rate.md` |
+| TXE# path | TXE# through its 120-tap input delay and one LUT into the nine USB output registers; `flow/txe_check.py` on every routed seed passed on seeds 1 to 4, lowest setup slack 4.481 ns and hold slack 1.237 ns; its self-test fails a far LUT placement and a removed delay | release run of 6fe5103, `runs/txe_path.md`, CI step `txe-selftest` |
+| Register queue model | all four runs pass: two host resets, one core reset, one of each, and two host resets with a core reset (which failed before the 14-cycle answer settle wait of 6fe5103); 8 of 10 rule mutants fail as required, and the two that do not are the epoch compare and the kept epoch and tag (known issue 34) | `runs/register_queues_model.md` (`make model`) at 6fe5103 |
+| Capture training over the eye | locks at all 168 clock-to-data offsets over 4.175 ns in 25 ps steps on both sides, both eyes used | release run of 6fe5103 (step `full-capture-eye`); `runs/capture_eye.md` |
+| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 97.8 % (3,111 of 3,181 lines) over all 25 non-`full_*` scenarios in Verilator and the host unit testbench, every one passing; limit 90 % | release run of 6fe5103 |
+| Four-state run | no unknown value on 167 control probes (572,976 checks) after each reset in the first 60 us of smoke in Icarus; the planted X is found | release run of 6fe5103, and `make test` |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (57,527 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 62 records equal to the model, 215,551 link bits, none undefined (known issue 23) | release run of 6fe5103 |
+| Port monitor plants | 25 of 25 cases in each simulator: 20 planted port faults caught, 6 on the link release and 14 on the register queues, and the 5 runs without a plant pass | release run of 6fe5103 |
+| Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71) and timebase 129.68 MHz (107) at 55763d3, their RTL unchanged since; supervisor 77.72 MHz (34) at afda471; host bridge with usb_port 154.08 MHz (80) at 4917292; reg_port 179.47 / 214.64 MHz (71 / 80) at 6fe5103 | `runs/ooc_timing.md`, `runs/host_timeout.md` |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (runs 8 and 9) |
-| Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions in `doc/floorplan.rst` from seed 1 of 4917292, the full-rate port, not from a release run | `runs/floorplan_regions.md`, `runs/pnr_4917292.md` |
-| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone with an empty HOME: 85 passed, 0 failed in 27.2 minutes and 306 CPU-minutes at 76f2517; 82 passed in 19.4 minutes alone at 9dba6a1 |
+| Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions in `doc/floorplan.rst` from seed 1 of the release run | `runs/floorplan_regions.md`, release run of 6fe5103 |
+| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone with an empty HOME: 85 passed, 0 failed in 27.2 minutes and 306 CPU-minutes at 76f2517; 85 passed at 6fe5103 in 60.7 minutes beside two `make full` runs; 82 passed in 19.4 minutes alone at 9dba6a1 |
 | Two crystal layers | LAYER_OFFSET, quality from c >> 9, slots 0 and 1 blank from power-up only; `layers_reset`, `layers_reload` and `layers_two` match the model in both simulators; supported peaking times 3.5 to 5.5 samples; at 1,000 counts and 3 counts of noise 0.173 ns RMS for layer B (layer A 0.129 ns); a wrong LAYER_SELECT costs about 7 ns; layer B puts 576 of 16,384 pulses on phases 0 and 63 against 464 for the reference (not met, known issue 28) | `runs/two_layers_top.md`, `runs/model_two_layers.md`, `runs/model_layer_b_edges.md` |
 | Host program | `petctl` (`host/`) passes `host_program` in both simulators (library, commit, counters, trace dump checked against the model and the link receiver) after its resynchronization at open, with 10.5 sync periods of margin before its first pulse; `trace dump` reads every written entry in one command; 76 unit tests with planted bad answers and cut commands; the board transport has not been run | commits cd80661, afda471 and 8662a8d, `runs/host_program.md`, `runs/host_timeout.md` |
 | Command time-out and CORE_RESET_COUNT | first WR# low of a TIMED_OUT trailer 260 to 261 edges after the last byte (window 256 to 264) at COMMAND_TIMEOUT = 256, with and without random refusals in both directions, and during a queued write; one cut at 2^24; `host_resync` matches the model in both CI pairs; CORE_RESET_COUNT through core and sup resets and held at 0xFFFFFFFF over five more resets | `runs/host_timeout.md`, `runs/core_reset_saturation.md`, `make test` |
@@ -183,14 +178,14 @@ the same number of `doc/known_issues.rst`.
     TXE# refusal can move the trailer's first byte past the window, and a
     clearing write of CORE_RESET_COUNT in the cycle of an increment is not
     tested.
-34. The register-queue model fails with two host resets and a core reset
-    inside one flush; the epoch has no test that needs it; an asynchronous
-    core reset at an answer push edge can corrupt the answer queue's
-    pointer, as it could release 1.1's ACK.
-35. A pulse report in flight when a forced sys reset was decided left the
-    time VALID in supervision and invalid in sys (fixed after the release
-    run of e70a973, covered only by `full_reset_each_long`); one port
-    monitor plant cannot be placed in Verilator.
+34. The register-queue model passes only with a 14-cycle wait after the
+    answer queue's flush, and the RESET answer that it found is not reached
+    in RTL; the queue cell itself and the link crossing were not checked
+    for two resets within a flush; the epoch has no test that needs it; an
+    asynchronous core reset at an answer push edge can corrupt the answer
+    queue's pointer, as it could release 1.1's ACK.
+35. The supervision fix for a pulse report in flight at a forced sys reset
+    is covered only by `full_reset_each_long` in `make full`.
 
 ## Layout
 
@@ -354,8 +349,9 @@ the models of `sim/ecp5`, DP16KD and MULT18X18D included, which
 of the netlist ties the open T input of each output buffer to 0, because
 Yosys's TRELLIS_IO model otherwise drives X in Icarus.  The netlist keeps
 too few names for the capture stamp check, so `tb_top` leaves it out under
-`NETLIST` and says so in its log.  In the release run the Icarus build of
-the netlist took 28 minutes and `netlist_smoke` 89 minutes.
+`NETLIST` and says so in its log.  In the release run of 6fe5103 the
+Icarus build of the netlist took 59 minutes and `netlist_smoke` 73 minutes
+on a loaded machine.
 
 ## Implementation
 

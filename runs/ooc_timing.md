@@ -300,3 +300,18 @@ register queues.  At 4917292 (the RTL of the full-rate host port):
 Both keep more than a third in hand.  The register bus read through the
 slave decode, which limits the core clock in the whole design, is not part
 of the `reg_port` unit.
+
+At 6fe5103, with the 14-cycle answer settle wait and the gated write
+enable of the request queue, `flow/ooc.sh` gave:
+
+| Unit | Clock | Fmax, MHz | Target, MHz | Cells |
+|------|-------|----------:|------------:|-------|
+| reg_port | clk (core) | 179.47 | 71 | 283 COMB, 212 FF, 22 RAM write ports |
+| reg_port | host_clk | 214.64 | 80 | |
+
+```
+clk                        179.47 MHz  target    71.00 MHz  met
+host_clk                   214.64 MHz  target    80.00 MHz  met
+```
+
+`host_bridge` did not change.
