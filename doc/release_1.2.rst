@@ -4,9 +4,9 @@ PET Readout Chip Prototype: Release 1.2
 
 .. sectnum::
 
-Release 1.2 is commit 6fe5103 (6fe510321e465f2c8da1baafb6a728307228e0ed) of the repository.  Its figures
-come from one ``make full`` from a clean clone of that commit
-(``runs/full_6fe5103.md``).  Later commits add run records and documents
+Release 1.2 is commit 6fe5103 (6fe510321e465f2c8da1baafb6a728307228e0ed)
+of the repository.  Its figures come from one ``make full`` from a clean
+clone of that commit (``runs/full_6fe5103.md``).  Later commits add run records and documents
 and change neither the RTL, the constraints nor the flow of the release.
 VERSION reads 0x00010002.
 
@@ -86,9 +86,9 @@ A clean clone of 6fe5103 rebuilds every figure with ``make full``, using
 the tools named in the README (Yosys 0.69, nextpnr-ecp5 0.11.1, Icarus
 Verilog 13, Verilator 5.046).  The run took 148 minutes on 15 cores, set by
 the netlist smoke test (59 minutes of build and 73 of simulation), beside
-another ``make full`` and a ``make test`` for its first 80 minutes.  The
-bitstream of seed 1, the
-committed seed of ``make pnr``, is the one to load.  The Murphi model of
+the netlist run of another ``make full`` and, for its first hour, a
+``make test``.  The bitstream of seed 1, the committed seed of ``make pnr``,
+is the one to load.  The Murphi model of
 the register queues runs with ``make model`` and is not part of
 ``make full``.
 

@@ -6,9 +6,9 @@ regions and the region repair, the per-seed reports with the TXE# check,
 the unit table, every `full_*` scenario and the port monitor plants in
 Icarus (FPGA set) and Verilator (behavioral set), the capture eye sweep,
 the four-state run and its self-test, line coverage and the netlist smoke
-test.  The netlist run of 44eb023 (`runs/full_44eb023.md`) and a `make
-test` of 6fe5103 ran beside it for its first 80 minutes, so the step times
-below are those of a loaded machine.
+test.  The netlist run of 44eb023 (`runs/full_44eb023.md`) ran beside it
+for its first 80 minutes and a `make test` of 6fe5103 for its first hour,
+so the step times below are those of a loaded machine.
 
 Every step passed: 71 of 71 steps of `flow/full.sh`, coverage and the
 netlist smoke test (`make full rc=0`, 147.8 minutes, set by the netlist
