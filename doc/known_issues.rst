@@ -356,7 +356,11 @@ pairs and the TXE# self-test, so ``make test`` has 85 steps.  At 76f2517 it
 passed 85 of 85 in 27.2 minutes and 306 CPU-minutes, alone on the machine
 but for the end of one floorplan report, and at 30eeff1 in 52.3 minutes
 beside a ``make full``.  At 6fe5103 it passed 85 of 85 in 60.7 minutes and
-360 CPU-minutes beside two ``make full`` runs.  The 306 CPU-minutes of 76f2517
+360 CPU-minutes beside two ``make full`` runs, and at 5229eef, with the same
+tests, in 34.2 minutes and 355 CPU-minutes alone on the machine, with the
+mutation step at 921 s and ``icarus-behav-losses`` at 696 s against 707 s
+and 580 s at 76f2517.  The flush testbench of the host unit tests adds to
+both the ``unit-host`` step and the mutation step's host runs.  The 306 CPU-minutes of 76f2517
 spread over 15 cores take at least 20.4 minutes, so the twenty minutes
 aimed at are not met without removing work.
 

@@ -84,7 +84,7 @@ clean clone of that commit (`runs/full_6fe5103.md`).  Run records are in
 | Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71) and timebase 129.68 MHz (107) at 55763d3, their RTL unchanged since; supervisor 77.72 MHz (34) at afda471; host bridge with usb_port 154.08 MHz (80) at 4917292; reg_port 179.47 / 214.64 MHz (71 / 80) at 6fe5103 | `runs/ooc_timing.md`, `runs/host_timeout.md` |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (runs 8 and 9) |
 | Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions in `doc/floorplan.rst` from seed 1 of the release run | `runs/floorplan_regions.md`, release run of 6fe5103 |
-| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone with an empty HOME: 85 passed, 0 failed in 27.2 minutes and 306 CPU-minutes at 76f2517; 85 passed at 6fe5103 in 60.7 minutes beside two `make full` runs; 82 passed in 19.4 minutes alone at 9dba6a1 |
+| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone with an empty HOME: 85 passed, 0 failed in 27.2 minutes and 306 CPU-minutes at 76f2517; 85 passed at 5229eef in 34.2 minutes and 355 CPU-minutes alone; 82 passed in 19.4 minutes alone at 9dba6a1 |
 | Two crystal layers | LAYER_OFFSET, quality from c >> 9, slots 0 and 1 blank from power-up only; `layers_reset`, `layers_reload` and `layers_two` match the model in both simulators; supported peaking times 3.5 to 5.5 samples; at 1,000 counts and 3 counts of noise 0.173 ns RMS for layer B (layer A 0.129 ns); a wrong LAYER_SELECT costs about 7 ns; layer B puts 576 of 16,384 pulses on phases 0 and 63 against 464 for the reference (not met, known issue 28) | `runs/two_layers_top.md`, `runs/model_two_layers.md`, `runs/model_layer_b_edges.md` |
 | Host program | `petctl` (`host/`) passes `host_program` in both simulators (library, commit, counters, trace dump checked against the model and the link receiver) after its resynchronization at open, with 10.5 sync periods of margin before its first pulse; `trace dump` reads every written entry in one command; 76 unit tests with planted bad answers and cut commands; the board transport has not been run | commits cd80661, afda471 and 8662a8d, `runs/host_program.md`, `runs/host_timeout.md` |
 | Command time-out and CORE_RESET_COUNT | first WR# low of a TIMED_OUT trailer 260 to 261 edges after the last byte (window 256 to 264) at COMMAND_TIMEOUT = 256, with and without random refusals in both directions, and during a queued write; one cut at 2^24; `host_resync` matches the model in both CI pairs; CORE_RESET_COUNT through core and sup resets and held at 0xFFFFFFFF over five more resets | `runs/host_timeout.md`, `runs/core_reset_saturation.md`, `make test` |
@@ -147,9 +147,9 @@ the same number of `doc/known_issues.rst`.
 20. Markers are lost, and counted, only in `full_link_hold`.
 21. A link reset can abort a frame before its /S/ reaches the pins; the
     checker passes over such records only within RECORDS_ABORTED.
-22. `make test` took 19.4 minutes alone on the machine at 9dba6a1 and 27.2
-    at 76f2517 with 85 steps, and its run time follows the machine's
-    speed, so the twenty minutes aimed at are not met.
+22. `make test` took 19.4 minutes alone on the machine at 9dba6a1, 27.2
+    at 76f2517 and 34.2 at 5229eef with 85 steps, and its run time follows
+    the machine's speed, so the twenty minutes aimed at are not met.
 23. The netlist run has no pad delays and checks neither capture stamps nor
     resets, and it runs outside CI (about two hours).
 24. Register-map scenarios decide every segment length, but a segment cut
