@@ -76,3 +76,57 @@ bound and worst routed delay.
 The alignment FIFO read (Section 3.5) is the one crossing that is not
 synchronized by flops alone.  It relies on the write phase lying inside the
 arc, which the phase detector checks on every entry.
+
+Gray-pointer FIFO
+-----------------
+
+``cdc_gray_fifo`` keeps its words in distributed RAM of N = 2^A slots
+(A = ``ADDR_WIDTH``), of which one is always spare, so it holds at most
+N - 1 words.  Its instances are listed below.
+
+======================  =====  =====  ========  =====================  ==================
+Instance                Width  Slots  Capacity  Write side             Read side
+======================  =====  =====  ========  =====================  ==================
+register request queue  51     16     15        host, host reset       core, core reset
+register answer queue   36     16     15        core, kept core reset  host, host reset
+link symbol crossing    9      16     15        core, core reset       link, link reset
+======================  =====  =====  ========  =====================  ==================
+
+Each side holds its pointer as an (A + 1)-bit gray count and has no other
+copy of it.  The pointers have no reset.  A push steps the write pointer to
+the next gray value and a pop steps the read pointer, so every step changes
+exactly one bit, and each pointer reaches the other side through
+``cdc_sync2``.  The write side converts its pointer and its view of the read
+pointer to binary, and their difference is the level (``wr_level``).  The
+write side is full at a level of N - 1.  The read side shows a word while
+its pointer differs from its view of the write pointer.  Both sides address
+the RAM with the gray code of the low A bits of the count, which is the low
+A pointer bits with the top bit added (XOR) into the highest of them.
+
+The write side writes ``wr_data`` into the slot at its pointer in every
+cycle, whether it pushes or not, so a push only moves the pointer.  The read
+side reads only the slots from its own pointer up to its view of the write
+pointer.  The write side is never more than N - 1 words ahead of its view of
+the read pointer, and that view lags the read pointer, so the slot at the
+write pointer is never one that the read side can still read.  That slot is
+the spare one.  A user whose write pointer is kept through a reset that
+clears its push logic registers the write data a cycle before the push and
+takes that reset as a data input on ``wr_en``.  The answer queue is the one
+such user, because the flush that follows every reset clears the pointers of
+the others.
+
+These rules keep a queue whole when a reset cuts a push.  The answer queue's
+write pointer is kept through a core reset, while its push comes from logic
+that the core reset clears.  A core reset that reaches the push edge can
+change only the one pointer bit that the push toggles, so the pointer keeps
+its old value or takes the new one.  Either way the slot at the old pointer
+was written at that edge from data that had settled a cycle before, so the
+host later takes the pushed word or never sees it.  A reset that asserts a
+cycle or more before the push edge has held ``wr_en`` low through the reset
+qualifier.  A binary copy of the pointer, or a RAM write enabled by the push,
+could instead leave the copies apart or publish a slot that was never
+written, and every later word would then be misplaced.
+
+A reset of either side flushes both sides, which clear their pointers to
+zero while the peer is known to be flushing (Section 10).  While either side
+flushes, the write side takes no word and the read side shows none.

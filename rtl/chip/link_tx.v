@@ -76,9 +76,11 @@ module link_tx (
     wire        sym_rd_flushing;
     wire        sym_rd_en;
 
+    // The push takes core_rst_n as data, so a reset asserted at a core edge
+    // reaches the write pointer over a timed path.
     cdc_gray_fifo #(.WIDTH(9), .ADDR_WIDTH(4)) u_crossing (
         .wr_clk(core_clk), .wr_rst_n(core_rst_n),
-        .wr_en(sym_wr_en), .wr_data(sym_wr_data), .wr_ready(sym_wr_ready),
+        .wr_en(sym_wr_en && core_rst_n), .wr_data(sym_wr_data), .wr_ready(sym_wr_ready),
         .wr_flushing(sym_wr_flushing), .wr_level(sym_level),
         .rd_clk(link_clk), .rd_rst_n(link_rst_n),
         .rd_en(sym_rd_en), .rd_data(sym_rd_data), .rd_valid(sym_rd_valid),

@@ -67,10 +67,14 @@ module reg_port (
         .rd_flushing (request_flushing)
     );
 
+    // The answer queue's pointer is on the kept reset and answer_push on the
+    // core reset, so the push takes rst_n as data.  A reset asserted at a
+    // core edge then reaches the pointer over a timed register path.
     reg         answer_push;
     reg  [2:0]  answer_status;
     reg  [31:0] answer_rdata;
     reg         answer_epoch;
+    wire        answer_write = answer_push && rst_n;
     wire        answer_ready;
     wire [4:0]  answer_level;
     wire [35:0] answer;
@@ -78,7 +82,7 @@ module reg_port (
     cdc_gray_fifo #(.WIDTH(36), .ADDR_WIDTH(4)) u_answer_queue (
         .wr_clk      (clk),
         .wr_rst_n    (keep_rst_n),
-        .wr_en       (answer_push),
+        .wr_en       (answer_write),
         .wr_data     ({answer_epoch, answer_status, answer_rdata}),
         .wr_ready    (answer_ready),
         .wr_flushing (),
@@ -145,7 +149,9 @@ module reg_port (
     reg         failed;
     reg  [2:0]  fail_status;
 
-    wire answer_room = answer_ready && !(answer_push && answer_level == 5'd15);
+    localparam [4:0] ANSWER_WORDS = 5'd15;
+
+    wire answer_room = answer_ready && !(answer_write && answer_level == ANSWER_WORDS - 5'd1);
     assign request_take = request_valid && !access && !answering && answer_room;
 
     wire same_command = ({request_epoch, request_tag} == last_id);
@@ -198,9 +204,11 @@ module reg_port (
         end
     end
 
-    // Answer registers have no reset; answer_push qualifies them.  No answer
-    // is held: one refused at the push (answer queue flushing for a host
-    // reset) is lost, which that reset allows.
+    // Answer registers have no reset and are loaded a cycle ahead of the
+    // push, because the queue writes its free slot from them in every cycle
+    // and a reset at the push edge must find them settled.  No answer is
+    // held: one refused at the push (answer queue flushing for a host reset)
+    // is lost, which that reset allows.
     always @(posedge clk) begin
         if (request_take)
             answer_epoch <= request_epoch;

@@ -35,6 +35,21 @@ module cdc_gray_fifo #(
         end
     endfunction
 
+    function [ADDR_WIDTH:0] gray_next;
+        input [ADDR_WIDTH:0] gray;
+        reg   [ADDR_WIDTH:0] count;
+        begin
+            count     = gray_to_bin(gray) + 1'b1;
+            gray_next = count ^ (count >> 1);
+        end
+    endfunction
+
+    // RAM slot of a pointer, the gray code of its low bits
+    function [ADDR_WIDTH-1:0] slot;
+        input [ADDR_WIDTH:0] gray;
+        slot = gray[ADDR_WIDTH-1:0] ^ {gray[ADDR_WIDTH], {(ADDR_WIDTH-1){1'b0}}};
+    endfunction
+
     // ---- flush handshake ---------------------------------------------------
     // A reset raises the side's request and leaves its pointers alone.  Each
     // side clears its pointers only while the peer is known to be flushing
@@ -106,58 +121,50 @@ module cdc_gray_fifo #(
     assign rd_flushing = rd_flush_req || rd_flush_ack || wr_flush_req_r || wr_flush_ack_r;
 
     // ---- storage -----------------------------------------------------------
-    reg [WIDTH-1:0] mem [0:DEPTH-1];
-    reg [ADDR_WIDTH:0] wr_bin, wr_gray;
-    reg [ADDR_WIDTH:0] rd_bin, rd_gray;
+    // Pointers are gray counts without reset, cleared by the flush.  The slot
+    // at the write pointer is written in every cycle, so a push moves one
+    // pointer bit and nothing else, and a reset at the push edge leaves the
+    // pointer old or new with the slot already written.  The read side never
+    // reads that slot, so the queue holds DEPTH-1 words.
+    reg [WIDTH-1:0]    mem [0:DEPTH-1];
+    reg [ADDR_WIDTH:0] wr_gray;
+    reg [ADDR_WIDTH:0] rd_gray;
 
     // ---- write pointer -----------------------------------------------------
-    // Pointers have no reset; the flush clears them (see above).
     wire [ADDR_WIDTH:0] rd_gray_w;
-    wire [ADDR_WIDTH:0] wr_bin_next  = wr_bin + 1'b1;
-    wire [ADDR_WIDTH:0] wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
-    wire                wr_full = (wr_gray == {~rd_gray_w[ADDR_WIDTH:ADDR_WIDTH-1],
-                                               rd_gray_w[ADDR_WIDTH-2:0]});
+    wire [ADDR_WIDTH:0] wr_used = gray_to_bin(wr_gray) - gray_to_bin(rd_gray_w);
+    wire                wr_full = wr_used[ADDR_WIDTH] || &wr_used[ADDR_WIDTH-1:0];  // DEPTH-1 or more
 
     cdc_sync2 #(.WIDTH(ADDR_WIDTH+1)) u_rd_ptr_sync (
         .clk(wr_clk), .rst_n(wr_rst_n), .d(rd_gray), .q(rd_gray_w));
 
     assign wr_ready = !wr_full && !wr_flushing;
-    assign wr_level = wr_bin - gray_to_bin(rd_gray_w);
+    assign wr_level = wr_used;
 
     always @(posedge wr_clk) begin
-        if (wr_clear) begin
-            wr_bin  <= {(ADDR_WIDTH+1){1'b0}};
+        if (wr_clear)
             wr_gray <= {(ADDR_WIDTH+1){1'b0}};
-        end else if (wr_en && wr_ready) begin
-            wr_bin  <= wr_bin_next;
-            wr_gray <= wr_gray_next;
-        end
+        else if (wr_en && wr_ready)
+            wr_gray <= gray_next(wr_gray);
     end
 
-    always @(posedge wr_clk) begin
-        if (wr_en && wr_ready)
-            mem[wr_bin[ADDR_WIDTH-1:0]] <= wr_data;
-    end
+    always @(posedge wr_clk)
+        mem[slot(wr_gray)] <= wr_data;
 
     // ---- read pointer ------------------------------------------------------
     wire [ADDR_WIDTH:0] wr_gray_r;
-    wire [ADDR_WIDTH:0] rd_bin_next  = rd_bin + 1'b1;
-    wire [ADDR_WIDTH:0] rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
 
     cdc_sync2 #(.WIDTH(ADDR_WIDTH+1)) u_wr_ptr_sync (
         .clk(rd_clk), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_r));
 
     assign rd_valid = (rd_gray != wr_gray_r) && !rd_flushing;
-    assign rd_data  = mem[rd_bin[ADDR_WIDTH-1:0]];
+    assign rd_data  = mem[slot(rd_gray)];
 
     always @(posedge rd_clk) begin
-        if (rd_clear) begin
-            rd_bin  <= {(ADDR_WIDTH+1){1'b0}};
+        if (rd_clear)
             rd_gray <= {(ADDR_WIDTH+1){1'b0}};
-        end else if (rd_en && rd_valid) begin
-            rd_bin  <= rd_bin_next;
-            rd_gray <= rd_gray_next;
-        end
+        else if (rd_en && rd_valid)
+            rd_gray <= gray_next(rd_gray);
     end
 
 endmodule

@@ -274,7 +274,7 @@ module tb_host;
 
     // H3: core reset once the answer queue is full and the bus idle; the
     // answers waiting are the strobes less the answers taken
-    localparam ANSWER_DEPTH = 16;
+    localparam ANSWER_DEPTH = 15;
     reg     h3_armed = 1'b0;
     integer h3_strobes = 0, h3_idle = 0, h3_checks = 0, h3_taken = 0, h3_waiting = -1;
 
