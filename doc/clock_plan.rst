@@ -88,19 +88,33 @@ Bank       ECLK0       ECLK1                  CLKDIVF
 Resets
 ======
 
-Every domain has one active-low reset, asserted asynchronously and released
-synchronously to its own clock.  Supervision makes the resets; its order is
-given in the specification (Section 10).  The parts of the shell that keep
-their state through a reset of their own domain are listed below.
+Every domain has one active-low reset, made by a reset cell on its own clock
+and released synchronously to that clock.  A reset that can come with a
+stopped or failing clock is asserted asynchronously, and a reset forced
+through RESET_CONTROL while its clock runs is asserted at a clock edge after
+two synchronizer flops.  Supervision makes the resets; their classes,
+latencies and order are given in the specification (Section 10).  The parts
+of the shell that keep their state through a reset of their own domain are
+listed below.
 
 =========================================  ===========  ===========================================
 State                                      Domain       Cleared by
 =========================================  ===========  ===========================================
-DELAYF codes and their mirror registers    cap_l/cap_r  configuration only
+DELAYF codes and their mirror registers    cap_l/cap_r  configuration only; loaded by training
 Trainings count (CAPTURE_A/B bits 15:8)    cap_l/cap_r  configuration only
 Remembered write-phase bin                 sys          sys reset
 CLKDIVF, ECLKSYNCB, PLLs                   -            never reset by the logic
 =========================================  ===========  ===========================================
+
+The trainings count takes its increment from training, which the capture
+reset clears, so the increment is committed in two steps: the start of a
+training is staged in a flop and counted one cycle later through a single
+flop that takes the capture reset as data.  The DELAYF codes and their
+mirrors are not protected, because every training loads all codes (LOADN)
+and clears the mirrors in its sweep step, before any code is used for a
+decision or a sample is written to the alignment FIFO.  A capture reset that
+cuts a DELAYF move can leave a code one step off, and the sweep that follows
+the reset loads it again.
 
 The capture reset restarts training and clears the alignment FIFO write
 pointer.  The sys reset restarts the slot bit, the cut, the phase detector

@@ -73,7 +73,9 @@ Address  Name                  Access  Reset        Fields
                                                     6 IGNORED_PULSE, 7 MISSING_PULSE, 8 BUSY_REJECT,
                                                     9 RECORDS_ABORTED
 0x0004   CONTROL               RW      0            0 RECORD_ENABLE
-0x0005   RESET_CONTROL         WO      0            write one to pulse: 0 cap_l, 1 cap_r, 2 sys, 3 link, 4 core
+0x0005   RESET_CONTROL         WO      0            write one to pulse: 0 cap_l, 1 cap_r, 2 sys, 3 link, 4 core;
+                                                    each reset asserts at an edge of its own clock, with
+                                                    the latency of Section 10 of the specification
 0x0006   SEG_LENGTH            RW      2048         segment length, multiple of 16, 64 to 2,048; other values
                                                     refused; taken when a segment opens
 0x0007   CONFIG_COMMIT         WO      0            7:0 configuration identifier
@@ -205,6 +207,15 @@ Counter write and increment in one cycle     the counter is cleared and the incr
                                              is the core cycle of the write on the register bus
                                              (``rbus_valid``).  The counters of the core block also lose
                                              an increment in the answer cycle.
+CORE_RESET_COUNT write and a core reset      the count is 1: the reset that meets the clear is counted and
+counted in its commit cycle                  those before it are cleared.  The commit cycle is the second
+                                             core cycle after the cycle of the write on the register bus.
+Read of a time setting or CORE_RESET_COUNT   the read returns the value written.  SYNC_NEXT_TIME,
+in the access after its write                SYNC_LOG2P, CAL_LOG2, BOUND_LOG2 and the clear of
+                                             CORE_RESET_COUNT are written at the end of the second core
+                                             cycle after the cycle of the write on the register bus, and
+                                             the register port starts an access every three core cycles
+                                             at most.
 FLAGS write-one-to-clear and a new flag in   the flag stays set
 one cycle
 SYNC_ARM and a sync check on one pulse       the load wins and no check is made
@@ -222,6 +233,9 @@ Any access while core is in reset            RESET, not done
 Core reset during a command                  the words answered before the reset keep their status and data;
                                              every later word is answered RESET, and of these only the first
                                              can have been done; no later word is done
+Core reset during a write of a time          the register or library word holds its old or its whole new
+setting, CORE_RESET_COUNT or the library     value at its own address; a write answered OK has taken
+                                             effect, and one answered RESET is written again
 Words of one command after a failing word    not done, even when already queued; the rest of a read is sent
                                              as zero words
 ===========================================  ===============================================================

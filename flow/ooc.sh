@@ -57,7 +57,7 @@ case $top in
     supervisor)
         clocks="sup_clk=34 sys_clk=107 core_clk=71 link_clk=160 host_clk=80 cap_l_clk=160 cap_r_clk=160"
         files="rtl/chip/supervisor.v rtl/chip/sup_*.v rtl/common/cdc_sync2.v
-               rtl/common/cdc_handshake_bus.v rtl/common/reset_sync.v" ;;
+               rtl/common/cdc_handshake_bus.v rtl/common/reset_cell.v" ;;
     *)
         [[ $# -ge 4 ]] || { echo "ooc: unknown unit $top" >&2; exit 1; }
         clocks=$3; shift 3

@@ -1,11 +1,16 @@
 Resets
 ======
 
-Each domain has its own reset, asserted asynchronously and released
-synchronously to its clock by a two-flop reset synchronizer
-(``reset_sync``).  The supervisor drives every reset from a request level in
-sup.  The power-on reset of the shell releases the sup reset synchronizer,
-and a counter then holds the rest of sup in reset for 256 oscillator cycles
+Each domain has its own reset, made by a reset cell (``reset_cell``) on the
+domain's clock from two request levels in sup.  The asynchronous request
+clears the domain at once and needs no clock.  The synchronous request passes
+two synchronizer flops and then clears the cell's release chain at a clock
+edge, so the reset output is a register in the domain and may be used as
+data.  Release is synchronous in both cases and passes the same two flops, so
+the output rises at the fourth or fifth edge of the domain clock after the
+last request has ended.  Each request is decoded from supervision state and
+registered in sup before it reaches a cell.  The power-on reset of the shell releases the sup reset cell, and a
+counter then holds the rest of sup in reset for 256 oscillator cycles
 (10.2 us).  Each other reset is released after the clock's source is locked,
 as listed below.
 
@@ -30,18 +35,92 @@ block (Section 9.8), so a core reset does not disturb the time.
 
 No port accepts a transfer while the logic behind it is in reset.
 
+A reset that can come with a stopped or failing clock is asserted
+asynchronously.  A reset that sup raises while the domain's clock is known to
+run is asserted synchronously.  The synchronous request carries every cause
+of its reset, so a change of class while the reset is held never releases the
+domain.  The causes of each class are listed below.
+
+===============  =============================================  ===============================================
+Reset            Asserted asynchronously by                     Asserted synchronously by
+===============  =============================================  ===============================================
+sys              sup reset, PLL_SYS unlock, system clock out    RESET_CONTROL bit 2, entered through the mask
+                 of range, power-up hold                        handshake while PLL_SYS is locked and in range;
+                                                                a loss before the release makes the hold
+                                                                asynchronous
+cap_l, cap_r     sup reset, frame-lock loss, training           RESET_CONTROL bit 0 or 1; it does not assert
+                 time-out, sys reset and the capture hold       while the ADC bit clock is stopped
+                 that follows it
+core             sup reset, PLL_CORE unlock                     RESET_CONTROL bit 4
+link             sup reset, PLL_CORE unlock                     RESET_CONTROL bit 3
+host             sup reset, host clock loss                     never
+sys monitor,     sup reset, power-on reset                      never
+kept core, sup
+===============  =============================================  ===============================================
+
+The latency of each class is counted in edges of the domain's own clock from
+the change of the request level in sup, as listed below.  A level that
+changes within the setup or recovery time of the first synchronizer flop is
+taken one edge later, which gives the second figure.
+
+=============  ================================  ===============================
+Class          Reset output falls                Reset output rises after the
+                                                 requests end
+=============  ================================  ===============================
+asynchronous   at once, without a clock edge     at edge 4 or 5
+synchronous    at edge 3 or 4                    at edge 4 or 5
+=============  ================================  ===============================
+
+The state that each reset leaves alone is listed below.  Where that state
+takes a write from logic that the reset clears, the write passes a two-step
+commit.  It is staged at its strobe, and a single flop outside the reset,
+which takes the domain reset as data, commits it one cycle later.  A reset
+that reaches the staging edge holds the commit off, and one at the commit
+edge leaves that flop alone to settle, so the write is whole or absent.
+
+=============  ==========================================================================================
+Reset          State after the reset
+=============  ==========================================================================================
+sys            clock monitor toggle and the sys copy of SYNC_LOG2P unchanged (sys monitor reset); the
+               segment that the replayer holds is replayed unchanged, because the recorder writes only
+               a buffer it owns and the replayer copies the descriptor when it takes the buffer
+cap_l, cap_r   trainings count unchanged or one higher; DELAYF codes and their mirror registers
+               undefined until training loads them, which it does before any sample is written
+core           SYNC_NEXT_TIME, SYNC_LOG2P, CAL_LOG2, BOUND_LOG2, CORE_RESET_COUNT, the library
+               memories and their blank-slot flags each hold their old or whole new value at their own
+               address; every answer already queued reaches the host in order with its own data
+link           nothing kept; the symbol crossing is flushed
+host           nothing kept; both register queues are flushed
+sup            nothing kept
+=============  ==========================================================================================
+
+A write to a kept time setting or to CORE_RESET_COUNT is committed in the
+second core cycle after its cycle on the register bus and written at the end
+of that cycle.  reg_port starts one access every three core cycles at most,
+so a read in the next access returns the new value.  A library write passes
+the same commit before its read-modify-write.  reg_port queues the answer of
+the write after the commit edge, and the answer queue takes no answer while
+the core reset is asserted, so a write answered OK has taken effect.  A
+write answered RESET may have taken effect or not.  After a PLL_CORE unlock,
+as after any core reset, the host rewrites the processing configuration,
+which returns to its reset values, and every write of a kept setting, of
+CORE_RESET_COUNT or of the library that was answered RESET.  A write
+answered OK needs no repeat.
+
 Reset of one domain alone
 -------------------------
 
 The effect of a reset of each domain alone is given below.  A reset forced
 by the host (RESET_CONTROL) is held for 64 sup cycles.  A forced sys reset
-is entered by the mask handshake and released by the rules above.  A forced
-core or link reset starts two sup cycles after the write reaches sup.
+is entered by the mask handshake and released by the rules above.  The
+request level of a forced core, link or capture reset changes two sup cycles
+after the write reaches sup, and the reset asserts at edge 3 or 4 of its own
+clock after that.
 
 ======  ==========================================================================  ============================================
 Domain  Effect                                                                      Peers
 ======  ==========================================================================  ============================================
-cap_l   capture A retrains, frame lock A clears; DELAYF codes kept                  supervision drops the open segment
+cap_l   capture A retrains, frame lock A clears; training loads the DELAYF codes    supervision drops the open segment
 cap_r   as cap_l for side B                                                         as cap_l
 sys     time counter invalid, recorder state rebuilt as Free, alignment FIFO        replayer masked first and keeps replaying
         read and phase detector restart; a pending SYNC_ARM is cancelled;           what it holds; time follows Section 9.4
@@ -111,8 +190,8 @@ Request taken at edge     RESET_DROPS                                  Without R
 L - 1 or later            delivered at the arrival edge + 3, status 0  as with RESET_DROPS
 ========================  ===========================================  ================================
 
-These rules hold for a destination reset of any length, the two cycles of
-the reset synchronizer included, and for any ratio of the two clocks up to a
+These rules hold for a destination reset of any length, the shortest that a
+reset cell gives included, and for any ratio of the two clocks up to a
 source clock seven times faster than the destination clock.  The design
 uses at most 120 / 25 = 4.8.  Each level is held until the peer has seen
 it, so the only timing bounds are that the held data settle within one
@@ -221,8 +300,8 @@ that core has raised its flush acknowledge before the release.
 
 A shorter reset delays the acknowledge, because core raises it one edge after
 it has seen the request through three flops, 6.75 to 9 link periods after
-the reset started.  The shortest reset the synchronizer gives lasts more than
-one link period, and its acknowledge reaches the first link flop at edge 8 at
+the reset started.  The shortest reset that a reset cell gives lasts more
+than one link period, and its acknowledge reaches the first link flop at edge 8 at
 the latest instead of edge 1.  Steps 1 to 4 then give edge 33 at the latest.
 
 When core has nothing to send as the flush ends (the link FIFO is empty and

@@ -495,19 +495,21 @@ module chip_core (
     reg  [35:0] lw1_data, lw2_data;
 
     core_library library_write (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .lib_write (lib_write),
-        .lib_addr  (lib_addr),
-        .lib_index (lib_index),
-        .lib_data  (lib_data),
-        .wr_en     (lib_wr_en),
-        .wr_addr   (lib_wr_addr),
-        .wr_data   (lib_wr_data)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .keep_rst_n (keep_rst_n),
+        .lib_write  (lib_write),
+        .lib_addr   (lib_addr),
+        .lib_index  (lib_index),
+        .lib_data   (lib_data),
+        .wr_en      (lib_wr_en),
+        .wr_addr    (lib_wr_addr),
+        .wr_data    (lib_wr_data)
     );
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // A committed write finishes through a core reset, as the mirror does.
+    always @(posedge clk or negedge keep_rst_n) begin
+        if (!keep_rst_n) begin
             lw1_en <= 8'd0;
             lw2_en <= 8'd0;
         end else begin

@@ -136,9 +136,9 @@ module core_engine (
     // Slots 0 and 1, which the reset configuration selects, read as zero from
     // power-up until the host writes a coefficient of them.  The flags sit on
     // the kept reset, so a slot once written keeps its contents across every
-    // core reset.  That reset is released synchronously to clk and no library
-    // write comes before the core reset is released, so the release never
-    // meets a clear.
+    // core reset.  The library write reaching them was committed in
+    // core_library and runs on the kept reset from there, so a core reset
+    // never cuts it between the memories and these flags.
     reg  [1:0]   blank;
     reg          read_blank;
     wire         lib_written = lib_wr_en != 8'd0;

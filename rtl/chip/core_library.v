@@ -4,6 +4,7 @@
 module core_library (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        keep_rst_n,
 
     input  wire        lib_write,
     input  wire [8:0]  lib_addr,
@@ -16,21 +17,35 @@ module core_library (
 );
 
     // ========================================================================
-    // Request register
+    // Request register and commit
     // ========================================================================
     // The write is registered before the mirror read, so the register bus
     // decode does not reach the read enables of the eight mirror blocks in
-    // its own cycle.
+    // its own cycle.  The libraries outlive a core reset and the register bus
+    // does not, so the write is committed a cycle later by a flop that takes
+    // rst_n as data, and everything after the commit runs on the kept reset.
+    // A reset that reaches the request edge holds the commit off, and one at
+    // the commit edge leaves that single flop to settle, so a coefficient is
+    // written whole or not at all.
     reg         request_valid;
     reg  [8:0]  request_addr;
     reg  [3:0]  request_index;
     reg  [17:0] request_data;
+    reg         commit_valid;
+    reg  [8:0]  commit_addr;
+    reg  [3:0]  commit_index;
+    reg  [17:0] commit_data;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+    always @(posedge clk or negedge keep_rst_n) begin
+        if (!keep_rst_n) begin
             request_valid <= 1'b0;
-        else
+            commit_valid  <= 1'b0;
+        end else begin
             request_valid <= lib_write;
+            // verilator lint_off SYNCASYNCNET
+            commit_valid  <= request_valid && rst_n;
+            // verilator lint_on SYNCASYNCNET
+        end
     end
 
     always @(posedge clk) begin
@@ -39,6 +54,9 @@ module core_library (
             request_index <= lib_index;
             request_data  <= lib_data;
         end
+        commit_addr  <= request_addr;
+        commit_index <= request_index;
+        commit_data  <= request_data;
     end
 
     // ========================================================================
@@ -78,29 +96,29 @@ module core_library (
                 .wr_addr (merge_addr),
                 .wr_data (new_word),
                 .rd_clk  (clk),
-                .rd_en   (request_valid),
-                .rd_addr (request_addr),
+                .rd_en   (commit_valid),
+                .rd_addr (commit_addr),
                 .rd_data (mirror_data[j*36 +: 36])
             );
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge keep_rst_n) begin
+        if (!keep_rst_n) begin
             merge_valid <= 1'b0;
             wr_en       <= 8'd0;
         end else begin
-            merge_valid <= request_valid;
+            merge_valid <= commit_valid;
             wr_en       <= merge_valid ? (8'd1 << merge_memory) : 8'd0;
         end
     end
 
     always @(posedge clk) begin
-        if (request_valid) begin
-            merge_memory <= request_index[3:1];
-            merge_upper  <= request_index[0];
-            merge_addr   <= request_addr;
-            merge_data   <= request_data;
+        if (commit_valid) begin
+            merge_memory <= commit_index[3:1];
+            merge_upper  <= commit_index[0];
+            merge_addr   <= commit_addr;
+            merge_data   <= commit_data;
         end
         wr_addr <= merge_addr;
         wr_data <= new_word;

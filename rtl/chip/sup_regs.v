@@ -65,6 +65,43 @@ module sup_regs (
         (rbus_addr == 16'h0013 && !in_range(rbus_wdata, 6'd8, 6'd32)) ||
         (rbus_addr == 16'h0014 && !in_range(rbus_wdata, 6'd8, 6'd32)) ||
         (rbus_addr == 16'h0015 && !in_range(rbus_wdata, 6'd4, 6'd31));
+    wire        setting_write = write && !setting_refused &&
+                                (rbus_addr == 16'h0010 || rbus_addr == 16'h0011 ||
+                                 rbus_addr == 16'h0013 || rbus_addr == 16'h0014 ||
+                                 rbus_addr == 16'h0015);
+
+    // The register bus is cleared by the core reset and the settings are not,
+    // so a write is staged first and committed a cycle later by a flop that
+    // takes rst_n as data.  A reset that reaches the staging edge holds the
+    // commit off, and one at the commit edge leaves a single flop to settle.
+    // The staged value is copied at the commit edge, before a reset there
+    // can disturb it, so a setting keeps either its old or its whole new
+    // value.
+    reg         setting_staged;
+    reg  [2:0]  staged_select;
+    reg  [31:0] staged_data;
+    reg         setting_commit;
+    reg  [2:0]  commit_select;
+    reg  [31:0] commit_data;
+
+    always @(posedge clk) begin
+        staged_select <= rbus_addr[2:0];
+        staged_data   <= rbus_wdata;
+        commit_select <= staged_select;
+        commit_data   <= staged_data;
+    end
+
+    always @(posedge clk or negedge keep_rst_n) begin
+        if (!keep_rst_n) begin
+            setting_staged <= 1'b0;
+            setting_commit <= 1'b0;
+        end else begin
+            setting_staged <= setting_write;
+            // verilator lint_off SYNCASYNCNET
+            setting_commit <= setting_staged && rst_n;
+            // verilator lint_on SYNCASYNCNET
+        end
+    end
 
     always @(posedge clk or negedge keep_rst_n) begin
         if (!keep_rst_n) begin
@@ -73,13 +110,13 @@ module sup_regs (
             sync_log2p   <= 6'd24;
             cal_log2     <= 6'd22;
             bound_log2   <= 5'd17;
-        end else if (write && !setting_refused) begin
-            case (rbus_addr)
-                16'h0010: next_time_lo <= rbus_wdata;
-                16'h0011: next_time_hi <= rbus_wdata[15:0];
-                16'h0013: sync_log2p   <= rbus_wdata[5:0];
-                16'h0014: cal_log2     <= rbus_wdata[5:0];
-                16'h0015: bound_log2   <= rbus_wdata[4:0];
+        end else if (setting_commit) begin
+            case (commit_select)
+                3'd0:    next_time_lo <= commit_data;
+                3'd1:    next_time_hi <= commit_data[15:0];
+                3'd3:    sync_log2p   <= commit_data[5:0];
+                3'd4:    cal_log2     <= commit_data[5:0];
+                3'd5:    bound_log2   <= commit_data[4:0];
                 default: ;
             endcase
         end
@@ -212,14 +249,18 @@ module sup_regs (
     end
 
     // ---- core resets, kept through a core reset -----------------------------
-    // The synchronizer samples a flop cleared by the core reset instead of the
-    // reset net, so the net stays a pure asynchronous reset.  It runs on the
-    // kept reset, so the count survives the reset it counts, and a reset is
-    // counted once at the fall of its synchronized view, however long it lasts.
+    // The core reset is seen through a flop that it clears and a synchronizer
+    // on the kept reset, and is counted once at the fall of that view,
+    // however long it lasts.  The count survives the reset it counts, and its
+    // clearing write is committed in two steps as the time settings are.  A
+    // clear that meets an increment leaves one, the reset that came with it.
     reg         core_out_of_reset;
     wire        core_run;
     reg         core_run_last;
     reg  [31:0] core_reset_count;
+    reg         count_clear_staged;
+    reg         count_clear_commit;
+    wire        count_step = core_run_last && !core_run;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) core_out_of_reset <= 1'b0;
@@ -231,13 +272,19 @@ module sup_regs (
 
     always @(posedge clk or negedge keep_rst_n) begin
         if (!keep_rst_n) begin
-            core_run_last    <= 1'b0;
-            core_reset_count <= 32'd0;
+            count_clear_staged <= 1'b0;
+            count_clear_commit <= 1'b0;
+            core_run_last      <= 1'b0;
+            core_reset_count   <= 32'd0;
         end else begin
-            core_run_last <= core_run;
-            if (write && rbus_addr == 16'h0030)
-                core_reset_count <= 32'd0;
-            else if (core_run_last && !core_run && core_reset_count != 32'hFFFF_FFFF)
+            count_clear_staged <= write && rbus_addr == 16'h0030;
+            // verilator lint_off SYNCASYNCNET
+            count_clear_commit <= count_clear_staged && rst_n;
+            // verilator lint_on SYNCASYNCNET
+            core_run_last      <= core_run;
+            if (count_clear_commit)
+                core_reset_count <= {31'd0, count_step};
+            else if (count_step && core_reset_count != 32'hFFFF_FFFF)
                 core_reset_count <= core_reset_count + 1'b1;
         end
     end

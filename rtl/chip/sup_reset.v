@@ -25,6 +25,11 @@ module sup_reset #(
     output wire       core_rst_req_n,
     output wire       link_rst_req_n,
     output wire       host_rst_req_n,
+    output wire       sys_rst_async_n,
+    output wire       cap_l_rst_async_n,
+    output wire       cap_r_rst_async_n,
+    output wire       core_rst_async_n,
+    output wire       link_rst_async_n,
     output reg        mask_req,
 
     output wire       sys_running,
@@ -72,15 +77,18 @@ module sup_reset #(
         end
     end
 
-    assign core_rst_req_n = core_locked_long && (core_force_count == 7'd0);
-    assign link_rst_req_n = core_locked_long && (link_force_count == 7'd0);
-    assign host_rst_req_n = host_alive;
+    assign core_rst_req_n   = core_locked_long && (core_force_count == 7'd0);
+    assign link_rst_req_n   = core_locked_long && (link_force_count == 7'd0);
+    assign host_rst_req_n   = host_alive;
+    assign core_rst_async_n = core_locked_long;
+    assign link_rst_async_n = core_locked_long;
 
     // ---- sys sequence ------------------------------------------------------
     reg  [2:0] sys_state;
     reg  [6:0] hold_count;
     reg  [2:0] ack_low_count;
     reg        after_loss;
+    reg        forced_hold;
     wire       sys_bad = !pll_sys_locked || (range_update && !sys_in_range);
     wire       core_held = !core_rst_req_n;
 
@@ -94,18 +102,22 @@ module sup_reset #(
             sys_return_event <= 1'b0;
             holdover_event   <= 1'b0;
             after_loss       <= 1'b0;
+            forced_hold      <= 1'b0;
         end else begin
             sys_loss_event   <= 1'b0;
             sys_return_event <= 1'b0;
             holdover_event   <= 1'b0;
             case (sys_state)
                 HOLD: begin
+                    if (sys_bad)
+                        forced_hold <= 1'b0;
                     if (hold_count != FORCE_CYCLES)
                         hold_count <= hold_count + 7'd1;
                     if (hold_count == FORCE_CYCLES && pll_sys_locked && sys_range_twice)
                         sys_state <= WAIT;
                 end
                 WAIT: begin
+                    forced_hold <= 1'b0;
                     if (sys_bad) begin
                         sys_state  <= HOLD;
                         hold_count <= 7'd0;
@@ -120,6 +132,7 @@ module sup_reset #(
                     if (sys_bad || force_reset[2]) begin
                         sys_loss_event <= sys_bad;
                         after_loss     <= sys_bad;
+                        forced_hold    <= !sys_bad;
                         holdover_event <= 1'b1;
                         ack_low_count  <= 3'd0;
                         sys_state      <= ACK_LOW;
@@ -128,6 +141,8 @@ module sup_reset #(
                 // An acknowledge of the previous mask may still be in flight, so
                 // MASK_ACK must read low for eight cycles before a new request.
                 ACK_LOW: begin
+                    if (sys_bad)
+                        forced_hold <= 1'b0;
                     if (mask_ack)
                         ack_low_count <= 3'd0;
                     else if (ack_low_count != 3'd7)
@@ -138,6 +153,8 @@ module sup_reset #(
                     end
                 end
                 default: begin
+                    if (sys_bad)
+                        forced_hold <= 1'b0;
                     if (mask_ack || core_held) begin
                         sys_state  <= HOLD;
                         hold_count <= 7'd0;
@@ -147,26 +164,33 @@ module sup_reset #(
         end
     end
 
-    assign sys_rst_req_n = (sys_state != HOLD);
-    assign sys_running   = (sys_state == RUN);
+    // A hold entered by RESET_CONTROL asserts at a sys edge, because PLL_SYS
+    // was locked and in range.  Any loss from then on until the release makes
+    // it asynchronous, as is every other hold.
+    assign sys_rst_req_n   = (sys_state != HOLD);
+    assign sys_rst_async_n = (sys_state != HOLD) || forced_hold;
+    assign sys_running     = (sys_state == RUN);
 
     // ---- capture sides -----------------------------------------------------
     wire capture_held = (sys_state == HOLD) || (sys_state == WAIT);
     wire lock_a_fall, lock_b_fall;
     wire side_a_reset, side_b_reset;
+    wire side_a_async, side_b_async;
 
     sup_capture_side #(.TRAIN_TIMEOUT(TRAIN_TIMEOUT)) u_side_a (
         .clk(clk), .rst_n(rst_n), .frame_lock(frame_lock_a), .sys_running(sys_running),
         .capture_held(capture_held), .force_reset(force_reset[0]),
-        .lock_fall(lock_a_fall), .side_reset(side_a_reset));
+        .lock_fall(lock_a_fall), .side_reset(side_a_reset), .side_async(side_a_async));
 
     sup_capture_side #(.TRAIN_TIMEOUT(TRAIN_TIMEOUT)) u_side_b (
         .clk(clk), .rst_n(rst_n), .frame_lock(frame_lock_b), .sys_running(sys_running),
         .capture_held(capture_held), .force_reset(force_reset[1]),
-        .lock_fall(lock_b_fall), .side_reset(side_b_reset));
+        .lock_fall(lock_b_fall), .side_reset(side_b_reset), .side_async(side_b_async));
 
-    assign cap_l_rst_req_n = !side_a_reset;
-    assign cap_r_rst_req_n = !side_b_reset;
+    assign cap_l_rst_req_n   = !side_a_reset;
+    assign cap_r_rst_req_n   = !side_b_reset;
+    assign cap_l_rst_async_n = !side_a_async;
+    assign cap_r_rst_async_n = !side_b_async;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

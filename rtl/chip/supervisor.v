@@ -82,7 +82,8 @@ module supervisor #(
     reg         power_done;
     reg         sup_rst_n;
 
-    reset_sync u_power_sync (.clk(sup_clk), .async_rst_n(power_on_rst_n), .rst_n(power_rst_n));
+    reset_cell u_power_sync (.clk(sup_clk), .async_rst_n(power_on_rst_n), .sync_rst_req(1'b0),
+                             .rst_n(power_rst_n));
 
     always @(posedge sup_clk or negedge power_rst_n) begin
         if (!power_rst_n) begin
@@ -111,35 +112,45 @@ module supervisor #(
             host_toggle_s, seal_req_s, mask_ack_s, sys_ready_s, missing_s}));
 
     // ========================================================================
-    // Reset requests and per-domain synchronizers
+    // Reset requests and domain reset cells
     // ========================================================================
     wire sys_rst_req_n, cap_l_rst_req_n, cap_r_rst_req_n;
     wire core_rst_req_n, link_rst_req_n, host_rst_req_n;
+    wire sys_rst_async_n, cap_l_rst_async_n, cap_r_rst_async_n;
+    wire core_rst_async_n, link_rst_async_n;
     wire keep_rst_n;
 
     assign rst_core_keep_n = keep_rst_n;
 
     // The requests are decoded from state registers, so each passes a flop
-    // before it reaches an asynchronous clear, to avoid a decoding glitch
-    // resetting a domain.
+    // before it reaches an asynchronous clear or a synchronizer, to avoid a
+    // decoding glitch resetting a domain.  The synchronous request carries
+    // every cause and the asynchronous one only those that can come with a
+    // stopped or failing clock, so a hand-over between the two classes never
+    // lets the domain out of reset.  The host has asynchronous causes only.
     reg [5:0] reset_request_n;
+    reg [5:1] reset_async_n;
 
     always @(posedge sup_clk or negedge sup_rst_n) begin
-        if (!sup_rst_n)
+        if (!sup_rst_n) begin
             reset_request_n <= 6'b000000;
-        else
+            reset_async_n   <= 5'b00000;
+        end else begin
             reset_request_n <= {sys_rst_req_n, cap_l_rst_req_n, cap_r_rst_req_n,
                                 core_rst_req_n, link_rst_req_n, host_rst_req_n};
+            reset_async_n   <= {sys_rst_async_n, cap_l_rst_async_n, cap_r_rst_async_n,
+                                core_rst_async_n, link_rst_async_n};
+        end
     end
 
-    reset_sync u_sys_reset     (.clk(sys_clk),   .async_rst_n(sup_rst_n && reset_request_n[5]), .rst_n(rst_sys_n));
-    reset_sync u_cap_l_reset   (.clk(cap_l_clk), .async_rst_n(sup_rst_n && reset_request_n[4]), .rst_n(rst_cap_l_n));
-    reset_sync u_cap_r_reset   (.clk(cap_r_clk), .async_rst_n(sup_rst_n && reset_request_n[3]), .rst_n(rst_cap_r_n));
-    reset_sync u_core_reset    (.clk(core_clk),  .async_rst_n(sup_rst_n && reset_request_n[2]), .rst_n(rst_core_n));
-    reset_sync u_link_reset    (.clk(link_clk),  .async_rst_n(sup_rst_n && reset_request_n[1]), .rst_n(rst_link_n));
-    reset_sync u_host_reset    (.clk(host_clk),  .async_rst_n(sup_rst_n && reset_request_n[0]), .rst_n(rst_host_n));
-    reset_sync u_monitor_reset (.clk(sys_clk),   .async_rst_n(sup_rst_n),                    .rst_n(rst_monitor_n));
-    reset_sync u_keep_reset    (.clk(core_clk),  .async_rst_n(sup_rst_n),                    .rst_n(keep_rst_n));
+    reset_cell u_sys_reset     (.clk(sys_clk),    .async_rst_n(sup_rst_n && reset_async_n[5]),   .sync_rst_req(!reset_request_n[5]), .rst_n(rst_sys_n));
+    reset_cell u_cap_l_reset   (.clk(cap_l_clk),  .async_rst_n(sup_rst_n && reset_async_n[4]),   .sync_rst_req(!reset_request_n[4]), .rst_n(rst_cap_l_n));
+    reset_cell u_cap_r_reset   (.clk(cap_r_clk),  .async_rst_n(sup_rst_n && reset_async_n[3]),   .sync_rst_req(!reset_request_n[3]), .rst_n(rst_cap_r_n));
+    reset_cell u_core_reset    (.clk(core_clk),   .async_rst_n(sup_rst_n && reset_async_n[2]),   .sync_rst_req(!reset_request_n[2]), .rst_n(rst_core_n));
+    reset_cell u_link_reset    (.clk(link_clk),   .async_rst_n(sup_rst_n && reset_async_n[1]),   .sync_rst_req(!reset_request_n[1]), .rst_n(rst_link_n));
+    reset_cell u_host_reset    (.clk(host_clk),   .async_rst_n(sup_rst_n && reset_request_n[0]), .sync_rst_req(1'b0),                .rst_n(rst_host_n));
+    reset_cell u_monitor_reset (.clk(sys_clk),    .async_rst_n(sup_rst_n),                       .sync_rst_req(1'b0),                .rst_n(rst_monitor_n));
+    reset_cell u_keep_reset    (.clk(core_clk),   .async_rst_n(sup_rst_n),                       .sync_rst_req(1'b0),                .rst_n(keep_rst_n));
 
     // ========================================================================
     // Handshake crossings
@@ -302,6 +313,9 @@ module supervisor #(
         .sys_rst_req_n(sys_rst_req_n), .cap_l_rst_req_n(cap_l_rst_req_n),
         .cap_r_rst_req_n(cap_r_rst_req_n), .core_rst_req_n(core_rst_req_n),
         .link_rst_req_n(link_rst_req_n), .host_rst_req_n(host_rst_req_n),
+        .sys_rst_async_n(sys_rst_async_n), .cap_l_rst_async_n(cap_l_rst_async_n),
+        .cap_r_rst_async_n(cap_r_rst_async_n), .core_rst_async_n(core_rst_async_n),
+        .link_rst_async_n(link_rst_async_n),
         .mask_req(mask_req), .sys_running(sys_running),
         .sys_loss_event(sys_loss_event), .sys_return_event(sys_return_event),
         .holdover_event(holdover_event),

@@ -612,11 +612,20 @@ module capture_train #(
 
     // ---- trainings counter -------------------------------------------------
     // Counted from configuration, so the capture resets that supervision
-    // pulses on a frame-lock loss do not clear it.
+    // pulses on a frame-lock loss do not clear it.  started is cleared by
+    // that reset, so its pulse is staged and counted a cycle later through
+    // one flop that takes rst_n as data.  A reset at either edge then leaves
+    // the count whole, with or without that training.
     reg [7:0] training_count = 8'd0;
+    reg       start_staged   = 1'b0;
+    reg       start_commit   = 1'b0;
 
     always @(posedge clk) begin
-        if (started && training_count != 8'hFF)
+        start_staged <= started;
+        // verilator lint_off SYNCASYNCNET
+        start_commit <= start_staged && rst_n;
+        // verilator lint_on SYNCASYNCNET
+        if (start_commit && training_count != 8'hFF)
             training_count <= training_count + 8'd1;
     end
 

@@ -16,6 +16,7 @@ rtl_files=(
     "$rtl/rtl/common/cdc_sync2.v"
     "$rtl/rtl/common/cdc_handshake_bus.v"
     "$rtl/rtl/common/reset_sync.v"
+    "$rtl/rtl/common/reset_cell.v"
     "$rtl/rtl/chip/timebase.v"
     "$rtl/rtl/chip/supervisor.v"
     "$rtl/rtl/chip/sup_monitor.v"

@@ -180,6 +180,9 @@ module tb_supervisor;
             read_ack    = rbus_ack[unit];
             read_data   = (unit != 0) ? rbus_rdata_b : rbus_rdata_a;
             read_status = (unit != 0) ? rbus_status_b : rbus_status_a;
+            // Strobes come three cycles apart, as from reg_port, because a
+            // kept setting takes effect two cycles after its strobe.
+            @(posedge core_clk);
         end
     endtask
 
