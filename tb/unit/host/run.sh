@@ -49,6 +49,7 @@ build_verilator() {
 
 build_icarus icarus ""                                           || build_failed=icarus
 build_icarus icarus_short "-DTB_COMMAND_TIMEOUT=$command_timeout" || build_failed=icarus_short
+build_icarus icarus_plants "-s tb_host_plants tb/unit/host/tb_host_plants.v" || build_failed=icarus_plants
 [[ -z ${build_failed:-} ]] || { cat "$out/${build_failed}_build.log"; echo "run.sh: $build_failed build failed" >&2; exit 1; }
 
 build_verilator verilator ""                                           & first=$!
@@ -84,13 +85,54 @@ cases=(
     "v_timeout_24       verilator       host_timeout_bitstream.txt $bitstream_counts"
 )
 
+# ---- planted faults --------------------------------------------------------
+# Four checks of tb_host, each failed by its own plant (tb_host_plants.v) on
+# sections of the case scripts.  A plant run counts as failed only when every
+# failure in it is that check's.
+plants=$out/plants
+rm -rf "$plants"
+mkdir -p "$plants"
+
+# the header line and the sections whose log line starts with a title
+section() {
+    local file=$1; shift
+    awk -v titles="$(printf '%s\n' "$@")" '
+        BEGIN { count = split(titles, title, "\n") }
+        NR == 1 { print; next }
+        /^log / { keep = 0; for (i = 1; i <= count; i++) if (title[i] != "" && index($0, "log " title[i]) == 1) keep = 1 }
+        keep' "$file"
+}
+
+section tests/cases/host/host_resets.txt "memory filled" "core reset after a number of bus strobes of a read" \
+    > "$plants/reads.txt"
+section tests/cases/host/host_resets.txt "host reset inside the data of a fixed-address write" > "$plants/cut.txt"
+section tests/cases/host/host_review.txt "H5," > "$plants/h5.txt"
+for script in reads cut h5; do
+    grep -qvE '^(#|log )' "$plants/$script.txt" \
+        || { echo "run.sh: no section for the $script plant in the case scripts" >&2; exit 1; }
+done
+
+plant_cases=(
+    "plant_bus_gap      icarus_plants   $plants/reads.txt   +plant_bus_gap=5"
+    "plant_bus_reset    icarus_plants   $plants/reads.txt   +plant_bus_in_reset=3"
+    "plant_cut_order    icarus_plants   $plants/cut.txt     +plant_cut_order"
+    "plant_h5_stale     icarus_plants   $plants/h5.txt      +plant_h5_stale"
+)
+plant_messages=(
+    "core cycles apart"
+    "while core is in reset"
+    "word 3 written after 2 words"
+    "received byte differs"
+)
+
 run_case() {
     local name=$1 build=$2 script=$3
     shift 3
+    [[ $script == */* ]] || script=tests/cases/host/$script
     if [[ $build == icarus* ]]; then
-        vvp -n "$out/$build.vvp" +usb_script=tests/cases/host/$script "$@" > "$out/$name.log" 2>&1 || true
+        vvp -n "$out/$build.vvp" +usb_script="$script" "$@" > "$out/$name.log" 2>&1 || true
     else
-        "$out/$build/Vtb_host" +usb_script=tests/cases/host/$script "$@" > "$out/$name.log" 2>&1 || true
+        "$out/$build/Vtb_host" +usb_script="$script" "$@" > "$out/$name.log" 2>&1 || true
     fi
 }
 
@@ -98,6 +140,10 @@ run_case() {
 for (( index = ${#cases[@]} - 1; index >= 0; index-- )); do
     pool
     run_case ${cases[$index]} &
+done
+for entry in "${plant_cases[@]}"; do
+    pool
+    run_case $entry &
 done
 wait
 
@@ -107,6 +153,21 @@ for entry in "${cases[@]}"; do
     echo "=== $name ($build, $script)"
     grep -E "FAIL|^tb_host|usb_host_model: (rate|script)" "$out/$name.log" | head -40 || true
     grep -q "^tb_host: passed" "$out/$name.log" || { echo "run.sh: case $name failed"; failed=$((failed + 1)); }
+done
+
+for index in "${!plant_cases[@]}"; do
+    read -r name _ <<< "${plant_cases[$index]}"
+    message=${plant_messages[$index]}
+    log=$out/$name.log
+    grep -E "^tb_host_plants|^FAIL|usb_host_model: FAIL" "$log" | head -8 || true
+    planted=$(grep -cE "^FAIL|usb_host_model: FAIL" "$log" || true)
+    fired=$(grep -E "^FAIL|usb_host_model: FAIL" "$log" | grep -c -- "$message" || true)
+    if grep -q "^tb_host: passed" "$log" || (( fired == 0 || fired != planted )); then
+        echo "run.sh: plant $name gave $planted failures, $fired of them '$message'"
+        failed=$((failed + 1))
+    else
+        echo "run.sh: plant $name gave $fired failures, all of its check, as expected"
+    fi
 done
 
 # ---- trace capture against its cycle model ---------------------------------

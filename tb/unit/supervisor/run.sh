@@ -50,6 +50,15 @@ for top in tb_supervisor tb_handshake_reset tb_handshake_status; do
         exit 1
     fi
 done
+# tb_report_reset leaves the stand-in signals of sup_dut that only
+# tb_supervisor reads unused.
+if ! verilator --lint-only --timing -Wall -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-ZERODLY -Wno-BLKSEQ \
+        -Wno-UNUSEDSIGNAL --top-module tb_report_reset "$here/tb_report_reset.v" "$here/sup_dut.v" \
+        "${rtl_files[@]}" > "$out/lint_tb_report_reset.log" 2>&1; then
+    cat "$out/lint_tb_report_reset.log" >&2
+    echo "run: lint of tb_report_reset failed" >&2
+    exit 1
+fi
 
 # handshake cell under resets, two clock ratios in both directions
 for ratio in "6.25 20.13" "20.13 6.25" "4.1667 20.0" "20.0 4.1667"; do
@@ -83,6 +92,27 @@ for pair in "20.0 4.1667 0" "4.1667 20.0 0" "9.375 6.25 0" "6.25 9.375 0" "8.333
     fi
 done
 
+# pulse report in each stage of supervision's pipe when a forced sys reset
+# is decided, on the RTL and on a copy without the stage 2 gate
+plant=$out/report_plant
+rm -rf "$plant"
+mkdir -p "$plant/rtl/chip" "$plant/rtl/common"
+cp "$rtl"/rtl/chip/*.v "$plant/rtl/chip/"
+cp "$rtl"/rtl/common/*.v "$plant/rtl/common/"
+sed -i -E 's/^([[:space:]]*stage2[[:space:]]*<=[[:space:]]*stage1)[[:space:]]*&&[[:space:]]*sys_running[[:space:]]*;/\1;/' \
+    "$plant/rtl/chip/sup_time.v"
+if cmp -s "$rtl/rtl/chip/sup_time.v" "$plant/rtl/chip/sup_time.v"; then
+    echo "run: the stage 2 gate of sup_time was not found, so the report plant cannot be placed" >&2
+    exit 1
+fi
+for tree in "$rtl" "$plant"; do
+    name=report_reset
+    [[ $tree == "$plant" ]] && name=report_plant
+    iverilog -g2005 -o "$out/$name.vvp" -s tb_report_reset "$here/tb_report_reset.v" "$here/sup_dut.v" \
+        "${rtl_files[@]/#$rtl/$tree}"
+    timeout 600 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1 &
+done
+
 # simulation
 iverilog -g2005 -o "$out/tb_supervisor.vvp" -s tb_supervisor \
     "$here/tb_supervisor.v" "$here/sup_dut.v" "${rtl_files[@]}"
@@ -90,6 +120,22 @@ status=0
 stop=()
 [[ -n ${UNIT_STOP_AT_FAILURE:-} ]] && stop=(+stop_at_error)
 timeout 1800 vvp -n "$out/tb_supervisor.vvp" "${stop[@]}" > "$out/sim.log" 2>&1 || status=$?
+wait
+
+# The plant must fail, and only where a report sat at the pipe's input.
+grep -E "RESULT|^report at|FAIL|ERROR" "$out/report_reset.log" || true
+if ! grep -qE "^RESULT: report reset, [1-9][0-9]* trials, 0 errors$" "$out/report_reset.log"; then
+    echo "run: report at a forced sys reset FAILED (see $out/report_reset.log)" >&2
+    exit 1
+fi
+plant_fails=$(grep -c "FAIL trial" "$out/report_plant.log" || true)
+grep -E "^RESULT|^report at" "$out/report_plant.log" | sed 's/^/plant: /' || true
+if ! grep -qE "^RESULT: report reset, [1-9][0-9]* trials, [1-9][0-9]* errors$" "$out/report_plant.log" \
+        || (( plant_fails == 0 )) || grep "FAIL trial" "$out/report_plant.log" | grep -qv "in the input at"; then
+    echo "run: the report test did not fail only at the pipe's input without the stage 2 gate (see $out/report_plant.log)" >&2
+    exit 1
+fi
+echo "run: report test failed $plant_fails trials without the stage 2 gate, as expected"
 grep -E "PASS|FAIL|ERROR|RESULT" "$out/sim.log" || true
 if (( status != 0 )); then
     echo "run: simulation ended with status $status" >&2
