@@ -344,6 +344,290 @@ Other signal groups of a    any           one path per pair, held only as far as
 reported pair                             shorter than the reported path
 ==========================  ============  ================================================
 
+Reset-domain crossings
+======================
+
+A reset-domain crossing is a flop, RAM write port or pointer that a reset
+leaves alone, whose next value (data, enable, or the write enable, address or
+data of a RAM) follows through combinational logic a flop that another reset
+clears, where that other reset can assert without the first.  A reset asserted
+near a clock edge can then update the state in part, and the damage is kept.
+``flow/rdc_check.py`` finds every such crossing in the synthesized netlist of
+the whole design (the JSON written by ``flow/synth.sh``) and looks for the
+protection that the listing below gives it.  ``flow/rdc_check.sh`` runs it on a
+netlist against this plan, and ``flow/rdc_check_selftest.sh`` runs it on the
+planted designs of ``tests/cases/rdc``.
+
+The check fails on a crossing that no row lists, on a row whose protection it
+does not find, on a row that matches no crossing, on a row marked undecided and
+on any line of the netlist or of this section that it cannot read.  It prints
+the crossings of every row, the class of every pair of resets and one line for
+each finding.
+
+Resets
+------
+
+The reset of a flop is read from its LSR pin.  A flop is on reset R when the
+output flop of R's cells forces its clear at 0, asynchronously for SRMODE ASYNC
+and synchronously for LSR_OVER_CE.  A synchronous clear from other logic, such
+as the flush of a gray-pointer FIFO, is a data input.  DELAYF, CLKDIVF and RAM
+write ports have no reset.  The cells of each reset are listed below.  Their
+flops are sources but never endpoints.
+
+=======  =============  =============================================
+Reset    Asserted       Cells
+=======  =============  =============================================
+sup      configuration  ``power_on_count*``,
+                        ``u_pet_chip.u_supervisor.u_power_sync.*``,
+                        ``u_pet_chip.u_supervisor.power_*``,
+                        ``u_pet_chip.u_supervisor.*sup_rst_n*``
+sys      by requests    ``u_pet_chip.u_supervisor.u_sys_reset.*``
+monitor  by requests    ``u_pet_chip.u_supervisor.u_monitor_reset.*``
+cap_l    by requests    ``u_pet_chip.u_supervisor.u_cap_l_reset.*``
+cap_r    by requests    ``u_pet_chip.u_supervisor.u_cap_r_reset.*``
+core     by requests    ``u_pet_chip.u_supervisor.u_core_reset.*``
+keep     by requests    ``u_pet_chip.u_supervisor.u_keep_reset.*``
+link     by requests    ``u_pet_chip.u_supervisor.u_link_reset.*``
+host     by requests    ``u_pet_chip.u_supervisor.u_host_reset.*``
+=======  =============  =============================================
+
+Which reset can assert without which is derived from the clears of the reset
+cells.  Reset A always asserts with reset B when the output of A at 0 forces
+the clear of B's output flop, or when A has no synchronous request and every
+input value that clears A also clears B.  The request flops in sup count as
+free, so a pair that the request logic always asserts together is treated as
+independent and can give a crossing too many, never one too few.  A reset that
+asserts only from the configuration never asserts alone, because every flop and
+RAM starts from its configuration value then.  sup is listed so, because the
+power-on counter of the top level has no reset and holds once its top bit is
+set, and the power-up counter of the supervisor follows it.  The check
+requires the cells of such a reset to take no input from outside themselves.
+keep and monitor are cleared by sup alone, so they assert only from the
+configuration too.
+
+The class of a crossing is that of the source reset's assertions that leave the
+endpoint's reset alone.  It is async when they come through the asynchronous
+clear of the reset cell, sync when they come through its synchronous request,
+and both when they come through either.
+
+Protection signatures
+---------------------
+
+Each protection is found in the netlist as listed below.  Every test is
+exact, on binary decision diagrams of the cones.  A cone that needs more than
+2,000,000 nodes is reported undecided, which fails.
+
+============  ==============================================================================
+Protection    Signature in the netlist
+============  ==============================================================================
+qualifier     rst_n of the source is a data input of the cone, and while it is 0 the next
+              state follows no other flop that the source clears.
+two-step      The endpoint is a commit flop, whose cone holds rst_n of the source and no other
+              flop that the source clears, and whose next value is 0 while rst_n is 0.
+              Otherwise it is a staged register: a register that the source leaves alone is
+              written from it, and every such register is a commit flop or holds its value
+              while a commit flop of its cone is 0.
+gray          The flops of the row in one instance form the pointer. For every value of its
+              other inputs, any change of the inputs that the source clears changes at most
+              one pointer bit, and the write enable of every RAM addressed by the pointer
+              follows none of them. A RAM endpoint needs only the second part.
+flush         The endpoint has no reset and a synchronous clear whose cone holds a flop that
+              the source clears or sets. A RAM needs every flop of its write address cleared
+              by the source or passing that test.
+same-reset    The endpoints of the row exist and the source clears them, so none of them is
+              a crossing.
+rewritten     With every flop that the source clears at its reset value, the endpoint holds.
+              A flop keeps its value, a RAM or DELAYF is not written and ALIGNWD is low.
+unused        With every flop that the source clears at its reset value, no state that the
+              source leaves alone follows the endpoint. Registers without reset that load at
+              every edge are followed to their own readers. A RAM addressed by a flushed or
+              gray pointer and an endpoint whose own listed protection holds count as
+              readers that keep no damage. A pin buffer is a reader that always follows.
+synchronizer  D is taken straight from a flop that the source clears, no other input follows
+              such a flop, and Q drives only D inputs of further flops.
+============  ==============================================================================
+
+Listing
+-------
+
+An endpoint is named as in the netlist, hierarchy joined with dots, and ``*``
+matches any text.  A register matches by its bits and by its name without the
+bit index, a RAM by its cell and by its memory name.  Synthesis drops the name
+of many flop outputs that feed only LUTs.  Such a flop is named by its instance
+and the registers assigned in its always block, joined with ``|``, so that one
+name can cover a few registers (``core_reset_count|core_run_last``).  A
+crossing is taken by the first row with its endpoint, its Kept by and its
+Source.  A reason that starts with "Undecided" marks a crossing whose
+protection cannot be decided from the RTL.  The check fails on such a row until
+the design or the listing decides it.
+
+=========================================================  =======  ======  =====  ============  ==============================================================
+Endpoint                                                   Kept by  Source  Class  Protection    Reason
+=========================================================  =======  ======  =====  ============  ==============================================================
+``u_pet_chip.u_supervisor.u_regs.next_time_*``             keep     core    async  two-step      NEXT_TIME is written from rbus_addr and rbus_wdata, which the
+                                                                                                 core reset clears.
+``u_pet_chip.u_supervisor.u_regs.*_log2*``                 keep     core    async  two-step      SYNC_LOG2P, CAL_LOG2 and BOUND_LOG2 are written from the
+                                                                                                 register bus, which the core reset clears.
+``u_pet_chip.u_supervisor.u_regs.*core_reset_count*``      keep     core    async  two-step      The clearing write of CORE_RESET_COUNT is decoded from the
+                                                                                                 register bus.
+``u_pet_chip.u_chip_core.engine[*].unit.blank*``           keep     core    async  two-step      The slot blank flags are cleared by lib_wr_en and lib_wr_addr,
+                                                                                                 and they must keep their value through a core reset.
+``u_pet_chip.u_chip_core.engine[*].unit.bank[*].memory*``  none     core    async  two-step      The library RAM keeps its coefficients through a core reset,
+                                                                                                 and its write and write registers follow lw2_en.
+``u_pet_chip.u_chip_core.library_write.*``                 none     core    async  two-step      The requests, merge registers and mirror RAM of the library
+                                                                                                 write follow lib_write, and the mirror is kept through a core
+                                                                                                 reset.
+``u_pet_chip.u_reg_port.u_answer_queue.wr_*``              none     core    async  gray          answer_push advances the binary and the gray write pointer,
+                                                                                                 and no core reset flushes the answer queue.
+``u_pet_chip.u_reg_port.u_answer_queue.mem``               none     core    async  gray          answer_push enables the write of the answer queue RAM.
+``u_pet_chip.u_reg_port.answer_*``                         none     core    async  unused        The answer registers reach the queue only with answer_push,
+                                                                                                 which the core reset clears.
+``u_pet_chip.u_reg_port.u_answer_queue.rd_*``              none     host    async  flush         A host reset flushes both sides of the answer queue before its
+                                                                                                 read pointer is used again.
+``u_pet_chip.u_reg_port.u_request_queue.wr_*``             none     host    async  flush         A host reset flushes both sides of the request queue before
+                                                                                                 its write pointer is used again.
+``u_pet_chip.u_reg_port.u_request_queue.mem``              none     host    async  flush         A word written at a host reset is discarded by the flush of
+                                                                                                 the request queue.
+``u_pet_chip.u_reg_port.u_request_queue.rd_*``             none     core    async  flush         A core reset flushes both sides of the request queue before
+                                                                                                 its read pointer is used again.
+``u_pet_chip.u_link_tx.u_crossing.wr_*``                   none     core    async  flush         A core reset flushes both sides of the link crossing before
+                                                                                                 its write pointer is used again.
+``u_pet_chip.u_link_tx.u_crossing.mem``                    none     core    async  flush         A symbol written at a core reset is discarded by the flush of
+                                                                                                 the link crossing.
+``u_pet_chip.u_link_tx.u_crossing.rd_*``                   none     link    async  flush         A link reset flushes both sides of the link crossing before
+                                                                                                 its read pointer is used again.
+``u_pet_chip.u_chip_core.*.mem``                           none     core    async  flush         The queue, window and history RAMs of the core are addressed
+                                                                                                 by pointers that the core reset clears.
+``u_pet_chip.u_trace_capture.u_mem.mem``                   none     core    async  flush         The trace memory is addressed by a pointer that the core reset
+                                                                                                 clears.
+``u_pet_chip.u_trace_capture.*``                           none     core    async  unused        The registers of the trace memory mapping feed only that
+                                                                                                 memory.
+``u_pet_chip.u_chip_core.*``                               none     core    async  unused        The data registers of the core are taken only under valid
+                                                                                                 flags that the core reset clears.
+``u_pet_chip.u_link_tx.u_fifo.*``                          none     core    async  unused        The link FIFO data registers are taken only under flags that
+                                                                                                 the core reset clears.
+``*.held*``                                                none     core    async  unused        Undecided: a core reset at the edge that loads the held bus
+                                                                                                 can raise req for part of a cycle, and the destination can
+                                                                                                 then take a mixed word.
+``*.held*``                                                none     sys     async  unused        Undecided: a sys reset at the edge that loads the held bus can
+                                                                                                 raise req for part of a cycle, and the destination can then
+                                                                                                 take a mixed word.
+``*.ack``                                                  none     core    async  unused        Undecided: ack samples dst_valid as the core reset clears it,
+                                                                                                 and the bus then ends the transfer with status RESET either
+                                                                                                 way.
+``*.ack``                                                  none     sys     async  unused        Undecided: ack samples dst_valid as the sys reset clears it,
+                                                                                                 and the bus then ends the transfer with status RESET either
+                                                                                                 way.
+``u_speed_bridge.u_core_sync.stage1*``                     core     sys     async  synchronizer  Undecided: busy is decoded from the recorder state ahead of
+                                                                                                 its synchronizer, so a sys reset can show the first flop a
+                                                                                                 glitch.
+``*.stage1*``                                              none     core    async  synchronizer  First flop of a two-flop synchronizer of a core level.
+``*.stage1*``                                              none     sys     async  synchronizer  First flop of a two-flop synchronizer of a sys level.
+``*.stage1*``                                              core     sys     async  synchronizer  First flop of a two-flop synchronizer of a sys level.
+``*.stage1*``                                              core     cap_l   async  synchronizer  First flop of a two-flop synchronizer of a cap_l level.
+``*.stage1*``                                              core     cap_r   async  synchronizer  First flop of a two-flop synchronizer of a cap_r level.
+``*.stage1*``                                              sys      cap_l   async  synchronizer  First flop of a two-flop synchronizer of a cap_l level.
+``*.stage1*``                                              sys      cap_r   async  synchronizer  First flop of a two-flop synchronizer of a cap_r level.
+``*.stage1*``                                              sys      core    async  synchronizer  First flop of a two-flop synchronizer of a core level.
+``*.stage1*``                                              cap_l    sys     async  synchronizer  First flop of a two-flop synchronizer of a sys level.
+``*.stage1*``                                              cap_r    sys     async  synchronizer  First flop of a two-flop synchronizer of a sys level.
+``*.stage1*``                                              link     core    async  synchronizer  First flop of a two-flop synchronizer of a core level.
+``*.stage1*``                                              core     link    async  synchronizer  First flop of a two-flop synchronizer of a link level.
+``*.stage1*``                                              core     host    async  synchronizer  First flop of a two-flop synchronizer of a host level.
+``*.stage1*``                                              host     core    async  synchronizer  First flop of a two-flop synchronizer of a core level.
+``*.stage1*``                                              keep     host    async  synchronizer  First flop of a two-flop synchronizer of a host level.
+``*.stage1*``                                              keep     core    async  synchronizer  First flop of a two-flop synchronizer of a core level.
+``*.stage1*``                                              sup      cap_l   async  synchronizer  First flop of a two-flop synchronizer of a cap_l level.
+``*.stage1*``                                              sup      cap_r   async  synchronizer  First flop of a two-flop synchronizer of a cap_r level.
+``*.stage1*``                                              sup      core    async  synchronizer  First flop of a two-flop synchronizer of a core level.
+``*.stage1*``                                              sup      sys     async  synchronizer  First flop of a two-flop synchronizer of a sys level.
+``u_io_ring.u_capture_a.g_lane[*].u_lane.u_delay``         none     cap_l   async  rewritten     Training rewrites every DELAYF code after the capture reset.
+``u_io_ring.u_div_a``                                      none     cap_l   async  rewritten     Training aligns the CLKDIVF word again after the capture
+                                                                                                 reset.
+``u_io_ring.u_capture_a.u_core.u_train.training_count*``   none     cap_l   async  two-step      The trainings count increments at the start of each training,
+                                                                                                 which the capture reset clears.
+``u_io_ring.u_capture_a.u_core.u_train.run_ok*``           none     cap_l   async  unused        The run flags are recomputed at every edge and taken only
+                                                                                                 under sweep_record.
+``u_io_ring.u_capture_a.u_core.u_train.run_kind*``         none     cap_l   async  unused        The run kinds are recomputed at every edge and taken only
+                                                                                                 under sweep_record.
+``u_io_ring.u_capture_a.u_core.u_train.retry_due``         none     cap_l   async  unused        retry_due is recomputed at every edge and taken only in states
+                                                                                                 that the capture reset leaves.
+``u_io_ring.u_capture_a.u_core.u_train.*``                 none     cap_l   async  rewritten     Training registers without reset are loaded again by the
+                                                                                                 training that follows the capture reset.
+``u_io_ring.u_capture_a.u_core.u_gearbox.*``               none     cap_l   async  unused        Gearbox entries are taken only under entry_valid, which the
+                                                                                                 capture reset clears.
+``u_io_ring.u_capture_a.u_core.u_fifo.memory``             none     cap_l   async  flush         The alignment FIFO write pointer is cleared by the capture
+                                                                                                 reset.
+``u_io_ring.u_capture_a.u_core.u_fifo.sample_*``           none     cap_l   async  synchronizer  Phase detector sample of the write toggle, the sampled
+                                                                                                 crossing of this plan.
+``u_io_ring.u_capture_a.u_core.u_fifo.pointer_cut*``       sys      cap_l   async  synchronizer  Fixed cut of the alignment FIFO write pointer.
+``u_io_ring.u_adc_spi.*``                                  sup      cap_l   async  unused        Undecided: the SPI frame takes the pattern request while the
+                                                                                                 valid synchronizer is high, and a capture reset changes the
+                                                                                                 request in that time.
+``u_io_ring.u_capture_b.g_lane[*].u_lane.u_delay``         none     cap_r   async  rewritten     Training rewrites every DELAYF code after the capture reset.
+``u_io_ring.u_div_b``                                      none     cap_r   async  rewritten     Training aligns the CLKDIVF word again after the capture
+                                                                                                 reset.
+``u_io_ring.u_capture_b.u_core.u_train.training_count*``   none     cap_r   async  two-step      The trainings count increments at the start of each training,
+                                                                                                 which the capture reset clears.
+``u_io_ring.u_capture_b.u_core.u_train.run_ok*``           none     cap_r   async  unused        The run flags are recomputed at every edge and taken only
+                                                                                                 under sweep_record.
+``u_io_ring.u_capture_b.u_core.u_train.run_kind*``         none     cap_r   async  unused        The run kinds are recomputed at every edge and taken only
+                                                                                                 under sweep_record.
+``u_io_ring.u_capture_b.u_core.u_train.retry_due``         none     cap_r   async  unused        retry_due is recomputed at every edge and taken only in states
+                                                                                                 that the capture reset leaves.
+``u_io_ring.u_capture_b.u_core.u_train.*``                 none     cap_r   async  rewritten     Training registers without reset are loaded again by the
+                                                                                                 training that follows the capture reset.
+``u_io_ring.u_capture_b.u_core.u_gearbox.*``               none     cap_r   async  unused        Gearbox entries are taken only under entry_valid, which the
+                                                                                                 capture reset clears.
+``u_io_ring.u_capture_b.u_core.u_fifo.memory``             none     cap_r   async  flush         The alignment FIFO write pointer is cleared by the capture
+                                                                                                 reset.
+``u_io_ring.u_capture_b.u_core.u_fifo.sample_*``           none     cap_r   async  synchronizer  Phase detector sample of the write toggle, the sampled
+                                                                                                 crossing of this plan.
+``u_io_ring.u_capture_b.u_core.u_fifo.pointer_cut*``       sys      cap_r   async  synchronizer  Fixed cut of the alignment FIFO write pointer.
+``u_io_ring.u_adc_spi.*``                                  sup      cap_r   async  unused        Undecided: the SPI frame takes the pattern request while the
+                                                                                                 valid synchronizer is high, and a capture reset changes the
+                                                                                                 request in that time.
+``u_speed_bridge.u_recorder.desc_*``                       none     sys     async  unused        Undecided: the replayer reads a descriptor only while its
+                                                                                                 buffer is Taken, an ownership rule that the netlist does not
+                                                                                                 show.
+``u_speed_bridge.u_recorder.*``                            none     sys     async  unused        The write registers of the recorder feed only the segment
+                                                                                                 buffers.
+``u_speed_bridge.g_channel[*].u_buffer.mem``               none     sys     async  flush         The segment buffer write address comes from recorder state
+                                                                                                 that the sys reset clears.
+``u_host_bridge.u_usb_port.*_mem``                         none     host    async  flush         The USB port buffers are addressed by pointers that the host
+                                                                                                 reset clears.
+``u_host_bridge.*``                                        none     host    async  unused        The command registers are taken only in states that the host
+                                                                                                 reset leaves.
+``u_io_ring.u_usb_io.*``                                   none     host    async  unused        Undecided: the USB output registers drive the pins at every
+                                                                                                 host edge, so a host reset asserted while usb_clk runs can
+                                                                                                 present a mixed data byte.
+=========================================================  =======  ======  =====  ============  ==============================================================
+
+Limits of the check
+-------------------
+
+The check sees the netlist one clock cycle at a time.  The points below are
+outside what it shows.
+
+* ``unused`` and ``rewritten`` show that the endpoint is neither read nor
+  written while the source is in reset.  That it is written again before it is
+  read after the release follows from the design (valid flags, the training
+  sequence, buffer ownership) and is not checked.
+* ``flush`` shows a clear driven from the source side, not that the flush
+  always follows the reset.
+* A block RAM read word is a source without reset, and the read address
+  register inside the block RAM is no endpoint.  Distributed RAM reads and
+  multipliers are free variables that follow all of their inputs.
+* Outputs to pins are read outside the design.  A register that drives a pin
+  buffer fails ``unused`` and ``two-step``.
+* A name inferred for a flop without one can cover neighbouring registers of
+  the same always block, and its instance is taken from the nearest named nets
+  when its module has several instances.
+* The cells of a reset are matched by name, and a flop that a Cells pattern
+  matches by mistake is never checked as an endpoint.
+* Metastability and the bound of a synchronizer belong to the clock crossings
+  above, not to this check.
+
 Write phase and arc
 ===================
 
