@@ -18,16 +18,45 @@ UNITS += $(filter-out $(UNITS),$(notdir $(wildcard tb/unit/*)))
 CASES := losses layers_reload layers_reset link_hold regmap sync_latency adc_config trace_reject_reset usb_rate layers_two smoke disturbances same_pulse config_change
 CASES += $(filter-out $(CASES) full_% netlist_%,$(notdir $(patsubst %/scenario,%,$(wildcard tests/cases/top/*/scenario))))
 
-# Steps that wait for the model start in this order once it is built, so the
-# longest of them come first.
-TEST_STEPS := flow-selftest tb-selftest mutation chip-rules lint \
-              model-build model-selftest model-tests library host-tests \
-              $(UNITS:%=unit-%) \
-              build-icarus-fpga build-icarus-behav build-verilator-fpga build-verilator-behav \
-              $(CASES:%=icarus-behav-%) icarus-fpga-smoke \
-              $(CASES:%=verilator-fpga-%) verilator-behav-smoke \
-              synth pack constraints hold-selftest txe-selftest regions-selftest mutation-selftest \
-              coverage-selftest fourstate fourstate-selftest
+# Simulator and wrapper-cell pair of each scenario in CI, the longest first.
+# A scenario with resets, library writes in traffic or trace reads runs with
+# the behavioral cells, whose unknown SRAM words reach the checks (X in
+# Icarus, a poison word in Verilator).  smoke runs in all four pairs.  A
+# scenario in no list runs in Icarus with the behavioral cells and in
+# Verilator with the FPGA cells, the two pairs of every scenario in make full.
+ICARUS_BEHAV    := losses host_resync layers_reset layers_reload trace_reject_reset usb_corner \
+                   reset_host_command reset_host
+VERILATOR_BEHAV := link_hold config_change adc_config reset_core regmap sync_latency trace_conditions usb_rate \
+                   disturbances regmap_reset host_program reset_sys_arm regmap_timed
+VERILATOR_FPGA  := same_pulse usb_rate_no_refusals layers_two
+UNPAIRED        := $(filter-out smoke $(ICARUS_BEHAV) $(VERILATOR_BEHAV) $(VERILATOR_FPGA),$(CASES))
+
+CI_RUNS := $(addprefix icarus-behav-,$(ICARUS_BEHAV) $(UNPAIRED) smoke) icarus-fpga-smoke \
+           $(addprefix verilator-behav-,$(VERILATOR_BEHAV) smoke) \
+           $(addprefix verilator-fpga-,$(UNPAIRED) $(VERILATOR_FPGA) smoke)
+
+# Active rows of the fault table, each planted in a step of its own.  A row
+# checked by the host unit or a top-level run takes minutes, because that
+# check runs all of its cases or the whole scenario.
+PLANTS     := $(addprefix plant-,$(shell python3 tests/mutation/run.py --list 2> /dev/null))
+LONG_ROWS  := $(addprefix plant-,$(shell python3 tests/mutation/run.py --list --check tb/unit/host/run.sh \
+                                         --check "flow/top_sim.sh icarus fpga smoke" 2> /dev/null))
+LONG_STEPS := synth unit-host unit-core $(LONG_ROWS) unit-capture-short unit-capture
+
+# make -j starts the goals in list order and passes over a goal whose
+# prerequisites have not ended until its next pass through the list.  The
+# builds and the longest steps therefore come first, then the Icarus runs,
+# which wait for the model, then the Verilator runs, which the list reaches
+# about when their builds end, and the short checks last.
+TEST_STEPS := model-build build-icarus-behav build-icarus-fpga build-verilator-behav build-verilator-fpga \
+              $(LONG_STEPS) $(filter-out $(LONG_STEPS),$(PLANTS)) \
+              tb-selftest $(filter icarus-%,$(CI_RUNS)) \
+              tb-selftest-verilator $(filter verilator-%,$(CI_RUNS)) \
+              fourstate fourstate-selftest flow-selftest model-selftest model-tests library \
+              $(filter-out $(LONG_STEPS),$(UNITS:%=unit-%)) \
+              lint chip-rules host-tests constraints hold-selftest txe-selftest regions-selftest \
+              mutation-selftest coverage-selftest \
+              pack mutation
 
 .PHONY: test print-steps model full pnr ioring coverage netlist clean $(TEST_STEPS:%=step-%)
 
@@ -48,6 +77,10 @@ step-flow-selftest: step-model-build
 
 step-tb-selftest: step-model-build
 	$(STEP) tb-selftest 1500 flow/tb_selftest.sh
+
+# the read of an unwritten word once more, on the Verilator build of the behavioral set
+step-tb-selftest-verilator: step-model-build step-build-verilator-behav
+	$(STEP) tb-selftest-verilator 300 flow/tb_selftest.sh verilator
 
 step-chip-rules:
 	$(STEP) chip-rules 300 flow/chip_rules.sh
@@ -80,17 +113,17 @@ $(UNITS:%=step-unit-%): step-unit-%:
 step-build-icarus-fpga step-build-icarus-behav step-build-verilator-fpga step-build-verilator-behav: step-build-%:
 	$(STEP) build-$* 1500 flow/top_sim.sh build $(subst -, ,$*)
 
-$(CASES:%=step-icarus-fpga-%): step-icarus-fpga-%: step-build-icarus-fpga step-model-build
-	$(STEP) icarus-fpga-$* 2700 flow/top_sim.sh run icarus fpga $*
-
-$(CASES:%=step-icarus-behav-%): step-icarus-behav-%: step-build-icarus-behav step-model-build
+$(patsubst %,step-%,$(filter icarus-behav-%,$(CI_RUNS))): step-icarus-behav-%: step-build-icarus-behav step-model-build
 	$(STEP) icarus-behav-$* 2700 flow/top_sim.sh run icarus behav $*
 
-$(CASES:%=step-verilator-fpga-%): step-verilator-fpga-%: step-build-verilator-fpga step-model-build
-	$(STEP) verilator-fpga-$* 2700 flow/top_sim.sh run verilator fpga $*
+$(patsubst %,step-%,$(filter icarus-fpga-%,$(CI_RUNS))): step-icarus-fpga-%: step-build-icarus-fpga step-model-build
+	$(STEP) icarus-fpga-$* 2700 flow/top_sim.sh run icarus fpga $*
 
-$(CASES:%=step-verilator-behav-%): step-verilator-behav-%: step-build-verilator-behav step-model-build
+$(patsubst %,step-%,$(filter verilator-behav-%,$(CI_RUNS))): step-verilator-behav-%: step-build-verilator-behav step-model-build
 	$(STEP) verilator-behav-$* 2700 flow/top_sim.sh run verilator behav $*
+
+$(patsubst %,step-%,$(filter verilator-fpga-%,$(CI_RUNS))): step-verilator-fpga-%: step-build-verilator-fpga step-model-build
+	$(STEP) verilator-fpga-$* 2700 flow/top_sim.sh run verilator fpga $*
 
 # synthesis and packing with the board constraints
 step-synth:
@@ -99,7 +132,7 @@ step-synth:
 step-pack: step-synth
 	$(STEP) pack 900 flow/pack.sh $(TOP)/synth/pet_proto_top.json $(TOP)/pack
 
-# board constraints against the pin plan, and the planted faults
+# board constraints against the pin plan
 step-constraints:
 	$(STEP) constraints 120 flow/constraints_check.py
 
@@ -118,10 +151,18 @@ step-regions-selftest:
 step-mutation-selftest:
 	$(STEP) mutation-selftest 300 tests/mutation/selftest.sh
 
-# The unit and constraints checks of the fault table take their unchanged
-# run from their own steps, which run the same command on the same tree.
-step-mutation: step-model-build $(UNITS:%=step-unit-%) step-constraints
-	$(STEP) mutation 1800 tests/mutation/run.sh --baselines-from $(CI)
+# Each planted fault runs in its own copy from the start.  The mutation step
+# then sets every row against the unchanged run of its check, which is the
+# result of the step that runs the same command on the same tree.
+$(PLANTS:%=step-%): step-plant-%:
+	$(STEP) plant-$* 3000 tests/mutation/run.sh --plant $* --results $(CI)/plants
+
+step-unit-capture-short:
+	$(STEP) unit-capture-short 2700 tb/unit/capture/run.sh short
+
+step-mutation: $(PLANTS:%=step-%) $(UNITS:%=step-unit-%) step-unit-capture-short step-constraints \
+               step-icarus-fpga-smoke
+	$(STEP) mutation 300 tests/mutation/run.sh --collect --results $(CI)/plants --baselines-from $(CI)
 
 # coverage check on planted reports, and the four-state run with its planted X
 step-coverage-selftest:

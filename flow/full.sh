@@ -25,6 +25,15 @@ main() {
     full_cases=$(cd tests/cases/top && ls -d full_* 2>/dev/null | tr '\n' ' ')
     [[ -n $full_cases ]] || echo "full: no full_* scenario in tests/cases/top" >&2
 
+    # make test runs most short scenarios in one pair only, so every one runs
+    # here in both pairs that make test draws from
+    short_pairs=("icarus behav" "verilator fpga")
+    short_cases=$(cd tests/cases/top && for dir in */; do
+        dir=${dir%/}
+        [[ -f $dir/scenario && $dir != full_* && $dir != netlist_* ]] && echo "$dir"
+    done | tr '\n' ' ')
+    [[ -n $short_cases ]] || echo "full: no short scenario in tests/cases/top" >&2
+
     export TOP_SIM_OUT=$outdir/top
     export PNR_REGIONS=${PNR_REGIONS-constraints/pet_proto_regions.tsv}
 
@@ -41,6 +50,13 @@ main() {
         done
         steps+=("full-plants-$simulator-$lib")
     done
+    for build in "${short_pairs[@]}"; do
+        read -r simulator lib <<< "$build"
+        steps+=("full-build-$simulator-$lib")
+        for case in $short_cases; do
+            steps+=("full-$simulator-$lib-$case")
+        done
+    done
     steps+=(full-capture-eye full-fourstate full-fourstate-selftest)
     for seed in "${seeds[@]}"; do
         steps+=("full-pnr-seed$seed" "full-timing-seed$seed" "full-cdc-seed$seed" "full-hold-seed$seed"
@@ -50,6 +66,7 @@ main() {
         [[ -n $PNR_REGIONS ]] && steps+=("full-regions-seed$seed")
     done
     [[ -n $full_cases ]] || steps+=(full-scenarios-present)
+    [[ -n $short_cases ]] || steps+=(full-short-scenarios-present)
 
     slot() {
         while (( $(jobs -rp | wc -l) >= jobs_max )); do wait -n; done
@@ -69,7 +86,7 @@ main() {
     flow/step.sh "$logs" full-model-build 600 make -C model
 
     echo "=== full-length runs: ${full_cases:-none}"
-    for build in "${simulations[@]}"; do
+    for build in "${simulations[@]}" "${short_pairs[@]}"; do
         read -r simulator lib <<< "$build"
         flow/step.sh "$logs" "full-build-$simulator-$lib" 1800 flow/top_sim.sh build "$simulator" "$lib" &
     done
@@ -86,6 +103,16 @@ main() {
                         flow/rated_report.py "$TOP_SIM_OUT/run/$simulator-$lib-$case"
                 fi
             ) &
+        done
+    done
+
+    echo "=== short scenarios in both pairs: ${short_cases:-none}"
+    for build in "${short_pairs[@]}"; do
+        read -r simulator lib <<< "$build"
+        [[ -x $TOP_SIM_OUT/sim/$simulator-$lib/obj/tb_top || -f $TOP_SIM_OUT/sim/$simulator-$lib/tb_top.vvp ]] || continue
+        for case in $short_cases; do
+            slot
+            flow/step.sh "$logs" "full-$simulator-$lib-$case" 2700 flow/top_sim.sh run "$simulator" "$lib" "$case" &
         done
     done
 

@@ -2,10 +2,14 @@
 # ============================================================================
 # tb_selftest.sh : testbench checks against planted faults
 # ============================================================================
+# usage: flow/tb_selftest.sh [verilator]   (Verilator: the unwritten read only)
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
+mode=${1:-icarus}
+[[ $mode == icarus || $mode == verilator ]] || { echo "usage: flow/tb_selftest.sh [verilator]"; exit 1; }
 work=build/top/tb_selftest
+[[ $mode == verilator ]] && work+=_verilator
 rm -rf "$work" && mkdir -p "$work"
 passed=0; failed=0
 
@@ -15,22 +19,46 @@ source flow/expect.sh
 # its release, each with a planted fault, judged as flow/top_sim.sh does
 short=$work/short
 mkdir -p "$short"
-TOP_SIM_OUT=$short flow/top_sim.sh build icarus fpga > "$short/build.log" 2>&1
 build/model/petmodel stimulus --count 4000 --seed 1 --rate 0 --out "$short/stim.hex" --truth "$short/truth.txt" \
     > /dev/null
 printf 'read 0000 50455431\nwait_cycles 2400\n' > "$short/host.cmd"
 printf 'read 0000 50455431\nwait_cycles 3600\n' > "$short/host_long.cmd"
+simulator=(vvp -n)
+testbench=sim/icarus-fpga/tb_top.vvp
 short_run() {
     local script=$1; shift
-    [[ -f $short/sim/icarus-fpga/tb_top.vvp ]] || { echo "no testbench build, see $short/build.log"; return 1; }
-    (cd "$short" && vvp -n sim/icarus-fpga/tb_top.vvp +usb_script="$script" +link_bits=link.bits +drain_us=1 "$@") \
+    [[ -f $short/$testbench ]] || { echo "no testbench build $testbench, see $short/build.log"; return 1; }
+    (cd "$short" && "${simulator[@]}" "$testbench" +usb_script="$script" +link_bits=link.bits +drain_us=1 "$@") \
         > "$short/sim.log" 2>&1
-    grep -E '^tb: (.*SIWU|.*sys port|port monitor|host script failures)' "$short/sim.log"
+    grep -E '^(tb: (.*SIWU|.*sys port|port monitor|host script failures)|usb_host_model: (FAIL|  word))' "$short/sim.log"
     grep -q '^tb: run complete' "$short/sim.log" &&
         grep -q '^tb: host script failures 0$' "$short/sim.log" &&
         grep -q '^tb: USB SIWU# high at [1-9][0-9]* host edges, low or unknown at 0$' "$short/sim.log" &&
         (( $(grep -c '^tb: port monitor .* releases [0-9]' "$short/sim.log") == 4 ))
 }
+
+# A trace entry that nothing wrote since power-up reads as undefined data.
+# Read at the pins against zero, which the FPGA cells give in Verilator, it
+# must fail the script with the behavioral cells: X in Icarus, their poison
+# word in Verilator.
+printf 'read 0000 50455431\nread 4000 00000000\nwait_cycles 2400\n' > "$short/host_unwritten.cmd"
+if [[ $mode == verilator ]]; then
+    [[ -x build/top/sim/verilator-behav/obj/tb_top ]] || flow/top_sim.sh build verilator behav > "$short/build.log" 2>&1
+    mkdir -p "$short/sim" && ln -s "$(pwd)/build/top/sim/verilator-behav" "$short/sim/verilator-behav"
+    simulator=()
+    testbench=sim/verilator-behav/obj/tb_top
+    expect pass verilator_behav_good      ''                  short_run host.cmd
+    expect fail verilator_behav_unwritten 'read data differ'  short_run host_unwritten.cmd
+    echo "$passed passed, $failed failed"
+    (( failed == 0 )); exit
+fi
+TOP_SIM_OUT=$short flow/top_sim.sh build icarus behav > "$short/build.log" 2>&1
+testbench=sim/icarus-behav/tb_top.vvp
+expect pass icarus_behav_good         ''                  short_run host.cmd
+expect fail icarus_behav_unwritten    'read data differ'  short_run host_unwritten.cmd
+
+TOP_SIM_OUT=$short flow/top_sim.sh build icarus fpga >> "$short/build.log" 2>&1
+testbench=sim/icarus-fpga/tb_top.vvp
 expect pass short_good          ''                                       short_run host.cmd
 expect fail short_siwu_low      'SIWU# is 0 at a host edge'              short_run host.cmd +siwu_low_us=20
 expect fail short_sys_hold      'sys port took no transfer in 4096'      short_run host_long.cmd +plant_sys_hold=5000

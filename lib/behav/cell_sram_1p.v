@@ -18,8 +18,22 @@ module cell_sram_1p #(
     localparam real ACCESS_TIME = 1.2;
     localparam real HOLD_TIME   = 0.1;
 
+    // poison pattern in place of X in a two-state simulator
+`ifdef VERILATOR
+    localparam [2*WIDTH-1:0] POISON  = {WIDTH{2'b10}};
+    localparam [WIDTH-1:0]   UNKNOWN = POISON[WIDTH-1:0];
+`else
+    localparam [WIDTH-1:0] UNKNOWN = {WIDTH{1'bx}};
+`endif
+
     reg [WIDTH-1:0]      mem [0:(1<<ADDR_WIDTH)-1];
     reg [ADDR_WIDTH-1:0] read_addr_q;
+    integer              word;
+
+    initial begin
+        for (word = 0; word < (1 << ADDR_WIDTH); word = word + 1)
+            mem[word] = UNKNOWN;
+    end
 
     always @(posedge clk) begin
         if (en) begin
@@ -27,7 +41,7 @@ module cell_sram_1p #(
                 mem[addr] <= wr_data;
             end else begin
                 read_addr_q = addr;
-                #(HOLD_TIME) rd_data = {WIDTH{1'bx}};
+                #(HOLD_TIME) rd_data = UNKNOWN;
                 #(ACCESS_TIME - HOLD_TIME) rd_data = mem[read_addr_q];
             end
         end

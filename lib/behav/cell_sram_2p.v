@@ -3,7 +3,8 @@
 // ============================================================================
 // Memory-compiler port timing: inputs registered on the clock edge, read data
 // valid after the access time and unknown before it, unknown data when a
-// write to the same address falls on the read edge.
+// write to the same address falls on the read edge, and unknown contents
+// until a word is written.
 `timescale 1ns/1ps
 module cell_sram_2p #(
     parameter WIDTH      = 18,
@@ -24,13 +25,27 @@ module cell_sram_2p #(
     localparam real ACCESS_TIME = 1.2;
     localparam real HOLD_TIME   = 0.1;
 
+    // A two-state simulator has no X, so an unknown word reads as a poison
+    // pattern there, which the record and trace checks see as wrong data.
+`ifdef VERILATOR
+    localparam [2*WIDTH-1:0] POISON  = {WIDTH{2'b10}};
+    localparam [WIDTH-1:0]   UNKNOWN = POISON[WIDTH-1:0];
+`else
+    localparam [WIDTH-1:0] UNKNOWN = {WIDTH{1'bx}};
+`endif
+
     reg [WIDTH-1:0]      mem [0:(1<<ADDR_WIDTH)-1];
     realtime             last_write_time;
     reg [ADDR_WIDTH-1:0] last_write_addr;
     reg [ADDR_WIDTH-1:0] read_addr_q;
     realtime             read_time;
+    integer              word;
 
-    initial last_write_time = -1.0;
+    initial begin
+        last_write_time = -1.0;
+        for (word = 0; word < (1 << ADDR_WIDTH); word = word + 1)
+            mem[word] = UNKNOWN;
+    end
 
     always @(posedge wr_clk) begin
         if (wr_en) begin
@@ -44,10 +59,10 @@ module cell_sram_2p #(
         if (rd_en) begin
             read_addr_q = rd_addr;
             read_time   = $realtime;
-            #(HOLD_TIME) rd_data = {WIDTH{1'bx}};
+            #(HOLD_TIME) rd_data = UNKNOWN;
             #(ACCESS_TIME - HOLD_TIME);
             if (last_write_time == read_time && last_write_addr == read_addr_q)
-                rd_data = {WIDTH{1'bx}};
+                rd_data = UNKNOWN;
             else
                 rd_data = mem[read_addr_q];
         end

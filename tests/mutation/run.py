@@ -6,7 +6,9 @@
 
 Every row runs in its own copy of the tree under build/mutation/ID.  Each
 check also runs once on an unchanged copy, because a failure only counts as
-a kill when the same check passes without the fault.
+a kill when the same check passes without the fault.  In make test each row
+is a step of its own (--plant), and a last step (--collect) sets the rows
+against the results of the steps that ran their checks unchanged.
 """
 import argparse
 import concurrent.futures
@@ -150,8 +152,13 @@ def ci_step(check):
     """Name of the make test step that runs exactly this check, or None."""
     if check == fault_table.CONSTRAINTS_CHECK:
         return "constraints"
-    match = re.fullmatch(r"tb/unit/(\w+)/run\.sh", check)
-    return f"unit-{match.group(1)}" if match else None
+    # its build and model steps come first, so the run's pass covers them
+    if check == fault_table.TOP_SIMULATION:
+        return "icarus-fpga-smoke"
+    match = re.fullmatch(r"tb/unit/(\w+)/run\.sh( short)?", check)
+    if not match:
+        return None
+    return f"unit-{match.group(1)}" + ("-short" if match.group(2) else "")
 
 
 def taken_baseline(check, folder):
@@ -244,107 +251,54 @@ def mark_equivalent(table, name, reason):
     return 0
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("ids", nargs="*", help="rows to run (default: every active row)")
-    parser.add_argument("--table", type=Path, default=fault_table.TABLE)
-    parser.add_argument("--jobs", "-j", type=int, default=4)
-    parser.add_argument("--record", action="store_true",
-                        help="write status and note of the rows back to the table")
-    parser.add_argument("--mark-equivalent", metavar="ID",
-                        help="set a survived row to equivalent with --reason, then stop")
-    parser.add_argument("--reason", default="")
-    parser.add_argument("--baselines-from", type=Path, metavar="FOLDER",
-                        help="take the unchanged run of a unit or constraints check from the result "
-                             "of its make test step in FOLDER")
-    arguments = parser.parse_args()
-
-    if arguments.mark_equivalent:
-        return mark_equivalent(arguments.table, arguments.mark_equivalent, arguments.reason)
-
+def load_rows(table):
+    """Rows of the table, or None after printing why there are none."""
     try:
-        rows = fault_table.read_table(arguments.table)
+        rows = fault_table.read_table(table)
     except fault_table.TableError as problem:
         print(f"run: {problem}")
-        print("0 passed, 1 failed")
-        return 1
+        return None
     if not rows:
-        print(f"run: no rows in {arguments.table}")
-        print("0 passed, 1 failed")
-        return 1
+        print(f"run: no rows in {table}")
+        return None
+    return rows
 
-    known = {row["id"]: row for row in rows}
-    unknown = [name for name in arguments.ids if name not in known]
-    if unknown:
-        print(f"run: no rows {' '.join(unknown)} in the table")
-        print("0 passed, 1 failed")
-        return 1
-    selected = [known[name] for name in arguments.ids] if arguments.ids else rows
-    whole_table = not arguments.ids
 
-    failed = 0
-    for row in selected:
-        if row["status"] == "equivalent":
-            if row["note"].strip():
-                print(f"{row['id']}  equivalent  {row['file']}:{row['line']}  {row['note']}")
-            else:
-                print(f"{row['id']}  EQUIVALENT WITHOUT A REASON  {row['file']}:{row['line']}")
-                failed += 1
-        elif row["status"].startswith("dropped"):
-            print(f"{row['id']}  {row['status']}  {row['file']}:{row['line']}")
-    active = [row for row in selected if row["status"] in fault_table.ACTIVE]
-    if not active:
-        print("run: no active rows to run")
-        print(f"0 passed, {failed + 1} failed")
-        return 1
-
-    WORK.mkdir(parents=True, exist_ok=True)
+def plant_one(row, folder):
+    """One row as a step of its own; its result goes to FOLDER/ID.result."""
     try:
         files = tree_files()
     except (OSError, subprocess.CalledProcessError) as problem:
         print(f"run: cannot list the files of the tree with git ({problem})")
-        print(f"0 passed, {failed + len(active)} failed")
+        print("0 passed, 1 failed")
         return 1
-    checks = sorted({row["check"] for row in active})
-    print(f"run: {len(active)} rows, {len(checks)} checks, {arguments.jobs} jobs, copies of {len(files)} files")
+    WORK.mkdir(parents=True, exist_ok=True)
+    name, result, note, seconds, log = run_row(row, files)
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / f"{name}.result").write_text(f"{result}\t{seconds:.0f}\t{note}\n")
+    label = {"survived": "SURVIVED", "error": "ERROR"}.get(result, result)
+    print(f"{name}  {label:9s} {seconds:5.0f} s  {row['file']}:{row['line']} {row['operator']}  "
+          f"[{row['check']}]  {note}")
+    print(f"log: {log}")
+    # a kill still needs its unchanged run, which the collecting step checks
+    return 1 if result in ("survived", "error") else 0
 
-    # Start the longest runs first, after the times of the last recorded run,
-    # so that a slow row does not start last and set the length of the step.
-    # A row stops at its first failure, so the unchanged copy is timed apart.
-    # A run without a recorded time counts as the longest.
-    recorded = {row["id"]: recorded_seconds(row) for row in active}
-    longest = {check: max(recorded_unchanged(row) for row in active if row["check"] == check) for check in checks}
-    order = sorted([(longest[check], 0, check) for check in checks]
-                   + [(recorded[row["id"]], 1, row["id"]) for row in active],
-                   key=lambda entry: -entry[0])
 
-    taken = [check for check in checks if arguments.baselines_from and ci_step(check)]
+def collected(rows, folder):
+    """Results of the rows that ran as steps, by id."""
+    results = {}
+    for row in rows:
+        path = folder / f"{row['id']}.result"
+        try:
+            result, seconds, note = path.read_text().rstrip("\n").split("\t", 2)
+            results[row["id"]] = (result, note, float(seconds), str(path))
+        except (OSError, ValueError):
+            results[row["id"]] = ("error", f"no result of the row's step in {path}", 0.0, str(path))
+    return results
 
-    with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
-        baseline_jobs, row_jobs = {}, {}
-        for seconds, kind, name in order:
-            if kind == 0 and name in taken:
-                continue
-            if kind == 0:
-                baseline_jobs[pool.submit(run_baseline, name, files)] = name
-            else:
-                row_jobs[pool.submit(run_row, known[name], files)] = name
-        baselines = {}
-        for check in taken:
-            check, verdict, reason, seconds, log = taken_baseline(check, arguments.baselines_from)
-            baselines[check] = (verdict, reason, seconds)
-            shown = verdict if verdict != "failed" else "FAILED"
-            print(f"baseline  {shown:8s}  taken   {check}  {reason}".rstrip())
-        for job in concurrent.futures.as_completed(baseline_jobs):
-            check, verdict, reason, seconds, log = job.result()
-            baselines[check] = (verdict, reason, seconds)
-            shown = verdict if verdict != "failed" else "FAILED"
-            print(f"baseline  {shown:8s} {seconds:5.0f} s  {check}  {reason}".rstrip())
-        results = {}
-        for job in concurrent.futures.as_completed(row_jobs):
-            name, result, note, seconds, log = job.result()
-            results[name] = (result, note, seconds, log)
 
+def report(active, results, baselines, whole_table, arguments, failed):
+    """Verdict of every row against the unchanged run of its check."""
     passed, killed_rows, changes, dropped = 0, [], {}, 0
     for row in active:
         result, note, seconds, log = results[row["id"]]
@@ -389,6 +343,134 @@ def main():
 
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("ids", nargs="*", help="rows to run (default: every active row)")
+    parser.add_argument("--table", type=Path, default=fault_table.TABLE)
+    parser.add_argument("--jobs", "-j", type=int, default=4)
+    parser.add_argument("--record", action="store_true",
+                        help="write status and note of the rows back to the table")
+    parser.add_argument("--mark-equivalent", metavar="ID",
+                        help="set a survived row to equivalent with --reason, then stop")
+    parser.add_argument("--reason", default="")
+    parser.add_argument("--baselines-from", type=Path, metavar="FOLDER",
+                        help="take the unchanged run of a check from the result of the make test step "
+                             "that runs it in FOLDER")
+    parser.add_argument("--list", action="store_true", help="print the ids of the active rows, then stop")
+    parser.add_argument("--check", action="append", default=[],
+                        help="with --list, only the rows of this check (repeatable)")
+    parser.add_argument("--plant", metavar="ID", help="run row ID alone and write its result to --results")
+    parser.add_argument("--collect", action="store_true",
+                        help="take the row results from --results instead of running the rows")
+    parser.add_argument("--results", type=Path, metavar="FOLDER", help="results of rows run with --plant")
+    arguments = parser.parse_args()
+
+    if arguments.mark_equivalent:
+        return mark_equivalent(arguments.table, arguments.mark_equivalent, arguments.reason)
+    if (arguments.plant or arguments.collect) and not arguments.results:
+        parser.error("--plant and --collect need --results")
+    if arguments.collect and not arguments.baselines_from:
+        parser.error("--collect needs --baselines-from")
+
+    rows = load_rows(arguments.table)
+    if rows is None:
+        if arguments.list:
+            return 1
+        print("0 passed, 1 failed")
+        return 1
+    if arguments.list:
+        print(" ".join(row["id"] for row in rows if row["status"] in fault_table.ACTIVE
+                       and (not arguments.check or row["check"] in arguments.check)))
+        return 0
+
+    known = {row["id"]: row for row in rows}
+    if arguments.plant:
+        if arguments.plant not in known or known[arguments.plant]["status"] not in fault_table.ACTIVE:
+            print(f"run: no active row {arguments.plant} in the table")
+            print("0 passed, 1 failed")
+            return 1
+        return plant_one(known[arguments.plant], arguments.results)
+
+    unknown = [name for name in arguments.ids if name not in known]
+    if unknown:
+        print(f"run: no rows {' '.join(unknown)} in the table")
+        print("0 passed, 1 failed")
+        return 1
+    selected = [known[name] for name in arguments.ids] if arguments.ids else rows
+    whole_table = not arguments.ids
+
+    failed = 0
+    for row in selected:
+        if row["status"] == "equivalent":
+            if row["note"].strip():
+                print(f"{row['id']}  equivalent  {row['file']}:{row['line']}  {row['note']}")
+            else:
+                print(f"{row['id']}  EQUIVALENT WITHOUT A REASON  {row['file']}:{row['line']}")
+                failed += 1
+        elif row["status"].startswith("dropped"):
+            print(f"{row['id']}  {row['status']}  {row['file']}:{row['line']}")
+    active = [row for row in selected if row["status"] in fault_table.ACTIVE]
+    if not active:
+        print("run: no active rows to run")
+        print(f"0 passed, {failed + 1} failed")
+        return 1
+
+    checks = sorted({row["check"] for row in active})
+    taken = [check for check in checks if arguments.baselines_from and ci_step(check)]
+    baselines = {}
+    for check in taken:
+        check, verdict, reason, seconds, log = taken_baseline(check, arguments.baselines_from)
+        baselines[check] = (verdict, reason, seconds)
+        shown = verdict if verdict != "failed" else "FAILED"
+        print(f"baseline  {shown:8s}  taken   {check}  {reason}".rstrip())
+
+    if arguments.collect:
+        for check in checks:
+            if check not in baselines:
+                baselines[check] = ("error", "no make test step runs this check", 0.0)
+                print(f"baseline  error     none    {check}  no make test step runs this check")
+        print(f"run: {len(active)} rows collected from {arguments.results}")
+        return report(active, collected(active, arguments.results), baselines, whole_table, arguments, failed)
+
+    WORK.mkdir(parents=True, exist_ok=True)
+    try:
+        files = tree_files()
+    except (OSError, subprocess.CalledProcessError) as problem:
+        print(f"run: cannot list the files of the tree with git ({problem})")
+        print(f"0 passed, {failed + len(active)} failed")
+        return 1
+    print(f"run: {len(active)} rows, {len(checks)} checks, {arguments.jobs} jobs, copies of {len(files)} files")
+
+    # Start the longest runs first, after the times of the last recorded run,
+    # so that a slow row does not start last and set the length of the step.
+    # A row stops at its first failure, so the unchanged copy is timed apart.
+    # A run without a recorded time counts as the longest.
+    recorded = {row["id"]: recorded_seconds(row) for row in active}
+    longest = {check: max(recorded_unchanged(row) for row in active if row["check"] == check) for check in checks}
+    order = sorted([(longest[check], 0, check) for check in checks if check not in taken]
+                   + [(recorded[row["id"]], 1, row["id"]) for row in active],
+                   key=lambda entry: -entry[0])
+
+    with concurrent.futures.ProcessPoolExecutor(max_workers=arguments.jobs) as pool:
+        baseline_jobs, row_jobs = {}, {}
+        for seconds, kind, name in order:
+            if kind == 0:
+                baseline_jobs[pool.submit(run_baseline, name, files)] = name
+            else:
+                row_jobs[pool.submit(run_row, known[name], files)] = name
+        for job in concurrent.futures.as_completed(baseline_jobs):
+            check, verdict, reason, seconds, log = job.result()
+            baselines[check] = (verdict, reason, seconds)
+            shown = verdict if verdict != "failed" else "FAILED"
+            print(f"baseline  {shown:8s} {seconds:5.0f} s  {check}  {reason}".rstrip())
+        results = {}
+        for job in concurrent.futures.as_completed(row_jobs):
+            name, result, note, seconds, log = job.result()
+            results[name] = (result, note, seconds, log)
+
+    return report(active, results, baselines, whole_table, arguments, failed)
 
 
 if __name__ == "__main__":

@@ -3,6 +3,8 @@
 # run.sh : planted-fault runs of the committed fault table
 # ============================================================================
 # usage: tests/mutation/run.sh [ID...]   (MUTATION_JOBS sets the parallel runs)
+#        tests/mutation/run.sh --plant ID --results DIR
+#        tests/mutation/run.sh --collect --results DIR --baselines-from build/ci
 set -uo pipefail
 
 cd "$(dirname "$0")/../.."

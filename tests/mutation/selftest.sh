@@ -118,6 +118,23 @@ expect fail run_recorded   'status of 1 rows written'         $runner "$work/rec
 expect pass recorded_row   ''                                 grep -qP '^S002\t.*\tsurvived\t' "$work/recorded.tsv"
 expect pass line_gone_said ''                                 grep -q 'S003  line-gone' "$work/run_line_gone.log"
 
+# rows as steps of their own, then set against the step results
+expect pass list_active    ''                                 bash -c "$runner $work/caught.tsv --list | grep -qx S001"
+expect pass list_by_check  ''                                 bash -c "$runner $work/caught.tsv --list \
+                                                                       --check tb/unit/host/run.sh | grep -qx ''"
+expect pass plant_caught   ''                                 $runner "$work/caught.tsv" --plant S001 --results "$work/rows"
+expect fail plant_survived 'S002  SURVIVED'                   $runner "$work/comment.tsv" --plant S002 --results "$work/rows"
+expect fail plant_unknown  'no active row S404'               $runner "$work/caught.tsv" --plant S404 --results "$work/rows"
+expect pass collect_pass   ''                                 $runner "$work/caught.tsv" S001 --collect --results "$work/rows" \
+                                                              --baselines-from "$work/steps_pass"
+expect fail collect_step   'fails without the fault .*step constraints: fail' \
+                                                              $runner "$work/caught.tsv" S001 --collect --results "$work/rows" \
+                                                              --baselines-from "$work/steps_fail"
+expect fail collect_none   "no result of the row's step"      $runner "$work/caught.tsv" S001 --collect \
+                                                              --results "$work/no_rows" --baselines-from "$work/steps_pass"
+expect fail collect_table  'at least 12 caught faults'        $runner "$work/caught.tsv" --collect --results "$work/rows" \
+                                                              --baselines-from "$work/steps_pass"
+
 # ============================================================================
 # redraw of a moved line
 # ============================================================================
