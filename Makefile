@@ -41,7 +41,7 @@ CI_RUNS := $(addprefix icarus-behav-,$(ICARUS_BEHAV) $(UNPAIRED) smoke) icarus-f
 PLANTS     := $(addprefix plant-,$(shell python3 tests/mutation/run.py --list 2> /dev/null))
 LONG_ROWS  := $(addprefix plant-,$(shell python3 tests/mutation/run.py --list --check tb/unit/host/run.sh \
                                          --check "flow/top_sim.sh icarus fpga smoke" 2> /dev/null))
-LONG_STEPS := synth unit-host unit-core $(LONG_ROWS) unit-capture-short unit-capture
+LONG_STEPS := synth unit-host unit-core $(LONG_ROWS) unit-capture-short unit-capture rdc-selftest
 
 # make -j starts the goals in list order and passes over a goal whose
 # prerequisites have not ended until its next pass through the list.  The
@@ -56,7 +56,7 @@ TEST_STEPS := model-build build-icarus-behav build-icarus-fpga build-verilator-b
               $(filter-out $(LONG_STEPS),$(UNITS:%=unit-%)) \
               lint chip-rules host-tests constraints hold-selftest txe-selftest regions-selftest \
               mutation-selftest coverage-selftest \
-              pack mutation
+              pack rdc-check mutation
 
 .PHONY: test print-steps model full pnr ioring coverage netlist clean $(TEST_STEPS:%=step-%)
 
@@ -131,6 +131,14 @@ step-synth:
 
 step-pack: step-synth
 	$(STEP) pack 900 flow/pack.sh $(TOP)/synth/pet_proto_top.json $(TOP)/pack
+
+# reset-domain crossings of the synthesized netlist against the clock plan,
+# and the check's own planted designs
+step-rdc-check: step-synth
+	$(STEP) rdc-check 600 flow/rdc_check.sh $(TOP)/synth/pet_proto_top.json $(TOP)/rdc
+
+step-rdc-selftest:
+	$(STEP) rdc-selftest 600 flow/rdc_check_selftest.sh $(CI)/rdc-selftest
 
 # board constraints against the pin plan
 step-constraints:
