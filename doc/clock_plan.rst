@@ -170,18 +170,20 @@ Calibration window bit      sup           sys          sync2       toggles every
 Calibration count N         sys           sup          handshake   bus held until acknowledged
 PLL_SYS, PLL_CORE lock      PLL           sup          sync2       level
 Host clock alive            host          sup          sync2       toggle at 30 MHz, counted in windows
-Register request queue      host          core         gray        16 x 51 in distributed RAM, pointer bits
-                                                                   skew less than one source period; words
-                                                                   read two core cycles after the pointer
-Register answer queue       core          host         gray        16 x 36 in distributed RAM, as above
+Register request queue      host          core         gray        15 words in 16 slots of 51 bits in
+                                                                   distributed RAM, pointer bits skew less
+                                                                   than one source period; words read two
+                                                                   core cycles after the pointer
+Register answer queue       core          host         gray        15 words in 16 slots of 36 bits in
+                                                                   distributed RAM, as above
 Register queue flush        host, core    core, host   sync2       level, four-phase, both queues
 request and acknowledge
 ADC SPI command             core          sup          handshake   held data settles within one sup period
 ADC SPI result              sup           core         handshake   held data settles within one core period
 ADC SPI ready and idle      sup           core         sync2       levels, registered in sup
 Core reset to host          core          host         sync2       level
-Link symbol FIFO            core          link         gray        16 x 9, pointer bits skew less than one
-                                                                   source period
+Link symbol FIFO            core          link         gray        15 words in 16 slots of 9 bits, pointer
+                                                                   bits skew less than one source period
 Link symbol FIFO read       link          core         gray        pointer bits skew less than one source
 pointer                                                            period
 Link symbol FIFO flush      core, link    link, core   sync2       level, four-phase
@@ -190,8 +192,11 @@ Time base and supervision   sys, sup,     sys, sup,    handshake   held data set
 buses (Section 9.9)         core          core                     period
 Supervisor sup part and     sup           core         owner       kind left to supervisor
 its register block
-Resets                      sup           every        sync2       asserted asynchronously, released on two
-                                          domain                   flops of the target clock
+Resets                      sup           every        reset       asserted at once (asynchronous request)
+                                          domain                   or after two flops of the target clock
+                                                                   (synchronous request), released after
+                                                                   four flops, request levels held 40 ns
+                                                                   at least
 sync_in                     pin           sys          I/O reg     window of the pin plan (Sync input) [A]
 usb_data, usb_rxf_n,        pin           host         I/O reg     input register in the IOLOGIC, budget of
 usb_txe_n                                                          the pin plan (I/O timing) [A]
@@ -299,22 +304,29 @@ sys90 to sys                  same PLL                       9.375       0.96   
 
 Every crossing is inside its bound in both seeds.  The smallest margin is
 that of the cap_l write toggle to sample_270 in seed 2 (1.38 ns against
-3.125 ns).  The register queues of ``reg_port`` take the host and core pairs
-as gray pointers with their synchronizers, where the host handshake of
+3.125 ns).  The register queues of ``reg_port`` take the host and core
+pairs as gray pointers with their synchronizers, where the host handshake of
 release 1.1 was.  The USB pins have no fabric path to another clock,
 because they are registered in their IOLOGIC or, for TXE#, timed by
 ``flow/txe_check.py``.
+
+The sup rows end at ``reset_sync``, the reset synchronizer of that release,
+which ``reset_cell`` has since replaced.  No routed run of ``reset_cell``
+and its synchronous request is recorded in this table.
 
 The pairs of cap_l and cap_r to the rising sys edge carry the fixed cut,
 the synchronizers and the sampled write toggle into sample_0, so they are
 held to the sampled bound of one bin, the tightest of the three.
 
 Each reset request is decoded from supervision state and then registered
-in sup (``reset_request_n`` in ``supervisor``) before it reaches the
-asynchronous clear of its ``reset_sync``.  Between that flop and the clear
-lies only the AND with the sup reset, which rises while every request flop
-is held low.  The clear therefore follows a single flop, and a multi-bit
-step of the state register cannot glitch a domain into reset.
+in sup (``reset_async_n`` and ``reset_request_n`` in ``supervisor``) before
+it reaches its ``reset_cell``.  Between the asynchronous request flop and
+the cell's clear lies only the AND with the sup reset, which rises while
+every request flop is held low.  The clear therefore follows a single flop,
+and a multi-bit step of the state register cannot glitch a domain into
+reset.  The synchronous request reaches the cell's first synchronizer flop
+through an inverter only, so it follows a single flop as well.  The host
+reset has the asynchronous request only, taken from ``reset_request_n``.
 
 clk_sys90 has a DCCA of its own (``u_sys90_global`` in the I/O ring), so it
 reaches its four sample flops on the global network, as sys does.  The

@@ -11,9 +11,9 @@ around it (ADC capture, speed bridge, host bridge, PLLs and I/O cells) stays
 with the FPGA and is not handed off.  In silicon the segment port is driven
 by the chip's ADC interface at 80 MHz with a continuous stream, so samples
 fill every core cycle (specification Section 5.4).  This document lists the
-files, the cells that the silicon library must supply, the rules that keep
-the RTL free of the FPGA, and the model and vectors that a silicon testbench
-can reuse.
+files, the resets and the state they keep, the cells that the silicon
+library must supply, the rules that keep the RTL free of the FPGA, and the
+model and vectors that a silicon testbench can reuse.
 
 Chip top
 ========
@@ -60,8 +60,8 @@ File list                     Contents                                          
 ``flow/files_behav_lib.f``    behavioral wrapper cells (``lib/behav``)             4
 ============================  ===================================================  =====
 
-The crossing cells are ``cdc_sync2`` (two-flop level synchronizer),
-``reset_sync`` (asynchronous assertion, release on two flops),
+The crossing and reset cells are ``cdc_sync2`` (two-flop level
+synchronizer), ``reset_cell`` (domain reset, Section 3),
 ``cdc_handshake_bus`` and ``cdc_gray_fifo``.  Their synchronizer flops are
 ordinary RTL flops.  The silicon flow must keep each pair adjacent with no
 logic between them and apply its own metastability rule, which was not done
@@ -69,12 +69,14 @@ here.  The clock crossings are listed in the clock and reset plan (Clock
 crossings).
 
 ``reg_port`` holds the two register queues, each a ``cdc_gray_fifo`` of 16
-words (requests 51 bits, answers 36 bits).  Their storage is a register
-array that the FPGA maps to distributed RAM and a standard-cell flow builds
-from 1,392 flops.  A word is written in the source clock and read without a
-register in the destination clock two synchronizer stages after its pointer
-step, so the silicon flow must hold the array's write-to-read path below one
-source period, as the gray pointers.  The queue sides take these resets:
+slots that holds 15 words (requests 51 bits, answers 36 bits).  Their storage
+is a register array that the FPGA maps to distributed RAM and a standard-cell
+flow builds from 1,392 flops.  The slot at the write pointer is written in
+every cycle, and the spare slot is never read (specification Section 2.5).
+A word is written in the source clock and read without a register in the
+destination clock two synchronizer stages after its pointer step, so the
+silicon flow must hold the array's write-to-read path below one source
+period, as the gray pointers.  The queue sides take these resets:
 the request queue host reset and core reset, the answer queue kept core
 reset and host reset (specification Section 8.3).  The host side of the
 queues (epoch, command tag and core-reset view) is in the prototype's
@@ -84,6 +86,65 @@ The engines and the event builder form their products with the Verilog
 multiply operator.  The FPGA maps them to 66 MULT18X18D (64 in the
 engines, 2 in the event builder, run record of commit b993655), and a
 standard-cell synthesis builds them from logic.
+
+Resets and kept state
+=====================
+
+Each domain reset is the output of a ``reset_cell`` in ``supervisor``, a
+register on the domain's own clock.  The cell takes two request levels from
+sup.  The asynchronous request clears the domain at once and needs no clock.
+The synchronous request passes two synchronizer flops and then clears the
+cell's release chain at a clock edge.  Release passes the same two flops in
+both cases.  A reset that can come with a stopped or failing clock, such as
+a PLL unlock, is asserted asynchronously.  A reset forced through
+RESET_CONTROL while its clock runs (sys, cap_l, cap_r, core and link) is
+asserted synchronously.  The host, sys monitor and kept core resets are
+asserted asynchronously only.  Specification Section 10 gives the causes,
+the latencies and the state after each reset.
+
+The chip state that a core reset leaves alone, but that takes a write from
+logic the core reset clears, is listed below with its protection.
+
+===============================  =================  ==================================================
+State                            Reset              Protection
+===============================  =================  ==================================================
+SYNC_NEXT_TIME, SYNC_LOG2P,      kept core          two-step commit in ``sup_regs``
+CAL_LOG2, BOUND_LOG2
+CORE_RESET_COUNT clear           kept core          two-step commit in ``sup_regs``
+Library memories, write mirror   none, kept core    two-step commit in ``core_library``, the rest of
+and blank-slot flags                                the write on the kept core reset
+Answer queue write pointer and   none               gray pointer only, slot written in every cycle,
+slots                                               push qualified by the core reset
+===============================  =================  ==================================================
+
+A two-step commit stages the write's data and address in registers without
+reset and its strobe in a flop on the kept core reset.  One cycle later a
+single commit flop on the kept core reset takes the staged strobe and the
+core reset output as data, and the setting or memory is written from the
+staged values when that flop is set.  A core reset that reaches the staging
+edge holds the commit off, and one that reaches the commit edge leaves only
+that flop to settle, so the write is whole or absent.  A committed setting
+takes effect in the second core cycle after its register bus cycle, a
+library write passes its read-modify-write after the commit, and
+``reg_port`` queues the write's answer only after the commit edge.
+
+The protection rests on the structure of the netlist, so the silicon flow
+must keep it as listed below.
+
+* Each commit flop stays one flop, with no duplication, and no retiming
+  moves logic across the staging and commit registers.
+* The gray pointers of ``cdc_gray_fifo`` stay registers in gray code with no
+  binary copy, and the array gains no write enable from the push.
+* The paths from a reset cell's output flop to the commit flops and to the
+  ``wr_en`` qualifier of the answer queue are timed as ordinary paths in the
+  domain's clock.  The clear pins and the data inputs that take a domain
+  reset are driven from the same reset cell output, through buffers only.
+* The request and release flops of the reset cell follow the metastability
+  rule of the synchronizer pairs (Section 2).
+
+The reset-domain crossings of the design are listed and checked on the FPGA
+netlist (clock and reset plan, Reset-domain crossings).  The check reads
+the ECP5 flop modes, so a silicon netlist needs a check of its own.
 
 Wrapper cells
 =============
@@ -177,14 +238,14 @@ enforced by ``flow/chip_rules.sh``, CI step ``chip-rules``.
 =====================================================  ====================================================
 Rule                                                   How it is checked
 =====================================================  ====================================================
-No ``ifdef``, ``ifndef``, ``elsif`` or ``undef``       text of every file of ``rtl/chip``, comments and
-                                                       strings removed
-No identifier tied to a target (TARGET, FPGA, ASIC,    text of every file of ``rtl/chip``
-SILICON, VENDOR, ECP5, LATTICE, XILINX, INTEL,
+No ``ifdef``, ``ifndef``, ``elsif`` or ``undef``       text of every file of ``rtl/chip`` and
+                                                       ``rtl/common``, comments and strings removed
+No identifier tied to a target (TARGET, FPGA, ASIC,    text of every file of ``rtl/chip`` and
+SILICON, VENDOR, ECP5, LATTICE, XILINX, INTEL,         ``rtl/common``
 ALTERA, SIMULATION, SYNTHESIS, TECHNOLOGY, PLATFORM)
 No ECP5 primitive instantiated                         names read from the ECP5 cell library of the
                                                        Yosys installation, matched in every file of
-                                                       ``rtl/chip``
+                                                       ``rtl/chip`` and ``rtl/common``
 Both wrapper sets hold the same files, modules,        module headers of ``lib/fpga`` and ``lib/behav``
 parameters and ports
 ``pet_chip`` elaborates with the chip files, the       Verilator lint, once with each wrapper set
@@ -193,15 +254,10 @@ crossing cells and one wrapper set alone
 
 The check is seen to fail on its own test inputs (``tests/cases/chip_rules``)
 in CI step ``flow-selftest``: an ``ifdef``, a DP16KD instance, a generate
-named for a target and a wrapper cell with a changed port.  On the worktree
-of commit 04f5857 it reported 26 chip files, 4 wrapper cells per set and 0
-violations.
-
-The text rules read ``rtl/chip`` only.  The crossing cells of ``rtl/common``
-are compiled into the chip but reach the check only through the
-elaboration, which stops at an instance of an unknown module.  An ``ifdef``
-and an identifier named for ECP5, planted in a copy of ``cdc_sync2.v``,
-passed the check, and a DCCA instance planted in the same file failed it.
+named for a target, an ``ifdef`` in a copy of ``cdc_sync2.v`` and a wrapper
+cell with a changed port.  On the worktree of commit 04f5857, when the text
+rules still read ``rtl/chip`` alone, it reported 26 chip files, 4 wrapper
+cells per set and 0 violations.
 
 Model and vectors
 =================
@@ -229,6 +285,9 @@ Part                                Use
 ``tb/unit/link``,                   unit testbenches of the link transmitter, the supervisor and time base,
 ``tb/unit/supervisor``,             and the handshake bus, on chip and crossing files with the behavioral
 ``tb/unit/handshake``               memory cell where a memory is used
+``tb/unit/rdc``                     core resets at every cycle around answer pushes, kept-setting writes,
+                                    the CORE_RESET_COUNT clear and library writes, on ``reg_port``,
+                                    ``sup_regs`` and ``chip_core``
 ==================================  ========================================================================
 
 The vectors are not stored.  ``tb/unit/core/run.sh CASE`` builds the model
@@ -259,3 +318,4 @@ FPGA only.  The items below were not done and are left to the silicon flow.
   that the core runs at 80 MHz in silicon.
 * No gate-level simulation on a silicon netlist.  The only netlist run is
   that of the FPGA netlist (``netlist_smoke``).
+* No reset-domain crossing check on a silicon netlist.

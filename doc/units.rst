@@ -6,8 +6,10 @@ PET Readout Chip Prototype: Unit Interfaces
 
 This document fixes the ports between the units so that each unit can be
 built and tested alone.  Names are those of the RTL.  Active-low resets end
-in ``_n``; every reset is asserted asynchronously and released synchronously
-by the supervision's reset outputs.
+in ``_n``.  Every domain reset is the output of a reset cell in the
+supervisor, a register on the domain's own clock.  It is asserted at once or
+at an edge of that clock, by the class of the request, and released
+synchronously (Section 10 of the specification).
 
 Hierarchy
 =========
@@ -144,7 +146,7 @@ timebase and supervisor
 =======================
 
 ``timebase`` runs in sys.  ``supervisor`` runs in sup, holds every crossing
-between the two and the reset synchronizers of all domains, and keeps its
+between the two and the reset cells of all domains, and keeps its
 register block in core.  The ports of ``timebase`` are listed below; every
 signal is in sys.
 
@@ -188,7 +190,7 @@ pll_sys_locked          1      in         asynchronous
 pll_core_locked         1      in         asynchronous
 frame_lock_a, _b        1      in         asynchronous, from capture
 host_clk_alive          1      in         asynchronous, toggles every 8 host cycles
-rst_sys_n, rst_core_n    1      out        domain resets, each released in its own clock
+rst_sys_n, rst_core_n    1      out        domain resets, each a reset cell output in its own clock
 rst_link_n, rst_host_n
 rst_cap_l_n,
 rst_cap_r_n
@@ -259,7 +261,7 @@ fclk_pad                1      in         frame lane after its input buffer
 eclk                    1      in         240 MHz edge clock of the side, from ECLKSYNCB
 cap_clk                 1      in         120 MHz cap_l or cap_r clock, from CLKDIVF
 align_word              1      out        cap domain, to the CLKDIVF ALIGNWD input
-cap_rst_n               1      in         side capture reset (asynchronous assert)
+cap_rst_n               1      in         side capture reset
 sys_clk, sys90_clk      1      in         sys and sys90
 sys_rst_n               1      in         sys reset
 sample                  96     out        sys, channel c of the side in 12c+11:12c

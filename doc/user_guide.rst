@@ -476,8 +476,11 @@ the link FIFO absorbs.  The longer holds of the scenarios ``link_hold`` and
 Forced resets
 -------------
 
-``reset`` pulses RESET_CONTROL bits, each for 64 oscillator cycles
-(Specification, Section 10.1).  The effect of each domain is listed below.
+``reset`` pulses RESET_CONTROL bits, each for 64 oscillator cycles.  Each
+forced reset asserts at an edge of its own clock shortly after the write
+(Specification, Section 10.1), so a forced capture reset does not assert
+while the ADC bit clock of its side is stopped.  The effect of each domain
+is listed below.
 
 ======  ==================================================================  ==================================
 Domain  Effect                                                              Flag
@@ -508,9 +511,11 @@ words answered before the reset keep their answers, so a read returns their
 data and the trailer counts them, and no word after the first RESET word is
 done.  The first word answered RESET may have been written just before the
 reset, which then cleared the register again, except for the library RAM,
-whose content a core reset keeps.  After a library write that ends with
-RESET, the program therefore writes the slot again from the word that the
-trailer names.  The next command after the reset runs on the fresh core.
+the time settings and CORE_RESET_COUNT, which a core reset keeps.  Such a
+word holds its old or its whole new value.  After a write of one of these
+that ends with RESET, the program therefore writes it again from the word
+that the trailer names.  The next command after the reset runs on the fresh
+core.
 
 Program restart
 ---------------

@@ -122,7 +122,7 @@ report() {
 # ============================================================================
 selftest() {
     cases=tests/cases/coverage
-    files=(rtl/common/cdc_sync2.v rtl/common/reset_sync.v)
+    files=(rtl/common/cdc_sync2.v rtl/common/reset_cell.v)
     status=0
     check() {
         local want=$1 name=$2 message=$3 result
@@ -140,7 +140,7 @@ selftest() {
     check pass good     ''
     check fail low      'limit 90 %: FAIL'
     check fail unparsed 'unparsed line'
-    check fail missing  'no line records for rtl/common/reset_sync.v'
+    check fail missing  'no line records for rtl/common/reset_cell.v'
     check fail outside  'outside the design'
 
     # a failed scenario fails the report whatever the figure

@@ -6,7 +6,6 @@ rtl/common/cdc_sync2.v
 rtl/common/cdc_handshake_bus.v
 rtl/common/cdc_gray_fifo.v
 rtl/common/reset_cell.v
-rtl/common/reset_sync.v
 
 # chip core
 rtl/chip/chip_core.v

@@ -19,10 +19,12 @@ import sys
 # ============================================================================
 # cell: [(clock, condition, [signals])], the condition being the side's reset.
 # The gray FIFO pointers have no reset and are cleared by the first flush,
-# so its write level is checked only outside a flush.
+# so its write level is checked only outside a flush.  The reset cell's
+# request flops are probed as well as its output, because Icarus takes an
+# unknown request as false and lets the release chain run.
 CELLS = {
     "cdc_sync2": [("clk", "rst_n", ["q"])],
-    "reset_sync": [("clk", "async_rst_n", ["rst_n"])],
+    "reset_cell": [("clk", "async_rst_n", ["request", "rst_n"])],
     "cdc_handshake_bus": [
         ("src_clk", "src_rst_n", ["src_ready", "req", "src_done", "src_reset"]),
         ("dst_clk", "dst_rst_n", ["dst_valid", "ack", "reset_seen"]),

@@ -74,11 +74,11 @@ with data transitions; the receiver centres its sampling point [A].
 Link symbol port
 ----------------
 
-The framer runs in core and writes bytes with a control flag into a 16 x 9
-gray-pointer FIFO (``cdc_gray_fifo``) to link.  The link side encodes and
-serializes them, and sends /K/ whenever no frame is in progress.  The framer
-writes one byte per core cycle once a frame has started and waits only when
-the crossing is full.  Because core writes faster (53.33 million bytes per
+The framer runs in core and writes bytes with a control flag into a
+gray-pointer FIFO (``cdc_gray_fifo``) to link, which holds 15 of them in 16
+slots of 9 bits.  The link side encodes and serializes them, and sends /K/
+whenever no frame is in progress.  The framer writes one byte per core cycle
+once a frame has started and waits only when the crossing is full.  Because core writes faster (53.33 million bytes per
 second) than link reads (48 million symbols per second), the crossing never
 runs empty inside a frame.  The link side starts a frame four link cycles
 after its /S/ reaches the head of the crossing, which covers the jitter of

@@ -57,7 +57,7 @@ usb_wr_n            1      out        WR#, at the pin one cycle later; depends o
 usb_oe_n            1      out        OE#, at the pin one cycle later
 req_* , ans_*       -      -          host side of the register queues (Unit
                                       Interfaces, Register queues)
-core_rst_n          1      in         core reset, asynchronous
+core_rst_n          1      in         core reset, from its reset cell
 host_clk_alive      1      out        toggles every eight host cycles, also in
                                       reset
 ==================  =====  =========  ===========================================
@@ -137,11 +137,11 @@ Register port
 
 Register accesses cross from host to core through two queues in
 ``reg_port``: a request queue from host to core and an answer queue from
-core to host.  Both are instances of ``cdc_gray_fifo``, 16 words deep, in
-distributed RAM.  A request holds the epoch, the command tag, the write
-flag, the word address and the write data (51 bits).  An answer holds the
-epoch, the status and the read data (36 bits).  The resets of the queue
-sides are listed below.
+core to host.  Both are instances of ``cdc_gray_fifo`` with 16 slots in
+distributed RAM, so each holds 15 words (Section 2.5).  A request holds the
+epoch, the command tag, the write flag, the word address and the write data
+(51 bits).  An answer holds the epoch, the status and the read data
+(36 bits).  The resets of the queue sides are listed below.
 
 =============  ===========  ====================  =================================================
 Queue          Side         Clock and reset       Effect of the reset

@@ -238,14 +238,17 @@ Clock crossings
 
 The crossings that the time base and supervision create are listed below.
 Level crossings use ``cdc_sync2``, handshakes ``cdc_handshake_bus`` and
-resets ``reset_sync``; continuous handshakes send their source value again
+resets ``reset_cell``; continuous handshakes send their source value again
 after each acknowledge.  For a level, the bound is that the source holds each
 value for longer than one destination period, so no change is missed.  For a
 handshake, the held data must settle within one destination period and the
 status bit within one source period.  The SYNC_ARM and late-load handshakes
-drop a transfer caught by a sys reset (Section 10).  For a
-reset synchronizer, assertion is asynchronous and release comes on the
-second destination edge.
+drop a transfer caught by a sys reset (Section 10).  A reset cell clears its
+domain at once on the asynchronous request and at a destination edge on the
+synchronous request, which passes two synchronizer flops first.  Release
+passes the same two flops in both cases, with the latencies of Section 10.
+The synchronous request is a level registered in sup, so it takes the level
+bound.
 
 ==================================  ==============  ============================  ===========================
 Signal                              From, to        Kind                          Bound
@@ -268,10 +271,11 @@ status and event counts, 100 bits   sup, core       continuous handshake        
 RESET_CONTROL, 5 bits               core, sup       handshake                     settle < 40 ns
 SYNC_ARM armed                      sys, core       level, 2 flops                held until the pulse
 calibration window bit              sup, sys        level, 2 flops                held >= 2^CAL_LOG2 sup
-sys, cap_l, cap_r, core, link,      sup, each       reset synchronizer            release on 2nd edge
-host resets
-monitor reset, kept core reset      sup, sys/core   reset synchronizer            release on 2nd edge
-power-on reset                      async, sup      reset synchronizer            release on 2nd edge
+sys, cap_l, cap_r, core, link       sup, each       reset cell, both requests     request held >= 40 ns
+resets
+host reset                          sup, host       reset cell, asynchronous      release synchronized
+monitor reset, kept core reset      sup, sys/core   reset cell, asynchronous      release synchronized
+power-on reset                      async, sup      reset cell, asynchronous      release synchronized
 drop and flag epochs                sup, sys        gray count, 2 flops in the    one bit per step, each
                                                     recorder                      value held >= 40 ns
 SEAL_OK, SEAL_DROP                  sup, sys        level, 2 flops in the         held until SEAL_REQ falls

@@ -35,7 +35,7 @@ Host port byte rate                60 MHz x 1 byte, each direction              
 Register words at the pins         60 MB/s / 4 bytes                              15 M words/s
 Register accesses in core          53.33 MHz / 3 cycles                           17.8 M/s
 Register queue round trip          2 + 3 core cycles and 4 host cycles            about 10 host cycles
-Register queue depth               above the round trip of a read, one request    16 words each way
+Register queue depth               above the round trip of a read, one request    15 words each way
                                    per host cycle
 =================================  =============================================  =======================
 

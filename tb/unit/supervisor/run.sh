@@ -15,7 +15,6 @@ mkdir -p "$out"
 rtl_files=(
     "$rtl/rtl/common/cdc_sync2.v"
     "$rtl/rtl/common/cdc_handshake_bus.v"
-    "$rtl/rtl/common/reset_sync.v"
     "$rtl/rtl/common/reset_cell.v"
     "$rtl/rtl/chip/timebase.v"
     "$rtl/rtl/chip/supervisor.v"
@@ -43,7 +42,7 @@ done
 for top in tb_supervisor tb_handshake_reset tb_handshake_status; do
     if ! verilator --lint-only --timing -Wall -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-ZERODLY -Wno-BLKSEQ \
             --top-module "$top" "$here/tb_supervisor.v" "$here/sup_dut.v" "$here/tb_handshake_reset.v" \
-            "$here/tb_handshake_status.v" \
+            "$here/tb_handshake_status.v" "$repo/tb/reset_sync.v" \
             "${rtl_files[@]}" > "$out/lint_$top.log" 2>&1; then
         cat "$out/lint_$top.log" >&2
         echo "run: lint of $top failed" >&2
@@ -82,7 +81,7 @@ for pair in "20.0 4.1667 0" "4.1667 20.0 0" "9.375 6.25 0" "6.25 9.375 0" "8.333
     iverilog -g2005 -P tb_handshake_status.SRC_HALF=$1 -P tb_handshake_status.DST_HALF=$2 \
         -P tb_handshake_status.RESET_DROPS=$3 -o "$out/tb_handshake_status.vvp" -s tb_handshake_status \
         "$here/tb_handshake_status.v" "$rtl/rtl/common/cdc_sync2.v" "$rtl/rtl/common/cdc_handshake_bus.v" \
-        "$rtl/rtl/common/reset_sync.v"
+        "$repo/tb/reset_sync.v"
     timeout 600 vvp -n "$out/tb_handshake_status.vvp" > "$out/handshake_status.log" 2>&1 || true
     grep -E "RESULT|FAIL" "$out/handshake_status.log" | head -5 || true
     if ! grep -qE "^RESULT: handshake status, .*: [1-9][0-9]* transfers, [1-9][0-9]* RESET .*, 0 errors$" \

@@ -16,8 +16,9 @@ module tb_handshake_status #(
     always #(SRC_HALF) src_clk = !src_clk;
     always #(DST_HALF) dst_clk = !dst_clk;
 
-    // The destination reset passes a reset synchronizer, so a request pulse
-    // of 1 ns gives the shortest reset of any domain, two cycles.
+    // The destination reset passes a two-edge synchronizer, so a request
+    // pulse of 1 ns gives a reset of two cycles, shorter than any reset cell
+    // gives.
     wire dst_rst_n;
     reset_sync u_dst_reset (.clk(dst_clk), .async_rst_n(dst_request_n), .rst_n(dst_rst_n));
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// reset_sync.v : asynchronous assert, synchronous release reset
+// reset_sync.v : two-edge reset for the handshake testbenches
 // ============================================================================
 module reset_sync #(
     parameter STAGES = 2
@@ -9,6 +9,8 @@ module reset_sync #(
     output wire rst_n
 );
 
+    // Asynchronous assertion and release at the second edge, so a request
+    // pulse gives a reset of two edges, shorter than any reset cell gives.
     (* async_reg = "true" *) reg [STAGES-1:0] chain;
 
     always @(posedge clk or negedge async_rst_n) begin
