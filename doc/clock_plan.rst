@@ -371,10 +371,10 @@ netlist against this plan, and ``flow/rdc_check_selftest.sh`` runs it on the
 planted designs of ``tests/cases/rdc``.
 
 The check fails on a crossing that no row lists, on a row whose protection it
-does not find, on a row that matches no crossing, on a row marked undecided and
-on any line of the netlist or of this section that it cannot read.  It prints
-the crossings of every row, the class of every pair of resets and one line for
-each finding.
+does not find, on a row that matches no crossing, on a row marked undecided, on
+a reset whose class differs from the one derived from its cell, and on any line
+of the netlist or of this section that it cannot read.  It prints the crossings
+of every row, the class of every pair of resets and one line for each finding.
 
 Resets
 ------
@@ -383,8 +383,11 @@ The reset of a flop is read from its LSR pin.  A flop is on reset R when the
 output flop of R's cells forces its clear at 0, asynchronously for SRMODE ASYNC
 and synchronously for LSR_OVER_CE.  A synchronous clear from other logic, such
 as the flush of a gray-pointer FIFO, is a data input.  DELAYF, CLKDIVF and RAM
-write ports have no reset.  The cells of each reset are listed below.  Their
-flops are sources but never endpoints.
+write ports have no reset.  The cells of each reset are listed below with the
+class of its assertion, as the reset class table of the specification
+(Section 10) gives it: async, sync, both, or configuration for a reset that
+asserts only with the configuration.  The flops of the cells are sources but
+never endpoints.
 
 =======  =============  =============================================
 Reset    Asserted       Cells
@@ -393,15 +396,23 @@ sup      configuration  ``power_on_count*``,
                         ``u_pet_chip.u_supervisor.u_power_sync.*``,
                         ``u_pet_chip.u_supervisor.power_*``,
                         ``u_pet_chip.u_supervisor.*sup_rst_n*``
-sys      by requests    ``u_pet_chip.u_supervisor.u_sys_reset.*``
-monitor  by requests    ``u_pet_chip.u_supervisor.u_monitor_reset.*``
-cap_l    by requests    ``u_pet_chip.u_supervisor.u_cap_l_reset.*``
-cap_r    by requests    ``u_pet_chip.u_supervisor.u_cap_r_reset.*``
-core     by requests    ``u_pet_chip.u_supervisor.u_core_reset.*``
-keep     by requests    ``u_pet_chip.u_supervisor.u_keep_reset.*``
-link     by requests    ``u_pet_chip.u_supervisor.u_link_reset.*``
-host     by requests    ``u_pet_chip.u_supervisor.u_host_reset.*``
+sys      both           ``u_pet_chip.u_supervisor.u_sys_reset.*``
+monitor  configuration  ``u_pet_chip.u_supervisor.u_monitor_reset.*``
+cap_l    both           ``u_pet_chip.u_supervisor.u_cap_l_reset.*``
+cap_r    both           ``u_pet_chip.u_supervisor.u_cap_r_reset.*``
+core     both           ``u_pet_chip.u_supervisor.u_core_reset.*``
+keep     configuration  ``u_pet_chip.u_supervisor.u_keep_reset.*``
+link     both           ``u_pet_chip.u_supervisor.u_link_reset.*``
+host     async          ``u_pet_chip.u_supervisor.u_host_reset.*``
 =======  =============  =============================================
+
+The check derives the class of each reset from the inputs of its cell and
+fails when it differs from the table.  A reset asserts asynchronously when the
+asynchronous clear of its output flop takes a flop other than the output of a
+configuration reset.  It asserts synchronously when the data inputs of its
+cells take a flop outside them, which is the synchronous request of
+``reset_cell``.  The host cell has its synchronous request tied low, so host is
+async.
 
 Which reset can assert without which is derived from the clears of the reset
 cells.  Reset A always asserts with reset B when the output of A at 0 forces
@@ -418,9 +429,11 @@ keep and monitor are cleared by sup alone, so they assert only from the
 configuration too.
 
 The class of a crossing is that of the source reset's assertions that leave the
-endpoint's reset alone.  It is async when they come through the asynchronous
-clear of the reset cell, sync when they come through its synchronous request,
-and both when they come through either.
+endpoint's reset alone.  It holds async when the asynchronous clear of the
+source's output flop can be active while that of the endpoint's reset is not,
+and sync when the source has a synchronous request.  The core and link cells
+take their asynchronous clear from one flop in sup, because both follow
+PLL_CORE and the sup reset alone, so a crossing between core and link is sync.
 
 Protection signatures
 ---------------------
@@ -437,12 +450,16 @@ qualifier     rst_n of the source is a data input of the cone, and while it is 0
 two-step      The endpoint is a commit flop, whose cone holds rst_n of the source and no other
               flop that the source clears, and whose next value is 0 while rst_n is 0.
               Otherwise it is a staged register: a register that the source leaves alone is
-              written from it, and every such register is a commit flop or holds its value
-              while a commit flop of its cone is 0.
+              written from it, and every such register is a commit flop, holds its value
+              while a commit flop of its cone is 0, or has no reset, loads at every edge and
+              passes the same test for its own readers.
 gray          The flops of the row in one instance form the pointer. For every value of its
               other inputs, any change of the inputs that the source clears changes at most
               one pointer bit, and the write enable of every RAM addressed by the pointer
-              follows none of them. A RAM endpoint needs only the second part.
+              follows none of them. The push is qualified: every pointer flop passes the
+              qualifier test. A RAM endpoint needs only the test of its write enable.
+single-flop   The row matches exactly one flop in each instance, and its reason cites the
+              section whose rule allows both values that the flop can settle to.
 flush         The endpoint has no reset and a synchronous clear whose cone holds a flop that
               the source clears or sets. A RAM needs every flop of its write address cleared
               by the source or passing that test.
@@ -467,144 +484,158 @@ matches any text.  A register matches by its bits and by its name without the
 bit index, a RAM by its cell and by its memory name.  Synthesis drops the name
 of many flop outputs that feed only LUTs.  Such a flop is named by its instance
 and the registers assigned in its always block, joined with ``|``, so that one
-name can cover a few registers (``core_reset_count|core_run_last``).  A
+name can cover a few registers (``setting_commit|setting_staged``).  A
 crossing is taken by the first row with its endpoint, its Kept by and its
 Source.  A reason that starts with "Undecided" marks a crossing whose
 protection cannot be decided from the RTL.  The check fails on such a row until
 the design or the listing decides it.
 
+The kept time settings, CORE_RESET_COUNT, the slot blank flags, the library
+memories and the trainings counts are not crossings.  They are written only
+from commit flops and from registers on the kept reset or without reset that
+take no flop of the source, so the listing holds their staging and commit
+registers instead.  The answer queue RAM is not a crossing either, because it
+is written at every edge from registers without reset, at the slot of the gray
+write pointer.
+
 =========================================================  =======  ======  =====  ============  ==============================================================
 Endpoint                                                   Kept by  Source  Class  Protection    Reason
 =========================================================  =======  ======  =====  ============  ==============================================================
-``u_pet_chip.u_supervisor.u_regs.next_time_*``             keep     core    async  two-step      NEXT_TIME is written from rbus_addr and rbus_wdata, which the
-                                                                                                 core reset clears.
-``u_pet_chip.u_supervisor.u_regs.*_log2*``                 keep     core    async  two-step      SYNC_LOG2P, CAL_LOG2 and BOUND_LOG2 are written from the
-                                                                                                 register bus, which the core reset clears.
-``u_pet_chip.u_supervisor.u_regs.*core_reset_count*``      keep     core    async  two-step      The clearing write of CORE_RESET_COUNT is decoded from the
-                                                                                                 register bus.
-``u_pet_chip.u_chip_core.engine[*].unit.blank*``           keep     core    async  two-step      The slot blank flags are cleared by lib_wr_en and lib_wr_addr,
-                                                                                                 and they must keep their value through a core reset.
-``u_pet_chip.u_chip_core.engine[*].unit.bank[*].memory*``  none     core    async  two-step      The library RAM keeps its coefficients through a core reset,
-                                                                                                 and its write and write registers follow lw2_en.
-``u_pet_chip.u_chip_core.library_write.*``                 none     core    async  two-step      The requests, merge registers and mirror RAM of the library
-                                                                                                 write follow lib_write, and the mirror is kept through a core
-                                                                                                 reset.
-``u_pet_chip.u_reg_port.u_answer_queue.wr_*``              none     core    async  gray          answer_push advances the binary and the gray write pointer,
-                                                                                                 and no core reset flushes the answer queue.
-``u_pet_chip.u_reg_port.u_answer_queue.mem``               none     core    async  gray          answer_push enables the write of the answer queue RAM.
-``u_pet_chip.u_reg_port.answer_*``                         none     core    async  unused        The answer registers reach the queue only with answer_push,
-                                                                                                 which the core reset clears.
+``u_pet_chip.u_supervisor.u_regs.setting_*``               keep     core    both   two-step      setting_staged takes the write strobe of a kept time setting
+                                                                                                 from the register bus, and setting_commit takes it with rst_n
+                                                                                                 a cycle later.
+``u_pet_chip.u_supervisor.u_regs.staged_*``                none     core    both   two-step      The register and value of a kept time setting are staged from
+                                                                                                 rbus_addr and rbus_wdata and written only under
+                                                                                                 setting_commit.
+``u_pet_chip.u_supervisor.u_regs.*count_clear*``           keep     core    both   two-step      count_clear_staged takes the clearing write of
+                                                                                                 CORE_RESET_COUNT from the register bus, and count_clear_commit
+                                                                                                 takes it with rst_n a cycle later.
+``u_pet_chip.u_chip_core.library_write.*_valid``           keep     core    both   two-step      request_valid takes lib_write, and commit_valid takes it with
+                                                                                                 rst_n a cycle later.
+``u_pet_chip.u_chip_core.library_write.request_*``         none     core    both   two-step      The library address, index and data are staged under lib_write
+                                                                                                 and reach the mirror read and the merge registers only under
+                                                                                                 commit_valid.
+``u_pet_chip.u_chip_core.engine[*].unit.bank[*].memory*``  none     core    both   unused        The library read word is held while the engine is idle and
+                                                                                                 reaches the products only under valid flags that the core
+                                                                                                 reset clears.
+``u_pet_chip.u_reg_port.u_answer_queue.wr_*``              none     core    both   gray          answer_write is answer_push qualified by rst_n, and a push
+                                                                                                 moves one bit of the gray write pointer.
+``u_pet_chip.u_reg_port.answer_*``                         none     core    both   unused        The answer registers are written into the spare slot at the
+                                                                                                 write pointer, which the host side reads only after a
+                                                                                                 qualified push.
 ``u_pet_chip.u_reg_port.u_answer_queue.rd_*``              none     host    async  flush         A host reset flushes both sides of the answer queue before its
                                                                                                  read pointer is used again.
 ``u_pet_chip.u_reg_port.u_request_queue.wr_*``             none     host    async  flush         A host reset flushes both sides of the request queue before
                                                                                                  its write pointer is used again.
 ``u_pet_chip.u_reg_port.u_request_queue.mem``              none     host    async  flush         A word written at a host reset is discarded by the flush of
                                                                                                  the request queue.
-``u_pet_chip.u_reg_port.u_request_queue.rd_*``             none     core    async  flush         A core reset flushes both sides of the request queue before
+``u_pet_chip.u_reg_port.u_request_queue.rd_*``             none     core    both   flush         A core reset flushes both sides of the request queue before
                                                                                                  its read pointer is used again.
-``u_pet_chip.u_link_tx.u_crossing.wr_*``                   none     core    async  flush         A core reset flushes both sides of the link crossing before
+``u_pet_chip.u_link_tx.u_crossing.wr_*``                   none     core    both   flush         A core reset flushes both sides of the link crossing before
                                                                                                  its write pointer is used again.
-``u_pet_chip.u_link_tx.u_crossing.mem``                    none     core    async  flush         A symbol written at a core reset is discarded by the flush of
+``u_pet_chip.u_link_tx.u_crossing.mem``                    none     core    both   flush         A symbol written at a core reset is discarded by the flush of
                                                                                                  the link crossing.
-``u_pet_chip.u_link_tx.u_crossing.rd_*``                   none     link    async  flush         A link reset flushes both sides of the link crossing before
+``u_pet_chip.u_link_tx.u_crossing.rd_*``                   none     link    both   flush         A link reset flushes both sides of the link crossing before
                                                                                                  its read pointer is used again.
-``u_pet_chip.u_chip_core.*.mem``                           none     core    async  flush         The queue, window and history RAMs of the core are addressed
+``u_pet_chip.u_chip_core.*.mem``                           none     core    both   flush         The queue, window and history RAMs of the core are addressed
                                                                                                  by pointers that the core reset clears.
-``u_pet_chip.u_trace_capture.u_mem.mem``                   none     core    async  flush         The trace memory is addressed by a pointer that the core reset
+``u_pet_chip.u_trace_capture.u_mem.mem``                   none     core    both   flush         The trace memory is addressed by a pointer that the core reset
                                                                                                  clears.
-``u_pet_chip.u_trace_capture.*``                           none     core    async  unused        The registers of the trace memory mapping feed only that
+``u_pet_chip.u_trace_capture.*``                           none     core    both   unused        The registers of the trace memory mapping feed only that
                                                                                                  memory.
-``u_pet_chip.u_chip_core.*``                               none     core    async  unused        The data registers of the core are taken only under valid
+``u_pet_chip.u_chip_core.*``                               none     core    both   unused        The data registers of the core are taken only under valid
                                                                                                  flags that the core reset clears.
-``u_pet_chip.u_link_tx.u_fifo.*``                          none     core    async  unused        The link FIFO data registers are taken only under flags that
+``u_pet_chip.u_link_tx.u_fifo.*``                          none     core    both   unused        The link FIFO data registers are taken only under flags that
                                                                                                  the core reset clears.
-``*.held*``                                                none     core    async  unused        Undecided: a core reset at the edge that loads the held bus
+``*.held*``                                                none     core    both   unused        Undecided: a core reset at the edge that loads the held bus
                                                                                                  can raise req for part of a cycle, and the destination can
                                                                                                  then take a mixed word.
-``*.held*``                                                none     sys     async  unused        Undecided: a sys reset at the edge that loads the held bus can
+``*.held*``                                                none     sys     both   unused        Undecided: a sys reset at the edge that loads the held bus can
                                                                                                  raise req for part of a cycle, and the destination can then
                                                                                                  take a mixed word.
-``*.ack``                                                  none     core    async  unused        Undecided: ack samples dst_valid as the core reset clears it,
+``*.ack``                                                  none     core    both   unused        Undecided: ack samples dst_valid as the core reset clears it,
                                                                                                  and the bus then ends the transfer with status RESET either
                                                                                                  way.
-``*.ack``                                                  none     sys     async  unused        Undecided: ack samples dst_valid as the sys reset clears it,
+``*.ack``                                                  none     sys     both   unused        Undecided: ack samples dst_valid as the sys reset clears it,
                                                                                                  and the bus then ends the transfer with status RESET either
                                                                                                  way.
-``u_speed_bridge.u_core_sync.stage1*``                     core     sys     async  synchronizer  Undecided: busy is decoded from the recorder state ahead of
+``u_speed_bridge.u_core_sync.stage1*``                     core     sys     both   synchronizer  Undecided: busy is decoded from the recorder state ahead of
                                                                                                  its synchronizer, so a sys reset can show the first flop a
                                                                                                  glitch.
-``*.stage1*``                                              none     core    async  synchronizer  First flop of a two-flop synchronizer of a core level.
-``*.stage1*``                                              none     sys     async  synchronizer  First flop of a two-flop synchronizer of a sys level.
-``*.stage1*``                                              core     sys     async  synchronizer  First flop of a two-flop synchronizer of a sys level.
-``*.stage1*``                                              core     cap_l   async  synchronizer  First flop of a two-flop synchronizer of a cap_l level.
-``*.stage1*``                                              core     cap_r   async  synchronizer  First flop of a two-flop synchronizer of a cap_r level.
-``*.stage1*``                                              sys      cap_l   async  synchronizer  First flop of a two-flop synchronizer of a cap_l level.
-``*.stage1*``                                              sys      cap_r   async  synchronizer  First flop of a two-flop synchronizer of a cap_r level.
-``*.stage1*``                                              sys      core    async  synchronizer  First flop of a two-flop synchronizer of a core level.
-``*.stage1*``                                              cap_l    sys     async  synchronizer  First flop of a two-flop synchronizer of a sys level.
-``*.stage1*``                                              cap_r    sys     async  synchronizer  First flop of a two-flop synchronizer of a sys level.
-``*.stage1*``                                              link     core    async  synchronizer  First flop of a two-flop synchronizer of a core level.
-``*.stage1*``                                              core     link    async  synchronizer  First flop of a two-flop synchronizer of a link level.
+``*.stage1*``                                              none     core    both   synchronizer  First flop of a two-flop synchronizer of a core level.
+``*.stage1*``                                              none     sys     both   synchronizer  First flop of a two-flop synchronizer of a sys level.
+``*.stage1*``                                              core     sys     both   synchronizer  First flop of a two-flop synchronizer of a sys level.
+``*.stage1*``                                              core     cap_l   both   synchronizer  First flop of a two-flop synchronizer of a cap_l level.
+``*.stage1*``                                              core     cap_r   both   synchronizer  First flop of a two-flop synchronizer of a cap_r level.
+``*.stage1*``                                              sys      cap_l   both   synchronizer  First flop of a two-flop synchronizer of a cap_l level.
+``*.stage1*``                                              sys      cap_r   both   synchronizer  First flop of a two-flop synchronizer of a cap_r level.
+``*.stage1*``                                              sys      core    both   synchronizer  First flop of a two-flop synchronizer of a core level.
+``*.stage1*``                                              cap_l    sys     both   synchronizer  First flop of a two-flop synchronizer of a sys level.
+``*.stage1*``                                              cap_r    sys     both   synchronizer  First flop of a two-flop synchronizer of a sys level.
+``*.stage1*``                                              link     core    sync   synchronizer  First flop of a two-flop synchronizer of a core level.
+``*.stage1*``                                              core     link    sync   synchronizer  First flop of a two-flop synchronizer of a link level.
 ``*.stage1*``                                              core     host    async  synchronizer  First flop of a two-flop synchronizer of a host level.
-``*.stage1*``                                              host     core    async  synchronizer  First flop of a two-flop synchronizer of a core level.
+``*.stage1*``                                              host     core    both   synchronizer  First flop of a two-flop synchronizer of a core level.
 ``*.stage1*``                                              keep     host    async  synchronizer  First flop of a two-flop synchronizer of a host level.
-``*.stage1*``                                              keep     core    async  synchronizer  First flop of a two-flop synchronizer of a core level.
-``*.stage1*``                                              sup      cap_l   async  synchronizer  First flop of a two-flop synchronizer of a cap_l level.
-``*.stage1*``                                              sup      cap_r   async  synchronizer  First flop of a two-flop synchronizer of a cap_r level.
-``*.stage1*``                                              sup      core    async  synchronizer  First flop of a two-flop synchronizer of a core level.
-``*.stage1*``                                              sup      sys     async  synchronizer  First flop of a two-flop synchronizer of a sys level.
-``u_io_ring.u_capture_a.g_lane[*].u_lane.u_delay``         none     cap_l   async  rewritten     Training rewrites every DELAYF code after the capture reset.
-``u_io_ring.u_div_a``                                      none     cap_l   async  rewritten     Training aligns the CLKDIVF word again after the capture
+``*.stage1*``                                              keep     core    both   synchronizer  First flop of a two-flop synchronizer of a core level.
+``*.stage1*``                                              sup      cap_l   both   synchronizer  First flop of a two-flop synchronizer of a cap_l level.
+``*.stage1*``                                              sup      cap_r   both   synchronizer  First flop of a two-flop synchronizer of a cap_r level.
+``*.stage1*``                                              sup      core    both   synchronizer  First flop of a two-flop synchronizer of a core level.
+``*.stage1*``                                              sup      sys     both   synchronizer  First flop of a two-flop synchronizer of a sys level.
+``u_io_ring.u_capture_a.g_lane[*].u_lane.u_delay``         none     cap_l   both   rewritten     Training rewrites every DELAYF code after the capture reset.
+``u_io_ring.u_div_a``                                      none     cap_l   both   rewritten     Training aligns the CLKDIVF word again after the capture
                                                                                                  reset.
-``u_io_ring.u_capture_a.u_core.u_train.training_count*``   none     cap_l   async  two-step      The trainings count increments at the start of each training,
-                                                                                                 which the capture reset clears.
-``u_io_ring.u_capture_a.u_core.u_train.run_ok*``           none     cap_l   async  unused        The run flags are recomputed at every edge and taken only
+``u_io_ring.u_capture_a.u_core.u_train.start_*``           none     cap_l   both   two-step      start_staged takes the start of a training, which the capture
+                                                                                                 reset clears, and start_commit takes it with rst_n a cycle
+                                                                                                 later.
+``u_io_ring.u_capture_a.u_core.u_train.run_ok*``           none     cap_l   both   unused        The run flags are recomputed at every edge and taken only
                                                                                                  under sweep_record.
-``u_io_ring.u_capture_a.u_core.u_train.run_kind*``         none     cap_l   async  unused        The run kinds are recomputed at every edge and taken only
+``u_io_ring.u_capture_a.u_core.u_train.run_kind*``         none     cap_l   both   unused        The run kinds are recomputed at every edge and taken only
                                                                                                  under sweep_record.
-``u_io_ring.u_capture_a.u_core.u_train.retry_due``         none     cap_l   async  unused        retry_due is recomputed at every edge and taken only in states
+``u_io_ring.u_capture_a.u_core.u_train.retry_due``         none     cap_l   both   unused        retry_due is recomputed at every edge and taken only in states
                                                                                                  that the capture reset leaves.
-``u_io_ring.u_capture_a.u_core.u_train.*``                 none     cap_l   async  rewritten     Training registers without reset are loaded again by the
+``u_io_ring.u_capture_a.u_core.u_train.*``                 none     cap_l   both   rewritten     Training registers without reset are loaded again by the
                                                                                                  training that follows the capture reset.
-``u_io_ring.u_capture_a.u_core.u_gearbox.*``               none     cap_l   async  unused        Gearbox entries are taken only under entry_valid, which the
+``u_io_ring.u_capture_a.u_core.u_gearbox.*``               none     cap_l   both   unused        Gearbox entries are taken only under entry_valid, which the
                                                                                                  capture reset clears.
-``u_io_ring.u_capture_a.u_core.u_fifo.memory``             none     cap_l   async  flush         The alignment FIFO write pointer is cleared by the capture
+``u_io_ring.u_capture_a.u_core.u_fifo.memory``             none     cap_l   both   flush         The alignment FIFO write pointer is cleared by the capture
                                                                                                  reset.
-``u_io_ring.u_capture_a.u_core.u_fifo.sample_*``           none     cap_l   async  synchronizer  Phase detector sample of the write toggle, the sampled
+``u_io_ring.u_capture_a.u_core.u_fifo.sample_*``           none     cap_l   both   synchronizer  Phase detector sample of the write toggle, the sampled
                                                                                                  crossing of this plan.
-``u_io_ring.u_capture_a.u_core.u_fifo.pointer_cut*``       sys      cap_l   async  synchronizer  Fixed cut of the alignment FIFO write pointer.
-``u_io_ring.u_adc_spi.*``                                  sup      cap_l   async  unused        Undecided: the SPI frame takes the pattern request while the
+``u_io_ring.u_capture_a.u_core.u_fifo.pointer_cut*``       sys      cap_l   both   synchronizer  Fixed cut of the alignment FIFO write pointer.
+``u_io_ring.u_adc_spi.*``                                  sup      cap_l   both   unused        Undecided: the SPI frame takes the pattern request while the
                                                                                                  valid synchronizer is high, and a capture reset changes the
                                                                                                  request in that time.
-``u_io_ring.u_capture_b.g_lane[*].u_lane.u_delay``         none     cap_r   async  rewritten     Training rewrites every DELAYF code after the capture reset.
-``u_io_ring.u_div_b``                                      none     cap_r   async  rewritten     Training aligns the CLKDIVF word again after the capture
+``u_io_ring.u_capture_b.g_lane[*].u_lane.u_delay``         none     cap_r   both   rewritten     Training rewrites every DELAYF code after the capture reset.
+``u_io_ring.u_div_b``                                      none     cap_r   both   rewritten     Training aligns the CLKDIVF word again after the capture
                                                                                                  reset.
-``u_io_ring.u_capture_b.u_core.u_train.training_count*``   none     cap_r   async  two-step      The trainings count increments at the start of each training,
-                                                                                                 which the capture reset clears.
-``u_io_ring.u_capture_b.u_core.u_train.run_ok*``           none     cap_r   async  unused        The run flags are recomputed at every edge and taken only
+``u_io_ring.u_capture_b.u_core.u_train.start_*``           none     cap_r   both   two-step      start_staged takes the start of a training, which the capture
+                                                                                                 reset clears, and start_commit takes it with rst_n a cycle
+                                                                                                 later.
+``u_io_ring.u_capture_b.u_core.u_train.run_ok*``           none     cap_r   both   unused        The run flags are recomputed at every edge and taken only
                                                                                                  under sweep_record.
-``u_io_ring.u_capture_b.u_core.u_train.run_kind*``         none     cap_r   async  unused        The run kinds are recomputed at every edge and taken only
+``u_io_ring.u_capture_b.u_core.u_train.run_kind*``         none     cap_r   both   unused        The run kinds are recomputed at every edge and taken only
                                                                                                  under sweep_record.
-``u_io_ring.u_capture_b.u_core.u_train.retry_due``         none     cap_r   async  unused        retry_due is recomputed at every edge and taken only in states
+``u_io_ring.u_capture_b.u_core.u_train.retry_due``         none     cap_r   both   unused        retry_due is recomputed at every edge and taken only in states
                                                                                                  that the capture reset leaves.
-``u_io_ring.u_capture_b.u_core.u_train.*``                 none     cap_r   async  rewritten     Training registers without reset are loaded again by the
+``u_io_ring.u_capture_b.u_core.u_train.*``                 none     cap_r   both   rewritten     Training registers without reset are loaded again by the
                                                                                                  training that follows the capture reset.
-``u_io_ring.u_capture_b.u_core.u_gearbox.*``               none     cap_r   async  unused        Gearbox entries are taken only under entry_valid, which the
+``u_io_ring.u_capture_b.u_core.u_gearbox.*``               none     cap_r   both   unused        Gearbox entries are taken only under entry_valid, which the
                                                                                                  capture reset clears.
-``u_io_ring.u_capture_b.u_core.u_fifo.memory``             none     cap_r   async  flush         The alignment FIFO write pointer is cleared by the capture
+``u_io_ring.u_capture_b.u_core.u_fifo.memory``             none     cap_r   both   flush         The alignment FIFO write pointer is cleared by the capture
                                                                                                  reset.
-``u_io_ring.u_capture_b.u_core.u_fifo.sample_*``           none     cap_r   async  synchronizer  Phase detector sample of the write toggle, the sampled
+``u_io_ring.u_capture_b.u_core.u_fifo.sample_*``           none     cap_r   both   synchronizer  Phase detector sample of the write toggle, the sampled
                                                                                                  crossing of this plan.
-``u_io_ring.u_capture_b.u_core.u_fifo.pointer_cut*``       sys      cap_r   async  synchronizer  Fixed cut of the alignment FIFO write pointer.
-``u_io_ring.u_adc_spi.*``                                  sup      cap_r   async  unused        Undecided: the SPI frame takes the pattern request while the
+``u_io_ring.u_capture_b.u_core.u_fifo.pointer_cut*``       sys      cap_r   both   synchronizer  Fixed cut of the alignment FIFO write pointer.
+``u_io_ring.u_adc_spi.*``                                  sup      cap_r   both   unused        Undecided: the SPI frame takes the pattern request while the
                                                                                                  valid synchronizer is high, and a capture reset changes the
                                                                                                  request in that time.
-``u_speed_bridge.u_recorder.desc_*``                       none     sys     async  unused        Undecided: the replayer reads a descriptor only while its
+``u_speed_bridge.u_recorder.desc_*``                       none     sys     both   unused        Undecided: the replayer reads a descriptor only while its
                                                                                                  buffer is Taken, an ownership rule that the netlist does not
                                                                                                  show.
-``u_speed_bridge.u_recorder.*``                            none     sys     async  unused        The write registers of the recorder feed only the segment
+``u_speed_bridge.u_recorder.*``                            none     sys     both   unused        The write registers of the recorder feed only the segment
                                                                                                  buffers.
-``u_speed_bridge.g_channel[*].u_buffer.mem``               none     sys     async  flush         The segment buffer write address comes from recorder state
+``u_speed_bridge.g_channel[*].u_buffer.mem``               none     sys     both   flush         The segment buffer write address comes from recorder state
                                                                                                  that the sys reset clears.
 ``u_host_bridge.u_usb_port.*_mem``                         none     host    async  flush         The USB port buffers are addressed by pointers that the host
                                                                                                  reset clears.
@@ -627,6 +658,20 @@ outside what it shows.
   sequence, buffer ownership) and is not checked.
 * ``flush`` shows a clear driven from the source side, not that the flush
   always follows the reset.
+* ``two-step`` shows the commit structure at one edge.  That the commit sets
+  exactly one cycle after the staging strobe, and that the staged value and
+  its copies are stable from the staging edge to the write, follows from the
+  RTL and is not checked.
+* ``single-flop`` shows that one flop is left to settle in each instance.
+  That both of its values are allowed is the rule that the reason cites.
+  Only the flops that the row takes are counted, so a second flop of the
+  instance that an earlier row takes is not seen.
+* ``gray`` shows the pointer step and its qualifier.  That the slot at the
+  write pointer was written from data that settled a cycle before the push
+  follows from the RTL and is not checked.
+* The synchronous part of a crossing's class is given whenever the source has
+  a synchronous request, even where that request always asserts the
+  endpoint's reset as well.
 * A block RAM read word is a source without reset, and the read address
   register inside the block RAM is no endpoint.  Distributed RAM reads and
   multipliers are free variables that follow all of their inputs.

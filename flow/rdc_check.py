@@ -13,8 +13,10 @@ from pathlib import Path
 SECTION = "Reset-domain crossings"
 RESET_NAMES = ("sup", "sys", "monitor", "cap_l", "cap_r", "core", "keep", "link", "host")
 CLASSES = ("async", "sync", "both")
-PROTECTIONS = ("qualifier", "two-step", "gray", "flush", "same-reset", "rewritten",
-               "unused", "synchronizer")
+ASSERTIONS = ("configuration",) + CLASSES
+PROTECTIONS = ("qualifier", "two-step", "gray", "single-flop", "flush", "same-reset",
+               "rewritten", "unused", "synchronizer")
+SECTION_CITED = re.compile(r"\bSection \d+(\.\d+)*")
 CROSSING_HEAD = ["Endpoint", "Kept by", "Source", "Class", "Protection", "Reason"]
 RESET_HEAD = ["Reset", "Asserted", "Cells"]
 SIGNATURE_HEAD = ["Protection", "Signature in the netlist"]
@@ -135,9 +137,9 @@ def read_listing(path):
             for number, (name, asserts, cells) in body:
                 if name not in RESET_NAMES:
                     raise CheckError(f"line {number}: unknown reset {name!r}")
-                if asserts not in ("by requests", "configuration"):
-                    raise CheckError(f"line {number}: assertion {asserts!r} is neither "
-                                     f"'by requests' nor 'configuration'")
+                if asserts not in ASSERTIONS:
+                    raise CheckError(f"line {number}: assertion {asserts!r} is not one of "
+                                     f"{', '.join(ASSERTIONS)}")
                 patterns = []
                 for item in cells.split(","):
                     item_match = LITERAL.match(item.strip())
@@ -146,7 +148,7 @@ def read_listing(path):
                     patterns.append(item_match.group(1))
                 if name in resets:
                     raise CheckError(f"line {number}: reset {name} given twice")
-                resets[name] = (asserts, patterns)
+                resets[name] = (asserts, patterns, number)
         elif head == CROSSING_HEAD:
             for number, cells in body:
                 pattern, kept, source, klass, protection, reason = cells
@@ -640,7 +642,7 @@ class Design:
         self.model = model
         self.reset_table = reset_table
         self.generators = {name: [glob_regex(pattern) for pattern in patterns]
-                           for name, (_, patterns) in reset_table.items()}
+                           for name, (_, patterns, _) in reset_table.items()}
         self.elements = []
         self.source_of = {}
         self.clear_memo = {}
@@ -861,13 +863,8 @@ class Design:
 
         # a reset asserted only from the configuration asserts without no other
         self.configuration = set()
-        for name, (asserts, _) in self.reset_table.items():
-            if asserts == "configuration":
-                if external[name]:
-                    listed = ", ".join(sorted(self.netlist.bit_names(bit)[0]
-                                              for bit in external[name])[:3])
-                    raise CheckError(f"reset {name} is listed as asserted only from the "
-                                     f"configuration, but its cells take {listed}")
+        for name, (asserts, _, _) in self.reset_table.items():
+            if asserts == "configuration" and not external[name]:
                 self.configuration.add(name)
         changed = True
         while changed:
@@ -879,6 +876,21 @@ class Design:
                        for leaf in self.async_leaves[name]):
                     self.configuration.add(name)
                     changed = True
+
+        # class of each reset from the inputs of its cells
+        self.assertion = {}
+        for name in self.out:
+            if name in self.configuration:
+                self.assertion[name] = "configuration"
+                continue
+            asynchronous = any(self.reset_of_bit.get(leaf) not in self.configuration
+                               for leaf in self.async_leaves[name])
+            synchronous = bool(self.sync_causes[name])
+            self.assertion[name] = ("both" if asynchronous and synchronous else
+                                    "async" if asynchronous else "sync" if synchronous else
+                                    "configuration")
+            if self.assertion[name] == "configuration":
+                self.configuration.add(name)
 
         names = list(self.out)
         implies = {(a, b): a == b or a in self.configuration for a in names for b in names}
@@ -949,6 +961,10 @@ class Crossing:
         self.klass = klass
         self.sources = sources
         self.row = None
+
+
+def instance_of(name):
+    return name.rsplit(".", 1)[0] if "." in name else ""
 
 
 def kept_text(resets):
@@ -1030,6 +1046,7 @@ class Checker:
         self.gray_memo = {}
         self.unread_memo = {}
         self.support_memo = {}
+        self.commit_memo = {}
         self.verdicts = {}
 
     # ---- helpers ------------------------------------------------------------
@@ -1166,7 +1183,9 @@ class Checker:
         return False
 
     def check_qualifier(self, crossing):
-        element, source = crossing.element, crossing.source
+        return self.qualified(crossing.element, crossing.sources, crossing.source)
+
+    def qualified(self, element, sources, source):
         leaves, _ = self.model.cone(element.inputs)
         found = [bit for bit in self.design.reset_bits[source] if bit in leaves]
         if not found:
@@ -1174,7 +1193,7 @@ class Checker:
         reset_bit = found[0]
         builder = Builder(self.model, fixed={reset_bit: 0})
         effect = self.effect(builder, element)
-        cleared = [bit for bit in crossing.sources if bit != reset_bit]
+        cleared = [bit for bit in sources if bit != reset_bit]
         touched = self.vars_touching(builder, cleared) & self.effect_support(builder, effect)
         if touched:
             name = self.netlist.bit_names(builder.leaf_of[min(touched)])[0]
@@ -1182,6 +1201,12 @@ class Checker:
         return None
 
     def commit_flop(self, element, source):
+        key = (id(element), source)
+        if key not in self.commit_memo:
+            self.commit_memo[key] = self.is_commit_flop(element, source)
+        return self.commit_memo[key]
+
+    def is_commit_flop(self, element, source):
         if element.kind != "ff" or not self.kept_from(source, element):
             return False
         leaves, _ = self.model.cone(element.inputs)
@@ -1201,29 +1226,39 @@ class Checker:
             return None
         if element.kind != "ff":
             return "a write port that follows flops of the source is no staged register"
+        return self.staged(element, source, 0)
+
+    def staged(self, element, source, depth):
         readers = self.readers(element)
         pins = [reader for reader in readers if isinstance(reader, Cell)]
         if pins:
             return f"drives pin buffer {pins[0].name}"
         kept = [reader for reader in readers if self.kept_from(source, reader)]
-        if not kept:
+        if not kept and depth == 0:
             return "no kept register is written from it"
         for reader in kept:
-            if self.commit_flop(reader, source):
+            if self.commit_flop(reader, source) or self.commit_gated(reader, source):
                 continue
-            leaves, _ = self.model.cone(reader.inputs)
-            commits = [self.design.source_of[leaf] for leaf in sorted(leaves)
-                       if leaf in self.design.source_of and
-                       self.commit_flop(self.design.source_of[leaf], source)]
-            gated = False
-            for commit in commits:
-                builder = Builder(self.model, fixed={commit.q: 0})
-                if self.holds(builder, self.effect(builder, reader)):
-                    gated = True
-                    break
-            if not gated:
-                return f"{reader.name} takes it without a commit flop"
+            # a copy without reset that loads at every edge passes the staged
+            # value on, so its own readers must wait for the commit
+            if self.transient(reader) and depth < 12:
+                problem = self.staged(reader, source, depth + 1)
+                if problem:
+                    return f"through {reader.name}: {problem}" if depth == 0 else problem
+                continue
+            return f"{reader.name} takes it without a commit flop"
         return None
+
+    def commit_gated(self, reader, source):
+        leaves, _ = self.model.cone(reader.inputs)
+        for leaf in sorted(leaves):
+            commit = self.design.source_of.get(leaf)
+            if commit is None or not self.commit_flop(commit, source):
+                continue
+            builder = Builder(self.model, fixed={commit.q: 0})
+            if self.holds(builder, self.effect(builder, reader)):
+                return True
+        return False
 
     def check_gray(self, crossing):
         element, source = crossing.element, crossing.source
@@ -1231,11 +1266,10 @@ class Checker:
             return self.write_enable_free(element, crossing.sources, source)
         if element.kind != "ff":
             return "not a pointer flop or RAM write port"
-        instance = lambda name: name.rsplit(".", 1)[0] if "." in name else ""
-        prefix = instance(element.name)
+        prefix = instance_of(element.name)
         pointer = [other.element for other in crossing.row.crossings
                    if other.element.kind == "ff" and other.source == source
-                   and instance(other.element.name) == prefix]
+                   and instance_of(other.element.name) == prefix]
         key = (crossing.row.number, prefix, source)
         if key not in self.gray_memo:
             self.gray_memo[key] = self.gray_pointer(pointer, source)
@@ -1259,6 +1293,10 @@ class Checker:
             for other, other_change in changes[index + 1:]:
                 if bdd.conj(change, other_change) != 0:
                     return f"one change of its {source} inputs moves {flop.name} and {other.name}"
+        for flop in pointer:
+            problem = self.qualified(flop, sorted(cleared), source)
+            if problem:
+                return f"push of {flop.name} not qualified, {problem}"
         bits = {flop.q for flop in pointer}
         for ram in self.design.elements:
             if ram.kind in ("dpr", "bram") and self.model.cone(self.address(ram))[0] & bits:
@@ -1286,6 +1324,17 @@ class Checker:
         if touched:
             name = self.netlist.bit_names(builder.leaf_of[min(touched)])[0]
             return f"write enable follows {name} ({source})"
+        return None
+
+    def check_single_flop(self, crossing):
+        element = crossing.element
+        if element.kind != "ff":
+            return f"a {element.kind} cell, not a flop"
+        prefix = instance_of(element.name)
+        flops = {id(other.element) for other in crossing.row.crossings
+                 if instance_of(other.element.name) == prefix}
+        if len(flops) != 1:
+            return f"the row matches {len(flops)} flops in {prefix or 'the top level'}"
         return None
 
     def check_flush(self, crossing):
@@ -1501,6 +1550,12 @@ def main():
 
     findings = []
 
+    # ---- reset classes ---------------------------------------------------------
+    for name, (asserts, _, number) in resets.items():
+        if design.assertion[name] != asserts:
+            findings.append(f"FAIL  line {number}: reset {name} is asserted "
+                            f"{design.assertion[name]} by its cells, listed {asserts}")
+
     # ---- rows ----------------------------------------------------------------
     for crossing in crossings:
         element = crossing.element
@@ -1541,6 +1596,9 @@ def main():
     for row in rows:
         if row.crossings:
             row.failures.extend(checker.check(row, row.crossings))
+        if row.protection == "single-flop" and not SECTION_CITED.search(row.reason):
+            findings.append(f"FAIL  line {row.number}: {row.pattern}: single-flop reason cites "
+                            f"no section for the rule that allows both outcomes")
         if row.reason.startswith("Undecided"):
             findings.append(f"FAIL  line {row.number}: {row.pattern}: protection left undecided "
                             f"in the listing")
@@ -1564,7 +1622,7 @@ def main():
     emit("Resets")
     for name in RESET_NAMES:
         if name in design.out:
-            kind = "configuration" if name in design.configuration else "requests"
+            kind = design.assertion[name]
             for element in design.out[name]:
                 emit(f"  {name:<8} {element.name:<64} {kind:<14} clock "
                      f"{design.clock_name(element.clock)}")

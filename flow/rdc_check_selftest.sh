@@ -15,9 +15,9 @@ listing=$case/rdc_case.rst
 start=$SECONDS
 
 # ---- synthesis of the case and its plants -------------------------------------
-for plant in none unqualified binary commit; do
+for plant in none unqualified binary push commit copy double; do
     yosys -q -l "$out/$plant.log" -p "
-        read_verilog -sv $case/rdc_reset_cell.v $case/rdc_case.v
+        read_verilog -sv $case/rdc_reset_cell.v $case/rdc_ack.v $case/rdc_case.v
         chparam -set PLANT \"$plant\" rdc_case
         synth_ecp5 -top rdc_case -json $out/$plant.json" \
         || { echo "FAIL  synthesis of $plant, see $out/$plant.log"; exit 2; }
@@ -28,6 +28,8 @@ sed 's/^``level_sync\[0\]``  /``level_sync[7]``  /' "$listing" > "$out/unmatched
 grep -v '^``code\*``' "$listing" > "$out/unlisted.rst"
 sed 's/^``pipe``            none     core/``pipe``            none     core    both   unused/' \
     "$listing" > "$out/unparsed.rst"
+sed 's/^core   both         /core   async        /' "$listing" > "$out/class.rst"
+sed 's/Section 10 allows either/The handshake allows either/' "$listing" > "$out/uncited.rst"
 
 # ---- verdicts --------------------------------------------------------------------
 status=0
@@ -54,18 +56,32 @@ expect() {
 run good        "$out/none.json"        "$listing"
 run unqualified "$out/unqualified.json" "$listing"
 run binary      "$out/binary.json"      "$listing"
+run push        "$out/push.json"        "$listing"
 run commit      "$out/commit.json"      "$listing"
+run copy        "$out/copy.json"        "$listing"
+run double      "$out/double.json"      "$listing"
 run unmatched   "$out/none.json"        "$out/unmatched.rst"
 run unlisted    "$out/none.json"        "$out/unlisted.rst"
 run unparsed    "$out/none.json"        "$out/unparsed.rst"
+run class       "$out/none.json"        "$out/class.rst"
+run uncited     "$out/none.json"        "$out/uncited.rst"
 
 expect good        pass "^rdc_check: PASS, 0 findings"                              "every protection of the case is found"
 expect unqualified fail "^FAIL  line [0-9]+: setting.*qualifier not found"          "planted unqualified enable fails"
 expect binary      fail "^FAIL  line [0-9]+: wr_pointer.*gray not found, one change" "planted binary pointer update fails"
+expect push        fail "^FAIL  line [0-9]+: wr_pointer.*gray not found, push of .* not qualified" \
+                                                                                     "planted push without rst_n fails"
 expect commit      fail "^FAIL  line [0-9]+: .*two-step not found"                  "planted commit without rst_n fails"
+expect copy        fail "^FAIL  line [0-9]+: staged_data.*two-step not found, through staged_copy" \
+                                                                                     "planted write from a copy without commit fails"
+expect double      fail "^FAIL  line [0-9]+: u_ack_[ab]\.ack.*single-flop not found, the row matches 2 flops" \
+                                                                                     "planted second acknowledge flop fails"
 expect unmatched   fail "^FAIL  line [0-9]+: level_sync\[7\] \(core\) matches no crossing" "row that matches nothing fails"
 expect unlisted    fail "^FAIL  unlisted crossing: code"                            "unlisted crossing fails"
 expect unparsed    fail "^FAIL  line [0-9]+: text outside the columns"              "listing line that cannot be parsed fails"
+expect class       fail "^FAIL  line [0-9]+: reset core is asserted both by its cells, listed async" \
+                                                                                     "reset listed with a wrong class fails"
+expect uncited     fail "^FAIL  line [0-9]+: .*single-flop reason cites no section" "single-flop reason without its rule fails"
 
 echo "rdc_check_selftest: $(( SECONDS - start )) s, $([[ $status == 0 ]] && echo PASS || echo FAIL)"
 exit $status

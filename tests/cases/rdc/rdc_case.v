@@ -16,12 +16,15 @@ module rdc_case #(
     input  wire [3:0] read_addr,
     output wire [7:0] setting_out,
     output wire [7:0] kept_out,
+    output wire [7:0] copy_out,
     output wire [7:0] gray_out,
     output wire [7:0] flush_out,
     output wire [7:0] code_out,
     output wire [7:0] pipe_out,
     output wire [7:0] same_out,
-    output wire       level_out
+    output wire       level_out,
+    output wire [1:0] ack_a_out,
+    output wire [1:0] ack_b_out
 );
 
     // ---- resets --------------------------------------------------------------
@@ -89,9 +92,25 @@ module rdc_case #(
 
     assign kept_out = kept;
 
+    // ---- two-step through a copy without reset -----------------------------------------
+    reg [7:0] staged_copy, kept_copy;
+
+    always @(posedge clk)
+        staged_copy <= staged_data;
+
+    always @(posedge clk or negedge rst_keep_n) begin
+        if (!rst_keep_n)
+            kept_copy <= 8'd0;
+        else if (commit || PLANT == "copy")
+            kept_copy <= staged_copy;
+    end
+
+    assign copy_out = kept_copy;
+
     // ---- gray pointer over an always-written slot ------------------------------------
     reg [4:0] wr_pointer;
     reg [7:0] queue [0:15];
+    wire      push_write = (PLANT == "push") ? push : (push && rst_core_n);
 
     function [4:0] gray_step;
         input [4:0] gray;
@@ -108,9 +127,9 @@ module rdc_case #(
 
     always @(posedge clk) begin
         if (PLANT == "binary") begin
-            if (push)
+            if (push_write)
                 wr_pointer <= wr_pointer + 5'd1;
-        end else if (push) begin
+        end else if (push_write) begin
             wr_pointer <= gray_step(wr_pointer);
         end
     end
@@ -192,5 +211,11 @@ module rdc_case #(
     end
 
     assign level_out = level_sync[1];
+
+    // ---- acknowledge flops ------------------------------------------------------------------
+    rdc_ack #(.PLANT(PLANT)) u_ack_a (.clk(clk), .rst_n(rst_core_n), .valid_in(strobe_in),
+                                      .ack_out(ack_a_out));
+    rdc_ack #(.PLANT(PLANT)) u_ack_b (.clk(clk), .rst_n(rst_core_n), .valid_in(load_in),
+                                      .ack_out(ack_b_out));
 
 endmodule
