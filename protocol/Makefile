@@ -11,9 +11,13 @@ CHECK := ./check.sh bridge_ownership.m $(OUT)
 RULES := HOLD_RESET_ONE DWELL ONE_OFFERED CLOSE_ORDER SEAL_REST CORE_SETTLE \
          CORE_DISCARD OK_AFTER_DROP DROP_IN_SYS_LOSS MASK_WAIT ACK_REST
 
-.PHONY: all safety liveness mutants $(RULES:%=mutant-%)
+.PHONY: all models safety liveness mutants $(RULES:%=mutant-%)
 
-all: safety liveness queues
+all: safety liveness queues fifo
+
+# every run of the three models with its expected verdict, as one step
+models:
+	./run_models.sh $(abspath ../build/protocol)
 
 # ============================================================================
 # design
@@ -40,33 +44,76 @@ QOUT   ?= ../build/queues/protocol
 QCHECK := ./check.sh register_queues.m $(QOUT)
 
 # design rules of the queues; turning one off must give an error
-QRULES := TAG_DROP RESET_STAGE ANSWER_KEEP PUSH_STOP EPOCH_COMPARE \
-          ANSWER_DROP ID_KEEP FLUSH_CLEAR READY_WAIT READY_SETTLE
+QRULES := TAG_DROP RESET_STAGE ANSWER_KEEP PUSH_STOP ANSWER_DROP FLUSH_CLEAR \
+          READY_WAIT READY_SETTLE LONG_CORE_RESET SEEN_AGAIN
 
-# the full space does not finish in 300 s, so each run bounds the resets
-# and the words per command
-QSMALL := WRITES=false MAX_WORDS=2 HOST_RESETS=2 CORE_RESETS=0
+# The full space does not finish in 300 s, so each run bounds the resets and
+# the words per command.  A run with more resets holds every behavior of one
+# with fewer.  EPOCH=true gives the design with the epoch bit.
+EPOCH ?= false
+QREADS := EPOCH=$(EPOCH) WRITES=false
 
 .PHONY: queues queues-mutants $(QRULES:%=queues-mutant-%)
 
 queues:
-	CHECK_THREADS=4 $(QCHECK) queues-host2 pass $(QSMALL)
-	CHECK_THREADS=4 $(QCHECK) queues-core1 pass WRITES=true MAX_WORDS=3 HOST_RESETS=0 CORE_RESETS=1
-	CHECK_THREADS=4 $(QCHECK) queues-both pass WRITES=false MAX_WORDS=1 HOST_RESETS=1 CORE_RESETS=1
-	CHECK_THREADS=4 $(QCHECK) queues-host2-core1 pass WRITES=false MAX_WORDS=1 HOST_RESETS=2 CORE_RESETS=1
+	CHECK_THREADS=4 $(QCHECK) queues-host2 pass $(QREADS) MAX_WORDS=2 HOST_RESETS=2 CORE_RESETS=0
+	CHECK_THREADS=4 $(QCHECK) queues-core1 pass EPOCH=$(EPOCH) WRITES=true MAX_WORDS=3 HOST_RESETS=0 CORE_RESETS=1
+	CHECK_THREADS=4 $(QCHECK) queues-both pass $(QREADS) MAX_WORDS=1 HOST_RESETS=1 CORE_RESETS=1
+	CHECK_THREADS=4 $(QCHECK) queues-host2-core1 pass $(QREADS) MAX_WORDS=1 HOST_RESETS=2 CORE_RESETS=1
+	CHECK_THREADS=4 $(QCHECK) queues-core2 pass EPOCH=$(EPOCH) WRITES=true MAX_WORDS=3 HOST_RESETS=0 CORE_RESETS=2
+	CHECK_THREADS=4 $(QCHECK) queues-host1-core2 pass $(QREADS) MAX_WORDS=1 HOST_RESETS=1 CORE_RESETS=2
+	CHECK_THREADS=4 $(QCHECK) queues-host2-core2 pass $(QREADS) MAX_WORDS=1 HOST_RESETS=2 CORE_RESETS=2
 
 queues-mutants: $(QRULES:%=queues-mutant-%)
 
-QMUTANT_TAG_DROP      := WRITES=false MAX_WORDS=2 HOST_RESETS=0 CORE_RESETS=0
-QMUTANT_RESET_STAGE   := WRITES=false MAX_WORDS=1 HOST_RESETS=0 CORE_RESETS=1
-QMUTANT_ANSWER_KEEP   := WRITES=false MAX_WORDS=1 HOST_RESETS=0 CORE_RESETS=1
-QMUTANT_PUSH_STOP     := WRITES=false MAX_WORDS=2 HOST_RESETS=0 CORE_RESETS=1
-QMUTANT_EPOCH_COMPARE := WRITES=false MAX_WORDS=2 HOST_RESETS=2 CORE_RESETS=0
-QMUTANT_ANSWER_DROP   := WRITES=false MAX_WORDS=1 HOST_RESETS=2 CORE_RESETS=0
-QMUTANT_ID_KEEP       := WRITES=false MAX_WORDS=2 HOST_RESETS=2 CORE_RESETS=0
-QMUTANT_FLUSH_CLEAR   := WRITES=false MAX_WORDS=2 HOST_RESETS=2 CORE_RESETS=0
-QMUTANT_READY_WAIT    := WRITES=false MAX_WORDS=1 HOST_RESETS=1 CORE_RESETS=1
-QMUTANT_READY_SETTLE  := WRITES=false MAX_WORDS=1 HOST_RESETS=2 CORE_RESETS=1
+QMUTANT_TAG_DROP        := MAX_WORDS=2 HOST_RESETS=0 CORE_RESETS=0
+QMUTANT_RESET_STAGE     := MAX_WORDS=1 HOST_RESETS=0 CORE_RESETS=1
+QMUTANT_ANSWER_KEEP     := MAX_WORDS=1 HOST_RESETS=0 CORE_RESETS=1
+QMUTANT_PUSH_STOP       := MAX_WORDS=2 HOST_RESETS=0 CORE_RESETS=1
+QMUTANT_ANSWER_DROP     := MAX_WORDS=1 HOST_RESETS=2 CORE_RESETS=0
+QMUTANT_FLUSH_CLEAR     := MAX_WORDS=2 HOST_RESETS=2 CORE_RESETS=0
+QMUTANT_READY_WAIT      := MAX_WORDS=1 HOST_RESETS=1 CORE_RESETS=1
+QMUTANT_READY_SETTLE    := MAX_WORDS=1 HOST_RESETS=2 CORE_RESETS=1
+QMUTANT_LONG_CORE_RESET := MAX_WORDS=1 HOST_RESETS=0 CORE_RESETS=2
+QMUTANT_SEEN_AGAIN      := MAX_WORDS=1 HOST_RESETS=0 CORE_RESETS=2
 
 $(QRULES:%=queues-mutant-%): queues-mutant-%:
-	CHECK_THREADS=1 $(QCHECK) mutant-$* fail $(QMUTANT_$*) $*=false
+	CHECK_THREADS=1 $(QCHECK) mutant-$* fail $(QREADS) $(QMUTANT_$*) $*=false
+
+# ============================================================================
+# gray FIFO cell
+# ============================================================================
+FOUT   ?= ../build/fifo/protocol
+FCHECK := CHECK_RUMUR="--deadlock-detection off" ./check.sh gray_fifo.m $(FOUT)
+
+# request queue, answer queue, link crossing, and any clock ratio up to 3
+FREQUEST := W_RESETS=2 R_RESETS=2 S_RESETS=0 BOTH_RESETS=0 W_ASYNC=true R_ASYNC=true DATA_KEPT=true W_RUN=2 R_RUN=1 MIN_RESET=4
+FANSWER  := W_RESETS=0 R_RESETS=2 S_RESETS=2 BOTH_RESETS=0 R_ASYNC=true S_ASYNC=true DATA_KEPT=true W_RUN=1 R_RUN=2 MIN_RESET=4
+FLINK    := W_RESETS=2 R_RESETS=2 S_RESETS=0 BOTH_RESETS=1 W_ASYNC=false R_ASYNC=false DATA_KEPT=false W_RUN=1 R_RUN=3 MIN_RESET=4
+FRATIO   := W_RESETS=2 R_RESETS=2 S_RESETS=0 BOTH_RESETS=0 W_ASYNC=true R_ASYNC=true DATA_KEPT=true W_RUN=3 R_RUN=3 MIN_RESET=4
+
+FRULES := GRAY_ONLY WRITE_ALWAYS SPARE QUALIFIER DATA_KEPT CLEAR_LEAD FLAG_BOUND MIN_RESET
+
+FMUTANT_GRAY_ONLY    := $(FANSWER) GRAY_ONLY=false
+FMUTANT_WRITE_ALWAYS := $(FANSWER) WRITE_ALWAYS=false
+FMUTANT_SPARE        := $(FANSWER) SPARE=false
+FMUTANT_QUALIFIER    := $(FLINK) QUALIFIER=false
+FMUTANT_DATA_KEPT    := $(FREQUEST) DATA_KEPT=false
+FMUTANT_CLEAR_LEAD   := $(FLINK) CLEAR_LEAD=false
+FMUTANT_FLAG_BOUND   := $(FRATIO) FLAG_BOUND=false
+FMUTANT_MIN_RESET    := $(FANSWER) MIN_RESET=1
+
+.PHONY: fifo fifo-mutants $(FRULES:%=fifo-mutant-%)
+
+fifo:
+	CHECK_THREADS=4 $(FCHECK) fifo-request pass $(FREQUEST) LIVE=true
+	CHECK_THREADS=4 $(FCHECK) fifo-answer pass $(FANSWER) LIVE=true
+	CHECK_THREADS=4 $(FCHECK) fifo-link pass $(FLINK) LIVE=false
+	CHECK_THREADS=4 $(FCHECK) fifo-ratio pass $(FRATIO) LIVE=false
+	CHECK_THREADS=1 $(FCHECK) fifo-link-live pass $(FLINK) W_RESETS=1 R_RESETS=1 LIVE=true
+	CHECK_THREADS=1 $(FCHECK) fifo-ratio-live pass $(FRATIO) W_RESETS=1 R_RESETS=1 LIVE=true
+
+fifo-mutants: $(FRULES:%=fifo-mutant-%)
+
+$(FRULES:%=fifo-mutant-%): fifo-mutant-%:
+	CHECK_THREADS=1 $(FCHECK) mutant-$* fail $(FMUTANT_$*) LIVE=false

@@ -18,6 +18,7 @@ const
   MAX_WORDS   : 3;     -- words per command
   WRITES      : true;  -- commands may be reads or writes
   LIVE        : false; -- check that every command ends
+  EPOCH       : true;  -- requests and answers carry the epoch bit
 
   -- design rules; the mutation runs turn one of them off
   TAG_DROP      : true;  -- reg_port drops words of a failed {epoch, tag}
@@ -30,6 +31,8 @@ const
   FLUSH_CLEAR   : true;  -- a request queue flush clears the failure of reg_port
   READY_WAIT    : true;  -- req_ready waits for the answer queue's read side to leave its flush
   READY_SETTLE  : true;  -- req_ready waits a round trip after the answer queue's read side left its flush
+  LONG_CORE_RESET : true; -- a core reset outlasts the request queue's flush request and acknowledge
+  SEEN_AGAIN    : true;  -- a core reset view still up counts for a second core reset
 
   REQQ : 0;
   ANSQ : 1;
@@ -505,6 +508,8 @@ begin
   pop(REQQ, m);
   -- the last {epoch, tag} is kept only with a failure, which it alone clears
   same := !isundefined(last_epoch) & last_epoch = m.epoch & last_tag = m.tag;
+  assert !(failed & !isundefined(last_epoch) & last_tag = m.tag & last_epoch != m.epoch)
+    "the epoch alone decides a tag drop";
   rp_answer.epoch := m.epoch;
   rp_answer.age := m.age;
   rp_answer.word := m.word;
@@ -648,6 +653,7 @@ var
   m : msg_t;
 begin
   pop(ANSQ, m);
+  assert m.epoch = epoch "answer of another epoch reaches the host side";
   if EPOCH_COMPARE & m.epoch != epoch then
     -- answer of a cut command
   elsif hs = H_CMD & taken < pushed then
@@ -737,7 +743,9 @@ rule "host reset released"
 ==>
 begin
   hrst := false;
-  epoch := !epoch;
+  if EPOCH then
+    epoch := !epoch;
+  end;
 end;
 
 rule "core reset asserted"
@@ -747,7 +755,9 @@ begin
   core_spent := core_spent + 1;
   crst := true;
   core_caught := hrst;
-  cseen := false;
+  -- a view still up from an earlier core reset, with no gap on its way,
+  -- has cut every command
+  cseen := SEEN_AGAIN & cview & cview_s1;
   fseen := false;
   rp := RP_IDLE;
   undefine rp_answer;
@@ -764,8 +774,11 @@ end;
 
 rule "core reset released"
   -- A core reset lasts at least three host cycles, so the first stage of the
-  -- view catches it unless a host reset holds the view.
+  -- view catches it unless a host reset holds the view.  It lasts 16 sup
+  -- cycles or more, longer than the request queue's flush request takes to
+  -- reach the host side and be acknowledged there.
   crst & (cview_s1 | core_caught)
+  & (!LONG_CORE_RESET | hrst | q[REQQ].rreq_w & q[REQQ].wack)
 ==>
 begin
   if !cview_s1 then
