@@ -41,7 +41,7 @@ CI_RUNS := $(addprefix icarus-behav-,$(ICARUS_BEHAV) $(UNPAIRED) smoke) icarus-f
 PLANTS     := $(addprefix plant-,$(shell python3 tests/mutation/run.py --list 2> /dev/null))
 LONG_ROWS  := $(addprefix plant-,$(shell python3 tests/mutation/run.py --list --check tb/unit/host/run.sh \
                                          --check "flow/top_sim.sh icarus fpga smoke" 2> /dev/null))
-LONG_STEPS := synth unit-host unit-core $(LONG_ROWS) unit-capture-short unit-capture rdc-selftest
+LONG_STEPS := synth unit-host unit-core $(LONG_ROWS) unit-capture-short unit-capture protocol rdc-selftest
 
 # make -j starts the goals in list order and passes over a goal whose
 # prerequisites have not ended until its next pass through the list.  The
@@ -136,6 +136,11 @@ step-pack: step-synth
 # and the check's own planted designs
 step-rdc-check: step-synth
 	$(STEP) rdc-check 600 flow/rdc_check.sh $(TOP)/synth/pet_proto_top.json $(TOP)/rdc
+
+# Murphi models of the register queues and the gray FIFO cell with their
+# mutants; the bridge ownership model, unchanged by the cell, runs in make full
+step-protocol:
+	$(STEP) protocol 1800 env MODEL_SKIP='^bridge' protocol/run_models.sh $(CI)/protocol
 
 step-rdc-selftest:
 	$(STEP) rdc-selftest 600 flow/rdc_check_selftest.sh $(CI)/rdc-selftest

@@ -57,7 +57,7 @@ main() {
             steps+=("full-$simulator-$lib-$case")
         done
     done
-    steps+=(full-capture-eye full-fourstate full-fourstate-selftest)
+    steps+=(full-capture-eye full-protocol full-fourstate full-fourstate-selftest)
     for seed in "${seeds[@]}"; do
         steps+=("full-pnr-seed$seed" "full-timing-seed$seed" "full-cdc-seed$seed" "full-hold-seed$seed"
                 "full-iocells-seed$seed" "full-txe-seed$seed"
@@ -127,6 +127,10 @@ main() {
     # capture training over every clock-to-data offset, three jobs
     slot
     flow/step.sh "$logs" full-capture-eye 10800 tb/unit/capture/run.sh eye &
+
+    # every model run with its mutants, four threads
+    slot
+    flow/step.sh "$logs" full-protocol 3600 protocol/run_models.sh "$outdir/protocol" &
 
     # four-state run of the release, with its planted X
     slot
