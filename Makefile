@@ -140,7 +140,7 @@ step-rdc-check: step-synth
 # Murphi models of the register queues and the gray FIFO cell with their
 # mutants; the bridge ownership model, unchanged by the cell, runs in make full
 step-protocol:
-	$(STEP) protocol 1800 env MODEL_SKIP='^bridge' protocol/run_models.sh $(CI)/protocol
+	$(STEP) protocol 1800 env MODEL_SKIP='bridge.*' protocol/run_models.sh $(CI)/protocol
 
 step-rdc-selftest:
 	$(STEP) rdc-selftest 600 flow/rdc_check_selftest.sh $(CI)/rdc-selftest
