@@ -547,21 +547,20 @@ Endpoint                                                   Kept by  Source  Clas
                                                                                                  flags that the core reset clears.
 ``u_pet_chip.u_link_tx.u_fifo.*``                          none     core    both   unused        The link FIFO data registers are taken only under flags that
                                                                                                  the core reset clears.
-``*.held*``                                                none     core    both   unused        Undecided: a core reset at the edge that loads the held bus
-                                                                                                 can raise req for part of a cycle, and the destination can
-                                                                                                 then take a mixed word.
-``*.held*``                                                none     sys     both   unused        Undecided: a sys reset at the edge that loads the held bus can
-                                                                                                 raise req for part of a cycle, and the destination can then
-                                                                                                 take a mixed word.
-``*.ack``                                                  none     core    both   unused        Undecided: ack samples dst_valid as the core reset clears it,
-                                                                                                 and the bus then ends the transfer with status RESET either
-                                                                                                 way.
-``*.ack``                                                  none     sys     both   unused        Undecided: ack samples dst_valid as the sys reset clears it,
-                                                                                                 and the bus then ends the transfer with status RESET either
-                                                                                                 way.
-``u_speed_bridge.u_core_sync.stage1*``                     core     sys     both   synchronizer  Undecided: busy is decoded from the recorder state ahead of
-                                                                                                 its synchronizer, so a sys reset can show the first flop a
-                                                                                                 glitch.
+``*.held*``                                                none     core    both   qualifier     The held bus loads only while rst_n is high, and req rises one
+                                                                                                 edge after the load from a flag that the reset clears, so a
+                                                                                                 word loaded in part at a reset is never offered.
+``*.held*``                                                none     sys     both   qualifier     The held bus loads only while rst_n is high, and req rises one
+                                                                                                 edge after the load from a flag that the reset clears, so a
+                                                                                                 word loaded in part at a reset is never offered.
+``*.ack``                                                  none     core    both   single-flop   ack alone samples dst_valid as the core reset clears it.
+                                                                                                 Either value ends the transfer with status RESET, which allows
+                                                                                                 delivery at most once (Section 10), and every user of these
+                                                                                                 buses holds what it took on the core reset.
+``*.ack``                                                  none     sys     both   single-flop   ack alone samples dst_valid as the sys reset clears it. Either
+                                                                                                 value ends the transfer with status RESET, which allows
+                                                                                                 delivery at most once (Section 10), and every user of these
+                                                                                                 buses holds what it took on the sys reset.
 ``*.stage1*``                                              none     core    both   synchronizer  First flop of a two-flop synchronizer of a core level.
 ``*.stage1*``                                              none     sys     both   synchronizer  First flop of a two-flop synchronizer of a sys level.
 ``*.stage1*``                                              core     sys     both   synchronizer  First flop of a two-flop synchronizer of a sys level.
@@ -603,9 +602,6 @@ Endpoint                                                   Kept by  Source  Clas
 ``u_io_ring.u_capture_a.u_core.u_fifo.sample_*``           none     cap_l   both   synchronizer  Phase detector sample of the write toggle, the sampled
                                                                                                  crossing of this plan.
 ``u_io_ring.u_capture_a.u_core.u_fifo.pointer_cut*``       sys      cap_l   both   synchronizer  Fixed cut of the alignment FIFO write pointer.
-``u_io_ring.u_adc_spi.*``                                  sup      cap_l   both   unused        Undecided: the SPI frame takes the pattern request while the
-                                                                                                 valid synchronizer is high, and a capture reset changes the
-                                                                                                 request in that time.
 ``u_io_ring.u_capture_b.g_lane[*].u_lane.u_delay``         none     cap_r   both   rewritten     Training rewrites every DELAYF code after the capture reset.
 ``u_io_ring.u_div_b``                                      none     cap_r   both   rewritten     Training aligns the CLKDIVF word again after the capture
                                                                                                  reset.
@@ -627,12 +623,9 @@ Endpoint                                                   Kept by  Source  Clas
 ``u_io_ring.u_capture_b.u_core.u_fifo.sample_*``           none     cap_r   both   synchronizer  Phase detector sample of the write toggle, the sampled
                                                                                                  crossing of this plan.
 ``u_io_ring.u_capture_b.u_core.u_fifo.pointer_cut*``       sys      cap_r   both   synchronizer  Fixed cut of the alignment FIFO write pointer.
-``u_io_ring.u_adc_spi.*``                                  sup      cap_r   both   unused        Undecided: the SPI frame takes the pattern request while the
-                                                                                                 valid synchronizer is high, and a capture reset changes the
-                                                                                                 request in that time.
-``u_speed_bridge.u_recorder.desc_*``                       none     sys     both   unused        Undecided: the replayer reads a descriptor only while its
-                                                                                                 buffer is Taken, an ownership rule that the netlist does not
-                                                                                                 show.
+``u_speed_bridge.u_recorder.desc_*``                       none     sys     both   qualifier     Descriptors are written only while rst_n is high. At the edge
+                                                                                                 a reset reaches, only a buffer that can pass through Free can
+                                                                                                 be written, and it is opened again before it is offered.
 ``u_speed_bridge.u_recorder.*``                            none     sys     both   unused        The write registers of the recorder feed only the segment
                                                                                                  buffers.
 ``u_speed_bridge.g_channel[*].u_buffer.mem``               none     sys     both   flush         The segment buffer write address comes from recorder state
@@ -641,9 +634,10 @@ Endpoint                                                   Kept by  Source  Clas
                                                                                                  reset clears.
 ``u_host_bridge.*``                                        none     host    async  unused        The command registers are taken only in states that the host
                                                                                                  reset leaves.
-``u_io_ring.u_usb_io.*``                                   none     host    async  unused        Undecided: the USB output registers drive the pins at every
-                                                                                                 host edge, so a host reset asserted while usb_clk runs can
-                                                                                                 present a mixed data byte.
+``u_io_ring.u_usb_io.*``                                   none     host    async  qualifier     Every USB output register takes rst_n as data and is inactive
+                                                                                                 or zero while it is low. The host reset asserts only from
+                                                                                                 power-up until the host clock is first seen, before any
+                                                                                                 strobe.
 =========================================================  =======  ======  =====  ============  ==============================================================
 
 Limits of the check

@@ -73,9 +73,30 @@ that the pointer bits skew by less than one source period.
 The clock plan (``doc/clock_plan.rst``) lists every crossing with its kind,
 bound and worst routed delay.
 
+A level that crosses through ``cdc_sync2`` is taken straight from a flop of
+its source domain, so the first synchronizer flop never sees a decoding
+glitch.  Levels that are read together, such as a pattern request and its
+valid level (Section 3.7), each pass their own synchronizer flops.  The
+source sets the data a cycle before the qualifying level rises and holds it
+while that level is high, so the data has arrived when the qualifying level
+has.
+
 The alignment FIFO read (Section 3.5) is the one crossing that is not
 synchronized by flops alone.  It relies on the write phase lying inside the
 arc, which the phase detector checks on every entry.
+
+Handshake bus
+-------------
+
+``cdc_handshake_bus`` moves one word at a time.  The source loads the word
+into its held bus at the edge at which it accepts it, raises its request at
+the next source edge and accepts no other word until the acknowledge has
+risen and fallen again.  The destination presents the word (``dst_valid``)
+at the second edge after its first synchronizer flop has taken the request
+and raises its acknowledge in the cycle after that.  The held bus therefore
+changes only while the request is low and is taken at least one destination
+period after the request has passed the first synchronizer flop.  The bus
+under reset is described in Section 10.
 
 Gray-pointer FIFO
 -----------------

@@ -155,21 +155,47 @@ transfer delivered before a destination reset is never delivered again.  The
 acknowledge rises in the cycle after ``dst_valid``, so a reset that clears
 ``dst_valid`` before the user has taken it leaves the transfer undelivered.
 Such a transfer, and one not yet seen, is delivered after the reset.  A source
-fresh from reset holds its request low for 31 cycles and then waits for the
+fresh from reset accepts no transfer for 31 cycles and then waits for the
 acknowledge low, so the destination has answered any request the reset cut
 before the next one rises.
 
+The source loads the held bus at the edge at which it accepts a transfer and
+raises its request at the next source edge, and it accepts nothing in
+between.  The held bus loads only while the source reset is off.  A source
+reset that reaches the load edge can leave the held bus loaded in part, but
+the reset clears the load flag before the request can rise, so that word is
+never offered, and the next transfer loads the bus again before its own
+request.  A reset that reaches the request edge finds the held bus whole and
+leaves the request flop alone to settle, so the destination takes the whole
+word or nothing.  A transfer cut by a source reset gets no ``src_done`` and
+is delivered at most once.  The request edge adds one source cycle to every
+transfer, between the acceptance and the request.  The destination side is
+unchanged by it, so the table of outcomes below still holds.
+
+A destination reset that clears ``dst_valid`` at the edge at which the
+acknowledge samples it leaves the acknowledge flop alone to settle either way.
+Both values are allowed.  The reset sets ``reset_seen`` before the acknowledge
+can reach the source, so the source reads RESET, which promises delivery at
+most once.  A high acknowledge counts the transfer as delivered at the last
+edge before the reset.  A low one lets a bus without RESET_DROPS present it
+again after the reset and one with RESET_DROPS drop it.  Every user of a bus
+into sys or core takes ``dst_valid`` and ``dst_data`` into registers on the
+destination reset, so whatever it took at that edge is cleared with the rest
+of the domain, and the transfer takes effect at most once.
+
 A bus built with RESET_DROPS instead answers RESET, without delivering it,
-every transfer that is pending when the reset starts and every request that
-its synchronizer passes on while the reset is on.  The destination sees a
-request only at the output of its two-flop synchronizer.  A request whose
-first synchronizer flop takes it at the release edge (the last edge of the
-reset, at which the reset synchronizer output rises) or later is therefore
+every transfer whose request has risen when the reset starts and every request
+that its synchronizer passes on while the reset is on.  A transfer accepted
+just before a reset that ends before its request reaches the first
+synchronizer flop is delivered after the reset with status 0.  The destination
+sees a request only at the output of its two-flop synchronizer.  A request
+whose first synchronizer flop takes it at the release edge (the last edge of
+the reset, at which the reset synchronizer output rises) or later is therefore
 seen only after the reset has ended.  The port presents it as any other
 request, at the second edge after the first flop took it, and answers it with
-status 0, so no port takes a transfer while it is in reset.  Such a request
-is not dropped, because both users of RESET_DROPS handle it correctly after
-the reset.  An arm carries the absolute time of a pulse named by the host and
+status 0, so no port takes a transfer while it is in reset.  Such a request is
+not dropped, because both users of RESET_DROPS handle it correctly after the
+reset.  An arm carries the absolute time of a pulse named by the host and
 stays pending, as STATUS bit 13 shows, until that pulse (Section 4.8).  Sup
 raises a late load only from a pulse report of a running sys, and no report
 can reach sup in the last cycles of a sys reset, which lasts at least 64 sup
@@ -249,7 +275,14 @@ edges before a destination reset to four edges after its release, for resets
 of 2, 3, 5 and 17 edges, four times each.  It requires the delivery edge and
 status of the table above for every transfer, at five clock pairs with
 RESET_DROPS (core and sup to sys, sys to core, 120 to 25 MHz and 25 to 120 MHz)
-and three without, and it fails on three planted faults of the bus.
+and three without, and it fails on three planted faults of the bus.  A third
+unit testbench starts a source reset just after the load edge, the request
+edge and each of the two edges after it, at four clock pairs, with
+destination edges placed just after source edges so that a short request is
+sampled.  A reset at the load edge leaves the held bus with a mixed word.  The
+testbench requires that no mixed word is delivered, that the next transfer is
+delivered once with status 0 and that its request rises one source edge after
+the acceptance.  It fails on a bus that raises the request at the load edge.
 
 Ports after a release
 ---------------------

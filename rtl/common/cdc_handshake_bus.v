@@ -21,6 +21,7 @@ module cdc_handshake_bus #(
     output reg  [WIDTH-1:0] dst_data
 );
 
+    reg             load;
     reg             req;
     reg [WIDTH-1:0] held;
     reg             ack;
@@ -47,16 +48,25 @@ module cdc_handshake_bus #(
             settle <= settle + 5'd1;
     end
 
-    assign src_ready = !req && !ack_sync && settled;
+    assign src_ready = !load && !req && !ack_sync && settled;
 
+    wire accept = src_ready && src_valid;
+
+    // The held bus loads one edge ahead of req and only while src_rst_n is
+    // high.  A reset that reaches the load edge can leave the held bus
+    // loaded in part, but it also clears load before req can rise, so such
+    // a word is never offered.  A reset at the req edge finds the held bus
+    // whole and leaves req alone to resolve.
     always @(posedge src_clk or negedge src_rst_n) begin
         if (!src_rst_n) begin
+            load      <= 1'b0;
             req       <= 1'b0;
             src_done  <= 1'b0;
             src_reset <= 1'b0;
         end else begin
+            load     <= accept;
             src_done <= req && ack_sync;
-            if (src_ready && src_valid)
+            if (load)
                 req <= 1'b1;
             else if (req && ack_sync)
                 req <= 1'b0;
@@ -68,9 +78,11 @@ module cdc_handshake_bus #(
 
     // The held bus has no reset, so a source reset never changes a value the
     // destination may be taking.
+    // verilator lint_off SYNCASYNCNET
     always @(posedge src_clk)
-        if (src_ready && src_valid)
+        if (accept && src_rst_n)
             held <= src_data;
+    // verilator lint_on SYNCASYNCNET
 
     // ---- destination -------------------------------------------------------
 

@@ -53,9 +53,16 @@ module adc_spi #(
     endfunction
 
     // ---- request synchronizers ---------------------------------------------
-    wire valid_a_sync, valid_b_sync;
+    // The request is set a capture cycle before valid rises and held while
+    // valid is high, so its copy has arrived when valid has.  A capture
+    // reset clears both at any time, and the copy then changes in single
+    // flops between whole pattern requests.
+    wire       valid_a_sync, valid_b_sync;
+    wire [1:0] request_a_sync, request_b_sync;
     cdc_sync2 u_valid_a (.clk(clk), .rst_n(rst_n), .d(valid_a), .q(valid_a_sync));
     cdc_sync2 u_valid_b (.clk(clk), .rst_n(rst_n), .d(valid_b), .q(valid_b_sync));
+    cdc_sync2 #(.WIDTH(2)) u_request_a (.clk(clk), .rst_n(rst_n), .d(request_a), .q(request_a_sync));
+    cdc_sync2 #(.WIDTH(2)) u_request_b (.clk(clk), .rst_n(rst_n), .d(request_b), .q(request_b_sync));
 
     // ---- frame shifter -----------------------------------------------------
     reg        busy;
@@ -255,13 +262,13 @@ module adc_spi #(
                 if (!shifting) begin
                     if (valid_a_sync && !done_a && (serving_b || !(valid_b_sync && !done_b))) begin
                         target    <= 2'b01;
-                        frame     <= {REG_PATTERN, pattern_word(request_a)};
+                        frame     <= {REG_PATTERN, pattern_word(request_a_sync)};
                         start     <= 1'b1;
                         serving_b <= 1'b0;
                         state     <= S_SEND;
                     end else if (valid_b_sync && !done_b) begin
                         target    <= 2'b10;
-                        frame     <= {REG_PATTERN, pattern_word(request_b)};
+                        frame     <= {REG_PATTERN, pattern_word(request_b_sync)};
                         start     <= 1'b1;
                         serving_b <= 1'b1;
                         state     <= S_SEND;

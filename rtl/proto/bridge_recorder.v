@@ -220,75 +220,84 @@ module bridge_recorder (
     wire [1:0] full_next;
     wire [1:0] dropping;
 
+    // busy is registered from the next state, so it crosses to core from a
+    // flop and changes at the same edge as the state and FULL.
     genvar b;
     generate
         for (b = 0; b < 2; b = b + 1) begin : g_buffer
             wire [2:0] other_state = (b == 0) ? state_1 : state_0;
             wire       behind      = (b == 0) ? behind_0 : behind_1;
             wire       seal_pick   = (b == 0) ? seal_pick_0 : seal_pick_1;
-            reg  [2:0] state;
+            reg  [2:0] state, state_next;
             reg  [4:0] dwell;
+            reg        busy_level;
+
+            always @(*) begin
+                state_next = state;
+                case (state)
+                    FREE:
+                        if (open_now && open_buffer == b)
+                            state_next = WRITE;
+                    WRITE:
+                        if (open_drop)
+                            state_next = FREE;
+                        else if (last_write)
+                            state_next = CLOSED;
+                    CLOSED:
+                        if (drop_now)
+                            state_next = FREE;
+                        else if (seal_start && seal_pick && (b == 0 || !seal_pick_0))
+                            state_next = SEALING;
+                    SEALING:
+                        if (drop_now)
+                            state_next = FREE;
+                        else if (seal_answer && !seal_cancel)
+                            state_next = seal_good ? SEALED : FREE;
+                    SEALED:
+                        if (other_state != OFFERED && !behind)
+                            state_next = OFFERED;
+                    OFFERED:
+                        if (hold[b])
+                            state_next = RETURN;
+                    RETURN:
+                        if (!hold[b])
+                            state_next = DWELL;
+                    default:
+                        // The dwell outlasts a FULL fall reaching core
+                        // and a HOLD raised on the stale level coming back.
+                        if (hold[b])
+                            state_next = RETURN;
+                        else if (dwell == 5'd0)
+                            state_next = FREE;
+                endcase
+            end
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     // A sys reset may meet a buffer that the replayer holds;
                     // every buffer waits as Returning until HOLD is seen low.
-                    state <= RETURN;
-                    dwell <= DWELL_CYCLES;
+                    state      <= RETURN;
+                    dwell      <= DWELL_CYCLES;
+                    busy_level <= 1'b0;
                 end else begin
-                    case (state)
-                        FREE:
-                            if (open_now && open_buffer == b)
-                                state <= WRITE;
-                        WRITE:
-                            if (open_drop)
-                                state <= FREE;
-                            else if (last_write)
-                                state <= CLOSED;
-                        CLOSED:
-                            if (drop_now)
-                                state <= FREE;
-                            else if (seal_start && seal_pick && (b == 0 || !seal_pick_0))
-                                state <= SEALING;
-                        SEALING:
-                            if (drop_now)
-                                state <= FREE;
-                            else if (seal_answer && !seal_cancel)
-                                state <= seal_good ? SEALED : FREE;
-                        SEALED:
-                            if (other_state != OFFERED && !behind)
-                                state <= OFFERED;
-                        OFFERED:
-                            if (hold[b])
-                                state <= RETURN;
-                        RETURN:
-                            if (!hold[b]) begin
-                                state <= DWELL;
-                                dwell <= DWELL_CYCLES;
-                            end
-                        default:
-                            // The dwell outlasts a FULL fall reaching core
-                            // and a HOLD raised on the stale level coming back.
-                            if (hold[b])
-                                state <= RETURN;
-                            else if (dwell == 5'd0)
-                                state <= FREE;
-                            else
-                                dwell <= dwell - 5'd1;
-                    endcase
+                    state      <= state_next;
+                    busy_level <= (state_next == WRITE) || pending(state_next);
+                    if (state == RETURN)
+                        dwell <= DWELL_CYCLES;
+                    else if (state == DWELL && !hold[b] && dwell != 5'd0)
+                        dwell <= dwell - 5'd1;
                 end
             end
 
             assign full_next[b] = (state == SEALED && other_state != OFFERED && !behind)
                                   || (state == OFFERED && !hold[b]);
-            assign busy[b]      = (state == WRITE) || pending(state);
+            assign busy[b]      = busy_level;
             assign dropping[b]  = (state == WRITE && open_drop)
                                   || ((state == CLOSED || state == SEALING) && drop_now)
                                   || (state == SEALING && seal_keep && !seal_good);
             assign states[3*b+2:3*b] = state;
         end
     endgenerate
-
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

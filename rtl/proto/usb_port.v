@@ -131,8 +131,13 @@ module usb_port (
     wire       send    = (bus == BUS_TX) && send_some;
     wire       tx_busy = (count_now != 3'd0) || !wr_pin;
 
-    assign choice_low  = {!rst_n || !send, send ? tx_mem[send_index] : pin_now[7:0]};
-    assign choice_high = wr_pin ? choice_low : {!rst_n, pin_now[7:0]};
+    // The byte is zero while rst_n is low, so every output register takes a
+    // constant through the reset whatever the cleared state does.  The gated
+    // pin byte is kept as well, so the gate stays out of the TXE# LUT.
+    (* keep *) wire [7:0] pin_byte = rst_n ? pin_now[7:0] : 8'h00;
+
+    assign choice_low  = {!rst_n || !send, (rst_n && send) ? tx_mem[send_index] : pin_byte};
+    assign choice_high = wr_pin ? choice_low : {!rst_n, pin_byte};
 
     always @(*) begin
         bus_next   = bus;

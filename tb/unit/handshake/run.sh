@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : handshake bus transfers caught by a destination reset
+# run.sh : handshake bus transfers caught by a reset
 # ============================================================================
 # usage: tb/unit/handshake/run.sh [--stub]
 # --stub runs the transfer end testbench on handshake_stub.v instead of the
-# RTL cell; the arrival sweep needs RESET_DROPS and runs on the RTL cell only.
+# RTL cell; the arrival sweep needs RESET_DROPS, and it and the source reset
+# sweep run on the RTL cell only.
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -15,8 +16,8 @@ mkdir -p "$out"
 cell=$repo/rtl/common/cdc_handshake_bus.v
 stub=${1:-}
 [[ $stub == --stub ]] && cell=$here/handshake_stub.v
-for file in "$cell" "$repo/rtl/common/cdc_sync2.v" "$repo/rtl/common/reset_sync.v" "$here/tb_handshake_done.v" \
-        "$here/tb_handshake_arrival.v"; do
+for file in "$cell" "$repo/rtl/common/cdc_sync2.v" "$repo/tb/reset_sync.v" "$here/tb_handshake_done.v" \
+        "$here/tb_handshake_arrival.v" "$here/tb_handshake_source.v"; do
     [[ -f $file ]] || { echo "run: missing $file" >&2; exit 1; }
 done
 
@@ -70,7 +71,7 @@ arrival() {
     rm -f "$out/$name.vvp" "$out/$name.log"
     iverilog -g2005 -P tb_handshake_arrival.SRC_HALF=$src_half -P tb_handshake_arrival.DST_HALF=$dst_half \
         -P tb_handshake_arrival.RESET_DROPS=$drops -o "$out/$name.vvp" -s tb_handshake_arrival \
-        "$here/tb_handshake_arrival.v" "$bus" "$repo/rtl/common/cdc_sync2.v" "$repo/rtl/common/reset_sync.v" \
+        "$here/tb_handshake_arrival.v" "$bus" "$repo/rtl/common/cdc_sync2.v" "$repo/tb/reset_sync.v" \
         || return 1
     timeout 300 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1 || true
     grep '^RESULT: ' "$out/$name.log" || echo "RESULT: none for $name"
@@ -116,6 +117,58 @@ else
     plant take_in_reset "s/reset_seen <= 1'b1;/reset_seen <= 1'b0;/; s/if (!dst_rst_n) begin/if (1'b0) begin/"
     plant deliver_caught "s/wire dropped = (RESET_DROPS != 0) \&\& reset_seen;/wire dropped = 1'b0;/"
     plant answer_zero "s/else if (!req_sync)\$/else/"
+fi
+
+# ============================================================================
+# source reset at every edge around a transfer
+# ============================================================================
+# The reset starts just after the load edge, the req edge or one of the two
+# edges after it.  A reset at the load edge leaves a mixed held word, which
+# must never be delivered; one at the req edge may deliver the whole word.
+# Destination edges fall just after source edges, so the short request that
+# such a reset leaves is sampled.
+source_sweep() {
+    local bus=$1 name=$2 src_period=$3 dst_period=$4
+    rm -f "$out/$name.vvp" "$out/$name.log"
+    iverilog -g2005 -P tb_handshake_source.SRC_PERIOD=$src_period -P tb_handshake_source.DST_PERIOD=$dst_period \
+        -o "$out/$name.vvp" -s tb_handshake_source "$here/tb_handshake_source.v" "$bus" \
+        "$repo/rtl/common/cdc_sync2.v" || return 1
+    timeout 300 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1 || true
+    grep '^RESULT: ' "$out/$name.log" || echo "RESULT: none for $name"
+    grep -qE '^RESULT: handshake source resets, .*: [1-9][0-9]* trials, [1-9][0-9]* with a mixed held word, [1-9][0-9]* cut transfers delivered whole, [1-9][0-9]* clean transfers, 0 errors$' \
+        "$out/$name.log"
+}
+
+if [[ $stub == --stub ]]; then
+    echo "run: source reset sweep not run on the stub"
+else
+    for pair in "18.75 6.25" "6.25 12.5" "40.0 8.0" "12.5 12.5"; do
+        set -- $pair
+        name=source_src$1_dst$2
+        if ! source_sweep "$cell" "$name" "$@"; then
+            grep -m 5 ERROR "$out/$name.log" >&2 || true
+            echo "run: $name FAILED (see $out/$name.log)" >&2
+            status=1
+        fi
+    done
+
+    # Planted fault: req rises at the load edge, so a reset there can offer
+    # a mixed word.
+    planted=$out/plant_req_with_load.v
+    sed 's/^            if (load)$/            if (accept)/' "$cell" > "$planted"
+    if cmp -s "$cell" "$planted"; then
+        echo "run: plant req_with_load FAILED, the edit changed nothing in $(basename "$cell")" >&2
+        status=1
+    elif source_sweep "$planted" plant_req_with_load 18.75 6.25 > "$out/plant_req_with_load.result"; then
+        cat "$out/plant_req_with_load.result"
+        echo "run: plant req_with_load FAILED, the sweep passed a faulty bus" >&2
+        status=1
+    elif ! grep -qE '^RESULT: handshake source resets, .*, [1-9][0-9]* errors$' "$out/plant_req_with_load.log"; then
+        echo "run: plant req_with_load FAILED, the sweep did not run to its result" >&2
+        status=1
+    else
+        echo "run: plant req_with_load caught: $(grep -m 1 ERROR "$out/plant_req_with_load.log")"
+    fi
 fi
 
 (( status == 0 )) && echo "run: passed"

@@ -129,10 +129,11 @@ module tb_handshake_arrival #(
     // ========================================================================
     // Plan of one trial
     // ========================================================================
-    // The request is placed on a source edge, and the reset is placed so that
-    // the arrival falls OFFSET edges after the first reset edge (negative:
-    // before the reset).  The reset is held for LENGTH edges, the last of
-    // which is the edge at which the reset synchronizer releases.
+    // req rises at a source edge, one edge after the bus accepts the offer,
+    // and the reset is placed so that the arrival falls OFFSET edges after
+    // the first reset edge (negative: before the reset).  The reset is held
+    // for LENGTH edges, the last of which is the edge at which the reset
+    // synchronizer releases.
     localparam real MARGIN = 0.05;
 
     realtime plan_request, plan_arrival, plan_assert, plan_release, now;
@@ -151,7 +152,7 @@ module tb_handshake_arrival #(
                 plan_assert  = plan_arrival - (offset + 1 - fraction) * dst_period;
                 plan_release = plan_arrival + (length - 2 - offset - 0.3) * dst_period;
                 if (plan_arrival - plan_request < MARGIN || plan_request - (plan_arrival - dst_period) < MARGIN ||
-                    plan_request - 0.5 * src_period < now + 1.0 || plan_assert < now + 1.0 ||
+                    plan_request - 1.5 * src_period < now + 1.0 || plan_assert < now + 1.0 ||
                     (plan_request - plan_assert < MARGIN && plan_assert - plan_request < MARGIN))
                     plan_request = 0.0;
                 step = step + 1;
@@ -244,10 +245,9 @@ module tb_handshake_arrival #(
             watching    = 1'b1;
             fork
                 begin
-                    #(plan_request - 0.5 * src_period - $realtime);
+                    #(plan_request - 1.5 * src_period - $realtime);
                     src_valid = 1'b1;
-                    #(0.5 * src_period);
-                    #(0.5 * src_period);
+                    #(src_period);
                     src_valid = 1'b0;
                 end
                 begin

@@ -52,6 +52,7 @@ module tb_handshake_status #(
     reg        pending = 1'b0;
     reg        overlap = 1'b0;
     reg        cut = 1'b0;
+    reg        requested = 1'b0;
     reg [15:0] pending_value;
     realtime   pending_since;
     integer    k;
@@ -70,7 +71,10 @@ module tb_handshake_status #(
         end
     endtask
 
+    // The bus raises its request one source edge after the acceptance.
     always @(posedge src_clk) begin
+        if (pending)
+            requested = 1'b1;
         if (src_rst_n && src_done) begin
             if (!pending)
                 fail("src_done without a transfer");
@@ -95,17 +99,18 @@ module tb_handshake_status #(
             pending_since  = $realtime;
             overlap        = !dst_rst_n;
             cut            = 1'b0;
+            requested      = 1'b0;
             accepted       = accepted + 1;
         end
     end
 
     // A reset that starts while the transfer is pending marks it.  With
-    // RESET_DROPS such a transfer is never delivered after the reset; one
-    // accepted during the reset may be.
+    // RESET_DROPS a transfer whose request has risen when the reset starts
+    // is never delivered after the reset; one requested later may be.
     always @(negedge dst_rst_n)
         if (pending) begin
             overlap = 1'b1;
-            cut     = 1'b1;
+            cut     = requested;
         end
 
     always @(posedge dst_clk) begin
