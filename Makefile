@@ -58,7 +58,7 @@ TEST_STEPS := model-build build-icarus-behav build-icarus-fpga build-verilator-b
               mutation-selftest coverage-selftest \
               pack rdc-check mutation
 
-.PHONY: test print-steps model full pnr ioring coverage netlist clean $(TEST_STEPS:%=step-%)
+.PHONY: test print-steps model full impl pnr ioring coverage netlist clean $(TEST_STEPS:%=step-%)
 
 # ============================================================================
 # test
@@ -210,6 +210,10 @@ full:
 	wait $$coverage && echo "full: coverage pass" || { echo "full: coverage FAIL, see $(FULL)_coverage.log"; status=1; }; \
 	wait $$netlist && echo "full: netlist smoke pass" || { echo "full: netlist smoke FAIL, see $(FULL)_netlist.log"; status=1; }; \
 	exit $$status
+
+# synthesis and the seeds with their reports alone, without the long runs
+impl:
+	FULL_SCOPE=implementation flow/full.sh $(FULL)_impl $(SEEDS)
 
 coverage:
 	flow/coverage.sh run build/coverage

@@ -34,6 +34,14 @@ main() {
     done | tr '\n' ' ')
     [[ -n $short_cases ]] || echo "full: no short scenario in tests/cases/top" >&2
 
+    # FULL_SCOPE=implementation runs the synthesis, the seeds and their
+    # reports alone
+    scope=${FULL_SCOPE:-all}
+    [[ $scope == all || $scope == implementation ]] || { echo "full: unknown FULL_SCOPE $scope" >&2; exit 1; }
+    if [[ $scope == implementation ]]; then
+        simulations=(); short_pairs=(); full_cases=-; short_cases=-
+    fi
+
     export TOP_SIM_OUT=$outdir/top
     export PNR_REGIONS=${PNR_REGIONS-constraints/pet_proto_regions.tsv}
 
@@ -57,7 +65,7 @@ main() {
             steps+=("full-$simulator-$lib-$case")
         done
     done
-    steps+=(full-capture-eye full-protocol full-fourstate full-fourstate-selftest)
+    [[ $scope == all ]] && steps+=(full-capture-eye full-protocol full-fourstate full-fourstate-selftest)
     for seed in "${seeds[@]}"; do
         steps+=("full-pnr-seed$seed" "full-timing-seed$seed" "full-cdc-seed$seed" "full-hold-seed$seed"
                 "full-iocells-seed$seed" "full-txe-seed$seed"
@@ -124,20 +132,22 @@ main() {
             flow/plants.sh "$simulator" "$lib" "$outdir/plants/$simulator-$lib" &
     done
 
-    # capture training over every clock-to-data offset, three jobs
-    slot
-    flow/step.sh "$logs" full-capture-eye 10800 tb/unit/capture/run.sh eye &
+    if [[ $scope == all ]]; then
+        # capture training over every clock-to-data offset, three jobs
+        slot
+        flow/step.sh "$logs" full-capture-eye 10800 tb/unit/capture/run.sh eye &
 
-    # every model run with its mutants, four threads
-    slot
-    flow/step.sh "$logs" full-protocol 3600 protocol/run_models.sh "$outdir/protocol" &
+        # every model run with its mutants, four threads
+        slot
+        flow/step.sh "$logs" full-protocol 3600 protocol/run_models.sh "$outdir/protocol" &
 
-    # four-state run of the release, with its planted X
-    slot
-    (
-        flow/step.sh "$logs" full-fourstate 600 flow/fourstate.sh run "$outdir/fourstate"
-        flow/step.sh "$logs" full-fourstate-selftest 600 flow/fourstate.sh selftest "$outdir/fourstate-selftest"
-    ) &
+        # four-state run of the release, with its planted X
+        slot
+        (
+            flow/step.sh "$logs" full-fourstate 600 flow/fourstate.sh run "$outdir/fourstate"
+            flow/step.sh "$logs" full-fourstate-selftest 600 flow/fourstate.sh selftest "$outdir/fourstate-selftest"
+        ) &
+    fi
 
     echo "=== synthesis"
     slot

@@ -305,7 +305,10 @@ module tb_rdc;
     generate
         for (gb = 0; gb < 8; gb = gb + 1) begin : preload
             integer a;
+
+            // after the memory cells' own fill with unknown words at time 0
             initial begin
+                #0.5;
                 for (a = 0; a < 512; a = a + 1) begin
                     u_core.library_write.mirror[gb].memory.mem[a] = 36'd0;
                     u_core.engine[0].unit.bank[gb].memory.mem[a] = 36'd0;
