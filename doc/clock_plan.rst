@@ -170,11 +170,11 @@ Calibration window bit      sup           sys          sync2       toggles every
 Calibration count N         sys           sup          handshake   bus held until acknowledged
 PLL_SYS, PLL_CORE lock      PLL           sup          sync2       level
 Host clock alive            host          sup          sync2       toggle at 30 MHz, counted in windows
-Register request queue      host          core         gray        15 words in 16 slots of 51 bits in
+Register request queue      host          core         gray        15 words in 16 slots of 50 bits in
                                                                    distributed RAM, pointer bits skew less
                                                                    than one source period; words read two
                                                                    core cycles after the pointer
-Register answer queue       core          host         gray        15 words in 16 slots of 36 bits in
+Register answer queue       core          host         gray        15 words in 16 slots of 35 bits in
                                                                    distributed RAM, as above
 Register queue flush        host, core    core, host   sync2       level, four-phase, both queues
 request and acknowledge
@@ -525,10 +525,13 @@ Endpoint                                                   Kept by  Source  Clas
                                                                                                  qualified push.
 ``u_pet_chip.u_reg_port.u_answer_queue.rd_*``              none     host    async  flush         A host reset flushes both sides of the answer queue before its
                                                                                                  read pointer is used again.
+``u_pet_chip.u_reg_port.u_request_queue.wr_data*``         none     host    async  unused        The byte stage of the host bridge, which synthesis names after
+                                                                                                 the queue write data, has no reset and is taken only in
+                                                                                                 decoder states that the host reset leaves.
 ``u_pet_chip.u_reg_port.u_request_queue.wr_*``             none     host    async  flush         A host reset flushes both sides of the request queue before
-                                                                                                 its write pointer is used again.
-``u_pet_chip.u_reg_port.u_request_queue.mem``              none     host    async  flush         A word written at a host reset is discarded by the flush of
-                                                                                                 the request queue.
+                                                                                                 its write pointer is used again. The push is qualified by
+                                                                                                 host_rst_n and the request word comes from bridge registers
+                                                                                                 without reset, so a word published at a reset edge is whole.
 ``u_pet_chip.u_reg_port.u_request_queue.rd_*``             none     core    both   flush         A core reset flushes both sides of the request queue before
                                                                                                  its read pointer is used again.
 ``u_pet_chip.u_link_tx.u_crossing.wr_*``                   none     core    both   flush         A core reset flushes both sides of the link crossing before

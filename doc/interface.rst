@@ -272,10 +272,10 @@ under way                                  core cycles after the reset starts, i
                                            discarded; the requests still queued then are flushed and not done
 =========================================  ====================================================================
 
-After the reset the host side discards every answer of the epoch before the
-reset, so the answer to a cut access is never taken for a later one.  A write cut by
-a host reset is done for a leading part of its words only, so the host reads
-the written registers back.
+The answer to an access cut by the reset is removed by the flush of the
+answer queue, so it is never taken for a later one.  A write cut by a host
+reset is done for a leading part of its words only, so the host reads the
+written registers back.
 
 Command time-out
 ================

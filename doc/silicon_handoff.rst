@@ -69,9 +69,9 @@ here.  The clock crossings are listed in the clock and reset plan (Clock
 crossings).
 
 ``reg_port`` holds the two register queues, each a ``cdc_gray_fifo`` of 16
-slots that holds 15 words (requests 51 bits, answers 36 bits).  Their storage
+slots that holds 15 words (requests 50 bits, answers 35 bits).  Their storage
 is a register array that the FPGA maps to distributed RAM and a standard-cell
-flow builds from 1,392 flops.  The slot at the write pointer is written in
+flow builds from 1,360 flops.  The slot at the write pointer is written in
 every cycle, and the spare slot is never read (specification Section 2.5).
 A word is written in the source clock and read without a register in the
 destination clock two synchronizer stages after its pointer step, so the
@@ -79,7 +79,7 @@ silicon flow must hold the array's write-to-read path below one source
 period, as the gray pointers.  The queue sides take these resets:
 the request queue host reset and core reset, the answer queue kept core
 reset and host reset (specification Section 8.3).  The host side of the
-queues (epoch, command tag and core-reset view) is in the prototype's
+queues (command tag and core-reset view) is in the prototype's
 ``host_bridge``, so a silicon host interface must follow the same rules.
 
 The engines and the event builder form their products with the Verilog

@@ -87,14 +87,12 @@ Signal           Width  Direction  Meaning
 ===============  =====  =========  ==================================================
 req_valid        1      to core    push a request, taken when req_ready
 req_ready        1      to host    the request queue takes a word in this cycle
-req_epoch        1      to core    epoch of the request
 req_tag          1      to core    command tag
 req_write        1      to core    write when 1
 req_addr         16     to core    word address
 req_wdata        32     to core    write data
 ans_valid        1      to host    an answer is at the head of the answer queue
 ans_take         1      to core    remove the head answer, only with ans_valid
-ans_epoch        1      to host    epoch copied from the request
 ans_status       3      to host    0 OK, 1 REFUSED, 2 RESET, 3 UNMAPPED
 ans_rdata        32     to host    read data, zero unless a read answered OK
 core_rst_n       1      to host    core reset, synchronized inside host_bridge

@@ -334,25 +334,25 @@ module tb_reset_plants;
     // The plants below change the monitor's own copy of one signal at the
     // N-th transfer of its kind, because the same fault in the design
     // would also stall or derail the host script:
-    //   +plant_push_epoch=N       epoch of the N-th request pushed, inverted
+    //   +plant_request_pushed=N   bit 0 of the N-th request pushed, inverted
     //   +plant_answer_word=N      bit 0 of the N-th answer taken, inverted
     //   +plant_answer_unseen=N    the N-th answer taken is not seen
     //   +plant_answer_hidden=N    the N-th answer given is not seen
     //   +plant_answer_extra=N     an answer seen in the core cycle after the N-th
-    //   +plant_answer_epoch=N     epoch of the N-th answer given, inverted
+    //   +plant_answer_given=N     bit 0 of the N-th answer given, inverted
     //   +plant_request_word=N     bit 0 of the N-th request taken, inverted
     //   +plant_request_dead=N     a core reset seen for one core cycle after the
     //                             N-th request pushed, before it is taken
-    integer push_epoch = 0, answer_word = 0, answer_unseen = 0, answer_hidden = 0, answer_extra = 0;
-    integer answer_epoch = 0, request_word = 0, request_dead = 0;
+    integer request_pushed = 0, answer_word = 0, answer_unseen = 0, answer_hidden = 0, answer_extra = 0;
+    integer answer_given = 0, request_word = 0, request_dead = 0;
 
     initial begin
-        if (!$value$plusargs("plant_push_epoch=%d", push_epoch))       push_epoch = 0;
+        if (!$value$plusargs("plant_request_pushed=%d", request_pushed)) request_pushed = 0;
         if (!$value$plusargs("plant_answer_word=%d", answer_word))     answer_word = 0;
         if (!$value$plusargs("plant_answer_unseen=%d", answer_unseen)) answer_unseen = 0;
         if (!$value$plusargs("plant_answer_hidden=%d", answer_hidden)) answer_hidden = 0;
         if (!$value$plusargs("plant_answer_extra=%d", answer_extra))   answer_extra = 0;
-        if (!$value$plusargs("plant_answer_epoch=%d", answer_epoch))   answer_epoch = 0;
+        if (!$value$plusargs("plant_answer_given=%d", answer_given))   answer_given = 0;
         if (!$value$plusargs("plant_request_word=%d", request_word))   request_word = 0;
         if (!$value$plusargs("plant_request_dead=%d", request_dead))   request_dead = 0;
     end
@@ -368,9 +368,8 @@ module tb_reset_plants;
                            tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_valid === 1'b1 &&
                            tb_top.dut.rst_core_n === 1'b1;
     integer pushes = 0, takes = 0, offers = 0, pops = 0;
-    reg     planted_push_epoch, planted_answer_epoch;
-    reg  [35:0] planted_answer;
-    reg  [50:0] planted_request;
+    reg  [34:0] planted_answer, planted_given;
+    reg  [49:0] planted_request, planted_pushed;
     reg     view_host_forced = 1'b0, view_core_forced = 1'b0, dead_armed = 1'b0, extra_armed = 1'b0;
 
     always @(posedge tb_top.dut.clk_host) begin
@@ -385,23 +384,25 @@ module tb_reset_plants;
 
     always @(negedge tb_top.dut.clk_host) begin
         if (view_host_forced) begin
-            release tb_top.u_reset_ports.push_epoch;
+            release tb_top.u_reset_ports.req_word;
             release tb_top.u_reset_ports.ans_word;
             release tb_top.u_reset_ports.ans_take;
             view_host_forced = 1'b0;
         end
-        if (design_push && pushes + 1 == push_epoch) begin
-            $display("tb: %0.3f us epoch of request %0d planted inverted in the monitor", $realtime / 1000.0,
-                     push_epoch);
-            planted_push_epoch = !tb_top.dut.u_pet_chip.u_reg_port.req_epoch;
-            force tb_top.u_reset_ports.push_epoch = planted_push_epoch;
+        if (design_push && pushes + 1 == request_pushed) begin
+            $display("tb: %0.3f us request %0d planted with bit 0 inverted in the monitor's log", $realtime / 1000.0,
+                     request_pushed);
+            planted_pushed = {tb_top.dut.u_pet_chip.u_reg_port.req_tag, tb_top.dut.u_pet_chip.u_reg_port.req_write,
+                              tb_top.dut.u_pet_chip.u_reg_port.req_addr,
+                              tb_top.dut.u_pet_chip.u_reg_port.req_wdata} ^ 50'd1;
+            force tb_top.u_reset_ports.req_word = planted_pushed;
             view_host_forced = 1'b1;
         end
         if (design_take && takes + 1 == answer_word) begin
             $display("tb: %0.3f us answer %0d planted with bit 0 inverted in the monitor", $realtime / 1000.0,
                      answer_word);
-            planted_answer = {tb_top.dut.u_pet_chip.u_reg_port.ans_epoch, tb_top.dut.u_pet_chip.u_reg_port.ans_status,
-                              tb_top.dut.u_pet_chip.u_reg_port.ans_rdata} ^ 36'd1;
+            planted_answer = {tb_top.dut.u_pet_chip.u_reg_port.ans_status,
+                              tb_top.dut.u_pet_chip.u_reg_port.ans_rdata} ^ 35'd1;
             force tb_top.u_reset_ports.ans_word = planted_answer;
             view_host_forced = 1'b1;
         end
@@ -417,7 +418,7 @@ module tb_reset_plants;
     always @(negedge tb_top.dut.clk_core) begin
         if (view_core_forced) begin
             release tb_top.u_reset_ports.answer_offered;
-            release tb_top.u_reset_ports.answer_epoch;
+            release tb_top.u_reset_ports.ans_pushed;
             release tb_top.u_reset_ports.req_popped;
             release tb_top.u_reset_ports.core_reset_on;
             view_core_forced = 1'b0;
@@ -435,17 +436,17 @@ module tb_reset_plants;
             force tb_top.u_reset_ports.answer_offered = 1'b0;
             view_core_forced = 1'b1;
         end
-        if (design_offer && offers + 1 == answer_epoch) begin
-            $display("tb: %0.3f us epoch of answer %0d planted inverted in the monitor", $realtime / 1000.0,
-                     answer_epoch);
-            planted_answer_epoch = !tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_data[35];
-            force tb_top.u_reset_ports.answer_epoch = planted_answer_epoch;
+        if (design_offer && offers + 1 == answer_given) begin
+            $display("tb: %0.3f us answer %0d planted with bit 0 inverted in the monitor's log", $realtime / 1000.0,
+                     answer_given);
+            planted_given = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_data ^ 35'd1;
+            force tb_top.u_reset_ports.ans_pushed = planted_given;
             view_core_forced = 1'b1;
         end
         if (design_pop && pops + 1 == request_word) begin
             $display("tb: %0.3f us request %0d planted with bit 0 inverted in the monitor", $realtime / 1000.0,
                      request_word);
-            planted_request = tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_data ^ 51'd1;
+            planted_request = tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_data ^ 50'd1;
             force tb_top.u_reset_ports.req_popped = planted_request;
             view_core_forced = 1'b1;
         end

@@ -349,40 +349,36 @@ module tb_reset_ports;
 
     wire        req_push       = tb_top.dut.u_pet_chip.u_reg_port.req_valid === 1'b1 &&
                                  tb_top.dut.u_pet_chip.u_reg_port.req_ready === 1'b1;
-    wire [50:0] req_word       = {tb_top.dut.u_pet_chip.u_reg_port.req_epoch, tb_top.dut.u_pet_chip.u_reg_port.req_tag,
-                                  tb_top.dut.u_pet_chip.u_reg_port.req_write, tb_top.dut.u_pet_chip.u_reg_port.req_addr,
-                                  tb_top.dut.u_pet_chip.u_reg_port.req_wdata};
-    wire        push_epoch     = tb_top.dut.u_pet_chip.u_reg_port.req_epoch;
+    wire [49:0] req_word       = {tb_top.dut.u_pet_chip.u_reg_port.req_tag, tb_top.dut.u_pet_chip.u_reg_port.req_write,
+                                  tb_top.dut.u_pet_chip.u_reg_port.req_addr, tb_top.dut.u_pet_chip.u_reg_port.req_wdata};
     wire        req_flushing   = tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.wr_flushing === 1'b1;
     wire        req_pop        = tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_en === 1'b1 &&
                                  tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_valid === 1'b1;
-    wire [50:0] req_popped     = tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_data;
+    wire [49:0] req_popped     = tb_top.dut.u_pet_chip.u_reg_port.u_request_queue.rd_data;
     wire        answer_offered = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_en === 1'b1;
-    wire        answer_epoch   = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_data[35];
     wire        ans_push       = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_en === 1'b1 &&
                                  tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_ready === 1'b1;
-    wire [35:0] ans_pushed     = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_data;
+    wire [34:0] ans_pushed     = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.wr_data;
     wire        ans_flushing   = tb_top.dut.u_pet_chip.u_reg_port.u_answer_queue.rd_flushing === 1'b1;
     wire        ans_take       = tb_top.dut.u_pet_chip.u_reg_port.ans_valid === 1'b1 &&
                                  tb_top.dut.u_pet_chip.u_reg_port.ans_take === 1'b1;
-    wire [35:0] ans_word       = {tb_top.dut.u_pet_chip.u_reg_port.ans_epoch, tb_top.dut.u_pet_chip.u_reg_port.ans_status,
-                                  tb_top.dut.u_pet_chip.u_reg_port.ans_rdata};
+    wire [34:0] ans_word       = {tb_top.dut.u_pet_chip.u_reg_port.ans_status, tb_top.dut.u_pet_chip.u_reg_port.ans_rdata};
     wire        bus_strobe     = tb_top.dut.u_pet_chip.u_reg_port.rbus_valid === 1'b1;
     wire        core_reset_on  = tb_top.dut.rst_core_n !== 1'b1;
 
-    reg  [50:0] req_log      [0:QUEUE_LOG-1];
+    reg  [49:0] req_log      [0:QUEUE_LOG-1];
     realtime    req_log_time [0:QUEUE_LOG-1];
-    reg  [35:0] ans_log      [0:QUEUE_LOG-1];
+    reg  [34:0] ans_log      [0:QUEUE_LOG-1];
     realtime    ans_log_time [0:QUEUE_LOG-1];
 
     integer  req_pushed = 0, req_taken = 0, req_next = 0, req_dead_end = 0, req_flushed = 0;
     integer  ans_given = 0, ans_taken = 0, ans_next = 0, ans_flushed = 0, ans_dropped = 0;
-    integer  queue_core_resets = 0, queue_host_resets = 0, host_resets_since_push = 0;
+    integer  queue_core_resets = 0, queue_host_resets = 0;
     realtime req_flush_time = -1.0, ans_flush_time = -1.0, core_reset_time = -1.0;
-    reg      core_low = 1'b0, host_low = 1'b0, answer_due = 1'b0, due_epoch = 1'b0, last_epoch = 1'b0;
+    reg      core_low = 1'b0, host_low = 1'b0, answer_due = 1'b0;
     integer  search, found;
 
-    // host side: request pushes, answer takes, flushes and the epoch
+    // host side: request pushes, answer takes and flushes
     always @(posedge tb_top.dut.clk_host) begin
         if (tb_top.dut.rst_host_n !== 1'b1) begin
             if (req_push)
@@ -393,8 +389,6 @@ module tb_reset_ports;
                 queue_host_resets = queue_host_resets + 1;
             host_low = 1'b1;
         end else begin
-            if (host_low)
-                host_resets_since_push = host_resets_since_push + 1;
             host_low = 1'b0;
         end
         if (req_flushing)
@@ -402,12 +396,7 @@ module tb_reset_ports;
         if (ans_flushing)
             ans_flush_time = $realtime;
 
-        // the epoch flips once at the end of every host reset
         if (req_push && tb_top.dut.rst_host_n === 1'b1) begin
-            if (req_pushed > 0 && push_epoch !== (last_epoch ^ host_resets_since_push[0]))
-                fail("host side pushed a request whose epoch does not follow the host resets");
-            last_epoch             = push_epoch;
-            host_resets_since_push = 0;
             req_log[req_pushed % QUEUE_LOG]      = req_word;
             req_log_time[req_pushed % QUEUE_LOG] = $realtime;
             req_pushed = req_pushed + 1;
@@ -479,8 +468,6 @@ module tb_reset_ports;
         if (answer_offered && tb_top.dut.rst_core_n === 1'b1) begin
             if (!answer_due)
                 fail("reg_port gave an answer without a request");
-            else if (answer_epoch !== due_epoch)
-                fail("reg_port answered with an epoch other than its request's");
             if (!ans_push)
                 ans_dropped = ans_dropped + 1;
             answer_due = 1'b0;
@@ -490,7 +477,6 @@ module tb_reset_ports;
             if (answer_due)
                 fail("reg_port took a request before answering the one it holds");
             answer_due = 1'b1;
-            due_epoch  = req_popped[50];
             request_taken;
         end
     end

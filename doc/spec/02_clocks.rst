@@ -108,8 +108,8 @@ N - 1 words.  Its instances are listed below.
 ======================  =====  =====  ========  =====================  ==================
 Instance                Width  Slots  Capacity  Write side             Read side
 ======================  =====  =====  ========  =====================  ==================
-register request queue  51     16     15        host, host reset       core, core reset
-register answer queue   36     16     15        core, kept core reset  host, host reset
+register request queue  50     16     15        host, host reset       core, core reset
+register answer queue   35     16     15        core, kept core reset  host, host reset
 link symbol crossing    9      16     15        core, core reset       link, link reset
 ======================  =====  =====  ========  =====================  ==================
 

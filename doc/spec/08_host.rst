@@ -24,7 +24,9 @@ host bridge one cycle after the edge at which the bridge showed them.  The
 host bridge pairs each RD# and WR# at the pin with the RXF# or TXE# of the
 same edge, so a byte is counted exactly when it moves.  It reads bytes into
 a four-byte receive buffer and lowers RD# only while the buffer has room for
-the byte of that strobe and for that of the strobe already at the pin.
+the byte of that strobe and for that of the strobe already at the pin.  The
+command decoder takes each byte from a one-byte stage behind the buffer, which
+adds one host cycle between the buffer and the decoder and none to the rate.
 
 In the transmit direction TXE# also goes from its input buffer, through a
 fixed input delay and one LUT, into the D inputs of the WR# and data output
@@ -139,9 +141,9 @@ Register accesses cross from host to core through two queues in
 ``reg_port``: a request queue from host to core and an answer queue from
 core to host.  Both are instances of ``cdc_gray_fifo`` with 16 slots in
 distributed RAM, so each holds 15 words (Section 2.5).  A request holds the
-epoch, the command tag, the write flag, the word address and the write data
-(51 bits).  An answer holds the epoch, the status and the read data
-(36 bits).  The resets of the queue sides are listed below.
+command tag, the write flag, the word address and the write data (50 bits).
+An answer holds the status and the read data (35 bits).  The resets of the
+queue sides are listed below.
 
 =============  ===========  ====================  =================================================
 Queue          Side         Clock and reset       Effect of the reset
@@ -170,22 +172,21 @@ flushes for a host reset.
 
 The host side pushes the words of a command as fast as the request queue
 takes them.  A read pushes one request per host cycle, and a write pushes a
-request in the cycle in which the fourth data byte of its word is taken.
-Answers are taken in order and turned into response bytes or counted as
-done, and the host side counts the requests whose answers it has not yet
-taken.  The trailer follows once every request of the command has its
-answer.  The rules below keep the register port's outcome word by word.
+request in the cycle in which the fourth data byte of its word is taken from
+the byte stage.  Answers are taken in order and turned into response bytes or
+counted as done, and the host side counts the requests whose answers it has
+not yet taken.  The trailer follows once every request of the command has
+its answer.  The rules below keep the register port's outcome word by word.
 
 * Every request gets one answer, in order, because both queues keep their
   order and the core side performs one access at a time.
 * No word of a command is performed after its first non-OK word.  The host
   side flips a one-bit command tag at the first request of every command
   and stops pushing at the first non-OK answer.  The core side keeps the
-  epoch and tag of its last request and whether a request with them failed.
-  A request with the epoch and tag of a failed one is not performed, and is
-  answered with the failing status and read data zero.  The host side takes
-  and discards the answers of the words it had pushed behind the failing
-  one.
+  tag of its last request and whether a request with it failed.  A request
+  with the tag of a failed one is not performed, and is answered with the
+  failing status and read data zero.  The host side takes and discards the
+  answers of the words it had pushed behind the failing one.
 * A core reset flushes the request queue, so a request still queued is never
   performed, and keeps the answer queue.  The host side sees the core reset
   through ``cdc_sync2`` and one more register, one stage more than its view
@@ -199,19 +200,33 @@ answer.  The rules below keep the register port's outcome word by word.
   lost, the words due after the reset go to the fresh core.
 * An access answered RESET may have been performed before the reset (status
   RESET, done and then reset).  No access is performed after its answer.
-* A host reset flushes both queues.  The host side flips a one-bit epoch at
-  the end of every host reset and discards every answer of another epoch,
-  so an answer to a request made before a host reset is never taken for a
-  later request.  The epoch and tag registers are set at configuration and
-  not cleared by a host reset.  The core side clears its failure state while
-  the request queue flushes, because two host resets can bring a later
-  command back to the epoch and tag of a failed one whose successor never
-  reached the core.  The request queue takes a word only once the answer
-  queue's host side has been out of its flush for 14 host cycles, longer
-  than a round trip of the flush request and acknowledge, so no answer can
-  be queued while the host side still shows none.  The wait covers a second
-  host reset within a flush, after which the host side can leave the flush on
-  the acknowledge of the first one and enter it again.
+* A host reset flushes both queues.  A request that the core side takes
+  before it sees the flush is answered at most three core cycles after the
+  take, so the answer is either cleared by the answer queue's flush or
+  refused while the flush runs, and is never taken for a later request.  The
+  host side also takes and drops every answer while it has no request
+  outstanding.  The tag registers are set at configuration and not cleared by
+  a host reset.  The core side clears its failure state while the request
+  queue flushes, because a host reset can bring a later command back to the
+  tag of a failed one whose successor never reached the core.  The request
+  queue takes a word only once the answer queue's host side has been out of
+  its flush for 14 host cycles, longer than a round trip of the flush request
+  and acknowledge, so no answer can be queued while the host side still shows
+  none.  The wait covers a second host reset within a flush, after which the
+  host side can leave the flush on the acknowledge of the first one and enter
+  it again.
+
+The host reset is asserted asynchronously, and the request queue writes its
+free slot from the request word at every host edge and keeps its write
+pointer without reset.  A host reset that starts inside the edge of a push
+can therefore step the pointer, and the core side can take the word before
+it sees the flush.  The host side presents the tag, write flag, address and
+data from registers that the host reset does not clear (the byte stage, the
+three data bytes before it, the address, the write flag and the tag of the
+command), each loaded at least one host cycle before the push that carries
+it, so such a word is always one that the host sent.  ``reg_port`` takes
+``host_rst_n`` into the push as a data input, as it takes the core reset
+into the answer push.
 
 A core reset must last at least three host cycles to be seen by the host
 side; the shortest core reset, 16 sup cycles after a PLL_CORE unlock, meets

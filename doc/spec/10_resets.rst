@@ -53,7 +53,7 @@ cap_l, cap_r     sup reset, frame-lock loss, training           RESET_CONTROL bi
                  that follows it
 core             sup reset, PLL_CORE unlock                     RESET_CONTROL bit 4
 link             sup reset, PLL_CORE unlock                     RESET_CONTROL bit 3
-host             sup reset, host clock loss                     never
+host             sup reset, until the host clock is first seen  never
 sys monitor,     sup reset, power-on reset                      never
 kept core, sup
 ===============  =============================================  ===============================================
@@ -132,8 +132,8 @@ core    chip core, dispatcher, engines, link FIFO, registers and replayer cleare
 link    8b/10b disparity negative, serializer sends /K/ from the third cycle        crossing flushed; the frames not confirmed
                                                                                     are aborted and their records counted;
                                                                                     their markers are sent again
-host    host bridge command decoder idle; partial command discarded; epoch          both register queues flushed; a request
-        flipped                                                                     the core has taken is done once and its
+host    host bridge command decoder idle; partial command discarded; the request    both register queues flushed; a request
+        word registers and the command tag keep their values                        the core has taken is done once and its
                                                                                     answer discarded; a queued one is not done
 sup     everything is reset                                                         power-up sequence
 ======  ==========================================================================  ============================================

@@ -11,7 +11,6 @@ module reg_port (
     // request queue, host
     input  wire        req_valid,
     output wire        req_ready,
-    input  wire        req_epoch,
     input  wire        req_tag,
     input  wire        req_write,
     input  wire [15:0] req_addr,
@@ -20,7 +19,6 @@ module reg_port (
     // answer queue, host
     output wire        ans_valid,
     input  wire        ans_take,
-    output wire        ans_epoch,
     output wire [2:0]  ans_status,
     output wire [31:0] ans_rdata,
 
@@ -43,7 +41,7 @@ module reg_port (
     // The request queue is flushed by either reset, so a request still queued
     // when core enters reset is never performed.  The answer queue's write
     // side is on the kept reset, so answers given before a core reset stay.
-    wire [50:0] request;
+    wire [49:0] request;
     wire        request_room;
     wire        request_valid;
     wire        request_take;
@@ -51,11 +49,18 @@ module reg_port (
     wire        answer_flushing;
     wire        answer_clear;
 
-    cdc_gray_fifo #(.WIDTH(51), .ADDR_WIDTH(4)) u_request_queue (
+    // The request pointer has no reset and req_valid comes from logic on the
+    // host reset, so the push takes host_rst_n as data, as the answer push
+    // takes rst_n.  The word itself must come from host registers that the
+    // host reset leaves alone, because the free slot is written at every
+    // edge and a reset inside a push edge can still step the pointer.
+    wire        request_push = req_valid && answer_clear && host_rst_n;
+
+    cdc_gray_fifo #(.WIDTH(50), .ADDR_WIDTH(4)) u_request_queue (
         .wr_clk      (host_clk),
         .wr_rst_n    (host_rst_n),
-        .wr_en       (req_valid && answer_clear),
-        .wr_data     ({req_epoch, req_tag, req_write, req_addr, req_wdata}),
+        .wr_en       (request_push),
+        .wr_data     ({req_tag, req_write, req_addr, req_wdata}),
         .wr_ready    (request_room),
         .wr_flushing (),
         .wr_level    (),
@@ -73,17 +78,16 @@ module reg_port (
     reg         answer_push;
     reg  [2:0]  answer_status;
     reg  [31:0] answer_rdata;
-    reg         answer_epoch;
     wire        answer_write = answer_push && rst_n;
     wire        answer_ready;
     wire [4:0]  answer_level;
-    wire [35:0] answer;
+    wire [34:0] answer;
 
-    cdc_gray_fifo #(.WIDTH(36), .ADDR_WIDTH(4)) u_answer_queue (
+    cdc_gray_fifo #(.WIDTH(35), .ADDR_WIDTH(4)) u_answer_queue (
         .wr_clk      (clk),
         .wr_rst_n    (keep_rst_n),
         .wr_en       (answer_write),
-        .wr_data     ({answer_epoch, answer_status, answer_rdata}),
+        .wr_data     ({answer_status, answer_rdata}),
         .wr_ready    (answer_ready),
         .wr_flushing (),
         .wr_level    (answer_level),
@@ -126,7 +130,6 @@ module reg_port (
     assign answer_clear = !answer_flushing && answer_settled;
     assign req_ready    = request_room && answer_clear;
 
-    assign ans_epoch  = answer[35];
     assign ans_status = answer[34:32];
     assign ans_rdata  = answer[31:0];
 
@@ -137,7 +140,6 @@ module reg_port (
     // high, slave answer taken.  The answer is pushed in the cycle after, in
     // which the next request can be taken.  A request is taken only if its
     // answer will find room, counting the answer pushed in the same cycle.
-    wire        request_epoch = request[50];
     wire        request_tag   = request[49];
     wire        request_write = request[48];
     wire [15:0] request_addr  = request[47:32];
@@ -145,7 +147,7 @@ module reg_port (
 
     reg         access, answering;
     reg         dropped;
-    reg  [1:0]  last_id;
+    reg         last_tag;
     reg         failed;
     reg  [2:0]  fail_status;
 
@@ -154,7 +156,7 @@ module reg_port (
     wire answer_room = answer_ready && !(answer_write && answer_level == ANSWER_WORDS - 5'd1);
     assign request_take = request_valid && !access && !answering && answer_room;
 
-    wire same_command = ({request_epoch, request_tag} == last_id);
+    wire same_command = (request_tag == last_tag);
     wire drop         = same_command && failed;
 
     wire [2:0] bus_status = rbus_ack ? rbus_status : STATUS_UNMAPPED;
@@ -169,7 +171,7 @@ module reg_port (
             rbus_write  <= 1'b0;
             rbus_addr   <= 16'd0;
             rbus_wdata  <= 32'd0;
-            last_id     <= 2'd0;
+            last_tag    <= 1'b0;
             failed      <= 1'b0;
             fail_status <= STATUS_OK;
         end else begin
@@ -183,7 +185,7 @@ module reg_port (
                 rbus_addr  <= request_addr;
                 rbus_wdata <= request_wdata;
                 dropped    <= drop;
-                last_id    <= {request_epoch, request_tag};
+                last_tag   <= request_tag;
                 if (!same_command)
                     failed <= 1'b0;
             end
@@ -195,11 +197,11 @@ module reg_port (
 
             // A flush of the request queue ends every command before it, so the
             // failure state goes with it, also that of an access still under
-            // way.  Two host resets would otherwise let a later command reach
-            // the epoch and tag of a failed one.
+            // way.  A host reset would otherwise let a later command reach
+            // the tag of a failed one.
             if (request_flushing) begin
-                last_id <= 2'd0;
-                failed  <= 1'b0;
+                last_tag <= 1'b0;
+                failed   <= 1'b0;
             end
         end
     end
@@ -210,8 +212,6 @@ module reg_port (
     // held: one refused at the push (answer queue flushing for a host reset)
     // is lost, which that reset allows.
     always @(posedge clk) begin
-        if (request_take)
-            answer_epoch <= request_epoch;
         if (answering) begin
             answer_status <= dropped ? fail_status : bus_status;
             answer_rdata  <= (!dropped && !rbus_write && bus_status == STATUS_OK) ? rbus_rdata : 32'd0;

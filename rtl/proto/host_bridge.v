@@ -21,7 +21,6 @@ module host_bridge #(
     // request queue
     output wire        req_valid,
     input  wire        req_ready,
-    output wire        req_epoch,
     output wire        req_tag,
     output wire        req_write,
     output wire [15:0] req_addr,
@@ -30,7 +29,6 @@ module host_bridge #(
     // answer queue
     input  wire        ans_valid,
     output wire        ans_take,
-    input  wire        ans_epoch,
     input  wire [2:0]  ans_status,
     input  wire [31:0] ans_rdata,
 
@@ -89,6 +87,27 @@ module host_bridge #(
     );
 
     // ========================================================================
+    // Byte stage
+    // ========================================================================
+    // The data byte has no reset, because the last byte of a write word goes
+    // from here into the request queue (Request word below).
+    reg        byte_valid;
+    /* verilator lint_off PROCASSINIT */
+    reg  [7:0] byte_data = 8'd0;
+    /* verilator lint_on PROCASSINIT */
+    wire       byte_take;
+
+    assign rx_take = !byte_valid || byte_take;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)       byte_valid <= 1'b0;
+        else if (rx_take) byte_valid <= rx_valid;
+
+    always @(posedge clk)
+        if (rx_take && rx_valid)
+            byte_data <= rx_data;
+
+    // ========================================================================
     // Core reset view
     // ========================================================================
     // One stage more than the answer queue's write pointer view, so an answer
@@ -104,33 +123,6 @@ module host_bridge #(
         else        core_run <= core_run_sync;
 
     // ========================================================================
-    // Epoch and tag
-    // ========================================================================
-    // Both keep their value through a host reset, so {epoch, tag} differs
-    // between two consecutive commands that push requests.  The epoch flips
-    // at the second edge after the release, from flops that hold zero
-    // through the reset.
-    /* verilator lint_off PROCASSINIT */
-    reg epoch = 1'b0;
-    reg tag   = 1'b0;
-    /* verilator lint_on PROCASSINIT */
-    reg released, released_seen;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            released      <= 1'b0;
-            released_seen <= 1'b0;
-        end else begin
-            released      <= 1'b1;
-            released_seen <= released;
-        end
-    end
-
-    always @(posedge clk)
-        if (released && !released_seen)
-            epoch <= !epoch;
-
-    // ========================================================================
     // Command time-out
     // ========================================================================
     // Cycles since the last byte moved, counted while OE# is low and acted on
@@ -143,7 +135,7 @@ module host_bridge #(
 
     reg  [IDLE_WIDTH-1:0] idle_left;
     wire                  idle_over = (idle_left == {IDLE_WIDTH{1'b0}});
-    wire                  timed_out = idle_over && !rx_valid && !rx_moved;
+    wire                  timed_out = idle_over && !byte_valid && !rx_valid && !rx_moved;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -166,27 +158,23 @@ module host_bridge #(
 
     reg  [2:0]  state;
     reg  [1:0]  index;
-    reg         is_write;
     reg         incrementing;
-    reg  [15:0] address;
     reg  [15:0] count;
-    reg  [23:0] word_in;
     reg  [15:0] words_started;
     reg  [15:0] words_out;
     reg  [15:0] done_words;
     reg  [5:0]  outstanding;
-    reg         tag_fresh;
     reg         failed;
     reg  [2:0]  fail_status;
     reg         cut;
     reg         reset_seen;
 
-    wire [7:0] header_code = rx_data;
+    wire [7:0] header_code = byte_data;
     wire       known_code  = header_code == 8'h57 || header_code == 8'h77 ||
                              header_code == 8'h52 || header_code == 8'h72;
 
     wire last_word    = (words_started == count - 1'b1);
-    wire data_byte    = (state == WDATA) && rx_valid && !timed_out;
+    wire data_byte    = (state == WDATA) && byte_valid && !timed_out;
     wire word_end     = data_byte && index == 2'd3;
 
     // A core reset seen during a command stops its pushes until every word
@@ -218,22 +206,54 @@ module host_bridge #(
 
     wire access_start = word_due && !word_waited;
 
-    assign req_epoch = epoch;
-    assign req_tag   = tag_fresh ? !tag : tag;
+    assign byte_take = (state == CMD || state == HEADER) ? byte_valid :
+                       (state == WDATA) ? (data_byte && (!word_end || failed || cut || pushed || reset_word)) :
+                       1'b0;
+
+    // ========================================================================
+    // Request word
+    // ========================================================================
+    // No reset here.  The request queue writes its free slot from these
+    // registers at every edge, and a host reset that starts inside a push
+    // edge can still step the queue's pointer, so each is loaded at least one
+    // cycle before the push that carries it and kept through the reset.  A
+    // command's tag is the inverse of the last tag pushed.
+    /* verilator lint_off PROCASSINIT */
+    reg         is_write = 1'b0;
+    reg  [15:0] address  = 16'd0;
+    reg  [23:0] word_in  = 24'd0;
+    reg         word_tag = 1'b0;
+    reg         tag      = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk) begin
+        if (state == CMD && byte_valid) begin
+            is_write <= header_code == 8'h57 || header_code == 8'h77 || !known_code;
+            word_tag <= !tag;
+        end
+        if (state == HEADER && byte_valid && index == 2'd0)
+            address[15:8] <= byte_data;
+        if (state == HEADER && byte_valid && index == 2'd1)
+            address[7:0] <= byte_data;
+        if (pushed && incrementing)
+            address <= address + 1'b1;
+        if (state == WDATA && byte_take)
+            word_in <= {word_in[15:0], byte_data};
+        if (pushed)
+            tag <= word_tag;
+    end
+
+    assign req_tag   = word_tag;
     assign req_write = is_write;
     assign req_addr  = address;
-    assign req_wdata = {word_in, rx_data};
-
-    assign rx_take = (state == CMD || state == HEADER) ? rx_valid :
-                     (state == WDATA) ? (data_byte && (!word_end || failed || cut || pushed || reset_word)) :
-                     1'b0;
+    assign req_wdata = {word_in, byte_data};
 
     // ========================================================================
     // Answers
     // ========================================================================
-    // Answers of another epoch, and answers after the first failure of the
-    // command, are taken and dropped.  An OK read answer waits for room in
-    // the response word.
+    // Answers with no request outstanding, and answers after the first
+    // failure of the command, are taken and dropped.  An OK read answer waits
+    // for room in the response word.
     reg  [31:0] word_out;
     reg  [2:0]  bytes_out;
 
@@ -241,7 +261,7 @@ module host_bridge #(
     wire send_byte  = sending && tx_ready;
     wire word_room  = bytes_out == 3'd0 || (bytes_out == 3'd1 && send_byte);
 
-    wire answer_ours = ans_valid && ans_epoch == epoch && outstanding != 6'd0;
+    wire answer_ours = ans_valid && outstanding != 6'd0;
     wire answer_ok   = ans_status == STATUS_OK;
     wire answer_used = answer_ours && !failed;
     wire answer_load = answer_used && answer_ok && !is_write && word_room;
@@ -293,7 +313,7 @@ module host_bridge #(
     end
 
     // ========================================================================
-    // Outstanding requests and tag
+    // Outstanding requests
     // ========================================================================
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -308,11 +328,6 @@ module host_bridge #(
         end
     end
 
-    always @(posedge clk) begin
-        if (pushed && tag_fresh)
-            tag <= !tag;
-    end
-
     // ========================================================================
     // Decoder state
     // ========================================================================
@@ -323,14 +338,10 @@ module host_bridge #(
         if (!rst_n) begin
             state         <= CMD;
             index         <= 2'd0;
-            is_write      <= 1'b0;
             incrementing  <= 1'b0;
-            address       <= 16'd0;
             count         <= 16'd0;
-            word_in       <= 24'd0;
             words_started <= 16'd0;
             done_words    <= 16'd0;
-            tag_fresh     <= 1'b0;
             failed        <= 1'b0;
             fail_status   <= STATUS_OK;
             cut           <= 1'b0;
@@ -344,23 +355,16 @@ module host_bridge #(
             end
 
             // requests
-            if (pushed) begin
-                tag_fresh <= 1'b0;
-                if (incrementing)
-                    address <= address + 1'b1;
-            end
             if (read_push && req_ready)
                 words_started <= words_started + 1'b1;
 
             case (state)
                 CMD: begin
-                    if (rx_valid) begin
+                    if (byte_valid) begin
                         index         <= 2'd0;
-                        is_write      <= (header_code == 8'h57 || header_code == 8'h77);
                         incrementing  <= (header_code == 8'h57 || header_code == 8'h52);
                         words_started <= 16'd0;
                         done_words    <= 16'd0;
-                        tag_fresh     <= 1'b1;
                         failed        <= 1'b0;
                         fail_status   <= STATUS_OK;
                         cut           <= 1'b0;
@@ -369,7 +373,6 @@ module host_bridge #(
                         end else begin
                             failed      <= 1'b1;
                             fail_status <= STATUS_BAD_COMMAND;
-                            is_write    <= 1'b1;
                             state       <= TRAILER;
                         end
                     end
@@ -379,20 +382,17 @@ module host_bridge #(
                         cut   <= 1'b1;
                         index <= 2'd0;
                         state <= TRAILER;
-                    end else if (rx_valid) begin
+                    end else if (byte_valid) begin
                         index <= index + 1'b1;
-                        case (index)
-                            2'd0: address[15:8] <= rx_data;
-                            2'd1: address[7:0]  <= rx_data;
-                            2'd2: count[15:8]   <= rx_data;
-                            default: begin
-                                count[7:0] <= rx_data;
-                                if (count[15:8] == 8'd0 && rx_data == 8'd0)
-                                    state <= TRAILER;
-                                else
-                                    state <= is_write ? WDATA : READ;
-                            end
-                        endcase
+                        if (index == 2'd2)
+                            count[15:8] <= byte_data;
+                        if (index == 2'd3) begin
+                            count[7:0] <= byte_data;
+                            if (count[15:8] == 8'd0 && byte_data == 8'd0)
+                                state <= TRAILER;
+                            else
+                                state <= is_write ? WDATA : READ;
+                        end
                     end
                 end
                 WDATA: begin
@@ -400,9 +400,8 @@ module host_bridge #(
                         cut   <= 1'b1;
                         index <= 2'd0;
                         state <= DRAIN;
-                    end else if (rx_take) begin
-                        index   <= index + 1'b1;
-                        word_in <= {word_in[15:0], rx_data};
+                    end else if (byte_take) begin
+                        index <= index + 1'b1;
                         if (index == 2'd3) begin
                             words_started <= words_started + 1'b1;
                             if (last_word)

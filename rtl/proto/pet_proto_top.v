@@ -268,10 +268,10 @@ module pet_proto_top #(
     // ========================================================================
     // Host bridge
     // ========================================================================
-    wire        req_valid, req_ready, req_epoch, req_tag, req_write;
+    wire        req_valid, req_ready, req_tag, req_write;
     wire [15:0] req_addr;
     wire [31:0] req_wdata;
-    wire        ans_valid, ans_take, ans_epoch;
+    wire        ans_valid, ans_take;
     wire [2:0]  ans_status;
     wire [31:0] ans_rdata;
     wire        host_clk_alive;
@@ -294,14 +294,12 @@ module pet_proto_top #(
         .usb_oe_n       (usb_oe_n_out),
         .req_valid      (req_valid),
         .req_ready      (req_ready),
-        .req_epoch      (req_epoch),
         .req_tag        (req_tag),
         .req_write      (req_write),
         .req_addr       (req_addr),
         .req_wdata      (req_wdata),
         .ans_valid      (ans_valid),
         .ans_take       (ans_take),
-        .ans_epoch      (ans_epoch),
         .ans_status     (ans_status),
         .ans_rdata      (ans_rdata),
         .core_rst_n     (rst_core_n),
@@ -362,14 +360,12 @@ module pet_proto_top #(
         .link_sending          (link_sending),
         .req_valid             (req_valid),
         .req_ready             (req_ready),
-        .req_epoch             (req_epoch),
         .req_tag               (req_tag),
         .req_write             (req_write),
         .req_addr              (req_addr),
         .req_wdata             (req_wdata),
         .ans_valid             (ans_valid),
         .ans_take              (ans_take),
-        .ans_epoch             (ans_epoch),
         .ans_status            (ans_status),
         .ans_rdata             (ans_rdata),
         .rbus_valid            (rbus_valid),

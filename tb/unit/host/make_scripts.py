@@ -40,6 +40,7 @@ CORE_AFTER_STROBE  = 300
 STROBE_RESET_DELAY = 500
 HOST_AFTER_STROBE  = 400
 HOST_RESET_LENGTH  = 450
+HOST_RESET_AT_PUSH = 600
 RX_HOLD_AFTER      = 1000
 RX_GATE_DELAY      = 1500
 CORE_AFTER_STROBES = 100000
@@ -202,6 +203,7 @@ def main():
     write_resets(out)
     write_review(out)
     write_faults(out)
+    write_push_resets(out)
     return 0
 
 
@@ -490,6 +492,22 @@ def write_faults(out):
         add("read_series 8b00 256 %d" % (70 + number))
         add("rate read_after_write 0 %d" % REGISTER_FLOOR)
     write_script(out, "host_faults.txt", "host port failing words and read after write", lines)
+
+
+def write_push_resets(out):
+    """Host resets inside the push edge of each word of a fixed-address write."""
+    lines = []
+    add = lines.append
+
+    add("log host reset inside a push edge of a fixed-address write, the request pointer taking the push")
+    for cut in range(32):
+        count = 16
+        data = ["%08x" % (0x6C000000 | ((0x20 + cut) << 12) | index) for index in range(count)]
+        add("event %d" % (HOST_RESET_AT_PUSH + 1 + cut % count))
+        add("cut_write 0009 " + " ".join(data))
+    add("write 0009 5c000001")
+    add("read 0009 5c000001")
+    write_script(out, "host_push_reset.txt", "host resets inside request pushes", lines)
 
 
 def hex_bytes(word, count=4):

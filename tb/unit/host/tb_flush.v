@@ -19,7 +19,7 @@ module tb_flush;
     // host_bridge pushes its first word too late after a host reset to meet
     // the window.  Every answer is taken as soon as it shows.
     reg         req_valid = 1'b0;
-    wire        req_ready, ans_valid, ans_epoch;
+    wire        req_ready, ans_valid;
     wire [2:0]  ans_status;
     wire [31:0] ans_rdata;
     wire        rbus_valid, rbus_write;
@@ -32,9 +32,9 @@ module tb_flush;
     reg_port port (
         .clk(core_clk), .rst_n(core_rst_n), .keep_rst_n(keep_rst_n),
         .host_clk(host_clk), .host_rst_n(host_rst_n),
-        .req_valid(req_valid), .req_ready(req_ready), .req_epoch(1'b0), .req_tag(1'b0),
+        .req_valid(req_valid), .req_ready(req_ready), .req_tag(1'b0),
         .req_write(1'b0), .req_addr(16'h0001), .req_wdata(32'd0),
-        .ans_valid(ans_valid), .ans_take(ans_valid), .ans_epoch(ans_epoch), .ans_status(ans_status),
+        .ans_valid(ans_valid), .ans_take(ans_valid), .ans_status(ans_status),
         .ans_rdata(ans_rdata),
         .rbus_valid(rbus_valid), .rbus_write(rbus_write), .rbus_addr(rbus_addr),
         .rbus_wdata(rbus_wdata), .rbus_ack(rbus_ack), .rbus_rdata(32'd0), .rbus_status(3'd0));

@@ -53,10 +53,10 @@ module tb_host;
         .rd_n_out(rd_n_out), .wr_n_out(wr_n_out), .oe_n_out(oe_n_out));
 
     // ---- DUT ---------------------------------------------------------------
-    wire        req_valid, req_ready, req_epoch, req_tag, req_write;
+    wire        req_valid, req_ready, req_tag, req_write;
     wire [15:0] req_addr;
     wire [31:0] req_wdata;
-    wire        ans_valid, ans_take, ans_epoch;
+    wire        ans_valid, ans_take;
     wire [2:0]  ans_status;
     wire [31:0] ans_rdata;
     wire        alive;
@@ -71,9 +71,9 @@ module tb_host;
         .usb_data_in(usb_data_in), .usb_data_out(usb_data_out), .usb_data_oe(usb_data_oe),
         .usb_rxf_n(rxf_n_in), .usb_txe_n(txe_n_in), .usb_txe_n_now(txe_n_now),
         .usb_rd_n(rd_n_out), .usb_wr_n(wr_n_out), .usb_oe_n(oe_n_out),
-        .req_valid(req_valid), .req_ready(req_ready), .req_epoch(req_epoch), .req_tag(req_tag),
+        .req_valid(req_valid), .req_ready(req_ready), .req_tag(req_tag),
         .req_write(req_write), .req_addr(req_addr), .req_wdata(req_wdata),
-        .ans_valid(ans_valid), .ans_take(ans_take), .ans_epoch(ans_epoch), .ans_status(ans_status),
+        .ans_valid(ans_valid), .ans_take(ans_take), .ans_status(ans_status),
         .ans_rdata(ans_rdata),
         .core_rst_n(core_rst_n), .host_clk_alive(alive));
 
@@ -87,9 +87,9 @@ module tb_host;
     reg_port port (
         .clk(core_clk), .rst_n(core_rst_n), .keep_rst_n(keep_rst_n),
         .host_clk(usb_clk), .host_rst_n(host_rst_n),
-        .req_valid(req_valid), .req_ready(req_ready), .req_epoch(req_epoch), .req_tag(req_tag),
+        .req_valid(req_valid), .req_ready(req_ready), .req_tag(req_tag),
         .req_write(req_write), .req_addr(req_addr), .req_wdata(req_wdata),
-        .ans_valid(ans_valid), .ans_take(ans_take), .ans_epoch(ans_epoch), .ans_status(ans_status),
+        .ans_valid(ans_valid), .ans_take(ans_take), .ans_status(ans_status),
         .ans_rdata(ans_rdata),
         .rbus_valid(rbus_valid), .rbus_write(rbus_write), .rbus_addr(rbus_addr),
         .rbus_wdata(rbus_wdata), .rbus_ack(rbus_ack), .rbus_rdata(rbus_rdata),
@@ -218,6 +218,8 @@ module tb_host;
     //   450+n             host resets of event 400+k last n host cycles
     //   500+n             the reset of event 100000+n comes n core edges
     //                     after the strobe
+    //   600+k             host reset inside the edge of the k-th push after
+    //                     this event, the request pointer taking the push
     //   1000+n            RXF# held after n more bytes to the FPGA, until
     //                     the end of the next reset
     //   1500+d            the hold ends d host edges after that reset
@@ -231,6 +233,7 @@ module tb_host;
     integer core_after_strobe = -1, host_after_strobe = -1;
     integer strobe_reset = -1, to_reset = -1, from_reset = -1, strobe_reset_delay = 0;
     integer strobe_host_length = 2;
+    integer push_reset_left = -1;
     integer rx_hold_after = -1, gate_delay = 0, rx_release_at = -1;
     reg     rx_hold = 1'b0;
     reg     sweep = 1'b0, trailer_refusals = 1'b0;
@@ -361,6 +364,7 @@ module tb_host;
                     if (value >= 400 && value < 450) host_after_strobe = value - 400;
                     if (value >= 450 && value < 500) strobe_host_length = value - 450;
                     if (value >= 500 && value < 550) strobe_reset_delay = value - 500;
+                    if (value >= 600 && value < 650) push_reset_left = value - 600;
                     if (value >= 1000 && value < 1500) begin
                         rx_hold_after = value - 1000;
                         if (rx_hold_after == 0) begin
@@ -385,7 +389,8 @@ module tb_host;
                             fault_used[fault_index]   = 1'b1;
                         end
                     end
-                    if (value < 20 || (value > 91 && value < 100) || (value >= 550 && value < 1000) ||
+                    if (value < 20 || (value > 91 && value < 100) || (value >= 550 && value < 600) ||
+                        (value >= 650 && value < 1000) ||
                         (value >= 2000 && value < 100000) || (value >= 400000 && value < 10000000 && value != 9999999) ||
                         value >= 20000000) begin
                         $display("FAIL: unknown event %0d", value);
@@ -448,6 +453,62 @@ module tb_host;
             repeat (host_wait) @(posedge usb_clk);
             h5_resets = h5_resets + 1;
             host_reset_now(strobe_host_length);
+        end
+    end
+
+    // ---- host reset inside a push edge -------------------------------------
+    // A host reset that starts inside the edge of a push can step the request
+    // pointer while the registers on the host reset already show their reset
+    // values, each flop resolving on its own.  The reset is asserted 0.1 ns
+    // ahead of the push edge, so the queue writes whatever the host side
+    // presents under the reset, and the pointer is forced to take the push.
+    // Until 40 core cycles after that reset ends, every register bus strobe
+    // must carry a word of the command the model is sending: a write, to its
+    // address, of one of its data words.
+    integer    push_resets = 0, push_words_done = 0, push_strobes = 0;
+    reg        push_watch = 1'b0;
+    reg [49:0] push_reset_word;
+    integer    push_index;
+    reg        push_sent;
+
+    always @(negedge usb_clk) begin
+        if (push_reset_left > 0 && req_valid === 1'b1 && req_ready === 1'b1) begin
+            push_reset_left = push_reset_left - 1;
+            if (push_reset_left == 0) begin
+                push_reset_left = -1;
+                #(model.HALF_PERIOD - 0.1);
+                host_rst_n = 1'b0;
+                force port.u_request_queue.wr_en    = 1'b1;
+                force port.u_request_queue.wr_ready = 1'b1;
+                @(posedge usb_clk);
+                push_reset_word = port.u_request_queue.wr_data;
+                push_watch      = 1'b1;
+                push_resets     = push_resets + 1;
+                #0.1;
+                release port.u_request_queue.wr_en;
+                release port.u_request_queue.wr_ready;
+                repeat (11) @(posedge usb_clk);
+                #0.2 host_rst_n = 1'b1;
+                repeat (40) @(posedge core_clk);
+                push_watch = 1'b0;
+            end
+        end
+    end
+
+    always @(posedge core_clk) begin
+        if (push_watch && rbus_valid === 1'b1) begin
+            push_strobes = push_strobes + 1;
+            push_sent    = 1'b0;
+            if (rbus_write === 1'b1 && rbus_addr === model.addr[15:0])
+                for (push_index = 0; push_index < model.tokens - 2; push_index = push_index + 1)
+                    if (rbus_wdata === model.words[push_index]) push_sent = 1'b1;
+            if (!push_sent) begin
+                $display("FAIL: register bus %0s of %h at %h after a host reset inside a push edge, not a word the host sent, at %0t",
+                         rbus_write ? "write" : "read", rbus_wdata, rbus_addr, $realtime);
+                failures = failures + 1;
+            end
+            if ({rbus_write, rbus_addr, rbus_wdata} === push_reset_word[48:0])
+                push_words_done = push_words_done + 1;
         end
     end
 
@@ -1003,6 +1064,18 @@ module tb_host;
                      offer_low, push_low);
         if (h5_resets > 0)
             $display("tb_host: %0d host resets placed after a bus strobe", h5_resets);
+        if (push_resets > 0) begin
+            $display("tb_host: %0d host resets inside a push edge, %0d bus strobes checked after them, %0d of them the word pushed at the reset",
+                     push_resets, push_strobes, push_words_done);
+            if (push_words_done == 0) begin
+                $display("FAIL: no word pushed at a host reset reached the register bus");
+                failures = failures + 1;
+            end
+        end
+        if (push_reset_left > 0) begin
+            $display("FAIL: %0d more pushes awaited for a host reset inside a push edge", push_reset_left);
+            failures = failures + 1;
+        end
         $display("tb_host: %0d response bytes moved, %0d strobes refused", tx_moved_edges, tx_refused_edges);
         if (failures == 0 && model.failures == 0)
             $display("tb_host: passed");

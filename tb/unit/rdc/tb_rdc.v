@@ -25,10 +25,10 @@ module tb_rdc;
     // ========================================================================
     // Units under test
     // ========================================================================
-    wire        req_valid, req_ready, req_epoch, req_tag, req_write;
+    wire        req_valid, req_ready, req_tag, req_write;
     wire [15:0] req_addr;
     wire [31:0] req_wdata;
-    wire        ans_valid, ans_take, ans_epoch;
+    wire        ans_valid, ans_take;
     wire [2:0]  ans_status;
     wire [31:0] ans_rdata;
 
@@ -41,9 +41,9 @@ module tb_rdc;
 
     reg_port u_port (
         .clk(core_clk), .rst_n(rst_n), .keep_rst_n(keep_rst_n), .host_clk(host_clk), .host_rst_n(host_rst_n),
-        .req_valid(req_valid), .req_ready(req_ready), .req_epoch(req_epoch), .req_tag(req_tag),
+        .req_valid(req_valid), .req_ready(req_ready), .req_tag(req_tag),
         .req_write(req_write), .req_addr(req_addr), .req_wdata(req_wdata),
-        .ans_valid(ans_valid), .ans_take(ans_take), .ans_epoch(ans_epoch), .ans_status(ans_status),
+        .ans_valid(ans_valid), .ans_take(ans_take), .ans_status(ans_status),
         .ans_rdata(ans_rdata),
         .rbus_valid(rbus_valid), .rbus_write(rbus_write), .rbus_addr(rbus_addr), .rbus_wdata(rbus_wdata),
         .rbus_ack(sup_ack | core_ack), .rbus_rdata(sup_rdata | core_rdata),
@@ -125,7 +125,7 @@ module tb_rdc;
 
     reg        active = 1'b0, failed = 1'b0, lost_seen = 1'b0;
     integer    words = 0, next = 0, outstanding = 0, oldest = 0, pace = 1, wait_left = 0;
-    reg        epoch = 1'b0, tag = 1'b0, tag_fresh = 1'b0;
+    reg        tag = 1'b0, tag_fresh = 1'b0;
     reg        view1 = 1'b0, view2 = 1'b0, core_run = 1'b0, reset_seen = 1'b0;
     integer    stray_answers = 0, late_answers = 0;
 
@@ -138,14 +138,13 @@ module tb_rdc;
     wire stopped      = failed || core_reset;
     wire due          = active && next < words;
     assign req_valid  = due && !stopped;
-    assign req_epoch  = epoch;
     assign req_tag    = tag_fresh ? !tag : tag;
     assign req_write  = word_write[next % WORDS];
     assign req_addr   = word_addr[next % WORDS];
     assign req_wdata  = word_data[next % WORDS];
     wire pushed       = req_valid && req_ready;
     wire reset_word   = core_reset && outstanding == 0 && !failed && due;
-    wire answer_ours  = ans_valid && ans_epoch == epoch && outstanding != 0;
+    wire answer_ours  = ans_valid && outstanding != 0;
     wire paced        = !answer_ours || failed || ans_status != OK || word_write[oldest % WORDS] || wait_left == 0;
     assign ans_take   = ans_valid && paced;
     wire answer_done  = answer_ours && ans_take;
@@ -162,7 +161,7 @@ module tb_rdc;
         at_answer     = answer_done;
         at_lost       = lost_word;
         at_reset_word = reset_word;
-        at_stray      = ans_valid === 1'b1 && ans_take && ans_epoch == epoch && outstanding == 0;
+        at_stray      = ans_valid === 1'b1 && ans_take && outstanding == 0;
         at_status     = ans_status;
         at_rdata      = ans_rdata;
         if (plant == 1 && trials == 20 && answer_done && ans_status == OK && !word_write[oldest] && !planted) begin

@@ -112,6 +112,34 @@ for tree in "$rtl" "$plant"; do
     timeout 600 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1 &
 done
 
+# shortest domain resets, and a plant with a short PLL_CORE lock count
+if ! verilator --lint-only --timing -Wall -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-ZERODLY -Wno-BLKSEQ \
+        -Wno-UNUSEDSIGNAL --top-module tb_reset_length "$here/tb_reset_length.v" "$here/sup_dut.v" \
+        "${rtl_files[@]}" > "$out/lint_tb_reset_length.log" 2>&1; then
+    cat "$out/lint_tb_reset_length.log" >&2; echo "run: lint of tb_reset_length failed" >&2; exit 1
+fi
+short=$out/length_plant
+rm -rf "$short"; mkdir -p "$short/rtl/chip" "$short/rtl/common"
+cp "$rtl"/rtl/chip/*.v "$short/rtl/chip/"; cp "$rtl"/rtl/common/*.v "$short/rtl/common/"
+sed -i -E "s/(core_locked_long = \(core_lock_count == )4'd15\)/\14'd7)/" "$short/rtl/chip/sup_reset.v"
+if cmp -s "$rtl/rtl/chip/sup_reset.v" "$short/rtl/chip/sup_reset.v"; then
+    echo "run: the PLL_CORE lock count of sup_reset was not found, so the length plant cannot be placed" >&2; exit 1
+fi
+for tree in "$rtl" "$short"; do
+    name=reset_length; [[ $tree == "$short" ]] && name=length_plant
+    iverilog -g2005 -o "$out/$name.vvp" -s tb_reset_length "$here/tb_reset_length.v" "$here/sup_dut.v" \
+        "${rtl_files[@]/#$rtl/$tree}"
+    timeout 600 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1 || true
+done
+grep -E "^RESULT|resets, shortest" "$out/reset_length.log" || true
+if ! grep -qE "^RESULT: reset lengths, [1-9][0-9]* spans, 0 errors$" "$out/reset_length.log"; then
+    echo "run: reset length test FAILED (see $out/reset_length.log)" >&2; exit 1
+fi
+if ! grep -q "FAIL core reset held for" "$out/length_plant.log" ||
+        grep "FAIL" "$out/length_plant.log" | grep -qvE "FAIL (core|link) reset held for"; then
+    echo "run: the reset length test did not fail only on the short core and link resets of the plant" >&2; exit 1
+fi
+
 # simulation
 iverilog -g2005 -o "$out/tb_supervisor.vvp" -s tb_supervisor \
     "$here/tb_supervisor.v" "$here/sup_dut.v" "${rtl_files[@]}"

@@ -170,7 +170,7 @@ is then ahead of the write pointer, and the reader goes on reading stale slots
 until the next reset.  This is the cell behavior that the host unit flush
 testbench showed for two host resets (req_ready's 14-cycle settle wait hides
 it for the answer queue), here for any side of any user.  It needs no change
-in the chip, because every domain reset lasts 16 sup cycles or more, far more
+in the chip, because every domain reset lasts 15 sup cycles or more, far more
 than the 4 peer edges with which every design run passes (2 suffice in
 fifo-request, 3 in fifo-link, and fifo-answer fails with 2).
 
@@ -178,7 +178,8 @@ Tests:
 
 * Supervisor unit test: a PLL_CORE lock drop of one sup cycle, a forced core,
   link or capture reset and a sys loss each hold the domain reset low for at
-  least 16 sup cycles.
+  least 15 sup cycles (16 for core; the link reset ends up to one sup cycle
+  earlier, because its cell releases on the faster link clock).
 * Cell unit test on `cdc_gray_fifo` with the core and host clocks: after a
   long read-side reset, a second read-side reset of 1 or 2 read cycles that
   starts 0 to 4 read cycles after the read side dropped its flush request,
