@@ -40,7 +40,7 @@ CI_RUNS := $(addprefix icarus-behav-,$(ICARUS_BEHAV) $(UNPAIRED) smoke) icarus-f
 # check runs all of its cases or the whole scenario.
 PLANTS     := $(addprefix plant-,$(shell python3 tests/mutation/run.py --list 2> /dev/null))
 LONG_ROWS  := $(addprefix plant-,$(shell python3 tests/mutation/run.py --list --check tb/unit/host/run.sh \
-                                         --check "flow/top_sim.sh icarus fpga smoke" 2> /dev/null))
+                                         --check "flow/top_sim.sh icarus fpga smoke" --check tb/unit/supervisor/run.sh 2> /dev/null))
 LONG_STEPS := synth unit-host unit-core $(LONG_ROWS) unit-capture-short unit-capture protocol rdc-selftest
 
 # make -j starts the goals in list order and passes over a goal whose

@@ -698,3 +698,179 @@ Model checking and the first runs of the full-rate port gave the cases below.
        register bus twice per pushed word.  Without that wait the two
        conditions differ only for a synchronizer skew of one cycle, which no
        simulation produces.
+
+Review of the reset-domain crossings and CI time
+================================================
+
+Release 1.2 asserted every domain reset asynchronously.  The plan for
+release 1.3 gives each domain reset a class, protects every register that a
+reset leaves alone but that takes its data or enable from logic the reset
+clears, lists every such reset-domain crossing, and splits the CI set so
+that ``make test`` fits its twenty minutes.  It was reviewed against the RTL
+of ``reg_port``, ``cdc_gray_fifo``, ``sup_reset`` and ``sup_regs``, the clock
+plan and the CI pairing before the change, and the findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 50
+     - High
+     - A forced core reset asserted at core edge n reaches ``answer_push``'s
+       clear pin about 14 ns later, inside the setup check of that pin.  The
+       cleared push then reaches the answer queue's pointer and RAM write
+       enable about 4 ns later, inside the window of edge n+1, because
+       nextpnr carries no clear-to-output delay into the paths behind a
+       cleared register.  The register bus feeding the kept time settings
+       has the same exposure.
+     - Forced resets are asserted at their own clock edge by the reset cell
+       (``reset_cell``), so the domain's ``rst_n`` is a register output.
+       Every register that feeds kept state takes ``rst_n`` as a data input
+       of its enable (qualifier), or commits in two steps.
+     - Reset-domain crossing check (CI step ``rdc-check``): every qualifier,
+       two-step and gray row passes on the netlist; its self-test fails on
+       a planted unqualified enable and a gray push without ``rst_n``
+       (``rdc-selftest``).  Routed timing of the qualifier paths on four
+       seeds: RUNS.
+   * - 51
+     - Medium
+     - A PLL_CORE unlock asserts the core reset asynchronously at a push
+       edge.  A gray-only pointer advances while the RAM write misses, and
+       the host takes the slot written 16 pushes earlier with status OK.  A
+       kept setting loaded from ``rbus_wdata`` while the reset clears it
+       takes SYNC_LOG2P 24 for 28, or address 0x0013 becomes 0x0011.
+     - The gray FIFO cell writes the slot at its write pointer in every
+       cycle, keeps one slot spare and holds both pointers in gray code only.
+       The kept time settings, the CORE_RESET_COUNT clear, library writes and
+       the trainings count are staged and committed by a kept flop that takes
+       the staged strobe with ``rst_n`` a cycle later.
+     - Check rows ``gray`` and ``two-step``; planted binary pointer update
+       fails the self-test.  Unit test ``rdc`` asserts the core reset, at a
+       core edge and at four offsets within a cycle, at every cycle from -4
+       to +9 around an answer push and a write of each kept setting, of the
+       count clear and of the library.  Cell model runs ``fifo-request``,
+       ``fifo-answer``, ``fifo-link`` and ``fifo-ratio``, with the mutants
+       GRAY_ONLY, WRITE_ALWAYS, SPARE and QUALIFIER failing.
+   * - 52
+     - Medium
+     - The capture clocks stop with the system clock.  A capture reset
+       asserted at its own clock edge would never assert then, and training
+       would run on the first glitching edges when the ADC clock returns.
+       A sys reset on a range loss while PLL_SYS reports lock is the same
+       case.
+     - Capture resets on frame loss, sys reset and capture hold, and the sys
+       reset on a PLL_SYS unlock or range loss, keep asynchronous
+       assertion.  Only forced resets become synchronous.  DELAYF codes are
+       listed as rewritten by training.
+     - Reset class table of the specification (Section 10); scenarios
+       ``losses``, ``full_reset_long_cap_r`` and ``full_reset_each_long``;
+       check row ``rewritten`` for the DELAYF cells.
+   * - 53
+     - Medium
+     - Only Icarus with the behavioral cells lets SRAM unknowns reach the
+       record checks.  A CI split that moves ``losses``, ``layers_reload``,
+       ``layers_reset`` or ``trace_reject_reset`` to another pair could no
+       longer fail on a read-write collision or a read of an unwritten word.
+     - Every scenario with resets, library writes in traffic or trace reads
+       runs with the behavioral cells: in Icarus, or in Verilator, where
+       those cells give a poison word for every unknown one.
+     - CI step list (``runs/ci_time.md``); the planted read of an unwritten
+       trace word fails in Icarus and in Verilator with the behavioral cells
+       and passes with the FPGA cells (``tb-selftest``).
+   * - 54
+     - Medium
+     - The planted-fault step waited for every unit step, 22 to 27 minutes
+       before it started, so halving the scenarios alone could not bring
+       ``make test`` to twenty minutes.
+     - Each planted fault is a step of its own, and the step that collects
+       them waits only for their runs and the unchanged baselines.
+     - Critical path from the recorded step times in ``runs/ci_time.md``;
+       CI run alone on the machine: CIRUN.
+
+Found during the reset-domain crossing work
+===========================================
+
+The check, the model of the cell and the new unit tests gave the cases
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 55
+     - High
+     - A core reset at the third to fifth core edge after a library write's
+       strobe lost the write although it had been answered OK.  The answer
+       left at edge 3, the engines' memories were written at edge 6, and the
+       reset cleared the write enables in between.  A later write to the
+       other coefficient of the same word then carried the lost value into
+       the engines.  This was so in release 1.2.
+     - The library write takes a commit flop on ``rst_n`` at its entry, and
+       every stage after it runs on the kept reset, so a committed write
+       finishes through a core reset.
+     - Unit test ``rdc``, library target, failed on release 1.2 (15 of 70
+       trials) and passes.
+   * - 56
+     - Medium
+     - A source reset at the edge at which a handshake bus loaded its held
+       word could raise ``req`` for part of a cycle while the word was
+       loaded in part, and the destination could take a mixed word.
+     - The held word loads only while the source ``rst_n`` is high, and
+       ``req`` rises one edge after the load from a flag that the reset
+       clears.
+     - Handshake unit test ``tb_handshake_source`` (source resets at the
+       load edge, the request edge and the two after, four clock pairs) with
+       its plant of ``req`` rising at the load edge; check rows ``*.held*``.
+   * - 57
+     - Medium
+     - The speed bridge's busy level was decoded from recorder state ahead
+       of its synchronizer, so a sys reset or a state change could show its
+       first flop a glitch.
+     - busy is a register on the sys reset, loaded from the next state.
+     - Check rows ``synchronizer`` (its signature takes D straight from a
+       source flop); speed bridge unit test.
+   * - 58
+     - Medium
+     - The request word came from host bridge registers that the host reset
+       clears.  A host reset inside a push edge could publish a mixed
+       address and data, which core performs before it sees the flush.  The
+       host reset comes only with sup today, so the case could not yet
+       happen in the chip.
+     - The request word is presented from bridge registers without reset,
+       loaded at least one host cycle before the push, and the push is
+       qualified by ``host_rst_n``.
+     - Host unit case ``push_reset`` (a host reset 0.1 ns before each push
+       edge of a 16-word write, 32 resets) fails on the unfixed RTL and
+       passes; cell model mutant DATA_KEPT.
+   * - 59
+     - Low
+     - A second reset of one side of a gray FIFO within its flush, shorter
+       than a few edges of the other clock, lets that side take the peer's
+       old acknowledge and leave its flush early.  The chip never gives a
+       domain reset that short.
+     - None in the cell.  Every domain reset lasts at least 16 sup cycles.
+     - Cell model runs with a minimum reset length, whose mutant MIN_RESET
+       fails; supervisor unit test ``tb_reset_length`` (141 reset spans, the
+       shortest 15 sup cycles for link and 16 for core) with its plant of a
+       short PLL_CORE lock count.
+   * - 60
+     - Low
+     - The epoch bit of requests and answers decided nothing.  Its model
+       mutants EPOCH_COMPARE and ID_KEEP never failed, and no unit test
+       failed without the compare.
+     - The epoch is removed from ``reg_port`` and ``host_bridge``; a
+       command's tag is the inverse of the last one pushed.
+     - Every register-queue model configuration passes without the epoch,
+       and none with it reaches an assertion that the epoch decides
+       (``runs/rdc_model.md``); host unit H5 and flush testbenches.

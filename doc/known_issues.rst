@@ -541,49 +541,54 @@ only the first byte moved, not the first WR# low, so that byte can move
 after the window.  It runs one cut at the bitstream value in Verilator
 (about five minutes), and the top-level testbench builds the design with
 8,192.  CORE_RESET_COUNT is tested at its top by writing it near the limit
-(``runs/core_reset_saturation.md``), but a clearing write in the cycle of
-an increment and the increments from zero up to the written value are not.
+(``runs/core_reset_saturation.md``), and the unit test ``rdc`` places a
+clearing write at every cycle around a counted reset, 25 of them in the
+cycle of the increment, which leaves the count at 1.  That test drives the
+reset into ``sup_regs`` for one cycle, which the chip never gives, because
+in the chip the count steps while the core reset is held and the clear is
+not committed in that time.  The increments from zero up to the written
+value are not tested.
 ``host_program`` arms its first sync pulse 134.6 us (10.5 sync periods)
 before it, after the program's resynchronization (``runs/host_program.md``).
 
 Register queues
 ===============
 
-The model of the queued register crossing (``runs/register_queues_model.md``)
-passes its four runs.  A second reset of the answer queue's host side during
-its flush can take the acknowledge of the first flush for the second, so the
-host side leaves the flush and enters it again.  ``reg_port`` therefore takes
-a request only after the answer queue's host side has been out of its flush
-for 14 host cycles, and its request queue's write enable waits in the same
-way.  The cell's flush handshake is unchanged, and the link crossing, which
-uses the same cell, was not checked for two link resets within a flush.  The
-flush testbench of the host unit tests reaches the double flush in RTL, but
-not the RESET answer for a queued answer that the model found, which the real
-cycle counts rule out.  Through ``host_bridge`` the first request after a host
-reset comes at host edge 11 at the earliest, after the window at edges 6 and
-7, and in the chip the host reset is asserted only with sup.  The model's runs
-bound the resets and the words per command, take each synchronizer as one
-step, never assert the kept core reset, have no run with two core resets and
-do not check liveness.  Its mutants without the epoch compare (EPOCH_COMPARE)
-and with the epoch and tag cleared by a host reset (ID_KEEP) do not fail, and
-no unit test fails with the epoch compare removed, because the queue flush and
-the dropped answer already keep an answer of an earlier epoch out, so the
-epoch has no test that needs it.
+The register queues and the link crossing use one gray FIFO cell.  Both of
+its pointers are held in gray code alone, the slot at the write pointer is
+written in every cycle, and one slot stays spare, so a queue holds 15 words
+in 16 slots.  The answer push is qualified by the core ``rst_n`` and the
+request push by ``host_rst_n``, and the request word comes from host bridge
+registers without reset, so a reset at a push edge leaves the pointer at its
+old or new value with a whole word in the slot.  The Murphi model of the
+cell (``runs/rdc_model.md``) takes each flop and synchronizer stage, lets a
+reset inside an edge update each dependent bit or not, and passes with two
+resets of each side within one flush at the clock ratios of the three users;
+eight mutants of the new rules fail.  The register-queue model passes with
+two core resets and with two host resets and two core resets, and the epoch
+bit was removed because every configuration passes without it and no run
+with it ever decided on it.
 
-The core reset is asserted asynchronously.  ``reg_port``'s answer push is
-cleared by it, while the answer queue's write pointer is on the kept core
-reset, so a core reset that starts within the setup and hold window of the
-push edge can update the pointer in part, which only a host or sup reset
-clears.  Release 1.1's ACK had the same exposure.  Pushing from the kept
-reset would need a fourth stage in the host side's view of the core reset,
-and a core reset asserted in step with the core clock would remove the
-window; neither is done.  A word answered RESET may have been written
-before the reset (9 of 12 cut writes in the host unit case H4), and a
-request that the core takes in the three core cycles before it sees a host
-reset's flush is performed and its answer discarded.  Four checks of the
-host unit testbench were not seen to fail on a planted fault: accesses
-fewer than three core cycles apart, a register bus strobe while core is in
-reset, the order of cut writes and the H5 read.
+The model's cell has 4 slots and 3-bit pointers, assumes that a metastable
+bit settles before its next sample and never resets the answer queue's kept
+write side alone.  A second reset of one side shorter than about four edges
+of the peer clock, within a flush, lets that side leave the flush on the
+peer's old acknowledge; the cell is not changed, and the supervisor unit
+test requires every domain reset to last at least 15 sup cycles (the link
+reset's shortest, 625 ns, against 16 for core).  The link crossing's write
+data comes from framer registers that the core reset clears, so an
+asynchronous core reset at a push edge can publish a mixed symbol that the
+link side sends before it sees the flush; the frame is aborted by that reset
+and the receiver's CRC rejects it.  The host side sees a core reset through
+three flops and the answer pointer through two, and a pointer bit that
+settles late can take that lead away, so the host may answer RESET for an
+access that was performed.  No test tells the ``host_rst_n`` term of the
+request push apart, because the host reset has no synchronous assertion, and
+the host unit case ``push_reset`` covers fixed-address writes only.  A word
+answered RESET may have been written before the reset (9 of 12 cut writes in
+the host unit case H4), and a request that the core takes in the three core
+cycles before it sees a host reset's flush is performed and its answer
+discarded.
 
 
 Time after a forced sys reset
@@ -600,6 +605,43 @@ because supervision no longer waited for one.  The faster register
 accesses moved the forced reset to that cycle.  The second stage is now
 gated by the running sys as the first is (``sup_time``), and the scenario
 passes in both simulators in the runs of 44eb023 and 6fe5103
-(``runs/full_44eb023.md``, ``runs/full_6fe5103.md``).  No CI scenario
-places a forced sys reset in that cycle, so only that ``make full``
-scenario covers the fix.
+(``runs/full_44eb023.md``, ``runs/full_6fe5103.md``).  The supervisor unit
+test ``tb_report_reset`` places the report at the pipe's input, in stage 1
+and in stage 2 in the cycle in which a forced sys reset is decided, 40 resets
+at one oscillator offset, and fails on a copy with the fix reverted
+(``runs/tests_rdc.md``).  It covers forced sys resets only.
+
+
+Reset-domain crossings
+======================
+
+Forced resets are asserted at their own clock edge and every other cause
+asynchronously (specification Section 10).  Every register, RAM write port
+and pointer that a reset leaves alone but that depends on a register another
+reset clears is listed in the clock plan with its protection, and
+``flow/rdc_check.py`` checks the list against the synthesized netlist in
+every ``make test``.  The check looks at one clock edge: it does not show
+that a commit flop sets exactly one cycle after its strobe, that staged data
+or a slot has settled before the write, that a flush always follows the
+reset, or that a value listed as unused or rewritten is written again before
+it is read after the release.  Synthesis drops the RTL name of about a third
+of the flops, which the check names by their instance and always block, so a
+row can cover a neighbouring register.  Block RAM read addresses are not
+endpoints, distributed RAM reads and multipliers are opaque, and pins are
+outside the check.  The reset cells are found by instance name, and the sup
+reset is taken as asserting only from configuration.
+
+Zero-delay simulation shows no partial update, so the unit test ``rdc``
+shows only whole-cycle faults, and it drives the core reset into
+``reg_port`` and ``sup_regs`` directly, without the reset cell.  The
+handshake bus's one-edge delay of ``req`` after the held load is shown by
+its source-reset testbench, whose partial load is planted by the testbench.
+The recorder descriptors rest on a logic argument about which buffers can be
+written at a reset edge.  The USB output byte is gated by ``rst_n``, but a
+mixed byte with WR# low would be possible again if the host reset were ever
+asserted on a host clock loss.  A forced sys reset that meets a stopped
+system clock asserts only when the range monitor sees the loss, up to two
+1 us windows later, and then turns asynchronous.  The handshake unit
+testbenches use a two-edge copy of the old reset synchronizer, because the
+reset cell gives no reset shorter than about four edges.
+

@@ -254,7 +254,10 @@ def main():
     parser.add_argument("--check", action="append", default=[],
                         help="only files caught by this check (repeatable)")
     parser.add_argument("--file", action="append", default=[],
-                        help="only files matching this pattern (repeatable)")
+                        help="only files matching this pattern (repeatable); with --redraw, only the "
+                             "rows of these files are redrawn")
+    parser.add_argument("--lines", action="append", default=[], metavar="FIRST-LAST",
+                        help="with --file, draw only on these lines (repeatable)")
     parser.add_argument("--redraw", action="store_true",
                         help="mark active rows whose line moved as dropped-line-gone and draw one "
                              "row in the same file (else for the same check) for each")
@@ -262,6 +265,14 @@ def main():
     parser.add_argument("--dry-run", action="store_true")
     arguments = parser.parse_args()
     count = arguments.count if arguments.count is not None else (0 if arguments.redraw else 1)
+    ranges = []
+    for text in arguments.lines:
+        match = re.fullmatch(r"(\d+)-(\d+)", text)
+        if not match or int(match.group(1)) > int(match.group(2)):
+            parser.error(f"--lines {text}: expected FIRST-LAST")
+        ranges.append((int(match.group(1)), int(match.group(2))))
+    if ranges and not arguments.file:
+        parser.error("--lines needs --file")
 
     try:
         existing = fault_table.read_table(arguments.table)
@@ -277,14 +288,20 @@ def main():
         for row in existing:
             if row["status"] in fault_table.ACTIVE:
                 reason = fault_table.line_stale(row)
-                if reason:
-                    stale.append((row, reason))
+                if not reason:
+                    continue
+                # rows of files outside --file wait for a redraw of their own
+                if arguments.file and not fault_table.in_area(row["file"], arguments.file):
+                    print(f"draw: {row['id']} left for a later redraw, {reason}", file=sys.stderr)
+                    continue
+                stale.append((row, reason))
 
     # candidate files
     random_source = random.Random(arguments.seed)
     candidates = {}
     pool_files = set(design_files(arguments.pool))
-    for relative in sorted(pool_files | {row["file"] for row, reason in stale}):
+    # a gone file of a stale row is replaced among the files of its check below
+    for relative in sorted(pool_files | {row["file"] for row, reason in stale if (ROOT / row["file"]).is_file()}):
         check = fault_table.check_of(relative)
         if not fault_table.check_present(check):
             print(f"draw: {relative} left out, its check {check} is not in the tree", file=sys.stderr)
@@ -296,15 +313,23 @@ def main():
     def in_pool(relative):
         return (relative in pool_files
                 and (not arguments.check or candidates[relative][2] in arguments.check)
-                and (not arguments.file or fault_table.in_area(relative, arguments.file)))
+                and (not arguments.file or fault_table.in_area(relative, arguments.file))
+                and bool(pool_lines(relative)))
+
+    def pool_lines(relative):
+        numbers = sorted(candidates[relative][0])
+        if not ranges:
+            return numbers
+        return [number for number in numbers if any(first <= number <= last for first, last in ranges)]
 
     # one replacement per stale row, then the pool draws
     requests = [(f"redraw of {row['id']}", row) for row, reason in stale]
     requests += [(f"pool {arguments.pool}, draw {draw + 1} of {count}"
                   + "".join(f", check {name}" for name in arguments.check)
-                  + "".join(f", file {name}" for name in arguments.file), None) for draw in range(count)]
+                  + "".join(f", file {name}" for name in arguments.file)
+                  + "".join(f", lines {name}" for name in arguments.lines), None) for draw in range(count)]
     if count and not any(in_pool(relative) for relative in candidates):
-        sys.exit(f"draw: no design file of pool {arguments.pool} with the given checks and files "
+        sys.exit(f"draw: no design file of pool {arguments.pool} with the given checks, files and lines "
                  f"has a line where an operator applies")
 
     drawn, replaced = [], {}
@@ -322,7 +347,7 @@ def main():
 
         relative = random_source.choice(sorted(choices))
         sites, lines, check = candidates[relative]
-        number = random_source.choice(sorted(sites))
+        number = random_source.choice(pool_lines(relative) if old is None else sorted(sites))
         operator = random_source.choice(sorted(sites[number]))
         mutated = random_source.choice(sites[number][operator])
         row = {

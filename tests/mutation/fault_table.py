@@ -32,11 +32,16 @@ UNIT_OWNERS = [
     ("tb/unit/host/run.sh",          ("rtl/proto/host_bridge.v", "rtl/proto/usb_port.v", "rtl/chip/reg_port.v",
                                       "rtl/chip/trace_capture.v")),
     ("tb/unit/supervisor/run.sh",    ("rtl/chip/timebase.v", "rtl/chip/supervisor.v", "rtl/chip/sup_*.v",
-                                      "rtl/common/cdc_handshake_bus.v", "rtl/common/reset_sync.v")),
+                                      "rtl/common/cdc_handshake_bus.v", "rtl/common/reset_cell.v")),
     ("tb/unit/capture/run.sh short", ("rtl/proto/adc_capture.v", "rtl/proto/capture_*.v", "rtl/proto/io_ring.v")),
     ("tb/unit/spi/run.sh",           ("rtl/proto/adc_spi.v", "rtl/proto/adc_spi_registers.v")),
     ("tb/unit/speed_bridge/run.sh",  ("rtl/proto/speed_bridge*.v", "rtl/proto/bridge_*.v")),
 ]
+
+# The supervisor script copies rtl/chip/*.v for a planted design of its own,
+# which the name search below would take as the unit building every chip
+# file, so the top-level files are named here.
+TOP_FILES = ("rtl/chip/pet_chip.v", "rtl/proto/pet_proto_top.v")
 
 # Every whole-table run must catch this many rows, with at least one in each
 # area below.
@@ -158,6 +163,8 @@ def check_of(relative, root=ROOT):
     for script, patterns in UNIT_OWNERS:
         if any(fnmatch.fnmatchcase(relative, pattern) for pattern in patterns):
             return script
+    if relative in TOP_FILES:
+        return TOP_SIMULATION
     owners = []
     for script in unit_scripts(root):
         patterns = set(UNIT_FILE.findall(script.read_text()))

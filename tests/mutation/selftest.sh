@@ -96,6 +96,9 @@ row stale    S003 'FREQUENCY PORT "osc_clk"' '25 MHZ/30 MHZ'
 sed -i -E 's/^(S003\t0\tconstraints\/pet_proto.lpf\t)[0-9]+/\11/' "$work/stale.tsv"
 cp "$work/comment.tsv" "$work/recorded.tsv"
 cp "$work/stale.tsv" "$work/redraw.tsv"
+cp "$work/stale.tsv" "$work/redraw_other.tsv"
+row gone     S004 'FREQUENCY PORT "osc_clk"' '25 MHZ/30 MHZ'
+sed -i -E 's/^(S004\t0\t)constraints\/pet_proto.lpf/\1constraints\/absent.lpf/' "$work/gone.tsv"
 ( printf '%s\n' "$(head -n 4 "$work/caught.tsv")"; printf 'S009\t0\tonly three\n' ) > "$work/broken.tsv"
 
 runner="python3 tests/mutation/run.py --jobs 2 --table"
@@ -143,6 +146,25 @@ expect pass stale_dropped  ''                                 grep -qP '^S003\t.
 expect pass redrawn_row    ''                                 grep -qP '^F001\t7\tconstraints/pet_proto.lpf\t.*\tdrawn\tredraw of S003$' "$work/redraw.tsv"
 expect pass redraw_done    ''                                 python3 tests/mutation/draw.py --table "$work/redraw.tsv" --seed 7 --redraw
 expect fail draw_no_file   'no design file of pool'           python3 tests/mutation/draw.py --table "$work/redraw.tsv" --seed 7 --check none
+
+# a redraw narrowed to other files leaves the row, a gone file is replaced
+# among the files of its check, and a draw keeps to its lines
+expect pass redraw_other   ''                                 python3 tests/mutation/draw.py --table "$work/redraw_other.tsv" \
+                                                              --seed 7 --redraw --file flow/pnr.sh
+expect pass other_said     ''                                 grep -q 'S003 left for a later redraw' "$work/redraw_other.log"
+expect pass other_kept     ''                                 grep -qP '^S003\t.*\tdrawn\tselftest$' "$work/redraw_other.tsv"
+expect pass redraw_gone    ''                                 python3 tests/mutation/draw.py --table "$work/gone.tsv" --seed 7 --redraw
+expect pass gone_dropped   ''                                 grep -qP '^S004\t.*\tdropped-line-gone\tconstraints/absent.lpf is gone; redrawn as F001$' \
+                                                              "$work/gone.tsv"
+expect pass gone_replaced  ''                                 grep -qP '^F001\t7\t[^\t]+\t.*\tflow/constraints_check.py\tdrawn\tredraw of S004$' \
+                                                              "$work/gone.tsv"
+osc_line=$(grep -n 'FREQUENCY PORT "osc_clk"' $lpf | cut -d: -f1)
+expect pass draw_lines     ''                                 python3 tests/mutation/draw.py --table "$work/gone.tsv" --seed 7 \
+                                                              --file $lpf --lines "$osc_line-$osc_line"
+expect pass drawn_on_line  ''                                 grep -qP "^F002\t7\t$lpf\t$osc_line\t" "$work/gone.tsv"
+expect fail draw_no_lines  'no design file of pool'           python3 tests/mutation/draw.py --table "$work/gone.tsv" --seed 7 \
+                                                              --file $lpf --lines 1-3
+expect fail lines_alone    '--lines needs --file'             python3 tests/mutation/draw.py --table "$work/gone.tsv" --seed 7 --lines 1-3
 
 echo "$passed passed, $failed failed"
 (( failed == 0 ))

@@ -175,17 +175,20 @@ the same number of `doc/known_issues.rst`.
     `flow/regions_fix.py` moves an escaped M-input flop back in before
     routing (seed 1 of 26b6589), and any other escape stops the run.
 33. A byte that comes after the command time-out starts a new command; a
-    TXE# refusal can move the trailer's first byte past the window, and a
-    clearing write of CORE_RESET_COUNT in the cycle of an increment is not
-    tested.
-34. The register-queue model passes only with a 14-cycle wait after the
-    answer queue's flush, and the RESET answer that it found is not reached
-    in RTL; the queue cell itself and the link crossing were not checked
-    for two resets within a flush; the epoch has no test that needs it; an
-    asynchronous core reset at an answer push edge can corrupt the answer
-    queue's pointer, as it could release 1.1's ACK.
+    TXE# refusal can move the trailer's first byte past the window; the
+    clearing write of CORE_RESET_COUNT in the cycle of an increment is
+    tested at unit level only, with a one-cycle reset the chip never gives.
+34. The gray FIFO cell's model has 4 slots and assumes a metastable bit
+    settles before its next sample; a second reset within a flush shorter
+    than about four peer edges breaks the cell, and only a test of the
+    shortest domain reset (15 sup cycles) rules it out; the link crossing
+    can publish a mixed symbol at an asynchronous core reset, which the
+    aborted frame's CRC rejects.
 35. The supervision fix for a pulse report in flight at a forced sys reset
-    is covered only by `full_reset_each_long` in `make full`.
+    is tested in CI for forced sys resets at one oscillator offset.
+36. The reset-domain crossing check looks at one clock edge and at names
+    that synthesis partly drops; zero-delay simulation shows no partial
+    update, so the netlist check is the only test of one.
 
 ## Layout
 
