@@ -45,7 +45,7 @@ core path is 12.86 ns with 11.21 ns of routing.
 | 25 short scenarios, Icarus behavioral set and Verilator FPGA set | pass |
 | `full_rated` | 252,663 (Icarus) and 252,639 (Verilator) events/s/channel, 173.8 Mb/s against 171 |
 | Port monitor plants | 25 of 25 in each simulator |
-| Capture eye sweep | pass |
+| Capture eye sweep | 168 of 168 points locked |
 | Four-state run | 158 probes, 532,736 checks, no unknown value; planted X found |
 | Netlist smoke test | pass (5,280 s) |
 
