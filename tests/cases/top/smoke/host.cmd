@@ -19,9 +19,9 @@ write_burst 0100 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 003c0078 
 write 0007 00000001
 read 0008 00010100 0001ff00
 
-log two commands back to back, the second waiting in the receive buffer
-send 57 00 06 00 01 00 00 00 40 52 00 06 00 01
-receive a5 00 00 01 00 00 00 40 a5 00 00 01
+log three commands back to back, the later two waiting in the receive buffer
+send 57 00 06 00 01 00 00 00 40 52 00 06 00 01 52 00 06 00 01
+receive a5 00 00 01 00 00 00 40 a5 00 00 01 00 00 00 40 a5 00 00 01
 
 log time valid and both frame locks
 wait_status 4 1 60000
