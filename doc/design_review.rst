@@ -736,8 +736,9 @@ below.
      - Reset-domain crossing check (CI step ``rdc-check``): every qualifier,
        two-step and gray row passes on the netlist; its self-test fails on
        a planted unqualified enable and a gray push without ``rst_n``
-       (``rdc-selftest``).  Routed timing of the qualifier paths on four
-       seeds: RUNS.
+       (``rdc-selftest``).  Routed timing of the qualifier paths: every
+       clock met with no hold violation on seeds 1 to 4 in the implementation
+       run of 2d52243 (``runs/impl_2d52243.md``).
    * - 51
      - Medium
      - A PLL_CORE unlock asserts the core reset asynchronously at a push

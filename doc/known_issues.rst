@@ -645,3 +645,21 @@ system clock asserts only when the range monitor sees the loss, up to two
 testbenches use a two-edge copy of the old reset synchronizer, because the
 reset cell gives no reset shorter than about four edges.
 
+
+Link hold after the reset classes
+=================================
+
+``link_hold`` in Verilator with the behavioral set failed in the CI run of
+5529054: a forced link reset cut one frame at the pins, the checker found
+193 records against RECORDS_SENT 194, and RECORDS_ABORTED stayed 0.  The
+same scenario passed in that pair at abe24ad, and in Icarus with the
+behavioral set and Verilator with the FPGA set in the ``make full`` of
+abe24ad, with ``full_link_hold`` in both of its pairs.  Between the two
+commits the handshake bus gained its one-edge launch and the host bridge its
+byte stage, so the forced reset now meets the frame at another point.  The
+likely cause, not yet traced, is the synchronous assertion of the link
+reset: in its three or four link edges of latency the link side can read
+the last symbols of a frame, so core counts the frame as sent, while the
+reset cuts it in the serializer before its end reaches the pins (compare
+known issue 21).  The step is a listed miss in ``tests/known_misses.txt``.
+

@@ -23,6 +23,8 @@ The targets below build and check the design; build products go to
 |                            | `build/top/pnr/pet_proto_top.bit`                               |
 | `make full`                | the release run: four seeds, full-length scenarios, coverage,   |
 |                            | netlist smoke test (section Implementation)                     |
+| `make impl`                | synthesis and the four seeds with their reports, without the    |
+|                            | simulations (`build/full_impl`)                                 |
 | `make -C model`            | the bit-exact model `build/model/petmodel`, which also makes    |
 |                            | library slots (`petmodel library --peaking TP`)                 |
 | `python3 -m petctl`        | the host program, run with `PYTHONPATH=host` (`host/README.md`) |
@@ -95,6 +97,24 @@ clean clone of that commit (`runs/full_6fe5103.md`).  Run records are in
 | Model tests | 143 specification-based tests pass and 2 are expected failures (layer B phases 0 and 63, known issue 28) | `make test` |
 | Board interface budgets | ADC lanes, event link output, clock inputs, USB, SPI and sync in `doc/pinout.rst` Section 5, assumed figures marked [A] | commits e853d0f, fbe9f08 and 5a834ce |
 | Hand-off documents | index, release note, silicon hand-off, board user guide, floorplan, pin and bank plan, clock plan | `doc/handoff.rst` |
+
+### Since release 1.2
+
+The reset-domain crossing work for release 1.3 is on main, but release 1.3
+has not been made: its `make full` from a clean clone of the release commit
+is still to run.  The table below gives what was run on the way, with the
+commit of each figure.
+
+| Item | Result | Source |
+|------|--------|--------|
+| Reset classes | forced resets asserted at their own clock edge by `reset_cell`, every other cause asynchronously; classes, latencies and the state after each reset in the specification (Section 10) | commit baa7cda |
+| Reset-domain crossings | `flow/rdc_check.py` lists 9,228 crossing endpoint bits of the synthesized netlist in 72 rows of the clock plan and finds every listed protection (two-step, gray, qualifier, flush, single-flop, rewritten, unused, synchronizer) in 88 s; it failed 59 findings on release 1.2, and its self-test fails on a planted unqualified enable, a binary pointer update, a gray push without `rst_n` and four more plants | check of the netlist of 2d52243 (`doc/clock_plan.rst`, Reset-domain crossings); CI steps `rdc-check` and `rdc-selftest` |
+| Gray FIFO cell and register queues | gray-only pointers, the slot at the write pointer written every cycle, 15 words in 16 slots, pushes qualified by `rst_n`; cell and queue models pass with two resets of each side within a flush and with two core resets, 8 cell, 10 queue and 11 bridge mutants fail; epoch bit removed | `runs/rdc_model.md`, CI step `protocol` |
+| Core resets at every cycle of a kept write | unit test `rdc`: the core reset at a core edge and at four offsets within a cycle, at every cycle from -4 to +9 around an answer push, each kept setting, the CORE_RESET_COUNT clear and a library write; it failed 15 of 70 library trials on release 1.2 | `runs/tests_rdc.md`, CI step `unit-rdc` |
+| Implementation with the changed RTL | every clock met with no hold violation on seeds 1 to 4, every routed crossing within its bound; lowest core 88.18, cap_l 141.52, cap_r 147.62, sys 93.82, link 157.08, host 90.87, sup 86.32 MHz; TXE# lowest setup slack 4.262 ns, hold 1.199 ns; 37,251 TRELLIS_COMB, 28,831 FF | `make impl` of 2d52243, `runs/impl_2d52243.md` (the RTL of later commits is the same) |
+| `make full` before the last changes | 123 of 123 steps: every clock and hold met on four seeds (lowest core 77.73 MHz, seed 3), 11 `full_*` scenarios in two pairs, all 25 short scenarios in both of their pairs, plants 25 of 25 in each simulator, `full_rated` 252,663 and 252,639 events/s/channel at 173.8 Mb/s; netlist smoke passed; coverage failed only on the removed `reset_sync.v`, 98.3 % without it | `runs/full_abe24ad.md` |
+| Planted faults | 24 active rows, every one caught, among them rows in `reset_cell`, `cdc_gray_fifo`, the settings and library commits, the handshake launch and the answer qualifier | `tests/mutation/faults.rst`, CI steps `plant-*` and `mutation` |
+| CI time | CIROW | CISRC |
 
 ## Known issues
 
@@ -189,6 +209,9 @@ the same number of `doc/known_issues.rst`.
 36. The reset-domain crossing check looks at one clock edge and at names
     that synthesis partly drops; zero-delay simulation shows no partial
     update, so the netlist check is the only test of one.
+37. `link_hold` fails in Verilator with the behavioral set: a forced link
+    reset cuts a frame at the pins that RECORDS_ABORTED does not count
+    (a listed miss of `make test`).
 
 ## Layout
 
@@ -225,12 +248,18 @@ The test command is
 
 It runs, in parallel, the checks of the flow scripts and of the chip rules,
 the testbench checks against planted faults, a Verilator lint of the whole
-design, the model build and its tests, every unit testbench, the top-level
-testbench on short segments in Icarus with the behavioral wrapper cells and
-in Verilator with the FPGA cells (`smoke` in the other two pairs), the
-four-state run and its planted X, the self-test of
-the coverage check, synthesis of the whole design and a pack-only nextpnr
-run with the board constraints.  Each step logs to `build/ci/NAME.log`, and
+design, the model build and its tests, every unit testbench, the Murphi
+models of the register queues and the gray FIFO cell with their mutants, the
+top-level testbench on short segments, the four-state run and its planted
+X, the self-test of the coverage check, synthesis of the whole design, the
+reset-domain crossing check of its netlist and that check's self-test, a
+pack-only nextpnr run with the board constraints, and one step per planted
+fault.  Each top-level scenario runs in one simulator and cell pair, chosen
+by what it needs (`runs/ci_time.md`): every scenario with resets, library
+writes in traffic or trace reads uses the behavioral cells, whose unknown
+SRAM words reach the checks (X in Icarus, a poison word in Verilator), and
+`smoke` runs in all four pairs.  `make full` runs every scenario in both
+of its pairs.  Each step logs to `build/ci/NAME.log`, and
 the last line reads `N passed, N failed`.  A step that cannot run counts as
 failed.
 
