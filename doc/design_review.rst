@@ -792,7 +792,8 @@ below.
      - Each planted fault is a step of its own, and the step that collects
        them waits only for their runs and the unchanged baselines.
      - Critical path from the recorded step times in ``runs/ci_time.md``;
-       CI run alone on the machine: CIRUN.
+       CI run of d1c3193 alone on the machine, 26.4 minutes and 342
+       CPU-minutes against the twenty aimed at (known issue 22).
 
 Found during the reset-domain crossing work
 ===========================================

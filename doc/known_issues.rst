@@ -364,6 +364,17 @@ both the ``unit-host`` step and the mutation step's host runs.  The 306 CPU-minu
 spread over 15 cores take at least 20.4 minutes, so the twenty minutes
 aimed at are not met without removing work.
 
+For release 1.3 each top-level scenario runs in one simulator and cell pair
+chosen by what it needs, with ``smoke`` in all four and every scenario in
+both pairs in ``make full``, and each planted fault is a step of its own
+(``runs/ci_time.md``).  Measured with ``JOBS=6`` on a shared machine the
+changed set took 211 CPU-minutes.  With the Murphi models, the reset-domain
+crossing check, the unit test ``rdc`` and the new host and supervisor tests
+added, ``make test`` at d1c3193 passed 90 steps with one listed miss in 26.4
+minutes and 342 CPU-minutes, alone on the machine, against the twenty aimed
+at.  The longest step, ``icarus-behav-losses``, took 1,062 s, and the CPU
+time alone needs 22.8 minutes on 15 cores.
+
 Netlist run
 ===========
 

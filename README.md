@@ -18,7 +18,7 @@ The targets below build and check the design; build products go to
 
 | Command                    | Result                                                          |
 |----------------------------|-----------------------------------------------------------------|
-| `make test`                | the CI test set (section Test), 19 to 28 minutes on 15 cores    |
+| `make test`                | the CI test set (section Test), about 26 minutes on 15 cores    |
 | `make pnr`                 | synthesis, place and route on seed 1 and the bitstream          |
 |                            | `build/top/pnr/pet_proto_top.bit`                               |
 | `make full`                | the release run: four seeds, full-length scenarios, coverage,   |
@@ -114,7 +114,7 @@ commit of each figure.
 | Implementation with the changed RTL | every clock met with no hold violation on seeds 1 to 4, every routed crossing within its bound; lowest core 88.18, cap_l 141.52, cap_r 147.62, sys 93.82, link 157.08, host 90.87, sup 86.32 MHz; TXE# lowest setup slack 4.262 ns, hold 1.199 ns; 37,251 TRELLIS_COMB, 28,831 FF | `make impl` of 2d52243, `runs/impl_2d52243.md` (the RTL of later commits is the same) |
 | `make full` before the last changes | 123 of 123 steps: every clock and hold met on four seeds (lowest core 77.73 MHz, seed 3), 11 `full_*` scenarios in two pairs, all 25 short scenarios in both of their pairs, plants 25 of 25 in each simulator, `full_rated` 252,663 and 252,639 events/s/channel at 173.8 Mb/s; netlist smoke passed; coverage failed only on the removed `reset_sync.v`, 98.3 % without it | `runs/full_abe24ad.md` |
 | Planted faults | 24 active rows, every one caught, among them rows in `reset_cell`, `cdc_gray_fifo`, the settings and library commits, the handshake launch and the answer qualifier | `tests/mutation/faults.rst`, CI steps `plant-*` and `mutation` |
-| CI time | CIROW | CISRC |
+| CI time | `.ci/run` on a clean clone alone on the machine: 90 passed, 0 failed, 1 listed miss (`verilator-behav-link_hold`, known issue 37) in 26.4 minutes and 342 CPU-minutes, against 34.2 minutes at 5229eef and the twenty aimed at | `.ci/run` of d1c3193, `runs/ci_time.md` |
 
 ## Known issues
 
@@ -167,9 +167,10 @@ the same number of `doc/known_issues.rst`.
 20. Markers are lost, and counted, only in `full_link_hold`.
 21. A link reset can abort a frame before its /S/ reaches the pins; the
     checker passes over such records only within RECORDS_ABORTED.
-22. `make test` took 19.4 minutes alone on the machine at 9dba6a1, 27.2
-    at 76f2517 and 34.2 at 5229eef with 85 steps, and its run time follows
-    the machine's speed, so the twenty minutes aimed at are not met.
+22. `make test` took 34.2 minutes alone on the machine at 5229eef and,
+    with one pair per scenario, parallel planted faults and the new models
+    and checks, 26.4 minutes and 342 CPU-minutes at d1c3193 (22.8 minutes
+    of CPU time on 15 cores), so the twenty minutes aimed at are not met.
 23. The netlist run has no pad delays and checks neither capture stamps nor
     resets, and it runs outside CI (about two hours).
 24. Register-map scenarios decide every segment length, but a segment cut

@@ -458,3 +458,40 @@ The goal order in the Makefile follows the step times above.  A row that is
 redrawn for the host unit or the top-level run is placed among the long
 steps by its check, but any other step that becomes much longer has to be
 moved up the list by hand.
+
+## Measured on a clean clone at d1c3193
+
+`.ci/run` ran from a clean clone of d1c3193 with an empty HOME, alone on the
+15-core machine.  That commit adds to the set measured above the Murphi
+models of the register queues and the gray FIFO (step `protocol`, four
+threads), the reset-domain crossing check and its self-test, the unit test
+`rdc`, the new supervisor and host unit tests and 24 planted-fault rows.
+
+```
+90 passed, 0 failed, 1 skipped
+real	26m24.696s
+user	342m18.846s
+```
+
+The skipped step is the listed miss `verilator-behav-link_hold` (known
+issue 37).  The longest steps were:
+
+| Step | Seconds |
+|------|--------:|
+| icarus-behav-losses | 1,062 |
+| icarus-behav-host_resync | 889 |
+| unit-core | 856 |
+| protocol | 836 |
+| unit-host | 817 |
+| synth | 681 |
+| plant-F040 | 605 |
+| tb-selftest | 562 |
+
+The 342 CPU-minutes alone need 22.8 minutes on 15 cores, so the twenty
+minutes aimed at are not met with this set, whatever the order.  Against
+the 211 CPU-minutes of the pairing run above, the model step adds about 56
+CPU-minutes, the 24 planted-fault rows take longer with the host unit's new
+cases (unit-host 817 s against 469 s at 5229eef), and every step ran
+slower alone on the machine than the same step of the earlier runs.  The
+critical path is `model-build` (106 s) and `icarus-behav-losses`, 19.5
+minutes.
