@@ -876,3 +876,19 @@ below.
      - Every register-queue model configuration passes without the epoch,
        and none with it reaches an assertion that the epoch decides
        (``runs/rdc_model.md``); host unit H5 and flush testbenches.
+   * - 61
+     - Medium
+     - A forced link reset asserts at a link edge since the reset classes.
+       At the edge at which the output cell took the last word of a /T/, the
+       link side had already removed the /T/ from the crossing, so core
+       counted the frame as sent, while the ODDRX2F's RST cleared the word
+       before it left.  ``link_hold`` failed in Verilator with the
+       behavioral set (193 records received, RECORDS_SENT 194, RECORDS_ABORTED
+       0).
+     - The /T/ leaves the crossing one link edge later, once the output cell
+       has moved the word on (Specification, Section 7); the gaps between
+       frames are unchanged.
+     - Link unit test, whose capture now models the output cell's word
+       register, fails with the earlier serializer (phase G, RECORDS_SENT
+       493 against 489 received) and passes on seeds 1 to 8; ``link_hold``
+       passes in Verilator and Icarus with the behavioral set.

@@ -663,14 +663,26 @@ Link hold after the reset classes
 ``link_hold`` in Verilator with the behavioral set failed in the CI run of
 5529054: a forced link reset cut one frame at the pins, the checker found
 193 records against RECORDS_SENT 194, and RECORDS_ABORTED stayed 0.  The
-same scenario passed in that pair at abe24ad, and in Icarus with the
-behavioral set and Verilator with the FPGA set in the ``make full`` of
-abe24ad, with ``full_link_hold`` in both of its pairs.  Between the two
-commits the handshake bus gained its one-edge launch and the host bridge its
-byte stage, so the forced reset now meets the frame at another point.  The
-likely cause, not yet traced, is the synchronous assertion of the link
-reset: in its three or four link edges of latency the link side can read
-the last symbols of a frame, so core counts the frame as sent, while the
-reset cuts it in the serializer before its end reaches the pins (compare
-known issue 21).  The step is a listed miss in ``tests/known_misses.txt``.
+forced link reset asserts at a link edge since the reset classes.  At the
+edge at which the ODDRX2F took the last word of a /T/, the link side had
+already removed the /T/ from the crossing, so core counted the frame as
+sent, while the cell's RST cleared the word before the edge clock moved it
+on.  The /T/ now leaves the crossing one link edge later (Specification,
+Section 7; design review row 61), and ``link_hold`` passes in Verilator and
+Icarus with the behavioral set.
 
+What stays open:
+
+- The ODDRX2F model clears only the word that it has taken and not yet
+  moved to the edge-clock side, half a link cycle.  Whether the silicon's
+  RST also clears the word being sent is not modelled.  If it does, a forced
+  link reset one edge after the /T/ leaves the crossing can still cut a
+  frame that core counts as sent.  An output-cell reset that asserts two
+  link edges after the link reset and releases with it would close this on
+  any cell, but the reset-domain crossing check has no signature for a reset
+  built from logic, and it was not done.
+- A link reset of the asynchronous class (PLL_CORE unlock, sup) that falls
+  in the second half of the link cycle after the output cell takes the last
+  word of a /T/ leaves the frame whole at the pins and counts its records in
+  RECORDS_ABORTED.  Before the change the window was the first half of that
+  cycle, with the frame cut and counted as sent.  No scenario has hit it.

@@ -86,9 +86,13 @@ the pointer crossing.  Back-to-back frames are separated by five /K/
 symbols, so full record frames drain 8 records per 76 symbols.  The chip
 drives ``link_bits[3:0]`` in link to the shell's ODDRX2F.
 
-A frame counts as sent once the last bits of its /T/ have been taken from
-``link_bits``.  The link side removes the /T/ from the crossing only then,
-and the framer sees the removal through the crossing's write-side level.
+A frame counts as sent once the last bits of its /T/ have left the output
+cell.  The cell takes ``link_bits`` at every link edge into a word register
+that the link reset clears, and sends the word in the next link cycle, so a
+word taken at the edge just before a link reset never reaches the wire.  The
+link side removes the /T/ from the crossing one link edge after its last
+bits were taken, and the framer sees the removal through the crossing's
+write-side level.
 RECORDS_SENT and MARKERS_SENT count frames at that point.  The framer keeps
 at most one sent frame awaiting this confirmation and holds the /T/ of the
 next frame until the confirmation arrives.

@@ -61,11 +61,13 @@ module link_serializer (
     wire take     = fetch && state == FRAME && sym_valid;
     wire take_end = take && sym_data == SYM_END;
 
-    // The /T/ stays in the crossing until its last bits have been taken from
-    // link_bits, so a frame reads as sent on the core side only once it is
-    // whole on the wire.  Those bits enter link_bits two edges after the /T/
-    // is loaded into the gearbox and are taken at the third.
-    wire tail_pop  = (state == TAIL) && tail_stage == 3'd5 && sym_valid;
+    // The /T/ stays in the crossing until its last bits have left the output
+    // cell, so a frame reads as sent on the core side only once it is whole
+    // on the wire.  Those bits enter link_bits two edges after the /T/ is
+    // loaded into the gearbox and are taken at the third.  The output cell
+    // holds a taken word for one link cycle in a register that the link
+    // reset clears, so the /T/ leaves the crossing one edge later.
+    wire tail_pop  = (state == TAIL) && tail_stage == 3'd6 && sym_valid;
     wire idle_drop = (state == IDLE) && sym_valid && sym_data != SYM_START;
 
     assign sym_rd_en = (take && !take_end) || tail_pop || idle_drop;
@@ -130,8 +132,8 @@ module link_serializer (
                 end
                 default: begin
                     // 1 in the byte register, 2 in sym_next, 3 to 5 after
-                    // the gearbox load
-                    if (tail_stage == 3'd5) begin
+                    // the gearbox load, 6 in the output cell
+                    if (tail_stage == 3'd6) begin
                         state      <= IDLE;
                         tail_stage <= 3'd0;
                     end else if ((tail_stage == 3'd1 && encode) || (tail_stage == 3'd2 && load) ||

@@ -2,8 +2,10 @@
 // ODDRX2F.v : ECP5 4:1 DDR output gearing, simulation model
 // ============================================================================
 // D0 to D3 are taken at each rising SCLK edge and sent from the next rising
-// ECLK edge on, D0 first, one bit per ECLK edge.  Not modelled: the internal
-// pipeline depth of the silicon, GSR and RST timing.
+// ECLK edge on, D0 first, one bit per ECLK edge.  RST clears the word taken
+// and not yet moved to the ECLK side; the word being sent is finished.  Not
+// modelled: the internal pipeline depth of the silicon, GSR, RST timing and
+// whether RST clears the word being sent.
 `timescale 1ns / 1ps
 module ODDRX2F #(
     parameter GSR = "ENABLED",

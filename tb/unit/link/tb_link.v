@@ -49,12 +49,19 @@ module tb_link;
     reg     capture = 1'b0;
     reg [8*256-1:0] bits_path, entries_path;
 
-    // link_bits is captured at every link edge, D0 first
-    integer b;
+    // Output cell: link_bits is taken at every link edge into a word
+    // register that the link reset clears, and the word is sent, D0 first,
+    // in the next cycle.  A word taken at the edge just before a link reset
+    // is lost, and nothing is sent while the reset lasts, as at the pins of
+    // the shell's ODDRX2F (Specification, Section 7).
+    integer   b;
+    reg [3:0] cell_word  = 4'd0;
+    reg       cell_valid = 1'b0;
+    always @(negedge link_rst_n) cell_valid = 1'b0;
     always @(posedge link_clk) begin
-        if (capture) begin
+        if (capture && cell_valid) begin
             for (b = 0; b < 4; b = b + 1) begin
-                $fwrite(bits_file, "%0d", link_bits[b]);
+                $fwrite(bits_file, "%0d", cell_word[b]);
                 line_fill = line_fill + 1;
                 if (line_fill == 64) begin
                     $fwrite(bits_file, "\n");
@@ -63,6 +70,8 @@ module tb_link;
             end
             bit_count = bit_count + 4;
         end
+        cell_word  = link_bits;
+        cell_valid = link_rst_n;
     end
 
     // ---- line after a link reset ------------------------------------------
