@@ -14,7 +14,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-TIME_LINE = re.compile(r"^(\S+)\s+pass\s+(?:in\s+)?(\d+)s\s*$")
+TIME_LINE = re.compile(r"^(\S+)\s+pass\s+(?:in\s+)?(\d+)s(?:,\s+\d+ CPU-s)?\s*$")
 
 
 def read_graph(makefile):

@@ -6,7 +6,7 @@
 set -uo pipefail
 
 logdir=$1; shift
-passed=0; failed=0; waived=0
+passed=0; failed=0; waived=0; cpu_total=0
 
 # A listed miss is a known failing step, written down with its reason.  It
 # still runs; its failure is waived and shown, and a pass fails the run so
@@ -41,8 +41,15 @@ for name in "$@"; do
     else
         failed=$((failed + 1))
     fi
+    if [[ -f $logdir/$name.cpu ]]; then
+        cpu=$(< "$logdir/$name.cpu")
+        [[ $cpu =~ ^[0-9]+$ ]] || { echo "summary: $logdir/$name.cpu does not hold a number" >&2; exit 1; }
+        cpu_total=$((cpu_total + cpu))
+        result="$result, $cpu CPU-s"
+    fi
     printf '%-32s %s\n' "$name" "$result"
 done
+echo "CPU time of the steps: $cpu_total s ($((cpu_total / 60)) minutes)"
 
 (( waived == 0 )) || echo "$waived listed misses ran and failed as listed in $misses; they are counted as skipped"
 echo "$passed passed, $failed failed, $waived skipped"

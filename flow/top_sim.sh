@@ -9,6 +9,7 @@
 # TOP_SIM_VERILATOR adds options to the Verilator build (--coverage-line).
 # TOP_SIM_NETLIST=1 accepts a run without capture stamps (the netlist run).
 # TOP_SIM_PLUSARGS adds plusargs to a run, ahead of the scenario's own.
+# UNIT_STOP_AT_FAILURE=1 ends a run at the host script's first failure.
 # TOP_SIM_PROGRAM_LIMIT sets the time-out in seconds of a host program, 1800
 # by default.
 set -euo pipefail
@@ -124,7 +125,10 @@ main() {
 
     # simulation, run in its folder; scenario files are reached through tests/
     ln -s "$root/tests" "$rundir/tests"
-    plusargs=(${TOP_SIM_PLUSARGS:-} +usb_script="$host" +link_bits=link.bits +library_log=loads.txt $tb_args)
+    # UNIT_STOP_AT_FAILURE (set by a planted-fault run) ends the run at the
+    # host script's first failure
+    stop_args=${UNIT_STOP_AT_FAILURE:+ +stop_at_failure}
+    plusargs=(${TOP_SIM_PLUSARGS:-}$stop_args +usb_script="$host" +link_bits=link.bits +library_log=loads.txt $tb_args)
     [[ -n $events ]] && plusargs+=(+events="$events")
     [[ -n $seg_lengths ]] && plusargs+=(+segment_log=segments.txt)
     case $simulator in

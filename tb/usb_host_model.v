@@ -130,6 +130,16 @@ module usb_host_model #(
     integer event_code   = 0;
     integer event_count  = 0;
 
+    // +stop_at_failure ends the simulation at the first failure, for a
+    // planted-fault run, which needs one
+    reg stop_at_failure = 1'b0;
+    initial stop_at_failure = $test$plusargs("stop_at_failure");
+    always @(failures)
+        if (stop_at_failure && failures > 0) begin
+            $display("usb_host_model: stopped at the first failure (+stop_at_failure)");
+            $finish;
+        end
+
     // codes of the last events, so a testbench can take several that come
     // in one time step
     localparam EVENT_LOG = 64;

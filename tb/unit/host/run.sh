@@ -5,6 +5,10 @@
 # usage: tb/unit/host/run.sh
 # HOST_UNIT_RTL replaces the host port sources and HOST_UNIT_OUT the output
 # folder, so the checks can be run against a modified copy of the RTL.
+# UNIT_STOP_AT_FAILURE=1 runs the checks in three groups, the trace and flush
+# testbenches, then the Icarus cases and plants, then the Verilator builds and
+# cases, and stops after the first group with a failure; a planted fault
+# needs one failure.  Without it every check runs.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -52,10 +56,14 @@ build_icarus icarus_short "-DTB_COMMAND_TIMEOUT=$command_timeout" || build_faile
 build_icarus icarus_plants "-s tb_host_plants tb/unit/host/tb_host_plants.v" || build_failed=icarus_plants
 [[ -z ${build_failed:-} ]] || { cat "$out/${build_failed}_build.log"; echo "run.sh: $build_failed build failed" >&2; exit 1; }
 
-build_verilator verilator ""                                           & first=$!
-build_verilator verilator_short "-DTB_COMMAND_TIMEOUT=$command_timeout" & second=$!
-wait $first  || { tail -20 "$out/verilator_build.log"; echo "run.sh: Verilator build failed" >&2; exit 1; }
-wait $second || { tail -20 "$out/verilator_short_build.log"; echo "run.sh: Verilator build failed" >&2; exit 1; }
+build_verilators() {
+    build_verilator verilator ""                                           & first=$!
+    build_verilator verilator_short "-DTB_COMMAND_TIMEOUT=$command_timeout" & second=$!
+    wait $first  || { tail -20 "$out/verilator_build.log"; echo "run.sh: Verilator build failed" >&2; exit 1; }
+    wait $second || { tail -20 "$out/verilator_short_build.log"; echo "run.sh: Verilator build failed" >&2; exit 1; }
+}
+stop=${UNIT_STOP_AT_FAILURE:-}
+[[ -n $stop ]] || build_verilators
 
 # ---- cases -----------------------------------------------------------------
 # name, build, script and plusargs; the bridge model checks every byte of
@@ -138,45 +146,50 @@ run_case() {
     fi
 }
 
-# The 2^24-cycle time-out takes about five minutes, so it starts first.
-for (( index = ${#cases[@]} - 1; index >= 0; index-- )); do
-    pool
-    run_case ${cases[$index]} &
-done
-for entry in "${plant_cases[@]}"; do
-    pool
-    run_case $entry &
-done
-wait
-
 failed=0
-for entry in "${cases[@]}"; do
-    read -r name build script _ <<< "$entry"
-    echo "=== $name ($build, $script)"
-    grep -E "FAIL|^tb_host|usb_host_model: (rate|script)" "$out/$name.log" | head -40 || true
-    grep -q "^tb_host: passed" "$out/$name.log" || { echo "run.sh: case $name failed"; failed=$((failed + 1)); }
-done
 
-for index in "${!plant_cases[@]}"; do
-    read -r name _ <<< "${plant_cases[$index]}"
-    message=${plant_messages[$index]}
-    log=$out/$name.log
-    grep -E "^tb_host_plants|^FAIL|usb_host_model: FAIL" "$log" | head -8 || true
-    planted=$(grep -cE "^FAIL|usb_host_model: FAIL" "$log" || true)
-    fired=$(grep -E "^FAIL|usb_host_model: FAIL" "$log" | grep -c -- "$message" || true)
-    if grep -q "^tb_host: passed" "$log" || (( fired == 0 || fired != planted )); then
-        echo "run.sh: plant $name gave $planted failures, $fired of them '$message'"
-        failed=$((failed + 1))
-    else
-        echo "run.sh: plant $name gave $fired failures, all of its check, as expected"
+# ---- checks ----------------------------------------------------------------
+check_cases() {
+    local entry name build script
+    for entry in "$@"; do
+        read -r name build script _ <<< "$entry"
+        echo "=== $name ($build, $script)"
+        grep -E "FAIL|^tb_host|usb_host_model: (rate|script)" "$out/$name.log" | head -40 || true
+        grep -q "^tb_host: passed" "$out/$name.log" || { echo "run.sh: case $name failed"; failed=$((failed + 1)); }
+    done
+}
+
+check_plants() {
+    local index name message log planted fired
+    for index in "${!plant_cases[@]}"; do
+        read -r name _ <<< "${plant_cases[$index]}"
+        message=${plant_messages[$index]}
+        log=$out/$name.log
+        grep -E "^tb_host_plants|^FAIL|usb_host_model: FAIL" "$log" | head -8 || true
+        planted=$(grep -cE "^FAIL|usb_host_model: FAIL" "$log" || true)
+        fired=$(grep -E "^FAIL|usb_host_model: FAIL" "$log" | grep -c -- "$message" || true)
+        if grep -q "^tb_host: passed" "$log" || (( fired == 0 || fired != planted )); then
+            echo "run.sh: plant $name gave $planted failures, $fired of them '$message'"
+            failed=$((failed + 1))
+        else
+            echo "run.sh: plant $name gave $fired failures, all of its check, as expected"
+        fi
+    done
+}
+
+# In the stop mode, a group with a failure ends the run.
+group_done() {
+    if [[ -n $stop ]] && (( failed > 0 )); then
+        echo "run.sh: stopped after the $1, $failed checks failed; $((SECONDS - started)) s" >&2
+        exit 1
     fi
-done
+}
 
 # ---- trace capture against its cycle model ---------------------------------
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_trace.vvp" -s tb_trace \
     tb/unit/host/tb_trace.v rtl/chip/trace_capture.v lib/behav/cell_sram_2p.v
-vvp -n "$out/tb_trace.vvp" +log="$out/trace_log.txt" > "$out/trace.log"
-grep -E "FAIL|tb_trace" "$out/trace.log" | head -20
+vvp -n "$out/tb_trace.vvp" +log="$out/trace_log.txt" > "$out/trace.log" || true
+grep -E "FAIL|tb_trace" "$out/trace.log" | head -20 || true
 grep -q "tb_trace: testbench checks passed" "$out/trace.log" \
     || { echo "run.sh: trace testbench failed"; failed=$((failed + 1)); }
 python3 tb/unit/host/trace_check.py "$out/trace_log.txt" \
@@ -186,9 +199,48 @@ python3 tb/unit/host/trace_check.py "$out/trace_log.txt" \
 iverilog -g2005 -Wall -Wno-timescale -o "$out/tb_flush.vvp" -s tb_flush tb/unit/host/tb_flush.v $rtl \
     > "$out/flush_build.log" 2>&1 || { cat "$out/flush_build.log"; echo "run.sh: flush testbench build failed" >&2; exit 1; }
 vvp -n "$out/tb_flush.vvp" > "$out/flush.log" 2>&1 || true
-grep -E "FAIL|^tb_flush" "$out/flush.log" | head -20
+grep -E "FAIL|^tb_flush" "$out/flush.log" | head -20 || true
 grep -q "^tb_flush: passed" "$out/flush.log" \
     || { echo "run.sh: flush testbench failed"; failed=$((failed + 1)); }
+group_done "trace and flush testbenches"
+
+# ---- cases and plants ------------------------------------------------------
+icarus_cases=(); verilator_cases=()
+for entry in "${cases[@]}"; do
+    read -r _ build _ <<< "$entry"
+    if [[ $build == icarus* ]]; then icarus_cases+=("$entry"); else verilator_cases+=("$entry"); fi
+done
+
+if [[ -n $stop ]]; then
+    for entry in "${icarus_cases[@]}" "${plant_cases[@]}"; do
+        pool
+        run_case $entry &
+    done
+    wait
+    check_cases "${icarus_cases[@]}"
+    check_plants
+    group_done "Icarus cases and plants"
+    build_verilators
+    for (( index = ${#verilator_cases[@]} - 1; index >= 0; index-- )); do
+        pool
+        run_case ${verilator_cases[$index]} &
+    done
+    wait
+    check_cases "${verilator_cases[@]}"
+else
+    # The 2^24-cycle time-out takes about five minutes, so it starts first.
+    for (( index = ${#cases[@]} - 1; index >= 0; index-- )); do
+        pool
+        run_case ${cases[$index]} &
+    done
+    for entry in "${plant_cases[@]}"; do
+        pool
+        run_case $entry &
+    done
+    wait
+    check_cases "${cases[@]}"
+    check_plants
+fi
 
 echo "run.sh: $((SECONDS - started)) s"
 if (( failed > 0 )); then

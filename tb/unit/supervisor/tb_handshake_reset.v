@@ -60,6 +60,15 @@ module tb_handshake_reset #(
         end
     endtask
 
+    // A run takes about 1.1 ms of simulated time (300 trials of at most
+    // 3.6 us); a cell that stops delivering would leave the wait for a
+    // delivery hanging, so the run ends with a failure at 5 ms.
+    initial begin
+        #5000000;
+        $display("FAIL: watchdog, trial %0d not finished at %0t", trial, $realtime);
+        $finish;
+    end
+
     initial begin
         #100 src_rst_n = 1'b1; dst_rst_n = 1'b1;
         #2000;
