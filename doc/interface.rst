@@ -62,7 +62,7 @@ The control and status registers are listed below.
 Address  Name                  Access  Reset        Fields
 =======  ====================  ======  ===========  ===========================================================
 0x0000   ID                    RO      0x50455431   "PET1"
-0x0001   VERSION               RO      0x00010002   major 31:16, minor 15:0
+0x0001   VERSION               RO      0x00010003   major 31:16, minor 15:0
 0x0002   STATUS                RO      0            0 PLL_SYS locked, 1 system clock in range, 2 frame lock A,
                                                     3 frame lock B, 4 time valid, 6:5 time state (0 INVALID,
                                                     1 VALID, 2 HOLDOVER, 3 RESYNC), 7 TIME_UNCERTAIN,

@@ -93,9 +93,9 @@ main() {
     esac
     build/model/petmodel stimulus --count 4000 --seed 1 --rate 0 --out "$queue/stim.hex" --truth "$queue/truth.txt" \
         > /dev/null
-    printf 'read 0000 50455431\nread 0001 00010002\nread_burst 0000 50455431 00010002\nwait_cycles 2400\n' \
+    printf 'read 0000 50455431\nread 0001 00010003\nread_burst 0000 50455431 00010003\nwait_cycles 2400\n' \
         > "$queue/reads.cmd"
-    printf 'read 0000 50455431\nevent 1\nwait_mark 3\nwait_cycles 50\nread 0001 00010002\nwait_cycles 2400\n' \
+    printf 'read 0000 50455431\nevent 1\nwait_mark 3\nwait_cycles 50\nread 0001 00010003\nwait_cycles 2400\n' \
         > "$queue/core_reset.cmd"
     printf '1 0 reset_core 20\n' > "$queue/core_reset.events"
 

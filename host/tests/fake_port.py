@@ -20,7 +20,7 @@ class FakePort:
     def __init__(self, command_timeout=None, read_wait=0.010):
         self.registers = {address: 0 for address, _ in reg.REGISTERS.values()}
         self.registers[0x0000] = reg.ID_VALUE
-        self.registers[0x0001] = 0x00010002
+        self.registers[0x0001] = 0x00010003
         self.registers[0x0006] = 2048
         self.registers[0x0009] = 0x10
         self.registers[0x000B] = 0x03

@@ -30,7 +30,7 @@ def device(port):
 
 # ---- plain access ----------------------------------------------------------
 def test_identity_and_status(device):
-    assert device.identity() == (reg.ID_VALUE, 0x00010002)
+    assert device.identity() == (reg.ID_VALUE, 0x00010003)
     lines = dict(device.status())
     assert lines["ID"].endswith("PET1") and "in use: 0 1" in lines["LIB_SLOTS_BUSY"]
 

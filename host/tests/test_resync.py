@@ -112,7 +112,7 @@ def test_resync_of_a_cut_header():
     device = Device(port, io.StringIO(), command_timeout=TIMEOUT)
     device.resync()
     assert not port.answers and not port.pending and port.timed_out == 1
-    assert device.read(0x0000, 2) == [reg.ID_VALUE, 0x00010002]
+    assert device.read(0x0000, 2) == [reg.ID_VALUE, 0x00010003]
 
 
 def test_garbled_answer_resynchronizes_and_raises():

@@ -40,7 +40,7 @@ module sup_regs (
 );
 
     localparam [31:0] ID_VALUE      = 32'h5045_5431;
-    localparam [31:0] VERSION_VALUE = 32'h0001_0002;
+    localparam [31:0] VERSION_VALUE = 32'h0001_0003;
 
     localparam [2:0] OK      = 3'd0,
                      REFUSED = 3'd1;

@@ -364,7 +364,7 @@ module tb_supervisor;
         read_reg(0, ID, value);
         check(value == 32'h5045_5431, "ID");
         read_reg(0, VERSION, value);
-        check(value == 32'h0001_0002, "VERSION");
+        check(value == 32'h0001_0003, "VERSION");
         read_reg(0, CORE_RESET_COUNT, value);
         check(value == 32'd0, "CORE_RESET_COUNT after power-up");
         read_reg(0, LOG2P, value);
@@ -832,7 +832,7 @@ module tb_supervisor;
         check_core_resets("CORE_RESET_COUNT after a sup reset");
         check(value == 32'd0, "CORE_RESET_COUNT not cleared by a sup reset");
         read_reg(0, VERSION, value);
-        check(value == 32'h0001_0002, "VERSION");
+        check(value == 32'h0001_0003, "VERSION");
         end_case;
 
         // ---- core reset count saturation -----------------------------------

@@ -8,7 +8,7 @@
 # response is held for 12,000 cycles, 1.46 times the time-out.
 log identity and version 1.1
 read 0000 50455431
-read 0001 00010002
+read 0001 00010003
 
 log sync period, calibration window and the time of the first pulse
 write 0013 0000000a

@@ -3,7 +3,7 @@
 # ============================================================================
 log identity
 read 0000 50455431
-read 0001 00010002
+read 0001 00010003
 
 log sync period and the time of the first pulse
 write 0013 0000000a
