@@ -375,6 +375,16 @@ minutes and 342 CPU-minutes, alone on the machine, against the twenty aimed
 at.  The longest step, ``icarus-behav-losses``, took 1,062 s, and the CPU
 time alone needs 22.8 minutes on 15 cores.
 
+The planted-fault rows whose check is the host unit or a top-level run then
+stopped at their first failure, and the handshake reset testbench got a
+5 ms watchdog.  ``make test`` at ebbf792 passed 91 of 91 in 16.7 minutes and
+217 CPU-minutes alone on the machine, within the twenty aimed at.  Its
+critical path is ``model-build`` and ``icarus-behav-losses`` (784 s), 14.1
+minutes, and the step times over 15 cores take at least 14.2 minutes.  What
+stays open is the margin: the machine's speed has varied by up to a fifth
+between runs of the same set, and a run beside other work takes far longer
+(52 to 67 minutes beside a ``make full``).
+
 Netlist run
 ===========
 

@@ -18,7 +18,7 @@ The targets below build and check the design; build products go to
 
 | Command                    | Result                                                          |
 |----------------------------|-----------------------------------------------------------------|
-| `make test`                | the CI test set (section Test), about 26 minutes on 15 cores    |
+| `make test`                | the CI test set (section Test), about 17 minutes on 15 cores    |
 | `make pnr`                 | synthesis, place and route on seed 1 and the bitstream          |
 |                            | `build/top/pnr/pet_proto_top.bit`                               |
 | `make full`                | the release run: four seeds, full-length scenarios, coverage,   |
@@ -167,10 +167,9 @@ the same number of `doc/known_issues.rst`.
 20. Markers are lost, and counted, only in `full_link_hold`.
 21. A link reset can abort a frame before its /S/ reaches the pins; the
     checker passes over such records only within RECORDS_ABORTED.
-22. `make test` took 34.2 minutes alone on the machine at 5229eef and,
-    with one pair per scenario, parallel planted faults and the new models
-    and checks, 26.4 minutes and 342 CPU-minutes at d1c3193 (22.8 minutes
-    of CPU time on 15 cores), so the twenty minutes aimed at are not met.
+22. `make test` met the twenty minutes aimed at alone on the machine at
+    ebbf792 (16.7 minutes, 217 CPU-minutes); the machine's speed varies by
+    up to a fifth between runs, and beside other work it takes far longer.
 23. The netlist run has no pad delays and checks neither capture stamps nor
     resets, and it runs outside CI (about two hours).
 24. Register-map scenarios decide every segment length, but a segment cut
@@ -210,9 +209,11 @@ the same number of `doc/known_issues.rst`.
 36. The reset-domain crossing check looks at one clock edge and at names
     that synthesis partly drops; zero-delay simulation shows no partial
     update, so the netlist check is the only test of one.
-37. `link_hold` fails in Verilator with the behavioral set: a forced link
-    reset cuts a frame at the pins that RECORDS_ABORTED does not count
-    (a listed miss of `make test`).
+37. A forced link reset cut a frame at the pins that core counted as sent;
+    the /T/ now leaves the crossing one link edge later.  Whether the
+    silicon ODDRX2F's RST clears the word it is sending is not modelled,
+    and an asynchronous link reset in half a link cycle can still count a
+    whole frame as aborted.
 
 ## Layout
 

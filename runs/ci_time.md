@@ -495,3 +495,70 @@ cases (unit-host 817 s against 469 s at 5229eef), and every step ran
 slower alone on the machine than the same step of the earlier runs.  The
 critical path is `model-build` (106 s) and `icarus-behav-losses`, 19.5
 minutes.
+
+## Planted faults stopped at their first failure, ebbf792
+
+Seven planted-fault rows were the largest share of the CPU time above: F019,
+F042 and F043 ran the whole host unit (about 500 s each, with two Verilator
+builds and 26 cases on three cores), F029 and F030 ran `smoke` to its end in
+Icarus, and F040 waited 600 s for the handshake reset testbench's time-out.
+A row needs one failure, so its check now stops at the first.
+
+- The host unit runs, under `UNIT_STOP_AT_FAILURE=1`, the trace and flush
+  testbenches first, then the Icarus cases and plants, then the Verilator
+  builds and cases, and stops after the first group with a failure.
+  Without the variable every check runs, as before.
+- `flow/top_sim.sh` passes `+stop_at_failure` to a run under the same
+  variable, and the USB host model then ends the simulation at its first
+  failure.
+- The handshake reset testbench ends with a failure at 5 ms of simulated
+  time (a passing run ends at 0.99 ms), so a cell that stops delivering no
+  longer waits for the time-out.
+- `flow/step.sh` records each step's CPU time (the shell's `times` for the
+  command and every process it waited for), and `flow/summary.sh` prints it
+  beside the wall time with the total.
+
+`.ci/run` then ran from a clean clone of ebbf792 with an empty HOME, alone
+on the 15-core machine.  That commit also holds the link fix of known issue
+37, so `link_hold` runs again in Verilator with the behavioral cells and is
+no longer a listed miss.
+
+```
+CPU time of the steps: 13125 s (218 minutes)
+91 passed, 0 failed, 0 skipped
+real	16m42.722s
+user	217m3.798s
+```
+
+The rows that changed took the times below.
+
+| Step      | d1c3193, s | ebbf792, s | ebbf792, CPU-s |
+|-----------|-----------:|-----------:|---------------:|
+| plant-F019 |       477 |         32 |             32 |
+| plant-F029 |       426 |         67 |             70 |
+| plant-F030 |       385 |         68 |             69 |
+| plant-F040 |       605 |          7 |              6 |
+| plant-F042 |       524 |         50 |             50 |
+| plant-F043 |       499 |         70 |            136 |
+
+The longest steps were:
+
+| Step                      | Seconds | CPU-s |
+|---------------------------|--------:|------:|
+| icarus-behav-losses       |     784 |   700 |
+| protocol                  |     649 | 1,522 |
+| icarus-behav-host_resync  |     635 |   574 |
+| unit-host                 |     552 |   559 |
+| unit-core                 |     485 |   358 |
+| synth                     |     430 |   298 |
+| tb-selftest               |     428 |   363 |
+
+`flow/ci_schedule.py --make` on the result folder of this run gives a bound
+of 14.2 minutes on 15 cores for the 213 busy minutes, a critical path of
+14.1 minutes (`model-build` 60 s and `icarus-behav-losses` 784 s) and 15.2
+minutes for the make replay.  The run took 16.7 minutes with the package
+checks of `.ci/run`.  The twenty minutes are met on this machine alone.  On
+a shared or slower machine the run takes longer, and the critical path of
+`icarus-behav-losses` (13 minutes alone) leaves about a third in hand.
+A step's CPU time misses any process that its command leaves running in the
+background, and a step slowed by the others shows more wall than CPU time.
