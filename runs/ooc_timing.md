@@ -349,3 +349,19 @@ keeps 179 MHz against 160.  The supervisor's sys figure fell from 235.40 to
 The host bridge with the byte stage of 2d52243 was not timed alone; the
 whole design met the host clock at 90.87 MHz or more on four seeds
 (`runs/impl_2d52243.md`).
+
+## Link output cell wait, ebbf792
+
+With the /T/ held one link edge longer in the crossing (the serializer's
+tail stage 6), `flow/ooc.sh link_tx` on ebbf792, seed 1, gave:
+
+```
+core_clk                   104.73 MHz  target    71.00 MHz  met
+link_clk                   162.65 MHz  target   160.00 MHz  met
+```
+
+The link_clk path is the one described above, from the read pointer
+through the slot decode, the RAM read and the symbol compare to the read
+pointer's clock enable (7 logic levels, 6.15 ns), against 178.73 MHz at
+e5306b6 on the same path.  The change moved one compare constant, so the
+drop is placement, and the third is still in hand by 1.6 %.
