@@ -363,5 +363,6 @@ link_clk                   162.65 MHz  target   160.00 MHz  met
 The link_clk path is the one described above, from the read pointer
 through the slot decode, the RAM read and the symbol compare to the read
 pointer's clock enable (7 logic levels, 6.15 ns), against 178.73 MHz at
-e5306b6 on the same path.  The change moved one compare constant, so the
-drop is placement, and the third is still in hand by 1.6 %.
+e5306b6 on the same path.  The change moved one compare constant, and the
+drop was not traced further than that path; the third is still in hand by
+1.6 %.
