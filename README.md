@@ -200,8 +200,9 @@ the same number of `doc/known_issues.rst`.
     tested at unit level only, with a one-cycle reset the chip never gives.
 34. The gray FIFO cell's model has 4 slots and assumes a metastable bit
     settles before its next sample; a second reset within a flush shorter
-    than about four peer edges breaks the cell, and only a test of the
-    shortest domain reset (15 sup cycles) rules it out; the link crossing
+    than about four peer edges breaks the cell (a cell unit test shows it at
+    the link crossing's clocks), and only a test of the shortest domain
+    reset (15 sup cycles) rules it out; the link crossing
     can publish a mixed symbol at an asynchronous core reset, which the
     aborted frame's CRC rejects.
 35. The supervision fix for a pulse report in flight at a forced sys reset

@@ -211,6 +211,50 @@ No one-line change was found that reaches it, so the plant places the stale
 data at the host side's answer input, where the original fault delivered
 it.
 
+## Second read-side reset in the gray FIFO cell
+
+`tb_fifo_second_reset` drives `cdc_gray_fifo` (16 bits, 16 slots) alone, at
+the clocks of one of its three users: the answer queue (read at 16.667 ns by
+host, written at 18.75 ns by core), the request queue (read by core, written
+by host) and the link crossing (read at 8.333 ns by link, written by core).
+It follows the counterexample of the cell model (Section 4.1 of the
+reset-domain crossing model record).  Each trial pushes whenever the write
+side is ready, resets the read side for 40 read cycles with words in flight,
+waits until the read side drops its flush request, waits 0 to 4 read cycles
+more and resets the read side again for the length under test.  It then
+runs 300 read cycles of traffic and 60 of drain.  A trial fails on a word
+read that was pushed before the second reset started, a word never pushed,
+a word out of order, a flush still on after 100 read cycles, no word read
+after the second reset, or an end state with a word left, pointers that
+disagree or a flush on.  The trial phase moves in 12 steps over the first
+4.1 ns after a read edge, and the write clock's phase moves from trial to
+trial.
+
+Runs of `tb/unit/rdc/run.sh` on the tree of 7b9e24a with this test added (the cell of
+e5306b6, unchanged since), Icarus Verilog 13:
+
+| Run                 | User          | Second reset                 | Trials | Failing | Verdict rule |
+|---------------------|---------------|------------------------------|--------|---------|--------------|
+| `fifo_link_short`   | link crossing | 1 and 2 link cycles          | 120    | 23 (15 of 60 at 1 cycle, 8 of 60 at 2) | must fail |
+| `fifo_answer_600ns` | answer queue  | 36 host cycles (600 ns)      | 60     | 0       | must pass |
+| `fifo_request_600ns`| request queue | 32 core cycles (600 ns)      | 60     | 0       | must pass |
+| `fifo_link_600ns`   | link crossing | 73 link cycles (608 ns)      | 60     | 0       | must pass |
+
+The failing link trials read stale words (620) and words never pushed (69):
+the read side takes the write side's acknowledge of the first flush as the
+answer to its second request, as in the model's trace, and reads slots that
+the write side has discarded.  600 ns is the shortest domain reset that the
+supervisor unit test allows (15 sup cycles); the link reset's shortest is
+625 ns.
+
+Runs by hand, not in the script: with the answer and request queue clocks,
+second resets of 1 to 4 read cycles in 3,008 trials each (47 phases, offsets
+0 to 7) failed none, so the near 1:1 ratio of host and core did not show the
+fault in this sweep, which is no proof that it cannot.  With the answer queue's
+read clock and the write clock slowed to 25, 40 and 60 ns, second resets of
+1 to 3 read cycles failed 1, 20 and 12 of 180 trials, and 600 ns resets
+failed none.  A cell of release 1.2 was not run in this testbench.
+
 ## Run times
 
 The run times on the shared machine are listed below.
@@ -218,6 +262,8 @@ The run times on the shared machine are listed below.
 | Run                                                        | Time                      |
 |------------------------------------------------------------|---------------------------|
 | `tb/unit/rdc/run.sh` (lint, 8 runs, 3 at a time)           | 35 s and 43 s in two runs, 78 CPU-s |
+| `tb/unit/rdc/run.sh` (lint, 12 runs, 3 at a time)          | 38 s, 75 CPU-s (with the four FIFO runs) |
+| `tb_fifo_second_reset`, one run                            | 1 to 2 s                  |
 | `tb_rdc`, targets 0 to 2 / 3 to 6 / 7                      | 16 s / 22 s / 20 s        |
 | `tb_reset_count`                                           | 2 s                       |
 | `tb_rdc` plant run (targets 0 and 1)                       | 9 s each                  |
@@ -249,6 +295,9 @@ The run times on the shared machine are listed below.
   RESET and for a strobe in a core reset have no plant.
 * Resets of 6 and 17 core cycles in `tb_rdc` are shorter than the chip's
   shortest core reset (16 sup cycles, about 34 core cycles); 40 is longer.
+* `tb_fifo_second_reset` resets the read side only, reads every cycle, and
+  sweeps 12 phases within 4.1 ns of a read edge; the write side's second
+  reset and a stalled reader are not run.
 * Both `tb/unit/rdc` testbenches connect the ports of `reg_port`,
   `sup_regs` and `chip_core` by name as in release 1.2, and `tb_rdc` reads
   the library memories by their instance names, so a changed port or
