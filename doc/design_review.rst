@@ -684,7 +684,10 @@ Model checking and the first runs of the full-rate port gave the cases below.
      - The second stage of the report pipe is gated by the running sys, as
        the first is.
      - ``full_reset_each_long`` in Verilator with the behavioral set, which
-       failed in the release run of e70a973 and passes with the fix.
+       failed in the release run of e70a973 and passes with the fix; the
+       supervisor unit test ``tb_report_reset`` (the report at the pipe's
+       input, in stage 1 and in stage 2 at the decision, at +35, -35 and
+       0 ppm), which fails without the gate.
    * - 49
      - Medium
      - The request queue's write enable was ``req_valid`` alone, while

@@ -635,8 +635,10 @@ passes in both simulators in the runs of 44eb023 and 6fe5103
 (``runs/full_44eb023.md``, ``runs/full_6fe5103.md``).  The supervisor unit
 test ``tb_report_reset`` places the report at the pipe's input, in stage 1
 and in stage 2 in the cycle in which a forced sys reset is decided, 40 resets
-at one oscillator offset, and fails on a copy with the fix reverted
-(``runs/tests_rdc.md``).  It covers forced sys resets only.
+at each of three oscillator offsets (+35, -35 and 0 ppm), and fails on a
+copy with the fix reverted at each of them (``runs/tests_rdc.md``).  It
+covers forced sys resets only, and CI runs the reverted copy at +35 ppm
+alone.
 
 
 Reset-domain crossings

@@ -109,8 +109,13 @@ for tree in "$rtl" "$plant"; do
     [[ $tree == "$plant" ]] && name=report_plant
     iverilog -g2005 -o "$out/$name.vvp" -s tb_report_reset "$here/tb_report_reset.v" "$here/sup_dut.v" \
         "${rtl_files[@]/#$rtl/$tree}"
-    timeout 600 vvp -n "$out/$name.vvp" > "$out/$name.log" 2>&1 &
 done
+# the RTL at three oscillator offsets, the plant at +35 ppm
+report_ppms=(35 -35 0)
+for ppm in "${report_ppms[@]}"; do
+    timeout 600 vvp -n "$out/report_reset.vvp" +osc_ppm="$ppm" > "$out/report_reset_$ppm.log" 2>&1 &
+done
+timeout 600 vvp -n "$out/report_plant.vvp" +osc_ppm=35 > "$out/report_plant.log" 2>&1 &
 
 # shortest domain resets, and a plant with a short PLL_CORE lock count
 if ! verilator --lint-only --timing -Wall -Wno-PROCASSINIT -Wno-SYNCASYNCNET -Wno-ZERODLY -Wno-BLKSEQ \
@@ -150,11 +155,15 @@ timeout 1800 vvp -n "$out/tb_supervisor.vvp" "${stop[@]}" > "$out/sim.log" 2>&1 
 wait
 
 # The plant must fail, and only where a report sat at the pipe's input.
-grep -E "RESULT|^report at|FAIL|ERROR" "$out/report_reset.log" || true
-if ! grep -qE "^RESULT: report reset, [1-9][0-9]* trials, 0 errors$" "$out/report_reset.log"; then
-    echo "run: report at a forced sys reset FAILED (see $out/report_reset.log)" >&2
-    exit 1
-fi
+for ppm in "${report_ppms[@]}"; do
+    log=$out/report_reset_$ppm.log
+    grep -E "RESULT|^report at|^oscillator|FAIL|ERROR" "$log" || true
+    if ! grep -qE "^oscillator $ppm ppm" "$log" \
+            || ! grep -qE "^RESULT: report reset, [1-9][0-9]* trials, 0 errors$" "$log"; then
+        echo "run: report at a forced sys reset FAILED at $ppm ppm (see $log)" >&2
+        exit 1
+    fi
+done
 plant_fails=$(grep -c "FAIL trial" "$out/report_plant.log" || true)
 grep -E "^RESULT|^report at" "$out/report_plant.log" | sed 's/^/plant: /' || true
 if ! grep -qE "^RESULT: report reset, [1-9][0-9]* trials, [1-9][0-9]* errors$" "$out/report_plant.log" \

@@ -22,14 +22,22 @@ module tb_report_reset;
     reg cap_clk    = 1'b0;
     reg osc_clk    = 1'b0;
 
-    real osc_half = 20.0 / (1.0 + 35.0e-6);
+    // The oscillator runs +osc_ppm above 25 MHz (default +35), so that its
+    // edges meet the core and sys edges at other phases in each run.
+    integer osc_ppm  = 35;
+    real    osc_half = 20.0 / (1.0 + 35.0e-6);
 
     always #6.25   master_clk = !master_clk;
     always #9.375  core_clk   = !core_clk;
     always #4.1667 link_clk   = !link_clk;
     always #8.3333 host_clk   = !host_clk;
     always #4.1667 cap_clk    = !cap_clk;
-    initial begin #7.3; forever #(osc_half) osc_clk = !osc_clk; end
+    initial begin
+        if ($value$plusargs("osc_ppm=%d", osc_ppm))
+            osc_half = 20.0 / (1.0 + osc_ppm * 1.0e-6);
+        #7.3;
+        forever #(osc_half) osc_clk = !osc_clk;
+    end
 
     // ========================================================================
     // Scanner time and sync pin
@@ -324,6 +332,7 @@ module tb_report_reset;
                  hits[0], hits[1], hits[2], hits[3]);
         for (position = 0; position < 3; position = position + 1)
             check(hits[position] >= WANTED, "a stage of the report pipe was not reached twice");
+        $display("oscillator %0d ppm, half period %0.6f ns", osc_ppm, osc_half);
         $display("RESULT: report reset, %0d trials, %0d errors", trial, failures);
         $finish;
     end

@@ -206,7 +206,8 @@ the same number of `doc/known_issues.rst`.
     can publish a mixed symbol at an asynchronous core reset, which the
     aborted frame's CRC rejects.
 35. The supervision fix for a pulse report in flight at a forced sys reset
-    is tested in CI for forced sys resets at one oscillator offset.
+    is tested in CI for forced sys resets only, at three oscillator
+    offsets.
 36. The reset-domain crossing check looks at one clock edge and at names
     that synthesis partly drops; zero-delay simulation shows no partial
     update, so the netlist check is the only test of one.

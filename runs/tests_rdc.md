@@ -182,6 +182,21 @@ Without the gate each such reset fails as the release run of e70a973 did:
 A failed reset leaves the time lost, so the testbench arms again before the
 next one.
 
+The oscillator ran at +35 ppm in the runs above.  The testbench now takes
+the offset as `+osc_ppm`, and `tb/unit/supervisor/run.sh` runs the RTL at
++35, -35 and 0 ppm, each of which must pass, and the copy without the gate
+at +35 ppm.  The runs on the tree of 7b9e24a (the supervision RTL of
+ebbf792) gave:
+
+| RTL                 | Oscillator | Report at the decision: input / stage 1 / stage 2 / none | Failed resets | Errors |
+|---------------------|-----------:|-----------------------------------------------------------|---------------|--------|
+| ebbf792             | +35 ppm    | 8 / 6 / 6 / 20                                            | 0             | 0      |
+| ebbf792             | -35 ppm    | 9 / 6 / 6 / 19                                            | 0             | 0      |
+| ebbf792             | 0 ppm      | 7 / 6 / 6 / 21                                            | 0             | 0      |
+| without the gate    | +35 ppm    | 7 / 5 / 7 / 21                                            | 7, all input  | 14     |
+| without the gate, by hand | -35 ppm | 8 / 5 / 7 / 20                                       | 8, all input  | 16     |
+| without the gate, by hand | 0 ppm   | 8 / 6 / 7 / 19                                       | 8, all input  | 16     |
+
 ## Planted faults of the host unit testbench
 
 Four checks of `tb_host` had not been seen to fail (Known Issues, Register
@@ -268,7 +283,7 @@ The run times on the shared machine are listed below.
 | `tb_reset_count`                                           | 2 s                       |
 | `tb_rdc` plant run (targets 0 and 1)                       | 9 s each                  |
 | `tb_report_reset`, release 1.2 and the copy without gate   | 14 s each, beside the 18-case simulation |
-| `tb/unit/supervisor/run.sh`                                | 32 s                      |
+| `tb/unit/supervisor/run.sh`                                | 32 s; 46 s with the report at three offsets |
 | host plant runs                                            | 3 to 5 s each             |
 | `tb/unit/host/run.sh`                                      | 358 s                     |
 
@@ -286,8 +301,9 @@ The run times on the shared machine are listed below.
 * `tb_reset_count` reads the count flop through the hierarchy to place the
   increment, and its failure on release 1.2 needs a core reset of one cycle,
   shorter than `reset_sync` produces.
-* The report test covers forced sys resets only, at one oscillator offset
-  (+35 ppm), and files the pipe through the hierarchy of `sup_time`.
+* The report test covers forced sys resets only, at three oscillator
+  offsets (+35, -35 and 0 ppm), and files the pipe through the hierarchy of
+  `sup_time`; CI runs the copy without the gate at +35 ppm alone.
 * The host plants force testbench nets, as the top-level plants do; they show
   that the checks fail, not that a design fault is caught, and they run in
   Icarus only.
