@@ -83,7 +83,7 @@ clean clone of that commit (`runs/full_6fe5103.md`).  Run records are in
 | Four-state run | no unknown value on 167 control probes (572,976 checks) after each reset in the first 60 us of smoke in Icarus; the planted X is found | release run of 6fe5103, and `make test` |
 | Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (57,527 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 62 records equal to the model, 215,551 link bits, none undefined (known issue 23) | release run of 6fe5103 |
 | Port monitor plants | 25 of 25 cases in each simulator: 20 planted port faults caught, 6 on the link release and 14 on the register queues, and the 5 runs without a plant pass | release run of 6fe5103 |
-| Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71) and timebase 129.68 MHz (107) at 55763d3, their RTL unchanged since; supervisor 77.72 MHz (34) at afda471; host bridge with usb_port 154.08 MHz (80) at 4917292; reg_port 179.47 / 214.64 MHz (71 / 80) at 6fe5103; after the reset-domain crossing work reg_port 159.82 / 179.50 MHz at 2d52243, supervisor 85.48 MHz (34) and speed bridge 159.21 / 137.40 MHz at 9f4a42e, chip_core 109.77 MHz at baa7cda, link_tx 112.98 / 178.73 MHz at e5306b6 | `runs/ooc_timing.md`, `runs/host_timeout.md` |
+| Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71) and timebase 129.68 MHz (107) at 55763d3, their RTL unchanged since; supervisor 77.72 MHz (34) at afda471; host bridge with usb_port 154.08 MHz (80) at 4917292; reg_port 179.47 / 214.64 MHz (71 / 80) at 6fe5103; after the reset-domain crossing work reg_port 159.82 / 179.50 MHz at 2d52243, supervisor 85.48 MHz (34) and speed bridge 159.21 / 137.40 MHz at 9f4a42e, chip_core 109.77 MHz at baa7cda, link_tx 112.98 / 178.73 MHz at e5306b6; at the release RTL of ebbf792 link_tx 104.73 / 162.65 MHz, host bridge with usb_port 159.67 MHz (80), supervisor 85.68 MHz (34) | `runs/ooc_timing.md`, `runs/host_timeout.md` |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (runs 8 and 9) |
 | Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions in `doc/floorplan.rst` from seed 1 of the release run | `runs/floorplan_regions.md`, release run of 6fe5103 |
 | Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone with an empty HOME: 85 passed, 0 failed in 27.2 minutes and 306 CPU-minutes at 76f2517; 85 passed at 5229eef in 34.2 minutes and 355 CPU-minutes alone; 82 passed in 19.4 minutes alone at 9dba6a1 |

@@ -366,3 +366,20 @@ pointer's clock enable (7 logic levels, 6.15 ns), against 178.73 MHz at
 e5306b6 on the same path.  The change moved one compare constant, and the
 drop was not traced further than that path; the third is still in hand by
 1.6 %.
+
+## Host bridge and supervisor at the release RTL
+
+The host bridge with the byte stage of 2d52243 had not been timed alone,
+and `sup_regs` changed at ebbf792 (VERSION).  `flow/ooc.sh all OUT 2
+host_bridge supervisor` on the tree of 7b9e24a, whose RTL is that of ebbf792,
+seed 1, gave:
+
+| Unit | Clock | Fmax, MHz | Target, MHz | Cells |
+|------|-------|----------:|------------:|-------|
+| host_bridge with usb_port | clk (host) | 159.67 | 80 | 687 COMB, 245 FF, 4 RAM write ports |
+| supervisor | sup | 85.68 | 34 | 3,468 COMB, 2,176 FF |
+| supervisor | core | 164.66 | 71 | |
+| supervisor | sys | 216.97 | 107 | |
+
+Both keep a third in hand.  The supervisor's other clocks (cap_l, cap_r,
+host, link) reach only a few flops each, 702 MHz or more.
