@@ -598,11 +598,11 @@ peer's old acknowledge; the cell is not changed, and the supervisor unit
 test requires every domain reset to last at least 15 sup cycles (the link
 reset's shortest, 625 ns, against 16 for core).  The cell unit test
 ``tb_fifo_second_reset`` shows the fault at the link crossing's clocks
-(second link-side resets of 1 and 2 link cycles fail 23 of 120 trials) and
-passes 600 ns second resets for all three users; it resets the read side
-only, so a short second reset of the write side is covered by the model
-alone, and with the answer and request queue clocks no short second reset
-failed in a sweep by hand.  The link crossing's write
+(second link-side resets of 1 and 2 link cycles fail 19 of 120 trials) and
+passes 600 ns second resets of either side for all three users.  With the
+answer and request queue clocks, and for the write side at every clock
+tried, no short second reset failed in sweeps by hand, so the write side's
+case rests on the model alone.  The link crossing's write
 data comes from framer registers that the core reset clears, so an
 asynchronous core reset at a push edge can publish a mixed symbol that the
 link side sends before it sees the flush; the frame is aborted by that reset

@@ -287,8 +287,8 @@ Part                                Use
 ``tb/unit/handshake``               memory cell where a memory is used
 ``tb/unit/rdc``                     core resets at every cycle around answer pushes, kept-setting writes,
                                     the CORE_RESET_COUNT clear and library writes, on ``reg_port``,
-                                    ``sup_regs`` and ``chip_core``; a second read-side reset of the gray
-                                    FIFO cell at the clocks of its three users
+                                    ``sup_regs`` and ``chip_core``; a second reset of either side of the
+                                    gray FIFO cell at the clocks of its three users
 ==================================  ========================================================================
 
 The vectors are not stored.  ``tb/unit/core/run.sh CASE`` builds the model

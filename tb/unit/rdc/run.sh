@@ -59,13 +59,28 @@ for user in 0 1 2; do
         || { cat "$out/build_fifo_${users[$user]}.log"; echo "run: tb_fifo_second_reset (${users[$user]}) does not build" >&2; exit 1; }
 done
 
+# plant for the loss check: a copy of the cell whose read pointer skips a
+# word whenever two or more are waiting
+skip=$out/fifo_skip
+mkdir -p "$skip"
+sed -E 's/^([[:space:]]*)rd_gray <= gray_next\(rd_gray\);/\1rd_gray <= (wr_gray_r == gray_next(rd_gray)) ? gray_next(rd_gray) : gray_next(gray_next(rd_gray));/' \
+    "$rtl"/rtl/common/cdc_gray_fifo.v > "$skip/cdc_gray_fifo.v"
+if cmp -s "$rtl"/rtl/common/cdc_gray_fifo.v "$skip/cdc_gray_fifo.v"; then
+    echo "run: the read pointer step of cdc_gray_fifo was not found, so the skip plant cannot be placed" >&2
+    exit 1
+fi
+iverilog -g2005 -Wall -Wno-timescale -P tb_fifo_second_reset.USER=1 -o "$out/fifo_skip.vvp" -s tb_fifo_second_reset \
+    "$here/tb_fifo_second_reset.v" "$skip/cdc_gray_fifo.v" "$rtl"/rtl/common/cdc_sync2.v > "$out/build_fifo_skip.log" 2>&1 \
+    || { cat "$out/build_fifo_skip.log"; echo "run: tb_fifo_second_reset (skip plant) does not build" >&2; exit 1; }
+
 # ---- runs ------------------------------------------------------------------
 # name, testbench and plusargs; targets are bits 0 to 7 of +targets (answer
 # push, the five kept settings, CORE_RESET_COUNT, library).  The FIFO runs
-# take the second read reset in read cycles, or as the minimum domain reset
-# of 600 ns (15 sup cycles) rounded up to read cycles.  A link-side second
-# reset of one or two link cycles is the shortest case that breaks the cell
-# at the chip's clocks; it shows why every domain reset has a minimum length.
+# take the second reset of the read side (or, with +write_side, of the write
+# side) in that side's cycles, or as the minimum domain reset of 600 ns (15
+# sup cycles) rounded up to its cycles.  A link-side second reset of one or
+# two link cycles is the shortest case that breaks the cell at the chip's
+# clocks; it shows why every domain reset has a minimum length.
 runs=(
     "answers_settings   tb_rdc          +targets=7"
     "settings_count     tb_rdc          +targets=120"
@@ -79,6 +94,10 @@ runs=(
     "fifo_answer_600ns  fifo_answer     +length_ns=600"
     "fifo_request_600ns fifo_request    +length_ns=600"
     "fifo_link_600ns    fifo_link       +length_ns=600"
+    "fifo_answer_write  fifo_answer     +write_side +length_ns=600"
+    "fifo_request_write fifo_request    +write_side +length_ns=600"
+    "fifo_link_write    fifo_link       +write_side +length_ns=600"
+    "plant_fifo_skip    fifo_skip       +length_ns=600"
 )
 
 for entry in "${runs[@]}"; do
@@ -99,6 +118,7 @@ declare -A plant_message=(
     [plant_stray_write]="setting changed by a write of another"
     [plant_short_view]="an answer came"
     [plant_second_reset]="core reset not counted exactly once"
+    [plant_fifo_skip]="a word pushed after the flush lost"
 )
 
 status=0
@@ -106,7 +126,7 @@ for entry in "${runs[@]}"; do
     read -r name _ <<< "$entry"
     log=$out/$name.log
     echo "=== $name"
-    grep -E "^(target [0-9]+: written|kind [0-9]+ length [0-9]+: clear|strobes in|length [0-9]+ read|errors:|RESULT)" "$log" \
+    grep -E "^(target [0-9]+: written|kind [0-9]+ length [0-9]+: clear|strobes in|length [0-9]+ (read|write)|errors:|RESULT)" "$log" \
         || true
     grep -E "ERROR|FAIL" "$log" | head -12 || true
     errors=$(sed -n 's/^RESULT: .* \([0-9][0-9]*\) errors$/\1/p' "$log")

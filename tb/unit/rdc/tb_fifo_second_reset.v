@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_fifo_second_reset.v : gray FIFO under a second read reset
+// tb_fifo_second_reset.v : gray FIFO under a second reset of one side
 // ============================================================================
 `timescale 1ns/1ps
 // The cell's three users set the clocks: USER 0 is the answer queue (read
@@ -80,9 +80,16 @@ module tb_fifo_second_reset #(
     // Reader
     // ========================================================================
     // Counts are kept from the start of the run, and the trial process takes
-    // their differences.
+    // their differences.  With the read side reset, a word pushed before the
+    // second reset is stale once that reset has started.  With the write side
+    // reset, the reader may still take such words until it sees the flush,
+    // so only order, origin and loss are checked.  A word pushed once both
+    // sides have left the flush after the second reset (push index
+    // live_start or later) must be read, so a skip over one is a loss.
     integer trial = 0, reads = 0, last_push = -1;
-    integer stale = 0, disorder = 0, unknown = 0;
+    integer stale = 0, disorder = 0, unknown = 0, lost = 0;
+    integer live_start = 32'h7FFF_FFFF;
+    reg     write_side = 1'b0;
 
     always @(posedge rd_clk) begin
         if (rd_valid) begin
@@ -90,7 +97,7 @@ module tb_fifo_second_reset #(
             if ((^rd_data) === 1'bx || push_of[rd_data] < 0) begin
                 unknown = unknown + 1;
                 $display("%t: ERROR trial %0d: word %h read, never pushed", $realtime, trial, rd_data);
-            end else if (epoch_of[rd_data] < epoch) begin
+            end else if (!write_side && epoch_of[rd_data] < epoch) begin
                 stale = stale + 1;
                 $display("%t: ERROR trial %0d: stale word %h read, push %0d of epoch %0d in epoch %0d",
                          $realtime, trial, rd_data, push_of[rd_data], epoch_of[rd_data], epoch);
@@ -98,6 +105,10 @@ module tb_fifo_second_reset #(
                 disorder = disorder + 1;
                 $display("%t: ERROR trial %0d: word %h read out of order, push %0d after push %0d",
                          $realtime, trial, rd_data, push_of[rd_data], last_push);
+            end else if (push_of[rd_data] > last_push + 1 && push_of[rd_data] - 1 >= live_start) begin
+                lost = lost + 1;
+                $display("%t: ERROR trial %0d: word %h read after push %0d, a word pushed after the flush lost",
+                         $realtime, trial, rd_data, last_push);
             end
             if ((^rd_data) !== 1'bx && push_of[rd_data] >= 0)
                 last_push = push_of[rd_data];
@@ -113,15 +124,19 @@ module tb_fifo_second_reset #(
     integer stalls = 0, end_errors = 0;
     real    phase = PHASE_FIRST;
 
-    // Every step lands the trial's phase after a read edge.  A step that
-    // falls within 20 ps of a write edge moves 50 ps on, so a reset never
-    // shares a time step with a push and the epoch of every push is defined.
+    // Every step lands the trial's phase after an edge of the side under
+    // test.  A read-side step that falls within 20 ps of a write edge moves
+    // 50 ps on, so a reset never shares a time step with a push and the
+    // epoch of every push is defined.
     task step(input integer cycles);
         integer n;
         begin
-            for (n = 0; n < cycles; n = n + 1) @(posedge rd_clk);
+            for (n = 0; n < cycles; n = n + 1)
+                if (write_side) @(posedge wr_clk);
+                else            @(posedge rd_clk);
             #(phase);
-            if ($realtime - last_write_edge < 0.02 || last_write_edge + WRITE_PERIOD - $realtime < 0.02)
+            if (!write_side && ($realtime - last_write_edge < 0.02
+                    || last_write_edge + WRITE_PERIOD - $realtime < 0.02))
                 #0.05;
         end
     endtask
@@ -141,43 +156,53 @@ module tb_fifo_second_reset #(
         end
     endtask
 
-    task read_reset(input integer cycles);
+    task side_reset(input integer cycles);
         begin
-            rd_rst_n = 1'b0;
-            epoch    = epoch + 1;
+            if (write_side) wr_rst_n = 1'b0;
+            else            rd_rst_n = 1'b0;
+            epoch = epoch + 1;
             step(cycles);
-            rd_rst_n = 1'b1;
+            if (write_side) wr_rst_n = 1'b1;
+            else            rd_rst_n = 1'b1;
         end
     endtask
 
     task run_trial;
         integer waited, reads_before, errors_before, reads_after, trial_errors;
         begin
-            errors_before = stale + disorder + unknown + stalls + end_errors;
+            errors_before = stale + disorder + unknown + lost + stalls + end_errors;
             reads_before  = reads;
+            live_start    = 32'h7FFF_FFFF;
 
             // long reset with words in flight
             writing = 1'b1;
             step(FILL);
-            read_reset(LONG_RESET);
+            side_reset(LONG_RESET);
 
             // request falls, then the second reset
             waited = 0;
             step(1);
-            while (u_dut.rd_flush_req && waited < PATIENCE) begin
+            while ((write_side ? u_dut.wr_flush_req : u_dut.rd_flush_req) && waited < PATIENCE) begin
                 step(1);
                 waited = waited + 1;
             end
-            if (u_dut.rd_flush_req) begin
+            if (write_side ? u_dut.wr_flush_req : u_dut.rd_flush_req) begin
                 stalls = stalls + 1;
-                $display("%t: ERROR trial %0d: read flush request still up %0d read cycles after the release",
+                $display("%t: ERROR trial %0d: flush request still up %0d cycles after the release",
                          $realtime, trial, PATIENCE);
             end
             if (offset > 0) step(offset);
             reads_after = reads;
-            read_reset(length);
+            side_reset(length);
 
-            // traffic, then drain
+            // both sides leave the flush that the second reset raised, then
+            // traffic and drain
+            waited = 0;
+            while ((wr_flushing || rd_flushing) && waited < PATIENCE) begin
+                step(1);
+                waited = waited + 1;
+            end
+            live_start = pushes;
             step(TRAFFIC);
             flushes_end("after the traffic");
             if (reads == reads_after) begin
@@ -187,7 +212,12 @@ module tb_fifo_second_reset #(
             writing = 1'b0;
             step(DRAIN);
 
-            // end state
+            // end state: the last word pushed after the flush was read
+            if (pushes - 1 >= live_start && last_push != pushes - 1) begin
+                lost = lost + 1;
+                $display("%t: ERROR trial %0d: last push %0d not read (last read push %0d), a word pushed after the flush lost",
+                         $realtime, trial, pushes - 1, last_push);
+            end
             if (rd_valid || wr_level != 5'd0 || u_dut.rd_gray != u_dut.wr_gray
                     || u_dut.wr_gray_r != u_dut.rd_gray || rd_flushing || wr_flushing) begin
                 end_errors = end_errors + 1;
@@ -196,7 +226,8 @@ module tb_fifo_second_reset #(
                          wr_flushing, rd_flushing);
             end
 
-            trial_errors = stale + disorder + unknown + stalls + end_errors - errors_before;
+            live_start   = 32'h7FFF_FFFF;
+            trial_errors = stale + disorder + unknown + lost + stalls + end_errors - errors_before;
             if (trial_errors != 0) begin
                 failing        = failing + 1;
                 length_failing = length_failing + 1;
@@ -222,9 +253,11 @@ module tb_fifo_second_reset #(
             epoch_of[index] = 0;
         end
 
-        // second reset length in read cycles, or in ns rounded up
+        // side under test, and the second reset length in its cycles, or in
+        // ns rounded up
+        write_side = $test$plusargs("write_side");
         if ($value$plusargs("length_ns=%d", length_ns)) begin
-            length_min = $rtoi($ceil(length_ns / READ_PERIOD));
+            length_min = $rtoi($ceil(length_ns / (write_side ? WRITE_PERIOD : READ_PERIOD)));
             length_max = length_min;
         end else if (!$value$plusargs("length_min=%d", length_min) || !$value$plusargs("length_max=%d", length_max)) begin
             $display("FAIL: no second reset length, give +length_ns or +length_min and +length_max");
@@ -248,8 +281,9 @@ module tb_fifo_second_reset #(
                     run_trial;
                     trial = trial + 1;
                 end
-            $display("length %0d read cycles (%.1f ns): %0d trials, %0d failing",
-                     length, length * READ_PERIOD, OFFSETS * PHASES, length_failing);
+            $display("length %0d %0s cycles (%.1f ns): %0d trials, %0d failing",
+                     length, write_side ? "write" : "read", length * (write_side ? WRITE_PERIOD : READ_PERIOD),
+                     OFFSETS * PHASES, length_failing);
         end
 
         // Words are told apart by their 16-bit value.
@@ -258,10 +292,11 @@ module tb_fifo_second_reset #(
             $display("ERROR: %0d pushes, more than the word values can tell apart", pushes);
         end
 
-        errors = stale + disorder + unknown + stalls + end_errors;
-        $display("errors: %0d stale, %0d out of order, %0d never pushed, %0d stalls, %0d end state",
-                 stale, disorder, unknown, stalls, end_errors);
-        $display("RESULT: second read reset, %0s, read clock %.3f ns, write %.3f ns, %0d to %0d read cycles, %0d trials, %0d failing, %0d errors",
+        errors = stale + disorder + unknown + lost + stalls + end_errors;
+        $display("errors: %0d stale, %0d out of order, %0d never pushed, %0d lost, %0d stalls, %0d end state",
+                 stale, disorder, unknown, lost, stalls, end_errors);
+        $display("RESULT: second %0s reset, %0s, read clock %.3f ns, write %.3f ns, %0d to %0d cycles, %0d trials, %0d failing, %0d errors",
+                 write_side ? "write" : "read",
                  USER == 0 ? "answer queue" : USER == 1 ? "request queue" : "link crossing",
                  READ_PERIOD, WRITE_PERIOD, length_min, length_max,
                  trials, failing, errors);

@@ -181,17 +181,19 @@ Tests:
   least 15 sup cycles (16 for core; the link reset ends up to one sup cycle
   earlier, because its cell releases on the faster link clock).
 * Cell unit test on `cdc_gray_fifo` (`tb_fifo_second_reset` in
-  `tb/unit/rdc`), at the clocks of each user: after a long read-side reset,
-  a second read-side reset that starts 0 to 4 read cycles after the read
-  side dropped its flush request, with the write side pushing whenever it is
-  ready.  No word pushed before the second reset may be read, and both
-  pointers must agree once the flushes end.  With the link crossing's clocks
-  a second reset of 1 or 2 link cycles fails 23 of 120 trials, the model's
-  trace at the chip's clocks, and the run must fail; 600 ns second resets
-  pass for all three users.  With the answer and request queue clocks, short
-  second resets failed no trial in a sweep by hand (`runs/tests_rdc.md`,
-  "Second read-side reset in the gray FIFO cell").  It
-  documents why the minimum reset length is a rule of the cell.
+  `tb/unit/rdc`), at the clocks of each user: after a long reset of one
+  side, a second reset of that side that starts 0 to 4 of its cycles after
+  it dropped its flush request, with the write side pushing whenever it is
+  ready.  No word pushed before a second read-side reset may be read, no
+  word may come out of order or be lost once both sides have left the
+  flush, and both pointers must agree at the end.  With the link crossing's
+  clocks a second read-side reset of 1 or 2 link cycles fails 19 of 120
+  trials, the model's trace at the chip's clocks, and the run must fail;
+  600 ns second resets of either side pass for all three users.  Short
+  second resets with the answer and request queue clocks, and short
+  write-side resets at any clocks tried, failed no trial in sweeps by hand
+  (`runs/tests_rdc.md`, "Second reset of one side in the gray FIFO cell").
+  The test documents why the minimum reset length is a rule of the cell.
 
 ### 4.2 Writer's reset inside a push edge, write data cleared by that reset
 

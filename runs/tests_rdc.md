@@ -226,7 +226,7 @@ No one-line change was found that reaches it, so the plant places the stale
 data at the host side's answer input, where the original fault delivered
 it.
 
-## Second read-side reset in the gray FIFO cell
+## Second reset of one side in the gray FIFO cell
 
 `tb_fifo_second_reset` drives `cdc_gray_fifo` (16 bits, 16 slots) alone, at
 the clocks of one of its three users: the answer queue (read at 16.667 ns by
@@ -234,41 +234,63 @@ host, written at 18.75 ns by core), the request queue (read by core, written
 by host) and the link crossing (read at 8.333 ns by link, written by core).
 It follows the counterexample of the cell model (Section 4.1 of the
 reset-domain crossing model record).  Each trial pushes whenever the write
-side is ready, resets the read side for 40 read cycles with words in flight,
-waits until the read side drops its flush request, waits 0 to 4 read cycles
-more and resets the read side again for the length under test.  It then
-runs 300 read cycles of traffic and 60 of drain.  A trial fails on a word
-read that was pushed before the second reset started, a word never pushed,
-a word out of order, a flush still on after 100 read cycles, no word read
-after the second reset, or an end state with a word left, pointers that
-disagree or a flush on.  The trial phase moves in 12 steps over the first
-4.1 ns after a read edge, and the write clock's phase moves from trial to
-trial.
+side is ready and reads in every cycle.  It resets the side under test (the
+read side, or the write side with `+write_side`) for 40 of its cycles with
+words in flight, waits until that side drops its flush request, waits 0 to
+4 of its cycles more and resets it again for the length under test.  Once
+both sides have left the flush, it runs 300 cycles of traffic and 60 of
+drain.  A trial fails on:
 
-Runs of `tb/unit/rdc/run.sh` on the tree of 7b9e24a with this test added (the cell of
-e5306b6, unchanged since), Icarus Verilog 13:
+* a word never pushed, or a word read out of order or twice;
+* with the read side under test, a word pushed before the second reset
+  started (stale); with the write side under test the reader may still take
+  such words until it sees the flush, so this check is off;
+* a lost word: a skip over, or a last word not read of, the words pushed
+  once both sides had left the flush after the second reset;
+* a flush still on after 100 cycles, no word read after the second reset, or
+  an end state with a word left, pointers that disagree or a flush on.
 
-| Run                 | User          | Second reset                 | Trials | Failing | Verdict rule |
-|---------------------|---------------|------------------------------|--------|---------|--------------|
-| `fifo_link_short`   | link crossing | 1 and 2 link cycles          | 120    | 23 (15 of 60 at 1 cycle, 8 of 60 at 2) | must fail |
-| `fifo_answer_600ns` | answer queue  | 36 host cycles (600 ns)      | 60     | 0       | must pass |
-| `fifo_request_600ns`| request queue | 32 core cycles (600 ns)      | 60     | 0       | must pass |
-| `fifo_link_600ns`   | link crossing | 73 link cycles (608 ns)      | 60     | 0       | must pass |
+The trial phase moves in 12 steps over the first 4.1 ns after an edge of
+the side under test, and the other clock's phase moves from trial to trial.
 
-The failing link trials read stale words (620) and words never pushed (69):
-the read side takes the write side's acknowledge of the first flush as the
-answer to its second request, as in the model's trace, and reads slots that
-the write side has discarded.  600 ns is the shortest domain reset that the
-supervisor unit test allows (15 sup cycles); the link reset's shortest is
-625 ns.
+Runs of `tb/unit/rdc/run.sh` on the tree of 7b9e24a with this test added
+(the cell of e5306b6, unchanged since), Icarus Verilog 13:
 
-Runs by hand, not in the script: with the answer and request queue clocks,
-second resets of 1 to 4 read cycles in 3,008 trials each (47 phases, offsets
-0 to 7) failed none, so the near 1:1 ratio of host and core did not show the
-fault in this sweep, which is no proof that it cannot.  With the answer queue's
-read clock and the write clock slowed to 25, 40 and 60 ns, second resets of
-1 to 3 read cycles failed 1, 20 and 12 of 180 trials, and 600 ns resets
-failed none.  A cell of release 1.2 was not run in this testbench.
+| Run                  | User          | Second reset                   | Trials | Failing | Verdict rule |
+|----------------------|---------------|--------------------------------|--------|---------|--------------|
+| `fifo_link_short`    | link crossing | read side, 1 and 2 link cycles | 120    | 19 (13 of 60 at 1 cycle, 6 of 60 at 2) | must fail |
+| `fifo_answer_600ns`  | answer queue  | read side, 36 host cycles (600 ns) | 60 | 0       | must pass |
+| `fifo_request_600ns` | request queue | read side, 32 core cycles (600 ns) | 60 | 0       | must pass |
+| `fifo_link_600ns`    | link crossing | read side, 73 link cycles (608 ns) | 60 | 0       | must pass |
+| `fifo_answer_write`  | answer queue  | write side, 32 core cycles (600 ns) | 60 | 0      | must pass |
+| `fifo_request_write` | request queue | write side, 36 host cycles (600 ns) | 60 | 0      | must pass |
+| `fifo_link_write`    | link crossing | write side, 32 core cycles (600 ns) | 60 | 0      | must pass |
+| `plant_fifo_skip`    | request queue | read side, 600 ns, on a copy whose read pointer skips a word whenever two are waiting | 60 | 60 (2,242 errors, every one a lost word) | must fail on lost words only |
+
+The failing link trials read stale words (510), words never pushed (57) and
+words out of order (3): the read side takes the write side's acknowledge of
+the first flush as the answer to its second request, as in the model's
+trace, and reads slots that the write side has discarded.  600 ns is the
+shortest domain reset that the supervisor unit test allows (15 sup cycles);
+the link reset's shortest is 625 ns.  The skip plant is the bad input of
+the loss check; `run.sh` stops if its `sed` line is not found.
+
+Runs by hand, not in the script, on the same tree:
+
+* Read side, answer and request queue clocks: second resets of 1 to 3 read
+  cycles failed none of 180 trials each; before the loss check, 1 to 4
+  cycles failed none of 3,008 trials each (47 phases, offsets 0 to 7).
+  The near 1:1 ratio of host and core did not show the fault in these
+  sweeps, which is no proof that it cannot.
+* Read side, answer queue's read clock with the write clock slowed to 25,
+  40 and 60 ns (before the loss check): second resets of 1 to 3 read cycles
+  failed 1, 20 and 12 of 180 trials; 600 ns resets failed none.
+* Write side, all three users: second resets of 1 to 3 write cycles failed
+  none of 180 trials each, nor with the answer queue's write clock and the
+  read clock slowed to 40 and 60 ns.  The test has not shown the model's
+  trace with the write side reset.
+
+A cell of release 1.2 was not run in this testbench.
 
 ## Run times
 
@@ -277,7 +299,7 @@ The run times on the shared machine are listed below.
 | Run                                                        | Time                      |
 |------------------------------------------------------------|---------------------------|
 | `tb/unit/rdc/run.sh` (lint, 8 runs, 3 at a time)           | 35 s and 43 s in two runs, 78 CPU-s |
-| `tb/unit/rdc/run.sh` (lint, 12 runs, 3 at a time)          | 38 s, 75 CPU-s (with the four FIFO runs) |
+| `tb/unit/rdc/run.sh` (lint, 16 runs, 3 at a time)          | 39 s, 88 CPU-s (with the eight FIFO runs) |
 | `tb_fifo_second_reset`, one run                            | 1 to 2 s                  |
 | `tb_rdc`, targets 0 to 2 / 3 to 6 / 7                      | 16 s / 22 s / 20 s        |
 | `tb_reset_count`                                           | 2 s                       |
@@ -311,9 +333,9 @@ The run times on the shared machine are listed below.
   RESET and for a strobe in a core reset have no plant.
 * Resets of 6 and 17 core cycles in `tb_rdc` are shorter than the chip's
   shortest core reset (16 sup cycles, about 34 core cycles); 40 is longer.
-* `tb_fifo_second_reset` resets the read side only, reads every cycle, and
-  sweeps 12 phases within 4.1 ns of a read edge; the write side's second
-  reset and a stalled reader are not run.
+* `tb_fifo_second_reset` reads in every cycle, so a stalled reader is not
+  run; it sweeps 12 phases within 4.1 ns of an edge of the side under test,
+  and no short second reset of the write side failed in it.
 * Both `tb/unit/rdc` testbenches connect the ports of `reg_port`,
   `sup_regs` and `chip_core` by name as in release 1.2, and `tb_rdc` reads
   the library memories by their instance names, so a changed port or
