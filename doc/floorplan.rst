@@ -9,8 +9,8 @@ and right edges, beside the ADC banks, and the chip core, the speed bridge
 and the register blocks between them.  Two region constraints hold the
 capture units beside their banks.  Every other cell is placed freely by
 nextpnr-ecp5.  The figures and the picture below come from seed 1, the
-committed seed, of the release run of 6fe5103 (``runs/full_6fe5103.md``),
-release 1.2.  The register port (``reg_port``) carries a request and an
+committed seed, of the release run of ebbf792 (``runs/full_ebbf792.md``),
+release 1.3.  The register port (``reg_port``) carries a request and an
 answer queue between the host and core clocks, and the USB pin logic has
 its own ``usb_port`` inside the host bridge.
 
@@ -47,9 +47,9 @@ The picture shows the placed cells of seed 1 with one colour per unit of
 the specification (Section 1.1, Units).  Each tile is drawn as four quarters,
 one per slice, coloured by the unit that owns most of its cells.
 
-.. figure:: ../runs/full_6fe5103_seed1.png
+.. figure:: ../runs/full_ebbf792_seed1.png
 
-   Seed 1 of the release run of 6fe5103 with the capture regions.  1 ADC capture and deskew, 2 speed
+   Seed 1 of the release run of ebbf792 with the capture regions.  1 ADC capture and deskew, 2 speed
    bridge, 3 baseline, trigger and circular buffer, 4 correlation search
    engine, 5 amplitude, quality and event builder, 6 event link
    transmitter, 7 sync, clock monitor and registers, 8 host bridge and
@@ -66,14 +66,14 @@ a neighbouring unit.
 ===================================  ======  ==============  ==============
 Unit                                 Cells   Column          Row
 ===================================  ======  ==============  ==============
-ADC capture, deskew (both sides)     11,857  X52 (X4-X121)   Y28 (Y13-Y45)
-Speed bridge                          1,752  X46 (X37-X57)   Y26 (Y15-Y32)
-Baseline, trigger, circular buffer    8,348  X27 (X13-X39)   Y51 (Y33-Y67)
-Correlation search engine            12,986  X83 (X56-X105)  Y60 (Y49-Y77)
-Amplitude, quality, event builder    10,306  X42 (X20-X73)   Y73 (Y38-Y83)
-Event link transmitter                1,863  X78 (X61-X94)   Y14 (Y11-Y20)
-Sync, clock monitor, registers       17,096  X65 (X41-X88)   Y42 (Y21-Y84)
-Host bridge, trace capture            1,964  X40 (X30-X62)   Y19 (Y7-Y26)
+ADC capture, deskew (both sides)     11,712  X46 (X4-X121)   Y29 (Y13-Y47)
+Speed bridge                          2,010  X43 (X32-X57)   Y29 (Y21-Y39)
+Baseline, trigger, circular buffer    8,538  X27 (X16-X38)   Y51 (Y33-Y68)
+Correlation search engine            13,020  X85 (X48-X105)  Y53 (Y38-Y65)
+Amplitude, quality, event builder    10,121  X45 (X19-X76)   Y71 (Y39-Y81)
+Event link transmitter                1,829  X72 (X52-X93)   Y15 (Y11-Y21)
+Sync, clock monitor, registers       17,092  X64 (X43-X84)   Y51 (Y21-Y85)
+Host bridge, trace capture            1,948  X41 (X31-X59)   Y16 (Y6-Y43)
 ===================================  ======  ==============  ==============
 
 The blocks that the capture data passes and the register port are listed
@@ -82,20 +82,20 @@ below by instance.
 ===================  ======  ================  ==============
 Block                Cells   Column            Row
 ===================  ======  ================  ==============
-Capture A            5,159   X9 (X3-X16)       Y26 (Y12-Y43)
-Capture B            5,046   X116 (X110-X123)  Y32 (Y16-Y48)
-Speed bridge         1,711   X45 (X36-X58)     Y26 (Y15-Y32)
-Chip core            31,289  X46 (X20-X96)     Y61 (Y38-Y79)
-Register port        9,521   X57 (X41-X72)     Y52 (Y36-Y88)
+Capture A            5,078   X9 (X3-X15)       Y27 (Y12-Y44)
+Capture B            5,075   X116 (X110-X123)  Y31 (Y16-Y48)
+Speed bridge         1,485   X41 (X31-X58)     Y29 (Y21-Y41)
+Chip core            31,438  X48 (X20-X98)     Y54 (Y37-Y75)
+Register port        1,055   X42 (X36-X49)     Y17 (Y8-Y45)
 ===================  ======  ================  ==============
 
-Every block is selected by its instance prefix.  Synthesis names many
+Every block is selected by its instance prefix.  Synthesis names some
 cells of the register slaves after the register port's bus nets
 (``bus_status``, for example), so the prefix also selects them, and their
-number changes from one netlist to the next (813 cells at 44eb023).  The
-register port therefore spreads from the host bridge to the registers in
-the middle of the die, and ``flow/units.py`` assigns most of its cells to
-the registers.  The row does not give the position of the two queues.
+number changes from one netlist to the next (9,521 cells in the release
+run of 6fe5103, 1,055 here).  On this seed the register port lies beside
+the host bridge at the top of the die, with its tail reaching the
+registers; ``flow/units.py`` assigns most of its cells to the registers.
 
 Distance from capture to core
 =============================
@@ -108,11 +108,11 @@ below in tiles (column plus row difference).
 =========  ===================  ================
 Side       To the speed bridge  To the chip core
 =========  ===================  ================
-Capture A  36                   72
-Capture B  77                   99
+Capture A  34                   66
+Capture B  77                   91
 =========  ===================  ================
 
-Capture B lies 71 columns from the bridge, more than half the width of
+Capture B lies 75 columns from the bridge, more than half the width of
 the die, so its sys-side outputs cross most of it.  Every routed crossing of both
 sides stays within its bound on all four seeds (``flow/cdc_report.py``).
 
@@ -125,12 +125,13 @@ use and their owners are listed below.
 ==========  ===  ====  ==========  ====================================================
 Block       Row  Used  Columns     Units
 ==========  ===  ====  ==========  ====================================================
-DP16KD      Y22  46    X4-X107     speed bridge, event link, host bridge and trace
-DP16KD      Y46  26    X8-X98      speed bridge, circular buffer, search engine
-DP16KD      Y70  29    X15-X100    circular buffer, search engine, event builder
-DP16KD      Y82  26    X40-X116    search engine, event builder
-MULT18X18D  Y34  16    X54-X114    search engine
-MULT18X18D  Y58  52    X4-X119     search engine, event builder
+DP16KD      Y22  42    X4-X98      speed bridge, event link, host bridge and trace
+DP16KD      Y46  40    X6-X109     speed bridge, circular buffer, search engine, host
+                                   bridge and trace
+DP16KD      Y70  34    X13-X118    circular buffer, search engine, event builder
+DP16KD      Y82  11    X37-X114    search engine, event builder
+MULT18X18D  Y34  16    X36-X118    search engine, event builder
+MULT18X18D  Y58  52    X4-X119     search engine
 ==========  ===  ====  ==========  ====================================================
 
 Row Y10 of sysDSP blocks is unused on this seed.  The EBR and multiplier
@@ -149,16 +150,16 @@ flip-flops.  Other cells may also be placed inside a region.
 =========  ==============  =========  ======  =====
 Region     Columns         Rows       Cells   LUTs
 =========  ==============  =========  ======  =====
-capture_a  X2 to X17       Y8 to Y53  5,214   3,398
-capture_b  X109 to X124    Y8 to Y53  5,209   3,393
+capture_a  X2 to X17       Y8 to Y53  5,214   3,394
+capture_b  X109 to X124    Y8 to Y53  5,215   3,395
 =========  ==============  =========  ======  =====
 
 With the regions, the lowest capture figure of seeds 1 to 4 rose from
 127.44 to 136.31 MHz and the lowest core figure fell from 72.16 to 70.72
 MHz, every clock still meeting its constraint (``runs/floorplan_regions.md``).
-On the four seeds of the release run of 6fe5103 the lowest capture figure
-is 138.35 MHz (cap_l, seed 4) and the lowest core figure 85.67 MHz (seed
-4), every clock meeting its constraint (``runs/full_6fe5103.md``).
+On the four seeds of the release run of ebbf792 the lowest capture figure
+is 135.80 MHz (cap_r, seed 3) and the lowest core figure 84.81 MHz (seed
+4), every clock meeting its constraint (``runs/full_ebbf792.md``).
 ``flow/regions_check.py`` fails a routed design in which a constrained cell
 lies outside its region.
 
@@ -170,7 +171,9 @@ the training's fault-flag synchronizer, at X18/Y25, one column outside
 free site of its region whose slice stays legal, and prints the move, which
 the region check repeats.  It moves only a flop whose data enters on the
 slice's M input; any other escaped cell is tied to its slice partner and
-stops the run.  The repair was not tried on the ``reg_port`` region below,
+stops the run.  In the release run of ebbf792 it moved one capture B flop
+of the alignment FIFO (``sample_90``) from X108/Y32 to X109/Y35 on seed 2,
+and nothing on the other seeds.  The repair was not tried on the ``reg_port`` region below,
 whose escapes were never examined cell by cell.
 
 A region that held ``reg_port`` in the middle of its slaves raised the
