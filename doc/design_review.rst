@@ -741,7 +741,9 @@ below.
        a planted unqualified enable and a gray push without ``rst_n``
        (``rdc-selftest``).  Routed timing of the qualifier paths: every
        clock met with no hold violation on seeds 1 to 4 in the implementation
-       run of 2d52243 (``runs/impl_2d52243.md``).
+       run of 2d52243 (``runs/impl_2d52243.md``) and in the release run of
+       ebbf792 (``runs/full_ebbf792.md``), whose netlist the check also
+       passed.
    * - 51
      - Medium
      - A PLL_CORE unlock asserts the core reset asynchronously at a push

@@ -4,8 +4,8 @@ PET Readout Chip Prototype: Hand-off Documents
 
 .. sectnum::
 
-The prototype is handed off as the repository at one commit, release 1.2
-at 6fe5103 (``doc/release_1.2.rst``), with the documents below.  The specification and the interface specification define
+The prototype is handed off as the repository at one commit, release 1.3
+at ebbf792 (``doc/release_1.3.rst``), with the documents below.  The specification and the interface specification define
 the design, the unit interfaces fix its internal ports, the pin and bank
 plan and the clock and reset plan place it on the LFE5U-85F-8BG381, the
 board user guide tells how to power, program and run the module, and the
@@ -20,8 +20,9 @@ The documents of the hand-off are listed below.
 =============================  ===========================  ==================================================
 Document                       File                         Content
 =============================  ===========================  ==================================================
-Release note                   ``doc/release_1.2.rst``      release commit, changes since 1.1, release
-                                                            figures and open items; 1.1 and 1.0 in
+Release note                   ``doc/release_1.3.rst``      release commit, changes since 1.2, release
+                                                            figures and open items; 1.2, 1.1 and 1.0 in
+                                                            ``doc/release_1.2.rst``,
                                                             ``doc/release_1.1.rst`` and
                                                             ``doc/release_1.0.rst``
 Specification                  ``doc/specification.rst``    behavior of every unit, clocks, rates and the
@@ -65,16 +66,20 @@ The plans were brought up to date for this hand-off as listed below.
 =============================  ==============================================================
 Document                       State
 =============================  ==============================================================
-Pin and bank plan              budgets of the ADC data lanes, the event link output and the
-                               clock inputs added (Sections 5.4 to 5.6)
-Clock and reset plan           routed crossings of the current RTL and LPF, the registered
-                               reset requests and the global buffer of sys90 taken in
-Reset plan                     release conditions, forced resets and their timing read
-                               against the supervisor RTL, which they match; the outcome of
-                               a RESET_DROPS request for each arrival edge, and the
-                               SEG_LENGTH kept across a core reset
-Floorplan                      written for this hand-off
-Silicon hand-off               written for this hand-off
+Clock and reset plan           every reset-domain crossing of the netlist listed with its
+                               reset class, protection and reason, beside the clock
+                               crossings; ``flow/rdc_check.py`` checks the listing against
+                               the synthesized netlist
+Reset plan                     reset classes, the assertion latency of each domain reset in
+                               its own clock's edges and the state guaranteed after it
+Interface specification        outcomes at the ports that the reset classes changed, and a
+                               clearing write of CORE_RESET_COUNT in the cycle of an
+                               increment
+Floorplan                      unit positions from seed 1 of the release run of ebbf792
+Silicon hand-off               the reset cell and the unit tests of the reset-domain
+                               crossings
+Design review findings         rows 50 to 61 of the reset-domain crossing work and the link
+                               fix, each with its test or run
 =============================  ==============================================================
 
 Run records
@@ -89,6 +94,17 @@ The records of the whole-design runs are listed below.
 =============================  ==============================================================
 Record                         Run
 =============================  ==============================================================
+``full_ebbf792.md``            release run of 1.3: four seeds, timing, hold, crossings,
+                               regions, TXE# path, full-length and short scenarios in both
+                               pairs, models, plants, coverage and the netlist run, and the
+                               reset-domain crossing check of its netlist
+``rdc_model.md``               Murphi models of the gray FIFO cell and the register queues
+                               with resets inside an edge, runs, mutants and counterexamples
+``tests_rdc.md``               unit tests of the reset-domain crossings, the gray FIFO
+                               cell's second reset and the host unit check plants
+``ci_time.md``                 CI time of ``make test``, step times and critical path
+``impl_2d52243.md``            four seeds of the reset-domain crossing RTL
+``full_abe24ad.md``            ``make full`` during the reset-domain crossing work
 ``full_6fe5103.md``            release run of 1.2: four seeds, timing, hold, crossings,
                                regions, TXE# path, full-length scenarios, plants, coverage
                                and the netlist run

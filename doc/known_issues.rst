@@ -35,15 +35,19 @@ left 2 to 12 of its 192 cells outside it, so it is not used.  nextpnr's
 static placer honours regions only in legalisation and refinement.  In the
 release run of 6fe5103 the lowest figures of seeds 1 to 4 are core 85.67
 MHz, on seed 4 along the ``reg_port`` read path with 83 % routing, and
-cap_l 138.35 MHz (``runs/full_6fe5103.md``).
+cap_l 138.35 MHz (``runs/full_6fe5103.md``).  In the release run of
+ebbf792 they are core 84.81 MHz, on seed 4 from ``reg_port``'s bus address
+through the slave decode with 83 % routing, and cap_r 135.80 MHz
+(``runs/full_ebbf792.md``).
 
 Unit sizes against the estimates
 ================================
 
-ADC capture takes 6,444 LUT4 for both sides against the estimate of 2,400,
-and the sync, clock monitor and registers row 12,255 against 2,500, of which
-7,809 are the core's counters and register block, which the unit table
-attributes to that row.  The estimates are the requirement's and were not
+ADC capture takes 7,090 LUT4 for both sides against the estimate of 2,400,
+and the sync, clock monitor and registers row 12,767 against 2,500, in the
+release run of ebbf792 (``runs/full_ebbf792.md``).  In an earlier count of
+6,444 and 12,255, 7,809 of that row were the core's counters and register
+block, which the unit table attributes to it.  The estimates are the requirement's and were not
 used to cut the design.  The per-unit counts come from a second synthesis
 with the hierarchy kept, and the unit colours of the placement picture are
 assigned partly through nets.
@@ -145,9 +149,9 @@ lower-bound plant reads at edge 22, so it needs core's first write at edge
 ``tests/cases/plants`` first and otherwise every length from 296 to 307
 cycles, because the write edge moves with the phase of the release and
 with any change of the register accesses before it.  In the run of 44eb023
-it took 297 cycles in Verilator, and in the release run of 6fe5103 the
-301-cycle reset placed the write at edge 15 in both simulators, so the
-other lengths were not run there.  The count of releases is failed by
+it took 297 cycles in Verilator, and in the release runs of 6fe5103 and
+ebbf792 the 301-cycle reset placed the write at edge 15 in both
+simulators, so the other lengths were not run there.  The count of releases is failed by
 changing the monitor's own count, because no design fault reaches it.  The
 count of symbols that the crossing accepts in a link reset starts again
 whenever the crossing is ready during the flush, so a crossing that stays
@@ -174,7 +178,8 @@ Rated load
 ``full_rated`` drives 275,000 pulses per second per channel, because a pulse
 that lands on a disarmed channel gives no event; 252,732 (Icarus) and
 252,755 (Verilator) events per second per channel were admitted in the
-release run of 6fe5103 (``runs/full_6fe5103.md``).  The link carried symbols inside frames 74 % of
+release run of 6fe5103 (``runs/full_6fe5103.md``), and 252,639 in both in
+the release run of ebbf792 (``runs/full_ebbf792.md``).  The link carried symbols inside frames 74 % of
 the time, against the 54 % of Section 12 for full frames, because frames
 held about 1.4 records.
 
@@ -544,7 +549,9 @@ failed on that seed while every clock was met (``runs/pnr_26b6589.md``).
 Why the static placer left it there was not traced.  ``flow/regions_fix.py``
 now moves such a flop into its region before routing, and seed 1 then
 passed the region check with every clock met (``runs/pnr_regions_fix.md``).
-The repair moves only flops whose data enters on the slice's M input; any
+In the release run of ebbf792 it moved one capture B flop of the alignment
+FIFO on seed 2, one column back into its region, and that seed met every
+clock (``runs/full_ebbf792.md``).  The repair moves only flops whose data enters on the slice's M input; any
 other escaped cell stops the run, so a seed can still fail on an escape of
 another kind.  A ``reg_port`` region was dropped for escapes of 2 to 12 of
 192 cells, which were not examined against the repair.
