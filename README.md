@@ -38,7 +38,8 @@ The documents below make up the hand-off; `doc/handoff.rst` is their index.
 
 | Document                     | Contents                                                   |
 |------------------------------|------------------------------------------------------------|
-| `doc/release_1.2.rst`        | release commit, changes since 1.1 and release figures      |
+| `doc/release_1.3.rst`        | release commit, changes since 1.2 and release figures      |
+| `doc/release_1.2.rst`        | release 1.2, its changes since 1.1 and release figures     |
 | `doc/release_1.1.rst`        | release 1.1, its changes since 1.0 and release figures     |
 | `doc/release_1.0.rst`        | release 1.0, its contents and release figures              |
 | `doc/specification.rst`      | function, formats and rules of every unit, bit-exact model |
@@ -54,67 +55,57 @@ The documents below make up the hand-off; `doc/handoff.rst` is their index.
 
 ## Status
 
-Release 1.2 is commit 6fe5103 (`doc/release_1.2.rst`).  It adds the
-full-rate host port to release 1.1 at afda471 (`doc/release_1.1.rst`): one
-USB byte per host cycle in both directions, and register commands through
-the request and answer queues of `reg_port`.  The table below says what is
-met and what is open, with the commit and run that each figure comes from.
-The rows marked release run of 6fe5103 come from one `make full` from a
-clean clone of that commit (`runs/full_6fe5103.md`).  Run records are in
-`runs/`.
+Release 1.3 is commit ebbf792 (`doc/release_1.3.rst`).  It adds to release
+1.2 at 6fe5103 (`doc/release_1.2.rst`) a reset class for every domain
+reset, protection of every register that a reset leaves alone but that
+takes its data or enable from logic another reset clears, the gray FIFO
+cell with an always-written slot, a netlist check of every reset-domain
+crossing against the clock plan, and a `make test` within its twenty
+minutes.  The table below says what is met and what is open, with the
+commit and run that each figure comes from.  The rows marked release run
+of ebbf792 come from one `make full` from a clean clone of that commit
+(`runs/full_ebbf792.md`).  Later commits add run records, documents and
+unit tests and leave the RTL, constraints, model and flow of the release
+unchanged.  Run records are in `runs/`.
 
 | Item | Result | Source |
 |------|--------|--------|
-| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF and the capture regions on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met, no hold violation, every edge clock cell on its LPF site, every constrained cell in its region (none moved by the region repair), a bitstream from each | release run of 6fe5103 |
-| Core clock, 53.33 MHz | 90.33, 93.27, 94.40 and 85.67 MHz on seeds 1 to 4 | release run of 6fe5103 |
-| Capture clocks, 120 MHz | cap_l 144.43, 155.81, 140.02 and 138.35 MHz, cap_r 160.49, 162.21, 150.42 and 164.02 MHz | release run of 6fe5103 |
-| sys 80, link 120, host 60, sup 25 MHz | lowest of the four seeds: sys 102.21, link 161.68, host 104.29, sup 84.59 MHz | release run of 6fe5103 |
-| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | release run of 6fe5103 |
-| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | release run of 6fe5103 |
-| Utilization | 37,193 TRELLIS_COMB, 28,694 FF, 317 TRELLIS_RAMW, 127 DP16KD, 68 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in the run record | release run of 6fe5103 |
-| Repeatability | the netlist of 6fe5103 (digest d7b76f82...) equals that of the CI synthesis of the same commit from another clean clone, as at afda471; in release 1.0 every routed JSON equalled that of an earlier run of the same netlist and seed, byte for byte; the seed-4 figures of 6c81bdc cannot be rebuilt | release run and `.ci/run` of 6fe5103, `runs/synth_repeat.md` |
-| Full-length runs | all 11 `full_*` scenarios pass in Icarus (FPGA set) and Verilator (behavioral set); `full_link_hold` holds the link for 3,200 us twice and counts every one of its 2,109 lost markers | release run of 6fe5103 |
-| Rated load | 106 segments of 2,048 samples, 252,732 (Icarus) and 252,755 (Verilator) admitted events per second per channel, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 16 of 48, engines 80.7 % busy, link payload 173.9 Mb/s against 171; with half the channels on each layer 258,927 events/s/channel and 178.1 Mb/s | `full_rated`, `full_rated_layers` in both simulators, release run of 6fe5103 |
-| USB FIFO rate | one byte per host cycle in both directions; 256 reads of one register 0.999, a 1,024-word library write 1.000 and zero words after a failing word 0.999 bytes per host cycle without refusals (floors 0.9 and 0.98), and 0.999 to 1.000 per accepted edge with 10 % random refusals of 1 to 4 edges; the whole trace, 16,384 words in one command, 0.999 per accepted edge in 83,817 (Icarus) and 84,390 (Verilator) host cycles (floor 0.9) | `usb_rate`, `usb_rate_no_refusals` at 4917292, `full_usb_rate` in the release run of 6fe5103, host unit test; `runs/usb_rate.md` |
-| TXE# path | TXE# through its 120-tap input delay and one LUT into the nine USB output registers; `flow/txe_check.py` on every routed seed passed on seeds 1 to 4, lowest setup slack 4.481 ns and hold slack 1.237 ns; its self-test fails a far LUT placement and a removed delay | release run of 6fe5103, `runs/txe_path.md`, CI step `txe-selftest` |
-| Register queue model | all four runs pass: two host resets, one core reset, one of each, and two host resets with a core reset (which failed before the 14-cycle answer settle wait of 6fe5103); 8 of 10 rule mutants fail as required, and the two that do not are the epoch compare and the kept epoch and tag (known issue 34) | `runs/register_queues_model.md` (`make model`) at 6fe5103 |
-| Capture training over the eye | locks at all 168 clock-to-data offsets over 4.175 ns in 25 ps steps on both sides, both eyes used | release run of 6fe5103 (step `full-capture-eye`); `runs/capture_eye.md` |
-| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 97.8 % (3,111 of 3,181 lines) over all 25 non-`full_*` scenarios in Verilator and the host unit testbench, every one passing; limit 90 % | release run of 6fe5103 |
-| Four-state run | no unknown value on 167 control probes (572,976 checks) after each reset in the first 60 us of smoke in Icarus; the planted X is found | release run of 6fe5103, and `make test` |
-| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (57,527 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 62 records equal to the model, 215,551 link bits, none undefined (known issue 23) | release run of 6fe5103 |
-| Port monitor plants | 25 of 25 cases in each simulator: 20 planted port faults caught, 6 on the link release and 14 on the register queues, and the 5 runs without a plant pass | release run of 6fe5103 |
-| Out-of-context Fmax, a third above each clock | chip_core 107.81 MHz (71) at afc7e40; capture 176.43 / 195.47 MHz (160 / 107) at 5a834ce; link_tx 114.57 / 204.71 MHz (71 / 160), speed bridge 164.45 / 135.45 MHz (107 / 71) and timebase 129.68 MHz (107) at 55763d3, their RTL unchanged since; supervisor 77.72 MHz (34) at afda471; host bridge with usb_port 154.08 MHz (80) at 4917292; reg_port 179.47 / 214.64 MHz (71 / 80) at 6fe5103; after the reset-domain crossing work reg_port 159.82 / 179.50 MHz at 2d52243, supervisor 85.48 MHz (34) and speed bridge 159.21 / 137.40 MHz at 9f4a42e, chip_core 109.77 MHz at baa7cda, link_tx 112.98 / 178.73 MHz at e5306b6; at the release RTL of ebbf792 link_tx 104.73 / 162.65 MHz, host bridge with usb_port 159.67 MHz (80), supervisor 85.68 MHz (34) | `runs/ooc_timing.md`, `runs/host_timeout.md` |
+| Whole design on LFE5U-85F-8BG381 | synthesized, placed, routed and packed with the board LPF and the capture regions on seeds 1 to 4 (1 is the committed seed of `make pnr`), no allow-fail or allow-unconstrained option; every clock met, no hold violation, every edge clock cell on its LPF site, every constrained cell in its region (the region repair moved one flop back in on seed 2), a bitstream from each | release run of ebbf792 |
+| Core clock, 53.33 MHz | 85.57, 86.59, 92.67 and 84.81 MHz on seeds 1 to 4 | release run of ebbf792 |
+| Capture clocks, 120 MHz | cap_l 145.58, 144.20, 145.16 and 148.68 MHz, cap_r 136.86, 141.34, 135.80 and 137.08 MHz | release run of ebbf792 |
+| sys 80, link 120, host 60, sup 25 MHz | lowest of the four seeds: sys 99.14, link 163.59, host 93.13, sup 85.98 MHz | release run of ebbf792 |
+| Hold | no hold violation after routing on any seed; the check is seen to fail on a fabric-clock probe (`flow/hold_check.sh`, CI step `hold-selftest`) | release run of ebbf792 |
+| Routed clock crossings | every reported clock pair within its bound on all four seeds (`flow/cdc_report.py`) | release run of ebbf792 |
+| Reset classes | a forced reset through RESET_CONTROL asserted at its domain's clock edge by `reset_cell`, every other cause asynchronously; classes, latencies and the state after each reset in the specification (Section 10); the supervisor unit test holds every domain reset for at least 15 sup cycles | commit baa7cda, `make test` |
+| Reset-domain crossings | `flow/rdc_check.py` lists 9,228 crossing endpoint bits of the synthesized netlist in the rows of the clock plan and finds every listed protection (two-step, gray, qualifier, flush, single-flop, rewritten, unused, synchronizer), 0 findings on the release netlist in 38 s; it failed 59 findings on release 1.2, and its self-test fails on a planted unqualified enable, a binary pointer update, a gray push without `rst_n` and four more plants | release run of ebbf792 (by hand on its netlist), CI steps `rdc-check` and `rdc-selftest`; `doc/clock_plan.rst`, Reset-domain crossings |
+| Gray FIFO cell and register queues | gray-only pointers, the slot at the write pointer written every cycle, 15 words in 16 slots, pushes qualified by `rst_n`; 12 model runs pass with two resets of each side within a flush and two core resets, and 29 rule mutants fail; epoch bit removed; the cell unit test fails at the link crossing's clocks with a second link reset of 1 or 2 link cycles and passes 600 ns second resets of either side for all three users (known issue 34) | release run of ebbf792 (step `full-protocol`), `runs/rdc_model.md`, `runs/tests_rdc.md`, CI steps `protocol` and `unit-rdc` |
+| Core resets at every cycle of a kept write | unit test `rdc`: the core reset at a core edge and at four offsets within a cycle, at every cycle from -4 to +9 around an answer push, each kept setting, the CORE_RESET_COUNT clear and a library write; it failed 15 of 70 library trials on release 1.2 | `runs/tests_rdc.md`, CI step `unit-rdc` |
+| Utilization | 37,158 TRELLIS_COMB, 28,831 FF, 317 TRELLIS_RAMW, 127 DP16KD, 68 MULT18X18D, 2 PLL (estimates 49,300 LUT4, 140 EBR, 88 MULT18); per unit in the run record | release run of ebbf792 |
+| Repeatability | the netlist of ebbf792 in its release run (digest c308a5f6...) equals that of the CI synthesis of 6473765, whose RTL is the same, from another clean clone, as at 6fe5103 and afda471; in release 1.0 every routed JSON equalled that of an earlier run of the same netlist and seed, byte for byte; the seed-4 figures of 6c81bdc cannot be rebuilt | release run of ebbf792, `.ci/run` of 6473765, `runs/synth_repeat.md` |
+| Full-length runs | all 11 `full_*` scenarios pass in Icarus (FPGA set) and Verilator (behavioral set); `full_link_hold` holds the link for 3,200 us twice and counts every one of its 2,112 lost markers | release run of ebbf792 |
+| Short scenarios in both pairs | all 25 short scenarios pass in Icarus with the behavioral set and in Verilator with the FPGA set, `link_hold` among them | release run of ebbf792 |
+| Rated load | 106 segments of 2,048 samples, 252,639 admitted events per second per channel in both simulators, 0 rejects, 0 overruns, 0 drops, link FIFO high-water 4 of 1,024, backlog high-water 16 of 48, engines 80.7 % busy, link payload 173.8 Mb/s against 171; with half the channels on each layer 258,282 events/s/channel and 177.6 Mb/s | `full_rated`, `full_rated_layers` in both simulators, release run of ebbf792 |
+| USB FIFO rate | one byte per host cycle in both directions; 256 reads of one register 0.999, a 1,024-word library write 1.000 and zero words after a failing word 0.999 bytes per host cycle without refusals (floors 0.9 and 0.98), and 0.999 to 1.000 per accepted edge with 10 % random refusals of 1 to 4 edges; the whole trace, 16,384 words in one command, 0.999 per accepted edge in 83,818 (Icarus) and 84,390 (Verilator) host cycles (floor 0.9) | `usb_rate`, `usb_rate_no_refusals` at 4917292, `full_usb_rate` in the release run of ebbf792, host unit test; `runs/usb_rate.md` |
+| TXE# path | TXE# through its 120-tap input delay and one LUT into the nine USB output registers; `flow/txe_check.py` on every routed seed passed on seeds 1 to 4, lowest setup slack 4.288 ns and hold slack 1.165 ns; its self-test fails a far LUT placement and a removed delay | release run of ebbf792, `runs/txe_path.md`, CI step `txe-selftest` |
+| Capture training over the eye | locks at all 168 clock-to-data offsets over 4.175 ns in 25 ps steps on both sides, both eyes used | release run of ebbf792 (step `full-capture-eye`); `runs/capture_eye.md` |
+| Line coverage of `rtl/chip`, `rtl/proto`, `rtl/common` | 98.2 % (3,178 of 3,235 lines) over all 26 non-`full_*` scenarios in Verilator and the host unit testbench, every one passing; limit 90 % | release run of ebbf792 |
+| Four-state run | no unknown value on 178 control probes (613,918 checks) after each reset in the first 60 us of smoke in Icarus; the planted X is found | release run of ebbf792, and `make test` |
+| Netlist smoke test | `netlist_smoke` passes on the synthesized netlist (57,701 cells) in Icarus with the yosys logic models and the project's cell models, which pass 13,980 checks against their reference: 35 segments and 65 records equal to the model, 215,583 link bits, none undefined (known issue 23) | release run of ebbf792 |
+| Port monitor plants | 25 of 25 cases in each simulator: 20 planted port faults caught, 6 on the link release and 14 on the register queues, and the 5 runs without a plant pass | release run of ebbf792 |
+| Out-of-context Fmax, a third above each clock | each unit at its latest RTL, which is the RTL of release 1.3: chip_core 109.77 MHz (71) and capture 187.27 / 165.23 MHz (160 / 107) at baa7cda; link_tx 104.73 / 162.65 MHz (71 / 160), supervisor 85.68 / 164.66 / 216.97 MHz (34 / 71 / 107) and host bridge with usb_port 159.67 MHz (80) at ebbf792; speed bridge 159.21 / 137.40 MHz (107 / 71) at 9f4a42e; reg_port 159.82 / 179.50 MHz (71 / 80) at 2d52243; timebase 129.68 MHz (107) at 55763d3 | `runs/ooc_timing.md` |
 | I/O ring alone | routes with every primitive on the chosen pins, all clocks met, IOLOGIC registers and edge clocks where the clock plan puts them | `runs/ioring.md` (runs 8 and 9) |
-| Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions in `doc/floorplan.rst` from seed 1 of the release run | `runs/floorplan_regions.md`, release run of 6fe5103 |
-| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone with an empty HOME: 85 passed, 0 failed in 27.2 minutes and 306 CPU-minutes at 76f2517; 85 passed at 5229eef in 34.2 minutes and 355 CPU-minutes alone; 82 passed in 19.4 minutes alone at 9dba6a1 |
+| Floorplan | capture regions applied by default; on the netlist of 8930765 they raised the lowest capture figure of seeds 1 to 4 from 127.44 to 136.31 MHz; unit positions in `doc/floorplan.rst` from seed 1 of the release run | `runs/floorplan_regions.md`, release run of ebbf792 |
+| Top-level testbench at the pins | every scenario of `tests/cases/top` except `full_*` and `netlist_*` matches the model record for record in Icarus with the behavioral set and in Verilator with the FPGA set (`runs/ci_pairing.md`), and `smoke` in the two other pairs | `.ci/run` (`make test`) on a clean clone of ebbf792 with an empty HOME, alone on the machine: 91 passed, 0 failed in 16.7 minutes and 217 CPU-minutes (`runs/ci_time.md`) |
 | Two crystal layers | LAYER_OFFSET, quality from c >> 9, slots 0 and 1 blank from power-up only; `layers_reset`, `layers_reload` and `layers_two` match the model in both simulators; supported peaking times 3.5 to 5.5 samples; at 1,000 counts and 3 counts of noise 0.173 ns RMS for layer B (layer A 0.129 ns); a wrong LAYER_SELECT costs about 7 ns; layer B puts 576 of 16,384 pulses on phases 0 and 63 against 464 for the reference (not met, known issue 28) | `runs/two_layers_top.md`, `runs/model_two_layers.md`, `runs/model_layer_b_edges.md` |
 | Host program | `petctl` (`host/`) passes `host_program` in both simulators (library, commit, counters, trace dump checked against the model and the link receiver) after its resynchronization at open, with 10.5 sync periods of margin before its first pulse; `trace dump` reads every written entry in one command; 76 unit tests with planted bad answers and cut commands; the board transport has not been run | commits cd80661, afda471 and 8662a8d, `runs/host_program.md`, `runs/host_timeout.md` |
 | Command time-out and CORE_RESET_COUNT | first WR# low of a TIMED_OUT trailer 260 to 261 edges after the last byte (window 256 to 264) at COMMAND_TIMEOUT = 256, with and without random refusals in both directions, and during a queued write; one cut at 2^24; `host_resync` matches the model in both CI pairs; CORE_RESET_COUNT through core and sup resets and held at 0xFFFFFFFF over five more resets | `runs/host_timeout.md`, `runs/core_reset_saturation.md`, `make test` |
 | Handshake bus at a destination reset | every arrival edge from 6 before to 4 after a reset of 2, 3, 5 or 17 edges, 8 runs; three planted bus faults caught; every replayed segment length decided in the register-map scenarios | commit 21ca451, `runs/reset_drops.md` |
 | Time resolution (model only) | 0.070 ns RMS and 0.006 ns mean error at 200 counts without noise; 0.129 ns RMS at 1,000 counts with 3 counts of noise | `runs/model_time_resolution.md` |
 | Speed-bridge protocol model | 21,082,832 states without an error; liveness with up to two losses or resets | commit da587bc, `runs/protocol_model.md` |
-| Planted faults | 19 active rows of `tests/mutation/faults.tsv`, every one caught; of the rows drawn in the new host port, F029 and F030 survived `smoke` until it sent two commands back to back | commits 8c55121 and 73c73f2, `make test` (step `mutation`), `tests/mutation/faults.rst` |
+| Planted faults | 24 active rows of `tests/mutation/faults.tsv`, every one caught, among them rows in `reset_cell`, `cdc_gray_fifo`, the settings and library commits, the handshake launch and the answer qualifier; each row's check stops at its first failure | `tests/mutation/faults.rst`, CI steps `plant-*` and `mutation` |
 | Model tests | 143 specification-based tests pass and 2 are expected failures (layer B phases 0 and 63, known issue 28) | `make test` |
 | Board interface budgets | ADC lanes, event link output, clock inputs, USB, SPI and sync in `doc/pinout.rst` Section 5, assumed figures marked [A] | commits e853d0f, fbe9f08 and 5a834ce |
 | Hand-off documents | index, release note, silicon hand-off, board user guide, floorplan, pin and bank plan, clock plan | `doc/handoff.rst` |
-
-### Since release 1.2
-
-The reset-domain crossing work for release 1.3 is on main, but release 1.3
-has not been made: its `make full` from a clean clone of the release commit
-is still to run.  The table below gives what was run on the way, with the
-commit of each figure.
-
-| Item | Result | Source |
-|------|--------|--------|
-| Reset classes | forced resets asserted at their own clock edge by `reset_cell`, every other cause asynchronously; classes, latencies and the state after each reset in the specification (Section 10) | commit baa7cda |
-| Reset-domain crossings | `flow/rdc_check.py` lists 9,228 crossing endpoint bits of the synthesized netlist in 72 rows of the clock plan and finds every listed protection (two-step, gray, qualifier, flush, single-flop, rewritten, unused, synchronizer) in 88 s; it failed 59 findings on release 1.2, and its self-test fails on a planted unqualified enable, a binary pointer update, a gray push without `rst_n` and four more plants | check of the netlist of 2d52243 (`doc/clock_plan.rst`, Reset-domain crossings); CI steps `rdc-check` and `rdc-selftest` |
-| Gray FIFO cell and register queues | gray-only pointers, the slot at the write pointer written every cycle, 15 words in 16 slots, pushes qualified by `rst_n`; cell and queue models pass with two resets of each side within a flush and with two core resets, 8 cell, 10 queue and 11 bridge mutants fail; epoch bit removed | `runs/rdc_model.md`, CI step `protocol` |
-| Core resets at every cycle of a kept write | unit test `rdc`: the core reset at a core edge and at four offsets within a cycle, at every cycle from -4 to +9 around an answer push, each kept setting, the CORE_RESET_COUNT clear and a library write; it failed 15 of 70 library trials on release 1.2 | `runs/tests_rdc.md`, CI step `unit-rdc` |
-| Implementation with the changed RTL | every clock met with no hold violation on seeds 1 to 4, every routed crossing within its bound; lowest core 88.18, cap_l 141.52, cap_r 147.62, sys 93.82, link 157.08, host 90.87, sup 86.32 MHz; TXE# lowest setup slack 4.262 ns, hold 1.199 ns; 37,251 TRELLIS_COMB, 28,831 FF | `make impl` of 2d52243, `runs/impl_2d52243.md` (the RTL of later commits is the same) |
-| `make full` before the last changes | 123 of 123 steps: every clock and hold met on four seeds (lowest core 77.73 MHz, seed 3), 11 `full_*` scenarios in two pairs, all 25 short scenarios in both of their pairs, plants 25 of 25 in each simulator, `full_rated` 252,663 and 252,639 events/s/channel at 173.8 Mb/s; netlist smoke passed; coverage failed only on the removed `reset_sync.v`, 98.3 % without it | `runs/full_abe24ad.md` |
-| Planted faults | 24 active rows, every one caught, among them rows in `reset_cell`, `cdc_gray_fifo`, the settings and library commits, the handshake launch and the answer qualifier | `tests/mutation/faults.rst`, CI steps `plant-*` and `mutation` |
-| CI time | `.ci/run` on a clean clone alone on the machine: 90 passed, 0 failed, 1 listed miss (`verilator-behav-link_hold`, known issue 37) in 26.4 minutes and 342 CPU-minutes, against 34.2 minutes at 5229eef and the twenty aimed at | `.ci/run` of d1c3193, `runs/ci_time.md` |
 
 ## Known issues
 
@@ -171,7 +162,8 @@ the same number of `doc/known_issues.rst`.
     ebbf792 (16.7 minutes, 217 CPU-minutes); the machine's speed varies by
     up to a fifth between runs, and beside other work it takes far longer.
 23. The netlist run has no pad delays and checks neither capture stamps nor
-    resets, and it runs outside CI (about two hours).
+    resets, and it runs outside CI (97 minutes in the release run of
+    ebbf792).
 24. Register-map scenarios decide every segment length, but a segment cut
     by a core reset after its marker is not logged and fails the run.
 25. The sync input window rests on data sheet input register figures [A];
@@ -201,10 +193,10 @@ the same number of `doc/known_issues.rst`.
 34. The gray FIFO cell's model has 4 slots and assumes a metastable bit
     settles before its next sample; a second reset within a flush shorter
     than about four peer edges breaks the cell (a cell unit test shows it at
-    the link crossing's clocks), and only a test of the shortest domain
-    reset (15 sup cycles) rules it out; the link crossing
-    can publish a mixed symbol at an asynchronous core reset, which the
-    aborted frame's CRC rejects.
+    the link crossing's clocks, and shows no short write-side case), and
+    only a test of the shortest domain reset (15 sup cycles) rules it out;
+    the link crossing can publish a mixed symbol at an asynchronous core
+    reset, which the aborted frame's CRC rejects.
 35. The supervision fix for a pulse report in flight at a forced sys reset
     is tested in CI for forced sys resets only, at three oscillator
     offsets.
@@ -387,7 +379,7 @@ Yosys's TRELLIS_IO model otherwise drives X in Icarus.  The netlist keeps
 too few names for the capture stamp check, so `tb_top` leaves it out under
 `NETLIST` and says so in its log.  In the release run of 6fe5103 the
 Icarus build of the netlist took 59 minutes and `netlist_smoke` 73 minutes
-on a loaded machine.
+on a loaded machine; in the release run of ebbf792, 23 and 74 minutes.
 
 ## Implementation
 

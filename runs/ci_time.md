@@ -562,3 +562,24 @@ a shared or slower machine the run takes longer, and the critical path of
 `icarus-behav-losses` (13 minutes alone) leaves about a third in hand.
 A step's CPU time misses any process that its command leaves running in the
 background, and a step slowed by the others shows more wall than CPU time.
+
+## After the release, 6473765
+
+`.ci/run` ran from a clean clone of 6473765 (release 1.3 with the later
+unit tests and documents) with an empty HOME, alone on a newly laid 15-core
+machine of the same kind:
+
+```
+CPU time of the steps: 11254 s (187 minutes)
+91 passed, 0 failed, 0 skipped
+real	14m5.952s
+user	186m6.788s
+```
+
+The longest steps were `icarus-behav-losses` 614 s, `protocol` 543 s,
+`unit-host` 530 s, `icarus-behav-host_resync` 524 s, `unit-core` 477 s and
+`synth` 428 s.  `unit-rdc` took 50 s with its eight gray FIFO runs and
+`unit-supervisor` 44 s with the report test at three oscillator offsets.
+Every step ran faster than at ebbf792 on the earlier machine; the figure of
+record for the release stays the 16.7 minutes of ebbf792.  Its netlist
+digest, c308a5f6...94f0bf05, equals that of the release run of ebbf792.

@@ -29,7 +29,9 @@ real	100m50.647s
 
 ## Synthesis and place and route
 
-The netlist digest is c308a5f6...94f0bf05.
+The netlist digest is c308a5f6...94f0bf05.  The synthesis step of the
+`.ci/run` of 6473765, whose RTL is that of ebbf792, gave the same digest
+from another clean clone.
 
 | Clock, MHz | seed 1 | seed 2 | seed 3 | seed 4 | target |
 |------------|-------:|-------:|-------:|-------:|-------:|
