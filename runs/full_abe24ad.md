@@ -1,7 +1,7 @@
 # make full of commit abe24ad
 
 `make full` ran from a clean clone of commit abe24ad with an empty HOME and
-FULL_JOBS=10, beside the helpers' simulations, a `make test` of the same
+FULL_JOBS=10, beside other simulations, a `make test` of the same
 tree and, for its last hour, the implementation run of 2d52243
 (`runs/impl_2d52243.md`), so its 167 minutes are those of a loaded machine.
 abe24ad holds the reset classes, the gray FIFO with an always-written slot,

@@ -7,7 +7,7 @@ per-seed reports with the TXE# check.  It carries the reset classes, the
 gray FIFO with an always-written slot, the two-step commits, the handshake
 launch and the request path without the epoch.  The RTL of every later
 commit of this work is the same.  A `make full` of abe24ad
-(`runs/full_abe24ad.md`), the helpers' simulations and a `make test` ran
+(`runs/full_abe24ad.md`), other simulations and a `make test` ran
 beside it, so the run took 51.8 minutes on a loaded machine.
 
 All 40 steps passed.  The netlist digest is 91961dc8...de6bc735.
