@@ -583,3 +583,9 @@ The longest steps were `icarus-behav-losses` 614 s, `protocol` 543 s,
 Every step ran faster than at ebbf792 on the earlier machine; the figure of
 record for the release stays the 16.7 minutes of ebbf792.  Its netlist
 digest, c308a5f6...94f0bf05, equals that of the release run of ebbf792.
+
+A second `.ci/run` from a clean clone of 4c6db4c (documents only after
+6473765), on the same machine alone, passed 91 of 91 in 17.4 minutes and
+231 CPU-minutes (13,987 CPU-s of steps), against 14.1 minutes for
+6473765: the same checks took a fifth longer, within the variation of the
+machine's speed that known issue 22 names.
