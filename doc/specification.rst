@@ -18,3 +18,4 @@ PET Readout Chip Prototype on LFE5U-85F: Specification
 .. include:: spec/11_ordering.rst
 .. include:: spec/12_rates.rst
 .. include:: spec/13_model.rst
+.. include:: spec/14_window.rst
