@@ -130,10 +130,8 @@ cycle when all of the conditions below hold.
 ==============================  =========================================================================
 Condition                       Reason
 ==============================  =========================================================================
-RECORD_ENABLE clear in core     no segment can open after the sys copy below
-for 128 core cycles or more,
-counted from its last set value
-and from the core reset release
+RECORD_ENABLE clear in core     clear for 128 core cycles or more, counted from its last set value and from
+                                the core reset release, so the sys copy below is current
 sys idle seen in core           sys holds RECORD_ENABLE clear and has no buffer in Write, Closed, Sealing,
                                 Sealed or Offered, one registered level through a two-flop synchronizer
 replayer idle                   no buffer taken, held or replayed, and the discard window after a core
