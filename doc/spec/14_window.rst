@@ -196,7 +196,7 @@ Specification (Register map).
 =======  ==================  =======  ===================================================================
 Address  Name                Access   Fields
 =======  ==================  =======  ===================================================================
-0x0031   SEGMENTS_PLAYED     counter played segments sent up to seg_last
+0x0031   SEGMENTS_PLAYED     counter  played segments sent up to seg_last
 0x0300   WINDOW_MODE         RW       1:0 mode; reads the mode in effect
 0x0301   WINDOW_STATUS       RO       0 snapshot armed, 1 storing, 2 complete, 3 cut short, 4 playback
                                       runs, 5 stop pending, 6 bridge empty
