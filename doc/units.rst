@@ -27,6 +27,8 @@ adc_spi_registers           rtl/proto      ADC_SPI_COMMAND and ADC_SPI_READ, cro
                                            adc_spi
 speed_bridge                rtl/proto      recorder (sys), replayer (core), ownership, shell
                                            registers
+sample_window               rtl/proto      snapshot and playback memory at the segment port
+                                           (core)
 host_bridge                 rtl/proto      command decoder and host side of the register
                                            queues (host)
 usb_port                    rtl/proto      USB FIFO strobes, bus turn and byte buffers (host)
@@ -242,6 +244,33 @@ recording               1      out        core, STATUS bit 8, a segment is being
 segment_dropped_event   1      out        core, pulse
 capture_status_a, _b    16     in         core, synchronized CAPTURE_A and CAPTURE_B fields
 rbus                    -      -          slave, answers on bridge_rbus_ack, _rdata, _status
+bridge_empty            1      out        core, the hand-over condition of Section 14.3 of the
+                                          specification
+window_playing          1      in         core, playback runs; a write of CONTROL with
+                                          RECORD_ENABLE set is refused
+======================  =====  =========  ==========================================================
+
+sample_window
+=============
+
+``sample_window`` is placed in ``pet_proto_top`` between ``speed_bridge`` and
+``pet_chip`` on the segment port (Section 14 of the specification).  Every
+signal is in core.
+
+======================  =====  =========  ==========================================================
+Signal                  Width  Direction  Meaning
+======================  =====  =========  ==========================================================
+clk, rst_n              1      in         core clock and core reset
+keep_rst_n              1      in         kept core reset of the window's write commit, asserted
+                                          only with sup
+bridge_seg_*            -      in         segment port from ``speed_bridge`` (valid, sample, first,
+                                          time, restart, update, flags, last)
+bridge_seg_ready        1      out        to ``speed_bridge``: seg_ready, held low during playback
+seg_*                   -      out        segment port to ``pet_chip``
+seg_ready               1      in         from ``pet_chip``
+bridge_empty            1      in         from ``speed_bridge``
+window_playing          1      out        WINDOW_STATUS bit 4, to ``speed_bridge``
+rbus                    -      -          slave, answers on window_rbus_ack, _rdata, _status
 ======================  =====  =========  ==========================================================
 
 adc_capture
