@@ -149,6 +149,7 @@ Address  Name                    Counts
                                  (a long link stall)
 0x0030   CORE_RESET_COUNT        core resets of any cause (PLL_CORE unlock, RESET_CONTROL
                                  bit 4); kept through a core reset, cleared by a sup reset
+0x0031   SEGMENTS_PLAYED         segments played from the sample window up to seg_last
 0x0040   EDGE_COUNT[16]          triggers suppressed at a segment edge
 0x0050   PILEUP_COUNT[16]        crossings during a pending trigger
 0x0060   BUSY_COUNT[16]          requests rejected by admission
@@ -185,6 +186,44 @@ Address        Name                  Access  Reset        Fields
                                                           0x8000 + 1,024 s + 16 p + k, bits 17:0; refused
                                                           while the slot is in use
 =============  ====================  ======  ===========  ====================================================
+
+Sample window
+-------------
+
+The registers and the memory window of the sample window (Section 14 of the
+specification) are listed below.
+
+=============  ====================  ======  ===========  ====================================================
+Address        Name                  Access  Reset        Fields
+=============  ====================  ======  ===========  ====================================================
+0x0300         WINDOW_MODE           RW      0            1:0 mode: 0 idle, 1 snapshot, 2 playback; 3
+                                                          refused; reads the mode in effect, 0 again after a
+                                                          completed or cut snapshot and after playback
+0x0301         WINDOW_STATUS         RO      0            0 snapshot armed, 1 storing, 2 complete, 3 cut short,
+                                                          4 playback runs, 5 stop pending, 6 bridge empty;
+                                                          writes refused
+0x0302         PLAY_LENGTH           RW      2048         11:0 samples per played segment, multiple of 16, 64
+                                                          to 2,048; other values refused
+0x0303         PLAY_COUNT            RW      1            15:0 segments to play, 0 until stopped
+0x0304         PLAY_TIME_LO          RW      0            time of the first played segment, bits 31:0
+0x0305         PLAY_TIME_HI          RW      0            bits 47:32 in 15:0
+0x0306         PLAY_STRIDE           RW      4096         time between played segments in samples; 0 refused
+0x0308         SNAPSHOT_TIME_LO      RO      0            time of the stored segment's first sample, bits 31:0;
+                                                          writes refused
+0x0309         SNAPSHOT_TIME_HI      RO      0            bits 47:32 in 15:0; writes refused
+0x030A         SNAPSHOT_INFO         RO      0            7:0 flags as sent to the chip, bit 5 set; 27:16
+                                                          length in samples; writes refused
+0xC000-0xFFFF  WINDOW                RW      -            channel c, word k at 0xC000 + 1,024 c + k: 11:0
+                                                          sample 2k, 27:16 sample 2k + 1; reads refused while a
+                                                          snapshot is armed, writes refused while a snapshot is
+                                                          armed or playback runs
+=============  ====================  ======  ===========  ====================================================
+
+The PLAY registers and a WINDOW_MODE of 1 or 2 are refused while playback
+runs.  A WINDOW_MODE of 2 is also refused unless the mode is idle, the bridge
+is empty (WINDOW_STATUS bit 6), RECORD_ENABLE is clear and PLAY_STRIDE is at
+or above PLAY_LENGTH.  The window memory keeps its words through a core reset.
+After a sup reset its contents are undefined.
 
 An access to any other address gives status UNMAPPED.
 
@@ -234,8 +273,31 @@ Core reset during a command                  the words answered before the reset
                                              every later word is answered RESET, and of these only the first
                                              can have been done; no later word is done
 Core reset during a write of a time          the register or library word holds its old or its whole new
-setting, CORE_RESET_COUNT or the library     value at its own address; a write answered OK has taken
-                                             effect, and one answered RESET is written again
+setting, CORE_RESET_COUNT, the library or    value at its own address; a write answered OK has taken
+the sample window                            effect, and one answered RESET is written again
+Window write while a snapshot is armed or    refused; the word is unchanged
+playback runs
+Window read while a snapshot is armed        refused; the rest of the read is sent as zero words
+Window read in the first access after a      accepted; returns the stored word
+snapshot completes
+Window read during playback                  accepted; the played samples wait one core cycle, which
+                                             changes no record
+WINDOW_MODE 1 while a bridge segment is      accepted; the snapshot stores the next whole segment, and the
+being replayed                               segment in progress passes unchanged
+WINDOW_MODE 1 while a segment is stored      refused
+WINDOW_MODE 0 while a segment is stored      accepted; the segment is abandoned and cut short is set
+WINDOW_MODE 0 during playback                accepted; stop pending is set, the segment being played is
+                                             completed and the window is idle after its last sample
+WINDOW_MODE 2 with the bridge not empty,     refused; the host waits for WINDOW_STATUS bit 6 and writes
+including the access after CONTROL = 0 in    the mode again
+the same command and the first access
+after a core reset
+CONTROL with RECORD_ENABLE set during        refused; CONTROL is unchanged
+playback
+PLAY register write during playback          refused; the setting is unchanged
+Domain reset during a snapshot or playback   as the reset table of Section 14.4 of the specification; a
+                                             core reset returns the window to idle with its settings at
+                                             their reset values
 Words of one command after a failing word    not done, even when already queued; the rest of a read is sent
                                              as zero words
 ===========================================  ===============================================================

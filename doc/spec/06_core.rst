@@ -277,8 +277,9 @@ after the link has drained.
 Identity                                   Terms
 =========================================  =================================================
 markers received = MARKERS_SENT            good marker frames since the last core reset
-markers received + MARKERS_LOST =          every replayed segment gives one marker
-SEGMENTS_REPLAYED - UPDATE_IGNORED_COUNT
+markers received + MARKERS_LOST =          every replayed or played segment gives one
+SEGMENTS_REPLAYED + SEGMENTS_PLAYED -       marker (SEGMENTS_PLAYED, Section 14.5)
+UPDATE_IGNORED_COUNT
 records received = RECORDS_SENT            records in good record frames
 sum of REQUEST_COUNT = records received    every admitted event ends as a record, an aborted
 + RECORDS_ABORTED + OVERRUN_COUNT          record or an expired event

@@ -22,6 +22,12 @@ Register bus                      one access at a time, in the order of the requ
 Trace memory write and read       the host reads only while the trace is stopped; a read while armed
                                   is refused
 Speed bridge buffers              ownership levels, Section 5.2
+Segment port source               the bridge, or the sample window in playback; the source changes only
+                                  between segments, and playback starts only with the bridge empty
+                                  (Section 14.3)
+Sample window memory              host writes only in idle, snapshot writes only while storing, host reads
+                                  refused while a snapshot is armed; a host read during playback takes
+                                  the read port and delays the played samples (Section 14.2)
 Time counter load and check       a load and a check never fall on the same pulse; the load wins at a
                                   pulse after SYNC_ARM
 ================================  ======================================================================
