@@ -897,3 +897,73 @@ below.
        register, fails with the earlier serializer (phase G, RECORDS_SENT
        493 against 489 received) and passes on seeds 1 to 8; ``link_hold``
        passes in Verilator and Icarus with the behavioral set.
+
+Review of the sample window and the on-board model check
+========================================================
+
+Release 1.4 adds a sample window at the segment port (Section 14 of the
+specification) and a model check to the host program.  The plan was worked
+through snapshot, playback, the trace and the register bus against the
+specification, the interface specification, the units and the host RTL, and
+the findings below changed it before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 62
+     - High
+     - At the rated load the 4,096 trace entries hold about 14 replay
+       periods (about 290 entries per segment).  The host program waits for
+       each command's trailer, so a trace armed at once is done before the
+       snapshot is armed, and one armed after the snapshot misses its
+       records.  No trace condition picks out the snapshot segment.
+     - The snapshot segment carries marker flag bit 5, and the trace is
+       armed beforehand on a marker with that flag (kind 4), so it waits
+       for the segment however long the host takes.  A trace that does not
+       reach the next marker fails the check.
+     - Pending.
+   * - 63
+     - Medium
+     - Ten played segments raise MARKERS_SENT and the markers received by
+       10 while SEGMENTS_REPLAYED counts only the bridge's segments, so the
+       marker identity is off by 10.  On a board the host has only the
+       trace for a segment's rejects.
+     - Played segments are counted in SEGMENTS_PLAYED, which enters the
+       identity.  The host check takes rejects from the ACT reject masks of
+       the trace and requires OVERRUN_COUNT and MARKERS_LOST unchanged.
+     - Pending.
+   * - 64
+     - Medium
+     - With SEG_LENGTH 64 the replayer idles up to about 1.1 us between
+       segments.  A playback start in the same transfer as CONTROL = 0 lets
+       up to two bridge segments be offered during playback.  The replayer
+       takes an offered buffer whatever seg_ready is, so the segment is sent
+       into the unused input or held and sent after the played markers with
+       an older time.  A playback request in the first cycle after a core
+       reset is the same case.
+     - Playback starts only with the bridge empty (Section 14.3), the
+       bridge's seg_ready is held low during playback and RECORD_ENABLE
+       cannot be set while it runs.
+     - Pending.
+   * - 65
+     - Medium
+     - A snapshot writes a sample pair of every channel every second core
+       cycle while the host reads every three or four cycles.  When the read
+       meets the written pair, the behavioral cell returns unknown data and
+       DP16KD undefined data.
+     - Window reads are refused while a snapshot is armed.
+     - Pending.
+   * - 66
+     - Medium
+     - A two-cycle answer for every slave changes chip RTL and, at one
+       access per four core cycles, gives 0.89 bytes per host cycle, below
+       the 0.9 of the full-rate port.
+     - No fallback.  The window's one-cycle answer path is a closure target
+       of its own, timed alone at 71 MHz and closed with the whole design.
+     - Pending.
