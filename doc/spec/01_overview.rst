@@ -46,7 +46,9 @@ Host bridge, trace capture             1      5,500   16    0       host, core
 Total                                         49,300  140   88
 =====================================  =====  ======  ====  ======  ======================
 
-The device has 83,640 LUT4, 208 EBR, 156 MULT18X18D and four PLLs.
+The sample window of the shell (Section 14) lies outside this table.  It is
+estimated at 1,000 to 1,300 LUT4 and 32 EBR, which brings the EBR estimate to
+172.  The device has 83,640 LUT4, 208 EBR, 156 MULT18X18D and four PLLs.
 
 Wrapper cells
 -------------
