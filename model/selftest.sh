@@ -535,6 +535,113 @@ must_fail rejected_uncounted "accounting FAILS: 1 spans compared as subsets" \
     "$petmodel" check --stim stim.hex --config config.txt --link bits_rejected.txt --counts counts_rejected_uncounted.txt
 
 # ----------------------------------------------------------------------------
+# Sample window: segment files, one segment with listed rejects, played spans
+# ----------------------------------------------------------------------------
+# segment_file STIM FIRST COUNT TIME FLAGS : samples FIRST to FIRST + COUNT - 1
+# of a stimulus as a segment file starting at TIME
+segment_file() {
+    echo "// start $4 count $3"
+    echo "// flags $5"
+    grep -v "^//" "$1" | sed -n "$(($2 + 1)),$(($2 + $3))p"
+}
+
+segment_file stim.hex 2048 2048 $((start + 2048)) 20 > seg1.hex
+{ grep -v "^segment\|^core_reset" config.txt; echo "segment $((start + 2048)) 2048 5 20"; } > config_seg1.txt
+"$petmodel" process --stim stim.hex --config config_seg1.txt --out seg1_reference.txt > /dev/null || fail "process of segment 1"
+if "$petmodel" process --stim seg1.hex --config config.txt --segment 5 --out seg1_expected.txt \
+        --triggers seg1_triggers.txt > seg1.log 2>&1 && cmp -s seg1_expected.txt seg1_reference.txt &&
+    grep -q "^process: 8 segment and stream directives of the configuration file not used$" seg1.log; then
+    pass "one segment of a segment file: $(grep -c '^R' seg1_expected.txt) records as from the stimulus"
+else
+    fail "one segment of a segment file"; cat seg1.log
+fi
+must_fail segment_needs_flags "has no '// flags HH' line" \
+    "$petmodel" process --stim stim.hex --config config.txt --segment 5 --out bad.txt
+must_fail segment_unknown_config "configuration 9 is not defined" \
+    "$petmodel" process --stim seg1.hex --config config.txt --segment 9 --out bad.txt
+sed '2s/.*/\/\/ flags 2g/' seg1.hex > seg1_bad_flags.hex
+must_fail segment_flags_line "flags line must read" \
+    "$petmodel" process --stim seg1_bad_flags.hex --config config.txt --segment 5 --out bad.txt
+
+# every request admitted except one, listed by its sample time
+read -r _ reject_time reject_request _ < <(grep "^T" seg1_triggers.txt | sed -n 3p)
+reject_mask=$(printf '%x' $((0x$reject_request & -0x$reject_request)))
+echo "$((0x$reject_time)) $reject_mask" > seg1_rejects.txt
+if "$petmodel" process --stim seg1.hex --config config.txt --segment 5 --rejects seg1_rejects.txt \
+        --out seg1_rejected.txt --triggers seg1_rejected_triggers.txt > seg1_rejected.log 2>&1 &&
+    [ "$(diff seg1_expected.txt seg1_rejected.txt | grep -c '^<')" -eq 1 ] &&
+    [ "$(diff seg1_expected.txt seg1_rejected.txt | grep -c '^>')" -eq 0 ] &&
+    grep -q "^T $reject_time $reject_request $(printf '%04x' $((0x$reject_mask))) " seg1_rejected_triggers.txt; then
+    pass "a listed reject removes one record: time $((0x$reject_time)) mask $reject_mask"
+else
+    fail "a listed reject"; cat seg1_rejected.log
+fi
+echo "$((0x$reject_time + 1)) 1" > seg1_rejects_bad.txt
+must_fail reject_without_request "meets no request on channels 0001" \
+    "$petmodel" process --stim seg1.hex --config config.txt --segment 5 --rejects seg1_rejects_bad.txt --out bad.txt
+
+# A segment of another stimulus is played between segments 7 and 8, at the
+# time of the dropped segment 6, so it lies before the span replayed ahead of it.
+played_time=$((start + 2048 * 6))
+"$petmodel" stimulus --seed 12 --count 1024 --out stim_other.hex > /dev/null
+segment_file stim_other.hex 0 1024 5000 20 > played.hex
+"$petmodel" stimulus --seed 13 --count 1024 --out stim_third.hex > /dev/null
+segment_file stim_third.hex 0 1024 5000 20 > played_wrong.hex
+{
+    grep "^//" stim.hex
+    grep -v "^//" stim.hex | sed -n "1,$((2048 * 6))p"
+    grep -v "^//" played.hex
+    grep -v "^//" stim.hex | sed -n "$((2048 * 6 + 1025)),\$p"
+} > stim_with_played.hex
+sed "s/^segment $((start + 2048 * 8)) /segment $played_time 1024 7 20\n&/" config.txt > config_played.txt
+[ "$(grep -c "^segment $played_time 1024" config_played.txt)" -eq 1 ] || fail "played segment not placed in the configuration"
+"$petmodel" process --stim stim_with_played.hex --config config_played.txt --out played_expected.txt > /dev/null \
+    || fail "process with a played segment"
+"$petmodel" encode --expected played_expected.txt --out played_bits.txt > /dev/null
+echo "$played_time played.hex" > played_list.txt
+if "$petmodel" check --stim stim.hex --config config.txt --link played_bits.txt --played played_list.txt \
+        > played_check.log 2>&1 && grep -q "^check: 9 segments, [0-9]* records, 0 mismatches$" played_check.log; then
+    pass "played segment from its segment file: $(tail -1 played_check.log)"
+else
+    fail "played segment from its segment file"; cat played_check.log
+fi
+must_fail played_not_listed "^check: 9 segments, [0-9]+ records, [1-9][0-9]* mismatches" \
+    "$petmodel" check --stim stim.hex --config config.txt --link played_bits.txt
+echo "$played_time played_wrong.hex" > played_list_wrong.txt
+must_fail played_other_samples "segment 6 .* record [0-9]+: link .*, model" \
+    "$petmodel" check --stim stim.hex --config config.txt --link played_bits.txt --played played_list_wrong.txt
+echo "$((played_time + 16)) played.hex" > played_list_late.txt
+must_fail played_without_marker "played segment at time $((played_time + 16)) of 1024 samples has no marker" \
+    "$petmodel" check --stim stim.hex --config config.txt --link played_bits.txt --played played_list_late.txt
+printf '%s played.hex\n%s played.hex\n' $played_time $played_time > played_list_twice.txt
+must_fail played_listed_twice "second played segment at time" \
+    "$petmodel" check --stim stim.hex --config config.txt --link played_bits.txt --played played_list_twice.txt
+segment_file stim_other.hex 0 1000 5000 20 > played_short.hex
+echo "$played_time played_short.hex" > played_list_short.txt
+must_fail played_length "holds 1000 samples; a played segment has a multiple of 16" \
+    "$petmodel" check --stim stim.hex --config config.txt --link played_bits.txt --played played_list_short.txt
+
+# the marker identity with SEGMENTS_PLAYED
+markers_after=$(counts counts_tmp.txt played_expected.txt && sed -n 's/^SEGMENTS_REPLAYED //p' counts_tmp.txt)
+counts counts_played.txt played_expected.txt SEGMENTS_REPLAYED=$((markers_after - 1)) SEGMENTS_PLAYED=1
+if "$petmodel" check --stim stim.hex --config config.txt --link played_bits.txt --played played_list.txt \
+        --counts counts_played.txt > counts_played.log 2>&1 &&
+    grep -q "^check: accounting holds: .* segments replayed $((markers_after - 1)) + segments played 1 - updates ignored 0" \
+        counts_played.log; then
+    pass "accounting with a played segment holds"
+else
+    fail "accounting with a played segment"; cat counts_played.log
+fi
+counts counts_played_zero.txt played_expected.txt SEGMENTS_REPLAYED=$((markers_after - 1)) SEGMENTS_PLAYED=0
+must_fail played_not_counted "accounting FAILS: .* segments played 0" \
+    "$petmodel" check --stim stim.hex --config config.txt --link played_bits.txt --played played_list.txt \
+    --counts counts_played_zero.txt
+counts counts_played_none.txt played_expected.txt SEGMENTS_REPLAYED=$((markers_after - 1))
+must_fail played_needs_count "--played needs SEGMENTS_PLAYED" \
+    "$petmodel" check --stim stim.hex --config config.txt --link played_bits.txt --played played_list.txt \
+    --counts counts_played_none.txt
+
+# ----------------------------------------------------------------------------
 # Two crystal layers
 # ----------------------------------------------------------------------------
 "$petmodel" library --peaking 5.25 --out library_b.hex > /dev/null || fail "layer B library generation"

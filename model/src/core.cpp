@@ -192,12 +192,20 @@ void Core::step(const std::array<uint16_t, channels>& sample, const Control& con
     if (sample_count_ % 16 == 15 && backlog_ > 0) --backlog_;
     TriggerSample triggered;
     triggered.time = time_;
+    uint16_t listed = 0;
+    if (rejects_) {
+        auto found = rejects_->find(time_);
+        if (found != rejects_->end()) listed = found->second;
+    }
     for (int c = 0; c < channels; ++c) {
         if (!request[c].active) continue;
         const Pending& finished = request[c];
-        triggered.request |= static_cast<uint16_t>(1u << c);
-        if (backlog_ >= backlog_limit && !admit_all_) {
-            triggered.reject |= static_cast<uint16_t>(1u << c);
+        const uint16_t bit = static_cast<uint16_t>(1u << c);
+        triggered.request |= bit;
+        const bool rejected = rejects_ ? (listed & bit) != 0 : backlog_ >= backlog_limit && !admit_all_;
+        if (rejected) {
+            if (rejects_) rejects_applied_[time_] |= bit;
+            triggered.reject |= bit;
             ++counters_.busy[c];
             continue;
         }

@@ -65,6 +65,10 @@ public:
     // every request admitted, for records the backlog rule may have removed
     void set_admit_all(bool admit_all) { admit_all_ = admit_all; }
 
+    // every request admitted except those listed by sample time, in place of the backlog rule
+    void set_rejects(const std::map<uint64_t, uint16_t>* rejects) { rejects_ = rejects; }
+    const std::map<uint64_t, uint16_t>& rejects_applied() const { return rejects_applied_; }
+
     // experimental peak rules, off unless a study sets them
     void set_peak_rule(const PeakRule& rule) { peak_rule_ = rule; }
 
@@ -125,6 +129,8 @@ private:
     std::array<Channel, channels> channel_{};
     Counters counters_;
     std::vector<TriggerSample>* triggers_ = nullptr;
+    const std::map<uint64_t, uint16_t>* rejects_ = nullptr;
+    std::map<uint64_t, uint16_t> rejects_applied_;
 };
 
 }  // namespace pet

@@ -295,7 +295,17 @@ Stimulus read_stimulus(const std::string& path) {
         if (line.compare(0, 2, "//") == 0) {
             std::istringstream fields(line.substr(2));
             std::string key, value;
-            if (!(fields >> key) || key != "start") continue;
+            if (!(fields >> key)) continue;
+            if (key == "flags") {
+                if (!have_header || !stimulus.samples.empty() || stimulus.flags >= 0)
+                    throw Error(where(path, number) + "a flags line must follow the header, once, before the samples");
+                std::string rest;
+                if (!(fields >> value) || (fields >> rest) || value.size() > 2 || !is_hex(value))
+                    throw Error(where(path, number) + "flags line must read '// flags HH'");
+                stimulus.flags = static_cast<int>(std::stoul(value, nullptr, 16));
+                continue;
+            }
+            if (key != "start") continue;
             if (have_header) throw Error(where(path, number) + "second header line");
             fields >> value;
             stimulus.start = parse_number(value, where(path, number));
@@ -321,6 +331,69 @@ Stimulus read_stimulus(const std::string& path) {
     if (count == 0) throw Error(path + ": stimulus holds no sample");
     if (stimulus.start + count - 1 > time_mask) throw Error(path + ": sample times run past 48 bits");
     return stimulus;
+}
+
+// ----------------------------------------------------------------------------
+// Played segments and rejects
+// ----------------------------------------------------------------------------
+std::map<uint64_t, Stimulus> read_played(const std::string& path) {
+    std::ifstream in(path);
+    if (!in) throw Error("cannot read played segment list " + path);
+    std::map<uint64_t, Stimulus> played;
+    std::string line;
+    int number = 0;
+    while (std::getline(in, line)) {
+        ++number;
+        auto hash = line.find('#');
+        if (hash != std::string::npos) line.erase(hash);
+        std::istringstream fields(line);
+        std::vector<std::string> words;
+        for (std::string word; fields >> word;) words.push_back(word);
+        if (words.empty()) continue;
+        const std::string context = where(path, number);
+        if (words.size() != 2) throw Error(context + "expected: TIME SEGMENT_FILE");
+        const uint64_t time = parse_number(words[0], context);
+        std::string file_path = words[1];
+        if (file_path[0] != '/') file_path = directory_of(path) + "/" + file_path;
+        Stimulus segment = read_stimulus(file_path);
+        const uint64_t length = segment.samples.size();
+
+        // the sample window plays only these lengths, and never across a 48-bit wrap
+        if (length < 64 || length > 2048 || length % 16 != 0)
+            throw Error(context + file_path + " holds " + std::to_string(length) +
+                        " samples; a played segment has a multiple of 16 from 64 to 2,048");
+        if (time + length - 1 > time_mask) throw Error(context + "played segment runs past 48-bit time");
+        segment.start = time;
+        if (!played.emplace(time, std::move(segment)).second)
+            throw Error(context + "second played segment at time " + words[0]);
+    }
+    return played;
+}
+
+std::map<uint64_t, uint16_t> read_rejects(const std::string& path) {
+    std::ifstream in(path);
+    if (!in) throw Error("cannot read reject list " + path);
+    std::map<uint64_t, uint16_t> rejects;
+    std::string line;
+    int number = 0;
+    while (std::getline(in, line)) {
+        ++number;
+        auto hash = line.find('#');
+        if (hash != std::string::npos) line.erase(hash);
+        std::istringstream fields(line);
+        std::vector<std::string> words;
+        for (std::string word; fields >> word;) words.push_back(word);
+        if (words.empty()) continue;
+        const std::string context = where(path, number);
+        if (words.size() != 2) throw Error(context + "expected: TIME MASK_HEX");
+        const uint64_t time = parse_number(words[0], context);
+        if (time > time_mask) throw Error(context + "sample time above 48 bits");
+        const uint64_t mask = parse_hex(words[1], context);
+        if (mask == 0 || mask > 0xFFFF) throw Error(context + "reject mask must be 1 to ffff");
+        if (!rejects.emplace(time, static_cast<uint16_t>(mask)).second)
+            throw Error(context + "second reject line at time " + words[0]);
+    }
+    return rejects;
 }
 
 // ----------------------------------------------------------------------------

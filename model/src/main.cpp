@@ -156,14 +156,79 @@ void write_counters(const std::string& path, const Core& core) {
     if (std::fclose(out) != 0) throw Error("write failed on " + path);
 }
 
+void write_trigger_span(std::ofstream& out, uint64_t marker, const std::vector<TriggerSample>& samples) {
+    char line[80];
+    std::snprintf(line, sizeof line, "S %016llx\n", static_cast<unsigned long long>(marker));
+    out << line;
+    for (const auto& sample : samples) {
+        std::snprintf(line, sizeof line, "T %012llx %04x %04x %d %llu\n",
+                      static_cast<unsigned long long>(sample.time), sample.request, sample.reject, sample.backlog,
+                      static_cast<unsigned long long>(sample.count));
+        out << line;
+    }
+}
+
 int run_process(const Options& options) {
     Stimulus stimulus = read_stimulus(options.text("--stim"));
     ConfigFile config = read_config(options.text("--config"));
     std::vector<Load> loads;
     if (options.has("--loads")) loads = read_loads(options.text("--loads"));
+
+    // one segment of a segment file, with the configuration given
+    if (options.has("--segment")) {
+        if (stimulus.flags < 0)
+            throw Error("process: --segment needs a segment file, and " + options.text("--stim") +
+                        " has no '// flags HH' line");
+        const uint64_t id = options.number("--segment", 0);
+        if (id > 255 || !config.configs.count(static_cast<int>(id)))
+            throw Error("process: configuration " + std::to_string(id) + " is not defined in " +
+                        options.text("--config"));
+        if (!config.segments.empty())
+            std::printf("process: %zu segment and stream directives of the configuration file not used\n",
+                        config.segments.size());
+        SegmentSpec segment;
+        segment.time = stimulus.start;
+        segment.length = static_cast<int>(stimulus.samples.size());
+        segment.config_id = static_cast<int>(id);
+        segment.flags = static_cast<uint8_t>(stimulus.flags);
+        config.segments = {segment};
+    }
+
+    std::map<uint64_t, uint16_t> rejects;
+    if (options.has("--rejects")) rejects = read_rejects(options.text("--rejects"));
     Core core(config.library, loads);
+    if (options.has("--rejects")) core.set_rejects(&rejects);
+    std::vector<TriggerSample> triggers;
+    std::ofstream trigger_out;
+    if (options.has("--triggers")) {
+        trigger_out.open(options.text("--triggers"));
+        if (!trigger_out) throw Error("cannot write " + options.text("--triggers"));
+        core.record_triggers(&triggers);
+    }
     std::vector<Item> items;
-    for (const auto& segment : config.segments) core.run_span(stimulus, segment, config.configs, items);
+    for (const auto& segment : config.segments) {
+        const size_t first = items.size();
+        triggers.clear();
+        core.run_span(stimulus, segment, config.configs, items);
+        if (trigger_out.is_open()) write_trigger_span(trigger_out, items[first].payload, triggers);
+    }
+    if (trigger_out.is_open()) {
+        trigger_out.close();
+        if (!trigger_out) throw Error("write failed on " + options.text("--triggers"));
+    }
+
+    // a listed reject that meets no request is a wrong list, not a reject
+    for (const auto& [time, mask] : rejects) {
+        auto applied = core.rejects_applied().find(time);
+        const uint16_t met = applied == core.rejects_applied().end() ? 0 : applied->second;
+        if (met != mask) {
+            char text[120];
+            std::snprintf(text, sizeof text, "process: reject mask %04x at time %llu meets no request on channels %04x",
+                          mask, static_cast<unsigned long long>(time), static_cast<unsigned>(mask & ~met));
+            throw Error(text);
+        }
+    }
+
     write_expected(options.text("--out"), items);
     if (options.has("--counters")) write_counters(options.text("--counters"), core);
     size_t records = 0, streams = 0;
@@ -174,6 +239,8 @@ int run_process(const Options& options) {
     else
         std::printf("process: %zu segments, %zu streams, %zu markers, %zu records\n", config.segments.size() - streams,
                     streams, items.size() - records, records);
+    if (options.has("--rejects"))
+        std::printf("process: %zu samples with listed rejects, backlog rule not applied\n", rejects.size());
     return 0;
 }
 
@@ -228,10 +295,13 @@ struct Tally {
     }
 };
 
-// Counters read by the host at the end of a capture, one NAME VALUE line each
+// Counters read by the host at the end of a capture, one NAME VALUE line
+// each.  SEGMENTS_PLAYED may be left out by a design without the sample
+// window, and the marker identity then has no played term.
 const std::vector<std::string> count_names = {
     "MARKERS_SENT", "MARKERS_LOST", "SEGMENTS_REPLAYED", "UPDATE_IGNORED_COUNT", "RECORDS_SENT",
-    "RECORDS_ABORTED", "OVERRUN_COUNT", "REQUEST_COUNT", "BUSY_COUNT"};
+    "RECORDS_ABORTED", "OVERRUN_COUNT", "REQUEST_COUNT", "BUSY_COUNT", "SEGMENTS_PLAYED"};
+const std::string optional_count = "SEGMENTS_PLAYED";
 
 std::map<std::string, uint64_t> read_counts(const std::string& path) {
     std::ifstream in(path);
@@ -254,7 +324,8 @@ std::map<std::string, uint64_t> read_counts(const std::string& path) {
             throw Error("check: " + where + ": counter " + name + " given twice");
     }
     for (const auto& name : count_names)
-        if (!counts.count(name)) throw Error("check: counts file " + path + " has no " + name);
+        if (!counts.count(name) && name != optional_count)
+            throw Error("check: counts file " + path + " has no " + name);
     return counts;
 }
 
@@ -374,6 +445,10 @@ int run_check(const Options& options) {
     const uint64_t aborted_count = options.number("--aborted", 0);
     std::map<std::string, uint64_t> counts;
     if (accounting) counts = read_counts(options.text("--counts"));
+    std::map<uint64_t, Stimulus> played;
+    if (options.has("--played")) played = read_played(options.text("--played"));
+    if (accounting && options.has("--played") && !counts.count(optional_count))
+        throw Error("check: --played needs SEGMENTS_PLAYED in the counts file " + options.text("--counts"));
     std::string bits = read_bits(options.text("--link"));
     if (bits.empty()) throw Error("check: empty link stream");
 
@@ -547,7 +622,9 @@ int run_check(const Options& options) {
         SegmentSpec spec;
         size_t first = 0;
         size_t count = 0;
+        const Stimulus* source = nullptr;
     };
+    std::set<uint64_t> played_used;
     std::vector<Span> spans;
     bool have_previous = false;
     uint64_t previous_end = 0, previous_marker = 0;
@@ -580,10 +657,24 @@ int run_check(const Options& options) {
         Span span;
         span.first = s;
         span.count = 1;
+        span.source = &stimulus;
         span.spec.time = time;
         span.spec.config_id = config_id;
         span.spec.flags = flags;
         span.spec.core_reset_before = (flags & 0x40) != 0;
+
+        // A played segment takes its samples from its segment file and lies
+        // outside the time order of the recorded spans.
+        auto play = played.find(time);
+        if ((flags & 0x20) != 0 && play != played.end()) {
+            span.source = &play->second;
+            span.spec.length = static_cast<int>(play->second.samples.size());
+            if (!played_used.insert(time).second)
+                group.notes.push_back(name + ": second marker of the played segment at time " + std::to_string(time));
+            spans.push_back(span);
+            continue;
+        }
+
         auto streamed = stream_length.find(time);
         auto logged = logged_length.find(time);
         if (streamed != stream_length.end()) {
@@ -625,6 +716,14 @@ int run_check(const Options& options) {
             ++tally.mismatches;
         }
 
+    // every listed played segment was sent, so its marker must have come
+    for (const auto& [time, segment] : played)
+        if (!played_used.count(time)) {
+            tally.report("played segment at time " + std::to_string(time) + " of " +
+                         std::to_string(segment.samples.size()) + " samples has no marker");
+            ++tally.mismatches;
+        }
+
     if (options.has("--received")) {
         std::ofstream out(options.text("--received"));
         if (!out) throw Error("cannot write " + options.text("--received"));
@@ -636,7 +735,7 @@ int run_check(const Options& options) {
     using ModelGroups = std::vector<std::pair<uint64_t, std::vector<uint64_t>>>;
     auto run_model = [&](Core& model_core, const Span& span) {
         std::vector<Item> expected;
-        model_core.run_span(stimulus, span.spec, config.configs, expected);
+        model_core.run_span(*span.source, span.spec, config.configs, expected);
         ModelGroups model;
         for (const auto& item : expected) {
             if (item.kind == Kind::marker)
@@ -684,16 +783,7 @@ int run_check(const Options& options) {
         const Core before = core;
         triggers.clear();
         const ModelGroups model = run_model(core, span);
-        if (trigger_out.is_open()) {
-            char line[80];
-            trigger_out << "S " << hex64(groups[span.first].marker) << '\n';
-            for (const auto& sample : triggers) {
-                std::snprintf(line, sizeof line, "T %012llx %04x %04x %d %llu\n",
-                              static_cast<unsigned long long>(sample.time), sample.request, sample.reject,
-                              sample.backlog, static_cast<unsigned long long>(sample.count));
-                trigger_out << line;
-            }
-        }
+        if (trigger_out.is_open()) write_trigger_span(trigger_out, groups[span.first].marker, triggers);
         if (!accounting) {
             compare_span(span, model, tally);
             continue;
@@ -730,10 +820,6 @@ int run_check(const Options& options) {
         trigger_out.close();
         if (!trigger_out) throw Error("write failed on " + options.text("--triggers"));
     }
-    if (trigger_out.is_open()) {
-        trigger_out.close();
-        if (!trigger_out) throw Error("write failed on " + options.text("--triggers"));
-    }
     if (tally.reported > 20) std::printf("check: %d further mismatches not listed\n", tally.reported - 20);
     if (options.has("--loads"))
         std::printf("check: %zu of %zu library loads applied\n", core.loads_applied(), loads.size());
@@ -752,15 +838,18 @@ int run_check(const Options& options) {
             std::printf("check: accounting %s: %s\n", held ? "holds" : "FAILS", text.c_str());
             if (!held) ++accounting_errors;
         };
-        const uint64_t generated = count("SEGMENTS_REPLAYED") - std::min(count("SEGMENTS_REPLAYED"),
-                                                                          count("UPDATE_IGNORED_COUNT"));
+        const bool with_played = counts.count(optional_count) != 0;
+        const uint64_t sent = count("SEGMENTS_REPLAYED") + (with_played ? count("SEGMENTS_PLAYED") : 0);
+        const uint64_t generated = sent - std::min(sent, count("UPDATE_IGNORED_COUNT"));
         expect(markers == count("MARKERS_SENT"),
                std::to_string(markers) + " markers received, MARKERS_SENT " + std::to_string(count("MARKERS_SENT")));
         expect(markers + count("MARKERS_LOST") == generated,
                std::to_string(markers) + " markers received + MARKERS_LOST " + std::to_string(count("MARKERS_LOST")) +
                    " = " + std::to_string(markers + count("MARKERS_LOST")) + ", segments replayed " +
-                   std::to_string(count("SEGMENTS_REPLAYED")) + " - updates ignored " +
-                   std::to_string(count("UPDATE_IGNORED_COUNT")) + " = " + std::to_string(generated));
+                   std::to_string(count("SEGMENTS_REPLAYED")) +
+                   (with_played ? " + segments played " + std::to_string(count("SEGMENTS_PLAYED")) : "") +
+                   " - updates ignored " + std::to_string(count("UPDATE_IGNORED_COUNT")) + " = " +
+                   std::to_string(generated));
         expect(records_since_reset == count("RECORDS_SENT"),
                std::to_string(records_since_reset) + " records received, RECORDS_SENT " +
                    std::to_string(count("RECORDS_SENT")));
@@ -922,10 +1011,11 @@ void usage() {
                  "                         --amp-min A --amp-max A --coincident K --edge-pulses SEGLEN --pileup K\n"
                  "                         --burst --truth FILE --peaking-a TP --peaking-b TP --layer-b HEX16]\n"
                  "       petmodel process --stim FILE --config FILE --out FILE [--counters FILE --loads FILE]\n"
+                 "                        [--segment ID] [--rejects FILE] [--triggers FILE]\n"
                  "       petmodel encode --expected FILE --out FILE [--idle N]\n"
                  "       petmodel check --stim FILE --config FILE --link FILE [--cut-frames [--aborted N]]\n"
                  "                      [--counts FILE] [--lengths FILE]\n"
-                 "                      [--received FILE] [--triggers FILE] [--loads FILE]\n"
+                 "                      [--received FILE] [--triggers FILE] [--loads FILE] [--played FILE]\n"
                  "       petmodel resolution [--noise S --amplitude A --trials N --seed N --threshold T\n"
                  "                           --bins FILE --peaking TP --library FILE --offset O]\n");
 }
@@ -946,12 +1036,16 @@ int main(int argc, char** argv) {
                                          "--amp-min", "--amp-max", "--coincident", "--edge-pulses", "--pileup",
                                          "--truth", "--peaking-a", "--peaking-b", "--layer-b"},
                                         {"--burst"}));
-        if (command == "process") return run_process(Options(argc, argv, {"--stim", "--config", "--out", "--counters", "--loads"}, {}));
+        if (command == "process")
+            return run_process(Options(argc, argv,
+                                       {"--stim", "--config", "--out", "--counters", "--loads", "--segment", "--rejects",
+                                        "--triggers"},
+                                       {}));
         if (command == "encode") return run_encode(Options(argc, argv, {"--expected", "--out", "--idle"}, {}));
         if (command == "check")
             return run_check(Options(argc, argv,
                                      {"--stim", "--config", "--link", "--counts", "--aborted", "--lengths", "--received",
-                                      "--triggers", "--loads"},
+                                      "--triggers", "--loads", "--played"},
                                      {"--cut-frames"}));
         if (command == "resolution")
             return run_resolution(Options(argc, argv, {"--noise", "--amplitude", "--trials", "--seed", "--threshold", "--bins",

@@ -130,8 +130,11 @@ ConfigFile read_config(const std::string& path);
 // length of each replayed segment by the time of its first sample
 std::map<uint64_t, int> read_lengths(const std::string& path);
 
+// A segment file is a stimulus whose second comment line gives seg_flags;
+// flags stays -1 for a stimulus without one.
 struct Stimulus {
     uint64_t start = 0;
+    int flags = -1;
     std::vector<std::array<uint16_t, channels>> samples;
     bool contains(uint64_t time, int length) const;
     const std::array<uint16_t, channels>& at(uint64_t time) const {
@@ -140,6 +143,12 @@ struct Stimulus {
 };
 
 Stimulus read_stimulus(const std::string& path);
+
+// played segments by marker time, each a segment file moved to that time
+std::map<uint64_t, Stimulus> read_played(const std::string& path);
+
+// channels to reject by sample time
+std::map<uint64_t, uint16_t> read_rejects(const std::string& path);
 
 // ----------------------------------------------------------------------------
 // Link items: markers and records in link order
