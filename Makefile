@@ -101,8 +101,8 @@ step-model-tests: step-model-build
 step-library: step-model-build
 	$(STEP) library 120 flow/library_check.sh
 
-# host program encoder and decoder
-step-host-tests:
+# host program; the window tests run petmodel
+step-host-tests: step-model-build
 	$(STEP) host-tests 300 python3 -m pytest -q -p no:cacheprovider host/tests
 
 # unit testbenches

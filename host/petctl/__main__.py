@@ -4,8 +4,9 @@
 import argparse
 import shlex
 import sys
+import tempfile
 
-from . import registers as reg, trace
+from . import registers as reg, trace, window
 from .device import COMMAND_TIMEOUT, CheckError, Device, accounting, counters_text
 from .protocol import AccessError, ProtocolError
 from .trace import TraceError
@@ -88,6 +89,8 @@ def do_counters(device, args, out):
             device.transport.report(name, value)
     if args.clear:
         device.write(reg.COUNTER_BASE, [0] * len(reg.COUNTERS))
+        if "SEGMENTS_PLAYED" in values:
+            device.write_one(reg.REGISTERS["SEGMENTS_PLAYED"][0], 0)
         device.write(reg.CHANNEL_COUNTERS[0][1], [0] * len(reg.CHANNEL_COUNTERS) * reg.CHANNELS)
         out.write("counters cleared\n")
 
@@ -187,6 +190,37 @@ def do_trace(device, args, out):
             with open(args.raw, "a") as handle:
                 handle.write(trace.raw_text(label, settings, status, entries))
         out.write(f"trace dump: {len(entries)} entries\n")
+
+
+def do_window(device, args, out):
+    if args.action == "status":
+        mode, status, length, count, time_low, time_high, stride = device.read(reg.REGISTERS["WINDOW_MODE"][0], 7)
+        snapshot_low, snapshot_high, info = device.read(reg.REGISTERS["SNAPSHOT_TIME_LO"][0], 3)
+        fields = reg.decode_snapshot_info(info)
+        mode_name = reg.WINDOW_MODES[mode & 3] if mode & 3 < 3 else "undefined"
+        show([
+            ("WINDOW_MODE", f"{mode & 3} {mode_name}"),
+            ("WINDOW_STATUS", reg.window_status_text(status)),
+            ("PLAY_LENGTH", f"{length} samples"),
+            ("PLAY_COUNT", f"{count}" + (" (until stopped)" if count == 0 else "")),
+            ("PLAY_TIME", f"{(time_high & 0xFFFF) << 32 | time_low}"),
+            ("PLAY_STRIDE", f"{stride} samples"),
+            ("SNAPSHOT_TIME", f"{(snapshot_high & 0xFFFF) << 32 | snapshot_low}"),
+            ("SNAPSHOT_INFO", f"0x{info:08x} {fields['length']} samples, seg_flags 0x{fields['flags']:02x}"),
+            ("SEGMENTS_PLAYED", f"{device.read_one(reg.REGISTERS['SEGMENTS_PLAYED'][0])}"),
+        ], out)
+    elif args.action == "save":
+        window.save(device, args.file, out)
+    else:
+        with tempfile.TemporaryDirectory(prefix="petctl_") as scratch:
+            model = window.Model(args.config, args.work or scratch, args.petmodel)
+            if args.action == "check":
+                window.snapshot_check(device, model, args.post_depth, args.timeout, args.interval, out, args.save)
+            else:
+                segment = window.read_segment(args.file)
+                time = segment.start if args.time is None else args.time
+                window.play(device, model, segment, time, args.count, args.stride, args.post_depth, args.timeout,
+                            args.interval, out)
 
 
 # ============================================================================
@@ -293,6 +327,28 @@ def add_commands(subparsers):
     dump.add_argument("--label", choices=("done", "wrapped", "middle", "stopped"),
                       help="label of the raw dump, done or stopped from TRACE_STATUS by default")
     command.set_defaults(run=do_trace)
+
+    command = subparsers.add_parser("window", help="sample window: snapshot check, playback, segment files")
+    actions = command.add_subparsers(dest="action", required=True)
+    actions.add_parser("status", help="read and decode the window registers")
+    check = actions.add_parser("check", help="snapshot the next segment and check its records against the model")
+    play = actions.add_parser("play", help="play a segment file and check the played segments against the model")
+    play.add_argument("file", help="segment file")
+    play.add_argument("--time", type=number, help="time of the first played segment (the file's start)")
+    play.add_argument("--count", type=number, default=2, help="segments to play")
+    play.add_argument("--stride", type=number, default=4096, help="time between played segments in samples")
+    for action, depth in ((check, 2048), (play, 4095)):
+        action.add_argument("--config", required=True, help="model configuration file of the loaded libraries "
+                                                            "and committed configurations")
+        action.add_argument("--post-depth", type=number, default=depth, help="trace entries after the first marker")
+        action.add_argument("--timeout", type=microseconds, default=0.1, help="microseconds")
+        action.add_argument("--interval", type=microseconds, default=20e-6, help="microseconds")
+        action.add_argument("--petmodel", help="petmodel program (PETMODEL, else build/model/petmodel)")
+        action.add_argument("--work", help="keep the model's files in this folder")
+    check.add_argument("--save", help="also write the snapshot as a segment file")
+    save = actions.add_parser("save", help="write the stored snapshot as a segment file")
+    save.add_argument("file")
+    command.set_defaults(run=do_window)
 
     command = subparsers.add_parser("batch", help="run the subcommands of a file, one per line")
     command.add_argument("file")

@@ -240,10 +240,44 @@ class Device:
         return settings, status, entries
 
     # ========================================================================
+    # Sample window
+    # ========================================================================
+    def window_status(self):
+        return self.read_one(reg.REGISTERS["WINDOW_STATUS"][0])
+
+    def window_read(self, length):
+        """Samples 0 to length - 1 of every channel, from one incrementing
+        read of the whole window."""
+        if not 1 <= length <= reg.SEGMENT_MAX:
+            raise ValueError(f"window length {length} is outside 1 to {reg.SEGMENT_MAX}")
+        words = self.read(reg.WINDOW, reg.CHANNELS * reg.WINDOW_WORDS)
+        return window_samples(words, length)
+
+    def window_write(self, samples):
+        """One incrementing write of the whole window, zero past the samples."""
+        self.write(reg.WINDOW, window_words(samples))
+
+    def snapshot(self):
+        """Time, seg_flags and samples of the stored snapshot."""
+        low, high, info = self.read(reg.REGISTERS["SNAPSHOT_TIME_LO"][0], 3)
+        fields = reg.decode_snapshot_info(info)
+        if not fields["length"]:
+            raise CheckError(f"SNAPSHOT_INFO reads 0x{info:08x}, a snapshot of no samples")
+        return (high & 0xFFFF) << 32 | low, fields["flags"], self.window_read(fields["length"])
+
+    # ========================================================================
     # Counters
     # ========================================================================
     def counters(self):
+        """Every counter; SEGMENTS_PLAYED is left out when its address is
+        unmapped, as in a bitstream without the sample window."""
         values = dict(zip(reg.COUNTERS, self.read(reg.COUNTER_BASE, len(reg.COUNTERS))))
+        played = reg.REGISTERS["SEGMENTS_PLAYED"][0]
+        answer = self.read_answer(played)
+        if answer.ok:
+            values["SEGMENTS_PLAYED"] = answer.words[0]
+        elif answer.status != protocol.UNMAPPED:
+            raise AccessError(answer, f"read of {reg.name_of(played)}")
         arrays = {}
         words = self.read(reg.CHANNEL_COUNTERS[0][1], len(reg.CHANNEL_COUNTERS) * reg.CHANNELS)
         for number, (name, base) in enumerate(reg.CHANNEL_COUNTERS):
@@ -261,6 +295,10 @@ def counters_text(values, arrays):
             lines.append(f"{name:22s} A {value & 0xFFFF}, B {value >> 16}")
         else:
             lines.append(f"{name:22s} {value}")
+    if "SEGMENTS_PLAYED" in values:
+        lines.append(f"{'SEGMENTS_PLAYED':22s} {values['SEGMENTS_PLAYED']}")
+    else:
+        lines.append(f"{'SEGMENTS_PLAYED':22s} unmapped, no sample window in the bitstream")
     for name, values_of in arrays.items():
         lines.append(f"{name:22s} sum {sum(values_of)}: " + " ".join(str(value) for value in values_of))
     return "\n".join(lines) + "\n"
@@ -270,7 +308,12 @@ def accounting(values, arrays):
     """The counters of petmodel check's identities, per-channel ones summed."""
     result = {}
     for name in reg.ACCOUNTING:
-        result[name] = sum(arrays[name]) if name in arrays else values[name]
+        if name in arrays:
+            result[name] = sum(arrays[name])
+        elif name in values:
+            result[name] = values[name]
+        elif name != "SEGMENTS_PLAYED":
+            raise KeyError(f"counter {name} was not read")
     return result
 
 
@@ -295,3 +338,36 @@ def read_library(path):
     if len(values) != reg.SLOT_WORDS:
         raise ValueError(f"{path} holds {len(values)} coefficients, a slot holds {reg.SLOT_WORDS}")
     return values
+
+
+# ============================================================================
+# Window words
+# ============================================================================
+# Word k of channel c holds sample 2k in bits 11:0 and sample 2k + 1 in
+# bits 27:16; samples are lists of 16 channel values.
+def window_words(samples):
+    length = len(samples)
+    if not 1 <= length <= reg.SEGMENT_MAX or length % 2:
+        raise ValueError(f"{length} samples do not fill whole window words of 1 to {reg.SEGMENT_MAX} samples")
+    words = [0] * (reg.CHANNELS * reg.WINDOW_WORDS)
+    for k in range(length // 2):
+        first, second = samples[2 * k], samples[2 * k + 1]
+        for channel in range(reg.CHANNELS):
+            words[channel * reg.WINDOW_WORDS + k] = second[channel] << 16 | first[channel]
+    return words
+
+
+def window_samples(words, length):
+    if len(words) != reg.CHANNELS * reg.WINDOW_WORDS:
+        raise ValueError(f"the window has {reg.CHANNELS * reg.WINDOW_WORDS} words, {len(words)} given")
+    samples = [[0] * reg.CHANNELS for _ in range(length)]
+    for channel in range(reg.CHANNELS):
+        for k in range((length + 1) // 2):
+            word = words[channel * reg.WINDOW_WORDS + k]
+            if word & ~0x0FFF0FFF:
+                raise CheckError(f"{reg.name_of(reg.WINDOW + channel * reg.WINDOW_WORDS + k)} reads "
+                                 f"0x{word:08x}, with bits outside its two samples")
+            samples[2 * k][channel] = word & 0xFFF
+            if 2 * k + 1 < length:
+                samples[2 * k + 1][channel] = word >> 16 & 0xFFF
+    return samples

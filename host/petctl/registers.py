@@ -40,6 +40,17 @@ REGISTERS = {
     "TRACE_VALUE":          (0x0202, "RW"),
     "TRACE_POST_DEPTH":     (0x0203, "RW"),
     "TRACE_STATUS":         (0x0204, "RO"),
+    "SEGMENTS_PLAYED":      (0x0031, "RO"),
+    "WINDOW_MODE":          (0x0300, "RW"),
+    "WINDOW_STATUS":        (0x0301, "RO"),
+    "PLAY_LENGTH":          (0x0302, "RW"),
+    "PLAY_COUNT":           (0x0303, "RW"),
+    "PLAY_TIME_LO":         (0x0304, "RW"),
+    "PLAY_TIME_HI":         (0x0305, "RW"),
+    "PLAY_STRIDE":          (0x0306, "RW"),
+    "SNAPSHOT_TIME_LO":     (0x0308, "RO"),
+    "SNAPSHOT_TIME_HI":     (0x0309, "RO"),
+    "SNAPSHOT_INFO":        (0x030A, "RO"),
 }
 
 ID_VALUE      = 0x50455431
@@ -49,6 +60,9 @@ TRACE_ENTRIES = 4096
 LIBRARY       = 0x8000
 LIBRARY_SLOTS = 8
 SLOT_WORDS    = 1024
+WINDOW        = 0xC000
+WINDOW_WORDS  = 1024
+SEGMENT_MAX   = 2048
 
 # counters of one word, in address order from 0x0020
 COUNTERS = [
@@ -67,10 +81,11 @@ CHANNEL_COUNTERS = [
     ("REQUEST_COUNT", 0x0070),
 ]
 
-# counters that petmodel check takes for its accounting identities
+# counters that petmodel check takes for its accounting identities;
+# SEGMENTS_PLAYED only where the bitstream has the sample window
 ACCOUNTING = [
     "MARKERS_SENT", "MARKERS_LOST", "SEGMENTS_REPLAYED", "UPDATE_IGNORED_COUNT", "RECORDS_SENT",
-    "RECORDS_ABORTED", "OVERRUN_COUNT", "REQUEST_COUNT", "BUSY_COUNT",
+    "RECORDS_ABORTED", "OVERRUN_COUNT", "REQUEST_COUNT", "BUSY_COUNT", "SEGMENTS_PLAYED",
 ]
 
 for _index, _name in enumerate(COUNTERS):
@@ -111,6 +126,9 @@ def name_of(address):
     if LIBRARY <= address < LIBRARY + LIBRARY_SLOTS * SLOT_WORDS:
         offset = address - LIBRARY
         return f"LIBRARY[{offset // SLOT_WORDS}][{offset % SLOT_WORDS // 16}][{offset % 16}]"
+    if WINDOW <= address < WINDOW + CHANNELS * WINDOW_WORDS:
+        offset = address - WINDOW
+        return f"WINDOW[{offset // WINDOW_WORDS}][{offset % WINDOW_WORDS}]"
     return f"0x{address:04x}"
 
 
@@ -241,3 +259,20 @@ def decode_threshold(value):
 
 def valid_seg_length(value):
     return value % 16 == 0 and 64 <= value <= 2048
+
+
+WINDOW_MODES = ("idle", "snapshot", "playback")
+
+WINDOW_STATUS_BITS = [
+    (0, "snapshot armed"), (1, "storing"), (2, "complete"), (3, "cut short"), (4, "playback runs"),
+    (5, "stop pending"), (6, "bridge empty"),
+]
+
+
+def window_status_text(value):
+    set_bits = [text for bit, text in WINDOW_STATUS_BITS if value >> bit & 1]
+    return f"0x{value:08x} " + (", ".join(set_bits) if set_bits else "no bit set")
+
+
+def decode_snapshot_info(value):
+    return {"flags": bits(value, 7, 0), "length": bits(value, 27, 16)}

@@ -8,6 +8,10 @@ TRAILER = protocol.TRAILER_START
 TIMED_OUT = 0x05
 
 
+def window_address(address):
+    return address == 0x0031 or 0x0300 <= address < 0x0310 or address >= reg.WINDOW
+
+
 class FakePort:
     """Answers commands as the host bridge does, from a dictionary of
     registers.  corrupt(answer) may change an answer before it is read.
@@ -18,7 +22,9 @@ class FakePort:
     write, read and time-out is kept in events with the clock."""
 
     def __init__(self, command_timeout=None, read_wait=0.010):
-        self.registers = {address: 0 for address, _ in reg.REGISTERS.values()}
+        # the sample window answers only when a FakeWindow is attached
+        self.window = None
+        self.registers = {address: 0 for address, _ in reg.REGISTERS.values() if not window_address(address)}
         self.registers[0x0000] = reg.ID_VALUE
         self.registers[0x0001] = 0x00010003
         self.registers[0x0006] = 2048
@@ -145,6 +151,8 @@ class FakePort:
 
     def _access(self, address, write, value):
         """Status and read data of one word."""
+        if window_address(address):
+            return self.window.access(address, write, value) if self.window else (protocol.UNMAPPED, 0)
         if reg.TRACE_MEMORY <= address < reg.LIBRARY:
             if write or self.registers[0x0204] & 1:
                 return protocol.REFUSED, 0
@@ -173,7 +181,9 @@ class FakePort:
             else:
                 self.adc[(adc, register)] = value & 0xFFFF
         elif address == 0x0200:
-            if value & 1:
+            if value & 2:
+                self.registers[0x0204] &= ~1
+            elif value & 1:
                 self.registers[0x0204] = 1
         elif address in (0x0000, 0x0002, 0x0008, 0x000B, 0x000F, 0x0204):
             return (protocol.REFUSED if address == 0x0204 else protocol.OK), 0

@@ -10,7 +10,7 @@ import pytest
 
 from fake_port import FakePort
 from petctl import __main__ as cli, protocol, registers as reg, trace
-from petctl.device import CheckError, Device, accounting, read_library
+from petctl.device import CheckError, Device, accounting, counters_text, read_library
 from petctl.protocol import AccessError, ProtocolError
 from petctl.transport import ShortRead, SimTransport, TransportError
 
@@ -197,7 +197,8 @@ def test_counters_and_accounting(device, port):
     values, arrays = device.counters()
     sums = accounting(values, arrays)
     assert sums["RECORDS_SENT"] == 42 and sums["REQUEST_COUNT"] == sum(range(16))
-    assert set(sums) == set(reg.ACCOUNTING)
+    assert set(sums) == set(reg.ACCOUNTING) - {"SEGMENTS_PLAYED"}
+    assert "SEGMENTS_PLAYED        unmapped" in counters_text(values, arrays)
 
 
 # ---- command line ----------------------------------------------------------
@@ -208,7 +209,7 @@ def test_batch_runs_and_reports(tmp_path, port):
     device = Device(port, io.StringIO())
     out = io.StringIO()
     cli.run_batch(device, str(batch), out)
-    assert [name for name, _ in port.reports] == reg.ACCOUNTING
+    assert [name for name, _ in port.reports] == [name for name in reg.ACCOUNTING if name != "SEGMENTS_PLAYED"]
     assert "loaded into slot 2" in out.getvalue()
 
 
