@@ -197,6 +197,20 @@ resets.  A slot loaded before the capture is given by a ``library``
 directive, and a slot reloaded between two configurations that use it needs
 the load file, because the configuration file holds one library per slot.
 
+A segment played by the sample window (Section 14) holds samples that the
+stimulus does not, at a time that the host chose.  With ``check --played``
+the played list names the marker time and the segment file of every played
+segment.  A marker with flag bit 5 at a listed time opens a span whose
+samples are those of the file, from its first sample on, and which is a
+segment of the file's length.  The span carries BL and the sample count like
+any other, and it takes no part in the time order of the recorded spans.  Its
+time is not compared with the span before it, and the span after it is
+compared with the last recorded span, because a played time need not lie
+between the recorded times around it.  A listed segment whose marker never
+came counts as a mismatch, as a logged segment does.  A snapshot stores a
+bridge segment whose marker also carries flag bit 5, and such a segment is
+taken from the stimulus unless its time is listed.
+
 A marker that opens a span must lie at or after the end of the previous
 span.  A marker with bit 6 need only lie after the previous marker, because
 the span before a core reset may have been cut anywhere.
@@ -215,6 +229,7 @@ The checker fails on each of the following:
 * a marker whose segment lies partly or wholly outside the stimulus, or
   which names a configuration not defined in the configuration file;
 * a marker time before the end of the previous segment;
+* a segment of the played list or the length log without its marker;
 * a marker payload different from the model's, which covers flag bits 6
   and 7;
 * a marker without restart less than 64 samples after the previous marker;
@@ -283,6 +298,11 @@ checker takes the counters read by the host at the end of the capture and
 accounts for every segment and record since the last marker with bit 6.  It
 requires the four identities of Section 6.7 and fails on any that does not
 hold, so a segment missing without a count in MARKERS_LOST fails the check.
+When the counts file holds SEGMENTS_PLAYED, the marker identity takes the
+played segments as well, as Section 14.2.2 gives it.  A counts file without
+it stands for a design without the sample window, whose identity has no
+played term.  A played segment then makes the identity fail, so leaving the
+counter out cannot hide one, and ``--played`` refuses such a counts file.
 
 Each span is first compared as above.  A span that differs is compared again
 against the records the model makes with every request admitted.  Every
@@ -390,12 +410,13 @@ Command          Options                                                        
                  ``--edge-pulses L``, ``--pileup K``, ``--burst``,
                  ``--truth FILE``, ``--peaking-a TP`` (4.5),
                  ``--peaking-b TP`` (4.5), ``--layer-b HEX16`` (0)
-``process``      ``--stim FILE --config FILE --out FILE``; ``--counters FILE``,   marker and record list
-                 ``--loads FILE``
+``process``      ``--stim FILE --config FILE --out FILE``; ``--counters FILE``,   marker and record list,
+                 ``--loads FILE``, ``--segment ID``, ``--rejects FILE``,          trigger list
+                 ``--triggers FILE``
 ``encode``       ``--expected FILE --out FILE``; ``--idle N``                     link bit stream
 ``check``        ``--stim FILE --config FILE --link FILE``; ``--cut-frames``,     summary line, exit status,
                  ``--counts FILE``, ``--lengths FILE``, ``--received FILE``,      received list, trigger list
-                 ``--triggers FILE``, ``--loads FILE``
+                 ``--triggers FILE``, ``--loads FILE``, ``--played FILE``
 ``resolution``   ``--noise S`` (3.0), ``--amplitude A`` (1,000), ``--trials N``   time error figures, bin means
                  (16), ``--seed N`` (1), ``--threshold T`` (100, re-arm T / 2),
                  ``--bins FILE``, ``--peaking TP`` (4.5), ``--library FILE``
@@ -406,10 +427,25 @@ Whole numbers may be given in decimal or with a 0x prefix in hexadecimal.
 ``--pileup``, ``--counters``, ``--idle``, ``--cut-frames``, ``--counts``,
 ``--lengths``, ``--received``, ``--triggers``, ``--loads``, ``--seed``,
 ``--threshold``, ``--bins``, ``--library`` and ``--offset`` of
-``resolution``, and the peaking-time options are additions to the command
-set of the plan.  The peaking time of ``resolution`` may lie outside the
+``resolution``, ``--segment``, ``--rejects``, ``--played``, the
+``--triggers`` of ``process`` and the peaking-time options are additions to
+the command set of the plan.  The peaking time of ``resolution`` may lie outside the
 supported range (1 to 16 samples), so that a shape outside it can be
 measured.
+
+``process --segment ID`` runs the stimulus as one segment from its first
+sample to its last, with configuration ID and the seg_flags of the file,
+which must then be a segment file.  The configuration file gives the
+libraries and configurations only, and ``process`` prints how many of its
+segment and stream directives it did not use.  The model starts in the
+reset state, so the marker carries flag bit 6, which the host program leaves
+out of its comparison.  ``--rejects FILE`` replaces the backlog rule: every
+request is admitted except those in the reject list.  BL is still counted
+and written to the trigger list, but it rejects nothing.  A listed channel
+without a request at that sample is an input error.  ``--triggers FILE``
+writes the trigger list of every span that ``process`` ran, as ``check``
+does.  The host program runs the three options together on the samples of
+one snapshot or played segment.
 
 The files are listed below.  Hexadecimal digits may be upper or lower case on
 input and are written in lower case.
@@ -429,6 +465,17 @@ Load file       Input of ``--loads``.  One ``TIME SLOT FILE`` line per library l
 Stimulus        First line ``// start T0 count N seed S`` followed by the other settings.  Then N lines,
                 one per sample time T0 + i, of 48 hex digits: channel 15 in the leftmost three digits
                 (bits 191:180), channel 0 in the rightmost (bits 11:0), 12-bit offset binary.
+Segment file    A stimulus of one segment.  The header gives the time of its first sample as start and its
+                length as count, and the second line ``// flags HH`` gives its seg_flags as sent to the chip,
+                two hex digits.  Other ``//`` lines are comments.  Every command that reads a stimulus reads a
+                segment file.  The sample window plays lengths of a multiple of 16 from 64 to 2,048 only.
+Played list     Input of ``check --played``.  One ``TIME FILE`` line per played segment: the marker time
+                and the segment file of its samples, ``#`` starts a comment.  A relative FILE is taken from
+                the directory of the played list.  A repeated time, a length the window cannot play and a
+                segment that runs past 48-bit time are input errors.
+Reject list     Input of ``process --rejects``.  One ``TIME MASK`` line per sample with rejects: the sample
+                time and the rejected channels in 1 to 4 hex digits (bit c for channel c), ``#`` starts a
+                comment.  A repeated time is an input error.
 Pulse list      Two ``//`` lines, then one line per pulse starting inside the range, sorted by start:
                 channel, start time in samples (absolute, six decimals), amplitude in counts.
 Configuration   One directive per line, ``#`` starts a comment.  The directives are listed below.
@@ -441,7 +488,9 @@ Counters        One line per channel: channel, EDGE_COUNT, PILEUP_COUNT, BUSY_CO
 Counts          Input of ``check --counts``.  One ``NAME VALUE`` line each, decimal, ``#`` starts a
                 comment, for MARKERS_SENT, MARKERS_LOST, SEGMENTS_REPLAYED, UPDATE_IGNORED_COUNT,
                 RECORDS_SENT, RECORDS_ABORTED, OVERRUN_COUNT, REQUEST_COUNT and BUSY_COUNT, the last
-                two summed over the channels.  A missing, repeated or unknown name is an input error.
+                two summed over the channels, and SEGMENTS_PLAYED where the design has the sample window.
+                A missing name other than SEGMENTS_PLAYED, a repeated or an unknown name is an input
+                error.
 Length log      Input of ``check --lengths``.  One ``TIME LENGTH`` line per segment replayed: the time of
                 its first sample and its length in samples, whole numbers, ``#`` starts a comment.  A
                 repeated time is an input error.
@@ -523,6 +572,19 @@ and counted in MARKERS_LOST, and fail with a segment or a record missing
 without a count.  A record removed after the core reset must fail without
 counts, pass when BUSY_COUNT covers it and fail when no counter does, and a
 counts file without BUSY_COUNT must be refused.
+
+For the sample window the self-test cuts a segment file out of the stimulus
+and requires ``process --segment`` to give the records that the stimulus
+gives, and a listed reject to remove exactly one record.  It requires
+``check --played`` to pass on a capture with a segment of another stimulus
+played between two recorded segments at a time before the previous one, and
+the accounting to hold with SEGMENTS_PLAYED.  It must refuse a segment file
+without its flags line or with a bad one, an unknown configuration, a reject
+without a request, a played list with a repeated time or a length the
+window cannot play, and ``--played`` with a counts file without
+SEGMENTS_PLAYED.  ``check`` must fail without the played list, with the
+samples of a third stimulus in the segment file, with the segment listed 16
+samples late and with SEGMENTS_PLAYED 0.
 
 For the two crystal layers the self-test compares the generated layer B
 library with its shipped slot and requires the generator to refuse peaking
