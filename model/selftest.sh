@@ -563,6 +563,18 @@ sed '2s/.*/\/\/ flags 2g/' seg1.hex > seg1_bad_flags.hex
 must_fail segment_flags_line "flags line must read" \
     "$petmodel" process --stim seg1_bad_flags.hex --config config.txt --segment 5 --out bad.txt
 
+# the stimulus generator writes a segment file of a test case
+"$petmodel" stimulus --seed 14 --start 3000000 --count 2048 --coincident 2 --flags 20 --out case.hex > /dev/null \
+    || fail "stimulus as a segment file"
+if "$petmodel" process --stim case.hex --config config.txt --segment 7 --out case_expected.txt > case.log 2>&1 &&
+    [ "$(sed -n 2p case.hex)" = "// flags 20" ] && grep -q "^M $(printf "%012x07e0" 3000000)$" case_expected.txt; then
+    pass "stimulus --flags writes a segment file: $(grep -c '^R' case_expected.txt) records"
+else
+    fail "stimulus --flags"; cat case.log
+fi
+must_fail stimulus_flags_range "--flags needs 1 or 2 hex digits" \
+    "$petmodel" stimulus --count 256 --flags 100 --out bad.hex
+
 # every request admitted except one, listed by its sample time
 read -r _ reject_time reject_request _ < <(grep "^T" seg1_triggers.txt | sed -n 3p)
 reject_mask=$(printf '%x' $((0x$reject_request & -0x$reject_request)))

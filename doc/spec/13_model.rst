@@ -409,7 +409,8 @@ Command          Options                                                        
                  ``--amp-min A``, ``--amp-max A``, ``--coincident K``,
                  ``--edge-pulses L``, ``--pileup K``, ``--burst``,
                  ``--truth FILE``, ``--peaking-a TP`` (4.5),
-                 ``--peaking-b TP`` (4.5), ``--layer-b HEX16`` (0)
+                 ``--peaking-b TP`` (4.5), ``--layer-b HEX16`` (0),
+                 ``--flags HH``
 ``process``      ``--stim FILE --config FILE --out FILE``; ``--counters FILE``,   marker and record list,
                  ``--loads FILE``, ``--segment ID``, ``--rejects FILE``,          trigger list
                  ``--triggers FILE``
@@ -427,8 +428,8 @@ Whole numbers may be given in decimal or with a 0x prefix in hexadecimal.
 ``--pileup``, ``--counters``, ``--idle``, ``--cut-frames``, ``--counts``,
 ``--lengths``, ``--received``, ``--triggers``, ``--loads``, ``--seed``,
 ``--threshold``, ``--bins``, ``--library`` and ``--offset`` of
-``resolution``, ``--segment``, ``--rejects``, ``--played``, the
-``--triggers`` of ``process`` and the peaking-time options are additions to
+``resolution``, ``--flags``, ``--segment``, ``--rejects``, ``--played``,
+the ``--triggers`` of ``process`` and the peaking-time options are additions to
 the command set of the plan.  The peaking time of ``resolution`` may lie outside the
 supported range (1 to 16 samples), so that a shape outside it can be
 measured.
@@ -468,7 +469,8 @@ Stimulus        First line ``// start T0 count N seed S`` followed by the other 
 Segment file    A stimulus of one segment.  The header gives the time of its first sample as start and its
                 length as count, and the second line ``// flags HH`` gives its seg_flags as sent to the chip,
                 two hex digits.  Other ``//`` lines are comments.  Every command that reads a stimulus reads a
-                segment file.  The sample window plays lengths of a multiple of 16 from 64 to 2,048 only.
+                segment file, and ``stimulus --flags HH`` writes one.  The sample window plays lengths of a
+                multiple of 16 from 64 to 2,048 only.
 Played list     Input of ``check --played``.  One ``TIME FILE`` line per played segment: the marker time
                 and the segment file of its samples, ``#`` starts a comment.  A relative FILE is taken from
                 the directory of the played list.  A repeated time, a length the window cannot play and a
@@ -575,7 +577,9 @@ counts file without BUSY_COUNT must be refused.
 
 For the sample window the self-test cuts a segment file out of the stimulus
 and requires ``process --segment`` to give the records that the stimulus
-gives, and a listed reject to remove exactly one record.  It requires
+gives, and a listed reject to remove exactly one record.  ``process
+--segment`` must also run on a segment file of ``stimulus --flags``, which
+refuses flags above two hex digits.  It requires
 ``check --played`` to pass on a capture with a segment of another stimulus
 played between two recorded segments at a time before the previous one, and
 the accounting to hold with SEGMENTS_PLAYED.  It must refuse a segment file

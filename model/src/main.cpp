@@ -131,6 +131,12 @@ int run_stimulus(const Options& options) {
         }
         settings.layer_b = static_cast<uint16_t>(mask);
     }
+    if (options.has("--flags")) {
+        const std::string text = options.text("--flags");
+        if (text.empty() || text.size() > 2 || text.find_first_not_of("0123456789abcdefABCDEF") != std::string::npos)
+            throw Error("stimulus: --flags needs 1 or 2 hex digits, got '" + text + "'");
+        settings.segment_flags = static_cast<int>(std::stoul(text, nullptr, 16));
+    }
     if (settings.start + settings.count - 1 > time_mask || settings.count > (1u << 26))
         throw Error("stimulus: start and count must keep sample times inside 48 bits and count below 2^26");
     if (settings.noise < 0 || settings.rate < 0) throw Error("stimulus: negative noise or rate");
@@ -1009,7 +1015,8 @@ void usage() {
                  "usage: petmodel library --out FILE [--peaking TP --offset O]\n"
                  "       petmodel stimulus --count N --out FILE [--seed N --start T0 --baseline B --noise S --rate HZ\n"
                  "                         --amp-min A --amp-max A --coincident K --edge-pulses SEGLEN --pileup K\n"
-                 "                         --burst --truth FILE --peaking-a TP --peaking-b TP --layer-b HEX16]\n"
+                 "                         --burst --truth FILE --peaking-a TP --peaking-b TP --layer-b HEX16\n"
+                 "                         --flags HH]\n"
                  "       petmodel process --stim FILE --config FILE --out FILE [--counters FILE --loads FILE]\n"
                  "                        [--segment ID] [--rejects FILE] [--triggers FILE]\n"
                  "       petmodel encode --expected FILE --out FILE [--idle N]\n"
@@ -1034,7 +1041,7 @@ int main(int argc, char** argv) {
             return run_stimulus(Options(argc, argv,
                                         {"--seed", "--start", "--count", "--out", "--baseline", "--noise", "--rate",
                                          "--amp-min", "--amp-max", "--coincident", "--edge-pulses", "--pileup",
-                                         "--truth", "--peaking-a", "--peaking-b", "--layer-b"},
+                                         "--truth", "--peaking-a", "--peaking-b", "--layer-b", "--flags"},
                                         {"--burst"}));
         if (command == "process")
             return run_process(Options(argc, argv,

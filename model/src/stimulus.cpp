@@ -166,6 +166,7 @@ std::vector<Pulse> write_stimulus(const std::string& path, const StimulusOptions
     std::FILE* out = std::fopen(path.c_str(), "w");
     if (!out) throw Error("cannot write " + path);
     std::fprintf(out, "// %s\n", header(options).c_str());
+    if (options.segment_flags >= 0) std::fprintf(out, "// flags %02x\n", options.segment_flags);
     write_samples(out, options, pulses);
     if (std::ferror(out) || std::fclose(out) != 0) throw Error("write failed on " + path);
 

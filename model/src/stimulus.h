@@ -24,6 +24,7 @@ struct StimulusOptions {
     double peaking_b = reference_peaking;
     uint16_t layer_b = 0;
     bool two_shapes = false;
+    int segment_flags = -1;    // a segment file when 0 to 255
 };
 
 struct Pulse {
