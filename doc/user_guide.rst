@@ -313,6 +313,11 @@ sum of REQUEST_COUNT = records received +               every admitted event gav
 RECORDS_ABORTED + OVERRUN_COUNT                         counted
 ======================================================  ============================================
 
+After a playback the second check reads SEGMENTS_REPLAYED + SEGMENTS_PLAYED
+- UPDATE_IGNORED_COUNT on its right-hand side (Specification, Section
+14.2.2), and ``counters`` reads SEGMENTS_PLAYED where the bitstream has the
+sample window.
+
 BUSY_COUNT counts the requests that admission rejected.  The high-water
 counters show the margins.  In ``full_rated`` at commit 8930765 no request
 was rejected, the link FIFO held at most 4 of its 1,024 entries and the
@@ -539,3 +544,128 @@ The program also resynchronizes after an answer that it cannot decode
 not send the command again, because a write may have been done in part.
 The wait is 1.05 times ``--command-timeout SECONDS``, whose default is the
 command time-out of the bitstream.
+
+On-board model check
+====================
+
+The sample window (Specification, Section 14) lets the bit-exact model check
+the chip on the board.  A snapshot stores the samples of one whole segment
+that the chip accepts, and the trace holds the records and admission
+decisions of that segment, so the host runs the model on the same samples
+and compares record by record.  Playback sends a segment file from the host
+to the chip at full rate, so a test case of the project runs on the module.
+``petctl`` runs ``petmodel`` for both, so the model is built on the host
+computer first with ``make -C model``.  The steps of each command are in
+*petctl: Host Program* (Section 5).
+
+Model configuration
+-------------------
+
+The library window reads zero, so the module cannot tell the host which
+libraries it holds.  The host therefore describes what it loaded and
+committed in a model configuration file (Specification, Section 13.7), and
+``window check`` and ``window play`` take it with ``--config``.  Library
+paths are taken from the folder of the file.  For the session of Section 3,
+kept as ``board.cfg`` in the repository root, the file reads as below, with
+the threshold and re-arm level given once for each of the 16 channels::
+
+    library 2 tests/cases/library_slot.hex
+    library 3 tests/cases/library_slot_b.hex
+    config 1 slot_a 2 slot_b 2 thr 120 120 120 120 120 120 120 120 120 120 120 120 120 120 120 120 rearm 60 60 60 60 60 60 60 60 60 60 60 60 60 60 60 60
+    config 2 slot_a 2 slot_b 3 layer ff00 offset_b 48 thr 120 120 120 120 120 120 120 120 120 120 120 120 120 120 120 120 rearm 60 60 60 60 60 60 60 60 60 60 60 60 60 60 60 60
+
+Each segment is checked with the configuration that its marker names.  A
+file that differs from what the module holds makes the check fail, because
+the model then finds other requests or other records.
+
+Snapshot check
+--------------
+
+The snapshot check runs while the module records.  The session goes on as
+below, and the second line also keeps the snapshot as a segment file::
+
+    wait commit_pending --clear --timeout 100000
+    window check --config board.cfg --save board_segment.hex
+
+The program arms the trace on the first marker with flag bit 5, arms the
+snapshot and waits up to ``--timeout`` (100,000 us) for it to complete.  It
+then reads the snapshot and the trace, runs the model on the stored samples
+with the rejects that the trace's ACT entries show, and compares the
+marker and every record up to the next marker.  It prints one line per
+differing, missing or extra record, with its fields decoded, and ends with
+``window check: PASS`` or ``window check: FAIL``.  Recording must stay on
+until the check ends, because the records of the segment are known to be
+whole only once the next marker is in the trace, and the trace is done only
+after ``--post-depth`` (2,048) entries.  The outcomes that fail the check
+are listed below.
+
+============================================  ==================================================================
+Message                                       Cause
+============================================  ==================================================================
+``snapshot cut short``                        a seg_first while storing, a 2,049th sample or a write of 0 to
+                                              WINDOW_MODE cut the stored segment
+``snapshot ended without completing``         a core reset or a write of 0 disarmed the snapshot
+``WINDOW_STATUS reads ... after ... us``      no segment came within ``--timeout``; recording is off or the
+                                              time is not valid
+``without the next marker``                   recording stopped, or the post depth ended, before the next
+                                              segment's marker
+``request samples are not found``             the module's requests differ from the model's: the model
+                                              configuration file differs from the module, or the chip does
+``rejects are not decided``                   the segment's requests fit several places in the trace with
+                                              different rejects, which a short segment behind a backlog can give
+``record N: ...``, ``missing``, ``extra``     the records differ from the model's
+``OVERRUN_COUNT moved``,                      the link stalled during the check, so records or markers may be
+``MARKERS_LOST moved``                        lost without showing in the trace
+============================================  ==================================================================
+
+Bit 6 of the marker (first after a core reset) is not compared, because the
+model runs the segment alone.  ``--work DIR`` keeps the segment file,
+reject list and model output of the check for a closer look.
+
+Playback of a test case
+-----------------------
+
+A test case of the project becomes a segment file through the stimulus
+generator, whose ``--flags`` option adds the flags line.  The example below
+writes one segment of 2,048 samples with two pulses on all 16 channels at
+one instant, plays it four times and returns to recording::
+
+    build/model/petmodel stimulus --seed 5 --start 1000000 --count 2048 --coincident 2 --flags 20 --out case.hex
+
+    record off
+    window play case.hex --config board.cfg --count 4 --time 1000000 --stride 4096
+    record on
+
+``window play`` refuses to start while RECORD_ENABLE is set.  It writes the
+window and reads it back, sets the play registers, arms the trace and waits
+for the bridge to be empty, and writes WINDOW_MODE 2 again while it is
+refused, up to ``--timeout``.  The played segments carry seg_flags 0x20 and
+the times PLAY_TIME + n x PLAY_STRIDE, and each is checked against the
+model at its own time as in a snapshot check.  The last one is listed as
+not checked, because no marker follows it, so at least two are played.  The
+check also fails when SEGMENTS_PLAYED does not rise by ``--count``.  A
+configuration committed before the playback applies at the first played
+segment.  The receiving module sees the played markers with flag bit 5, and
+``petmodel check --played`` with one ``TIME FILE`` line per played segment
+compares a captured link stream that holds them.
+
+Saving a board segment as a test case
+-------------------------------------
+
+``window save FILE`` writes the stored snapshot as a segment file, with the
+snapshot's time and seg_flags.  It refuses while a snapshot is armed or when
+none has completed.  A window write after the snapshot is not seen, so a
+segment is saved before anything is played.  The session below saves the
+snapshot of a check for later use::
+
+    window check --config board.cfg
+    window save tests/fixtures/window/board_segment_1.hex
+
+A saved segment comes from the board, not from the project, so it is kept
+in ``tests/fixtures``.  ``window play`` plays it on any module, and
+``petmodel process --stim FILE --config board.cfg --segment ID --out FILE``
+gives the model's records for it on the host.
+
+The window commands have been run only against the stand-in of the sample
+window in the host program's unit tests, not against the design in
+simulation or on a board.

@@ -9,7 +9,7 @@ fields of the Interface Specification (Register map).  The package
 `petctl` holds the protocol, the register map, the decoders and the
 operations, and `python3 -m petctl` is its command line.  Everything runs on
 the Python 3.11 standard library except the board transport, which imports
-pyftdi when it is opened.
+pyftdi when it is opened, and the `window` checks, which run `petmodel`.
 
 The program runs from the `host` folder, or with `host` on `PYTHONPATH`:
 
@@ -63,7 +63,7 @@ brings the command decoder to idle in three steps, `Device.resync()`: it
 reads and discards bytes until none come for the quiet time, waits 1.05
 times `--command-timeout` without sending, and reads and discards again.
 It does so when it opens the port, before the first command, and after an
-answer that fails a check of Section 5 with `ProtocolError` or `ShortRead`,
+answer that fails a check of Section 6 with `ProtocolError` or `ShortRead`,
 before that error is raised.  The command is never sent again, because a
 write may have been done in part.  The times of each transport are listed
 below.
@@ -106,6 +106,10 @@ address, and numbers take a `0x` prefix.  Times are in microseconds.
 | `trace arm [--kind K] [--value V] [--post-depth N]` | writes the condition and arms the trace              |
 | `trace status`, `trace wait`, `trace stop`   | decodes TRACE_STATUS, polls it until done, stops the trace  |
 | `trace dump [--out FILE] [--raw FILE] [--label L]` | reads every written entry and decodes it, oldest first |
+| `window status`                              | reads and decodes the sample window's registers and SEGMENTS_PLAYED |
+| `window check --config FILE [--save FILE]`   | snapshots the next segment and checks its records against the model (Section 5) |
+| `window play FILE --config FILE [--time T] [--count N] [--stride S]` | plays a segment file and checks the played segments against the model |
+| `window save FILE`                           | writes the stored snapshot as a segment file                |
 | `batch FILE`                                 | runs the subcommands of a file, one per line, on one connection |
 
 `commit` fails while a commit is pending, because the shadow registers then
@@ -123,9 +127,74 @@ was not answered OK, and `flow/scenario_check.py` checks it against the
 scenario's configuration.  `trace dump --raw FILE` appends the words read in
 the form of the script's `trace_dump` command.  `counters --report` reports
 the counters of the accounting identities of `petmodel check`, with the
-per-channel counters summed.
+per-channel counters summed.  SEGMENTS_PLAYED (0x0031) is read apart from the
+other counters.  When its address is unmapped, as in a bitstream without the
+sample window, `counters` says so and leaves it out of the report, and the
+counts file then gives the identity without played segments.
 
-## 5. Answer checks
+## 5. Sample window
+
+The `window` commands check the chip against the bit-exact model on the
+board.  `window check` and `window play` run `petmodel process --segment`
+with `--rejects` and `--triggers` (Specification, Section 13.7) on the
+samples of each segment checked.  `--config` names a model configuration
+file whose `library` and `config` directives hold what the host loaded and
+committed, because the library window reads zero and the model cannot learn
+the libraries from the module.  The configuration of a segment is the one
+named by its marker's identifier.  The program runs `--petmodel`, else
+`PETMODEL`, else `build/model/petmodel` of the repository, and a missing
+program fails the check.  The model's files go to a temporary folder, or to
+`--work DIR`, where they are kept.  Whole-window reads and writes are one
+incrementing command of 16,384 words each.
+
+`window check` takes the steps below, and every step that does not come
+true fails the check.
+
+| Step | Action                                                                                       |
+|------|----------------------------------------------------------------------------------------------|
+| 1    | reads OVERRUN_COUNT and MARKERS_LOST                                                           |
+| 2    | arms the trace on a marker with flag bit 5 (kind 4, value 0x20, `--post-depth`, 2,048)        |
+| 3    | writes WINDOW_MODE 1 and polls WINDOW_STATUS until complete; cut short, a snapshot disarmed without completing or `--timeout` (100,000 us) fails, and at the time-out the snapshot is disarmed and the trace stopped |
+| 4    | polls TRACE_STATUS until done                                                                 |
+| 5    | reads SNAPSHOT_TIME, SNAPSHOT_INFO and the window, and writes `--save FILE`                   |
+| 6    | reads the trace; the condition marker must have the snapshot's time, and a MARKER entry must follow it |
+| 7    | runs the model with every request admitted and places its request samples on the ACT entries |
+| 8    | runs the model again with the rejects of those ACT entries and compares marker and records    |
+| 9    | reads OVERRUN_COUNT and MARKERS_LOST again; a change fails                                    |
+
+The records of the segment are the RECORD entries between its marker and
+the next MARKER entry.  Bit 6 of the marker is left out of the comparison,
+because the one-segment model always starts after a reset.  The ACT entries
+carry no sample time, so the program lays the model's request samples, in
+order, on consecutive ACT entries that carry a request.  An entry that
+waited behind records and markers merges the masks of several samples, so
+it may take several samples but never one channel twice.  The ACT entries of
+a segment can come before its marker when a backlog delays the marker, but
+never after the next marker, so the program tries every start in the trace
+that ends before the next marker.  No fit fails the check.  Several fits
+that give different rejects fail it as undecided, and several that agree are
+taken.  A reject bit of an ACT entry goes to the sample of its group with a
+request on that channel.
+
+`window play` needs RECORD_ENABLE clear.  It reads SEGMENTS_PLAYED and the
+two guard counters, writes the window and reads it back, writes PLAY_LENGTH,
+PLAY_COUNT, PLAY_TIME and PLAY_STRIDE in one command, arms the trace as
+above (post depth 4,095), polls WINDOW_STATUS for bit 6 (bridge empty) and
+writes WINDOW_MODE 2 again while it is refused, up to `--timeout`.  When
+WINDOW_STATUS bit 4 has cleared it stops the trace if it is still armed, and
+checks every played segment whose marker and next marker the trace holds,
+each at its played time with seg_flags 0x20.  The last played segment has
+no next marker and is listed as not checked, so `--count` defaults to 2.
+The check fails when a checked segment differs, when no segment was
+checked, when SEGMENTS_PLAYED did not rise by the count or when a guard
+counter moved.  Played times must stay inside 48 bits, because the model
+does not wrap them.
+
+`window save` requires WINDOW_STATUS complete with neither armed nor storing
+set.  A window write after the snapshot, by `window play` or by hand, is not
+seen, and the file then holds the written samples.
+
+## 6. Answer checks
 
 Every answer is checked before it is used, and an answer that fails a check
 stops the program with exit status 1 after a resynchronization (Section 3)
@@ -141,7 +210,7 @@ for the first five checks.  The checks are listed below.
 | the status is OK                                                               | `AccessError`     |
 | word 2 of a trace entry has no bit above 7, word 3 is zero, and the type is not 00 | `TraceError`  |
 
-## 6. Tests
+## 7. Tests
 
 The unit tests run with
 
@@ -153,6 +222,22 @@ host port (`host/tests/fake_port.py`), the pipe lines of the simulation
 transport, and planted bad answers (bad trailer, short read, undefined or
 inconsistent status, non-zero data after a failure, malformed trace
 entries) that must be rejected.
+
+The window tests attach a stand-in of the sample window
+(`host/tests/fake_window.py`) that completes a snapshot or a playback at
+once and leaves a trace built from `petmodel process` on a seeded stimulus,
+so they need `build/model/petmodel` (or `PETMODEL`) and fail without it;
+`make step-host-tests` builds the model first.  The good cases are a
+snapshot, one behind a backlog with three ACT entries before the marker and
+one merged ACT entry, one with rejects, and a playback of three segments
+with and without refused starts.  The planted bad inputs, each of which must
+fail, are a flipped record bit, a missing next marker, a reject in the trace
+that the records do not show and a record missing without a reject, a
+request that the model does not have, a cut-short snapshot, a moved
+OVERRUN_COUNT and MARKERS_LOST, a condition marker of another time, a
+snapshot that never completes, a missing `petmodel`, and for playback a
+flipped record, SEGMENTS_PLAYED short by one, a single played segment, a
+refused window write, starts refused until the time-out and recording on.
 
 The top-level scenario `host_program` runs the program beside the
 simulator (`program` key of `flow/top_sim.sh`), with the batch file
