@@ -112,6 +112,7 @@ class Model:
         if not os.access(self.petmodel, os.X_OK):
             raise CheckError(f"no petmodel at {self.petmodel}; build it with make -C model")
         self.work = work
+        os.makedirs(work, exist_ok=True)
         self.runs = 0
 
     def run(self, segment, config_id, rejects):
@@ -273,6 +274,8 @@ def check_segment(model, view, position, segment, lower):
     result.lower = min(placed.stop for placed in found)
     result.rejects = sum(bin(mask).count("1") for mask in rejects.values())
     final = model.run(segment, config_id, rejects) if rejects else first
+    if [request[:2] for request in final.requests] != requests:
+        result.differences.append("the model's requests changed with the rejects")
 
     # bit 6 tells the first marker after a core reset, which one segment cannot
     if (final.marker ^ marker) & ~AFTER_RESET:
