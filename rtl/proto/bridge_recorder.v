@@ -31,6 +31,7 @@ module bridge_recorder (
     output reg  [1:0]   full,
     output wire [1:0]   busy,
     output reg          recording,
+    output reg          idle,
 
     // descriptors, stable while a buffer is offered or held
     output wire [47:0]  desc_time_0,
@@ -373,6 +374,22 @@ module bridge_recorder (
     always @(posedge clk) begin
         wr_addr <= open_now ? {open_buffer, 11'd0} : {write_buffer, write_index};
         wr_data <= cap_sample;
+    end
+
+    // ---- idle level ----------------------------------------------------------
+    // One registered bit, so core never sees its conditions apart.  With
+    // RECORD_ENABLE clear no buffer can enter Write again, so the level holds
+    // until the next enable.
+    function active;
+        input [2:0] s;
+        active = (s == WRITE) || pending(s) || (s == OFFERED);
+    endfunction
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            idle <= 1'b0;
+        else
+            idle <= !record_enable && !active(state_0) && !active(state_1);
     end
 
     assign desc_time_0   = desc_time[0];

@@ -19,6 +19,7 @@ module bridge_registers (
     output reg  [11:0] seg_length,
 
     // status and events
+    input  wire        window_playing,
     input  wire [15:0] capture_status_a,
     input  wire [15:0] capture_status_b,
     input  wire        recorded_event,
@@ -48,6 +49,7 @@ module bridge_registers (
 
     wire length_ok = (rbus_wdata[3:0] == 4'd0) && (rbus_wdata >= 32'd64)
                      && (rbus_wdata <= 32'd2048);
+    wire enable_ok = !(rbus_wdata[0] && window_playing);
 
     // ---- answer ------------------------------------------------------------
     always @(posedge clk or negedge rst_n) begin
@@ -70,7 +72,8 @@ module bridge_registers (
                     default:         rbus_rdata <= replayed;
                 endcase
             end
-            if (write && rbus_addr == ADDR_SEG_LENGTH && !length_ok)
+            if ((write && rbus_addr == ADDR_SEG_LENGTH && !length_ok)
+                    || (write && rbus_addr == ADDR_CONTROL && !enable_ok))
                 rbus_status <= STATUS_REFUSED;
         end
     end
@@ -81,7 +84,7 @@ module bridge_registers (
             record_enable <= 1'b0;
             seg_length    <= 12'd2048;
         end else begin
-            if (write && rbus_addr == ADDR_CONTROL)
+            if (write && rbus_addr == ADDR_CONTROL && enable_ok)
                 record_enable <= rbus_wdata[0];
             if (write && rbus_addr == ADDR_SEG_LENGTH && length_ok)
                 seg_length <= rbus_wdata[11:0];

@@ -39,7 +39,10 @@ module bridge_replayer (
     // counter events
     output wire         recorded_event,
     output wire [2:0]   dropped_count,
-    output wire         replayed_event
+    output wire         replayed_event,
+
+    // no buffer taken, held or replayed, discard window over
+    output wire         idle
 );
 
     localparam [1:0] IDLE  = 2'd0,
@@ -151,6 +154,8 @@ module bridge_replayer (
                 seg_time <= start_time + {37'd0, index};
         end
     end
+
+    assign idle        = (state == IDLE) && !in_window && !out_valid;
 
     assign seg_valid   = out_valid && seg_ready;
     assign seg_sample  = rd_data;

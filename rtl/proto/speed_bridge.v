@@ -42,6 +42,10 @@ module speed_bridge (
     input  wire [15:0]  capture_status_a,
     input  wire [15:0]  capture_status_b,
 
+    // hand-over with the sample window, core
+    output reg          bridge_empty,
+    input  wire         window_playing,
+
     // register bus, core
     input  wire         rbus_valid,
     input  wire         rbus_write,
@@ -87,7 +91,7 @@ module speed_bridge (
 
     // ---- recorder ----------------------------------------------------------
     wire [1:0]   full_sys, busy_sys;
-    wire         recording_sys;
+    wire         recording_sys, idle_sys;
     wire [47:0]  desc_time_0, desc_time_1;
     wire [7:0]   desc_flags_0, desc_flags_1;
     wire [11:0]  desc_length_0, desc_length_1;
@@ -105,6 +109,7 @@ module speed_bridge (
         .drop_epoch(drop_epoch_sys), .flag_epoch(flag_epoch_sys),
         .seal_req(seal_req), .seal_buffer(seal_buffer),
         .hold(hold_sys), .full(full_sys), .busy(busy_sys), .recording(recording_sys),
+        .idle(idle_sys),
         .desc_time_0(desc_time_0), .desc_time_1(desc_time_1),
         .desc_flags_0(desc_flags_0), .desc_flags_1(desc_flags_1),
         .desc_length_0(desc_length_0), .desc_length_1(desc_length_1),
@@ -128,16 +133,17 @@ module speed_bridge (
 
     // ---- crossings into core -----------------------------------------------
     wire [1:0] full_core, busy_core;
-    wire       mask_req_core;
+    wire       mask_req_core, idle_core;
 
-    cdc_sync2 #(.WIDTH(6)) u_core_sync (
+    cdc_sync2 #(.WIDTH(7)) u_core_sync (
         .clk(core_clk), .rst_n(core_rst_n),
-        .d({full_sys, busy_sys, recording_sys, mask_req}),
-        .q({full_core, busy_core, recording, mask_req_core}));
+        .d({full_sys, busy_sys, recording_sys, mask_req, idle_sys}),
+        .q({full_core, busy_core, recording, mask_req_core, idle_core}));
 
     // ---- replayer ----------------------------------------------------------
     wire       recorded_event, replayed_event;
     wire [2:0] dropped_count;
+    wire       replayer_idle;
 
     bridge_replayer u_replayer (
         .clk(core_clk), .rst_n(core_rst_n),
@@ -151,7 +157,7 @@ module speed_bridge (
         .seg_time(seg_time), .seg_restart(seg_restart), .seg_update(seg_update),
         .seg_flags(seg_flags), .seg_last(seg_last), .seg_ready(seg_ready),
         .recorded_event(recorded_event), .dropped_count(dropped_count),
-        .replayed_event(replayed_event));
+        .replayed_event(replayed_event), .idle(replayer_idle));
 
     assign segment_dropped_event = (dropped_count != 3'd0);
 
@@ -163,8 +169,30 @@ module speed_bridge (
         .rbus_ack(bridge_rbus_ack), .rbus_rdata(bridge_rbus_rdata),
         .rbus_status(bridge_rbus_status),
         .record_enable(record_enable_core), .seg_length(seg_length_core),
-        .capture_status_a(capture_status_a), .capture_status_b(capture_status_b),
+        .window_playing(window_playing), .capture_status_a(capture_status_a), .capture_status_b(capture_status_b),
         .recorded_event(recorded_event), .dropped_count(dropped_count),
         .replayed_event(replayed_event));
+
+    // ---- hand-over -----------------------------------------------------------
+    // RECORD_ENABLE must have been clear for 128 core cycles, from its last
+    // set value and from the core reset release, so that the CONTROL bus has
+    // brought the clear value to sys and the sys idle level back to core.
+    localparam [7:0] QUIET_CYCLES = 8'd128;
+
+    reg [7:0] quiet;
+
+    always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            quiet        <= 8'd0;
+            bridge_empty <= 1'b0;
+        end else begin
+            if (record_enable_core)
+                quiet <= 8'd0;
+            else if (quiet != QUIET_CYCLES)
+                quiet <= quiet + 8'd1;
+            bridge_empty <= (quiet == QUIET_CYCLES) && idle_core && replayer_idle
+                            && (full_core == 2'b00) && (busy_core == 2'b00) && !mask_req_core;
+        end
+    end
 
 endmodule

@@ -143,6 +143,8 @@ module tb_speed_bridge;
     reg          seg_ready = 1'b0;
     wire         recording, segment_dropped_event;
     reg  [15:0]  capture_status_a = 16'h1A3B, capture_status_b = 16'h2C4D;
+    reg          window_playing = 1'b0;
+    wire         bridge_empty;
 
     speed_bridge dut (
         .sys_clk(sys_clk), .sys_rst_n(sys_rst_n),
@@ -158,6 +160,7 @@ module tb_speed_bridge;
         .seg_flags(seg_flags), .seg_last(seg_last), .seg_ready(seg_ready),
         .recording(recording), .segment_dropped_event(segment_dropped_event),
         .capture_status_a(capture_status_a), .capture_status_b(capture_status_b),
+        .bridge_empty(bridge_empty), .window_playing(window_playing),
         .rbus_valid(rbus_valid), .rbus_write(rbus_write),
         .rbus_addr(rbus_addr), .rbus_wdata(rbus_wdata),
         .bridge_rbus_ack(rbus_ack), .bridge_rbus_rdata(rbus_rdata),
@@ -303,6 +306,22 @@ module tb_speed_bridge;
     always @(posedge seal_req)
         if (seal_fall_time > 0.0 && $realtime - seal_fall_time < 120.0)
             fail("SEAL_REQ low for less than three sup cycles");
+
+    // Once the bridge reports empty, no sample may reach the segment port
+    // until RECORD_ENABLE is set again in core.
+    reg     empty_seen = 1'b0;
+    integer core_cycles = 0;
+    always @(posedge core_clk) core_cycles <= core_cycles + 1;
+    always @(negedge core_clk) begin
+        if (!core_rst_n || dut.record_enable_core) begin
+            empty_seen = 1'b0;
+        end else begin
+            if (empty_seen && seg_valid)
+                fail("segment sent after the bridge reported empty");
+            if (bridge_empty)
+                empty_seen = 1'b1;
+        end
+    end
 
     // closed segments since the last sys reset, and both buffers closed
     integer closed_count = 0;
@@ -820,6 +839,48 @@ module tb_speed_bridge;
         repeat (30) @(posedge core_clk);
         seg_ready <= #1 1'b1;
         wait_segments(3, 300);
+        end_test;
+
+        // ---- hand-over with the sample window -------------------------------
+        // A long seal keeps a segment in the bridge well past 128 core cycles
+        // after the clear.
+        begin_test("bridge empty and CONTROL while the window plays");
+        if (bridge_empty)
+            fail("bridge empty while recording is enabled");
+        seal_wait = 200;
+        wait_recorder_state(3'd1, 50);
+        window_playing = 1'b1;
+        reg_write(16'h0004, 32'd0, 3'd0);
+        k = core_cycles;
+        reg_write(16'h0004, 32'd1, 3'd1);
+        reg_expect(16'h0004, 32'd0);
+        window_playing = 1'b0;
+        while (!bridge_empty && core_cycles < k + 40000)
+            @(posedge core_clk);
+        if (!bridge_empty)
+            fail("bridge never empty after RECORD_ENABLE cleared");
+        else if (core_cycles - k < 128)
+            fail("bridge empty less than 128 core cycles after the clear");
+        if (dut.u_replayer.state != 2'd0 || dut.full_sys != 2'b00 || dut.u_recorder.writing)
+            fail("bridge empty with a segment in the bridge");
+        repeat (1000) @(posedge core_clk);
+        if (!bridge_empty)
+            fail("bridge empty fell with RECORD_ENABLE clear");
+        seal_wait = 30;
+        core_reset_at(1.3, 5);
+        k = core_cycles;
+        while (!bridge_empty && core_cycles < k + 1000)
+            @(posedge core_clk);
+        if (!bridge_empty)
+            fail("bridge not empty again after a core reset");
+        else if (core_cycles - k < 128)
+            fail("bridge empty less than 128 core cycles after a core reset");
+        reg_write(16'h0006, 32'd64, 3'd0);
+        reg_write(16'h0004, 32'd1, 3'd0);
+        repeat (2) @(negedge core_clk);
+        if (bridge_empty)
+            fail("bridge still empty after RECORD_ENABLE set");
+        wait_segments(2, 300);
         end_test;
 
         // ---- summary -------------------------------------------------------
