@@ -73,4 +73,7 @@ Logic behind a gate or divider is clocked by ``gated_clk`` (``divided_clk``)
 and enabled by ``gated_enable`` (``divided_enable``), so both sets give the
 same cycle behavior.  Read data of ``cell_sram_2p`` is valid in the cycle
 after the read enable.  The chip never reads an address in the cycle in which
-it writes it.
+it writes it.  A user that guarantees this sets ``COLLISION_FREE`` of
+``cell_sram_2p``, and the FPGA set then leaves out the logic that synthesis
+otherwise adds to return the old word on such a collision.  The sample window
+(Section 14) sets it; the chip RTL leaves it at 0.

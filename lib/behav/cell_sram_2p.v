@@ -7,9 +7,10 @@
 // until a word is written.
 `timescale 1ns/1ps
 module cell_sram_2p #(
-    parameter WIDTH      = 18,
-    parameter ADDR_WIDTH = 10,
-    parameter STYLE      = "block"
+    parameter WIDTH          = 18,
+    parameter ADDR_WIDTH     = 10,
+    parameter STYLE          = "block",
+    parameter COLLISION_FREE = 0
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_en,

@@ -2,9 +2,10 @@
 // cell_sram_2p.v : two-port SRAM wrapper, FPGA set
 // ============================================================================
 module cell_sram_2p #(
-    parameter WIDTH      = 18,
-    parameter ADDR_WIDTH = 10,
-    parameter STYLE      = "block"
+    parameter WIDTH          = 18,
+    parameter ADDR_WIDTH     = 10,
+    parameter STYLE          = "block",
+    parameter COLLISION_FREE = 0
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_en,
@@ -17,7 +18,10 @@ module cell_sram_2p #(
     output reg  [WIDTH-1:0]      rd_data
 );
 
-    (* ram_style = STYLE *) reg [WIDTH-1:0] mem [0:(1<<ADDR_WIDTH)-1];
+    // A user that never reads a word in the cycle that writes it sets
+    // COLLISION_FREE, so synthesis adds no logic to return the old word then.
+    (* ram_style = STYLE, no_rw_check = COLLISION_FREE *)
+    reg [WIDTH-1:0] mem [0:(1<<ADDR_WIDTH)-1];
 
     always @(posedge wr_clk) begin
         if (wr_en)
