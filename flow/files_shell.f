@@ -13,11 +13,12 @@ rtl/proto/adc_spi.v
 rtl/proto/usb_io.v
 rtl/proto/adc_spi_registers.v
 
-# speed bridge and host bridge
+# speed bridge, sample window and host bridge
 rtl/proto/speed_bridge.v
 rtl/proto/bridge_recorder.v
 rtl/proto/bridge_replayer.v
 rtl/proto/bridge_registers.v
+rtl/proto/sample_window.v
 rtl/proto/usb_port.v
 rtl/proto/host_bridge.v
 

@@ -12,7 +12,8 @@ ESTIMATES = ROOT / "doc" / "spec" / "01_overview.rst"
 UNITS = [
     ("ADC capture, deskew",                ["u_io_ring.u_capture_a.", "u_io_ring.u_capture_b.",
                                             "u_io_ring.u_adc_spi."]),
-    ("Speed bridge",                       ["u_speed_bridge."]),
+    # the sample window shares the bridge's segment port and has no estimate
+    ("Speed bridge",                       ["u_speed_bridge.", "u_sample_window."]),
     ("Baseline, trigger, circular buffer", ["u_pet_chip.u_chip_core.channel["]),
     ("Correlation search engine",          ["u_pet_chip.u_chip_core.engine[",
                                             "u_pet_chip.u_chip_core.library_write."]),

@@ -172,10 +172,12 @@ module pet_proto_top #(
     wire [1:0]   drop_epoch;
     wire [7:0]   flag_epoch;
     wire         mask_req, mask_ack;
-    wire         seg_valid, seg_first, seg_restart, seg_update, seg_last, seg_ready;
-    wire [191:0] seg_sample;
-    wire [47:0]  seg_time;
-    wire [7:0]   seg_flags;
+    wire         bridge_seg_valid, bridge_seg_first, bridge_seg_restart, bridge_seg_update;
+    wire         bridge_seg_last, bridge_seg_ready;
+    wire [191:0] bridge_seg_sample;
+    wire [47:0]  bridge_seg_time;
+    wire [7:0]   bridge_seg_flags;
+    wire         bridge_empty, window_playing;
     wire         recording, segment_dropped_event;
     wire         rbus_valid, rbus_write;
     wire [15:0]  rbus_addr;
@@ -215,19 +217,21 @@ module pet_proto_top #(
         .flag_epoch            (flag_epoch),
         .mask_req              (mask_req),
         .mask_ack              (mask_ack),
-        .seg_valid             (seg_valid),
-        .seg_sample            (seg_sample),
-        .seg_first             (seg_first),
-        .seg_time              (seg_time),
-        .seg_restart           (seg_restart),
-        .seg_update            (seg_update),
-        .seg_flags             (seg_flags),
-        .seg_last              (seg_last),
-        .seg_ready             (seg_ready),
+        .seg_valid             (bridge_seg_valid),
+        .seg_sample            (bridge_seg_sample),
+        .seg_first             (bridge_seg_first),
+        .seg_time              (bridge_seg_time),
+        .seg_restart           (bridge_seg_restart),
+        .seg_update            (bridge_seg_update),
+        .seg_flags             (bridge_seg_flags),
+        .seg_last              (bridge_seg_last),
+        .seg_ready             (bridge_seg_ready),
         .recording             (recording),
         .segment_dropped_event (segment_dropped_event),
         .capture_status_a      (capture_status_a_core),
         .capture_status_b      (capture_status_b_core),
+        .bridge_empty          (bridge_empty),
+        .window_playing        (window_playing),
         .rbus_valid            (rbus_valid),
         .rbus_write            (rbus_write),
         .rbus_addr             (rbus_addr),
@@ -235,6 +239,64 @@ module pet_proto_top #(
         .bridge_rbus_ack       (bridge_rbus_ack),
         .bridge_rbus_rdata     (bridge_rbus_rdata),
         .bridge_rbus_status    (bridge_rbus_status)
+    );
+
+    // ========================================================================
+    // Sample window
+    // ========================================================================
+    // The window memories keep their words through a core reset, so their
+    // commit runs on a kept reset of its own that only the power-on reset
+    // asserts.  The release chain is written out here because synthesis
+    // leaves a reset_cell output flop used this way without a name that the
+    // reset-domain check can match.
+    (* async_reg = "true" *) reg [1:0] window_keep_chain;
+    wire         window_keep_rst_n = window_keep_chain[1];
+    wire         seg_valid, seg_first, seg_restart, seg_update, seg_last, seg_ready;
+    wire [191:0] seg_sample;
+    wire [47:0]  seg_time;
+    wire [7:0]   seg_flags;
+    wire         window_rbus_ack;
+    wire [31:0]  window_rbus_rdata;
+    wire [2:0]   window_rbus_status;
+
+    always @(posedge clk_core or negedge power_on_rst_n) begin
+        if (!power_on_rst_n)
+            window_keep_chain <= 2'b00;
+        else
+            window_keep_chain <= {window_keep_chain[0], 1'b1};
+    end
+
+    sample_window u_sample_window (
+        .clk                (clk_core),
+        .rst_n              (rst_core_n),
+        .keep_rst_n         (window_keep_rst_n),
+        .bridge_seg_valid   (bridge_seg_valid),
+        .bridge_seg_sample  (bridge_seg_sample),
+        .bridge_seg_first   (bridge_seg_first),
+        .bridge_seg_time    (bridge_seg_time),
+        .bridge_seg_restart (bridge_seg_restart),
+        .bridge_seg_update  (bridge_seg_update),
+        .bridge_seg_flags   (bridge_seg_flags),
+        .bridge_seg_last    (bridge_seg_last),
+        .bridge_seg_ready   (bridge_seg_ready),
+        .seg_valid          (seg_valid),
+        .seg_sample         (seg_sample),
+        .seg_first          (seg_first),
+        .seg_time           (seg_time),
+        .seg_restart        (seg_restart),
+        .seg_update         (seg_update),
+        .seg_flags          (seg_flags),
+        .seg_last           (seg_last),
+        .seg_ready          (seg_ready),
+        .bridge_empty       (bridge_empty),
+        .window_playing     (window_playing),
+        .rbus_valid         (rbus_valid),
+        .rbus_write         (rbus_write),
+        .rbus_addr          (rbus_addr),
+        .rbus_wdata         (rbus_wdata),
+        .window_rbus_ack    (window_rbus_ack),
+        .window_rbus_rdata  (window_rbus_rdata),
+        .window_rbus_status (window_rbus_status)
     );
 
     // ========================================================================
@@ -372,9 +434,9 @@ module pet_proto_top #(
         .rbus_write            (rbus_write),
         .rbus_addr             (rbus_addr),
         .rbus_wdata            (rbus_wdata),
-        .shell_rbus_ack        (bridge_rbus_ack | spi_rbus_ack),
-        .shell_rbus_rdata      (bridge_rbus_rdata | spi_rbus_rdata),
-        .shell_rbus_status     (bridge_rbus_status | spi_rbus_status),
+        .shell_rbus_ack        (bridge_rbus_ack | spi_rbus_ack | window_rbus_ack),
+        .shell_rbus_rdata      (bridge_rbus_rdata | spi_rbus_rdata | window_rbus_rdata),
+        .shell_rbus_status     (bridge_rbus_status | spi_rbus_status | window_rbus_status),
         .any_flag              (any_flag)
     );
 
