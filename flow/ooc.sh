@@ -5,6 +5,7 @@
 # usage: flow/ooc.sh UNIT OUTDIR
 #        flow/ooc.sh all OUTDIR [JOBS [UNIT...]]
 #        flow/ooc.sh TOP OUTDIR "CLOCK=MHZ ..." FILE...
+# OOC_SEED sets the placer seed, 1 by default.
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -13,7 +14,7 @@ export TMPDIR=/tmp
 # ============================================================================
 # units and their targets
 # ============================================================================
-units="chip_core link_tx capture_core speed_bridge timebase host_bridge reg_port supervisor"
+units="chip_core link_tx capture_core speed_bridge sample_window timebase host_bridge reg_port supervisor"
 
 if [[ $1 == all ]]; then
     outdir=$2; jobs=${3:-4}
@@ -45,6 +46,12 @@ case $top in
         clocks="sys_clk=107 core_clk=71"
         files="rtl/proto/speed_bridge.v rtl/proto/bridge_*.v rtl/common/cdc_sync2.v
                rtl/common/cdc_handshake_bus.v lib/fpga/cell_sram_2p.v" ;;
+    sample_window)
+        # the window read answer ends in the register port's answer register
+        top=window_answer
+        clocks="clk=71 host_clk=80"
+        files="flow/ooc/window_answer.v rtl/proto/sample_window.v rtl/chip/reg_port.v
+               rtl/common/cdc_gray_fifo.v rtl/common/cdc_sync2.v lib/fpga/cell_sram_2p.v" ;;
     timebase)
         clocks="clk=107"
         files="rtl/chip/timebase.v" ;;
@@ -141,7 +148,7 @@ done
 # finish and keep the figures of a unit that misses.
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
     --json "$outdir/$top.json" --pre-pack "$outdir/$top.py" \
-    --placer static --seed 1 --timing-allow-fail \
+    --placer static --seed "${OOC_SEED:-1}" --timing-allow-fail \
     --report "$outdir/report.json" -l "$outdir/pnr.log" -q \
     || { echo "ooc: nextpnr failed for $top" >&2; exit 1; }
 

@@ -53,11 +53,15 @@ margin back.
 Clock                          Clock      OOC target
 =============================  =========  ==============
 core                           53.33 MHz  71 MHz
+core, sample window            53.33 MHz  71 MHz
 sys, sys90                     80 MHz     107 MHz
 host                           60 MHz     80 MHz
 cap_l, cap_r, link fabric      120 MHz    160 MHz
 sup                            25 MHz     34 MHz
 =============================  =========  ==============
+
+The sample window is placed and routed with the answer register of the
+register port, in which its read answer path ends.
 
 Clock crossings
 ---------------
