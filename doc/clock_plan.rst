@@ -103,6 +103,7 @@ State                                      Domain       Cleared by
 DELAYF codes and their mirror registers    cap_l/cap_r  configuration only; loaded by training
 Trainings count (CAPTURE_A/B bits 15:8)    cap_l/cap_r  configuration only
 Remembered write-phase bin                 sys          sys reset
+Sample window memories                     core         never; written through a two-step commit
 CLKDIVF, ECLKSYNCB, PLLs                   -            never reset by the logic
 =========================================  ===========  ===========================================
 
@@ -115,6 +116,13 @@ and clears the mirrors in its sweep step, before any code is used for a
 decision or a sample is written to the alignment FIFO.  A capture reset that
 cuts a DELAYF move can leave a code one step off, and the sweep that follows
 the reset loads it again.
+
+The sample window stages every write of its memories, a host word or a
+snapshot pair, and commits it a cycle later through a flop that takes the
+core reset as data.  Its request and commit flops run on a kept reset of the
+window's own, because the kept core reset of the supervisor is not a port of
+the chip.  It is released through two core-clock flops in the top level
+(``window_keep_chain``) and asserted only by the power-on reset.
 
 The capture reset restarts training and clears the alignment FIFO write
 pointer.  The sys reset restarts the slot bit, the cut, the phase detector
@@ -401,7 +409,8 @@ monitor  configuration  ``u_pet_chip.u_supervisor.u_monitor_reset.*``
 cap_l    both           ``u_pet_chip.u_supervisor.u_cap_l_reset.*``
 cap_r    both           ``u_pet_chip.u_supervisor.u_cap_r_reset.*``
 core     both           ``u_pet_chip.u_supervisor.u_core_reset.*``
-keep     configuration  ``u_pet_chip.u_supervisor.u_keep_reset.*``
+keep     configuration  ``u_pet_chip.u_supervisor.u_keep_reset.*``,
+                        ``window_keep_chain*``
 link     both           ``u_pet_chip.u_supervisor.u_link_reset.*``
 host     async          ``u_pet_chip.u_supervisor.u_host_reset.*``
 =======  =============  =============================================
@@ -425,8 +434,9 @@ RAM starts from its configuration value then.  sup is listed so, because the
 power-on counter of the top level has no reset and holds once its top bit is
 set, and the power-up counter of the supervisor follows it.  The check
 requires the cells of such a reset to take no input from outside themselves.
-keep and monitor are cleared by sup alone, so they assert only from the
-configuration too.
+The keep cells of the chip and of the sample window and the monitor cell are
+cleared by sup alone, so keep and monitor assert only from the configuration
+too.
 
 The class of a crossing is that of the source reset's assertions that leave the
 endpoint's reset alone.  It holds async when the asynchronous clear of the
@@ -491,10 +501,10 @@ protection cannot be decided from the RTL.  The check fails on such a row until
 the design or the listing decides it.
 
 The kept time settings, CORE_RESET_COUNT, the slot blank flags, the library
-memories and the trainings counts are not crossings.  They are written only
-from commit flops and from registers on the kept reset or without reset that
-take no flop of the source, so the listing holds their staging and commit
-registers instead.  The answer queue RAM is not a crossing either, because it
+memories, the sample window memories and the trainings counts are not
+crossings.  They are written only from commit flops and from registers on the
+kept reset or without reset that take no flop of the source, so the listing
+holds their staging and commit registers instead.  The answer queue RAM is not a crossing either, because it
 is written at every edge from registers without reset, at the slot of the gray
 write pointer.
 
@@ -518,6 +528,12 @@ Endpoint                                                   Kept by  Source  Clas
 ``u_pet_chip.u_chip_core.engine[*].unit.bank[*].memory*``  none     core    both   unused        The library read word is held while the engine is idle and
                                                                                                  reaches the products only under valid flags that the core
                                                                                                  reset clears.
+``u_sample_window.*_valid``                                keep     core    both   two-step      request_valid takes the write strobe of a window word or a
+                                                                                                 snapshot pair, and commit_valid takes it with rst_n a cycle
+                                                                                                 later.
+``u_sample_window.request_*``                              none     core    both   two-step      The word, channel mask and address of a window write are
+                                                                                                 staged at every edge and reach the window memories only through
+                                                                                                 the commit registers, under commit_valid.
 ``u_pet_chip.u_reg_port.u_answer_queue.wr_*``              none     core    both   gray          answer_write is answer_push qualified by rst_n, and a push
                                                                                                  moves one bit of the gray write pointer.
 ``u_pet_chip.u_reg_port.answer_*``                         none     core    both   unused        The answer registers are written into the spare slot at the

@@ -71,7 +71,9 @@ marker carries flag bit 5 (Section 6.12), and it takes seg_time, seg_flags as
 sent to the chip and the sample.  Every later sample with seg_valid is stored
 up to the sample with seg_last.  The snapshot is then complete: storing and
 armed clear, complete sets, and SNAPSHOT_INFO gives the length.  The window
-then holds until it is armed again, and WINDOW_MODE reads 0.
+then holds until it is armed again, and WINDOW_MODE reads 0.  A segment of
+odd length, which the bridge never sends, leaves the high half of its last
+word zero.
 
 A snapshot ends without complete in three cases.  A write of 0 to
 WINDOW_MODE while armed and not storing disarms it.  A write of 0 while
@@ -79,7 +81,15 @@ storing abandons the segment and sets cut short.  A seg_first while storing,
 or a 2,049th sample, also abandons the segment and sets cut short.  A core
 reset clears the status, so a segment cut by a core reset is never reported
 complete.  The bridge cuts a replay only when seg_ready falls, which happens
-only at a core reset.
+only at a core reset.  A write of 0 in the cycle of the first sample ends the
+snapshot cut short, because that sample's marker already carries flag bit 5.
+
+A snapshot ends, complete or cut short, only once the write of its last
+sample pair has reached its commit, at most three core cycles after the
+sample or access that ends it.  Until then WINDOW_STATUS shows it armed and
+storing, so a read accepted after the end never meets a write on its way to
+the memory.  SNAPSHOT_INFO gives the number of samples stored, also for a
+snapshot cut short.
 
 Window reads are refused while a snapshot is armed, because the snapshot may
 write the word being read.  Reads are accepted in idle, after completion and
@@ -125,7 +135,8 @@ Hand-over with the speed bridge
 The bridge is empty when no segment can reach the segment port from it until
 RECORD_ENABLE is set again.  The bridge reports it to the window as
 ``bridge_empty``, and WINDOW_STATUS bit 6 shows it.  It holds in a core
-cycle when all of the conditions below hold.
+cycle when all of the conditions below held in the cycle before, because the
+bridge registers it.
 
 ==============================  =========================================================================
 Condition                       Reason
@@ -142,13 +153,19 @@ MASK_REQ clear in core          no sys reset entry under way
 
 The 128 cycles cover the CONTROL bus.  A value sent before the last change
 reaches sys first, and sys keeps the value it had before a core reset until
-the first transfer after it, which starts 31 core cycles after the release
-(Section 10.1).  A four-phase transfer takes at most 12 core cycles at the
-clocks of Section 2, so the second transfer after a change has delivered it
-55 core cycles after a core reset release at most, and the sys idle level
-reaches core within four core cycles more.  128 cycles leave a margin of two.
-The sys idle level is one registered bit, so the conditions it combines are
-never seen apart in core.
+the first transfer after it, which the source accepts at the 32nd core edge
+after the release (Section 10.1) with the value then in core.  A four-phase
+transfer takes at most seven core and seven sys periods, 11.7 core cycles at
+the clocks of Section 2, and the recorder takes its word one core and four
+sys periods after the acceptance, 3.7 core cycles.  After a change the
+transfer in progress therefore ends within 12 core cycles and the next one
+has delivered the new value within 16, and after a core reset release the
+first transfer has delivered it within 36 core cycles.  The sys idle level
+reaches bridge_empty within four core cycles more: one sys period to the
+idle register, up to two core periods through the synchronizer and one core
+period to the bridge_empty register.  The 128 cycles leave more than three
+times the 40 cycles needed.  The sys idle level is one registered bit, so the
+conditions it combines are never seen apart in core.
 
 While playback runs the bridge's seg_ready is held low.  A buffer offered in
 that time would wait in the replayer, which takes an offered buffer whatever
@@ -182,9 +199,12 @@ host    none; the command in progress is cut                        none
 sup     everything is reset; the memory contents are undefined      as for a snapshot
 ======  ==========================================================  ==================================================
 
-The RAM write port keeps its contents through a core reset and is fed from
-registers that the core reset clears.  It is listed in the clock plan
-(reset-domain crossings) with its two-step commit.
+The memories keep their contents through a core reset.  They are written
+only from the commit registers, which the core reset leaves alone, so the
+staging and commit registers, not the memories, are listed in the clock plan
+(Reset-domain crossings) with their two-step commit.  The commit flops run on
+a kept core reset of the window's own, which only the power-on reset asserts
+and two core-clock flops release.
 
 Registers
 ---------
@@ -213,5 +233,7 @@ Address  Name                Access   Fields
 =======  ==================  =======  ===================================================================
 
 A PLAY_LENGTH that is not a multiple of 16 from 64 to 2,048, a PLAY_STRIDE of
-0 and a WINDOW_MODE of 3 are refused and change nothing.  Read-only registers
-refuse writes.
+0 and a WINDOW_MODE above 2 are refused and change nothing.  PLAY_LENGTH and
+WINDOW_MODE are checked on the whole written word, while the bits above the
+fields of PLAY_COUNT and PLAY_TIME_HI are ignored.  Read-only registers refuse
+writes.
