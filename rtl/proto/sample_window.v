@@ -421,18 +421,31 @@ module sample_window (
     // ========================================================================
     // Segment port
     // ========================================================================
-    // Every output to the chip is one multiplexer after a flop or the
-    // bridge's output, so the source switch adds one LUT level.
-    assign bridge_seg_ready = seg_ready && !playing;
+    // The bridge is silent while the window plays and the output registers
+    // are clear otherwise, so the strobes are ORed and only the data is
+    // multiplexed.  bridge_seg_ready is a flop of its own, so a strobe still
+    // reaches the chip through a single LUT after the replayer's flops.
+    reg bridge_ready;
+
+    wire playing_next = play_start || (playing && (issuing || stage_valid));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            bridge_ready <= 1'b0;
+        else
+            bridge_ready <= seg_ready && !playing_next;
+    end
+
+    assign bridge_seg_ready = bridge_ready;
     assign window_playing   = playing;
 
-    assign seg_valid   = playing ? out_valid  : bridge_seg_valid;
+    assign seg_valid   = out_valid | bridge_seg_valid;
+    assign seg_first   = out_first | bridge_seg_first;
+    assign seg_restart = out_first | bridge_seg_restart;
+    assign seg_update  = out_first | bridge_seg_update;
+    assign seg_last    = out_last  | bridge_seg_last;
     assign seg_sample  = playing ? out_sample : bridge_seg_sample;
-    assign seg_first   = playing ? out_first  : bridge_seg_first;
     assign seg_time    = playing ? out_time   : bridge_seg_time;
-    assign seg_restart = playing ? out_first  : bridge_seg_restart;
-    assign seg_update  = playing ? out_first  : bridge_seg_update;
-    assign seg_last    = playing ? out_last   : bridge_seg_last;
     assign seg_flags   = playing ? 8'h20
                        : (bridge_seg_flags | {2'b00, snap_state == SNAP_ARMED, 5'd0});
 
