@@ -383,3 +383,54 @@ seed 1, gave:
 
 Both keep a third in hand.  The supervisor's other clocks (cap_l, cap_r,
 host, link) reach only a few flops each, 702 MHz or more.
+
+## Sample window and the speed bridge hand-over
+
+The sample window has a target of its own, `flow/ooc.sh sample_window`,
+which places it with `reg_port`, whose answer register ends the window read
+path, and with a register stage in place of the chip's segment input
+registers (`flow/ooc/window_answer.v`).  The answers of the other slaves
+enter as top-level inputs through the same OR.  The window and the speed
+bridge, whose registers, replayer and recorder changed at b7b8b3e, were each
+run on seeds 1 to 3 side by side with `OOC_SEED=N flow/ooc.sh UNIT OUT`, at
+most four runs at a time on a machine shared with other runs.  The window
+ran on the tree of 239be52, the speed bridge on that of 7661ec6, whose
+bridge RTL is that of b7b8b3e and 239be52.
+
+| Unit | Clock | Seed 1, MHz | Seed 2, MHz | Seed 3, MHz | Target, MHz | Cells |
+|------|-------|------------:|------------:|------------:|------------:|-------|
+| sample_window with reg_port | clk (core) | 111.83 | 109.05 | 106.38 | 71 | 2,388 COMB, 2,098 FF, 32 DP16KD, 22 RAM write ports |
+| sample_window with reg_port | host_clk | 155.13 | 168.18 | 178.06 | 80 | |
+| speed_bridge | core_clk | 134.99 | 158.08 | 128.57 | 71 | 983 COMB, 824 FF, 48 DP16KD |
+| speed_bridge | sys_clk | 166.64 | 161.92 | 171.85 | 107 | |
+
+Both units keep a third in hand on every seed.  The speed bridge gave 137.40
+(core) and 159.21 MHz (sys) on seed 1 at 9f4a42e.  The worst core path of
+the window on every seed is the window read, from the block RAM output
+through the channel multiplexer and the bus OR into the answer register:
+
+```
+posedge clk: 8.94 ns, 4 logic levels, 5.00 ns cell delay
+  from u_sample_window.g_channel[11].u_memory.mem.0.1.DOB4
+  to   u_reg_port.answer_rdata_TRELLIS_FF_Q_6.DI
+```
+
+The 4.26 ns clock-to-output of the DP16KD without its output register is
+almost half of it.  The first runs of the window had no COLLISION_FREE on
+its memories, and Yosys then delayed every write by a cycle and added a read
+bypass to return the old word on a same-cycle read and write.  They were
+made on the working tree before b3c9821, which was not committed.  The runs
+in between had COLLISION_FREE and the multiplexed strobes of a441e8b:
+
+| Window RTL | Seed 1, MHz | Seed 2, MHz | Seed 3, MHz | COMB | FF | Worst core path, seed 1 |
+|------------|------------:|------------:|------------:|-----:|---:|-------------------------|
+| without COLLISION_FREE, not committed | 102.47 | 97.39 | 95.90 | 2,948 | 2,907 | 9.76 ns, 6 logic levels |
+| a441e8b | 111.69 | 104.21 | 107.23 | 2,378 | 2,097 | 8.95 ns, 4 logic levels |
+| 239be52 | 111.83 | 109.05 | 106.38 | 2,388 | 2,098 | 8.94 ns, 4 logic levels |
+
+nextpnr reports one path per clock, so the source multiplexer into the
+chip's input registers was not seen in these runs.  Its depth was counted
+on the whole-design netlist of `flow/synth.sh` at 239be52 instead: one LUT
+before the data registers (none before the window) and at most three before
+the strobe registers (at most two before).  The window was not placed with
+the rest of the design.
