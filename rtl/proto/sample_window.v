@@ -62,7 +62,7 @@ module sample_window (
                      SNAP_STORING = 2'd2,
                      SNAP_CLOSING = 2'd3;
 
-    localparam [11:0] SNAP_WORDS_MAX = 12'd2048;
+    localparam [11:0] SNAP_SAMPLES_MAX = 12'd2048;
 
     genvar c;
 
@@ -165,9 +165,9 @@ module sample_window (
 
     wire snap_start = (snap_state == SNAP_ARMED) && bridge_seg_valid && bridge_seg_first;
     wire snap_more  = (snap_state == SNAP_STORING) && bridge_seg_valid && !bridge_seg_first
-                      && (snap_count != SNAP_WORDS_MAX);
+                      && (snap_count != SNAP_SAMPLES_MAX);
     wire overrun    = (snap_state == SNAP_STORING) && bridge_seg_valid
-                      && (bridge_seg_first || snap_count == SNAP_WORDS_MAX);
+                      && (bridge_seg_first || snap_count == SNAP_SAMPLES_MAX);
     wire store      = (snap_start || snap_more) && !mode_idle;
     wire store_last = store && bridge_seg_last;
 
@@ -203,9 +203,10 @@ module sample_window (
             case (snap_state)
                 SNAP_OFF:
                     if (arm) begin
-                        snap_state <= SNAP_ARMED;
-                        complete   <= 1'b0;
-                        cut_short  <= 1'b0;
+                        snap_state  <= SNAP_ARMED;
+                        complete    <= 1'b0;
+                        cut_short   <= 1'b0;
+                        snap_length <= 12'd0;
                     end
                 SNAP_ARMED:
                     // A start that meets a write of 0 has already flagged the
