@@ -434,3 +434,9 @@ on the whole-design netlist of `flow/synth.sh` at 239be52 instead: one LUT
 before the data registers (none before the window) and at most three before
 the strobe registers (at most two before).  The window was not placed with
 the rest of the design.
+
+At 7cdff35, which only clears the stored snapshot length at arming, seeds 1
+and 2 of the window gave 110.01 and 106.38 MHz on the core clock and 165.40
+and 173.13 MHz on host_clk (2,443 COMB, 2,110 FF); synthesis no longer merges
+the length with the sample count, which accounts for the 12 flops.  Seed 3
+was not run at that commit.
