@@ -62,7 +62,7 @@ module sample_window (
                      SNAP_STORING = 2'd2,
                      SNAP_CLOSING = 2'd3;
 
-    localparam [11:0] SNAP_WORDS_MAX = 12'd2048;
+    localparam [11:0] SNAP_SAMPLES_MAX = 12'd2048;
 
     genvar c;
 
@@ -165,9 +165,9 @@ module sample_window (
 
     wire snap_start = (snap_state == SNAP_ARMED) && bridge_seg_valid && bridge_seg_first;
     wire snap_more  = (snap_state == SNAP_STORING) && bridge_seg_valid && !bridge_seg_first
-                      && (snap_count != SNAP_WORDS_MAX);
+                      && (snap_count != SNAP_SAMPLES_MAX);
     wire overrun    = (snap_state == SNAP_STORING) && bridge_seg_valid
-                      && (bridge_seg_first || snap_count == SNAP_WORDS_MAX);
+                      && (bridge_seg_first || snap_count == SNAP_SAMPLES_MAX);
     wire store      = (snap_start || snap_more) && !mode_idle;
     wire store_last = store && bridge_seg_last;
 
@@ -203,9 +203,10 @@ module sample_window (
             case (snap_state)
                 SNAP_OFF:
                     if (arm) begin
-                        snap_state <= SNAP_ARMED;
-                        complete   <= 1'b0;
-                        cut_short  <= 1'b0;
+                        snap_state  <= SNAP_ARMED;
+                        complete    <= 1'b0;
+                        cut_short   <= 1'b0;
+                        snap_length <= 12'd0;
                     end
                 SNAP_ARMED:
                     // A start that meets a write of 0 has already flagged the
@@ -421,18 +422,31 @@ module sample_window (
     // ========================================================================
     // Segment port
     // ========================================================================
-    // Every output to the chip is one multiplexer after a flop or the
-    // bridge's output, so the source switch adds one LUT level.
-    assign bridge_seg_ready = seg_ready && !playing;
+    // The bridge is silent while the window plays and the output registers
+    // are clear otherwise, so the strobes are ORed and only the data is
+    // multiplexed.  bridge_seg_ready is a flop of its own, so a strobe still
+    // reaches the chip through a single LUT after the replayer's flops.
+    reg bridge_ready;
+
+    wire playing_next = play_start || (playing && (issuing || stage_valid));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            bridge_ready <= 1'b0;
+        else
+            bridge_ready <= seg_ready && !playing_next;
+    end
+
+    assign bridge_seg_ready = bridge_ready;
     assign window_playing   = playing;
 
-    assign seg_valid   = playing ? out_valid  : bridge_seg_valid;
+    assign seg_valid   = out_valid | bridge_seg_valid;
+    assign seg_first   = out_first | bridge_seg_first;
+    assign seg_restart = out_first | bridge_seg_restart;
+    assign seg_update  = out_first | bridge_seg_update;
+    assign seg_last    = out_last  | bridge_seg_last;
     assign seg_sample  = playing ? out_sample : bridge_seg_sample;
-    assign seg_first   = playing ? out_first  : bridge_seg_first;
     assign seg_time    = playing ? out_time   : bridge_seg_time;
-    assign seg_restart = playing ? out_first  : bridge_seg_restart;
-    assign seg_update  = playing ? out_first  : bridge_seg_update;
-    assign seg_last    = playing ? out_last   : bridge_seg_last;
     assign seg_flags   = playing ? 8'h20
                        : (bridge_seg_flags | {2'b00, snap_state == SNAP_ARMED, 5'd0});
 
