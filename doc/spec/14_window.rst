@@ -119,6 +119,35 @@ The marker identity of Section 6.7.1 then reads
 and flag bit 5 tells every played record's segment from a detector segment
 downstream.
 
+Cycle timing
+~~~~~~~~~~~~
+
+An access is decided on the state in its cycle and takes effect at the end
+of that cycle, and a read returns the values of that cycle.  A sample in the
+cycle of a WINDOW_MODE write is therefore handled by the mode before the
+write.  While the bridge is the source, the segment port and seg_ready pass
+through the window in the same cycle, and only bit 5 of seg_flags changes,
+on the snapshot's first sample.  WINDOW_STATUS bit 0 stays set while a
+segment is stored.  The timing rules below also hold.
+
+* A write of 0 in a cycle that stores a sample of the snapshot, its first
+  and last included, cuts the snapshot short.
+* The seg_first or the 2,049th sample that abandons a snapshot is neither
+  stored nor marked with flag bit 5.  SNAPSHOT_TIME
+  and SNAPSHOT_INFO are undefined after a cut.  A snapshot writes only the
+  words of its samples, so the later words keep their contents.
+* The window is the source from the cycle after an accepted write of 2 up to
+  the cycle of the last played sample.  bridge_seg_ready is low and
+  window_playing is high in exactly these cycles.
+* The played samples follow one another without a gap, across segments
+  too.  The only gaps are those of window reads, at most one cycle for each.
+* A segment is being sent once its first sample has gone out.  A write of 0
+  in the cycle of a segment's last sample, or before the next segment's first
+  sample has gone out, returns the window to idle at the end of its cycle.
+* SEGMENTS_PLAYED counts in the cycle of each played seg_last.
+* A write of 0 in idle is accepted and changes nothing.  Playback leaves
+  complete and cut short as they are.
+
 Hand-over with the speed bridge
 -------------------------------
 
