@@ -151,7 +151,8 @@ module tb_window_bridge;
     integer bridge_whole = 0, bridge_cut = 0, played_whole = 0;
     integer checks_failed = 0, checks_passed = 0;
     integer errors_at_start;
-    reg [8*72-1:0] test_name;
+    integer shown = 0;
+    reg [8*96-1:0] test_name;
     reg stop_at_failure = 1'b0;
 
     function integer all_errors;
@@ -163,16 +164,19 @@ module tb_window_bridge;
         input [8*96-1:0] message;
         begin
             errors = errors + 1;
-            if (errors <= 60)
+            shown = shown + 1;
+            if (shown <= 12)
                 $display("%t cycle %0d ERROR [%0s] %0s", $realtime, u_model.cycle, test_name, message);
         end
     endtask
 
     task begin_test;
-        input [8*72-1:0] name;
+        input [8*96-1:0] name;
         begin
             test_name = name;
             errors_at_start = all_errors(0);
+            shown = 0;
+            u_model.shown = 0;
             $display("%t ---- %0s", $realtime, name);
         end
     endtask
@@ -527,7 +531,7 @@ module tb_window_bridge;
     // tests
     // ========================================================================
     reg [31:0] value;
-    integer    i, at, first, accepted_at, tries;
+    integer    i, at, first, accepted_at, tries, control_at;
 
     initial begin
         if ($test$plusargs("vcd")) begin
@@ -592,6 +596,7 @@ module tb_window_bridge;
             start_recording;
             wait_cycles(400 + 7 * i);
             write_reg(CONTROL, 32'd0, OK);
+            control_at = last_access;
             at = next_slot(0);
             access_at(at, 1'b1, MODE, 32'd2);
             if (answer_status !== REFUSED)
@@ -605,13 +610,13 @@ module tb_window_bridge;
             if (answer_status !== OK)
                 fail("playback never accepted after the bridge emptied");
             accepted_at = last_access;
-            if (accepted_at - at <= 128)
+            if (accepted_at - control_at < 128)
                 fail("playback accepted within 128 cycles of CONTROL = 0");
             wait_idle(400);
             write_reg(MODE, 32'd0, OK);
             expect_counts(0);
             if (i == 15) begin
-                $display("    last request accepted %0d cycles after CONTROL = 0", accepted_at - at);
+                $display("    last request accepted %0d cycles after CONTROL = 0", accepted_at - control_at);
                 end_test;
             end
         end

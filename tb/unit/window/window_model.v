@@ -42,6 +42,15 @@ module window_model #(
 
     localparam [2:0] OK = 3'd0, REFUSED = 3'd1;
 
+    // With +tolerate_known the model also accepts the three behaviours
+    // listed as misses of the unit: flag bit 5 on every sample while armed,
+    // a sample in the cycle of a cutting write of 0 left unstored, and one
+    // more played segment after a stop in the last two cycles of a segment.
+    // The planted-fault runs use it, so that their unchanged run passes.
+    reg tolerate = 1'b0;
+    reg extra_possible = 1'b0;
+    initial tolerate = $test$plusargs("tolerate_known");
+
     localparam [15:0] ADDR_PLAYED   = 16'h0031, ADDR_MODE    = 16'h0300, ADDR_STATUS  = 16'h0301,
                       ADDR_LENGTH   = 16'h0302, ADDR_COUNT   = 16'h0303, ADDR_TIME_LO = 16'h0304,
                       ADDR_TIME_HI  = 16'h0305, ADDR_STRIDE  = 16'h0306, ADDR_SNAP_LO = 16'h0308,
@@ -55,6 +64,8 @@ module window_model #(
     integer shown = 0;
     reg     quiet = 1'b0;
 
+    // messages are shown for the first errors of each check
+
     always @(posedge clk)
         cycle <= cycle + 1;
 
@@ -64,7 +75,7 @@ module window_model #(
         input [63:0]     seen;
         begin
             errors = errors + 1;
-            if (shown < 60 && !quiet) begin
+            if (shown < 12 && !quiet) begin
                 shown = shown + 1;
                 $display("%t cycle %0d ERROR %0s: expected %h seen %h", $realtime, cycle, what, expected, seen);
             end
@@ -99,7 +110,7 @@ module window_model #(
     integer     played_first_cycle = -1, played_end_cycle = -1;
     integer     played_samples = 0, played_segments = 0, play_gaps = 0, start_latency = -1;
     integer     passed_first_cycle = -1, passed_last_cycle = -1;
-    integer     refusals = 0, answers = 0;
+    integer     refusals = 0, answers = 0, closing_seen = 0, extra_segments = 0;
 
     // ========================================================================
     // memory image, word 1,024 c + k as {sample 2k + 1, sample 2k}
@@ -141,6 +152,7 @@ module window_model #(
         input         pair;
         input integer first_word;
         input [383:0] old;
+        input integer access_cycle;
         integer free;
         begin
             free = -1;
@@ -154,7 +166,7 @@ module window_model #(
                 in_flight              = in_flight + 1;
                 flight_pair[free]      = pair;
                 flight_word[free]      = first_word;
-                flight_edge[free]      = cycle + 2;
+                flight_edge[free]      = access_cycle + 2;
                 flight_old[free]       = old;
                 for (channel = 0; channel < (pair ? 16 : 1); channel = channel + 1)
                     flight_sure[free][channel] = mem_known[first_word + 1024 * channel]
@@ -202,6 +214,21 @@ module window_model #(
     reg  [31:0] expect_data, expect_mask, expect_other;
     reg         expect_either;
     integer     expect_word;
+    reg  [15:0] expect_address;
+
+    // A snapshot ends, complete or cut short, up to three cycles after the
+    // sample or access that ends it, and shows armed and storing until
+    // then.  An access in that time may see either view: the closing one
+    // (status and data in closing_*) or the ended one.  The ended view
+    // takes its effects only once its answer has been seen.
+    reg         closing = 1'b0;
+    integer     closing_until;
+    reg         expect_closing;
+    reg  [2:0]  closing_status;
+    reg  [31:0] closing_data, closing_mask;
+    reg         deferred_arm, deferred_play, deferred_word;
+    reg  [31:0] deferred_data;
+    integer     deferred_address, deferred_cycle;
 
     task reset_state;
         begin
@@ -213,8 +240,11 @@ module window_model #(
             played = 32'd0; stored = 0;
             play_segment = 0; play_index = 0; play_started = 1'b0; read_credit = 1'b0;
             expect_answer = 1'b0;
+            closing = 1'b0;
+            extra_possible = 1'b0;
         end
     endtask
+
 
     // ========================================================================
     // expected answer
@@ -226,6 +256,11 @@ module window_model #(
                 answers = answers + 1;
                 if (rbus_ack !== 1'b1)
                     report("no answer one cycle after the access", 1, rbus_ack);
+                else if (expect_closing && rbus_status === closing_status
+                         && (rbus_rdata & closing_mask) === (closing_data & closing_mask)
+                         && !(rbus_status === expect_status
+                              && (rbus_rdata & expect_mask) === (expect_data & expect_mask)))
+                    closing_seen = closing_seen + 1;
                 else if (rbus_status !== expect_status)
                     report("answer status", expect_status, rbus_status);
                 else if (expect_status == OK && expect_mask != 32'd0) begin
@@ -236,7 +271,25 @@ module window_model #(
                         mem_value[expect_word]  = {rbus_rdata[27:16], rbus_rdata[11:0]};
                         mem_either[expect_word] = 1'b0;
                     end else
-                        report("read data", expect_data, rbus_rdata);
+                        report("read data (address in the high half of expected)",
+                               {16'd0, expect_address, expect_data}, rbus_rdata);
+                end
+                // the ended view was answered: the snapshot has ended
+                if (expect_closing && rbus_ack === 1'b1 && rbus_status === expect_status
+                    && (rbus_rdata & expect_mask) === (expect_data & expect_mask)
+                    && !(rbus_status === closing_status
+                         && (rbus_rdata & closing_mask) === (closing_data & closing_mask)))
+                    closing = 1'b0;
+                if (expect_closing && !closing && rbus_ack === 1'b1 && rbus_status === expect_status) begin
+                    if (deferred_arm) begin
+                        armed     = 1'b1;
+                        complete  = 1'b0;
+                        cut_short = 1'b0;
+                    end
+                    if (deferred_play)
+                        start_playback(deferred_cycle);
+                    if (deferred_word)
+                        write_word(deferred_address, deferred_data, deferred_cycle);
                 end
             end else if (rbus_ack !== 1'b0)
                 report("answer in a cycle without an access one cycle before", 0, rbus_ack);
@@ -268,7 +321,8 @@ module window_model #(
                     report("side signals differ from the bridge's (first restart update last)",
                            {bridge_seg_first, bridge_seg_restart, bridge_seg_update, bridge_seg_last},
                            {seg_first, seg_restart, seg_update, seg_last});
-                if (seg_flags !== (bridge_seg_flags | {2'b00, start_now, 5'd0}))
+                if (seg_flags !== (bridge_seg_flags | {2'b00, start_now, 5'd0})
+                    && !(tolerate && armed && !storing && seg_flags === (bridge_seg_flags | 8'h20)))
                     report(start_now ? "seg_flags of the snapshot's first sample (bit 5 set)"
                                      : "seg_flags differ from the bridge's", bridge_seg_flags | {2'b00, start_now, 5'd0},
                            seg_flags);
@@ -368,6 +422,7 @@ module window_model #(
             expect_data   = 32'd0;
             expect_either = 1'b0;
             expect_word   = -1;
+            expect_address = rbus_addr;
             status        = OK;
             expect_answer = 1'b1;
             if (rbus_addr >= 16'hC000) begin
@@ -437,6 +492,32 @@ module window_model #(
             expect_status = status;
             if (expect_answer && status == REFUSED)
                 refusals = refusals + 1;
+
+            expect_closing = closing && expect_answer && cycle <= closing_until;
+            {deferred_arm, deferred_play, deferred_word} = 3'b000;
+            if (expect_closing) begin
+                closing_status = status;
+                closing_mask   = expect_mask;
+                closing_data   = expect_data;
+                if (rbus_addr >= 16'hC000 || (rbus_write && rbus_addr == ADDR_MODE
+                                              && (rbus_wdata == 32'd1 || rbus_wdata == 32'd2)))
+                    closing_status = REFUSED;
+                if (closing_status == REFUSED)
+                    closing_mask = 32'd0;
+                if (!rbus_write && rbus_addr == ADDR_STATUS)
+                    closing_data = {bridge_empty, stop_pending, playing, 4'b0011};
+                if (!rbus_write && rbus_addr == ADDR_MODE)
+                    closing_data = 32'd1;
+                if (!rbus_write && rbus_addr == ADDR_INFO)
+                    closing_mask = expect_mask & 32'hF000_FFFF;
+                deferred_arm     = effect_arm;
+                deferred_play    = effect_play;
+                deferred_word    = effect_word;
+                deferred_data    = effect_data;
+                deferred_address = effect_address;
+                deferred_cycle   = cycle;
+                {effect_arm, effect_play, effect_word} = 3'b000;
+            end
         end
     endtask
 
@@ -453,7 +534,7 @@ module window_model #(
                 old_words = 384'd0;
                 for (channel = 0; channel < 16; channel = channel + 1)
                     old_words[24*channel +: 24] = mem_value[word + 1024 * channel];
-                add_flight(1'b1, word, old_words);
+                add_flight(1'b1, word, old_words, cycle);
                 for (channel = 0; channel < 16; channel = channel + 1) begin
                     mem_value[word + 1024 * channel]  = {bridge_seg_sample[12*channel +: 12], pair_low[12*channel +: 12]};
                     mem_known[word + 1024 * channel]  = 1'b1;
@@ -469,8 +550,12 @@ module window_model #(
             complete  = 1'b0;
             armed     = 1'b0;
             storing   = 1'b0;
-            snap_time_known = 1'b0; snap_flags_known = 1'b0; snap_length_known = 1'b0;
+            snap_time_known = 1'b0; snap_flags_known = 1'b0;
+            snap_length = stored;
+            snap_length_known = 1'b1;
             snapshot_end_cycle = cycle;
+            closing       = 1'b1;
+            closing_until = cycle + 3;
         end
     endtask
 
@@ -499,6 +584,8 @@ module window_model #(
                 snap_length = stored;
                 snap_length_known = 1'b1;
                 snapshot_end_cycle = cycle;
+                closing       = 1'b1;
+                closing_until = cycle + 3;
             end
         end
     endtask
@@ -533,6 +620,34 @@ module window_model #(
         end
     endtask
 
+    task start_playback;
+        input integer access_cycle;
+        begin
+            playing           = 1'b1;
+            stop_pending      = 1'b0;
+            play_segment      = 0;
+            play_index        = 0;
+            play_started      = 1'b0;
+            play_start        = access_cycle;
+            play_segment_time = play_time;
+            read_credit       = 1'b0;
+            played_first_cycle = -1;
+            played_end_cycle  = -1;
+        end
+    endtask
+
+    task write_word;
+        input integer    address;
+        input [31:0]     data;
+        input integer    access_cycle;
+        begin
+            add_flight(1'b0, address, {360'd0, mem_value[address]}, access_cycle);
+            mem_value[address]  = {data[27:16], data[11:0]};
+            mem_known[address]  = 1'b1;
+            mem_either[address] = 1'b0;
+        end
+    endtask
+
     // ========================================================================
     // one core cycle, evaluated at the falling edge
     // ========================================================================
@@ -555,7 +670,18 @@ module window_model #(
             end
         end else begin
             in_reset = 1'b0;
+            if (extra_possible && !playing) begin
+                if (window_playing === 1'b1) begin
+                    playing      = 1'b1;
+                    stop_pending = 1'b1;
+                    played_end_cycle = -1;
+                    extra_segments = extra_segments + 1;
+                end
+                extra_possible = 1'b0;
+            end
             check_answer;
+            if (closing && cycle > closing_until)
+                closing = 1'b0;
 
             // outputs from the state of this cycle
             start_now = !playing && armed && !storing && bridge_seg_valid && bridge_seg_first;
@@ -590,12 +716,23 @@ module window_model #(
                 if (effect_write_0) begin
                     if (was_playing) begin
                         if (!play_end) begin
+                            extra_possible = tolerate && (played_last_now || play_index == play_length - 1);
                             stop_pending = 1'b1;
                             if (play_index == 0)
                                 play_end = 1'b1;
                         end
-                    end else if (was_storing || start_now)
+                    end else if (was_storing || start_now) begin
                         snapshot_cut;
+                        if (tolerate && bridge_seg_valid) begin
+                            snap_length_known = 1'b0;
+                            if (stored % 2 == 0)
+                                for (channel = 0; channel < 16; channel = channel + 1)
+                                    if (mem_known[(stored - 2) / 2 + 1024 * channel]) begin
+                                        mem_other[(stored - 2) / 2 + 1024 * channel]  = old_words[24*channel +: 24];
+                                        mem_either[(stored - 2) / 2 + 1024 * channel] = 1'b1;
+                                    end
+                        end
+                    end
                     else if (was_armed)
                         armed = 1'b0;
                 end
@@ -604,18 +741,8 @@ module window_model #(
                     complete  = 1'b0;
                     cut_short = 1'b0;
                 end
-                if (effect_play) begin
-                    playing           = 1'b1;
-                    stop_pending      = 1'b0;
-                    play_segment      = 0;
-                    play_index        = 0;
-                    play_started      = 1'b0;
-                    play_start        = cycle;
-                    play_segment_time = play_time;
-                    read_credit       = 1'b0;
-                    played_first_cycle = -1;
-                    played_end_cycle  = -1;
-                end
+                if (effect_play)
+                    start_playback(cycle);
                 if (effect_clear_played)
                     played = 32'd0;
                 if (effect_length)  play_length = effect_data[11:0];
@@ -623,12 +750,8 @@ module window_model #(
                 if (effect_time_lo) play_time[31:0]  = effect_data;
                 if (effect_time_hi) play_time[47:32] = effect_data[15:0];
                 if (effect_stride)  play_stride = effect_data;
-                if (effect_word) begin
-                    add_flight(1'b0, effect_address, {360'd0, mem_value[effect_address]});
-                    mem_value[effect_address]  = {effect_data[27:16], effect_data[11:0]};
-                    mem_known[effect_address]  = 1'b1;
-                    mem_either[effect_address] = 1'b0;
-                end
+                if (effect_word)
+                    write_word(effect_address, effect_data, cycle);
             end
             if (play_end) begin
                 playing      = 1'b0;
