@@ -143,9 +143,9 @@ segment is stored.  The timing rules below also hold.
 * A write of 0 in a cycle that stores a sample of the snapshot, its first
   and last included, cuts the snapshot short.
 * The seg_first or the 2,049th sample that abandons a snapshot is neither
-  stored nor marked with flag bit 5.  SNAPSHOT_TIME and SNAPSHOT_INFO are
-  undefined after a cut.  A snapshot writes only the words of its samples,
-  so the later words keep their contents.
+  stored nor marked with flag bit 5.  SNAPSHOT_TIME and the flags in
+  SNAPSHOT_INFO are undefined after a cut.  A snapshot writes only the words
+  of its samples, so the later words keep their contents.
 * The window is the source from the cycle after an accepted write of 2 up to
   the cycle of the last played sample.  bridge_seg_ready is low and
   window_playing is high in exactly these cycles.

@@ -774,6 +774,7 @@ module tb_window;
             access_at(start + 101, 1'b1, MODE, 32'd0);
             expect_reg(STATUS, 32'h08);
             expect_reg(MODE, 32'd0);
+            access(1'b0, INFO, 32'd0);
             wait_bridge_idle(500);
             read_channels(60);
             end_test;
@@ -791,6 +792,7 @@ module tb_window;
             wait_bridge_idle(800);
             wait_cycles(2);
             expect_reg(STATUS, 32'h08);
+            access(1'b0, INFO, 32'd0);
             read_channels(33);
             end_test;
 
@@ -806,6 +808,9 @@ module tb_window;
             wait_bridge_idle(2500);
             wait_cycles(2);
             expect_reg(STATUS, 32'h08);
+            read_reg(INFO, value);
+            if (value[27:16] !== 12'd2048)
+                fail("SNAPSHOT_INFO length after a 2049th sample is not 2048");
             for (i = 0; i < 16; i = i + 1) begin
                 read_words(1024 * i, 2, 1);
                 read_words(1024 * i + 1022, 2, 1);
