@@ -135,9 +135,10 @@ Cycle timing
 An access is decided on the state in its cycle and takes effect at the end
 of that cycle, and a read returns the values of that cycle.  A sample in the
 cycle of a WINDOW_MODE write is therefore handled by the mode before the
-write.  While the bridge is the source, the segment port and seg_ready pass
-through the window in the same cycle, and only bit 5 of seg_flags changes,
-on the snapshot's first sample.  WINDOW_STATUS bit 0 stays set while a
+write.  While the bridge is the source, the segment port passes through the
+window in the same cycle, and only bit 5 of seg_flags changes, on the
+snapshot's first sample.  bridge_seg_ready is seg_ready of the cycle before,
+through one register, because seg_ready changes only at a core reset.  WINDOW_STATUS bit 0 stays set while a
 segment is stored.  The timing rules below also hold.
 
 * A write of 0 in a cycle that stores a sample of the snapshot, its first

@@ -125,7 +125,7 @@ module tb_window;
     // cycles
     // ========================================================================
     // Stimulus changes 1 ns after the rising edge that starts its cycle.
-    task wait_cycle;
+    task automatic wait_cycle;
         input integer target;
         begin
             while (u_model.cycle < target) begin
@@ -135,7 +135,7 @@ module tb_window;
         end
     endtask
 
-    task wait_cycles;
+    task automatic wait_cycles;
         input integer count;
         begin
             wait_cycle(u_model.cycle + count);

@@ -328,7 +328,7 @@ module tb_window_bridge;
     reg [31:0] answer_data;
     reg [2:0]  answer_status;
 
-    task wait_cycle;
+    task automatic wait_cycle;
         input integer target;
         begin
             while (u_model.cycle < target) begin
@@ -338,7 +338,7 @@ module tb_window_bridge;
         end
     endtask
 
-    task wait_cycles;
+    task automatic wait_cycles;
         input integer count;
         begin
             wait_cycle(u_model.cycle + count);

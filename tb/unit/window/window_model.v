@@ -304,11 +304,16 @@ module window_model #(
     // ========================================================================
     reg start_now;
 
+    // bridge_seg_ready is seg_ready of the cycle before, through one register
+    reg ready_before = 1'b0;
+    always @(negedge clk)
+        ready_before <= rst_n && seg_ready;
+
     task check_pass_through;
         begin
-            if (bridge_seg_ready !== seg_ready)
-                report("bridge_seg_ready differs from seg_ready while the bridge is the source", seg_ready,
-                       bridge_seg_ready);
+            if (bridge_seg_ready !== ready_before)
+                report("bridge_seg_ready differs from seg_ready one cycle before while the bridge is the source",
+                       ready_before, bridge_seg_ready);
             if (seg_valid !== bridge_seg_valid)
                 report("seg_valid differs from the bridge's", bridge_seg_valid, seg_valid);
             else if (bridge_seg_valid) begin
@@ -661,8 +666,8 @@ module window_model #(
             end else begin
                 if (seg_valid !== bridge_seg_valid)
                     report("seg_valid differs from the bridge's during the core reset", bridge_seg_valid, seg_valid);
-                if (bridge_seg_ready !== seg_ready)
-                    report("bridge_seg_ready differs from seg_ready during the core reset", seg_ready, bridge_seg_ready);
+                if (bridge_seg_ready !== 1'b0)
+                    report("bridge_seg_ready high during the core reset", 0, bridge_seg_ready);
                 if (window_playing !== 1'b0)
                     report("window_playing during the core reset", 0, window_playing);
                 if (rbus_ack !== 1'b0)
