@@ -285,6 +285,7 @@ module window_model #(
                         armed     = 1'b1;
                         complete  = 1'b0;
                         cut_short = 1'b0;
+                        snap_length_known = 1'b0;
                     end
                     if (deferred_play)
                         start_playback(deferred_cycle);
@@ -745,6 +746,7 @@ module window_model #(
                     armed     = 1'b1;
                     complete  = 1'b0;
                     cut_short = 1'b0;
+                    snap_length_known = 1'b0;
                 end
                 if (effect_play)
                     start_playback(cycle);
