@@ -716,6 +716,22 @@ module tb_window;
             read_channels(40);
             end_test;
 
+            begin_test("snapshot of segments of odd length, 65 and 127 samples");
+            for (i = 0; i < 2; i = i + 1) begin
+                settle;
+                write_reg(MODE, 32'd1, OK);
+                start = next_slot(0) + 6;
+                queue_segment(i ? 127 : 65, start, i);
+                wait_bridge_idle(500);
+                wait_cycles(4);
+                expect_reg(STATUS, 32'h04);
+                read_reg(INFO, value);
+                if (value[27:16] !== (i ? 12'd127 : 12'd65))
+                    fail("SNAPSHOT_INFO length of an odd-length segment");
+                read_channels(i ? 66 : 34);
+            end
+            end_test;
+
             begin_test("refusals while armed, and a repeated arm");
             settle;
             bridge_empty = 1'b1;

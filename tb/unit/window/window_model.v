@@ -550,6 +550,22 @@ module window_model #(
         end
     endtask
 
+    // The last word of a segment of odd length gets a high half of zero.
+    task store_odd_end;
+        begin
+            word = stored / 2;
+            old_words = 384'd0;
+            for (channel = 0; channel < 16; channel = channel + 1)
+                old_words[24*channel +: 24] = mem_value[word + 1024 * channel];
+            add_flight(1'b1, word, old_words, cycle);
+            for (channel = 0; channel < 16; channel = channel + 1) begin
+                mem_value[word + 1024 * channel]  = {12'd0, pair_low[12*channel +: 12]};
+                mem_known[word + 1024 * channel]  = 1'b1;
+                mem_either[word + 1024 * channel] = 1'b0;
+            end
+        end
+    endtask
+
     task snapshot_cut;
         begin
             cut_short = 1'b1;
@@ -584,6 +600,8 @@ module window_model #(
                 end
             end
             if (storing && bridge_seg_valid && bridge_seg_last) begin
+                if (stored % 2 == 1)
+                    store_odd_end;
                 storing  = 1'b0;
                 armed    = 1'b0;
                 complete = 1'b1;
