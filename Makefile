@@ -53,7 +53,7 @@ TEST_STEPS := model-build build-icarus-behav build-icarus-fpga build-verilator-b
               tb-selftest $(filter icarus-%,$(CI_RUNS)) \
               tb-selftest-verilator $(filter verilator-%,$(CI_RUNS)) \
               fourstate fourstate-selftest flow-selftest model-selftest model-tests library \
-              $(filter-out $(LONG_STEPS),$(UNITS:%=unit-%)) unit-window-tolerant \
+              $(filter-out $(LONG_STEPS),$(UNITS:%=unit-%)) \
               lint chip-rules host-tests constraints hold-selftest txe-selftest regions-selftest \
               mutation-selftest coverage-selftest \
               pack rdc-check mutation
@@ -174,10 +174,7 @@ step-unit-capture-short:
 	$(STEP) unit-capture-short 2700 tb/unit/capture/run.sh short
 
 # the window unit with its listed misses accepted, the baseline of its planted faults
-step-unit-window-tolerant:
-	$(STEP) unit-window-tolerant 2700 tb/unit/window/run.sh tolerant
-
-step-mutation: $(PLANTS:%=step-%) $(UNITS:%=step-unit-%) step-unit-capture-short step-unit-window-tolerant step-constraints \
+step-mutation: $(PLANTS:%=step-%) $(UNITS:%=step-unit-%) step-unit-capture-short step-constraints \
                step-icarus-fpga-smoke
 	$(STEP) mutation 300 tests/mutation/run.sh --collect --results $(CI)/plants --baselines-from $(CI)
 

@@ -168,7 +168,7 @@ module sample_window (
                       && (snap_count != SNAP_SAMPLES_MAX);
     wire overrun    = (snap_state == SNAP_STORING) && bridge_seg_valid
                       && (bridge_seg_first || snap_count == SNAP_SAMPLES_MAX);
-    wire store      = (snap_start || snap_more) && !mode_idle;
+    wire store      = snap_start || snap_more;
     wire store_last = store && bridge_seg_last;
 
     wire [11:0] sample_index = snap_start ? 12'd0 : snap_count;
@@ -448,7 +448,7 @@ module sample_window (
     assign seg_sample  = playing ? out_sample : bridge_seg_sample;
     assign seg_time    = playing ? out_time   : bridge_seg_time;
     assign seg_flags   = playing ? 8'h20
-                       : (bridge_seg_flags | {2'b00, snap_state == SNAP_ARMED, 5'd0});
+                       : (bridge_seg_flags | {2'b00, snap_start, 5'd0});
 
     // ========================================================================
     // SEGMENTS_PLAYED

@@ -36,7 +36,7 @@ UNIT_OWNERS = [
     ("tb/unit/capture/run.sh short", ("rtl/proto/adc_capture.v", "rtl/proto/capture_*.v", "rtl/proto/io_ring.v")),
     ("tb/unit/spi/run.sh",           ("rtl/proto/adc_spi.v", "rtl/proto/adc_spi_registers.v")),
     ("tb/unit/speed_bridge/run.sh",  ("rtl/proto/speed_bridge*.v", "rtl/proto/bridge_*.v")),
-    ("tb/unit/window/run.sh tolerant", ("rtl/proto/sample_window.v",)),
+    ("tb/unit/window/run.sh", ("rtl/proto/sample_window.v",)),
 ]
 
 # The supervisor script copies rtl/chip/*.v for a planted design of its own,

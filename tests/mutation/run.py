@@ -155,7 +155,7 @@ def ci_step(check):
     # its build and model steps come first, so the run's pass covers them
     if check == fault_table.TOP_SIMULATION:
         return "icarus-fpga-smoke"
-    match = re.fullmatch(r"tb/unit/(\w+)/run\.sh(?: (short|tolerant))?", check)
+    match = re.fullmatch(r"tb/unit/(\w+)/run\.sh(?: (short))?", check)
     if not match:
         return None
     return f"unit-{match.group(1)}" + (f"-{match.group(2)}" if match.group(2) else "")

@@ -12,16 +12,6 @@ bridge+=" rtl/proto/bridge_registers.v rtl/common/cdc_sync2.v rtl/common/cdc_han
 stop=""
 [[ ${UNIT_STOP_AT_FAILURE:-0} == 1 ]] && stop="+stop_at_failure"
 
-# "tolerant" accepts the behaviours listed as misses of this unit in
-# tests/known_misses.txt, for the planted-fault runs, whose unchanged run
-# must pass
-mode=""
-if [[ ${1:-} == tolerant ]]; then
-    mode="+tolerate_known"
-    out=build/window/unit_tolerant
-    mkdir -p "$out"
-    shift
-fi
 passed=0
 failed=0
 
@@ -50,7 +40,7 @@ for cells in behav fpga; do
             cat "$out/compile_$run.log"; echo "compile failed"
             failed=$((failed + 1)); continue
         fi
-        (cd "$out" && timeout 1200 vvp -n "$run.vvp" $stop $mode "$@") > "$out/sim_$run.log" 2>&1
+        (cd "$out" && timeout 1200 vvp -n "$run.vvp" $stop "$@") > "$out/sim_$run.log" 2>&1
         grep -E "PASS|FAIL|ERROR|errors above|    |checks," "$out/sim_$run.log" | head -150
         last=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/sim_$run.log" | tail -1)
         if [[ -z $last ]]; then

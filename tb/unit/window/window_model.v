@@ -42,14 +42,10 @@ module window_model #(
 
     localparam [2:0] OK = 3'd0, REFUSED = 3'd1;
 
-    // With +tolerate_known the model also accepts the three behaviours
-    // listed as misses of the unit: flag bit 5 on every sample while armed,
-    // a sample in the cycle of a cutting write of 0 left unstored, and one
-    // more played segment after a stop in the last two cycles of a segment.
-    // The planted-fault runs use it, so that their unchanged run passes.
-    reg tolerate = 1'b0;
+    // A stop is taken by the memory read, two cycles ahead of the port, so a
+    // write of 0 while the port shows a segment's last two samples may let
+    // the next segment out in full.
     reg extra_possible = 1'b0;
-    initial tolerate = $test$plusargs("tolerate_known");
 
     localparam [15:0] ADDR_PLAYED   = 16'h0031, ADDR_MODE    = 16'h0300, ADDR_STATUS  = 16'h0301,
                       ADDR_LENGTH   = 16'h0302, ADDR_COUNT   = 16'h0303, ADDR_TIME_LO = 16'h0304,
@@ -327,8 +323,7 @@ module window_model #(
                     report("side signals differ from the bridge's (first restart update last)",
                            {bridge_seg_first, bridge_seg_restart, bridge_seg_update, bridge_seg_last},
                            {seg_first, seg_restart, seg_update, seg_last});
-                if (seg_flags !== (bridge_seg_flags | {2'b00, start_now, 5'd0})
-                    && !(tolerate && armed && !storing && seg_flags === (bridge_seg_flags | 8'h20)))
+                if (seg_flags !== (bridge_seg_flags | {2'b00, start_now, 5'd0}))
                     report(start_now ? "seg_flags of the snapshot's first sample (bit 5 set)"
                                      : "seg_flags differ from the bridge's", bridge_seg_flags | {2'b00, start_now, 5'd0},
                            seg_flags);
@@ -740,22 +735,13 @@ module window_model #(
                 if (effect_write_0) begin
                     if (was_playing) begin
                         if (!play_end) begin
-                            extra_possible = tolerate && (played_last_now || play_index == play_length - 1);
+                            extra_possible = (played_last_now || play_index == play_length - 1);
                             stop_pending = 1'b1;
                             if (play_index == 0)
                                 play_end = 1'b1;
                         end
                     end else if (was_storing || start_now) begin
                         snapshot_cut;
-                        if (tolerate && bridge_seg_valid) begin
-                            snap_length_known = 1'b0;
-                            if (stored % 2 == 0)
-                                for (channel = 0; channel < 16; channel = channel + 1)
-                                    if (mem_known[(stored - 2) / 2 + 1024 * channel]) begin
-                                        mem_other[(stored - 2) / 2 + 1024 * channel]  = old_words[24*channel +: 24];
-                                        mem_either[(stored - 2) / 2 + 1024 * channel] = 1'b1;
-                                    end
-                        end
                     end
                     else if (was_armed)
                         armed = 1'b0;
