@@ -152,9 +152,12 @@ segment is stored.  The timing rules below also hold.
   window_playing is high in exactly these cycles.
 * The played samples follow one another without a gap, across segments
   too.  The only gaps are those of window reads, at most one cycle for each.
-* A segment is being sent once its first sample has gone out.  A write of 0
-  in the cycle of a segment's last sample, or before the next segment's first
-  sample has gone out, returns the window to idle at the end of its cycle.
+* A stop is taken by the memory read, which runs two cycles ahead of the
+  port.  A write of 0 completes the segment of the sample read in its cycle
+  and plays no later one, so a write while the port shows a segment's last
+  two samples lets the next segment out in full, and a write in a cycle that
+  reads a segment's last sample, or that reads nothing between segments,
+  ends playback after the segment on the port.
 * SEGMENTS_PLAYED counts in the cycle of each played seg_last.
 * A write of 0 in idle is accepted and changes nothing.  Playback leaves
   complete and cut short as they are.
