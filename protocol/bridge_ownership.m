@@ -15,6 +15,8 @@
 const
   NBUF : 2;
   BUDGET : 0;     -- 0: losses and resets without limit; n: at most n per run
+  LOSSES : true;  -- clock, lock, frame and sync losses occur
+  SEAL_HANDSHAKE : true; -- false: a closed segment is sealed in one step, for runs without losses
   LIVE   : false; -- check liveness; needs a budget to finish in time
 
   -- design rules; the mutation runs turn one of them off
@@ -31,8 +33,24 @@ const
   ACK_REST         : true;  -- supervision: MASK_ACK settles low before a new MASK_REQ
   SEAL_REST        : true;  -- SEAL_REQ stays low long enough for supervision to see it
 
+  -- sample window and its hand-over
+  WINDOW           : false; -- the window is a second source; off, its variables stay fixed
+  ENABLE_SETTLE    : true;  -- bridge_empty waits 128 core cycles after RECORD_ENABLE clears
+  IDLE_ONE_LEVEL   : true;  -- sys idle is one registered level, not separate bits
+  READY_HOLD       : true;  -- playback holds the replayer's seg_ready low
+  ENABLE_REFUSED   : true;  -- RECORD_ENABLE cannot be set while playback runs
+  EMPTY_MASK       : true;  -- bridge_empty needs MASK_REQ clear in core
+  EMPTY_REPLAYER   : true;  -- bridge_empty needs no buffer taken, held or replayed
+  EMPTY_DISCARD    : true;  -- bridge_empty needs the discard window ended
+  EMPTY_LEVELS     : true;  -- bridge_empty needs FULL and busy clear in core
+  MASK_BUSY        : true;  -- supervision: MASK_REQ falls after busy reached core
+
 type
   buf_t : scalarset(NBUF);
+
+  -- parts of the sys idle level; with IDLE_ONE_LEVEL part 0 is the whole
+  -- level and the others stay set
+  part_t : 0..2;
 
   sync_t : record
     src : boolean;
@@ -96,6 +114,26 @@ var
   -- buffer contents
   cont : array [buf_t] of content_t;
 
+  -- CONTROL bus, RECORD_ENABLE only
+  enable_core   : boolean;
+  enable_sys    : boolean;
+  bus_pending   : boolean;
+  bus_value     : boolean;
+  bus_cut       : boolean;  -- the pending transfer was cut by a core reset
+  enable_quiet  : boolean;  -- RECORD_ENABLE clear for 128 core cycles
+
+  -- hand-over levels into core
+  idle_s1       : array [part_t] of boolean;
+  idle_dst      : array [part_t] of boolean;
+  busy_fall     : array [buf_t] of boolean;  -- of a segment lost at a sys reset
+
+  -- sample window, core
+  playing       : boolean;
+
+  -- a sealed segment lost at a sys reset whose FULL changes core has not
+  -- yet seen
+  lost          : array [buf_t] of boolean;
+
 -- ============================================================================
 -- functions
 -- ============================================================================
@@ -148,6 +186,62 @@ begin
   return CLOSE_ORDER & pending(other(b)) & !isundefined(first) & first = other(b);
 end;
 
+function sys_run() : boolean;
+begin
+  return ms != M_RESET;
+end;
+
+-- The count of a segment lost in sys waits for its FULL changes to reach core.
+procedure count_loss(b : buf_t);
+begin
+  if WINDOW & settled(full[b]) then
+    lost[b] := false;
+  end;
+end;
+
+-- sys idle level, or one part of it when the parts cross apart
+function idle_level(p : part_t) : boolean;
+var
+  none_busy, none_offered : boolean;
+begin
+  none_busy := forall c : buf_t do rb[c] != R_WRITE & !pending(c) endforall;
+  none_offered := forall c : buf_t do rb[c] != R_OFFERED endforall;
+  if IDLE_ONE_LEVEL then
+    return p != 0 | (!enable_sys & none_busy & none_offered);
+  end;
+  switch p
+  case 0: return !enable_sys;
+  case 1: return none_busy;
+  else    return none_offered;
+  end;
+end;
+
+function idle_fixed(p : part_t) : boolean;
+begin
+  return IDLE_ONE_LEVEL & p != 0;
+end;
+
+-- sys idle register, cleared by a sys reset
+function idle_src(p : part_t) : boolean;
+begin
+  return idle_fixed(p) | (sys_run() & idle_level(p));
+end;
+
+function bridge_empty() : boolean;
+begin
+  return enable_quiet & !enable_core
+    & (forall p : part_t do idle_dst[p] endforall)
+    & (!EMPTY_REPLAYER | ps = P_IDLE | ps = P_SETTLE)
+    & (!EMPTY_DISCARD | ps != P_SETTLE)
+    & (!EMPTY_LEVELS | forall c : buf_t do !full[c].dst & !busy_fall[c] endforall)
+    & (!EMPTY_MASK | !mask.dst);
+end;
+
+function seg_ready() : boolean;
+begin
+  return !(READY_HOLD & playing);
+end;
+
 function budget_ok() : boolean;
 begin
   return BUDGET = 0 | spent < BUDGET;
@@ -158,11 +252,6 @@ begin
   if BUDGET > 0 then
     spent := spent + 1;
   end;
-end;
-
-function sys_run() : boolean;
-begin
-  return ms != M_RESET;
 end;
 
 procedure taint_open();
@@ -182,6 +271,15 @@ begin
   assert !cont[b].tainted "replay of a segment written across a loss or reset";
   assert rb[b] = R_OFFERED | rb[b] = R_RETURN | rb[b] = R_DWELL
     "replay of a buffer the recorder counts as its own";
+end;
+
+procedure seal(b : buf_t);
+begin
+  cont[b].sealed := true;
+  cont[b].after := !isundefined(cont[other(b)].st)
+                   & cont[other(b)].sealed
+                   & !cont[other(b)].started;
+  rb[b] := R_SEALED;
 end;
 
 -- recorder answer to a drop epoch change
@@ -258,6 +356,7 @@ ruleset b : buf_t do
   ==>
   begin
     full[b].s1 := full[b].src;
+    count_loss(b);
   end;
 
   rule "FULL seen by the replayer"
@@ -266,6 +365,7 @@ ruleset b : buf_t do
   begin
     full[b].dst := full[b].s1;
     replayer_full(b, full[b].dst);
+    count_loss(b);
   end;
 
   rule "HOLD first stage"
@@ -283,6 +383,68 @@ ruleset b : buf_t do
     recorder_hold(b, hold[b].dst);
   end;
 
+end;
+
+-- Busy is held only as the fall of a sealed segment lost at a sys reset,
+-- which core counts.  The fall at an offer reaches core long before the
+-- mask handshake lets a sys reset follow.
+ruleset b : buf_t do
+
+  rule "busy fall seen in core"
+    WINDOW & busy_fall[b]
+  ==>
+  begin
+    busy_fall[b] := false;
+  end;
+
+end;
+
+ruleset p : part_t do
+
+  rule "sys idle first stage"
+    WINDOW & idle_s1[p] != idle_src(p)
+  ==>
+  begin
+    idle_s1[p] := idle_src(p);
+  end;
+
+  rule "sys idle seen in core"
+    WINDOW & idle_dst[p] != idle_s1[p]
+  ==>
+  begin
+    idle_dst[p] := idle_s1[p];
+  end;
+
+end;
+
+-- CONTROL is sent again and again.  A transfer carries the value of its
+-- acceptance, and transfers are delivered in order, one at a time.
+rule "CONTROL transfer accepted"
+  WINDOW & !bus_pending
+==>
+begin
+  bus_pending := true;
+  bus_value := enable_core;
+  bus_cut := false;
+end;
+
+rule "CONTROL delivered to sys"
+  WINDOW & sys_run() & bus_pending
+==>
+begin
+  enable_sys := bus_value;
+  bus_pending := false;
+  undefine bus_value;
+  bus_cut := false;
+end;
+
+rule "CONTROL transfer cut by a core reset is lost"
+  WINDOW & bus_pending & bus_cut
+==>
+begin
+  bus_pending := false;
+  undefine bus_value;
+  bus_cut := false;
 end;
 
 rule "MASK_REQ first stage"
@@ -358,7 +520,7 @@ end;
 ruleset b : buf_t do
 
   rule "recorder opens a segment"
-    sys_run() & rb[b] = R_FREE & !hold[b].dst
+    sys_run() & rb[b] = R_FREE & !hold[b].dst & (!WINDOW | enable_sys)
     & !exists c : buf_t do rb[c] = R_WRITE endexists
   ==>
   begin
@@ -389,7 +551,7 @@ ruleset b : buf_t do
   end;
 
   rule "recorder requests the seal"
-    sys_run() & rb[b] = R_CLOSED & seal_state = SL_IDLE
+    SEAL_HANDSHAKE & sys_run() & rb[b] = R_CLOSED & seal_state = SL_IDLE
     & !(behind(b) & rb[other(b)] = R_CLOSED)
   ==>
   begin
@@ -398,6 +560,14 @@ ruleset b : buf_t do
     seal_buf := b;
     seal_cancel := false;
     req_src := true;
+  end;
+
+  rule "recorder seals at once"
+    !SEAL_HANDSHAKE & sys_run() & rb[b] = R_CLOSED
+    & !(behind(b) & rb[other(b)] = R_CLOSED)
+  ==>
+  begin
+    seal(b);
   end;
 
   rule "recorder offers a sealed buffer"
@@ -430,11 +600,7 @@ begin
     if ok_dst then
       assert cont[seal_buf].asked "SEAL_OK answers an earlier request";
       cont[seal_buf].asked := false;
-      cont[seal_buf].sealed := true;
-      cont[seal_buf].after := !isundefined(cont[other(seal_buf)].st)
-                              & cont[other(seal_buf)].sealed
-                              & !cont[other(seal_buf)].started;
-      rb[seal_buf] := R_SEALED;
+      seal(seal_buf);
     else
       free(seal_buf);
     end;
@@ -483,7 +649,7 @@ begin
 end;
 
 rule "replay starts"
-  ps = P_TAKEN & !pdiscard
+  ps = P_TAKEN & !pdiscard & seg_ready()
 ==>
 begin
   check_replay(pbuf);
@@ -508,7 +674,7 @@ begin
 end;
 
 rule "replay ends"
-  ps = P_PLAY
+  ps = P_PLAY & seg_ready()
 ==>
 begin
   check_replay(pbuf);
@@ -544,6 +710,25 @@ rule "core reset"
 ==>
 begin
   spend();
+  if WINDOW then
+    -- a loss not yet counted is forgotten with the counters
+    for c : buf_t do
+      lost[c] := false;
+      busy_fall[c] := false;
+    end;
+    for p : part_t do
+      if !idle_fixed(p) then
+        idle_s1[p] := false;
+        idle_dst[p] := false;
+      end;
+    end;
+    enable_core := false;
+    enable_quiet := false;
+    playing := false;
+    if bus_pending then
+      bus_cut := true;
+    end;
+  end;
   ps := P_SETTLE;
   undefine pbuf;
   undefine pdiscard;
@@ -563,7 +748,7 @@ end;
 -- ============================================================================
 rule "clock, lock, frame or sync lost"
   -- Samples written from here on are bad; supervision sees it later.
-  !loss_new & budget_ok()
+  LOSSES & !loss_new & budget_ok()
 ==>
 begin
   loss_new := true;
@@ -630,17 +815,27 @@ rule "sys reset asserted"
 ==>
 begin
   ms := M_RESET;
+  if WINDOW then
+    for c : buf_t do
+      if (rb[c] = R_SEALED | rb[c] = R_OFFERED) & !holds(c) then
+        lost[c] := true;
+        busy_fall[c] := rb[c] = R_SEALED;
+      end;
+    end;
+    enable_sys := false;
+  end;
   for c : buf_t do
     if rb[c] = R_WRITE then
       cont[c].tainted := true;
     end;
     full[c].src := false;
+    count_loss(c);
     hold[c].s1 := HOLD_RESET_ONE;
     hold[c].dst := HOLD_RESET_ONE;
     rb[c] := HOLD_RESET_ONE ? R_RETURN : R_FREE;
   end;
   undefine first;
-  seal_state := SL_LOW;
+  seal_state := SEAL_HANDSHAKE ? SL_LOW : SL_IDLE;
   undefine seal_buf;
   undefine seal_cancel;
   req_src := false;
@@ -658,8 +853,11 @@ begin
 end;
 
 rule "supervision clears MASK_REQ"
-  -- 64 sys cycles after the release, so every FULL fall has reached core
-  ms = M_WAIT & (!MASK_WAIT | forall c : buf_t do settled(full[c]) endforall)
+  -- 64 sys cycles after the release, so every FULL and busy fall has
+  -- reached core
+  ms = M_WAIT
+  & (!MASK_WAIT | forall c : buf_t do settled(full[c]) endforall)
+  & (!MASK_BUSY | forall c : buf_t do !busy_fall[c] endforall)
 ==>
 begin
   ms := M_END;
@@ -676,10 +874,57 @@ begin
 end;
 
 -- ============================================================================
+-- sample window and RECORD_ENABLE, core
+-- ============================================================================
+rule "host sets RECORD_ENABLE"
+  WINDOW & !enable_core & !(ENABLE_REFUSED & playing)
+==>
+begin
+  enable_core := true;
+  enable_quiet := false;
+end;
+
+rule "host clears RECORD_ENABLE"
+  WINDOW & enable_core
+==>
+begin
+  enable_core := false;
+end;
+
+rule "RECORD_ENABLE clear for 128 core cycles"
+  -- The count covers two CONTROL transfers after a change or a core reset
+  -- release and the sys idle level behind them (55 plus 4 core cycles).
+  WINDOW & !enable_core & !enable_quiet
+  & (!ENABLE_SETTLE
+     | (enable_sys = enable_core & (!bus_pending | bus_value = enable_core)
+        & forall p : part_t do idle_s1[p] = idle_src(p) & idle_dst[p] = idle_s1[p] endforall))
+==>
+begin
+  enable_quiet := true;
+end;
+
+rule "window starts playback"
+  WINDOW & !playing & bridge_empty()
+==>
+begin
+  assert forall c : buf_t do !lost[c] & !busy_fall[c] endforall
+    "a segment sealed before the playback is neither replayed nor counted before it";
+  playing := true;
+end;
+
+rule "playback ends"
+  playing
+==>
+begin
+  playing := false;
+end;
+
+-- ============================================================================
 -- start and properties
 -- ============================================================================
 startstate
 begin
+  assert SEAL_HANDSHAKE | !LOSSES "the one-step seal leaves out SEAL_DROP, so it needs LOSSES off";
   for b : buf_t do
     rb[b] := R_FREE;
     full[b].src := false; full[b].s1 := false; full[b].dst := false;
@@ -706,6 +951,21 @@ begin
   sys_seq := false;
   ms := M_IDLE;
   spent := 0;
+  enable_core := false;
+  enable_sys := false;
+  bus_pending := false;
+  undefine bus_value;
+  bus_cut := false;
+  enable_quiet := false;
+  for p : part_t do
+    idle_s1[p] := true;
+    idle_dst[p] := true;
+  end;
+  for b : buf_t do
+    busy_fall[b] := false;
+    lost[b] := false;
+  end;
+  playing := false;
 end;
 
 invariant "recorder and replayer never own one buffer"
@@ -719,5 +979,19 @@ invariant "at most one buffer offered"
 invariant "at most one buffer written"
   forall b : buf_t do rb[b] = R_WRITE -> rb[other(b)] != R_WRITE endforall;
 
+invariant "no bridge segment in progress during playback"
+  !playing | forall b : buf_t do
+    rb[b] != R_WRITE & !pending(b) & rb[b] != R_OFFERED
+  endforall;
+
+invariant "the replayer neither takes nor replays during playback"
+  !playing | (ps != P_TAKEN & ps != P_PLAY);
+
+cover "playback starts"
+  !WINDOW | playing;
+
 liveness "a replay can always start again"
   !LIVE | ps = P_PLAY;
+
+liveness "playback can always start again"
+  !LIVE | !WINDOW | playing;
