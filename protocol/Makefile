@@ -11,9 +11,21 @@ CHECK := ./check.sh bridge_ownership.m $(OUT)
 RULES := HOLD_RESET_ONE DWELL ONE_OFFERED CLOSE_ORDER SEAL_REST CORE_SETTLE \
          CORE_DISCARD OK_AFTER_DROP DROP_IN_SYS_LOSS MASK_WAIT ACK_REST
 
-.PHONY: all models safety liveness mutants $(RULES:%=mutant-%)
+# hand-over rules of the sample window, needed and not needed by the model
+WRULES    := ENABLE_SETTLE IDLE_ONE_LEVEL ENABLE_REFUSED EMPTY_MASK EMPTY_REPLAYER \
+             EMPTY_LEVELS MASK_BUSY
+WUNNEEDED := READY_HOLD EMPTY_DISCARD
 
-all: safety liveness queues fifo
+# The window runs do not finish in 300 s without a bound.  The second one
+# leaves out losses and the seal handshake, which the runs of the bridge
+# alone cover.
+WINDOW1 := WINDOW=true BUDGET=1
+WINDOW2 := WINDOW=true BUDGET=2 LOSSES=false SEAL_HANDSHAKE=false
+
+.PHONY: all models safety window liveness mutants $(RULES:%=mutant-%) \
+        $(WRULES:%=mutant-%) $(WUNNEEDED:%=unneeded-%)
+
+all: safety window liveness queues fifo
 
 # every run of the three models with its expected verdict, as one step
 models:
@@ -25,17 +37,31 @@ models:
 safety:
 	CHECK_THREADS=8 $(CHECK) safety pass
 
+window:
+	$(CHECK) window-1 pass $(WINDOW1)
+	$(CHECK) window-2 pass $(WINDOW2)
+
 liveness:
 	$(CHECK) liveness-1 pass BUDGET=1 LIVE=true
 	$(CHECK) liveness-2 pass BUDGET=2 LIVE=true
+	$(CHECK) window-liveness-1 pass $(WINDOW1) LIVE=true
+	$(CHECK) window-liveness-2 pass $(WINDOW2) LIVE=true
 
 # ============================================================================
 # mutants, each with one design rule off
 # ============================================================================
-mutants: $(RULES:%=mutant-%)
+mutants: $(RULES:%=mutant-%) $(WRULES:%=mutant-%) $(WUNNEEDED:%=unneeded-%)
 
 $(RULES:%=mutant-%): mutant-%:
 	CHECK_THREADS=2 $(CHECK) mutant-$* fail $*=false
+
+$(WRULES:%=mutant-%): mutant-%:
+	CHECK_THREADS=2 $(CHECK) mutant-$* fail $(WINDOW1) $*=false
+
+# Turning one of these off gives no error.  The run fails once the model
+# comes to need the rule, so that the specification is revised with it.
+$(WUNNEEDED:%=unneeded-%): unneeded-%:
+	CHECK_THREADS=2 $(CHECK) unneeded-$* pass $(WINDOW1) $*=false
 
 # ============================================================================
 # queued register crossing

@@ -24,10 +24,16 @@ fifo_request="W_RESETS=2 R_RESETS=2 S_RESETS=0 BOTH_RESETS=0 W_ASYNC=true R_ASYN
 fifo_answer="W_RESETS=0 R_RESETS=2 S_RESETS=2 BOTH_RESETS=0 R_ASYNC=true S_ASYNC=true DATA_KEPT=true W_RUN=1 R_RUN=2 MIN_RESET=4"
 fifo_link="W_RESETS=2 R_RESETS=2 S_RESETS=0 BOTH_RESETS=1 W_ASYNC=false R_ASYNC=false DATA_KEPT=false W_RUN=1 R_RUN=3 MIN_RESET=4"
 fifo_ratio="W_RESETS=2 R_RESETS=2 S_RESETS=0 BOTH_RESETS=0 W_ASYNC=true R_ASYNC=true DATA_KEPT=true W_RUN=3 R_RUN=3 MIN_RESET=4"
+window1="WINDOW=true BUDGET=1"
+window2="WINDOW=true BUDGET=2 LOSSES=false SEAL_HANDSHAKE=false"
 
 runs=(
-    # bridge ownership
+    # bridge ownership, alone and with the sample window
     "bridge-safety|bridge_ownership.m|wide|pass|"
+    "bridge-window-1|bridge_ownership.m|wide|pass|$window1"
+    "bridge-window-2|bridge_ownership.m|wide|pass|$window2"
+    "bridge-window-liveness-1|bridge_ownership.m|wide|pass|$window1 LIVE=true"
+    "bridge-window-liveness-2|bridge_ownership.m|wide|pass|$window2 LIVE=true"
 
     # register queues, without the epoch bit
     "queues-host2|register_queues.m|wide|pass|$queues_reads MAX_WORDS=2 HOST_RESETS=2 CORE_RESETS=0"
@@ -47,6 +53,18 @@ done
 for rule in MASK_WAIT SEAL_REST DWELL HOLD_RESET_ONE CORE_SETTLE CORE_DISCARD OK_AFTER_DROP DROP_IN_SYS_LOSS; do
     runs+=("bridge-mutant-$rule|bridge_ownership.m|1|fail|$rule=false")
 done
+runs+=(
+    # hand-over rules; the last two are not needed and must stay so
+    "bridge-unneeded-READY_HOLD|bridge_ownership.m|1|pass|$window1 READY_HOLD=false"
+    "bridge-unneeded-EMPTY_DISCARD|bridge_ownership.m|1|pass|$window1 EMPTY_DISCARD=false"
+    "bridge-mutant-ENABLE_SETTLE|bridge_ownership.m|1|fail:no bridge segment in progress|$window1 ENABLE_SETTLE=false"
+    "bridge-mutant-IDLE_ONE_LEVEL|bridge_ownership.m|1|fail:no bridge segment in progress|$window1 IDLE_ONE_LEVEL=false"
+    "bridge-mutant-ENABLE_REFUSED|bridge_ownership.m|1|fail:no bridge segment in progress|$window1 ENABLE_REFUSED=false"
+    "bridge-mutant-EMPTY_MASK|bridge_ownership.m|1|fail:neither replayed nor counted|$window1 EMPTY_MASK=false"
+    "bridge-mutant-EMPTY_REPLAYER|bridge_ownership.m|1|fail:neither takes nor replays|$window1 EMPTY_REPLAYER=false"
+    "bridge-mutant-EMPTY_LEVELS|bridge_ownership.m|1|fail:neither takes nor replays|$window1 EMPTY_LEVELS=false"
+    "bridge-mutant-MASK_BUSY|bridge_ownership.m|1|fail:neither replayed nor counted|$window1 MASK_BUSY=false"
+)
 
 runs+=(
     "fifo-link-live|gray_fifo.m|1|pass|${fifo_link/W_RESETS=2 R_RESETS=2/W_RESETS=1 R_RESETS=1} LIVE=true"
