@@ -13,8 +13,8 @@ RULES := HOLD_RESET_ONE DWELL ONE_OFFERED CLOSE_ORDER SEAL_REST CORE_SETTLE \
 
 # hand-over rules of the sample window, needed and not needed by the model
 WRULES    := ENABLE_SETTLE IDLE_ONE_LEVEL ENABLE_REFUSED EMPTY_MASK EMPTY_REPLAYER \
-             EMPTY_LEVELS MASK_BUSY
-WUNNEEDED := READY_HOLD EMPTY_DISCARD
+             EMPTY_LEVELS
+WUNNEEDED := READY_HOLD EMPTY_DISCARD EMPTY_BUSY MASK_BUSY
 
 # The window runs do not finish in 300 s without a bound.  The second one
 # leaves out losses and the seal handshake, which the runs of the bridge
@@ -23,7 +23,7 @@ WINDOW1 := WINDOW=true BUDGET=1
 WINDOW2 := WINDOW=true BUDGET=2 LOSSES=false SEAL_HANDSHAKE=false
 
 .PHONY: all models safety window liveness mutants $(RULES:%=mutant-%) \
-        $(WRULES:%=mutant-%) $(WUNNEEDED:%=unneeded-%)
+        $(WRULES:%=mutant-%) $(WUNNEEDED:%=unneeded-%) mutant-BUSY
 
 all: safety window liveness queues fifo
 
@@ -50,7 +50,7 @@ liveness:
 # ============================================================================
 # mutants, each with one design rule off
 # ============================================================================
-mutants: $(RULES:%=mutant-%) $(WRULES:%=mutant-%) $(WUNNEEDED:%=unneeded-%)
+mutants: $(RULES:%=mutant-%) $(WRULES:%=mutant-%) $(WUNNEEDED:%=unneeded-%) mutant-BUSY
 
 $(RULES:%=mutant-%): mutant-%:
 	CHECK_THREADS=2 $(CHECK) mutant-$* fail $*=false
@@ -62,6 +62,10 @@ $(WRULES:%=mutant-%): mutant-%:
 # comes to need the rule, so that the specification is revised with it.
 $(WUNNEEDED:%=unneeded-%): unneeded-%:
 	CHECK_THREADS=2 $(CHECK) unneeded-$* pass $(WINDOW1) $*=false
+
+# either busy rule alone is enough, so they are turned off together
+mutant-BUSY:
+	CHECK_THREADS=2 $(CHECK) mutant-BUSY fail $(WINDOW1) EMPTY_BUSY=false MASK_BUSY=false
 
 # ============================================================================
 # queued register crossing

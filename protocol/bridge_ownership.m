@@ -42,7 +42,8 @@ const
   EMPTY_MASK       : true;  -- bridge_empty needs MASK_REQ clear in core
   EMPTY_REPLAYER   : true;  -- bridge_empty needs no buffer taken, held or replayed
   EMPTY_DISCARD    : true;  -- bridge_empty needs the discard window ended
-  EMPTY_LEVELS     : true;  -- bridge_empty needs FULL and busy clear in core
+  EMPTY_LEVELS     : true;  -- bridge_empty needs FULL clear in core
+  EMPTY_BUSY       : true;  -- bridge_empty needs busy clear in core
   MASK_BUSY        : true;  -- supervision: MASK_REQ falls after busy reached core
 
 type
@@ -233,7 +234,8 @@ begin
     & (forall p : part_t do idle_dst[p] endforall)
     & (!EMPTY_REPLAYER | ps = P_IDLE | ps = P_SETTLE)
     & (!EMPTY_DISCARD | ps != P_SETTLE)
-    & (!EMPTY_LEVELS | forall c : buf_t do !full[c].dst & !busy_fall[c] endforall)
+    & (!EMPTY_LEVELS | forall c : buf_t do !full[c].dst endforall)
+    & (!EMPTY_BUSY | forall c : buf_t do !busy_fall[c] endforall)
     & (!EMPTY_MASK | !mask.dst);
 end;
 

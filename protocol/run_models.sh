@@ -54,16 +54,19 @@ for rule in MASK_WAIT SEAL_REST DWELL HOLD_RESET_ONE CORE_SETTLE CORE_DISCARD OK
     runs+=("bridge-mutant-$rule|bridge_ownership.m|1|fail|$rule=false")
 done
 runs+=(
-    # hand-over rules; the last two are not needed and must stay so
+    # hand-over rules; the unneeded ones must stay so, and either busy rule
+    # is enough alone
     "bridge-unneeded-READY_HOLD|bridge_ownership.m|1|pass|$window1 READY_HOLD=false"
     "bridge-unneeded-EMPTY_DISCARD|bridge_ownership.m|1|pass|$window1 EMPTY_DISCARD=false"
+    "bridge-unneeded-EMPTY_BUSY|bridge_ownership.m|1|pass|$window1 EMPTY_BUSY=false"
+    "bridge-unneeded-MASK_BUSY|bridge_ownership.m|1|pass|$window1 MASK_BUSY=false"
+    "bridge-mutant-BUSY|bridge_ownership.m|1|fail:neither replayed nor counted|$window1 EMPTY_BUSY=false MASK_BUSY=false"
     "bridge-mutant-ENABLE_SETTLE|bridge_ownership.m|1|fail:no bridge segment in progress|$window1 ENABLE_SETTLE=false"
     "bridge-mutant-IDLE_ONE_LEVEL|bridge_ownership.m|1|fail:no bridge segment in progress|$window1 IDLE_ONE_LEVEL=false"
     "bridge-mutant-ENABLE_REFUSED|bridge_ownership.m|1|fail:no bridge segment in progress|$window1 ENABLE_REFUSED=false"
     "bridge-mutant-EMPTY_MASK|bridge_ownership.m|1|fail:neither replayed nor counted|$window1 EMPTY_MASK=false"
     "bridge-mutant-EMPTY_REPLAYER|bridge_ownership.m|1|fail:neither takes nor replays|$window1 EMPTY_REPLAYER=false"
     "bridge-mutant-EMPTY_LEVELS|bridge_ownership.m|1|fail:neither takes nor replays|$window1 EMPTY_LEVELS=false"
-    "bridge-mutant-MASK_BUSY|bridge_ownership.m|1|fail:neither replayed nor counted|$window1 MASK_BUSY=false"
 )
 
 runs+=(
