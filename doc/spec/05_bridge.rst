@@ -160,7 +160,11 @@ rule of the model and gives an error when removed.
   can delay MASK_ACK past the seal window, and a segment written with a bad
   clock is sealed.
 * MASK_REQ falls no earlier than 64 sys cycles after the sys reset release,
-  so every FULL fall caused by the reset has reached core.
+  so every FULL fall caused by the reset has reached core.  The same wait
+  lets every busy fall reach core, so a Sealed segment that the reset lost
+  is counted as dropped before MASK_REQ falls.  The model needs either this
+  or the busy term of bridge_empty (Section 14.3), and gives an error only
+  when both are removed.
 * After MASK_REQ falls, MASK_ACK must be seen low for 8 consecutive sup cycles
   before MASK_REQ may rise again.  A MASK_ACK pulse caught by the
   synchronizer across a core reset is otherwise taken for the answer to the
@@ -270,13 +274,28 @@ Protocol model
 The ownership protocol, the seal, the drop and the resets of either side are
 model-checked with Rumur (``protocol/bridge_ownership.m``, ``make -C
 protocol``).  The model holds the recorder, the replayer and supervision
-with two buffers.  Every level crossing is a two-flop synchronizer whose
-stages move in separate steps, so any delay and any lost pulse occurs.  A
-level change that the receiving state does not expect is an error.  The
-core reset, physical losses and their later detection, the host's sys
-reset and a fall of seg_ready occur at any time.  Buffer contents are
-abstract: a complete bit, a seal bit, a taint bit set on every segment that
-is being written when a loss occurs or a sys reset cuts it, and replay marks.
+with two buffers, and in its window runs the sample window as a second
+source of the segment port (Section 14.3).  Every level crossing is a
+two-flop synchronizer whose stages move in separate steps, so any delay and
+any lost pulse occurs.  A level change that the receiving state does not
+expect is an error.  The core reset, physical losses and their later
+detection, the host's sys reset and a fall of seg_ready occur at any time.
+Buffer contents are abstract: a complete bit, a seal bit, a taint bit set on
+every segment that is being written when a loss occurs or a sys reset cuts
+it, and replay marks.
+
+In the window runs the host sets and clears RECORD_ENABLE at any time, and a
+set is refused while playback runs.  The value reaches sys in order and with
+any delay, one transfer at a time.  Sys keeps its copy across a core reset
+until a transfer after the release, and a transfer cut by a core reset may
+be lost.  The recorder opens a segment only while its copy is set.  The sys
+idle level is cleared by a sys reset, and its synchronizer into core is
+cleared by a core reset.  Playback starts whenever bridge_empty holds,
+holds the replayer's seg_ready low, and ends at any time between segments
+and at every core reset.  The busy level is held only as the fall of a
+sealed segment lost at a sys reset.  The sys idle level covers every other
+busy buffer, and leaving the term out there only lets playback start more
+often.
 
 The properties checked are listed below.
 
@@ -289,30 +308,57 @@ Data                       a replayed buffer is complete, sealed for its own req
 Order                      no segment is replayed after one sealed later; none is replayed twice, a
                            part-replayed buffer included
 Messages                   every level change is expected by the receiving state
-Progress                   no deadlock; from every state a replay can start again (liveness)
+Progress                   no deadlock; from every state a replay can start again and, with the window,
+                           playback can start again (liveness)
+Hand-over                  while playback runs, no buffer is in Write, Closed, Sealing, Sealed or Offered,
+                           and the replayer neither has a buffer taken nor replays one
+Hand-over order            when playback starts, every segment sealed before has been replayed or counted
+                           as dropped; a segment lost at a sys reset is counted once its FULL and busy
+                           changes have reached core, and one lost to a core reset leaves the count with
+                           the counters
 =========================  ==============================================================================
 
+No segment is sealed while playback runs, and none is replayed, so no
+segment sealed after the start of playback is replayed before its end.
+
 Waits that the RTL makes as a fixed number of cycles appear as guards that a
-crossing has settled: the dwell, the discard window, the SEAL_REQ rest and
-the supervision rules of Section 5.2.5.  The bounds behind them assume that
-both clocks run.  The liveness check runs with at most one or two losses and
-resets per run, because Rumur's liveness pass does not finish in five
-minutes on the unbounded state space.  The results are listed below.
+crossing has settled: the dwell, the discard window, the SEAL_REQ rest, the
+supervision rules of Section 5.2.5 and the 128-cycle RECORD_ENABLE wait of
+Section 14.3.  The bounds behind them assume that both clocks run.  The
+RECORD_ENABLE wait asks for the CONTROL crossing and the sys idle crossing
+to be settled.  With the sys copy clear, the sys idle level can only rise
+until a sys reset clears it, and a sys reset is entered only once core sees
+MASK_REQ.  Whenever the guard holds back the end of the wait, bridge_empty
+is therefore low for another reason.
 
-==========================  ==========  ============  =======
-Configuration               Result      States        Time
-==========================  ==========  ============  =======
-safety, no event bound      no error    21,082,832    64 s
-liveness, one event         no error    91,700        1 s
-liveness, two events        no error    1,400,887     23 s
-==========================  ==========  ============  =======
+The liveness check runs with at most one or two losses and resets per run,
+because Rumur's liveness pass does not finish in five minutes on the
+unbounded state space.  The window runs do not finish in five minutes
+without a bound either.  They run with one loss or reset of any kind, and
+with two resets of core or sys without losses, where the seal is one step.
+The runs of the bridge alone cover the losses and the seal handshake.  The
+results below were measured with four threads on the shared 15-core machine.
 
-Each design rule of this section is a constant of the model.  ``make -C
-protocol mutants`` turns off one rule at a time and requires the checker to
-report an error, which it does for every rule below.  The four-phase cancel of
-a seal (SEAL_FOUR_PHASE) is the exception: with the 32-cycle rest of
-SEAL_REQ, an early fall of SEAL_REQ is also safe, so the model does not
-require the cancel rule.
+============================================  ==========  ============  =======
+Configuration                                 Result      States        Time
+============================================  ==========  ============  =======
+safety, no event bound                        no error    21,082,832    201 s
+liveness, one event                           no error    91,700        2 s
+liveness, two events                          no error    1,400,887     29 s
+window safety, one event                      no error    5,104,884     58 s
+window safety, two resets                     no error    5,909,603     64 s
+window liveness, one event                    no error    5,104,884     141 s
+window liveness, two resets                   no error    5,909,603     170 s
+============================================  ==========  ============  =======
+
+Each design rule of this section and of the hand-over in Section 14.3 is a
+constant of the model.  ``make -C protocol mutants`` turns off one rule at a
+time and requires the checker to report an error, which it does for every
+rule below.  The rules of the bridge alone are turned off in its unbounded
+safety run, and the hand-over rules in the window run with one event.  The
+four-phase cancel of a seal (SEAL_FOUR_PHASE) is an exception: with the
+32-cycle rest of SEAL_REQ, an early fall of SEAL_REQ is also safe, so the
+model does not require the cancel rule.
 
 ==================  ============================================================================
 Rule off            First error found
@@ -331,7 +377,35 @@ OK_AFTER_DROP       SEAL_OK overtakes the drop epoch change and seals a segment 
 DROP_IN_SYS_LOSS    a segment closed after a sys loss is sealed and replayed before the sys reset
 MASK_WAIT           the replayer sees FULL fall after MASK_REQ has cleared
 ACK_REST            a MASK_ACK pulse from before a core reset answers the next MASK_REQ
+ENABLE_SETTLE       RECORD_ENABLE set and cleared at once: sys opens a segment with the set
+                    value, core still sees the sys idle level from before, and playback starts
+                    with a buffer in Write
+IDLE_ONE_LEVEL      sys idle as three levels (RECORD_ENABLE clear, no buffer in Write to Sealed,
+                    none Offered): at an offer core sees the second rise before the third falls,
+                    and playback starts with a buffer Offered
+ENABLE_REFUSED      RECORD_ENABLE set during playback reaches sys, and a segment opens
+EMPTY_MASK          a FULL rise waits in the first stage across a sys reset that loses the
+                    offered segment, and playback starts before core has counted it
+EMPTY_REPLAYER      playback starts while the replayer holds a taken buffer, which sys counts
+                    as idle in Returning
+EMPTY_LEVELS        core reset just after a take: the recorder sees the stale HOLD rise after
+                    the discard window and clears FULL, sys turns idle, and playback starts
+                    while core still sees FULL high; the replayer then takes the buffer
+EMPTY_BUSY and      a sys reset loses a Sealed segment, MASK_REQ falls before the busy fall
+MASK_BUSY           reaches core, and playback starts before core has counted the segment
 ==================  ============================================================================
+
+Four rules are not needed alone, and ``make -C protocol mutants`` requires
+that turning any one off still gives no error, so that a later change that
+makes one needed is seen.  The hold of the replayer's seg_ready during
+playback (READY_HOLD) is not needed, because no buffer can be offered while
+playback runs and the replayer is idle when it starts.  The end of the
+discard window in the replayer-idle condition (EMPTY_DISCARD) is not
+needed, because a buffer seen offered in the window keeps the sys idle
+level low until it is taken.  The busy term of bridge_empty (EMPTY_BUSY) and
+the wait for busy before MASK_REQ falls (MASK_BUSY) each cover the other, so
+the run above turns them off together.  All four stay in the design as
+margins.
 
 The RTL takes and applies every ownership change on one clock edge from
 registered inputs.  The only pipeline stage is the memory write register, and

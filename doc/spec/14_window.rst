@@ -195,7 +195,9 @@ reaches bridge_empty within four core cycles more: one sys period to the
 idle register, up to two core periods through the synchronizer and one core
 period to the bridge_empty register.  The 128 cycles leave more than three
 times the 40 cycles needed.  The sys idle level is one registered bit, so the
-conditions it combines are never seen apart in core.
+conditions it combines are never seen apart in core.  The sys reset clears
+that register and the core reset clears its synchronizer, so bridge_empty
+stays low after either reset until sys is seen idle again.
 
 While playback runs the bridge's seg_ready is held low.  A buffer offered in
 that time would wait in the replayer, which takes an offered buffer whatever
@@ -204,7 +206,19 @@ bridge segment sealed before the playback request has therefore been
 replayed or counted as dropped before the first played sample, and every
 bridge segment after it opens only after the playback has ended and the host
 has set RECORD_ENABLE again.  The link carries the markers in that order.
-The protocol model (Section 5.6) holds the window as a second source.
+
+The protocol model (Section 5.6) holds the window as a second source and
+finds no error in this hand-over with one loss or reset, or with two resets.
+It needs every condition of the table except the end of the discard window
+and the busy term, and it does not need the hold of seg_ready, because no
+buffer is offered while playback runs.  The busy term is needed only if
+MASK_REQ may fall before a busy fall caused by a sys reset has reached core,
+which Section 5.2.5 rules out.  The FULL term matters after a core reset
+that cuts a take.  The recorder can see the HOLD rise of that take after the
+discard window has ended, so a buffer that core still sees offered keeps
+bridge_empty low until its FULL fall has reached core.  The MASK_REQ term
+matters after a sys reset that loses an offered segment, because core counts
+it as dropped only once every change of its FULL level has reached core.
 
 Reset of one domain alone
 -------------------------
