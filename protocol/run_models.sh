@@ -56,10 +56,10 @@ done
 runs+=(
     # hand-over rules; the unneeded ones must stay so, and either busy rule
     # is enough alone
-    "bridge-unneeded-READY_HOLD|bridge_ownership.m|1|pass|$window1 READY_HOLD=false"
-    "bridge-unneeded-EMPTY_DISCARD|bridge_ownership.m|1|pass|$window1 EMPTY_DISCARD=false"
-    "bridge-unneeded-EMPTY_BUSY|bridge_ownership.m|1|pass|$window1 EMPTY_BUSY=false"
-    "bridge-unneeded-MASK_BUSY|bridge_ownership.m|1|pass|$window1 MASK_BUSY=false"
+    "bridge-unneeded-READY_HOLD|bridge_ownership.m|wide|pass|$window1 READY_HOLD=false"
+    "bridge-unneeded-EMPTY_DISCARD|bridge_ownership.m|wide|pass|$window1 EMPTY_DISCARD=false"
+    "bridge-unneeded-EMPTY_BUSY|bridge_ownership.m|wide|pass|$window1 EMPTY_BUSY=false"
+    "bridge-unneeded-MASK_BUSY|bridge_ownership.m|wide|pass|$window1 MASK_BUSY=false"
     "bridge-mutant-BUSY|bridge_ownership.m|1|fail:neither replayed nor counted|$window1 EMPTY_BUSY=false MASK_BUSY=false"
     "bridge-mutant-ENABLE_SETTLE|bridge_ownership.m|1|fail:no bridge segment in progress|$window1 ENABLE_SETTLE=false"
     "bridge-mutant-IDLE_ONE_LEVEL|bridge_ownership.m|1|fail:no bridge segment in progress|$window1 IDLE_ONE_LEVEL=false"
