@@ -102,3 +102,117 @@ below, with the directed tests that follow them.
   flags are not modeled.
 - The write and read pipelines are not modeled cycle by cycle; Section 5.6
   gives the reason.
+
+## Sample window as a second source
+
+`WINDOW=true` adds the sample window of Section 14.3 of the specification:
+RECORD_ENABLE crossing to sys in order, the sys idle level, bridge_empty,
+playback and the order checks of the hand-over.  With `WINDOW=false` the
+model keeps the state space of the bridge alone, which the design runs
+below show by their unchanged state counts.
+
+### Design runs
+
+All runs at 34f591a with four threads on the shared 15-core machine (load
+average 4 to 11), `protocol/run_models.sh` with `MODEL_SKIP='queues.*|fifo.*'`:
+
+```
+bridge-safety                      pass     21082832 states   207 s
+bridge-window-1                    pass      5104884 states    53 s
+bridge-window-2                    pass      5909603 states    66 s
+bridge-window-liveness-1           pass      5104884 states   164 s
+bridge-window-liveness-2           pass      5909603 states   221 s
+bridge-liveness-2                  pass      1400887 states    62 s
+bridge-liveness-1                  pass        91700 states     3 s
+run_models: 1373 s
+29 passed, 0 failed, 27 skipped
+```
+
+| Run | Settings | States | Time | Result |
+|-----|----------|--------|------|--------|
+| window-1 | `WINDOW=true BUDGET=1` | 5,104,884 | 53 s | no error |
+| window-2 | `WINDOW=true BUDGET=2 LOSSES=false SEAL_HANDSHAKE=false` | 5,909,603 | 66 s | no error |
+| window-liveness-1 | window-1 with `LIVE=true` | 5,104,884 | 164 s | no error |
+| window-liveness-2 | window-2 with `LIVE=true` | 5,909,603 | 221 s | no error |
+
+The cover "playback starts" is hit in every window run.  The safety run of
+the bridge alone took 207 s on four threads against the 64 s on eight
+threads recorded above, on a machine shared with other work.
+
+### Mutant runs
+
+```
+bridge-mutant-ENABLE_SETTLE        fail          531 states     0 s  invariant "no bridge segment in progress during playback" failed
+bridge-mutant-IDLE_ONE_LEVEL       fail       288773 states     7 s  invariant "no bridge segment in progress during playback" failed
+bridge-mutant-ENABLE_REFUSED       fail          326 states     0 s  invariant "no bridge segment in progress during playback" failed
+bridge-mutant-EMPTY_MASK           fail       157881 states     3 s  Assertion failed: ... a segment sealed before the playback is neither replayed nor counted before it
+bridge-mutant-EMPTY_REPLAYER       fail       181726 states     4 s  invariant "the replayer neither takes nor replays during playback" failed
+bridge-mutant-EMPTY_LEVELS         fail       530004 states    10 s  invariant "the replayer neither takes nor replays during playback" failed
+bridge-mutant-BUSY                 fail       210081 states     4 s  Assertion failed: ... a segment sealed before the playback is neither replayed nor counted before it
+bridge-unneeded-READY_HOLD         pass      5104884 states   195 s
+bridge-unneeded-EMPTY_DISCARD      pass      5106012 states   196 s
+bridge-unneeded-EMPTY_BUSY         pass      5104884 states   181 s
+bridge-unneeded-MASK_BUSY          pass      7308628 states   272 s
+```
+
+The eleven mutants of the bridge alone failed as before, ACK_REST with
+13,244,993 states in 113 s.  The four unneeded-rule runs above ran on one
+thread.  They were then moved to four threads and took 50, 51, 49 and 74 s.
+`bridge-mutant-BUSY` turns off EMPTY_BUSY and MASK_BUSY together, because
+each covers the other.
+
+The first traces, in short:
+
+| Rule off | Trace |
+|----------|-------|
+| ENABLE_SETTLE | RECORD_ENABLE set and cleared; sys opens a segment with the set value; core still sees the old sys idle level; playback starts |
+| IDLE_ONE_LEVEL | three idle levels; at an offer core sees "no buffer in Write to Sealed" rise before "none Offered" falls and before FULL; playback starts with a buffer Offered |
+| ENABLE_REFUSED | RECORD_ENABLE set during playback reaches sys and a segment opens |
+| EMPTY_MASK | MASK_REQ raised; a segment is offered and its FULL rise waits in the first stage; sys reset; playback starts before core has seen FULL rise and fall |
+| EMPTY_REPLAYER | replayer takes a buffer, sys sees HOLD and counts it idle in Returning; playback starts before the replay |
+| EMPTY_LEVELS | take; core reset while HOLD is in the synchronizer; FULL seen again and the discard window ends; recorder sees the stale HOLD and clears FULL; sys idle reaches core; playback starts while core sees FULL high; the replayer takes the buffer |
+| EMPTY_BUSY with MASK_BUSY | a sys loss; sys reset with a buffer Sealed; MASK_REQ falls before the busy fall reaches core; playback starts before core has counted the segment |
+
+No directed test exists yet for these traces.  Each condition is stated in
+Section 14.3 of the specification, and the busy wait before MASK_REQ falls in
+Section 5.2.5.
+
+### Planted faults of the new checks
+
+- The end of the RECORD_ENABLE wait given a guard that is never true
+  (`build/bridge/protocol/planted_quiet.m`): `cover "playback starts" not
+  hit`, 4,629,888 states, with and without `LIVE=true`.
+- The same end allowed only before the first loss or reset
+  (`planted_quiet_once.m`): with `BUDGET=1 LIVE=true` and losses the run
+  gave no verdict within 300 s.  With `LOSSES=false SEAL_HANDSHAKE=false`
+  it reported `liveness property "playback can always start again"
+  violated` after 408,524 states in 39 s.
+- The unneeded-rule check fails once the rule is needed: `READY_HOLD=false
+  ENABLE_REFUSED=false` with the expectation pass gave `FAIL: expected pass`
+  on invariant "no bridge segment in progress during playback" (181 states).
+
+### Model changes while the window was added
+
+| # | Observation | Change |
+|---|-------------|--------|
+| 1 | Without losses or resets the window multiplies the state space by 51 (820 to 41,816 states). | none, the cost of the window variables |
+| 2 | With one event and a ghost bit per buffer for "sealed, not yet replayed or counted", 8,124,202 states. | the check at the start of playback reads the content ghosts and one bit per buffer for a loss not yet seen in core: 5,104,884 states |
+| 3 | Two resets without losses: 46,497,403 states in 484 s with that ghost, 32,271,595 states in 295 s without it. | `SEAL_HANDSHAKE=false` seals in one step for that run: 5,909,603 states in 55 s |
+| 4 | The safety run with one event and losses passed with EMPTY_BUSY and MASK_BUSY each turned off alone, and failed with both off. | both kept as rules; the pair is the mutant, each alone an unneeded-rule check |
+
+### What the window runs leave out
+
+- No window run is unbounded.  Two events are checked only as resets of core
+  or sys without losses and with the seal in one step.  The runs of the
+  bridge alone cover losses and the seal handshake.
+- The busy level is held only as the fall of a segment lost from Sealed at a
+  sys reset.  The fall at an offer is taken to reach core before a sys reset,
+  which the mask handshake guarantees in the RTL.
+- The sys idle register is merged with its source, so its one-cycle lag is
+  covered only by the any-delay synchronizer.
+- The 128-cycle RECORD_ENABLE wait is a guard that the CONTROL and sys idle
+  crossings are settled.  The cycle figures behind it (a transfer of at most
+  12 core cycles, 55 core cycles after a core reset release) are not checked
+  by the model.
+- A loss not yet counted when core is reset is taken as forgotten with the
+  counters.
