@@ -195,10 +195,11 @@ Section 5.2.5.
 
 | # | Observation | Change |
 |---|-------------|--------|
-| 1 | Without losses or resets the window multiplies the state space by 51 (820 to 41,816 states). | none, the cost of the window variables |
-| 2 | With one event and a ghost bit per buffer for "sealed, not yet replayed or counted", 8,124,202 states. | the check at the start of playback reads the content ghosts and one bit per buffer for a loss not yet seen in core: 5,104,884 states |
-| 3 | Two resets without losses: 46,497,403 states in 484 s with that ghost, 32,271,595 states in 295 s without it. | `SEAL_HANDSHAKE=false` seals in one step for that run: 5,909,603 states in 55 s |
-| 4 | The safety run with one event and losses passed with EMPTY_BUSY and MASK_BUSY each turned off alone, and failed with both off. | both kept as rules; the pair is the mutant, each alone an unneeded-rule check |
+| 1 | With busy as a full synchronizer per buffer and the sys idle register as a stage of its own, the run with one event explored about 100 million states in 300 s without finishing. | busy held only as the fall of a segment lost at a sys reset; the idle register merged with its source: 8,124,202 states |
+| 2 | A ghost bit per buffer for "sealed, not yet replayed or counted" nearly doubled the space. | the bit removed; the start of playback checks one bit per buffer for a sealed segment lost at a sys reset and not yet seen in core, and the two hand-over invariants cover the rest: 5,104,884 states |
+| 3 | Without losses or resets the window multiplies the state space by 51 (820 to 41,816 states). | none, the cost of the window variables |
+| 4 | Two resets without losses: 46,497,403 states in 484 s with that ghost, 32,271,595 states in 295 s without it. | `SEAL_HANDSHAKE=false` seals in one step for that run: 5,909,603 states in 55 s |
+| 5 | The safety run with one event and losses passed with EMPTY_BUSY and MASK_BUSY each turned off alone, and failed with both off. | both kept as rules; the pair is the mutant, each alone an unneeded-rule check |
 
 ### What the window runs leave out
 
