@@ -894,8 +894,9 @@ begin
 end;
 
 rule "RECORD_ENABLE clear for 128 core cycles"
-  -- The count covers two CONTROL transfers after a change or a core reset
-  -- release and the sys idle level behind them (55 plus 4 core cycles).
+  -- The count covers the CONTROL transfers after a change or a core reset
+  -- release and the sys idle level behind them (at most 36 plus 4 core
+  -- cycles).
   WINDOW & !enable_core & !enable_quiet
   & (!ENABLE_SETTLE
      | (enable_sys = enable_core & (!bus_pending | bus_value = enable_core)

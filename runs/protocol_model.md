@@ -113,7 +113,7 @@ below show by their unchanged state counts.
 
 ### Design runs
 
-All runs at 34f591a with four threads on the shared 15-core machine (load
+All runs at the commit of the specification update (fd42dbe after its rebase) with four threads on the shared 15-core machine (load
 average 4 to 11), `protocol/run_models.sh` with `MODEL_SKIP='queues.*|fifo.*'`:
 
 ```
@@ -212,8 +212,11 @@ Section 5.2.5.
 - The sys idle register is merged with its source, so its one-cycle lag is
   covered only by the any-delay synchronizer.
 - The 128-cycle RECORD_ENABLE wait is a guard that the CONTROL and sys idle
-  crossings are settled.  The cycle figures behind it (a transfer of at most
-  12 core cycles, 55 core cycles after a core reset release) are not checked
-  by the model.
+  crossings are settled.  The cycle figures behind it, given in Section 14.3
+  of the specification, are not checked by the model.
+- bridge_empty is a register in the RTL, so it shows the conditions of the
+  cycle before.  The model evaluates them when playback starts.  A take in
+  that cycle needs FULL seen in core, which clears bridge_empty in the same
+  cycle, but the one-cycle lag itself is not modeled.
 - A loss not yet counted when core is reset is taken as forgotten with the
   counters.
