@@ -215,8 +215,7 @@ Section 5.2.5.
   crossings are settled.  The cycle figures behind it, given in Section 14.3
   of the specification, are not checked by the model.
 - bridge_empty is a register in the RTL, so it shows the conditions of the
-  cycle before.  The model evaluates them when playback starts.  A take in
-  that cycle needs FULL seen in core, which clears bridge_empty in the same
-  cycle, but the one-cycle lag itself is not modeled.
+  cycle before.  The model evaluates them when playback starts, so that
+  one-cycle lag is not checked.
 - A loss not yet counted when core is reset is taken as forgotten with the
   counters.
