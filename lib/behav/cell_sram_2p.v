@@ -10,7 +10,9 @@ module cell_sram_2p #(
     parameter WIDTH          = 18,
     parameter ADDR_WIDTH     = 10,
     parameter STYLE          = "block",
+    // verilator lint_off UNUSEDPARAM
     parameter COLLISION_FREE = 0
+    // verilator lint_on UNUSEDPARAM
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_en,
