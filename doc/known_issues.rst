@@ -711,3 +711,37 @@ What stays open:
   word of a /T/ leaves the frame whole at the pins and counts its records in
   RECORDS_ABORTED.  Before the change the window was the first half of that
   cycle, with the frame cut and counted as sent.  No scenario has hit it.
+
+Sample window
+=============
+
+The sample window (Specification, Section 14) and the host program's model
+check are new in this work, and the points below stay open.
+
+- No board run.  The host check has run against the top-level testbench
+  through the USB model and against a stand-in window in the host unit
+  tests, never against a board's USB bridge.
+- The host check trusts the model configuration file given on its command
+  line for the library contents, because the library window reads zero.  It
+  places rejects by laying the model's request samples onto the trace's ACT
+  entries in order; a placement that is not unique, or an ACT entry that
+  waits past the next marker, fails the check rather than passing it, and a
+  stray rejected request next to the placed run is not seen.
+- A stop of playback is taken by the memory read, two cycles ahead of the
+  port, so a write of 0 while the port shows a segment's last two samples
+  lets the next segment out in full.  The specification states this rule.
+- The protocol model holds the window only in bounded runs (one event, or
+  two core or sys resets without losses), and the two counterexamples that
+  it found (a core reset that cuts a take with a buffer still seen offered,
+  and a sys reset that loses a sealed segment before its drop is counted)
+  have no directed RTL test; the top-level reset scenarios of playback cover
+  such resets at the times they happen to fall.
+- The window added the core clock's worst path on one seed: from reg_port's
+  rbus_addr through the window's mode decode into its snapshot store enable
+  (13.41 ns, 7 levels, 11.75 ns of routing, seed 2 of the implementation run
+  of 1e477da).  The lowest core figure fell from 84.81 to 74.60 MHz, still
+  40 % above 53.33 MHz.  Seed 3 of that run routed in 75 minutes against 26
+  to 29 for the others.
+- The window's fault rows first ran with a tolerant bench while the RTL
+  differed from the specification in three places; they were run again with
+  the strict bench once the RTL and the stop rule agreed.

@@ -208,6 +208,12 @@ the same number of `doc/known_issues.rst`.
     silicon ODDRX2F's RST clears the word it is sending is not modelled,
     and an asynchronous link reset in half a link cycle can still count a
     whole frame as aborted.
+38. The sample window and the host's model check have not run on a board;
+    the check trusts the model configuration for the library, places
+    rejects from the trace by order and fails when that is not unique; the
+    protocol model holds the window in bounded runs only; the window's mode
+    decode is the worst core path of one seed (lowest core 74.60 MHz in the
+    implementation run of 1e477da).
 
 ## Layout
 
