@@ -22,10 +22,13 @@
 //   wait_cycles N                 N cycles of usb_clk
 //   wait_status BIT VALUE TIMEOUT read STATUS (0x0002) until bit BIT is
 //                                 VALUE, at most TIMEOUT usb_clk cycles
+//   wait_bit ADDR BIT VALUE TIMEOUT
+//                                 the same for the register at ADDR
 //   wait_led N VALUE TIMEOUT      waits until status_led[N] is VALUE, at most
 //                                 TIMEOUT usb_clk cycles
 //   expect_status CODE [DONE]     trailer of the next command must carry CODE
-//                                 (and DONE words); CODE "any" skips the check
+//                                 (and DONE words); CODE "any" skips the check,
+//                                 and CODE/CODE takes either of two codes
 //   event N                       sets event_code to N and counts event_count
 //   report NAME ADDR N            reads N words from ADDR upward and prints
 //                                 their sum as "report NAME VALUE"
@@ -35,9 +38,11 @@
 //   read_if_done ADDR DONE NOT [MASK]
 //                                 single read that must give DONE if the
 //                                 last single write ended OK, NOT if RESET
-//   write_held ADDR DATA N COUNT  single write whose last byte waits until
-//                                 marks[N] reaches COUNT; holding is set
-//                                 while it waits
+//   write_held ADDR DATA N [COUNT]
+//                                 single write whose last byte waits until
+//                                 marks[N] reaches COUNT, or steps once
+//                                 more without COUNT; holding is set while
+//                                 it waits
 //   read_word ADDR N [MASK]       single read compared with tb_words[N] as it
 //                                 stands when the answer has arrived
 //   cut_write ADDR DATA...        fixed-address write, 0x77, that a host
@@ -82,6 +87,17 @@
 //                                 series SEED (below), 0x57
 //   read_series ADDR N SEED       incrementing read of N words, 0x52,
 //                                 compared with the series SEED
+//   write_queued ADDR DATA CODE...
+//                                 single writes, 0x57, all sent before the
+//                                 first trailer is awaited; the trailer of
+//                                 each must carry its CODE ("any" skips
+//                                 the check), at most 64 writes
+//   window_write FILE N           samples 0 to N - 1 of every channel of a
+//                                 segment file ($readmemh) written to the
+//                                 sample window, one incrementing 0x57 of
+//                                 N / 2 words per channel at 0xC000 + 1,024 c
+//   window_read FILE N [CHANNEL]  the same words read, 0x52, and compared
+//                                 with the file, for every channel or one
 //
 // Word i of series SEED is a fixed mix of SEED * 65,536 + i, so words of
 // distinct seeds and positions never repeat.  Every word of a write command
@@ -495,9 +511,16 @@ module usb_host_model #(
     reg [31:0] words   [0:MAX_WORDS-1];
     reg [31:0] expects [0:MAX_WORDS-1];
     reg [31:0] library_words [0:1023];
+
+    // Samples of a segment file.  The four bits above the samples start set
+    // and $readmemh clears them, so a short file shows in two-state
+    // simulators too.
+    localparam SEGMENT_MAX = 2048;
+    reg [195:0] segment_lines [0:SEGMENT_MAX-1];
     reg [31:0] mask;
     integer    count;
     integer    expect_code;
+    integer    expect_other;
     integer    expect_done;
     reg [2:0]  last_status;
     integer    last_done;
@@ -539,13 +562,13 @@ module usb_host_model #(
                 fail_line("no trailer from the FPGA");
             else if (b0 != 8'hA5)
                 fail_line("trailer does not start with A5");
-            else if (expect_code >= 0 && b1 != expect_code)
+            else if (expect_code >= 0 && b1 != expect_code && b1 != expect_other)
                 fail_line("unexpected trailer status");
             else if (expect_code == 0 && {b2, b3} != number)
                 fail_line("trailer words done differ from the count");
             else if (expect_done >= 0 && {b2, b3} != expect_done)
                 fail_line("trailer words done differ from expect_status");
-            if (got_ok && (b0 != 8'hA5 || (expect_code >= 0 && b1 != expect_code)))
+            if (got_ok && (b0 != 8'hA5 || (expect_code >= 0 && b1 != expect_code && b1 != expect_other)))
                 $display("usb_host_model:   trailer %h %h %h %h", b0, b1, b2, b3);
         end
     endtask
@@ -670,8 +693,9 @@ module usb_host_model #(
                     cut_byte = to_fpga[(release_to_head + cut_index) % QUEUE];
                     if (cut_byte == 8'h57 || cut_byte == 8'h77 || cut_byte == 8'h52 || cut_byte == 8'h72)
                         fail_line("a byte left of the cut command is a command code");
-                    expect_code = 4;
-                    expect_done = 0;
+                    expect_code  = 4;
+                    expect_other = -1;
+                    expect_done  = 0;
                     receive_trailer(0);
                 end
                 repeat (100) @(posedge usb_clk);
@@ -680,6 +704,82 @@ module usb_host_model #(
             end
         end
     endtask
+
+    // ---- queued writes -----------------------------------------------------
+    localparam QUEUED_MAX = 64;
+    integer    queued_entry [0:QUEUED_MAX-1];
+    integer    queued_code  [0:QUEUED_MAX-1];
+    reg [2:0]  queued_status [0:QUEUED_MAX-1];
+
+    task queue_write;
+        input [15:0] addr;
+        input [31:0] value;
+        input integer position;
+        begin
+            write_entry = write_log_count % WRITE_LOG;
+            queued_entry[position]       = write_entry;
+            write_log_first[write_entry] = word_log_count;
+            write_log_words[write_entry] = 1;
+            write_log_start[write_entry] = $realtime;
+            write_log_line[write_entry]  = line_number;
+            word_log_addr[word_log_count % WORD_LOG]     = addr;
+            word_log_data[word_log_count % WORD_LOG]     = value;
+            word_log_command[word_log_count % WORD_LOG]  = write_log_count;
+            word_log_position[word_log_count % WORD_LOG] = 0;
+            word_log_count  = word_log_count + 1;
+            write_log_count = write_log_count + 1;
+            send_header(8'h57, addr, 16'd1);
+            send_word(value);
+        end
+    endtask
+
+    task queued_trailers;
+        input integer number;
+        integer n;
+        begin
+            for (n = 0; n < number; n = n + 1) begin
+                expect_code  = queued_code[n];
+                expect_other = -1;
+                expect_done  = -1;
+                receive_trailer(1);
+                queued_status[n] = got_ok ? last_status : 3'd7;
+                write_log_status[queued_entry[n]] = got_ok ? last_status : 3'd7;
+                write_log_done[queued_entry[n]]   = got_ok ? last_done : -1;
+                write_log_end[queued_entry[n]]    = $realtime;
+            end
+            $write("usb_host_model: line %0d: queued write statuses", line_number);
+            for (n = 0; n < number; n = n + 1) $write(" %0d", queued_status[n]);
+            $write("\n");
+        end
+    endtask
+
+    // ---- sample window -----------------------------------------------------
+    integer window_channel, window_sample;
+    reg     segment_ok;
+
+    task segment_load;
+        input [8*1024-1:0] path;
+        input integer length;
+        integer n;
+        begin
+            for (n = 0; n < SEGMENT_MAX; n = n + 1) segment_lines[n] = {4'hF, 192'd0};
+            $readmemh(path, segment_lines);
+            segment_ok = 1'b1;
+            for (n = 0; n < length; n = n + 1)
+                if (segment_lines[n][195:192] !== 4'h0) segment_ok = 1'b0;
+            if (!segment_ok) fail_line("segment file missing or shorter than the length");
+        end
+    endtask
+
+    // word k of a channel: sample 2k in bits 11:0, sample 2k + 1 in bits 27:16
+    function [31:0] window_word;
+        input integer channel;
+        input integer word;
+        begin
+            window_word = {4'd0, segment_lines[2 * word + 1][12 * channel +: 12],
+                           4'd0, segment_lines[2 * word][12 * channel +: 12]};
+        end
+    endfunction
 
     // ---- trace read-back ---------------------------------------------------
     localparam TRACE_BATCH = 256;
@@ -936,8 +1036,9 @@ module usb_host_model #(
     reg polled;
 
     initial begin
-        expect_code = 0;
-        expect_done = -1;
+        expect_code  = 0;
+        expect_other = -1;
+        expect_done  = -1;
         #1;
         fd = $fopen(script_path, "r");
         if (fd == 0) begin
@@ -1033,7 +1134,6 @@ module usb_host_model #(
                                     load_count = load_count + 1;
                                 end
                             end
-                            parse_ok = 1'b1;
                         end else if (name == "send" && tokens >= 2) begin
                             for (i = 1; i < tokens; i = i + 1) words[i-1] = token_hex(i);
                             if (parse_ok)
@@ -1070,6 +1170,61 @@ module usb_host_model #(
                                 end
                                 if (!polled) fail_line("wait_status timed out");
                             end
+                        end else if (name == "wait_bit" && tokens == 5) begin
+                            addr       = token_hex(1);
+                            bit_number = token_decimal(2);
+                            value      = token_decimal(3);
+                            timeout    = token_decimal(4);
+                            if (bit_number > 31 || value > 1) parse_ok = 1'b0;
+                            if (parse_ok) begin
+                                start  = cycle;
+                                polled = 1'b0;
+                                while (!polled && cycle - start <= timeout) begin
+                                    send_header(8'h52, addr[15:0], 16'd1);
+                                    receive_byte(b0); receive_byte(b1); receive_byte(b2); receive_byte(b3);
+                                    status_word = {b0, b1, b2, b3};
+                                    expect_code = -1;
+                                    receive_trailer(1);
+                                    if (last_status == 3'd0 && status_word[bit_number] == value[0]) polled = 1'b1;
+                                end
+                                if (!polled) fail_line("wait_bit timed out");
+                            end
+                        end else if (name == "write_queued" && tokens >= 4 && (tokens - 1) % 3 == 0 &&
+                                     (tokens - 1) / 3 <= QUEUED_MAX) begin
+                            for (i = 1; i < tokens; i = i + 3) begin
+                                words[(i - 1) / 3]       = token_hex(i + 1);
+                                if (token_word(i + 2) == "any") queued_code[(i - 1) / 3] = -1;
+                                else                            queued_code[(i - 1) / 3] = token_hex(i + 2);
+                            end
+                            if (parse_ok) begin
+                                for (i = 1; i < tokens; i = i + 3) begin
+                                    addr = token_hex(i);
+                                    queue_write(addr[15:0], words[(i - 1) / 3], (i - 1) / 3);
+                                end
+                                queued_trailers((tokens - 1) / 3);
+                            end
+                        end else if ((name == "window_write" && tokens == 3) ||
+                                     (name == "window_read" && (tokens == 3 || tokens == 4))) begin
+                            pipe_name(1, file_name);
+                            value = token_decimal(2);
+                            start = (tokens == 4) ? token_decimal(3) : -1;
+                            if (value < 2 || value > SEGMENT_MAX || value % 2 != 0 || start > 15) parse_ok = 1'b0;
+                            if (parse_ok) segment_load(file_name, value);
+                            if (parse_ok && segment_ok) begin
+                                for (window_channel = 0; window_channel < 16; window_channel = window_channel + 1) begin
+                                    if (start < 0 || start == window_channel) begin
+                                        for (window_sample = 0; window_sample < value / 2; window_sample = window_sample + 1) begin
+                                            words[window_sample]   = window_word(window_channel, window_sample);
+                                            expects[window_sample] = words[window_sample];
+                                        end
+                                        if (name == "window_write")
+                                            write_command(8'h57, 16'hC000 + 16'd1024 * window_channel, value / 2);
+                                        else
+                                            read_command(8'h52, 16'hC000 + 16'd1024 * window_channel, value / 2,
+                                                         32'hFFFFFFFF);
+                                    end
+                                end
+                            end
                         end else if (name == "wait_led" && tokens == 4) begin
                             bit_number = token_decimal(1);
                             value      = token_decimal(2);
@@ -1081,8 +1236,15 @@ module usb_host_model #(
                                 if (status_led[bit_number] !== value[0]) fail_line("wait_led timed out");
                             end
                         end else if (name == "expect_status" && (tokens == 2 || tokens == 3)) begin
-                            if (token_word(1) == "any") expect_code = -1;
-                            else                        expect_code = token_hex(1);
+                            expect_other = -1;
+                            if (token_word(1) == "any") begin
+                                expect_code = -1;
+                            end else if (token_length[1] == 5 && text[token_start[1] + 2] == "/") begin
+                                expect_code  = {hex_digit(text[token_start[1]]), hex_digit(text[token_start[1] + 1])};
+                                expect_other = {hex_digit(text[token_start[1] + 3]), hex_digit(text[token_start[1] + 4])};
+                            end else begin
+                                expect_code = token_hex(1);
+                            end
                             expect_done = (tokens == 3) ? token_decimal(2) : -1;
                         end else if (name == "event" && tokens == 2) begin
                             value = token_decimal(1);
@@ -1149,11 +1311,12 @@ module usb_host_model #(
                                 words[0] = tb_words[value];
                                 write_command(8'h57, addr[15:0], 1);
                             end
-                        end else if (name == "write_held" && tokens == 5) begin
+                        end else if (name == "write_held" && (tokens == 4 || tokens == 5)) begin
                             addr       = token_hex(1);
                             words[0]   = token_hex(2);
                             value      = token_decimal(3);
-                            mark_start = token_decimal(4);
+                            if (parse_ok && value < 16)
+                                mark_start = (tokens == 5) ? token_decimal(4) : marks[value] + 1;
                             if (parse_ok && value < 16) begin
                                 send_header(8'h57, addr[15:0], 16'd1);
                                 send_byte(words[0][31:24]);
@@ -1224,8 +1387,9 @@ module usb_host_model #(
                         end
                         if (!parse_ok) fail_line("unparsed line");
                         if (name != "expect_status" && name != "event" && name != "log") begin
-                            expect_code = 0;
-                            expect_done = -1;
+                            expect_code  = 0;
+                            expect_other = -1;
+                            expect_done  = -1;
                         end
                     end
                 end
