@@ -14,4 +14,5 @@ tb/tb_reset_plants.v
 tb/load_monitor.v
 tb/sync_monitor.v
 tb/trace_probe.v
+tb/window_monitor.v
 tb/tb_top.v

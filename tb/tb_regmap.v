@@ -248,6 +248,7 @@ module tb_regmap;
     // checked segments opened in or near a core reset.  The plants
     // +plant_open_miss=N (open N is not recorded) and +plant_reset_length
     // (the recorder takes SEG_LENGTH 2048 at a core reset) must fail the run.
+    // Segments are taken at the bridge's port, so played ones are left out.
     localparam real SETTLE      = 400.0;
     localparam      SOURCE_HOLD = 31;
     localparam      OPENS       = 4096;
@@ -433,20 +434,20 @@ module tb_regmap;
     reg  [47:0] segment_time;
 
     always @(posedge clk_core) begin
-        if (rst_core_n && tb_top.dut.seg_valid) begin
-            if (tb_top.dut.seg_first) begin
+        if (rst_core_n && tb_top.dut.bridge_seg_valid) begin
+            if (tb_top.dut.bridge_seg_first) begin
                 segment_samples = 0;
                 segment_known   = 1'b0;
-                segment_time    = tb_top.dut.seg_time;
+                segment_time    = tb_top.dut.bridge_seg_time;
                 for (search = opens - 1; search >= 0 && search >= opens - OPENS && !segment_known;
                      search = search - 1)
-                    if (open_time[search % OPENS] == tb_top.dut.seg_time) begin
+                    if (open_time[search % OPENS] == tb_top.dut.bridge_seg_time) begin
                         segment_known = 1'b1;
                         segment_open  = open_moment[search % OPENS];
                     end
             end
             segment_samples = segment_samples + 1;
-            if (tb_top.dut.seg_last && length_checks) begin
+            if (tb_top.dut.bridge_seg_last && length_checks) begin
                 if (!segment_known) begin
                     segments_undecided = segments_undecided + 1;
                     fail("replayed segment without an open seen in sys, its length is undecided");

@@ -387,6 +387,8 @@ module tb_resets;
     // ========================================================================
     // Every segment the recorder opens is later replayed to its last sample
     // or counted dropped, once, in the core epoch in which core sees its end.
+    // Replays are counted at the bridge's port, so segments played from the
+    // sample window are left out.
     // A core reset clears the counters, so each epoch starts with the
     // buffers still pending in sys (Write to Offered) at the core release.
     integer opened = 0, replayed = 0, pending_at_release = 0, core_releases = 0;
@@ -413,7 +415,7 @@ module tb_resets;
             replayed      = 0;
             core_releases = core_releases + 1;
         end
-        if (tb_top.dut.rst_core_n && tb_top.dut.seg_valid && tb_top.dut.seg_last)
+        if (tb_top.dut.rst_core_n && tb_top.dut.bridge_seg_valid && tb_top.dut.bridge_seg_last)
             replayed = replayed + 1;
     end
 

@@ -588,6 +588,13 @@ module tb_top #(
 `endif
 
     // ========================================================================
+    // Sample window
+    // ========================================================================
+`ifndef NETLIST
+    window_monitor u_window ();
+`endif
+
+    // ========================================================================
     // Trace capture inputs
     // ========================================================================
 `ifndef NETLIST
@@ -659,6 +666,7 @@ module tb_top #(
 `ifndef NETLIST
         u_load.finish;
         u_trace_probe.finish;
+        u_window.finish;
 `endif
         $display("tb: link bits %0d, undefined %0d", u_link.bits, u_link.undefined_bits);
 `ifdef NETLIST
