@@ -17,7 +17,7 @@ THRESHOLD_BASE = 0x0100
 LIB_SLOT, LAYER_SELECT, CONFIG_COMMIT, SEG_LENGTH, RESET_CONTROL = 0x0009, 0x000A, 0x0007, 0x0006, 0x0005
 CONTROL = 0x0004
 LAYER_OFFSET = 0x0110
-LIBRARY_BASE = 0x8000
+LIBRARY_BASE, LIBRARY_END = 0x8000, 0xA000
 
 
 # ============================================================================
@@ -47,6 +47,12 @@ RANGES = [
     (0x0203, 0x0203, "TRACE_POST_DEPTH", "1 to 4,095",                lambda value: 1 <= value <= 4095),
     (0x0204, 0x0204, "TRACE_STATUS",     "writes refused",            lambda value: False),
     (0x4000, 0x7FFF, "TRACE_MEMORY",     "writes refused",            lambda value: False),
+    (0x0300, 0x0300, "WINDOW_MODE",      "0 to 2",                    lambda value: value <= 2),
+    (0x0301, 0x0301, "WINDOW_STATUS",    "writes refused",            lambda value: False),
+    (0x0302, 0x0302, "PLAY_LENGTH",      "multiple of 16 from 64 to 2,048",
+     lambda value: value % 16 == 0 and 64 <= value <= 2048),
+    (0x0306, 0x0306, "PLAY_STRIDE",      "1 to 2^32 - 1",             lambda value: value != 0),
+    (0x0308, 0x030A, "SNAPSHOT",         "writes refused",            lambda value: False),
 ]
 
 
@@ -69,7 +75,7 @@ def signed_byte(value):
 
 def tracked(address):
     """Whether a write to the address changes what the checker is told."""
-    return (THRESHOLD_BASE <= address < THRESHOLD_BASE + CHANNELS or address >= LIBRARY_BASE
+    return (THRESHOLD_BASE <= address < THRESHOLD_BASE + CHANNELS or LIBRARY_BASE <= address < LIBRARY_END
             or address in (LIB_SLOT, LAYER_SELECT, LAYER_OFFSET, CONFIG_COMMIT, SEG_LENGTH, RESET_CONTROL))
 
 
@@ -204,8 +210,31 @@ def main():
         where = f"{script}:{number}"
         command = words[0]
         if command == "expect_status":
+            # either of two codes counts as a failing word unless one is OK
             expect = words[1]
+            if "/" in expect:
+                codes = [int(code, 16) for code in expect.split("/")]
+                expect = "any" if 0 in codes else f"{max(codes):x}"
             expect_done = int(words[2]) if len(words) > 2 else None
+            continue
+
+        # queued single writes, each with its own trailer status
+        if command == "write_queued":
+            for offset in range(1, len(words) - 2, 3):
+                address, data = int(words[offset], 16), int(words[offset + 1], 16)
+                code = -1 if words[offset + 2] == "any" else int(words[offset + 2], 16)
+                if code < 0 and tracked(address):
+                    errors.append(f"{where}: a write under 'any' leaves the configuration unknown")
+                checked += 1
+                broken = out_of_range(address, data)
+                if broken and code == 0:
+                    errors.append(f"{where}: {broken[0]} value {words[offset + 1]} is outside its range "
+                                  f"({broken[1]}) and the script expects status 0 for it")
+                elif broken:
+                    marked += 1
+                if code == 0:
+                    write(address, data, where)
+            expect, expect_done = "0", None
             continue
 
         # ranges of the written values
@@ -250,7 +279,7 @@ def main():
                              "wait_status", "wait_led", "event", "log", "report", "trace_dump",
                              "wait_mark", "write_word", "read_if_done", "write_held", "read_word",
                              "cut_write", "cut_read", "rate", "rate_accepted",
-                             "holdoff", "stall_tx"):
+                             "holdoff", "stall_tx", "wait_bit", "window_write", "window_read"):
             errors.append(f"{where}: unknown command '{command}'")
         expect, expect_done = "0", None
 

@@ -12,6 +12,13 @@
 # UNIT_STOP_AT_FAILURE=1 ends a run at the host script's first failure.
 # TOP_SIM_PROGRAM_LIMIT sets the time-out in seconds of a host program, 1800
 # by default.
+# A scenario plays a segment file through the sample window with two keys:
+#   segment NAME FIRST COUNT OPTIONS  samples FIRST to FIRST + COUNT - 1 of
+#                                     petmodel stimulus OPTIONS, written to
+#                                     the run folder as segment file NAME
+#   played LIST                       played list of petmodel check --played,
+#                                     copied to the run folder, whose played
+#                                     segments the testbench must log exactly
 set -euo pipefail
 
 # The body is a function, so bash has read all of it before it starts and an
@@ -71,6 +78,7 @@ main() {
     trace_dumps=""; min_segments=1; min_records=1; min_lost=0; counters=""; min_sync_loads=0; seg_lengths=""
     program=""
     layers=""; rated=""
+    segment=""; played=""
     while read -r key value; do
         [[ -z $key || $key == \#* ]] && continue
         case $key in
@@ -93,6 +101,8 @@ main() {
             program)      program=$value ;;
             layers)       layers=$value ;;
             rated)        rated=$value ;;
+            segment)      segment=$value ;;
+            played)       played=$casedir/$value ;;
             *) echo "top_sim: unknown key '$key' in $scenario" >&2; exit 1 ;;
         esac
     done < "$scenario"
@@ -123,6 +133,33 @@ main() {
         exit 1
     fi
 
+    # segment file of the sample window, cut from a stimulus of its own
+    if [[ -n $segment ]]; then
+        read -r segment_name segment_first segment_count segment_options <<< "$segment"
+        if [[ -z $segment_options || $segment_name == */* ]] || (( segment_count % 16 || segment_count < 64 ||
+                segment_count > 2048 )); then
+            echo "top_sim: segment needs NAME FIRST COUNT OPTIONS, COUNT a multiple of 16 from 64 to 2048" >&2
+            exit 1
+        fi
+        $petmodel stimulus $segment_options --out "$rundir/segment_source.hex" > /dev/null
+        segment_start=$(sed -n 's|^// start \([0-9]*\) .*|\1|p' "$rundir/segment_source.hex" | head -n 1)
+        {
+            echo "// start $((segment_start + segment_first)) count $segment_count"
+            echo "// flags 20"
+            echo "// samples $segment_first to $((segment_first + segment_count - 1)) of petmodel stimulus $segment_options"
+            grep -v '^//' "$rundir/segment_source.hex" | sed -n "$((segment_first + 1)),$((segment_first + segment_count))p"
+        } > "$rundir/$segment_name"
+        if (( $(grep -vc '^//' "$rundir/$segment_name") != segment_count )); then
+            echo "top_sim: the segment stimulus holds fewer than $((segment_first + segment_count)) samples" >&2
+            exit 1
+        fi
+    fi
+    if [[ -n $played ]]; then
+        [[ -f $played ]] || { echo "top_sim: $scenario names a missing played list '$played'" >&2; exit 1; }
+        cp "$played" "$rundir/played.txt"
+        check_args="$check_args --played $rundir/played.txt"
+    fi
+
     # simulation, run in its folder; scenario files are reached through tests/
     ln -s "$root/tests" "$rundir/tests"
     # UNIT_STOP_AT_FAILURE (set by a planted-fault run) ends the run at the
@@ -131,6 +168,8 @@ main() {
     plusargs=(${TOP_SIM_PLUSARGS:-}$stop_args +usb_script="$host" +link_bits=link.bits +library_log=loads.txt $tb_args)
     [[ -n $events ]] && plusargs+=(+events="$events")
     [[ -n $seg_lengths ]] && plusargs+=(+segment_log=segments.txt)
+    [[ -n $segment ]] && plusargs+=(+play_file="$segment_name")
+    [[ -n $played ]] && plusargs+=(+played_log=played_seen.txt)
     case $simulator in
         icarus)    runner=(vvp -n "$root/$builddir/tb_top.vvp") ;;
         verilator) runner=("$root/$builddir/obj/tb_top") ;;
@@ -180,9 +219,13 @@ main() {
     read -r sync_loads sync_errors <<< "$sync"
     read -r stamps_checked stamps_wrong <<< "$stamps"
 
-    # counters the host script reported, for the checker's accounting
+    # Counters the host script reported, for the checker's accounting.  Other
+    # reports, such as SEGMENTS_DROPPED for tb/counter_check.py, stay out of
+    # the counts file, which takes only the names of the identities.
     if [[ -n $counts ]]; then
-        sed -n 's/^usb_host_model: report \([A-Z_]*\) \([0-9]*\)$/\1 \2/p' "$rundir/sim.log" > "$rundir/counts.txt"
+        sed -n 's/^usb_host_model: report \([A-Z_]*\) \([0-9]*\)$/\1 \2/p' "$rundir/sim.log" \
+            | grep -E '^(MARKERS_SENT|MARKERS_LOST|SEGMENTS_REPLAYED|UPDATE_IGNORED_COUNT|RECORDS_SENT|RECORDS_ABORTED|OVERRUN_COUNT|REQUEST_COUNT|BUSY_COUNT|SEGMENTS_PLAYED) ' \
+            > "$rundir/counts.txt" || true
         check_args="$check_args --counts $rundir/counts.txt"
     fi
 
@@ -310,6 +353,39 @@ main() {
         fi
         if ! flow/scenario_check.py "$rundir/program.cmd" "$config" ${seg_lengths:+--lengths $seg_lengths}; then
             echo "top_sim: the host program's writes differ from $config" >&2; verdict=1
+        fi
+    fi
+
+    # Played segments: every segment the testbench logged whole must be in the
+    # played list, and every listed one must have been logged.  A segment cut
+    # by a reset may be left out, because its marker can be lost with it, and
+    # the checker then finds any listed segment without a marker and any
+    # unlisted played marker.
+    if [[ -n $played ]]; then
+        monitor=$(grep -c '^tb: window monitor playbacks [0-9]*, segments [0-9]*, cut [0-9]*, samples compared [0-9]*, wrong 0,' \
+            "$rundir/sim.log" || true)
+        listed_times=$(awk '!/^[ \t]*(#|$)/ { print $1 }' "$rundir/played.txt" | sort -n)
+        whole_times=$([[ -f $rundir/played_seen.txt ]] && awk '$3 == "whole" { print $1 }' "$rundir/played_seen.txt" | sort -n)
+        seen_times=$([[ -f $rundir/played_seen.txt ]] && awk '{ print $1 }' "$rundir/played_seen.txt" | sort -n)
+        unlisted=$(comm -23 <(echo "$whole_times") <(echo "$listed_times") | tr '\n' ' ')
+        unseen=$(comm -23 <(echo "$listed_times") <(echo "$seen_times") | tr '\n' ' ')
+        if [[ $monitor != 1 || ! -f $rundir/played_seen.txt ]]; then
+            echo "top_sim: the window monitor summary or the played segment log is missing, or samples differ" >&2
+            verdict=1
+        elif [[ -n ${unlisted// } || -n ${unseen// } ]]; then
+            echo "top_sim: played segments logged by the testbench differ from the played list" >&2
+            echo "top_sim:   logged whole, not listed: ${unlisted:-none}" >&2
+            echo "top_sim:   listed, not logged: ${unseen:-none}" >&2
+            verdict=1
+        else
+            echo "top_sim: $(wc -l < "$rundir/played_seen.txt") played segments logged" \
+                "($(grep -c ' cut$' "$rundir/played_seen.txt") cut), $(grep -vc '^[[:space:]]*\(#\|$\)' "$rundir/played.txt") listed"
+        fi
+        # The accounting may accept a span as a subset of the model's records.
+        # A run with played segments takes every span exactly.
+        if [[ -n $counts ]] && ! grep -q '^check: accounting holds: 0 spans compared as subsets,' "$rundir/check.log"; then
+            echo "top_sim: spans were compared as subsets, where played segments need exact records" >&2
+            verdict=1
         fi
     fi
 

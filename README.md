@@ -313,6 +313,12 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 |                | layer and shape pairing                                         |
 | `rated`        | `yes`: `flow/rated_report.py` reports the rated-load figures    |
 |                | and its checks must hold                                        |
+| `segment`      | `NAME FIRST COUNT OPTIONS`: samples FIRST to FIRST + COUNT - 1  |
+|                | of `petmodel stimulus OPTIONS`, written to the run folder as    |
+|                | the segment file NAME for the sample window                     |
+| `played`       | played list of `petmodel check --played`, copied to the run     |
+|                | folder; the testbench logs every played segment, and the two    |
+|                | must name the same times                                        |
 
 The testbench logs every `library` command answered OK against the first
 marker sample that reaches the core after its trailer.  Loads before the
@@ -332,7 +338,13 @@ finds the link stream equal to the model.  A scenario with the `counts` key also
 accounting identity of `petmodel check --counts` to hold and MARKERS_LOST at
 least `min_lost`, and every counter named by `counters` must have its
 expected value.  With `seg_lengths`, a replayed segment that the testbench
-cannot confirm against SEG_LENGTH fails the run.  With the `trace` key, every trace dump must also agree
+cannot confirm against SEG_LENGTH fails the run.  With `segment` and
+`played`, the window monitor (`tb/window_monitor.v`) requires every played
+sample to be the file's sample of its index, one per core cycle except where
+a window read or seg_ready low delays it, and every playback to start with
+no bridge segment at the port and none pending in the recorder.  With
+`counts` as well, every span must equal the model exactly, never as a subset
+of its records.  With the `trace` key, every trace dump must also agree
 with the link items, with the model's request masks and, in the RTL runs,
 entry for entry with the trace capture inputs that `tb/trace_probe.v`
 logs.  The SPI monitor (`tb/spi_monitor.v`) stops the run on a
