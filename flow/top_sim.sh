@@ -381,10 +381,13 @@ main() {
             echo "top_sim: $(wc -l < "$rundir/played_seen.txt") played segments logged" \
                 "($(grep -c ' cut$' "$rundir/played_seen.txt") cut), $(grep -vc '^[[:space:]]*\(#\|$\)' "$rundir/played.txt") listed"
         fi
-        # The accounting may accept a span as a subset of the model's records.
-        # A run with played segments takes every span exactly.
-        if [[ -n $counts ]] && ! grep -q '^check: accounting holds: 0 spans compared as subsets,' "$rundir/check.log"; then
-            echo "top_sim: spans were compared as subsets, where played segments need exact records" >&2
+        # The accounting may accept a span as a subset of the model's records,
+        # which would pass a played segment whose samples the window did not
+        # send.  A run with played segments takes every span exactly.
+        subsets=$(sed -n 's/^check: accounting [A-Z]* *[a-z]*: \([0-9]*\) spans compared as subsets,.*/\1/p' \
+            "$rundir/check.log")
+        if [[ -n $counts && -n $subsets && $subsets != 0 ]]; then
+            echo "top_sim: $subsets spans compared as subsets, where played segments need exact records" >&2
             verdict=1
         fi
     fi
