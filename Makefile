@@ -21,13 +21,15 @@ CASES += $(filter-out $(CASES) full_% netlist_%,$(notdir $(patsubst %/scenario,%
 # Simulator and wrapper-cell pair of each scenario in CI, the longest first.
 # A scenario with resets, library writes in traffic or trace reads runs with
 # the behavioral cells, whose unknown SRAM words reach the checks (X in
-# Icarus, a poison word in Verilator).  smoke runs in all four pairs.  A
+# Icarus, a poison word in Verilator), and so does playback, whose played
+# words would show the same way if the window played one never written.
+# smoke runs in all four pairs.  A
 # scenario in no list runs in Icarus with the behavioral cells and in
 # Verilator with the FPGA cells, the two pairs of every scenario in make full.
 ICARUS_BEHAV    := losses host_resync layers_reset layers_reload trace_reject_reset usb_corner \
-                   reset_host_command reset_host
+                   reset_host_command reset_host play_reset_host
 VERILATOR_BEHAV := link_hold config_change adc_config reset_core regmap sync_latency trace_conditions usb_rate \
-                   disturbances regmap_reset host_program reset_sys_arm regmap_timed
+                   disturbances regmap_reset host_program reset_sys_arm regmap_timed play_resets play_handover playback
 VERILATOR_FPGA  := same_pulse usb_rate_no_refusals layers_two
 UNPAIRED        := $(filter-out smoke $(ICARUS_BEHAV) $(VERILATOR_BEHAV) $(VERILATOR_FPGA),$(CASES))
 

@@ -199,6 +199,12 @@ host    none; the command in progress is cut                        none
 sup     everything is reset; the memory contents are undefined      as for a snapshot
 ======  ==========================================================  ==================================================
 
+A played segment cut by a core or sup reset loses its marker when the
+marker still waits in the core's queues at the reset, as a bridge segment
+does.  The checker's played list (Section 13.7) therefore names a cut played
+segment only when its marker came, and the host tells the two apart by the
+markers it received.
+
 The memories keep their contents through a core reset.  They are written
 only from the commit registers, which the core reset leaves alone, so the
 staging and commit registers, not the memories, are listed in the clock plan
