@@ -243,8 +243,12 @@ module window_monitor;
     // Planted faults
     // ========================================================================
     // +plant_bridge_empty holds bridge_empty set, as a bridge that reports
-    // empty too early.  +plant_play_gap=N holds the window's sample issue
-    // off for one core cycle at played sample N of the run.
+    // empty too early.  +plant_record_in_play lets CONTROL take
+    // RECORD_ENABLE during playback, and +plant_bridge_ready holds the
+    // bridge's seg_ready high.  +plant_play_gap=N holds the window's
+    // sample issue off for one core cycle at played sample N of the run.
+    // +plant_play_time holds the played time at zero, and
+    // +plant_play_first marks every played sample as a segment's first.
     integer plant_gap = -1, issued = 0;
 
     initial begin
@@ -252,6 +256,22 @@ module window_monitor;
         if ($test$plusargs("plant_bridge_empty")) begin
             $display("tb: planted bridge_empty held set");
             force tb_top.dut.bridge_empty = 1'b1;
+        end
+        if ($test$plusargs("plant_record_in_play")) begin
+            $display("tb: planted RECORD_ENABLE taken during playback");
+            force tb_top.dut.u_speed_bridge.u_registers.enable_ok = 1'b1;
+        end
+        if ($test$plusargs("plant_bridge_ready")) begin
+            $display("tb: planted bridge seg_ready held high");
+            force tb_top.dut.bridge_seg_ready = 1'b1;
+        end
+        if ($test$plusargs("plant_play_time")) begin
+            $display("tb: planted played time held at zero");
+            force tb_top.dut.u_sample_window.stage_time = 48'd0;
+        end
+        if ($test$plusargs("plant_play_first")) begin
+            $display("tb: planted seg_first on every played sample");
+            force tb_top.dut.u_sample_window.stage_first = 1'b1;
         end
         if ($value$plusargs("plant_play_gap=%d", plant_gap))
             $display("tb: planted one cycle without issue at played sample %0d", plant_gap);

@@ -33,13 +33,18 @@ wait_cycles 900
 write 0004 00000000
 wait_bit 0301 6 1 3000
 
-log host reset in a window read during 16 played segments, a read as the first command after it
+log host reset in a window read during 16 played segments, a read as the next command
 write_burst 0302 00000080 00000010 00000000 00001800 00000400
 write 0300 00000002
 event 1
 cut_read cc00 64
 read 0300 00000002
 read 0303 00000010
+
+log host reset between commands, a read as soon as it ends
+event 2
+wait_mark 5
+read 0300 00000002
 window_read play.hex 128 3
 wait_bit 0301 4 0 6000
 read 0031 00000010
@@ -48,7 +53,7 @@ wait_cycles 1800
 log sup reset during 16 played segments: the window returns to idle with its settings at reset
 write_burst 0302 00000080 00000010 00000000 00001900 00000400
 write 0300 00000002
-event 2
+event 3
 wait_mark 6
 expect_status 00/02
 read 0300 00000000
