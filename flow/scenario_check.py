@@ -17,7 +17,7 @@ THRESHOLD_BASE = 0x0100
 LIB_SLOT, LAYER_SELECT, CONFIG_COMMIT, SEG_LENGTH, RESET_CONTROL = 0x0009, 0x000A, 0x0007, 0x0006, 0x0005
 CONTROL = 0x0004
 LAYER_OFFSET = 0x0110
-LIBRARY_BASE = 0x8000
+LIBRARY_BASE, LIBRARY_END = 0x8000, 0xA000
 
 
 # ============================================================================
@@ -69,7 +69,7 @@ def signed_byte(value):
 
 def tracked(address):
     """Whether a write to the address changes what the checker is told."""
-    return (THRESHOLD_BASE <= address < THRESHOLD_BASE + CHANNELS or address >= LIBRARY_BASE
+    return (THRESHOLD_BASE <= address < THRESHOLD_BASE + CHANNELS or LIBRARY_BASE <= address < LIBRARY_END
             or address in (LIB_SLOT, LAYER_SELECT, LAYER_OFFSET, CONFIG_COMMIT, SEG_LENGTH, RESET_CONTROL))
 
 
@@ -240,6 +240,11 @@ def main():
                     for offset, word in enumerate(words[2:]):
                         step = offset if command != "write_fixed" else 0
                         write(address + step, int(word, 16), where)
+        elif command == "write_series":
+            first, count = int(words[1], 16), int(words[2])
+            if any(tracked(first + offset) or any(low <= first + offset <= high for low, high, *_ in RANGES)
+                   for offset in range(count)):
+                errors.append(f"{where}: write_series to a register of the configuration or with a value range")
         elif command == "write_word" and tracked(int(words[1], 16)):
             errors.append(f"{where}: write_word to a register of the configuration")
         elif command == "write_held" and tracked(int(words[1], 16)):
@@ -250,7 +255,7 @@ def main():
                              "wait_status", "wait_led", "event", "log", "report", "trace_dump",
                              "wait_mark", "write_word", "read_if_done", "write_held", "read_word",
                              "cut_write", "cut_read", "rate", "rate_accepted",
-                             "holdoff", "stall_tx"):
+                             "holdoff", "stall_tx", "read_series"):
             errors.append(f"{where}: unknown command '{command}'")
         expect, expect_done = "0", None
 

@@ -63,6 +63,15 @@ expect pass short_good          ''                                       short_r
 expect fail short_siwu_low      'SIWU# is 0 at a host edge'              short_run host.cmd +siwu_low_us=20
 expect fail short_sys_hold      'sys port took no transfer in 4096'      short_run host_long.cmd +plant_sys_hold=5000
 
+# series words through the sample window, which keeps bits 27:16 and 11:0,
+# so the read-back passes only under that mask
+printf 'read 0000 50455431\nwrite_series c000 64 7\nread_series c000 64 7 0fff0fff\nwait_cycles 2400\n' \
+    > "$short/host_series.cmd"
+printf 'read 0000 50455431\nwrite_series c000 64 7\nread_series c000 64 7\nwait_cycles 2400\n' \
+    > "$short/host_series_unmasked.cmd"
+expect pass short_series        ''                                       short_run host_series.cmd
+expect fail short_series_mask   'read data differ'                       short_run host_series_unmasked.cmd
+
 # port monitor checks, each failed by its own planted fault; a plant run
 # counts as failed only when every failure of the run is that check's
 printf 'read 0000 50455431\nevent 1\nwait_mark 8\nwait_cycles 2400\n' > "$short/host_link.cmd"

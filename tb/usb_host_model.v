@@ -12,7 +12,8 @@
 //   read_burst ADDR EXPECT...     incrementing read, 0x52
 //   read_fixed ADDR EXPECT...     fixed-address read, 0x72
 //   show ADDR N                   incrementing read of N words, printed and not
-//                                 compared
+//                                 compared, then its trailer as "show
+//                                 trailer STATUS DONE"
 //   library SLOT FILE             1,024 words of FILE ($readmemh) written to
 //                                 0x8000 + 1,024 SLOT in one 0x57 command;
 //                                 logged by the testbench when answered OK
@@ -80,11 +81,13 @@
 //                                 +usb_holdoff_run from here on
 //   write_series ADDR N SEED      incrementing write of N words of the
 //                                 series SEED (below), 0x57
-//   read_series ADDR N SEED       incrementing read of N words, 0x52,
-//                                 compared with the series SEED
+//   read_series ADDR N SEED [MASK]
+//                                 incrementing read of N words, 0x52,
+//                                 compared with the series SEED under MASK
 //
 // Word i of series SEED is a fixed mix of SEED * 65,536 + i, so words of
-// distinct seeds and positions never repeat.  Every word of a write command
+// distinct seeds and positions never repeat.  A command carries up to
+// 16,384 words, the whole sample window.  Every word of a write command
 // is kept in the write word log (word_log_*, by command in write_log_*) for
 // the testbench to compare with the register bus.
 //
@@ -120,9 +123,9 @@ module usb_host_model #(
 
     localparam real HALF_PERIOD  = 8.3333;
     localparam real OUTPUT_DELAY = 3.0;
-    localparam      QUEUE        = 65536;
+    localparam      QUEUE        = 131072;
     localparam      LINE_BYTES   = 4096;
-    localparam      MAX_WORDS    = 4096;
+    localparam      MAX_WORDS    = 16384;
 
     // ---- results read by the testbench -------------------------------------
     integer failures     = 0;
@@ -812,7 +815,7 @@ module usb_host_model #(
                         end
                     end else if (pipe_command == "receive" && tokens == 2) begin
                         pipe_count = token_decimal(1);
-                        if (pipe_count < 1 || pipe_count > QUEUE / 2) parse_ok = 1'b0;
+                        if (pipe_count < 1 || pipe_count > 32768) parse_ok = 1'b0;
                         if (parse_ok) begin
                             pipe_start = cycle;
                             while ((from_tail - from_head + QUEUE) % QUEUE < pipe_count &&
@@ -982,17 +985,19 @@ module usb_host_model #(
                             if (parse_ok)
                                 read_command(name == "read_burst" ? 8'h52 : 8'h72, addr[15:0], tokens - 2,
                                              32'hFFFFFFFF);
-                        end else if ((name == "write_series" || name == "read_series") && tokens == 4) begin
+                        end else if ((name == "write_series" && tokens == 4) ||
+                                     (name == "read_series" && (tokens == 4 || tokens == 5))) begin
                             addr  = token_hex(1);
                             value = token_decimal(2);
                             start = token_decimal(3);
+                            mask  = (tokens == 5) ? token_hex(4) : 32'hFFFFFFFF;
                             if (value < 1 || value > MAX_WORDS) parse_ok = 1'b0;
                             if (parse_ok && name == "write_series") begin
                                 for (i = 0; i < value; i = i + 1) words[i] = series_word(start, i);
                                 write_command(8'h57, addr[15:0], value);
                             end else if (parse_ok) begin
                                 for (i = 0; i < value; i = i + 1) expects[i] = series_word(start, i);
-                                read_command(8'h52, addr[15:0], value, 32'hFFFFFFFF);
+                                read_command(8'h52, addr[15:0], value, mask);
                             end
                         end else if (name == "holdoff" && (tokens == 2 || tokens == 3)) begin
                             value = token_decimal(1);
@@ -1011,6 +1016,7 @@ module usb_host_model #(
                                 $write("usb_host_model: show %h", addr[15:0]);
                                 for (i = 0; i < value; i = i + 1) $write(" %h", received[i]);
                                 $write("\n");
+                                $display("usb_host_model: show trailer %0d %0d", last_status, last_done);
                             end
                         end else if (name == "library" && tokens == 3) begin
                             value = token_decimal(1);
