@@ -319,6 +319,52 @@ expect fail rated_short_link    'rated_report: FAIL'                     flow/ra
 expect fail rated_frames        'rated_report: FAIL'                     flow/rated_report.py "$work/rated_frames"
 expect fail rated_no_run        'cannot read'                            flow/rated_report.py "$work/absent"
 
+# snapshot words against the stimulus, on the reads of a window_read run
+snapshot=$cases/snapshot_check
+build/model/petmodel stimulus $(cat $snapshot/stimulus) --out "$work/snapshot_stim.hex" --truth "$work/snapshot_truth.txt" \
+    > /dev/null
+snapshot_plant() {
+    python3 - "$snapshot/sim.log" "$work/snapshot_$1.txt" "$2" <<'PY'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+polls = [number for number, line in enumerate(lines) if line.startswith("usb_host_model: show c3ff ")]
+accepted = [number for number in polls if lines[number + 1] == "usb_host_model: show trailer 0 1"]
+exec(sys.argv[3])
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PY
+}
+snapshot_plant word      'lines[accepted[-1] + 4] = lines[accepted[-1] + 4].replace("show c000 01890192", "show c000 01890193")'
+snapshot_plant stale     'lines[accepted[0]] = "usb_host_model: show c3ff 00000000"'
+snapshot_plant no_refusal 'lines[polls[0]:accepted[0]] = []'
+snapshot_plant refusal   'lines[accepted[-1]:accepted[-1] + 2] = ["usb_host_model: show c3ff 00000000", "usb_host_model: show trailer 1 0"]'
+snapshot_plant trailer   'del lines[accepted[3] + 1]'
+snapshot_plant flags     'lines[accepted[-1] + 2] = lines[accepted[-1] + 2].replace(" 08000033", " 08000013")'
+snapshot_plant unknown   'lines[accepted[-1] + 4] = lines[accepted[-1] + 4].replace("show c000 01890192", "show c000 0189019x")'
+check_snapshot() { flow/snapshot_check.py "$1" "$work/snapshot_stim.hex" "${2:-1}"; }
+
+expect pass snapshot_good       ''                                       check_snapshot $snapshot/sim.log
+expect fail snapshot_word       'word 0xc000 read 0x01890193'            check_snapshot "$work/snapshot_word.txt"
+expect fail snapshot_stale      'word 0xc3ff read 0x00000000'            check_snapshot "$work/snapshot_stale.txt"
+expect fail snapshot_no_refusal 'no read met the armed snapshot'         check_snapshot "$work/snapshot_no_refusal.txt"
+expect fail snapshot_refusal    'refused after an accepted one'          check_snapshot "$work/snapshot_refusal.txt"
+expect fail snapshot_trailer    'without its trailer line'               check_snapshot "$work/snapshot_trailer.txt"
+expect fail snapshot_flags      'gives flags 0x13'                       check_snapshot "$work/snapshot_flags.txt"
+expect fail snapshot_unknown    'unknown bits'                           check_snapshot "$work/snapshot_unknown.txt"
+expect fail snapshot_count      '1 snapshot blocks'                      check_snapshot $snapshot/sim.log 2
+expect fail snapshot_no_file    'cannot read'                            check_snapshot "$work/absent.log"
+
+# repeated blocks of a host script, and series writes against the configuration
+mkdir -p "$work/expand_good" "$work/expand_open"
+printf 'read 0000 50455431\nrepeat 3\nshow 0000 1\nend\n' > "$work/expand_good/host.in"
+printf 'repeat 3\nshow 0000 1\n' > "$work/expand_open/host.in"
+expand_count() { [[ $(flow/expand_script.py "$1" | grep -c '^show 0000 1$') == 3 ]]; }
+{ cat $top/host.cmd; printf 'write_series c000 16384 5\nread_series c000 16384 5 0fff0fff\n'; } > "$work/host_series_window.cmd"
+{ cat $top/host.cmd; printf 'write_series 9ff0 32 5\n'; } > "$work/host_series_library.cmd"
+expect pass expand_good         ''                                       expand_count "$work/expand_good"
+expect fail expand_open         "'repeat' without 'end'"                 flow/expand_script.py "$work/expand_open"
+expect pass scenario_series     ''                                       scenario "$work/host_series_window.cmd"
+expect fail scenario_series_lib 'write_series to a register'             scenario "$work/host_series_library.cmd"
+
 # a block RAM output that reaches its own ports
 expect fail ooc_read_loop       'output reaches its own ports'           flow/ooc.sh read_loop "$work/ooc_read_loop" "clk=100" $cases/ooc/read_loop.v
 

@@ -69,8 +69,8 @@ main() {
 
     stimulus=""; host=""; generator=""; config=""; events=""; tb_args=""; check_args=""; counts=""; aborted=""
     trace_dumps=""; min_segments=1; min_records=1; min_lost=0; counters=""; min_sync_loads=0; seg_lengths=""
-    program=""
-    layers=""; rated=""
+    program=""; program_fails=""
+    layers=""; rated=""; snapshots=""
     while read -r key value; do
         [[ -z $key || $key == \#* ]] && continue
         case $key in
@@ -91,8 +91,10 @@ main() {
             min_sync_loads) min_sync_loads=$value ;;
             seg_lengths)  seg_lengths=$value ;;
             program)      program=$value ;;
+            program_fails) program_fails=$value ;;
             layers)       layers=$value ;;
             rated)        rated=$value ;;
+            snapshots)    snapshots=$value ;;
             *) echo "top_sim: unknown key '$key' in $scenario" >&2; exit 1 ;;
         esac
     done < "$scenario"
@@ -110,6 +112,7 @@ main() {
         [[ -n $file && -f $file ]] || { echo "top_sim: $scenario names a missing file '$file'" >&2; exit 1; }
     done
     [[ -n $stimulus ]] || { echo "top_sim: $scenario has no stimulus line" >&2; exit 1; }
+    [[ -z $program_fails || -n $program ]] || { echo "top_sim: program_fails needs the program key in $scenario" >&2; exit 1; }
 
     # A host program's writes are checked after the run from its transcript,
     # because the script only hands the port to it.
@@ -298,6 +301,9 @@ main() {
             echo "top_sim: trace check failed" >&2; verdict=1
         fi
     fi
+    if [[ -n $snapshots ]] && ! flow/snapshot_check.py "$rundir/sim.log" "$rundir/stim.hex" "$snapshots"; then
+        echo "top_sim: snapshot words differ from the stimulus" >&2; verdict=1
+    fi
     if [[ -n $seg_lengths ]] && ! flow/length_check.py "$rundir/check.log" $seg_lengths; then
         echo "top_sim: too few segments of a logged length matched the model" >&2; verdict=1
     fi
@@ -305,7 +311,18 @@ main() {
         echo "top_sim: counters read over USB differ from the expected values" >&2; verdict=1
     fi
     if [[ -n $program ]]; then
-        if (( program_status != 0 )); then
+        # A scenario that plants a bad input for the program's own check
+        # passes only when the program stops on exactly that failure.
+        if [[ -n $program_fails ]]; then
+            failure=$(grep '^petctl: FAIL ' "$rundir/program.log" || true)
+            if (( program_status != 1 )) || [[ $failure != *"$program_fails"* ]]; then
+                echo "top_sim: the host program was to fail with '$program_fails' and exited $program_status" >&2
+                echo "top_sim:   ${failure:-no failure line}" >&2
+                verdict=1
+            else
+                echo "top_sim: the host program failed as the scenario requires"
+            fi
+        elif (( program_status != 0 )); then
             echo "top_sim: the host program failed (exit $program_status)" >&2; verdict=1
         fi
         if ! flow/scenario_check.py "$rundir/program.cmd" "$config" ${seg_lengths:+--lengths $seg_lengths}; then

@@ -271,7 +271,9 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 | `host`         | command script of the USB host model                            |
 | `generator`    | script that writes the command script from the scenario folder, |
 |                | in place of `host` (`flow/regmap_script.py`); its `sections`    |
-|                | file lists the parts of the script in order                     |
+|                | file lists the parts of the script in order.                    |
+|                | `flow/expand_script.py` copies `host.in` with each block from   |
+|                | `repeat N` to `end` written N times                             |
 | `config`       | configuration file of `petmodel check`, one `config` line per  |
 |                | identifier the script commits                                   |
 | `events`       | board events, each raised by an `event N` line of the script   |
@@ -307,12 +309,19 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 |                | `flow/scenario_check.py` in place of the host script, and the   |
 |                | run fails when it exits non-zero, passes                        |
 |                | `TOP_SIM_PROGRAM_LIMIT` (1,800 s) or outlives the simulation    |
+| `program_fails`| text of the failure that the program must stop on: the run      |
+|                | fails unless the program exits with status 1 and its            |
+|                | `petctl: FAIL` line holds the text (a bad input planted for the |
+|                | program's own check)                                            |
 | `layers`       | options of `flow/layer_check.py` (`--after-reset N`,            |
 |                | `--both-layers`, `--min-records N`): layer bit, zero            |
 |                | amplitudes, layer offsets, and best phase and time error per    |
 |                | layer and shape pairing                                         |
 | `rated`        | `yes`: `flow/rated_report.py` reports the rated-load figures    |
 |                | and its checks must hold                                        |
+| `snapshots`    | number of `log snapshot NAME` blocks of the host script; every  |
+|                | window word read in a block must hold the stimulus samples at   |
+|                | the block's SNAPSHOT_TIME (`flow/snapshot_check.py`)            |
 
 The testbench logs every `library` command answered OK against the first
 marker sample that reaches the core after its trailer.  Loads before the
