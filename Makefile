@@ -15,7 +15,7 @@ UNITS := capture core host link supervisor speed_bridge
 UNITS += $(filter-out $(UNITS),$(notdir $(wildcard tb/unit/*)))
 
 # top-level scenarios, each tests/cases/top/NAME/scenario, the longest first
-CASES := losses layers_reload layers_reset link_hold regmap sync_latency adc_config trace_reject_reset usb_rate layers_two smoke disturbances same_pulse config_change
+CASES := window_rate window_rate_no_refusals window_check window_check_short_depth window_reset losses layers_reload layers_reset link_hold regmap sync_latency adc_config trace_reject_reset usb_rate layers_two smoke disturbances same_pulse config_change
 CASES += $(filter-out $(CASES) full_% netlist_%,$(notdir $(patsubst %/scenario,%,$(wildcard tests/cases/top/*/scenario))))
 
 # Simulator and wrapper-cell pair of each scenario in CI, the longest first.
@@ -26,9 +26,10 @@ CASES += $(filter-out $(CASES) full_% netlist_%,$(notdir $(patsubst %/scenario,%
 # Verilator with the FPGA cells, the two pairs of every scenario in make full.
 ICARUS_BEHAV    := losses host_resync layers_reset layers_reload trace_reject_reset usb_corner \
                    reset_host_command reset_host
-VERILATOR_BEHAV := link_hold config_change adc_config reset_core regmap sync_latency trace_conditions usb_rate \
-                   disturbances regmap_reset host_program reset_sys_arm regmap_timed
-VERILATOR_FPGA  := same_pulse usb_rate_no_refusals layers_two
+VERILATOR_BEHAV := window_check window_check_short_depth window_reset link_hold config_change adc_config reset_core \
+                   regmap sync_latency trace_conditions usb_rate disturbances regmap_reset host_program window_read \
+                   reset_sys_arm regmap_timed
+VERILATOR_FPGA  := window_rate window_rate_no_refusals same_pulse usb_rate_no_refusals layers_two
 UNPAIRED        := $(filter-out smoke $(ICARUS_BEHAV) $(VERILATOR_BEHAV) $(VERILATOR_FPGA),$(CASES))
 
 CI_RUNS := $(addprefix icarus-behav-,$(ICARUS_BEHAV) $(UNPAIRED) smoke) icarus-fpga-smoke \
