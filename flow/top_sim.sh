@@ -10,8 +10,8 @@
 # TOP_SIM_NETLIST=1 accepts a run without capture stamps (the netlist run).
 # TOP_SIM_PLUSARGS adds plusargs to a run, ahead of the scenario's own.
 # UNIT_STOP_AT_FAILURE=1 ends a run at the host script's first failure.
-# TOP_SIM_PROGRAM_LIMIT sets the time-out in seconds of a host program, 1800
-# by default.
+# TOP_SIM_PROGRAM_LIMIT sets the time-out in seconds of a host program, else
+# the scenario's program_limit key, else 1800.
 set -euo pipefail
 
 # The body is a function, so bash has read all of it before it starts and an
@@ -69,7 +69,7 @@ main() {
 
     stimulus=""; host=""; generator=""; config=""; events=""; tb_args=""; check_args=""; counts=""; aborted=""
     trace_dumps=""; min_segments=1; min_records=1; min_lost=0; counters=""; min_sync_loads=0; seg_lengths=""
-    program=""; program_fails=""
+    program=""; program_fails=""; program_limit=1800
     layers=""; rated=""; snapshots=""
     while read -r key value; do
         [[ -z $key || $key == \#* ]] && continue
@@ -92,6 +92,7 @@ main() {
             seg_lengths)  seg_lengths=$value ;;
             program)      program=$value ;;
             program_fails) program_fails=$value ;;
+            program_limit) program_limit=$value ;;
             layers)       layers=$value ;;
             rated)        rated=$value ;;
             snapshots)    snapshots=$value ;;
@@ -359,7 +360,7 @@ main() {
 # its grace time is stopped, because a simulator blocked on a pipe never
 # reaches its own time-out.
 run_with_program() {
-    local limit=${TOP_SIM_PROGRAM_LIMIT:-1800}
+    local limit=${TOP_SIM_PROGRAM_LIMIT:-$program_limit}
     mkfifo "$rundir/usb_to_fpga.fifo" "$rundir/usb_from_fpga.fifo"
     echo "top_sim: petctl --sim usb_to_fpga.fifo usb_from_fpga.fifo --transcript program.cmd $program"
 

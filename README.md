@@ -309,6 +309,8 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 |                | `flow/scenario_check.py` in place of the host script, and the   |
 |                | run fails when it exits non-zero, passes                        |
 |                | `TOP_SIM_PROGRAM_LIMIT` (1,800 s) or outlives the simulation    |
+| `program_limit`| time-out of the host program in seconds when                    |
+|                | `TOP_SIM_PROGRAM_LIMIT` is not set (1,800 s)                    |
 | `program_fails`| text of the failure that the program must stop on: the run      |
 |                | fails unless the program exits with status 1 and its            |
 |                | `petctl: FAIL` line holds the text (a bad input planted for the |
