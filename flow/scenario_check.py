@@ -269,6 +269,11 @@ def main():
                     for offset, word in enumerate(words[2:]):
                         step = offset if command != "write_fixed" else 0
                         write(address + step, int(word, 16), where)
+        elif command == "write_series":
+            first, count = int(words[1], 16), int(words[2])
+            if any(tracked(first + offset) or any(low <= first + offset <= high for low, high, *_ in RANGES)
+                   for offset in range(count)):
+                errors.append(f"{where}: write_series to a register of the configuration or with a value range")
         elif command == "write_word" and tracked(int(words[1], 16)):
             errors.append(f"{where}: write_word to a register of the configuration")
         elif command == "write_held" and tracked(int(words[1], 16)):
@@ -279,7 +284,8 @@ def main():
                              "wait_status", "wait_led", "event", "log", "report", "trace_dump",
                              "wait_mark", "write_word", "read_if_done", "write_held", "read_word",
                              "cut_write", "cut_read", "rate", "rate_accepted",
-                             "holdoff", "stall_tx", "wait_bit", "window_write", "window_read"):
+                             "holdoff", "stall_tx", "wait_bit", "window_write", "window_read",
+                             "read_series"):
             errors.append(f"{where}: unknown command '{command}'")
         expect, expect_done = "0", None
 
