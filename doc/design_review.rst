@@ -927,7 +927,12 @@ the findings below changed it before the RTL was written.
        armed beforehand on a marker with that flag (kind 4), so it waits
        for the segment however long the host takes.  A trace that does not
        reach the next marker fails the check.
-     - Pending.
+     - Top-level scenario ``window_check``: the trace is armed on flag bit
+       5 before the snapshot, the host program's check finds 106 records
+       equal to the model at 275,000 pulses per second and channel;
+       ``window_check_short_depth`` with a post depth of 8 must end with the
+       check failing on "the trace ends"; host unit tests with a missing next
+       marker.
    * - 63
      - Medium
      - Ten played segments raise MARKERS_SENT and the markers received by
@@ -937,7 +942,11 @@ the findings below changed it before the RTL was written.
      - Played segments are counted in SEGMENTS_PLAYED, which enters the
        identity.  The host check takes rejects from the ACT reject masks of
        the trace and requires OVERRUN_COUNT and MARKERS_LOST unchanged.
-     - Pending.
+     - Top-level scenario ``playback``: a test case played seven times
+       between recorded segments, records equal to the model at the played
+       times (``petmodel check --played``) and the counts identity with
+       SEGMENTS_PLAYED; host unit tests with a planted reject on either side
+       and with OVERRUN_COUNT or MARKERS_LOST changed.
    * - 64
      - Medium
      - With SEG_LENGTH 64 the replayer idles up to about 1.1 us between
@@ -950,7 +959,13 @@ the findings below changed it before the RTL was written.
      - Playback starts only with the bridge empty (Section 14.3), the
        bridge's seg_ready is held low during playback and RECORD_ENABLE
        cannot be set while it runs.
-     - Pending.
+     - Top-level scenario ``play_handover``: 61 playback requests in the
+       CONTROL = 0 command batch at SEG_LENGTH 64 and a request in the first
+       host cycle after three core resets, every bridge segment replayed or
+       counted dropped and the counts balanced; protocol model with the
+       window (``runs/protocol_model.md``), whose hand-over rule mutants
+       fail; window unit bench with the speed bridge; speed-bridge unit
+       test of the 128-cycle quiet count.
    * - 65
      - Medium
      - A snapshot writes a sample pair of every channel every second core
@@ -958,7 +973,10 @@ the findings below changed it before the RTL was written.
        meets the written pair, the behavioral cell returns unknown data and
        DP16KD undefined data.
      - Window reads are refused while a snapshot is armed.
-     - Pending.
+     - Top-level scenario ``window_read``: window writes and reads refused
+       while armed, the first accepted read after 115 refused ones returns
+       the stimulus word; window unit bench at every cycle around the end of
+       a snapshot.
    * - 66
      - Medium
      - A two-cycle answer for every slave changes chip RTL and, at one
@@ -966,4 +984,9 @@ the findings below changed it before the RTL was written.
        the 0.9 of the full-rate port.
      - No fallback.  The window's one-cycle answer path is a closure target
        of its own, timed alone at 71 MHz and closed with the whole design.
-     - Pending.
+     - Out of context, the window with reg_port's answer register at 106.38
+       to 111.83 MHz (``runs/ooc_timing.md``); ``window_rate`` and
+       ``window_rate_no_refusals``: a whole-window write and read at 1.000
+       and 0.999 bytes per host cycle without refusals and per accepted edge
+       with 10 % refusals; every clock met on four seeds in the
+       implementation run of 1e477da (``runs/impl_1e477da.md``).
