@@ -107,6 +107,25 @@ unchanged.  Run records are in `runs/`.
 | Board interface budgets | ADC lanes, event link output, clock inputs, USB, SPI and sync in `doc/pinout.rst` Section 5, assumed figures marked [A] | commits e853d0f, fbe9f08 and 5a834ce |
 | Hand-off documents | index, release note, silicon hand-off, board user guide, floorplan, pin and bank plan, clock plan | `doc/handoff.rst` |
 
+### Since release 1.3: the sample window
+
+The sample window (Specification, Section 14) and the host program's model
+check are on main and not yet released; release 1.4 needs a `make full`
+from a clean clone.  The table below gives what is met and open for them,
+with the run that each figure comes from.
+
+| Item | Result | Source |
+|------|--------|--------|
+| Snapshot and playback RTL | `sample_window` between the speed bridge and the chip, 16 memories of 1,024 x 24 in 32 DP16KD, two-step commit of every write, bridge hand-over through `bridge_empty`; unit benches 157 of 157 in both cell sets, with the real speed bridge for the hand-over | commit e651c63, CI step `unit-window` |
+| Whole design | every clock and hold met on four seeds, TXE#, crossings and region checks pass; lowest core 74.60 MHz (84.81 at release 1.3), 39,210 TRELLIS_COMB, 159 DP16KD | implementation run of 1e477da (`runs/impl_1e477da.md`), which precedes the last window RTL changes |
+| Window answer path, 71 MHz | the window with reg_port's answer register out of context at 106.38 to 111.83 MHz on three seeds | commits 239be52 and 7cdff35, `runs/ooc_timing.md` |
+| Reset-domain crossings | the window's staging and commit registers listed as two-step rows and found in the netlist, 0 findings | commit 7cdff35 (by hand), CI step `rdc-check` |
+| Protocol model with the window | no error with every rule on in bounded window runs; six hand-over rules each give an error when off, four are shown not needed | `runs/protocol_model.md` (known issue 38) |
+| Host model check | `petctl window check`, `play` and `save` with `petmodel process --segment --rejects` and `check --played`; 105 host unit tests, 19 of the new ones on planted bad input | CI steps `host-tests` and `model-selftest` |
+| Scenarios at the pins | snapshot check at the rated load and its failure with the post depth cut short, refused reads and the first read after completion, each domain reset during a snapshot and during playback, playback between recorded segments with the counts identity, the hand-over after CONTROL = 0 and after core resets, whole-window write and read at 1.000 and 0.999 bytes per host cycle | `runs/window_scenarios.md`, CI steps `*window*` and `*play*` |
+| Planted faults | F044 to F055 drawn in the window and the changed bridge lines, every one caught | `tests/mutation/faults.rst` |
+| Board | no board run | known issue 38 |
+
 ## Known issues
 
 Each item is given in full, with its figures and runs, in the section of
