@@ -739,9 +739,10 @@ check are new in this work, and the points below stay open.
 - The window added the core clock's worst path on one seed: from reg_port's
   rbus_addr through the window's mode decode into its snapshot store enable
   (13.41 ns, 7 levels, 11.75 ns of routing, seed 2 of the implementation run
-  of 1e477da).  The lowest core figure fell from 84.81 to 74.60 MHz, still
-  40 % above 53.33 MHz.  Seed 3 of that run routed in 75 minutes against 26
-  to 29 for the others.
+  of 1e477da).  The lowest core figure fell from 84.81 to 74.60 MHz there,
+  and is 77.13 MHz in the implementation run of e651c63, 45 % above 53.33
+  MHz.  One seed of each run routed for 75 and 95 minutes against 26 to 51
+  for the others.
 - The window's fault rows first ran with a tolerant bench while the RTL
   differed from the specification in three places; they were run again with
   the strict bench once the RTL and the stop rule agreed.

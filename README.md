@@ -117,7 +117,7 @@ with the run that each figure comes from.
 | Item | Result | Source |
 |------|--------|--------|
 | Snapshot and playback RTL | `sample_window` between the speed bridge and the chip, 16 memories of 1,024 x 24 in 32 DP16KD, two-step commit of every write, bridge hand-over through `bridge_empty`; unit benches 157 of 157 in both cell sets, with the real speed bridge for the hand-over | commit e651c63, CI step `unit-window` |
-| Whole design | every clock and hold met on four seeds, TXE#, crossings and region checks pass; lowest core 74.60 MHz (84.81 at release 1.3), 39,210 TRELLIS_COMB, 159 DP16KD | implementation run of 1e477da (`runs/impl_1e477da.md`), which precedes the last window RTL changes |
+| Whole design | every clock and hold met on four seeds, TXE#, crossings and region checks pass; lowest core 77.13 MHz (84.81 at release 1.3), cap_l 142.82, cap_r 141.02, sys 95.08, link 163.45, host 100.37, sup 78.04 MHz; 39,154 TRELLIS_COMB, 159 DP16KD | implementation run of e651c63, the final window RTL (`runs/impl_e651c63.md`); the run of 1e477da gave 74.60 MHz (`runs/impl_1e477da.md`) |
 | Window answer path, 71 MHz | the window with reg_port's answer register out of context at 106.38 to 111.83 MHz on three seeds | commits 239be52 and 7cdff35, `runs/ooc_timing.md` |
 | Reset-domain crossings | the window's staging and commit registers listed as two-step rows and found in the netlist, 0 findings | commit 7cdff35 (by hand), CI step `rdc-check` |
 | Protocol model with the window | no error with every rule on in bounded window runs; six hand-over rules each give an error when off, four are shown not needed | `runs/protocol_model.md` (known issue 38) |
@@ -231,8 +231,8 @@ the same number of `doc/known_issues.rst`.
     the check trusts the model configuration for the library, places
     rejects from the trace by order and fails when that is not unique; the
     protocol model holds the window in bounded runs only; the window's mode
-    decode is the worst core path of one seed (lowest core 74.60 MHz in the
-    implementation run of 1e477da).
+    decode was the worst core path of one seed in the implementation run of
+    1e477da (74.60 MHz); at e651c63 the lowest core figure is 77.13 MHz.
 
 ## Layout
 
