@@ -129,6 +129,39 @@ The marker identity of Section 6.7.1 then reads
 and flag bit 5 tells every played record's segment from a detector segment
 downstream.
 
+Cycle timing
+~~~~~~~~~~~~
+
+An access is decided on the state in its cycle and takes effect at the end
+of that cycle, and a read returns the values of that cycle.  A sample in the
+cycle of a WINDOW_MODE write is therefore handled by the mode before the
+write.  While the bridge is the source, the segment port passes through the
+window in the same cycle, and only bit 5 of seg_flags changes, on the
+snapshot's first sample.  bridge_seg_ready is seg_ready of the cycle before,
+through one register, because seg_ready changes only at a core reset.  WINDOW_STATUS bit 0 stays set while a
+segment is stored.  The timing rules below also hold.
+
+* A write of 0 in a cycle that stores a sample of the snapshot, its first
+  and last included, cuts the snapshot short.
+* The seg_first or the 2,049th sample that abandons a snapshot is neither
+  stored nor marked with flag bit 5.  SNAPSHOT_TIME and the flags in
+  SNAPSHOT_INFO are undefined after a cut.  A snapshot writes only the words
+  of its samples, so the later words keep their contents.
+* The window is the source from the cycle after an accepted write of 2 up to
+  the cycle of the last played sample.  bridge_seg_ready is low and
+  window_playing is high in exactly these cycles.
+* The played samples follow one another without a gap, across segments
+  too.  The only gaps are those of window reads, at most one cycle for each.
+* A stop is taken by the memory read, which runs two cycles ahead of the
+  port.  A write of 0 completes the segment of the sample read in its cycle
+  and plays no later one, so a write while the port shows a segment's last
+  two samples lets the next segment out in full, and a write in a cycle that
+  reads a segment's last sample, or that reads nothing between segments,
+  ends playback after the segment on the port.
+* SEGMENTS_PLAYED counts in the cycle of each played seg_last.
+* A write of 0 in idle is accepted and changes nothing.  Playback leaves
+  complete and cut short as they are.
+
 Hand-over with the speed bridge
 -------------------------------
 
@@ -165,7 +198,9 @@ reaches bridge_empty within four core cycles more: one sys period to the
 idle register, up to two core periods through the synchronizer and one core
 period to the bridge_empty register.  The 128 cycles leave more than three
 times the 40 cycles needed.  The sys idle level is one registered bit, so the
-conditions it combines are never seen apart in core.
+conditions it combines are never seen apart in core.  The sys reset clears
+that register and the core reset clears its synchronizer, so bridge_empty
+stays low after either reset until sys is seen idle again.
 
 While playback runs the bridge's seg_ready is held low.  A buffer offered in
 that time would wait in the replayer, which takes an offered buffer whatever
@@ -174,7 +209,19 @@ bridge segment sealed before the playback request has therefore been
 replayed or counted as dropped before the first played sample, and every
 bridge segment after it opens only after the playback has ended and the host
 has set RECORD_ENABLE again.  The link carries the markers in that order.
-The protocol model (Section 5.6) holds the window as a second source.
+
+The protocol model (Section 5.6) holds the window as a second source and
+finds no error in this hand-over with one loss or reset, or with two resets.
+It needs every condition of the table except the end of the discard window
+and the busy term, and it does not need the hold of seg_ready, because no
+buffer is offered while playback runs.  The busy term is needed only if
+MASK_REQ may fall before a busy fall caused by a sys reset has reached core,
+which Section 5.2.5 rules out.  The FULL term matters after a core reset
+that cuts a take.  The recorder can see the HOLD rise of that take after the
+discard window has ended, so a buffer that core still sees offered keeps
+bridge_empty low until its FULL fall has reached core.  The MASK_REQ term
+matters after a sys reset that loses an offered segment, because core counts
+it as dropped only once every change of its FULL level has reached core.
 
 Reset of one domain alone
 -------------------------
@@ -198,6 +245,12 @@ link    none; records of the stored segment may be aborted          none; record
 host    none; the command in progress is cut                        none
 sup     everything is reset; the memory contents are undefined      as for a snapshot
 ======  ==========================================================  ==================================================
+
+A played segment cut by a core or sup reset loses its marker when the
+marker still waits in the core's queues at the reset, as a bridge segment
+does.  The checker's played list (Section 13.7) therefore names a cut played
+segment only when its marker came, and the host tells the two apart by the
+markers it received.
 
 The memories keep their contents through a core reset.  They are written
 only from the commit registers, which the core reset leaves alone, so the

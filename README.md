@@ -107,6 +107,25 @@ unchanged.  Run records are in `runs/`.
 | Board interface budgets | ADC lanes, event link output, clock inputs, USB, SPI and sync in `doc/pinout.rst` Section 5, assumed figures marked [A] | commits e853d0f, fbe9f08 and 5a834ce |
 | Hand-off documents | index, release note, silicon hand-off, board user guide, floorplan, pin and bank plan, clock plan | `doc/handoff.rst` |
 
+### Since release 1.3: the sample window
+
+The sample window (Specification, Section 14) and the host program's model
+check are on main and not yet released; release 1.4 needs a `make full`
+from a clean clone.  The table below gives what is met and open for them,
+with the run that each figure comes from.
+
+| Item | Result | Source |
+|------|--------|--------|
+| Snapshot and playback RTL | `sample_window` between the speed bridge and the chip, 16 memories of 1,024 x 24 in 32 DP16KD, two-step commit of every write, bridge hand-over through `bridge_empty`; unit benches 157 of 157 in both cell sets, with the real speed bridge for the hand-over | commit e651c63, CI step `unit-window` |
+| Whole design | every clock and hold met on four seeds, TXE#, crossings and region checks pass; lowest core 74.60 MHz (84.81 at release 1.3), 39,210 TRELLIS_COMB, 159 DP16KD | implementation run of 1e477da (`runs/impl_1e477da.md`), which precedes the last window RTL changes |
+| Window answer path, 71 MHz | the window with reg_port's answer register out of context at 106.38 to 111.83 MHz on three seeds | commits 239be52 and 7cdff35, `runs/ooc_timing.md` |
+| Reset-domain crossings | the window's staging and commit registers listed as two-step rows and found in the netlist, 0 findings | commit 7cdff35 (by hand), CI step `rdc-check` |
+| Protocol model with the window | no error with every rule on in bounded window runs; six hand-over rules each give an error when off, four are shown not needed | `runs/protocol_model.md` (known issue 38) |
+| Host model check | `petctl window check`, `play` and `save` with `petmodel process --segment --rejects` and `check --played`; 105 host unit tests, 19 of the new ones on planted bad input | CI steps `host-tests` and `model-selftest` |
+| Scenarios at the pins | snapshot check at the rated load and its failure with the post depth cut short, refused reads and the first read after completion, each domain reset during a snapshot and during playback, playback between recorded segments with the counts identity, the hand-over after CONTROL = 0 and after core resets, whole-window write and read at 1.000 and 0.999 bytes per host cycle | `runs/window_scenarios.md`, CI steps `*window*` and `*play*` |
+| Planted faults | F044 to F055 drawn in the window and the changed bridge lines, every one caught | `tests/mutation/faults.rst` |
+| Board | no board run | known issue 38 |
+
 ## Known issues
 
 Each item is given in full, with its figures and runs, in the section of
@@ -208,6 +227,12 @@ the same number of `doc/known_issues.rst`.
     silicon ODDRX2F's RST clears the word it is sending is not modelled,
     and an asynchronous link reset in half a link cycle can still count a
     whole frame as aborted.
+38. The sample window and the host's model check have not run on a board;
+    the check trusts the model configuration for the library, places
+    rejects from the trace by order and fails when that is not unique; the
+    protocol model holds the window in bounded runs only; the window's mode
+    decode is the worst core path of one seed (lowest core 74.60 MHz in the
+    implementation run of 1e477da).
 
 ## Layout
 
@@ -321,6 +346,12 @@ Each folder of `tests/cases/top` is one scenario of the top-level testbench
 |                | layer and shape pairing                                         |
 | `rated`        | `yes`: `flow/rated_report.py` reports the rated-load figures    |
 |                | and its checks must hold                                        |
+| `segment`      | `NAME FIRST COUNT OPTIONS`: samples FIRST to FIRST + COUNT - 1  |
+|                | of `petmodel stimulus OPTIONS`, written to the run folder as    |
+|                | the segment file NAME for the sample window                     |
+| `played`       | played list of `petmodel check --played`, copied to the run     |
+|                | folder; the testbench logs every played segment, and the two    |
+|                | must name the same times                                        |
 | `snapshots`    | number of `log snapshot NAME` blocks of the host script; every  |
 |                | window word read in a block must hold the stimulus samples at   |
 |                | the block's SNAPSHOT_TIME (`flow/snapshot_check.py`)            |
@@ -343,7 +374,13 @@ finds the link stream equal to the model.  A scenario with the `counts` key also
 accounting identity of `petmodel check --counts` to hold and MARKERS_LOST at
 least `min_lost`, and every counter named by `counters` must have its
 expected value.  With `seg_lengths`, a replayed segment that the testbench
-cannot confirm against SEG_LENGTH fails the run.  With the `trace` key, every trace dump must also agree
+cannot confirm against SEG_LENGTH fails the run.  With `segment` and
+`played`, the window monitor (`tb/window_monitor.v`) requires every played
+sample to be the file's sample of its index, one per core cycle except where
+a window read or seg_ready low delays it, and every playback to start with
+no bridge segment at the port and none pending in the recorder.  With
+`counts` as well, every span must equal the model exactly, never as a subset
+of its records.  With the `trace` key, every trace dump must also agree
 with the link items, with the model's request masks and, in the RTL runs,
 entry for entry with the trace capture inputs that `tb/trace_probe.v`
 logs.  The SPI monitor (`tb/spi_monitor.v`) stops the run on a
