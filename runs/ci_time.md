@@ -589,3 +589,27 @@ A second `.ci/run` from a clean clone of 4c6db4c (documents only after
 231 CPU-minutes (13,987 CPU-s of steps), against 14.1 minutes for
 6473765: the same checks took a fifth longer, within the variation of the
 machine's speed that known issue 22 names.
+
+## With the sample window, 59080ff
+
+`.ci/run` ran from a clean clone of 59080ff (the sample window, its unit
+step and eleven new CI scenario runs) with an empty HOME, on the 15-core
+machine while an implementation run of e651c63 (two seeds still routing)
+and the full-length window scenarios of two worktrees ran beside it:
+
+```
+CPU time of the steps: 20410 s (340 minutes)
+114 passed, 0 failed, 0 skipped
+real	41m41.341s
+user	337m52.220s
+```
+
+It was not alone on the machine, so its wall time is not the figure of the
+twenty-minute aim.  The steps' CPU time rose from 187 to 231 minutes at
+release 1.3 to 340 minutes, of which the new steps account for about 90
+(`verilator-fpga-window_rate` 847 s, `window_rate_no_refusals` 680 s, the
+four snapshot and four playback scenarios and `unit-window`) and the rest to
+the load, which slows every step.  At 340 CPU-minutes on 15 cores the run
+cannot end below 23 minutes, so the aim is expected to be missed until the
+window's rate scenarios or other steps move to `make full` or get shorter.
+A run alone on the machine was not made.
