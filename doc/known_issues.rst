@@ -390,6 +390,16 @@ stays open is the margin: the machine's speed has varied by up to a fifth
 between runs of the same set, and a run beside other work takes far longer
 (52 to 67 minutes beside a ``make full``).
 
+The sample window adds ``unit-window`` and eleven scenario runs, among them
+``verilator-fpga-window_rate`` (847 CPU-s) and
+``verilator-fpga-window_rate_no_refusals`` (680 CPU-s).  ``make test`` at
+59080ff passed 114 of 114 in 41.7 minutes and 340 CPU-minutes beside an
+implementation run and full-length simulations.  340 CPU-minutes over 15
+cores cannot end below 23 minutes, so the aim is expected to be missed
+alone as well; no run alone was made.  Moving the two rate scenarios to
+``make full``, as ``full_usb_rate`` is, or shortening them would be the first
+step.
+
 Netlist run
 ===========
 

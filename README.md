@@ -180,6 +180,8 @@ the same number of `doc/known_issues.rst`.
 22. `make test` met the twenty minutes aimed at alone on the machine at
     ebbf792 (16.7 minutes, 217 CPU-minutes); the machine's speed varies by
     up to a fifth between runs, and beside other work it takes far longer.
+    With the sample window its steps take 340 CPU-minutes (59080ff, not
+    alone), so the aim is expected to be missed; no run alone was made.
 23. The netlist run has no pad delays and checks neither capture stamps nor
     resets, and it runs outside CI (97 minutes in the release run of
     ebbf792).
