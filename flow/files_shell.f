@@ -9,6 +9,8 @@ rtl/proto/capture_lane.v
 rtl/proto/capture_gearbox.v
 rtl/proto/capture_fifo.v
 rtl/proto/capture_train.v
+rtl/proto/capture_clock_check.v
+rtl/proto/capture_status_cdc.v
 rtl/proto/adc_spi.v
 rtl/proto/usb_io.v
 rtl/proto/adc_spi_registers.v

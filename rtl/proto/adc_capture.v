@@ -33,7 +33,8 @@ module adc_capture #(
     output wire        pattern_valid,
     input  wire        pattern_done,
 
-    output wire [15:0] status
+    output wire [15:0] status,
+    output wire        clock_toggle
 );
 
     // ---- lanes -------------------------------------------------------------
@@ -85,7 +86,8 @@ module adc_capture #(
         .pattern_request (pattern_request),
         .pattern_valid   (pattern_valid),
         .pattern_done    (pattern_done),
-        .status          (status)
+        .status          (status),
+        .clock_toggle    (clock_toggle)
     );
 
 endmodule

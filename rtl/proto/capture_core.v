@@ -33,8 +33,21 @@ module capture_core #(
     output wire        pattern_valid,
     input  wire        pattern_done,
 
-    output wire [15:0] status
+    output wire [15:0] status,
+    output wire        clock_toggle
 );
+
+    // ---- bit clock toggle --------------------------------------------------
+    // Counts from its configuration value and lies outside the capture reset,
+    // so the shell's clock check (capture_clock_check) sees the side's clock
+    // in and out of reset.  Bit 3 holds each value for eight cap cycles
+    // (66.7 ns), longer than one sup period.
+    /* verilator lint_off PROCASSINIT */
+    reg [3:0] clock_divider = 4'd0;
+    /* verilator lint_on PROCASSINIT */
+    always @(posedge cap_clk)
+        clock_divider <= clock_divider + 4'd1;
+    assign clock_toggle = clock_divider[3];
 
     // ---- gearbox -----------------------------------------------------------
     wire [3:0]   frame_start;

@@ -68,6 +68,8 @@ module io_ring #(
     output wire         phase_alarm_b,
     output wire [15:0]  capture_status_a,
     output wire [15:0]  capture_status_b,
+    output wire         cap_toggle_a,
+    output wire         cap_toggle_b,
     output wire         adc_ready,
 
     // ---- ADC SPI host port, sup --------------------------------------------
@@ -266,7 +268,8 @@ module io_ring #(
         .pattern_request (pattern_request_a),
         .pattern_valid   (pattern_valid_a),
         .pattern_done    (pattern_done_a),
-        .status          (capture_status_a)
+        .status          (capture_status_a),
+        .clock_toggle    (cap_toggle_a)
     );
 
     adc_capture #(
@@ -291,7 +294,8 @@ module io_ring #(
         .pattern_request (pattern_request_b),
         .pattern_valid   (pattern_valid_b),
         .pattern_done    (pattern_done_b),
-        .status          (capture_status_b)
+        .status          (capture_status_b),
+        .clock_toggle    (cap_toggle_b)
     );
 
     // Both sides share the slot bit phase, so their samples pair up.

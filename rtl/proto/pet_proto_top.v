@@ -72,6 +72,7 @@ module pet_proto_top #(
     wire         frame_lock_a, frame_lock_b, frame_lock_a_sys, frame_lock_b_sys;
     wire         phase_alarm_a, phase_alarm_b;
     wire [15:0]  capture_status_a, capture_status_b;
+    wire         cap_toggle_a, cap_toggle_b;
     wire         adc_ready;
     wire         spi_host_valid, spi_host_done, spi_host_taken, spi_host_idle;
     wire [25:0]  spi_host_command;
@@ -140,6 +141,8 @@ module pet_proto_top #(
         .phase_alarm_b    (phase_alarm_b),
         .capture_status_a (capture_status_a),
         .capture_status_b (capture_status_b),
+        .cap_toggle_a     (cap_toggle_a),
+        .cap_toggle_b     (cap_toggle_b),
         .adc_ready        (adc_ready),
         .spi_host_valid   (spi_host_valid),
         .spi_host_command (spi_host_command),
@@ -186,16 +189,27 @@ module pet_proto_top #(
     wire [31:0]  bridge_rbus_rdata;
     wire [2:0]   bridge_rbus_status;
 
-    // The capture status fields are held in their cap domain and change only
-    // at training steps, so a level synchronizer per bit is enough for a
-    // register read.
+    // CAPTURE_A and CAPTURE_B reach core through capture_status_cdc, which
+    // returns only words that the side held, and zeros for step, frame lock
+    // and bin while the side's capture reset is on.
     wire [15:0]  capture_status_a_core, capture_status_b_core;
 
-    cdc_sync2 #(.WIDTH(32)) u_capture_status_sync (
-        .clk   (clk_core),
-        .rst_n (rst_core_n),
-        .d     ({capture_status_b, capture_status_a}),
-        .q     ({capture_status_b_core, capture_status_a_core})
+    capture_status_cdc u_capture_status_a (
+        .cap_clk     (clk_cap_l),
+        .cap_rst_n   (rst_cap_l_n),
+        .status      (capture_status_a),
+        .core_clk    (clk_core),
+        .core_rst_n  (rst_core_n),
+        .status_core (capture_status_a_core)
+    );
+
+    capture_status_cdc u_capture_status_b (
+        .cap_clk     (clk_cap_r),
+        .cap_rst_n   (rst_cap_r_n),
+        .status      (capture_status_b),
+        .core_clk    (clk_core),
+        .core_rst_n  (rst_core_n),
+        .status_core (capture_status_b_core)
     );
 
     speed_bridge u_speed_bridge (
@@ -369,6 +383,27 @@ module pet_proto_top #(
     );
 
     // ========================================================================
+    // Capture clock check
+    // ========================================================================
+    // Supervision sees a side's frame lock through this check, which clears
+    // it while the side's bit clock is out of range, so a stopped clock is
+    // a frame-lock loss.
+    wire clock_ok_a, clock_ok_b, frame_lock_a_sup, frame_lock_b_sup;
+
+    capture_clock_check u_capture_clock_check (
+        .clk          (clk_sup),
+        .rst_n        (power_on_rst_n),
+        .toggle_a     (cap_toggle_a),
+        .toggle_b     (cap_toggle_b),
+        .frame_lock_a (frame_lock_a),
+        .frame_lock_b (frame_lock_b),
+        .clock_ok_a   (clock_ok_a),
+        .clock_ok_b   (clock_ok_b),
+        .lock_a       (frame_lock_a_sup),
+        .lock_b       (frame_lock_b_sup)
+    );
+
+    // ========================================================================
     // Chip
     // ========================================================================
     wire any_flag, link_sending;
@@ -387,8 +422,8 @@ module pet_proto_top #(
         .power_on_rst_n        (power_on_rst_n),
         .pll_sys_locked        (pll_sys_locked),
         .pll_core_locked       (pll_core_locked),
-        .frame_lock_a          (frame_lock_a),
-        .frame_lock_b          (frame_lock_b),
+        .frame_lock_a          (frame_lock_a_sup),
+        .frame_lock_b          (frame_lock_b_sup),
         .host_clk_alive        (host_clk_alive),
         .rst_sys_n             (rst_sys_n),
         .rst_cap_l_n           (rst_cap_l_n),
