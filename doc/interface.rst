@@ -89,7 +89,9 @@ Address  Name                  Access  Reset        Fields
                                                     2 delay sweep, 3 frame start, 4 pairing parity,
                                                     5 lane bit offsets, 6 normal output until frame
                                                     lock, 7 locked, 15 waiting to retry after a
-                                                    failed step), 15:8 trainings since configuration
+                                                    failed step), 15:8 trainings since configuration;
+                                                    bits 7:0 read 0 while the side's capture reset
+                                                    is on (Specification, Section 3.9)
 0x000D   CAPTURE_B             RO      0            as CAPTURE_A
 0x000E   ADC_SPI_COMMAND       RW      0            15:0 write data, 23:16 ADC register address, 24 read,
                                                     25 ADC B; a write starts a transfer unless it is

@@ -314,3 +314,55 @@ the frame lane keeps its pattern in every mode.  Capture then passes the
 pattern words as samples.  The next training writes register 0x25 again.  A
 host write of 0x46 or 0x26 changes the format that training and capture
 assume, and is undone only by a sup reset.
+
+Bit clock check
+---------------
+
+A side's frame lock is a flop of its cap clock, which stops with the ADC's
+bit clock, so supervision does not take it directly.  Each side runs a
+four-bit count on its cap clock from its configuration value, outside the
+capture reset.  Bit 3 of the count (the clock toggle) changes every eight
+cap cycles (66.7 ns).  The shell's clock check (``capture_clock_check``,
+sup domain, on the power-on reset of the shell) takes both toggles and both
+frame locks through two-flop synchronizers and counts the toggle changes of
+each side in windows of 25 sup cycles (1 us).  A side's clock is in range
+from the end of a window with 14 to 16 changes until the end of a window
+with fewer or more.  The check registers the synchronized frame lock of a
+side, cleared while that side's clock is out of range, and this register is
+the frame lock that supervision watches (Section 9.1).
+
+A bit clock that stops is therefore a frame-lock loss.  The frame lock that
+supervision sees falls within 2.5 us of the last bit clock edge, and
+supervision raises FRAME_LOSS_A or FRAME_LOSS_B, changes the drop epoch and
+asserts the side's capture reset asynchronously (Section 9.2).  The reset
+clears frame lock, training and the alignment FIFO write pointer without a
+clock edge.  Its release passes flops of the side's own clock (Section 10),
+so the side stays in reset while its clock is stopped and trains once the
+clock runs again.  The training time-out of supervision pulses the reset
+again every 10 ms while the clock stays stopped, which changes nothing.  A
+clock at the wrong rate is taken out of range in the same way.
+
+Status word
+-----------
+
+The status word of a side is {trainings count, training step, frame lock,
+write-phase bin} (CAPTURE_A and CAPTURE_B, Interface Specification,
+Register map).  It reaches core through ``capture_status_cdc``, so that a
+read returns only a word that the side held.
+
+=========================  ================================================================
+Field                      Crossing to core
+=========================  ================================================================
+trainings count (15:8)     registered in gray code in cap, one level synchronizer per bit;
+                           the count steps by one, so one bit changes per training
+step, frame lock, bin      continuous handshake (``cdc_handshake_bus``) from cap, on the
+(7:0)                      capture reset; core holds the last word delivered
+capture reset              level synchronizer of the side's reset into core; while it
+                           shows the reset on, core reads bits 7:0 as 0, their values in
+                           the reset
+=========================  ================================================================
+
+A read returns bits 7:0 as the side held them at most 0.5 us earlier, or
+0 from four core cycles after the capture reset asserted.  While
+the bit clock is stopped the handshake delivers nothing, and the reset that
+the clock check leads to holds bits 7:0 at 0 in core.

@@ -20,15 +20,17 @@ System clock           sys toggles a bit every 8 cycles (Section 4.7); sup count
                        of the synchronized bit in each window; a count outside 9 to 11 is
                        a loss, seen one sup cycle after the window ends
 PLL_SYS lock           the lock output, synchronized, low in any sup cycle
-Frame lock A, B        the side's frame lock, synchronized, falls from 1 to 0 while sys
-                       runs, outside the side's own capture reset and the 15 sup cycles
-                       after it
+Frame lock A, B        the side's frame lock as the shell's clock check gives it (cleared
+                       while the side's bit clock is out of range, Section 3.8),
+                       synchronized, falls from 1 to 0 while sys runs, outside the side's
+                       own capture reset and the 15 sup cycles after it
 Sync check             a report from sys with the mismatch bit while VALID (Section 9.3)
 =====================  ====================================================================
 
 A system clock or PLL_SYS lock loss raises SYS_LOSS (sticky flag and
 LOSS_COUNT) and is counted once per loss sequence.  A frame-lock loss raises
-FRAME_LOSS_A or FRAME_LOSS_B and FRAME_LOSS_COUNT.  A frame lock that falls
+FRAME_LOSS_A or FRAME_LOSS_B and FRAME_LOSS_COUNT, and so does a side's bit
+clock that stops while the side has frame lock.  A frame lock that falls
 because the system clock stopped, before the clock monitor has seen the loss,
 is counted as a frame-lock loss as well.  STATUS bit 1 shows whether the last
 window was in range.  Sticky flags are cleared by the host (write one to
@@ -257,7 +259,7 @@ clock monitor toggle                sys, sup        level, 2 flops              
 sys ready, missing-pulse toggle     sys, sup        level, 2 flops                held >= 3.2 us
 SEAL_REQ                            sys, sup        level, 2 flops                held until answered
 PLL_SYS and PLL_CORE lock           async, sup      level, 2 flops                held >= 40 ns [A]
-frame lock A, B                     cap, sup        level, 2 flops                held >= 40 ns
+frame lock A, B                     shell, sup      level, 2 flops                held >= 40 ns
 host clock toggle                   host, sup       level, 2 flops                held 133 ns > 40 ns
 MASK_ACK                            core, sup       level, 2 flops                four-phase
 pulse report, 52 bits               sys, sup        handshake                     settle < 40 ns

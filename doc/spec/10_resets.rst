@@ -48,8 +48,9 @@ sys              sup reset, PLL_SYS unlock, system clock out    RESET_CONTROL bi
                  of range, power-up hold                        handshake while PLL_SYS is locked and in range;
                                                                 a loss before the release makes the hold
                                                                 asynchronous
-cap_l, cap_r     sup reset, frame-lock loss, training           RESET_CONTROL bit 0 or 1; it does not assert
-                 time-out, sys reset and the capture hold       while the ADC bit clock is stopped
+cap_l, cap_r     sup reset, frame-lock loss (a stopped bit      RESET_CONTROL bit 0 or 1; it does not assert
+                 clock included, Section 3.8), training         while the ADC bit clock is stopped
+                 time-out, sys reset and the capture hold
                  that follows it
 core             sup reset, PLL_CORE unlock                     RESET_CONTROL bit 4
 link             sup reset, PLL_CORE unlock                     RESET_CONTROL bit 3
@@ -57,6 +58,11 @@ host             sup reset, until the host clock is first seen  never
 sys monitor,     sup reset, power-on reset                      never
 kept core, sup
 ===============  =============================================  ===============================================
+
+A reset asserted asynchronously while its domain's clock is stopped holds
+until that clock runs again, because the release passes flops of that clock.
+A capture side whose bit clock has stopped therefore stays in reset and
+trains once the clock is back.
 
 The latency of each class is counted in edges of the domain's own clock from
 the change of the request level in sup, as listed below.  A level that
