@@ -125,7 +125,11 @@ the chip.  It is released through two core-clock flops in the top level
 (``window_keep_chain``) and asserted only by the power-on reset.
 
 The capture reset restarts training and clears the alignment FIFO write
-pointer.  The sys reset restarts the slot bit, the cut, the phase detector
+pointer.  A capture reset asserted asynchronously while the side's bit clock
+is stopped holds until the clock runs again, because its release passes
+flops of that clock.  Supervision asserts it so for a stopped bit clock,
+which the capture clock check reports as a frame-lock loss (specification,
+Section 3.8).  The sys reset restarts the slot bit, the cut, the phase detector
 and the window memory.  The CLKDIVF reset input is tied low, because a
 stopped cap clock would also stop the synchronizer that releases the capture
 reset.
@@ -160,9 +164,16 @@ phase_fault                 sys           cap_l,       sync2       sticky until 
 pattern_request, valid      cap_l, cap_r  sup          handshake   request held while valid is high
 pattern_done                sup           cap_l,       sync2       level, four-phase with valid
                                           cap_r
-frame_lock to supervision   cap_l, cap_r  sup          sync2       level
-CAPTURE_A, CAPTURE_B        cap_l, cap_r  core         handshake   status held in cap; the synchronizer
-                                                                   belongs to speed_bridge
+frame_lock and bit clock    cap_l, cap_r  sup          sync2       levels into the capture clock check, the
+toggle                                                             toggle held 66.7 ns > 40 ns; the check's
+                                                                   registered frame lock passes the
+                                                                   supervisor's synchronizer
+CAPTURE_A, CAPTURE_B step,  cap_l, cap_r  core         handshake   continuous, in ``capture_status_cdc``
+frame lock and bin
+CAPTURE_A, CAPTURE_B        cap_l, cap_r  core         gray        registered gray code, one bit per
+trainings count                                                    training, through sync2
+Capture reset to core       cap_l, cap_r  core         sync2       level; core shows the step, frame lock
+                                                                   and bin at 0 while it is on
 Segment buffer FULL[b]      sys           core         sync2       level, ownership protocol of Section 5.2
 Segment buffer HOLD[b]      core          sys          sync2       level, ownership protocol of Section 5.2
 Segment buffer data and     sys           core         ownership   written only while Free, read only while
@@ -572,6 +583,12 @@ Endpoint                                                   Kept by  Source  Clas
 ``*.held*``                                                none     sys     both   qualifier     The held bus loads only while rst_n is high, and req rises one
                                                                                                  edge after the load from a flag that the reset clears, so a
                                                                                                  word loaded in part at a reset is never offered.
+``*.held*``                                                none     cap_l   both   qualifier     The held bus loads only while rst_n is high, and req rises one
+                                                                                                 edge after the load from a flag that the reset clears, so a
+                                                                                                 word loaded in part at a reset is never offered.
+``*.held*``                                                none     cap_r   both   qualifier     The held bus loads only while rst_n is high, and req rises one
+                                                                                                 edge after the load from a flag that the reset clears, so a
+                                                                                                 word loaded in part at a reset is never offered.
 ``*.ack``                                                  none     core    both   single-flop   ack alone samples dst_valid as the core reset clears it.
                                                                                                  Either value ends the transfer with status RESET, which allows
                                                                                                  delivery at most once (Section 10), and every user of these
@@ -600,6 +617,8 @@ Endpoint                                                   Kept by  Source  Clas
 ``*.stage1*``                                              sup      cap_r   both   synchronizer  First flop of a two-flop synchronizer of a cap_r level.
 ``*.stage1*``                                              sup      core    both   synchronizer  First flop of a two-flop synchronizer of a core level.
 ``*.stage1*``                                              sup      sys     both   synchronizer  First flop of a two-flop synchronizer of a sys level.
+``*.stage1*``                                              none     cap_l   both   synchronizer  First flop of a two-flop synchronizer of a cap_l level.
+``*.stage1*``                                              none     cap_r   both   synchronizer  First flop of a two-flop synchronizer of a cap_r level.
 ``u_io_ring.u_capture_a.g_lane[*].u_lane.u_delay``         none     cap_l   both   rewritten     Training rewrites every DELAYF code after the capture reset.
 ``u_io_ring.u_div_a``                                      none     cap_l   both   rewritten     Training aligns the CLKDIVF word again after the capture
                                                                                                  reset.
