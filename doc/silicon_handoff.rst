@@ -43,6 +43,12 @@ in the shell that relies on the flop values loaded at configuration, so a
 silicon power-on reset cell must drive it.  The chip RTL itself holds no
 initial values.
 
+Supervision takes a loss of frame lock from the fall of ``frame_lock_a`` and
+``frame_lock_b`` alone, so these inputs must fall when the clock of the ADC
+interface stops.  On the prototype the shell's capture clock check clears
+them while a side's bit clock is out of range (specification, Section 3.8),
+and the silicon ADC interface must do the same.
+
 Files
 =====
 

@@ -22,6 +22,9 @@ Module                      Folder         Contents
 pet_proto_top               rtl/proto      board ports, I/O cells, PLLs, shell units, pet_chip
 adc_capture                 rtl/proto      one side: DELAYF, IDDRX2F, training, gearbox,
                                            alignment FIFO, phase detector
+capture_clock_check         rtl/proto      bit clock check of both sides and the frame-lock
+                                           levels that supervision watches (sup)
+capture_status_cdc          rtl/proto      CAPTURE_A or CAPTURE_B status from cap to core
 adc_spi                     rtl/proto      ADC configuration and pattern selection
 adc_spi_registers           rtl/proto      ADC_SPI_COMMAND and ADC_SPI_READ, crossings to
                                            adc_spi
@@ -188,7 +191,8 @@ link_clk, host_clk,
 cap_l_clk, cap_r_clk
 pll_sys_locked          1      in         asynchronous
 pll_core_locked         1      in         asynchronous
-frame_lock_a, _b        1      in         asynchronous, from capture
+frame_lock_a, _b        1      in         asynchronous; on the prototype the registered level of
+                                          the capture clock check (sup)
 host_clk_alive          1      in         asynchronous, toggles every 8 host cycles
 rst_sys_n, rst_core_n    1      out        domain resets, each a reset cell output in its own clock
 rst_link_n, rst_host_n
@@ -242,7 +246,7 @@ mask_req, mask_ack      1      in, out    sup level in, core level out
 seg_*                   -      out/in     segment port to chip_core
 recording               1      out        core, STATUS bit 8, a segment is being written
 segment_dropped_event   1      out        core, pulse
-capture_status_a, _b    16     in         core, synchronized CAPTURE_A and CAPTURE_B fields
+capture_status_a, _b    16     in         core, CAPTURE_A and CAPTURE_B from capture_status_cdc
 rbus                    -      -          slave, answers on bridge_rbus_ack, _rdata, _status
 bridge_empty            1      out        core, the hand-over condition of Section 14.3 of the
                                           specification
@@ -301,7 +305,32 @@ pattern_request         2      out        to adc_spi: 0 normal, 1 deskew, 2 cust
 pattern_valid           1      out        to adc_spi, four-phase request level
 pattern_done            1      in         from adc_spi, four-phase answer level
 status                  16     out        CAPTURE_A/B fields, cap domain, held
+clock_toggle            1      out        cap domain, bit 3 of a free-running count outside the
+                                          capture reset, to the capture clock check
 ======================  =====  =========  ==========================================================
+
+capture_clock_check and capture_status_cdc
+==========================================
+
+``capture_clock_check`` runs in sup on the power-on reset of the shell and
+``capture_status_cdc`` has one instance per side (Sections 3.8 and 3.9 of
+the specification).  Their ports are listed below.
+
+==========================  =====  =========  ======================================================
+Signal                      Width  Direction  Meaning
+==========================  =====  =========  ======================================================
+clk, rst_n                  1      in         capture_clock_check: sup clock and power-on reset
+toggle_a, toggle_b          1      in         capture_clock_check: clock_toggle of each side
+frame_lock_a, _b            1      in         capture_clock_check: frame_lock of each side
+clock_ok_a, _b              1      out        sup, the side's clock was in range in the last window
+lock_a, lock_b              1      out        sup, synchronized frame lock and clock_ok, to the
+                                              supervisor's frame_lock_a and _b
+cap_clk, cap_rst_n          1      in         capture_status_cdc: the side's clock and capture reset
+status                      16     in         capture_status_cdc: status of adc_capture
+core_clk, core_rst_n        1      in         capture_status_cdc: core clock and reset
+status_core                 16     out        core, the status word, bits 7:0 at 0 while the capture
+                                              reset is on
+==========================  =====  =========  ======================================================
 
 adc_spi_registers
 =================
