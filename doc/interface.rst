@@ -96,8 +96,10 @@ Address  Name                  Access  Reset        Fields
 0x000E   ADC_SPI_COMMAND       RW      0            15:0 write data, 23:16 ADC register address, 24 read,
                                                     25 ADC B; a write starts a transfer unless it is
                                                     refused (Section 3.7 of the specification)
-0x000F   ADC_SPI_READ          RO      0            15:0 data of the last read, 16 busy, 17 done (the
-                                                    last accepted command has ended), 18 ADC set-up done
+0x000F   ADC_SPI_READ          RO      0x00010000   15:0 data of the last read, 16 busy (a command is
+                                                    pending, and from power-up until the ADC set-up
+                                                    is done), 17 done (the last accepted command has
+                                                    ended), 18 ADC set-up done
 =======  ====================  ======  ===========  ===========================================================
 
 Time and sync
@@ -142,7 +144,8 @@ Address  Name                    Counts
 0x0029   MARKERS_SENT            marker frames sent
 0x002A   RECORDS_ABORTED         records in frames cut short by a reset
 0x002B   LINK_FIFO_HIGH_WATER    highest link FIFO fill since cleared
-0x002C   BACKLOG_HIGH_WATER      highest BL since cleared
+0x002C   BACKLOG_HIGH_WATER      largest BL of any cycle since cleared, so a read after
+                                 a clear returns the current BL
 0x002D   OVERRUN_COUNT           events dropped because their window expired before
                                  its grant (a long link stall)
 0x002E   UPDATE_IGNORED_COUNT    samples with seg_update ignored, less than 64 samples
@@ -243,7 +246,13 @@ pending
 CONFIG_COMMIT with a commit pending          refused
 Library write to a slot in use               refused
 Trace memory read while armed                refused
-SEG_LENGTH write while recording             accepted; taken when the next segment opens
+SEG_LENGTH write while recording             accepted; a segment that opens 0.4 us or more after the
+                                             start of the write's cycle on the register bus takes the
+                                             new length, one that opens earlier takes either.  The
+                                             value reaches the recorder on the continuous CONTROL
+                                             handshake within one loop (nine core and nine sys cycles)
+                                             and one delivery (one core and five sys cycles), 0.38 us
+                                             at 53.33 and 80 MHz
 Counter write and increment in one cycle     the counter is cleared and the increment is lost.  The cycle
                                              is the core cycle of the write on the register bus
                                              (``rbus_valid``).  The counters of the core block also lose

@@ -91,8 +91,9 @@ Step  Event                                                       Time
                                                                   step 2, PLL_SYS locked and two 1 us
                                                                   windows with sys_clk in range
 5     capture A and B leave reset and wait for the ADC set-up     64 sys cycles after step 4
-6     ADC set-up (ADC_SPI_READ bit 18)                            reset pins low 10 us, two waits of
-                                                                  100 us, eight SPI frames of 15.4 us
+6     ADC set-up (ADC_SPI_READ bit 18), started at step 1         reset pins low until 10 us after step
+                                                                  1, two waits of 100 us, eight SPI
+                                                                  frames of 15.4 us
 7     each side trains and sets frame lock (STATUS bits 2, 3)     the sweep of 128 codes takes over 68 us
 8     host port leaves reset                                      two 1 us windows with usb_clk running
 ====  ==========================================================  ========================================
@@ -437,8 +438,17 @@ PLL_CORE unlock              resets core and link until PLL_CORE has     Accesse
                                                                          next marker carries flag bit 6.
 Frame lock lost on one side  raises FRAME_LOSS_A or FRAME_LOSS_B, drops  LED 2 goes on and LED 1 off for a while.
                              the open segment and retrains that side     The trainings count in CAPTURE_A or
-                             after a capture reset of 16 oscillator      CAPTURE_B rises by one, and the next
-                             cycles.  The time stays valid.              segment carries FRAME_LOSS and DROPPED.
+                             after a capture reset of 16 oscillator      CAPTURE_B rises by two, one for the
+                             cycles.  The time stays valid.              training that starts at the loss and one
+                                                                         for the training after the capture
+                                                                         reset.  The next segment carries
+                                                                         FRAME_LOSS and DROPPED.
+ADC bit clock stopped on     takes the side's clock out of range within  As above while the clock is stopped,
+one side                     2.5 us and handles it as a frame-lock       with the side's frame lock clear in
+                             loss.  The side stays in its capture reset  STATUS and CAPTURE_A or CAPTURE_B
+                             until the clock runs again and then         reading 0 in bits 7:0.  The trainings
+                             retrains.  The time stays valid.            count rises by one, for the training
+                                                                         after the clock is back.
 Sync pulse off a multiple    raises SYNC_MISMATCH, drops the open        LEDs 0 and 1 stay off until two pulses
 of P                         segment and goes to RESYNC                  exactly P apart reload the time.
 ===========================  ==========================================  ==========================================

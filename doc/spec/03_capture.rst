@@ -255,9 +255,11 @@ cycle later.
 Set-up and pattern requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the sup reset the controller holds both ADC reset pins low for 10 us,
-waits 100 us, writes the software reset to both ADCs, waits 100 us, and then
-writes 0x46, 0x26 and 0x25 (normal output) to each.  A capture side asks for a
+After the power-on reset of the shell the controller holds both ADC reset
+pins low for 10 us, waits 100 us, writes the software reset to both ADCs,
+waits 100 us, and then writes 0x46, 0x26 and 0x25 (normal output) to each.
+It releases the pins before supervision leaves its reset.  A capture side
+asks for a
 pattern with a four-phase handshake: it holds ``pattern_request`` and raises
 ``pattern_valid``; the controller writes register 0x25 of that side's ADC and
 raises ``pattern_done``; the side drops ``pattern_valid`` and the controller

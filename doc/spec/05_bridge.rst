@@ -200,6 +200,15 @@ cannot tell what the reset cut.  A segment that is dropped passes its flags
 on to the next segment opened.  A segment that opened before the drop of an
 earlier one does not carry DROPPED for it.
 
+An event is reported by the first segment that opens 0.5 us or more after
+it, and one that opens earlier may carry it or leave it to the next.  The
+longest path is that of a sync pulse, whose report reaches sup up to 210 ns
+after the pulse edge (Section 9.5).  Supervision steps the count four sup
+cycles after the report (160 ns), and the recorder sees the step through its
+two-flop synchronizer within three sys cycles.  A frame-lock loss reaches
+the count about 360 ns after the side's frame lock falls.  For a stopped bit
+clock the fall itself comes up to 2.5 us after the last edge (Section 3.8).
+
 Segment port
 ------------
 

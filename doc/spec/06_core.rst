@@ -447,7 +447,8 @@ Counter write                               clears the counter in the answer cyc
 
 EDGE_COUNT can grow by two in one sample, when a trigger ends suppressed and
 a new one starts on a sample with seg_last.  BACKLOG_HIGH_WATER holds the
-largest BL after the admission of any sample since it was cleared.
+largest BL of any cycle since it was cleared, so a read after a clear
+returns the current BL.
 
 Pipeline and buffer margin
 --------------------------
