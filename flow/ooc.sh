@@ -14,7 +14,8 @@ export TMPDIR=/tmp
 # ============================================================================
 # units and their targets
 # ============================================================================
-units="chip_core link_tx capture_core speed_bridge sample_window timebase host_bridge reg_port supervisor"
+units="chip_core link_tx capture_core capture_status_cdc capture_clock_check speed_bridge sample_window timebase
+       host_bridge reg_port supervisor"
 
 if [[ $1 == all ]]; then
     outdir=$2; jobs=${3:-4}
@@ -42,6 +43,12 @@ case $top in
         clocks="cap_clk=160 sys_clk=107 sys90_clk=107"
         files="rtl/common/cdc_sync2.v rtl/proto/capture_gearbox.v rtl/proto/capture_train.v
                rtl/proto/capture_fifo.v rtl/proto/capture_core.v" ;;
+    capture_status_cdc)
+        clocks="cap_clk=160 core_clk=71"
+        files="rtl/proto/capture_status_cdc.v rtl/common/cdc_sync2.v rtl/common/cdc_handshake_bus.v" ;;
+    capture_clock_check)
+        clocks="clk=34"
+        files="rtl/proto/capture_clock_check.v rtl/common/cdc_sync2.v" ;;
     speed_bridge)
         clocks="sys_clk=107 core_clk=71"
         files="rtl/proto/speed_bridge.v rtl/proto/bridge_*.v rtl/common/cdc_sync2.v

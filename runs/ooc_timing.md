@@ -440,3 +440,26 @@ and 2 of the window gave 110.01 and 106.38 MHz on the core clock and 165.40
 and 173.13 MHz on host_clk (2,443 COMB, 2,110 FF); synthesis no longer merges
 the length with the sample count, which accounts for the 12 flops.  Seed 3
 was not run at that commit.
+
+## Capture clock check and status crossing
+
+The two shell units of the capture's bit clock check and status word, and
+capture_core with its new clock toggle, were run alone on seed 1 on the tree
+of commit 57b0d27 (the RTL of 70246fe), one after the other beside an
+implementation run:
+
+```
+flow/ooc.sh capture_status_cdc build/ooc/capture_status_cdc
+flow/ooc.sh capture_clock_check build/ooc/capture_clock_check
+flow/ooc.sh capture_core build/ooc/capture_core
+```
+
+| Unit                | Clock | Target MHz | Fmax MHz | TRELLIS_COMB | FF    |
+|---------------------|-------|-----------:|---------:|-------------:|------:|
+| capture_status_cdc  | cap   | 160        | 298.24   | 45           | 63    |
+| capture_status_cdc  | core  | 71         | 558.04   |              |       |
+| capture_clock_check | sup   | 34         | 264.97   | 78           | 29    |
+| capture_core        | cap   | 160        | 183.45   | 4,104        | 1,773 |
+| capture_core        | sys   | 107        | 199.20   |              |       |
+
+Every unit meets its target with more than a third in hand.
