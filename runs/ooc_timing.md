@@ -445,13 +445,13 @@ was not run at that commit.
 
 The two shell units of the capture's bit clock check and status word, and
 capture_core with its new clock toggle, were run alone on seed 1 on the tree
-of commit 57b0d27 (the RTL of 70246fe), one after the other beside an
+of commit ea9ceb5 (the RTL of 70246fe), one after the other beside an
 implementation run:
 
 ```
-flow/ooc.sh capture_status_cdc build/ooc/capture_status_cdc
-flow/ooc.sh capture_clock_check build/ooc/capture_clock_check
-flow/ooc.sh capture_core build/ooc/capture_core
+flow/ooc.sh capture_status_cdc /tmp/ooc/csc
+flow/ooc.sh capture_clock_check /tmp/ooc/ccc
+flow/ooc.sh capture_core /tmp/ooc/cc
 ```
 
 | Unit                | Clock | Target MHz | Fmax MHz | TRELLIS_COMB | FF    |
