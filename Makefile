@@ -56,7 +56,7 @@ TEST_STEPS := model-build build-icarus-behav build-icarus-fpga build-verilator-b
               tb-selftest $(filter icarus-%,$(CI_RUNS)) \
               tb-selftest-verilator $(filter verilator-%,$(CI_RUNS)) \
               fourstate fourstate-selftest flow-selftest model-selftest model-tests library \
-              $(filter-out $(LONG_STEPS),$(UNITS:%=unit-%)) \
+              $(filter-out $(LONG_STEPS),$(UNITS:%=unit-%)) unit-status_cdc-stopped \
               lint chip-rules host-tests constraints hold-selftest txe-selftest regions-selftest \
               mutation-selftest coverage-selftest \
               pack rdc-check mutation
@@ -175,6 +175,10 @@ $(PLANTS:%=step-%): step-plant-%:
 
 step-unit-capture-short:
 	$(STEP) unit-capture-short 2700 tb/unit/capture/run.sh short
+
+# the 0.5 us bound of CAPTURE_A/B bits 7:0 kept through stopped cap clocks
+step-unit-status_cdc-stopped:
+	$(STEP) unit-status_cdc-stopped 600 tb/unit/status_cdc/run.sh stopped
 
 # the window unit with its listed misses accepted, the baseline of its planted faults
 step-mutation: $(PLANTS:%=step-%) $(UNITS:%=step-unit-%) step-unit-capture-short step-constraints \
