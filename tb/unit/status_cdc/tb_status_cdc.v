@@ -377,20 +377,23 @@ module tb_status_cdc;
     integer  opportunities = 0, reads_not_whole = 0, not_held = 0;
     integer  reads_stopped = 0, reads_stopped_over = 0, reads_core_grace_over = 0;
     integer  edges_since_capture_reset = 0;
-    integer  stopped_bound;
+    integer  stopped_bound, shown;
     realtime since, since_fields, opportunity_span;
     real     age_stopped_max = 0.0;
     reg      [7:0] read_count, read_fields;
     reg      core_grace, stop_grace, stop_zero, zero_allowed, fields_ok;
 
-    initial
+    initial begin
         if (!$value$plusargs("stopped_bound=%d", stopped_bound))
             stopped_bound = 0;
+        if (!$value$plusargs("show=%d", shown))
+            shown = 25;
+    end
 
     task error(input [8*48-1:0] message);
         begin
             errors = errors + 1;
-            if (errors <= 25)
+            if (errors <= shown)
                 $display("%0.3f ns: ERROR %0s: read %h_%h, source %h_%h, capture reset %b, core reset %b, clock %0s",
                          $realtime, message, read_count, read_fields, count, fields, !cap_rst_n, !core_rst_n,
                          cap_running ? "running" : "stopped");
@@ -485,7 +488,10 @@ module tb_status_cdc;
         $display("allowances: %0d reads with the cap clock stopped or restarted in the last 0.5 us, %0d of them with bits 7:0 over 0.5 us%0s, %0d over 0.5 us after a core reset",
                  reads_stopped, reads_stopped_over, stopped_bound ? " (bound kept, so counted as errors)" : "",
                  reads_core_grace_over);
-        $display("oldest bits 7:0 delivered before a stop and read in it: last held %0.1f ns earlier", age_stopped_max);
+        if (age_stopped_max >= 1.0e9)
+            $display("oldest bits 7:0 delivered before a stop and read in it: never held");
+        else
+            $display("oldest bits 7:0 delivered before a stop and read in it: last held %0.1f ns earlier", age_stopped_max);
         $display("RESULT: status crossing, cap %0.3f MHz %0.0f ppm, core %0.0f ppm, seed %0d: %0d reads, %0d multi-bit changes near core edges, %0d not held, %0d errors",
                  cap_mhz, cap_ppm, core_ppm, seed_given, reads, opportunities, not_held, errors);
         $finish;
