@@ -97,6 +97,9 @@ for entry in "${runs[@]}"; do
         elif (( stops == 0 )); then
             echo "run: $name stopped no clock"
             status=1
+        elif (( stops >= 100 )) && grep -qE "^side [AB]: .* at least 0 in each sup cycle" "$log"; then
+            echo "run: $name left a sup cycle of the window without a stop"
+            status=1
         fi
     else
         text=${message[$expected]}

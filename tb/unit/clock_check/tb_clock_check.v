@@ -129,6 +129,8 @@ module clock_side #(
     realtime stopped_at, restarted_at;
     reg      fall_seen = 1'b1, rise_seen = 1'b1, rate_fall_seen = 1'b1;
     integer  stops = 0, stops_locked = 0, rate_trials = 0;
+    integer  sup_edges = 0, window_phase = -1;
+    integer  stop_edge [0:1023];
     real     fall_worst = 0.0, rise_worst = 0.0;
 
     task settle_from(input realtime moment);
@@ -142,10 +144,16 @@ module clock_side #(
                 repeat (3) @(posedge cap_clk);
                 stops_locked = stops_locked + 1;
             end
-            #(random_real(0.0, 2.0 * half));
+            // Stops step through the 25 sup cycles of the window, each at a
+            // random moment within its cycle.
+            if (window_phase >= 0)
+                while ((sup_edges - window_phase + 25 * 1000) % 25 != stops % 25)
+                    @(posedge sup_clk) #0.1;
+            #(random_real(0.0, SUP_PERIOD));
             running    = 1'b0;
             stopped_at = $realtime;
             fall_seen  = 1'b0;
+            stop_edge[stops % 1024] = sup_edges;
             stops      = stops + 1;
         end
     endtask
@@ -183,6 +191,24 @@ module clock_side #(
     // clock_ok at this edge may or may not reach lock in the same edge.
     integer  errors = 0;
     integer  ok_cycles = 0, range_cycles = 0;
+
+    // stops_fewest: fewest stops that came in one sup cycle of the window
+    integer stop_bins [0:24];
+
+    function integer stops_fewest(input integer unused);
+        integer index;
+        begin
+            for (index = 0; index < 25; index = index + 1)
+                stop_bins[index] = 0;
+            for (index = 0; index < stops && index < 1024; index = index + 1)
+                stop_bins[(stop_edge[index] - window_phase + 25 * 1000) % 25] =
+                    stop_bins[(stop_edge[index] - window_phase + 25 * 1000) % 25] + 1;
+            stops_fewest = stops;
+            for (index = 0; index < 25; index = index + 1)
+                if (stop_bins[index] < stops_fewest)
+                    stops_fewest = stop_bins[index];
+        end
+    endfunction
     reg      ok_before = 1'b0;
     realtime edge_time;
 
@@ -202,6 +228,15 @@ module clock_side #(
         if (sup_rst_n) begin
             if (clock_ok !== 1'b0 && clock_ok !== 1'b1)
                 error("clock_ok unknown");
+
+            // clock_ok changes only at window ends, 25 sup cycles apart
+            sup_edges = sup_edges + 1;
+            if (clock_ok !== ok_before) begin
+                if (window_phase < 0)
+                    window_phase = sup_edges % 25;
+                else if (sup_edges % 25 != window_phase)
+                    error("clock_ok changed between window ends");
+            end
 
             // lock follows frame lock while in range
             if (ok_before && clock_ok) begin
@@ -395,7 +430,7 @@ module tb_clock_check;
                 side_a.range_cycles = 0;
                 side_a.set_rate(factor);
                 #(SETTLE + 40000.0);
-                $display("sweep: rate %0.3f, in range in %0d of %0d sup cycles", factor,
+                $display("sweep: rate %0.4f, in range in %0d of %0d sup cycles", factor,
                          side_a.ok_cycles, side_a.range_cycles);
                 side_a.set_rate(1.0);
                 #(SETTLE + 500.0);
@@ -403,10 +438,10 @@ module tb_clock_check;
         end
 
         #1000.0;
-        $display("side A: %0d stops (%0d with frame lock held), %0d rate trials, %0d errors",
-                 side_a.stops, side_a.stops_locked, side_a.rate_trials, side_a.errors);
-        $display("side B: %0d stops (%0d with frame lock held), %0d rate trials, %0d errors",
-                 side_b.stops, side_b.stops_locked, side_b.rate_trials, side_b.errors);
+        $display("side A: %0d stops (%0d with frame lock held, at least %0d in each sup cycle of the window), %0d rate trials, %0d errors",
+                 side_a.stops, side_a.stops_locked, side_a.stops_fewest(0), side_a.rate_trials, side_a.errors);
+        $display("side B: %0d stops (%0d with frame lock held, at least %0d in each sup cycle of the window), %0d rate trials, %0d errors",
+                 side_b.stops, side_b.stops_locked, side_b.stops_fewest(0), side_b.rate_trials, side_b.errors);
         $display("slowest fall: %0.1f ns after the last cap edge; slowest return: %0.1f ns after the restart",
                  (side_a.fall_worst > side_b.fall_worst) ? side_a.fall_worst : side_b.fall_worst,
                  (side_a.rise_worst > side_b.rise_worst) ? side_a.rise_worst : side_b.rise_worst);
