@@ -168,12 +168,14 @@ frame_lock and bit clock    cap_l, cap_r  sup          sync2       levels into t
 toggle                                                             toggle held 66.7 ns > 40 ns; the check's
                                                                    registered frame lock passes the
                                                                    supervisor's synchronizer
-CAPTURE_A, CAPTURE_B step,  cap_l, cap_r  core         handshake   continuous, in ``capture_status_cdc``
-frame lock and bin
+CAPTURE_A, CAPTURE_B        cap_l, cap_r  core         handshake   continuous, in ``capture_status_cdc``,
+status word                                                        source on the capture reset
 CAPTURE_A, CAPTURE_B        cap_l, cap_r  core         gray        registered gray code, one bit per
 trainings count                                                    training, through sync2
-Capture reset to core       cap_l, cap_r  core         sync2       level; core shows the step, frame lock
-                                                                   and bin at 0 while it is on
+Capture reset to core       cap_l, cap_r  core         sync2       level; core shows the gray-coded count
+                                                                   with bits 7:0 at 0 while it is on
+CAPTURE_A, CAPTURE_B        core          cap_l,       sync2       level, four-phase with the request
+acknowledge                                             cap_r
 Segment buffer FULL[b]      sys           core         sync2       level, ownership protocol of Section 5.2
 Segment buffer HOLD[b]      core          sys          sync2       level, ownership protocol of Section 5.2
 Segment buffer data and     sys           core         ownership   written only while Free, read only while

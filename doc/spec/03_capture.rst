@@ -349,22 +349,26 @@ Status word
 
 The status word of a side is {trainings count, training step, frame lock,
 write-phase bin} (CAPTURE_A and CAPTURE_B, Interface Specification,
-Register map).  It reaches core through ``capture_status_cdc``, so that a
-read returns only a word that the side held.
+Register map).  It reaches core through ``capture_status_cdc`` on the three
+paths below, so that a read returns a word that the side held as a whole.
 
-=========================  ================================================================
-Field                      Crossing to core
-=========================  ================================================================
-trainings count (15:8)     registered in gray code in cap, one level synchronizer per bit;
-                           the count steps by one, so one bit changes per training
-step, frame lock, bin      continuous handshake (``cdc_handshake_bus``) from cap, on the
-(7:0)                      capture reset; core holds the last word delivered
-capture reset              level synchronizer of the side's reset into core; while it
-                           shows the reset on, core reads bits 7:0 as 0, their values in
-                           the reset
-=========================  ================================================================
+====================  ==========================================  ===========================================
+Path                  Crossing                                    Used in core
+====================  ==========================================  ===========================================
+status word           continuous handshake from cap, its source   the last word delivered, while the capture
+                      on the capture reset                        reset is seen off
+trainings count       registered in gray code in cap, outside     with bits 7:0 at 0, while the capture reset
+                      the capture reset, one level synchronizer   is seen on
+                      per bit
+capture reset         level synchronizer of the side's reset      selects between the two
+====================  ==========================================  ===========================================
 
-A read returns bits 7:0 as the side held them at most 0.5 us earlier, or
-0 from four core cycles after the capture reset asserted.  While
-the bit clock is stopped the handshake delivers nothing, and the reset that
-the clock check leads to holds bits 7:0 at 0 in core.
+In its capture reset the side holds its count with step, frame lock and bin
+at 0.  Core shows that word from four core cycles after the reset asserted
+until the first word after its release.  While the side is out of reset and
+its clock runs, a read returns a word that the side held at most 0.5 us
+earlier.  After a core reset the word reads 0 until the first word crosses,
+or shows the count with bits 7:0 at 0 once the side is seen in reset.  A
+word that the side takes up less than one handshake loop (about 0.2 us)
+before its bit clock stops may not cross.  Core then shows the word before
+it until the capture reset that the clock check leads to (Section 3.8).

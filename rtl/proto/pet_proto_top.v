@@ -189,9 +189,7 @@ module pet_proto_top #(
     wire [31:0]  bridge_rbus_rdata;
     wire [2:0]   bridge_rbus_status;
 
-    // CAPTURE_A and CAPTURE_B reach core through capture_status_cdc, which
-    // returns only words that the side held, and zeros for step, frame lock
-    // and bin while the side's capture reset is on.
+    // CAPTURE_A and CAPTURE_B reach core whole through capture_status_cdc.
     wire [15:0]  capture_status_a_core, capture_status_b_core;
 
     capture_status_cdc u_capture_status_a (

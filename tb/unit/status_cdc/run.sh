@@ -66,7 +66,7 @@ if [[ $mode == ci ]]; then
         "cap_128mhz         design      pass   +seed=5 +cap_mhz=128 +sync_route=0.75 +run_us=1000"
         "plant_per_bit      per_bit     torn   +seed=1 +sync_route=0.75 +run_us=300"
         "plant_per_bit_2ns  per_bit     torn   +seed=2 +sync_route=0 +run_us=1000"
-        "plant_reset_view   reset_view  reset  +seed=1 +keep=100 +sync_route=0.75 +run_us=300"
+        "plant_reset_view   reset_view  reset  +seed=1 +keep=100 +sync_route=0.75 +run_us=300 +show=100000"
     )
 else
     runs=(

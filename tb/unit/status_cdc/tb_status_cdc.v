@@ -403,6 +403,22 @@ module tb_status_cdc;
     always @(negedge cap_rst_n)
         edges_since_capture_reset = 0;
 
+    // After a core reset the word reads 0 until the first word crosses,
+    // which needs the side out of its capture reset with its clock running.
+    reg      core_blind = 1'b1;
+    realtime blind_start;
+    always @(negedge core_rst_n)
+        core_blind = 1'b1;
+    always @(posedge core_clk) begin
+        blind_start = core_released;
+        if (capture_released > blind_start)
+            blind_start = capture_released;
+        if (cap_restarted > blind_start)
+            blind_start = cap_restarted;
+        if (core_blind && core_rst_n && cap_rst_n && cap_running && $realtime >= blind_start + BOUND_NS)
+            core_blind = 1'b0;
+    end
+
     always @(posedge core_clk) begin
         #0.05;
         if (!cap_rst_n)
@@ -420,7 +436,7 @@ module tb_status_cdc;
             read_count  = status_core[15:8];
             read_fields = status_core[7:0];
 
-            core_grace   = ($realtime < core_released + BOUND_NS);
+            core_grace   = ($realtime < core_released + BOUND_NS) || core_blind;
             stop_grace   = !cap_running || ($realtime < cap_restarted + BOUND_NS);
             since        = $realtime - BOUND_NS;
             if (stop_grace && cap_stopped - BOUND_NS < since)
@@ -468,6 +484,11 @@ module tb_status_cdc;
                 !((!cap_rst_n || $realtime < capture_released + BOUND_NS) && read_fields == 8'd0))
                 reads_core_grace_over = reads_core_grace_over + 1;
 
+            // whole word, but for bits 7:0 at 0 where a reset allows it
+            if (!((zero_allowed || stop_zero) && read_fields == 8'd0) && !held_word(status_core, since)) begin
+                error("whole word not held in 0.5 us");
+                not_held = not_held + 1;
+            end
             if (!held_word(status_core, $realtime - BOUND_NS))
                 reads_not_whole = reads_not_whole + 1;
         end
