@@ -1,14 +1,19 @@
 # CAPTURE_A/B crossing and bit clock check, unit tests
 
 `capture_status_cdc` carries the status word of a capture side from cap to
-core (trainings count as a gray count through one level synchronizer per
-bit, step, frame lock and bin on a continuous handshake, bits 7:0 held at 0
-while the side's capture reset is seen on).  `capture_clock_check` counts
-the toggle changes of each cap clock in 1 us windows of the sup clock and
-clears the frame lock that supervision takes while a side is out of range.
-Both units are tested as black boxes against Specification, Sections 3.8
-and 3.9, in `tb/unit/status_cdc` and `tb/unit/clock_check`.  Every run below
-used Icarus Verilog 13 on the RTL of e8c0b03.  No Verilator run was made.
+core.  The word crosses whole on a continuous handshake whose source is on
+the capture reset.  While core sees the capture reset on, it shows the
+trainings count, which crosses as a gray count through one level
+synchronizer per bit, with bits 7:0 at 0.  `capture_clock_check` counts the
+toggle changes of each cap clock in 1 us windows of the sup clock and clears
+the frame lock that supervision takes while a side is out of range.  Both
+units are tested as black boxes against Specification, Sections 3.8 and 3.9,
+in `tb/unit/status_cdc` and `tb/unit/clock_check`.  The runs used Icarus
+Verilog 13.  No Verilator run was made.
+
+The first form of the crossing (70246fe) sent the count on the gray path
+alone and bits 7:0 on the handshake.  The tests were written against it and
+then run on the whole-word form (6d4836b), as section 6 gives.
 
 ## 1. Synchronizer model
 
@@ -70,6 +75,7 @@ result.
 | cap_112mhz    | 112 MHz, +150 ppm  | -150 ppm | 0.75  | 50,746  | 1,091         | 0      | pass     |
 | cap_128mhz    | 128 MHz, +150 ppm  | -150 ppm | 0.75  | 50,510  | 1,157         | 0      | pass     |
 
+These are the runs of 6d4836b, with the whole-word check of section 6.
 Each passing run reached a count of 0xFF and had 48 to 95 capture resets
 (22 to 51 with a stopped clock) and 28 to 61 core resets.  The model took no
 mixed word in these runs, as the design passes only single-bit levels and a
@@ -185,14 +191,38 @@ each passing unit again alone.
   `cdc_handshake_bus` is taken with zero delay.
 - The count steps at least 45 ns apart, the level bound of a gray count.
   Steps on successive cap edges were not run.
-- Reads of the 16-bit word as a whole are counted, not checked.  Because
-  the count and bits 7:0 cross separately, 9 to 15 % of the reads in the
-  passing runs returned a word not held as a whole within 0.5 us, with a
-  source whose count and fields change independently.
-- The core-reset allowance has no counterpart in the specification.  Each
-  core reset gave about eight reads of bits 7:0 over the bound in the
-  0.5 us after its release.
+- The whole-word check (section 6) applies the same allowances as the
+  field checks.  The `not held as a whole word` line of each log counts
+  reads against the plain 0.5 us bound, without allowances (14,643 in
+  drift_a), most of them reads of the count with bits 7:0 at 0 in capture
+  resets in which the stimulus kept bits 7:0.
+- The core-reset allowance follows Section 3.9, which gives the word as 0
+  after a core reset until the first word crosses.
 - The source is a stimulus, not `capture_train`, and neither unit ran in
   the top level or under Verilator.  Glitching or runt cap clocks, a second
   power-on reset of the clock check and rates between 0.85 and 1.15 beyond
   the sweep were not tested.
+
+## 6. Whole words
+
+At 70246fe the count and bits 7:0 crossed on separate paths of different
+latency, so a read could pair a new count with old fields.  A check that
+every read returns a 16-bit word that the source held as a whole within the
+bound (with the allowances of section 2) was added to the unit, and it
+failed on that RTL in every run:
+
+```
+RESULT: status crossing, cap 120.000 MHz 150 ppm, core -150 ppm, seed 1: 101091 reads, 1981 multi-bit changes near core edges, 166 not held, 166 errors
+115245.158 ns: ERROR whole word not held in 0.5 us: read 11_41, source 11_83, capture reset 0, core reset 0, clock running
+RESULT: status crossing, cap 120.000 MHz -200 ppm, core 100 ppm, seed 2: 101610 reads, 2046 multi-bit changes near core edges, 78 not held, 78 errors
+```
+
+The crossing now sends the whole word on one handshake.  A source on a
+reset of its own, released once after configuration, would have let the
+count cross during capture resets, but the reset-domain check found the
+held bus unprotected there: it loads from flops of the capture reset, which
+asserts asynchronously, and a word loaded in part at that edge would be
+offered.  The source therefore stays on the capture reset, and the count of
+the capture reset comes from the gray path.  With that RTL (6d4836b) the five
+runs pass with 0 errors, the three plants are caught, and the stopped mode
+still fails with 163 and 183 errors (section 2.2).
