@@ -194,8 +194,10 @@ each passing unit again alone.
 - The whole-word check (section 6) applies the same allowances as the
   field checks.  The `not held as a whole word` line of each log counts
   reads against the plain 0.5 us bound, without allowances (14,643 in
-  drift_a), most of them reads of the count with bits 7:0 at 0 in capture
-  resets in which the stimulus kept bits 7:0.
+  drift_a).  As the checked runs have no error, each of these reads is one
+  that an allowance covers (a core reset, a stopped clock, or bits 7:0 at
+  0 in a capture reset in which the stimulus kept them); they were not
+  sorted by allowance.
 - The core-reset allowance follows Section 3.9, which gives the word as 0
   after a core reset until the first word crosses.
 - The source is a stimulus, not `capture_train`, and neither unit ran in
