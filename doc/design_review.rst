@@ -990,3 +990,52 @@ the findings below changed it before the RTL was written.
        and 0.999 bytes per host cycle without refusals and per accepted edge
        with 10 % refusals; every clock met on four seeds in the
        implementation run of 1e477da (``runs/impl_1e477da.md``).
+
+Capture clock supervision and the status crossing
+=================================================
+
+Reading the capture's supervision and status path at commit 60be185 gave
+the two faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 30
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 67
+     - High
+     - ADC B stops its bit clock, frame lane and data for 20 to 40 us while
+       recording.  Frame lock is a flop of the stopped cap clock and
+       reaches supervision through a synchronizer, so STATUS keeps frame
+       lock B, no FRAME_LOSS is raised, the training time-out is held off
+       by that level and the side is never reset.  If the clock never
+       returns, the module records nothing and reports both sides locked.
+     - The shell's clock check counts a toggle of each cap clock in 1 us
+       windows of the sup clock and clears the frame lock that supervision
+       takes while a side's clock is out of range, so a stopped clock is a
+       frame-lock loss with its flag, count, drop and asynchronous capture
+       reset, which holds until the clock is back (specification,
+       Section 3.8).
+     - Top-level scenario ``bitclock_stop``; unit test ``clock_check``: 553
+       stops over every cycle of the window, the slowest fall 1.26 us after
+       the last edge, clocks 15 % and 30 % off rate out of range, three
+       plants caught (``runs/status_cdc.md``).
+   * - 68
+     - Medium
+     - CAPTURE_A and CAPTURE_B crossed from cap to core through one level
+       synchronizer per bit.  With routing skew, step 3 to 4 can be read as
+       7 and a trainings count of 0x7F to 0x80 as 0xFF.
+     - The word crosses whole on a continuous handshake, and while the
+       capture reset is seen on, core shows the gray-coded count with bits
+       7:0 at 0 (specification, Section 3.9).
+     - Unit test ``status_cdc`` with a synchronizer model that resolves each
+       bit near an edge at random: 0 errors in five runs of 50,000 to
+       100,000 reads, whole words checked; the per-bit crossing is caught
+       with torn words (0x7F to 0x80 read as 0x39), and so is the first
+       two-path form of the fix, whose count and fields did not pair.  A
+       word taken less than one handshake loop before the clock stops does
+       not cross, a listed miss (``unit-status_cdc-stopped``).
