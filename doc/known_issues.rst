@@ -756,3 +756,29 @@ check are new in this work, and the points below stay open.
 - The window's fault rows first ran with a tolerant bench while the RTL
   differed from the specification in three places; they were run again with
   the strict bench once the RTL and the stop rule agreed.
+
+Capture bit clock check and status crossing
+===========================================
+
+The shell's clock check makes a stopped ADC bit clock a frame-lock loss
+(Specification, Section 3.8), and CAPTURE_A and CAPTURE_B cross whole
+(Section 3.9).  The points below stay open.
+
+- A word of the status that the side takes up less than one handshake loop
+  (about 0.2 us) before its bit clock stops does not cross.  Core shows the
+  word before it until the capture reset that the clock check leads to,
+  up to about 2.7 us after the stop.  The unit step
+  ``unit-status_cdc-stopped`` keeps the 0.5 us bound through stops and
+  fails for this reason (2.4 us in its run); it is a listed miss.
+- The synchronizer model of the status unit test perturbs the level
+  synchronizers only.  The held bus of the handshake is taken with zero
+  delay, and its settling is bounded by the routed crossing check alone.
+- A clock between about 5 % and 15 % off its rate is in range in some
+  windows and out in others (unit test ``clock_check``, sweep run), so the
+  frame lock that supervision sees can fall more than once for one such
+  fault.  The 14 to 16 edges of a window were chosen for a stopped clock and
+  the rate of the ADC, not for a clock that drifts that far.
+- The silicon chip's ADC interface must clear the frame-lock inputs of the
+  supervisor in the same way (silicon hand-off), which the chip RTL does
+  not check.
+- No board run.

@@ -235,6 +235,13 @@ the same number of `doc/known_issues.rst`.
     protocol model holds the window in bounded runs only; the window's mode
     decode was the worst core path of one seed in the implementation run of
     1e477da (74.60 MHz); at e651c63 the lowest core figure is 77.13 MHz.
+39. A status word taken less than one handshake loop before a capture
+    side's bit clock stops does not cross, and CAPTURE_A or CAPTURE_B shows
+    the word before it until the capture reset, up to about 2.7 us (listed
+    miss ``unit-status_cdc-stopped``); the status unit's synchronizer model
+    does not delay the held bus; a clock 5 % to 15 % off rate flips in and
+    out of range; the silicon ADC interface must clear the frame-lock
+    inputs itself; no board run.
 
 ## Layout
 
