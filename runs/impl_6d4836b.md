@@ -69,7 +69,7 @@ Seeds routed in 796 to 1,392 s.
 | MULT18X18D   |     68 |    156 |
 
 Against e651c63 the design grew by 320 TRELLIS_COMB and 147 flip-flops.
-The reset-domain check of the netlist of 6d4836b, synthesized by
-`flow/synth.sh` in the working tree, gave 0 findings over 9,857 crossing
-endpoints.  The picture `impl_6d4836b_seed1.png` shows the placement of
+The reset-domain check of the run's netlist gave 0 findings over 9,857
+crossing endpoints, and the same netlist digest came from `flow/synth.sh`
+in the working tree before the commit.  The picture `impl_6d4836b_seed1.png` shows the placement of
 seed 1 by unit.
