@@ -463,3 +463,8 @@ flow/ooc.sh capture_core /tmp/ooc/cc
 | capture_core        | sys   | 107        | 199.20   |              |       |
 
 Every unit meets its target with more than a third in hand.
+
+The whole-word form of `capture_status_cdc` (6d4836b) was run again alone
+on seed 1 at 4ee8a27 (`flow/ooc.sh capture_status_cdc /tmp/ooc/csc2`):
+cap_clk 301.39 MHz against 160 and core_clk 403.71 MHz against 71, with 58
+TRELLIS_COMB and 87 flip-flops.
