@@ -15,4 +15,5 @@ tb/load_monitor.v
 tb/sync_monitor.v
 tb/trace_probe.v
 tb/window_monitor.v
+tb/bitclock_monitor.v
 tb/tb_top.v

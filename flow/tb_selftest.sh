@@ -63,6 +63,19 @@ expect pass short_good          ''                                       short_r
 expect fail short_siwu_low      'SIWU# is 0 at a host edge'              short_run host.cmd +siwu_low_us=20
 expect fail short_sys_hold      'sys port took no transfer in 4096'      short_run host_long.cmd +plant_sys_hold=5000
 
+# The event table takes the bit clock stops of both sides, which this
+# script never raises, and stops a run at a name it does not hold.
+printf '1 0 bitclock_stop_a 5\n2 0 bitclock_stop_b 5\n' > "$short/bitclock.events"
+printf '1 0 bitclock_stop_c 5\n' > "$short/unknown.events"
+event_run() {
+    local status=0
+    short_run "$@" || status=1
+    grep -- 'tb: unknown event' "$short/sim.log"
+    return $status
+}
+expect pass short_event_names   ''                               event_run host.cmd +events=bitclock.events
+expect fail short_event_unknown 'unknown event bitclock_stop_c'  event_run host.cmd +events=unknown.events
+
 # series words through the sample window, which keeps bits 27:16 and 11:0,
 # so the read-back passes only under that mask
 printf 'read 0000 50455431\nwrite_series c000 64 7\nread_series c000 64 7 0fff0fff\nwait_cycles 2400\n' \

@@ -4,8 +4,11 @@
 // The sample taken at sample-clock rising edge n is line n mod DEPTH of the
 // stimulus file (48 hex digits, channel 15 leftmost).  Its frame starts at
 // the pins L_ADC edges later plus output_delay, the bit clock edges centred
-// in the bits.  output_delay, drift_per_us, lane_skew and the frame error
-// controls are variables that a testbench may change at any time.  Frames
+// in the bits.  output_delay, drift_per_us, lane_skew, lanes_stopped and the
+// frame error controls are variables that a testbench may change at any time.
+// lanes_stopped holds the bit clock, the frame lane and the data lanes from
+// the next sample edge on, after the frames already on their way, and
+// last_bit_clock_edge gives the time of the last edge sent.  Frames
 // are scheduled one edge early with one 12.5 ns period added, so lanes with
 // a negative skew stay causal; the sample clock must therefore run at 80 MHz.
 `timescale 1ns / 1fs
@@ -46,6 +49,8 @@ module adc_model #(
     real    lane_skew [0:16];
     real    dclk_skew;
     integer frame_error_count;
+    reg     lanes_stopped;
+    real    last_bit_clock_edge;
     integer seed;
     integer edge_index;
     integer lane;
@@ -56,6 +61,8 @@ module adc_model #(
         drift             = 0.0;
         dclk_skew         = 0.0;
         frame_error_count = 0;
+        lanes_stopped     = 1'b0;
+        last_bit_clock_edge = 0.0;
         seed              = SEED;
         edge_index              = -1;
         for (lane = 0; lane < 17; lane = lane + 1)
@@ -191,23 +198,26 @@ module adc_model #(
         for (channel = 0; channel < 8; channel = channel + 1)
             word[channel] = output_word(channel, edge_index - (L_ADC - 1));
         note_history(edge_index - (L_ADC - 1));
-        for (position = 0; position < 6; position = position + 1) begin
-            for (channel = 0; channel < 8; channel = channel + 1) begin
-                data[2*channel]     <= #(start + position * UI + lane_skew[2*channel])
-                                       word[channel][11 - position];
-                data[2*channel + 1] <= #(start + position * UI + lane_skew[2*channel + 1])
-                                       word[channel][5 - position];
-            end
-            frame_bit = (position < 3);
-            if (frame_error_count > 0) begin
-                flip = $random(seed);
-                if (flip[3:0] == 4'd0) begin
-                    frame_bit         = !frame_bit;
-                    frame_error_count = frame_error_count - 1;
+        if (!lanes_stopped) begin
+            for (position = 0; position < 6; position = position + 1) begin
+                for (channel = 0; channel < 8; channel = channel + 1) begin
+                    data[2*channel]     <= #(start + position * UI + lane_skew[2*channel])
+                                           word[channel][11 - position];
+                    data[2*channel + 1] <= #(start + position * UI + lane_skew[2*channel + 1])
+                                           word[channel][5 - position];
                 end
+                frame_bit = (position < 3);
+                if (frame_error_count > 0) begin
+                    flip = $random(seed);
+                    if (flip[3:0] == 4'd0) begin
+                        frame_bit         = !frame_bit;
+                        frame_error_count = frame_error_count - 1;
+                    end
+                end
+                fclk <= #(start + position * UI + lane_skew[16]) frame_bit;
+                dclk <= #(start + (position + 0.5) * UI + dclk_skew) (position % 2 == 0);
             end
-            fclk <= #(start + position * UI + lane_skew[16]) frame_bit;
-            dclk <= #(start + (position + 0.5) * UI + dclk_skew) (position % 2 == 0);
+            last_bit_clock_edge = $realtime + start + 5.5 * UI + dclk_skew;
         end
     end
 `else
@@ -258,27 +268,30 @@ module adc_model #(
         for (channel = 0; channel < 8; channel = channel + 1)
             word[channel] = output_word(channel, edge_index - (L_ADC - 1));
         note_history(edge_index - (L_ADC - 1));
-        for (position = 0; position < 6; position = position + 1) begin
-            for (channel = 0; channel < 8; channel = channel + 1) begin
-                queue_change(2*channel, start + position * UI + lane_skew[2*channel],
-                             word[channel][11 - position]);
-                queue_change(2*channel + 1, start + position * UI + lane_skew[2*channel + 1],
-                             word[channel][5 - position]);
-            end
-            frame_bit = (position < 3);
-            if (frame_error_count > 0) begin
-                flip = $random(seed);
-                if (flip[3:0] == 4'd0) begin
-                    frame_bit         = !frame_bit;
-                    frame_error_count = frame_error_count - 1;
+        if (!lanes_stopped) begin
+            for (position = 0; position < 6; position = position + 1) begin
+                for (channel = 0; channel < 8; channel = channel + 1) begin
+                    queue_change(2*channel, start + position * UI + lane_skew[2*channel],
+                                 word[channel][11 - position]);
+                    queue_change(2*channel + 1, start + position * UI + lane_skew[2*channel + 1],
+                                 word[channel][5 - position]);
                 end
+                frame_bit = (position < 3);
+                if (frame_error_count > 0) begin
+                    flip = $random(seed);
+                    if (flip[3:0] == 4'd0) begin
+                        frame_bit         = !frame_bit;
+                        frame_error_count = frame_error_count - 1;
+                    end
+                end
+                queue_change(16, start + position * UI + lane_skew[16], frame_bit);
+                queue_change(17, start + (position + 0.5) * UI + dclk_skew, position % 2 == 0);
             end
-            queue_change(16, start + position * UI + lane_skew[16], frame_bit);
-            queue_change(17, start + (position + 0.5) * UI + dclk_skew, position % 2 == 0);
+            last_bit_clock_edge = $realtime + start + 5.5 * UI + dclk_skew;
+            slot_frames[slot]  = slot_frames[slot] + 1;
+            slot_written[slot] = !slot_written[slot];
+            slot               = (slot + 1) % SLOTS;
         end
-        slot_frames[slot]  = slot_frames[slot] + 1;
-        slot_written[slot] = !slot_written[slot];
-        slot               = (slot + 1) % SLOTS;
     end
 
     // A slot process starts in the time step of its edge and wakes only for

@@ -123,6 +123,8 @@ module tb_top #(
     //   sync_noise 0      one pulse on a sample that is no multiple of P
     //   osc_ppm    PPM    oscillator offset from now on
     //   frame_error_a N   N bit errors on the frame lane of ADC A (_b for B)
+    //   bitclock_stop_a US  bit clock, frame lane and data lanes of ADC A held
+    //                     for US microseconds, then sent on (_b for B)
     //   drift_a    NS     output delay drift of ADC A in ns per us (_b for B)
     //   link_reset US     hold the link reset request for US microseconds
     //   fifo_refuse US    the link FIFO refuses writes for US microseconds
@@ -178,6 +180,7 @@ module tb_top #(
                     end else if (event_name != "sys_stop" && event_name != "sync_drop" && event_name != "sync_noise" &&
                                  event_name != "osc_ppm" && event_name != "frame_error_a" &&
                                  event_name != "frame_error_b" && event_name != "drift_a" && event_name != "drift_b" &&
+                                 event_name != "bitclock_stop_a" && event_name != "bitclock_stop_b" &&
                                  event_name != "link_reset" && event_name != "fifo_refuse" &&
                                  event_name != "core_reset" && event_name != "sync_delay" &&
                                  event_name != "sync_single" &&
@@ -223,6 +226,14 @@ module tb_top #(
                 u_adc_a.frame_error_count = $rtoi(event_value);
             end else if (event_name == "frame_error_b") begin
                 u_adc_b.frame_error_count = $rtoi(event_value);
+            end else if (event_name == "bitclock_stop_a" || event_name == "bitclock_stop_b") begin
+                if (event_value <= 0.0)
+                    $fatal(1, "tb: bit clock stop of %0g us", event_value);
+                if (event_name == "bitclock_stop_a") u_adc_a.lanes_stopped = 1'b1;
+                else                                 u_adc_b.lanes_stopped = 1'b1;
+                #(event_value * 1000.0);
+                if (event_name == "bitclock_stop_a") u_adc_a.lanes_stopped = 1'b0;
+                else                                 u_adc_b.lanes_stopped = 1'b0;
             end else if (u_resets.handles(event_name)) begin
                 u_resets.apply(event_name, event_value);
             end else if (u_regmap.handles(event_name)) begin
@@ -463,6 +474,45 @@ module tb_top #(
 `endif
 
     // ========================================================================
+    // Bit clock stops
+    // ========================================================================
+`ifndef NETLIST
+    bitclock_monitor #(
+        .SIDE ("A")
+    ) u_bitclock_a (
+        .sample_clk      (dist_clk),
+        .stopped         (u_adc_a.lanes_stopped),
+        .frame_lock      (dut.frame_lock_a),
+        .capture_reset_n (dut.rst_cap_l_n),
+        .time_valid      (dut.time_valid),
+        .time_now        (dut.time_now),
+        .core_clk        (dut.clk_core),
+        .core_reset_n    (dut.rst_core_n),
+        .seg_valid       (dut.seg_valid),
+        .seg_first       (dut.seg_first),
+        .seg_time        (dut.seg_time),
+        .seg_flags       (dut.seg_flags)
+    );
+
+    bitclock_monitor #(
+        .SIDE ("B")
+    ) u_bitclock_b (
+        .sample_clk      (dist_clk),
+        .stopped         (u_adc_b.lanes_stopped),
+        .frame_lock      (dut.frame_lock_b),
+        .capture_reset_n (dut.rst_cap_r_n),
+        .time_valid      (dut.time_valid),
+        .time_now        (dut.time_now),
+        .core_clk        (dut.clk_core),
+        .core_reset_n    (dut.rst_core_n),
+        .seg_valid       (dut.seg_valid),
+        .seg_first       (dut.seg_first),
+        .seg_time        (dut.seg_time),
+        .seg_flags       (dut.seg_flags)
+    );
+`endif
+
+    // ========================================================================
     // ADC SPI
     // ========================================================================
     spi_monitor u_spi (
@@ -667,6 +717,8 @@ module tb_top #(
         u_load.finish;
         u_trace_probe.finish;
         u_window.finish;
+        u_bitclock_a.finish;
+        u_bitclock_b.finish;
 `endif
         $display("tb: link bits %0d, undefined %0d", u_link.bits, u_link.undefined_bits);
 `ifdef NETLIST
