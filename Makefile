@@ -30,7 +30,7 @@ ICARUS_BEHAV    := losses host_resync layers_reset layers_reload trace_reject_re
                    reset_host_command reset_host play_reset_host
 VERILATOR_BEHAV := window_check window_check_short_depth window_reset link_hold config_change adc_config reset_core \
                    regmap sync_latency trace_conditions usb_rate disturbances regmap_reset host_program window_read \
-                   reset_sys_arm regmap_timed play_resets play_handover playback
+                   reset_sys_arm bitclock_stop regmap_timed play_resets play_handover playback
 VERILATOR_FPGA  := window_rate window_rate_no_refusals same_pulse usb_rate_no_refusals layers_two
 UNPAIRED        := $(filter-out smoke $(ICARUS_BEHAV) $(VERILATOR_BEHAV) $(VERILATOR_FPGA),$(CASES))
 
