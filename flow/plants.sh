@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# plants.sh : port monitor plants of make full
+# plants.sh : port and bit clock monitor plants of make full
 # ============================================================================
 # usage: flow/plants.sh icarus|verilator fpga|behav OUTDIR
 # The testbench must be built in TOP_SIM_OUT (flow/top_sim.sh build).
@@ -42,12 +42,18 @@ main() {
         TOP_SIM_OUT=$work/$name flow/top_sim.sh run "$simulator" "$lib" "$(case_dir "$scenario")"
     }
 
-    # A scenario is a folder of tests/cases/plants, or a link reset of another
-    # length that link_variant wrote into the work folder.  The simulation runs
-    # in its own folder, where only tests/ is linked, so the latter is given
-    # by its absolute path.
+    # A scenario is a folder of tests/cases/plants or tests/cases/top, or a
+    # link reset of another length that link_variant wrote into the work
+    # folder.  The simulation runs in its own folder, where only tests/ is
+    # linked, so the latter is given by its absolute path.
     case_dir() {
-        if [[ -d $work/cases/$1 ]]; then realpath "$work/cases/$1"; else echo "tests/cases/plants/$1"; fi
+        if [[ -d $work/cases/$1 ]]; then
+            realpath "$work/cases/$1"
+        elif [[ -d tests/cases/plants/$1 ]]; then
+            echo "tests/cases/plants/$1"
+        else
+            echo "tests/cases/top/$1"
+        fi
     }
 
     # link_reset_301 with the link reset held for $1 cycles, written into the
@@ -69,7 +75,8 @@ main() {
 
     # every run shares the one build
     [[ -e $TOP_SIM_OUT/sim/$simulator-$lib ]] || { echo "plants: no $simulator $lib build in $TOP_SIM_OUT" >&2; exit 1; }
-    names=(good_long good_301 good_short hold_5000 early_side late_side after_33 overdue before_23)
+    names=(good_long good_301 good_short hold_5000 early_side late_side after_33 overdue before_23
+           clock_reset clock_flags clock_time clock_markers)
     # further link reset lengths, run (and judged) only if neither link_reset
     # nor link_reset_301 places core's first write at edge 13 to 15
     variants=(296 297 298 299 302 303 304 305 306 307)
@@ -160,7 +167,7 @@ main() {
         IFS='|' read -r name message arguments <<< "$entry"
         slot; run_case "$name" fail "$name" "$message" queue_plant "$name" "$message" $arguments &
     done
-    [[ ${PLANT_SET:-all} == queue ]] || link_plants
+    [[ ${PLANT_SET:-all} == queue ]] || { bitclock_plants; link_plants; }
     wait
 
     # ============================================================================
@@ -179,6 +186,23 @@ main() {
 
     echo "$passed passed, $failed failed"
     (( failed == 0 ))
+}
+
+# ============================================================================
+# bit clock monitor plants on the whole bitclock_stop scenario
+# ============================================================================
+# Each plant changes only the monitor's view, so the design and every other
+# check run as in the scenario's own run.
+bitclock_plants() {
+    local entry name message plusarg
+    for entry in \
+        "clock_reset|no capture reset within 3 us of the last bit clock edge|+plant_bitclock_reset_unseen" \
+        "clock_flags|first marker after the outage without FRAME_LOSS and DROPPED|+plant_bitclock_flags" \
+        "clock_time|segment recorded in the outage|+plant_bitclock_marker_time" \
+        "clock_markers|no marker after the outage|+plant_bitclock_markers_unseen"; do
+        IFS='|' read -r name message plusarg <<< "$entry"
+        slot; run_case "$name" fail "$name" "$message" plant_run "$name" bitclock_stop "$message" "$plusarg" &
+    done
 }
 
 # ============================================================================

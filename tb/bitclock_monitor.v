@@ -109,7 +109,8 @@ module bitclock_monitor #(
     // ========================================================================
     // No segment may start on a sample that was never sent.  The first one
     // after an outage that broke frame lock must carry FRAME_LOSS and
-    // DROPPED.
+    // DROPPED, and it is the only one that does, so a first marker that
+    // fails the time check is not checked again on its flags.
     reg [7:0]  flags_seen;
     reg [47:0] time_seen;
 
@@ -123,14 +124,15 @@ module bitclock_monitor #(
                 $display("tb: %0.3f us marker flags planted as %h", $realtime / 1000.0, flags_seen);
             end
             if (plant_marker_time && marker_pending) begin
-                plant_marker_time = 1'b0;
-                time_seen         = lost_from;
+                time_seen = lost_from;
                 $display("tb: %0.3f us marker time planted as %0d", $realtime / 1000.0, time_seen);
             end
             if (outage || time_seen < resume_time) begin
                 $display("tb: %0.3f us marker at time %0d, samples of ADC %0s lost from %0d to %0d",
                          $realtime / 1000.0, time_seen, SIDE, lost_from, outage ? time_now : resume_time);
                 fail("segment recorded in the outage");
+                if (!outage)
+                    marker_pending = 1'b0;
             end else if (marker_pending) begin
                 marker_pending = 1'b0;
                 $display("tb: %0.3f us first marker after the stop of ADC %0s at time %0d, flags %h",
