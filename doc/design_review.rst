@@ -1020,7 +1020,11 @@ the two faults below.
        frame-lock loss with its flag, count, drop and asynchronous capture
        reset, which holds until the clock is back (specification,
        Section 3.8).
-     - Top-level scenario ``bitclock_stop``; unit test ``clock_check``: 553
+     - Top-level scenario ``bitclock_stop``: ADC B stopped for 30 us and
+       then for good while recording, the capture reset within 3 us of the
+       last edge, the flags, counts, STATUS and CAPTURE words and one
+       retraining checked, records equal to the model; it fails at 60be185
+       (``runs/bitclock_stop.md``).  Unit test ``clock_check``: 553
        stops over every cycle of the window, the slowest fall 1.26 us after
        the last edge, clocks 15 % and 30 % off rate out of range, three
        plants caught (``runs/status_cdc.md``).

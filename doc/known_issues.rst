@@ -782,3 +782,18 @@ The shell's clock check makes a stopped ADC bit clock a frame-lock loss
   supervisor in the same way (silicon hand-off), which the chip RTL does
   not check.
 - No board run.
+
+Top-level testbench events
+==========================
+
+Two weaknesses of the event handler of the top-level testbench were seen
+while the bit clock events were added, and are left as they are.
+
+- In the netlist build the events ``link_reset``, ``core_reset``,
+  ``sync_delay``, ``sync_single`` and ``fifo_refuse`` are compiled out, and
+  the last branch of the handler, which sets the drift of ADC B, takes them
+  instead without a message.  The netlist scenario ``netlist_smoke`` raises
+  none of them today.
+- Nothing compares the events that a run has handled with those of its
+  events file, so an event whose code the host script never raises is
+  skipped without a message.

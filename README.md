@@ -126,6 +126,23 @@ with the run that each figure comes from.
 | Planted faults | F044 to F055 drawn in the window and the changed bridge lines, every one caught | `tests/mutation/faults.rst` |
 | Board | no board run | known issue 38 |
 
+### Since release 1.3: capture bit clock check and status crossing
+
+A stopped ADC bit clock is now a frame-lock loss (Specification, Section
+3.8), and CAPTURE_A and CAPTURE_B cross to core as whole words (Section
+3.9).  Both are on main and not released.  The table below gives what is
+met and open, with the run that each figure comes from.
+
+| Item | Result | Source |
+|------|--------|--------|
+| Whole design | every clock met on seeds 1 to 4 with no hold violation, every routed crossing within its bound, TXE# check, edge clock sites and regions pass (no repair move); lowest of the four seeds: core 69.16 MHz (seed 4, the register-bus read into a window memory, known issues 2 and 38), cap_l 142.80, cap_r 145.12, sys 104.42, link 150.65, host 104.08, sup 82.00 MHz; 39,474 TRELLIS_COMB, 30,661 FF, 159 DP16KD, 68 MULT18X18D | implementation run of 6d4836b, the final RTL (`runs/impl_6d4836b.md`) |
+| Reset-domain crossings | 0 findings over 9,857 crossing endpoints of the netlist of 6d4836b | `flow/rdc_check.sh` on the run's netlist, CI step `rdc-check` |
+| Out of context, a third above each clock | capture_status_cdc 301.39 / 403.71 MHz (160 / 71), capture_clock_check 264.97 MHz (34), capture_core with its clock toggle 183.45 / 199.20 MHz (160 / 107) | `runs/ooc_timing.md` |
+| Bit clock check | 553 stops over every cycle of the 1 us window: frame lock to supervision and the range flag fall at most 1.26 us after the last edge (2.5 us allowed), return within 2.01 us of a restart; clocks 15 % and 30 % off rate out of range; three plants caught | unit test `clock_check`, `runs/status_cdc.md` |
+| Status crossing | whole 16-bit words under a synchronizer model that resolves each bit near an edge at random: 0 errors in five runs of 50,000 to 100,000 reads; the per-bit crossing it replaced tears words (0x7F to 0x80 read as 0x39), and a reset-view plant and the first two-path form are caught; a word taken just before a clock stop does not cross (listed miss `unit-status_cdc-stopped`, known issue 39) | unit test `status_cdc`, `runs/status_cdc.md` |
+| Stopped bit clock at the pins | ADC B's bit clock, frame lane and data stopped for 30 us while recording and then for good: capture reset 0.85 and 0.94 us after the last edge, STATUS bit 3 and CAPTURE_B bits 7:0 clear, FLAGS FRAME_LOSS_B, FRAME_LOSS_COUNT B one higher each time, one retraining (CAPTURE_B 0x27C) and recording again, the next marker with FRAME_LOSS and DROPPED, 101 records equal to the model; the same scenario fails at 60be185 (no capture reset, STATUS 0x23F, CAPTURE_B 0x17C, FRAME_LOSS_COUNT 0); the worst phase of the 2.5 us bound was not reached and ADC A was not stopped | scenario `bitclock_stop` in Verilator and Icarus (behavioral) and Verilator (FPGA), CI step `verilator-behav-bitclock_stop`, four monitor plants in `make full`; `runs/bitclock_stop.md` |
+| Board | no board run | known issue 39 |
+
 ## Known issues
 
 Each item is given in full, with its figures and runs, in the section of
@@ -242,6 +259,9 @@ the same number of `doc/known_issues.rst`.
     does not delay the held bus; a clock 5 % to 15 % off rate flips in and
     out of range; the silicon ADC interface must clear the frame-lock
     inputs itself; no board run.
+40. In the top-level testbench's netlist build, five events compiled out
+    of the handler set ADC B's drift instead without a message, and no run
+    checks that every event of its file was raised.
 
 ## Layout
 

@@ -140,3 +140,9 @@ testbench, which shares the ADC model, passed its short set.
 * The netlist run takes the events but has no bit clock monitor.
 * The register values are exact for this stimulus and these output delays,
   so a change of training or of the write-phase bin needs new values.
+
+## On the final RTL
+
+After the whole-word status crossing (6d4836b) the scenario ran again on
+main at af4e4ee in Verilator with the behavioral cells and passed in 151 s
+with 18 segments, 101 records and 0 mismatches, alone beside one other run.
