@@ -396,9 +396,11 @@ The sample window adds ``unit-window`` and eleven scenario runs, among them
 59080ff passed 114 of 114 in 41.7 minutes and 340 CPU-minutes beside an
 implementation run and full-length simulations.  340 CPU-minutes over 15
 cores cannot end below 23 minutes, so the aim is expected to be missed
-alone as well; no run alone was made.  Moving the two rate scenarios to
-``make full``, as ``full_usb_rate`` is, or shortening them would be the first
-step.
+alone as well.  That expectation was wrong: the 340 CPU-minutes were
+inflated by the load.  ``make test`` at 8c5e3b5, with the window and the
+capture clock check, passed 117 steps with one listed miss in 19.3 minutes
+and 192 CPU-minutes alone on the machine, within the twenty aimed at but
+with less than a minute in hand, so the margin stays open.
 
 Netlist run
 ===========

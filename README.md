@@ -18,7 +18,7 @@ The targets below build and check the design; build products go to
 
 | Command                    | Result                                                          |
 |----------------------------|-----------------------------------------------------------------|
-| `make test`                | the CI test set (section Test), about 17 minutes on 15 cores    |
+| `make test`                | the CI test set (section Test), about 19 minutes on 15 cores    |
 | `make pnr`                 | synthesis, place and route on seed 1 and the bitstream          |
 |                            | `build/top/pnr/pet_proto_top.bit`                               |
 | `make full`                | the release run: four seeds, full-length scenarios, coverage,   |
@@ -197,8 +197,9 @@ the same number of `doc/known_issues.rst`.
 22. `make test` met the twenty minutes aimed at alone on the machine at
     ebbf792 (16.7 minutes, 217 CPU-minutes); the machine's speed varies by
     up to a fifth between runs, and beside other work it takes far longer.
-    With the sample window its steps take 340 CPU-minutes (59080ff, not
-    alone), so the aim is expected to be missed; no run alone was made.
+    At 8c5e3b5, with the sample window and the capture clock check, it
+    took 19.3 minutes and 192 CPU-minutes alone, with under a minute in
+    hand (`runs/ci_time.md`).
 23. The netlist run has no pad delays and checks neither capture stamps nor
     resets, and it runs outside CI (97 minutes in the release run of
     ebbf792).

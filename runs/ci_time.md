@@ -613,3 +613,21 @@ the load, which slows every step.  At 340 CPU-minutes on 15 cores the run
 cannot end below 23 minutes, so the aim is expected to be missed until the
 window's rate scenarios or other steps move to `make full` or get shorter.
 A run alone on the machine was not made.
+
+## With the capture clock check, 8c5e3b5
+
+`.ci/run` ran from a clean clone of 8c5e3b5 with an empty HOME, alone on
+the 15-core machine.  It adds the unit steps `status_cdc`, `clock_check` and
+the listed miss `status_cdc-stopped`, and the scenario run
+`verilator-behav-bitclock_stop`:
+
+```
+CPU time of the steps: 11559 s (192 minutes)
+1 listed misses ran and failed as listed in tests/known_misses.txt; they are counted as skipped
+117 passed, 0 failed, 1 skipped
+real	19m19.557s
+```
+
+The run ended within the twenty-minute aim.  Alone, the steps took 192
+CPU-minutes, against 340 beside other work at 59080ff, which shows how much
+of that figure was load.
